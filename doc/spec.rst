@@ -1,0 +1,849 @@
+.. ----------------------------------------------------------------------
+.. spec.rst : Qualicum-ZPE block specification
+.. ----------------------------------------------------------------------
+
+==========================
+Qualicum-ZPE specification
+==========================
+
+1 Design
+========
+
+Qualicum-ZPE is a Zstandard patch encoder with long-distance match search.
+It is one of five compression engines of a backup and replication offload
+chip, and it encodes a changed file against its previous version. The
+previous version is called the reference. The block writes one Zstandard
+frame for each file, and the frame decodes with the reference given to the
+decoder as a raw-content prefix.
+
+The reference, up to 2 MiB, is read over the reference port and hashed into
+the match table. The new file, up to 64 MiB, then arrives on the input stream
+and is taken in blocks of 16 KiB. The scan lanes roll a gear hash over the
+file, eight bytes a cycle, and probe the table at content-defined split
+points. The extend engines verify each hit against the reference bytes and
+extend it in both directions. The match selector keeps the longer of two
+successive matches and writes the sequences of each block. The sequence
+encoder builds FSE tables from the block's code histograms and writes the
+block with raw literals to the output stream.
+
+The block is one flat level named ``qzpe`` with the top module ``qzpe``. It is
+built on ASAP7 and closes at 1.4 GHz at the slow corner (SS, 0.63 V, 100 C).
+The main figures are listed below.
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+Core clock ``clk_core``        1.4 GHz (714 ps)
+Fabric clock ``clk_fab``       1.0 GHz, asynchronous to ``clk_core``
+Scan shift clock               200 MHz on both clock ports
+Reference length               0 to 2,097,152 bytes (2 MiB)
+File length                    0 to 67,108,864 bytes (64 MiB)
+Block size                     16,384 bytes
+Match table                    8,192 entries in 2,048 buckets of four
+Scan lanes ``LANES``           8
+Extend engines ``ENGINES``     4
+Standard cells                 about 80,000 (estimate)
+SRAM macros                    16 ``fakeram_256x128``, 2 ``fakeram_256x64``
+=============================  ==============================================
+
+Dividing the design into levels would only add budgets between them, and
+80,000 cells lie within what sign-off takes in one level on ASAP7, so the
+block stays flat.
+
+2 Sizing
+========
+
+2.1 Lanes and engines
+---------------------
+
+The parameter ``LANES`` is the number of file bytes hashed in a cycle and sets
+the size of the block. It is 8 by default and may be set to an even value from
+4 to 10. The number of extend engines is ``ENGINES = LANES/2``, and both are
+passed down from the top. The first synthesis counts the cells, and
+``LANES`` is then set to the value that places nearest 80,000 cells. Four
+lanes take about a third of the cells off. The memories do not depend on
+``LANES``, and every unit is at full size from the first synthesis.
+
+2.2 Throughput
+--------------
+
+The throughput figures below hold at ``LANES = 8`` and are limits of the
+specification.
+
+===================  ======================  ======================================
+Case                 Rate                    Limit
+===================  ======================  ======================================
+Unmatched data       8 bytes a cycle         16 KiB block in at most 2,100 cycles
+Inside a match       16 bytes a cycle        forward extension, 16 bytes compared
+Probe                one per split point     result within 8 cycles of its word
+===================  ======================  ======================================
+
+A block of 16,384 bytes at 8 bytes a cycle takes 2,048 cycles. The limit of
+2,100 cycles therefore leaves 52 cycles a block for the block switch, the
+probe pipeline and the candidate queue. The figure is measured at the ports
+as ``unmatched_block_cycles`` (see the verification plan, section 3).
+
+2.3 Encoder budget
+------------------
+
+The encoder works on a block while the next one is scanned, and the buffer
+holds two blocks. The encoder's budget is therefore set against the shortest
+scan of a next block. A block that is one long match scans at 16 bytes a
+cycle in 16,384 / 16 = 1,024 cycles, plus about 16 cycles for the first probe
+and verification, so about 1,040 cycles.
+
+The encoder's steps take the times listed below.
+
+=================================  =============================================
+Step                               Cycles
+=================================  =============================================
+FSE table build                    at most 128, the three tables in parallel
+Sizing pass                        one a sequence, at most 256
+Literals                           one for each 16 bytes
+Table descriptions and bitstream   one for each 16 bytes written
+=================================  =============================================
+
+The worst case is a compressed block with two short matches of 32 bytes. Its
+16,320 literal bytes take 1,020 cycles, so the block takes about
+128 + 2 + 1,020 = 1,150 cycles to encode. If the next block is one match, it
+is scanned in about 1,040 cycles, and the block after it waits for its buffer
+slot for at most about 110 cycles. The stall happens once, because the block
+of one match encodes in well under 1,040 cycles. This stall of at most about
+110 cycles is part of the specification.
+
+2.4 Reference port budget
+-------------------------
+
+The reference port carries one 32-byte beat a ``clk_fab`` cycle, which is
+32 x 0.714 / 1.0 = 22.9 bytes a core cycle. One forward extension at 16 bytes
+a cycle takes 70% of the port. The remaining 6.9 bytes a core cycle serve the
+512-byte verification bursts of candidates at other offsets, which is one
+burst about every 75 core cycles. While two extensions at different offsets
+overlap, they share the port and the rate of 16 bytes a cycle is not held.
+This is the one case in which the block runs below its stated rate.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The block has two clocks, listed below. Their names are used in every
+constraint, limit and script.
+
+============  ==================  ===================  =========================================
+Clock         Period in ``func``  Period in ``shift``  Domain
+============  ==================  ===================  =========================================
+``clk_core``  0.714 ns (1.4 GHz)  5.0 ns (200 MHz)     every unit but the fabric port
+``clk_fab``   1.000 ns (1.0 GHz)  5.0 ns (200 MHz)     fabric port, fabric halves of the FIFOs
+============  ==================  ===================  =========================================
+
+The two clocks are asynchronous. Setup uncertainty is 20 ps and hold
+uncertainty 8 ps. Timing uses 5% on-chip variation on cells and nets, and 10%
+on the SRAM macros, whose views are typical only. Every figure that rests on
+those views is an estimate.
+
+The two clocks meet only in the two clock-crossing FIFOs (``qzpe_async_fifo``),
+which carry the read addresses from the core to the fabric port and the read
+data back. Their pointers cross in Gray code through two-flop synchronizers.
+
+3.2 Modes
+---------
+
+The block has the two modes ``func`` and ``shift``. In ``shift`` the scan
+enable ``scan_en`` is held at 1 and both clock ports carry the 200 MHz scan
+clock. The block has 18 scan chains, 16 on ``clk_core`` and 2 on ``clk_fab``.
+No chain mixes the two clocks, so no lock-up latch is needed. The chains are
+stitched by the layout flow, and in the RTL ``scan_out`` is tied low.
+
+Every idle register group has a clock gate (``qzpe_clock_gate``) whose test
+enable is ``scan_en``. A functional clock gate is open while the
+synchronized reset of its domain is asserted, so gated registers see every
+reset.
+
+3.3 Resets
+----------
+
+Each clock has its own reset, ``rst_core_n`` and ``rst_fab_n``. Both are active
+low and asynchronous at the port. Each is sampled in both domains by a
+two-flop synchronizer (``qzpe_reset_sync``), and the logic uses the synchronized
+resets synchronously, because the ASAP7 scan flops have no asynchronous reset
+pin. The raw resets reach only the synchronizers.
+
+The domains are reset as the table below shows.
+
+==================  ==================  ======================  ===============================
+Reset at the port   Core domain         Clock-crossing FIFOs    Fabric port
+==================  ==================  ======================  ===============================
+``rst_core_n``      reset               both halves reset       flushes earlier reads
+``rst_fab_n``       reset               both halves reset       reset
+both                reset               both halves reset       reset
+==================  ==================  ======================  ===============================
+
+``rst_fab_n`` is the reset of the AXI interface, which the block shares with
+the fabric. It resets the whole block, and because the fabric is reset with
+it, no read is outstanding afterwards.
+
+``rst_core_n`` alone resets the core domain and both halves of the two
+clock-crossing FIFOs, but not the fabric port. The core reset is copied into
+``clk_fab`` by a ``qzpe_sync`` to clear the fabric half of each FIFO and to put
+the fabric port into its flush state. In that state the fabric port keeps
+presenting a read address that the fabric has not yet taken until it is taken.
+It takes and discards the read data of every read issued before the reset.
+It accepts no new address from the FIFO until its address register is empty
+and its count of outstanding reads is zero. The first read after the reset
+therefore receives its own data.
+
+After either reset the block holds no reference (loaded length 0), no command
+is in progress, the frame count is 0, and the next data beats that arrive with
+no encode waiting are drained (see the interface specification, section 3).
+
+3.4 Minimum reset length
+------------------------
+
+Each reset must be held low for at least 8 cycles of ``clk_core`` and 8 cycles
+of ``clk_fab``, which is 8 ns in ``func``. The longest chain that a reset must
+clear is the core reset reaching the fabric half of the clock-crossing FIFOs.
+Its steps are listed below.
+
+=====================================================  ===========================
+Step                                                   Cycles
+=====================================================  ===========================
+Raw reset sampled and passed by the synchronizer       up to 3 of ``clk_core``
+Core reset copied into ``clk_fab``                     up to 3 of ``clk_fab``
+Cleared pointers through the pointer synchronizers     2 of the receiving clock
+=====================================================  ===========================
+
+Counted in cycles of the slower clock, the chain takes 3 + 3 + 2 = 8 cycles.
+A reset of that length is seen by every register of both domains, and both
+halves of each FIFO are cleared at the same time with settled pointers. A
+shorter pulse can be seen by one domain and missed by the other. The fabric
+reset takes the same path into the core domain and is covered by the same
+length.
+
+3.5 Reset at the ports
+----------------------
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready`` is low while the core domain is in reset. ``m_axi_arvalid``
+and ``m_axi_rready`` are low while the fabric port is in reset. During a core
+reset alone the fabric port is not in reset, and it may hold ``m_axi_arvalid``
+for the address it presents and ``m_axi_rready`` for the data that it
+discards.
+
+Because a raw reset reaches only the synchronizers, a valid output falls
+within three cycles of the reset's assertion at the port. This holds for
+``m_axis_tvalid`` and ``s_axis_tready`` in ``clk_core`` cycles after either reset,
+and for ``m_axi_arvalid`` in ``clk_fab`` cycles after ``rst_fab_n``. A transfer
+may still complete in those cycles.
+
+After a reset rises at the port, the domain leaves reset when the synchronizer
+output clears, two or three cycles later. ``s_axis_tready`` rises at most 8
+``clk_core`` cycles after the later of the two resets rises. A beat offered in
+the first cycle after a reset ends is held by its source until ``tready``
+rises, and it is then taken as the first beat of a packet.
+
+4 Memories
+==========
+
+All 18 memories are the ASAP7 platform's ``fakeram`` macros. Each is reached
+through a wrapper, listed below with its use.
+
+=====================  =====  ==========================  ===============================
+Wrapper                Count  Macro                       Use
+=====================  =====  ==========================  ===============================
+``qzpe_sram_256x128``  8      ``fakeram_256x128``         match table banks
+``qzpe_sram_256x128``  8      ``fakeram_256x128``         block buffer banks
+``qzpe_sram_256x64``   2      ``fakeram_256x64``          sequence memories
+=====================  =====  ==========================  ===============================
+
+A macro takes its address, enable, write enable and write data in the cycle of
+the access and registers them itself. Read data is valid in the next cycle
+only, about 220 ps after the clock edge, so it is registered once before any
+heavy logic. A read and a write cannot share a cycle, and a write replaces the
+whole row.
+
+The instance paths are fixed, because the floorplan finds the macros by them.
+
+===================================  ==============================================
+Instance                             Contents
+===================================  ==============================================
+``u_match_table/g_bank[i].u_ram``    table bank i, i = 0 to 7
+``u_block_buf/g_bank[j].u_ram``      block buffer slot j / 4, bank j mod 4
+``u_seq_encode/g_seq[k].u_ram``      sequences of block slot k, k = 0 or 1
+===================================  ==============================================
+
+4.1 Match table
+---------------
+
+The match table has 2,048 buckets of four 32-bit entries, spread over eight
+banks of 256 rows. A row is one bucket. Each entry holds an 11-bit checksum
+tag and a 21-bit reference position, with the tag in bits [31:21]. The newest
+entry of a row is ``e0`` in bits [31:0], followed by ``e1``, ``e2`` and ``e3``. A tag
+of 0 marks an empty entry, and a computed tag of 0 is stored as 1.
+
+The bucket of a split point is taken from its hash ``h`` as follows.
+
+=========  ============  ===================================
+Field      Hash bits     Use
+=========  ============  ===================================
+Bank       ``h[47:45]``  one of eight banks
+Row        ``h[55:48]``  row within the bank
+Tag        ``h[44:34]``  checksum tag, 0 replaced by 1
+=========  ============  ===================================
+
+An insert puts the new entry first in its row and drops the oldest, so the row
+becomes ``{e2, e1, e0, new}``. It is a read and a write of one row, and a
+later insert to that row in the next cycles takes the pending row from a
+bypass. Inserts are applied in increasing reference position. A probe reads
+its bucket and compares the four tags in the SRAM read cycle, and the
+candidate is the newest entry whose tag matches.
+
+A load first clears the table, 256 rows in all banks at once, which takes 256
+cycles. A reference of 2 MiB has about 8,192 split points, one byte in 256 on
+average, and fills the table.
+
+4.2 Block buffer
+----------------
+
+The block buffer holds two blocks of 16 KiB in eight banks, four for each
+block slot. Block b uses slot b mod 2. The buffer is addressed in 16-byte
+words, with word ``w = position[14:4]`` placed as below.
+
+==========  ===========  ==========================
+Field       Word bits    Meaning
+==========  ===========  ==========================
+Slot        ``w[10]``    block slot, 0 or 1
+Bank        ``w[1:0]``   bank within the slot
+Row         ``w[9:2]``   row within the bank
+==========  ===========  ==========================
+
+Consecutive words lie in consecutive banks, so a 32-byte input beat writes
+two banks at once and a reader streaming 16 bytes a cycle moves from bank to
+bank.
+
+4.3 Sequence memories
+---------------------
+
+Each block slot has one sequence memory of 256 rows, one 64-bit sequence
+record a row, so a block holds at most 256 sequences. A record is laid out as
+below.
+
+==========  ============  ==============================================
+Bits        Field         Meaning
+==========  ============  ==============================================
+[14:0]      ``litLen``    literal bytes before the match
+[29:15]     ``matchLen``  match length, at least 32
+[56:30]     ``offBase``   offset value after repeat-offset coding
+[63:57]     0
+==========  ============  ==============================================
+
+4.4 SRAM power
+--------------
+
+The static drop analysis takes 4.0 mW for each ``fakeram_256x128`` and 2.5 mW
+for each ``fakeram_256x64``, which is 69 mW for the 18 macros.
+
+5 Units and data flow
+=====================
+
+5.1 Units
+---------
+
+The RTL has one module a file. The units are listed below with the first
+estimate of their cells at 8 lanes, which the first synthesis replaces.
+
+====================================  =================================================  ======
+Module                                Function                                            Cells
+====================================  =================================================  ======
+``qzpe_in_port``                      input skid buffer, command decode, buffer writer    3,000
+``qzpe_ctrl``                         command sequencing, status replies, errors          1,500
+``qzpe_block_buf``                    eight banks and their four request ports            6,000
+``qzpe_scanner``, ``qzpe_gear_lane``  gear hash, split points, probe requests            24,000
+``qzpe_match_table``                  lane-to-bank crossbar, tag compare, insert, clear   8,000
+``qzpe_extend``                       verification, back and forward extension           12,000
+``qzpe_ref_fetch``                    read requests, read data routing                    3,000
+``qzpe_async_fifo``                   read address and read data FIFOs, Gray pointers     4,000
+``qzpe_fab_port``                     AXI registers, outstanding-read count               1,000
+``qzpe_match_select``                 lazy choice, repeat offsets, sequence writes        4,000
+``qzpe_fse_build``                    histograms, normalized counts, FSE tables           6,000
+``qzpe_seq_encode``                   sizing pass and writing pass over the sequences     4,000
+``qzpe_frame_writer``                 frame and block headers, literals, packing          4,000
+``qzpe_out_port``                     output skid buffer                                    500
+====================================  =================================================  ======
+
+The wrappers are ``qzpe_sram_256x128``, ``qzpe_sram_256x64``,
+``qzpe_clock_gate`` (``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``),
+``qzpe_sync`` and ``qzpe_reset_sync``.
+
+5.2 Gear hash and split points
+------------------------------
+
+The gear hash is 64 bits wide and uses a fixed table ``G`` of 256 constants.
+The table is the output of the splitmix64 generator started from the seed
+``0x5A505351``, computed modulo 2^64 as follows.
+
+::
+
+    x = 0x5A505351
+    for i in 0 .. 255:
+        x = x + 0x9E3779B97F4A7C15
+        z = (x xor (x >> 30)) * 0xBF58476D1CE4E5B9
+        z = (z xor (z >> 27)) * 0x94D049BB133111EB
+        G[i] = z xor (z >> 31)
+
+The generator ``scripts/gen_gear_pkg.py`` writes these constants into the
+package ``rtl/qzpe_gear_pkg.sv``.
+
+Over a byte string ``X`` the hash is ``h(-1) = 0`` and
+``h(p) = (h(p-1) << 1) + G[X[p]]`` modulo 2^64. Because of the shift, ``h(p)``
+depends only on the 64 bytes ``X[p-63]`` to ``X[p]``. A position ``p`` is a split
+point when ``p >= 63`` and ``h(p)[63:56]`` is 0. The file is hashed from its
+first byte, continuously across block ends, and the reference is hashed the
+same way during a load.
+
+Each lane's hash is the previous cycle's hash shifted, plus a sum of table
+values that earlier stages form, so the loop holds one 64-bit adder.
+
+5.3 Load
+--------
+
+A load reads the reference from the base address in bursts and streams it to
+the scanner in order. The scanner hashes it and inserts the entry
+``{tag(p), p}`` for every split point ``p`` below the reference length, in
+increasing order of ``p``. The load ends when every read has returned and
+every insert has been applied. If any read returned an error response, no
+reference is loaded afterwards.
+
+5.4 Probe pipeline
+------------------
+
+The probe pipeline is counted from the cycle in which a word of eight file
+bytes enters the lanes. Its stages are listed below.
+
+=====  ================================================  =====================================
+Cycle  Work                                              Registered at the end
+=====  ================================================  =====================================
+1      table values of the bytes, partial sums           partial sums
+2      lane hash, split decision                         probe request (bank, row, tag, position)
+3      bank arbiter, crossbar to the SRAM address pins   address inside the macro
+4      SRAM read, tag compare at the bank                hit and reference position
+5      return to the candidate register                  candidate
+=====  ================================================  =====================================
+
+The crossbar drives the SRAM address pins directly, since the macro registers
+its address itself, and the tag compare is registered at the bank. A probe
+that meets no other probe on its bank returns its result in 5 cycles.
+
+Each bank serves one probe a cycle. When split points of one word meet on one
+bank, they are served in position order, one a cycle, and the scanner holds
+its input meanwhile. No probe is dropped, because the selection algorithm of
+section 5.6 examines every split point. A probe waits one cycle for each
+earlier split point of its word on its bank, so the result returns within
+8 cycles for up to four split points of one word on one bank. Five such split
+points in eight consecutive bytes occur in random data about once in 10^14
+words, and the probe latency assertion reports such a word.
+
+No probe is made while no reference is loaded.
+
+5.5 Extension
+-------------
+
+The file is ``F[0..N)`` and the reference ``R[0..L)``. Block b is
+``[B0, B1)`` with ``B0 = 16384 b`` and ``B1 = min(B0 + 16384, N)``. A candidate is a
+pair (s, r) of a split point s of the file and the reference position r of its
+table hit. Its extension is defined as follows.
+
+* The forward length f is the largest k for which ``F[s+j] = R[r+j]``,
+  ``s+j < N`` and ``r+j < L`` hold for every j below k. It runs on into later
+  blocks.
+* The backward length g is the largest k for which ``F[s-j] = R[r-j]``,
+  ``s-j >= B0`` and ``r-j >= 0`` hold for every j from 1 to k, with B0 the start
+  of the block of s.
+* The raw match is ``[a, e) = [s-g, s+f)`` with the offset ``o = L + s - r``,
+  which is constant along the match and is the Zstandard offset with the
+  reference as prefix.
+
+An extend engine reads the reference around the candidate in one burst of
+512 bytes. It compares backward, with further bursts below the first, until a
+mismatch, the pending literal start E, the block start or reference position
+0. The backward compare may stop at any position at or below E, since the
+selector clips the match to E. The engine compares forward 16 bytes a cycle,
+with further bursts issued ahead, until a mismatch, the end of the reference
+or the end of the file, and waits for file bytes that have not yet arrived.
+
+The forward loop is a single cycle. From registered operands it compares
+16 bytes, decides the stop and advances the match length in the same cycle.
+
+5.6 Match selection
+-------------------
+
+The selection is defined by the algorithm below, which the reference model
+implements. The hardware may do its work in another order, but its result
+must equal that of the algorithm.
+
+The algorithm keeps three values. E is the pending literal start, H the held
+match or none, and X the hash restart point, which is the end of the most
+recently held match. At the start of a file E = 0, H is none and X = 0. The
+split points are taken in increasing order, and a match m is a triple
+(m.a, m.e, m.o). Lengths in the lazy comparison are counted up to the end
+B1 of the current block c, as ``len_c(m) = min(m.e, B1) - m.a``.
+
+::
+
+    for each split point s, in increasing order:
+        while s >= B1(c):
+            finish_block(c)
+            c = c + 1
+        if s < X + 63 or L == 0:
+            next s
+        r = probe(s)
+        if no entry matches:
+            next s
+        (a, e, o) = extend(s, r)
+        a = max(a, E)
+        if e - a < 32:
+            next s
+        m = (a, e, o)
+        if H is none:
+            H = m
+            X = m.e
+        else if m.a < H.e:
+            if len_c(m) > len_c(H):
+                H = m
+                X = m.e
+        else:
+            commit(H)
+            H = m
+            X = m.e
+    at the end of the file:
+        finish_block for the current block and each block after it
+
+    commit(x):
+        if x.e - x.a >= 32 and block c holds fewer than 256 sequences:
+            append (x.a - E, x.e - x.a, x.o) to the sequences of block c
+            E = x.e
+
+    finish_block(c):
+        if H is not none:
+            commit((H.a, min(H.e, B1(c)), H.o))
+            if H.e > B1(c):
+                H = (B1(c), H.e, H.o)
+            else:
+                H = none
+        write block c: its sequences, then the literals from E to B1(c)
+        E = B1(c)
+
+When two successive matches overlap, the longer one is kept, and the earlier
+one on a tie. A match that reaches the end of its block goes on into the next
+block at the same offset, and its continuation becomes that block's first
+sequence with a literal length of 0. The continuation is not extended
+backward again, and X is not changed when it is formed.
+
+Every part of a match that is written as a sequence is at least 32 bytes
+long, in each block that it covers. A part shorter than 32 bytes is left as
+literals, and E is not advanced for it. A block holds at most 256 sequences,
+and a commit beyond that is dropped, so its bytes stay literals.
+
+The block's literals are the bytes not covered by its sequences, in order.
+
+5.7 Repeat offsets and codes
+----------------------------
+
+Offsets are coded with the three repeat offsets of the Zstandard format
+(RFC 8878, Zstandard Compression and the application/zstd Media Type,
+section 3.1.1.5). The repeat offsets are set to 1, 4 and 8 at the start of
+each frame and carry across blocks, and a block without sequences leaves them
+unchanged. For each kept sequence in order the offset value ``offBase`` and the
+new repeat offsets ``rep`` are found as follows.
+
+::
+
+    if litLen > 0:
+        if o == rep[0]:      offBase = 1
+        else if o == rep[1]: offBase = 2, rep = [rep[1], rep[0], rep[2]]
+        else if o == rep[2]: offBase = 3, rep = [rep[2], rep[0], rep[1]]
+        else:                offBase = o + 3, rep = [o, rep[0], rep[1]]
+    else:
+        if o == rep[1]:              offBase = 1, rep = [rep[1], rep[0], rep[2]]
+        else if o == rep[2]:         offBase = 2, rep = [rep[2], rep[0], rep[1]]
+        else if o == rep[0] - 1:     offBase = 3, rep = [rep[0] - 1, rep[0], rep[1]]
+        else:                        offBase = o + 3, rep = [o, rep[0], rep[1]]
+
+With a literal length of 0 an offset equal to ``rep[0]`` has no repeat code and
+is coded as ``o + 3``. The literal length, match length and offset codes and
+their extra bits follow the tables of RFC 8878, section 3.1.1.3.2.1.1. The
+offset code is ``floor(log2(offBase))``, with ``offBase - 2^code`` as its extra
+bits.
+
+5.8 Determinism
+---------------
+
+The frame and the status reply depend only on the reference, the file and
+the commands. They do not depend on read latency, stalls on either stream,
+arbitration or the order in which engines finish, so the testbench compares
+the output stream with the model's byte for byte.
+
+This holds because the selection is a function of the data alone, and the
+hardware's shortcuts are chosen so that they never change its result:
+
+* The selector consumes the engines' results strictly in candidate order and
+  applies the algorithm of section 5.6 to them. A result that the algorithm
+  does not use is discarded.
+* Candidates at other offsets may be extended ahead on free engines. A
+  candidate whose offset equals that of a live extension and whose position
+  lies inside its span is dropped before any read, since it would only repeat
+  that match. A candidate at that offset ahead of the live extension is held
+  without reads and dropped when the extension passes it.
+* The scanner may skip every position below ``skip_pos``, which never exceeds
+  X. It restarts its hash at its new position q and takes no split point below
+  ``q + 63``. Because ``h(p)`` depends only on the 64 bytes ending at p, the split
+  points that it finds are those of the continuous hash.
+* The backward compare may stop at or below E, where the selector clips the
+  match anyway.
+* No probe is dropped on a bank conflict (section 5.4).
+
+An error response on a reference read is part of the data in this sense. The
+affected candidate is treated as a probe without a hit, as the interface
+specification, section 7, describes.
+
+5.9 Block ends and slot reuse
+-----------------------------
+
+The selector finishes a block as soon as every split point below its end has
+been probed, every candidate below its end has been resolved, and the held
+match has ended or passed the block end. It then hands the block to the
+encoder with its size and sequence count. The block's buffer slot is written
+again only after the frame writer has released it and the match side is done
+with its bytes. Its sequence memory is written again only after the encoder
+has freed it.
+
+6 Frame format
+==============
+
+The block writes frames of the Zstandard format, as defined in RFC 8878,
+Zstandard Compression and the application/zstd Media Type. The choices that
+the format leaves open are fixed as below.
+
+=======================  ===========  =========================================================
+Field                    Section      Choice
+=======================  ===========  =========================================================
+Magic number             3.1.1        bytes ``28 B5 2F FD``
+Frame header descriptor  3.1.1.1.1    ``0x00``, with no content size, checksum or dictionary ID
+Window descriptor        3.1.1.1.2    exponent ``windowLog - 10``, mantissa 0
+Blocks                   3.1.1.2      one for each 16 KiB block of the file
+Block type               3.1.1.2      raw without sequences, compressed otherwise
+Literals section         3.1.1.3.1    raw literals only
+Sequence table modes     3.1.1.3.2.1  RLE for a single code, FSE-compressed otherwise
+FSE accuracy log         4.1.1        6 for all three tables
+Prefix                   5            the reference, as raw content
+=======================  ===========  =========================================================
+
+The window covers the reference and the file, so
+``windowLog = max(10, ceil(log2(L + N)))``, and 10 when ``L + N`` is at most 1.
+Since ``L + N`` is at most 66 MiB, the window is at most 128 MiB.
+
+Each block header is three bytes, little-endian, with ``Last_Block`` in bit 0,
+``Block_Type`` in bits 2:1 and ``Block_Size`` in bits 23:3. The last block of
+the file has ``Last_Block`` set. A file of 0 bytes gives one raw block of
+size 0 marked last, which is the bytes ``01 00 00``. A block without sequences
+is written as a raw block of its bytes.
+
+A block with at least one sequence is written as a compressed block, which is
+always smaller than the raw block. Each sequence saves at least 32 bytes and
+costs at most 9 bytes of bitstream and 3 bytes of table description, and the
+fixed overhead is below 14 bytes. The compressed block holds the parts below.
+
+1. A literals section of type ``Raw_Literals_Block``. Its header is one byte for
+   fewer than 32 literals, two bytes for fewer than 4,096, and three bytes
+   otherwise (section 3.1.1.3.1.1).
+2. A sequences section header with the sequence count and the modes byte
+   ``(LL mode << 6) | (OF mode << 4) | (ML mode << 2)`` (section 3.1.1.3.2.1).
+   Each mode is RLE (1) when exactly one code occurs in the block for that
+   field, and FSE-compressed (2) otherwise. The table of each field follows
+   in the order literal length, offset, match length, either as one byte with
+   the code or as an FSE table description (section 4.1.1).
+3. The sequences bitstream (sections 3.1.1.3.2 and 4.1).
+
+The normalized count of a code s with a count ``c[s] > 0`` is
+``1 + floor(c[s] R / n)``, with n the sequence count, k the number of codes
+that occur and ``R = 64 - k``. The counts then sum to less than 64, and the
+difference is added to the code with the largest count, the lowest code on a
+tie. Codes that do not occur have a count of 0. Every count that occurs is
+at least 1, because k is at most 36, so no count of -1 is used. The table
+description encodes these counts as section 4.1.1 defines. The symbols are
+spread with a step of 43 over the 64 states, and the encoding tables follow
+from the spread.
+
+The bitstream is written in the order that the decoder reads backward. The
+last sequence initializes the three states and adds its literal length, match
+length and offset extra bits. Each earlier sequence, from the last but one to
+the first, encodes the offset, match length and literal length symbols and
+then adds its literal length, match length and offset extra bits. The match
+length, offset and literal length states are flushed at the end, and the
+stream is closed with a 1 bit and zero padding to a byte. An RLE table adds no
+state bits. Because the block header comes before its payload, the sequence
+encoder first runs over the stored sequences in reverse to size the
+bitstream, and then runs again to write it.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle of 1.6 to 1 along east-west at 62% utilization,
+with cells and macros counted over the core. The figures below are estimates
+and are fixed at RTL freeze from the measured area.
+
+=================================  ==============================
+Item                               Area or size
+=================================  ==============================
+Standard cells, 80,000             about 10,000 um2 (estimate)
+16 ``fakeram_256x128``             16 x 16.72 x 84 = 22,472 um2
+2 ``fakeram_256x64``               2 x 16.72 x 42 = 1,404 um2
+Cells and macros                   33,876 um2
+Core at 62% utilization            54,640 um2
+Core at 1.6 to 1                   296 um by 185 um
+=================================  ==============================
+
+7.2 Macros and strips
+---------------------
+
+The macros are 16.72 um wide and 84 um tall, the sequence memories 42 um
+tall. Their pins lie on the west edge on M4, and their obstructions cover M1
+to M4 only, so M5 to M7 pass over them. The macros stand in columns two
+macros high against the south edge of the core, which leaves a band of about
+17 um along the north edge for the logic under the reference port. The
+columns stand in mirrored pairs, back to back, so that the pin edge of every
+macro faces a logic channel or strip.
+
+The core is divided from west to east into the strips below.
+
+======================  =======  =======================================================================
+Region                  Width    Contents
+======================  =======  =======================================================================
+Input strip             24 um    input port, control, pins of the first block bank pair
+Block bank group        82 um    block slot 0 in the south tier, slot 1 in the north tier, 15 um channel
+Core strip              64 um    scanner lanes, extend engines, reference fetch, crossing and fabric port
+Table bank group        82 um    table banks 0 to 3 south, 4 to 7 north, 15 um channel
+Output strip            44 um    sequence memories, selector, FSE builder, sequence encoder, frame writer
+======================  =======  =======================================================================
+
+A bank group holds four columns in two pairs, 4 x 16.72 + 15 = 82 um. The
+scanner lies between the block buffer that feeds it and the table that it
+probes. The extend engines lie beside both and under the reference port, and
+the clock crossing and fabric port stand at the north end of the core strip.
+The tag compare and address register of each table bank lie at its pins. The
+two sequence memories form one column in the output strip.
+
+7.3 Pins
+--------
+
+The ports are grouped by interface, each group on one edge, as below.
+
+==========================================  =========  =======
+Ports                                       Edge       Layer
+==========================================  =========  =======
+``s_axis_*``                                west       M4
+``m_axis_*``                                east       M4
+``m_axi_*``, ``clk_fab``, ``rst_fab_n``     north      M5
+``clk_core`` (middle), ``rst_core_n``       south      M5
+``scan_en``, ``scan_in``, ``scan_out``      south      M5
+==========================================  =========  =======
+
+No pin lies on M6 or M7, whose reserved tracks belong to the chip.
+
+8 Clock tree
+============
+
+The ``clk_core`` pin stands at the middle of the south edge, under the core
+strip. The trunk runs north on M5 to the boundary between the two macro
+tiers, then east and west on M6 with buffers in each strip and channel, and
+down each strip on M5. Trunk nets are the clock nets from the port to the
+inputs of the last buffer level, and they use M5 and M6 only, off the
+reserved tracks. Leaf nets to registers, clock gates and macros may use any
+signal layer. The SRAM clock pins hang on the register tree.
+
+The targets of the ``clk_core`` tree at the slow corner are listed below.
+
+=====================  ========
+Figure                 Limit
+=====================  ========
+Insertion delay        380 ps
+Skew                   60 ps
+=====================  ========
+
+The insertion limit matches the neighbouring engines of the chip. It is tight
+because the trunks are confined to M5 and M6, a quarter of the M6 tracks
+belong to the chip, and the flops are spread among 18 macros. The
+``clk_fab`` tree serves only the north band, from its pin on the north edge,
+and keeps to the same trunk layers.
+
+9 Power grid
+============
+
+Signals use M1 to M7, and power uses M8 and M9. The grid has M1 and M2 rails
+along the standard-cell rows and straps on M8 and M9, joined by via stacks.
+The macros' M4 supply pins are reached by stacks from M8. The block's supply
+pins are its M9 straps.
+
+The rails lie 0.27 um apart and the reserved M6 tracks 0.256 um apart, every
+fourth track of the 0.064 um pitch. A straight stack from a rail would
+therefore land on a reserved track on about a quarter of the rails. Each
+stack jogs on M5 to the nearest free M6 track and stands on a free M7 track.
+
+The static drop is at most 3% of the supply on each rail, with the SRAM
+powers of section 4.4 and the cell power from the workload run. The block is
+flat, so it takes the whole limit.
+
+10 Manufacturability rules
+==========================
+
+The DFM review of the product sets three rules. They are applied by script to
+the installed kit at build time and measured on the final layout by the
+project's own scripts.
+
+====================  ===========================================================
+Rule                  Requirement
+====================  ===========================================================
+Clock trunk layers    trunk nets, root to the last buffer level, on M5 and M6 only
+Pin-access padding    one site on each side of scan flops, clock gates and cells
+                      with five or more signal pins
+Reserved tracks       every fourth M6 and M7 track kept free of the block's wires,
+                      vias, pins and straps, for the chip's feedthrough routes
+====================  ===========================================================
+
+SLVT cells are at most 35% of the cells.
+
+11 Targets
+==========
+
+The targets of the block are collected below. Each is checked by sign-off or
+by one of the project's scripts, as the verification plan describes.
+
+=======================================  ==========================================
+Target                                   Limit
+=======================================  ==========================================
+``clk_core``                             1.4 GHz, setup uncertainty 20 ps, hold 8 ps
+``clk_fab``                              1.0 GHz, asynchronous
+Scan shift                               200 MHz
+``clk_core`` insertion delay             at most 380 ps
+``clk_core`` skew                        at most 60 ps
+Input stream budget                      285 ps, west edge
+Output stream budget                     320 ps, east edge
+Reference port budget                    500 ps each way, north edge
+Outline                                  rectangle, 1.6 to 1 along east-west
+Utilization                              62%
+Signal layers                            M1 to M7
+Power layers                             M8 and M9
+SLVT share                               at most 35% of cells
+Static IR drop                           3% per rail
+Padding                                  on every listed instance
+Trunk wire                               on M5 and M6 only
+Reserved tracks                          no block shape on one
+Unmatched block                          at most 2,100 cycles
+=======================================  ==========================================
+
+The port budgets are the delay outside the block at each port, counted from
+the mean clock arrival at the port registers.
