@@ -1,7 +1,14 @@
+rtl/qzpe_gear_pkg.sv
 rtl/qzpe_sync.sv
 rtl/qzpe_reset_sync.sv
 rtl/qzpe_clock_gate.sv
 rtl/qzpe_sram_256x128.sv
 rtl/qzpe_sram_256x64.sv
+rtl/qzpe_async_fifo.sv
+rtl/qzpe_fab_port.sv
+rtl/qzpe_ref_fetch.sv
+rtl/qzpe_in_port.sv
+rtl/qzpe_ctrl.sv
 rtl/qzpe_block_buf.sv
+rtl/qzpe_out_port.sv
 rtl/qzpe.sv

@@ -53,6 +53,7 @@ module qzpe #(
   logic fab_rst_by_core;
   logic fab_rst;
   logic core_rst;
+  logic fab_side_rst;
 
   qzpe_reset_sync u_core_rst_core (
     .clk       (clk_core),
@@ -78,15 +79,56 @@ module qzpe #(
     .rst       (fab_rst)
   );
 
-  assign core_rst = core_rst_by_core | core_rst_by_fab;
+  // Either reset clears the core domain, while in the fabric domain the
+  // core reset reaches only the clock-crossing halves and the flush state
+  assign core_rst     = core_rst_by_core | core_rst_by_fab;
+  assign fab_side_rst = fab_rst | fab_rst_by_core;
 
   // Scan chains are stitched in the layout flow
   assign scan_out = '0;
 
   // ----------------------------------------------------------------------
-  // Block buffer
+  // Unit signals
   // ----------------------------------------------------------------------
 
+  // commands
+  logic                      cmd_valid;
+  logic [7:0]                cmd_opcode;
+  logic [7:0]                cmd_tag;
+  logic [47:0]               cmd_base;
+  logic [31:0]               cmd_len;
+  logic                      cmd_ready;
+  logic                      cmd_load_start;
+  logic                      cmd_encode_start;
+  logic [47:0]               ref_base;
+  logic [21:0]               ref_len;
+  logic [21:0]               loaded_len;
+  logic [26:0]               file_len;
+
+  // file data
+  logic                      data_expect;
+  logic [26:0]               data_len;
+  logic                      data_end;
+  logic [26:0]               data_count;
+  logic [2:0]                data_code;
+  logic [26:0]               wr_pos;
+  logic                      wr_end;
+  logic [1:0]                slot_release;
+  logic [1:0]                slot_scan_done;
+
+  // completion and status
+  logic                      load_done;
+  logic [31:0]               load_entries;
+  logic                      frame_done;
+  logic [31:0]               frame_bytes;
+  logic [31:0]               frame_seqs;
+  logic                      reads_idle;
+  logic [15:0]               read_errors;
+  logic                      stat_valid;
+  logic [127:0]              stat_data;
+  logic                      stat_ready;
+
+  // block buffer ports
   logic                      buf_wr_valid;
   logic [10:0]               buf_wr_addr;
   logic [255:0]              buf_wr_data;
@@ -106,6 +148,114 @@ module qzpe #(
   logic                      buf_scan_gnt;
   logic [127:0]              buf_scan_rdata;
   logic                      buf_scan_rvalid;
+
+  // reference load stream
+  logic                      ld_valid;
+  logic [255:0]              ld_data;
+  logic [5:0]                ld_count;
+  logic                      ld_last;
+  logic                      ld_ready;
+
+  // engine reference reads
+  logic [ENGINES-1:0]        rq_valid;
+  logic [ENGINES-1:0][20:0]  rq_off;
+  logic [ENGINES-1:0][4:0]   rq_beats;
+  logic [ENGINES-1:0]        rq_ready;
+  logic [ENGINES-1:0]        rd_valid;
+  logic [255:0]              rd_data;
+  logic                      rd_err;
+  logic [ENGINES-1:0]        rd_ready;
+
+  // frame beats
+  logic                      frm_valid;
+  logic [127:0]              frm_data;
+  logic [15:0]               frm_keep;
+  logic                      frm_last;
+  logic                      frm_ready;
+
+  // clock crossing
+  logic                      areq_valid;
+  logic [46:0]               areq_data;
+  logic                      areq_ready;
+  logic                      fab_areq_valid;
+  logic [46:0]               fab_areq_data;
+  logic                      fab_areq_ready;
+  logic                      resp_valid;
+  logic [258:0]              resp_data;
+  logic                      resp_ready;
+  logic                      fab_resp_valid;
+  logic [258:0]              fab_resp_data;
+  logic [3:0]                fab_resp_free;
+
+  // ----------------------------------------------------------------------
+  // Input port and control
+  // ----------------------------------------------------------------------
+
+  qzpe_in_port u_in_port (
+    .clk            (clk_core),
+    .rst            (core_rst),
+    .scan_en        (scan_en),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .cmd_valid      (cmd_valid),
+    .cmd_opcode     (cmd_opcode),
+    .cmd_tag        (cmd_tag),
+    .cmd_base       (cmd_base),
+    .cmd_len        (cmd_len),
+    .cmd_ready      (cmd_ready),
+    .data_expect    (data_expect),
+    .data_len       (data_len),
+    .data_end       (data_end),
+    .data_count     (data_count),
+    .data_code      (data_code),
+    .wr_valid       (buf_wr_valid),
+    .wr_addr        (buf_wr_addr),
+    .wr_data        (buf_wr_data),
+    .wr_ready       (buf_wr_ready),
+    .wr_pos         (wr_pos),
+    .wr_end         (wr_end),
+    .slot_release   (slot_release),
+    .slot_scan_done (slot_scan_done)
+  );
+
+  qzpe_ctrl u_ctrl (
+    .clk              (clk_core),
+    .rst              (core_rst),
+    .cmd_valid        (cmd_valid),
+    .cmd_opcode       (cmd_opcode),
+    .cmd_tag          (cmd_tag),
+    .cmd_base         (cmd_base),
+    .cmd_len          (cmd_len),
+    .cmd_ready        (cmd_ready),
+    .data_expect      (data_expect),
+    .data_len         (data_len),
+    .data_end         (data_end),
+    .data_code        (data_code),
+    .cmd_load_start   (cmd_load_start),
+    .cmd_encode_start (cmd_encode_start),
+    .ref_base         (ref_base),
+    .ref_len          (ref_len),
+    .loaded_len       (loaded_len),
+    .file_len         (file_len),
+    .load_done        (load_done),
+    .load_entries     (load_entries),
+    .frame_done       (frame_done),
+    .frame_bytes      (frame_bytes),
+    .frame_seqs       (frame_seqs),
+    .reads_idle       (reads_idle),
+    .read_errors      (read_errors),
+    .stat_valid       (stat_valid),
+    .stat_data        (stat_data),
+    .stat_ready       (stat_ready)
+  );
+
+  // ----------------------------------------------------------------------
+  // Block buffer
+  // ----------------------------------------------------------------------
 
   qzpe_block_buf #(
     .ENGINES (ENGINES)
@@ -134,30 +284,155 @@ module qzpe #(
     .scan_rvalid (buf_scan_rvalid)
   );
 
-  // Ports whose units are not wired yet
-  assign buf_wr_valid  = 1'b0;
-  assign buf_wr_addr   = '0;
-  assign buf_wr_data   = '0;
-  assign buf_lit_req   = 1'b0;
-  assign buf_lit_addr  = '0;
-  assign buf_ext_req   = '0;
-  assign buf_ext_addr  = '0;
-  assign buf_scan_req  = 1'b0;
-  assign buf_scan_addr = '0;
+  // ----------------------------------------------------------------------
+  // Reference fetch, clock crossing and fabric port
+  // ----------------------------------------------------------------------
 
-  assign s_axis_tready = 1'b0;
-  assign m_axis_tdata  = '0;
-  assign m_axis_tkeep  = '0;
-  assign m_axis_tlast  = 1'b0;
-  assign m_axis_tuser  = '0;
-  assign m_axis_tvalid = 1'b0;
-  assign m_axi_araddr  = '0;
-  assign m_axi_arlen   = '0;
-  assign m_axi_arsize  = 3'd5;
-  assign m_axi_arburst = 2'b01;
-  assign m_axi_arcache = 4'b0011;
-  assign m_axi_arprot  = 3'b000;
-  assign m_axi_arvalid = 1'b0;
-  assign m_axi_rready  = 1'b0;
+  qzpe_ref_fetch #(
+    .ENGINES (ENGINES)
+  ) u_ref_fetch (
+    .clk              (clk_core),
+    .rst              (core_rst),
+    .scan_en          (scan_en),
+    .cmd_load_start   (cmd_load_start),
+    .cmd_encode_start (cmd_encode_start),
+    .ref_base         (ref_base),
+    .ref_len          (ref_len),
+    .ld_valid         (ld_valid),
+    .ld_data          (ld_data),
+    .ld_count         (ld_count),
+    .ld_last          (ld_last),
+    .ld_ready         (ld_ready),
+    .rq_valid         (rq_valid),
+    .rq_off           (rq_off),
+    .rq_beats         (rq_beats),
+    .rq_ready         (rq_ready),
+    .rd_valid         (rd_valid),
+    .rd_data          (rd_data),
+    .rd_err           (rd_err),
+    .rd_ready         (rd_ready),
+    .reads_idle       (reads_idle),
+    .read_errors      (read_errors),
+    .areq_valid       (areq_valid),
+    .areq_data        (areq_data),
+    .areq_ready       (areq_ready),
+    .resp_valid       (resp_valid),
+    .resp_data        (resp_data),
+    .resp_ready       (resp_ready)
+  );
+
+  qzpe_async_fifo #(
+    .WIDTH (47),
+    .DEPTH (4)
+  ) u_addr_fifo (
+    .wr_clk   (clk_core),
+    .wr_rst   (core_rst),
+    .wr_valid (areq_valid),
+    .wr_data  (areq_data),
+    .wr_ready (areq_ready),
+    .wr_free  (),
+    .rd_clk   (clk_fab),
+    .rd_rst   (fab_side_rst),
+    .rd_valid (fab_areq_valid),
+    .rd_data  (fab_areq_data),
+    .rd_ready (fab_areq_ready),
+    .scan_en  (scan_en)
+  );
+
+  qzpe_async_fifo #(
+    .WIDTH (259),
+    .DEPTH (8)
+  ) u_data_fifo (
+    .wr_clk   (clk_fab),
+    .wr_rst   (fab_side_rst),
+    .wr_valid (fab_resp_valid),
+    .wr_data  (fab_resp_data),
+    .wr_ready (),
+    .wr_free  (fab_resp_free),
+    .rd_clk   (clk_core),
+    .rd_rst   (core_rst),
+    .rd_valid (resp_valid),
+    .rd_data  (resp_data),
+    .rd_ready (resp_ready),
+    .scan_en  (scan_en)
+  );
+
+  qzpe_fab_port #(
+    .FREE_W (4)
+  ) u_fab_port (
+    .clk           (clk_fab),
+    .rst           (fab_rst),
+    .core_rst      (fab_rst_by_core),
+    .req_valid     (fab_areq_valid),
+    .req_data      (fab_areq_data),
+    .req_ready     (fab_areq_ready),
+    .resp_valid    (fab_resp_valid),
+    .resp_data     (fab_resp_data),
+    .resp_free     (fab_resp_free),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_arcache (m_axi_arcache),
+    .m_axi_arprot  (m_axi_arprot),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready)
+  );
+
+  // ----------------------------------------------------------------------
+  // Output port
+  // ----------------------------------------------------------------------
+
+  qzpe_out_port u_out_port (
+    .clk           (clk_core),
+    .rst           (core_rst),
+    .scan_en       (scan_en),
+    .frm_valid     (frm_valid),
+    .frm_data      (frm_data),
+    .frm_keep      (frm_keep),
+    .frm_last      (frm_last),
+    .frm_ready     (frm_ready),
+    .stat_valid    (stat_valid),
+    .stat_data     (stat_data),
+    .stat_ready    (stat_ready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready)
+  );
+
+  // ----------------------------------------------------------------------
+  // Units not wired yet
+  // ----------------------------------------------------------------------
+
+  assign slot_release   = '0;
+  assign slot_scan_done = '0;
+  assign load_done      = 1'b0;
+  assign load_entries   = '0;
+  assign frame_done     = 1'b0;
+  assign frame_bytes    = '0;
+  assign frame_seqs     = '0;
+  assign buf_lit_req    = 1'b0;
+  assign buf_lit_addr   = '0;
+  assign buf_ext_req    = '0;
+  assign buf_ext_addr   = '0;
+  assign buf_scan_req   = 1'b0;
+  assign buf_scan_addr  = '0;
+  assign ld_ready       = 1'b0;
+  assign rq_valid       = '0;
+  assign rq_off         = '0;
+  assign rq_beats       = '0;
+  assign rd_ready       = '0;
+  assign frm_valid      = 1'b0;
+  assign frm_data       = '0;
+  assign frm_keep       = '0;
+  assign frm_last       = 1'b0;
 
 endmodule

@@ -1,0 +1,321 @@
+// ----------------------------------------------------------------------
+// qzpe_in_port.sv : input stream skid buffer, command decode, data writer
+// ----------------------------------------------------------------------
+
+module qzpe_in_port (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  // input stream
+  input  logic [255:0] s_axis_tdata,
+  input  logic [31:0]  s_axis_tkeep,
+  input  logic         s_axis_tlast,
+  input  logic [0:0]   s_axis_tuser,
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+
+  // commands to control
+  output logic         cmd_valid,
+  output logic [7:0]   cmd_opcode,
+  output logic [7:0]   cmd_tag,
+  output logic [47:0]  cmd_base,
+  output logic [31:0]  cmd_len,
+  input  logic         cmd_ready,
+
+  // file data handshake with control
+  input  logic         data_expect,
+  input  logic [26:0]  data_len,
+  output logic         data_end,
+  output logic [26:0]  data_count,
+  output logic [2:0]   data_code,
+
+  // block buffer writer
+  output logic         wr_valid,
+  output logic [10:0]  wr_addr,
+  output logic [255:0] wr_data,
+  input  logic         wr_ready,
+  output logic [26:0]  wr_pos,
+  output logic         wr_end,
+
+  // slot reuse
+  input  logic [1:0]   slot_release,
+  input  logic [1:0]   slot_scan_done
+);
+
+  localparam logic [2:0] CODE_OK    = 3'd0;
+  localparam logic [2:0] CODE_SHORT = 3'd4;
+  localparam logic [2:0] CODE_LONG  = 3'd5;
+
+  // ----------------------------------------------------------------------
+  // Skid buffer
+  // ----------------------------------------------------------------------
+
+  // Byte count of a beat, formed before the first register: every beat but
+  // the last carries 32 bytes whatever its keep bits say
+  logic [5:0] in_keep_count;
+  logic [5:0] in_bytes;
+
+  always_comb begin
+    in_keep_count = '0;
+    for (int i = 0; i < 32; i++) begin
+      in_keep_count = in_keep_count + 6'(s_axis_tkeep[i]);
+    end
+  end
+
+  assign in_bytes = s_axis_tlast ? in_keep_count : 6'd32;
+
+  logic         ready_reg;
+  logic         accept;
+  logic         pop;
+  logic         head_valid;
+  logic [255:0] head_data;
+  logic [5:0]   head_bytes;
+  logic         head_last;
+  logic         head_cmd;
+  logic         skid_valid;
+  logic [255:0] skid_data;
+  logic [5:0]   skid_bytes;
+  logic         skid_last;
+  logic         skid_cmd;
+  logic         load_head;
+  logic         load_skid;
+  logic         head_clk;
+  logic         skid_clk;
+
+  assign s_axis_tready = ready_reg;
+  assign accept        = s_axis_tvalid && ready_reg;
+  assign load_head     = (accept && (!head_valid || pop)) || (skid_valid && pop);
+  assign load_skid     = accept && head_valid && !pop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready_reg  <= 1'b0;
+    end else begin
+      if (load_head) begin
+        head_valid <= 1'b1;
+      end else if (pop) begin
+        head_valid <= 1'b0;
+      end
+      if (load_skid) begin
+        skid_valid <= 1'b1;
+        ready_reg  <= 1'b0;
+      end else if (pop) begin
+        skid_valid <= 1'b0;
+        ready_reg  <= 1'b1;
+      end else begin
+        ready_reg  <= !skid_valid;
+      end
+    end
+  end
+
+  // skid and head registers clock only when loaded
+  qzpe_clock_gate u_head_gate (
+    .clk     (clk),
+    .en      (load_head | rst),
+    .test_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  qzpe_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (load_skid | rst),
+    .test_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data  <= s_axis_tdata;
+    skid_bytes <= in_bytes;
+    skid_last  <= s_axis_tlast;
+    skid_cmd   <= s_axis_tuser[0];
+  end
+
+  always_ff @(posedge head_clk) begin
+    if (skid_valid) begin
+      head_data  <= skid_data;
+      head_bytes <= skid_bytes;
+      head_last  <= skid_last;
+      head_cmd   <= skid_cmd;
+    end else begin
+      head_data  <= s_axis_tdata;
+      head_bytes <= in_bytes;
+      head_last  <= s_axis_tlast;
+      head_cmd   <= s_axis_tuser[0];
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Packet state
+  // ----------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    IDLE,
+    CMD_DRAIN,
+    CMD_WAIT,
+    DATA,
+    DRAIN,
+    END_WAIT
+  } state_t;
+
+  state_t      state;
+  logic [26:0] count;
+  logic [26:0] remaining;
+  logic [1:0]  slot_written;
+  logic [1:0]  slot_released;
+  logic [1:0]  slot_scanned;
+  logic        slot;
+  logic        block_start;
+  logic        slot_free;
+  logic        reach;
+  logic [5:0]  take;
+  logic        data_beat;
+  logic        data_take;
+
+  assign slot        = count[14];
+  assign block_start = (count[13:0] == 14'd0);
+  assign slot_free   = !slot_written[slot] || (slot_released[slot] && slot_scanned[slot]);
+  assign reach       = (remaining[26:6] == 21'd0) && (remaining[5:0] <= head_bytes);
+  assign take        = reach ? remaining[5:0] : head_bytes;
+
+  // a data beat that opens a block waits for its slot
+  assign data_beat = (state == DATA) && head_valid && !head_cmd;
+  assign data_take = data_beat && wr_ready && (!block_start || slot_free || head_bytes == 6'd0);
+
+  always_comb begin
+    pop = 1'b0;
+    case (state)
+      IDLE      : pop = head_valid && (!head_cmd || cmd_ready);
+      CMD_DRAIN : pop = head_valid;
+      DATA      : pop = data_take;
+      DRAIN     : pop = head_valid;
+      default   : pop = 1'b0;
+    endcase
+  end
+
+  // command fields straight from the head register
+  assign cmd_valid  = (state == IDLE) && head_valid && head_cmd;
+  assign cmd_opcode = head_data[7:0];
+  assign cmd_tag    = head_data[15:8];
+  assign cmd_base   = head_data[111:64];
+  assign cmd_len    = head_data[159:128];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state      <= IDLE;
+      count      <= '0;
+      remaining  <= '0;
+      wr_pos     <= '0;
+      wr_end     <= 1'b0;
+      data_end   <= 1'b0;
+      data_count <= '0;
+      data_code  <= CODE_OK;
+    end else begin
+      data_end <= 1'b0;
+      case (state)
+        IDLE : begin
+          if (pop && head_cmd) begin
+            state <= head_last ? CMD_WAIT : CMD_DRAIN;
+          end else if (pop && !head_last) begin
+            state <= DRAIN;
+          end
+        end
+
+        CMD_DRAIN : begin
+          if (pop && head_last) begin
+            state <= CMD_WAIT;
+          end
+        end
+
+        // control answers an accepted command within one cycle
+        CMD_WAIT : begin
+          if (data_expect) begin
+            state     <= DATA;
+            count     <= '0;
+            remaining <= data_len;
+            wr_pos    <= '0;
+            wr_end    <= 1'b0;
+          end else begin
+            state <= IDLE;
+          end
+        end
+
+        DATA : begin
+          if (head_valid && head_cmd) begin
+            state      <= END_WAIT;
+            wr_end     <= 1'b1;
+            data_end   <= 1'b1;
+            data_count <= count;
+            data_code  <= CODE_SHORT;
+          end else if (data_take) begin
+            count     <= count + 27'(take);
+            remaining <= remaining - 27'(take);
+            wr_pos    <= count + 27'(take);
+            if (reach || head_last) begin
+              wr_end     <= 1'b1;
+              data_end   <= 1'b1;
+              data_count <= count + 27'(take);
+              if (!reach) begin
+                data_code <= CODE_SHORT;
+              end else if (head_last && head_bytes == remaining[5:0]) begin
+                data_code <= CODE_OK;
+              end else begin
+                data_code <= CODE_LONG;
+              end
+              state <= head_last ? END_WAIT : DRAIN;
+            end
+          end
+        end
+
+        DRAIN : begin
+          if (pop && head_last) begin
+            state <= END_WAIT;
+          end
+        end
+
+        // control lowers data_expect two cycles after data_end
+        default : begin
+          if (!data_expect) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Block buffer writes and slot reuse
+  // ----------------------------------------------------------------------
+
+  assign wr_valid = data_take && (head_bytes != 6'd0);
+  assign wr_addr  = count[14:4];
+  assign wr_data  = head_data;
+
+  // A slot holds one block until the frame writer and the match side have
+  // both released it
+  always_ff @(posedge clk) begin
+    if (rst || (state == CMD_WAIT)) begin
+      slot_written  <= '0;
+      slot_released <= '0;
+      slot_scanned  <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (wr_valid && block_start && (slot == 1'(k))) begin
+          slot_written[k]  <= 1'b1;
+          slot_released[k] <= 1'b0;
+          slot_scanned[k]  <= 1'b0;
+        end else begin
+          if (slot_release[k]) begin
+            slot_released[k] <= 1'b1;
+          end
+          if (slot_scan_done[k]) begin
+            slot_scanned[k] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,292 @@
+// ----------------------------------------------------------------------
+// qzpe_ref_fetch.sv : reference read requests, bursts and data routing
+// ----------------------------------------------------------------------
+
+module qzpe_ref_fetch #(
+  parameter int ENGINES = 4
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+
+  // command
+  input  logic                     cmd_load_start,
+  input  logic                     cmd_encode_start,
+  input  logic [47:0]              ref_base,
+  input  logic [21:0]              ref_len,
+
+  // load stream to the scanner
+  output logic                     ld_valid,
+  output logic [255:0]             ld_data,
+  output logic [5:0]               ld_count,
+  output logic                     ld_last,
+  input  logic                     ld_ready,
+
+  // engine requests
+  input  logic [ENGINES-1:0]       rq_valid,
+  input  logic [ENGINES-1:0][20:0] rq_off,
+  input  logic [ENGINES-1:0][4:0]  rq_beats,
+  output logic [ENGINES-1:0]       rq_ready,
+
+  // engine data
+  output logic [ENGINES-1:0]       rd_valid,
+  output logic [255:0]             rd_data,
+  output logic                     rd_err,
+  input  logic [ENGINES-1:0]       rd_ready,
+
+  // completion
+  output logic                     reads_idle,
+  output logic [15:0]              read_errors,
+
+  // clock crossing
+  output logic                     areq_valid,
+  output logic [46:0]              areq_data,
+  input  logic                     areq_ready,
+  input  logic                     resp_valid,
+  input  logic [258:0]             resp_data,
+  output logic                     resp_ready
+);
+
+  localparam int OWNER_W      = $clog2(ENGINES + 1);
+  localparam int ENGINE_W     = (ENGINES > 1) ? $clog2(ENGINES) : 1;
+  localparam int OWNER_DEPTH  = 8;
+  localparam int OWNER_ADDR_W = $clog2(OWNER_DEPTH);
+
+  localparam logic [OWNER_W-1:0] OWNER_LOAD = OWNER_W'(ENGINES);
+
+  // ----------------------------------------------------------------------
+  // Loader sequence
+  // ----------------------------------------------------------------------
+
+  logic        load_issue;
+  logic [42:0] load_addr;
+  logic [16:0] load_left;
+  logic [16:0] load_recv_left;
+  logic [4:0]  load_tail;
+  logic        load_take;
+  logic [4:0]  load_chunk;
+
+  assign load_chunk = (load_left > 17'd16) ? 5'd16 : load_left[4:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_issue <= 1'b0;
+      load_addr  <= '0;
+      load_left  <= '0;
+      load_tail  <= '0;
+    end else if (cmd_load_start) begin
+      load_issue <= (ref_len != 22'd0);
+      load_addr  <= ref_base[47:5];
+      load_left  <= 17'((ref_len + 22'd31) >> 5);
+      load_tail  <= ref_len[4:0];
+    end else if (load_take) begin
+      load_addr  <= load_addr + 43'(load_chunk);
+      load_left  <= load_left - 17'(load_chunk);
+      load_issue <= (load_left != 17'(load_chunk));
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Request register and 4 KiB split
+  // ----------------------------------------------------------------------
+
+  logic [42:0]        cur_addr;
+  logic [4:0]         cur_beats;
+  logic [OWNER_W-1:0] cur_owner;
+  logic               cur_free;
+  logic [7:0]         to_page_end;
+  logic [4:0]         burst_beats;
+  logic               issue;
+  logic               owner_full;
+  logic [ENGINES-1:0] engine_pick;
+  logic [ENGINE_W-1:0] engine_last;
+  logic [ENGINE_W-1:0] engine_next;
+  logic               engine_any;
+
+  assign cur_free    = (cur_beats == 5'd0);
+  assign to_page_end = 8'd128 - {1'b0, cur_addr[6:0]};
+  assign burst_beats = ({3'd0, cur_beats} > to_page_end) ? to_page_end[4:0] : cur_beats;
+  assign issue       = !cur_free && areq_ready && !owner_full;
+  assign load_take   = cur_free && load_issue;
+
+  // engines in round robin, after the loader
+  always_comb begin
+    engine_pick = '0;
+    engine_next = engine_last;
+    engine_any  = 1'b0;
+    for (int offset = 1; offset <= ENGINES; offset++) begin
+      int candidate;
+      candidate = int'(engine_last) + offset;
+      if (candidate >= ENGINES) begin
+        candidate = candidate - ENGINES;
+      end
+      if (!engine_any && rq_valid[candidate]) begin
+        engine_any             = 1'b1;
+        engine_pick[candidate] = 1'b1;
+        engine_next            = ENGINE_W'(candidate);
+      end
+    end
+  end
+
+  assign rq_ready = (cur_free && !load_issue) ? engine_pick : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_addr    <= '0;
+      cur_beats   <= '0;
+      cur_owner   <= '0;
+      engine_last <= '0;
+    end else if (load_take) begin
+      cur_addr  <= load_addr;
+      cur_beats <= load_chunk;
+      cur_owner <= OWNER_LOAD;
+    end else if (cur_free && engine_any) begin
+      engine_last <= engine_next;
+      cur_beats   <= rq_beats[engine_next];
+      cur_owner   <= OWNER_W'(engine_next);
+      cur_addr    <= ref_base[47:5] + 43'(rq_off[engine_next][20:5]);
+    end else if (issue) begin
+      cur_addr  <= cur_addr + 43'(burst_beats);
+      cur_beats <= cur_beats - burst_beats;
+    end
+  end
+
+  assign areq_valid = !cur_free && !owner_full;
+  assign areq_data  = {cur_addr, 4'(burst_beats - 5'd1)};
+
+  // ----------------------------------------------------------------------
+  // Owners of bursts in flight, in issue order
+  // ----------------------------------------------------------------------
+
+  logic [OWNER_DEPTH-1:0][OWNER_W-1:0] owner_store;
+  logic [OWNER_ADDR_W:0]               owner_wr;
+  logic [OWNER_ADDR_W:0]               owner_rd;
+  logic                                owner_empty;
+  logic [OWNER_W-1:0]                  owner_head;
+  logic                                owner_pop;
+
+  assign owner_full  = (owner_wr - owner_rd) == (OWNER_ADDR_W + 1)'(OWNER_DEPTH);
+  assign owner_empty = (owner_wr == owner_rd);
+  assign owner_head  = owner_store[owner_rd[OWNER_ADDR_W-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owner_wr <= '0;
+      owner_rd <= '0;
+    end else begin
+      if (issue) begin
+        owner_wr <= owner_wr + (OWNER_ADDR_W + 1)'(1);
+      end
+      if (owner_pop) begin
+        owner_rd <= owner_rd + (OWNER_ADDR_W + 1)'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      owner_store[owner_wr[OWNER_ADDR_W-1:0]] <= cur_owner;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Read data register
+  // ----------------------------------------------------------------------
+
+  logic               out_valid;
+  logic [255:0]       out_data;
+  logic               out_err;
+  logic [OWNER_W-1:0] out_owner;
+  logic               out_load_last;
+  logic [5:0]         out_load_count;
+  logic               out_taken;
+  logic               out_load;
+  logic               out_clk;
+  logic               resp_err;
+  logic               resp_last;
+  logic               resp_load_last;
+
+  assign resp_err       = (resp_data[2:1] != 2'b00);
+  assign resp_last      = resp_data[0];
+  assign resp_load_last = (owner_head == OWNER_LOAD) && (load_recv_left == 17'd1);
+  assign out_taken      = out_valid && ((out_owner == OWNER_LOAD) ? ld_ready : rd_ready[out_owner[ENGINE_W-1:0]]);
+  assign resp_ready     = !out_valid || out_taken;
+  assign out_load       = resp_valid && resp_ready;
+  assign owner_pop      = out_load && resp_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid      <= 1'b0;
+      out_err        <= 1'b0;
+      out_owner      <= '0;
+      out_load_last  <= 1'b0;
+      out_load_count <= '0;
+      load_recv_left <= '0;
+    end else begin
+      if (cmd_load_start) begin
+        load_recv_left <= 17'((ref_len + 22'd31) >> 5);
+      end else if (out_load && owner_head == OWNER_LOAD) begin
+        load_recv_left <= load_recv_left - 17'd1;
+      end
+      if (out_load) begin
+        out_valid      <= 1'b1;
+        out_err        <= resp_err;
+        out_owner      <= owner_head;
+        out_load_last  <= resp_load_last;
+        out_load_count <= (resp_load_last && load_tail != 5'd0) ? {1'b0, load_tail} : 6'd32;
+      end else if (out_taken) begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+  qzpe_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_load | rst),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= resp_data[258:3];
+  end
+
+  assign ld_valid = out_valid && (out_owner == OWNER_LOAD);
+  assign ld_data  = out_data;
+  assign ld_count = out_load_count;
+  assign ld_last  = out_load_last;
+  assign rd_data  = out_data;
+  assign rd_err   = out_err;
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      rd_valid[e] = out_valid && (out_owner == OWNER_W'(e));
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Errors and completion
+  // ----------------------------------------------------------------------
+
+  // One error is counted for each burst with any failed beat
+  logic burst_err;
+
+  always_ff @(posedge clk) begin
+    if (rst || cmd_load_start || cmd_encode_start) begin
+      burst_err   <= 1'b0;
+      read_errors <= '0;
+    end else if (out_load) begin
+      if (resp_last) begin
+        burst_err <= 1'b0;
+        if ((burst_err || resp_err) && read_errors != 16'hFFFF) begin
+          read_errors <= read_errors + 16'd1;
+        end
+      end else if (resp_err) begin
+        burst_err <= 1'b1;
+      end
+    end
+  end
+
+  assign reads_idle = !load_issue && cur_free && owner_empty && !out_valid;
+
+endmodule
