@@ -149,17 +149,20 @@ Otherwise the data packet after the command carries the file. The frame is
 written while the data arrives, and the reply follows the frame. The ends of
 the data packet give the codes below.
 
-==========================================================  ============================  ======
-Data packet                                                 Frame covers                  Code
-==========================================================  ============================  ======
-``tlast`` on the beat that brings the count to n            n bytes                       OK
-``tlast`` before n bytes                                    the bytes received            SHORT
-n bytes reached before ``tlast``                            n bytes, the rest discarded   LONG
-A command beat arrives before the data packet ends          the bytes received, maybe 0   SHORT
-==========================================================  ============================  ======
+================================================  ============================  =======
+Data packet                                       Frame covers                  Code
+================================================  ============================  =======
+carries exactly n bytes                           n bytes                       ``OK``
+ends with ``tlast`` before n bytes                the bytes received            ``SHORT``
+carries more than n bytes                         n bytes, the rest discarded   ``LONG``
+a command packet comes in its place               no byte                       ``SHORT``
+================================================  ============================  =======
 
-In the last case the command beat is not taken until the ``ENCODE`` reply has
-been written, and it then runs as the next command. An ``ENCODE`` with
+The bytes past n are discarded up to and including the beat with ``tlast``.
+``tuser[0]`` must be equal on every beat of a packet.
+
+In the last case the command is not taken until the ``ENCODE`` reply has been
+written, and it then runs as the next command. An ``ENCODE`` with
 ``n = 0`` takes no data packet and writes a frame of one empty raw block marked
 last.
 
@@ -301,14 +304,18 @@ not used.
 During a ``LOAD`` an errored beat makes the reply ``READ_ERROR`` and leaves no
 reference loaded.
 
-During an ``ENCODE`` an extension treats a reference byte of an errored beat
-as a stop. The candidate is discarded, as if its probe had found no entry,
-when the forward compare stops on such a byte, or when the backward compare
-stops on such a byte at a file position at or above the pending literal start
-E. Bytes that the compare does not reach have no effect. The frame stays valid
-and the discarded candidates are counted in the reply. This makes the frame
-and the reply a function of the data and the position of the errored beats,
-independent of read timing.
+During an ``ENCODE`` the data of an errored beat is compared as usual, but a
+match may not rest on it. A candidate (s, r) with the backward length g and
+the forward length f of the specification, section 5.5, uses the reference
+bytes ``[r - (s - a), r + max(f, 1))``, where ``a = max(s - g, E)`` is the
+match start clipped to the pending literal start E. When one of these bytes
+lies in an errored beat, the candidate is discarded as if its probe had found
+no entry, and it is counted in the reply. The test comes before the test for
+the 32-byte minimum, so a short match on an errored beat is counted too. Bytes
+outside that range have no effect, whether they were read or not, so the frame
+and the reply depend only on the data and on the addresses of the errored
+beats. The frame stays valid, since every match that is kept rests on good
+data.
 
 A command ends only after every read that it issued has returned, including
 the reads of discarded candidates.

@@ -603,9 +603,10 @@ hardware's shortcuts are chosen so that they never change its result:
   match anyway.
 * No probe is dropped on a bank conflict (section 5.4).
 
-An error response on a reference read is part of the data in this sense. The
-affected candidate is treated as a probe without a hit, as the interface
-specification, section 7, describes.
+The positions of reference beats that return an error response count as
+data in this sense. A candidate whose match would rest on such a beat is
+treated as a probe without a hit, as the interface specification, section
+7.4, describes.
 
 5.9 Block ends and slot reuse
 -----------------------------
@@ -639,9 +640,10 @@ FSE accuracy log         4.1.1        6 for all three tables
 Prefix                   5            the reference, as raw content
 =======================  ===========  =========================================================
 
-The window covers the reference and the file, so
-``windowLog = max(10, ceil(log2(L + N)))``, and 10 when ``L + N`` is at most 1.
-Since ``L + N`` is at most 66 MiB, the window is at most 128 MiB.
+The window covers the reference and the announced file length n, so
+``windowLog = max(10, ceil(log2(L + n)))``, and 10 when ``L + n`` is at most 1. The
+header is written before the data arrives, so a short data packet does not
+change it. Since ``L + n`` is at most 66 MiB, the window is at most 128 MiB.
 
 Each block header is three bytes, little-endian, with ``Last_Block`` in bit 0,
 ``Block_Type`` in bits 2:1 and ``Block_Size`` in bits 23:3. The last block of
