@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------
+# qzpe_shift.sdc : scan shift mode constraints of qzpe
+# ----------------------------------------------------------------------
+
+set_units -time ps -capacitance fF
+
+# ======================================================================
+# Clocks
+# ======================================================================
+# Both clock ports carry the 200 MHz scan clock
+create_clock -name clk_core -period 5000 [get_ports clk_core]
+create_clock -name clk_fab  -period 5000 [get_ports clk_fab]
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ======================================================================
+# Variation
+# ======================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# ======================================================================
+# Mode
+# ======================================================================
+# Scan enable is high for the whole shift
+set_case_analysis 1 [get_ports scan_en]
+
+# ======================================================================
+# Port electrical
+# ======================================================================
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ======================================================================
+# clk_core : scan chains 0 to 15, south edge
+# ======================================================================
+set core_edge [at_mean_arrival clk_core]
+
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+
+set_input_delay  {*}$core_edge -max 1000 $core_scan_inputs
+set_input_delay  {*}$core_edge -min 0    $core_scan_inputs
+set_output_delay {*}$core_edge -max 1000 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0    $core_scan_outputs
+
+# ======================================================================
+# clk_core : stream ports, west and east edges
+# ======================================================================
+set stream_inputs  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tuser[*] s_axis_tvalid m_axis_tready}]
+set stream_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
+
+set_input_delay  {*}$core_edge -max 1000 $stream_inputs
+set_input_delay  {*}$core_edge -min 0    $stream_inputs
+set_output_delay {*}$core_edge -max 1000 $stream_outputs
+set_output_delay {*}$core_edge -min 0    $stream_outputs
+
+# ======================================================================
+# clk_fab : scan chains 16 and 17, south edge
+# ======================================================================
+set fab_edge [at_mean_arrival clk_fab]
+
+set fab_scan_inputs  [get_ports {scan_in[16] scan_in[17]}]
+set fab_scan_outputs [get_ports {scan_out[16] scan_out[17]}]
+
+set_input_delay  {*}$fab_edge -max 1000 $fab_scan_inputs
+set_input_delay  {*}$fab_edge -min 0    $fab_scan_inputs
+set_output_delay {*}$fab_edge -max 1000 $fab_scan_outputs
+set_output_delay {*}$fab_edge -min 0    $fab_scan_outputs
+
+# ======================================================================
+# clk_fab : reference port, north edge
+# ======================================================================
+set reference_inputs [get_ports {m_axi_arready m_axi_rdata[*] m_axi_rresp[*] m_axi_rlast m_axi_rvalid}]
+set reference_outputs [get_ports {m_axi_araddr[*] m_axi_arlen[*] m_axi_arsize[*] m_axi_arburst[*] m_axi_arcache[*] m_axi_arprot[*] m_axi_arvalid m_axi_rready}]
+
+set_input_delay  {*}$fab_edge -max 1000 $reference_inputs
+set_input_delay  {*}$fab_edge -min 0    $reference_inputs
+set_output_delay {*}$fab_edge -max 1000 $reference_outputs
+set_output_delay {*}$fab_edge -min 0    $reference_outputs
+
+# ======================================================================
+# Crossings
+# ======================================================================
+# Raw resets are asynchronous to the scan clock and reach only the first
+# stage of a reset synchronizer, as in functional mode
+set raw_resets [get_ports {rst_core_n rst_fab_n}]
+
+set_max_delay 714 -ignore_clock_latency -from $raw_resets
+set_false_path -hold -from $raw_resets

@@ -1,0 +1,130 @@
+# ----------------------------------------------------------------------
+# settings.mk : layout flow settings of qzpe, by stage
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Design and kit
+# ======================================================================
+export DESIGN_TOP    := qzpe
+export RTL_FILE_LIST := rtl/files.f
+export SDC_FUNC      := flow/constraints/qzpe_func.sdc
+export SDC_SHIFT     := flow/constraints/qzpe_shift.sdc
+
+export PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+export LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export RC_SCRIPT     := $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
+export GDS_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+VT_FLAVORS := R L SL
+VT_NAMES   := RVT LVT SLVT
+
+export CELL_LEFS := $(foreach flavor,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+export CELL_GDS  := $(foreach flavor,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+# Liberty by corner: slow SS 0.63 V 100 C, typical TT, fast FF
+cell_libs = $(foreach vt,$(VT_NAMES),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+export LIB_FILES_SLOW    := $(strip $(call cell_libs,SS))
+export LIB_FILES_TYPICAL := $(strip $(call cell_libs,TT))
+export LIB_FILES_FAST    := $(strip $(call cell_libs,FF))
+
+export MACRO_NAMES     := fakeram_256x128 fakeram_256x64
+export MACRO_LEFS      := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIB_FILES := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+# DFFHQx4 has no scan twin, SDF cells come in by the scan swap, and the
+# fractional drive cells are kept out as in the platform's own settings
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+export SIGNOFF_SDC_DIR := /opt/signoff
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+export CORE_UTILIZATION := 0.62
+export CORE_ASPECT      := 1.6
+export CORE_MARGIN      := 2.16
+export SITE_NAME        := asap7sc7p5t
+
+# Macro columns: pair channel and the shares of the logic strips
+export MACRO_CHANNEL    := 15.0
+export MACRO_HALO       := 1.08
+export STRIP_SHARES     := input 0.18 core 0.48 output 0.34
+
+export TAP_CELL         := TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE     := 25
+
+# ======================================================================
+# Pins
+# ======================================================================
+export PIN_LAYER_EAST_WEST   := M4
+export PIN_LAYER_NORTH_SOUTH := M5
+
+# ======================================================================
+# Power grid and reserved tracks
+# ======================================================================
+# Every fourth M6 and M7 track belongs to the chip's feedthrough routes
+export RESERVED_LAYERS       := M6 M7
+export RESERVED_EVERY        := 4
+export RESERVED_PHASE        := 0
+
+export RAIL_WIDTH            := 0.018
+export STACK_STRAP_PITCH     := 5.12
+export M7_STRAP_WIDTH        := 0.16
+export M8_STRAP_WIDTH        := 1.6
+export M8_STRAP_PITCH        := 12.0
+export M9_STRAP_WIDTH        := 1.6
+export M9_STRAP_PITCH        := 12.0
+
+# ======================================================================
+# Scan
+# ======================================================================
+export SCAN_CHAINS_CORE := 16
+export SCAN_CHAINS_FAB  := 2
+export SCAN_EN_BUFFER   := BUFx4_ASAP7_75t_R
+export PAD_SITES        := 1
+export PAD_PIN_COUNT    := 5
+
+# ======================================================================
+# Placement
+# ======================================================================
+export PLACE_DENSITY    := 0.70
+export SLVT_SHARE_MAX   := 0.35
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+export CTS_BUFFER       := BUFx12_ASAP7_75t_R
+export CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_R
+export CTS_MAX_SKEW     := 60
+export CTS_MAX_LATENCY  := 380
+export CTS_TRUNK_LAYERS := M5 M6
+
+# ======================================================================
+# Timing repair
+# ======================================================================
+export SETUP_MARGIN     := 0.0
+export HOLD_MARGIN      := 5
+
+# ======================================================================
+# Routing
+# ======================================================================
+export ROUTE_LAYER_MIN  := M1
+export ROUTE_LAYER_MAX  := M7
+export ROUTE_CLOCK_MIN  := M4
+export FILL_CELLS       := FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+
+# ======================================================================
+# Threads
+# ======================================================================
+export SYNTH_THREADS    := 2
+export LAYOUT_THREADS   := 8
