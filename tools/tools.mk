@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------
+# tools.mk : commands of the synthesis, layout and check tools
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Programs
+# ======================================================================
+SYNTH_TOOL  := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL    := poppy
+EQUIV_TOOL  := eqcheck
+IMAGE_TOOL  := openroad
+GDS_TOOL    := klayout
+SIGNOFF     := signoff
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+SYNTH_SCRIPT := tools/synth.tcl
+
+# The script reads its inputs from the environment
+define run_synthesis
+	DESIGN_TOP='$(DESIGN_TOP)' \
+	RTL_FILE_LIST='$(RTL_FILE_LIST)' \
+	SYNTH_SDC='$(SDC_FUNC)' \
+	SYNTH_NETLIST='$(1)' \
+	SYNTH_STAGES='$(2)' \
+	SYNTH_HINTS='$(3)' \
+	SYNTH_THREADS='$(SYNTH_THREADS)' \
+	LIB_FILES_SLOW='$(LIB_FILES_SLOW)' \
+	MACRO_LIB_FILES='$(MACRO_LIB_FILES)' \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	SIGNOFF_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
+	$(SYNTH_TOOL) --run-record $(4) $(SYNTH_SCRIPT)
+endef
+
+# ======================================================================
+# Layout
+# ======================================================================
+# One stage a session; the stage script and its settings come from flow/
+define run_layout_stage
+	FLOW_STAGE='$(1)' $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit -no_init flow/tcl/run_stage.tcl
+endef
+
+# ======================================================================
+# Equivalence
+# ======================================================================
+EQUIV_JOB_WRITER := tools/equiv_job.py
