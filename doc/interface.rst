@@ -227,8 +227,8 @@ The opcode field is ``0x81``, ``0x82`` or ``0x83`` for the three commands and
 ``0x80 | opcode`` for an unknown opcode. The frame count of ``STATUS`` counts the
 frames written since the last reset, in 32 bits. The errors field saturates at
 65,535. For ``LOAD`` it counts the bursts that returned at least one beat with
-an error response. For ``ENCODE`` it counts the candidates discarded because of
-an error response (section 7.4).
+an error response. For ``ENCODE`` it counts the matches that end on a byte of
+an errored beat (section 7.4).
 
 6.2 Result codes
 ----------------
@@ -249,7 +249,7 @@ Code  Name            Meaning and effect
 ====  ==============  ==============================================================================
 
 An ``ENCODE`` whose reads returned errors still replies ``OK``, ``SHORT`` or
-``LONG`` by its data packet. Its frame is valid and its errors field is not 0.
+``LONG`` by its data packet, and its frame is valid.
 
 7 Reference port
 ================
@@ -304,18 +304,20 @@ not used.
 During a ``LOAD`` an errored beat makes the reply ``READ_ERROR`` and leaves no
 reference loaded.
 
-During an ``ENCODE`` the data of an errored beat is compared as usual, but a
-match may not rest on it. A candidate (s, r) with the backward length g and
-the forward length f of the specification, section 5.5, uses the reference
-bytes ``[r - (s - a), r + max(f, 1))``, where ``a = max(s - g, E)`` is the
-match start clipped to the pending literal start E. When one of these bytes
-lies in an errored beat, the candidate is discarded as if its probe had found
-no entry, and it is counted in the reply. The test comes before the test for
-the 32-byte minimum, so a short match on an errored beat is counted too. Bytes
-outside that range have no effect, whether they were read or not, so the frame
+During an ``ENCODE`` the bytes of an errored beat compare as unequal, in both
+directions, so an extension stops at the first such byte that it reaches. The
+match is kept as cut there if it still has 32 bytes after clipping, and the
+frame stays valid because no kept match rests on an errored beat. A candidate
+is not dropped for an error, because a long match is held, and blocks are
+finished on it, while its forward compare still runs.
+
+The reply counts the candidates that the selection examines (not skipped, with
+a table hit) whose match ends on an errored byte. That is the case when the
+forward compare stops on such a byte, or when the backward compare stops on
+one at a file position at or above the pending literal start E. Bytes that no
+compare reaches have no effect, whether they were read or not, so the frame
 and the reply depend only on the data and on the addresses of the errored
-beats. The frame stays valid, since every match that is kept rests on good
-data.
+beats.
 
 A command ends only after every read that it issued has returned, including
 the reads of discarded candidates.

@@ -460,6 +460,8 @@ table hit. Its extension is defined as follows.
 * The backward length g is the largest k for which ``F[s-j] = R[r-j]``,
   ``s-j >= B0`` and ``r-j >= 0`` hold for every j from 1 to k, with B0 the start
   of the block of s.
+* A reference byte of a beat that returned an error response compares as
+  unequal in both directions (see the interface specification, section 7.4).
 * The raw match is ``[a, e) = [s-g, s+f)`` with the offset ``o = L + s - r``,
   which is constant along the match and is the Zstandard offset with the
   reference as prefix.
@@ -603,10 +605,9 @@ hardware's shortcuts are chosen so that they never change its result:
   match anyway.
 * No probe is dropped on a bank conflict (section 5.4).
 
-The positions of reference beats that return an error response count as
-data in this sense. A candidate whose match would rest on such a beat is
-treated as a probe without a hit, as the interface specification, section
-7.4, describes.
+The addresses of reference beats that return an error response count as
+data in this sense. Their bytes compare as unequal, so a match is cut where
+it would rest on one, whichever reads were issued.
 
 5.9 Block ends and slot reuse
 -----------------------------
