@@ -1,0 +1,147 @@
+// ----------------------------------------------------------------------
+// qzpe_gear_lane.sv : one byte lane of the rolling gear hash
+// ----------------------------------------------------------------------
+
+module qzpe_gear_lane
+  import qzpe_gear_pkg::*;
+#(
+  parameter int LANES = 8,
+  parameter int INDEX = 0
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic [7:0]             symbol,
+  output logic [63:0]            gear_q,
+
+  input  logic [LANES-1:0][63:0] gear_word,
+
+  input  logic [63:0]            hash_prev,
+  input  logic                   eligible,
+  output logic [63:0]            hash,
+  output logic                   split_q,
+  output logic [7:0]             bank_q,
+  output logic [7:0]             row_q,
+  output logic [10:0]            tag_q
+);
+
+  // ----------------------------------------------------------------------
+  // Reduction schedule of the partial sum
+  // ----------------------------------------------------------------------
+
+  localparam int TERMS = INDEX + 1;
+  localparam int SLOTS = (TERMS < 2) ? 2 : TERMS;
+
+  function automatic int reduced_count(input int count);
+    return 2 * (count / 3) + count % 3;
+  endfunction
+
+  function automatic int level_count(input int count);
+    int levels;
+    int remaining;
+    levels    = 0;
+    remaining = count;
+    while (remaining > 2) begin
+      remaining = reduced_count(remaining);
+      levels    = levels + 1;
+    end
+    return levels;
+  endfunction
+
+  function automatic int terms_at(input int level);
+    int remaining;
+    remaining = TERMS;
+    for (int step = 0; step < level; step++) begin
+      remaining = reduced_count(remaining);
+    end
+    return remaining;
+  endfunction
+
+  localparam int LEVELS = level_count(TERMS);
+
+  // ----------------------------------------------------------------------
+  // Cycle 1: table value
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    gear_q <= gear_value(symbol);
+  end
+
+  // ----------------------------------------------------------------------
+  // Cycle 2: partial sum of this lane and the lanes below, carry-save
+  // ----------------------------------------------------------------------
+
+  // Term k is the table value of lane k weighted by the shifts still to
+  // come up to this lane, so the partial sum is exact modulo 2^64.
+  logic [63:0] partial [LEVELS+1][SLOTS];
+  logic [63:0] partial_sum;
+  logic [63:0] partial_carry;
+  logic [63:0] sum_q;
+  logic [63:0] carry_q;
+
+  always_comb begin
+    for (int level = 0; level <= LEVELS; level++) begin
+      for (int term = 0; term < SLOTS; term++) begin
+        partial[level][term] = '0;
+      end
+    end
+
+    for (int term = 0; term < TERMS; term++) begin
+      partial[0][term] = gear_word[term] << (INDEX - term);
+    end
+
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int group = 0; group < terms_at(level) / 3; group++) begin
+        partial[level+1][2*group]   = partial[level][3*group] ^ partial[level][3*group+1] ^ partial[level][3*group+2];
+        partial[level+1][2*group+1] = ((partial[level][3*group] & partial[level][3*group+1])
+                                     | (partial[level][3*group] & partial[level][3*group+2])
+                                     | (partial[level][3*group+1] & partial[level][3*group+2])) << 1;
+      end
+      for (int rest = 0; rest < terms_at(level) % 3; rest++) begin
+        partial[level+1][2*(terms_at(level)/3)+rest] = partial[level][3*(terms_at(level)/3)+rest];
+      end
+    end
+
+    partial_sum   = partial[LEVELS][0];
+    partial_carry = partial[LEVELS][1];
+  end
+
+  always_ff @(posedge clk) begin
+    sum_q   <= partial_sum;
+    carry_q <= partial_carry;
+  end
+
+  // ----------------------------------------------------------------------
+  // Cycle 3: lane hash and split decision
+  // ----------------------------------------------------------------------
+
+  logic [63:0] history;
+  logic [63:0] merged_sum;
+  logic [63:0] merged_carry;
+  logic [10:0] raw_tag;
+  logic        split;
+
+  assign history      = hash_prev << (INDEX + 1);
+  assign merged_sum   = history ^ sum_q ^ carry_q;
+  assign merged_carry = ((history & sum_q) | (history & carry_q) | (sum_q & carry_q)) << 1;
+  assign hash         = merged_sum + merged_carry;
+
+  assign raw_tag = hash[44:34];
+  assign split   = eligible & (hash[63:56] == 8'h00);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      split_q <= 1'b0;
+    end else begin
+      split_q <= split;
+    end
+  end
+
+  // Tag 0 marks an empty entry, so a computed tag of 0 is stored as 1
+  always_ff @(posedge clk) begin
+    bank_q <= 8'h01 << hash[47:45];
+    row_q  <= hash[55:48];
+    tag_q  <= (raw_tag == 11'h000) ? 11'h001 : raw_tag;
+  end
+
+endmodule

@@ -1,0 +1,839 @@
+// ----------------------------------------------------------------------
+// qzpe_scanner.sv : gear hash scan, split points, probes, candidates
+// ----------------------------------------------------------------------
+
+module qzpe_scanner #(
+  parameter int LANES = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   cmd_load_start,
+  input  logic                   cmd_encode_start,
+  input  logic [21:0]            ref_len,
+  input  logic [21:0]            loaded_len,
+  input  logic [26:0]            file_len,
+  input  logic                   data_end,
+
+  input  logic [26:0]            wr_pos,
+  output logic                   scan_req,
+  output logic [10:0]            scan_addr,
+  input  logic                   scan_gnt,
+  input  logic [127:0]           scan_rdata,
+  input  logic                   scan_rvalid,
+
+  input  logic                   ld_valid,
+  input  logic [255:0]           ld_data,
+  input  logic [5:0]             ld_count,
+  input  logic                   ld_last,
+  output logic                   ld_ready,
+
+  output logic                   cand_valid,
+  output logic [25:0]            cand_pos,
+  output logic [20:0]            cand_ref,
+  input  logic                   cand_ready,
+  output logic [26:0]            scan_done_pos,
+  input  logic [26:0]            skip_pos,
+
+  output logic                   load_done,
+  output logic [31:0]            load_entries,
+
+  input  logic                   table_clear_busy,
+  output logic [LANES-1:0]       table_req_valid,
+  output logic                   table_req_insert,
+  output logic [LANES-1:0][7:0]  table_req_bank,
+  output logic [LANES-1:0][7:0]  table_req_row,
+  output logic [LANES-1:0][10:0] table_req_tag,
+  output logic [LANES-1:0][20:0] table_req_pos,
+  output logic [LANES-1:0]       table_req_accept,
+  input  logic [7:0]             table_bank_busy,
+  input  logic [7:0]             table_bank_hit,
+  input  logic [7:0][20:0]       table_bank_ref
+);
+
+  // ----------------------------------------------------------------------
+  // Sizes
+  // ----------------------------------------------------------------------
+
+  function automatic int common_divisor(input int first, input int second);
+    int a;
+    int b;
+    int rest;
+    a = first;
+    b = second;
+    while (b != 0) begin
+      rest = a % b;
+      a    = b;
+      b    = rest;
+    end
+    return a;
+  endfunction
+
+  localparam int QUEUE_BYTES  = 128;
+  localparam int GRAINS       = QUEUE_BYTES / 16;
+  localparam int ALIGN        = common_divisor(LANES, 16);
+  localparam int ALIGN_BITS   = $clog2(ALIGN);
+  localparam int UNITS        = QUEUE_BYTES / ALIGN;
+  localparam int UNIT_BITS    = $clog2(UNITS);
+  localparam int COUNT_BITS   = $clog2(LANES + 1);
+  localparam int CAND_DEPTH   = 4;
+  localparam int CAND_BITS    = $clog2(CAND_DEPTH);
+  localparam int JUMP_MARGIN  = 128;
+  localparam int WARM_BYTES   = 63;
+
+  typedef enum logic [1:0] {
+    MODE_IDLE,
+    MODE_LOAD,
+    MODE_ENCODE
+  } mode_t;
+
+  // ----------------------------------------------------------------------
+  // Command state
+  // ----------------------------------------------------------------------
+
+  mode_t       mode_q;
+  logic        start;
+  logic        loading;
+  logic        encoding;
+  logic        lookup_enable;
+  logic        file_end_q;
+  logic        ld_last_q;
+  logic [26:4] skip_pos_q;
+  logic [26:0] jump_target;
+  logic        jump;
+  logic        load_finish;
+
+  assign start    = cmd_load_start | cmd_encode_start;
+  assign loading  = (mode_q == MODE_LOAD);
+  assign encoding = (mode_q == MODE_ENCODE);
+
+  // No probe is made while no reference is loaded
+  assign lookup_enable = loading | (encoding & (loaded_len != 22'h0));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode_q <= MODE_IDLE;
+    end else if (cmd_load_start) begin
+      mode_q <= MODE_LOAD;
+    end else if (cmd_encode_start) begin
+      mode_q <= MODE_ENCODE;
+    end else if (load_finish) begin
+      mode_q <= MODE_IDLE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      file_end_q <= 1'b0;
+    end else if (cmd_encode_start) begin
+      file_end_q <= (file_len == 27'h0);
+    end else if (data_end) begin
+      file_end_q <= 1'b1;
+    end
+  end
+
+  // The jump request is sampled one cycle late and ignored in the first
+  // cycle of a command, so a stale value from the last file never acts.
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      skip_pos_q <= '0;
+    end else begin
+      skip_pos_q <= skip_pos[26:4];
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Byte queue positions
+  // ----------------------------------------------------------------------
+
+  logic [26:0] fetch_pos_q;
+  logic [26:0] fill_pos_q;
+  logic [26:0] commit_pos_q;
+  logic [26:0] enter_pos_q;
+  logic [26:0] warm_pos_q;
+  logic        restart_pending_q;
+
+  logic        read_live_1_q;
+  logic        read_live_2_q;
+  logic [4:0]  read_count_1_q;
+  logic [4:0]  read_count_2_q;
+
+  logic [127:0] queue_q [GRAINS];
+
+  // Restart after a jump from the block buffer word holding skip_pos
+  assign jump_target = {skip_pos_q, 4'h0};
+  assign jump        = encoding & (jump_target >= enter_pos_q + 27'(JUMP_MARGIN));
+
+  // ----------------------------------------------------------------------
+  // Block buffer reads
+  // ----------------------------------------------------------------------
+
+  logic        readable_full;
+  logic        readable_tail;
+  logic [4:0]  fetch_count;
+  logic [1:0]  reads_in_flight;
+  logic [26:0] fetch_space_end;
+  logic        fetch_space;
+  logic        read_issue;
+
+  assign readable_full   = (fetch_pos_q + 27'd16 <= wr_pos);
+  assign readable_tail   = file_end_q & (fetch_pos_q < wr_pos);
+  assign fetch_count     = readable_full ? 5'd16 : 5'(wr_pos - fetch_pos_q);
+  assign reads_in_flight = 2'(read_live_1_q) + 2'(read_live_2_q);
+  assign fetch_space_end = fill_pos_q + {21'h0, reads_in_flight, 4'h0} + 27'd16;
+  assign fetch_space     = (fetch_space_end - commit_pos_q <= 27'(QUEUE_BYTES));
+
+  assign scan_req   = encoding & (readable_full | readable_tail) & fetch_space;
+  assign scan_addr  = fetch_pos_q[14:4];
+  assign read_issue = scan_req & scan_gnt;
+
+  always_ff @(posedge clk) begin
+    if (rst | start | jump) begin
+      read_live_1_q <= 1'b0;
+      read_live_2_q <= 1'b0;
+    end else begin
+      read_live_1_q <= read_issue;
+      read_live_2_q <= read_live_1_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_count_1_q <= fetch_count;
+    read_count_2_q <= read_count_1_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      fetch_pos_q <= '0;
+    end else if (jump) begin
+      fetch_pos_q <= jump_target;
+    end else if (read_issue) begin
+      fetch_pos_q <= fetch_pos_q + 27'd16;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Reference stream
+  // ----------------------------------------------------------------------
+
+  logic ld_take;
+
+  assign ld_ready = loading & ~table_clear_busy & ~ld_last_q
+                  & (fill_pos_q + 27'd32 - commit_pos_q <= 27'(QUEUE_BYTES));
+  assign ld_take  = ld_valid & ld_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      ld_last_q <= 1'b0;
+    end else if (ld_take & ld_last) begin
+      ld_last_q <= 1'b1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Queue fill
+  // ----------------------------------------------------------------------
+
+  logic [2:0] fill_grain;
+
+  assign fill_grain = fill_pos_q[6:4];
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      fill_pos_q <= '0;
+    end else if (jump) begin
+      fill_pos_q <= jump_target;
+    end else if (read_live_2_q) begin
+      fill_pos_q <= fill_pos_q + 27'(read_count_2_q);
+    end else if (ld_take) begin
+      fill_pos_q <= fill_pos_q + 27'(ld_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int grain = 0; grain < GRAINS; grain++) begin
+      if (read_live_2_q & (fill_grain == 3'(grain))) begin
+        queue_q[grain] <= scan_rdata;
+      end else if (ld_take & (fill_grain == 3'(grain))) begin
+        queue_q[grain] <= ld_data[127:0];
+      end else if (ld_take & (fill_grain + 3'd1 == 3'(grain))) begin
+        queue_q[grain] <= ld_data[255:128];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Pipeline registers
+  // ----------------------------------------------------------------------
+
+  // Stage 1 is the lane input word, stages 2 and 3 belong to the lanes,
+  // stage 4 holds the probe requests, stage 5 the bank read and stage 6
+  // the bank results.
+  logic                    valid_1_q;
+  logic [26:0]             base_1_q;
+  logic [COUNT_BITS-1:0]   count_1_q;
+  logic [COUNT_BITS-1:0]   first_lane_1_q;
+  logic                    restart_1_q;
+  logic [3:0]              stamp_1_q;
+  logic [LANES-1:0][7:0]   word_1_q;
+
+  logic                    valid_2_q;
+  logic [26:0]             base_2_q;
+  logic [COUNT_BITS-1:0]   count_2_q;
+  logic [LANES-1:0]        mask_2_q;
+  logic                    restart_2_q;
+  logic [3:0]              stamp_2_q;
+
+  logic                    valid_3_q;
+  logic [26:0]             base_3_q;
+  logic [COUNT_BITS-1:0]   count_3_q;
+  logic [LANES-1:0]        mask_3_q;
+  logic                    restart_3_q;
+  logic [3:0]              stamp_3_q;
+
+  logic                    valid_4_q;
+  logic [26:0]             base_4_q;
+  logic [COUNT_BITS-1:0]   count_4_q;
+  logic [3:0]              stamp_4_q;
+  logic [63:0]             hash_before_4_q;
+  logic [LANES-1:0][20:0]  lane_pos_4_q;
+
+  logic                    valid_5_q;
+  logic                    rewind_5_q;
+  logic [26:0]             base_5_q;
+  logic [COUNT_BITS-1:0]   count_5_q;
+  logic [COUNT_BITS-1:0]   cut_5_q;
+  logic [26:0]             pass_end_5_q;
+  logic [LANES-1:0]        accept_5_q;
+  logic [LANES-1:0][2:0]   bank_5_q;
+  logic                    reserve_5_q;
+  logic [3:0]              stamp_5_q;
+  logic [63:0]             hash_before_5_q;
+
+  logic                    valid_6_q;
+  logic [26:0]             base_6_q;
+  logic [26:0]             pass_end_6_q;
+  logic [LANES-1:0]        accept_6_q;
+  logic [LANES-1:0][2:0]   bank_6_q;
+  logic                    reserve_6_q;
+  logic [3:0]              stamp_6_q;
+
+  logic                    rewind;
+  logic                    flush;
+  logic [3:0]              cycle_count_q;
+
+  assign rewind = valid_5_q & rewind_5_q;
+  assign flush  = start | jump | rewind;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle_count_q <= '0;
+    end else begin
+      cycle_count_q <= cycle_count_q + 4'd1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 1: lane input word
+  // ----------------------------------------------------------------------
+
+  logic [26:0]           avail_bytes;
+  logic                  word_full;
+  logic                  word_tail;
+  logic                  stream_end;
+  logic                  enter;
+  logic [COUNT_BITS-1:0] enter_count;
+  logic [UNIT_BITS-1:0]  select_unit;
+  logic [7:0]            queue_bytes [QUEUE_BYTES];
+  logic [LANES-1:0][7:0] select_word;
+
+  assign stream_end  = loading ? ld_last_q
+                               : (file_end_q & (fetch_pos_q >= wr_pos) & ~read_live_1_q & ~read_live_2_q);
+  assign avail_bytes = fill_pos_q - enter_pos_q;
+  assign word_full   = (avail_bytes >= 27'(LANES));
+  assign word_tail   = stream_end & (avail_bytes != 27'h0);
+  assign enter       = (loading | encoding) & (word_full | word_tail);
+  assign enter_count = word_full ? COUNT_BITS'(LANES) : avail_bytes[COUNT_BITS-1:0];
+
+  // A rewound word is read again from the oldest uncommitted position
+  assign select_unit = rewind ? base_5_q[ALIGN_BITS+UNIT_BITS-1:ALIGN_BITS]
+                              : enter_pos_q[ALIGN_BITS+UNIT_BITS-1:ALIGN_BITS];
+
+  always_comb begin
+    for (int grain = 0; grain < GRAINS; grain++) begin
+      for (int index = 0; index < 16; index++) begin
+        queue_bytes[16*grain+index] = queue_q[grain][8*index +: 8];
+      end
+    end
+  end
+
+  always_comb begin
+    select_word = '0;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        select_word[lane] = select_word[lane]
+                          | (queue_bytes[(unit*ALIGN+lane) % QUEUE_BYTES] & {8{select_unit == UNIT_BITS'(unit)}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | start | jump) begin
+      valid_1_q <= 1'b0;
+    end else begin
+      valid_1_q <= rewind | enter;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_1_q  <= select_word;
+    stamp_1_q <= cycle_count_q;
+    if (rewind) begin
+      base_1_q       <= base_5_q;
+      count_1_q      <= count_5_q;
+      first_lane_1_q <= cut_5_q;
+      restart_1_q    <= 1'b0;
+    end else begin
+      base_1_q       <= enter_pos_q;
+      count_1_q      <= enter_count;
+      first_lane_1_q <= '0;
+      restart_1_q    <= restart_pending_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      enter_pos_q       <= '0;
+      restart_pending_q <= 1'b1;
+    end else if (jump) begin
+      enter_pos_q       <= jump_target;
+      restart_pending_q <= 1'b1;
+    end else if (rewind) begin
+      enter_pos_q       <= base_5_q + 27'(count_5_q);
+    end else if (enter) begin
+      enter_pos_q       <= enter_pos_q + 27'(enter_count);
+      restart_pending_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      warm_pos_q <= 27'(WARM_BYTES);
+    end else if (jump) begin
+      warm_pos_q <= jump_target + 27'(WARM_BYTES);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 2: lane eligibility
+  // ----------------------------------------------------------------------
+
+  logic             warm_all;
+  logic [26:0]      warm_lead;
+  logic [LANES-1:0] lane_mask;
+
+  assign warm_all  = (base_1_q >= warm_pos_q);
+  assign warm_lead = warm_pos_q - base_1_q;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_mask[lane] = lookup_enable
+                      & (COUNT_BITS'(lane) >= first_lane_1_q)
+                      & (COUNT_BITS'(lane) < count_1_q)
+                      & (warm_all | (warm_lead <= 27'(lane)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      valid_2_q <= 1'b0;
+      valid_3_q <= 1'b0;
+      valid_4_q <= 1'b0;
+    end else begin
+      valid_2_q <= valid_1_q;
+      valid_3_q <= valid_2_q;
+      valid_4_q <= valid_3_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    base_2_q    <= base_1_q;
+    count_2_q   <= count_1_q;
+    mask_2_q    <= lane_mask;
+    restart_2_q <= restart_1_q;
+    stamp_2_q   <= stamp_1_q;
+    base_3_q    <= base_2_q;
+    count_3_q   <= count_2_q;
+    mask_3_q    <= mask_2_q;
+    restart_3_q <= restart_2_q;
+    stamp_3_q   <= stamp_2_q;
+  end
+
+  // ----------------------------------------------------------------------
+  // Stages 2 to 4: gear lanes
+  // ----------------------------------------------------------------------
+
+  logic [63:0]             hash_tail_q;
+  logic [63:0]             hash_prev;
+  logic [LANES-1:0][63:0]  gear_word;
+  logic [LANES-1:0][63:0]  lane_hash;
+  logic [LANES-1:0]        lane_split;
+  logic [LANES-1:0][7:0]   lane_bank;
+  logic [LANES-1:0][7:0]   lane_row;
+  logic [LANES-1:0][10:0]  lane_tag;
+
+  assign hash_prev = restart_3_q ? 64'h0 : hash_tail_q;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    qzpe_gear_lane #(
+      .LANES (LANES),
+      .INDEX (lane)
+    ) u_lane (
+      .clk       (clk),
+      .rst       (rst),
+      .symbol    (word_1_q[lane]),
+      .gear_q    (gear_word[lane]),
+      .gear_word (gear_word),
+      .hash_prev (hash_prev),
+      .eligible  (valid_3_q & mask_3_q[lane]),
+      .hash      (lane_hash[lane]),
+      .split_q   (lane_split[lane]),
+      .bank_q    (lane_bank[lane]),
+      .row_q     (lane_row[lane]),
+      .tag_q     (lane_tag[lane])
+    );
+  end
+
+  // The hash loop holds the hash of the last byte hashed; a rewind puts
+  // back the value from before the rewound word.
+  always_ff @(posedge clk) begin
+    if (rewind) begin
+      hash_tail_q <= hash_before_5_q;
+    end else if (valid_3_q) begin
+      hash_tail_q <= lane_hash[LANES-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    base_4_q        <= base_3_q;
+    count_4_q       <= count_3_q;
+    stamp_4_q       <= stamp_3_q;
+    hash_before_4_q <= hash_prev;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_pos_4_q[lane] <= base_3_q[20:0] + 21'(lane);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 4: probe requests and bank conflicts
+  // ----------------------------------------------------------------------
+
+  logic                  live_4;
+  logic [LANES-1:0]      split_live;
+  logic [LANES-1:0]      conflict;
+  logic [LANES-1:0]      busy;
+  logic [LANES-1:0]      bad;
+  logic [LANES-1:0]      bad_before;
+  logic [LANES-1:0]      accept;
+  logic                  any_bad;
+  logic [COUNT_BITS-1:0] cut;
+  logic                  credit;
+  logic [CAND_BITS:0]    cand_count_q;
+
+  assign live_4     = valid_4_q & ~rewind;
+  assign split_live = lane_split & {LANES{live_4}};
+
+  assign table_req_valid  = split_live;
+  assign table_req_insert = loading;
+  assign table_req_bank   = lane_bank;
+  assign table_req_row    = lane_row;
+  assign table_req_tag    = lane_tag;
+  assign table_req_pos    = lane_pos_4_q;
+
+  // Room for this pass in the candidate FIFO, counting passes in flight
+  assign credit = (cand_count_q + (CAND_BITS+1)'(reserve_5_q & valid_5_q) + (CAND_BITS+1)'(reserve_6_q & valid_6_q))
+                < (CAND_BITS+1)'(CAND_DEPTH);
+
+  // A lane conflicts with a lower split lane on its bank unless both probe
+  // the same bucket with the same tag; inserts never share a bank.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      conflict[lane] = 1'b0;
+      for (int lower = 0; lower < lane; lower++) begin
+        if (split_live[lower] & |(lane_bank[lower] & lane_bank[lane])) begin
+          if (loading | (lane_row[lower] != lane_row[lane]) | (lane_tag[lower] != lane_tag[lane])) begin
+            conflict[lane] = 1'b1;
+          end
+        end
+      end
+      busy[lane] = |(lane_bank[lane] & table_bank_busy);
+      bad[lane]  = split_live[lane] & (conflict[lane] | busy[lane] | (encoding & ~credit));
+    end
+  end
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      seen             = seen | bad[lane];
+      bad_before[lane] = seen;
+    end
+  end
+
+  always_comb begin
+    cut = COUNT_BITS'(LANES);
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (bad[lane]) begin
+        cut = COUNT_BITS'(lane);
+      end
+    end
+  end
+
+  assign accept  = split_live & ~bad_before;
+  assign any_bad = |bad;
+
+  // ----------------------------------------------------------------------
+  // Stage 5: bank read, commit or rewind
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst | start | jump) begin
+      valid_5_q <= 1'b0;
+    end else begin
+      valid_5_q <= live_4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rewind_5_q      <= any_bad;
+    base_5_q        <= base_4_q;
+    count_5_q       <= count_4_q;
+    cut_5_q         <= cut;
+    pass_end_5_q    <= base_4_q + 27'(any_bad ? cut : count_4_q);
+    accept_5_q      <= accept;
+    reserve_5_q     <= encoding & |accept;
+    stamp_5_q       <= stamp_4_q;
+    hash_before_5_q <= hash_before_4_q;
+    for (int lane = 0; lane < LANES; lane++) begin
+      bank_5_q[lane] <= 3'd0;
+      for (int bank = 0; bank < 8; bank++) begin
+        if (lane_bank[lane][bank]) begin
+          bank_5_q[lane] <= 3'(bank);
+        end
+      end
+    end
+  end
+
+  assign table_req_accept = accept_5_q & {LANES{valid_5_q}};
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      commit_pos_q <= '0;
+    end else if (jump) begin
+      commit_pos_q <= jump_target;
+    end else if (valid_5_q & ~rewind_5_q) begin
+      commit_pos_q <= base_5_q + 27'(count_5_q);
+    end
+  end
+
+  logic [COUNT_BITS-1:0] accept_total;
+
+  always_comb begin
+    accept_total = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      accept_total = accept_total + COUNT_BITS'(accept_5_q[lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | cmd_load_start) begin
+      load_entries <= '0;
+    end else if (loading & valid_5_q) begin
+      load_entries <= load_entries + 32'(accept_total);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 6: bank results back to the lanes
+  // ----------------------------------------------------------------------
+
+  logic [LANES-1:0]       lane_hit;
+  logic [LANES-1:0][20:0] lane_ref;
+  logic                   push;
+  logic [26:0]            done_end_q;
+
+  always_ff @(posedge clk) begin
+    if (rst | start | jump) begin
+      valid_6_q <= 1'b0;
+    end else begin
+      valid_6_q <= valid_5_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    base_6_q     <= base_5_q;
+    pass_end_6_q <= pass_end_5_q;
+    accept_6_q   <= accept_5_q;
+    bank_6_q     <= bank_5_q;
+    reserve_6_q  <= reserve_5_q;
+    stamp_6_q    <= stamp_5_q;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_hit[lane] = accept_6_q[lane] & table_bank_hit[bank_6_q[lane]];
+      lane_ref[lane] = table_bank_ref[bank_6_q[lane]];
+    end
+  end
+
+  assign push = valid_6_q & |lane_hit;
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      done_end_q <= '0;
+    end else if (jump) begin
+      done_end_q <= jump_target;
+    end else if (valid_6_q) begin
+      done_end_q <= pass_end_6_q;
+    end
+  end
+
+  // Every probe returns a fixed number of cycles after its word entered
+  // the lanes, counted from the cycle in stage 1 to the result register.
+  logic [3:0] probe_latency;
+
+  assign probe_latency = cycle_count_q - stamp_6_q;
+
+  assert property (@(posedge clk) disable iff (rst) !(valid_6_q & |accept_6_q) || (probe_latency <= 4'd8));
+
+  // ----------------------------------------------------------------------
+  // Candidate FIFO, one entry a pass with hits
+  // ----------------------------------------------------------------------
+
+  logic [26:0]            cand_base_q [CAND_DEPTH];
+  logic [LANES-1:0]       cand_hits_q [CAND_DEPTH];
+  logic [LANES-1:0][20:0] cand_refs_q [CAND_DEPTH];
+  logic [CAND_BITS-1:0]   cand_write_q;
+  logic [CAND_BITS-1:0]   cand_read_q;
+
+  logic                   head_valid;
+  logic [26:0]            head_base;
+  logic [LANES-1:0]       head_hits;
+  logic [LANES-1:0]       head_first;
+  logic [LANES-1:0]       head_rest;
+  logic [COUNT_BITS-1:0]  head_lane;
+  logic [20:0]            head_ref;
+  logic                   drain;
+  logic                   pop;
+
+  assign head_valid = (cand_count_q != '0);
+  assign head_base  = cand_base_q[cand_read_q];
+  assign head_hits  = cand_hits_q[cand_read_q];
+  assign head_first = head_hits & (~head_hits + 1'b1);
+  assign head_rest  = head_hits & ~head_first;
+
+  always_comb begin
+    head_lane = '0;
+    head_ref  = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (head_first[lane]) begin
+        head_lane = COUNT_BITS'(lane);
+        head_ref  = cand_refs_q[cand_read_q][lane];
+      end
+    end
+  end
+
+  assign drain = head_valid & (~cand_valid | cand_ready);
+  assign pop   = drain & (head_rest == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      cand_write_q <= '0;
+      cand_read_q  <= '0;
+      cand_count_q <= '0;
+    end else begin
+      cand_write_q <= cand_write_q + CAND_BITS'(push);
+      cand_read_q  <= cand_read_q + CAND_BITS'(pop);
+      cand_count_q <= cand_count_q + (CAND_BITS+1)'(push) - (CAND_BITS+1)'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < CAND_DEPTH; entry++) begin
+      if (push & (cand_write_q == CAND_BITS'(entry))) begin
+        cand_base_q[entry] <= base_6_q;
+        cand_hits_q[entry] <= lane_hit;
+        cand_refs_q[entry] <= lane_ref;
+      end else if (drain & (cand_read_q == CAND_BITS'(entry))) begin
+        cand_hits_q[entry] <= head_rest;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Candidate output register
+  // ----------------------------------------------------------------------
+
+  logic [26:0] cand_pos_q;
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      cand_valid <= 1'b0;
+    end else if (drain) begin
+      cand_valid <= 1'b1;
+    end else if (cand_ready) begin
+      cand_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain) begin
+      cand_pos_q <= head_base + 27'(head_lane);
+      cand_ref   <= head_ref;
+    end
+  end
+
+  assign cand_pos = cand_pos_q[25:0];
+
+  // ----------------------------------------------------------------------
+  // Scan progress
+  // ----------------------------------------------------------------------
+
+  // Every split point below the oldest candidate not yet taken has been
+  // probed, so that candidate bounds the progress.
+  logic [26:0] progress;
+
+  assign progress = cand_valid ? cand_pos_q
+                  : head_valid ? head_base
+                  : done_end_q;
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      scan_done_pos <= '0;
+    end else if (progress > scan_done_pos) begin
+      scan_done_pos <= progress;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Load completion
+  // ----------------------------------------------------------------------
+
+  logic pipeline_empty;
+
+  assign pipeline_empty = ~valid_1_q & ~valid_2_q & ~valid_3_q & ~valid_4_q & ~valid_5_q;
+  assign load_finish    = loading & ~table_clear_busy
+                        & ((ref_len == 22'h0) | (ld_last_q & (fill_pos_q == enter_pos_q) & pipeline_empty));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_done <= 1'b0;
+    end else begin
+      load_done <= load_finish;
+    end
+  end
+
+  // Block buffer data arrives a fixed two cycles after the grant
+  assert property (@(posedge clk) disable iff (rst) !read_live_2_q || scan_rvalid);
+
+endmodule
