@@ -58,6 +58,7 @@ module qzpe_async_fifo #(
   // ----------------------------------------------------------------------
 
   logic [ADDR_W:0]  wr_bin;
+  logic [ADDR_W:0]  rd_gray;
   logic [ADDR_W:0]  wr_gray;
   logic [ADDR_W:0]  wr_bin_next;
   logic [ADDR_W:0]  rd_gray_at_wr;
@@ -118,7 +119,6 @@ module qzpe_async_fifo #(
   // ----------------------------------------------------------------------
 
   logic [ADDR_W:0] rd_bin;
-  logic [ADDR_W:0] rd_gray;
   logic [ADDR_W:0] rd_bin_next;
   logic [ADDR_W:0] wr_gray_at_rd;
 
