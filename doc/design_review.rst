@@ -1,0 +1,171 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst : findings of the plan reviews and their fixes
+.. ----------------------------------------------------------------------
+
+=========================
+Qualicum-ZPE plan review
+=========================
+
+1 Scope
+=======
+
+The plan of the block was reviewed before design work, from the requirements
+and the plan alone. Concrete cases were worked through it, its budgets were
+computed again, and only faults that could be shown with a failing case were
+kept. The plan was then changed as each fix says. A second review covered the
+later changes to the match selection and the input stream, which came from
+working the normative selection through block ends, overlapping matches and
+read timing.
+
+Each row gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. Runs of the testbench are named as
+``test=NAME``, and the checks are described in the verification plan.
+
+2 First review
+==============
+
+The findings of the first review are listed below, the serious ones first.
+
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| No.  | Failing case                             | Severity | Fix, or reason for none                      | Covered by                     |
++======+==========================================+==========+==============================================+================================+
+| 1    | A core reset arrives while the fabric    | Serious  | The fabric port completes the pending        | ``test=reset_core``, with the  |
+|      | port presents an address that the fabric |          | address, discards the data of every read     | address channel stalled and    |
+|      | has not taken, or with reads             |          | issued before the reset, and takes no new    | four bursts outstanding, then  |
+|      | outstanding. The address goes out after  |          | address until its address register is empty  | a load and an encode checked   |
+|      | the reset uncounted, so every later      |          | and its count is zero.                       | against the model              |
+|      | burst is routed one read late, and       |          |                                              |                                |
+|      | discarding data until the count is zero  |          |                                              |                                |
+|      | also discards a new load's first read.   |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 2    | A 512-byte verification window around a  | Serious  | The reference fetch splits every request at  | the testbench's AXI slave      |
+|      | beat-aligned candidate crosses a 4 KiB   |          | a 4 KiB boundary.                            | fails any burst that crosses a |
+|      | boundary for 15 of the 128 start         |          |                                              | boundary, in every run, and    |
+|      | positions in a page.                     |          |                                              | ``test=boundary`` puts bases   |
+|      |                                          |          |                                              | and candidates near boundaries |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 3    | A file equal to the reference followed   | Serious  | Every read and both compare directions are   | ``test=boundary`` (zeros past  |
+|      | by 4 KiB of zeros, with zeros in memory  |          | clipped to the loaded reference. The loaded  | the end, a match at reference  |
+|      | after the reference, matches 4 KiB past  |          | length resets to 0 and disables probes, and  | position 0), ``test=tiny`` (an |
+|      | the reference end and decodes wrongly. A |          | tag 0 marks an empty entry.                  | encode with no reference), the |
+|      | back-extension below position 0 gives an |          |                                              | AXI slave failing reads        |
+|      | offset before the prefix. With no        |          |                                              | outside the reference          |
+|      | reference loaded, stale entries give     |          |                                              |                                |
+|      | candidates.                              |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 4    | A read of engine 0 returns SLVERR with   | Serious  | A command ends only after every read that it | ``test=errors``, with an error |
+|      | three more bursts outstanding. The       |          | issued has returned. A load error leaves no  | during a load and during an    |
+|      | command ends at once, and the next       |          | reference loaded and replies READ_ERROR. In  | encode, each followed by a     |
+|      | command's first read is answered by old  |          | an encode the bytes of an errored beat       | command checked against the    |
+|      | data.                                    |          | compare as unequal, so the match is cut      | model                          |
+|      |                                          |          | there, the frame stays valid and the reply   |                                |
+|      |                                          |          | counts the cut matches. The plan dropped the |                                |
+|      |                                          |          | candidate instead, which cannot be built,    |                                |
+|      |                                          |          | because a long match is held while its       |                                |
+|      |                                          |          | forward compare runs.                        |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 5    | Gated register groups miss a synchronous | Serious  | Every functional clock gate is open while    | the four-state reset           |
+|      | reset, so they stay unknown in the four- |          | the synchronized reset of its domain is      | simulation, and                |
+|      | state simulation or resume from stale    |          | asserted.                                    | ``test=reset_core`` during an  |
+|      | state after a reset in mid-operation.    |          |                                              | encode                         |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 6    | In a file equal to its reference, the    | Serious  | A candidate on the offset of a live          | ``test=identical`` and         |
+|      | split points near 512, 768 and 1,024     |          | extension and inside its span is dropped     | ``test=workload``, which       |
+|      | bytes hit one offset before the first    |          | before any read, and the scanner jumps to    | report the bytes a cycle       |
+|      | hit returns. Four engines extend one     |          | the extension's leading position.            | inside a match                 |
+|      | match, about 65,000 reference bytes are  |          | Overlapping extensions at different offsets  |                                |
+|      | read a block, and the rate falls to      |          | share the port, which is the one stated case |                                |
+|      | about 6 bytes a cycle.                   |          | below 16 bytes a cycle.                      |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 7    | A match longer than a block ends at the  | Serious  | The extension goes on into the next block at | ``test=identical`` (three      |
+|      | block end. The next block skips 64 bytes |          | the same offset and is written as that       | blocks or more),               |
+|      | and waits for a split point and a round  |          | block's first sequence, with a literal       | ``test=repeat`` (the offset    |
+|      | trip, so the rate falls to 13.7 to 15.4  |          | length of 0 and the repeat-offset rules for  | equal to each repeat offset    |
+|      | bytes a cycle and each block starts with |          | that case.                                   | with a literal length of 0)    |
+|      | about 121 literals.                      |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 8    | With one register per named stage and a  | Serious  | The crossbar drives the SRAM address pins    | the RTL assertion on probe     |
+|      | separate address register at the macro,  |          | directly and the tag compare is registered   | latency, ``test=boundary``     |
+|      | a probe takes 8 cycles before any        |          | at the bank, so a probe returns in 5 cycles. | (two split points of one word  |
+|      | arbitration wait, and the return from    |          | A probe that meets another on its bank waits | on one bank)                   |
+|      | the farthest bank takes a ninth.         |          | one cycle for each earlier one of its word.  |                                |
+|      |                                          |          | No probe is dropped, because the selection   |                                |
+|      |                                          |          | examines every split point, so the bound     |                                |
+|      |                                          |          | holds for up to four split points of one     |                                |
+|      |                                          |          | word on one bank.                            |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 9    | The encoder budget was set against a     | Serious  | The FSE build takes at most 128 cycles and   | ``test=workload``, a literal-  |
+|      | scan of 2,048 cycles, but a block that   |          | the sizing pass one cycle a sequence. The    | heavy compressed block         |
+|      | is one match scans in about 1,040. A     |          | specification states the remaining stall of  | followed by a long match, with |
+|      | compressed block with two short matches  |          | at most about 110 cycles, once.              | the stall reported             |
+|      | has 16,320 literal bytes, which take     |          |                                              |                                |
+|      | 1,020 cycles after the table build and   |          |                                              |                                |
+|      | sizing pass, so the next block waits for |          |                                              |                                |
+|      | its buffer.                              |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 10   | Rails lie 0.27 um apart and reserved M6  | Serious  | Each stack jogs on M5 to the nearest free M6 | the reserved-track check on    |
+|      | tracks 0.256 um apart, so a straight via |          | track and stands on a free M7 track.         | the final layout, and the grid |
+|      | stack lands on a reserved track on about |          |                                              | and drop checks of sign-off    |
+|      | a quarter of the rails, and those rails  |          |                                              |                                |
+|      | cannot be connected.                     |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 11   | A file of 0 bytes has no data packet,    | Minor    | An encode of length 0 takes no data packet   | ``test=tiny``                  |
+|      | and a frame needs one block marked last. |          | and writes one empty raw block marked last.  |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 12   | Valid outputs stay high for two to three | Minor    | None in logic, because a raw reset may reach | the testbench check that each  |
+|      | cycles after the port reset falls, until |          | only synchronizers. The specification states | valid falls within three       |
+|      | the synchronized reset reaches their     |          | the latency and the integration notes ask    | cycles, in                     |
+|      | registers.                               |          | that it be allowed for.                      | ``test=reset_core``,           |
+|      |                                          |          |                                              | ``test=reset_fab`` and         |
+|      |                                          |          |                                              | ``test=reset_both``            |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 13   | After a changed byte the first usable    | Minor    | Back-extension issues further bursts until a | ``test=onebyte``, checked      |
+|      | split point lies more than 256 bytes     |          | mismatch, the pending literals, the block    | against the model              |
+|      | later about half the time, and a back-   |          | start or reference position 0.               |                                |
+|      | extension limited to 256 bytes leaves    |          |                                              |                                |
+|      | the unchanged bytes before it as         |          |                                              |                                |
+|      | literals.                                |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 14   | The strip widths of the plan added up to | Minor    | The output strip is 44 um, and every width   | the floorplan check in CI      |
+|      | 1.3 um more than the core width.         |          | is set again from the measured area at RTL   |                                |
+|      |                                          |          | freeze.                                      |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+
+
+3 Second review
+===============
+
+The cases of the second review are listed below. Each changed the
+architecture and is part of the specification.
+
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| No.  | Failing case                             | Severity | Fix, or reason for none                      | Covered by                     |
++======+==========================================+==========+==============================================+================================+
+| 15   | A match crosses a block end by 1 or 2    | Serious  | Every part of a match that is written as a   | ``test=boundary`` (1, 2 and 31 |
+|      | bytes. The part in one block is shorter  |          | sequence is at least 32 bytes long in each   | bytes on either side of a      |
+|      | than the format's minimum match, so the  |          | block. A shorter part stays literals and the | block end), ``test=onebyte``   |
+|      | frame cannot be decoded.                 |          | pending literal start does not move.         |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 16   | Two long overlapping matches both run    | Serious  | The lazy choice compares lengths only up to  | ``test=boundary`` (two         |
+|      | past the block end. Choosing the longer  |          | the end of the current block, and only the   | overlapping long matches)      |
+|      | needs bytes beyond the next block, while |          | winner continues into the next block.        |                                |
+|      | neither block can be released before the |          |                                              |                                |
+|      | choice, so the two-block buffer          |          |                                              |                                |
+|      | deadlocks.                               |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 17   | Data beats arrive with no encode open,   | Serious  | Data beats with no encode waiting are        | ``test=errors``,               |
+|      | for example the rest of a packet cut by  |          | accepted and discarded up to and including   | ``test=reset_core``,           |
+|      | a reset or the data of a rejected        |          | their last beat.                             | ``test=reset_fab``,            |
+|      | encode, and are taken as commands.       |          |                                              | ``test=reset_both``            |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 18   | A candidate ahead of a live extension at | Serious  | Such a candidate is held without reads and   | ``test=identical``,            |
+|      | the same offset starts a second          |          | dropped when the extension passes it, or     | ``test=workload``              |
+|      | extension of the same match, which reads |          | extended if the extension stops short of it. |                                |
+|      | the same reference bytes twice and can   |          |                                              |                                |
+|      | give a duplicate sequence.               |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 19   | With speculative extensions, the frame   | Serious  | The selection is a normative algorithm and a | every run compares the output  |
+|      | bytes depend on read latency, so the     |          | function of the data only. Speculation in    | byte for byte, ``test=stalls`` |
+|      | testbench cannot compare them with the   |          | the hardware decides only what is computed   | with random stalls and         |
+|      | model.                                   |          | early and never changes the result.          | latencies                      |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
