@@ -721,6 +721,7 @@ class Qzpe:
         self.memory = memory
         self.memory_base = memory_base
         self.error_range = error_range
+        self.armed = False
         self.loaded = b""
         self.reference_base = 0
         self.table = MatchTable()
@@ -733,7 +734,7 @@ class Qzpe:
     # memory and error range
     def error_beats(self, first, last):
         """True when a beat in [first, last) lies in the error range."""
-        if self.error_range is None:
+        if self.error_range is None or not self.armed:
             return False
         error_start = self.memory_base + self.error_range[0]
         error_end = self.memory_base + self.error_range[1]
@@ -829,6 +830,9 @@ class Qzpe:
             base = (fields >> 64) & ((1 << 48) - 1)
             length = (fields >> 128) & 0xFFFFFFFF
             index = packet_end(index)
+
+            # the error range only answers commands whose tag has bit 7 set
+            self.armed = bool(tag & 0x80)
 
             if opcode == OP_LOAD:
                 self.load(tag, base, length)

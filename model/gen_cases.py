@@ -1,0 +1,643 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# gen_cases.py : writes the testbench cases in tests/cases
+# ----------------------------------------------------------------------
+
+import argparse
+import bisect
+import filecmp
+import os
+import random
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import qzpe_model as model                                    # noqa: E402
+
+REPOSITORY  = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES       = os.path.join(REPOSITORY, "tests", "cases")
+MEMORY_BASE = 0x0001_8000_0000
+BLOCK       = model.BLOCK_SIZE
+ARMED       = 0x80
+
+
+# ----------------------------------------------------------------------
+# Case builder
+# ----------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, memory_size, seed):
+        self.name = name
+        self.memory = bytearray(memory_size)
+        self.error_range = None
+        self.segments = [[]]
+        self.tag = 0
+        self.random = random.Random(seed)
+        self.expectations = []
+        self.results = []
+
+    def bytes(self, count):
+        return self.random.randbytes(count)
+
+    def put(self, offset, data):
+        self.memory[offset:offset + len(data)] = data
+        return MEMORY_BASE + offset
+
+    def next_tag(self, armed=False):
+        self.tag = (self.tag + 1) & 0x7F
+        return self.tag | (ARMED if armed else 0)
+
+    def add(self, beats):
+        self.segments[-1] += beats
+
+    def segment(self):
+        self.segments.append([])
+
+    def load(self, address, length, armed=False):
+        self.add([model.command_beat(model.OP_LOAD, self.next_tag(armed), address, length)])
+
+    def status(self):
+        self.add([model.command_beat(model.OP_STATUS, self.next_tag())])
+
+    def command(self, opcode, length=0, base=0):
+        self.add([model.command_beat(opcode, self.next_tag(), base, length)])
+
+    def encode(self, data, announced=None, armed=False, keep_last=None):
+        announced = len(data) if announced is None else announced
+        self.add([model.command_beat(model.OP_ENCODE, self.next_tag(armed), 0, announced)])
+        if announced and data is not None:
+            self.add(model.data_beats(data, keep_last))
+
+    def expect(self, text, predicate):
+        self.expectations.append((text, predicate))
+
+    # results
+    def run(self):
+        self.results = []
+        for beats in self.segments:
+            block = model.Qzpe(bytes(self.memory), MEMORY_BASE, self.error_range)
+            block.run(beats)
+            self.results.append(block)
+        for text, predicate in self.expectations:
+            if not predicate(self):
+                raise AssertionError(f"case {self.name}: expected {text}")
+
+    def frames(self):
+        return [frame for block in self.results for frame in block.frames]
+
+    def replies(self):
+        return [reply for block in self.results for reply in block.replies]
+
+    def codes(self):
+        return [(reply.opcode, reply.code) for reply in self.replies()]
+
+    def stat(self, name):
+        return [getattr(frame.stats, name) for frame in self.frames()]
+
+    def repeat_kinds(self):
+        kinds = set()
+        for frame in self.frames():
+            kinds |= set(frame.stats.repeat_codes)
+        return kinds
+
+    # files
+    def write(self, folder):
+        path = os.path.join(folder, self.name)
+        os.makedirs(path, exist_ok=True)
+        words = -(-len(self.memory) // 32)
+        error_start, error_end = self.error_range or (0xFFFFFFFF, 0xFFFFFFFF)
+        info = [len(self.segments), MEMORY_BASE & 0xFFFFFFFF, MEMORY_BASE >> 32,
+                words, error_start, error_end]
+        info += [len(beats) for beats in self.segments]
+        info += [len(block.output) for block in self.results]
+        write_lines(os.path.join(path, "info.hex"), [f"{word:08x}" for word in info])
+        memory = bytes(self.memory).ljust(words * 32, b"\0")
+        write_lines(os.path.join(path, "mem.hex"),
+                    [f"{int.from_bytes(memory[i:i + 32], 'little'):064x}"
+                     for i in range(0, len(memory), 32)])
+        for index, beats in enumerate(self.segments):
+            write_lines(os.path.join(path, f"seg{index}_in.hex"),
+                        [f"{beat.word():073x}" for beat in beats])
+            write_lines(os.path.join(path, f"seg{index}_out.hex"),
+                        [f"{beat.word():037x}" for beat in self.results[index].output])
+
+    def summary(self):
+        frames = self.frames()
+        data = sum(len(frame.file) for frame in frames)
+        written = sum(len(frame.frame) for frame in frames)
+        sequences = sum(frame.sequences for frame in frames)
+        beats = sum(len(beats) for beats in self.segments)
+        ratio = data / written if written else 0.0
+        return (f"{self.name:<12} {len(self.segments):>3} {beats:>7} {data:>8} "
+                f"{len(frames):>6} {sequences:>5} {written:>8} {ratio:>7.2f}")
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# ----------------------------------------------------------------------
+# Reference helpers
+# ----------------------------------------------------------------------
+
+def reference_table(reference):
+    table = model.MatchTable()
+    points = model.split_points(reference)
+    for position, hash_value in points:
+        table.insert(hash_value, position)
+    return table, points
+
+
+def findable(reference):
+    """Split points of the reference that their own probe returns."""
+    table, points = reference_table(reference)
+    return [position for position, hash_value in points
+            if table.probe(hash_value) == position]
+
+
+def next_point(points, position):
+    index = bisect.bisect_left(points, position)
+    return points[index] if index < len(points) else None
+
+
+def copy_at(reference, points, start, tail):
+    """Reference bytes from start through its next findable split point plus tail."""
+    point = next_point(points, start + model.RESTART_WINDOW)
+    if point is None:
+        raise ValueError("no split point after the copy start")
+    return reference[start:point + 1 + tail]
+
+
+def diagonal_copy(file, reference, points, literals, offset, tail, rng):
+    """Append literals and a copy at the given Zstandard offset."""
+    file += rng.randbytes(literals)
+    position = len(file)
+    start = len(reference) + position - offset
+    file += copy_at(reference, points, start, tail)
+
+
+def flip(data, position):
+    data[position] ^= 0x5A
+
+
+# ----------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------
+
+def case_workload():
+    case = Case("workload", 34 * 1024 + 512, 101)
+    reference = case.bytes(34 * 1024 + 512)
+    points = findable(reference)
+    address = case.put(0, reference)
+    case.load(address, len(reference))
+
+    # unmatched blocks
+    case.encode(case.bytes(3 * BLOCK))
+
+    # identical file
+    case.encode(reference)
+
+    # literal-heavy block, then one match over a block
+    heavy = bytearray(case.bytes(BLOCK))
+    for position, source in ((5000, 3000), (11000, 20000)):
+        piece = copy_at(reference, points, source, 40)
+        heavy[position:position + len(piece)] = piece
+    case.encode(bytes(heavy) + reference[8192:8192 + BLOCK])
+    case.status()
+
+    case.expect("three raw blocks first", lambda c: c.frames()[0].stats.raw_blocks == 3)
+    case.expect("one match over the identical file",
+                lambda c: c.frames()[1].stats.crossings == 2)
+    case.expect("a literal-heavy block then one match",
+                lambda c: c.frames()[2].sequences == 3)
+    return case
+
+
+def case_identical():
+    case = Case("identical", 36 * 1024 + 5, 202)
+    reference = case.bytes(36 * 1024 + 5)
+    address = case.put(0, reference)
+    case.load(address, len(reference))
+    case.encode(reference)
+    case.status()
+
+    case.expect("three compressed blocks", lambda c: c.stat("compressed_blocks") == [3])
+    case.expect("two continuations", lambda c: c.stat("crossings") == [2])
+    case.expect("a continuation coded as repeat 1", lambda c: (1, True) in c.repeat_kinds())
+    case.expect("a continuation at the last offset coded as a new offset",
+                lambda c: c.frames()[0].stats.repeat_codes.get((1, True)) == 1)
+    return case
+
+
+def case_onebyte():
+    case = Case("onebyte", 3 * BLOCK + 700, 303)
+    reference = case.bytes(3 * BLOCK + 700)
+    points = [position for position, _ in model.split_points(reference)]
+    address = case.put(0, reference)
+    case.load(address, len(reference))
+
+    # changes at 1, 2 and 31 bytes past each block end
+    file = bytearray(reference)
+    for block, past in ((1, 1), (2, 2), (3, 31)):
+        flip(file, block * BLOCK + past)
+
+    # changes whose next usable split point lies far behind
+    for start in (3000, 9000, 21000, 40000):
+        for change in range(start, start + 3000):
+            following = next_point(points, change + model.RESTART_WINDOW)
+            if following is not None and 400 <= following - change <= 700:
+                flip(file, change)
+                break
+
+    # one byte inserted, one removed
+    file[27000:27000] = b"\x33"
+    del file[30001]
+    case.encode(bytes(file))
+    case.status()
+
+    case.expect("back-extension beyond 256 bytes", lambda c: c.stat("longest_back")[0] > 256)
+    case.expect("three short continuations", lambda c: c.stat("short_parts")[0] >= 3)
+    case.expect("repeat offset 0 after a change", lambda c: (1, False) in c.repeat_kinds())
+    return case
+
+
+def case_repeat():
+    case = Case("repeat", BLOCK, 404)
+    reference = case.bytes(BLOCK)
+    points = findable(reference)
+    address = case.put(0, reference)
+    case.load(address, len(reference))
+
+    first, second, third = 12000, 14000, 10000
+    script = [
+        (100, first),           # new offset
+        (50,  second),          # new offset
+        (30,  first),           # repeat 2
+        (20,  first),           # repeat 1
+        (0,   second),          # litLen 0, repeat 2 means code 1
+        (40,  third),           # new offset
+        (0,   first),           # litLen 0, third repeat means code 2
+        (0,   first - 1),       # litLen 0, repeat 1 minus one means code 3
+        (25,  third),           # repeat 3
+        (10,  first - 1),       # repeat 2
+    ]
+    file = bytearray()
+    for literals, offset in script:
+        diagonal_copy(file, reference, points, literals, offset, 20, case.random)
+
+    file += case.bytes(300)
+    case.encode(bytes(file))
+    case.status()
+
+    kinds = {(1, False), (2, False), (3, False), (1, True), (2, True), (3, True)}
+    case.expect("every repeat code with and without literals",
+                lambda c: kinds <= c.repeat_kinds())
+    return case
+
+
+def case_manyseq():
+    case = Case("manyseq", 64 * 1024, 505)
+    reference = case.bytes(64 * 1024)
+    points = [point for point in findable(reference) if point >= 64]
+    address = case.put(0, reference)
+    case.load(address, len(reference))
+
+    # a block of 256 matches of 64 bytes each, literal length 0
+    chosen = []
+    while len(chosen) < model.MAX_SEQUENCES:
+        point = case.random.choice(points)
+        if chosen:
+            previous = chosen[-1]
+            if reference[previous + 1] == reference[point - 63]:
+                continue
+            if reference[point - 64] == reference[previous]:
+                continue
+        chosen.append(point)
+    file = bytearray()
+    for point in chosen:
+        file += reference[point - 63:point + 1]
+
+    # a block of varied literal and match lengths
+    while len(file) < BLOCK + 4000:
+        file += case.bytes(case.random.choice([0, 1, 7, 20, 60, 200, 900]))
+        source = case.random.randrange(0, len(reference) - 3000)
+        file += copy_at(reference, points, source, case.random.randrange(0, 400))
+    case.encode(bytes(file[:BLOCK + 4000]))
+    case.status()
+
+    case.expect("a block of 256 sequences", lambda c: c.stat("most_sequences") == [256])
+    case.expect("no dropped sequence", lambda c: c.stat("full_drops") == [0])
+    return case
+
+
+def case_tiny():
+    case = Case("tiny", 4096, 606)
+    while True:
+        reference = case.bytes(4096)
+        points = findable(reference)
+        if points and points[0] < 300:
+            break
+    address = case.put(0, reference)
+
+    case.status()
+    case.encode(case.bytes(100))
+    case.encode(b"")
+    case.load(address, len(reference))
+    case.encode(case.bytes(1))
+    case.encode(b"")
+    for size in (31, 32, 33):
+        case.encode(case.bytes(size))
+    case.encode(reference[:points[0] + 40])
+    case.load(address, 0)
+    case.encode(reference[:points[0] + 40])
+    case.status()
+
+    case.expect("a small compressed frame", lambda c: sum(c.stat("compressed_blocks")) == 1)
+    case.expect("empty frames", lambda c: sum(len(f.file) == 0 for f in c.frames()) == 2)
+    return case
+
+
+def case_errors():
+    case = Case("errors", 32 * 1024, 707)
+    reference = case.bytes(32 * 1024)
+    address = case.put(0, reference)
+    table, all_points = reference_table(reference)
+    points = findable(reference)
+    every = [position for position, _ in all_points]
+
+    # error beat on a split point with no other split point near it
+    for point in points:
+        neighbours = [p for p in every if p != point and abs(p - point) < 160]
+        if 4096 <= point <= 12000 and not neighbours:
+            error_point = point
+            break
+    error_beat = error_point & ~31
+    case.error_range = (error_beat, error_beat + 32)
+
+    # load error, then encode with no reference
+    case.load(address, len(reference), armed=True)
+    case.status()
+    case.encode(case.bytes(700))
+
+    # good load, opcodes and arguments
+    case.load(address, len(reference))
+    for opcode in (0x00, 0x04, 0x7F, 0xFF):
+        case.command(opcode)
+    case.command(model.OP_LOAD, 1000, address + 16)
+    case.command(model.OP_LOAD, model.MAX_REFERENCE + 1, address)
+    case.status()
+    case.add([model.command_beat(model.OP_ENCODE, case.next_tag(), 0, model.MAX_FILE + 1)])
+    case.add(model.data_beats(case.bytes(80)))
+
+    # data with no encode open
+    case.add(model.data_beats(case.bytes(64)))
+
+    # short and long packets
+    case.encode(case.bytes(600), announced=1000)
+    case.encode(case.bytes(900), announced=500)
+    case.encode(case.bytes(64), announced=64)
+    case.add([model.command_beat(model.OP_ENCODE, case.next_tag(), 0, 64)])
+    case.add(model.data_beats(case.bytes(64))[:1] + model.data_beats(case.bytes(64))[:1] +
+             [model.InBeat(0, 1, 0, bytes(32))])
+    case.add([model.command_beat(model.OP_ENCODE, case.next_tag(), 0, 40)])
+    case.add(model.data_beats(case.bytes(32))[:1] + [model.InBeat(0, 1, 0, bytes(32))])
+    case.add([model.command_beat(model.OP_ENCODE, case.next_tag(), 0, 100)])
+    case.status()
+
+    # a command packet of two beats
+    case.add([model.command_beat(model.OP_STATUS, case.next_tag(), last=0),
+              model.command_beat(model.OP_STATUS, 0x55)])
+
+    # partial tkeep on beats that are not last
+    file = case.bytes(500) + copy_at(reference, points, 20000, 200) + case.bytes(300)
+    beats = model.data_beats(file)
+    for beat in beats[:-1]:
+        beat.keep = 0x0000FFFF
+    case.add([model.command_beat(model.OP_ENCODE, case.next_tag(), 0, len(file))] + beats)
+
+    # read error on one candidate, with a good match far from it
+    error_copy = reference[error_point - 80:error_point + 40]
+    good_copy = copy_at(reference, points, 24000, 600)
+    file = case.bytes(2000) + error_copy + case.bytes(3000) + good_copy + case.bytes(1500)
+    case.encode(file, armed=True)
+    case.encode(case.bytes(1000) + good_copy, armed=True)
+    case.status()
+
+    def isolated(c):
+        frame = c.frames()[-2]
+        hits = [r for _, r in frame.stats.hit_list]
+        return error_point in hits and \
+            all(r == error_point or abs(r - error_beat) > 2048 for r in hits)
+
+    case.expect("a load error", lambda c: (model.OP_LOAD, model.CODE_READ_ERROR) in c.codes())
+    case.expect("one dropped candidate", lambda c: c.frames()[-2].errors == 1)
+    case.expect("the error beat far from every other hit", isolated)
+    case.expect("every reply code",
+                lambda c: {code for _, code in c.codes()} == set(model.CODE_NAMES))
+    return case
+
+
+def case_boundary():
+    case = Case("boundary", 4000 + 40013 + 4096 + 1024, 808)
+    reference = bytearray(case.bytes(40013))
+    original = findable(bytes(reference))
+
+    # repeated reference content for two overlapping matches
+    replaced = next_point(original, 10063) - 100
+    kept = next_point(original, 25063) - 100
+    later = next_point(original, 30263) - 263
+    reference[20000:20200] = reference[replaced + 300:replaced + 500]
+    reference[later:later + 100] = reference[kept + 1400:kept + 1500]
+
+    # two split points at most 7 bytes apart with one bank
+    search = random.Random(8080)
+    pair = None
+    while pair is None:
+        stream = search.randbytes(65536)
+        found = model.split_points(stream)
+        for (first, hash_first), (second, hash_second) in zip(found, found[1:]):
+            if second - first <= 7 and first >= 200 and \
+                    (hash_first >> 45) & 7 == (hash_second >> 45) & 7:
+                pair = (stream, first, second)
+                break
+    stream, first, second = pair
+
+    # only the later split point of the pair is in the reference
+    reference[36000:36000 + 184] = stream[second - 63:second + 121]
+    reference = bytes(reference)
+    offset = 4000
+    address = case.put(offset, reference)
+    points = findable(reference)
+    case.load(address, len(reference))
+
+    # the pair inside one aligned 8-byte word of the file
+    lead = 500 + (-(500 + 70)) % 8
+    file = case.bytes(lead) + stream[first - 70:second + 121] + case.bytes(400)
+    case.encode(file)
+
+    # match at reference position 0
+    file = bytearray(case.bytes(200))
+    file += copy_at(reference, points, 0, 100)
+    file += case.bytes(300)
+
+    # candidates next to 4 KiB address boundaries
+    near_pages = [point for point in points if point >= 100 and
+                  ((offset + point) % 4096 >= 4056 or (offset + point) % 4096 < 40)]
+    for point in near_pages[:3]:
+        file += case.bytes(150)
+        file += reference[point - 100:point + 200]
+
+    # overlapping matches, the later one longer
+    file += case.bytes(200)
+    file += reference[replaced:replaced + 500] + reference[20200:21200]
+
+    # overlapping matches, the earlier one longer
+    file += case.bytes(200)
+    file += reference[kept:kept + 1500] + reference[later + 100:later + 1300]
+
+    # copies starting 1, 2 and 31 bytes before a block end
+    for block, before, source in ((1, 1, 2000), (2, 2, 14000), (3, 31, 28000)):
+        if block == 3:
+            file += case.bytes(38000 - len(file))
+            file += reference[len(reference) - 2000:] + bytes(4096)
+        file += case.bytes(block * BLOCK - before - len(file))
+        file += copy_at(reference, points, source, 300)
+    file += case.bytes(200)
+    case.encode(bytes(file))
+    case.status()
+
+    def starts_at_zero(c):
+        frame = c.frames()[1]
+        return any(r == points[0] for _, r in frame.stats.hit_list)
+
+    case.expect("the later split point of the pair found",
+                lambda c: c.frames()[0].sequences == 1)
+    case.expect("a match at reference position 0", starts_at_zero)
+    case.expect("a replaced and a kept held match",
+                lambda c: c.frames()[1].stats.lazy_replaced >= 1 and
+                c.frames()[1].stats.lazy_dropped >= 1)
+    return case
+
+
+def case_reset(name, seed):
+    case = Case(name, 24 * 1024, seed)
+    first = case.bytes(16 * 1024)
+    second = case.bytes(8 * 1024)
+    first_address = case.put(0, first)
+    second_address = case.put(16 * 1024, second)
+
+    file = bytearray(first[2000:8000])
+    flip(file, 3000)
+    case.load(first_address, len(first))
+    case.encode(bytes(file))
+    case.status()
+
+    case.segment()
+    case.status()
+    file = bytearray(second[1000:5000])
+    flip(file, 1500)
+    case.load(second_address, len(second))
+    case.encode(bytes(file))
+    case.status()
+
+    case.expect("matches in both segments",
+                lambda c: all(frame.sequences >= 2 for frame in c.frames()))
+    return case
+
+
+def case_stalls():
+    case = Case("stalls", 16 * 1024, 909)
+    reference = case.bytes(16 * 1024)
+    points = findable(reference)
+    address = case.put(0, reference)
+    case.load(address, len(reference))
+    file = bytearray()
+    while len(file) < 8000:
+        file += case.bytes(case.random.choice([10, 100, 1000]))
+        source = case.random.randrange(0, len(reference) - 3000)
+        file += copy_at(reference, points, source, case.random.randrange(0, 2000))
+    case.encode(bytes(file))
+    case.encode(case.bytes(1500))
+    case.status()
+    case.expect("a compressed frame", lambda c: c.frames()[0].sequences >= 4)
+    return case
+
+
+BUILDERS = [
+    case_workload,
+    case_identical,
+    case_onebyte,
+    case_repeat,
+    case_manyseq,
+    case_tiny,
+    case_errors,
+    case_boundary,
+    lambda: case_reset("reset_core", 1001),
+    lambda: case_reset("reset_fab", 1002),
+    lambda: case_reset("reset_both", 1003),
+    case_stalls,
+]
+
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+
+def generate(folder):
+    print(f"{'case':<12} {'seg':>3} {'beats':>7} {'bytes':>8} {'frames':>6} "
+          f"{'seqs':>5} {'written':>8} {'ratio':>7}")
+    total = 0
+    for builder in BUILDERS:
+        case = builder()
+        case.run()
+        case.write(folder)
+        total += sum(len(frame.file) for frame in case.frames())
+        print(case.summary())
+    print(f"total file bytes {total}")
+
+
+def compare(expected, produced):
+    differences = []
+    for root, _, files in os.walk(produced):
+        for name in files:
+            path = os.path.join(root, name)
+            relative = os.path.relpath(path, produced)
+            committed = os.path.join(expected, relative)
+            if not os.path.exists(committed):
+                differences.append(f"missing {relative}")
+            elif not filecmp.cmp(path, committed, shallow=False):
+                differences.append(f"differs {relative}")
+    for root, _, files in os.walk(expected):
+        for name in files:
+            relative = os.path.relpath(os.path.join(root, name), expected)
+            if name.endswith(".hex") and not os.path.exists(os.path.join(produced, relative)):
+                differences.append(f"extra {relative}")
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--out", default=CASES, help="output folder")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare")
+    arguments = parser.parse_args()
+
+    if not arguments.check:
+        generate(arguments.out)
+        return 0
+    with tempfile.TemporaryDirectory() as folder:
+        generate(folder)
+        differences = compare(CASES, folder)
+    for line in differences:
+        print(line)
+    if differences:
+        print("CHECK FAIL: tests/cases differs from the generator")
+        return 1
+    print("CHECK PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
