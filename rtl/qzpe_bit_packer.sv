@@ -1,0 +1,68 @@
+// ----------------------------------------------------------------------
+// qzpe_bit_packer.sv : bit fields to whole bytes, least significant first
+// ----------------------------------------------------------------------
+
+module qzpe_bit_packer (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         in_valid,
+  input  logic [79:0]  in_data,
+  input  logic [6:0]   in_count,
+  input  logic         in_pad,
+  output logic         in_ready,
+
+  output logic         out_valid,
+  output logic [127:0] out_data,
+  output logic [4:0]   out_count,
+  input  logic         out_ready
+);
+
+  // Input bits above in_count must be zero, since padding keeps them.
+
+  logic [6:0]  held;
+  logic [2:0]  held_count;
+  logic [87:0] joined;
+  logic [7:0]  joined_count;
+  logic [3:0]  whole_bytes;
+  logic [3:0]  out_bytes;
+  logic [6:0]  rest;
+  logic        take;
+
+  assign in_ready     = !out_valid || out_ready;
+  assign take         = in_valid && in_ready;
+  assign joined       = 88'(held) | (88'(in_data) << held_count);
+  assign joined_count = 8'(held_count) + 8'(in_count);
+  assign whole_bytes  = 4'(joined_count >> 3);
+  assign out_bytes    = whole_bytes + ((in_pad && (joined_count[2:0] != 3'd0)) ? 4'd1 : 4'd0);
+  assign rest         = 7'(joined >> {whole_bytes, 3'b000});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held       <= '0;
+      held_count <= '0;
+      out_valid  <= 1'b0;
+    end else begin
+      if (take) begin
+        out_valid <= 1'b1;
+        if (in_pad) begin
+          held       <= '0;
+          held_count <= '0;
+        end else begin
+          held       <= rest;
+          held_count <= joined_count[2:0];
+        end
+      end else if (out_ready) begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      out_data  <= 128'(joined);
+      out_count <= 5'(out_bytes);
+    end
+  end
+
+endmodule
