@@ -417,23 +417,20 @@ def case_errors():
         beat.keep = 0x0000FFFF
     case.add([model.command_beat(model.OP_ENCODE, case.next_tag(), 0, len(file))] + beats)
 
-    # read error on one candidate, with a good match far from it
-    error_copy = reference[error_point - 80:error_point + 40]
+    # read errors cutting a match at its end and a match in its middle
+    short_copy = reference[error_point - 80:error_point + 40]
+    long_copy = reference[error_beat - 1000:error_beat + 1000]
     good_copy = copy_at(reference, points, 24000, 600)
-    file = case.bytes(2000) + error_copy + case.bytes(3000) + good_copy + case.bytes(1500)
+    file = case.bytes(2000) + short_copy + case.bytes(3000) + long_copy + \
+        case.bytes(500) + good_copy + case.bytes(1500)
     case.encode(file, armed=True)
     case.encode(case.bytes(1000) + good_copy, armed=True)
     case.status()
 
-    def isolated(c):
-        frame = c.frames()[-2]
-        hits = [r for _, r in frame.stats.hit_list]
-        return error_point in hits and \
-            all(r == error_point or abs(r - error_beat) > 2048 for r in hits)
-
     case.expect("a load error", lambda c: (model.OP_LOAD, model.CODE_READ_ERROR) in c.codes())
-    case.expect("one dropped candidate", lambda c: c.frames()[-2].errors == 1)
-    case.expect("the error beat far from every other hit", isolated)
+    case.expect("three matches ending on the error beat", lambda c: c.frames()[-2].errors == 3)
+    case.expect("both cut matches kept, the long one on both sides",
+                lambda c: c.frames()[-2].sequences == 4)
     case.expect("every reply code",
                 lambda c: {code for _, code in c.codes()} == set(model.CODE_NAMES))
     return case

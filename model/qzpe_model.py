@@ -462,7 +462,7 @@ class EncodeStats:
     crossings:         int = 0
     short_parts:       int = 0
     full_drops:        int = 0
-    error_drops:       int = 0
+    error_cuts:        int = 0
     longest_back:      int = 0
     raw_blocks:        int = 0
     compressed_blocks: int = 0
@@ -474,22 +474,40 @@ class EncodeStats:
 class Encoder:
     """One ENCODE: selection, repeat offsets and the frame."""
 
-    def __init__(self, file, reference, table, reference_base=0, error_beats=None):
+    def __init__(self, file, reference, table, reference_base=0, errored=None):
         self.file = file
         self.reference = reference
         self.table = table
-        self.base = reference_base
-        self.error_beats = error_beats or (lambda first, last: False)
+        self.errored = errored
         self.stats = EncodeStats()
         self.read_errors = 0
+        if errored is not None:
+            self.errored = (errored[0] - reference_base, errored[1] - reference_base)
 
-    def extend(self, position, ref_position, block_start):
+    def extend(self, position, ref_position, block_start, pending):
+        """Return (backward, forward) and whether a boundary is an errored byte."""
         file, reference = self.file, self.reference
+        forward_limit = min(len(file) - position, len(reference) - ref_position)
+        backward_limit = min(position - block_start, ref_position)
+        forward_stop = backward_stop = None
+        if self.errored is not None:
+            low, high = self.errored
+            if ref_position < high:
+                forward_stop = max(low, ref_position) - ref_position
+            if low < ref_position:
+                backward_stop = ref_position - min(high, ref_position)
         forward = forward_length(file, position, reference, ref_position,
-                                 min(len(file) - position, len(reference) - ref_position))
+                                 min(forward_limit, forward_stop if forward_stop is not None
+                                     else forward_limit))
         backward = backward_length(file, position, reference, ref_position,
-                                   min(position - block_start, ref_position))
-        return backward, forward
+                                   min(backward_limit, backward_stop if backward_stop is not None
+                                       else backward_limit))
+
+        # errored bytes compare as unequal, so the compare stops on them
+        on_error = forward_stop is not None and forward == forward_stop < forward_limit
+        if backward_stop is not None and backward == backward_stop < backward_limit:
+            on_error |= position - backward - 1 >= pending
+        return backward, forward, on_error
 
     def select(self):
         """Return the kept sequences of every block as Match lists."""
@@ -545,13 +563,11 @@ class Encoder:
                 continue
             stats.hits += 1
             stats.hit_list.append((position, ref_position))
-            backward, forward = self.extend(position, ref_position, current * BLOCK_SIZE)
-            first = (self.base + ref_position - backward) & ~31
-            last = (self.base + ref_position + max(forward, 1) + 31) & ~31
-            if self.error_beats(first, last):
-                stats.error_drops += 1
+            backward, forward, on_error = self.extend(position, ref_position,
+                                                      current * BLOCK_SIZE, pending)
+            if on_error:
+                stats.error_cuts += 1
                 self.read_errors += 1
-                continue
             stats.longest_back = max(stats.longest_back, backward)
             start = max(position - backward, pending)
             end = position + forward
@@ -732,13 +748,18 @@ class Qzpe:
         self.load_entries = []
 
     # memory and error range
-    def error_beats(self, first, last):
-        """True when a beat in [first, last) lies in the error range."""
+    def errored_bytes(self):
+        """Addresses [low, high) of the errored beats, or None."""
         if self.error_range is None or not self.armed:
-            return False
-        error_start = self.memory_base + self.error_range[0]
-        error_end = self.memory_base + self.error_range[1]
-        return first < error_end and error_start < last
+            return None
+        low = (self.memory_base + self.error_range[0]) & ~31
+        high = (self.memory_base + self.error_range[1] + 31) & ~31
+        return low, high
+
+    def error_beats(self, first, last):
+        """True when a beat in [first, last) is errored."""
+        errored = self.errored_bytes()
+        return errored is not None and first < errored[1] and errored[0] < last
 
     def read(self, address, length):
         offset = address - self.memory_base
@@ -788,7 +809,7 @@ class Qzpe:
 
     def encode(self, tag, announced, file, code):
         encoder = Encoder(file, self.loaded, self.table, self.reference_base,
-                          self.error_beats)
+                          self.errored_bytes())
         frame, sequences = encoder.frame(announced)
         self.output += frame_beats(frame)
         self.frames_written += 1
