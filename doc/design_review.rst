@@ -86,13 +86,12 @@ The findings of the first review are listed below, the serious ones first.
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | 8    | With one register per named stage and a  | Serious  | The crossbar drives the SRAM address pins    | the RTL assertion on probe     |
 |      | separate address register at the macro,  |          | directly and the tag compare is registered   | latency, ``test=boundary``     |
-|      | a probe takes 8 cycles before any        |          | at the bank, so a probe returns in 5 cycles. | (two split points of one word  |
-|      | arbitration wait, and the return from    |          | A probe that meets another on its bank waits | on one bank)                   |
-|      | the farthest bank takes a ninth.         |          | one cycle for each earlier one of its word.  |                                |
-|      |                                          |          | No probe is dropped, because the selection   |                                |
-|      |                                          |          | examines every split point, so the bound     |                                |
-|      |                                          |          | holds for up to four split points of one     |                                |
-|      |                                          |          | word on one bank.                            |                                |
+|      | a probe takes 8 cycles before any        |          | at the bank, so a result is registered 6     | (two split points of one word  |
+|      | arbitration wait, and the return from    |          | cycles after its word enters the lanes. A    | on one bank)                   |
+|      | the farthest bank takes a ninth.         |          | pass is cut at a probe that meets another on |                                |
+|      |                                          |          | its bank, and the word enters again from     |                                |
+|      |                                          |          | there. No probe is dropped, because the      |                                |
+|      |                                          |          | selection examines every split point.        |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | 9    | The encoder budget was set against a     | Serious  | The FSE build takes at most 128 cycles and   | ``test=workload``, a literal-  |
 |      | scan of 2,048 cycles, but a block that   |          | the sizing pass one cycle a sequence. The    | heavy compressed block         |
@@ -130,7 +129,6 @@ The findings of the first review are listed below, the serious ones first.
 |      | 1.3 um more than the core width.         |          | is set again from the measured area at RTL   |                                |
 |      |                                          |          | freeze.                                      |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
-
 
 3 Second review
 ===============

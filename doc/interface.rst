@@ -340,13 +340,14 @@ listed below with their outcome.
 =========================================  =====================================================================
 Case                                       Outcome
 =========================================  =====================================================================
-Two inserts to one table row               the later one, in the next cycles, takes the pending row from a
-                                           bypass, and inserts are applied in increasing reference position
+Two inserts to one table row               the later one waits until the earlier one has written the row, so
+                                           inserts are applied in increasing reference position
 Insert and probe on one table row          cannot happen, because inserts run only during ``LOAD``, probes only
                                            during ``ENCODE``, and a ``LOAD`` ends after its last insert
 Table clear and insert                     the clear of 256 rows ends before the first insert
-Two lanes probe one bank in one cycle      the lower position goes first, the other waits a cycle while the
-                                           scanner holds its input, and no probe is dropped
+Two lanes probe one bank in one cycle      one read serves both if bucket and tag are equal, otherwise the
+                                           lower position goes first and the scanner enters the word again
+                                           from the other one, so no probe is dropped
 Four requesters on one buffer bank         fixed priority per bank, the writer first, then the literal reader,
                                            the engines in round robin and the scanner, and a request that
                                            loses is made again in the next cycle

@@ -293,9 +293,9 @@ Tag        ``h[44:34]``  checksum tag, 0 replaced by 1
 =========  ============  ===================================
 
 An insert puts the new entry first in its row and drops the oldest, so the row
-becomes ``{e2, e1, e0, new}``. It is a read and a write of one row, and a
-later insert to that row in the next cycles takes the pending row from a
-bypass. Inserts are applied in increasing reference position. A probe reads
+becomes ``{e2, e1, e0, new}``. It is a read of the row followed by its write in
+the next cycle. A later insert to that bank waits for the write, so inserts
+are applied in increasing reference position, as if one at a time. A probe reads
 its bucket and compares the four tags in the SRAM read cycle, and the
 candidate is the newest entry whose tag matches.
 
@@ -421,28 +421,31 @@ reference is loaded afterwards.
 The probe pipeline is counted from the cycle in which a word of eight file
 bytes enters the lanes. Its stages are listed below.
 
-=====  ================================================  =====================================
+=====  ================================================  ==========================
 Cycle  Work                                              Registered at the end
-=====  ================================================  =====================================
-1      table values of the bytes, partial sums           partial sums
-2      lane hash, split decision                         probe request (bank, row, tag, position)
-3      bank arbiter, crossbar to the SRAM address pins   address inside the macro
-4      SRAM read, tag compare at the bank                hit and reference position
-5      return to the candidate register                  candidate
-=====  ================================================  =====================================
+=====  ================================================  ==========================
+1      word from the block buffer or the load stream     lane input word
+2      table values of the bytes                         table values
+3      partial sums over the lanes, in carry-save form   partial sums
+4      lane hash with one 64-bit adder, split decision   probe request
+5      bank arbiter, crossbar to the SRAM address pins   address inside the macro
+6      SRAM read, tag compare at the bank                hit and reference position
+=====  ================================================  ==========================
 
 The crossbar drives the SRAM address pins directly, since the macro registers
-its address itself, and the tag compare is registered at the bank. A probe
-that meets no other probe on its bank returns its result in 5 cycles.
+its address itself, and the tag compare is registered at the bank. The result
+is then taken into the candidate queue beside the extend engines. Every result
+is registered within 8 cycles of its word entering the lanes, and an RTL
+assertion checks this bound.
 
-Each bank serves one probe a cycle. When split points of one word meet on one
-bank, they are served in position order, one a cycle, and the scanner holds
-its input meanwhile. No probe is dropped, because the selection algorithm of
-section 5.6 examines every split point. A probe waits one cycle for each
-earlier split point of its word on its bank, so the result returns within
-8 cycles for up to four split points of one word on one bank. Five such split
-points in eight consecutive bytes occur in random data about once in 10^14
-words, and the probe latency assertion reports such a word.
+Each bank serves one access a cycle. Split points of one word with the same
+bucket and tag share one read. A pass is cut at the first split point that
+meets an earlier one on its bank with another bucket or tag, finds its bank
+busy with the write of an insert, or finds no room in the candidate queue.
+The scanner then enters the word again from that position in a new pass, so
+every probe is counted from the pass in which it is made. No probe is
+dropped, because the selection algorithm of section 5.6 examines every split
+point.
 
 No probe is made while no reference is loaded.
 
@@ -603,7 +606,8 @@ hardware's shortcuts are chosen so that they never change its result:
   points that it finds are those of the continuous hash.
 * The backward compare may stop at or below E, where the selector clips the
   match anyway.
-* No probe is dropped on a bank conflict (section 5.4).
+* No probe is dropped on a bank conflict, since the scanner enters the word
+  again (section 5.4).
 
 The addresses of reference beats that return an error response count as
 data in this sense. Their bytes compare as unequal, so a match is cut where
