@@ -10,5 +10,8 @@ rtl/qzpe_ref_fetch.sv
 rtl/qzpe_in_port.sv
 rtl/qzpe_ctrl.sv
 rtl/qzpe_block_buf.sv
+rtl/qzpe_gear_lane.sv
+rtl/qzpe_scanner.sv
+rtl/qzpe_match_table.sv
 rtl/qzpe_out_port.sv
 rtl/qzpe.sv

@@ -166,6 +166,25 @@ module qzpe #(
   logic                      rd_err;
   logic [ENGINES-1:0]        rd_ready;
 
+  // candidates and match table
+  logic                      cand_valid;
+  logic [25:0]               cand_pos;
+  logic [20:0]               cand_ref;
+  logic                      cand_ready;
+  logic [26:0]               scan_done_pos;
+  logic [26:0]               skip_pos;
+  logic                      table_clear_busy;
+  logic [LANES-1:0]          table_req_valid;
+  logic                      table_req_insert;
+  logic [LANES-1:0][7:0]     table_req_bank;
+  logic [LANES-1:0][7:0]     table_req_row;
+  logic [LANES-1:0][10:0]    table_req_tag;
+  logic [LANES-1:0][20:0]    table_req_pos;
+  logic [LANES-1:0]          table_req_accept;
+  logic [7:0]                table_bank_busy;
+  logic [7:0]                table_bank_hit;
+  logic [7:0][20:0]          table_bank_ref;
+
   // frame beats
   logic                      frm_valid;
   logic [127:0]              frm_data;
@@ -282,6 +301,72 @@ module qzpe #(
     .scan_gnt    (buf_scan_gnt),
     .scan_rdata  (buf_scan_rdata),
     .scan_rvalid (buf_scan_rvalid)
+  );
+
+  // ----------------------------------------------------------------------
+  // Scanner and match table
+  // ----------------------------------------------------------------------
+
+  qzpe_scanner #(
+    .LANES (LANES)
+  ) u_scanner (
+    .clk              (clk_core),
+    .rst              (core_rst),
+    .cmd_load_start   (cmd_load_start),
+    .cmd_encode_start (cmd_encode_start),
+    .ref_len          (ref_len),
+    .loaded_len       (loaded_len),
+    .file_len         (file_len),
+    .data_end         (data_end),
+    .wr_pos           (wr_pos),
+    .scan_req         (buf_scan_req),
+    .scan_addr        (buf_scan_addr),
+    .scan_gnt         (buf_scan_gnt),
+    .scan_rdata       (buf_scan_rdata),
+    .scan_rvalid      (buf_scan_rvalid),
+    .ld_valid         (ld_valid),
+    .ld_data          (ld_data),
+    .ld_count         (ld_count),
+    .ld_last          (ld_last),
+    .ld_ready         (ld_ready),
+    .cand_valid       (cand_valid),
+    .cand_pos         (cand_pos),
+    .cand_ref         (cand_ref),
+    .cand_ready       (cand_ready),
+    .scan_done_pos    (scan_done_pos),
+    .skip_pos         (skip_pos),
+    .load_done        (load_done),
+    .load_entries     (load_entries),
+    .table_clear_busy (table_clear_busy),
+    .table_req_valid  (table_req_valid),
+    .table_req_insert (table_req_insert),
+    .table_req_bank   (table_req_bank),
+    .table_req_row    (table_req_row),
+    .table_req_tag    (table_req_tag),
+    .table_req_pos    (table_req_pos),
+    .table_req_accept (table_req_accept),
+    .table_bank_busy  (table_bank_busy),
+    .table_bank_hit   (table_bank_hit),
+    .table_bank_ref   (table_bank_ref)
+  );
+
+  qzpe_match_table #(
+    .LANES (LANES)
+  ) u_match_table (
+    .clk            (clk_core),
+    .rst            (core_rst),
+    .cmd_load_start (cmd_load_start),
+    .clear_busy     (table_clear_busy),
+    .req_valid      (table_req_valid),
+    .req_insert     (table_req_insert),
+    .req_bank       (table_req_bank),
+    .req_row        (table_req_row),
+    .req_tag        (table_req_tag),
+    .req_pos        (table_req_pos),
+    .req_accept     (table_req_accept),
+    .bank_busy      (table_bank_busy),
+    .bank_hit       (table_bank_hit),
+    .bank_ref       (table_bank_ref)
   );
 
   // ----------------------------------------------------------------------
@@ -413,9 +498,9 @@ module qzpe #(
   // ----------------------------------------------------------------------
 
   assign slot_release   = '0;
+  assign cand_ready     = 1'b1;
+  assign skip_pos       = '0;
   assign slot_scan_done = '0;
-  assign load_done      = 1'b0;
-  assign load_entries   = '0;
   assign frame_done     = 1'b0;
   assign frame_bytes    = '0;
   assign frame_seqs     = '0;
@@ -423,9 +508,6 @@ module qzpe #(
   assign buf_lit_addr   = '0;
   assign buf_ext_req    = '0;
   assign buf_ext_addr   = '0;
-  assign buf_scan_req   = 1'b0;
-  assign buf_scan_addr  = '0;
-  assign ld_ready       = 1'b0;
   assign rq_valid       = '0;
   assign rq_off         = '0;
   assign rq_beats       = '0;

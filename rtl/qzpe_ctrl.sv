@@ -234,10 +234,12 @@ module qzpe_ctrl (
         end
       end
 
+      // a failed load reports no entries, since its table is not used
       if (state == LOAD_END) begin
-        word_first  <= entries_taken;
         word_errors <= read_errors;
-        if (read_errors != 16'd0) begin
+        if (read_errors == 16'd0) begin
+          word_first <= entries_taken;
+        end else begin
           code <= CODE_READ_ERROR;
         end
       end

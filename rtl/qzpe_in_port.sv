@@ -88,25 +88,35 @@ module qzpe_in_port (
   assign load_head     = (accept && (!head_valid || pop)) || (skid_valid && pop);
   assign load_skid     = accept && head_valid && !pop;
 
+  // The first beat of a packet is taken only while nothing else runs or
+  // while an encode waits for its data, so the next command stays at the
+  // port with tready low until the running command has ended. Ready is
+  // registered, so it falls in the cycle after a packet's last beat.
+  logic skid_next;
+  logic at_start;
+  logic port_idle;
+  logic port_awaits;
+  logic ready_next;
+
+  assign skid_next  = load_skid || (skid_valid && !pop);
+  assign ready_next = !skid_next && (accept ? !s_axis_tlast : (!at_start || port_idle || port_awaits));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       ready_reg  <= 1'b0;
+      at_start   <= 1'b1;
     end else begin
       if (load_head) begin
         head_valid <= 1'b1;
       end else if (pop) begin
         head_valid <= 1'b0;
       end
-      if (load_skid) begin
-        skid_valid <= 1'b1;
-        ready_reg  <= 1'b0;
-      end else if (pop) begin
-        skid_valid <= 1'b0;
-        ready_reg  <= 1'b1;
-      end else begin
-        ready_reg  <= !skid_valid;
+      skid_valid <= skid_next;
+      ready_reg  <= ready_next;
+      if (accept) begin
+        at_start <= s_axis_tlast;
       end
     end
   end
@@ -178,6 +188,8 @@ module qzpe_in_port (
   assign block_start = (count[13:0] == 14'd0);
   assign slot_free   = !slot_written[slot] || (slot_released[slot] && slot_scanned[slot]);
   assign reach       = (remaining[26:6] == 21'd0) && (remaining[5:0] <= head_bytes);
+  assign port_idle   = (state == IDLE) && !head_valid && !skid_valid && cmd_ready;
+  assign port_awaits = (state == DATA) && !head_valid && !skid_valid && (count == 27'd0);
   assign take        = reach ? remaining[5:0] : head_bytes;
 
   // a data beat that opens a block waits for its slot

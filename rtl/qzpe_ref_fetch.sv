@@ -66,7 +66,14 @@ module qzpe_ref_fetch #(
   logic        load_take;
   logic [4:0]  load_chunk;
 
-  assign load_chunk = (load_left > 17'd16) ? 5'd16 : load_left[4:0];
+  // A load burst ends after 16 beats, at a 4 KiB boundary or at the last
+  // beat, so its errors count the same whatever the base
+  logic [7:0] load_to_page_end;
+  logic [4:0] load_limit;
+
+  assign load_to_page_end = 8'd128 - {1'b0, load_addr[6:0]};
+  assign load_limit       = (load_to_page_end > 8'd16) ? 5'd16 : load_to_page_end[4:0];
+  assign load_chunk       = (load_left > 17'(load_limit)) ? load_limit : load_left[4:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
