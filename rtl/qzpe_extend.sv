@@ -11,7 +11,7 @@ module qzpe_extend (
   input  logic         start,
   input  logic [25:0]  start_pos,
   input  logic [20:0]  start_ref,
-  input  logic [25:0]  start_limit,
+  input  logic [26:0]  start_limit,
   input  logic         cancel,
 
   // result to the selector
@@ -78,7 +78,7 @@ module qzpe_extend (
   logic [3:0]         delta_bytes;
   logic [20:0]        cand_ref;
   logic [25:0]        cand_pos;
-  logic [25:0]        cand_limit;
+  logic [26:0]        cand_limit;
   logic signed [27:0] limit_diff;
   logic [21:0]        limit_ref;
   logic [21:0]        chunk_hi;
@@ -657,7 +657,7 @@ module qzpe_extend (
   // Geometry registers
   // ----------------------------------------------------------------------
 
-  assign limit_diff = $signed({2'b00, cand_limit}) - delta;
+  assign limit_diff = $signed({1'b0, cand_limit}) - delta;
 
   always_ff @(posedge clk) begin
     if ((state == IDLE) && start) begin
@@ -665,8 +665,12 @@ module qzpe_extend (
       cand_ref   <= start_ref;
       cand_limit <= start_limit;
     end
+    // the block start bounds the backward compare as well
     if (state == SETUP) begin
       delta <= $signed({2'b00, cand_pos}) - $signed({7'b0, cand_ref});
+      if (cand_limit < {1'b0, cand_pos[25:14], 14'b0}) begin
+        cand_limit <= {1'b0, cand_pos[25:14], 14'b0};
+      end
     end
   end
 
