@@ -356,8 +356,8 @@ Read and write of one buffer word          cannot happen, because readers read o
 Two equal tags in one bucket               the newest entry is the candidate
 Two candidates at one position             cannot happen, because a position is probed once and gives at
                                            most one candidate
-Two candidates at one offset               the later one is dropped if it lies inside the earlier one's live
-                                           extension, and held without reads while it lies ahead of it
+Two candidates at one offset               the later one issues no read, takes the earlier one's result once
+                                           its front has passed, and is held while it lies ahead of the front
 Engines on the reference port              requests are served in round robin and issued in order, and each
                                            engine gets its data in the order of its requests
 Read data on the reference port            returns in address order, on one ID

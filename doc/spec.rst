@@ -595,11 +595,13 @@ hardware's shortcuts are chosen so that they never change its result:
 * The selector consumes the engines' results strictly in candidate order and
   applies the algorithm of section 5.6 to them. A result that the algorithm
   does not use is discarded.
-* Candidates at other offsets may be extended ahead on free engines. A
-  candidate whose offset equals that of a live extension and whose position
-  lies inside its span is dropped before any read, since it would only repeat
-  that match. A candidate at that offset ahead of the live extension is held
-  without reads and dropped when the extension passes it.
+* Candidates at other offsets may be extended ahead on free engines.
+* A candidate whose offset equals that of a live extension, and whose position
+  the extension's front has passed, issues no read. It takes the live
+  extension's result with the start clipped to its own block start, since
+  both would compare the same bytes. A candidate at that offset ahead of the
+  front is held without reads until the front passes it, or is extended on
+  its own if the extension stops short of it.
 * The scanner may skip every position below ``skip_pos``, which never exceeds
   X. It restarts its hash at its new position q and takes no split point below
   ``q + 63``. Because ``h(p)`` depends only on the 64 bytes ending at p, the split

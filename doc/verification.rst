@@ -1,0 +1,225 @@
+.. ----------------------------------------------------------------------
+.. verification.rst : test plan of the qzpe block
+.. ----------------------------------------------------------------------
+
+===============================
+Qualicum-ZPE verification plan
+===============================
+
+1 Approach
+==========
+
+The block is verified against its specification and a bit-exact reference
+model. The model implements the specification without any of the hardware's
+shortcuts, and its frames are decoded by the ``zstd`` command to show that
+they are valid. A self-checking top-level testbench, written from the
+specification and not from the RTL, compares the block's output stream with
+the model's expected output byte for byte. Because the frame depends only on
+the data (specification, section 5.8), the comparison is exact under every
+stall pattern and read latency.
+
+The installed ``signoff`` command is the sign-off of the project. It runs the
+testbench on the RTL and on the netlists, and checks equivalence, crossings,
+timing, the layout and the decks. The project's own scripts cover the
+targets that the command does not measure (section 5).
+
+2 Reference model and cases
+===========================
+
+The model ``model/qzpe_model.py`` takes input beats and a memory image and
+returns output beats. The generator ``model/gen_cases.py`` writes every case of
+``tests/cases``, and ``model/check_decode.py`` decodes each frame of each case
+with ``zstd``, using the reference as the patch source, and compares the result
+with the file. The checks of the model are listed below.
+
+=======================================  ==================================================  =====
+Command                                  Check                                               Where
+=======================================  ==================================================  =====
+``python3 model/gen_cases.py --check``   committed cases equal a fresh generation            CI
+``python3 model/check_decode.py``        every frame decodes to its file                     CI
+``model/check_decode.py --self-test``    a corrupted frame is caught                         CI
+=======================================  ==================================================  =====
+
+A case holds the memory that the AXI slave serves, an optional error range,
+and one or more segments of input beats with their expected output. Every
+segment after the first starts from a reset block.
+
+3 Testbench runs
+================
+
+3.1 Runs
+--------
+
+The testbench has twelve runs, each named by ``+test=NAME`` and each reading
+the case of the same name. All twelve together take less than 40 seconds.
+They are listed below.
+
+================  ==========================================================================
+Run               Covers
+================  ==========================================================================
+``workload``      a reference, a file of unmatched blocks, a file equal to its reference, and
+                  a literal-heavy compressed block followed by a long match, with the output
+                  never stalled, giving the throughput figures and the activity for power
+``identical``     a file equal to its reference over three blocks or more, matches running
+                  on across block ends as sequences with a literal length of 0
+``onebyte``       one-byte changes, back-extension beyond 256 bytes, a continuation shorter
+                  than 32 bytes left as literals
+``repeat``        repeat offsets, with a literal length of 0 hitting the second and third
+                  repeat offset and the first minus one
+``manyseq``       a block of 256 sequences
+``tiny``          files of 0 and 1 bytes, an encode with no reference loaded
+``errors``        unknown opcode, bad arguments, ``SHORT`` and ``LONG`` packets, a last beat
+                  with ``tkeep = 0``, data beats with no encode open, an error response during
+                  a load and during an encode, each followed by further commands
+``boundary``      bases and candidates near 4 KiB boundaries, a match at reference position
+                  0, zeros past the reference end, block ends crossed by 1, 2 and 31 bytes on
+                  either side, two overlapping long matches, two split points of one word on
+                  one bank
+``reset_core``    ``rst_core_n`` alone, in mid-traffic
+``reset_fab``     ``rst_fab_n`` alone, in mid-traffic
+``reset_both``    both resets together, in mid-traffic
+``stalls``        random gaps in ``s_axis_tvalid``, random back-pressure on ``m_axis_tready``,
+                  random read address and read data latency and stalls
+================  ==========================================================================
+
+3.2 Reset runs
+--------------
+
+Each reset run cuts every segment but the last at four points in turn. The
+points are during an encode, during a load with reads outstanding and the
+read address channel stalled, after an output beat, and at a random cycle.
+The reset lasts the minimum length of the specification, 8 cycles of each
+clock, and starts from a random state of every register. The clock phase
+between ``clk_core`` and ``clk_fab`` is chosen by ``+fab_phase_ps`` so that runs
+with other seeds place the reset in other cycles of a transfer between the
+clocks. The first command beat after each reset is offered in the first cycle
+after the reset ends. The next segment then runs from the reset block and
+must match the model exactly.
+
+3.3 Checks in every run
+-----------------------
+
+Every run makes the checks listed below. A run passes when its last line is
+``BENCH PASS`` and no ``BENCH FAIL``, error, failed assertion or crash came
+before.
+
+==========================  ================================================================
+Check                       Fails on
+==========================  ================================================================
+Output stream               any difference in ``tdata`` under ``tkeep``, ``tkeep``, ``tlast`` or
+                            ``tuser`` from the expected beat
+AXI slave                   a burst across a 4 KiB boundary, a read outside the loaded
+                            reference, ``arsize`` other than 5, ``arburst`` other than INCR,
+                            ``arlen`` above 15
+Command end                 a read still open or ``arvalid`` high after a segment's last reply
+Handshakes                  ``tvalid`` dropped before ``tready``, data changed while stalled
+Unknown values              an unknown value on ``m_axis_tvalid``, ``m_axi_arvalid``,
+                            ``m_axi_rready`` or ``s_axis_tready`` after reset
+Reset latency               a valid output still high three cycles after its reset
+Reference reads             more reference bytes read than 2 x 16 KiB + 4 KiB for each block
+                            of one long match
+Watchdog                    no transfer for too long, or a run past its cycle limit
+==========================  ================================================================
+
+The AXI slave answers ``SLVERR`` for each beat in the case's error range and
+returns read data in order on one ID.
+
+3.4 Throughput figures
+----------------------
+
+The ``workload`` run prints the figures below. A block's time is the cycle in
+which the output beat holding its last byte is taken. With the output never
+stalled, the encoder writes a block as soon as the match side has finished
+it, so the interval between two successive blocks of one frame is the time
+that the second block took to be scanned and resolved. The input side cannot
+be used, because the two-block buffer lets the first blocks in at the full
+input rate.
+
+=============================  ======================================================  =========
+Figure                         Definition                                              Limit
+=============================  ======================================================  =========
+``unmatched_block_cycles``     largest interval between two full raw blocks            2,100
+``match_block_cycles``         largest interval between two blocks of one long match   reported
+Bytes a cycle in a match       16,384 divided by ``match_block_cycles``                reported
+=============================  ======================================================  =========
+
+Sign-off reads ``unmatched_block_cycles`` as the figure
+``bench_unmatched_block_cycles`` and holds it to its limit. The stall after a
+literal-heavy compressed block (specification, section 2.3) shows in the
+block intervals that the run prints.
+
+4 Assertions
+============
+
+The RTL carries the assertions below. They are checked in every testbench run
+and removed by sign-off for its mutants.
+
+=========================  ==========================  =====================================================
+Unit                       Assertion                   Checks
+=========================  ==========================  =====================================================
+``qzpe_scanner``           probe latency               each accepted probe's result is registered within
+                                                       8 cycles of its word entering the lanes
+``qzpe_extend``            forward loop                the forward length advances by 16 in every cycle
+                                                       with both operands present and no stop
+=========================  ==========================  =====================================================
+
+5 Own checks
+============
+
+The project's own scripts cover what the sign-off command does not measure.
+They are listed below with the place where they run. A check that cannot run
+fails.
+
+===========================  ===============================================================  ===============
+Check                        Holds                                                            Runs in
+===========================  ===============================================================  ===============
+Floorplan check              placed layout and flow settings to utilization, aspect ratio,    CI
+                             keep-outs, pin sides and layers, macro orientation, chains and
+                             their clocks, routing layers
+Equivalence                  the last netlist of the flow equal to the RTL                    CI
+Scan shift simulation        a pattern shifted through each of the 18 chains of the final     ``make signoff``
+                             netlist in ``shift``, from ``scan_in`` to ``scan_out``
+Four-state reset simulation  no unknown on a control output after reset, from an unknown      ``make signoff``
+                             start, in the simulator's four-state mode
+Clock tree                   ``clk_core`` insertion at most 380 ps and skew at most 60 ps at   ``make signoff``
+                             the slow corner, on the final layout
+SLVT share                   SLVT cells at most 35% of the cells                              ``make signoff``
+Padding                      one free site on each side of every scan flop, clock gate and    ``make signoff``
+                             cell with five or more signal pins
+Trunk layers                 every clock trunk wire on M5 or M6                               ``make signoff``
+Reserved tracks              no wire, via, pin or strap of the block on a reserved M6 or M7   ``make signoff``
+                             track
+===========================  ===============================================================  ===============
+
+The block is one level, so no flat timing across levels is needed.
+
+6 Sign-off
+==========
+
+The sign-off command checks the groups below. CI runs the lock, design and
+bench checks on every landing, and ``make signoff`` runs every check from a
+clean checkout.
+
+==========  ====================================================================================
+Group       Checks
+==========  ====================================================================================
+function    the testbench on the RTL and on the netlists, coverage, mutants
+logic       equivalence, structure, clock-domain crossings
+timing      setup and hold in every mode at the slow and fast corners with extracted
+            parasitics and 5% OCV, port budgets, skew at port registers, slew, capacitance,
+            fanout
+layout      placement, routing, antennas, the power grid, static IR drop
+decks       DRC and LVS
+project     the locked files and the goals, among them ``bench_unmatched_block_cycles``
+==========  ====================================================================================
+
+The SRAM views are typical only, so every timing and power figure that rests
+on them is an estimate.
+
+7 Outside sign-off
+==================
+
+A run with a reference of 2 MiB, which fills the match table, does not fit
+the testbench's budget of 40 seconds and is not among the twelve runs. Its
+status is kept with the run records in ``runs/``, which say for every run what
+was run and what was not.
