@@ -12,6 +12,7 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import frame_decode                                           # noqa: E402
 import qzpe_model as model                                    # noqa: E402
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -126,7 +127,40 @@ def check_case(case, folder, corrupt=None):
                 failures.append(f"{label}: decoder error: {message}")
             elif decoded != record.file:
                 failures.append(f"{label}: decoded bytes differ from the file")
+
+            # second decode by the model's own frame decoder
+            try:
+                decoded, _ = frame_decode.decode_frame(frame, record.reference)
+                if decoded != record.file:
+                    failures.append(f"{label}: model decoder gives other bytes than the file")
+            except (frame_decode.FrameError, IndexError) as error:
+                failures.append(f"{label}: model decoder error: {error}")
     return failures, frame_number
+
+
+def dump_case(case):
+    """List the blocks and sequences of every frame of one case."""
+    for index in range(case.segment_count):
+        block = model.Qzpe(case.memory, case.memory_base, case.error_range)
+        block.run(case.inputs[index])
+        frames, _ = split_output(case.outputs[index])
+        for number, (frame, record) in enumerate(zip(frames, block.frames)):
+            print(f"segment {index} frame {number}: tag {record.tag:#04x}, "
+                  f"{len(record.file)} file bytes, {len(frame)} frame bytes, "
+                  f"reference {len(record.reference)} bytes")
+            _, blocks = frame_decode.decode_frame(frame, record.reference)
+            start = 0
+            for block_index, decoded in enumerate(blocks):
+                print(f"  block {block_index} {decoded.kind} size {decoded.size} "
+                      f"literals {decoded.literals} sequences {len(decoded.sequences)}")
+                position = start
+                for seq_index, seq in enumerate(decoded.sequences):
+                    position += seq.literal_length
+                    print(f"    {seq_index:>3} pos {position:>8} litLen {seq.literal_length:>5} "
+                          f"matchLen {seq.match_length:>6} offset {seq.offset:>8} "
+                          f"offBase {seq.offset_base:>8}")
+                    position += seq.match_length
+                start += decoded.size
 
 
 def case_folders(root):
@@ -143,7 +177,13 @@ def main():
     parser.add_argument("--cases", default=CASES, help="case folder")
     parser.add_argument("--self-test", action="store_true",
                         help="corrupt frames and expect every one to be caught")
+    parser.add_argument("--dump", metavar="CASE",
+                        help="list the blocks and sequences of one case's frames")
     arguments = parser.parse_args()
+
+    if arguments.dump:
+        dump_case(CaseFiles(os.path.join(arguments.cases, arguments.dump)))
+        return 0
 
     if shutil.which("zstd") is None:
         print("CHECK FAIL: the zstd command is not installed")
