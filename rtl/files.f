@@ -13,5 +13,12 @@ rtl/qzpe_block_buf.sv
 rtl/qzpe_gear_lane.sv
 rtl/qzpe_scanner.sv
 rtl/qzpe_match_table.sv
+rtl/qzpe_extend.sv
+rtl/qzpe_match_select.sv
+rtl/qzpe_fse_table.sv
+rtl/qzpe_fse_build.sv
+rtl/qzpe_seq_encode.sv
+rtl/qzpe_bit_packer.sv
+rtl/qzpe_frame_writer.sv
 rtl/qzpe_out_port.sv
 rtl/qzpe.sv

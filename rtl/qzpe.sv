@@ -185,6 +185,75 @@ module qzpe #(
   logic [7:0]                table_bank_hit;
   logic [7:0][20:0]          table_bank_ref;
 
+  // sequences and block ends
+  logic                      seq_wr_valid;
+  logic                      seq_wr_slot;
+  logic [7:0]                seq_wr_index;
+  logic [63:0]               seq_wr_data;
+  logic [5:0]                seq_wr_llcode;
+  logic [5:0]                seq_wr_mlcode;
+  logic [4:0]                seq_wr_ofcode;
+  logic                      blk_valid;
+  logic                      blk_slot;
+  logic [8:0]                blk_nseq;
+  logic [15:0]               blk_size;
+  logic                      blk_last;
+  logic                      blk_ready;
+  logic [1:0]                seq_slot_free;
+  logic [15:0]               encode_errors;
+  logic                      engines_idle;
+
+  // table build
+  logic                      build_start;
+  logic                      build_slot;
+  logic [8:0]                build_nseq;
+  logic                      build_done;
+  logic                      ll_rle;
+  logic                      of_rle;
+  logic                      ml_rle;
+  logic [7:0]                desc_total;
+  logic                      desc_start;
+  logic                      desc_valid;
+  logic [55:0]               desc_data;
+  logic [5:0]                desc_count;
+  logic                      desc_pad;
+  logic                      desc_last;
+  logic                      desc_ready;
+  logic [5:0]                ll_lookup_code;
+  logic [6:0]                ll_lookup_start;
+  logic [6:0]                ll_lookup_next;
+  logic [5:0]                ll_state_index;
+  logic [5:0]                ll_state_value;
+  logic [5:0]                ml_lookup_code;
+  logic [6:0]                ml_lookup_start;
+  logic [6:0]                ml_lookup_next;
+  logic [5:0]                ml_state_index;
+  logic [5:0]                ml_state_value;
+  logic [4:0]                of_lookup_code;
+  logic [6:0]                of_lookup_start;
+  logic [6:0]                of_lookup_next;
+  logic [5:0]                of_state_index;
+  logic [5:0]                of_state_value;
+
+  // sequence passes
+  logic                      pass_start;
+  logic [1:0]                pass_mode;
+  logic                      pass_slot;
+  logic [8:0]                pass_nseq;
+  logic                      pass_busy;
+  logic                      size_done;
+  logic [11:0]               size_bytes;
+  logic [14:0]               size_matched;
+  logic                      span_valid;
+  logic [14:0]               span_literals;
+  logic [14:0]               span_match;
+  logic                      span_ready;
+  logic                      bits_valid;
+  logic [79:0]               bits_data;
+  logic [6:0]                bits_count;
+  logic                      bits_last;
+  logic                      bits_ready;
+
   // frame beats
   logic                      frm_valid;
   logic [127:0]              frm_data;
@@ -267,6 +336,8 @@ module qzpe #(
     .frame_seqs       (frame_seqs),
     .reads_idle       (reads_idle),
     .read_errors      (read_errors),
+    .encode_errors    (encode_errors),
+    .engines_idle     (engines_idle),
     .stat_valid       (stat_valid),
     .stat_data        (stat_data),
     .stat_ready       (stat_ready)
@@ -470,6 +541,207 @@ module qzpe #(
   );
 
   // ----------------------------------------------------------------------
+  // Match selection and extend engines
+  // ----------------------------------------------------------------------
+
+  qzpe_match_select #(
+    .ENGINES (ENGINES)
+  ) u_match_select (
+    .clk              (clk_core),
+    .rst              (core_rst),
+    .scan_en          (scan_en),
+    .cmd_encode_start (cmd_encode_start),
+    .file_len         (file_len),
+    .loaded_len       (loaded_len),
+    .wr_pos           (wr_pos),
+    .wr_end           (wr_end),
+    .cand_valid       (cand_valid),
+    .cand_pos         (cand_pos),
+    .cand_ref         (cand_ref),
+    .cand_ready       (cand_ready),
+    .scan_done_pos    (scan_done_pos),
+    .skip_pos         (skip_pos),
+    .slot_scan_done   (slot_scan_done),
+    .ext_req          (buf_ext_req),
+    .ext_addr         (buf_ext_addr),
+    .ext_gnt          (buf_ext_gnt),
+    .ext_rdata        (buf_ext_rdata),
+    .ext_rvalid       (buf_ext_rvalid),
+    .rq_valid         (rq_valid),
+    .rq_off           (rq_off),
+    .rq_beats         (rq_beats),
+    .rq_ready         (rq_ready),
+    .rd_valid         (rd_valid),
+    .rd_data          (rd_data),
+    .rd_err           (rd_err),
+    .rd_ready         (rd_ready),
+    .seq_wr_valid     (seq_wr_valid),
+    .seq_wr_slot      (seq_wr_slot),
+    .seq_wr_index     (seq_wr_index),
+    .seq_wr_data      (seq_wr_data),
+    .seq_wr_llcode    (seq_wr_llcode),
+    .seq_wr_mlcode    (seq_wr_mlcode),
+    .seq_wr_ofcode    (seq_wr_ofcode),
+    .blk_valid        (blk_valid),
+    .blk_slot         (blk_slot),
+    .blk_nseq         (blk_nseq),
+    .blk_size         (blk_size),
+    .blk_last         (blk_last),
+    .blk_ready        (blk_ready),
+    .seq_slot_free    (seq_slot_free),
+    .encode_errors    (encode_errors),
+    .engines_idle     (engines_idle)
+  );
+
+  // ----------------------------------------------------------------------
+  // Sequence encoder, table builder and frame writer
+  // ----------------------------------------------------------------------
+
+  qzpe_fse_build u_fse_build (
+    .clk             (clk_core),
+    .rst             (core_rst),
+    .seq_wr_valid    (seq_wr_valid),
+    .seq_wr_slot     (seq_wr_slot),
+    .seq_wr_llcode   (seq_wr_llcode),
+    .seq_wr_mlcode   (seq_wr_mlcode),
+    .seq_wr_ofcode   (seq_wr_ofcode),
+    .build_start     (build_start),
+    .build_slot      (build_slot),
+    .build_nseq      (build_nseq),
+    .build_done      (build_done),
+    .ll_rle          (ll_rle),
+    .of_rle          (of_rle),
+    .ml_rle          (ml_rle),
+    .desc_total      (desc_total),
+    .desc_start      (desc_start),
+    .desc_valid      (desc_valid),
+    .desc_data       (desc_data),
+    .desc_count      (desc_count),
+    .desc_pad        (desc_pad),
+    .desc_last       (desc_last),
+    .desc_ready      (desc_ready),
+    .ll_lookup_code  (ll_lookup_code),
+    .ll_lookup_start (ll_lookup_start),
+    .ll_lookup_next  (ll_lookup_next),
+    .ll_state_index  (ll_state_index),
+    .ll_state_value  (ll_state_value),
+    .ml_lookup_code  (ml_lookup_code),
+    .ml_lookup_start (ml_lookup_start),
+    .ml_lookup_next  (ml_lookup_next),
+    .ml_state_index  (ml_state_index),
+    .ml_state_value  (ml_state_value),
+    .of_lookup_code  (of_lookup_code),
+    .of_lookup_start (of_lookup_start),
+    .of_lookup_next  (of_lookup_next),
+    .of_state_index  (of_state_index),
+    .of_state_value  (of_state_value)
+  );
+
+  qzpe_seq_encode u_seq_encode (
+    .clk             (clk_core),
+    .rst             (core_rst),
+    .seq_wr_valid    (seq_wr_valid),
+    .seq_wr_slot     (seq_wr_slot),
+    .seq_wr_index    (seq_wr_index),
+    .seq_wr_data     (seq_wr_data),
+    .pass_start      (pass_start),
+    .pass_mode       (pass_mode),
+    .pass_slot       (pass_slot),
+    .pass_nseq       (pass_nseq),
+    .pass_busy       (pass_busy),
+    .size_done       (size_done),
+    .size_bytes      (size_bytes),
+    .size_matched    (size_matched),
+    .span_valid      (span_valid),
+    .span_literals   (span_literals),
+    .span_match      (span_match),
+    .span_ready      (span_ready),
+    .bits_valid      (bits_valid),
+    .bits_data       (bits_data),
+    .bits_count      (bits_count),
+    .bits_last       (bits_last),
+    .bits_ready      (bits_ready),
+    .ll_rle          (ll_rle),
+    .ml_rle          (ml_rle),
+    .of_rle          (of_rle),
+    .ll_lookup_code  (ll_lookup_code),
+    .ll_lookup_start (ll_lookup_start),
+    .ll_lookup_next  (ll_lookup_next),
+    .ll_state_index  (ll_state_index),
+    .ll_state_value  (ll_state_value),
+    .ml_lookup_code  (ml_lookup_code),
+    .ml_lookup_start (ml_lookup_start),
+    .ml_lookup_next  (ml_lookup_next),
+    .ml_state_index  (ml_state_index),
+    .ml_state_value  (ml_state_value),
+    .of_lookup_code  (of_lookup_code),
+    .of_lookup_start (of_lookup_start),
+    .of_lookup_next  (of_lookup_next),
+    .of_state_index  (of_state_index),
+    .of_state_value  (of_state_value)
+  );
+
+  qzpe_frame_writer u_frame_writer (
+    .clk              (clk_core),
+    .rst              (core_rst),
+    .cmd_encode_start (cmd_encode_start),
+    .file_len         (file_len),
+    .loaded_len       (loaded_len),
+    .frame_done       (frame_done),
+    .frame_bytes      (frame_bytes),
+    .frame_seqs       (frame_seqs),
+    .blk_valid        (blk_valid),
+    .blk_slot         (blk_slot),
+    .blk_nseq         (blk_nseq),
+    .blk_size         (blk_size),
+    .blk_last         (blk_last),
+    .blk_ready        (blk_ready),
+    .seq_slot_free    (seq_slot_free),
+    .slot_release     (slot_release),
+    .lit_req          (buf_lit_req),
+    .lit_addr         (buf_lit_addr),
+    .lit_gnt          (buf_lit_gnt),
+    .lit_rdata        (buf_lit_rdata),
+    .lit_rvalid       (buf_lit_rvalid),
+    .build_start      (build_start),
+    .build_slot       (build_slot),
+    .build_nseq       (build_nseq),
+    .build_done       (build_done),
+    .ll_rle           (ll_rle),
+    .of_rle           (of_rle),
+    .ml_rle           (ml_rle),
+    .desc_total       (desc_total),
+    .desc_start       (desc_start),
+    .desc_valid       (desc_valid),
+    .desc_data        (desc_data),
+    .desc_count       (desc_count),
+    .desc_pad         (desc_pad),
+    .desc_last        (desc_last),
+    .desc_ready       (desc_ready),
+    .pass_start       (pass_start),
+    .pass_mode        (pass_mode),
+    .pass_slot        (pass_slot),
+    .pass_nseq        (pass_nseq),
+    .size_done        (size_done),
+    .size_bytes       (size_bytes),
+    .size_matched     (size_matched),
+    .span_valid       (span_valid),
+    .span_literals    (span_literals),
+    .span_match       (span_match),
+    .span_ready       (span_ready),
+    .bits_valid       (bits_valid),
+    .bits_data        (bits_data),
+    .bits_count       (bits_count),
+    .bits_last        (bits_last),
+    .bits_ready       (bits_ready),
+    .frm_valid        (frm_valid),
+    .frm_data         (frm_data),
+    .frm_keep         (frm_keep),
+    .frm_last         (frm_last),
+    .frm_ready        (frm_ready)
+  );
+
+  // ----------------------------------------------------------------------
   // Output port
   // ----------------------------------------------------------------------
 
@@ -492,29 +764,5 @@ module qzpe #(
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready)
   );
-
-  // ----------------------------------------------------------------------
-  // Units not wired yet
-  // ----------------------------------------------------------------------
-
-  assign slot_release   = '0;
-  assign cand_ready     = 1'b1;
-  assign skip_pos       = '0;
-  assign slot_scan_done = '0;
-  assign frame_done     = 1'b0;
-  assign frame_bytes    = '0;
-  assign frame_seqs     = '0;
-  assign buf_lit_req    = 1'b0;
-  assign buf_lit_addr   = '0;
-  assign buf_ext_req    = '0;
-  assign buf_ext_addr   = '0;
-  assign rq_valid       = '0;
-  assign rq_off         = '0;
-  assign rq_beats       = '0;
-  assign rd_ready       = '0;
-  assign frm_valid      = 1'b0;
-  assign frm_data       = '0;
-  assign frm_keep       = '0;
-  assign frm_last       = 1'b0;
 
 endmodule

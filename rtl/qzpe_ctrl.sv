@@ -36,6 +36,8 @@ module qzpe_ctrl (
   input  logic [31:0]  frame_seqs,
   input  logic         reads_idle,
   input  logic [15:0]  read_errors,
+  input  logic [15:0]  encode_errors,
+  input  logic         engines_idle,
 
   // status reply
   output logic         stat_valid,
@@ -157,7 +159,7 @@ module qzpe_ctrl (
         end
 
         ENCODE_RUN : begin
-          if (data_seen && frame_seen && reads_idle) begin
+          if (data_seen && frame_seen && reads_idle && engines_idle) begin
             state <= ENCODE_END;
           end
         end
@@ -248,7 +250,7 @@ module qzpe_ctrl (
         code        <= data_result;
         word_first  <= bytes_taken;
         word_second <= seqs_taken;
-        word_errors <= read_errors;
+        word_errors <= encode_errors;
       end
     end
   end
