@@ -27,7 +27,7 @@ encoder builds FSE tables from the block's code histograms and writes the
 block with raw literals to the output stream.
 
 The block is one flat level named ``qzpe`` with the top module ``qzpe``. It is
-built on ASAP7 and closes at 1.4 GHz at the slow corner (SS, 0.63 V, 100 C).
+built on ASAP7 for 1.4 GHz at the slow corner (SS, 0.63 V, 100 C).
 The main figures are listed below.
 
 =============================  ==============================================
@@ -81,7 +81,7 @@ Probe                one per split point     result within 8 cycles of its word
 A block of 16,384 bytes at 8 bytes a cycle takes 2,048 cycles. The limit of
 2,100 cycles therefore leaves 52 cycles a block for the block switch, the
 probe pipeline and the candidate queue. The figure is measured at the ports
-as ``unmatched_block_cycles`` (see the verification plan, section 3).
+as ``unmatched_block_cycles`` (see the verification plan, section 3.4).
 
 2.3 Encoder budget
 ------------------
@@ -188,7 +188,8 @@ it, no read is outstanding afterwards.
 clock-crossing FIFOs, but not the fabric port. The core reset is copied into
 ``clk_fab`` by a ``qzpe_sync`` to clear the fabric half of each FIFO and to put
 the fabric port into its flush state. In that state the fabric port keeps
-presenting a read address that the fabric has not yet taken until it is taken.
+presenting an address that the fabric has not yet taken, until the fabric
+takes it.
 It takes and discards the read data of every read issued before the reset.
 It accepts no new address from the FIFO until its address register is empty
 and its count of outstanding reads is zero. The first read after the reset
@@ -548,7 +549,11 @@ backward again, and X is not changed when it is formed.
 Every part of a match that is written as a sequence is at least 32 bytes
 long, in each block that it covers. A part shorter than 32 bytes is left as
 literals, and E is not advanced for it. A block holds at most 256 sequences,
-and a commit beyond that is dropped, so its bytes stay literals.
+and a commit beyond that would be dropped with its bytes left as literals.
+The data cannot reach that case, because a new held match needs a split
+point at least 63 bytes past the end of the one before. Sequences therefore
+end at least 64 bytes apart, and a block of 16,384 bytes holds at most 256 of
+them.
 
 The block's literals are the bytes not covered by its sequences, in order.
 
@@ -675,11 +680,12 @@ fixed overhead is below 14 bytes. The compressed block holds the parts below.
 3. The sequences bitstream (sections 3.1.1.3.2 and 4.1).
 
 The normalized count of a code s with a count ``c[s] > 0`` is
-``1 + floor(c[s] R / n)``, with n the sequence count, k the number of codes
-that occur and ``R = 64 - k``. The counts then sum to less than 64, and the
-difference is added to the code with the largest count, the lowest code on a
-tie. Codes that do not occur have a count of 0. Every count that occurs is
-at least 1, because k is at most 36, so no count of -1 is used. The table
+``1 + floor(c[s] R / nbSeq)``, with ``nbSeq`` the sequence count, k the number of
+codes that occur and ``R = 64 - k``. The counts then sum to at most 64, and
+the difference is added to the code with the largest count, the lowest code
+on a tie. Codes that do not occur have a count of 0. Each code that occurs
+gets at least 1, so the count of -1 that the format allows for rare codes is
+not used, and since k is at most 36, R stays positive. The table
 description encodes these counts as section 4.1.1 defines. The symbols are
 spread with a step of 43 over the 64 states, and the encoding tables follow
 from the spread.
@@ -744,7 +750,8 @@ scanner lies between the block buffer that feeds it and the table that it
 probes. The extend engines lie beside both and under the reference port, and
 the clock crossing and fabric port stand at the north end of the core strip.
 The tag compare and address register of each table bank lie at its pins. The
-two sequence memories form one column in the output strip.
+two sequence memories form one column against the east edge, with their pins
+facing west into the output strip.
 
 7.3 Pins
 --------
