@@ -361,20 +361,32 @@ def case_tiny():
 
 def case_errors():
     case = Case("errors", 32 * 1024, 707)
-    reference = case.bytes(32 * 1024)
-    address = case.put(0, reference)
-    table, all_points = reference_table(reference)
-    points = findable(reference)
-    every = [position for position, _ in all_points]
+    reference = bytearray(case.bytes(32 * 1024))
+    original = findable(bytes(reference))
+    every = [position for position, _ in model.split_points(bytes(reference))]
 
-    # error beat on a split point with no other split point near it
-    for point in points:
-        neighbours = [p for p in every if p != point and abs(p - point) < 160]
-        if 4096 <= point <= 12000 and not neighbours:
-            error_point = point
+    # error beat on a split point with no other split point near it, and a
+    # span below it that holds a single split point
+    for point in original:
+        if not 4096 <= point <= 12000:
+            continue
+        if any(other != point and abs(other - point) < 160 for other in every):
+            continue
+        beat = point & ~31
+        below = [other for other in every if other < beat]
+        span = max(300, beat + 163 - below[-1])
+        if span < beat + 163 - below[-2] and span <= 1400 and below[-1] in original:
+            error_point, error_beat, dropped_point = point, beat, below[-1]
             break
-    error_beat = error_point & ~31
     case.error_range = (error_beat, error_beat + 32)
+
+    # the span starts with a repeat of the end of a longer region
+    kept_start = 16000
+    span_start = error_beat - span
+    reference[span_start:span_start + 100] = reference[kept_start + 1400:kept_start + 1500]
+    reference = bytes(reference)
+    address = case.put(0, reference)
+    points = findable(reference)
 
     # load error, then encode with no reference
     case.load(address, len(reference), armed=True)
@@ -425,12 +437,23 @@ def case_errors():
         case.bytes(500) + good_copy + case.bytes(1500)
     case.encode(file, armed=True)
     case.encode(case.bytes(1000) + good_copy, armed=True)
+
+    # lazily dropped matches stopping on the error beat before and after the block end
+    kept = reference[kept_start:kept_start + 1500]
+    dropped = reference[span_start + 100:error_beat]
+    late = BLOCK - 1400 - (dropped_point - span_start + span) // 2
+    file = case.bytes(1000) + kept + dropped
+    file += case.bytes(late - len(file)) + kept + dropped + case.bytes(300)
+    case.encode(file, armed=True)
     case.status()
 
     case.expect("a load error", lambda c: (model.OP_LOAD, model.CODE_READ_ERROR) in c.codes())
-    case.expect("three matches ending on the error beat", lambda c: c.frames()[-2].errors == 3)
+    case.expect("three matches ending on the error beat", lambda c: c.frames()[-3].errors == 3)
     case.expect("both cut matches kept, the long one on both sides",
-                lambda c: c.frames()[-2].sequences == 4)
+                lambda c: c.frames()[-3].sequences == 4)
+    case.expect("two lazily dropped matches, one error counted and one unseen",
+                lambda c: c.frames()[-1].stats.lazy_dropped == 2 and
+                c.frames()[-1].errors == 1 and c.frames()[-1].stats.unseen_errors == 1)
     case.expect("every reply code",
                 lambda c: {code for _, code in c.codes()} == set(model.CODE_NAMES))
     return case

@@ -463,6 +463,7 @@ class EncodeStats:
     short_parts:       int = 0
     full_drops:        int = 0
     error_cuts:        int = 0
+    unseen_errors:     int = 0
     longest_back:      int = 0
     raw_blocks:        int = 0
     compressed_blocks: int = 0
@@ -485,7 +486,7 @@ class Encoder:
             self.errored = (errored[0] - reference_base, errored[1] - reference_base)
 
     def extend(self, position, ref_position, block_start, pending):
-        """Return (backward, forward) and whether a boundary is an errored byte."""
+        """Return (backward, forward) and which boundary is an errored byte."""
         file, reference = self.file, self.reference
         forward_limit = min(len(file) - position, len(reference) - ref_position)
         backward_limit = min(position - block_start, ref_position)
@@ -504,10 +505,11 @@ class Encoder:
                                        else backward_limit))
 
         # errored bytes compare as unequal, so the compare stops on them
-        on_error = forward_stop is not None and forward == forward_stop < forward_limit
-        if backward_stop is not None and backward == backward_stop < backward_limit:
-            on_error |= position - backward - 1 >= pending
-        return backward, forward, on_error
+        forward_error = forward_stop is not None and forward == forward_stop < forward_limit
+        backward_error = backward_stop is not None and \
+            backward == backward_stop < backward_limit and \
+            position - backward - 1 >= pending
+        return backward, forward, forward_error, backward_error
 
     def select(self):
         """Return the kept sequences of every block as Match lists."""
@@ -563,14 +565,25 @@ class Encoder:
                 continue
             stats.hits += 1
             stats.hit_list.append((position, ref_position))
-            backward, forward, on_error = self.extend(position, ref_position,
-                                                      current * BLOCK_SIZE, pending)
-            if on_error:
-                stats.error_cuts += 1
-                self.read_errors += 1
+            backward, forward, forward_error, backward_error = \
+                self.extend(position, ref_position, current * BLOCK_SIZE, pending)
             stats.longest_back = max(stats.longest_back, backward)
             start = max(position - backward, pending)
             end = position + forward
+            limit = block_end(current)
+            dropped = end - start >= MIN_MATCH and held is not None and \
+                start < held.end and \
+                min(end, limit) - start <= min(held.end, limit) - held.start
+
+            # a lazily dropped candidate is decided when its front passes the
+            # block end, so a forward error from there on is not seen
+            if dropped and end >= limit and forward_error:
+                stats.unseen_errors += 1
+                forward_error = False
+            if forward_error or backward_error:
+                stats.error_cuts += 1
+                self.read_errors += 1
+
             if end - start < MIN_MATCH:
                 stats.short_matches += 1
                 continue
@@ -580,13 +593,12 @@ class Encoder:
                 restart = match.end
                 continue
             if match.start < held.end:
-                limit = block_end(current)
-                if min(match.end, limit) - match.start > min(held.end, limit) - held.start:
+                if dropped:
+                    stats.lazy_dropped += 1
+                else:
                     stats.lazy_replaced += 1
                     held = match
                     restart = match.end
-                else:
-                    stats.lazy_dropped += 1
             else:
                 commit(held, current)
                 held = match
