@@ -12,7 +12,7 @@ module qzpe_gear_lane
   input  logic                   rst,
 
   input  logic [7:0]             symbol,
-  output logic [63:0]            gear_q,
+  output logic [63:0]            gear,
 
   input  logic [LANES-1:0][63:0] gear_word,
 
@@ -63,9 +63,20 @@ module qzpe_gear_lane
   // Cycle 1: table value
   // ----------------------------------------------------------------------
 
+  // The lookup is split on the top bit of the byte and the halves are
+  // joined in the next cycle, because the full 8-input table does not fit
+  // one cycle with its input fanout.
+  logic [63:0] gear_low_q;
+  logic [63:0] gear_high_q;
+  logic        gear_select_q;
+
   always_ff @(posedge clk) begin
-    gear_q <= gear_value(symbol);
+    gear_low_q    <= gear_value({1'b0, symbol[6:0]});
+    gear_high_q   <= gear_value({1'b1, symbol[6:0]});
+    gear_select_q <= symbol[7];
   end
+
+  assign gear = gear_select_q ? gear_high_q : gear_low_q;
 
   // ----------------------------------------------------------------------
   // Cycle 2: partial sum of this lane and the lanes below, carry-save

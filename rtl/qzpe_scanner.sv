@@ -99,6 +99,8 @@ module qzpe_scanner #(
   logic        file_end_q;
   logic        ld_last_q;
   logic [26:4] skip_pos_q;
+  logic        jump_armed_q;
+  logic [26:0] jump_target_q;
   logic [26:0] jump_target;
   logic        jump;
   logic        load_finish;
@@ -148,10 +150,12 @@ module qzpe_scanner #(
 
   logic [26:0] fetch_pos_q;
   logic [26:0] fill_pos_q;
-  logic [26:0] commit_pos_q;
   logic [26:0] enter_pos_q;
+  logic [26:0] enter_next_q;
   logic [26:0] warm_pos_q;
   logic        restart_pending_q;
+  logic [7:0]  queue_used_q;
+  logic        stream_end_q;
 
   logic        read_live_1_q;
   logic        read_live_2_q;
@@ -160,30 +164,53 @@ module qzpe_scanner #(
 
   logic [127:0] queue_q [GRAINS];
 
-  // Restart after a jump from the block buffer word holding skip_pos
-  assign jump_target = {skip_pos_q, 4'h0};
-  assign jump        = encoding & (jump_target >= enter_pos_q + 27'(JUMP_MARGIN));
+  // Restart after a jump from the block buffer word holding skip_pos. The
+  // decision is registered, and the margin keeps it valid one cycle later.
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      jump_armed_q <= 1'b0;
+    end else begin
+      jump_armed_q <= encoding & ~jump_armed_q & ({skip_pos_q, 4'h0} >= enter_pos_q + 27'(JUMP_MARGIN));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    jump_target_q <= {skip_pos_q, 4'h0};
+  end
+
+  assign jump        = jump_armed_q;
+  assign jump_target = jump_target_q;
 
   // ----------------------------------------------------------------------
   // Block buffer reads
   // ----------------------------------------------------------------------
 
-  logic        readable_full;
-  logic        readable_tail;
+  logic        readable_full_q;
+  logic        readable_tail_q;
   logic [4:0]  fetch_count;
-  logic [1:0]  reads_in_flight;
-  logic [26:0] fetch_space_end;
   logic        fetch_space;
   logic        read_issue;
 
-  assign readable_full   = (fetch_pos_q + 27'd16 <= wr_pos);
-  assign readable_tail   = file_end_q & (fetch_pos_q < wr_pos);
-  assign fetch_count     = readable_full ? 5'd16 : 5'(wr_pos - fetch_pos_q);
-  assign reads_in_flight = 2'(read_live_1_q) + 2'(read_live_2_q);
-  assign fetch_space_end = fill_pos_q + {21'h0, reads_in_flight, 4'h0} + 27'd16;
-  assign fetch_space     = (fetch_space_end - commit_pos_q <= 27'(QUEUE_BYTES));
+  // Readability is registered against the fetch position of the next
+  // cycle. It lags wr_pos by a cycle, which only delays a read.
+  always_ff @(posedge clk) begin
+    if (rst | start | jump) begin
+      readable_full_q <= 1'b0;
+      readable_tail_q <= 1'b0;
+    end else if (read_issue) begin
+      readable_full_q <= (fetch_pos_q + 27'd32 <= wr_pos);
+      readable_tail_q <= file_end_q & (fetch_pos_q + 27'd16 < wr_pos);
+    end else begin
+      readable_full_q <= (fetch_pos_q + 27'd16 <= wr_pos);
+      readable_tail_q <= file_end_q & (fetch_pos_q < wr_pos);
+    end
+  end
 
-  assign scan_req   = encoding & (readable_full | readable_tail) & fetch_space;
+  // A short read happens only at the file end, where wr_pos is final
+  assign fetch_count = readable_full_q ? 5'd16 : {1'b0, wr_pos[3:0]};
+  assign fetch_space = (queue_used_q <= 8'(QUEUE_BYTES - 16));
+
+  assign scan_req   = encoding & (readable_full_q | readable_tail_q) & fetch_space;
   assign scan_addr  = fetch_pos_q[14:4];
   assign read_issue = scan_req & scan_gnt;
 
@@ -218,8 +245,7 @@ module qzpe_scanner #(
 
   logic ld_take;
 
-  assign ld_ready = loading & ~table_clear_busy & ~ld_last_q
-                  & (fill_pos_q + 27'd32 - commit_pos_q <= 27'(QUEUE_BYTES));
+  assign ld_ready = loading & ~table_clear_busy & ~ld_last_q & (queue_used_q <= 8'(QUEUE_BYTES - 32));
   assign ld_take  = ld_valid & ld_ready;
 
   always_ff @(posedge clk) begin
@@ -288,7 +314,6 @@ module qzpe_scanner #(
   logic [26:0]             base_3_q;
   logic [COUNT_BITS-1:0]   count_3_q;
   logic [LANES-1:0]        mask_3_q;
-  logic                    restart_3_q;
   logic [3:0]              stamp_3_q;
 
   logic                    valid_4_q;
@@ -303,7 +328,7 @@ module qzpe_scanner #(
   logic [26:0]             base_5_q;
   logic [COUNT_BITS-1:0]   count_5_q;
   logic [COUNT_BITS-1:0]   cut_5_q;
-  logic [26:0]             pass_end_5_q;
+  logic [26:0]             next_5_q;
   logic [LANES-1:0]        accept_5_q;
   logic [LANES-1:0][2:0]   bank_5_q;
   logic                    reserve_5_q;
@@ -334,10 +359,28 @@ module qzpe_scanner #(
   end
 
   // ----------------------------------------------------------------------
+  // Queue use
+  // ----------------------------------------------------------------------
+
+  // Queue use counts the bytes from the oldest uncommitted word to the
+  // end of the reads in flight. A short read keeps its full reservation,
+  // which is harmless because it ends the stream.
+  logic [7:0] commit_bytes;
+
+  assign commit_bytes = (valid_5_q & ~rewind_5_q) ? 8'(count_5_q) : 8'h00;
+
+  always_ff @(posedge clk) begin
+    if (rst | start | jump) begin
+      queue_used_q <= '0;
+    end else begin
+      queue_used_q <= queue_used_q + (read_issue ? 8'd16 : 8'd0) + (ld_take ? 8'(ld_count) : 8'd0) - commit_bytes;
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Stage 1: lane input word
   // ----------------------------------------------------------------------
 
-  logic [26:0]           avail_bytes;
   logic                  word_full;
   logic                  word_tail;
   logic                  stream_end;
@@ -347,13 +390,23 @@ module qzpe_scanner #(
   logic [7:0]            queue_bytes [QUEUE_BYTES];
   logic [LANES-1:0][7:0] select_word;
 
-  assign stream_end  = loading ? ld_last_q
-                               : (file_end_q & (fetch_pos_q >= wr_pos) & ~read_live_1_q & ~read_live_2_q);
-  assign avail_bytes = fill_pos_q - enter_pos_q;
-  assign word_full   = (avail_bytes >= 27'(LANES));
-  assign word_tail   = stream_end & (avail_bytes != 27'h0);
+  // The stream has ended once no byte can arrive any more
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      stream_end_q <= 1'b0;
+    end else if (loading) begin
+      stream_end_q <= ld_last_q;
+    end else begin
+      stream_end_q <= file_end_q & (fetch_pos_q >= wr_pos) & ~read_live_1_q & ~read_live_2_q & ~read_issue;
+    end
+  end
+
+  assign stream_end  = stream_end_q;
+  assign word_full   = (fill_pos_q >= enter_next_q);
+  assign word_tail   = stream_end & (fill_pos_q != enter_pos_q);
   assign enter       = (loading | encoding) & (word_full | word_tail);
-  assign enter_count = word_full ? COUNT_BITS'(LANES) : avail_bytes[COUNT_BITS-1:0];
+  assign enter_count = word_full ? COUNT_BITS'(LANES)
+                                 : COUNT_BITS'(fill_pos_q[COUNT_BITS-1:0] - enter_pos_q[COUNT_BITS-1:0]);
 
   // A rewound word is read again from the oldest uncommitted position
   assign select_unit = rewind ? base_5_q[ALIGN_BITS+UNIT_BITS-1:ALIGN_BITS]
@@ -404,14 +457,22 @@ module qzpe_scanner #(
   always_ff @(posedge clk) begin
     if (rst | start) begin
       enter_pos_q       <= '0;
+      enter_next_q      <= 27'(LANES);
       restart_pending_q <= 1'b1;
     end else if (jump) begin
       enter_pos_q       <= jump_target;
+      enter_next_q      <= jump_target + 27'(LANES);
       restart_pending_q <= 1'b1;
     end else if (rewind) begin
-      enter_pos_q       <= base_5_q + 27'(count_5_q);
+      enter_pos_q       <= next_5_q;
+      enter_next_q      <= next_5_q + 27'(LANES);
+    end else if (enter & word_full) begin
+      enter_pos_q       <= enter_next_q;
+      enter_next_q      <= enter_next_q + 27'(LANES);
+      restart_pending_q <= 1'b0;
     end else if (enter) begin
-      enter_pos_q       <= enter_pos_q + 27'(enter_count);
+      enter_pos_q       <= fill_pos_q;
+      enter_next_q      <= fill_pos_q + 27'(LANES);
       restart_pending_q <= 1'b0;
     end
   end
@@ -465,7 +526,6 @@ module qzpe_scanner #(
     base_3_q    <= base_2_q;
     count_3_q   <= count_2_q;
     mask_3_q    <= mask_2_q;
-    restart_3_q <= restart_2_q;
     stamp_3_q   <= stamp_2_q;
   end
 
@@ -482,7 +542,7 @@ module qzpe_scanner #(
   logic [LANES-1:0][7:0]   lane_row;
   logic [LANES-1:0][10:0]  lane_tag;
 
-  assign hash_prev = restart_3_q ? 64'h0 : hash_tail_q;
+  assign hash_prev = hash_tail_q;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     qzpe_gear_lane #(
@@ -492,7 +552,7 @@ module qzpe_scanner #(
       .clk       (clk),
       .rst       (rst),
       .symbol    (word_1_q[lane]),
-      .gear_q    (gear_word[lane]),
+      .gear      (gear_word[lane]),
       .gear_word (gear_word),
       .hash_prev (hash_prev),
       .eligible  (valid_3_q & mask_3_q[lane]),
@@ -504,13 +564,16 @@ module qzpe_scanner #(
     );
   end
 
-  // The hash loop holds the hash of the last byte hashed; a rewind puts
-  // back the value from before the rewound word.
+  // The hash loop holds the hash of the last byte hashed. A rewind puts
+  // back the value from before the rewound word, and a restart word clears
+  // it one stage ahead, when no older word is left behind it.
   always_ff @(posedge clk) begin
     if (rewind) begin
       hash_tail_q <= hash_before_5_q;
     end else if (valid_3_q) begin
       hash_tail_q <= lane_hash[LANES-1];
+    end else if (valid_2_q & restart_2_q) begin
+      hash_tail_q <= '0;
     end
   end
 
@@ -609,7 +672,7 @@ module qzpe_scanner #(
     base_5_q        <= base_4_q;
     count_5_q       <= count_4_q;
     cut_5_q         <= cut;
-    pass_end_5_q    <= base_4_q + 27'(any_bad ? cut : count_4_q);
+    next_5_q        <= base_4_q + 27'(count_4_q);
     accept_5_q      <= accept;
     reserve_5_q     <= encoding & |accept;
     stamp_5_q       <= stamp_4_q;
@@ -625,16 +688,6 @@ module qzpe_scanner #(
   end
 
   assign table_req_accept = accept_5_q & {LANES{valid_5_q}};
-
-  always_ff @(posedge clk) begin
-    if (rst | start) begin
-      commit_pos_q <= '0;
-    end else if (jump) begin
-      commit_pos_q <= jump_target;
-    end else if (valid_5_q & ~rewind_5_q) begin
-      commit_pos_q <= base_5_q + 27'(count_5_q);
-    end
-  end
 
   logic [COUNT_BITS-1:0] accept_total;
 
@@ -672,7 +725,7 @@ module qzpe_scanner #(
 
   always_ff @(posedge clk) begin
     base_6_q     <= base_5_q;
-    pass_end_6_q <= pass_end_5_q;
+    pass_end_6_q <= base_5_q + 27'(rewind_5_q ? cut_5_q : count_5_q);
     accept_6_q   <= accept_5_q;
     bank_6_q     <= bank_5_q;
     reserve_6_q  <= reserve_5_q;
@@ -758,9 +811,15 @@ module qzpe_scanner #(
     end
   end
 
+  // The free entry at the write pointer takes every pass, and a push only
+  // moves the pointer, so the hit decision does not steer the data enables.
+  logic cand_full;
+
+  assign cand_full = (cand_count_q == (CAND_BITS+1)'(CAND_DEPTH));
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < CAND_DEPTH; entry++) begin
-      if (push & (cand_write_q == CAND_BITS'(entry))) begin
+      if (~cand_full & (cand_write_q == CAND_BITS'(entry))) begin
         cand_base_q[entry] <= base_6_q;
         cand_hits_q[entry] <= lane_hit;
         cand_refs_q[entry] <= lane_ref;
@@ -810,7 +869,7 @@ module qzpe_scanner #(
   always_ff @(posedge clk) begin
     if (rst | start) begin
       scan_done_pos <= '0;
-    end else if (progress > scan_done_pos) begin
+    end else if (encoding & (progress > scan_done_pos)) begin
       scan_done_pos <= progress;
     end
   end
