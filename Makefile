@@ -38,3 +38,44 @@ FORCE:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ======================================================================
+# Layout stages
+# ======================================================================
+# Each stage starts from the saved result of the one before, and is
+# redone when the content of its inputs changes
+STAGE_floorplan := 1_floorplan
+STAGE_place     := 2_place
+STAGE_cts       := 3_cts
+STAGE_route     := 4_route
+STAGE_final     := 5_final
+
+INPUT_floorplan := $(BUILD_DIR)/synth.v
+INPUT_place     := $(BUILD_DIR)/1_floorplan.odb
+INPUT_cts       := $(BUILD_DIR)/2_place.odb
+INPUT_route     := $(BUILD_DIR)/3_cts.odb
+INPUT_final     := $(BUILD_DIR)/4_route.odb
+
+SCRIPTS_floorplan := flow/tcl/floorplan.tcl flow/tcl/tracks.tcl flow/tcl/reserve.tcl flow/tcl/macros.tcl \
+                     flow/tcl/pins.tcl flow/tcl/pdn.tcl flow/tcl/scan_swap.tcl
+SCRIPTS_place     := flow/tcl/place.tcl flow/tcl/scan_stitch.tcl
+SCRIPTS_cts       := flow/tcl/cts.tcl
+SCRIPTS_route     := flow/tcl/route.tcl
+SCRIPTS_final     := flow/tcl/final.tcl
+
+define layout_stage
+$(1): $(BUILD_DIR)/$(STAGE_$(1)).odb
+
+$(BUILD_DIR)/$(STAGE_$(1)).inputs: FORCE
+	@$$(STAGE_INPUTS) $$@ $(INPUT_$(1)) $(SCRIPTS_$(1)) flow/tcl/setup.tcl flow/settings.mk $(SDC_FUNC) $(SDC_SHIFT)
+
+$(BUILD_DIR)/$(STAGE_$(1)).odb: $(INPUT_$(1)) $(BUILD_DIR)/$(STAGE_$(1)).inputs
+	$$(call run_layout_stage,$(1),$(BUILD_DIR)/$(STAGE_$(1)).log) || (tail -40 $(BUILD_DIR)/$(STAGE_$(1)).log; exit 1)
+endef
+
+$(foreach stage,floorplan place cts route final,$(eval $(call layout_stage,$(stage))))
+
+# A script of one's own in the layout tool, with the flow's settings
+.PHONY: layout-script
+layout-script:
+	$(call run_layout_script,$(SCRIPT))

@@ -58,7 +58,7 @@ export SITE_NAME        := asap7sc7p5t
 # Macro columns: pair channel and the shares of the logic strips
 export MACRO_CHANNEL    := 15.0
 export MACRO_HALO       := 1.08
-export STRIP_SHARES     := input 0.18 core 0.48 output 0.34
+export STRIP_SHARES     := input 0.21 core 0.55 output 0.24
 
 export TAP_CELL         := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE     := 25
@@ -79,7 +79,7 @@ export RESERVED_PHASE        := 0
 
 export RAIL_WIDTH            := 0.018
 export STACK_STRAP_PITCH     := 5.12
-export M7_STRAP_WIDTH        := 0.16
+export M7_STRAP_WIDTH        := 0.032
 export M8_STRAP_WIDTH        := 1.6
 export M8_STRAP_PITCH        := 12.0
 export M9_STRAP_WIDTH        := 1.6

@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------
+# setup.tcl : kit views, stage files and shared procedures
+# ----------------------------------------------------------------------
+
+set build_dir $env(BUILD_DIR)
+set design    $env(DESIGN_TOP)
+
+# ======================================================================
+# Kit views
+# ======================================================================
+read_lef $env(TECH_LEF)
+foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
+    read_lef $lef
+}
+
+foreach lib [concat $env(LIB_FILES_SLOW) $env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+}
+
+# ======================================================================
+# Stage files
+# ======================================================================
+proc stage_path {stage suffix} {
+    return [file join $::build_dir $stage.$suffix]
+}
+
+proc load_stage {stage} {
+    read_db [stage_path $stage odb]
+}
+
+# The database is for the later stages, the DEF for the open tools and
+# the sign-off checks, which cannot read the database
+proc save_stage {stage} {
+    write_db  [stage_path $stage odb]
+    write_def [stage_path $stage def]
+}
+
+proc read_mode_constraints {} {
+    read_sdc $::env(SDC_FUNC)
+    source $::env(RC_SCRIPT)
+}
+
+# ======================================================================
+# Padding
+# ======================================================================
+# One site each side of scan flops, clock gates and cells with five or
+# more signal pins, for pin access. The placers keep it only for the
+# session, so every stage that legalizes sets it again.
+proc signal_pin_count {master} {
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc padded_masters {} {
+    set padded {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] ne "CORE"} {
+                continue
+            }
+            set name [$master getName]
+            if {[string match SDF* $name] || [string match ICG* $name]
+                || [signal_pin_count $master] >= $::env(PAD_PIN_COUNT)} {
+                lappend padded $name
+            }
+        }
+    }
+    return $padded
+}
+
+proc apply_padding {} {
+    set sites $::env(PAD_SITES)
+    set_placement_padding -masters [padded_masters] -left $sites -right $sites
+}
+
+# ======================================================================
+# Queries
+# ======================================================================
+proc insts_of_master {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# ======================================================================
+# Scan twins
+# ======================================================================
+# DFFHQN and DFFLQN have the same pins as SDFH and SDFL but for SE and
+# SI, and the same output polarity
+proc scan_twin {name} {
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive flavor]} {
+        return SDFHx${drive}_ASAP7_75t_$flavor
+    }
+    if {[regexp {^DFFLQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive flavor]} {
+        return SDFLx${drive}_ASAP7_75t_$flavor
+    }
+    return ""
+}
+
+proc find_site {name} {
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $name]
+        if {$site ne "NULL"} {
+            return $site
+        }
+    }
+    error "setup: no site $name"
+}
