@@ -39,10 +39,14 @@ endef
 # ======================================================================
 # One stage a session; the stage script and its settings come from flow/
 define run_layout_stage
-	FLOW_STAGE='$(1)' $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -exit -no_init flow/tcl/run_stage.tcl
+	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -no_init -log $(2) flow/tcl/$(1).tcl > /dev/null 2>&1
 endef
 
 # ======================================================================
 # Equivalence
 # ======================================================================
 EQUIV_JOB_WRITER := tools/equiv_job.py
+
+define run_layout_script
+	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -no_init $(1)
+endef
