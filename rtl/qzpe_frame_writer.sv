@@ -302,12 +302,7 @@ module qzpe_frame_writer (
   logic [23:0] block_header;
 
   always_ff @(posedge clk) begin
-    if ((state == F_IDLE) && cmd_encode_start) begin
-      block_slot <= 1'b0;
-      block_nseq <= '0;
-      block_size <= '0;
-      block_last <= 1'b1;
-    end else if (queue_take) begin
+    if (queue_take) begin
       block_slot <= queue_slot;
       block_nseq <= queue_nseq;
       block_size <= queue_size;
@@ -644,13 +639,11 @@ module qzpe_frame_writer (
   // Frame sequencer
   // ----------------------------------------------------------------------
 
-  logic       empty_frame;
   logic       stream_end_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state           <= F_IDLE;
-      empty_frame     <= 1'b0;
       build_start     <= 1'b0;
       desc_start      <= 1'b0;
       pass_start      <= 1'b0;
@@ -676,7 +669,6 @@ module qzpe_frame_writer (
       case (state)
         F_IDLE: begin
           if (cmd_encode_start) begin
-            empty_frame <= file_len == 27'd0;
             frame_bytes <= '0;
             frame_seqs  <= '0;
             state       <= F_WINDOW;
@@ -689,7 +681,7 @@ module qzpe_frame_writer (
 
         F_FRAME_HEADER: begin
           if (pack_take) begin
-            state <= empty_frame ? F_BLOCK_HEADER : F_WAIT_BLOCK;
+            state <= F_WAIT_BLOCK;
           end
         end
 
@@ -725,16 +717,12 @@ module qzpe_frame_writer (
 
         F_BLOCK_HEADER: begin
           if (pack_take) begin
-            if (empty_frame) begin
-              state <= F_FLUSH;
-            end else begin
-              literal_go <= 1'b1;
-              if (block_nseq != 9'd0) begin
-                pass_start <= 1'b1;
-                pass_mode  <= MODE_SPAN;
-              end
-              state <= F_LITERALS;
+            literal_go <= 1'b1;
+            if (block_nseq != 9'd0) begin
+              pass_start <= 1'b1;
+              pass_mode  <= MODE_SPAN;
             end
+            state <= F_LITERALS;
           end
         end
 
