@@ -2,9 +2,9 @@
 .. interface.rst : what the qzpe block shows at its ports
 .. ----------------------------------------------------------------------
 
-=============================
+======================
 Qualicum-ZPE interface
-=============================
+======================
 
 1 Overview
 ==========
@@ -149,14 +149,15 @@ Otherwise the data packet after the command carries the file. The frame is
 written while the data arrives, and the reply follows the frame. The ends of
 the data packet give the codes below.
 
-================================================  ============================  =======
-Data packet                                       Frame covers                  Code
-================================================  ============================  =======
-carries exactly n bytes                           n bytes                       ``OK``
-ends with ``tlast`` before n bytes                the bytes received            ``SHORT``
-carries more than n bytes                         n bytes, the rest discarded   ``LONG``
-a command packet comes in its place               no byte                       ``SHORT``
-================================================  ============================  =======
+===========================================  ============================  =========
+Data packet                                  Frame covers                  Code
+===========================================  ============================  =========
+ends with ``tlast`` at exactly n bytes       n bytes                       ``OK``
+ends with ``tlast`` before n bytes           the bytes received            ``SHORT``
+reaches n bytes before its last beat         n bytes, the rest discarded   ``LONG``
+passes n bytes in its last beat              n bytes, the rest discarded   ``LONG``
+is replaced by a command packet              no byte                       ``SHORT``
+===========================================  ============================  =========
 
 The bytes past n are discarded up to and including the beat with ``tlast``.
 ``tuser[0]`` must be equal on every beat of a packet.
@@ -213,7 +214,7 @@ The fields of a reply are listed below.
 ==========  ===============  =============================================================
 Bits        Field            Contents
 ==========  ===============  =============================================================
-[7:0]       opcode           ``0x80`` or the command's opcode
+[7:0]       opcode           ``0x80 | opcode`` of the command
 [15:8]      tag              tag of the command
 [23:16]     code             result code of section 6.2
 [31:24]     flags            bit 0 set when a reference is loaded after the command
@@ -223,8 +224,9 @@ Bits        Field            Contents
 [127:112]   reserved         0
 ==========  ===============  =============================================================
 
-The opcode field is ``0x81``, ``0x82`` or ``0x83`` for the three commands and
-``0x80 | opcode`` for an unknown opcode. The frame count of ``STATUS`` counts the
+The opcode field is ``0x81``, ``0x82`` or ``0x83`` for the three commands. A
+``LOAD`` that does not end ``OK`` reports 0 entries, and a rejected command
+reports 0 in every count. The frame count of ``STATUS`` counts the
 frames written since the last reset, in 32 bits. The errors field saturates at
 65,535. For ``LOAD`` it counts the bursts that returned at least one beat with
 an error response. For ``ENCODE`` it counts the matches that end on a byte of
@@ -244,7 +246,7 @@ Code  Name            Meaning and effect
                       over 64 MiB, nothing changed, no frame, the following data packet is drained
 3     ``READ_ERROR``  a ``LOAD`` read returned an error response, no reference is loaded
 4     ``SHORT``       the data packet ended before n bytes, the frame covers the bytes received
-5     ``LONG``        the data packet was longer than n bytes, the frame covers n bytes and the
+5     ``LONG``        the data packet went on past n bytes, the frame covers n bytes and the
                       rest of the packet is discarded
 ====  ==============  ==============================================================================
 
@@ -320,7 +322,7 @@ and the reply depend only on the data and on the addresses of the errored
 beats.
 
 A command ends only after every read that it issued has returned, including
-the reads of discarded candidates.
+reads whose data was not needed.
 
 8 Scan ports
 ============
@@ -357,7 +359,8 @@ Two equal tags in one bucket               the newest entry is the candidate
 Two candidates at one position             cannot happen, because a position is probed once and gives at
                                            most one candidate
 Two candidates at one offset               the later one issues no read, takes the earlier one's result once
-                                           its front has passed, and is held while it lies ahead of the front
+                                           its front has passed, is held while it lies ahead of the front, and
+                                           is extended on its own if the front stops short of it
 Engines on the reference port              requests are served in round robin and issued in order, and each
                                            engine gets its data in the order of its requests
 Read data on the reference port            returns in address order, on one ID
@@ -370,8 +373,8 @@ Writer and readers on a buffer slot        block b + 2 is written only after blo
 Load reads and engine reads                cannot meet, because engines read only during ``ENCODE``
 =========================================  =====================================================================
 
-Wherever the table gives no order, such as the order in which engines finish
-or in which encode reads are issued, the order is free, and the frame does not
+Where the table gives no order, as for the order in which engines finish or
+in which encode reads are issued, the order is free, and the frame does not
 depend on it.
 
 10 Reset at the ports
@@ -388,7 +391,7 @@ Port                    While ``rst_core_n`` alone is low                    Whi
 ``m_axis_tvalid``       low within 3 ``clk_core`` cycles                     low within 3 ``clk_core`` cycles
 ``m_axi_arvalid``       held for an address being presented until it is      low within 3 ``clk_fab`` cycles
                         taken, then low
-``m_axi_rready``        high while data of earlier reads is discarded          low within 3 ``clk_fab`` cycles
+``m_axi_rready``        high while data of earlier reads is discarded        low within 3 ``clk_fab`` cycles
 ======================  ===================================================  ============================================
 
 A reset of either kind must last at least 8 cycles of ``clk_core`` and 8 cycles
