@@ -139,10 +139,11 @@ architecture and is part of the specification.
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | No.  | Failing case                             | Severity | Fix, or reason for none                      | Covered by                     |
 +======+==========================================+==========+==============================================+================================+
-| 15   | A match crosses a block end by 1 or 2    | Serious  | Every part of a match that is written as a   | ``test=boundary`` (1, 2 and 31 |
-|      | bytes. The part in one block is shorter  |          | sequence is at least 32 bytes long in each   | bytes on either side of a      |
-|      | than the format's minimum match, so the  |          | block. A shorter part stays literals and the | block end), ``test=onebyte``   |
-|      | frame cannot be decoded.                 |          | pending literal start does not move.         |                                |
+| 15   | A match crosses a block end by 1 or 2    | Serious  | Every part of a match that is written as a   | ``test=boundary`` (copies that |
+|      | bytes. The part in one block is shorter  |          | sequence is at least 32 bytes long in each   | start 1, 2 and 31 bytes before |
+|      | than the format's minimum match, so the  |          | block. A shorter part stays literals and the | a block end), ``test=onebyte`` |
+|      | frame cannot be decoded.                 |          | pending literal start does not move.         | (continuations of 1, 2 and 31  |
+|      |                                          |          |                                              | bytes past a block end)        |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | 16   | Two long overlapping matches both run    | Serious  | The lazy choice compares lengths only up to  | ``test=boundary`` (two         |
 |      | past the block end. Choosing the longer  |          | the end of the current block, and only the   | overlapping long matches)      |

@@ -57,29 +57,41 @@ They are listed below.
 ================  ==========================================================================
 Run               Covers
 ================  ==========================================================================
-``workload``      a reference, a file of unmatched blocks, a file equal to its reference, and
-                  a literal-heavy compressed block followed by a long match, with the output
+``workload``      a reference of 34.5 KiB, three blocks of unmatched data, the reference
+                  itself as a file of three blocks, and a block with two short matches among
+                  16,200 literals followed by a block that is one match, with the output
                   never stalled, giving the throughput figures and the activity for power
-``identical``     a file equal to its reference over three blocks or more, matches running
-                  on across block ends as sequences with a literal length of 0
-``onebyte``       one-byte changes, back-extension beyond 256 bytes, a continuation shorter
-                  than 32 bytes left as literals
-``repeat``        repeat offsets, with a literal length of 0 hitting the second and third
-                  repeat offset and the first minus one
-``manyseq``       a block of 256 sequences
-``tiny``          files of 0 and 1 bytes, an encode with no reference loaded
-``errors``        unknown opcode, bad arguments, ``SHORT`` and ``LONG`` packets, a last beat
-                  with ``tkeep = 0``, data beats with no encode open, an error response during
-                  a load and during an encode, each followed by further commands
-``boundary``      bases and candidates near 4 KiB boundaries, a match at reference position
-                  0, zeros past the reference end, block ends crossed by 1, 2 and 31 bytes on
-                  either side, two overlapping long matches, two split points of one word on
-                  one bank
-``reset_core``    ``rst_core_n`` alone, in mid-traffic
+``identical``     a file equal to its reference over three blocks, so that one match runs
+                  across two block ends as continuations with a literal length of 0
+``onebyte``       one-byte changes 1, 2 and 31 bytes past block ends, which leave
+                  continuations too short to keep, changes whose next split point lies 400
+                  to 700 bytes later, so that the back-extension runs past 256 bytes, one
+                  byte inserted and one removed
+``repeat``        every repeat offset code with and without literals, including a literal
+                  length of 0 on the second and third repeat offsets and on the first minus
+                  one
+``manyseq``       a block of 256 matches, the most that the selection allows, then a block
+                  of varied literal and match lengths
+``tiny``          commands before any load, files of 0, 1, 31, 32 and 33 bytes, a short
+                  compressed frame, a load of length 0
+``errors``        a failed load, an encode with no reference, unknown opcodes, misaligned
+                  and oversized loads, an oversized encode with its data drained, data with
+                  no encode waiting, ``SHORT`` and ``LONG`` packets, a last beat with no
+                  valid byte, a command in place of data, a command packet of two beats, and
+                  matches cut at an errored beat, counted or not by the rule of the
+                  interface specification, section 7.4
+``boundary``      a reference starting 96 bytes below a 4 KiB boundary and ending inside a
+                  beat with zeros after it, two split points of one word on one bank, a
+                  match at reference position 0, candidates next to 4 KiB boundaries, two
+                  pairs of overlapping matches, a file running on in zeros past the
+                  reference end, and copies starting 1, 2 and 31 bytes before a block end
+``reset_core``    ``rst_core_n`` alone, in mid-traffic (section 3.2)
 ``reset_fab``     ``rst_fab_n`` alone, in mid-traffic
 ``reset_both``    both resets together, in mid-traffic
-``stalls``        random gaps in ``s_axis_tvalid``, random back-pressure on ``m_axis_tready``,
-                  random read address and read data latency and stalls
+``stalls``        a compressed frame of mixed matches and literals and a raw frame under
+                  random gaps in ``s_axis_tvalid``, random back-pressure on
+                  ``m_axis_tready``, and random read address and read data latency and
+                  stalls
 ================  ==========================================================================
 
 3.2 Reset runs
@@ -88,13 +100,20 @@ Run               Covers
 Each reset run cuts every segment but the last at four points in turn. The
 points are during an encode, during a load with reads outstanding and the
 read address channel stalled, after an output beat, and at a random cycle.
-The reset lasts the minimum length of the specification, 8 cycles of each
-clock, and starts from a random state of every register. The clock phase
-between ``clk_core`` and ``clk_fab`` is chosen by ``+fab_phase_ps`` so that runs
-with other seeds place the reset in other cycles of a transfer between the
-clocks. The first command beat after each reset is offered in the first cycle
-after the reset ends. The next segment then runs from the reset block and
-must match the model exactly.
+Each reset starts at a random offset from the clock edges and lasts the
+minimum length of the specification, 8 cycles of each clock. In
+``reset_both`` the two resets are asserted and released in a random order, a
+little apart. The clock phase between ``clk_core`` and ``clk_fab`` follows the
+seed or ``+fab_phase_ps``, so that other seeds place the reset in other cycles
+of a transfer between the clocks.
+
+The first beat of the next segment is offered while the reset is still
+asserted, so it is taken in the first cycle in which ``s_axis_tready`` rises.
+The next segment then runs from the reset block and must match the model
+exactly. Between the segments of the other runs both resets are applied in
+the same way. Every run also starts with a power-up reset of the minimum
+length, and the runs pass from a random start state of every register, which
+the simulator's random initialization gives.
 
 3.3 Checks in every run
 -----------------------
