@@ -56,7 +56,7 @@ class CaseFiles:
 
 
 def split_output(beats):
-    """Frames and replies of one segment's expected output."""
+    """Frames and replies of one segment's expected output"""
     frames = []
     replies = []
     current = bytearray()
@@ -100,7 +100,7 @@ def zstd_decode(frame, reference, folder):
 
 
 def check_case(case, folder, corrupt=None):
-    """Return the list of failures of one case."""
+    """Return the list of failures of one case"""
     failures = []
     frame_number = 0
     for index in range(case.segment_count):
@@ -139,7 +139,7 @@ def check_case(case, folder, corrupt=None):
 
 
 def dump_case(case):
-    """List the blocks and sequences of every frame of one case."""
+    """List the blocks and sequences of every frame of one case"""
     for index in range(case.segment_count):
         block = model.Qzpe(case.memory, case.memory_base, case.error_range)
         block.run(case.inputs[index])
@@ -213,7 +213,7 @@ def main():
 
 
 def self_test(folders, scratch):
-    """Flip one bit at several places of one compressed frame."""
+    """Flip one bit at several places of one compressed frame"""
     case = CaseFiles([folder for folder in folders if folder.endswith("onebyte")][0])
     clean, frames = check_case(case, scratch)
     if clean or frames == 0:

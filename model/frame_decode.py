@@ -17,7 +17,7 @@ class FrameError(Exception):
 # ----------------------------------------------------------------------
 
 def read_counts(data, start, largest):
-    """Parse an FSE table description; return (norm, table log, bytes used)."""
+    """Table description to (norm, table log, bytes used)"""
     value = int.from_bytes(data[start:start + 64], "little")
     position = 0
 
@@ -119,7 +119,7 @@ class RleDecoder:
 
 
 class BackwardStream:
-    """Bits read from the end of a stream closed by a 1 bit."""
+    """Bits read from the end of a stream closed by a 1 bit"""
 
     def __init__(self, data):
         if not data or data[-1] == 0:
@@ -149,7 +149,7 @@ class DecodedBlock:
 
 
 def decode_frame(frame, reference=b""):
-    """Return (file bytes, blocks) of one frame."""
+    """Return (file bytes, blocks) of one frame"""
     if frame[:4] != model.FRAME_MAGIC:
         raise FrameError("bad magic number")
     if frame[4] != 0x00:

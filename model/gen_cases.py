@@ -151,7 +151,7 @@ def reference_table(reference):
 
 
 def findable(reference):
-    """Split points of the reference that their own probe returns."""
+    """Split points of the reference that their own probe returns"""
     table, points = reference_table(reference)
     return [position for position, hash_value in points
             if table.probe(hash_value) == position]
@@ -163,7 +163,7 @@ def next_point(points, position):
 
 
 def copy_at(reference, points, start, tail):
-    """Reference bytes from start through its next findable split point plus tail."""
+    """Reference bytes from start through its next findable split point plus tail"""
     point = next_point(points, start + model.RESTART_WINDOW)
     if point is None:
         raise ValueError("no split point after the copy start")
@@ -171,7 +171,7 @@ def copy_at(reference, points, start, tail):
 
 
 def diagonal_copy(file, reference, points, literals, offset, tail, rng):
-    """Append literals and a copy at the given Zstandard offset."""
+    """Append literals and a copy at the given Zstandard offset"""
     file += rng.randbytes(literals)
     position = len(file)
     start = len(reference) + position - offset

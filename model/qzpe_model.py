@@ -64,7 +64,7 @@ GEAR = make_gear_table()
 
 
 def split_points(data):
-    """Return (position, hash) of every split point of data."""
+    """Return (position, hash) of every split point of data"""
     gear = GEAR
     limit = 1 << 56
     points = []
@@ -176,7 +176,7 @@ def of_code(offset_base):
 
 
 def repeat_code(offset, literal_length, rep):
-    """Return (offset base, new repeat offsets)."""
+    """Return (offset base, new repeat offsets)"""
     if literal_length > 0:
         if offset == rep[0]:
             return 1, rep
@@ -199,7 +199,7 @@ def repeat_code(offset, literal_length, rep):
 # ----------------------------------------------------------------------
 
 class BitWriter:
-    """Little-endian bit stream, first bit in bit 0 of byte 0."""
+    """Little-endian bit stream, first bit in bit 0 of byte 0"""
 
     def __init__(self):
         self.value = 0
@@ -218,7 +218,7 @@ class BitWriter:
 # ----------------------------------------------------------------------
 
 def normalize(histogram):
-    """Normalized counts summing to 64 (accuracy log 6)."""
+    """Normalized counts summing to 64 (accuracy log 6)"""
     total = sum(histogram.values())
     used = [code for code, count in histogram.items() if count > 0]
     spare = (1 << TABLE_LOG) - len(used)
@@ -229,7 +229,7 @@ def normalize(histogram):
 
 
 def table_description(norm):
-    """FSE table header as FSE_writeNCount writes it for tableLog 6."""
+    """FSE table header as FSE_writeNCount writes it for tableLog 6"""
     writer = BitWriter()
     writer.add(TABLE_LOG - 5, 4)
     table_size = 1 << TABLE_LOG
@@ -272,7 +272,7 @@ def table_description(norm):
 
 
 class FseEncoder:
-    """Compression table of FSE_buildCTable and its state machine."""
+    """Compression table of FSE_buildCTable and its state machine"""
 
     def __init__(self, norm):
         size = 1 << TABLE_LOG
@@ -326,7 +326,7 @@ class FseEncoder:
 
 
 class RleEncoder:
-    """A table of one symbol writes no state bits."""
+    """A table of one symbol writes no state bits"""
 
     def init_state(self, symbol):
         pass
@@ -473,7 +473,7 @@ class EncodeStats:
 
 
 class Encoder:
-    """One ENCODE: selection, repeat offsets and the frame."""
+    """One ENCODE: selection, repeat offsets and the frame"""
 
     def __init__(self, file, reference, table, reference_base=0, errored=None):
         self.file = file
@@ -486,7 +486,7 @@ class Encoder:
             self.errored = (errored[0] - reference_base, errored[1] - reference_base)
 
     def extend(self, position, ref_position, block_start, pending):
-        """Return (backward, forward) and which boundary is an errored byte."""
+        """Return (backward, forward) and which boundary is an errored byte"""
         file, reference = self.file, self.reference
         forward_limit = min(len(file) - position, len(reference) - ref_position)
         backward_limit = min(position - block_start, ref_position)
@@ -512,7 +512,7 @@ class Encoder:
         return backward, forward, forward_error, backward_error
 
     def select(self):
-        """Return the kept sequences of every block as Match lists."""
+        """Return the kept sequences of every block as Match lists"""
         size = len(self.file)
         length = len(self.reference)
         block_count = max(1, -(-size // BLOCK_SIZE))
@@ -610,7 +610,7 @@ class Encoder:
         return blocks
 
     def frame(self, announced):
-        """Return the frame bytes and the number of sequences."""
+        """Return the frame bytes and the number of sequences"""
         size = len(self.file)
         out = bytearray(FRAME_MAGIC)
         out.append(0x00)
@@ -690,7 +690,7 @@ def command_beat(opcode, tag=0, base=0, length=0, last=1):
 
 
 def data_beats(data, keep_last=None):
-    """Data packet beats, the last one carrying the remainder."""
+    """Data packet beats, the last one carrying the remainder"""
     beats = []
     for start in range(0, max(len(data), 1), 32):
         chunk = data[start:start + 32]
@@ -743,7 +743,7 @@ class ReplyRecord:
 
 
 class Qzpe:
-    """The block from reset: input beats in, output beats out."""
+    """The block from reset: input beats in, output beats out"""
 
     def __init__(self, memory, memory_base, error_range=None):
         self.memory = memory
@@ -757,11 +757,10 @@ class Qzpe:
         self.output = []
         self.frames = []
         self.replies = []
-        self.load_entries = []
 
     # memory and error range
     def errored_bytes(self):
-        """Addresses [low, high) of the errored beats, or None."""
+        """Addresses [low, high) of the errored beats, or None"""
         if self.error_range is None or not self.armed:
             return None
         low = (self.memory_base + self.error_range[0]) & ~31
@@ -769,7 +768,7 @@ class Qzpe:
         return low, high
 
     def error_beats(self, first, last):
-        """True when a beat in [first, last) is errored."""
+        """True when a beat in [first, last) is errored"""
         errored = self.errored_bytes()
         return errored is not None and first < errored[1] and errored[0] < last
 
@@ -816,7 +815,6 @@ class Qzpe:
             self.table.insert(hash_value, position)
         self.loaded = reference
         self.reference_base = base
-        self.load_entries.append(self.table.inserts)
         self.reply(OP_LOAD, tag, CODE_OK, word1=self.table.inserts)
 
     def encode(self, tag, announced, file, code):
