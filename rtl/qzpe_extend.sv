@@ -640,6 +640,9 @@ module qzpe_extend (
       end
 
       // request range consumed
+      if (req_load) begin
+        req_next <= req_next + 17'(req_size);
+      end
       if (req_load && (req_left <= 18'(req_space))) begin
         req_open <= 1'b0;
       end
@@ -703,9 +706,6 @@ module qzpe_extend (
       if (word_load) begin
         word_next <= word_next + 24'sd1;
       end
-    end
-    if (req_load) begin
-      req_next <= req_next + 17'(req_size);
     end
   end
 

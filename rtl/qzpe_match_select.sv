@@ -249,8 +249,11 @@ module qzpe_match_select #(
   logic [QUEUE-1:0] entry_live;
 
   always_comb begin
+    logic [2:0] distance;
+
     for (int i = 0; i < QUEUE; i++) begin
-      entry_live[i] = (3'(i - int'(queue_head)) < 3'(queue_count)) || (queue_count == 4'(QUEUE));
+      distance      = 3'(i) - queue_head;
+      entry_live[i] = ({1'b0, distance} < queue_count);
     end
   end
 
@@ -294,12 +297,15 @@ module qzpe_match_select #(
   end
 
   always_comb begin
+    logic [2:0] index;
+
     wait_any   = 1'b0;
     wait_index = '0;
     for (int i = QUEUE - 1; i >= 0; i--) begin
-      if ((i < int'(queue_count)) && (queue_state[3'(int'(queue_head) + i)] == ENTRY_WAIT)) begin
+      index = queue_head + 3'(i);
+      if ((4'(i) < queue_count) && (queue_state[index] == ENTRY_WAIT)) begin
         wait_any   = 1'b1;
-        wait_index = 3'(int'(queue_head) + i);
+        wait_index = index;
       end
     end
   end
