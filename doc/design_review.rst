@@ -30,7 +30,7 @@ The findings of the first review are listed below, the serious ones first.
 | No.  | Failing case                             | Severity | Fix, or reason for none                      | Covered by                     |
 +======+==========================================+==========+==============================================+================================+
 | 1    | A core reset arrives while the fabric    | Serious  | The fabric port completes the pending        | ``test=reset_core``, with the  |
-|      | port presents an address that the fabric |          | address, discards the data of every read     | address channel stalled and    |
+|      | port presents an address that the fabric |          | address, discards the data of all reads      | address channel stalled and    |
 |      | has not taken, or with reads             |          | issued before the reset, and takes no new    | four bursts outstanding, then  |
 |      | outstanding. The address goes out after  |          | address until its address register is empty  | a load and an encode checked   |
 |      | the reset uncounted, so every later      |          | and its count is zero.                       | against the model              |
@@ -38,13 +38,13 @@ The findings of the first review are listed below, the serious ones first.
 |      | discarding data until the count is zero  |          |                                              |                                |
 |      | also discards a new load's first read.   |          |                                              |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| 2    | A 512-byte verification window around a  | Serious  | The reference fetch splits every request at  | the testbench's AXI slave      |
-|      | beat-aligned candidate crosses a 4 KiB   |          | a 4 KiB boundary.                            | fails any burst that crosses a |
-|      | boundary for 15 of the 128 start         |          |                                              | boundary, in every run, and    |
+| 2    | A 512-byte verification window around a  | Serious  | The reference fetch splits each request at a | the testbench's AXI slave      |
+|      | beat-aligned candidate crosses a 4 KiB   |          | 4 KiB boundary.                              | fails any burst that crosses a |
+|      | boundary for 15 of the 128 start         |          |                                              | boundary, in each run, and     |
 |      | positions in a page.                     |          |                                              | ``test=boundary`` puts bases   |
 |      |                                          |          |                                              | and candidates near boundaries |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| 3    | A file equal to the reference followed   | Serious  | Every read and both compare directions are   | ``test=boundary`` (zeros past  |
+| 3    | A file equal to the reference followed   | Serious  | All reads and both compare directions are    | ``test=boundary`` (zeros past  |
 |      | by 4 KiB of zeros, with zeros in memory  |          | clipped to the loaded reference. The loaded  | the end, a match at reference  |
 |      | after the reference, matches 4 KiB past  |          | length resets to 0 and disables probes, and  | position 0), ``test=tiny`` (an |
 |      | the reference end and decodes wrongly. A |          | tag 0 marks an empty entry.                  | encode with no reference), the |
@@ -53,8 +53,8 @@ The findings of the first review are listed below, the serious ones first.
 |      | reference loaded, stale entries give     |          |                                              |                                |
 |      | candidates.                              |          |                                              |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| 4    | A read of engine 0 returns SLVERR with   | Serious  | A command ends only after every read that it | ``test=errors``, with an error |
-|      | three more bursts outstanding. The       |          | issued has returned. A load error leaves no  | during a load and during an    |
+| 4    | A read of engine 0 returns SLVERR with   | Serious  | A command ends only after all reads that it  | ``test=errors``, with an error |
+|      | three more bursts outstanding. The       |          | issued have returned. A load error leaves no | during a load and during an    |
 |      | command ends at once, and the next       |          | reference loaded and replies READ_ERROR. In  | encode, each followed by a     |
 |      | command's first read is answered by old  |          | an encode the bytes of an errored beat       | command checked against the    |
 |      | data.                                    |          | compare as unequal, so the match is cut      | model                          |
@@ -64,8 +64,8 @@ The findings of the first review are listed below, the serious ones first.
 |      |                                          |          | because a long match is held while its       |                                |
 |      |                                          |          | forward compare runs.                        |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| 5    | Gated register groups miss a synchronous | Serious  | Every functional clock gate is open while    | the four-state reset           |
-|      | reset, so they stay unknown in the four- |          | the synchronized reset of its domain is      | simulation, and                |
+| 5    | Gated register groups miss a synchronous | Serious  | Each functional clock gate is open while the | the four-state reset           |
+|      | reset, so they stay unknown in the four- |          | synchronized reset of its domain is          | simulation, and                |
 |      | state simulation or resume from stale    |          | asserted.                                    | ``test=reset_core`` during an  |
 |      | state after a reset in mid-operation.    |          |                                              | encode                         |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
@@ -91,7 +91,7 @@ The findings of the first review are listed below, the serious ones first.
 |      | the farthest bank takes a ninth.         |          | pass is cut at a probe that meets another on |                                |
 |      |                                          |          | its bank, and the word enters again from     |                                |
 |      |                                          |          | there. No probe is dropped, because the      |                                |
-|      |                                          |          | selection examines every split point.        |                                |
+|      |                                          |          | selection examines each split point.         |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | 9    | The encoder budget was set against a     | Serious  | The FSE build takes at most 128 cycles and   | ``test=workload``, a literal-  |
 |      | scan of 2,048 cycles, but a block that   |          | the sizing pass one cycle a sequence. The    | heavy compressed block         |
@@ -125,8 +125,8 @@ The findings of the first review are listed below, the serious ones first.
 |      | the unchanged bytes before it as         |          |                                              |                                |
 |      | literals.                                |          |                                              |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| 14   | The strip widths of the plan added up to | Minor    | The output strip is 44 um, and every width   | the floorplan check in CI      |
-|      | 1.3 um more than the core width.         |          | is set again from the measured area at RTL   |                                |
+| 14   | The strip widths of the plan added up to | Minor    | The output strip is 44 um, and all widths    | the floorplan check in CI      |
+|      | 1.3 um more than the core width.         |          | are set again from the measured area at RTL  |                                |
 |      |                                          |          | freeze.                                      |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
@@ -139,7 +139,7 @@ architecture and is part of the specification.
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | No.  | Failing case                             | Severity | Fix, or reason for none                      | Covered by                     |
 +======+==========================================+==========+==============================================+================================+
-| 15   | A match crosses a block end by 1 or 2    | Serious  | Every part of a match that is written as a   | ``test=boundary`` (copies that |
+| 15   | A match crosses a block end by 1 or 2    | Serious  | Each part of a match that is written as a    | ``test=boundary`` (copies that |
 |      | bytes. The part in one block is shorter  |          | sequence is at least 32 bytes long in each   | start 1, 2 and 31 bytes before |
 |      | than the format's minimum match, so the  |          | block. A shorter part stays literals and the | a block end), ``test=onebyte`` |
 |      | frame cannot be decoded.                 |          | pending literal start does not move.         | (continuations of 1, 2 and 31  |
@@ -163,8 +163,8 @@ architecture and is part of the specification.
 |      | the same reference bytes twice and can   |          |                                              |                                |
 |      | give a duplicate sequence.               |          |                                              |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| 19   | With speculative extensions, the frame   | Serious  | The selection is a normative algorithm and a | every run compares the output  |
+| 19   | With speculative extensions, the frame   | Serious  | The selection is a normative algorithm and a | each run compares the output   |
 |      | bytes depend on read latency, so the     |          | function of the data only. Speculation in    | byte for byte, ``test=stalls`` |
 |      | testbench cannot compare them with the   |          | the hardware decides only what is computed   | with random stalls and         |
-|      | model.                                   |          | early and never changes the result.          | latencies                      |
+|      | model.                                   |          | early and does not change the result.        | latencies                      |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+

@@ -88,7 +88,7 @@ the chip level.
   together with the reset of the fabric, because the block forgets its
   outstanding reads.
 * ``rst_core_n`` alone leaves the fabric port running. The port completes an
-  address that it presents and takes the data of every earlier read, so the
+  address that it presents and takes the data of all earlier reads, so the
   fabric sees no read abandoned.
 * Valid outputs can stay high for up to three cycles after a reset is
   asserted, because the reset reaches the output registers through the
@@ -103,7 +103,7 @@ the chip level.
 The budgets below are the delay that the chip may spend outside the block at
 each port, counted from the mean clock arrival at the port registers. The
 block's timing model assumes a ``BUFx2_ASAP7_75t_R`` driver on each input and
-a load of 5 fF on each output. Every output is driven from a register.
+a load of 5 fF on each output. All outputs are driven from registers.
 
 ======================  ==============  ======================
 Interface               Budget          Clock
@@ -119,7 +119,7 @@ Scan                    1.0 ns          scan clock in ``shift``
 
 The reference port is an AXI4 read master with one ID, so the fabric must
 return read data in the order of the addresses. Bursts are INCR of 32-byte
-beats, at most 16 beats long, and never cross a 4 KiB boundary. The block
+beats, at most 16 beats long, and do not cross a 4 KiB boundary. The block
 reads only inside the reference that the last ``LOAD`` gave. The response of each beat is taken
 on its own. An error response during a load leaves no reference loaded, and
 during an encode it shortens a match but keeps the frame valid.
@@ -128,7 +128,7 @@ during an encode it shortens a match but keeps the frame valid.
 ==========
 
 Software drives the block through the command packets of the interface
-specification, section 4, and reads a status reply for every command. The
+specification, section 4, and reads a status reply for each command. The
 rules below concern the host.
 
 * The reference base must be a multiple of 32, the reference at most 2 MiB
@@ -156,8 +156,8 @@ together 69 mW, and the cell power from the sustained workload.
 
 The block has 18 scan chains, 16 on ``clk_core`` and 2 on ``clk_fab``, between
 ``scan_in[17:0]`` and ``scan_out[17:0]``. ``scan_en`` is held at 1 while shifting
-and at 0 in functional operation, and it is the test enable of every clock
-gate. No chain mixes the two clocks. Both clock ports carry the 200 MHz scan
+and at 0 in functional operation, and it is the test enable of all clock
+gates. No chain mixes the two clocks. Both clock ports carry the 200 MHz scan
 clock in ``shift``.
 
 11 Manufacturability

@@ -13,7 +13,7 @@ The block ``qzpe`` takes commands and file data on a 256-bit AXI4-Stream input,
 reads the reference through a 256-bit AXI4 read master, and writes frames and
 status replies on a 128-bit AXI4-Stream output. It has no register interface.
 Everything that the chip sees of it is given here, together with the outcome
-of every case in which two requests meet on one address or resource.
+of each case in which two requests meet on one address or resource.
 
 The streams and the reference port follow the AMBA AXI4-Stream and AXI4
 protocols. Only the rules that the block adds are written here.
@@ -23,7 +23,7 @@ protocols. Only the rules that the block adds are written here.
 
 The top ports are listed below. Budgets are the delay outside the block,
 counted from the mean clock arrival at the port registers, and apply in both
-directions of an interface. Every output is driven from a register.
+directions of an interface. All outputs are driven from registers.
 
 ==================  ===  =====  ============  =====  ==============
 Port                Dir  Width  Clock         Edge   Budget
@@ -63,7 +63,7 @@ Port                Dir  Width  Clock         Edge   Budget
 ==================  ===  =====  ============  =====  ==============
 
 ``s_axis_tuser`` and ``m_axis_tuser`` are declared as one-bit vectors ``[0:0]``.
-In ``shift`` both clock ports carry the 200 MHz scan clock and every port has
+In ``shift`` both clock ports carry the 200 MHz scan clock and all ports have
 the 1.0 ns budget.
 
 3 Input stream
@@ -130,8 +130,8 @@ rejected with ``BAD_ARG`` when ``base`` is not a multiple of 32 or ``len`` excee
 
 Otherwise the loaded length L is set to 0 first, so no reference is loaded
 while the command runs. The match table is cleared in 256 cycles, and the
-reference ``[base, base + len)`` is read and every split point of it is
-inserted into the table. When every read has returned, the load ends. If no
+reference ``[base, base + len)`` is read and each of its split points is
+inserted into the table. When all reads have returned, the load ends. If no
 read returned an error response, L becomes ``len`` and the base is kept, and
 the reply code is ``OK``. Otherwise L stays 0 and the reply code is
 ``READ_ERROR``. A ``LOAD`` with ``len = 0`` only clears the table, leaves L at 0
@@ -160,20 +160,20 @@ is replaced by a command packet              no byte                       ``SHO
 ===========================================  ============================  =========
 
 The bytes past n are discarded up to and including the beat with ``tlast``.
-``tuser[0]`` must be equal on every beat of a packet.
+``tuser[0]`` must be equal on all beats of a packet.
 
 In the last case the command is not taken until the ``ENCODE`` reply has been
 written, and it then runs as the next command. An ``ENCODE`` with
 ``n = 0`` takes no data packet and writes a frame of one empty raw block marked
 last.
 
-With no reference loaded, ``ENCODE`` makes no probe and writes every block as a
-raw block.
+With no reference loaded, ``ENCODE`` makes no probe and writes all blocks as
+raw blocks.
 
 4.4 STATUS
 ----------
 
-``STATUS`` replies at once, after every earlier command has ended. It changes
+``STATUS`` replies at once, after all earlier commands have ended. It changes
 nothing.
 
 4.5 Unknown opcodes
@@ -186,7 +186,7 @@ A command with any other opcode changes nothing and is answered with the code
 ---------
 
 Commands run one at a time in the order in which they arrive. Each command
-gives exactly one reply, and an accepted ``ENCODE`` gives its frame before its
+gives one reply, and an accepted ``ENCODE`` gives its frame before its
 reply. ``LOAD``, ``STATUS`` and rejected commands give only a reply.
 
 5 Output stream
@@ -196,7 +196,7 @@ Byte i of a beat is ``m_axis_tdata[8i+7:8i]``. A frame is one packet with
 ``tuser[0]`` clear. Its bytes are packed with no gaps, each beat but the last
 has ``tkeep = 16'hFFFF``, and the last beat has ``tkeep = (1 << count) - 1`` for
 its count of bytes. A status reply is a packet of one beat with ``tuser[0]``
-set, ``tlast`` set and ``tkeep = 16'hFFFF``. A reply never falls inside a frame.
+set, ``tlast`` set and ``tkeep = 16'hFFFF``. A reply does not fall inside a frame.
 The frame format is given in the specification, section 6.
 
 ``m_axis_tvalid`` stays high and the beat stays stable until ``m_axis_tready``
@@ -226,7 +226,7 @@ Bits        Field            Contents
 
 The opcode field is ``0x81``, ``0x82`` or ``0x83`` for the three commands. A
 ``LOAD`` that does not end ``OK`` reports 0 entries, and a rejected command
-reports 0 in every count. The frame count of ``STATUS`` counts the
+reports 0 in all counts. The frame count of ``STATUS`` counts the
 frames written since the last reset, in 32 bits. The errors field saturates at
 65,535. For ``LOAD`` it counts the bursts that returned at least one beat with
 an error response. For ``ENCODE`` it counts the matches that end on a byte of
@@ -271,12 +271,12 @@ Signal              Value         Meaning
 ``m_axi_arprot``    ``3'b000``    data, secure, unprivileged
 ==================  ============  ==================================
 
-Every read uses one ID, so the port has no ID signals and the fabric returns
-read data in order. Every address is a multiple of 32. A burst has 1 to 16
-beats (``arlen`` 0 to 15) and never crosses a 4 KiB address boundary. A request
+All reads use one ID, so the port has no ID signals and the fabric returns
+read data in order. Addresses are multiples of 32. A burst has 1 to 16
+beats (``arlen`` 0 to 15) and does not cross a 4 KiB address boundary. A request
 that would cross one is split there into two bursts.
 
-Every read lies inside the loaded reference, from ``base`` to
+Each read lies inside the loaded reference, from ``base`` to
 ``base + align32up(L)``, where ``align32up`` rounds up to a multiple of 32.
 During a ``LOAD`` the bound is the new reference, ``base + align32up(len)``.
 With no reference loaded and no ``LOAD`` running, the block issues no read.
@@ -321,14 +321,14 @@ compare reaches have no effect, whether they were read or not, so the frame
 and the reply depend only on the data and on the addresses of the errored
 beats.
 
-A command ends only after every read that it issued has returned, including
+A command ends only after all reads that it issued have returned, including
 reads whose data was not needed.
 
 8 Scan ports
 ============
 
 ``scan_en`` is held at 1 in ``shift`` and at 0 in ``func``. It is the test enable of
-every clock gate. ``scan_in[17:0]`` and ``scan_out[17:0]`` are the ends of the 18
+all clock gates. ``scan_in[17:0]`` and ``scan_out[17:0]`` are the ends of the 18
 chains. Chains 0 to 15 are on ``clk_core`` and chains 16 and 17 on ``clk_fab``.
 The chains are stitched by the layout flow, and in the RTL ``scan_out`` is tied
 low and ``scan_in`` is unused.
@@ -360,7 +360,7 @@ Two candidates at one position             cannot happen, because a position is 
                                            most one candidate
 Two candidates at one offset               the later one issues no read, takes the earlier one's result once
                                            its front has passed, is held while it lies ahead of the front, and
-                                           is extended on its own if the front stops short of it
+                                           is extended alone if the front stops short of it
 Engines on the reference port              requests are served in round robin and issued in order, and each
                                            engine gets its data in the order of its requests
 Read data on the reference port            returns in address order, on one ID
@@ -397,9 +397,9 @@ Port                    While ``rst_core_n`` alone is low                    Whi
 A reset of either kind must last at least 8 cycles of ``clk_core`` and 8 cycles
 of ``clk_fab``. After it, no reference is loaded, no command is running, the
 frame count is 0, and a packet cut by the reset is drained. After a core reset
-alone, the fabric port issues no new address until every read issued before
-the reset has returned, so the first read after the reset receives its own
-data.
+alone, the fabric port issues no new address until all reads issued before
+the reset have returned, so the first read after the reset receives the
+data that it asked for.
 
 ``s_axis_tready`` rises at most 8 ``clk_core`` cycles after the later of the two
 resets rises at the port. A beat offered in the first cycle after a reset

@@ -62,7 +62,7 @@ the size of the block. It is 8 by default and may be set to an even value from
 passed down from the top. The first synthesis counts the cells, and
 ``LANES`` is then set to the value that places nearest 80,000 cells. Four
 lanes take about a third of the cells off. The memories do not depend on
-``LANES``, and every unit is at full size from the first synthesis.
+``LANES``, and all units are at full size from the first synthesis.
 
 2.2 Throughput
 --------------
@@ -128,19 +128,19 @@ This is the one case in which the block runs below its stated rate.
 3.1 Clocks
 ----------
 
-The block has two clocks, listed below. Their names are used in every
-constraint, limit and script.
+The block has two clocks, listed below. Their names are used in all
+constraints, limits and scripts.
 
 ============  ==================  ===================  =========================================
 Clock         Period in ``func``  Period in ``shift``  Domain
 ============  ==================  ===================  =========================================
-``clk_core``  0.714 ns (1.4 GHz)  5.0 ns (200 MHz)     every unit but the fabric port
+``clk_core``  0.714 ns (1.4 GHz)  5.0 ns (200 MHz)     all units but the fabric port
 ``clk_fab``   1.000 ns (1.0 GHz)  5.0 ns (200 MHz)     fabric port, fabric halves of the FIFOs
 ============  ==================  ===================  =========================================
 
 The two clocks are asynchronous. Setup uncertainty is 20 ps and hold
 uncertainty 8 ps. Timing uses 5% on-chip variation on cells and nets, and 10%
-on the SRAM macros, whose views are typical only. Every figure that rests on
+on the SRAM macros, whose views are typical only. Any figure that rests on
 those views is an estimate.
 
 The two clocks meet only in the two clock-crossing FIFOs (``qzpe_async_fifo``),
@@ -156,15 +156,15 @@ clock. The block has 18 scan chains, 16 on ``clk_core`` and 2 on ``clk_fab``.
 No chain mixes the two clocks, so no lock-up latch is needed. The chains are
 stitched by the layout flow, and in the RTL ``scan_out`` is tied low.
 
-Every idle register group has a clock gate (``qzpe_clock_gate``) whose test
+Each idle register group has a clock gate (``qzpe_clock_gate``) whose test
 enable is ``scan_en``. A functional clock gate is open while the
-synchronized reset of its domain is asserted, so gated registers see every
+synchronized reset of its domain is asserted, so gated registers see each
 reset.
 
 3.3 Resets
 ----------
 
-Each clock has its own reset, ``rst_core_n`` and ``rst_fab_n``. Both are active
+Each clock has a separate reset, ``rst_core_n`` and ``rst_fab_n``. Both are active
 low and asynchronous at the port. Each is sampled in both domains by a
 two-flop synchronizer (``qzpe_reset_sync``), and the logic uses the synchronized
 resets synchronously, because the ASAP7 scan flops have no asynchronous reset
@@ -190,10 +190,10 @@ clock-crossing FIFOs, but not the fabric port. The core reset is copied into
 the fabric port into its flush state. In that state the fabric port keeps
 presenting an address that the fabric has not yet taken, until the fabric
 takes it.
-It takes and discards the read data of every read issued before the reset.
+It takes and discards the read data of all reads issued before the reset.
 It accepts no new address from the FIFO until its address register is empty
 and its count of outstanding reads is zero. The first read after the reset
-therefore receives its own data.
+therefore receives the data that it asked for.
 
 After either reset the block holds no reference (loaded length 0), no command
 is in progress, the frame count is 0, and the next data beats that arrive with
@@ -216,7 +216,7 @@ Cleared pointers through the pointer synchronizers     2 of the receiving clock
 =====================================================  ===========================
 
 Counted in cycles of the slower clock, the chain takes 3 + 3 + 2 = 8 cycles.
-A reset of that length is seen by every register of both domains, and both
+A reset of that length is seen by all registers of both domains, and both
 halves of each FIFO are cleared at the same time with settled pointers. A
 shorter pulse can be seen by one domain and missed by the other. The fabric
 reset takes the same path into the core domain and is covered by the same
@@ -411,9 +411,9 @@ values that earlier stages form, so the loop holds one 64-bit adder.
 
 A load reads the reference from the base address in bursts and streams it to
 the scanner in order. The scanner hashes it and inserts the entry
-``{tag(p), p}`` for every split point ``p`` below the reference length, in
-increasing order of ``p``. The load ends when every read has returned and
-every insert has been applied. If any read returned an error response, no
+``{tag(p), p}`` for each split point ``p`` below the reference length, in
+increasing order of ``p``. The load ends when all its reads have returned
+and all inserts have been applied. If any read returned an error response, no
 reference is loaded afterwards.
 
 5.4 Probe pipeline
@@ -435,7 +435,7 @@ Cycle  Work                                              Registered at the end
 
 The crossbar drives the SRAM address pins directly, since the macro registers
 its address itself, and the tag compare is registered at the bank. The result
-is then taken into the candidate queue beside the extend engines. Every result
+is then taken into the candidate queue beside the extend engines. Each result
 is registered within 8 cycles of its word entering the lanes, and an RTL
 assertion checks this bound.
 
@@ -444,8 +444,8 @@ bucket and tag share one read. A pass is cut at the first split point that
 meets an earlier one on its bank with another bucket or tag, finds its bank
 busy with the write of an insert, or finds no room in the candidate queue.
 The scanner then enters the word again from that position in a new pass, so
-every probe is counted from the pass in which it is made. No probe is
-dropped, because the selection algorithm of section 5.6 examines every split
+each probe is counted from the pass in which it is made. No probe is
+dropped, because the selection algorithm of section 5.6 examines each split
 point.
 
 No probe is made while no reference is loaded.
@@ -546,7 +546,7 @@ block at the same offset, and its continuation becomes that block's first
 sequence with a literal length of 0. The continuation is not extended
 backward again, and X is not changed when it is formed.
 
-Every part of a match that is written as a sequence is at least 32 bytes
+Each part of a match that is written as a sequence is at least 32 bytes
 long, in each block that it covers. A part shorter than 32 bytes is left as
 literals, and E is not advanced for it. A block holds at most 256 sequences,
 and a commit beyond that would be dropped with its bytes left as literals.
@@ -595,7 +595,7 @@ arbitration or the order in which engines finish, so the testbench compares
 the output stream with the model's byte for byte.
 
 This holds because the selection is a function of the data alone, and the
-hardware's shortcuts are chosen so that they never change its result:
+hardware's shortcuts are chosen so that they do not change its result:
 
 * The selector consumes the engines' results strictly in candidate order and
   applies the algorithm of section 5.6 to them. A result that the algorithm
@@ -605,10 +605,10 @@ hardware's shortcuts are chosen so that they never change its result:
   the extension's front has passed, issues no read. It takes the live
   extension's result with the start clipped to its own block start, since
   both would compare the same bytes. A candidate at that offset ahead of the
-  front is held without reads until the front passes it, or is extended on
-  its own if the extension stops short of it.
-* The scanner may skip every position below ``skip_pos``, which never exceeds
-  X. It restarts its hash at its new position q and takes no split point below
+  front is held without reads until the front passes it, or is extended
+  alone if the extension stops short of it.
+* The scanner may skip all positions below ``skip_pos``, which is at most X.
+  It restarts its hash at its new position q and takes no split point below
   ``q + 63``. Because ``h(p)`` depends only on the 64 bytes ending at p, the split
   points that it finds are those of the continuous hash.
 * The backward compare may stop at or below E, where the selector clips the
@@ -623,8 +623,8 @@ it would rest on one, whichever reads were issued.
 5.9 Block ends and slot reuse
 -----------------------------
 
-The selector finishes a block as soon as every split point below its end has
-been probed, every candidate below its end has been resolved, and the held
+The selector finishes a block as soon as all split points below its end have
+been probed, all candidates below its end have been resolved, and the held
 match has ended or passed the block end. It then hands the block to the
 encoder with its size and sequence count. The block's buffer slot is written
 again only after the frame writer has released it and the match side is done
@@ -673,7 +673,7 @@ fixed overhead is below 14 bytes. The compressed block holds the parts below.
    otherwise (section 3.1.1.3.1.1).
 2. A sequences section header with the sequence count and the modes byte
    ``(LL mode << 6) | (OF mode << 4) | (ML mode << 2)`` (section 3.1.1.3.2.1).
-   Each mode is RLE (1) when exactly one code occurs in the block for that
+   Each mode is RLE (1) when a single code occurs in the block for that
    field, and FSE-compressed (2) otherwise. The table of each field follows
    in the order literal length, offset, match length, either as one byte with
    the code or as an FSE table description (section 4.1.1).
@@ -730,7 +730,7 @@ tall. Their pins lie on the west edge on M4, and their obstructions cover M1
 to M4 only, so M5 to M7 pass over them. The macros stand in columns two
 macros high against the south edge of the core, which leaves a band of about
 17 um along the north edge for the logic under the reference port. The
-columns stand in mirrored pairs, back to back, so that the pin edge of every
+columns stand in mirrored pairs, back to back, so that the pin edge of each
 macro faces a logic channel or strip.
 
 The core is divided from west to east into the strips below.
@@ -818,7 +818,7 @@ flat, so it takes the whole limit.
 
 The DFM review of the product sets three rules. They are applied by script to
 the installed kit at build time and measured on the final layout by the
-project's own scripts.
+project's scripts.
 
 ====================  ===========================================================
 Rule                  Requirement

@@ -15,19 +15,19 @@ shortcuts, and its frames are decoded by the ``zstd`` command to show that
 they are valid. A self-checking top-level testbench, written from the
 specification and not from the RTL, compares the block's output stream with
 the model's expected output byte for byte. Because the frame depends only on
-the data (specification, section 5.8), the comparison is exact under every
+the data (specification, section 5.8), the comparison is exact under any
 stall pattern and read latency.
 
 The installed ``signoff`` command is the sign-off of the project. It runs the
 testbench on the RTL and on the netlists, and checks equivalence, crossings,
-timing, the layout and the decks. The project's own scripts cover the
+timing, the layout and the decks. The project's scripts cover the
 targets that the command does not measure (section 5).
 
 2 Reference model and cases
 ===========================
 
 The model ``model/qzpe_model.py`` takes input beats and a memory image and
-returns output beats. The generator ``model/gen_cases.py`` writes every case of
+returns output beats. The generator ``model/gen_cases.py`` writes all cases of
 ``tests/cases``, and ``model/check_decode.py`` decodes each frame of each case
 with ``zstd``, using the reference as the patch source, and compares the result
 with the file. The checks of the model are listed below.
@@ -36,12 +36,12 @@ with the file. The checks of the model are listed below.
 Command                                  Check                                               Where
 =======================================  ==================================================  =====
 ``python3 model/gen_cases.py --check``   committed cases equal a fresh generation            CI
-``python3 model/check_decode.py``        every frame decodes to its file                     CI
+``python3 model/check_decode.py``        each frame decodes to its file                      CI
 ``model/check_decode.py --self-test``    a corrupted frame is caught                         CI
 =======================================  ==================================================  =====
 
 A case holds the memory that the AXI slave serves, an optional error range,
-and one or more segments of input beats with their expected output. Every
+and one or more segments of input beats with their expected output. Each
 segment after the first starts from a reset block.
 
 3 Testbench runs
@@ -67,7 +67,7 @@ Run               Covers
                   continuations too short to keep, changes whose next split point lies 400
                   to 700 bytes later, so that the back-extension runs past 256 bytes, one
                   byte inserted and one removed
-``repeat``        every repeat offset code with and without literals, including a literal
+``repeat``        each repeat offset code with  and without literals, including a literal
                   length of 0 on the second and third repeat offsets and on the first minus
                   one
 ``manyseq``       a block of 256 matches, the most that the selection allows, then a block
@@ -97,7 +97,7 @@ Run               Covers
 3.2 Reset runs
 --------------
 
-Each reset run cuts every segment but the last at four points in turn. The
+Each reset run cuts each segment but the last at four points in turn. The
 points are during an encode, during a load with reads outstanding and the
 read address channel stalled, after an output beat, and at a random cycle.
 Each reset starts at a random offset from the clock edges and lasts the
@@ -109,16 +109,16 @@ of a transfer between the clocks.
 
 The first beat of the next segment is offered while the reset is still
 asserted, so it is taken in the first cycle in which ``s_axis_tready`` rises.
-The next segment then runs from the reset block and must match the model
-exactly. Between the segments of the other runs both resets are applied in
-the same way. Every run also starts with a power-up reset of the minimum
-length, and the runs pass from a random start state of every register, which
+The next segment then runs from the reset block and must match the model.
+Between the segments of the other runs both resets are applied in the same
+way. Each run also starts with a power-up reset of the minimum
+length, and the runs pass from a random start state of all registers, which
 the simulator's random initialization gives.
 
-3.3 Checks in every run
------------------------
+3.3 Checks in each run
+----------------------
 
-Every run makes the checks listed below. A run passes when its last line is
+Each run makes the checks listed below. A run passes when its last line is
 ``BENCH PASS`` and no ``BENCH FAIL``, error, failed assertion or crash came
 before.
 
@@ -147,7 +147,7 @@ returns read data in order on one ID.
 ----------------------
 
 The ``workload`` run prints the figures below. A block's time is the cycle in
-which the output beat holding its last byte is taken. With the output never
+which the output beat holding its last byte is taken. With the output not
 stalled, the encoder writes a block as soon as the match side has finished
 it, so the interval between two successive blocks of one frame is the time
 that the second block took to be scanned and resolved. The input side cannot
@@ -170,7 +170,7 @@ block intervals that the run prints.
 4 Assertions
 ============
 
-The RTL carries the assertions below. They are checked in every testbench run
+The RTL carries the assertions below. They are checked in each testbench run
 and removed by sign-off for its mutants.
 
 =========================  ==========================  =====================================================
@@ -178,14 +178,14 @@ Unit                       Assertion                   Checks
 =========================  ==========================  =====================================================
 ``qzpe_scanner``           probe latency               each accepted probe's result is registered within
                                                        8 cycles of its word entering the lanes
-``qzpe_extend``            forward loop                the forward length advances by 16 in every cycle
+``qzpe_extend``            forward loop                the forward length advances by 16 in each cycle
                                                        with both operands present and no stop
 =========================  ==========================  =====================================================
 
-5 Own checks
-============
+5 Project checks
+================
 
-The project's own scripts cover what the sign-off command does not measure.
+The project's scripts cover what the sign-off command does not measure.
 They are listed below with the place where they run. A check that cannot run
 fails.
 
@@ -203,9 +203,9 @@ Four-state reset simulation  no unknown on a control output after reset, from an
 Clock tree                   ``clk_core`` insertion at most 380 ps and skew at most 60 ps at   ``make signoff``
                              the slow corner, on the final layout
 SLVT share                   SLVT cells at most 35% of the cells                              ``make signoff``
-Padding                      one free site on each side of every scan flop, clock gate and    ``make signoff``
+Padding                      one free site on each side of each scan flop, clock gate and     ``make signoff``
                              cell with five or more signal pins
-Trunk layers                 every clock trunk wire on M5 or M6                               ``make signoff``
+Trunk layers                 each clock trunk wire on M5 or M6                                ``make signoff``
 Reserved tracks              no wire, via, pin or strap of the block on a reserved M6 or M7   ``make signoff``
                              track
 ===========================  ===============================================================  ===============
@@ -216,7 +216,7 @@ The block is one level, so no flat timing across levels is needed.
 ==========
 
 The sign-off command checks the groups below. CI runs the lock, design and
-bench checks on every landing, and ``make signoff`` runs every check from a
+bench checks on each landing, and ``make signoff`` runs all checks from a
 clean checkout.
 
 ==========  ====================================================================================
@@ -224,7 +224,7 @@ Group       Checks
 ==========  ====================================================================================
 function    the testbench on the RTL and on the netlists, coverage, mutants
 logic       equivalence, structure, clock-domain crossings
-timing      setup and hold in every mode at the slow and fast corners with extracted
+timing      setup and hold in each mode at the slow and fast corners with extracted
             parasitics and 5% OCV, port budgets, skew at port registers, slew, capacitance,
             fanout
 layout      placement, routing, antennas, the power grid, static IR drop
@@ -232,7 +232,7 @@ decks       DRC and LVS
 project     the locked files and the goals, among them ``bench_unmatched_block_cycles``
 ==========  ====================================================================================
 
-The SRAM views are typical only, so every timing and power figure that rests
+The SRAM views are typical only, so each timing and power figure that rests
 on them is an estimate.
 
 7 Outside sign-off
@@ -240,5 +240,5 @@ on them is an estimate.
 
 A run with a reference of 2 MiB, which fills the match table, does not fit
 the testbench's budget of 40 seconds and is not among the twelve runs. Its
-status is kept with the run records in ``runs/``, which say for every run what
+status is kept with the run records in ``runs/``, which say for each run what
 was run and what was not.
