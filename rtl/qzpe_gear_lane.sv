@@ -8,7 +8,9 @@ module qzpe_gear_lane
   parameter int LANES = 8,
   parameter int INDEX = 0
 ) (
-  input  logic                   clk,
+  input  logic                   clk_values,
+  input  logic                   clk_sums,
+  input  logic                   clk_requests,
   input  logic                   rst,
 
   input  logic [7:0]             symbol,
@@ -70,7 +72,7 @@ module qzpe_gear_lane
   logic [63:0] gear_high_q;
   logic        gear_select_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_values) begin
     gear_low_q    <= gear_value({1'b0, symbol[6:0]});
     gear_high_q   <= gear_value({1'b1, symbol[6:0]});
     gear_select_q <= symbol[7];
@@ -117,7 +119,7 @@ module qzpe_gear_lane
     partial_carry = partial[LEVELS][1];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_sums) begin
     sum_q   <= partial_sum;
     carry_q <= partial_carry;
   end
@@ -140,7 +142,7 @@ module qzpe_gear_lane
   assign raw_tag = hash[44:34];
   assign split   = eligible & (hash[63:56] == 8'h00);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_requests) begin
     if (rst) begin
       split_q <= 1'b0;
     end else begin
@@ -149,7 +151,7 @@ module qzpe_gear_lane
   end
 
   // Tag 0 marks an empty entry, so a computed tag of 0 is stored as 1
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_requests) begin
     bank_q <= 8'h01 << hash[47:45];
     row_q  <= hash[55:48];
     tag_q  <= (raw_tag == 11'h000) ? 11'h001 : raw_tag;

@@ -7,6 +7,7 @@ module qzpe_scanner #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   cmd_load_start,
   input  logic                   cmd_encode_start,
@@ -276,16 +277,37 @@ module qzpe_scanner #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int grain = 0; grain < GRAINS; grain++) begin
-      if (read_live_2_q & (fill_grain == 3'(grain))) begin
-        queue_q[grain] <= scan_rdata;
-      end else if (ld_take & (fill_grain == 3'(grain))) begin
-        queue_q[grain] <= ld_data[127:0];
-      end else if (ld_take & (fill_grain + 3'd1 == 3'(grain))) begin
-        queue_q[grain] <= ld_data[255:128];
+  // One clock gate a grain, open while the grain is written
+  for (genvar grain = 0; grain < GRAINS; grain++) begin : g_grain
+    logic take_read;
+    logic take_low;
+    logic take_high;
+    logic clk_grain;
+
+    assign take_read = read_live_2_q & (fill_grain == 3'(grain));
+    assign take_low  = ld_take & (fill_grain == 3'(grain));
+    assign take_high = ld_take & (fill_grain + 3'd1 == 3'(grain));
+
+    qzpe_clock_gate u_gate (
+      .clk     (clk),
+      .en      (take_read | take_low | take_high | rst),
+      .test_en (scan_en),
+      .gclk    (clk_grain)
+    );
+
+    logic [127:0] grain_q;
+
+    always_ff @(posedge clk_grain) begin
+      if (take_read) begin
+        grain_q <= scan_rdata;
+      end else if (take_low) begin
+        grain_q <= ld_data[127:0];
+      end else begin
+        grain_q <= ld_data[255:128];
       end
     end
+
+    assign queue_q[grain] = grain_q;
   end
 
   // ----------------------------------------------------------------------
@@ -544,23 +566,51 @@ module qzpe_scanner #(
 
   assign hash_prev = hash_tail_q;
 
+  // Each lane stage is clocked only when the stage before it holds a word
+  logic clk_values;
+  logic clk_sums;
+  logic clk_requests;
+
+  qzpe_clock_gate u_gate_values (
+    .clk     (clk),
+    .en      (valid_1_q | rst),
+    .test_en (scan_en),
+    .gclk    (clk_values)
+  );
+
+  qzpe_clock_gate u_gate_sums (
+    .clk     (clk),
+    .en      (valid_2_q | rst),
+    .test_en (scan_en),
+    .gclk    (clk_sums)
+  );
+
+  qzpe_clock_gate u_gate_requests (
+    .clk     (clk),
+    .en      (valid_3_q | rst),
+    .test_en (scan_en),
+    .gclk    (clk_requests)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     qzpe_gear_lane #(
       .LANES (LANES),
       .INDEX (lane)
     ) u_lane (
-      .clk       (clk),
-      .rst       (rst),
-      .symbol    (word_1_q[lane]),
-      .gear      (gear_word[lane]),
-      .gear_word (gear_word),
-      .hash_prev (hash_prev),
-      .eligible  (valid_3_q & mask_3_q[lane]),
-      .hash      (lane_hash[lane]),
-      .split_q   (lane_split[lane]),
-      .bank_q    (lane_bank[lane]),
-      .row_q     (lane_row[lane]),
-      .tag_q     (lane_tag[lane])
+      .clk_values   (clk_values),
+      .clk_sums     (clk_sums),
+      .clk_requests (clk_requests),
+      .rst          (rst),
+      .symbol       (word_1_q[lane]),
+      .gear         (gear_word[lane]),
+      .gear_word    (gear_word),
+      .hash_prev    (hash_prev),
+      .eligible     (valid_3_q & mask_3_q[lane]),
+      .hash         (lane_hash[lane]),
+      .split_q      (lane_split[lane]),
+      .bank_q       (lane_bank[lane]),
+      .row_q        (lane_row[lane]),
+      .tag_q        (lane_tag[lane])
     );
   end
 
@@ -817,16 +867,38 @@ module qzpe_scanner #(
 
   assign cand_full = (cand_count_q == (CAND_BITS+1)'(CAND_DEPTH));
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < CAND_DEPTH; entry++) begin
-      if (~cand_full & (cand_write_q == CAND_BITS'(entry))) begin
-        cand_base_q[entry] <= base_6_q;
-        cand_hits_q[entry] <= lane_hit;
-        cand_refs_q[entry] <= lane_ref;
-      end else if (drain & (cand_read_q == CAND_BITS'(entry))) begin
-        cand_hits_q[entry] <= head_rest;
+  for (genvar entry = 0; entry < CAND_DEPTH; entry++) begin : g_entry
+    logic fill;
+    logic trim;
+    logic clk_entry;
+
+    assign fill = ~cand_full & (cand_write_q == CAND_BITS'(entry));
+    assign trim = drain & (cand_read_q == CAND_BITS'(entry));
+
+    qzpe_clock_gate u_gate (
+      .clk     (clk),
+      .en      (fill | trim | rst),
+      .test_en (scan_en),
+      .gclk    (clk_entry)
+    );
+
+    logic [26:0]            base_q;
+    logic [LANES-1:0]       hits_q;
+    logic [LANES-1:0][20:0] refs_q;
+
+    always_ff @(posedge clk_entry) begin
+      if (fill) begin
+        base_q <= base_6_q;
+        hits_q <= lane_hit;
+        refs_q <= lane_ref;
+      end else begin
+        hits_q <= head_rest;
       end
     end
+
+    assign cand_base_q[entry] = base_q;
+    assign cand_hits_q[entry] = hits_q;
+    assign cand_refs_q[entry] = refs_q;
   end
 
   // ----------------------------------------------------------------------
