@@ -1,0 +1,1040 @@
+// ----------------------------------------------------------------------
+// qzpe_tb.sv : self-checking top-level testbench of the encoder
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module qzpe_tb;
+
+  // ======================================================================
+  // Sizes and codes
+  // ======================================================================
+
+  localparam int IN_MAX        = 16384;
+  localparam int OUT_MAX       = 32768;
+  localparam int INFO_MAX      = 64;
+  localparam int BLOCK_MAX     = 4096;
+  localparam int FRAME_MAX     = 256;
+  localparam int WATCHDOG_IDLE = 20000;
+  localparam int TAIL_CYCLES   = 64;
+  localparam int BLOCK_BYTES   = 16384;
+
+  localparam logic [7:0] OPCODE_LOAD   = 8'h01;
+  localparam logic [7:0] OPCODE_ENCODE = 8'h02;
+  localparam logic [7:0] REPLY_LOAD    = 8'h81;
+  localparam logic [7:0] CODE_READ_ERR = 8'd3;
+
+  typedef enum int {RESET_CORE, RESET_FAB, RESET_BOTH} reset_kind_t;
+  typedef enum int {CUT_ENCODE, CUT_LOAD, CUT_OUTPUT, CUT_RANDOM} cut_kind_t;
+
+  // ======================================================================
+  // Design under test
+  // ======================================================================
+
+  logic         clk_core;
+  logic         clk_fab;
+  logic         rst_core_n;
+  logic         rst_fab_n;
+
+  logic [255:0] s_axis_tdata;
+  logic [31:0]  s_axis_tkeep;
+  logic         s_axis_tlast;
+  logic [0:0]   s_axis_tuser;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+
+  logic [127:0] m_axis_tdata;
+  logic [15:0]  m_axis_tkeep;
+  logic         m_axis_tlast;
+  logic [0:0]   m_axis_tuser;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+
+  logic [47:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+
+  logic         scan_en;
+  logic [17:0]  scan_in;
+  logic [17:0]  scan_out;
+
+  qzpe dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_fab       (clk_fab),
+    .rst_fab_n     (rst_fab_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_arcache (m_axi_arcache),
+    .m_axi_arprot  (m_axi_arprot),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ======================================================================
+  // Reference memory and port checks
+  // ======================================================================
+
+  logic         window_live;
+  logic [47:0]  window_base;
+  logic [47:0]  window_end;
+  logic         grace_live;
+  logic [47:0]  grace_base;
+  logic [47:0]  grace_end;
+  logic         errors_armed;
+  logic         hold_address;
+  logic [1:0]   stall_level;
+  int unsigned  bursts_accepted;
+  int unsigned  bursts_open;
+  int unsigned  beats_returned;
+  logic         address_waiting;
+
+  qzpe_tb_ref_memory u_memory (
+    .clk_fab         (clk_fab),
+    .rst_fab_n       (rst_fab_n),
+    .rst_core_n      (rst_core_n),
+    .window_live     (window_live),
+    .window_base     (window_base),
+    .window_end      (window_end),
+    .grace_live      (grace_live),
+    .grace_base      (grace_base),
+    .grace_end       (grace_end),
+    .errors_armed    (errors_armed),
+    .hold_address    (hold_address),
+    .stall_level     (stall_level),
+    .m_axi_araddr    (m_axi_araddr),
+    .m_axi_arlen     (m_axi_arlen),
+    .m_axi_arsize    (m_axi_arsize),
+    .m_axi_arburst   (m_axi_arburst),
+    .m_axi_arcache   (m_axi_arcache),
+    .m_axi_arprot    (m_axi_arprot),
+    .m_axi_arvalid   (m_axi_arvalid),
+    .m_axi_arready   (m_axi_arready),
+    .m_axi_rdata     (m_axi_rdata),
+    .m_axi_rresp     (m_axi_rresp),
+    .m_axi_rlast     (m_axi_rlast),
+    .m_axi_rvalid    (m_axi_rvalid),
+    .m_axi_rready    (m_axi_rready),
+    .bursts_accepted (bursts_accepted),
+    .bursts_open     (bursts_open),
+    .beats_returned  (beats_returned),
+    .address_waiting (address_waiting)
+  );
+
+  qzpe_tb_port_check u_port_check (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .rst_fab_n     (rst_fab_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready)
+  );
+
+  // ======================================================================
+  // Run settings
+  // ======================================================================
+
+  string        test_name;
+  string        case_name;
+  string        case_dir;
+  int           seed;
+  logic         stall;
+  real          period_ns;
+  int           half_core_ps;
+  int           fab_phase_ps;
+  reset_kind_t  reset_kind;
+  logic         cut_segments;
+  logic         measure;
+
+  // ======================================================================
+  // Case data
+  // ======================================================================
+
+  logic [31:0]  info [0:INFO_MAX-1];
+  logic [289:0] in_beats  [0:IN_MAX-1];
+  logic [145:0] out_beats [0:OUT_MAX-1];
+  int unsigned  segments;
+  int unsigned  in_count;
+  int unsigned  out_count;
+  int unsigned  segment_index;
+  int unsigned  segment_epoch;
+
+  // ======================================================================
+  // Clocks and cycle counts
+  // ======================================================================
+
+  // clk_fab runs at 1.0 ns against the 0.714 ns core clock, a ratio of
+  // 1.4006, and starts at a chosen phase, so crossings meet every offset.
+  localparam int HALF_FAB_PS = 500;
+
+  // Every delay below is set from plusargs at run time and is never zero.
+  // verilator lint_off ZERODLY
+
+  longint       core_cycle;
+  longint       fab_cycle;
+
+  initial begin
+    clk_core = 1'b0;
+    forever #(real'(half_core_ps) / 1000.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_fab = 1'b0;
+    #(real'(fab_phase_ps) / 1000.0 + 0.0001);
+    forever #(real'(HALF_FAB_PS) / 1000.0) clk_fab = ~clk_fab;
+  end
+
+  always @(posedge clk_core)
+    core_cycle <= core_cycle + 1;
+
+  always @(posedge clk_fab)
+    fab_cycle <= fab_cycle + 1;
+
+  // ======================================================================
+  // Random numbers
+  // ======================================================================
+
+  logic [31:0]  random_sequence;
+  logic [31:0]  random_input;
+  logic [31:0]  random_output;
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic int unsigned draw(input int unsigned range);
+    random_sequence = next_random(random_sequence);
+    return random_sequence % range;
+  endfunction
+
+  // ======================================================================
+  // Input stream driver
+  // ======================================================================
+
+  logic         drive_on;
+  int unsigned  driver_epoch;
+  int unsigned  in_next;
+
+  always @(posedge clk_core) begin
+    logic        accepted;
+    int unsigned next;
+    accepted = s_axis_tvalid && s_axis_tready;
+    if (driver_epoch != segment_epoch) begin
+      driver_epoch  <= segment_epoch;
+      in_next       <= 0;
+      s_axis_tvalid <= 1'b0;
+    end else begin
+      next = in_next + (accepted ? 1 : 0);
+      in_next <= next;
+      if (!drive_on) begin
+        s_axis_tvalid <= 1'b0;
+      end else if (!s_axis_tvalid || accepted) begin
+        logic gap;
+        random_input = next_random(random_input);
+        gap = stall && random_input[1:0] == 2'd0;
+        if (next < in_count && !gap) begin
+          s_axis_tvalid <= 1'b1;
+          {s_axis_tuser, s_axis_tlast, s_axis_tkeep, s_axis_tdata} <= in_beats[next];
+        end else begin
+          s_axis_tvalid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ======================================================================
+  // Command tracker and reference window
+  // ======================================================================
+
+  // The window follows every LOAD that the block accepts with legal
+  // arguments. A LOAD with bad arguments changes nothing, a READ_ERROR
+  // reply and every reset leave no reference loaded. The case's error range
+  // answers only while the last command accepted has bit 7 of its tag set,
+  // so that one case can fail a load and then load the same bytes again.
+  logic         tracker_in_reset;
+  logic         packet_start;
+  int unsigned  loads_accepted;
+  int unsigned  encodes_accepted;
+  int unsigned  replies_seen;
+
+  always @(posedge clk_core or negedge rst_core_n or negedge rst_fab_n) begin
+    if (!rst_core_n || !rst_fab_n) begin
+      if (!tracker_in_reset) begin
+        grace_live <= window_live;
+        grace_base <= window_base;
+        grace_end  <= window_end;
+      end
+      tracker_in_reset <= 1'b1;
+      window_live      <= 1'b0;
+      errors_armed     <= 1'b0;
+      packet_start     <= 1'b1;
+    end else begin
+      tracker_in_reset <= 1'b0;
+      if (s_axis_tvalid && s_axis_tready) begin
+        if (packet_start && s_axis_tuser[0]) begin
+          logic [47:0] base;
+          logic [31:0] length;
+          base   = s_axis_tdata[111:64];
+          length = s_axis_tdata[159:128];
+          errors_armed <= s_axis_tdata[15];
+          if (s_axis_tdata[7:0] == OPCODE_LOAD) begin
+            loads_accepted <= loads_accepted + 1;
+            if (base[4:0] == 5'd0 && length <= 32'd2097152) begin
+              window_live <= (length != 0);
+              window_base <= base;
+              window_end  <= base + ((48'(length) + 48'd31) & ~48'd31);
+            end
+          end
+          if (s_axis_tdata[7:0] == OPCODE_ENCODE)
+            encodes_accepted <= encodes_accepted + 1;
+        end
+        packet_start <= s_axis_tlast;
+      end
+      if (m_axis_tvalid && m_axis_tready && m_axis_tuser[0]) begin
+        replies_seen <= replies_seen + 1;
+        if (m_axis_tdata[7:0] == REPLY_LOAD && m_axis_tdata[23:16] == CODE_READ_ERR)
+          window_live <= 1'b0;
+      end
+    end
+  end
+
+  // ======================================================================
+  // Output stream monitor
+  // ======================================================================
+
+  int unsigned  monitor_epoch;
+  int unsigned  out_next;
+  longint       out_time  [0:OUT_MAX-1];
+  int unsigned  out_reads [0:OUT_MAX-1];
+
+  function automatic string beat_text(input logic [145:0] beat);
+    return $sformatf("tuser %0d tlast %0d tkeep %04h tdata %032h", beat[145], beat[144], beat[143:128],
+                     beat[127:0]);
+  endfunction
+
+  // Nothing is judged before the power-up reset has acted, because the
+  // outputs may start from any value.
+  always @(posedge clk_core) begin
+    if (segment_epoch == 0) begin
+      out_next <= 0;
+    end else if (monitor_epoch != segment_epoch) begin
+      monitor_epoch <= segment_epoch;
+      out_next      <= 0;
+    end else if (m_axis_tvalid && m_axis_tready) begin
+      logic [145:0] expected;
+      logic [145:0] actual;
+      logic         same;
+      actual = {m_axis_tuser, m_axis_tlast, m_axis_tkeep, m_axis_tdata};
+      if (out_next >= out_count) begin
+        $display("BENCH FAIL segment %0d output beat %0d is beyond the %0d expected: %s", segment_index,
+                 out_next, out_count, beat_text(actual));
+        $finish;
+      end
+      expected = out_beats[out_next];
+      same     = (actual[145:128] === expected[145:128]);
+      for (int i = 0; i < 16; i++)
+        if (expected[128+i] && actual[8*i +: 8] !== expected[8*i +: 8])
+          same = 1'b0;
+      if (!same) begin
+        $display("BENCH FAIL segment %0d output beat %0d differs", segment_index, out_next);
+        $display("  expected %s", beat_text(expected));
+        $display("  received %s", beat_text(actual));
+        $finish;
+      end
+      out_time[out_next]  <= core_cycle;
+      out_reads[out_next] <= beats_returned;
+      out_next            <= out_next + 1;
+    end
+    random_output = next_random(random_output);
+    m_axis_tready <= !stall || random_output[1:0] != 2'd0;
+  end
+
+  // ======================================================================
+  // Watchdog
+  // ======================================================================
+
+  // The run's limit grows with the beats that its schedule moves.
+  int unsigned  idle_cycles;
+  int unsigned  watched_reads;
+  longint       cycle_limit;
+
+  always @(posedge clk_core) begin
+    logic moved;
+    moved = (s_axis_tvalid && s_axis_tready) || (m_axis_tvalid && m_axis_tready) ||
+            beats_returned != watched_reads || !rst_core_n || !rst_fab_n;
+    watched_reads <= beats_returned;
+    idle_cycles   <= moved ? 0 : idle_cycles + 1;
+    if (idle_cycles > WATCHDOG_IDLE) begin
+      $write("BENCH FAIL watchdog: no transfer for %0d cycles in segment %0d, ", idle_cycles, segment_index);
+      $display("input beat %0d of %0d, output beat %0d of %0d", in_next, in_count, out_next, out_count);
+      $finish;
+    end
+    if (core_cycle > cycle_limit) begin
+      $write("BENCH FAIL watchdog: run exceeds %0d clk_core cycles in segment %0d, ", cycle_limit, segment_index);
+      $display("input beat %0d of %0d, output beat %0d of %0d, %0d bursts read", in_next, in_count, out_next,
+               out_count, bursts_accepted);
+      $finish;
+    end
+  end
+
+  // ======================================================================
+  // Case loading
+  // ======================================================================
+
+  task automatic load_info();
+    string path;
+    path = {case_dir, "/info.hex"};
+    for (int i = 0; i < INFO_MAX; i++)
+      info[i] = 32'hFFFF_FFFF;
+    $readmemh(path, info);
+    segments = info[0];
+    if (segments == 0 || segments > (INFO_MAX - 6) / 2) begin
+      $display("BENCH FAIL %s gives %0d segments", path, segments);
+      $finish;
+    end
+    if (info[5 + 2 * segments] == 32'hFFFF_FFFF) begin
+      $display("BENCH FAIL %s is short for %0d segments", path, segments);
+      $finish;
+    end
+  endtask
+
+  task automatic load_segment(input int unsigned index);
+    string in_path;
+    string out_path;
+    in_path   = $sformatf("%s/seg%0d_in.hex", case_dir, index);
+    out_path  = $sformatf("%s/seg%0d_out.hex", case_dir, index);
+    in_count  = info[6 + index];
+    out_count = info[6 + segments + index];
+    if (in_count == 0 || in_count > IN_MAX || out_count > OUT_MAX) begin
+      $display("BENCH FAIL segment %0d has %0d input and %0d output beats (at most %0d and %0d)", index,
+               in_count, out_count, IN_MAX, OUT_MAX);
+      $finish;
+    end
+
+    // guard words prove that each file holds exactly its count
+    in_beats[in_count-1] = {10{29'h1D5A_C3E7}};
+    if (in_count < IN_MAX)
+      in_beats[in_count] = {10{29'h0A3C_5F69}};
+    $readmemh(in_path, in_beats);
+    if (in_beats[in_count-1] == {10{29'h1D5A_C3E7}} ||
+        (in_count < IN_MAX && in_beats[in_count] != {10{29'h0A3C_5F69}})) begin
+      $display("BENCH FAIL %s does not hold exactly %0d beats", in_path, in_count);
+      $finish;
+    end
+    if (out_count != 0) begin
+      out_beats[out_count-1] = {2{73'h1_5A3C_0F96_D2E1_7B48}};
+      if (out_count < OUT_MAX)
+        out_beats[out_count] = {2{73'h0_C3A5_96F0_1E2D_84B7}};
+      $readmemh(out_path, out_beats);
+      if (out_beats[out_count-1] == {2{73'h1_5A3C_0F96_D2E1_7B48}} ||
+          (out_count < OUT_MAX && out_beats[out_count] != {2{73'h0_C3A5_96F0_1E2D_84B7}})) begin
+        $display("BENCH FAIL %s does not hold exactly %0d beats", out_path, out_count);
+        $finish;
+      end
+    end
+    segment_index = index;
+    segment_epoch = segment_epoch + 1;
+  endtask
+
+  // ======================================================================
+  // Reset sequencing
+  // ======================================================================
+
+  function automatic logic on_clock_edge();
+    longint now_ps;
+    now_ps = longint'($realtime * 1000.0 + 0.5);
+    if (now_ps % longint'(half_core_ps) == 0)
+      return 1'b1;
+    if (now_ps >= longint'(fab_phase_ps) && (now_ps - longint'(fab_phase_ps)) % longint'(HALF_FAB_PS) == 0)
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Reset edges are placed between clock edges, so that every check counts
+  // the synchronizer cycles exactly.
+  task automatic wait_off_edge(input int unsigned delay_ps);
+    #(real'(delay_ps) / 1000.0);
+    while (on_clock_edge())
+      #0.001;
+  endtask
+
+  // Asserts the chosen resets at random offsets, offers the next segment's
+  // first beat once the ports must be closed, and releases each reset after
+  // exactly the minimum length of 8 cycles of each clock.
+  task automatic apply_reset(input reset_kind_t kind, input int unsigned next_segment);
+    longint core_start;
+    longint fab_start;
+    logic   core_first;
+    drive_on = 1'b0;
+    core_first = draw(2) == 0;
+
+    wait_off_edge(1 + draw(900));
+    if (kind == RESET_CORE || (kind == RESET_BOTH && core_first))
+      rst_core_n = 1'b0;
+    else
+      rst_fab_n = 1'b0;
+    if (kind == RESET_BOTH) begin
+      wait_off_edge(draw(1500));
+      if (core_first)
+        rst_fab_n = 1'b0;
+      else
+        rst_core_n = 1'b0;
+    end
+    core_start = core_cycle;
+    fab_start  = fab_cycle;
+
+    repeat (4) @(negedge clk_core);
+    load_segment(next_segment);
+    drive_on = 1'b1;
+
+    wait (core_cycle >= core_start + 8 && fab_cycle >= fab_start + 8);
+    wait_off_edge(1 + draw(700));
+    if (kind == RESET_BOTH) begin
+      if (draw(2) == 0)
+        rst_core_n = 1'b1;
+      else
+        rst_fab_n = 1'b1;
+      wait_off_edge(draw(1500));
+    end
+    rst_core_n = 1'b1;
+    rst_fab_n  = 1'b1;
+  endtask
+
+  // ======================================================================
+  // Segment runs
+  // ======================================================================
+
+  int unsigned  segment_reads;
+
+  task automatic finish_segment();
+    wait (in_next >= in_count && out_next >= out_count);
+    repeat (TAIL_CYCLES) @(negedge clk_core);
+    if (bursts_open != 0 || m_axi_arvalid) begin
+      $display("BENCH FAIL segment %0d: %0d reads open and arvalid %b after its last reply", segment_index,
+               bursts_open, m_axi_arvalid);
+      $finish;
+    end
+    $display("segment %0d done: %0d input beats, %0d output beats, %0d reference beats, cycle %0d",
+             segment_index, in_count, out_count, beats_returned - segment_reads, core_cycle);
+  endtask
+
+  // first command beat with this opcode, and the data beats after it
+  task automatic find_command(input logic [7:0] opcode, input int unsigned min_length,
+                              output int found, output int unsigned data_beats);
+    found      = -1;
+    data_beats = 0;
+    for (int unsigned i = 0; i < in_count; i++) begin
+      logic [289:0] beat;
+      beat = in_beats[i];
+      if (beat[289] && beat[7:0] == opcode && beat[159:128] >= min_length) begin
+        found = int'(i);
+        for (int unsigned j = i + 1; j < in_count && !in_beats[j][289]; j++)
+          data_beats++;
+        return;
+      end
+    end
+  endtask
+
+  // Waits for the chosen point in the segment's traffic, stopping when the
+  // segment ends before it.
+  task automatic wait_cut_point(input cut_kind_t kind);
+    int          found;
+    int unsigned data_beats;
+    int unsigned target;
+    case (kind)
+      CUT_ENCODE: begin
+        find_command(OPCODE_ENCODE, 1, found, data_beats);
+        if (found < 0 || data_beats < 8) begin
+          $display("BENCH FAIL segment %0d has no encode long enough to cut", segment_index);
+          $finish;
+        end
+        target = int'(found) + 1 + data_beats / 4 + draw(data_beats / 2);
+        $display("segment %0d: reset during the encode, after input beat %0d", segment_index, target);
+        wait (in_next >= target);
+      end
+      CUT_LOAD: begin
+        int unsigned first_burst;
+        find_command(OPCODE_LOAD, 4096, found, data_beats);
+        if (found < 0) begin
+          $display("BENCH FAIL segment %0d has no load of 4 KiB or more to cut", segment_index);
+          $finish;
+        end
+        wait (in_next > found);
+        first_burst = bursts_accepted;
+        wait (bursts_accepted >= first_burst + 2 || out_next >= out_count);
+        hold_address = 1'b1;
+        wait ((address_waiting && bursts_open != 0) || out_next >= out_count);
+        if (out_next >= out_count) begin
+          $display("BENCH FAIL segment %0d: load ended before a read address could be held", segment_index);
+          $finish;
+        end
+        $display("segment %0d: reset during the load, %0d reads open, address channel stalled", segment_index,
+                 bursts_open);
+      end
+      CUT_OUTPUT: begin
+        target = 1 + draw(out_count > 1 ? out_count - 1 : 1);
+        $display("segment %0d: reset after output beat %0d", segment_index, target);
+        wait (out_next >= target);
+      end
+      default: begin
+        target = 8 + draw(2 * in_count + 64);
+        $display("segment %0d: reset %0d cycles into the segment", segment_index, target);
+        repeat (target) @(negedge clk_core);
+      end
+    endcase
+  endtask
+
+  // ======================================================================
+  // Frame parsing and figures
+  // ======================================================================
+
+  // A block's time is the cycle in which the output beat holding its last
+  // byte is taken. With the output never stalled, the encoder writes each
+  // block as soon as the match side has finished it, and it writes a raw
+  // block of 16 KiB in 1,024 beats, faster than the block can be scanned.
+  // The interval between two successive blocks of one frame is therefore
+  // the time that the second block took to be scanned and resolved.
+  // unmatched_block_cycles is the largest such interval between two full
+  // raw blocks. The input side cannot be used, because the two-block buffer
+  // lets the first blocks in at the full input rate.
+  int unsigned  block_count;
+  int unsigned  block_frame    [0:BLOCK_MAX-1];
+  int unsigned  block_number   [0:BLOCK_MAX-1];
+  logic [1:0]   block_type     [0:BLOCK_MAX-1];
+  int unsigned  block_size     [0:BLOCK_MAX-1];
+  logic         block_last     [0:BLOCK_MAX-1];
+  int unsigned  block_literals [0:BLOCK_MAX-1];
+  int unsigned  block_end_beat [0:BLOCK_MAX-1];
+  int unsigned  frame_count;
+  int unsigned  frame_first    [0:FRAME_MAX-1];
+  int unsigned  frame_blocks   [0:FRAME_MAX-1];
+  int unsigned  frame_start    [0:FRAME_MAX-1];
+  int unsigned  frame_reply    [0:FRAME_MAX-1];
+
+  longint       unmatched_worst;
+  longint       match_worst;
+  int unsigned  unmatched_samples;
+  int unsigned  match_samples;
+
+  task automatic parse_frames();
+    int unsigned state;
+    int unsigned header_left;
+    int unsigned body_left;
+    int unsigned body_seen;
+    logic [23:0] gathered;
+    logic [7:0]  literal_head [0:2];
+    int unsigned last_reply;
+    logic        in_frame;
+    block_count = 0;
+    frame_count = 0;
+    in_frame    = 1'b0;
+    last_reply  = 0;
+    state       = 0;
+    header_left = 0;
+    body_left   = 0;
+    body_seen   = 0;
+    gathered    = '0;
+
+    for (int unsigned beat = 0; beat < out_count; beat++) begin
+      logic [145:0] word;
+      word = out_beats[beat];
+      if (word[145]) begin
+        if (in_frame && frame_count > 0)
+          frame_reply[frame_count-1] = beat;
+        in_frame   = 1'b0;
+        last_reply = beat;
+        continue;
+      end
+      if (!in_frame) begin
+        if (frame_count == FRAME_MAX) begin
+          $display("BENCH FAIL segment %0d has more than %0d frames", segment_index, FRAME_MAX);
+          $finish;
+        end
+        in_frame                 = 1'b1;
+        frame_first[frame_count] = block_count;
+        frame_blocks[frame_count] = 0;
+        frame_start[frame_count] = last_reply;
+        frame_reply[frame_count] = beat;
+        frame_count++;
+        state       = 0;
+        header_left = 6;
+      end
+      for (int i = 0; i < 16; i++) begin
+        logic [7:0] value;
+        if (!word[128+i])
+          continue;
+        value = word[8*i +: 8];
+        case (state)
+          0: begin
+            header_left--;
+            if (header_left == 0) begin
+              state       = 1;
+              header_left = 3;
+            end
+          end
+          1: begin
+            gathered    = {value, gathered[23:8]};
+            header_left--;
+            if (header_left == 0) begin
+              if (block_count == BLOCK_MAX) begin
+                $display("BENCH FAIL segment %0d has more than %0d blocks", segment_index, BLOCK_MAX);
+                $finish;
+              end
+              block_frame[block_count]    = frame_count - 1;
+              block_number[block_count]   = frame_blocks[frame_count-1];
+              block_last[block_count]     = gathered[0];
+              block_type[block_count]     = gathered[2:1];
+              block_size[block_count]     = 32'(gathered[23:3]);
+              block_literals[block_count] = 32'(gathered[23:3]);
+              block_end_beat[block_count] = beat;
+              body_left = (gathered[2:1] == 2'd1) ? 1 : 32'(gathered[23:3]);
+              body_seen = 0;
+              frame_blocks[frame_count-1]++;
+              block_count++;
+              state = (body_left == 0) ? (gathered[0] ? 3 : 1) : 2;
+              header_left = 3;
+            end
+          end
+          2: begin
+            if (body_seen < 3)
+              literal_head[body_seen] = value;
+            body_seen++;
+            body_left--;
+            if (body_left == 0) begin
+              int unsigned current;
+              current = block_count - 1;
+              block_end_beat[current] = beat;
+              if (block_type[current] == 2'd2) begin
+                case (literal_head[0][3:2])
+                  2'b00, 2'b10: block_literals[current] = 32'(literal_head[0]) >> 3;
+                  2'b01:        block_literals[current] = (32'(literal_head[0]) >> 4) | (32'(literal_head[1]) << 4);
+                  default:      block_literals[current] = (32'(literal_head[0]) >> 4) | (32'(literal_head[1]) << 4) |
+                                                          (32'(literal_head[2]) << 12);
+                endcase
+              end
+              state       = block_last[current] ? 3 : 1;
+              header_left = 3;
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+  endtask
+
+  function automatic string type_text(input logic [1:0] kind);
+    case (kind)
+      2'd0:    return "raw";
+      2'd1:    return "rle";
+      2'd2:    return "compressed";
+      default: return "reserved";
+    endcase
+  endfunction
+
+  // Interval samples of this segment, and the check that long matches are
+  // not extended more than once. A frame of three or more blocks that are
+  // nearly all match may read at most twice its bytes from the reference,
+  // plus 4 KiB for each block.
+  task automatic measure_segment();
+    parse_frames();
+    for (int unsigned b = 1; b < block_count; b++) begin
+      longint interval;
+      if (block_frame[b] != block_frame[b-1])
+        continue;
+      interval = out_time[block_end_beat[b]] - out_time[block_end_beat[b-1]];
+      $display("frame %0d block %0d %s of %0d literals: %0d cycles after the previous block", block_frame[b],
+               block_number[b], type_text(block_type[b]), block_literals[b], interval);
+      if (block_type[b] == 2'd0 && block_type[b-1] == 2'd0 && block_size[b] == BLOCK_BYTES &&
+          block_size[b-1] == BLOCK_BYTES) begin
+        unmatched_samples++;
+        if (interval > unmatched_worst)
+          unmatched_worst = interval;
+      end
+      if (block_type[b] == 2'd2 && block_type[b-1] == 2'd2 && !block_last[b] &&
+          block_literals[b] < 256 && block_literals[b-1] < 256) begin
+        match_samples++;
+        if (interval > match_worst)
+          match_worst = interval;
+      end
+    end
+
+    for (int unsigned f = 0; f < frame_count; f++) begin
+      int unsigned first;
+      int unsigned count;
+      logic        long_match;
+      longint      read_bytes;
+      longint      bound;
+      first      = frame_first[f];
+      count      = frame_blocks[f];
+      long_match = count >= 3;
+      for (int unsigned b = first; b + 1 < first + count; b++)
+        if (block_type[b] != 2'd2 || block_literals[b] >= 256)
+          long_match = 1'b0;
+      if (!long_match)
+        continue;
+      read_bytes = 32 * (longint'(out_reads[frame_reply[f]]) - longint'(out_reads[frame_start[f]]));
+      bound      = longint'(count) * (2 * BLOCK_BYTES + 4096);
+      $display("frame %0d: %0d reference bytes read for %0d blocks of match", f, read_bytes, count);
+      if (read_bytes > bound) begin
+        $display("BENCH FAIL frame %0d read %0d reference bytes, more than %0d for %0d blocks of match", f,
+                 read_bytes, bound, count);
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic print_figures();
+    if (unmatched_samples == 0) begin
+      $display("BENCH FAIL the workload has no two successive full raw blocks to measure");
+      $finish;
+    end
+    $display("FIGURE unmatched_block_cycles %0d", unmatched_worst);
+    if (match_samples == 0) begin
+      $display("BENCH FAIL the workload has no two successive blocks of one long match to measure");
+      $finish;
+    end
+    $display("FIGURE match_block_cycles %0d", match_worst);
+    $display("inside a long match: %0.2f bytes a cycle", real'(BLOCK_BYTES) / real'(match_worst));
+  endtask
+
+  // ======================================================================
+  // Test selection
+  // ======================================================================
+
+  task automatic choose_test();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.714;
+    if (!$value$plusargs("fab_phase_ps=%d", fab_phase_ps))
+      fab_phase_ps = (seed * 137) % 1000;
+    stall = $test$plusargs("stall");
+
+    half_core_ps = int'(period_ns * 500.0);
+    fab_phase_ps = fab_phase_ps % 1000;
+    if (fab_phase_ps % HALF_FAB_PS == 0 || fab_phase_ps % half_core_ps == 0)
+      fab_phase_ps = fab_phase_ps + 1;
+
+    reset_kind   = RESET_BOTH;
+    cut_segments = 1'b0;
+    measure      = 1'b0;
+    stall_level  = stall ? 2'd2 : 2'd1;
+    case_name    = test_name;
+    case (test_name)
+      "workload": begin
+        measure     = 1'b1;
+        stall_level = stall ? 2'd2 : 2'd0;
+      end
+      "reset_core": begin
+        reset_kind   = RESET_CORE;
+        cut_segments = 1'b1;
+      end
+      "reset_fab": begin
+        reset_kind   = RESET_FAB;
+        cut_segments = 1'b1;
+      end
+      "reset_both": cut_segments = 1'b1;
+      "stalls": begin
+        stall       = 1'b1;
+        stall_level = 2'd2;
+      end
+      "identical", "onebyte", "repeat", "manyseq", "tiny", "errors", "boundary": ;
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    case_dir = {"tests/cases/", case_name};
+    $display("test %s on case %s, seed %0d, stall %0d, clk_core %0d ps, clk_fab phase %0d ps", test_name,
+             case_name, seed, stall, 2 * half_core_ps, fab_phase_ps);
+  endtask
+
+  // ======================================================================
+  // Schedule
+  // ======================================================================
+
+  // Every segment after the first is expected from a reset block, so a
+  // segment can be run again after any reset. A reset run cuts each segment
+  // but the last at each of the four points in turn, and after every cut
+  // runs the next segment to its end.
+  localparam int SCHEDULE_MAX = 64;
+  localparam int NO_CUT       = -1;
+
+  int unsigned  schedule_length;
+  int unsigned  schedule_segment [0:SCHEDULE_MAX-1];
+  int           schedule_cut     [0:SCHEDULE_MAX-1];
+
+  task automatic add_step(input int unsigned segment, input int cut);
+    if (schedule_length == SCHEDULE_MAX) begin
+      $display("BENCH FAIL the case has too many segments for the schedule");
+      $finish;
+    end
+    schedule_segment[schedule_length] = segment;
+    schedule_cut[schedule_length]     = cut;
+    schedule_length++;
+  endtask
+
+  task automatic build_schedule();
+    schedule_length = 0;
+    if (!cut_segments) begin
+      for (int unsigned k = 0; k < segments; k++)
+        add_step(k, NO_CUT);
+      return;
+    end
+    if (segments < 2) begin
+      $display("BENCH FAIL a reset run needs a case of two or more segments");
+      $finish;
+    end
+    for (int kind = CUT_LOAD; kind <= CUT_RANDOM; kind++)
+      for (int unsigned k = 0; k + 1 < segments; k++) begin
+        add_step(k, kind);
+        add_step(k + 1, NO_CUT);
+      end
+    add_step(0, CUT_ENCODE);
+    add_step(segments - 1, NO_CUT);
+  endtask
+
+  // ======================================================================
+  // Sequence
+  // ======================================================================
+
+  initial begin
+    // start state, also under a random start of every variable
+    rst_core_n        = 1'b0;
+    rst_fab_n         = 1'b0;
+    scan_en           = 1'b0;
+    scan_in           = '0;
+    s_axis_tvalid     = 1'b0;
+    s_axis_tdata      = '0;
+    s_axis_tkeep      = '0;
+    s_axis_tlast      = 1'b0;
+    s_axis_tuser      = '0;
+    m_axis_tready     = 1'b0;
+    core_cycle        = 0;
+    fab_cycle         = 0;
+    drive_on          = 1'b0;
+    driver_epoch      = 0;
+    monitor_epoch     = 0;
+    segment_epoch     = 0;
+    segment_index     = 0;
+    in_next           = 0;
+    out_next          = 0;
+    in_count          = 0;
+    out_count         = 0;
+    hold_address      = 1'b0;
+    window_live       = 1'b0;
+    window_base       = '0;
+    window_end        = '0;
+    grace_live        = 1'b0;
+    grace_base        = '0;
+    grace_end         = '0;
+    errors_armed      = 1'b0;
+    tracker_in_reset  = 1'b0;
+    packet_start      = 1'b1;
+    loads_accepted    = 0;
+    encodes_accepted  = 0;
+    replies_seen      = 0;
+    idle_cycles       = 0;
+    cycle_limit       = 100000;
+    watched_reads     = 0;
+    unmatched_worst   = 0;
+    match_worst       = 0;
+    unmatched_samples = 0;
+    match_samples     = 0;
+    segment_reads     = 0;
+
+    choose_test();
+    random_sequence = 32'h2545_F491 ^ 32'(seed) * 32'h9E37_79B1;
+    random_input    = 32'h6C8E_9CF5 ^ 32'(seed * 40503 + 1);
+    random_output   = 32'h1B87_3593 ^ 32'(seed * 69069 + 7);
+
+    load_info();
+    u_memory.load_image({case_dir, "/mem.hex"}, {info[2][15:0], info[1]}, info[3], info[4], info[5]);
+    build_schedule();
+    cycle_limit = 100000 + 8 * longint'(info[3]);
+    for (int unsigned step = 0; step < schedule_length; step++)
+      cycle_limit += 16 * longint'(info[6 + schedule_segment[step]]) +
+                     16 * longint'(info[6 + segments + schedule_segment[step]]);
+
+    // power-up reset of minimum length from the start state
+    wait_off_edge(1);
+    repeat (4) @(negedge clk_core);
+    load_segment(schedule_segment[0]);
+    drive_on = 1'b1;
+    wait (core_cycle >= 8 && fab_cycle >= 8);
+    wait_off_edge(1 + draw(700));
+    rst_core_n = 1'b1;
+    rst_fab_n  = 1'b1;
+
+    for (int unsigned step = 0; step < schedule_length; step++) begin
+      segment_reads = beats_returned;
+      if (schedule_cut[step] != NO_CUT) begin
+        cut_kind_t kind;
+        kind = cut_kind_t'(schedule_cut[step]);
+        wait_cut_point(kind);
+        apply_reset(reset_kind, schedule_segment[step+1]);
+        if (kind == CUT_LOAD) begin
+          repeat (1 + draw(30)) @(negedge clk_core);
+          hold_address = 1'b0;
+        end
+      end else begin
+        finish_segment();
+        if (measure)
+          measure_segment();
+        if (step + 1 < schedule_length)
+          apply_reset(reset_kind, schedule_segment[step+1]);
+      end
+    end
+
+    if (measure)
+      print_figures();
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
