@@ -97,10 +97,11 @@ and is not reported.
 3.3 Flow control
 ----------------
 
-``s_axis_tready`` is low while the core domain is in reset. While a command
-runs, the next command beat is held with ``tready`` low until the running
-command has ended, which is when its status reply has been taken by the
-output skid buffer. The data beats of a running ``ENCODE`` are accepted at up
+``s_axis_tready`` is low while the core domain is in reset. The first beat of a
+packet is taken only while no command runs, or while an ``ENCODE`` waits for its
+data. The next command, or a data packet that no ``ENCODE`` waits for, is
+therefore held with ``tready`` low until the running command has ended, which
+is when its status reply has been taken by the output skid buffer. The data beats of a running ``ENCODE`` are accepted at up
 to one beat a cycle, and ``tready`` falls while the block buffer slot that the
 next beat needs is still in use (see section 9).
 

@@ -185,9 +185,9 @@ the fabric. It resets the whole block, and because the fabric is reset with
 it, no read is outstanding afterwards.
 
 ``rst_core_n`` alone resets the core domain and both halves of the two
-clock-crossing FIFOs, but not the fabric port. The core reset is copied into
-``clk_fab`` by a ``qzpe_sync`` to clear the fabric half of each FIFO and to put
-the fabric port into its flush state. In that state the fabric port keeps
+clock-crossing FIFOs, but not the fabric port. Its synchronizer in ``clk_fab``
+clears the fabric half of each FIFO and puts the fabric port into its flush
+state. In that state the fabric port keeps
 presenting an address that the fabric has not yet taken, until the fabric
 takes it.
 It takes and discards the read data of all reads issued before the reset.
@@ -204,23 +204,25 @@ no encode waiting are drained (see the interface specification, section 3).
 
 Each reset must be held low for at least 8 cycles of ``clk_core`` and 8 cycles
 of ``clk_fab``, which is 8 ns in ``func``. The longest chain that a reset must
-clear is the core reset reaching the fabric half of the clock-crossing FIFOs.
-Its steps are listed below.
+clear runs through the clock-crossing FIFOs. Each half of a FIFO clears its
+pointers three cycles after its reset asserts and keeps its handshake blocked
+until three cycles after its reset ends, so the half that sees the reset
+first is already blocked when the pointer of the other half returns to 0.
+The steps of the chain are listed below.
 
-=====================================================  ===========================
+=====================================================  ===============================
 Step                                                   Cycles
-=====================================================  ===========================
-Raw reset sampled and passed by the synchronizer       up to 3 of ``clk_core``
-Core reset copied into ``clk_fab``                     up to 3 of ``clk_fab``
-Cleared pointers through the pointer synchronizers     2 of the receiving clock
-=====================================================  ===========================
+=====================================================  ===============================
+Raw reset sampled by the synchronizer of a domain      up to 3 of that domain's clock
+FIFO half clears its pointers                          3 of its clock
+Cleared pointer through the other half's synchronizer  2 of the receiving clock
+=====================================================  ===============================
 
 Counted in cycles of the slower clock, the chain takes 3 + 3 + 2 = 8 cycles.
 A reset of that length is seen by all registers of both domains, and both
-halves of each FIFO are cleared at the same time with settled pointers. A
-shorter pulse can be seen by one domain and missed by the other. The fabric
-reset takes the same path into the core domain and is covered by the same
-length.
+halves of each FIFO hold settled, cleared pointers before either of them
+leaves reset. A shorter pulse can be seen by one domain and missed by the
+other.
 
 3.5 Reset at the ports
 ----------------------
