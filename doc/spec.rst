@@ -437,9 +437,9 @@ Cycle  Work                                              Registered at the end
 
 The crossbar drives the SRAM address pins directly, since the macro registers
 its address itself, and the tag compare is registered at the bank. The result
-is then taken into the candidate queue beside the extend engines. Each result
-is registered within 8 cycles of its word entering the lanes, and an RTL
-assertion checks this bound.
+is written into the candidate queue beside the extend engines in the next
+cycle, cycle 7, which is within the bound of 8 cycles. An RTL assertion checks
+the bound for each probe.
 
 Each bank serves one access a cycle. Split points of one word with the same
 bucket and tag share one read. A pass is cut at the first split point that

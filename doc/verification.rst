@@ -51,7 +51,9 @@ segment after the first starts from a reset block.
 --------
 
 The testbench has twelve runs, each named by ``+test=NAME`` and each reading
-the case of the same name. All twelve together take less than 40 seconds.
+the case of the same name with a seed of its own. The runs ``onebyte``, ``tiny``,
+``errors`` and ``stalls`` add random stalls on both streams and on the
+reference port (``+stall``). All twelve together take less than 40 seconds.
 They are listed below.
 
 ================  ==========================================================================
@@ -112,8 +114,8 @@ asserted, so it is taken in the first cycle in which ``s_axis_tready`` rises.
 The next segment then runs from the reset block and must match the model.
 Between the segments of the other runs both resets are applied in the same
 way. Each run also starts with a power-up reset of the minimum
-length, and the runs pass from a random start state of all registers, which
-the simulator's random initialization gives.
+length. The three reset runs start from a random state of all registers,
+which the simulator's random initialization gives.
 
 3.3 Checks in each run
 ----------------------
