@@ -182,6 +182,10 @@ Unit                       Assertion                   Checks
                                                        8 cycles of its word entering the lanes
 ``qzpe_extend``            forward loop                the forward length advances by 16 in each cycle
                                                        with both operands present and no stop
+``qzpe_scanner``           buffer read latency         block buffer data arrives two cycles after the
+                                                       grant of the scanner's read
+``qzpe_seq_encode``        sequence memory access      a read and a write never meet on one sequence
+                                                       memory
 =========================  ==========================  =====================================================
 
 5 Project checks
