@@ -6,14 +6,13 @@
 Qualicum-ZPE interface
 ======================
 
-1 Overview
-==========
+1 Block
+=======
 
 The block ``qzpe`` takes commands and file data on a 256-bit AXI4-Stream input,
 reads the reference through a 256-bit AXI4 read master, and writes frames and
-status replies on a 128-bit AXI4-Stream output. It has no register interface.
-Everything that the chip sees of it is given here, together with the outcome
-of each case in which two requests meet on one address or resource.
+status replies on a 128-bit AXI4-Stream output. It has no register interface,
+so its ports and replies are all that the chip sees of it.
 
 The streams and the reference port follow the AMBA AXI4-Stream and AXI4
 protocols. Only the rules that the block adds are written here.
