@@ -70,12 +70,12 @@ The findings of the first review are listed below, the serious ones first.
 |      | state after a reset in mid-operation.    |          |                                              | encode                         |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | 6    | In a file equal to its reference, the    | Serious  | A candidate on the offset of a live          | ``test=identical`` and         |
-|      | split points near 512, 768 and 1,024     |          | extension and inside its span is dropped     | ``test=workload``, which       |
-|      | bytes hit one offset before the first    |          | before any read, and the scanner jumps to    | report the bytes a cycle       |
-|      | hit returns. Four engines extend one     |          | the extension's leading position.            | inside a match                 |
-|      | match, about 65,000 reference bytes are  |          | Overlapping extensions at different offsets  |                                |
-|      | read a block, and the rate falls to      |          | share the port, which is the one stated case |                                |
-|      | about 6 bytes a cycle.                   |          | below 16 bytes a cycle.                      |                                |
+|      | split points near 512, 768 and 1,024     |          | extension and behind its front issues no     | ``test=workload``, which       |
+|      | bytes hit one offset before the first    |          | read and takes that extension's result, and  | report the bytes a cycle       |
+|      | hit returns. Four engines extend one     |          | the scanner jumps to the extension's leading | inside a match                 |
+|      | match, about 65,000 reference bytes are  |          | position. Overlapping extensions at          |                                |
+|      | read a block, and the rate falls to      |          | different offsets share the port, which is   |                                |
+|      | about 6 bytes a cycle.                   |          | the one stated case below 16 bytes a cycle.  |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | 7    | A match longer than a block ends at the  | Serious  | The extension goes on into the next block at | ``test=identical`` (three      |
 |      | block end. The next block skips 64 bytes |          | the same offset and is written as that       | blocks or more),               |
@@ -157,10 +157,10 @@ architecture and is part of the specification.
 |      | a reset or the data of a rejected        |          | their last beat.                             | ``test=reset_fab``,            |
 |      | encode, and are taken as commands.       |          |                                              | ``test=reset_both``            |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| 18   | A candidate ahead of a live extension at | Serious  | Such a candidate is held without reads and   | ``test=identical``,            |
-|      | the same offset starts a second          |          | dropped when the extension passes it, or     | ``test=workload``              |
-|      | extension of the same match, which reads |          | extended if the extension stops short of it. |                                |
-|      | the same reference bytes twice and can   |          |                                              |                                |
+| 18   | A candidate ahead of a live extension at | Serious  | Such a candidate is held without reads until | ``test=identical``,            |
+|      | the same offset starts a second          |          | the extension's front passes it and then     | ``test=workload``              |
+|      | extension of the same match, which reads |          | takes its result, or is extended alone if    |                                |
+|      | the same reference bytes twice and can   |          | the extension stops short of it.             |                                |
 |      | give a duplicate sequence.               |          |                                              |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | 19   | With speculative extensions, the frame   | Serious  | The selection is a normative algorithm and a | each run compares the output   |
