@@ -210,16 +210,16 @@ module qzpe_tb;
   longint       core_cycle;
   longint       fab_cycle;
 
-  initial begin
-    clk_core = 1'b0;
-    forever #(real'(half_core_ps) / 1000.0) clk_core = ~clk_core;
-  end
-
-  initial begin
-    clk_fab = 1'b0;
-    #(real'(fab_phase_ps) / 1000.0 + 0.0001);
-    forever #(real'(HALF_FAB_PS) / 1000.0) clk_fab = ~clk_fab;
-  end
+  // Started by the sequence once the plusargs have set the periods.
+  task automatic start_clocks();
+    fork
+      forever #(real'(half_core_ps) / 1000.0) clk_core = ~clk_core;
+      begin
+        #(real'(fab_phase_ps) / 1000.0);
+        forever #(real'(HALF_FAB_PS) / 1000.0) clk_fab = ~clk_fab;
+      end
+    join_none
+  endtask
 
   always @(posedge clk_core)
     core_cycle <= core_cycle + 1;
@@ -988,7 +988,10 @@ module qzpe_tb;
     match_samples     = 0;
     segment_reads     = 0;
 
+    clk_core          = 1'b0;
+    clk_fab           = 1'b0;
     choose_test();
+    start_clocks();
     random_sequence = 32'h2545_F491 ^ 32'(seed) * 32'h9E37_79B1;
     random_input    = 32'h6C8E_9CF5 ^ 32'(seed * 40503 + 1);
     random_output   = 32'h1B87_3593 ^ 32'(seed * 69069 + 7);

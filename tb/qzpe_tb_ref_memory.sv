@@ -89,7 +89,8 @@ module qzpe_tb_ref_memory (
   // Loading and helpers
   // ======================================================================
 
-  // Called by the sequencer before the first reset ends.
+  // Called by the sequencer at time 0, perhaps before this module's own
+  // start values are set, so the image settings are left out of those.
   task automatic load_image(input string path, input logic [47:0] base, input int unsigned words,
                             input logic [31:0] bad_start, input logic [31:0] bad_end);
     if (words > IMAGE_WORDS) begin
@@ -145,11 +146,6 @@ module qzpe_tb_ref_memory (
     random_state     = 32'h9E37_79B9 ^ 32'(seed * 7919 + 13);
     verbose          = $test$plusargs("verbose");
     fab_cycle        = 0;
-    image_base       = '0;
-    image_words      = 0;
-    error_live       = 1'b0;
-    error_start      = '0;
-    error_end        = '0;
     queue_head       = 0;
     queue_tail       = 0;
     queue_count      = 0;
