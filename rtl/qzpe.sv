@@ -383,6 +383,7 @@ module qzpe #(
   ) u_scanner (
     .clk              (clk_core),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .cmd_load_start   (cmd_load_start),
     .cmd_encode_start (cmd_encode_start),
     .ref_len          (ref_len),

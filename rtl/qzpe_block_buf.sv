@@ -180,7 +180,7 @@ module qzpe_block_buf #(
   end
 
   logic [PORTS-1:0]          pend_valid;
-  logic [PORTS-1:0][2:0]     pend_bank;
+  logic [PORTS-1:0][7:0]     pend_bank;
   logic [PORTS-1:0]          read_valid;
   logic [PORTS-1:0][127:0]   read_data;
 
@@ -197,9 +197,21 @@ module qzpe_block_buf #(
       end
     end
 
+    // one-hot bank of the access, taken in every cycle and used only with
+    // its valid
+    logic [2:0]   bank_index;
+    logic [127:0] bank_select;
+
+    assign bank_index = {port_addr[p][10], port_addr[p][1:0]};
+
     always_ff @(posedge clk) begin
-      if (port_gnt[p]) begin
-        pend_bank[p] <= {port_addr[p][10], port_addr[p][1:0]};
+      pend_bank[p] <= 8'b1 << bank_index;
+    end
+
+    always_comb begin
+      bank_select = '0;
+      for (int j = 0; j < 8; j++) begin
+        bank_select = bank_select | ({128{pend_bank[p][j]}} & bank_rdata[j]);
       end
     end
 
@@ -212,7 +224,7 @@ module qzpe_block_buf #(
     );
 
     always_ff @(posedge data_clk) begin
-      read_data[p] <= bank_rdata[pend_bank[p]];
+      read_data[p] <= bank_select;
     end
   end
 

@@ -74,7 +74,9 @@ module qzpe_fab_port #(
 
   logic ar_load;
 
-  assign req_ready = !flush && !core_rst && (!m_axi_arvalid || m_axi_arready);
+  // A new address is taken only into an empty register, which keeps the
+  // late arready off the enable of the address flops
+  assign req_ready = !flush && !core_rst && !m_axi_arvalid;
   assign ar_load   = req_valid && req_ready;
 
   always_ff @(posedge clk) begin

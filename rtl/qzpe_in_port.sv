@@ -51,31 +51,17 @@ module qzpe_in_port (
   // Skid buffer
   // ----------------------------------------------------------------------
 
-  // Byte count of a beat, formed before the first register: every beat but
-  // the last carries 32 bytes whatever its keep bits say
-  logic [5:0] in_keep_count;
-  logic [5:0] in_bytes;
-
-  always_comb begin
-    in_keep_count = '0;
-    for (int i = 0; i < 32; i++) begin
-      in_keep_count = in_keep_count + 6'(s_axis_tkeep[i]);
-    end
-  end
-
-  assign in_bytes = s_axis_tlast ? in_keep_count : 6'd32;
-
   logic         ready_reg;
   logic         accept;
   logic         pop;
   logic         head_valid;
   logic [255:0] head_data;
-  logic [5:0]   head_bytes;
+  logic [31:0]  head_keep;
   logic         head_last;
   logic         head_cmd;
   logic         skid_valid;
   logic [255:0] skid_data;
-  logic [5:0]   skid_bytes;
+  logic [31:0]  skid_keep;
   logic         skid_last;
   logic         skid_cmd;
   logic         load_head;
@@ -138,7 +124,7 @@ module qzpe_in_port (
 
   always_ff @(posedge skid_clk) begin
     skid_data  <= s_axis_tdata;
-    skid_bytes <= in_bytes;
+    skid_keep  <= s_axis_tkeep;
     skid_last  <= s_axis_tlast;
     skid_cmd   <= s_axis_tuser[0];
   end
@@ -146,12 +132,12 @@ module qzpe_in_port (
   always_ff @(posedge head_clk) begin
     if (skid_valid) begin
       head_data  <= skid_data;
-      head_bytes <= skid_bytes;
+      head_keep  <= skid_keep;
       head_last  <= skid_last;
       head_cmd   <= skid_cmd;
     end else begin
       head_data  <= s_axis_tdata;
-      head_bytes <= in_bytes;
+      head_keep  <= s_axis_tkeep;
       head_last  <= s_axis_tlast;
       head_cmd   <= s_axis_tuser[0];
     end
@@ -166,6 +152,7 @@ module qzpe_in_port (
     CMD_DRAIN,
     CMD_WAIT,
     DATA,
+    FINISH,
     DRAIN,
     END_WAIT
   } state_t;
@@ -173,28 +160,47 @@ module qzpe_in_port (
   state_t      state;
   logic [26:0] count;
   logic [26:0] remaining;
+  logic        remaining_small;
   logic [1:0]  slot_written;
   logic [1:0]  slot_released;
   logic [1:0]  slot_scanned;
   logic        slot;
   logic        block_start;
   logic        slot_free;
-  logic        reach;
-  logic [5:0]  take;
+  logic        head_empty;
   logic        data_beat;
   logic        data_take;
+  logic        data_final;
+  logic [5:0]  keep_count;
+  logic [5:0]  final_bytes;
+  logic        final_last;
+  logic        reach;
+  logic [5:0]  take;
 
+  // Every beat but the last carries 32 bytes, so the byte count of the
+  // last beat is only needed once, in the cycle after it was written
+  always_comb begin
+    keep_count = '0;
+    for (int i = 0; i < 32; i++) begin
+      keep_count = keep_count + 6'(head_keep[i]);
+    end
+  end
+
+  assign head_empty  = head_last && (head_keep == 32'd0);
   assign slot        = count[14];
   assign block_start = (count[13:0] == 14'd0);
   assign slot_free   = !slot_written[slot] || (slot_released[slot] && slot_scanned[slot]);
-  assign reach       = (remaining[26:6] == 21'd0) && (remaining[5:0] <= head_bytes);
   assign port_idle   = (state == IDLE) && !head_valid && !skid_valid && cmd_ready;
   assign port_awaits = (state == DATA) && !head_valid && !skid_valid && (count == 27'd0);
-  assign take        = reach ? remaining[5:0] : head_bytes;
 
   // a data beat that opens a block waits for its slot
-  assign data_beat = (state == DATA) && head_valid && !head_cmd;
-  assign data_take = data_beat && wr_ready && (!block_start || slot_free || head_bytes == 6'd0);
+  assign data_beat  = (state == DATA) && head_valid && !head_cmd;
+  assign data_take  = data_beat && wr_ready && (!block_start || slot_free || head_empty);
+  assign data_final = head_last || remaining_small;
+
+  // final beat of the file
+  assign reach = (remaining[26:6] == 21'd0) && (remaining[5:0] <= final_bytes);
+  assign take  = reach ? remaining[5:0] : final_bytes;
 
   always_comb begin
     pop = 1'b0;
@@ -216,14 +222,17 @@ module qzpe_in_port (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state      <= IDLE;
-      count      <= '0;
-      remaining  <= '0;
-      wr_pos     <= '0;
-      wr_end     <= 1'b0;
-      data_end   <= 1'b0;
-      data_count <= '0;
-      data_code  <= CODE_OK;
+      state           <= IDLE;
+      count           <= '0;
+      remaining       <= '0;
+      remaining_small <= 1'b0;
+      final_bytes     <= '0;
+      final_last      <= 1'b0;
+      wr_pos          <= '0;
+      wr_end          <= 1'b0;
+      data_end        <= 1'b0;
+      data_count      <= '0;
+      data_code       <= CODE_OK;
     end else begin
       data_end <= 1'b0;
       case (state)
@@ -244,11 +253,12 @@ module qzpe_in_port (
         // control answers an accepted command within one cycle
         CMD_WAIT : begin
           if (data_expect) begin
-            state     <= DATA;
-            count     <= '0;
-            remaining <= data_len;
-            wr_pos    <= '0;
-            wr_end    <= 1'b0;
+            state           <= DATA;
+            count           <= '0;
+            remaining       <= data_len;
+            remaining_small <= (data_len <= 27'd32);
+            wr_pos          <= '0;
+            wr_end          <= 1'b0;
           end else begin
             state <= IDLE;
           end
@@ -261,23 +271,31 @@ module qzpe_in_port (
             data_end   <= 1'b1;
             data_count <= count;
             data_code  <= CODE_SHORT;
+          end else if (data_take && data_final) begin
+            state       <= FINISH;
+            final_bytes <= head_last ? keep_count : 6'd32;
+            final_last  <= head_last;
           end else if (data_take) begin
-            count     <= count + 27'(take);
-            remaining <= remaining - 27'(take);
-            wr_pos    <= count + 27'(take);
-            if (reach || head_last) begin
-              wr_end     <= 1'b1;
-              data_end   <= 1'b1;
-              data_count <= count + 27'(take);
-              if (!reach) begin
-                data_code <= CODE_SHORT;
-              end else if (head_last && head_bytes == remaining[5:0]) begin
-                data_code <= CODE_OK;
-              end else begin
-                data_code <= CODE_LONG;
-              end
-              state <= head_last ? END_WAIT : DRAIN;
-            end
+            count           <= count + 27'd32;
+            remaining       <= remaining - 27'd32;
+            remaining_small <= (remaining <= 27'd64);
+            wr_pos          <= count + 27'd32;
+          end
+        end
+
+        FINISH : begin
+          state      <= final_last ? END_WAIT : DRAIN;
+          count      <= count + 27'(take);
+          wr_pos     <= count + 27'(take);
+          wr_end     <= 1'b1;
+          data_end   <= 1'b1;
+          data_count <= count + 27'(take);
+          if (!reach) begin
+            data_code <= CODE_SHORT;
+          end else if (final_last && final_bytes == remaining[5:0]) begin
+            data_code <= CODE_OK;
+          end else begin
+            data_code <= CODE_LONG;
           end
         end
 
@@ -301,7 +319,7 @@ module qzpe_in_port (
   // Block buffer writes and slot reuse
   // ----------------------------------------------------------------------
 
-  assign wr_valid = data_take && (head_bytes != 6'd0);
+  assign wr_valid = data_take && !head_empty;
   assign wr_addr  = count[14:4];
   assign wr_data  = head_data;
 

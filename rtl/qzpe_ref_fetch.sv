@@ -97,23 +97,26 @@ module qzpe_ref_fetch #(
   // Request register and 4 KiB split
   // ----------------------------------------------------------------------
 
-  logic [42:0]        cur_addr;
-  logic [4:0]         cur_beats;
-  logic [OWNER_W-1:0] cur_owner;
-  logic               cur_free;
-  logic [7:0]         to_page_end;
-  logic [4:0]         burst_beats;
-  logic               issue;
-  logic               owner_full;
-  logic [ENGINES-1:0] engine_pick;
+  // A request is planned in the cycle after it is taken, so the 4 KiB split
+  // works from registered values. The rest of a split request starts on a
+  // page boundary and goes out whole.
+  logic [42:0]         cur_addr;
+  logic [4:0]          cur_beats;
+  logic [4:0]          cur_burst;
+  logic [OWNER_W-1:0]  cur_owner;
+  logic                cur_plan;
+  logic                cur_free;
+  logic [7:0]          to_page_end;
+  logic                issue;
+  logic                owner_full;
+  logic [ENGINES-1:0]  engine_pick;
   logic [ENGINE_W-1:0] engine_last;
   logic [ENGINE_W-1:0] engine_next;
-  logic               engine_any;
+  logic                engine_any;
 
   assign cur_free    = (cur_beats == 5'd0);
   assign to_page_end = 8'd128 - {1'b0, cur_addr[6:0]};
-  assign burst_beats = ({3'd0, cur_beats} > to_page_end) ? to_page_end[4:0] : cur_beats;
-  assign issue       = !cur_free && areq_ready && !owner_full;
+  assign issue       = !cur_free && !cur_plan && areq_ready && !owner_full;
   assign load_take   = cur_free && load_issue;
 
   // engines in round robin, after the loader
@@ -141,25 +144,33 @@ module qzpe_ref_fetch #(
     if (rst) begin
       cur_addr    <= '0;
       cur_beats   <= '0;
+      cur_burst   <= '0;
       cur_owner   <= '0;
+      cur_plan    <= 1'b0;
       engine_last <= '0;
     end else if (load_take) begin
       cur_addr  <= load_addr;
       cur_beats <= load_chunk;
+      cur_burst <= load_chunk;
       cur_owner <= OWNER_LOAD;
     end else if (cur_free && engine_any) begin
       engine_last <= engine_next;
       cur_beats   <= rq_beats[engine_next];
       cur_owner   <= OWNER_W'(engine_next);
       cur_addr    <= ref_base[47:5] + 43'(rq_off[engine_next][20:5]);
+      cur_plan    <= 1'b1;
+    end else if (cur_plan) begin
+      cur_plan  <= 1'b0;
+      cur_burst <= ({3'd0, cur_beats} > to_page_end) ? to_page_end[4:0] : cur_beats;
     end else if (issue) begin
-      cur_addr  <= cur_addr + 43'(burst_beats);
-      cur_beats <= cur_beats - burst_beats;
+      cur_addr  <= cur_addr + 43'(cur_burst);
+      cur_beats <= cur_beats - cur_burst;
+      cur_burst <= cur_beats - cur_burst;
     end
   end
 
-  assign areq_valid = !cur_free && !owner_full;
-  assign areq_data  = {cur_addr, 4'(burst_beats - 5'd1)};
+  assign areq_valid = !cur_free && !cur_plan && !owner_full;
+  assign areq_data  = {cur_addr, 4'(cur_burst - 5'd1)};
 
   // ----------------------------------------------------------------------
   // Owners of bursts in flight, in issue order
@@ -172,15 +183,23 @@ module qzpe_ref_fetch #(
   logic [OWNER_W-1:0]                  owner_head;
   logic                                owner_pop;
 
-  assign owner_full  = (owner_wr - owner_rd) == (OWNER_ADDR_W + 1)'(OWNER_DEPTH);
-  assign owner_empty = (owner_wr == owner_rd);
+  logic [OWNER_ADDR_W:0] owner_used;
+
+  assign owner_full  = (owner_used == (OWNER_ADDR_W + 1)'(OWNER_DEPTH));
+  assign owner_empty = (owner_used == '0);
   assign owner_head  = owner_store[owner_rd[OWNER_ADDR_W-1:0]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      owner_wr <= '0;
-      owner_rd <= '0;
+      owner_wr   <= '0;
+      owner_rd   <= '0;
+      owner_used <= '0;
     end else begin
+      if (issue && !owner_pop) begin
+        owner_used <= owner_used + (OWNER_ADDR_W + 1)'(1);
+      end else if (owner_pop && !issue) begin
+        owner_used <= owner_used - (OWNER_ADDR_W + 1)'(1);
+      end
       if (issue) begin
         owner_wr <= owner_wr + (OWNER_ADDR_W + 1)'(1);
       end
