@@ -2,9 +2,9 @@
 .. design_review.rst : findings of the plan reviews and their fixes
 .. ----------------------------------------------------------------------
 
-=========================
+========================
 Qualicum-ZPE plan review
-=========================
+========================
 
 1 Scope
 =======

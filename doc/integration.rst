@@ -2,9 +2,9 @@
 .. integration.rst : notes for placing qzpe in the chip
 .. ----------------------------------------------------------------------
 
-===============================
+==============================
 Qualicum-ZPE integration notes
-===============================
+==============================
 
 1 Block
 =======

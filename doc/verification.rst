@@ -2,9 +2,9 @@
 .. verification.rst : test plan of the qzpe block
 .. ----------------------------------------------------------------------
 
-===============================
+==============================
 Qualicum-ZPE verification plan
-===============================
+==============================
 
 1 Approach
 ==========
