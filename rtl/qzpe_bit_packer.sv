@@ -13,8 +13,8 @@ module qzpe_bit_packer (
   output logic         in_ready,
 
   output logic         out_valid,
-  output logic [127:0] out_data,
-  output logic [4:0]   out_count,
+  output logic [87:0]  out_data,
+  output logic [3:0]   out_count,
   input  logic         out_ready
 );
 
@@ -29,8 +29,6 @@ module qzpe_bit_packer (
   logic [6:0]  rest;
   logic        take;
 
-  assign in_ready     = !out_valid || out_ready;
-  assign take         = in_valid && in_ready;
   assign joined       = 88'(held) | (88'(in_data) << held_count);
   assign joined_count = 8'(held_count) + 8'(in_count);
   assign whole_bytes  = 4'(joined_count >> 3);
@@ -41,27 +39,58 @@ module qzpe_bit_packer (
     if (rst) begin
       held       <= '0;
       held_count <= '0;
-      out_valid  <= 1'b0;
+    end else if (take) begin
+      if (in_pad) begin
+        held       <= '0;
+        held_count <= '0;
+      end else begin
+        held       <= rest;
+        held_count <= joined_count[2:0];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Output queue
+  // ----------------------------------------------------------------------
+
+  // Two entries let the input ready come from a register, which keeps the
+  // output handshake out of the producers' pipeline enables.
+
+  logic [87:0] entry_data  [2];
+  logic [3:0]  entry_count [2];
+  logic [1:0]  fill;
+  logic        head;
+  logic        tail;
+  logic        pop;
+
+  assign in_ready  = fill != 2'd2;
+  assign take      = in_valid && in_ready;
+  assign out_valid = fill != 2'd0;
+  assign pop       = out_valid && out_ready;
+  assign out_data  = entry_data[head];
+  assign out_count = entry_count[head];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill <= '0;
+      head <= 1'b0;
+      tail <= 1'b0;
     end else begin
+      fill <= fill + 2'(take) - 2'(pop);
       if (take) begin
-        out_valid <= 1'b1;
-        if (in_pad) begin
-          held       <= '0;
-          held_count <= '0;
-        end else begin
-          held       <= rest;
-          held_count <= joined_count[2:0];
-        end
-      end else if (out_ready) begin
-        out_valid <= 1'b0;
+        tail <= !tail;
+      end
+      if (pop) begin
+        head <= !head;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      out_data  <= 128'(joined);
-      out_count <= 5'(out_bytes);
+      entry_data[tail]  <= joined;
+      entry_count[tail] <= out_bytes;
     end
   end
 

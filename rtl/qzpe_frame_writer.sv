@@ -531,8 +531,8 @@ module qzpe_frame_writer (
   logic         bit_in_pad;
   logic         bit_in_ready;
   logic         bit_out_valid;
-  logic [127:0] bit_out_data;
-  logic [4:0]   bit_out_count;
+  logic [87:0]  bit_out_data;
+  logic [3:0]   bit_out_count;
   logic         bit_out_ready;
 
   always_comb begin
@@ -630,8 +630,8 @@ module qzpe_frame_writer (
       pack_count = return_bytes[return_head];
     end else if (bit_out_valid && bit_out_ready) begin
       pack_valid = 1'b1;
-      pack_data  = bit_out_data;
-      pack_count = bit_out_count;
+      pack_data  = 128'(bit_out_data);
+      pack_count = 5'(bit_out_count);
     end
   end
 

@@ -129,6 +129,12 @@ module qzpe_fse_table #(
   logic [IW-1:0] p1_index;
   logic [8:0]    p1_count;
 
+  logic          pm_valid;
+  logic [IW-1:0] pm_index;
+  logic [8:0]    pm_count;
+  logic [11:0]   pm_low;
+  logic [11:0]   pm_high;
+
   logic          p2_valid;
   logic [IW-1:0] p2_index;
   logic [8:0]    p2_count;
@@ -143,19 +149,25 @@ module qzpe_fse_table #(
   always_ff @(posedge clk) begin
     if (rst) begin
       p1_valid <= 1'b0;
+      pm_valid <= 1'b0;
       p2_valid <= 1'b0;
     end else begin
       p1_valid <= norm_issue;
-      p2_valid <= p1_valid;
+      pm_valid <= p1_valid;
+      p2_valid <= pm_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     p1_index <= norm_index;
     p1_count <= hist_sel[norm_index];
-    p2_index <= p1_index;
-    p2_count <= p1_count;
-    p2_rem   <= 15'(p1_count * spare);
+    pm_index <= p1_index;
+    pm_count <= p1_count;
+    pm_low   <= 12'(p1_count * spare[2:0]);
+    pm_high  <= 12'(p1_count * spare[5:3]);
+    p2_index <= pm_index;
+    p2_count <= pm_count;
+    p2_rem   <= 15'(pm_low) + {pm_high, 3'b000};
   end
 
   for (genvar j = 0; j < 6; j++) begin : g_divide
@@ -313,7 +325,7 @@ module qzpe_fse_table #(
             if (norm_index == IW'(CODES - 1)) begin
               norm_issued_all <= 1'b1;
             end
-          end else if (!p1_valid && !p2_valid && !dv_valid[0] && !dv_valid[1]
+          end else if (!p1_valid && !pm_valid && !p2_valid && !dv_valid[0] && !dv_valid[1]
                        && !dv_valid[2] && !dv_valid[3] && !dv_valid[4]
                        && !dv_valid[5]) begin
             state <= ST_ADJUST;
@@ -361,8 +373,10 @@ module qzpe_fse_table #(
   // symbol is the one whose cumulative range holds that index, and it takes
   // the next free state of that symbol in increasing order of u.
 
-  logic [5:0]       spread_index;
-  logic [7:0]       spread_lowered;
+  logic             s1_valid;
+  logic [5:0]       s1_u;
+  logic [5:0]       s1_index;
+  logic [7:0]       s1_lowered;
   logic [CODES:0]   reached;
   logic             s2_valid;
   logic [5:0]       s2_u;
@@ -375,15 +389,18 @@ module qzpe_fse_table #(
   logic [5:0]       s3_index;
   logic [5:0]       table_state [64];
 
-  assign spread_index   = 6'(spread_u[5:0] + {spread_u[4:0], 1'b0});
-  assign spread_lowered = {2'b00, spread_index} - {1'b0, deficit};
+  always_ff @(posedge clk) begin
+    s1_u       <= spread_u[5:0];
+    s1_index   <= 6'(spread_u[5:0] + {spread_u[4:0], 1'b0});
+    s1_lowered <= {2'b00, 6'(spread_u[5:0] + {spread_u[4:0], 1'b0})} - {1'b0, deficit};
+  end
 
   for (genvar s = 0; s < CODES; s++) begin : g_reached
     always_comb begin
       if (above_top[s]) begin
-        reached[s] = !spread_lowered[7] && ({1'b0, start[s]} <= spread_lowered);
+        reached[s] = !s1_lowered[7] && ({1'b0, start[s]} <= s1_lowered);
       end else begin
-        reached[s] = start[s] <= {1'b0, spread_index};
+        reached[s] = start[s] <= {1'b0, s1_index};
       end
     end
   end
@@ -392,16 +409,18 @@ module qzpe_fse_table #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
     end else begin
-      s2_valid <= spread_issue;
+      s1_valid <= spread_issue;
+      s2_valid <= s1_valid;
       s3_valid <= s2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_u     <= spread_u[5:0];
+    s2_u     <= s1_u;
     s2_owner <= reached[CODES-1:0] & ~reached[CODES:1];
   end
 
@@ -429,7 +448,7 @@ module qzpe_fse_table #(
 
   assign rank_inc       = s2_valid ? s2_owner : '0;
   assign s3_index       = s3_start + (s3_above ? deficit[5:0] : 6'd0) + s3_rank;
-  assign spread_drained = !s2_valid && !s3_valid;
+  assign spread_drained = !s1_valid && !s2_valid && !s3_valid;
 
   for (genvar e = 0; e < 64; e++) begin : g_state
     always_ff @(posedge clk) begin

@@ -225,6 +225,15 @@ module qzpe_seq_encode (
   // Codes and extra bits
   // ----------------------------------------------------------------------
 
+  logic        c1_valid;
+  logic        c1_first;
+  logic        c1_flush;
+  logic [5:0]  c1_ll_code;
+  logic [5:0]  c1_ml_code;
+  logic [4:0]  c1_of_code;
+  logic [14:0] c1_literals;
+  logic [14:0] c1_match_base;
+  logic [25:0] c1_offset;
   logic        advance;
   logic        code_take;
   logic        flush_pending;
@@ -267,18 +276,18 @@ module qzpe_seq_encode (
   end
 
   always_comb begin
-    if (ll_code < 6'd16) begin
+    if (c1_ll_code < 6'd16) begin
       ll_extra_width = 5'd0;
-    end else if (ll_code < 6'd20) begin
+    end else if (c1_ll_code < 6'd20) begin
       ll_extra_width = 5'd1;
-    end else if (ll_code < 6'd22) begin
+    end else if (c1_ll_code < 6'd22) begin
       ll_extra_width = 5'd2;
-    end else if (ll_code < 6'd24) begin
+    end else if (c1_ll_code < 6'd24) begin
       ll_extra_width = 5'd3;
-    end else if (ll_code == 6'd24) begin
+    end else if (c1_ll_code == 6'd24) begin
       ll_extra_width = 5'd4;
     end else begin
-      ll_extra_width = 5'(ll_code - 6'd19);
+      ll_extra_width = 5'(c1_ll_code - 6'd19);
     end
   end
 
@@ -308,20 +317,20 @@ module qzpe_seq_encode (
   end
 
   always_comb begin
-    if (ml_code < 6'd32) begin
+    if (c1_ml_code < 6'd32) begin
       ml_extra_width = 5'd0;
-    end else if (ml_code < 6'd36) begin
+    end else if (c1_ml_code < 6'd36) begin
       ml_extra_width = 5'd1;
-    end else if (ml_code < 6'd38) begin
+    end else if (c1_ml_code < 6'd38) begin
       ml_extra_width = 5'd2;
-    end else if (ml_code < 6'd40) begin
+    end else if (c1_ml_code < 6'd40) begin
       ml_extra_width = 5'd3;
-    end else if (ml_code < 6'd42) begin
+    end else if (c1_ml_code < 6'd42) begin
       ml_extra_width = 5'd4;
-    end else if (ml_code == 6'd42) begin
+    end else if (c1_ml_code == 6'd42) begin
       ml_extra_width = 5'd5;
     end else begin
-      ml_extra_width = 5'(ml_code - 6'd36);
+      ml_extra_width = 5'(c1_ml_code - 6'd36);
     end
   end
 
@@ -342,18 +351,6 @@ module qzpe_seq_encode (
   // The pipeline runs the last sequence first, as the decoder reads the
   // bitstream backwards. A flush token follows the first sequence.
 
-  logic        c1_valid;
-  logic        c1_first;
-  logic        c1_flush;
-  logic [5:0]  c1_ll_code;
-  logic [5:0]  c1_ml_code;
-  logic [4:0]  c1_of_code;
-  logic [15:0] c1_ll_extra;
-  logic [4:0]  c1_ll_width;
-  logic [15:0] c1_ml_extra;
-  logic [4:0]  c1_ml_width;
-  logic [25:0] c1_of_extra;
-  logic [4:0]  c1_of_width;
 
   assign advance   = (mode != MODE_WRITE) || !bits_valid || bits_ready;
   assign code_take = active && (mode != MODE_SPAN) && advance && !queue_empty
@@ -390,12 +387,9 @@ module qzpe_seq_encode (
       c1_ll_code  <= ll_code;
       c1_ml_code  <= ml_code;
       c1_of_code  <= of_code;
-      c1_ll_extra <= 16'(head_literals) & ((16'd1 << ll_extra_width) - 16'd1);
-      c1_ll_width <= ll_extra_width;
-      c1_ml_extra <= 16'(head_match_base) & ((16'd1 << ml_extra_width) - 16'd1);
-      c1_ml_width <= ml_extra_width;
-      c1_of_extra <= head_offset[25:0] & ((26'd1 << of_code) - 26'd1);
-      c1_of_width <= of_code;
+      c1_literals   <= head_literals;
+      c1_match_base <= head_match_base;
+      c1_offset     <= head_offset[25:0];
     end
   end
 
@@ -434,12 +428,12 @@ module qzpe_seq_encode (
       c2_next[1]  <= ml_lookup_next;
       c2_start[2] <= of_lookup_start;
       c2_next[2]  <= of_lookup_next;
-      c2_ll_extra <= c1_ll_extra;
-      c2_ll_width <= c1_ll_width;
-      c2_ml_extra <= c1_ml_extra;
-      c2_ml_width <= c1_ml_width;
-      c2_of_extra <= c1_of_extra;
-      c2_of_width <= c1_of_width;
+      c2_ll_extra <= 16'(c1_literals) & ((16'd1 << ll_extra_width) - 16'd1);
+      c2_ll_width <= ll_extra_width;
+      c2_ml_extra <= 16'(c1_match_base) & ((16'd1 << ml_extra_width) - 16'd1);
+      c2_ml_width <= ml_extra_width;
+      c2_of_extra <= c1_offset & ((26'd1 << c1_of_code) - 26'd1);
+      c2_of_width <= c1_of_code;
     end
   end
 
