@@ -420,6 +420,17 @@ module qzpe_tb;
   end
 
   // ======================================================================
+  // Run end
+  // ======================================================================
+
+  // A finish lets the current time step complete, so the sequence waits
+  // here and can never reach its verdict after a failure.
+  task automatic stop_run();
+    $finish;
+    #1;
+  endtask
+
+  // ======================================================================
   // Case loading
   // ======================================================================
 
@@ -432,11 +443,11 @@ module qzpe_tb;
     segments = info[0];
     if (segments == 0 || segments > (INFO_MAX - 6) / 2) begin
       $display("BENCH FAIL %s gives %0d segments", path, segments);
-      $finish;
+      stop_run();
     end
     if (info[5 + 2 * segments] == 32'hFFFF_FFFF) begin
       $display("BENCH FAIL %s is short for %0d segments", path, segments);
-      $finish;
+      stop_run();
     end
   endtask
 
@@ -450,7 +461,7 @@ module qzpe_tb;
     if (in_count == 0 || in_count > IN_MAX || out_count > OUT_MAX) begin
       $display("BENCH FAIL segment %0d has %0d input and %0d output beats (at most %0d and %0d)", index,
                in_count, out_count, IN_MAX, OUT_MAX);
-      $finish;
+      stop_run();
     end
 
     // guard words prove that each file holds exactly its count
@@ -461,7 +472,7 @@ module qzpe_tb;
     if (in_beats[in_count-1] == {10{29'h1D5A_C3E7}} ||
         (in_count < IN_MAX && in_beats[in_count] != {10{29'h0A3C_5F69}})) begin
       $display("BENCH FAIL %s does not hold exactly %0d beats", in_path, in_count);
-      $finish;
+      stop_run();
     end
     if (out_count != 0) begin
       out_beats[out_count-1] = {2{73'h1_5A3C_0F96_D2E1_7B48}};
@@ -471,7 +482,7 @@ module qzpe_tb;
       if (out_beats[out_count-1] == {2{73'h1_5A3C_0F96_D2E1_7B48}} ||
           (out_count < OUT_MAX && out_beats[out_count] != {2{73'h0_C3A5_96F0_1E2D_84B7}})) begin
         $display("BENCH FAIL %s does not hold exactly %0d beats", out_path, out_count);
-        $finish;
+        stop_run();
       end
     end
     segment_index = index;
@@ -554,7 +565,7 @@ module qzpe_tb;
     if (bursts_open != 0 || m_axi_arvalid) begin
       $display("BENCH FAIL segment %0d: %0d reads open and arvalid %b after its last reply", segment_index,
                bursts_open, m_axi_arvalid);
-      $finish;
+      stop_run();
     end
     $display("segment %0d done: %0d input beats, %0d output beats, %0d reference beats, cycle %0d",
              segment_index, in_count, out_count, beats_returned - segment_reads, core_cycle);
@@ -588,7 +599,7 @@ module qzpe_tb;
         find_command(OPCODE_ENCODE, 1, found, data_beats);
         if (found < 0 || data_beats < 8) begin
           $display("BENCH FAIL segment %0d has no encode long enough to cut", segment_index);
-          $finish;
+          stop_run();
         end
         target = int'(found) + 1 + data_beats / 4 + draw(data_beats / 2);
         $display("segment %0d: reset during the encode, after input beat %0d", segment_index, target);
@@ -599,7 +610,7 @@ module qzpe_tb;
         find_command(OPCODE_LOAD, 4096, found, data_beats);
         if (found < 0) begin
           $display("BENCH FAIL segment %0d has no load of 4 KiB or more to cut", segment_index);
-          $finish;
+          stop_run();
         end
         wait (in_next > found);
         first_burst = bursts_accepted;
@@ -608,7 +619,7 @@ module qzpe_tb;
         wait ((address_waiting && bursts_open != 0) || out_next >= out_count);
         if (out_next >= out_count) begin
           $display("BENCH FAIL segment %0d: load ended before a read address could be held", segment_index);
-          $finish;
+          stop_run();
         end
         $display("segment %0d: reset during the load, %0d reads open, address channel stalled", segment_index,
                  bursts_open);
@@ -690,7 +701,7 @@ module qzpe_tb;
       if (!in_frame) begin
         if (frame_count == FRAME_MAX) begin
           $display("BENCH FAIL segment %0d has more than %0d frames", segment_index, FRAME_MAX);
-          $finish;
+          stop_run();
         end
         in_frame                 = 1'b1;
         frame_first[frame_count] = block_count;
@@ -720,7 +731,7 @@ module qzpe_tb;
             if (header_left == 0) begin
               if (block_count == BLOCK_MAX) begin
                 $display("BENCH FAIL segment %0d has more than %0d blocks", segment_index, BLOCK_MAX);
-                $finish;
+                stop_run();
               end
               block_frame[block_count]    = frame_count - 1;
               block_number[block_count]   = frame_blocks[frame_count-1];
@@ -820,7 +831,7 @@ module qzpe_tb;
       if (read_bytes > bound) begin
         $display("BENCH FAIL frame %0d read %0d reference bytes, more than %0d for %0d blocks of match", f,
                  read_bytes, bound, count);
-        $finish;
+        stop_run();
       end
     end
   endtask
@@ -828,15 +839,15 @@ module qzpe_tb;
   task automatic print_figures();
     if (unmatched_samples == 0) begin
       $display("BENCH FAIL the workload has no two successive full raw blocks to measure");
-      $finish;
+      stop_run();
     end
     $display("FIGURE unmatched_block_cycles %0d", unmatched_worst);
     if (match_samples == 0) begin
       $display("BENCH FAIL the workload has no two successive blocks of one long match to measure");
-      $finish;
+      stop_run();
     end
     $display("FIGURE match_block_cycles %0d", match_worst);
-    $display("inside a long match: %0.2f bytes a cycle", real'(BLOCK_BYTES) / real'(match_worst));
+    $display("inside a long match: %0.2f bytes a cycle", real'(BLOCK_BYTES) / real'(match_worst > 0 ? match_worst : 1));
   endtask
 
   // ======================================================================
@@ -885,7 +896,7 @@ module qzpe_tb;
       "identical", "onebyte", "repeat", "manyseq", "tiny", "errors", "boundary": ;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
-        $finish;
+        stop_run();
       end
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -912,7 +923,7 @@ module qzpe_tb;
   task automatic add_step(input int unsigned segment, input int cut);
     if (schedule_length == SCHEDULE_MAX) begin
       $display("BENCH FAIL the case has too many segments for the schedule");
-      $finish;
+      stop_run();
     end
     schedule_segment[schedule_length] = segment;
     schedule_cut[schedule_length]     = cut;
@@ -928,7 +939,7 @@ module qzpe_tb;
     end
     if (segments < 2) begin
       $display("BENCH FAIL a reset run needs a case of two or more segments");
-      $finish;
+      stop_run();
     end
     for (int kind = CUT_LOAD; kind <= CUT_RANDOM; kind++)
       for (int unsigned k = 0; k + 1 < segments; k++) begin

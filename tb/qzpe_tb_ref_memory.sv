@@ -250,18 +250,22 @@ module qzpe_tb_ref_memory (
       $display("BENCH FAIL read burst at %h has arsize %0d arburst %0d arlen %0d", start,
                m_axi_arsize, m_axi_arburst, m_axi_arlen);
       $finish;
+      return;
     end
     if (m_axi_arcache !== 4'b0011 || m_axi_arprot !== 3'b000) begin
       $display("BENCH FAIL read burst at %h has arcache %b arprot %b", start, m_axi_arcache, m_axi_arprot);
       $finish;
+      return;
     end
     if (start[4:0] != 5'd0) begin
       $display("BENCH FAIL read address %h is not a multiple of 32", start);
       $finish;
+      return;
     end
     if (13'(start[11:0]) + (13'(m_axi_arlen) + 13'd1) * 13'd32 > 13'd4096) begin
       $display("BENCH FAIL read burst at %h of %0d beats crosses a 4 KiB boundary", start, m_axi_arlen + 1);
       $finish;
+      return;
     end
 
     in_window = window_live && start >= window_base && stop <= window_end;
@@ -274,10 +278,12 @@ module qzpe_tb_ref_memory (
       else
         $display("BENCH FAIL read [%h, %h) with no reference loaded", start, stop);
       $finish;
+      return;
     end
     if (start < image_base || stop > image_base + 48'(image_words) * 48'd32) begin
       $display("BENCH FAIL read [%h, %h) outside the memory image", start, stop);
       $finish;
+      return;
     end
   endtask
 
