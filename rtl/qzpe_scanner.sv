@@ -801,13 +801,14 @@ module qzpe_scanner #(
     end
   end
 
-  // Every probe returns a fixed number of cycles after its word entered
-  // the lanes, counted from the cycle in stage 1 to the result register.
+  // Probe latency bound. The stamp is the count of the cycle in which the
+  // word was selected into the lane input register, which counts as the
+  // first cycle, so the result written now is latency + 1 cycles old.
   logic [3:0] probe_latency;
 
   assign probe_latency = cycle_count_q - stamp_6_q;
 
-  assert property (@(posedge clk) disable iff (rst) !(valid_6_q & |accept_6_q) || (probe_latency <= 4'd8));
+  assert property (@(posedge clk) disable iff (rst) !(valid_6_q & |accept_6_q) || (probe_latency < 4'd8));
 
   // ----------------------------------------------------------------------
   // Candidate FIFO, one entry a pass with hits
