@@ -56,6 +56,7 @@ module qzpe_extend (
     IDLE,
     SETUP,
     LIMIT,
+    CLAMP,
     BACK_PLAN,
     BACK_CHUNK,
     BACK_RUN,
@@ -80,6 +81,7 @@ module qzpe_extend (
   logic [25:0]        cand_pos;
   logic [26:0]        cand_limit;
   logic signed [27:0] limit_diff;
+  logic signed [27:0] limit_wide;
   logic [21:0]        limit_ref;
   logic [21:0]        chunk_hi;
   logic [21:0]        chunk_lo;
@@ -90,31 +92,37 @@ module qzpe_extend (
   assign delta_bytes = delta[3:0];
 
   // ----------------------------------------------------------------------
-  // File limit, registered twice so that limit and availability agree
+  // File limit, registered in step with the availability of words
   // ----------------------------------------------------------------------
 
-  logic [26:0] wr_pos_q;
-  logic        wr_end_q;
-  logic [22:0] avail_word;
-  logic        avail_end;
-  logic [21:0] fwd_limit;
+  logic [26:0]        wr_pos_q;
+  logic               wr_end_q;
+  logic [22:0]        limit_word;
+  logic               limit_end;
   logic signed [28:0] file_limit_ref;
-
-  assign file_limit_ref = $signed({2'b00, wr_pos_q}) - $signed({delta[27], delta});
+  logic [22:0]        avail_word;
+  logic               avail_end;
+  logic [21:0]        fwd_limit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_pos_q  <= '0;
-      wr_end_q  <= 1'b0;
-      avail_word <= '0;
-      avail_end <= 1'b0;
-      fwd_limit <= '0;
+      wr_pos_q       <= '0;
+      wr_end_q       <= 1'b0;
+      limit_word     <= '0;
+      limit_end      <= 1'b0;
+      file_limit_ref <= '0;
+      avail_word     <= '0;
+      avail_end      <= 1'b0;
+      fwd_limit      <= '0;
     end else begin
-      wr_pos_q  <= wr_pos;
-      wr_end_q  <= wr_end;
-      avail_word <= wr_pos_q[26:4];
-      avail_end <= wr_end_q;
-      if (wr_end_q && (file_limit_ref < $signed({7'b0, ref_len}))) begin
+      wr_pos_q       <= wr_pos;
+      wr_end_q       <= wr_end;
+      limit_word     <= wr_pos_q[26:4];
+      limit_end      <= wr_end_q;
+      file_limit_ref <= $signed({2'b00, wr_pos_q}) - $signed({delta[27], delta});
+      avail_word     <= limit_word;
+      avail_end      <= limit_end;
+      if (limit_end && (file_limit_ref < $signed({7'b0, ref_len}))) begin
         fwd_limit <= file_limit_ref[21:0];
       end else begin
         fwd_limit <= ref_len;
@@ -536,11 +544,16 @@ module qzpe_extend (
         end
 
         LIMIT : begin
-          chunk_hi <= {1'b0, cand_ref};
-          if (limit_diff <= 0) begin
+          chunk_hi   <= {1'b0, cand_ref};
+          limit_wide <= limit_diff;
+          state      <= CLAMP;
+        end
+
+        CLAMP : begin
+          if (limit_wide <= 0) begin
             limit_ref <= '0;
           end else begin
-            limit_ref <= limit_diff[21:0];
+            limit_ref <= limit_wide[21:0];
           end
           state <= BACK_PLAN;
         end

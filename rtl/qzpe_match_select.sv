@@ -94,6 +94,13 @@ module qzpe_match_select #(
   sel_t sel_state;
   sel_t commit_return;
 
+  // The loaded length changes only between commands
+  logic [21:0] ref_len;
+
+  always_ff @(posedge clk) begin
+    ref_len <= loaded_len;
+  end
+
   // ----------------------------------------------------------------------
   // Engines
   // ----------------------------------------------------------------------
@@ -136,7 +143,7 @@ module qzpe_match_select #(
       .done          (eng_done_raw[k]),
       .match_end     (eng_end[k]),
       .forward_error (eng_fwd_error[k]),
-      .ref_len       (loaded_len),
+      .ref_len       (ref_len),
       .wr_pos        (wr_pos),
       .wr_end        (wr_end),
       .ext_req       (ext_req[k]),
@@ -197,7 +204,10 @@ module qzpe_match_select #(
   logic                           queue_pop;
   logic                           queue_push;
 
-  // arrival register
+  // arrival registers: the raw candidate, then its offset
+  logic        take_valid;
+  logic [25:0] take_pos;
+  logic [20:0] take_ref;
   logic        in_valid;
   logic [25:0] in_pos;
   logic [20:0] in_ref;
@@ -206,21 +216,27 @@ module qzpe_match_select #(
   logic        in_hold;
   logic [ENGINE_W-1:0] in_engine;
 
-  assign cand_ready = (queue_count < 4'(QUEUE - 1));
+  assign cand_ready = (queue_count < 4'(QUEUE - 2));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_valid <= 1'b0;
+      take_valid <= 1'b0;
+      in_valid   <= 1'b0;
     end else begin
-      in_valid <= cand_valid && cand_ready;
+      take_valid <= cand_valid && cand_ready;
+      in_valid   <= take_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (cand_valid && cand_ready) begin
-      in_pos    <= cand_pos;
-      in_ref    <= cand_ref;
-      in_offset <= 27'({5'b0, loaded_len} + {1'b0, cand_pos} - {6'b0, cand_ref});
+      take_pos <= cand_pos;
+      take_ref <= cand_ref;
+    end
+    if (take_valid) begin
+      in_pos    <= take_pos;
+      in_ref    <= take_ref;
+      in_offset <= 27'({5'b0, ref_len} + {1'b0, take_pos} - {6'b0, take_ref});
     end
   end
 
@@ -239,7 +255,7 @@ module qzpe_match_select #(
     end
   end
 
-  assign in_skip    = !encoding || (loaded_len == 22'd0) || ({1'b0, in_pos} < skip_bound);
+  assign in_skip    = !encoding || (ref_len == 22'd0) || ({1'b0, in_pos} < skip_bound);
   assign queue_push = in_valid && !in_skip;
 
   // ----------------------------------------------------------------------
@@ -310,8 +326,28 @@ module qzpe_match_select #(
     end
   end
 
-  assign wait_is_head = (wait_index == queue_head);
-  assign dispatch     = encoding && wait_any && free_any &&
+  // The choice is registered and checked again before the engine starts
+  logic                pick_valid;
+  logic [2:0]          pick_index;
+  logic [ENGINE_W-1:0] pick_engine;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= encoding && wait_any && free_any && !pick_valid &&
+                    ((wait_index == queue_head) || (free_count >= 3'd2));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_index  <= wait_index;
+    pick_engine <= free_engine;
+  end
+
+  assign wait_is_head = (pick_index == queue_head);
+  assign dispatch     = pick_valid && entry_live[pick_index] &&
+                        (queue_state[pick_index] == ENTRY_WAIT) && eng_free[pick_engine] &&
                         (wait_is_head || (free_count >= 3'd2));
 
   always_ff @(posedge clk) begin
@@ -320,18 +356,18 @@ module qzpe_match_select #(
     end else begin
       eng_start <= '0;
       if (dispatch) begin
-        eng_start[free_engine] <= 1'b1;
+        eng_start[pick_engine] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (dispatch) begin
-      dispatch_pos                <= queue_pos[wait_index];
-      dispatch_ref                <= queue_ref[wait_index];
-      dispatch_limit              <= pending_start;
-      eng_pos[free_engine]        <= queue_pos[wait_index];
-      eng_offset[free_engine]     <= queue_offset[wait_index];
+      dispatch_pos            <= queue_pos[pick_index];
+      dispatch_ref            <= queue_ref[pick_index];
+      dispatch_limit          <= pending_start;
+      eng_pos[pick_engine]    <= queue_pos[pick_index];
+      eng_offset[pick_engine] <= queue_offset[pick_index];
     end
   end
 
@@ -358,8 +394,8 @@ module qzpe_match_select #(
       end
 
       if (dispatch) begin
-        queue_state[wait_index]  <= ENTRY_RUN;
-        queue_engine[wait_index] <= free_engine;
+        queue_state[pick_index]  <= ENTRY_RUN;
+        queue_engine[pick_index] <= pick_engine;
       end
 
       if (queue_push) begin
@@ -397,11 +433,23 @@ module qzpe_match_select #(
   logic                head_fwd_error;
   logic                head_lost;
 
-  assign head_valid  = (queue_count != 4'd0);
-  assign head_pos    = queue_pos[queue_head];
-  assign head_state  = queue_state[queue_head];
-  assign head_engine = queue_engine[queue_head];
-  assign head_block  = {1'b0, head_pos[25:14], 14'b0};
+  // The head fields are copied each cycle. The selection steps start one
+  // cycle after any pop, so the copy always names the current head, and a
+  // state seen late only makes a step wait once more.
+  logic [25:0] head_pos_now;
+  logic [26:0] head_offset;
+
+  assign head_valid   = (queue_count != 4'd0);
+  assign head_pos_now = queue_pos[queue_head];
+
+  always_ff @(posedge clk) begin
+    head_pos    <= queue_pos[queue_head];
+    head_state  <= queue_state[queue_head];
+    head_engine <= queue_engine[queue_head];
+    head_offset <= queue_offset[queue_head];
+  end
+
+  assign head_block = {1'b0, head_pos[25:14], 14'b0};
 
   // a held entry starts no lower than its own block
   always_comb begin
@@ -439,18 +487,37 @@ module qzpe_match_select #(
   assign block_known = wr_end || (wr_pos > block_limit);
   assign block_last  = wr_end && (wr_pos <= block_limit);
   assign block_end   = block_last ? wr_pos : block_limit;
-  assign in_flight   = in_valid || (cand_valid && cand_ready);
+  assign in_flight   = in_valid || take_valid || (cand_valid && cand_ready);
 
   // Every split point below the block end was sent, every candidate below it
-  // was consumed, and the held match is known up to the block end
-  assign block_ready = block_known && (scan_done_pos >= block_end) &&
-                       (head_valid ? ({1'b0, head_pos} >= block_end) : !in_flight) &&
-                       (!held_valid || !held_open || (held_front > block_end));
+  // was consumed, and the held match is known up to the block end. The test
+  // is registered and only used after a settled cycle of the scan state.
+  logic block_ready_now;
+  logic block_ready_q;
+  logic scan_settled;
+
+  assign block_ready_now = block_known && (scan_done_pos >= block_end) &&
+                           (head_valid ? ({1'b0, head_pos_now} >= block_end) : !in_flight) &&
+                           (!held_valid || !held_open || (held_front > block_end));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      block_ready_q <= 1'b0;
+      scan_settled  <= 1'b0;
+    end else begin
+      block_ready_q <= block_ready_now;
+      scan_settled  <= (sel_state == SEL_SCAN) && !queue_push;
+    end
+  end
+
+  assign block_ready = block_ready_q && scan_settled && (sel_state == SEL_SCAN);
 
   // ----------------------------------------------------------------------
   // Decision registers
   // ----------------------------------------------------------------------
 
+  logic [26:0] start_raw;
+  logic        start_error;
   logic [26:0] cand_a;
   logic [26:0] cand_offset;
   logic        cand_back_error;
@@ -565,7 +632,7 @@ module qzpe_match_select #(
             count_error = eng_fwd_error[held_engine];
           end else if (block_ready) begin
             sel_state <= SEL_FINISH;
-          end else if (head_valid && ({1'b0, head_pos} < block_limit)) begin
+          end else if (head_valid && ({1'b0, head_pos_now} < block_limit)) begin
             sel_state <= SEL_SKIP_TEST;
           end
         end
@@ -585,16 +652,19 @@ module qzpe_match_select #(
           if (head_lost) begin
             sel_state <= SEL_SCAN;
           end else if (head_back_done) begin
-            cand_offset     <= queue_offset[queue_head];
-            cand_a          <= (head_a > pending_start) ? head_a : pending_start;
-            cand_back_error <= head_back_error && (head_a > pending_start);
+            cand_offset     <= head_offset;
+            start_raw       <= head_a;
+            start_error     <= head_back_error;
             held_length     <= {1'b0, ((held_end < block_limit) ? held_end : block_limit) - held_start};
             sel_state       <= SEL_LENGTH;
           end
         end
 
         // front and lengths, one register stage each
+        // start clipped to the pending literals
         SEL_LENGTH : begin
+          cand_a          <= (start_raw > pending_start) ? start_raw : pending_start;
+          cand_back_error <= start_error && (start_raw > pending_start);
           cand_front     <= head_done ? head_end : head_front;
           cand_done      <= head_done;
           cand_fwd_error <= head_fwd_error;
@@ -800,16 +870,25 @@ module qzpe_match_select #(
   // Scanner bound and jump
   // ----------------------------------------------------------------------
 
+  logic [26:0] front_q;
+  logic        open_q;
+
   always_ff @(posedge clk) begin
     if (rst || (sel_state == SEL_OFF)) begin
+      front_q    <= '0;
+      open_q     <= 1'b0;
       skip_bound <= 27'd63;
       skip_pos   <= '0;
-    end else if (held_valid && held_open) begin
-      skip_bound <= held_front + 27'd63;
-      skip_pos   <= held_front;
     end else begin
-      skip_bound <= restart_pos + 27'd63;
-      skip_pos   <= restart_pos;
+      front_q <= held_front;
+      open_q  <= held_valid && held_open;
+      if (open_q && held_valid && held_open) begin
+        skip_bound <= front_q + 27'd63;
+        skip_pos   <= front_q;
+      end else begin
+        skip_bound <= restart_pos + 27'd63;
+        skip_pos   <= restart_pos;
+      end
     end
   end
 
