@@ -22,6 +22,7 @@ module qzpe_tb;
   localparam logic [7:0] OPCODE_LOAD   = 8'h01;
   localparam logic [7:0] OPCODE_ENCODE = 8'h02;
   localparam logic [7:0] REPLY_LOAD    = 8'h81;
+  localparam logic [7:0] REPLY_ENCODE  = 8'h82;
   localparam logic [7:0] CODE_READ_ERR = 8'd3;
 
   typedef enum int {RESET_CORE, RESET_FAB, RESET_BOTH} reset_kind_t;
@@ -114,6 +115,11 @@ module qzpe_tb;
   logic [47:0]  grace_base;
   logic [47:0]  grace_end;
   logic         errors_armed;
+  logic         load_active;
+  int unsigned  load_serial;
+  int unsigned  load_serial_seen;
+  logic [47:0]  load_next;
+  logic [47:0]  load_end;
   logic         hold_address;
   logic [1:0]   stall_level;
   int unsigned  bursts_accepted;
@@ -132,6 +138,8 @@ module qzpe_tb;
     .grace_base      (grace_base),
     .grace_end       (grace_end),
     .errors_armed    (errors_armed),
+    .load_active     (load_active),
+    .load_serial     (load_serial),
     .hold_address    (hold_address),
     .stall_level     (stall_level),
     .m_axi_araddr    (m_axi_araddr),
@@ -150,7 +158,9 @@ module qzpe_tb;
     .bursts_accepted (bursts_accepted),
     .bursts_open     (bursts_open),
     .beats_returned  (beats_returned),
-    .address_waiting (address_waiting)
+    .address_waiting (address_waiting),
+    .load_serial_seen(load_serial_seen),
+    .load_next       (load_next)
   );
 
   qzpe_tb_port_check u_port_check (
@@ -309,6 +319,7 @@ module qzpe_tb;
       tracker_in_reset <= 1'b1;
       window_live      <= 1'b0;
       errors_armed     <= 1'b0;
+      load_active      <= 1'b0;
       packet_start     <= 1'b1;
     end else begin
       tracker_in_reset <= 1'b0;
@@ -325,6 +336,9 @@ module qzpe_tb;
               window_live <= (length != 0);
               window_base <= base;
               window_end  <= base + ((48'(length) + 48'd31) & ~48'd31);
+              load_end    <= base + ((48'(length) + 48'd31) & ~48'd31);
+              load_active <= (length != 0);
+              load_serial <= load_serial + 1;
             end
           end
           if (s_axis_tdata[7:0] == OPCODE_ENCODE)
@@ -332,10 +346,25 @@ module qzpe_tb;
         end
         packet_start <= s_axis_tlast;
       end
+      // a command ends only when all of its reads have returned
       if (m_axis_tvalid && m_axis_tready && m_axis_tuser[0]) begin
         replies_seen <= replies_seen + 1;
         if (m_axis_tdata[7:0] == REPLY_LOAD && m_axis_tdata[23:16] == CODE_READ_ERR)
           window_live <= 1'b0;
+        if (m_axis_tdata[7:0] == REPLY_LOAD && load_active) begin
+          load_active <= 1'b0;
+          if (load_serial_seen != load_serial || load_next != load_end) begin
+            $display("BENCH FAIL load reply before the load read its whole reference, next burst at %h of end %h",
+                     load_next, load_end);
+            $finish;
+          end
+        end
+        if ((m_axis_tdata[7:0] == REPLY_LOAD || m_axis_tdata[7:0] == REPLY_ENCODE) &&
+            (bursts_open != 0 || m_axi_arvalid)) begin
+          $display("BENCH FAIL reply %h with %0d reads open and arvalid %b", m_axis_tdata[7:0], bursts_open,
+                   m_axi_arvalid);
+          $finish;
+        end
       end
     end
   end
@@ -985,6 +1014,9 @@ module qzpe_tb;
     grace_base        = '0;
     grace_end         = '0;
     errors_armed      = 1'b0;
+    load_active       = 1'b0;
+    load_serial       = 0;
+    load_end          = '0;
     tracker_in_reset  = 1'b0;
     packet_start      = 1'b1;
     loads_accepted    = 0;

@@ -17,6 +17,8 @@ module qzpe_tb_ref_memory (
   input  logic [47:0]  grace_base,
   input  logic [47:0]  grace_end,
   input  logic         errors_armed,
+  input  logic         load_active,
+  input  int unsigned  load_serial,
 
   // sequencer controls
   input  logic         hold_address,
@@ -39,7 +41,9 @@ module qzpe_tb_ref_memory (
   output int unsigned  bursts_accepted,
   output int unsigned  bursts_open,
   output int unsigned  beats_returned,
-  output logic         address_waiting
+  output logic         address_waiting,
+  output int unsigned  load_serial_seen,
+  output logic [47:0]  load_next
 );
 
   // ======================================================================
@@ -79,6 +83,7 @@ module qzpe_tb_ref_memory (
   logic         grace_address;
 
   logic         verbose;
+  int unsigned  load_beats;
   logic         pending_previous;
   logic [47:0]  pending_address;
   logic [7:0]   pending_length;
@@ -146,6 +151,8 @@ module qzpe_tb_ref_memory (
     random_state     = 32'h9E37_79B9 ^ 32'(seed * 7919 + 13);
     verbose          = $test$plusargs("verbose");
     fab_cycle        = 0;
+    load_serial_seen = 0;
+    load_next        = '0;
     queue_head       = 0;
     queue_tail       = 0;
     queue_count      = 0;
@@ -284,6 +291,27 @@ module qzpe_tb_ref_memory (
       $display("BENCH FAIL read [%h, %h) outside the memory image", start, stop);
       $finish;
       return;
+    end
+
+    // A load reads its reference in order, in bursts that end after 16
+    // beats, at a 4 KiB boundary or at the last beat.
+    if (load_active && !in_grace) begin
+      if (load_serial != load_serial_seen) begin
+        load_serial_seen = load_serial;
+        load_next        = window_base;
+      end
+      load_beats = 16;
+      if (int'((13'd4096 - 13'(load_next[11:0])) >> 5) < load_beats)
+        load_beats = int'((13'd4096 - 13'(load_next[11:0])) >> 5);
+      if (int'((window_end - load_next) >> 5) < load_beats)
+        load_beats = int'((window_end - load_next) >> 5);
+      if (start != load_next || int'(m_axi_arlen) + 1 != load_beats) begin
+        $display("BENCH FAIL load read at %h of %0d beats where the next load burst is at %h of %0d beats", start,
+                 m_axi_arlen + 1, load_next, load_beats);
+        $finish;
+        return;
+      end
+      load_next = stop;
     end
   endtask
 
