@@ -16,7 +16,7 @@ module qzpe_match_table #(
   input  logic [LANES-1:0][7:0]  req_bank,
   input  logic [LANES-1:0][7:0]  req_row,
   input  logic [LANES-1:0][10:0] req_tag,
-  input  logic [LANES-1:0][20:0] req_pos,
+  input  logic [20:0]            req_pos,
   input  logic [LANES-1:0]       req_accept,
 
   output logic [7:0]             bank_busy,
@@ -24,7 +24,8 @@ module qzpe_match_table #(
   output logic [7:0][20:0]       bank_ref
 );
 
-  localparam int BANKS = 8;
+  localparam int BANKS     = 8;
+  localparam int LANE_BITS = $clog2(LANES);
 
   // ----------------------------------------------------------------------
   // Clear sequence
@@ -46,6 +47,18 @@ module qzpe_match_table #(
   end
 
   // ----------------------------------------------------------------------
+  // Insert position
+  // ----------------------------------------------------------------------
+
+  // An insert stores the position of the word's first byte plus its lane,
+  // added in the write cycle beside the macro's read delay.
+  logic [20:0] insert_base_q;
+
+  always_ff @(posedge clk) begin
+    insert_base_q <= req_pos;
+  end
+
+  // ----------------------------------------------------------------------
   // Banks
   // ----------------------------------------------------------------------
 
@@ -56,7 +69,6 @@ module qzpe_match_table #(
     logic             requested;
     logic [7:0]       winner_row;
     logic [10:0]      winner_tag;
-    logic [20:0]      winner_pos;
 
     logic             write_now;
     logic             read_now;
@@ -66,12 +78,14 @@ module qzpe_match_table #(
     logic [127:0]     ram_wdata;
     logic [127:0]     ram_rdata;
 
-    logic             probe_q;
-    logic [10:0]      probe_tag_q;
-    logic             insert_q;
-    logic [LANES-1:0] insert_lane_q;
-    logic [7:0]       insert_row_q;
-    logic [31:0]      insert_entry_q;
+    logic                 probe_q;
+    logic [10:0]          probe_tag_q;
+    logic                 insert_q;
+    logic [LANES-1:0]     insert_lane_q;
+    logic [7:0]           insert_row_q;
+    logic [10:0]          insert_tag_q;
+    logic [LANE_BITS-1:0] insert_index;
+    logic [31:0]          insert_entry;
 
     // Lane arbitration, lowest lane first
     always_comb begin
@@ -86,11 +100,9 @@ module qzpe_match_table #(
     always_comb begin
       winner_row = '0;
       winner_tag = '0;
-      winner_pos = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         winner_row = winner_row | (req_row[lane] & {8{winner[lane]}});
         winner_tag = winner_tag | (req_tag[lane] & {11{winner[lane]}});
-        winner_pos = winner_pos | (req_pos[lane] & {21{winner[lane]}});
       end
     end
 
@@ -108,7 +120,7 @@ module qzpe_match_table #(
         ram_ce    = 1'b1;
         ram_we    = 1'b1;
         ram_addr  = insert_row_q;
-        ram_wdata = {ram_rdata[95:0], insert_entry_q};
+        ram_wdata = {ram_rdata[95:0], insert_entry};
       end else begin
         ram_ce    = read_now;
         ram_we    = 1'b0;
@@ -141,8 +153,17 @@ module qzpe_match_table #(
       probe_tag_q    <= winner_tag;
       insert_lane_q  <= winner;
       insert_row_q   <= winner_row;
-      insert_entry_q <= {winner_tag, winner_pos};
+      insert_tag_q   <= winner_tag;
     end
+
+    always_comb begin
+      insert_index = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        insert_index = insert_index | (LANE_BITS'(lane) & {LANE_BITS{insert_lane_q[lane]}});
+      end
+    end
+
+    assign insert_entry = {insert_tag_q, insert_base_q + 21'(insert_index)};
 
     assign bank_busy[bank] = insert_q;
 

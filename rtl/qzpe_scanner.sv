@@ -45,7 +45,7 @@ module qzpe_scanner #(
   output logic [LANES-1:0][7:0]  table_req_bank,
   output logic [LANES-1:0][7:0]  table_req_row,
   output logic [LANES-1:0][10:0] table_req_tag,
-  output logic [LANES-1:0][20:0] table_req_pos,
+  output logic [20:0]            table_req_pos,
   output logic [LANES-1:0]       table_req_accept,
   input  logic [7:0]             table_bank_busy,
   input  logic [7:0]             table_bank_hit,
@@ -343,7 +343,6 @@ module qzpe_scanner #(
   logic [COUNT_BITS-1:0]   count_4_q;
   logic [3:0]              stamp_4_q;
   logic [63:0]             hash_before_4_q;
-  logic [LANES-1:0][20:0]  lane_pos_4_q;
 
   logic                    valid_5_q;
   logic                    rewind_5_q;
@@ -632,9 +631,6 @@ module qzpe_scanner #(
     count_4_q       <= count_3_q;
     stamp_4_q       <= stamp_3_q;
     hash_before_4_q <= hash_prev;
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_pos_4_q[lane] <= base_3_q[20:0] + 21'(lane);
-    end
   end
 
   // ----------------------------------------------------------------------
@@ -661,7 +657,7 @@ module qzpe_scanner #(
   assign table_req_bank   = lane_bank;
   assign table_req_row    = lane_row;
   assign table_req_tag    = lane_tag;
-  assign table_req_pos    = lane_pos_4_q;
+  assign table_req_pos    = base_4_q[20:0];
 
   // Room for this pass in the candidate FIFO, counting passes in flight
   assign credit = (cand_count_q + (CAND_BITS+1)'(reserve_5_q & valid_5_q) + (CAND_BITS+1)'(reserve_6_q & valid_6_q))
