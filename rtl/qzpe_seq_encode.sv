@@ -525,18 +525,26 @@ module qzpe_seq_encode (
 
   for (genvar t = 0; t < 3; t++) begin : g_state
     logic [6:0] value;
+    logic       below;
     logic [2:0] width;
-    logic [5:0] shifted;
+    logic [5:0] index_wide;
+    logic [5:0] index_narrow;
 
-    assign value   = {1'b1, state_now[t]};
-    assign width   = c3_shift[t] - ((8'(value) < c3_threshold[t]) ? 3'd1 : 3'd0);
-    assign shifted = 6'(value >> width);
+    // both candidate indices are formed beside the threshold compare, which
+    // then only selects one, to keep the state loop short
+    assign value        = {1'b1, state_now[t]};
+    assign below        = 8'(value) < c3_threshold[t];
+    assign width        = c3_shift[t] - (below ? 3'd1 : 3'd0);
+    assign index_wide   = c3_base[t] + 6'(value >> c3_shift[t]);
+    assign index_narrow = c3_base[t] + 6'(value >> (c3_shift[t] - 3'd1));
 
     always_comb begin
       if (c3_first) begin
         state_index[t] = c3_start[t];
+      end else if (below) begin
+        state_index[t] = index_narrow;
       end else begin
-        state_index[t] = c3_base[t] + shifted;
+        state_index[t] = index_wide;
       end
     end
 
