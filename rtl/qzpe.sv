@@ -109,7 +109,6 @@ module qzpe #(
   logic                      data_expect;
   logic [26:0]               data_len;
   logic                      data_end;
-  logic [26:0]               data_count;
   logic [2:0]                data_code;
   logic [26:0]               wr_pos;
   logic                      wr_end;
@@ -179,7 +178,7 @@ module qzpe #(
   logic [LANES-1:0][7:0]     table_req_bank;
   logic [LANES-1:0][7:0]     table_req_row;
   logic [LANES-1:0][10:0]    table_req_tag;
-  logic [LANES-1:0][20:0]    table_req_pos;
+  logic [20:0]               table_req_pos;
   logic [LANES-1:0]          table_req_accept;
   logic [7:0]                table_bank_busy;
   logic [7:0]                table_bank_hit;
@@ -298,7 +297,6 @@ module qzpe #(
     .data_expect    (data_expect),
     .data_len       (data_len),
     .data_end       (data_end),
-    .data_count     (data_count),
     .data_code      (data_code),
     .wr_valid       (buf_wr_valid),
     .wr_addr        (buf_wr_addr),

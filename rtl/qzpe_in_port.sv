@@ -27,7 +27,6 @@ module qzpe_in_port (
   input  logic         data_expect,
   input  logic [26:0]  data_len,
   output logic         data_end,
-  output logic [26:0]  data_count,
   output logic [2:0]   data_code,
 
   // block buffer writer
@@ -231,7 +230,6 @@ module qzpe_in_port (
       wr_pos          <= '0;
       wr_end          <= 1'b0;
       data_end        <= 1'b0;
-      data_count      <= '0;
       data_code       <= CODE_OK;
     end else begin
       data_end <= 1'b0;
@@ -269,7 +267,6 @@ module qzpe_in_port (
             state      <= END_WAIT;
             wr_end     <= 1'b1;
             data_end   <= 1'b1;
-            data_count <= count;
             data_code  <= CODE_SHORT;
           end else if (data_take && data_final) begin
             state       <= FINISH;
@@ -289,7 +286,6 @@ module qzpe_in_port (
           wr_pos     <= count + 27'(take);
           wr_end     <= 1'b1;
           data_end   <= 1'b1;
-          data_count <= count + 27'(take);
           if (!reach) begin
             data_code <= CODE_SHORT;
           end else if (final_last && final_bytes == remaining[5:0]) begin
