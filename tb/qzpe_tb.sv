@@ -540,9 +540,13 @@ module qzpe_tb;
       #0.001;
   endtask
 
-  // Asserts the chosen resets at random offsets, offers the next segment's
-  // first beat once the ports must be closed, and releases each reset after
-  // exactly the minimum length of 8 cycles of each clock.
+  // Asserts the chosen resets, offers the next segment's first beat once
+  // the ports must be closed, and releases each reset after exactly the
+  // minimum length of 8 cycles of each clock. Successive resets start in
+  // successive eighths of the clk_fab cycle, so that they meet the
+  // crossings at every offset.
+  int unsigned  reset_count;
+
   task automatic apply_reset(input reset_kind_t kind, input int unsigned next_segment);
     longint core_start;
     longint fab_start;
@@ -550,7 +554,9 @@ module qzpe_tb;
     drive_on = 1'b0;
     core_first = draw(2) == 0;
 
-    wait_off_edge(1 + draw(900));
+    @(posedge clk_fab);
+    wait_off_edge(1 + (reset_count % 8) * (2 * HALF_FAB_PS / 8) + draw(2 * HALF_FAB_PS / 8 - 1));
+    reset_count++;
     if (kind == RESET_CORE || (kind == RESET_BOTH && core_first))
       rst_core_n = 1'b0;
     else
@@ -1024,6 +1030,7 @@ module qzpe_tb;
     replies_seen      = 0;
     idle_cycles       = 0;
     cycle_limit       = 100000;
+    reset_count       = 0;
     watched_reads     = 0;
     unmatched_worst   = 0;
     match_worst       = 0;

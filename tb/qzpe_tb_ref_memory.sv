@@ -80,6 +80,9 @@ module qzpe_tb_ref_memory (
   logic         first_reset_done;
   int unsigned  fab_reset_edges;
   int unsigned  grace_timer;
+  logic         address_was_grace;
+  logic         core_reset_noted;
+  int unsigned  old_open;
   logic         grace_address;
 
   logic         verbose;
@@ -151,6 +154,9 @@ module qzpe_tb_ref_memory (
     random_state     = 32'h9E37_79B9 ^ 32'(seed * 7919 + 13);
     verbose          = $test$plusargs("verbose");
     fab_cycle        = 0;
+    address_was_grace = 1'b0;
+    core_reset_noted = 1'b0;
+    old_open         = 0;
     load_serial_seen = 0;
     load_next        = '0;
     queue_head       = 0;
@@ -278,6 +284,7 @@ module qzpe_tb_ref_memory (
     in_window = window_live && start >= window_base && stop <= window_end;
     in_grace  = grace_live && (grace_timer != 0 || grace_address || (!reset_seen && (!rst_core_n || !rst_fab_n)))
                 && start >= grace_base && stop <= grace_end;
+    address_was_grace = in_grace;
     if (!in_window && !in_grace) begin
       if (window_live)
         $display("BENCH FAIL read [%h, %h) outside the loaded reference [%h, %h)", start, stop,
@@ -344,6 +351,7 @@ module qzpe_tb_ref_memory (
       present_beat  <= 0;
       present_count <= 0;
       bursts_open   <= 0;
+      old_open      <= 0;
       m_axi_arready <= 1'b0;
       m_axi_rvalid  <= 1'b0;
       m_axi_rlast   <= 1'b0;
@@ -353,14 +361,29 @@ module qzpe_tb_ref_memory (
       int unsigned odds;
       logic        accepted;
       logic        returned;
+      int unsigned old;
       count     = queue_count;
       presented = present_count;
       accepted  = m_axi_arvalid && m_axi_arready;
       returned  = m_axi_rvalid && m_axi_rready;
 
+      // After a core reset alone the fabric port must wait until every read
+      // issued before the reset has returned before it issues a new one.
+      old = old_open;
+      if (!rst_core_n && !core_reset_noted)
+        old = count;
+      core_reset_noted <= !rst_core_n;
+
       // address taken
       if (accepted) begin
         check_address();
+        if (address_was_grace) begin
+          old = old + 1;
+        end else if (old != 0) begin
+          $display("BENCH FAIL new read at %h issued while %0d reads from before the core reset are open",
+                   m_axi_araddr, old);
+          $finish;
+        end
         if (verbose)
           $display("%0t read burst %0d at %h of %0d beats", $realtime, bursts_accepted, m_axi_araddr,
                    m_axi_arlen + 1);
@@ -379,9 +402,12 @@ module qzpe_tb_ref_memory (
           queue_head <= (queue_head + 1) % QUEUE_DEPTH;
           count      = count - 1;
           presented  = presented - 1;
+          if (old != 0)
+            old = old - 1;
         end
       end
       queue_count <= count;
+      old_open    <= old;
       bursts_open <= count;
 
       // next beat, in order, after the burst's latency
