@@ -308,8 +308,8 @@ module qzpe_tb_ref_memory (
         load_next        = window_base;
       end
       load_beats = 16;
-      if (int'((13'd4096 - 13'(load_next[11:0])) >> 5) < load_beats)
-        load_beats = int'((13'd4096 - 13'(load_next[11:0])) >> 5);
+      if ((4096 - int'(load_next[11:0])) / 32 < load_beats)
+        load_beats = (4096 - int'(load_next[11:0])) / 32;
       if (int'((window_end - load_next) >> 5) < load_beats)
         load_beats = int'((window_end - load_next) >> 5);
       if (start != load_next || int'(m_axi_arlen) + 1 != load_beats) begin
