@@ -540,11 +540,9 @@ module qzpe_tb;
       #0.001;
   endtask
 
-  // Asserts the chosen resets, offers the next segment's first beat once
-  // the ports must be closed, and releases each reset after exactly the
-  // minimum length of 8 cycles of each clock. Successive resets start in
-  // successive eighths of the clk_fab cycle, so that they meet the
-  // crossings at every offset.
+  // Each reset lasts exactly the minimum of 8 cycles of each clock.
+  // Successive resets start in successive eighths of the clk_fab cycle, so
+  // that they meet the crossings at every offset.
   int unsigned  reset_count;
 
   task automatic apply_reset(input reset_kind_t kind, input int unsigned next_segment);
@@ -554,6 +552,7 @@ module qzpe_tb;
     drive_on = 1'b0;
     core_first = draw(2) == 0;
 
+    // assertion
     @(posedge clk_fab);
     wait_off_edge(1 + (reset_count % 8) * (2 * HALF_FAB_PS / 8) + draw(2 * HALF_FAB_PS / 8 - 1));
     reset_count++;
@@ -571,10 +570,12 @@ module qzpe_tb;
     core_start = core_cycle;
     fab_start  = fab_cycle;
 
+    // next command offered while the ports are closed
     repeat (4) @(negedge clk_core);
     load_segment(next_segment);
     drive_on = 1'b1;
 
+    // release
     wait (core_cycle >= core_start + 8 && fab_cycle >= fab_start + 8);
     wait_off_edge(1 + draw(700));
     if (kind == RESET_BOTH) begin
@@ -623,8 +624,7 @@ module qzpe_tb;
     end
   endtask
 
-  // Waits for the chosen point in the segment's traffic, stopping when the
-  // segment ends before it.
+  // cut points
   task automatic wait_cut_point(input cut_kind_t kind);
     int          found;
     int unsigned data_beats;
@@ -990,7 +990,7 @@ module qzpe_tb;
   // ======================================================================
 
   initial begin
-    // start state, also under a random start of every variable
+    // start state
     rst_core_n        = 1'b0;
     rst_fab_n         = 1'b0;
     scan_en           = 1'b0;
