@@ -24,10 +24,12 @@ module qzpe_extend (
   output logic [26:0]  match_end,
   output logic         forward_error,
 
-  // stream limits
+  // stream limits, file progress registered once for all engines
   input  logic [21:0]  ref_len,
-  input  logic [26:0]  wr_pos,
-  input  logic         wr_end,
+  input  logic [26:0]  file_pos,
+  input  logic         file_end,
+  input  logic [22:0]  avail_word,
+  input  logic         avail_end,
 
   // block buffer port
   output logic         ext_req,
@@ -47,10 +49,9 @@ module qzpe_extend (
   output logic         rd_ready
 );
 
-  // Eight beats of reference are held, so a request never asks for more
-  // than the buffer can take and the shared read data never waits here
-  localparam int BEATS      = 8;
-  localparam int FILE_DEPTH = 4;
+  // Four beats of reference are held. A request never asks for more than
+  // the free space, so the shared read data never waits for this engine.
+  localparam int BEATS = 4;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -69,60 +70,64 @@ module qzpe_extend (
   } state_t;
 
   state_t state;
+  logic   running;
+
+  assign running = (state == BACK_RUN) || (state == FWD_RUN);
 
   // ----------------------------------------------------------------------
   // Candidate geometry
   // ----------------------------------------------------------------------
 
+  logic [25:0]        cand_pos;
+  logic [20:0]        cand_ref;
+  logic [26:0]        cand_limit;
   logic signed [27:0] delta;
   logic signed [23:0] delta_words;
   logic [3:0]         delta_bytes;
-  logic [20:0]        cand_ref;
-  logic [25:0]        cand_pos;
-  logic [26:0]        cand_limit;
   logic signed [27:0] limit_diff;
   logic signed [27:0] limit_wide;
   logic [21:0]        limit_ref;
   logic [21:0]        chunk_hi;
-  logic [21:0]        chunk_lo;
   logic [16:0]        beat_hi;
   logic [16:0]        beat_lo;
+  logic               chunk_full;
 
   assign delta_words = delta[27:4];
   assign delta_bytes = delta[3:0];
+  assign limit_diff  = $signed({1'b0, cand_limit}) - delta;
+  assign chunk_full  = (beat_hi - beat_lo >= 17'(BEATS));
+
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) && start) begin
+      cand_pos   <= start_pos;
+      cand_ref   <= start_ref;
+      cand_limit <= start_limit;
+    end
+
+    // the block start bounds the backward compare as well
+    if (state == SETUP) begin
+      delta <= $signed({2'b00, cand_pos}) - $signed({7'b0, cand_ref});
+      if (cand_limit < {1'b0, cand_pos[25:14], 14'b0}) begin
+        cand_limit <= {1'b0, cand_pos[25:14], 14'b0};
+      end
+    end
+  end
 
   // ----------------------------------------------------------------------
-  // File limit, registered in step with the availability of words
+  // File limit, in step with the availability of words
   // ----------------------------------------------------------------------
 
-  logic [26:0]        wr_pos_q;
-  logic               wr_end_q;
-  logic [22:0]        limit_word;
-  logic               limit_end;
   logic signed [28:0] file_limit_ref;
-  logic [22:0]        avail_word;
-  logic               avail_end;
   logic [21:0]        fwd_limit;
+  logic [17:0]        fwd_last_half;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_pos_q       <= '0;
-      wr_end_q       <= 1'b0;
-      limit_word     <= '0;
-      limit_end      <= 1'b0;
       file_limit_ref <= '0;
-      avail_word     <= '0;
-      avail_end      <= 1'b0;
       fwd_limit      <= '0;
     end else begin
-      wr_pos_q       <= wr_pos;
-      wr_end_q       <= wr_end;
-      limit_word     <= wr_pos_q[26:4];
-      limit_end      <= wr_end_q;
-      file_limit_ref <= $signed({2'b00, wr_pos_q}) - $signed({delta[27], delta});
-      avail_word     <= limit_word;
-      avail_end      <= limit_end;
-      if (limit_end && (file_limit_ref < $signed({7'b0, ref_len}))) begin
+      file_limit_ref <= $signed({2'b00, file_pos}) - $signed({delta[27], delta});
+      if (file_end && (file_limit_ref < $signed({7'b0, ref_len}))) begin
         fwd_limit <= file_limit_ref[21:0];
       end else begin
         fwd_limit <= ref_len;
@@ -130,36 +135,38 @@ module qzpe_extend (
     end
   end
 
+  assign fwd_last_half = 18'((fwd_limit - 22'd1) >> 4);
+
   // ----------------------------------------------------------------------
   // Reference beat buffer
   // ----------------------------------------------------------------------
 
   logic [BEATS-1:0][255:0] beat_data;
   logic [BEATS-1:0]        beat_err;
-  logic [2:0]              beat_wr;
-  logic [3:0]              beat_rd;
-  logic [3:0]              beat_count;
-  logic [3:0]              beat_reserved;
+  logic [1:0]              beat_wr;
+  logic [2:0]              beat_rd;
+  logic [2:0]              beat_count;
+  logic [2:0]              beat_reserved;
   logic                    beat_push;
   logic                    beat_pop;
   logic                    buffer_clear;
+  logic [17:0]             half_limit;
 
   // read data is always taken: requests are sized to the free space
   assign rd_ready  = 1'b1;
   assign beat_push = rd_valid && (state != DRAIN) && (state != IDLE);
 
   for (genvar b = 0; b < BEATS; b++) begin : g_beat
-    logic beat_clk;
+    logic         beat_clk;
+    logic [255:0] data;
+    logic         error;
 
     qzpe_clock_gate u_beat_gate (
       .clk     (clk),
-      .en      ((beat_push && (beat_wr == 3'(b))) || rst),
+      .en      ((beat_push && (beat_wr == 2'(b))) || rst),
       .test_en (scan_en),
       .gclk    (beat_clk)
     );
-
-    logic [255:0] data;
-    logic         error;
 
     always_ff @(posedge beat_clk) begin
       data  <= rd_data;
@@ -177,20 +184,19 @@ module qzpe_extend (
   logic [16:0] req_next;
   logic [16:0] req_last;
   logic        req_open;
-  logic [4:0]  req_space;
+  logic [3:0]  req_space;
   logic [17:0] req_left;
-  logic [4:0]  req_size;
+  logic [3:0]  req_size;
   logic        req_load;
 
-  assign req_space = 5'(BEATS) - 5'(beat_count) - 5'(beat_reserved);
+  assign req_space = 4'(BEATS) - {1'b0, beat_count} - {1'b0, beat_reserved};
   assign req_left  = {1'b0, req_last} - {1'b0, req_next} + 18'd1;
-  assign req_size  = (req_left < 18'(req_space)) ? req_left[4:0] : req_space;
+  assign req_size  = (req_left < 18'(req_space)) ? req_left[3:0] : req_space;
 
-  // Bursts of at least four beats, or the rest of the range
-  assign req_load = req_open && (!rq_valid || rq_ready) &&
-                    (req_space != 5'd0) &&
-                    ((req_space >= 5'd4) || (req_left <= 18'(req_space))) &&
-                    ((state == BACK_RUN) || (state == FWD_RUN));
+  // Bursts of at least two beats, or the rest of the range
+  assign req_load = req_open && running && (!rq_valid || rq_ready) &&
+                    (req_space != 4'd0) &&
+                    ((req_space >= 4'd2) || (req_left <= 18'(req_space)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -200,44 +206,37 @@ module qzpe_extend (
     end else if (req_load) begin
       rq_valid <= 1'b1;
       rq_off   <= {req_next[15:0], 5'b0};
-      rq_beats <= req_size;
+      rq_beats <= {1'b0, req_size};
     end else if (rq_ready) begin
       rq_valid <= 1'b0;
     end
   end
 
   // ----------------------------------------------------------------------
-  // Block buffer requests and word queue
+  // Block buffer requests
   // ----------------------------------------------------------------------
 
-  logic signed [23:0]          word_next;
-  logic signed [23:0]          word_last;
-  logic                        word_bounded;
-  logic                        word_avail;
-  logic                        word_load;
-  logic [2:0]                  word_credit;
-  logic [1:0]                  word_inflight;
-  logic [FILE_DEPTH-1:0][127:0] word_data;
-  logic [1:0]                  word_wr;
-  logic [1:0]                  word_rd;
-  logic [2:0]                  word_count;
-  logic                        word_pop;
-  logic                        word_running;
-  logic [127:0]                prev_word;
-  logic                        prev_valid;
+  // A word is asked for only once the reference half of its step is held,
+  // so every word is compared in the cycle it returns
+  logic signed [23:0] word_next;
+  logic signed [23:0] word_last;
+  logic signed [23:0] word_bound;
+  logic               word_bounded;
+  logic               word_avail;
+  logic               word_load;
+  logic [1:0]         word_inflight;
 
-  assign word_running = (state == BACK_RUN) || (state == FWD_RUN);
-  assign word_avail   = avail_end ||
-                        ($signed({word_next[23], word_next}) < $signed({2'b00, avail_word}));
-  assign word_load    = word_running && (!ext_req || ext_gnt) && word_avail &&
-                        (!word_bounded || (word_next <= word_last)) &&
-                        ((word_credit < 3'(FILE_DEPTH)) || word_pop);
+  assign word_avail = avail_end ||
+                      ($signed({word_next[23], word_next}) < $signed({2'b00, avail_word}));
+  assign word_load  = running && (!ext_req || ext_gnt) && word_avail &&
+                      (word_next < word_bound) &&
+                      (!word_bounded || (word_next <= word_last));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ext_req  <= 1'b0;
       ext_addr <= '0;
-    end else if (!word_running) begin
+    end else if (!running) begin
       ext_req <= 1'b0;
     end else if (word_load) begin
       ext_req  <= 1'b1;
@@ -247,7 +246,6 @@ module qzpe_extend (
     end
   end
 
-  // the macro data of a grant returns two cycles later
   always_ff @(posedge clk) begin
     if (rst) begin
       word_inflight <= '0;
@@ -256,72 +254,62 @@ module qzpe_extend (
     end
   end
 
-  for (genvar w = 0; w < FILE_DEPTH; w++) begin : g_word
-    logic word_clk;
-
-    qzpe_clock_gate u_word_gate (
-      .clk     (clk),
-      .en      ((ext_rvalid && (word_wr == 2'(w))) || rst),
-      .test_en (scan_en),
-      .gclk    (word_clk)
-    );
-
-    logic [127:0] data;
-
-    always_ff @(posedge word_clk) begin
-      data <= ext_rdata;
+  // held at its lowest while a chunk is set up, since the count restarts
+  always_ff @(posedge clk) begin
+    if (buffer_clear) begin
+      word_bound <= 24'sh800000;
+    end else begin
+      word_bound <= $signed({6'b0, half_limit}) + delta_words + 24'sd1;
     end
-
-    assign word_data[w] = data;
   end
 
   // ----------------------------------------------------------------------
-  // Compare issue
+  // Word arrival: rotate to the reference alignment
   // ----------------------------------------------------------------------
 
-  logic [17:0]  step_half;
-  logic [17:0]  step_last;
-  logic [17:0]  fwd_last_half;
-  logic         issue_done;
-  logic         fwd_stop;
+  logic [127:0] prev_word;
+  logic         prev_valid;
+  logic [17:0]  arrive_half;
+  logic         arrive;
   logic         prime;
-  logic         step_go;
-  logic         limit_go;
-  logic         beat_ready;
-  logic         file_ready;
-  logic [255:0] beat_word;
-  logic [127:0] ref_half;
-  logic         ref_err;
   logic [255:0] file_pair;
   logic [127:0] file_aligned;
   logic [21:0]  range_lo;
-  logic [21:0]  range_hi;
+  logic [17:0]  step_last;
+  logic [15:0]  care_bytes;
+  logic [15:0]  force_bytes;
+  logic         fwd_stop;
 
-  assign fwd_last_half = 18'((fwd_limit - 22'd1) >> 4);
-  assign beat_ready    = (beat_count != 4'd0);
-  assign file_ready    = prev_valid && (word_count != 3'd0);
-  assign prime         = word_running && !prev_valid && (word_count != 3'd0);
+  assign arrive = ext_rvalid && running && prev_valid && !fwd_stop;
+  assign prime  = ext_rvalid && running && !prev_valid;
 
-  // A forward step past the limit needs no data: it only ends the match
-  assign limit_go = (state == FWD_RUN) && !issue_done && !fwd_stop &&
-                    (step_half > fwd_last_half);
-  assign step_go  = !issue_done && !limit_go && beat_ready && file_ready &&
-                    ((state == BACK_RUN) || ((state == FWD_RUN) && !fwd_stop));
-  assign word_pop = prime || step_go;
-  assign beat_pop = step_go && beat_rd[0];
-
+  // file byte at 16 * step + delta + i
   always_comb begin
-    beat_word = beat_data[beat_rd[3:1]];
-    ref_half  = beat_rd[0] ? beat_word[255:128] : beat_word[127:0];
-    ref_err   = beat_err[beat_rd[3:1]];
-  end
-
-  // byte rotator: file byte at 16 * step + delta + i
-  always_comb begin
-    file_pair = {word_data[word_rd], prev_word};
+    file_pair = {ext_rdata, prev_word};
     for (int i = 0; i < 16; i++) begin
       file_aligned[8*i +: 8] = file_pair[8*(32'(delta_bytes) + i) +: 8];
     end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      care_bytes[i]  = ({arrive_half, 4'(i)} >= range_lo) &&
+                       ((state == FWD_RUN) || ({arrive_half, 4'(i)} < chunk_hi));
+      force_bytes[i] = (state == FWD_RUN) && ({arrive_half, 4'(i)} >= fwd_limit);
+    end
+  end
+
+  logic prev_clk;
+
+  qzpe_clock_gate u_prev_gate (
+    .clk     (clk),
+    .en      ((ext_rvalid && running) || rst),
+    .test_en (scan_en),
+    .gclk    (prev_clk)
+  );
+
+  always_ff @(posedge prev_clk) begin
+    prev_word <= ext_rdata;
   end
 
   // ----------------------------------------------------------------------
@@ -334,40 +322,26 @@ module qzpe_extend (
   logic         op_last;
   logic         op_limit;
   logic [17:0]  op_half;
-  logic [127:0] op_ref;
   logic [127:0] op_file;
-  logic         op_err;
   logic [15:0]  op_care;
   logic [15:0]  op_force;
-  logic [15:0]  care_bytes;
-  logic [15:0]  force_bytes;
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      care_bytes[i]  = ({step_half, 4'(i)} >= 22'(range_lo)) &&
-                       ((state == FWD_RUN) || ({step_half, 4'(i)} < 22'(range_hi)));
-      force_bytes[i] = (state == FWD_RUN) && (limit_go || ({step_half, 4'(i)} >= 22'(fwd_limit)));
-    end
-  end
-
-  logic op_clk;
+  logic         op_clk;
 
   qzpe_clock_gate u_op_gate (
     .clk     (clk),
-    .en      (step_go || limit_go || rst),
+    .en      (arrive || rst),
     .test_en (scan_en),
     .gclk    (op_clk)
   );
 
   always_ff @(posedge op_clk) begin
-    op_ref   <= ref_half;
     op_file  <= file_aligned;
-    op_err   <= ref_err && !limit_go;
     op_care  <= care_bytes;
     op_force <= force_bytes;
-    op_half  <= step_half;
-    op_first <= (step_half == 18'(cand_ref >> 4));
-    op_last  <= (step_half == step_last);
-    op_limit <= limit_go || (step_half >= fwd_last_half);
+    op_half  <= arrive_half;
+    op_first <= (arrive_half == 18'(cand_ref >> 4));
+    op_last  <= (arrive_half == step_last);
+    op_limit <= (arrive_half >= fwd_last_half);
   end
 
   always_ff @(posedge clk) begin
@@ -375,7 +349,7 @@ module qzpe_extend (
       op_valid   <= 1'b0;
       op_forward <= 1'b0;
     end else begin
-      op_valid   <= step_go || limit_go;
+      op_valid   <= arrive;
       op_forward <= (state == FWD_RUN);
     end
   end
@@ -384,20 +358,27 @@ module qzpe_extend (
   // Forward loop: compare, stop and length in one cycle
   // ----------------------------------------------------------------------
 
-  logic [15:0] byte_miss;
-  logic        step_stop;
-  logic        fwd_live;
-  logic [21:0] front_ref;
+  logic [255:0] beat_word;
+  logic [127:0] ref_half;
+  logic         ref_err;
+  logic [15:0]  byte_miss;
+  logic         step_stop;
+  logic         fwd_live;
+  logic [21:0]  front_ref;
 
   always_comb begin
+    beat_word = beat_data[beat_rd[2:1]];
+    ref_half  = beat_rd[0] ? beat_word[255:128] : beat_word[127:0];
+    ref_err   = beat_err[beat_rd[2:1]];
     for (int i = 0; i < 16; i++) begin
       byte_miss[i] = op_care[i] &&
-                     (op_force[i] || op_err || (op_ref[8*i +: 8] != op_file[8*i +: 8]));
+                     (op_force[i] || ref_err || (ref_half[8*i +: 8] != op_file[8*i +: 8]));
     end
   end
 
   assign fwd_live  = op_valid && op_forward && !fwd_stop && (state == FWD_RUN);
   assign step_stop = (|byte_miss) || op_limit;
+  assign beat_pop  = op_valid && beat_rd[0] && running;
 
   logic [15:0] stop_miss;
   logic [15:0] stop_force;
@@ -408,14 +389,14 @@ module qzpe_extend (
     if (rst) begin
       fwd_stop  <= 1'b0;
       front_ref <= '0;
-    end else if (state == FWD_PLAN) begin
+    end else if ((state == SETUP) || (state == FWD_PLAN)) begin
       fwd_stop  <= 1'b0;
       front_ref <= {1'b0, cand_ref};
     end else if (fwd_live) begin
       if (step_stop) begin
         fwd_stop <= 1'b1;
       end else begin
-        front_ref <= {op_half[17:0], 4'b0} + 22'd16;
+        front_ref <= {op_half, 4'b0} + 22'd16;
       end
     end
   end
@@ -424,7 +405,7 @@ module qzpe_extend (
     if (fwd_live && step_stop) begin
       stop_miss  <= byte_miss;
       stop_force <= op_force;
-      stop_err   <= op_err;
+      stop_err   <= ref_err;
       stop_half  <= op_half;
     end
   end
@@ -446,27 +427,26 @@ module qzpe_extend (
   logic [21:0] back_pos;
   logic        back_pos_err;
   logic        chunk_end;
+  logic [3:0]  back_top;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       back_valid <= 1'b0;
     end else begin
-      back_valid <= op_valid && !op_forward;
+      back_valid <= op_valid && !op_forward && (state == BACK_RUN);
     end
   end
 
   always_ff @(posedge clk) begin
     if (op_valid && !op_forward) begin
       back_miss  <= byte_miss;
-      back_err_q <= op_err;
+      back_err_q <= ref_err;
       back_half  <= op_half;
       back_last  <= op_last;
     end
   end
 
   // highest mismatching byte of the chunk, found in ascending order
-  logic [3:0] back_top;
-
   always_comb begin
     back_top = '0;
     for (int i = 0; i < 16; i++) begin
@@ -497,6 +477,7 @@ module qzpe_extend (
   logic [3:0]  stop_first;
   logic [21:0] stop_ref;
   logic        stop_on_error;
+  logic [21:0] result_ref;
 
   always_comb begin
     stop_first = 4'd0;
@@ -514,8 +495,6 @@ module qzpe_extend (
   // Sequencing
   // ----------------------------------------------------------------------
 
-  logic [21:0] result_ref;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       state         <= IDLE;
@@ -523,7 +502,6 @@ module qzpe_extend (
       done          <= 1'b0;
       back_error    <= 1'b0;
       forward_error <= 1'b0;
-      issue_done    <= 1'b0;
       req_open      <= 1'b0;
       word_bounded  <= 1'b0;
     end else begin
@@ -538,11 +516,11 @@ module qzpe_extend (
           end
         end
 
-        // reference limit of the backward compare, clipped at position 0
         SETUP : begin
           state <= LIMIT;
         end
 
+        // reference limit of the backward compare, clipped at position 0
         LIMIT : begin
           chunk_hi   <= {1'b0, cand_ref};
           limit_wide <= limit_diff;
@@ -570,17 +548,13 @@ module qzpe_extend (
         end
 
         BACK_CHUNK : begin
-          if (beat_hi - beat_lo >= 17'(BEATS)) begin
-            beat_lo  <= beat_hi - 17'(BEATS - 1);
-            chunk_lo <= {beat_hi - 17'(BEATS - 1), 5'b0};
+          if (chunk_full) begin
             req_next <= beat_hi - 17'(BEATS - 1);
           end else begin
-            chunk_lo <= limit_ref;
             req_next <= beat_lo;
           end
           req_last     <= beat_hi;
           req_open     <= 1'b1;
-          issue_done   <= 1'b0;
           word_bounded <= 1'b1;
           state        <= BACK_RUN;
         end
@@ -597,11 +571,11 @@ module qzpe_extend (
             back_done  <= 1'b1;
             back_error <= back_pos_err;
             state      <= FWD_PLAN;
-          end else if (chunk_lo <= limit_ref) begin
+          end else if (range_lo <= limit_ref) begin
             back_done <= 1'b1;
             state     <= FWD_PLAN;
           end else begin
-            chunk_hi <= chunk_lo;
+            chunk_hi <= range_lo;
             state    <= BACK_PLAN;
           end
         end
@@ -610,7 +584,6 @@ module qzpe_extend (
           req_next     <= 17'(cand_ref >> 5);
           req_last     <= 17'((ref_len - 22'd1) >> 5);
           req_open     <= 1'b1;
-          issue_done   <= 1'b0;
           word_bounded <= 1'b0;
           state        <= FWD_RUN;
         end
@@ -634,7 +607,7 @@ module qzpe_extend (
 
         DRAIN : begin
           req_open <= 1'b0;
-          if ((beat_reserved == 4'd0) && !rq_valid && (word_inflight == 2'd0)) begin
+          if ((beat_reserved == 3'd0) && !rq_valid && (word_inflight == 2'd0)) begin
             state <= IDLE;
           end
         end
@@ -643,14 +616,6 @@ module qzpe_extend (
           state <= IDLE;
         end
       endcase
-
-      // last step issued
-      if ((state == BACK_RUN) && step_go && (step_half == step_last)) begin
-        issue_done <= 1'b1;
-      end
-      if ((state == FWD_RUN) && (limit_go || (step_go && (step_half >= fwd_last_half)))) begin
-        issue_done <= 1'b1;
-      end
 
       // request range consumed
       if (req_load) begin
@@ -670,51 +635,31 @@ module qzpe_extend (
   assign busy = (state != IDLE);
 
   // ----------------------------------------------------------------------
-  // Geometry registers
+  // Step and word positions of the running chunk or forward compare
   // ----------------------------------------------------------------------
 
-  assign limit_diff = $signed({1'b0, cand_limit}) - delta;
-
-  always_ff @(posedge clk) begin
-    if ((state == IDLE) && start) begin
-      cand_pos   <= start_pos;
-      cand_ref   <= start_ref;
-      cand_limit <= start_limit;
-    end
-    // the block start bounds the backward compare as well
-    if (state == SETUP) begin
-      delta <= $signed({2'b00, cand_pos}) - $signed({7'b0, cand_ref});
-      if (cand_limit < {1'b0, cand_pos[25:14], 14'b0}) begin
-        cand_limit <= {1'b0, cand_pos[25:14], 14'b0};
-      end
-    end
-  end
-
-  // compare range of the running chunk or of the forward compare
   always_ff @(posedge clk) begin
     if (state == BACK_CHUNK) begin
-      range_hi <= chunk_hi;
-      if (beat_hi - beat_lo >= 17'(BEATS)) begin
-        range_lo  <= {beat_hi - 17'(BEATS - 1), 5'b0};
-        step_half <= {beat_hi - 17'(BEATS - 1), 1'b0};
-        word_next <= $signed({6'b0, beat_hi - 17'(BEATS - 1), 1'b0}) + delta_words;
-      end else begin
-        range_lo  <= limit_ref;
-        step_half <= 18'(limit_ref >> 4);
-        word_next <= $signed({6'b0, 18'(limit_ref >> 4)}) + delta_words;
-      end
       step_last <= 18'((chunk_hi - 22'd1) >> 4);
       word_last <= $signed({6'b0, 18'((chunk_hi - 22'd1) >> 4)}) + delta_words + 24'sd1;
+      if (chunk_full) begin
+        range_lo    <= {beat_hi - 17'(BEATS - 1), 5'b0};
+        arrive_half <= {beat_hi - 17'(BEATS - 1), 1'b0};
+        word_next   <= $signed({6'b0, beat_hi - 17'(BEATS - 1), 1'b0}) + delta_words;
+      end else begin
+        range_lo    <= limit_ref;
+        arrive_half <= 18'(limit_ref >> 4);
+        word_next   <= $signed({6'b0, 18'(limit_ref >> 4)}) + delta_words;
+      end
     end else if (state == FWD_PLAN) begin
-      range_lo  <= {1'b0, cand_ref};
-      range_hi  <= ref_len;
-      step_half <= 18'(cand_ref >> 4);
-      step_last <= '1;
-      word_next <= $signed({6'b0, 18'(cand_ref >> 4)}) + delta_words;
-      word_last <= '0;
+      range_lo    <= {1'b0, cand_ref};
+      step_last   <= '1;
+      arrive_half <= 18'(cand_ref >> 4);
+      word_next   <= $signed({6'b0, 18'(cand_ref >> 4)}) + delta_words;
+      word_last   <= '0;
     end else begin
-      if (step_go || limit_go) begin
-        step_half <= step_half + 18'd1;
+      if (arrive) begin
+        arrive_half <= arrive_half + 18'd1;
       end
       if (word_load) begin
         word_next <= word_next + 24'sd1;
@@ -734,59 +679,34 @@ module qzpe_extend (
       beat_rd       <= '0;
       beat_count    <= '0;
       beat_reserved <= '0;
+      half_limit    <= '0;
+      prev_valid    <= 1'b0;
     end else begin
-      beat_reserved <= beat_reserved + (req_load ? 4'(req_size) : 4'd0) - 4'(rd_valid && (state != IDLE));
+      beat_reserved <= beat_reserved + (req_load ? req_size[2:0] : 3'd0) - 3'(rd_valid && (state != IDLE));
       if (buffer_clear) begin
         beat_wr    <= '0;
         beat_count <= '0;
+        prev_valid <= 1'b0;
         if (state == BACK_CHUNK) begin
-          beat_rd <= {3'b0, (beat_hi - beat_lo >= 17'(BEATS)) ? 1'b0 : limit_ref[4]};
+          beat_rd    <= {2'b0, chunk_full ? 1'b0 : limit_ref[4]};
+          half_limit <= {(chunk_full ? beat_hi - 17'(BEATS - 1) : beat_lo), 1'b0};
         end else begin
-          beat_rd <= {3'b0, cand_ref[4]};
+          beat_rd    <= {2'b0, cand_ref[4]};
+          half_limit <= {17'(cand_ref >> 5), 1'b0};
         end
       end else begin
         if (beat_push) begin
-          beat_wr <= beat_wr + 3'd1;
+          beat_wr    <= beat_wr + 2'd1;
+          half_limit <= half_limit + 18'd2;
         end
-        if (step_go) begin
-          beat_rd <= beat_rd + 4'd1;
+        if (op_valid && running) begin
+          beat_rd <= beat_rd + 3'd1;
         end
-        beat_count <= beat_count + 4'(beat_push) - 4'(beat_pop);
+        beat_count <= beat_count + 3'(beat_push) - 3'(beat_pop);
+        if (prime) begin
+          prev_valid <= 1'b1;
+        end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      word_wr     <= '0;
-      word_rd     <= '0;
-      word_count  <= '0;
-      word_credit <= '0;
-      prev_valid  <= 1'b0;
-    end else if (buffer_clear || (state == DRAIN) || (state == IDLE)) begin
-      word_wr     <= '0;
-      word_rd     <= '0;
-      word_count  <= '0;
-      word_credit <= '0;
-      prev_valid  <= 1'b0;
-    end else begin
-      if (ext_rvalid) begin
-        word_wr <= word_wr + 2'd1;
-      end
-      if (word_pop) begin
-        word_rd <= word_rd + 2'd1;
-      end
-      word_count  <= word_count + 3'(ext_rvalid) - 3'(word_pop);
-      word_credit <= word_credit + 3'(word_load) - 3'(word_pop);
-      if (prime) begin
-        prev_valid <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (word_pop) begin
-      prev_word <= word_data[word_rd];
     end
   end
 

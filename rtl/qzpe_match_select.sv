@@ -102,6 +102,37 @@ module qzpe_match_select #(
   end
 
   // ----------------------------------------------------------------------
+  // File progress for the engines
+  // ----------------------------------------------------------------------
+
+  // The engines take the file limit one stage after the position, and word
+  // availability one stage later again, so that both describe one moment
+  logic [26:0] file_pos;
+  logic        end_first;
+  logic        file_end;
+  logic [22:0] word_first;
+  logic [22:0] avail_word;
+  logic        avail_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      file_pos   <= '0;
+      end_first  <= 1'b0;
+      file_end   <= 1'b0;
+      word_first <= '0;
+      avail_word <= '0;
+      avail_end  <= 1'b0;
+    end else begin
+      file_pos   <= wr_pos;
+      end_first  <= wr_end;
+      file_end   <= end_first;
+      word_first <= file_pos[26:4];
+      avail_word <= word_first;
+      avail_end  <= file_end;
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Engines
   // ----------------------------------------------------------------------
 
@@ -144,8 +175,10 @@ module qzpe_match_select #(
       .match_end     (eng_end[k]),
       .forward_error (eng_fwd_error[k]),
       .ref_len       (ref_len),
-      .wr_pos        (wr_pos),
-      .wr_end        (wr_end),
+      .file_pos      (file_pos),
+      .file_end      (file_end),
+      .avail_word    (avail_word),
+      .avail_end     (avail_end),
       .ext_req       (ext_req[k]),
       .ext_addr      (ext_addr[k]),
       .ext_gnt       (ext_gnt[k]),
