@@ -58,22 +58,32 @@ INPUT_final     := $(BUILD_DIR)/4_route.odb
 
 SCRIPTS_floorplan := flow/tcl/floorplan.tcl flow/tcl/tracks.tcl flow/tcl/reserve.tcl flow/tcl/macros.tcl \
                      flow/tcl/pins.tcl flow/tcl/pdn.tcl flow/tcl/scan_swap.tcl
-SCRIPTS_place     := flow/tcl/place.tcl flow/tcl/scan_stitch.tcl
-SCRIPTS_cts       := flow/tcl/cts.tcl
-SCRIPTS_route     := flow/tcl/route.tcl
-SCRIPTS_final     := flow/tcl/final.tcl
+SCRIPTS_place     := flow/tcl/place.tcl flow/tcl/scan_stitch.tcl flow/tcl/report.tcl $(SDC_FUNC)
+SCRIPTS_cts       := flow/tcl/cts.tcl flow/tcl/report.tcl $(SDC_FUNC)
+SCRIPTS_route     := flow/tcl/route.tcl flow/tcl/report.tcl $(SDC_FUNC)
+SCRIPTS_final     := flow/tcl/final.tcl flow/tcl/report.tcl $(SDC_FUNC)
 
 define layout_stage
 $(1): $(BUILD_DIR)/$(STAGE_$(1)).odb
 
 $(BUILD_DIR)/$(STAGE_$(1)).inputs: FORCE
-	@$$(STAGE_INPUTS) $$@ $(INPUT_$(1)) $(SCRIPTS_$(1)) flow/tcl/setup.tcl flow/settings.mk $(SDC_FUNC) $(SDC_SHIFT)
+	@$$(STAGE_INPUTS) $$@ $(INPUT_$(1)) $(SCRIPTS_$(1)) flow/tcl/setup.tcl flow/settings.mk
 
 $(BUILD_DIR)/$(STAGE_$(1)).odb: $(INPUT_$(1)) $(BUILD_DIR)/$(STAGE_$(1)).inputs
 	$$(call run_layout_stage,$(1),$(BUILD_DIR)/$(STAGE_$(1)).log) || (tail -40 $(BUILD_DIR)/$(STAGE_$(1)).log; exit 1)
 endef
 
 $(foreach stage,floorplan place cts route final,$(eval $(call layout_stage,$(stage))))
+
+# ======================================================================
+# Equivalence
+# ======================================================================
+# The last netlist of the layout against the RTL
+EQUIV_NETLIST ?= $(BUILD_DIR)/2_place.v
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST)
+	$(call run_equivalence,$(EQUIV_NETLIST),$(BUILD_DIR)/synth_hints,$(BUILD_DIR)/equiv)
 
 # A script of one's own in the layout tool, with the flow's settings
 .PHONY: layout-script

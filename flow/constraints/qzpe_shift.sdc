@@ -92,8 +92,10 @@ set_output_delay {*}$fab_edge -min 0    $reference_outputs
 # Crossings
 # ======================================================================
 # Raw resets are asynchronous to the scan clock and reach only the first
-# stage of a reset synchronizer, as in functional mode
+# stage of a reset synchronizer, so they are bounded, not timed
 set raw_resets [get_ports {rst_core_n rst_fab_n}]
 
+# One core cycle keeps the skew of a raw reset across its synchronizers
 set_max_delay 714 -ignore_clock_latency -from $raw_resets
+# A raw reset has no hold relation to either clock
 set_false_path -hold -from $raw_resets

@@ -29,10 +29,12 @@ proc load_stage {stage} {
 }
 
 # The database is for the later stages, the DEF for the open tools and
-# the sign-off checks, which cannot read the database
+# the sign-off checks, which cannot read the database, and the netlist
+# for the equivalence check
 proc save_stage {stage} {
-    write_db  [stage_path $stage odb]
-    write_def [stage_path $stage def]
+    write_db      [stage_path $stage odb]
+    write_def     [stage_path $stage def]
+    write_verilog [stage_path $stage v]
 }
 
 proc read_mode_constraints {} {

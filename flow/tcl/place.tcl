@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------
+# place.tcl : global placement, scan stitch, repair and legalization
+# ----------------------------------------------------------------------
+
+source flow/tcl/setup.tcl
+
+load_stage 1_floorplan
+read_mode_constraints
+set_routing_layers -signal $env(ROUTE_LAYER_MIN)-$env(ROUTE_LAYER_MAX) -clock $env(ROUTE_CLOCK_MIN)-$env(ROUTE_LAYER_MAX)
+apply_padding
+
+# ======================================================================
+# First placement and scan chains
+# ======================================================================
+global_placement -density $env(PLACE_DENSITY) -skip_io
+source flow/tcl/scan_stitch.tcl
+
+# ======================================================================
+# Placement with the chains
+# ======================================================================
+global_placement -density $env(PLACE_DENSITY) -incremental
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ======================================================================
+# Report
+# ======================================================================
+source flow/tcl/report.tcl
+report_stage 2_place
+save_stage 2_place
