@@ -45,8 +45,15 @@ endef
 # ======================================================================
 # Equivalence
 # ======================================================================
-EQUIV_JOB_WRITER := tools/equiv_job.py
+EQUIV_JOB_WRITER := tools/equiv.py
 
 define run_layout_script
 	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -no_init $(1)
+endef
+
+# Netlist, hints and the folder of the check
+define run_equivalence
+	python3 $(EQUIV_JOB_WRITER) --netlist $(1) --hints $(2) --work $(3) \
+		--top $(DESIGN_TOP) --file-list $(RTL_FILE_LIST) \
+		--libs '$(LIB_FILES_SLOW) $(MACRO_LIB_FILES)'
 endef

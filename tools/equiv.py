@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# equiv.py : equivalence of a layout netlist against the RTL
+# ----------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+
+def rtl_sources(file_list):
+    sources = []
+    with open(file_list) as handle:
+        for line in handle:
+            line = line.split("#")[0].split("//")[0].strip()
+            if line:
+                sources.append(os.path.abspath(line))
+    return sources
+
+
+# The scan outputs exist only after stitching, so the netlist copy keeps
+# them as inner wires and the reference leaves them out
+def strip_scan_outputs(source, target):
+    with open(source) as handle:
+        text = handle.read()
+    header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
+    ports = [port.strip() for port in header.group(1).split(",")]
+    kept = ", ".join(port for port in ports if port != "scan_out")
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+    text, count = re.subn(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out\s*;", r"wire \1scan_out;", text)
+    if count != 1:
+        sys.exit("equiv: no scan_out declaration in the netlist")
+    with open(target, "w") as handle:
+        handle.write(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--hints", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--file-list", required=True)
+    parser.add_argument("--libs", required=True, help="Liberty files, blank separated")
+    parser.add_argument("--wall", type=int, default=1200)
+    args = parser.parse_args()
+
+    # The checker refuses paths through links and inputs in its own folder
+    work = os.path.realpath(args.work)
+    inputs = os.path.join(work, "in")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(inputs)
+
+    libs = args.libs.split()
+    strip_scan_outputs(args.netlist, os.path.join(inputs, "net.v"))
+    shutil.copytree(os.path.realpath(args.hints), os.path.join(inputs, "hints"))
+
+    reference = ["gatesyn", "ref", "--top", args.top, "-o", os.path.join(inputs, "ref.v"),
+                 "--findings", os.path.join(inputs, "ref.found"), "--remove-port", "scan_out"]
+    for lib in libs:
+        reference += ["--lib", os.path.realpath(lib)]
+    reference += rtl_sources(args.file_list)
+    result = subprocess.run(reference, cwd=work)
+    if result.returncode != 0:
+        sys.exit(f"equiv: reference failed with {result.returncode}")
+
+    lib_list = ", ".join(f"'{os.path.realpath(lib)}'" for lib in libs)
+    job = f"""input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '{args.top}'
+verilog_design2_top: '{args.top}'
+liberty_files: [{lib_list}]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_core', 'clk_fab']
+control_rule: off
+constants: {{scan_en: 0}}
+hints: ['in/hints']
+budget_wall_s: {args.wall}
+report_json: 'report.json'
+log_file: 'equiv.log'
+"""
+    with open(os.path.join(work, "job.yaml"), "w") as handle:
+        handle.write(job)
+
+    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
+    print(f"equiv: exit {result.returncode}")
+    sys.exit(result.returncode)
+
+
+if __name__ == "__main__":
+    main()
