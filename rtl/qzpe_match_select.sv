@@ -65,7 +65,8 @@ module qzpe_match_select #(
   output logic                      engines_idle
 );
 
-  localparam int QUEUE    = 8;
+  localparam int QUEUE    = 4;
+  localparam int QUEUE_W  = $clog2(QUEUE);
   localparam int ENGINE_W = (ENGINES > 1) ? $clog2(ENGINES) : 1;
   localparam int BLOCK    = 16384;
 
@@ -231,9 +232,9 @@ module qzpe_match_select #(
   logic [QUEUE-1:0][26:0]         queue_offset;
   entry_t [QUEUE-1:0]             queue_state;
   logic [QUEUE-1:0][ENGINE_W-1:0] queue_engine;
-  logic [2:0]                     queue_head;
-  logic [2:0]                     queue_tail;
-  logic [3:0]                     queue_count;
+  logic [QUEUE_W-1:0]             queue_head;
+  logic [QUEUE_W-1:0]             queue_tail;
+  logic [QUEUE_W:0]               queue_count;
   logic                           queue_pop;
   logic                           queue_push;
 
@@ -249,7 +250,8 @@ module qzpe_match_select #(
   logic        in_hold;
   logic [ENGINE_W-1:0] in_engine;
 
-  assign cand_ready = (queue_count < 4'(QUEUE - 2));
+  // room for the candidates already in the arrival registers
+  assign cand_ready = ((queue_count + (QUEUE_W+1)'(take_valid) + (QUEUE_W+1)'(in_valid)) < (QUEUE_W+1)'(QUEUE));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -298,10 +300,10 @@ module qzpe_match_select #(
   logic [QUEUE-1:0] entry_live;
 
   always_comb begin
-    logic [2:0] distance;
+    logic [QUEUE_W-1:0] distance;
 
     for (int i = 0; i < QUEUE; i++) begin
-      distance      = 3'(i) - queue_head;
+      distance      = QUEUE_W'(i) - queue_head;
       entry_live[i] = ({1'b0, distance} < queue_count);
     end
   end
@@ -328,7 +330,7 @@ module qzpe_match_select #(
   logic                free_any;
   logic [ENGINE_W-1:0] free_engine;
   logic                wait_any;
-  logic [2:0]          wait_index;
+  logic [QUEUE_W-1:0]  wait_index;
   logic                wait_is_head;
   logic                dispatch;
 
@@ -346,13 +348,13 @@ module qzpe_match_select #(
   end
 
   always_comb begin
-    logic [2:0] index;
+    logic [QUEUE_W-1:0] index;
 
     wait_any   = 1'b0;
     wait_index = '0;
     for (int i = QUEUE - 1; i >= 0; i--) begin
-      index = queue_head + 3'(i);
-      if ((4'(i) < queue_count) && (queue_state[index] == ENTRY_WAIT)) begin
+      index = queue_head + QUEUE_W'(i);
+      if (((QUEUE_W+1)'(i) < queue_count) && (queue_state[index] == ENTRY_WAIT)) begin
         wait_any   = 1'b1;
         wait_index = index;
       end
@@ -361,7 +363,7 @@ module qzpe_match_select #(
 
   // The choice is registered and checked again before the engine starts
   logic                pick_valid;
-  logic [2:0]          pick_index;
+  logic [QUEUE_W-1:0]  pick_index;
   logic [ENGINE_W-1:0] pick_engine;
 
   always_ff @(posedge clk) begin
@@ -374,8 +376,10 @@ module qzpe_match_select #(
   end
 
   always_ff @(posedge clk) begin
-    pick_index  <= wait_index;
-    pick_engine <= free_engine;
+    if (!pick_valid) begin
+      pick_index  <= wait_index;
+      pick_engine <= free_engine;
+    end
   end
 
   assign wait_is_head = (pick_index == queue_head);
@@ -394,11 +398,15 @@ module qzpe_match_select #(
     end
   end
 
+  // The engine takes its candidate in the cycle after the dispatch, while
+  // the choice still names the entry. An entry replaced in that cycle only
+  // starts an engine that is cancelled at once.
+  assign dispatch_pos   = queue_pos[pick_index];
+  assign dispatch_ref   = queue_ref[pick_index];
+  assign dispatch_limit = pending_start;
+
   always_ff @(posedge clk) begin
     if (dispatch) begin
-      dispatch_pos            <= queue_pos[pick_index];
-      dispatch_ref            <= queue_ref[pick_index];
-      dispatch_limit          <= pending_start;
       eng_pos[pick_engine]    <= queue_pos[pick_index];
       eng_offset[pick_engine] <= queue_offset[pick_index];
     end
@@ -437,14 +445,14 @@ module qzpe_match_select #(
         queue_offset[queue_tail] <= in_offset;
         queue_state[queue_tail]  <= in_hold ? ENTRY_HOLD : ENTRY_WAIT;
         queue_engine[queue_tail] <= in_engine;
-        queue_tail               <= queue_tail + 3'd1;
+        queue_tail               <= queue_tail + QUEUE_W'(1);
       end
 
       if (queue_pop) begin
-        queue_head <= queue_head + 3'd1;
+        queue_head <= queue_head + QUEUE_W'(1);
       end
 
-      queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
+      queue_count <= queue_count + (QUEUE_W+1)'(queue_push) - (QUEUE_W+1)'(queue_pop);
     end
   end
 
@@ -472,7 +480,7 @@ module qzpe_match_select #(
   logic [25:0] head_pos_now;
   logic [26:0] head_offset;
 
-  assign head_valid   = (queue_count != 4'd0);
+  assign head_valid   = (queue_count != '0);
   assign head_pos_now = queue_pos[queue_head];
 
   always_ff @(posedge clk) begin
@@ -878,7 +886,6 @@ module qzpe_match_select #(
           seq_wr_valid  <= 1'b1;
           seq_wr_slot   <= block_start[14];
           seq_wr_index  <= block_count[7:0];
-          seq_wr_data   <= {7'b0, offset_base, match_length, lit_length};
           seq_wr_llcode <= ll_code(lit_length);
           seq_wr_mlcode <= ml_code(match_length);
           seq_wr_ofcode <= of_code(offset_base);
@@ -898,6 +905,9 @@ module qzpe_match_select #(
   end
 
   assign encode_errors = error_count;
+
+  // the commit registers hold the record until the next commit
+  assign seq_wr_data = {7'b0, offset_base, match_length, lit_length};
 
   // ----------------------------------------------------------------------
   // Scanner bound and jump
