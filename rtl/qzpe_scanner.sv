@@ -652,7 +652,9 @@ module qzpe_scanner #(
   assign live_4     = valid_4_q & ~rewind;
   assign split_live = lane_split & {LANES{live_4}};
 
-  assign table_req_valid  = split_live;
+  // A read of a word that is being flushed is harmless, since its insert
+  // write needs the accept of stage 5, so the requests skip the flush term.
+  assign table_req_valid  = lane_split & {LANES{valid_4_q}};
   assign table_req_insert = loading;
   assign table_req_bank   = lane_bank;
   assign table_req_row    = lane_row;
