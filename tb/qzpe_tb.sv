@@ -308,6 +308,7 @@ module qzpe_tb;
   int unsigned  loads_accepted;
   int unsigned  encodes_accepted;
   int unsigned  replies_seen;
+  int unsigned  load_replies;
 
   always @(posedge clk_core or negedge rst_core_n or negedge rst_fab_n) begin
     if (!rst_core_n || !rst_fab_n) begin
@@ -351,6 +352,8 @@ module qzpe_tb;
         replies_seen <= replies_seen + 1;
         if (m_axis_tdata[7:0] == REPLY_LOAD && m_axis_tdata[23:16] == CODE_READ_ERR)
           window_live <= 1'b0;
+        if (m_axis_tdata[7:0] == REPLY_LOAD)
+          load_replies <= load_replies + 1;
         if (m_axis_tdata[7:0] == REPLY_LOAD && load_active) begin
           load_active <= 1'b0;
           if (load_serial_seen != load_serial || load_next != load_end) begin
@@ -642,6 +645,8 @@ module qzpe_tb;
       end
       CUT_LOAD: begin
         int unsigned first_burst;
+        int unsigned first_load_reply;
+        int unsigned waited;
         find_command(OPCODE_LOAD, 4096, found, data_beats);
         if (found < 0) begin
           $display("BENCH FAIL segment %0d has no load of 4 KiB or more to cut", segment_index);
@@ -649,10 +654,17 @@ module qzpe_tb;
         end
         wait (in_next > found);
         first_burst = bursts_accepted;
-        wait (bursts_accepted >= first_burst + 2 || out_next >= out_count);
+        first_load_reply = load_replies;
+        wait (bursts_accepted >= first_burst + 2 || load_replies != first_load_reply);
         hold_address = 1'b1;
-        wait ((address_waiting && bursts_open != 0) || out_next >= out_count);
-        if (out_next >= out_count) begin
+
+        // A block that keeps one read open at a time is cut with none open.
+        waited = 0;
+        while (!(address_waiting && bursts_open != 0) && waited < 256 && load_replies == first_load_reply) begin
+          @(negedge clk_core);
+          waited++;
+        end
+        if (load_replies != first_load_reply) begin
           $display("BENCH FAIL segment %0d: load ended before a read address could be held", segment_index);
           stop_run();
         end
@@ -1028,6 +1040,7 @@ module qzpe_tb;
     loads_accepted    = 0;
     encodes_accepted  = 0;
     replies_seen      = 0;
+    load_replies      = 0;
     idle_cycles       = 0;
     cycle_limit       = 100000;
     reset_count       = 0;

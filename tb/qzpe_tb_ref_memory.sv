@@ -194,7 +194,8 @@ module qzpe_tb_ref_memory (
   // An address presented before a reset keeps the window of the reference
   // that was loaded then. The fabric port may also take a few queued
   // addresses before the copied core reset reaches the fabric half of the
-  // crossing, so the old window stays valid for a few cycles.
+  // crossing, so an address presented in the first cycles after the reset
+  // keeps the old window until it is taken.
   always @(posedge clk_fab) begin
     logic reset_low;
     reset_low = !rst_core_n || !rst_fab_n;
@@ -208,6 +209,8 @@ module qzpe_tb_ref_memory (
         grace_timer <= grace_timer - 1;
       if (!m_axi_arvalid || m_axi_arready)
         grace_address <= 1'b0;
+      else if (grace_timer != 0)
+        grace_address <= 1'b1;
     end
     reset_seen <= reset_low;
 
