@@ -96,7 +96,7 @@ The findings of the first review are listed below, the serious ones first.
 | 9    | The encoder budget was set against a     | Serious  | The FSE build takes at most 128 cycles and   | ``test=workload``, a literal-  |
 |      | scan of 2,048 cycles, but a block that   |          | the sizing pass one cycle a sequence. The    | heavy compressed block         |
 |      | is one match scans in about 1,040. A     |          | specification states the remaining stall of  | followed by a long match, with |
-|      | compressed block with two short matches  |          | at most about 110 cycles, once.              | the stall reported             |
+|      | compressed block with two short matches  |          | at most about 120 cycles, once.              | the stall reported             |
 |      | has 16,320 literal bytes, which take     |          |                                              |                                |
 |      | 1,020 cycles after the table build and   |          |                                              |                                |
 |      | sizing pass, so the next block waits for |          |                                              |                                |

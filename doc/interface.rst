@@ -316,7 +316,10 @@ finished on it, while its forward compare still runs.
 The reply counts the candidates that the selection examines (not skipped, with
 a table hit) whose match ends on an errored byte. That is the case when the
 forward compare stops on such a byte, or when the backward compare stops on
-one at a file position at or above the pending literal start E. Bytes that no
+one at a file position at or above the pending literal start E. For a
+candidate that the lazy choice drops, a forward stop counts only when it lies
+below the end of the current block, since the compare past that end is not
+needed for the choice. Bytes that no
 compare reaches have no effect, whether they were read or not, so the frame
 and the reply depend only on the data and on the addresses of the errored
 beats.

@@ -98,18 +98,18 @@ The encoder's steps take the times listed below.
 Step                               Cycles
 =================================  =============================================
 FSE table build                    at most 128, the three tables in parallel
-Sizing pass                        one a sequence, at most 256
+Sizing pass                        one a sequence, plus 10
 Literals                           one for each 16 bytes
 Table descriptions and bitstream   one for each 16 bytes written
 =================================  =============================================
 
 The worst case is a compressed block with two short matches of 32 bytes. Its
 16,320 literal bytes take 1,020 cycles, so the block takes about
-128 + 2 + 1,020 = 1,150 cycles to encode. If the next block is one match, it
+128 + 12 + 1,020 = 1,160 cycles to encode. If the next block is one match, it
 is scanned in about 1,040 cycles, and the block after it waits for its buffer
-slot for at most about 110 cycles. The stall happens once, because the block
+slot for at most about 120 cycles. The stall happens once, because the block
 of one match encodes in well under 1,040 cycles. This stall of at most about
-110 cycles is part of the specification.
+120 cycles is part of the specification.
 
 2.4 Reference port budget
 -------------------------
@@ -428,8 +428,8 @@ bytes enters the lanes. Its stages are listed below.
 Cycle  Work                                              Registered at the end
 =====  ================================================  ==========================
 1      word from the block buffer or the load stream     lane input word
-2      table values of the bytes                         table values
-3      partial sums over the lanes, in carry-save form   partial sums
+2      table values, looked up in two halves by bit 7    both halves
+3      halves joined, partial sums in carry-save form    partial sums
 4      lane hash with one 64-bit adder, split decision   probe request
 5      bank arbiter, crossbar to the SRAM address pins   address inside the macro
 6      SRAM read, tag compare at the bank                hit and reference position

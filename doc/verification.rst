@@ -102,12 +102,12 @@ Run               Covers
 Each reset run cuts each segment but the last at four points in turn. The
 points are during an encode, during a load with reads outstanding and the
 read address channel stalled, after an output beat, and at a random cycle.
-Each reset starts at a random offset from the clock edges and lasts the
-minimum length of the specification, 8 cycles of each clock. In
+Each reset lasts the minimum length of the specification, 8 cycles of each
+clock. The eight resets of a run start in successive eighths of the
+``clk_fab`` cycle, so that they meet the clock crossings at different phases. In
 ``reset_both`` the two resets are asserted and released in a random order, a
 little apart. The clock phase between ``clk_core`` and ``clk_fab`` follows the
-seed or ``+fab_phase_ps``, so that other seeds place the reset in other cycles
-of a transfer between the clocks.
+seed or ``+fab_phase_ps``.
 
 The first beat of the next segment is offered while the reset is still
 asserted, so it is taken in the first cycle in which ``s_axis_tready`` rises.
@@ -130,19 +130,31 @@ Check                       Fails on
 Output stream               any difference in ``tdata`` under ``tkeep``, ``tkeep``, ``tlast`` or
                             ``tuser`` from the expected beat
 AXI slave                   a burst across a 4 KiB boundary, a read outside the loaded
-                            reference, ``arsize`` other than 5, ``arburst`` other than INCR,
-                            ``arlen`` above 15
-Command end                 a read still open or ``arvalid`` high after a segment's last reply
+                            reference, an address not a multiple of 32, ``arsize`` other
+                            than 5, ``arburst`` other than INCR, ``arlen`` above 15,
+                            ``arcache`` other than 0011 or ``arprot`` other than 000
+Load bursts                 bursts of a ``LOAD`` that differ in start, length or split from
+                            the interface specification, section 7.2, or a ``LOAD`` reply
+                            before its last burst
+Command end                 a ``LOAD`` or ``ENCODE`` reply with a read still open or
+                            ``arvalid`` high
+Core reset alone            a new address taken while reads from before the reset are open
 Handshakes                  ``tvalid`` dropped before ``tready``, data changed while stalled
 Unknown values              an unknown value on ``m_axis_tvalid``, ``m_axi_arvalid``,
                             ``m_axi_rready`` or ``s_axis_tready`` after reset
-Reset latency               a valid output still high three cycles after its reset
+Reset latency               ``m_axis_tvalid`` or ``s_axis_tready`` high from the third
+                            ``clk_core`` edge of a reset, ``m_axi_arvalid`` or ``m_axi_rready``
+                            high from the third ``clk_fab`` edge of ``rst_fab_n``, or
+                            ``s_axis_tready`` still low 8 ``clk_core`` cycles after the later
+                            reset rises
 Reference reads             more reference bytes read than 2 x 16 KiB + 4 KiB for each block
                             of one long match
 Watchdog                    no transfer for too long, or a run past its cycle limit
 ==========================  ================================================================
 
-The AXI slave answers ``SLVERR`` for each beat in the case's error range and
+The AXI slave answers ``SLVERR`` for each beat that touches the case's error
+range while the last accepted command has bit 7 of its tag set, so that one
+case can fail a load and then load the same reference without error. It
 returns read data in order on one ID.
 
 3.4 Throughput figures
