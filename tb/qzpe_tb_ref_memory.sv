@@ -227,6 +227,14 @@ module qzpe_tb_ref_memory (
       $finish;
     end
 
+    // fixed address fields hold in every cycle
+    if (first_reset_done && (m_axi_arsize !== 3'd5 || m_axi_arburst !== 2'b01 || m_axi_arcache !== 4'b0011 ||
+                             m_axi_arprot !== 3'b000)) begin
+      $display("BENCH FAIL fixed read fields arsize %0d arburst %0d arcache %b arprot %b at %0t", m_axi_arsize,
+               m_axi_arburst, m_axi_arcache, m_axi_arprot, $realtime);
+      $finish;
+    end
+
     // fabric port quiet in its reset
     if (!rst_fab_n && fab_reset_edges >= 3 && (m_axi_arvalid || m_axi_rready)) begin
       $display("BENCH FAIL m_axi_arvalid %b m_axi_rready %b still high %0d clk_fab cycles into rst_fab_n",
