@@ -525,9 +525,10 @@ module qzpe_match_select #(
   logic        in_flight;
 
   assign block_limit = block_start + 27'(BLOCK);
-  assign block_known = wr_end || (wr_pos > block_limit);
-  assign block_last  = wr_end && (wr_pos <= block_limit);
-  assign block_end   = block_last ? wr_pos : block_limit;
+  // the registered file progress: once known, a block end never changes
+  assign block_known = end_first || (file_pos > block_limit);
+  assign block_last  = end_first && (file_pos <= block_limit);
+  assign block_end   = block_last ? file_pos : block_limit;
   assign in_flight   = in_valid || take_valid || (cand_valid && cand_ready);
 
   // Every split point below the block end was sent, every candidate below it
