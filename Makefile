@@ -15,10 +15,10 @@ FLOW_TCL  := $(wildcard flow/tcl/*.tcl)
 
 export BUILD_DIR
 
-.PHONY: all synth floorplan place cts route final gds views eco ci clean FORCE
+.PHONY: all synth floorplan place cts route final gds picture views eco ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: gds views
+all: gds views picture
 
 # ======================================================================
 # Synthesis
@@ -49,12 +49,14 @@ STAGE_place     := 2_place
 STAGE_cts       := 3_cts
 STAGE_route     := 4_route
 STAGE_final     := 5_final
+STAGE_eco       := 6_eco
 
 INPUT_floorplan := $(BUILD_DIR)/synth.v
 INPUT_place     := $(BUILD_DIR)/1_floorplan.odb
 INPUT_cts       := $(BUILD_DIR)/2_place.odb
 INPUT_route     := $(BUILD_DIR)/3_cts.odb
 INPUT_final     := $(BUILD_DIR)/4_route.odb
+INPUT_eco       := $(BUILD_DIR)/5_final.odb
 
 SCRIPTS_floorplan := flow/tcl/floorplan.tcl flow/tcl/tracks.tcl flow/tcl/reserve.tcl flow/tcl/macros.tcl \
                      flow/tcl/pins.tcl flow/tcl/pdn.tcl flow/tcl/scan_swap.tcl
@@ -62,6 +64,7 @@ SCRIPTS_place     := flow/tcl/place.tcl flow/tcl/scan_stitch.tcl flow/tcl/report
 SCRIPTS_cts       := flow/tcl/cts.tcl flow/tcl/report.tcl $(SDC_FUNC)
 SCRIPTS_route     := flow/tcl/route.tcl flow/tcl/report.tcl $(SDC_FUNC)
 SCRIPTS_final     := flow/tcl/final.tcl flow/tcl/report.tcl $(SDC_FUNC)
+SCRIPTS_eco       := flow/tcl/eco.tcl flow/tcl/report.tcl $(SDC_FUNC)
 
 define layout_stage
 $(1): $(BUILD_DIR)/$(STAGE_$(1)).odb
@@ -73,7 +76,9 @@ $(BUILD_DIR)/$(STAGE_$(1)).odb: $(INPUT_$(1)) $(BUILD_DIR)/$(STAGE_$(1)).inputs
 	$$(call run_layout_stage,$(1),$(BUILD_DIR)/$(STAGE_$(1)).log) || (tail -40 $(BUILD_DIR)/$(STAGE_$(1)).log; exit 1)
 endef
 
-$(foreach stage,floorplan place cts route final,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan place cts route final eco,$(eval $(call layout_stage,$(stage))))
+
+views: final
 
 # ======================================================================
 # Equivalence
@@ -85,7 +90,38 @@ EQUIV_NETLIST ?= $(BUILD_DIR)/2_place.v
 equiv: $(EQUIV_NETLIST)
 	$(call run_equivalence,$(EQUIV_NETLIST),$(BUILD_DIR)/synth_hints,$(BUILD_DIR)/equiv)
 
+# ======================================================================
+# Checks
+# ======================================================================
+CHECK_DEF ?= $(BUILD_DIR)/2_place.def
+
+.PHONY: check-floorplan
+check-floorplan: $(CHECK_DEF)
+	python3 scripts/check_floorplan.py $(CHECK_DEF) --settings flow/settings.mk --self-test \
+		$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+
+ci:
+	python3 scripts/run_ci.py
+
 # A script of one's own in the layout tool, with the flow's settings
 .PHONY: layout-script
 layout-script:
 	$(call run_layout_script,$(SCRIPT))
+
+# ======================================================================
+# GDS
+# ======================================================================
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/5_final.odb scripts/merge_gds.py
+	$(GDS_TOOL) -zz -r scripts/merge_gds.py -rd def_file=$(BUILD_DIR)/final.def -rd gds=$@ \
+		-rd tech=$(GDS_LAYER_MAP) -rd cells='$(CELL_GDS)' -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)'
+
+# ======================================================================
+# Picture
+# ======================================================================
+picture: $(BUILD_DIR)/layout.png
+
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/2_place.def scripts/layout_image.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.5 IMAGE_HIDE='Layers/M8 Layers/M9 Layers/V8' \
+		QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -exit $(IMAGE_ARGS) scripts/layout_image.tcl

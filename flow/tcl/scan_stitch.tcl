@@ -7,50 +7,7 @@ set block [ord::get_db_block]
 # ======================================================================
 # Clock domain of each scan flop
 # ======================================================================
-# The clock pin is traced back through buffers, inverters and clock
-# gates to its port
-proc driver_of {net} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return [list port [$bterm getName]]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [list cell $iterm]
-        }
-    }
-    return [list none ""]
-}
-
-proc clock_port {iterm} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        lassign [driver_of $net] kind driver
-        if {$kind eq "port"} {
-            return $driver
-        }
-        if {$kind eq "none"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set input ""
-        foreach candidate [$inst getITerms] {
-            if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
-                set input $candidate
-            }
-        }
-        if {$input eq ""} {
-            return ""
-        }
-        set iterm $input
-    }
-    return ""
-}
-
+# The clock pin is traced back to its port by clock_port of setup.tcl
 set core_flops {}
 set fab_flops  {}
 foreach inst [insts_of_master SDF*] {

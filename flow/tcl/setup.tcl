@@ -125,3 +125,62 @@ proc find_site {name} {
     }
     error "setup: no site $name"
 }
+
+# ======================================================================
+# Clock tracing
+# ======================================================================
+# A clock pin is traced back through buffers, inverters and clock gates
+# to its port
+proc driver_of {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list cell $iterm]
+        }
+    }
+    return [list none ""]
+}
+
+proc clock_port_of_net {net} {
+    lassign [driver_of $net] kind driver
+    if {$kind eq "port"} {
+        return $driver
+    }
+    if {$kind eq "none"} {
+        return ""
+    }
+    return [clock_port $driver]
+}
+
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        lassign [driver_of $net] kind driver
+        if {$kind eq "port"} {
+            return $driver
+        }
+        if {$kind eq "none"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input ""
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+                set input $candidate
+            }
+        }
+        if {$input eq ""} {
+            return ""
+        }
+        set iterm $input
+    }
+    return ""
+}
+

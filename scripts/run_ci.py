@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# run_ci.py : continuous integration steps and their tally
+# ----------------------------------------------------------------------
+
+import subprocess
+import sys
+import time
+
+BUILD = "build/qzpe"
+
+# A step passes only on exit 0; a crash, a time-out or a missing file fails
+STEPS = [
+    ("lock",            ["signoff", "lock"]),
+    ("signoff_bench",   ["signoff", "run", "signoff/qzpe.toml", "--only", "lock,design,bench"]),
+    ("model_cases",     ["python3", "model/gen_cases.py", "--check"]),
+    ("model_decode",    ["python3", "model/check_decode.py"]),
+    ("synthesis",       ["make", "synth"]),
+    ("floorplan",       ["make", "floorplan"]),
+    ("placement",       ["make", "place"]),
+    ("signoff_early",   ["signoff", "run", "signoff/qzpe.toml", "--early", f"{BUILD}/2_place.def"]),
+    ("equivalence",     ["make", "equiv"]),
+    ("floorplan_check", ["make", "check-floorplan"]),
+]
+
+# Layout steps depend on the one before; a failed stage leaves its
+# followers failed, not skipped
+NEEDS = {
+    "floorplan":       "synthesis",
+    "placement":       "floorplan",
+    "signoff_early":   "placement",
+    "equivalence":     "placement",
+    "floorplan_check": "placement",
+}
+
+STEP_TIMEOUT = 2 * 3600
+
+
+def main():
+    results = {}
+    for name, command in STEPS:
+        needed = NEEDS.get(name)
+        if needed and not results.get(needed):
+            print(f"FAIL  {name}: {needed} failed before it", flush=True)
+            results[name] = False
+            continue
+        print(f"----  {name}: {' '.join(command)}", flush=True)
+        start = time.monotonic()
+        try:
+            code = subprocess.run(command, timeout=STEP_TIMEOUT).returncode
+        except subprocess.TimeoutExpired:
+            code = "time-out"
+        except OSError as error:
+            code = f"not run ({error})"
+        seconds = time.monotonic() - start
+        results[name] = code == 0
+        print(f"{'PASS' if code == 0 else 'FAIL'}  {name} ({seconds:.0f} s, exit {code})", flush=True)
+
+    passed = sum(1 for ok in results.values() if ok)
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
