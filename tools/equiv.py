@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--file-list", required=True)
     parser.add_argument("--libs", required=True, help="Liberty files, blank separated")
     parser.add_argument("--wall", type=int, default=1200)
+    parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
 
     # The checker refuses paths through links and inputs in its own folder
@@ -82,6 +83,7 @@ control_rule: off
 constants: {{scan_en: 0}}
 hints: ['in/hints']
 budget_wall_s: {args.wall}
+threads: {args.threads}
 report_json: 'report.json'
 log_file: 'equiv.log'
 """
