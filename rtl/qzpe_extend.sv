@@ -16,6 +16,9 @@ module qzpe_extend (
 
   // result to the selector
   output logic         busy,
+  output logic         geometry_valid,
+  output logic [25:0]  geometry_pos,
+  output logic [27:0]  geometry_delta,
   output logic         back_done,
   output logic [26:0]  match_start,
   output logic         back_error,
@@ -633,6 +636,11 @@ module qzpe_extend (
   end
 
   assign busy = (state != IDLE);
+
+  // the candidate and its offset, from the cycle after the setup
+  assign geometry_valid = (state != SETUP);
+  assign geometry_pos   = cand_pos;
+  assign geometry_delta = delta;
 
   // ----------------------------------------------------------------------
   // Step and word positions of the running chunk or forward compare

@@ -151,8 +151,9 @@ module qzpe_match_select #(
   logic [ENGINES-1:0]        eng_fwd_error;
   logic [ENGINES-1:0]        eng_assigned;
   logic [ENGINES-1:0]        eng_free;
+  logic [ENGINES-1:0]        eng_known;
   logic [ENGINES-1:0][25:0]  eng_pos;
-  logic [ENGINES-1:0][26:0]  eng_offset;
+  logic [ENGINES-1:0][27:0]  eng_delta;
   logic [25:0]               dispatch_pos;
   logic [20:0]               dispatch_ref;
   logic [26:0]               dispatch_limit;
@@ -168,6 +169,9 @@ module qzpe_match_select #(
       .start_limit   (dispatch_limit),
       .cancel        (eng_cancel[k]),
       .busy          (eng_busy[k]),
+      .geometry_valid (eng_known[k]),
+      .geometry_pos  (eng_pos[k]),
+      .geometry_delta (eng_delta[k]),
       .back_done     (eng_back_raw[k]),
       .match_start   (eng_start_pos[k]),
       .back_error    (eng_back_error[k]),
@@ -228,8 +232,7 @@ module qzpe_match_select #(
   // ----------------------------------------------------------------------
 
   logic [QUEUE-1:0][25:0]         queue_pos;
-  logic [QUEUE-1:0][20:0]         queue_ref;
-  logic [QUEUE-1:0][26:0]         queue_offset;
+  logic [QUEUE-1:0][27:0]         queue_delta;
   entry_t [QUEUE-1:0]             queue_state;
   logic [QUEUE-1:0][ENGINE_W-1:0] queue_engine;
   logic [QUEUE_W-1:0]             queue_head;
@@ -244,8 +247,7 @@ module qzpe_match_select #(
   logic [20:0] take_ref;
   logic        in_valid;
   logic [25:0] in_pos;
-  logic [20:0] in_ref;
-  logic [26:0] in_offset;
+  logic [27:0] in_delta;
   logic        in_skip;
   logic        in_hold;
   logic [ENGINE_W-1:0] in_engine;
@@ -269,20 +271,21 @@ module qzpe_match_select #(
       take_ref <= cand_ref;
     end
     if (take_valid) begin
-      in_pos    <= take_pos;
-      in_ref    <= take_ref;
-      in_offset <= 27'({5'b0, ref_len} + {1'b0, take_pos} - {6'b0, take_ref});
+      in_pos   <= take_pos;
+      in_delta <= {2'b00, take_pos} - {7'b0, take_ref};
     end
   end
 
   // A candidate at the offset of a running extension that started below it
   // takes that extension's result, unless the extension already ended at
-  // or below it
+  // or below it. An engine in its start or setup cycle still shows its
+  // previous candidate and is not compared.
   always_comb begin
     in_hold   = 1'b0;
     in_engine = '0;
     for (int k = ENGINES - 1; k >= 0; k--) begin
-      if (eng_assigned[k] && (eng_offset[k] == in_offset) && (eng_pos[k] < in_pos) &&
+      if (eng_assigned[k] && eng_known[k] && !eng_start[k] &&
+          (eng_delta[k] == in_delta) && (eng_pos[k] < in_pos) &&
           !(eng_done[k] && (eng_end[k] <= {1'b0, in_pos}))) begin
         in_hold   = 1'b1;
         in_engine = ENGINE_W'(k);
@@ -401,16 +404,10 @@ module qzpe_match_select #(
   // The engine takes its candidate in the cycle after the dispatch, while
   // the choice still names the entry. An entry replaced in that cycle only
   // starts an engine that is cancelled at once.
+  // reference position from the offset, modulo its width
   assign dispatch_pos   = queue_pos[pick_index];
-  assign dispatch_ref   = queue_ref[pick_index];
+  assign dispatch_ref   = queue_pos[pick_index][20:0] - queue_delta[pick_index][20:0];
   assign dispatch_limit = pending_start;
-
-  always_ff @(posedge clk) begin
-    if (dispatch) begin
-      eng_pos[pick_engine]    <= queue_pos[pick_index];
-      eng_offset[pick_engine] <= queue_offset[pick_index];
-    end
-  end
 
   // ----------------------------------------------------------------------
   // Queue entries
@@ -441,8 +438,7 @@ module qzpe_match_select #(
 
       if (queue_push) begin
         queue_pos[queue_tail]    <= in_pos;
-        queue_ref[queue_tail]    <= in_ref;
-        queue_offset[queue_tail] <= in_offset;
+        queue_delta[queue_tail]  <= in_delta;
         queue_state[queue_tail]  <= in_hold ? ENTRY_HOLD : ENTRY_WAIT;
         queue_engine[queue_tail] <= in_engine;
         queue_tail               <= queue_tail + QUEUE_W'(1);
@@ -478,7 +474,7 @@ module qzpe_match_select #(
   // cycle after any pop, so the copy always names the current head, and a
   // state seen late only makes a step wait once more.
   logic [25:0] head_pos_now;
-  logic [26:0] head_offset;
+  logic [27:0] head_delta;
 
   assign head_valid   = (queue_count != '0);
   assign head_pos_now = queue_pos[queue_head];
@@ -487,7 +483,7 @@ module qzpe_match_select #(
     head_pos    <= queue_pos[queue_head];
     head_state  <= queue_state[queue_head];
     head_engine <= queue_engine[queue_head];
-    head_offset <= queue_offset[queue_head];
+    head_delta  <= queue_delta[queue_head];
   end
 
   assign head_block = {1'b0, head_pos[25:14], 14'b0};
@@ -694,7 +690,7 @@ module qzpe_match_select #(
           if (head_lost) begin
             sel_state <= SEL_SCAN;
           end else if (head_back_done) begin
-            cand_offset     <= head_offset;
+            cand_offset     <= 27'({6'b0, ref_len} + head_delta);
             start_raw       <= head_a;
             start_error     <= head_back_error;
             held_length     <= {1'b0, ((held_end < block_limit) ? held_end : block_limit) - held_start};
