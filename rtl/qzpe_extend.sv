@@ -54,7 +54,8 @@ module qzpe_extend (
 
   // Four beats of reference are held. A request never asks for more than
   // the free space, so the shared read data never waits for this engine.
-  localparam int BEATS = 4;
+  localparam int BEATS  = 4;
+  localparam int BEAT_W = $clog2(BEATS);
 
   typedef enum logic [3:0] {
     IDLE,
@@ -146,10 +147,10 @@ module qzpe_extend (
 
   logic [BEATS-1:0][255:0] beat_data;
   logic [BEATS-1:0]        beat_err;
-  logic [1:0]              beat_wr;
-  logic [2:0]              beat_rd;
-  logic [2:0]              beat_count;
-  logic [2:0]              beat_reserved;
+  logic [BEAT_W-1:0]       beat_wr;
+  logic [BEAT_W:0]         beat_rd;
+  logic [BEAT_W:0]         beat_count;
+  logic [BEAT_W:0]         beat_reserved;
   logic                    beat_push;
   logic                    beat_pop;
   logic                    buffer_clear;
@@ -166,7 +167,7 @@ module qzpe_extend (
 
     qzpe_clock_gate u_beat_gate (
       .clk     (clk),
-      .en      ((beat_push && (beat_wr == 2'(b))) || rst),
+      .en      ((beat_push && (beat_wr == BEAT_W'(b))) || rst),
       .test_en (scan_en),
       .gclk    (beat_clk)
     );
@@ -187,19 +188,19 @@ module qzpe_extend (
   logic [16:0] req_next;
   logic [16:0] req_last;
   logic        req_open;
-  logic [3:0]  req_space;
+  logic [4:0]  req_space;
   logic [17:0] req_left;
-  logic [3:0]  req_size;
+  logic [4:0]  req_size;
   logic        req_load;
 
-  assign req_space = 4'(BEATS) - {1'b0, beat_count} - {1'b0, beat_reserved};
+  assign req_space = 5'(BEATS) - 5'(beat_count) - 5'(beat_reserved);
   assign req_left  = {1'b0, req_last} - {1'b0, req_next} + 18'd1;
-  assign req_size  = (req_left < 18'(req_space)) ? req_left[3:0] : req_space;
+  assign req_size  = (req_left < 18'(req_space)) ? req_left[4:0] : req_space;
 
   // Bursts of at least two beats, or the rest of the range
   assign req_load = req_open && running && (!rq_valid || rq_ready) &&
-                    (req_space != 4'd0) &&
-                    ((req_space >= 4'd2) || (req_left <= 18'(req_space)));
+                    (req_space != 5'd0) &&
+                    ((req_space >= 5'd2) || (req_left <= 18'(req_space)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -209,7 +210,7 @@ module qzpe_extend (
     end else if (req_load) begin
       rq_valid <= 1'b1;
       rq_off   <= {req_next[15:0], 5'b0};
-      rq_beats <= {1'b0, req_size};
+      rq_beats <= req_size;
     end else if (rq_ready) begin
       rq_valid <= 1'b0;
     end
@@ -232,7 +233,7 @@ module qzpe_extend (
   assign word_avail = avail_end ||
                       ($signed({word_next[23], word_next}) < $signed({2'b00, avail_word}));
   assign word_load  = running && (!ext_req || ext_gnt) && word_avail &&
-                      (word_next < word_bound) &&
+                      (word_next < (beat_push ? word_bound_ahead : word_bound)) &&
                       (!word_bounded || (word_next <= word_last));
 
   always_ff @(posedge clk) begin
@@ -257,12 +258,21 @@ module qzpe_extend (
     end
   end
 
-  // held at its lowest while a chunk is set up, since the count restarts
+  // A word may also be asked for in the cycle its beat is written, since it
+  // returns three cycles later. The bound is held at its lowest while a
+  // chunk is set up, since the count restarts.
+  logic signed [23:0] word_bound_ahead;
+  logic [17:0]        half_limit_next;
+
+  assign half_limit_next = half_limit + (beat_push ? 18'd2 : 18'd0);
+
   always_ff @(posedge clk) begin
     if (buffer_clear) begin
-      word_bound <= 24'sh800000;
+      word_bound       <= 24'sh800000;
+      word_bound_ahead <= 24'sh800000;
     end else begin
-      word_bound <= $signed({6'b0, half_limit}) + delta_words + 24'sd1;
+      word_bound       <= $signed({6'b0, half_limit_next}) + delta_words + 24'sd1;
+      word_bound_ahead <= $signed({6'b0, half_limit_next}) + delta_words + 24'sd3;
     end
   end
 
@@ -370,9 +380,9 @@ module qzpe_extend (
   logic [21:0]  front_ref;
 
   always_comb begin
-    beat_word = beat_data[beat_rd[2:1]];
+    beat_word = beat_data[beat_rd[BEAT_W:1]];
     ref_half  = beat_rd[0] ? beat_word[255:128] : beat_word[127:0];
-    ref_err   = beat_err[beat_rd[2:1]];
+    ref_err   = beat_err[beat_rd[BEAT_W:1]];
     for (int i = 0; i < 16; i++) begin
       byte_miss[i] = op_care[i] &&
                      (op_force[i] || ref_err || (ref_half[8*i +: 8] != op_file[8*i +: 8]));
@@ -541,8 +551,8 @@ module qzpe_extend (
 
         BACK_PLAN : begin
           if (chunk_hi <= limit_ref) begin
-            back_done <= 1'b1;
-            state     <= FWD_PLAN;
+            result_ref <= limit_ref;
+            state      <= FWD_PLAN;
           end else begin
             beat_hi <= 17'((chunk_hi - 22'd1) >> 5);
             beat_lo <= 17'(limit_ref >> 5);
@@ -571,19 +581,21 @@ module qzpe_extend (
         // the highest mismatch of the chunk ends the backward compare
         BACK_DECIDE : begin
           if (back_hit) begin
-            back_done  <= 1'b1;
+            result_ref <= back_pos + 22'd1;
             back_error <= back_pos_err;
             state      <= FWD_PLAN;
           end else if (range_lo <= limit_ref) begin
-            back_done <= 1'b1;
-            state     <= FWD_PLAN;
+            result_ref <= limit_ref;
+            state      <= FWD_PLAN;
           end else begin
             chunk_hi <= range_lo;
             state    <= BACK_PLAN;
           end
         end
 
+        // the start is published with the forward compare
         FWD_PLAN : begin
+          back_done    <= 1'b1;
           req_next     <= 17'(cand_ref >> 5);
           req_last     <= 17'((ref_len - 22'd1) >> 5);
           req_open     <= 1'b1;
@@ -610,7 +622,7 @@ module qzpe_extend (
 
         DRAIN : begin
           req_open <= 1'b0;
-          if ((beat_reserved == 3'd0) && !rq_valid && (word_inflight == 2'd0)) begin
+          if ((beat_reserved == '0) && !rq_valid && (word_inflight == 2'd0)) begin
             state <= IDLE;
           end
         end
@@ -690,27 +702,27 @@ module qzpe_extend (
       half_limit    <= '0;
       prev_valid    <= 1'b0;
     end else begin
-      beat_reserved <= beat_reserved + (req_load ? req_size[2:0] : 3'd0) - 3'(rd_valid && (state != IDLE));
+      beat_reserved <= beat_reserved + (req_load ? (BEAT_W+1)'(req_size) : '0) - (BEAT_W+1)'(rd_valid && (state != IDLE));
       if (buffer_clear) begin
         beat_wr    <= '0;
         beat_count <= '0;
         prev_valid <= 1'b0;
         if (state == BACK_CHUNK) begin
-          beat_rd    <= {2'b0, chunk_full ? 1'b0 : limit_ref[4]};
+          beat_rd    <= {BEAT_W'(0), chunk_full ? 1'b0 : limit_ref[4]};
           half_limit <= {(chunk_full ? beat_hi - 17'(BEATS - 1) : beat_lo), 1'b0};
         end else begin
-          beat_rd    <= {2'b0, cand_ref[4]};
+          beat_rd    <= {BEAT_W'(0), cand_ref[4]};
           half_limit <= {17'(cand_ref >> 5), 1'b0};
         end
       end else begin
         if (beat_push) begin
-          beat_wr    <= beat_wr + 2'd1;
+          beat_wr    <= beat_wr + BEAT_W'(1);
           half_limit <= half_limit + 18'd2;
         end
         if (op_valid && running) begin
-          beat_rd <= beat_rd + 3'd1;
+          beat_rd <= beat_rd + (BEAT_W+1)'(1);
         end
-        beat_count <= beat_count + 3'(beat_push) - 3'(beat_pop);
+        beat_count <= beat_count + (BEAT_W+1)'(beat_push) - (BEAT_W+1)'(beat_pop);
         if (prime) begin
           prev_valid <= 1'b1;
         end
@@ -733,8 +745,8 @@ module qzpe_extend (
   end
 
   always_ff @(posedge clk) begin
-    if ((state == BACK_PLAN) || (state == BACK_DECIDE)) begin
-      match_start <= 27'($signed({6'b0, back_hit ? back_pos + 22'd1 : limit_ref}) + delta);
+    if (state == FWD_PLAN) begin
+      match_start <= 27'($signed({6'b0, result_ref}) + delta);
     end
     if (state == FWD_END) begin
       match_end <= 27'($signed({6'b0, result_ref}) + delta);
