@@ -78,7 +78,17 @@ endef
 
 $(foreach stage,floorplan place cts route final eco,$(eval $(call layout_stage,$(stage))))
 
-views: final
+# ======================================================================
+# Hand-off views
+# ======================================================================
+# LEF, netlist, SPEF and SDC come with the final stage, the timing models
+# here, one corner a session
+VIEW_CORNERS := slow typical fast
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN_TOP)_$(corner).lib)
+
+$(BUILD_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/5_final.odb flow/tcl/views.tcl
+	VIEW_CORNER=$* $(call run_layout_stage,views,$(BUILD_DIR)/views_$*.log) || (tail -20 $(BUILD_DIR)/views_$*.log; exit 1)
 
 # ======================================================================
 # Equivalence
@@ -125,3 +135,16 @@ picture: $(BUILD_DIR)/layout.png
 $(BUILD_DIR)/layout.png: $(BUILD_DIR)/2_place.def scripts/layout_image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.5 IMAGE_HIDE='Layers/M8 Layers/M9 Layers/V8' \
 		QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -exit $(IMAGE_ARGS) scripts/layout_image.tcl
+
+# ======================================================================
+# Timing by mode
+# ======================================================================
+# make timing TIME_STAGE=3_cts gives both modes at the slow corner
+TIME_STAGE ?= 2_place
+
+.PHONY: timing
+timing: $(BUILD_DIR)/$(TIME_STAGE).odb
+	for mode in func shift; do \
+		TIME_STAGE=$(TIME_STAGE) TIME_MODE=$$mode $(call run_layout_stage,time_mode,$(BUILD_DIR)/timing_$(TIME_STAGE)_$$mode.log); \
+		grep "^timing " $(BUILD_DIR)/timing_$(TIME_STAGE)_$$mode.log; \
+	done

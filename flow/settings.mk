@@ -103,8 +103,8 @@ export SLVT_SHARE_MAX   := 0.35
 # ======================================================================
 # Clock tree
 # ======================================================================
-export CTS_BUFFER       := BUFx12_ASAP7_75t_R
-export CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_R
+export CTS_BUFFER       := BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_SL
 export CTS_MAX_SKEW     := 60
 export CTS_MAX_LATENCY  := 380
 export CTS_TRUNK_LAYERS := M5 M6

@@ -39,17 +39,17 @@ clock_tree_synthesis \
 # ======================================================================
 # SRAM clock pins on the register tree
 # ======================================================================
-# Each macro takes the leaf net whose driver stands nearest its clock pin,
-# among the leaves that register clock pins of the same port hang on
+# Each macro gets a leaf buffer of its own beside its clock pin, driven by
+# the net that feeds the nearest register leaf of the same port, so the
+# macro is clocked at the registers' latency without loading their leaf
 set leaves {}
 foreach inst [$block getInsts] {
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
         continue
     }
-    set net [$output getNet]
     set registers 0
-    foreach load [$net getITerms] {
+    foreach load [[$output getNet] getITerms] {
         if {[[$load getMTerm] getName] eq "CLK" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
             set registers 1
             break
@@ -57,32 +57,53 @@ foreach inst [$block getInsts] {
     }
     if {$registers} {
         lassign [$inst getLocation] x y
-        lappend leaves [list $net $x $y [clock_port [$inst findITerm A]]]
+        lappend leaves [list $inst $x $y [clock_port [$inst findITerm A]]]
     }
 }
 
+set macro_index 0
 foreach entry $macro_clocks {
     lassign $entry iterm old_net
     set port [clock_port_of_net $old_net]
-    lassign [[$iterm getInst] getLocation] x y
+    set macro [$iterm getInst]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best ""
     foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y leaf_port
+        lassign $leaf inst leaf_x leaf_y leaf_port
         if {$leaf_port ne $port} {
             continue
         }
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $inst
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        error "cts: no leaf of $port for [[$iterm getInst] getName]"
+        error "cts: no leaf of $port for [$macro getName]"
     }
-    $iterm connect $best
+    set buffer [odb::dbInst_create $block [$best getMaster] "clock_sram_buffer_$macro_index"]
+    set leaf_net [odb::dbNet_create $block "clock_sram_leaf_$macro_index"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf_net
+    $iterm connect $leaf_net
+    # Beside the pin edge, just outside the macro's keep-out
+    set macro_box [$macro getBBox]
+    set offset [dbu [expr {$env(MACRO_HALO) + 0.5}]]
+    if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
+        set buffer_x [expr {[$macro_box xMin] - $offset - [[$best getMaster] getWidth]}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + $offset}]
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr macro_index
 }
-puts "cts: [llength $macro_clocks] SRAM clock pins on register leaves"
+puts "cts: $macro_index SRAM clock pins on leaf buffers of their own"
+detailed_placement
 
 # ======================================================================
 # Repair with the tree

@@ -32,9 +32,5 @@ write_spef [file join $build_dir final.spef]
 write_sdc  [file join $build_dir final.sdc]
 write_abstract_lef [file join $build_dir $design.lef]
 
-# The timing model is written at the slow corner here; the views stage
-# writes the others, one corner a session
-write_timing_model [file join $build_dir ${design}_slow.lib]
-
 source flow/tcl/report.tcl
 report_stage 5_final

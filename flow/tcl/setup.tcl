@@ -13,7 +13,17 @@ foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
     read_lef $lef
 }
 
-foreach lib [concat $env(LIB_FILES_SLOW) $env(MACRO_LIB_FILES)] {
+# The slow corner unless a views session names another
+set corner slow
+if {[info exists env(VIEW_CORNER)]} {
+    set corner $env(VIEW_CORNER)
+}
+set corner_libs [dict get [dict create \
+    slow    $env(LIB_FILES_SLOW) \
+    typical $env(LIB_FILES_TYPICAL) \
+    fast    $env(LIB_FILES_FAST)] $corner]
+
+foreach lib [concat $corner_libs $env(MACRO_LIB_FILES)] {
     read_liberty $lib
 }
 
