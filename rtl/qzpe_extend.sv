@@ -57,11 +57,13 @@ module qzpe_extend (
   localparam int BEATS  = 4;
   localparam int BEAT_W = $clog2(BEATS);
 
+  // steps and words of one backward chunk, at most 2 * BEATS + 1
+  localparam int COUNT_W = BEAT_W + 3;
+
   typedef enum logic [3:0] {
     IDLE,
     SETUP,
     LIMIT,
-    CLAMP,
     BACK_PLAN,
     BACK_CHUNK,
     BACK_RUN,
@@ -89,7 +91,6 @@ module qzpe_extend (
   logic signed [23:0] delta_words;
   logic [3:0]         delta_bytes;
   logic signed [27:0] limit_diff;
-  logic signed [27:0] limit_wide;
   logic [21:0]        limit_ref;
   logic [21:0]        chunk_hi;
   logic [16:0]        beat_hi;
@@ -223,7 +224,7 @@ module qzpe_extend (
   // A word is asked for only once the reference half of its step is held,
   // so every word is compared in the cycle it returns
   logic signed [23:0] word_next;
-  logic signed [23:0] word_last;
+  logic [COUNT_W-1:0] words_left;
   logic signed [23:0] word_bound;
   logic               word_bounded;
   logic               word_avail;
@@ -234,7 +235,7 @@ module qzpe_extend (
                       ($signed({word_next[23], word_next}) < $signed({2'b00, avail_word}));
   assign word_load  = running && (!ext_req || ext_gnt) && word_avail &&
                       (word_next < (beat_push ? word_bound_ahead : word_bound)) &&
-                      (!word_bounded || (word_next <= word_last));
+                      (!word_bounded || (words_left != '0));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -288,7 +289,7 @@ module qzpe_extend (
   logic [255:0] file_pair;
   logic [127:0] file_aligned;
   logic [21:0]  range_lo;
-  logic [17:0]  step_last;
+  logic [COUNT_W-1:0] steps_left;
   logic [15:0]  care_bytes;
   logic [15:0]  force_bytes;
   logic         fwd_stop;
@@ -353,7 +354,7 @@ module qzpe_extend (
     op_force <= force_bytes;
     op_half  <= arrive_half;
     op_first <= (arrive_half == 18'(cand_ref >> 4));
-    op_last  <= (arrive_half == step_last);
+    op_last  <= (steps_left == COUNT_W'(1));
     op_limit <= (arrive_half >= fwd_last_half);
   end
 
@@ -533,18 +534,15 @@ module qzpe_extend (
           state <= LIMIT;
         end
 
-        // reference limit of the backward compare, clipped at position 0
+        // reference limit of the backward compare, clipped to the reference
         LIMIT : begin
-          chunk_hi   <= {1'b0, cand_ref};
-          limit_wide <= limit_diff;
-          state      <= CLAMP;
-        end
-
-        CLAMP : begin
-          if (limit_wide <= 0) begin
+          chunk_hi <= {1'b0, cand_ref};
+          if (limit_diff[27]) begin
             limit_ref <= '0;
+          end else if (limit_diff[26:22] != '0) begin
+            limit_ref <= '1;
           end else begin
-            limit_ref <= limit_wide[21:0];
+            limit_ref <= limit_diff[21:0];
           end
           state <= BACK_PLAN;
         end
@@ -658,10 +656,17 @@ module qzpe_extend (
   // Step and word positions of the running chunk or forward compare
   // ----------------------------------------------------------------------
 
+  // Chunk counts from the low bits alone, exact since a chunk is short
+  logic [COUNT_W-1:0] chunk_last_low;
+  logic [COUNT_W-1:0] chunk_first_low;
+
+  assign chunk_last_low  = COUNT_W'((chunk_hi - 22'd1) >> 4);
+  assign chunk_first_low = chunk_full ? COUNT_W'({beat_hi - 17'(BEATS - 1), 1'b0}) : COUNT_W'(limit_ref >> 4);
+
   always_ff @(posedge clk) begin
     if (state == BACK_CHUNK) begin
-      step_last <= 18'((chunk_hi - 22'd1) >> 4);
-      word_last <= $signed({6'b0, 18'((chunk_hi - 22'd1) >> 4)}) + delta_words + 24'sd1;
+      steps_left <= chunk_last_low - chunk_first_low + COUNT_W'(1);
+      words_left <= chunk_last_low - chunk_first_low + COUNT_W'(2);
       if (chunk_full) begin
         range_lo    <= {beat_hi - 17'(BEATS - 1), 5'b0};
         arrive_half <= {beat_hi - 17'(BEATS - 1), 1'b0};
@@ -673,16 +678,22 @@ module qzpe_extend (
       end
     end else if (state == FWD_PLAN) begin
       range_lo    <= {1'b0, cand_ref};
-      step_last   <= '1;
+      steps_left  <= '0;
+      words_left  <= '0;
       arrive_half <= 18'(cand_ref >> 4);
       word_next   <= $signed({6'b0, 18'(cand_ref >> 4)}) + delta_words;
-      word_last   <= '0;
     end else begin
       if (arrive) begin
         arrive_half <= arrive_half + 18'd1;
+        if (state == BACK_RUN) begin
+          steps_left <= steps_left - COUNT_W'(1);
+        end
       end
       if (word_load) begin
         word_next <= word_next + 24'sd1;
+        if (state == BACK_RUN) begin
+          words_left <= words_left - COUNT_W'(1);
+        end
       end
     end
   end
