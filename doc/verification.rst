@@ -207,26 +207,34 @@ The project's scripts cover what the sign-off command does not measure.
 They are listed below with the place where they run. A check that cannot run
 fails.
 
-===========================  ===============================================================  ===============
-Check                        Holds                                                            Runs in
-===========================  ===============================================================  ===============
-Floorplan check              placed layout and flow settings to utilization, aspect ratio,    CI
-                             keep-outs, pin sides and layers, macro orientation, chains and
-                             their clocks, routing layers
-Equivalence                  the last netlist of the flow equal to the RTL                    CI
-Scan shift simulation        a pattern shifted through each of the 18 chains of the final     ``make signoff``
-                             netlist in ``shift``, from ``scan_in`` to ``scan_out``
-Four-state reset simulation  no unknown on a control output after reset, from an unknown      ``make signoff``
-                             start, in the simulator's four-state mode
-Clock tree                   ``clk_core`` insertion at most 380 ps and skew at most 60 ps at   ``make signoff``
-                             the slow corner, on the final layout
-SLVT share                   SLVT cells at most 35% of the cells                              ``make signoff``
-Padding                      one free site on each side of each scan flop, clock gate and     ``make signoff``
-                             cell with five or more signal pins
-Trunk layers                 each clock trunk wire on M5 or M6                                ``make signoff``
-Reserved tracks              no wire, via, pin or strap of the block on a reserved M6 or M7   ``make signoff``
-                             track
-===========================  ===============================================================  ===============
+===========================  ======================================  ========================================================  =======
+Check                        Script                                  Holds                                                     Runs in
+===========================  ======================================  ========================================================  =======
+Floorplan check              ``scripts/check_floorplan.py``          placed layout and flow settings to utilization, aspect    CI
+                                                                     ratio, keep-outs, pin sides and layers, macro
+                                                                     orientation, chains and their clocks, routing layers
+Equivalence                  ``make equiv``                          the last netlist of the flow equal to the RTL             CI
+Outline                      ``scripts/checks/outline.py``           rectangular outline of 1.6 to 1 along east-west, 62%      ``make signoff``
+                                                                     utilization
+Clock tree                   ``scripts/checks/clock_tree.tcl``       ``clk_core`` insertion at most 380 ps and skew at most    ``make signoff``
+                                                                     60 ps at the slow corner
+Trunk layers                 ``scripts/checks/clock_trunk.py``       each clock trunk wire on M5 or M6                         ``make signoff``
+Padding                      ``scripts/checks/padding.py``           one free site on each side of each scan flop, clock gate  ``make signoff``
+                                                                     and cell with five or more signal pins
+Reserved tracks              ``scripts/checks/reserved_tracks.py``   no wire, via, pin or strap of the block on a reserved M6  ``make signoff``
+                                                                     or M7 track
+SLVT share                   ``scripts/checks/slvt_share.py``        SLVT cells at most 35% of the cells                       ``make signoff``
+Scan shift simulation                                                a pattern shifted through each of the 18 chains of the    ``make signoff``
+                                                                     final netlist in ``shift``, from ``scan_in`` to
+                                                                     ``scan_out``
+Four-state reset simulation                                          no unknown on a control output after reset, from an       ``make signoff``
+                                                                     unknown start, in the simulator's four-state mode
+===========================  ======================================  ========================================================  =======
+
+Each layout script holds the final layout to its target and is seen to fail
+on a broken copy of the layout. The scan shift simulation and the four-state
+reset simulation belong to the same target, and their scripts are not yet
+written.
 
 The block is one level, so no flat timing across levels is needed.
 
