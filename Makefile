@@ -61,7 +61,7 @@ INPUT_eco       := $(BUILD_DIR)/5_final.odb
 SCRIPTS_floorplan := flow/tcl/floorplan.tcl flow/tcl/tracks.tcl flow/tcl/reserve.tcl flow/tcl/macros.tcl \
                      flow/tcl/pins.tcl flow/tcl/pdn.tcl flow/tcl/scan_swap.tcl
 SCRIPTS_place     := flow/tcl/place.tcl flow/tcl/scan_stitch.tcl flow/tcl/report.tcl $(SDC_FUNC)
-SCRIPTS_cts       := flow/tcl/cts.tcl flow/tcl/report.tcl $(SDC_FUNC)
+SCRIPTS_cts       := flow/tcl/cts.tcl flow/tcl/hold_shift.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_route     := flow/tcl/route.tcl flow/tcl/report.tcl $(SDC_FUNC)
 SCRIPTS_final     := flow/tcl/final.tcl flow/tcl/report.tcl $(SDC_FUNC)
 SCRIPTS_eco       := flow/tcl/eco.tcl flow/tcl/report.tcl $(SDC_FUNC)
@@ -74,7 +74,12 @@ $(BUILD_DIR)/$(STAGE_$(1)).inputs: FORCE
 
 $(BUILD_DIR)/$(STAGE_$(1)).odb: $(INPUT_$(1)) $(BUILD_DIR)/$(STAGE_$(1)).inputs
 	$$(call run_layout_stage,$(1),$(BUILD_DIR)/$(STAGE_$(1)).log) || (tail -40 $(BUILD_DIR)/$(STAGE_$(1)).log; exit 1)
+	$(if $(SHIFT_HOLD_$(1)),HOLD_INPUT=$(SHIFT_HOLD_$(1)) HOLD_OUTPUT=$(STAGE_$(1)) \
+		$$(call run_layout_stage,hold_shift,$(BUILD_DIR)/$(STAGE_$(1))_shift.log) || (tail -40 $(BUILD_DIR)/$(STAGE_$(1))_shift.log; exit 1))
 endef
+
+# Stages whose functional result gets a second session for shift hold
+SHIFT_HOLD_cts := 3_cts_func
 
 $(foreach stage,floorplan place cts route final eco,$(eval $(call layout_stage,$(stage))))
 

@@ -11,8 +11,6 @@ apply_padding
 # Trunk and leaf nets alike stay on M5 and M6, so no trunk wire can leave
 # them; the leaf vias reach the register pins from there
 set_routing_layers -signal $env(ROUTE_LAYER_MIN)-$env(ROUTE_LAYER_MAX) -clock [join $env(CTS_TRUNK_LAYERS) -]
-set_wire_rc -clock -layer M5
-set_wire_rc -signal -layer M3
 
 # ======================================================================
 # SRAM clock pins off the tree builder
@@ -126,5 +124,5 @@ check_placement -verbose
 source flow/tcl/report.tcl
 report_clock_skew
 report_clock_latency
-report_stage 3_cts
-save_stage 3_cts
+report_stage 3_cts_func
+save_stage 3_cts_func

@@ -47,9 +47,15 @@ proc save_stage {stage} {
     write_verilog [stage_path $stage v]
 }
 
-proc read_mode_constraints {} {
-    read_sdc $::env(SDC_FUNC)
+proc read_mode_constraints {{sdc_file ""}} {
+    if {$sdc_file eq ""} {
+        set sdc_file $::env(SDC_FUNC)
+    }
+    read_sdc $sdc_file
     source $::env(RC_SCRIPT)
+    # The kit's clock wire estimate is the resistance of a thin layer, and
+    # clock nets here run on M5 and M6
+    set_wire_rc -clock -layer M5
 }
 
 # ======================================================================

@@ -11,8 +11,7 @@ load_stage $stage
 if {$stage ni {1_floorplan 2_place}} {
     set ::clock_tree_built 1
 }
-read_sdc [dict get [dict create func $env(SDC_FUNC) shift $env(SDC_SHIFT)] $mode]
-source $env(RC_SCRIPT)
+read_mode_constraints [dict get [dict create func $env(SDC_FUNC) shift $env(SDC_SHIFT)] $mode]
 if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
