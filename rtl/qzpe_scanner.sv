@@ -163,7 +163,7 @@ module qzpe_scanner #(
   logic [4:0]  read_count_1_q;
   logic [4:0]  read_count_2_q;
 
-  logic [127:0] queue_q [GRAINS];
+  logic [127:0] queue_data [GRAINS];
 
   // Restart after a jump from the block buffer word holding skip_pos. The
   // decision is registered, and the margin keeps it valid one cycle later.
@@ -279,10 +279,11 @@ module qzpe_scanner #(
 
   // One clock gate a grain, open while the grain is written
   for (genvar grain = 0; grain < GRAINS; grain++) begin : g_grain
-    logic take_read;
-    logic take_low;
-    logic take_high;
-    logic clk_grain;
+    logic         take_read;
+    logic         take_low;
+    logic         take_high;
+    logic         clk_grain;
+    logic [127:0] grain_q;
 
     assign take_read = read_live_2_q & (fill_grain == 3'(grain));
     assign take_low  = ld_take & (fill_grain == 3'(grain));
@@ -295,8 +296,6 @@ module qzpe_scanner #(
       .gclk    (clk_grain)
     );
 
-    logic [127:0] grain_q;
-
     always_ff @(posedge clk_grain) begin
       if (take_read) begin
         grain_q <= scan_rdata;
@@ -307,7 +306,7 @@ module qzpe_scanner #(
       end
     end
 
-    assign queue_q[grain] = grain_q;
+    assign queue_data[grain] = grain_q;
   end
 
   // ----------------------------------------------------------------------
@@ -436,7 +435,7 @@ module qzpe_scanner #(
   always_comb begin
     for (int grain = 0; grain < GRAINS; grain++) begin
       for (int index = 0; index < 16; index++) begin
-        queue_bytes[16*grain+index] = queue_q[grain][8*index +: 8];
+        queue_bytes[16*grain+index] = queue_data[grain][8*index +: 8];
       end
     end
   end
