@@ -52,10 +52,15 @@ module qzpe_extend (
   output logic         rd_ready
 );
 
-  // Four beats of reference are held. A request never asks for more than
-  // the free space, so the shared read data never waits for this engine.
-  localparam int BEATS  = 4;
-  localparam int BEAT_W = $clog2(BEATS);
+  // Four beats of reference are held here. The forward compare asks for
+  // eight more, which wait in the read data FIFO: it takes them only for
+  // file words already written, so it always drains them in bounded time
+  // and the shared read data never waits on the file.
+  localparam int BEATS   = 4;
+  localparam int AHEAD   = 8;
+  localparam int SPACE   = BEATS + AHEAD;
+  localparam int BEAT_W  = $clog2(BEATS);
+  localparam int SPACE_W = $clog2(SPACE + 1);
 
   // steps and words of one backward chunk, at most 2 * BEATS + 1
   localparam int COUNT_W = BEAT_W + 3;
@@ -151,15 +156,17 @@ module qzpe_extend (
   logic [BEAT_W-1:0]       beat_wr;
   logic [BEAT_W:0]         beat_rd;
   logic [BEAT_W:0]         beat_count;
-  logic [BEAT_W:0]         beat_reserved;
+  logic [SPACE_W-1:0]      beat_reserved;
+  logic                    beat_take;
   logic                    beat_push;
   logic                    beat_pop;
   logic                    buffer_clear;
   logic [17:0]             half_limit;
 
-  // read data is always taken: requests are sized to the free space
-  assign rd_ready  = 1'b1;
-  assign beat_push = rd_valid && (state != DRAIN) && (state != IDLE);
+  // read data after a stop or a cancel is taken and dropped
+  assign rd_ready  = !running || (beat_count < (BEAT_W+1)'(BEATS));
+  assign beat_take = rd_valid && rd_ready;
+  assign beat_push = beat_take && running;
 
   for (genvar b = 0; b < BEATS; b++) begin : g_beat
     logic         beat_clk;
@@ -193,15 +200,32 @@ module qzpe_extend (
   logic [17:0] req_left;
   logic [4:0]  req_size;
   logic        req_load;
+  logic        req_load_q;
+  logic        req_window_ok;
 
-  assign req_space = 5'(BEATS) - 5'(beat_count) - 5'(beat_reserved);
+  assign req_space = ((state == FWD_RUN) ? 5'(SPACE) : 5'(BEATS)) - 5'(beat_count) - 5'(beat_reserved);
   assign req_left  = {1'b0, req_last} - {1'b0, req_next} + 18'd1;
   assign req_size  = (req_left < 18'(req_space)) ? req_left[4:0] : req_space;
 
   // Bursts of at least two beats, or the rest of the range
+  // A forward request waits until every word of the largest burst from
+  // here is written. The test is registered, so requests alternate with it.
   assign req_load = req_open && running && (!rq_valid || rq_ready) &&
                     (req_space != 5'd0) &&
-                    ((req_space >= 5'd2) || (req_left <= 18'(req_space)));
+                    ((req_space >= 5'd2) || (req_left <= 18'(req_space))) &&
+                    ((state == BACK_RUN) || (req_window_ok && !req_load_q));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_load_q    <= 1'b0;
+      req_window_ok <= 1'b0;
+    end else begin
+      req_load_q    <= req_load;
+      req_window_ok <= avail_end ||
+                       ($signed({6'b0, req_next, 1'b0}) + $signed(24'(2 * SPACE)) + delta_words <
+                        $signed({1'b0, avail_word}));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -713,7 +737,7 @@ module qzpe_extend (
       half_limit    <= '0;
       prev_valid    <= 1'b0;
     end else begin
-      beat_reserved <= beat_reserved + (req_load ? (BEAT_W+1)'(req_size) : '0) - (BEAT_W+1)'(rd_valid && (state != IDLE));
+      beat_reserved <= beat_reserved + (req_load ? SPACE_W'(req_size) : '0) - SPACE_W'(beat_take);
       if (buffer_clear) begin
         beat_wr    <= '0;
         beat_count <= '0;
