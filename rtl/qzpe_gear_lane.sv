@@ -88,7 +88,6 @@ module qzpe_gear_lane
   // come up to this lane, so the partial sum is exact modulo 2^64.
   logic [63:0] partial [LEVELS+1][SLOTS];
   logic [63:0] partial_sum;
-  logic [63:0] partial_carry;
   logic [63:0] sum_q;
   logic [63:0] carry_q;
 
@@ -115,13 +114,20 @@ module qzpe_gear_lane
       end
     end
 
-    partial_sum   = partial[LEVELS][0];
-    partial_carry = partial[LEVELS][1];
+    partial_sum = partial[LEVELS][0];
   end
 
   always_ff @(posedge clk_sums) begin
-    sum_q   <= partial_sum;
-    carry_q <= partial_carry;
+    sum_q <= partial_sum;
+  end
+
+  // Lane 0 has a single term and no carry vector
+  if (TERMS > 1) begin : g_carry
+    always_ff @(posedge clk_sums) begin
+      carry_q <= partial[LEVELS][1];
+    end
+  end else begin : g_no_carry
+    assign carry_q = '0;
   end
 
   // ----------------------------------------------------------------------

@@ -101,7 +101,7 @@ module qzpe_scanner #(
   logic        ld_last_q;
   logic [26:4] skip_pos_q;
   logic        jump_armed_q;
-  logic [26:0] jump_target_q;
+  logic [26:4] jump_word_q;
   logic [26:0] jump_target;
   logic        jump;
   logic        load_finish;
@@ -149,11 +149,13 @@ module qzpe_scanner #(
   // Byte queue positions
   // ----------------------------------------------------------------------
 
-  logic [26:0] fetch_pos_q;
+  logic [26:4] fetch_word_q;
+  logic [26:0] fetch_pos;
   logic [26:0] fill_pos_q;
   logic [26:0] enter_pos_q;
   logic [26:0] enter_next_q;
-  logic [26:0] warm_pos_q;
+  logic [26:4] warm_word_q;
+  logic [26:0] warm_pos;
   logic        restart_pending_q;
   logic [7:0]  queue_used_q;
   logic        stream_end_q;
@@ -176,11 +178,11 @@ module qzpe_scanner #(
   end
 
   always_ff @(posedge clk) begin
-    jump_target_q <= {skip_pos_q, 4'h0};
+    jump_word_q <= skip_pos_q;
   end
 
   assign jump        = jump_armed_q;
-  assign jump_target = jump_target_q;
+  assign jump_target = {jump_word_q, 4'h0};
 
   // ----------------------------------------------------------------------
   // Block buffer reads
@@ -199,11 +201,11 @@ module qzpe_scanner #(
       readable_full_q <= 1'b0;
       readable_tail_q <= 1'b0;
     end else if (read_issue) begin
-      readable_full_q <= (fetch_pos_q + 27'd32 <= wr_pos);
-      readable_tail_q <= file_end_q & (fetch_pos_q + 27'd16 < wr_pos);
+      readable_full_q <= (fetch_pos + 27'd32 <= wr_pos);
+      readable_tail_q <= file_end_q & (fetch_pos + 27'd16 < wr_pos);
     end else begin
-      readable_full_q <= (fetch_pos_q + 27'd16 <= wr_pos);
-      readable_tail_q <= file_end_q & (fetch_pos_q < wr_pos);
+      readable_full_q <= (fetch_pos + 27'd16 <= wr_pos);
+      readable_tail_q <= file_end_q & (fetch_pos < wr_pos);
     end
   end
 
@@ -212,7 +214,7 @@ module qzpe_scanner #(
   assign fetch_space = (queue_used_q <= 8'(QUEUE_BYTES - 16));
 
   assign scan_req   = encoding & (readable_full_q | readable_tail_q) & fetch_space;
-  assign scan_addr  = fetch_pos_q[14:4];
+  assign scan_addr  = fetch_word_q[14:4];
   assign read_issue = scan_req & scan_gnt;
 
   always_ff @(posedge clk) begin
@@ -230,15 +232,18 @@ module qzpe_scanner #(
     read_count_2_q <= read_count_1_q;
   end
 
+  // Reads are whole block buffer words, so the position is kept in words
   always_ff @(posedge clk) begin
     if (rst | start) begin
-      fetch_pos_q <= '0;
+      fetch_word_q <= '0;
     end else if (jump) begin
-      fetch_pos_q <= jump_target;
+      fetch_word_q <= jump_word_q;
     end else if (read_issue) begin
-      fetch_pos_q <= fetch_pos_q + 27'd16;
+      fetch_word_q <= fetch_word_q + 23'd1;
     end
   end
+
+  assign fetch_pos = {fetch_word_q, 4'h0};
 
   // ----------------------------------------------------------------------
   // Reference stream
@@ -417,7 +422,7 @@ module qzpe_scanner #(
     end else if (loading) begin
       stream_end_q <= ld_last_q;
     end else begin
-      stream_end_q <= file_end_q & (fetch_pos_q >= wr_pos) & ~read_live_1_q & ~read_live_2_q & ~read_issue;
+      stream_end_q <= file_end_q & (fetch_pos >= wr_pos) & ~read_live_1_q & ~read_live_2_q & ~read_issue;
     end
   end
 
@@ -497,13 +502,17 @@ module qzpe_scanner #(
     end
   end
 
+  // The first eligible position is a restart position plus 63, so it
+  // always ends in 15 and is kept in block buffer words
   always_ff @(posedge clk) begin
     if (rst | start) begin
-      warm_pos_q <= 27'(WARM_BYTES);
+      warm_word_q <= 23'(WARM_BYTES / 16);
     end else if (jump) begin
-      warm_pos_q <= jump_target + 27'(WARM_BYTES);
+      warm_word_q <= jump_word_q + 23'(WARM_BYTES / 16);
     end
   end
+
+  assign warm_pos = {warm_word_q, 4'(WARM_BYTES % 16)};
 
   // ----------------------------------------------------------------------
   // Stage 2: lane eligibility
@@ -513,8 +522,8 @@ module qzpe_scanner #(
   logic [26:0]      warm_lead;
   logic [LANES-1:0] lane_mask;
 
-  assign warm_all  = (base_1_q >= warm_pos_q);
-  assign warm_lead = warm_pos_q - base_1_q;
+  assign warm_all  = (base_1_q >= warm_pos);
+  assign warm_lead = warm_pos - base_1_q;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
