@@ -99,7 +99,11 @@ module qzpe_match_select #(
   logic [21:0] ref_len;
 
   always_ff @(posedge clk) begin
-    ref_len <= loaded_len;
+    if (rst) begin
+      ref_len <= '0;
+    end else begin
+      ref_len <= loaded_len;
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -160,43 +164,43 @@ module qzpe_match_select #(
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_engine
     qzpe_extend u_extend (
-      .clk           (clk),
-      .rst           (rst),
-      .scan_en       (scan_en),
-      .start         (eng_start[k]),
-      .start_pos     (dispatch_pos),
-      .start_ref     (dispatch_ref),
-      .start_limit   (dispatch_limit),
-      .cancel        (eng_cancel[k]),
-      .busy          (eng_busy[k]),
+      .clk            (clk),
+      .rst            (rst),
+      .scan_en        (scan_en),
+      .start          (eng_start[k]),
+      .start_pos      (dispatch_pos),
+      .start_ref      (dispatch_ref),
+      .start_limit    (dispatch_limit),
+      .cancel         (eng_cancel[k]),
+      .busy           (eng_busy[k]),
       .geometry_valid (eng_known[k]),
-      .geometry_pos  (eng_pos[k]),
+      .geometry_pos   (eng_pos[k]),
       .geometry_delta (eng_delta[k]),
-      .back_done     (eng_back_raw[k]),
-      .match_start   (eng_start_pos[k]),
-      .back_error    (eng_back_error[k]),
-      .front         (eng_front[k]),
-      .done          (eng_done_raw[k]),
-      .match_end     (eng_end[k]),
-      .forward_error (eng_fwd_error[k]),
-      .ref_len       (ref_len),
-      .file_pos      (file_pos),
-      .file_end      (file_end),
-      .avail_word    (avail_word),
-      .avail_end     (avail_end),
-      .ext_req       (ext_req[k]),
-      .ext_addr      (ext_addr[k]),
-      .ext_gnt       (ext_gnt[k]),
-      .ext_rdata     (ext_rdata[k]),
-      .ext_rvalid    (ext_rvalid[k]),
-      .rq_valid      (rq_valid[k]),
-      .rq_off        (rq_off[k]),
-      .rq_beats      (rq_beats[k]),
-      .rq_ready      (rq_ready[k]),
-      .rd_valid      (rd_valid[k]),
-      .rd_data       (rd_data),
-      .rd_err        (rd_err),
-      .rd_ready      (rd_ready[k])
+      .back_done      (eng_back_raw[k]),
+      .match_start    (eng_start_pos[k]),
+      .back_error     (eng_back_error[k]),
+      .front          (eng_front[k]),
+      .done           (eng_done_raw[k]),
+      .match_end      (eng_end[k]),
+      .forward_error  (eng_fwd_error[k]),
+      .ref_len        (ref_len),
+      .file_pos       (file_pos),
+      .file_end       (file_end),
+      .avail_word     (avail_word),
+      .avail_end      (avail_end),
+      .ext_req        (ext_req[k]),
+      .ext_addr       (ext_addr[k]),
+      .ext_gnt        (ext_gnt[k]),
+      .ext_rdata      (ext_rdata[k]),
+      .ext_rvalid     (ext_rvalid[k]),
+      .rq_valid       (rq_valid[k]),
+      .rq_off         (rq_off[k]),
+      .rq_beats       (rq_beats[k]),
+      .rq_ready       (rq_ready[k]),
+      .rd_valid       (rd_valid[k]),
+      .rd_data        (rd_data),
+      .rd_err         (rd_err),
+      .rd_ready       (rd_ready[k])
     );
   end
 
@@ -253,7 +257,10 @@ module qzpe_match_select #(
   logic [ENGINE_W-1:0] in_engine;
 
   // room for the candidates already in the arrival registers
-  assign cand_ready = ((queue_count + (QUEUE_W+1)'(take_valid) + (QUEUE_W+1)'(in_valid)) < (QUEUE_W+1)'(QUEUE));
+  logic [QUEUE_W:0] queue_claimed;
+
+  assign queue_claimed = queue_count + (QUEUE_W+1)'(take_valid) + (QUEUE_W+1)'(in_valid);
+  assign cand_ready    = (queue_claimed < (QUEUE_W+1)'(QUEUE));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -403,8 +410,8 @@ module qzpe_match_select #(
 
   // The engine takes its candidate in the cycle after the dispatch, while
   // the choice still names the entry. An entry replaced in that cycle only
-  // starts an engine that is cancelled at once.
-  // reference position from the offset, modulo its width
+  // starts an engine that is cancelled at once. The reference position is
+  // the position less the offset, taken modulo its width.
   assign dispatch_pos   = queue_pos[pick_index];
   assign dispatch_ref   = queue_pos[pick_index][20:0] - queue_delta[pick_index][20:0];
   assign dispatch_limit = pending_start;
@@ -698,16 +705,15 @@ module qzpe_match_select #(
           end
         end
 
-        // front and lengths, one register stage each
-        // start clipped to the pending literals
+        // start clipped to the pending literals, then the front
         SEL_LENGTH : begin
           cand_a          <= (start_raw > pending_start) ? start_raw : pending_start;
           cand_back_error <= start_error && (start_raw > pending_start);
-          cand_front     <= head_done ? head_end : head_front;
-          cand_done      <= head_done;
-          cand_fwd_error <= head_fwd_error;
-          cand_known     <= head_known;
-          length_valid   <= 1'b0;
+          cand_front      <= head_done ? head_end : head_front;
+          cand_done       <= head_done;
+          cand_fwd_error  <= head_fwd_error;
+          cand_known      <= head_known;
+          length_valid    <= 1'b0;
           if (head_lost) begin
             sel_state <= SEL_SCAN;
           end else begin
@@ -807,7 +813,8 @@ module qzpe_match_select #(
             blk_nseq       <= block_count;
             blk_size       <= (file_len == 27'd0) ? 16'd0 : 16'(block_end - block_start);
             blk_last       <= (file_len == 27'd0) || block_last;
-            slot_scan_done[block_start[14]] <= 1'b1;
+            // an empty file wrote no slot, so none is handed back
+            slot_scan_done[block_start[14]] <= (file_len != 27'd0);
             block_start    <= block_end;
             block_count    <= '0;
             if ((file_len == 27'd0) || block_last) begin
