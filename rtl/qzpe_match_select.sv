@@ -555,7 +555,21 @@ module qzpe_match_select #(
     end
   end
 
-  assign block_ready = block_ready_q && scan_settled && (sel_state == SEL_SCAN);
+  // The writer clears its progress in the cycle of the encode start, so
+  // the first block end is only taken once the registered copies are new
+  logic [1:0] start_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_wait <= '0;
+    end else if (cmd_encode_start) begin
+      start_wait <= 2'd3;
+    end else if (start_wait != 2'd0) begin
+      start_wait <= start_wait - 2'd1;
+    end
+  end
+
+  assign block_ready = block_ready_q && scan_settled && (sel_state == SEL_SCAN) && (start_wait == 2'd0);
 
   // ----------------------------------------------------------------------
   // Decision registers
