@@ -814,7 +814,7 @@ module qzpe_scanner #(
 
   assign probe_latency = cycle_count_q - stamp_6_q;
 
-  assert property (@(posedge clk) disable iff (rst) !(valid_6_q & |accept_6_q) || (probe_latency < 4'd8));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(valid_6_q & |accept_6_q) || (probe_latency < 4'd8));
 
   // ----------------------------------------------------------------------
   // Candidate FIFO, one entry a pass with hits
@@ -972,6 +972,6 @@ module qzpe_scanner #(
   end
 
   // Block buffer data arrives a fixed two cycles after the grant
-  assert property (@(posedge clk) disable iff (rst) !read_live_2_q || scan_rvalid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !read_live_2_q || scan_rvalid);
 
 endmodule
