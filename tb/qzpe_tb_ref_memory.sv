@@ -50,9 +50,9 @@ module qzpe_tb_ref_memory (
   // Image and queue sizes
   // ======================================================================
 
-  localparam int IMAGE_WORDS = 65536;
-  localparam int QUEUE_DEPTH = 16;
-  localparam int GRACE_CYCLES = 8;
+  localparam int IMAGE_WORDS  = 65536;
+  localparam int QUEUE_DEPTH  = 16;
+  localparam int GRACE_CYCLES = 10;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -151,38 +151,38 @@ module qzpe_tb_ref_memory (
     int seed;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    random_state     = 32'h9E37_79B9 ^ 32'(seed * 7919 + 13);
-    verbose          = $test$plusargs("verbose");
-    fab_cycle        = 0;
+    random_state      = 32'h9E37_79B9 ^ 32'(seed * 7919 + 13);
+    verbose           = $test$plusargs("verbose");
+    fab_cycle         = 0;
     address_was_grace = 1'b0;
-    core_reset_noted = 1'b0;
-    old_open         = 0;
-    load_serial_seen = 0;
-    load_next        = '0;
-    queue_head       = 0;
-    queue_tail       = 0;
-    queue_count      = 0;
-    present_burst    = 0;
-    present_beat     = 0;
-    present_count    = 0;
-    bursts_accepted  = 0;
-    bursts_open      = 0;
-    beats_returned   = 0;
-    reset_seen       = 1'b0;
-    first_reset_done = 1'b0;
-    fab_reset_edges  = 0;
-    grace_timer      = 0;
-    grace_address    = 1'b0;
-    pending_previous = 1'b0;
-    pending_address  = '0;
-    pending_length   = '0;
-    pending_size     = '0;
-    pending_burst    = '0;
-    m_axi_arready    = 1'b0;
-    m_axi_rvalid     = 1'b0;
-    m_axi_rdata      = '0;
-    m_axi_rresp      = RESP_OKAY;
-    m_axi_rlast      = 1'b0;
+    core_reset_noted  = 1'b0;
+    old_open          = 0;
+    load_serial_seen  = 0;
+    load_next         = '0;
+    queue_head        = 0;
+    queue_tail        = 0;
+    queue_count       = 0;
+    present_burst     = 0;
+    present_beat      = 0;
+    present_count     = 0;
+    bursts_accepted   = 0;
+    bursts_open       = 0;
+    beats_returned    = 0;
+    reset_seen        = 1'b0;
+    first_reset_done  = 1'b0;
+    fab_reset_edges   = 0;
+    grace_timer       = 0;
+    grace_address     = 1'b0;
+    pending_previous  = 1'b0;
+    pending_address   = '0;
+    pending_length    = '0;
+    pending_size      = '0;
+    pending_burst     = '0;
+    m_axi_arready     = 1'b0;
+    m_axi_rvalid      = 1'b0;
+    m_axi_rdata       = '0;
+    m_axi_rresp       = RESP_OKAY;
+    m_axi_rlast       = 1'b0;
   end
 
   assign address_waiting = m_axi_arvalid && !m_axi_arready;
