@@ -837,13 +837,17 @@ module qzpe_tb;
   // plus 4 KiB for each block.
   task automatic measure_segment();
     parse_frames();
-    for (int unsigned b = 1; b < block_count; b++) begin
+    for (int unsigned b = 0; b < block_count; b++) begin
       longint interval;
-      if (block_frame[b] != block_frame[b-1])
+      if (b == 0 || block_frame[b] != block_frame[b-1]) begin
+        $display("frame %0d block %0d %s of %0d literals: ends at cycle %0d", block_frame[b], block_number[b],
+                 type_text(block_type[b]), block_literals[b], out_time[block_end_beat[b]]);
         continue;
+      end
       interval = out_time[block_end_beat[b]] - out_time[block_end_beat[b-1]];
-      $display("frame %0d block %0d %s of %0d literals: %0d cycles after the previous block", block_frame[b],
-               block_number[b], type_text(block_type[b]), block_literals[b], interval);
+      $display("frame %0d block %0d %s of %0d literals: ends at cycle %0d, %0d cycles after the previous block",
+               block_frame[b], block_number[b], type_text(block_type[b]), block_literals[b],
+               out_time[block_end_beat[b]], interval);
       if (block_type[b] == 2'd0 && block_type[b-1] == 2'd0 && block_size[b] == BLOCK_BYTES &&
           block_size[b-1] == BLOCK_BYTES) begin
         unmatched_samples++;
