@@ -94,7 +94,7 @@ module qzpe_tb_ref_memory (
   logic [1:0]   pending_burst;
 
   // ======================================================================
-  // Loading and helpers
+  // Image loading and random draws
   // ======================================================================
 
   // Called by the sequencer at time 0, perhaps before this module's own
