@@ -65,20 +65,13 @@ module qzpe_gear_lane
   // Cycle 1: table value
   // ----------------------------------------------------------------------
 
-  // The lookup is split on the top bit of the byte and the halves are
-  // joined in the next cycle, because the full 8-input table does not fit
-  // one cycle with its input fanout.
-  logic [63:0] gear_low_q;
-  logic [63:0] gear_high_q;
-  logic        gear_select_q;
+  logic [63:0] gear_q;
 
   always_ff @(posedge clk_values) begin
-    gear_low_q    <= gear_value({1'b0, symbol[6:0]});
-    gear_high_q   <= gear_value({1'b1, symbol[6:0]});
-    gear_select_q <= symbol[7];
+    gear_q <= gear_value(symbol);
   end
 
-  assign gear = gear_select_q ? gear_high_q : gear_low_q;
+  assign gear = gear_q;
 
   // ----------------------------------------------------------------------
   // Cycle 2: partial sum of this lane and the lanes below, carry-save
