@@ -249,10 +249,34 @@ module qzpe_scanner #(
   // Reference stream
   // ----------------------------------------------------------------------
 
-  logic ld_take;
+  // A beat is written into the queue as two halves in two cycles and is
+  // taken with the high half, so every queue write is 16 bytes wide.
+  logic       ld_half_q;
+  logic       ld_room;
+  logic       ld_write;
+  logic       ld_take;
+  logic [4:0] ld_write_count;
 
-  assign ld_ready = loading & ~table_clear_busy & ~ld_last_q & (queue_used_q <= 8'(QUEUE_BYTES - 32));
-  assign ld_take  = ld_valid & ld_ready;
+  assign ld_room  = loading & ~table_clear_busy & ~ld_last_q & (queue_used_q <= 8'(QUEUE_BYTES - 16));
+  assign ld_ready = ld_room & ld_half_q;
+  assign ld_write = ld_room & ld_valid;
+  assign ld_take  = ld_write & ld_half_q;
+
+  always_comb begin
+    if (ld_half_q) begin
+      ld_write_count = (ld_count > 6'd16) ? 5'(ld_count - 6'd16) : 5'd0;
+    end else begin
+      ld_write_count = (ld_count > 6'd16) ? 5'd16 : 5'(ld_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      ld_half_q <= 1'b0;
+    end else if (ld_write) begin
+      ld_half_q <= ~ld_half_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
@@ -266,9 +290,14 @@ module qzpe_scanner #(
   // Queue fill
   // ----------------------------------------------------------------------
 
-  logic [2:0] fill_grain;
+  logic [2:0]   fill_grain;
+  logic         fill_write;
+  logic [127:0] fill_data;
 
   assign fill_grain = fill_pos_q[6:4];
+  // An empty high half of a short last beat must not overwrite the low one
+  assign fill_write = read_live_2_q | (ld_write & (ld_write_count != 5'd0));
+  assign fill_data  = loading ? (ld_half_q ? ld_data[255:128] : ld_data[127:0]) : scan_rdata;
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
@@ -277,38 +306,28 @@ module qzpe_scanner #(
       fill_pos_q <= jump_target;
     end else if (read_live_2_q) begin
       fill_pos_q <= fill_pos_q + 27'(read_count_2_q);
-    end else if (ld_take) begin
-      fill_pos_q <= fill_pos_q + 27'(ld_count);
+    end else if (ld_write) begin
+      fill_pos_q <= fill_pos_q + 27'(ld_write_count);
     end
   end
 
   // One clock gate a grain, open while the grain is written
   for (genvar grain = 0; grain < GRAINS; grain++) begin : g_grain
-    logic         take_read;
-    logic         take_low;
-    logic         take_high;
+    logic         take;
     logic         clk_grain;
     logic [127:0] grain_q;
 
-    assign take_read = read_live_2_q & (fill_grain == 3'(grain));
-    assign take_low  = ld_take & (fill_grain == 3'(grain));
-    assign take_high = ld_take & (fill_grain + 3'd1 == 3'(grain));
+    assign take = fill_write & (fill_grain == 3'(grain));
 
     qzpe_clock_gate u_gate (
       .clk     (clk),
-      .en      (take_read | take_low | take_high | rst),
+      .en      (take | rst),
       .test_en (scan_en),
       .gclk    (clk_grain)
     );
 
     always_ff @(posedge clk_grain) begin
-      if (take_read) begin
-        grain_q <= scan_rdata;
-      end else if (take_low) begin
-        grain_q <= ld_data[127:0];
-      end else begin
-        grain_q <= ld_data[255:128];
-      end
+      grain_q <= fill_data;
     end
 
     assign queue_data[grain] = grain_q;
@@ -398,7 +417,7 @@ module qzpe_scanner #(
     if (rst | start | jump) begin
       queue_used_q <= '0;
     end else begin
-      queue_used_q <= queue_used_q + (read_issue ? 8'd16 : 8'd0) + (ld_take ? 8'(ld_count) : 8'd0) - commit_bytes;
+      queue_used_q <= queue_used_q + (read_issue ? 8'd16 : 8'd0) + (ld_write ? 8'(ld_write_count) : 8'd0) - commit_bytes;
     end
   end
 
