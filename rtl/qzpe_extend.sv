@@ -29,6 +29,7 @@ module qzpe_extend (
 
   // stream limits, file progress registered once for all engines
   input  logic [21:0]  ref_len,
+  input  logic [16:0]  ref_last_beat,
   input  logic [26:0]  file_pos,
   input  logic         file_end,
   input  logic [22:0]  avail_word,
@@ -194,8 +195,6 @@ module qzpe_extend (
   // ----------------------------------------------------------------------
 
   logic [16:0] req_next;
-  logic [16:0] req_last;
-  logic        req_open;
   logic [4:0]  req_space;
   logic [17:0] req_left;
   logic [4:0]  req_size;
@@ -204,13 +203,12 @@ module qzpe_extend (
   logic        req_window_ok;
 
   assign req_space = ((state == FWD_RUN) ? 5'(SPACE) : 5'(BEATS)) - 5'(beat_count) - 5'(beat_reserved);
-  assign req_left  = {1'b0, req_last} - {1'b0, req_next} + 18'd1;
   assign req_size  = (req_left < 18'(req_space)) ? req_left[4:0] : req_space;
 
   // Bursts of at least two beats, or the rest of the range
   // A forward request waits until every word of the largest burst from
   // here is written. The test is registered, so requests alternate with it.
-  assign req_load = req_open && running && (!rq_valid || rq_ready) &&
+  assign req_load = (req_left != '0) && running && (!rq_valid || rq_ready) &&
                     (req_space != 5'd0) &&
                     ((req_space >= 5'd2) || (req_left <= 18'(req_space))) &&
                     ((state == BACK_RUN) || (req_window_ok && !req_load_q));
@@ -540,7 +538,7 @@ module qzpe_extend (
       done          <= 1'b0;
       back_error    <= 1'b0;
       forward_error <= 1'b0;
-      req_open      <= 1'b0;
+      req_left      <= '0;
       word_bounded  <= 1'b0;
     end else begin
       case (state)
@@ -588,8 +586,7 @@ module qzpe_extend (
           end else begin
             req_next <= beat_lo;
           end
-          req_last     <= beat_hi;
-          req_open     <= 1'b1;
+          req_left     <= chunk_full ? 18'(BEATS) : 18'(beat_hi - beat_lo) + 18'd1;
           word_bounded <= 1'b1;
           state        <= BACK_RUN;
         end
@@ -619,8 +616,7 @@ module qzpe_extend (
         FWD_PLAN : begin
           back_done    <= 1'b1;
           req_next     <= 17'(cand_ref >> 5);
-          req_last     <= 17'((ref_len - 22'd1) >> 5);
-          req_open     <= 1'b1;
+          req_left     <= {1'b0, ref_last_beat} - 18'(cand_ref >> 5) + 18'd1;
           word_bounded <= 1'b0;
           state        <= FWD_RUN;
         end
@@ -643,7 +639,7 @@ module qzpe_extend (
         end
 
         DRAIN : begin
-          req_open <= 1'b0;
+          req_left <= '0;
           if ((beat_reserved == '0) && !rq_valid && (word_inflight == 2'd0)) begin
             state <= IDLE;
           end
@@ -657,14 +653,12 @@ module qzpe_extend (
       // request range consumed
       if (req_load) begin
         req_next <= req_next + 17'(req_size);
-      end
-      if (req_load && (req_left <= 18'(req_space))) begin
-        req_open <= 1'b0;
+        req_left <= req_left - 18'(req_size);
       end
 
       if (cancel && (state != IDLE) && (state != DRAIN)) begin
         state    <= DRAIN;
-        req_open <= 1'b0;
+        req_left <= '0;
       end
     end
   end

@@ -97,12 +97,15 @@ module qzpe_match_select #(
 
   // The loaded length changes only between commands
   logic [21:0] ref_len;
+  logic [16:0] ref_last_beat;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ref_len <= '0;
+      ref_len       <= '0;
+      ref_last_beat <= '0;
     end else begin
-      ref_len <= loaded_len;
+      ref_len       <= loaded_len;
+      ref_last_beat <= 17'((ref_len - 22'd1) >> 5);
     end
   end
 
@@ -184,6 +187,7 @@ module qzpe_match_select #(
       .match_end      (eng_end[k]),
       .forward_error  (eng_fwd_error[k]),
       .ref_len        (ref_len),
+      .ref_last_beat  (ref_last_beat),
       .file_pos       (file_pos),
       .file_end       (file_end),
       .avail_word     (avail_word),
