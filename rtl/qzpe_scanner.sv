@@ -77,7 +77,7 @@ module qzpe_scanner #(
   localparam int UNITS        = QUEUE_BYTES / ALIGN;
   localparam int UNIT_BITS    = $clog2(UNITS);
   localparam int COUNT_BITS   = $clog2(LANES + 1);
-  localparam int CAND_DEPTH   = 4;
+  localparam int CAND_DEPTH   = 2;
   localparam int CAND_BITS    = $clog2(CAND_DEPTH);
   localparam int JUMP_MARGIN  = 128;
   localparam int WARM_BYTES   = 63;
