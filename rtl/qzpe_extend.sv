@@ -282,20 +282,18 @@ module qzpe_extend (
   end
 
   // A word may also be asked for in the cycle its beat is written, since it
-  // returns three cycles later. The bound is held at its lowest while a
+  // returns three cycles later. The bounds lag the beat count by a cycle,
+  // which only delays a request, and are held at their lowest while a
   // chunk is set up, since the count restarts.
   logic signed [23:0] word_bound_ahead;
-  logic [17:0]        half_limit_next;
-
-  assign half_limit_next = half_limit + (beat_push ? 18'd2 : 18'd0);
 
   always_ff @(posedge clk) begin
     if (buffer_clear) begin
       word_bound       <= 24'sh800000;
       word_bound_ahead <= 24'sh800000;
     end else begin
-      word_bound       <= $signed({6'b0, half_limit_next}) + delta_words + 24'sd1;
-      word_bound_ahead <= $signed({6'b0, half_limit_next}) + delta_words + 24'sd3;
+      word_bound       <= $signed({6'b0, half_limit}) + delta_words + 24'sd1;
+      word_bound_ahead <= $signed({6'b0, half_limit}) + delta_words + 24'sd3;
     end
   end
 
