@@ -309,6 +309,7 @@ def check_macros(report, layout, masters, settings):
     names = macro_names(layout, masters)
     boxes = {name: placed_box(layout, masters, name) for name in names}
     channel = round(float(settings["MACRO_CHANNEL"]) * layout.units * 0.6)
+    tier_gap = round(float(settings["MACRO_TIER_GAP"]) * layout.units)
     problems = []
     for name in names:
         master_name, x, y, orient = layout.components[name]
@@ -316,7 +317,7 @@ def check_macros(report, layout, masters, settings):
         box = boxes[name]
         if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
             problems.append(f"{name} outside the core")
-        if box[1] != core[1] and not any(other[3] == box[1] and other[0] == box[0]
+        if box[1] != core[1] and not any(other[3] <= box[1] <= other[3] + tier_gap and other[0] == box[0]
                                          for other in boxes.values()):
             problems.append(f"{name} neither on the south edge nor on another macro")
         flipped = orient in ("FN", "S")

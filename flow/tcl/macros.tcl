@@ -30,6 +30,7 @@ set bank_width   [microns [$table_master getWidth]]
 set bank_height  [microns [$table_master getHeight]]
 set seq_height   [microns [$seq_master getHeight]]
 set channel      $env(MACRO_CHANNEL)
+set tier_gap     $env(MACRO_TIER_GAP)
 
 # ======================================================================
 # Strip widths
@@ -41,7 +42,7 @@ set group_width [expr {4 * $bank_width + $channel}]
 set logic_width [expr {$core_x1 - $core_x0 - 2 * $group_width - $bank_width}]
 array set share $env(STRIP_SHARES)
 
-if {$logic_width < 3 * $channel || $core_y1 - $core_y0 < 2 * $bank_height + $channel} {
+if {$logic_width < 3 * $channel || $core_y1 - $core_y0 < 2 * $bank_height + $tier_gap + $channel} {
     error "macros: the core of [expr {$core_x1 - $core_x0}] x [expr {$core_y1 - $core_y0}] um cannot hold the bank columns"
 }
 
@@ -78,13 +79,19 @@ proc column_x {group_x column} {
 
 set column_orient {R0 MY R0 MY}
 
+# The north tier stands a little above the south one, since the corners
+# of diagonal neighbours' M4 obstructions may not touch
+proc tier_y {tier} {
+    return [expr {$::core_y0 + $tier * ($::bank_height + $::tier_gap)}]
+}
+
 # Block buffer: block 0 in the south tier, block 1 in the north tier
 for {set bank 0} {$bank < 8} {incr bank} {
     set column [expr {$bank % 4}]
     set tier   [expr {$bank / 4}]
     set inst   [find_bank fakeram_256x128 u_block_buf.g_bank $bank]
     place_macro -macro_name [$inst getName] \
-        -location [list [column_x $block_group_x $column] [expr {$core_y0 + $tier * $bank_height}]] \
+        -location [list [column_x $block_group_x $column] [tier_y $tier]] \
         -orientation [lindex $column_orient $column] -exact
 }
 
@@ -94,7 +101,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
     set tier   [expr {$bank / 4}]
     set inst   [find_bank fakeram_256x128 u_match_table.g_bank $bank]
     place_macro -macro_name [$inst getName] \
-        -location [list [column_x $table_group_x $column] [expr {$core_y0 + $tier * $bank_height}]] \
+        -location [list [column_x $table_group_x $column] [tier_y $tier]] \
         -orientation [lindex $column_orient $column] -exact
 }
 

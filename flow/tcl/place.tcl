@@ -12,13 +12,13 @@ apply_padding
 # ======================================================================
 # First placement and scan chains
 # ======================================================================
-global_placement -density $env(PLACE_DENSITY) -skip_io
+global_placement -density $env(PLACE_DENSITY) -skip_io -routability_driven
 source flow/tcl/scan_stitch.tcl
 
 # ======================================================================
 # Placement with the chains
 # ======================================================================
-global_placement -density $env(PLACE_DENSITY) -incremental
+global_placement -density $env(PLACE_DENSITY) -incremental -routability_driven
 
 estimate_parasitics -placement
 repair_design

@@ -34,6 +34,10 @@ detailed_route \
     -bottom_routing_layer $env(ROUTE_LAYER_MIN) \
     -top_routing_layer    $env(ROUTE_LAYER_MAX) \
     -output_drc           [stage_path 4_route drc.rpt]
+
+# The first route leaves a few markers in the crowded pair channels
+set markers [finish_route]
+puts "route: $markers markers left"
 check_antennas
 
 # ======================================================================
