@@ -53,18 +53,18 @@ module qzpe_extend (
   output logic         rd_ready
 );
 
-  // Four beats of reference are held here. The forward compare asks for
-  // eight more, which wait in the read data FIFO: it takes them only for
-  // file words already written, so it always drains them in bounded time
-  // and the shared read data never waits on the file.
+  // Four beats of reference are held here. A compare asks for up to eight
+  // more, which wait in the read data FIFO: it takes them only for file
+  // words already written, so it always drains them in bounded time and
+  // the shared read data never waits on the file.
   localparam int BEATS   = 4;
   localparam int AHEAD   = 8;
   localparam int SPACE   = BEATS + AHEAD;
   localparam int BEAT_W  = $clog2(BEATS);
   localparam int SPACE_W = $clog2(SPACE + 1);
 
-  // steps and words of one backward chunk, at most 2 * BEATS + 1
-  localparam int COUNT_W = BEAT_W + 3;
+  // steps and words of one backward chunk of SPACE beats
+  localparam int COUNT_W = $clog2(2 * SPACE + 2);
 
   typedef enum logic [3:0] {
     IDLE,
@@ -106,7 +106,7 @@ module qzpe_extend (
   assign delta_words = delta[27:4];
   assign delta_bytes = delta[3:0];
   assign limit_diff  = $signed({1'b0, cand_limit}) - delta;
-  assign chunk_full  = (beat_hi - beat_lo >= 17'(BEATS));
+  assign chunk_full  = (beat_hi - beat_lo >= 17'(SPACE));
 
   always_ff @(posedge clk) begin
     if ((state == IDLE) && start) begin
@@ -202,19 +202,19 @@ module qzpe_extend (
   logic        req_load_q;
   logic        req_window_ok;
 
-  assign req_space = ((state == FWD_RUN) ? 5'(SPACE) : 5'(BEATS)) - 5'(beat_count) - 5'(beat_reserved);
+  assign req_space = 5'(SPACE) - 5'(beat_count) - 5'(beat_reserved);
   assign req_size  = (req_left < 18'(req_space)) ? req_left[4:0] : req_space;
 
   // Bursts of at least two beats, or the rest of the range
-  // A forward request waits until every word of the largest burst from
-  // here is written. The test is registered, so requests alternate with it.
+  // A request waits until every word of the largest burst from here is
+  // written. The test is registered, so requests alternate with it.
   assign req_load = (req_left != '0) && running && (!rq_valid || rq_ready) &&
                     (req_space != 5'd0) &&
                     ((req_space >= 5'd2) || (req_left <= 18'(req_space))) &&
-                    ((state == BACK_RUN) || (req_window_ok && !req_load_q));
+                    req_window_ok && !req_load_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || buffer_clear) begin
       req_load_q    <= 1'b0;
       req_window_ok <= 1'b0;
     end else begin
@@ -580,11 +580,11 @@ module qzpe_extend (
 
         BACK_CHUNK : begin
           if (chunk_full) begin
-            req_next <= beat_hi - 17'(BEATS - 1);
+            req_next <= beat_hi - 17'(SPACE - 1);
           end else begin
             req_next <= beat_lo;
           end
-          req_left     <= chunk_full ? 18'(BEATS) : 18'(beat_hi - beat_lo) + 18'd1;
+          req_left     <= chunk_full ? 18'(SPACE) : 18'(beat_hi - beat_lo) + 18'd1;
           word_bounded <= 1'b1;
           state        <= BACK_RUN;
         end
@@ -677,16 +677,16 @@ module qzpe_extend (
   logic [COUNT_W-1:0] chunk_first_low;
 
   assign chunk_last_low  = COUNT_W'((chunk_hi - 22'd1) >> 4);
-  assign chunk_first_low = chunk_full ? COUNT_W'({beat_hi - 17'(BEATS - 1), 1'b0}) : COUNT_W'(limit_ref >> 4);
+  assign chunk_first_low = chunk_full ? COUNT_W'({beat_hi - 17'(SPACE - 1), 1'b0}) : COUNT_W'(limit_ref >> 4);
 
   always_ff @(posedge clk) begin
     if (state == BACK_CHUNK) begin
       steps_left <= chunk_last_low - chunk_first_low + COUNT_W'(1);
       words_left <= chunk_last_low - chunk_first_low + COUNT_W'(2);
       if (chunk_full) begin
-        range_lo    <= {beat_hi - 17'(BEATS - 1), 5'b0};
-        arrive_half <= {beat_hi - 17'(BEATS - 1), 1'b0};
-        word_next   <= $signed({6'b0, beat_hi - 17'(BEATS - 1), 1'b0}) + delta_words;
+        range_lo    <= {beat_hi - 17'(SPACE - 1), 5'b0};
+        arrive_half <= {beat_hi - 17'(SPACE - 1), 1'b0};
+        word_next   <= $signed({6'b0, beat_hi - 17'(SPACE - 1), 1'b0}) + delta_words;
       end else begin
         range_lo    <= limit_ref;
         arrive_half <= 18'(limit_ref >> 4);
@@ -736,7 +736,7 @@ module qzpe_extend (
         prev_valid <= 1'b0;
         if (state == BACK_CHUNK) begin
           beat_rd    <= {BEAT_W'(0), chunk_full ? 1'b0 : limit_ref[4]};
-          half_limit <= {(chunk_full ? beat_hi - 17'(BEATS - 1) : beat_lo), 1'b0};
+          half_limit <= {(chunk_full ? beat_hi - 17'(SPACE - 1) : beat_lo), 1'b0};
         end else begin
           beat_rd    <= {BEAT_W'(0), cand_ref[4]};
           half_limit <= {17'(cand_ref >> 5), 1'b0};
