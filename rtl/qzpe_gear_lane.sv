@@ -8,10 +8,10 @@ module qzpe_gear_lane
   parameter int LANES = 8,
   parameter int INDEX = 0
 ) (
-  input  logic                   clk_values,
-  input  logic                   clk_sums,
-  input  logic                   clk_requests,
+  input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
+  input  logic [2:0]             stage_busy,
 
   input  logic [7:0]             symbol,
   output logic [63:0]            gear,
@@ -60,6 +60,37 @@ module qzpe_gear_lane
   endfunction
 
   localparam int LEVELS = level_count(TERMS);
+
+  // ----------------------------------------------------------------------
+  // Stage clocks
+  // ----------------------------------------------------------------------
+
+  // Each stage is clocked only while the stage before it holds a word, and
+  // every gate is open during reset.
+  logic clk_values;
+  logic clk_sums;
+  logic clk_requests;
+
+  qzpe_clock_gate u_gate_values (
+    .clk     (clk),
+    .en      (stage_busy[0] | rst),
+    .test_en (scan_en),
+    .gclk    (clk_values)
+  );
+
+  qzpe_clock_gate u_gate_sums (
+    .clk     (clk),
+    .en      (stage_busy[1] | rst),
+    .test_en (scan_en),
+    .gclk    (clk_sums)
+  );
+
+  qzpe_clock_gate u_gate_requests (
+    .clk     (clk),
+    .en      (stage_busy[2] | rst),
+    .test_en (scan_en),
+    .gclk    (clk_requests)
+  );
 
   // ----------------------------------------------------------------------
   // Cycle 1: table value

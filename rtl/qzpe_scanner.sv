@@ -592,41 +592,19 @@ module qzpe_scanner #(
 
   assign hash_prev = hash_tail_q;
 
-  // Each lane stage is clocked only when the stage before it holds a word
-  logic clk_values;
-  logic clk_sums;
-  logic clk_requests;
+  logic [2:0] stage_busy;
 
-  qzpe_clock_gate u_gate_values (
-    .clk     (clk),
-    .en      (valid_1_q | rst),
-    .test_en (scan_en),
-    .gclk    (clk_values)
-  );
-
-  qzpe_clock_gate u_gate_sums (
-    .clk     (clk),
-    .en      (valid_2_q | rst),
-    .test_en (scan_en),
-    .gclk    (clk_sums)
-  );
-
-  qzpe_clock_gate u_gate_requests (
-    .clk     (clk),
-    .en      (valid_3_q | rst),
-    .test_en (scan_en),
-    .gclk    (clk_requests)
-  );
+  assign stage_busy = {valid_3_q, valid_2_q, valid_1_q};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     qzpe_gear_lane #(
       .LANES (LANES),
       .INDEX (lane)
     ) u_lane (
-      .clk_values   (clk_values),
-      .clk_sums     (clk_sums),
-      .clk_requests (clk_requests),
+      .clk          (clk),
       .rst          (rst),
+      .scan_en      (scan_en),
+      .stage_busy   (stage_busy),
       .symbol       (word_1_q[lane]),
       .gear         (gear_word[lane]),
       .gear_word    (gear_word),
