@@ -205,9 +205,9 @@ module qzpe_extend (
   assign req_space = 5'(SPACE) - 5'(beat_count) - 5'(beat_reserved);
   assign req_size  = (req_left < 18'(req_space)) ? req_left[4:0] : req_space;
 
-  // Bursts of at least two beats, or the rest of the range
-  // A request waits until every word of the largest burst from here is
-  // written. The test is registered, so requests alternate with it.
+  // Bursts are of two beats or more, or the rest of the range. A request
+  // waits until every word of the largest burst from here is written, and
+  // that test is registered, so requests alternate with it.
   assign req_load = (req_left != '0) && running && (!rq_valid || rq_ready) &&
                     (req_space != 5'd0) &&
                     ((req_space >= 5'd2) || (req_left <= 18'(req_space))) &&
@@ -248,6 +248,7 @@ module qzpe_extend (
   logic signed [23:0] word_next;
   logic [COUNT_W-1:0] words_left;
   logic signed [23:0] word_bound;
+  logic signed [23:0] word_bound_ahead;
   logic               word_bounded;
   logic               word_avail;
   logic               word_load;
@@ -285,8 +286,6 @@ module qzpe_extend (
   // returns three cycles later. The bounds lag the beat count by a cycle,
   // which only delays a request, and are held at their lowest while a
   // chunk is set up, since the count restarts.
-  logic signed [23:0] word_bound_ahead;
-
   always_ff @(posedge clk) begin
     if (buffer_clear) begin
       word_bound       <= 24'sh800000;
@@ -301,18 +300,18 @@ module qzpe_extend (
   // Word arrival: rotate to the reference alignment
   // ----------------------------------------------------------------------
 
-  logic [127:0] prev_word;
-  logic         prev_valid;
-  logic [17:0]  arrive_half;
-  logic         arrive;
-  logic         prime;
-  logic [255:0] file_pair;
-  logic [127:0] file_aligned;
-  logic [21:0]  range_lo;
+  logic [127:0]       prev_word;
+  logic               prev_valid;
+  logic [17:0]        arrive_half;
+  logic               arrive;
+  logic               prime;
+  logic [255:0]       file_pair;
+  logic [127:0]       file_aligned;
+  logic [21:0]        range_lo;
   logic [COUNT_W-1:0] steps_left;
-  logic [15:0]  care_bytes;
-  logic [15:0]  force_bytes;
-  logic         fwd_stop;
+  logic [15:0]        care_bytes;
+  logic [15:0]        force_bytes;
+  logic               fwd_stop;
 
   assign arrive = ext_rvalid && running && prev_valid && !fwd_stop;
   assign prime  = ext_rvalid && running && !prev_valid;
