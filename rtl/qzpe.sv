@@ -221,18 +221,12 @@ module qzpe #(
   logic [5:0]                ll_lookup_code;
   logic [6:0]                ll_lookup_start;
   logic [6:0]                ll_lookup_next;
-  logic [5:0]                ll_state_index;
-  logic [5:0]                ll_state_value;
   logic [5:0]                ml_lookup_code;
   logic [6:0]                ml_lookup_start;
   logic [6:0]                ml_lookup_next;
-  logic [5:0]                ml_state_index;
-  logic [5:0]                ml_state_value;
   logic [4:0]                of_lookup_code;
   logic [6:0]                of_lookup_start;
   logic [6:0]                of_lookup_next;
-  logic [5:0]                of_state_index;
-  logic [5:0]                of_state_value;
 
   // sequence passes
   logic                      pass_start;
@@ -599,6 +593,7 @@ module qzpe #(
   qzpe_fse_build u_fse_build (
     .clk             (clk_core),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .seq_wr_valid    (seq_wr_valid),
     .seq_wr_slot     (seq_wr_slot),
     .seq_wr_llcode   (seq_wr_llcode),
@@ -622,18 +617,12 @@ module qzpe #(
     .ll_lookup_code  (ll_lookup_code),
     .ll_lookup_start (ll_lookup_start),
     .ll_lookup_next  (ll_lookup_next),
-    .ll_state_index  (ll_state_index),
-    .ll_state_value  (ll_state_value),
     .ml_lookup_code  (ml_lookup_code),
     .ml_lookup_start (ml_lookup_start),
     .ml_lookup_next  (ml_lookup_next),
-    .ml_state_index  (ml_state_index),
-    .ml_state_value  (ml_state_value),
     .of_lookup_code  (of_lookup_code),
     .of_lookup_start (of_lookup_start),
-    .of_lookup_next  (of_lookup_next),
-    .of_state_index  (of_state_index),
-    .of_state_value  (of_state_value)
+    .of_lookup_next  (of_lookup_next)
   );
 
   qzpe_seq_encode u_seq_encode (
@@ -666,18 +655,12 @@ module qzpe #(
     .ll_lookup_code  (ll_lookup_code),
     .ll_lookup_start (ll_lookup_start),
     .ll_lookup_next  (ll_lookup_next),
-    .ll_state_index  (ll_state_index),
-    .ll_state_value  (ll_state_value),
     .ml_lookup_code  (ml_lookup_code),
     .ml_lookup_start (ml_lookup_start),
     .ml_lookup_next  (ml_lookup_next),
-    .ml_state_index  (ml_state_index),
-    .ml_state_value  (ml_state_value),
     .of_lookup_code  (of_lookup_code),
     .of_lookup_start (of_lookup_start),
-    .of_lookup_next  (of_lookup_next),
-    .of_state_index  (of_state_index),
-    .of_state_value  (of_state_value)
+    .of_lookup_next  (of_lookup_next)
   );
 
   qzpe_frame_writer u_frame_writer (

@@ -5,6 +5,7 @@
 module qzpe_fse_build (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // code stream from the selector
   input  logic         seq_wr_valid,
@@ -36,19 +37,30 @@ module qzpe_fse_build (
   input  logic [5:0]   ll_lookup_code,
   output logic [6:0]   ll_lookup_start,
   output logic [6:0]   ll_lookup_next,
-  input  logic [5:0]   ll_state_index,
-  output logic [5:0]   ll_state_value,
   input  logic [5:0]   ml_lookup_code,
   output logic [6:0]   ml_lookup_start,
   output logic [6:0]   ml_lookup_next,
-  input  logic [5:0]   ml_state_index,
-  output logic [5:0]   ml_state_value,
   input  logic [4:0]   of_lookup_code,
   output logic [6:0]   of_lookup_start,
-  output logic [6:0]   of_lookup_next,
-  input  logic [5:0]   of_state_index,
-  output logic [5:0]   of_state_value
+  output logic [6:0]   of_lookup_next
 );
+
+  // ----------------------------------------------------------------------
+  // Sequence count of the block
+  // ----------------------------------------------------------------------
+
+  logic [8:0] divisor;
+  logic [9:0] divisor_triple;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      divisor        <= '0;
+      divisor_triple <= '0;
+    end else if (build_start) begin
+      divisor        <= build_nseq;
+      divisor_triple <= 10'(build_nseq) + {build_nseq, 1'b0};
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Field tables
@@ -72,90 +84,90 @@ module qzpe_fse_build (
   logic [2:0]  item_ready;
 
   qzpe_fse_table #(
-    .CODES      (36),
-    .CODE_BASE  (0),
-    .CODE_WIDTH (6)
+    .CODES          (36),
+    .CODE_BASE      (0),
+    .CODE_WIDTH     (6)
   ) u_ll_table (
-    .clk          (clk),
-    .rst          (rst),
-    .acc_valid    (seq_wr_valid),
-    .acc_slot     (seq_wr_slot),
-    .acc_code     (seq_wr_llcode),
-    .build_start  (build_start),
-    .build_slot   (build_slot),
-    .build_nseq   (build_nseq),
-    .build_busy   (ll_busy),
-    .table_rle    (ll_rle),
-    .desc_bytes   (ll_bytes),
-    .desc_start   (desc_go[0]),
-    .desc_valid   (item_valid[0]),
-    .desc_data    (item_data[0]),
-    .desc_count   (item_count[0]),
-    .desc_last    (item_last[0]),
-    .desc_ready   (item_ready[0]),
-    .lookup_code  (ll_lookup_code),
-    .lookup_start (ll_lookup_start),
-    .lookup_next  (ll_lookup_next),
-    .state_index  (ll_state_index),
-    .state_value  (ll_state_value)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .acc_valid      (seq_wr_valid),
+    .acc_slot       (seq_wr_slot),
+    .acc_code       (seq_wr_llcode),
+    .build_start    (build_start),
+    .build_slot     (build_slot),
+    .divisor        (divisor),
+    .divisor_triple (divisor_triple),
+    .build_busy     (ll_busy),
+    .table_rle      (ll_rle),
+    .desc_bytes     (ll_bytes),
+    .desc_start     (desc_go[0]),
+    .desc_valid     (item_valid[0]),
+    .desc_data      (item_data[0]),
+    .desc_count     (item_count[0]),
+    .desc_last      (item_last[0]),
+    .desc_ready     (item_ready[0]),
+    .lookup_code    (ll_lookup_code),
+    .lookup_start   (ll_lookup_start),
+    .lookup_next    (ll_lookup_next)
   );
 
   qzpe_fse_table #(
-    .CODES      (27),
-    .CODE_BASE  (0),
-    .CODE_WIDTH (5)
+    .CODES          (27),
+    .CODE_BASE      (0),
+    .CODE_WIDTH     (5)
   ) u_of_table (
-    .clk          (clk),
-    .rst          (rst),
-    .acc_valid    (seq_wr_valid),
-    .acc_slot     (seq_wr_slot),
-    .acc_code     (seq_wr_ofcode),
-    .build_start  (build_start),
-    .build_slot   (build_slot),
-    .build_nseq   (build_nseq),
-    .build_busy   (of_busy),
-    .table_rle    (of_rle),
-    .desc_bytes   (of_bytes),
-    .desc_start   (desc_go[1]),
-    .desc_valid   (item_valid[1]),
-    .desc_data    (item_data[1]),
-    .desc_count   (item_count[1]),
-    .desc_last    (item_last[1]),
-    .desc_ready   (item_ready[1]),
-    .lookup_code  (of_lookup_code),
-    .lookup_start (of_lookup_start),
-    .lookup_next  (of_lookup_next),
-    .state_index  (of_state_index),
-    .state_value  (of_state_value)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .acc_valid      (seq_wr_valid),
+    .acc_slot       (seq_wr_slot),
+    .acc_code       (seq_wr_ofcode),
+    .build_start    (build_start),
+    .build_slot     (build_slot),
+    .divisor        (divisor),
+    .divisor_triple (divisor_triple),
+    .build_busy     (of_busy),
+    .table_rle      (of_rle),
+    .desc_bytes     (of_bytes),
+    .desc_start     (desc_go[1]),
+    .desc_valid     (item_valid[1]),
+    .desc_data      (item_data[1]),
+    .desc_count     (item_count[1]),
+    .desc_last      (item_last[1]),
+    .desc_ready     (item_ready[1]),
+    .lookup_code    (of_lookup_code),
+    .lookup_start   (of_lookup_start),
+    .lookup_next    (of_lookup_next)
   );
 
   qzpe_fse_table #(
-    .CODES      (24),
-    .CODE_BASE  (29),
-    .CODE_WIDTH (6)
+    .CODES          (24),
+    .CODE_BASE      (29),
+    .CODE_WIDTH     (6)
   ) u_ml_table (
-    .clk          (clk),
-    .rst          (rst),
-    .acc_valid    (seq_wr_valid),
-    .acc_slot     (seq_wr_slot),
-    .acc_code     (seq_wr_mlcode),
-    .build_start  (build_start),
-    .build_slot   (build_slot),
-    .build_nseq   (build_nseq),
-    .build_busy   (ml_busy),
-    .table_rle    (ml_rle),
-    .desc_bytes   (ml_bytes),
-    .desc_start   (desc_go[2]),
-    .desc_valid   (item_valid[2]),
-    .desc_data    (item_data[2]),
-    .desc_count   (item_count[2]),
-    .desc_last    (item_last[2]),
-    .desc_ready   (item_ready[2]),
-    .lookup_code  (ml_lookup_code),
-    .lookup_start (ml_lookup_start),
-    .lookup_next  (ml_lookup_next),
-    .state_index  (ml_state_index),
-    .state_value  (ml_state_value)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .acc_valid      (seq_wr_valid),
+    .acc_slot       (seq_wr_slot),
+    .acc_code       (seq_wr_mlcode),
+    .build_start    (build_start),
+    .build_slot     (build_slot),
+    .divisor        (divisor),
+    .divisor_triple (divisor_triple),
+    .build_busy     (ml_busy),
+    .table_rle      (ml_rle),
+    .desc_bytes     (ml_bytes),
+    .desc_start     (desc_go[2]),
+    .desc_valid     (item_valid[2]),
+    .desc_data      (item_data[2]),
+    .desc_count     (item_count[2]),
+    .desc_last      (item_last[2]),
+    .desc_ready     (item_ready[2]),
+    .lookup_code    (ml_lookup_code),
+    .lookup_start   (ml_lookup_start),
+    .lookup_next    (ml_lookup_next)
   );
 
   // ----------------------------------------------------------------------

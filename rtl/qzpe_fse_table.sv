@@ -9,6 +9,7 @@ module qzpe_fse_table #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // histogram accumulation
   input  logic                  acc_valid,
@@ -18,7 +19,8 @@ module qzpe_fse_table #(
   // table build
   input  logic                  build_start,
   input  logic                  build_slot,
-  input  logic [8:0]            build_nseq,
+  input  logic [8:0]            divisor,
+  input  logic [9:0]            divisor_triple,
   output logic                  build_busy,
   output logic                  table_rle,
   output logic [5:0]            desc_bytes,
@@ -34,326 +36,407 @@ module qzpe_fse_table #(
   // encoding lookups
   input  logic [CODE_WIDTH-1:0] lookup_code,
   output logic [6:0]            lookup_start,
-  output logic [6:0]            lookup_next,
-  input  logic [5:0]            state_index,
-  output logic [5:0]            state_value
+  output logic [6:0]            lookup_next
 );
 
   localparam int IW = $clog2(CODES);
 
+  // The description of a match length table opens with the codes below
+  // CODE_BASE, which never occur: one zero value, then repeat flags of three
+  // for all but ZERO_LEFT of the others. PREFIX holds those bits behind the
+  // 4-bit accuracy field.
+  localparam int ZERO_TRIPLES = (CODE_BASE > 0) ? (CODE_BASE - 1) / 3 : 0;
+  localparam int ZERO_LEFT    = (CODE_BASE > 0) ? (CODE_BASE - 1) % 3 : 0;
+  localparam int PREFIX_WIDTH = (CODE_BASE > 0) ? 10 + 2 * ZERO_TRIPLES : 4;
+  localparam int ITEM_WIDTH   = PREFIX_WIDTH + 9;
+
+  localparam logic [PREFIX_WIDTH-1:0] PREFIX = (CODE_BASE > 0)
+    ? PREFIX_WIDTH'({{(2 * ZERO_TRIPLES){1'b1}}, 6'd1, 4'd1})
+    : PREFIX_WIDTH'(4'd1);
+
   typedef enum logic [2:0] {
     ST_IDLE,
-    ST_MASK,
-    ST_COUNT,
+    ST_START,
     ST_NORM,
     ST_ADJUST,
-    ST_SPREAD,
-    ST_FINISH
+    ST_CUMUL,
+    ST_COUNT
   } build_state_t;
 
   build_state_t state;
 
-  logic            slot;
-  logic [8:0]      nseq;
-  logic            hist_clear;
-  logic [CODES-1:0] rank_inc;
+  logic          slot;
+  logic          reading;
+  logic [1:0]    scan_select;
+  logic [IW-1:0] scan_index;
+  logic          hist_clear;
 
   // ----------------------------------------------------------------------
-  // Histograms, one set per block slot
+  // Code input
   // ----------------------------------------------------------------------
 
-  logic [8:0]    hist [2][CODES];
-  logic [8:0]    hist_sel [CODES];
-  logic [IW-1:0] acc_index;
+  // A code reaches its counter two cycles after it arrives, which is
+  // before the build reads any count, since the selector ends a block one
+  // cycle after its last code at the earliest.
 
-  assign acc_index = IW'(acc_code - CODE_WIDTH'(CODE_BASE));
+  logic          in_valid;
+  logic          in_slot;
+  logic [IW-1:0] in_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+      in_slot  <= 1'b0;
+      in_index <= '0;
+    end else begin
+      in_valid <= acc_valid;
+      in_slot  <= acc_slot;
+      in_index <= IW'(acc_code - CODE_WIDTH'(CODE_BASE));
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Histograms, one per block slot
+  // ----------------------------------------------------------------------
+
+  // Each slot has one incrementer. The counter picked by the index is read,
+  // and the sum is written back through the clock gate of that counter
+  // only. A count of 256 wraps to 0, which can only happen when all 256
+  // sequences share one code, so the table is then RLE and the count is
+  // never used.
+
+  logic [7:0]    slot_read     [2];
+  logic [5:0]    slot_distinct [2];
+  logic [IW-1:0] slot_first    [2];
 
   for (genvar q = 0; q < 2; q++) begin : g_slot
-    for (genvar s = 0; s < CODES; s++) begin : g_sym
-      logic bump;
+    logic [7:0]    count [CODES];
+    logic [IW-1:0] index;
+    logic          bump;
+    logic          clear;
+    logic [7:0]    read_value;
+    logic [7:0]    update;
+    logic [5:0]    distinct;
+    logic [IW-1:0] first_code;
 
-      assign bump = (acc_valid && (acc_slot == q[0]) && (acc_index == IW'(s)))
-                 || (rank_inc[s] && (slot == q[0]));
+    assign index = scan_select[q] ? scan_index : in_index;
+    assign bump  = in_valid && (in_slot == q[0]);
+    assign clear = rst || (hist_clear && (slot == q[0]));
 
-      always_ff @(posedge clk) begin
-        if (rst || (hist_clear && (slot == q[0]))) begin
-          hist[q][s] <= '0;
-        end else if (bump) begin
-          hist[q][s] <= hist[q][s] + 9'd1;
+    always_comb begin
+      read_value = '0;
+      for (int s = 0; s < CODES; s++) begin
+        read_value = read_value | ((index == IW'(s)) ? count[s] : 8'd0);
+      end
+    end
+
+    assign update = clear ? 8'd0 : read_value + 8'd1;
+
+    for (genvar s = 0; s < CODES; s++) begin : g_count
+      logic       count_clk;
+      logic [7:0] value;
+
+      qzpe_clock_gate u_gate (
+        .clk     (clk),
+        .en      (clear || (bump && (index == IW'(s)))),
+        .test_en (scan_en),
+        .gclk    (count_clk)
+      );
+
+      always_ff @(posedge count_clk) begin
+        value <= update;
+      end
+
+      assign count[s] = value;
+    end
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        distinct   <= '0;
+        first_code <= '0;
+      end else if (bump && (read_value == 8'd0)) begin
+        distinct <= distinct + 6'd1;
+        if (distinct == 6'd0) begin
+          first_code <= in_index;
         end
       end
     end
-  end
 
-  for (genvar s = 0; s < CODES; s++) begin : g_hist_sel
-    assign hist_sel[s] = slot ? hist[1][s] : hist[0][s];
-  end
-
-  // ----------------------------------------------------------------------
-  // Distinct codes
-  // ----------------------------------------------------------------------
-
-  logic [CODES-1:0] nonzero;
-  logic [6:0]       distinct;
-  logic [IW-1:0]    first_code;
-  logic [5:0]       spare;
-
-  always_comb begin
-    distinct = '0;
-    for (int s = 0; s < CODES; s++) begin
-      distinct = distinct + 7'(nonzero[s]);
-    end
-  end
-
-  always_comb begin
-    first_code = '0;
-    for (int s = CODES - 1; s >= 0; s--) begin
-      if (nonzero[s]) begin
-        first_code = IW'(s);
-      end
-    end
+    assign slot_read[q]     = read_value;
+    assign slot_distinct[q] = distinct;
+    assign slot_first[q]    = first_code;
   end
 
   // ----------------------------------------------------------------------
-  // Normalization pipeline
+  // Normalization
   // ----------------------------------------------------------------------
 
-  // Each symbol takes 1 + floor(c * spare / nseq), with spare = 64 - distinct.
-  // The quotient is below 64, so six restoring steps give it exactly.
+  // Each symbol takes floor((c * spare + n) / n), which is 1 + c * spare / n
+  // rounded down. The quotient is below 64, so three radix-4 steps give it,
+  // one a cycle, and a symbol enters every third cycle.
 
-  logic          norm_issue;
-  logic [IW-1:0] norm_index;
-  logic          norm_issued_all;
+  logic [1:0]    phase;
+  logic [5:0]    spare;
+  logic [7:0]    count_value;
+  logic          count_valid;
+  logic [13:0]   dividend;
+  logic          dividend_valid;
+  logic [7:0]    max_count;
+  logic [IW-1:0] max_index;
 
-  logic          p1_valid;
-  logic [IW-1:0] p1_index;
-  logic [8:0]    p1_count;
-
-  logic          pm_valid;
-  logic [IW-1:0] pm_index;
-  logic [8:0]    pm_count;
-  logic [11:0]   pm_low;
-  logic [11:0]   pm_high;
-
-  logic          p2_valid;
-  logic [IW-1:0] p2_index;
-  logic [8:0]    p2_count;
-  logic [14:0]   p2_rem;
-
-  logic          dv_valid [6];
-  logic [IW-1:0] dv_index [6];
-  logic [8:0]    dv_count [6];
-  logic [14:0]   dv_rem   [6];
-  logic [5:0]    dv_quot  [6];
+  logic [7:0]    partial;
+  logic [3:0]    low_bits;
+  logic [5:0]    quotient;
+  logic          divide_valid;
+  logic [9:0]    step_in;
+  logic [2:0]    fits;
+  logic [7:0]    rest [3];
+  logic [1:0]    digit;
+  logic [7:0]    step_out;
+  logic          norm_write;
+  logic [6:0]    norm_sum;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      p1_valid <= 1'b0;
-      pm_valid <= 1'b0;
-      p2_valid <= 1'b0;
-    end else begin
-      p1_valid <= norm_issue;
-      pm_valid <= p1_valid;
-      p2_valid <= pm_valid;
+    if (phase == 2'd0) begin
+      count_value <= slot ? slot_read[1] : slot_read[0];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    p1_index <= norm_index;
-    p1_count <= hist_sel[norm_index];
-    pm_index <= p1_index;
-    pm_count <= p1_count;
-    pm_low   <= 12'(p1_count * spare[2:0]);
-    pm_high  <= 12'(p1_count * spare[5:3]);
-    p2_index <= pm_index;
-    p2_count <= pm_count;
-    p2_rem   <= 15'(pm_low) + {pm_high, 3'b000};
-  end
-
-  for (genvar j = 0; j < 6; j++) begin : g_divide
-    logic          in_valid;
-    logic [IW-1:0] in_index;
-    logic [8:0]    in_count;
-    logic [14:0]   in_rem;
-    logic [5:0]    in_quot;
-    logic [14:0]   divisor;
-    logic          take;
-
-    if (j == 0) begin : g_head
-      assign in_valid = p2_valid;
-      assign in_index = p2_index;
-      assign in_count = p2_count;
-      assign in_rem   = p2_rem;
-      assign in_quot  = '0;
-    end else begin : g_body
-      assign in_valid = dv_valid[j-1];
-      assign in_index = dv_index[j-1];
-      assign in_count = dv_count[j-1];
-      assign in_rem   = dv_rem[j-1];
-      assign in_quot  = dv_quot[j-1];
-    end
-
-    assign divisor = 15'(nseq) << (5 - j);
-    assign take    = in_rem >= divisor;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        dv_valid[j] <= 1'b0;
+    if (phase == 2'd1) begin
+      if (count_value == 8'd0) begin
+        dividend <= '0;
       end else begin
-        dv_valid[j] <= in_valid;
+        dividend <= (14'(count_value) * 14'(spare)) + 14'(divisor);
       end
-    end
-
-    always_ff @(posedge clk) begin
-      dv_index[j] <= in_index;
-      dv_count[j] <= in_count;
-      dv_rem[j]   <= take ? in_rem - divisor : in_rem;
-      dv_quot[j]  <= in_quot | (6'(take) << (5 - j));
     end
   end
 
-  // ----------------------------------------------------------------------
-  // Cumulative counts and largest symbol
-  // ----------------------------------------------------------------------
+  // radix-4 step
+  always_comb begin
+    if (phase == 2'd0) begin
+      step_in = {dividend[13:6], dividend[5:4]};
+    end else begin
+      step_in = {partial, low_bits[3:2]};
+    end
+  end
 
-  // start[s] holds the cumulative count before the deficit goes to the
-  // largest symbol; every symbol above it reads start[s] + deficit.
+  // A remainder is below the divisor, so its low 8 bits are enough
+  assign fits[0] = step_in >= 10'(divisor);
+  assign fits[1] = step_in >= {divisor, 1'b0};
+  assign fits[2] = step_in >= divisor_triple;
+  assign rest[0] = step_in[7:0] - divisor[7:0];
+  assign rest[1] = step_in[7:0] - {divisor[6:0], 1'b0};
+  assign rest[2] = step_in[7:0] - divisor_triple[7:0];
 
-  logic [6:0]       start [CODES];
-  logic [6:0]       total;
-  logic [8:0]       top_count;
-  logic [IW-1:0]    top_index;
-  logic [6:0]       deficit;
-  logic [CODES-1:0] above_top;
-  logic [6:0]       norm_value;
+  always_comb begin
+    if (fits[2]) begin
+      digit    = 2'd3;
+      step_out = rest[2];
+    end else if (fits[1]) begin
+      digit    = 2'd2;
+      step_out = rest[1];
+    end else if (fits[0]) begin
+      digit    = 2'd1;
+      step_out = rest[0];
+    end else begin
+      digit    = 2'd0;
+      step_out = step_in[7:0];
+    end
+  end
 
-  assign norm_value = (dv_count[5] != 9'd0) ? 7'(dv_quot[5]) + 7'd1 : 7'd0;
+  always_ff @(posedge clk) begin
+    partial  <= step_out;
+    quotient <= {quotient[3:0], digit};
+    if (phase == 2'd0) begin
+      low_bits <= {dividend[3:0]};
+    end else begin
+      low_bits <= {low_bits[1:0], 2'b00};
+    end
+  end
+
+  assign norm_write = (state == ST_NORM) && (phase == 2'd0) && divide_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      total     <= '0;
-      top_count <= '0;
-      top_index <= '0;
-    end else if (state == ST_COUNT) begin
-      total     <= '0;
-      top_count <= '0;
-      top_index <= '0;
-    end else if (dv_valid[5]) begin
-      total <= total + norm_value;
-      if (dv_count[5] > top_count) begin
-        top_count <= dv_count[5];
-        top_index <= dv_index[5];
+      phase          <= '0;
+      count_valid    <= 1'b0;
+      dividend_valid <= 1'b0;
+      divide_valid   <= 1'b0;
+      max_count      <= '0;
+      max_index      <= '0;
+      norm_sum       <= '0;
+    end else if (state == ST_START) begin
+      phase          <= '0;
+      count_valid    <= 1'b0;
+      dividend_valid <= 1'b0;
+      divide_valid   <= 1'b0;
+      max_count      <= '0;
+      max_index      <= '0;
+      norm_sum       <= '0;
+    end else if (state == ST_NORM) begin
+      phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+      if (phase == 2'd0) begin
+        count_valid  <= reading;
+        divide_valid <= dividend_valid;
+      end
+      if (phase == 2'd1) begin
+        dividend_valid <= count_valid;
+        if (count_valid && (count_value > max_count)) begin
+          max_count <= count_value;
+          max_index <= scan_index;
+        end
+      end
+      if (norm_write) begin
+        norm_sum <= norm_sum + 7'(quotient);
       end
     end
   end
 
-  for (genvar s = 0; s < CODES; s++) begin : g_start
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        start[s] <= '0;
-      end else if (dv_valid[5] && (dv_index[5] == IW'(s))) begin
-        start[s] <= total;
-      end
+  // ----------------------------------------------------------------------
+  // Table entries
+  // ----------------------------------------------------------------------
+
+  // Entry s holds the normalized count of s after normalization and its
+  // cumulative count after the walk below. A cumulative count of 64 is held
+  // as 0, which only an entry after the last used code can hold.
+
+  logic [5:0]    entry [CODES];
+  logic          entry_write;
+  logic [5:0]    entry_value;
+  logic [IW-1:0] write_index;
+  logic [6:0]    running;
+  logic          walk_select;
+  logic          walk_running;
+  logic          walk_counting;
+  logic          walk_emit;
+  logic          walk_step;
+  logic [IW-1:0] walk_index;
+  logic [5:0]    walk_norm;
+  logic [IW-1:0] read_index;
+  logic [5:0]    read_start;
+  logic [5:0]    read_next;
+
+  assign entry_write = norm_write || ((state == ST_CUMUL) && walk_step);
+  assign entry_value = (state == ST_NORM) ? quotient : running[5:0];
+
+  for (genvar s = 0; s < CODES; s++) begin : g_entry
+    logic       entry_clk;
+    logic [5:0] value;
+
+    qzpe_clock_gate u_gate (
+      .clk     (clk),
+      .en      (rst || (entry_write && (write_index == IW'(s)))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= rst ? 6'd0 : entry_value;
+    end
+
+    assign entry[s] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || (state == ST_START) || (state == ST_ADJUST)) begin
+      write_index <= '0;
+      running     <= '0;
+    end else if (entry_write) begin
+      write_index <= write_index + IW'(1);
+      running     <= running + 7'(walk_norm);
     end
   end
+
+  // lookups and walk reads
+  assign read_index = walk_select ? walk_index : IW'(lookup_code - CODE_WIDTH'(CODE_BASE));
+
+  always_comb begin
+    read_start = '0;
+    read_next  = '0;
+    for (int s = 0; s < CODES; s++) begin
+      read_start = read_start | ((read_index == IW'(s)) ? entry[s] : 6'd0);
+    end
+    for (int s = 0; s < CODES - 1; s++) begin
+      read_next = read_next | ((read_index == IW'(s)) ? entry[s + 1] : 6'd0);
+    end
+  end
+
+  assign lookup_start = {1'b0, read_start};
+  assign lookup_next  = {read_next == 6'd0, read_next};
 
   // ----------------------------------------------------------------------
   // Build sequencer
   // ----------------------------------------------------------------------
 
-  logic [6:0] spread_u;
-  logic       spread_issue;
-  logic       spread_drained;
-  logic       count_start;
-  logic       count_done;
+  logic [5:0]    deficit;
+  logic [IW-1:0] rle_code;
+  logic          item_valid;
 
-  assign norm_issue      = (state == ST_NORM) && !norm_issued_all;
-  assign spread_issue    = (state == ST_SPREAD) && !spread_u[6];
-  assign build_busy      = (state != ST_IDLE) || build_start;
+  assign build_busy = (state != ST_IDLE) || build_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state           <= ST_IDLE;
-      slot            <= 1'b0;
-      nseq            <= '0;
-      nonzero         <= '0;
-      spare           <= '0;
-      table_rle       <= 1'b0;
-      norm_index      <= '0;
-      norm_issued_all <= 1'b0;
-      deficit         <= '0;
-      above_top       <= '0;
-      spread_u        <= '0;
-      hist_clear      <= 1'b0;
-      count_start     <= 1'b0;
-    end else begin
+      state       <= ST_IDLE;
+      slot        <= 1'b0;
+      reading     <= 1'b0;
+      scan_select <= '0;
+      scan_index  <= '0;
       hist_clear  <= 1'b0;
-      count_start <= 1'b0;
+      table_rle   <= 1'b0;
+      rle_code    <= '0;
+      spare       <= '0;
+      deficit     <= '0;
+    end else begin
+      hist_clear <= 1'b0;
       case (state)
         ST_IDLE: begin
           if (build_start) begin
             slot  <= build_slot;
-            nseq  <= build_nseq;
-            state <= ST_MASK;
+            state <= ST_START;
           end
         end
 
-        ST_MASK: begin
-          for (int s = 0; s < CODES; s++) begin
-            nonzero[s] <= hist_sel[s] != 9'd0;
-          end
-          state <= ST_COUNT;
-        end
-
-        ST_COUNT: begin
-          spare           <= 6'(7'd64 - distinct);
-          norm_index      <= '0;
-          norm_issued_all <= 1'b0;
-          if (distinct == 7'd1) begin
+        ST_START: begin
+          spare      <= 6'(7'd64 - 7'(slot_distinct[slot]));
+          rle_code   <= slot_first[slot];
+          scan_index <= '0;
+          if (slot_distinct[slot] == 6'd1) begin
             table_rle  <= 1'b1;
             hist_clear <= 1'b1;
-            state      <= ST_FINISH;
+            state      <= ST_IDLE;
           end else begin
-            table_rle <= 1'b0;
-            state     <= ST_NORM;
+            table_rle   <= 1'b0;
+            reading     <= 1'b1;
+            scan_select <= slot ? 2'b10 : 2'b01;
+            state       <= ST_NORM;
           end
         end
 
         ST_NORM: begin
-          if (!norm_issued_all) begin
-            norm_index <= norm_index + IW'(1);
-            if (norm_index == IW'(CODES - 1)) begin
-              norm_issued_all <= 1'b1;
+          if (reading && (phase == 2'd2)) begin
+            scan_index <= scan_index + IW'(1);
+            if (scan_index == IW'(CODES - 1)) begin
+              reading     <= 1'b0;
+              scan_select <= '0;
             end
-          end else if (!p1_valid && !pm_valid && !p2_valid && !dv_valid[0] && !dv_valid[1]
-                       && !dv_valid[2] && !dv_valid[3] && !dv_valid[4]
-                       && !dv_valid[5]) begin
-            state <= ST_ADJUST;
+          end
+          if (!reading && !count_valid && !dividend_valid && !divide_valid) begin
+            hist_clear <= 1'b1;
+            state      <= ST_ADJUST;
           end
         end
 
         ST_ADJUST: begin
-          deficit <= 7'd64 - total;
-          for (int s = 0; s < CODES; s++) begin
-            above_top[s] <= IW'(s) > top_index;
-          end
-          spread_u    <= '0;
-          hist_clear  <= 1'b1;
-          count_start <= 1'b1;
-          state       <= ST_SPREAD;
+          deficit <= 6'(7'd64 - norm_sum);
+          state   <= ST_CUMUL;
         end
 
-        ST_SPREAD: begin
-          if (!spread_u[6]) begin
-            spread_u <= spread_u + 7'd1;
-          end else if (spread_drained && count_done) begin
-            hist_clear <= 1'b1;
-            state      <= ST_FINISH;
+        ST_CUMUL: begin
+          if (!walk_running && !walk_step) begin
+            state <= ST_COUNT;
           end
         end
 
-        ST_FINISH: begin
-          if (!hist_clear) begin
+        ST_COUNT: begin
+          if (!item_valid) begin
             state <= ST_IDLE;
           end
         end
@@ -366,379 +449,202 @@ module qzpe_fse_table #(
   end
 
   // ----------------------------------------------------------------------
-  // Symbol spread and state table
+  // Walk over the entries
   // ----------------------------------------------------------------------
 
-  // Position u holds spread index 3u mod 64, since 43 * 3 = 1 mod 64. Its
-  // symbol is the one whose cumulative range holds that index, and it takes
-  // the next free state of that symbol in increasing order of u.
+  // The walk after normalization gives the deficit to the largest symbol,
+  // rewrites each entry as its cumulative count and counts the description
+  // bits. The walk of the description stream takes each normalized count as
+  // the difference of two neighbouring cumulative counts.
 
-  logic             s1_valid;
-  logic [5:0]       s1_u;
-  logic [5:0]       s1_index;
-  logic [7:0]       s1_lowered;
-  logic [CODES:0]   reached;
-  logic             s2_valid;
-  logic [5:0]       s2_u;
-  logic [CODES-1:0] s2_owner;
-  logic             s3_valid;
-  logic [5:0]       s3_u;
-  logic [5:0]       s3_start;
-  logic             s3_above;
-  logic [5:0]       s3_rank;
-  logic [5:0]       s3_index;
-  logic [5:0]       table_state [64];
+  logic move;
+  logic item_last;
+  logic walk_end;
 
-  always_ff @(posedge clk) begin
-    s1_u       <= spread_u[5:0];
-    s1_index   <= 6'(spread_u[5:0] + {spread_u[4:0], 1'b0});
-    s1_lowered <= {2'b00, 6'(spread_u[5:0] + {spread_u[4:0], 1'b0})} - {1'b0, deficit};
-  end
-
-  for (genvar s = 0; s < CODES; s++) begin : g_reached
-    always_comb begin
-      if (above_top[s]) begin
-        reached[s] = !s1_lowered[7] && ({1'b0, start[s]} <= s1_lowered);
-      end else begin
-        reached[s] = start[s] <= {1'b0, s1_index};
-      end
-    end
-  end
-
-  assign reached[CODES] = 1'b0;
+  assign move     = walk_counting || !item_valid || desc_ready;
+  assign walk_end = walk_emit && item_valid && item_last && desc_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
+      walk_select   <= 1'b0;
+      walk_running  <= 1'b0;
+      walk_counting <= 1'b0;
+      walk_emit     <= 1'b0;
+      walk_index    <= '0;
+      walk_step     <= 1'b0;
     end else begin
-      s1_valid <= spread_issue;
-      s2_valid <= s1_valid;
-      s3_valid <= s2_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s2_u     <= s1_u;
-    s2_owner <= reached[CODES-1:0] & ~reached[CODES:1];
-  end
-
-  logic [5:0] owner_start;
-  logic       owner_above;
-  logic [5:0] owner_rank;
-
-  always_comb begin
-    owner_start = '0;
-    owner_above = 1'b0;
-    owner_rank  = '0;
-    for (int s = 0; s < CODES; s++) begin
-      owner_start = owner_start | (s2_owner[s] ? start[s][5:0] : 6'd0);
-      owner_above = owner_above | (s2_owner[s] & above_top[s]);
-      owner_rank  = owner_rank | (s2_owner[s] ? hist_sel[s][5:0] : 6'd0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s3_u     <= s2_u;
-    s3_start <= owner_start;
-    s3_above <= owner_above;
-    s3_rank  <= owner_rank;
-  end
-
-  assign rank_inc       = s2_valid ? s2_owner : '0;
-  assign s3_index       = s3_start + (s3_above ? deficit[5:0] : 6'd0) + s3_rank;
-  assign spread_drained = !s1_valid && !s2_valid && !s3_valid;
-
-  for (genvar e = 0; e < 64; e++) begin : g_state
-    always_ff @(posedge clk) begin
-      if (s3_valid && (s3_index == 6'(e))) begin
-        table_state[e] <= s3_u;
-      end
-    end
-  end
-
-  assign state_value = table_state[state_index];
-
-  // ----------------------------------------------------------------------
-  // Encoding lookups
-  // ----------------------------------------------------------------------
-
-  logic [IW-1:0] lookup_index;
-
-  assign lookup_index = IW'(lookup_code - CODE_WIDTH'(CODE_BASE));
-
-  always_comb begin
-    lookup_start = start[lookup_index] + (above_top[lookup_index] ? deficit : 7'd0);
-    if (lookup_index == IW'(CODES - 1)) begin
-      lookup_next = 7'd64;
-    end else begin
-      lookup_next = start[lookup_index + IW'(1)]
-                  + (above_top[lookup_index + IW'(1)] ? deficit : 7'd0);
-    end
-  end
-
-  // ----------------------------------------------------------------------
-  // Table description
-  // ----------------------------------------------------------------------
-
-  // The description walks the nonzero symbols in order. A zero run is one
-  // value of 0 followed by 2-bit repeat flags for the rest of the run, which
-  // gives the same bits as the 16-bit flag words of the reference encoder.
-
-  logic             desc_emit;
-  logic             desc_running;
-  logic             stage_move;
-  logic [CODES-1:0] remain_mask;
-  logic [CODES-1:0] lowest;
-  logic [IW-1:0]    lowest_index;
-  logic [6:0]       previous;
-  logic             first_pending;
-
-  always_comb begin
-    lowest       = '0;
-    lowest_index = '0;
-    for (int s = CODES - 1; s >= 0; s--) begin
-      if (remain_mask[s]) begin
-        lowest       = '0;
-        lowest[s]    = 1'b1;
-        lowest_index = IW'(s);
-      end
-    end
-  end
-
-  assign stage_move = !desc_emit || !desc_valid || desc_ready;
-
-  // walk
-  logic          w1_valid;
-  logic [IW-1:0] w1_index;
-  logic [6:0]    w1_zeros;
-  logic          w1_first;
-  logic          w1_last;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      desc_running  <= 1'b0;
-      desc_emit     <= 1'b0;
-      remain_mask   <= '0;
-      previous      <= '0;
-      first_pending <= 1'b0;
-      w1_valid      <= 1'b0;
-    end else begin
-      if ((count_start || desc_start) && !table_rle) begin
-        desc_running  <= 1'b1;
-        desc_emit     <= desc_start;
-        remain_mask   <= nonzero;
-        previous      <= '0;
-        first_pending <= 1'b1;
-      end else if (desc_running && stage_move) begin
-        remain_mask   <= remain_mask & ~lowest;
-        previous      <= 7'(CODE_BASE) + 7'(lowest_index) + 7'd1;
-        first_pending <= 1'b0;
-        if ((remain_mask & ~lowest) == '0) begin
-          desc_running <= 1'b0;
+      if (state == ST_ADJUST) begin
+        walk_select   <= 1'b1;
+        walk_running  <= 1'b1;
+        walk_counting <= 1'b1;
+        walk_index    <= '0;
+      end else if (desc_start && !table_rle) begin
+        walk_select  <= 1'b1;
+        walk_running <= 1'b1;
+        walk_emit    <= 1'b1;
+        walk_index   <= '0;
+      end else if (walk_end || ((state == ST_COUNT) && !item_valid)) begin
+        walk_select   <= 1'b0;
+        walk_running  <= 1'b0;
+        walk_counting <= 1'b0;
+        walk_emit     <= 1'b0;
+      end else if (walk_running && move) begin
+        walk_index <= walk_index + IW'(1);
+        if (walk_index == IW'(CODES - 1)) begin
+          walk_running <= 1'b0;
         end
       end
-      if (stage_move) begin
-        w1_valid <= desc_running;
+      if (move) begin
+        walk_step <= walk_running && !walk_end;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_move) begin
-      w1_index <= lowest_index;
-      w1_zeros <= 7'(CODE_BASE) + 7'(lowest_index) - previous;
-      w1_first <= first_pending;
-      w1_last  <= (remain_mask & ~lowest) == '0;
-    end
-  end
-
-  // norm of the symbol
-  logic          w2_valid;
-  logic [6:0]    w2_start;
-  logic [6:0]    w2_next;
-  logic [6:0]    w2_zeros;
-  logic          w2_first;
-  logic          w2_last;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      w2_valid <= 1'b0;
-    end else if (stage_move) begin
-      w2_valid <= w1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage_move) begin
-      w2_start <= start[w1_index] + (above_top[w1_index] ? deficit : 7'd0);
-      if (w1_index == IW'(CODES - 1)) begin
-        w2_next <= 7'd64;
+    if (move) begin
+      if (walk_counting) begin
+        walk_norm <= read_start + ((walk_index == max_index) ? deficit : 6'd0);
       end else begin
-        w2_next <= start[w1_index + IW'(1)]
-                 + (above_top[w1_index + IW'(1)] ? deficit : 7'd0);
+        walk_norm <= read_next - read_start;
       end
-      w2_zeros <= w1_zeros;
-      w2_first <= w1_first;
-      w2_last  <= w1_last;
     end
   end
 
-  // remaining probability
-  logic       w3_valid;
-  logic [6:0] w3_norm;
-  logic [6:0] w3_remaining;
-  logic [6:0] w3_threshold;
-  logic [2:0] w3_width;
-  logic [6:0] w3_zeros;
-  logic [4:0] w3_triples;
-  logic [1:0] w3_leftover;
-  logic       w3_first;
-  logic       w3_last;
-  logic [6:0] remaining;
-  logic [6:0] threshold;
-  logic [2:0] value_width;
-  logic [6:0] remaining_next;
-  logic [6:0] threshold_next;
-  logic [2:0] width_next;
-  logic [6:0] w2_norm;
-  logic [6:0] run_after_zero;
+  // ----------------------------------------------------------------------
+  // Description items
+  // ----------------------------------------------------------------------
 
-  assign w2_norm        = w2_next - w2_start;
-  assign remaining_next = remaining - w2_norm;
-  assign run_after_zero = w2_zeros - 7'd1;
+  // The coder keeps the remaining probability, its threshold and the limit
+  // below which a value takes one bit less, as FSE_writeNCount does. A zero
+  // run after a zero value goes out as 2-bit flags of three, and the flag
+  // that holds the rest of the run goes out with the next used symbol.
+
+  logic [6:0]            remaining;
+  logic [6:0]            threshold;
+  logic [2:0]            value_width;
+  logic [6:0]            limit;
+  logic                  previous_zero;
+  logic [1:0]            zero_run;
+  logic                  prefix_pending;
+  logic                  walk_done;
+
+  logic [6:0]            coded;
+  logic [6:0]            shifted;
+  logic [2:0]            coded_width;
+  logic [6:0]            remaining_next;
+  logic [6:0]            threshold_next;
+  logic [2:0]            width_next;
+  logic [6:0]            mask_next;
+  logic                  is_zero;
+  logic                  run_step;
+  logic                  run_flag;
+  logic                  value_step;
+  logic                  raw_valid;
+  logic [8:0]            raw_data;
+  logic [3:0]            raw_count;
+
+  logic [ITEM_WIDTH-1:0] item_data;
+  logic [5:0]            item_count;
+
+  assign walk_done  = remaining <= 7'd1;
+  assign is_zero    = walk_norm == 6'd0;
+  assign run_step   = walk_step && !walk_done && previous_zero && is_zero;
+  assign run_flag   = run_step && (zero_run == 2'd2);
+  assign value_step = walk_step && !walk_done && !(previous_zero && is_zero);
+
+  // A limit is always below its threshold, so only a value left unshifted
+  // can take the shorter width.
+  assign coded       = 7'(walk_norm) + 7'd1;
+  assign shifted     = (coded >= threshold) ? coded + limit : coded;
+  assign coded_width = value_width - ((coded < limit) ? 3'd1 : 3'd0);
+
+  assign remaining_next = remaining - 7'(walk_norm);
 
   always_comb begin
     threshold_next = 7'd1;
     width_next     = 3'd1;
+    mask_next      = 7'd1;
     for (int b = 1; b < 7; b++) begin
       if (remaining_next[b]) begin
         threshold_next = 7'd1 << b;
         width_next     = 3'(b + 1);
+        mask_next      = 7'((8'd1 << (b + 1)) - 8'd1);
       end
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      w3_valid    <= 1'b0;
-      remaining   <= 7'd65;
-      threshold   <= 7'd64;
-      value_width <= 3'd7;
-    end else begin
-      if (count_start || desc_start) begin
-        remaining   <= 7'd65;
-        threshold   <= 7'd64;
-        value_width <= 3'd7;
-      end else if (stage_move && w2_valid) begin
-        remaining   <= remaining_next;
-        threshold   <= threshold_next;
-        value_width <= width_next;
-      end
-      if (stage_move) begin
-        w3_valid <= w2_valid;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage_move) begin
-      w3_norm      <= w2_norm;
-      w3_remaining <= remaining;
-      w3_threshold <= threshold;
-      w3_width     <= value_width;
-      w3_zeros     <= w2_zeros;
-      w3_triples   <= 5'(run_after_zero / 7'd3);
-      w3_leftover  <= 2'(run_after_zero % 7'd3);
-      w3_first     <= w2_first;
-      w3_last      <= w2_last;
-    end
-  end
-
-  // value and flag fields
-  logic        w4_valid;
-  logic [6:0]  w4_zero_value;
-  logic [2:0]  w4_zero_width;
-  logic [33:0] w4_flags;
-  logic [5:0]  w4_flag_width;
-  logic [6:0]  w4_value;
-  logic [2:0]  w4_value_width;
-  logic        w4_has_zeros;
-  logic        w4_first;
-  logic        w4_last;
-  logic [6:0]  limit;
-  logic [6:0]  coded;
-  logic [6:0]  coded_shifted;
-
-  assign limit         = 7'({w3_threshold, 1'b0} - 8'd1 - 8'(w3_remaining));
-  assign coded         = w3_norm + 7'd1;
-  assign coded_shifted = (coded >= w3_threshold) ? coded + limit : coded;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      w4_valid <= 1'b0;
-    end else if (stage_move) begin
-      w4_valid <= w3_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage_move) begin
-      w4_zero_value  <= 7'd1;
-      w4_zero_width  <= w3_width - ((limit > 7'd1) ? 3'd1 : 3'd0);
-      w4_flags       <= ((34'd1 << {w3_triples, 1'b0}) - 34'd1)
-                      | (34'(w3_leftover) << {w3_triples, 1'b0});
-      w4_flag_width  <= {w3_triples, 1'b0} + 6'd2;
-      w4_value       <= coded_shifted;
-      w4_value_width <= w3_width - ((coded_shifted < limit) ? 3'd1 : 3'd0);
-      w4_has_zeros   <= w3_zeros != 7'd0;
-      w4_first       <= w3_first;
-      w4_last        <= w3_last;
-    end
-  end
-
-  // item assembly
-  logic        w5_valid;
-  logic [55:0] w5_data;
-  logic [5:0]  w5_count;
-  logic        w5_last;
-  logic [55:0] body;
-  logic [5:0]  body_count;
-  logic [5:0]  lead_count;
 
   always_comb begin
-    if (w4_has_zeros) begin
-      lead_count = 6'(w4_zero_width) + w4_flag_width;
-      body       = 56'(w4_zero_value)
-                 | (56'(w4_flags) << w4_zero_width)
-                 | (56'(w4_value) << lead_count);
-      body_count = lead_count + 6'(w4_value_width);
-    end else begin
-      lead_count = '0;
-      body       = 56'(w4_value);
-      body_count = 6'(w4_value_width);
+    raw_valid = 1'b0;
+    raw_data  = '0;
+    raw_count = '0;
+    if (run_flag) begin
+      raw_valid = 1'b1;
+      raw_data  = 9'd3;
+      raw_count = 4'd2;
+    end else if (value_step && previous_zero) begin
+      raw_valid = 1'b1;
+      raw_data  = {shifted, zero_run};
+      raw_count = 4'(coded_width) + 4'd2;
+    end else if (value_step) begin
+      raw_valid = 1'b1;
+      raw_data  = 9'(shifted);
+      raw_count = 4'(coded_width);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      w5_valid <= 1'b0;
-    end else if (stage_move) begin
-      w5_valid <= w4_valid;
+      remaining      <= 7'd65;
+      threshold      <= 7'd64;
+      value_width    <= 3'd7;
+      limit          <= 7'd62;
+      previous_zero  <= 1'b0;
+      zero_run       <= '0;
+      prefix_pending <= 1'b0;
+    end else if ((state == ST_ADJUST) || (desc_start && !table_rle)) begin
+      remaining      <= 7'd65;
+      threshold      <= 7'd64;
+      value_width    <= 3'd7;
+      limit          <= 7'd62;
+      previous_zero  <= CODE_BASE > 0;
+      zero_run       <= 2'(ZERO_LEFT);
+      prefix_pending <= 1'b1;
+    end else if (move) begin
+      if (run_step) begin
+        zero_run <= run_flag ? 2'd0 : zero_run + 2'd1;
+      end
+      if (value_step) begin
+        remaining     <= remaining_next;
+        threshold     <= threshold_next;
+        value_width   <= width_next;
+        limit         <= mask_next - remaining_next;
+        previous_zero <= is_zero;
+        zero_run      <= '0;
+      end
+      if (raw_valid) begin
+        prefix_pending <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_move) begin
-      if (w4_first) begin
-        w5_data  <= {body[51:0], 4'd1};
-        w5_count <= body_count + 6'd4;
+    if (rst) begin
+      item_valid <= 1'b0;
+    end else if (move) begin
+      item_valid <= raw_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      if (prefix_pending) begin
+        item_data  <= ITEM_WIDTH'({raw_data, PREFIX});
+        item_count <= 6'(raw_count) + 6'(PREFIX_WIDTH);
       end else begin
-        w5_data  <= body;
-        w5_count <= body_count;
+        item_data  <= ITEM_WIDTH'(raw_data);
+        item_count <= 6'(raw_count);
       end
-      w5_last <= w4_last;
+      item_last <= value_step && (remaining_next <= 7'd1);
     end
   end
 
@@ -749,20 +655,17 @@ module qzpe_fse_table #(
   logic [8:0] desc_bits;
   logic       rle_pending;
 
-  assign count_done = !desc_running && !w1_valid && !w2_valid && !w3_valid
-                   && !w4_valid && !w5_valid && !count_start;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       desc_bits  <= '0;
       desc_bytes <= '0;
-    end else if (state == ST_COUNT) begin
+    end else if (state == ST_START) begin
       desc_bits  <= '0;
       desc_bytes <= 6'd1;
-    end else if (!desc_emit && w5_valid) begin
-      desc_bits <= desc_bits + 9'(w5_count);
-      if (w5_last) begin
-        desc_bytes <= 6'((desc_bits + 9'(w5_count) + 9'd7) >> 3);
+    end else if (walk_counting && item_valid) begin
+      desc_bits <= desc_bits + 9'(item_count);
+      if (item_last) begin
+        desc_bytes <= 6'((desc_bits + 9'(item_count) + 9'd7) >> 3);
       end
     end
   end
@@ -780,14 +683,14 @@ module qzpe_fse_table #(
   always_comb begin
     if (rle_pending) begin
       desc_valid = 1'b1;
-      desc_data  = 56'(8'(CODE_BASE) + 8'(first_code));
+      desc_data  = 56'(8'(CODE_BASE) + 8'(rle_code));
       desc_count = 6'd8;
       desc_last  = 1'b1;
     end else begin
-      desc_valid = desc_emit && w5_valid;
-      desc_data  = w5_data;
-      desc_count = w5_count;
-      desc_last  = w5_last;
+      desc_valid = walk_emit && item_valid;
+      desc_data  = 56'(item_data);
+      desc_count = item_count;
+      desc_last  = item_last;
     end
   end
 

@@ -44,18 +44,12 @@ module qzpe_seq_encode (
   output logic [5:0]   ll_lookup_code,
   input  logic [6:0]   ll_lookup_start,
   input  logic [6:0]   ll_lookup_next,
-  output logic [5:0]   ll_state_index,
-  input  logic [5:0]   ll_state_value,
   output logic [5:0]   ml_lookup_code,
   input  logic [6:0]   ml_lookup_start,
   input  logic [6:0]   ml_lookup_next,
-  output logic [5:0]   ml_state_index,
-  input  logic [5:0]   ml_state_value,
   output logic [4:0]   of_lookup_code,
   input  logic [6:0]   of_lookup_start,
-  input  logic [6:0]   of_lookup_next,
-  output logic [5:0]   of_state_index,
-  input  logic [5:0]   of_state_value
+  input  logic [6:0]   of_lookup_next
 );
 
   localparam logic [1:0] MODE_SIZE  = 2'd0;
@@ -437,14 +431,16 @@ module qzpe_seq_encode (
     end
   end
 
-  // transform of each symbol: base, shift and threshold
+  // transform of each symbol: shift, threshold and state runs
   logic        c3_valid;
   logic        c3_first;
   logic        c3_flush;
-  logic [5:0]  c3_start     [3];
-  logic [5:0]  c3_base      [3];
-  logic [2:0]  c3_shift     [3];
-  logic [7:0]  c3_threshold [3];
+  logic [5:0]  c3_norm         [3];
+  logic [2:0]  c3_shift        [3];
+  logic [7:0]  c3_threshold    [3];
+  logic [6:0]  c3_first_bound  [3];
+  logic [6:0]  c3_second_bound [3];
+  logic [5:0]  c3_offset       [3][3];
   logic [15:0] c3_ll_extra;
   logic [4:0]  c3_ll_width;
   logic [15:0] c3_ml_extra;
@@ -460,10 +456,29 @@ module qzpe_seq_encode (
     end
   end
 
+  // Spread position i holds state 64 + i/3 + {0, 43, 22}[i mod 3], because
+  // 43 * 3 = 1 mod 64. The states of a symbol, in increasing order, are its
+  // positions with i mod 3 = 0, then 2, then 1, each run in increasing i.
+  // A state index, taken relative to the symbol's base, falls in one of the
+  // three runs, and the state is the index plus that run's offset. The
+  // bounds and offsets come from the counts of each residue below the
+  // symbol's start and next cumulative counts.
+
   for (genvar t = 0; t < 3; t++) begin : g_transform
     logic [6:0] norm;
     logic [5:0] below;
     logic [2:0] shift;
+    logic [6:0] start;
+    logic [6:0] next;
+    logic [4:0] start_third;
+    logic [1:0] start_rest;
+    logic [4:0] next_third;
+    logic [1:0] next_rest;
+    logic [6:0] start_zero;
+    logic [6:0] start_two;
+    logic [6:0] start_one;
+    logic [6:0] next_zero;
+    logic [6:0] next_two;
 
     assign norm  = c2_next[t] - c2_start[t];
     assign below = 6'(norm - 7'd1);
@@ -477,12 +492,30 @@ module qzpe_seq_encode (
       end
     end
 
+    // positions below a count, with their residue runs added
+    assign start       = c2_start[t];
+    assign next        = c2_next[t];
+    assign start_third = 5'(start / 7'd3);
+    assign start_rest  = 2'(start - 7'(start_third) * 7'd3);
+    assign next_third  = 5'(next / 7'd3);
+    assign next_rest   = 2'(next - 7'(next_third) * 7'd3);
+
+    assign start_zero = start + 7'(start_third) + ((start_rest != 2'd0) ? 7'd1 : 7'd0);
+    assign start_two  = start_zero + 7'(start_third);
+    assign start_one  = start_two + 7'(start_third) + ((start_rest == 2'd2) ? 7'd1 : 7'd0);
+    assign next_zero  = next + 7'(next_third) + ((next_rest != 2'd0) ? 7'd1 : 7'd0);
+    assign next_two   = next_zero + 7'(next_third);
+
     always_ff @(posedge clk) begin
       if (advance) begin
-        c3_start[t]     <= c2_start[t][5:0];
-        c3_base[t]      <= c2_start[t][5:0] - norm[5:0];
-        c3_shift[t]     <= shift;
-        c3_threshold[t] <= 8'(norm) << shift;
+        c3_norm[t]         <= norm[5:0];
+        c3_shift[t]        <= shift;
+        c3_threshold[t]    <= 8'(norm) << shift;
+        c3_first_bound[t]  <= next_zero - start_zero;
+        c3_second_bound[t] <= next_two - start_two;
+        c3_offset[t][0]    <= 6'(start_zero - next);
+        c3_offset[t][1]    <= 6'(start_two + 7'd22 - next_zero);
+        c3_offset[t][2]    <= 6'(start_one + 7'd43 - next_two);
       end
     end
   end
@@ -506,45 +539,51 @@ module qzpe_seq_encode (
 
   // A state of value 64 + s emits its low width bits, where the width is
   // the symbol's shift less one below its threshold, and moves to the
-  // table entry at base + (value >> width).
+  // state of index base + (value >> width). The first state of a block
+  // takes the index of the symbol's start, which is base + norm.
 
   logic [2:0] table_rle;
   logic [5:0] state_now   [3];
   logic [5:0] state_bits  [3];
   logic [2:0] state_width [3];
-  logic [5:0] state_index [3];
   logic [5:0] state_value [3];
 
-  assign table_rle      = {of_rle, ml_rle, ll_rle};
-  assign ll_state_index = state_index[0];
-  assign ml_state_index = state_index[1];
-  assign of_state_index = state_index[2];
-  assign state_value[0] = ll_state_value;
-  assign state_value[1] = ml_state_value;
-  assign state_value[2] = of_state_value;
+  assign table_rle = {of_rle, ml_rle, ll_rle};
 
   for (genvar t = 0; t < 3; t++) begin : g_state
     logic [6:0] value;
     logic       below;
     logic [2:0] width;
-    logic [5:0] index_wide;
-    logic [5:0] index_narrow;
+    logic [6:0] scaled;
+    logic [5:0] state_run [3];
 
-    // both candidate indices are formed beside the threshold compare, which
-    // then only selects one, to keep the state loop short
-    assign value        = {1'b1, state_now[t]};
-    assign below        = 8'(value) < c3_threshold[t];
-    assign width        = c3_shift[t] - (below ? 3'd1 : 3'd0);
-    assign index_wide   = c3_base[t] + 6'(value >> c3_shift[t]);
-    assign index_narrow = c3_base[t] + 6'(value >> (c3_shift[t] - 3'd1));
+    assign value = {1'b1, state_now[t]};
+    assign below = 8'(value) < c3_threshold[t];
+    assign width = c3_shift[t] - (below ? 3'd1 : 3'd0);
 
     always_comb begin
       if (c3_first) begin
-        state_index[t] = c3_start[t];
+        scaled = 7'(c3_norm[t]);
       end else if (below) begin
-        state_index[t] = index_narrow;
+        scaled = value >> (c3_shift[t] - 3'd1);
       end else begin
-        state_index[t] = index_wide;
+        scaled = value >> c3_shift[t];
+      end
+    end
+
+    // the three run candidates are formed beside the bound compares, which
+    // then only select one, to keep the state loop short
+    for (genvar r = 0; r < 3; r++) begin : g_run
+      assign state_run[r] = scaled[5:0] + c3_offset[t][r];
+    end
+
+    always_comb begin
+      if (scaled < c3_first_bound[t]) begin
+        state_value[t] = state_run[0];
+      end else if (scaled < c3_second_bound[t]) begin
+        state_value[t] = state_run[1];
+      end else begin
+        state_value[t] = state_run[2];
       end
     end
 
