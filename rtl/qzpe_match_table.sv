@@ -7,6 +7,7 @@ module qzpe_match_table #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   cmd_load_start,
   output logic                   clear_busy,
@@ -138,7 +139,16 @@ module qzpe_match_table #(
       .rdata (ram_rdata)
     );
 
-    // Read side registers
+    // Read side registers, the request copy clocked only on a read
+    logic clk_request;
+
+    qzpe_clock_gate u_gate_request (
+      .clk     (clk),
+      .en      (read_now | rst),
+      .test_en (scan_en),
+      .gclk    (clk_request)
+    );
+
     always_ff @(posedge clk) begin
       if (rst) begin
         probe_q  <= 1'b0;
@@ -149,7 +159,7 @@ module qzpe_match_table #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_request) begin
       probe_tag_q    <= winner_tag;
       insert_lane_q  <= winner;
       insert_row_q   <= winner_row;
@@ -199,8 +209,19 @@ module qzpe_match_table #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      hit_ref_q <= hit_ref & {21{hit}};
+    // The reference register is clocked only after a probe read, and the
+    // scanner reads it only together with a hit.
+    logic clk_result;
+
+    qzpe_clock_gate u_gate_result (
+      .clk     (clk),
+      .en      (probe_q | rst),
+      .test_en (scan_en),
+      .gclk    (clk_result)
+    );
+
+    always_ff @(posedge clk_result) begin
+      hit_ref_q <= hit_ref;
     end
 
     assign bank_hit[bank] = hit_q;
