@@ -482,7 +482,16 @@ module qzpe_scanner #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_stage_1;
+
+  qzpe_clock_gate u_gate_stage_1 (
+    .clk     (clk),
+    .en      (rewind | enter | rst),
+    .test_en (scan_en),
+    .gclk    (clk_stage_1)
+  );
+
+  always_ff @(posedge clk_stage_1) begin
     word_1_q  <= select_word;
     stamp_1_q <= cycle_count_q;
     if (rewind) begin
@@ -565,12 +574,34 @@ module qzpe_scanner #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage registers are clocked only when the stage before holds a word
+  logic clk_stage_2;
+
+  qzpe_clock_gate u_gate_stage_2 (
+    .clk     (clk),
+    .en      (valid_1_q | rst),
+    .test_en (scan_en),
+    .gclk    (clk_stage_2)
+  );
+
+  logic clk_stage_3;
+
+  qzpe_clock_gate u_gate_stage_3 (
+    .clk     (clk),
+    .en      (valid_2_q | rst),
+    .test_en (scan_en),
+    .gclk    (clk_stage_3)
+  );
+
+  always_ff @(posedge clk_stage_2) begin
     base_2_q    <= base_1_q;
     count_2_q   <= count_1_q;
     mask_2_q    <= lane_mask;
     restart_2_q <= restart_1_q;
     stamp_2_q   <= stamp_1_q;
+  end
+
+  always_ff @(posedge clk_stage_3) begin
     base_3_q    <= base_2_q;
     count_3_q   <= count_2_q;
     mask_3_q    <= mask_2_q;
@@ -621,17 +652,35 @@ module qzpe_scanner #(
   // The hash loop holds the hash of the last byte hashed. A rewind puts
   // back the value from before the rewound word, and a restart word clears
   // it one stage ahead, when no older word is left behind it.
-  always_ff @(posedge clk) begin
+  logic clk_hash;
+
+  qzpe_clock_gate u_gate_hash (
+    .clk     (clk),
+    .en      (rewind | valid_3_q | (valid_2_q & restart_2_q) | rst),
+    .test_en (scan_en),
+    .gclk    (clk_hash)
+  );
+
+  always_ff @(posedge clk_hash) begin
     if (rewind) begin
       hash_tail_q <= hash_before_5_q;
     end else if (valid_3_q) begin
       hash_tail_q <= lane_hash[LANES-1];
-    end else if (valid_2_q & restart_2_q) begin
+    end else begin
       hash_tail_q <= '0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_stage_4;
+
+  qzpe_clock_gate u_gate_stage_4 (
+    .clk     (clk),
+    .en      (valid_3_q | rst),
+    .test_en (scan_en),
+    .gclk    (clk_stage_4)
+  );
+
+  always_ff @(posedge clk_stage_4) begin
     base_4_q        <= base_3_q;
     count_4_q       <= count_3_q;
     stamp_4_q       <= stamp_3_q;
@@ -720,7 +769,16 @@ module qzpe_scanner #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_stage_5;
+
+  qzpe_clock_gate u_gate_stage_5 (
+    .clk     (clk),
+    .en      (valid_4_q | rst),
+    .test_en (scan_en),
+    .gclk    (clk_stage_5)
+  );
+
+  always_ff @(posedge clk_stage_5) begin
     rewind_5_q      <= any_bad;
     base_5_q        <= base_4_q;
     count_5_q       <= count_4_q;
@@ -776,7 +834,16 @@ module qzpe_scanner #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_stage_6;
+
+  qzpe_clock_gate u_gate_stage_6 (
+    .clk     (clk),
+    .en      (valid_5_q | rst),
+    .test_en (scan_en),
+    .gclk    (clk_stage_6)
+  );
+
+  always_ff @(posedge clk_stage_6) begin
     base_6_q     <= base_5_q;
     pass_end_6_q <= base_5_q + 27'(rewind_5_q ? cut_5_q : count_5_q);
     accept_6_q   <= accept_5_q;
@@ -876,7 +943,7 @@ module qzpe_scanner #(
     logic trim;
     logic clk_entry;
 
-    assign fill = ~cand_full & (cand_write_q == CAND_BITS'(entry));
+    assign fill = valid_6_q & ~cand_full & (cand_write_q == CAND_BITS'(entry));
     assign trim = drain & (cand_read_q == CAND_BITS'(entry));
 
     qzpe_clock_gate u_gate (
