@@ -49,16 +49,22 @@ module qzpe_fse_build (
   // Sequence count of the block
   // ----------------------------------------------------------------------
 
-  logic [8:0] divisor;
-  logic [9:0] divisor_triple;
+  logic [8:0]  divisor;
+  logic [9:0]  divisor_three;
+  logic [10:0] divisor_five;
+  logic [10:0] divisor_seven;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      divisor        <= '0;
-      divisor_triple <= '0;
+      divisor       <= '0;
+      divisor_three <= '0;
+      divisor_five  <= '0;
+      divisor_seven <= '0;
     end else if (build_start) begin
-      divisor        <= build_nseq;
-      divisor_triple <= 10'(build_nseq) + {build_nseq, 1'b0};
+      divisor       <= build_nseq;
+      divisor_three <= 10'(build_nseq) + {build_nseq, 1'b0};
+      divisor_five  <= 11'(build_nseq) + {build_nseq, 2'b00};
+      divisor_seven <= 11'({build_nseq, 3'b000} - 12'(build_nseq));
     end
   end
 
@@ -97,7 +103,9 @@ module qzpe_fse_build (
     .build_start    (build_start),
     .build_slot     (build_slot),
     .divisor        (divisor),
-    .divisor_triple (divisor_triple),
+    .divisor_three  (divisor_three),
+    .divisor_five   (divisor_five),
+    .divisor_seven  (divisor_seven),
     .build_busy     (ll_busy),
     .table_rle      (ll_rle),
     .desc_bytes     (ll_bytes),
@@ -126,7 +134,9 @@ module qzpe_fse_build (
     .build_start    (build_start),
     .build_slot     (build_slot),
     .divisor        (divisor),
-    .divisor_triple (divisor_triple),
+    .divisor_three  (divisor_three),
+    .divisor_five   (divisor_five),
+    .divisor_seven  (divisor_seven),
     .build_busy     (of_busy),
     .table_rle      (of_rle),
     .desc_bytes     (of_bytes),
@@ -155,7 +165,9 @@ module qzpe_fse_build (
     .build_start    (build_start),
     .build_slot     (build_slot),
     .divisor        (divisor),
-    .divisor_triple (divisor_triple),
+    .divisor_three  (divisor_three),
+    .divisor_five   (divisor_five),
+    .divisor_seven  (divisor_seven),
     .build_busy     (ml_busy),
     .table_rle      (ml_rle),
     .desc_bytes     (ml_bytes),

@@ -20,7 +20,9 @@ module qzpe_fse_table #(
   input  logic                  build_start,
   input  logic                  build_slot,
   input  logic [8:0]            divisor,
-  input  logic [9:0]            divisor_triple,
+  input  logic [9:0]            divisor_three,
+  input  logic [10:0]           divisor_five,
+  input  logic [10:0]           divisor_seven,
   output logic                  build_busy,
   output logic                  table_rle,
   output logic [5:0]            desc_bytes,
@@ -172,10 +174,10 @@ module qzpe_fse_table #(
   // ----------------------------------------------------------------------
 
   // Each symbol takes floor((c * spare + n) / n), which is 1 + c * spare / n
-  // rounded down. The quotient is below 64, so three radix-4 steps give it,
-  // one a cycle, and a symbol enters every third cycle.
+  // rounded down. The quotient is below 64, so two radix-8 steps give it,
+  // one a cycle, and a symbol enters every second cycle.
 
-  logic [1:0]    phase;
+  logic          phase;
   logic [5:0]    spare;
   logic [7:0]    count_value;
   logic          count_valid;
@@ -184,23 +186,23 @@ module qzpe_fse_table #(
   logic [7:0]    max_count;
   logic [IW-1:0] max_index;
 
+  logic [10:0]   multiple [1:7];
   logic [7:0]    partial;
-  logic [3:0]    low_bits;
+  logic [2:0]    low_bits;
   logic [5:0]    quotient;
   logic          divide_valid;
-  logic [9:0]    step_in;
-  logic [2:0]    fits;
-  logic [7:0]    rest [3];
-  logic [1:0]    digit;
+  logic [10:0]   step_in;
+  logic [7:0]    rest     [1:7];
+  logic [2:0]    digit;
   logic [7:0]    step_out;
   logic          norm_write;
   logic [6:0]    norm_sum;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
+    if (!phase) begin
       count_value <= slot ? slot_read[1] : slot_read[0];
     end
-    if (phase == 2'd1) begin
+    if (phase) begin
       if (count_value == 8'd0) begin
         dividend <= '0;
       end else begin
@@ -209,62 +211,44 @@ module qzpe_fse_table #(
     end
   end
 
-  // radix-4 step
-  always_comb begin
-    if (phase == 2'd0) begin
-      step_in = {dividend[13:6], dividend[5:4]};
-    end else begin
-      step_in = {partial, low_bits[3:2]};
-    end
-  end
+  // radix-8 step
+  assign multiple[1] = 11'(divisor);
+  assign multiple[2] = 11'({divisor, 1'b0});
+  assign multiple[3] = 11'(divisor_three);
+  assign multiple[4] = {divisor, 2'b00};
+  assign multiple[5] = divisor_five;
+  assign multiple[6] = {divisor_three, 1'b0};
+  assign multiple[7] = divisor_seven;
+
+  assign step_in = phase ? {partial, low_bits} : {dividend[13:6], dividend[5:3]};
 
   // A remainder is below the divisor, so its low 8 bits are enough
-  assign fits[0] = step_in >= 10'(divisor);
-  assign fits[1] = step_in >= {divisor, 1'b0};
-  assign fits[2] = step_in >= divisor_triple;
-  assign rest[0] = step_in[7:0] - divisor[7:0];
-  assign rest[1] = step_in[7:0] - {divisor[6:0], 1'b0};
-  assign rest[2] = step_in[7:0] - divisor_triple[7:0];
+  for (genvar k = 1; k < 8; k++) begin : g_rest
+    assign rest[k] = step_in[7:0] - multiple[k][7:0];
+  end
 
   always_comb begin
-    if (fits[2]) begin
-      digit    = 2'd3;
-      step_out = rest[2];
-    end else if (fits[1]) begin
-      digit    = 2'd2;
-      step_out = rest[1];
-    end else if (fits[0]) begin
-      digit    = 2'd1;
-      step_out = rest[0];
-    end else begin
-      digit    = 2'd0;
-      step_out = step_in[7:0];
+    digit    = '0;
+    step_out = step_in[7:0];
+    for (int k = 1; k < 8; k++) begin
+      if (step_in >= multiple[k]) begin
+        digit    = 3'(k);
+        step_out = rest[k];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     partial  <= step_out;
-    quotient <= {quotient[3:0], digit};
-    if (phase == 2'd0) begin
-      low_bits <= {dividend[3:0]};
-    end else begin
-      low_bits <= {low_bits[1:0], 2'b00};
-    end
+    quotient <= {quotient[2:0], digit};
+    low_bits <= dividend[2:0];
   end
 
-  assign norm_write = (state == ST_NORM) && (phase == 2'd0) && divide_valid;
+  assign norm_write = (state == ST_NORM) && !phase && divide_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      phase          <= '0;
-      count_valid    <= 1'b0;
-      dividend_valid <= 1'b0;
-      divide_valid   <= 1'b0;
-      max_count      <= '0;
-      max_index      <= '0;
-      norm_sum       <= '0;
-    end else if (state == ST_START) begin
-      phase          <= '0;
+    if (rst || (state == ST_START)) begin
+      phase          <= 1'b0;
       count_valid    <= 1'b0;
       dividend_valid <= 1'b0;
       divide_valid   <= 1'b0;
@@ -272,12 +256,12 @@ module qzpe_fse_table #(
       max_index      <= '0;
       norm_sum       <= '0;
     end else if (state == ST_NORM) begin
-      phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
-      if (phase == 2'd0) begin
+      phase <= !phase;
+      if (!phase) begin
         count_valid  <= reading;
         divide_valid <= dividend_valid;
       end
-      if (phase == 2'd1) begin
+      if (phase) begin
         dividend_valid <= count_valid;
         if (count_valid && (count_value > max_count)) begin
           max_count <= count_value;
@@ -411,7 +395,7 @@ module qzpe_fse_table #(
         end
 
         ST_NORM: begin
-          if (reading && (phase == 2'd2)) begin
+          if (reading && phase) begin
             scan_index <= scan_index + IW'(1);
             if (scan_index == IW'(CODES - 1)) begin
               reading     <= 1'b0;
