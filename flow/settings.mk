@@ -58,7 +58,7 @@ export SITE_NAME        := asap7sc7p5t
 # Macro columns: pair channel and the shares of the logic strips
 export MACRO_CHANNEL    := 15.0
 export MACRO_HALO       := 1.08
-export MACRO_TIER_GAP   := 0.54
+export MACRO_TIER_GAP   := 0.288
 export STRIP_SHARES     := input 0.21 core 0.55 output 0.24
 
 export TAP_CELL         := TAPCELL_ASAP7_75t_R

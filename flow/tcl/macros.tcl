@@ -80,7 +80,8 @@ proc column_x {group_x column} {
 set column_orient {R0 MY R0 MY}
 
 # The north tier stands a little above the south one, since the corners
-# of diagonal neighbours' M4 obstructions may not touch
+# of diagonal neighbours' M4 obstructions may not touch. The gap is a
+# whole number of M4 pitches, so the north pins stay on their tracks.
 proc tier_y {tier} {
     return [expr {$::core_y0 + $tier * ($::bank_height + $::tier_gap)}]
 }
