@@ -728,7 +728,7 @@ module qzpe_extend (
       half_limit    <= '0;
       prev_valid    <= 1'b0;
     end else begin
-      beat_reserved <= beat_reserved + (req_load ? SPACE_W'(req_size) : '0) - SPACE_W'(beat_take);
+      beat_reserved <= beat_reserved + (req_load ? SPACE_W'(req_size) : '0) - SPACE_W'(beat_take && (state != IDLE));
       if (buffer_clear) begin
         beat_wr    <= '0;
         beat_count <= '0;
