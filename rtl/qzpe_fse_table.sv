@@ -77,9 +77,9 @@ module qzpe_fse_table #(
   // Code input
   // ----------------------------------------------------------------------
 
-  // A code reaches its counter two cycles after it arrives, which is
-  // before the build reads any count, since the selector ends a block one
-  // cycle after its last code at the earliest.
+  // A code reaches its counter two cycles after it arrives. The build first
+  // reads the histogram one cycle after build_start, which itself comes two
+  // cycles after the block end at the earliest, so every code is counted.
 
   logic          in_valid;
   logic          in_slot;
