@@ -78,6 +78,7 @@ module qzpe_ctrl (
   logic [31:0] bytes_taken;
   logic [31:0] seqs_taken;
   logic [31:0] frames;
+  logic [31:0] frames_next;
   logic        load_seen;
   logic        data_seen;
   logic        frame_seen;
@@ -167,7 +168,7 @@ module qzpe_ctrl (
         ENCODE_END : begin
           state      <= REPLY;
           stat_valid <= 1'b1;
-          frames     <= frames + 32'd1;
+          frames     <= frames_next;
         end
 
         default : begin
@@ -178,6 +179,12 @@ module qzpe_ctrl (
         end
       endcase
     end
+  end
+
+  // The frame count changes at most once a command, so its increment is
+  // formed a cycle ahead
+  always_ff @(posedge clk) begin
+    frames_next <= frames + 32'd1;
   end
 
   // ----------------------------------------------------------------------

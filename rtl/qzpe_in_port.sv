@@ -146,11 +146,13 @@ module qzpe_in_port (
   // Packet state
   // ----------------------------------------------------------------------
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     CMD_DRAIN,
     CMD_WAIT,
     DATA,
+    COUNT,
+    SUM,
     FINISH,
     DRAIN,
     END_WAIT
@@ -170,19 +172,26 @@ module qzpe_in_port (
   logic        data_beat;
   logic        data_take;
   logic        data_final;
-  logic [5:0]  keep_count;
+  logic [31:0] final_keep;
+  logic [3:0][3:0] final_groups;
   logic [5:0]  final_bytes;
   logic        final_last;
   logic        reach;
   logic [5:0]  take;
 
   // Every beat but the last carries 32 bytes, so the byte count of the
-  // last beat is only needed once, in the cycle after it was written
+  // last beat is formed after its write, over two cycles
+  logic [3:0][3:0] keep_groups;
+  logic [5:0]      keep_total;
+
   always_comb begin
-    keep_count = '0;
-    for (int i = 0; i < 32; i++) begin
-      keep_count = keep_count + 6'(head_keep[i]);
+    for (int g = 0; g < 4; g++) begin
+      keep_groups[g] = '0;
+      for (int i = 0; i < 8; i++) begin
+        keep_groups[g] = keep_groups[g] + 4'(final_keep[8 * g + i]);
+      end
     end
+    keep_total = 6'(final_groups[0]) + 6'(final_groups[1]) + 6'(final_groups[2]) + 6'(final_groups[3]);
   end
 
   assign head_empty  = head_last && (head_keep == 32'd0);
@@ -225,6 +234,8 @@ module qzpe_in_port (
       count           <= '0;
       remaining       <= '0;
       remaining_small <= 1'b0;
+      final_keep      <= '0;
+      final_groups    <= '0;
       final_bytes     <= '0;
       final_last      <= 1'b0;
       wr_pos          <= '0;
@@ -269,15 +280,25 @@ module qzpe_in_port (
             data_end   <= 1'b1;
             data_code  <= CODE_SHORT;
           end else if (data_take && data_final) begin
-            state       <= FINISH;
-            final_bytes <= head_last ? keep_count : 6'd32;
-            final_last  <= head_last;
+            state      <= COUNT;
+            final_keep <= head_last ? head_keep : 32'hFFFF_FFFF;
+            final_last <= head_last;
           end else if (data_take) begin
             count           <= count + 27'd32;
             remaining       <= remaining - 27'd32;
             remaining_small <= (remaining <= 27'd64);
             wr_pos          <= count + 27'd32;
           end
+        end
+
+        COUNT : begin
+          state        <= SUM;
+          final_groups <= keep_groups;
+        end
+
+        SUM : begin
+          state       <= FINISH;
+          final_bytes <= keep_total;
         end
 
         FINISH : begin

@@ -59,6 +59,7 @@ module qzpe_ref_fetch #(
   // ----------------------------------------------------------------------
 
   logic        load_issue;
+  logic        load_plan;
   logic [42:0] load_addr;
   logic [16:0] load_left;
   logic [16:0] load_recv_left;
@@ -67,29 +68,36 @@ module qzpe_ref_fetch #(
   logic [4:0]  load_chunk;
 
   // A load burst ends after 16 beats, at a 4 KiB boundary or at the last
-  // beat, so its errors count the same whatever the base
+  // beat, so its errors count the same whatever the base. Each burst is
+  // planned in the cycle after the previous one was taken.
   logic [7:0] load_to_page_end;
   logic [4:0] load_limit;
 
   assign load_to_page_end = 8'd128 - {1'b0, load_addr[6:0]};
   assign load_limit       = (load_to_page_end > 8'd16) ? 5'd16 : load_to_page_end[4:0];
-  assign load_chunk       = (load_left > 17'(load_limit)) ? load_limit : load_left[4:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       load_issue <= 1'b0;
+      load_plan  <= 1'b0;
       load_addr  <= '0;
       load_left  <= '0;
       load_tail  <= '0;
+      load_chunk <= '0;
     end else if (cmd_load_start) begin
       load_issue <= (ref_len != 22'd0);
+      load_plan  <= 1'b1;
       load_addr  <= ref_base[47:5];
       load_left  <= 17'((ref_len + 22'd31) >> 5);
       load_tail  <= ref_len[4:0];
+    end else if (load_plan) begin
+      load_plan  <= 1'b0;
+      load_chunk <= (load_left > 17'(load_limit)) ? load_limit : load_left[4:0];
     end else if (load_take) begin
       load_addr  <= load_addr + 43'(load_chunk);
       load_left  <= load_left - 17'(load_chunk);
       load_issue <= (load_left != 17'(load_chunk));
+      load_plan  <= 1'b1;
     end
   end
 
@@ -117,7 +125,7 @@ module qzpe_ref_fetch #(
   assign cur_free    = (cur_beats == 5'd0);
   assign to_page_end = 8'd128 - {1'b0, cur_addr[6:0]};
   assign issue       = !cur_free && !cur_plan && areq_ready && !owner_full;
-  assign load_take   = cur_free && load_issue;
+  assign load_take   = cur_free && load_issue && !load_plan;
 
   // engines in round robin, after the loader
   always_comb begin
@@ -153,7 +161,7 @@ module qzpe_ref_fetch #(
       cur_beats <= load_chunk;
       cur_burst <= load_chunk;
       cur_owner <= OWNER_LOAD;
-    end else if (cur_free && engine_any) begin
+    end else if (cur_free && !load_issue && engine_any) begin
       engine_last <= engine_next;
       cur_beats   <= rq_beats[engine_next];
       cur_owner   <= OWNER_W'(engine_next);
