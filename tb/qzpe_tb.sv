@@ -1055,6 +1055,10 @@ module qzpe_tb;
     match_samples     = 0;
     segment_reads     = 0;
 
+    // The design's assertions see a random synchronized reset in the first
+    // edges of a two-state start, so they stay off until the power-up reset
+    // has passed both synchronizer flops of both domains.
+    $assertoff;
     clk_core          = 1'b0;
     clk_fab           = 1'b0;
     choose_test();
@@ -1074,6 +1078,8 @@ module qzpe_tb;
     // power-up reset of minimum length from the start state
     wait_off_edge(1);
     repeat (4) @(negedge clk_core);
+    wait (core_cycle >= 4 && fab_cycle >= 4);
+    $asserton;
     load_segment(schedule_segment[0]);
     drive_on = 1'b1;
     wait (core_cycle >= 8 && fab_cycle >= 8);

@@ -425,7 +425,9 @@ module qzpe_tb_ref_memory (
       if (!m_axi_rvalid || returned) begin
         logic gap;
         gap  = (stall_level != 2'd0) && draw(stall_level == 2'd1 ? 16 : 4) == 0;
-        if (presented < count && fab_cycle >= queue_due[present_burst] && !gap) begin
+        // A burst accepted in this cycle is counted but its queue entry is not
+        // written yet, so it may not be presented before the next cycle.
+        if (presented + (accepted ? 1 : 0) < count && fab_cycle >= queue_due[present_burst] && !gap) begin
           logic [47:0] address;
           int unsigned word;
           address = queue_address[present_burst] + 48'(present_beat * 32);
