@@ -30,6 +30,19 @@ name = "shift"
 sdc  = ["flow/constraints/qzpe_shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Ports outside the three interfaces
+# ----------------------------------------------------------------------
+# The resets, scan_en, scan_in and scan_out carry no function traffic in
+# func, where scan_en is held at 0, so they get a fifth of the period each way.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.14]
+output_ns = [0.0, 0.14]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# ----------------------------------------------------------------------
 # Scan, added by the layout flow
 # ----------------------------------------------------------------------
 [[inserted]]
