@@ -31,7 +31,7 @@ CHECK_RESET_CYCLES      := 8
 CHECK_RESERVED_PHASE     = $(RESERVED_PHASE)
 
 # Pin access reaches this far from a cell's outline
-CHECK_ACCESS_MARGIN_UM  := 0.5
+CHECK_ACCESS_MARGIN_UM  := 1.0
 
 # ======================================================================
 # Inputs

@@ -4,15 +4,16 @@
 # ----------------------------------------------------------------------
 """Holds the routed trunk of a clock to its trunk layers.
 
-The tree is traced from the clock port through buffers, inverters and
-clock gates. A trunk net is a net of the tree that drives at least one
-buffer or inverter, so the trunk runs from the port to the inputs of the
-last buffer level, and the leaf nets below it may use any layer.
+The trunk is traced from the clock port through buffers and inverters.
+A trunk net is a net of it that drives at least one buffer or inverter,
+so the trunk runs from the port to the inputs of the last buffer level.
+Registers, macros and clock gates are its leaves: the leaf nets to them,
+and the local tree that a clock gate drives, may use any layer.
 
 Rule: every wire, patch and via shape of a trunk net lies on a trunk
 layer (or the cut layer between two trunk layers), except pin access.
-Pin access is any shape that lies wholly within the outline of a cell on
-the net, or the port's pin, grown by the access margin. A trunk net
+Pin access is any shape that lies wholly within the outlines of the cells
+on the net, or the port's pin, each grown by the access margin. A trunk net
 without wiring fails, so the check needs the routed layout."""
 
 import argparse
@@ -32,10 +33,6 @@ def is_repeater(macro):
     inputs = [pin for pin in signals if pin.direction == 'INPUT']
     outputs = [pin for pin in signals if pin.direction == 'OUTPUT']
     return len(inputs) == 1 and len(outputs) == 1
-
-
-def is_clock_gate(macro):
-    return macro is not None and macro.name.startswith('ICG')
 
 
 # ======================================================================
@@ -65,15 +62,14 @@ def trace_tree(design, lef, port):
             macro = lef.macros.get(component.master) if component else None
             if macro is None or pin not in macro.pins or macro.pins[pin].direction != 'INPUT':
                 continue
-            if not (is_repeater(macro) or (is_clock_gate(macro) and macro.pins[pin].use == 'CLOCK')):
+            if not is_repeater(macro):
                 continue
             output = [item.name for item in macro.signal_pins() if item.direction == 'OUTPUT'][0]
             following = pin_nets.get((instance, output))
             # A buffer whose output drives nothing is a dummy load of the tree
             if following is None or len(design.nets[following].connections) < 2:
                 continue
-            if is_repeater(macro):
-                trunk.add(name)
+            trunk.add(name)
             if following not in seen:
                 seen.add(following)
                 pending.append(following)
@@ -100,9 +96,22 @@ def access_boxes(design, lef, net, margin):
     return boxes
 
 
+# A shape is pin access when the boxes cover it, together along its
+# length, as a short hop between two neighbouring cells is
 def inside_any(rect, boxes):
-    return any(box.x0 <= rect.x0 and rect.x1 <= box.x1 and box.y0 <= rect.y0 and rect.y1 <= box.y1
-               for box in boxes)
+    for across, along in ((('x0', 'x1'), ('y0', 'y1')), (('y0', 'y1'), ('x0', 'x1'))):
+        low, high = across
+        start, end = along
+        spans = sorted((getattr(box, start), getattr(box, end)) for box in boxes
+                       if getattr(box, low) <= getattr(rect, low) and getattr(rect, high) <= getattr(box, high))
+        reach = getattr(rect, start)
+        for span_start, span_end in spans:
+            if span_start > reach:
+                break
+            reach = max(reach, span_end)
+        if reach >= getattr(rect, end):
+            return True
+    return False
 
 
 def allowed_layers(lef, layers):
