@@ -238,7 +238,6 @@ module qzpe_in_port (
       final_groups    <= '0;
       final_bytes     <= '0;
       final_last      <= 1'b0;
-      wr_pos          <= '0;
       wr_end          <= 1'b0;
       data_end        <= 1'b0;
       data_code       <= CODE_OK;
@@ -266,8 +265,7 @@ module qzpe_in_port (
             count           <= '0;
             remaining       <= data_len;
             remaining_small <= (data_len <= 27'd32);
-            wr_pos          <= '0;
-            wr_end          <= 1'b0;
+                  wr_end          <= 1'b0;
           end else begin
             state <= IDLE;
           end
@@ -287,7 +285,6 @@ module qzpe_in_port (
             count           <= count + 27'd32;
             remaining       <= remaining - 27'd32;
             remaining_small <= (remaining <= 27'd64);
-            wr_pos          <= count + 27'd32;
           end
         end
 
@@ -304,7 +301,6 @@ module qzpe_in_port (
         FINISH : begin
           state      <= final_last ? END_WAIT : DRAIN;
           count      <= count + 27'(take);
-          wr_pos     <= count + 27'(take);
           wr_end     <= 1'b1;
           data_end   <= 1'b1;
           if (!reach) begin
@@ -336,6 +332,7 @@ module qzpe_in_port (
   // Block buffer writes and slot reuse
   // ----------------------------------------------------------------------
 
+  assign wr_pos   = count;
   assign wr_valid = data_take && !head_empty;
   assign wr_addr  = count[14:4];
   assign wr_data  = head_data;

@@ -323,4 +323,12 @@ module qzpe_ref_fetch #(
 
   assign reads_idle = !load_issue && cur_free && owner_empty && !out_valid;
 
+  // ----------------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------------
+
+  // every burst has 1 to 16 beats and ends at or before a 4 KiB boundary
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !issue || ((cur_burst != 5'd0) && (cur_burst <= 5'd16) && ({1'b0, cur_addr[6:0]} + 8'(cur_burst) <= 8'd128)));
+
 endmodule
