@@ -72,8 +72,9 @@ module qzpe_fse_build (
   // Field tables
   // ----------------------------------------------------------------------
 
-  // Match lengths are at least 32 bytes, so codes 0 to 28 never occur and
-  // the match length table holds codes 29 to 52 only.
+  // A sequence lies within one 16 KiB block, so literal lengths stay below
+  // 16,384 (codes 0 to 32) and match lengths lie from 32 to 16,384 bytes
+  // (codes 29 to 49). The tables hold those codes only.
 
   logic       ll_busy;
   logic       ml_busy;
@@ -90,7 +91,7 @@ module qzpe_fse_build (
   logic [2:0]  item_ready;
 
   qzpe_fse_table #(
-    .CODES          (36),
+    .CODES          (33),
     .CODE_BASE      (0),
     .CODE_WIDTH     (6)
   ) u_ll_table (
@@ -152,7 +153,7 @@ module qzpe_fse_build (
   );
 
   qzpe_fse_table #(
-    .CODES          (24),
+    .CODES          (21),
     .CODE_BASE      (29),
     .CODE_WIDTH     (6)
   ) u_ml_table (

@@ -527,7 +527,10 @@ module qzpe_fse_table #(
   logic [8:0]            raw_data;
   logic [3:0]            raw_count;
 
-  logic [ITEM_WIDTH-1:0] item_data;
+  logic [8:0]            item_data;
+  logic [3:0]            item_bits;
+  logic                  item_prefix;
+  logic [ITEM_WIDTH-1:0] item_full;
   logic [5:0]            item_count;
 
   assign walk_done  = remaining <= 7'd1;
@@ -621,16 +624,16 @@ module qzpe_fse_table #(
 
   always_ff @(posedge clk) begin
     if (move) begin
-      if (prefix_pending) begin
-        item_data  <= ITEM_WIDTH'({raw_data, PREFIX});
-        item_count <= 6'(raw_count) + 6'(PREFIX_WIDTH);
-      end else begin
-        item_data  <= ITEM_WIDTH'(raw_data);
-        item_count <= 6'(raw_count);
-      end
-      item_last <= value_step && (remaining_next <= 7'd1);
+      item_data   <= raw_data;
+      item_bits   <= raw_count;
+      item_prefix <= prefix_pending;
+      item_last   <= value_step && (remaining_next <= 7'd1);
     end
   end
+
+  // the constant prefix joins the first item on its way out
+  assign item_full  = item_prefix ? ITEM_WIDTH'({item_data, PREFIX}) : ITEM_WIDTH'(item_data);
+  assign item_count = 6'(item_bits) + (item_prefix ? 6'(PREFIX_WIDTH) : 6'd0);
 
   // ----------------------------------------------------------------------
   // Description length and output
@@ -672,7 +675,7 @@ module qzpe_fse_table #(
       desc_last  = 1'b1;
     end else begin
       desc_valid = walk_emit && item_valid;
-      desc_data  = 56'(item_data);
+      desc_data  = 56'(item_full);
       desc_count = item_count;
       desc_last  = item_last;
     end
