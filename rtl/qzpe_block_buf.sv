@@ -99,21 +99,23 @@ module qzpe_block_buf #(
       engine_hit = hit[ENGINES:1];
     end
 
-    // engine round robin, starting after the last engine granted here
+    // engine round robin, from the engine after the last one granted here
     always_comb begin
       engine_pick = '0;
       engine_next = engine_last;
       engine_any  = 1'b0;
-      for (int offset = 1; offset <= ENGINES; offset++) begin
-        int candidate;
-        candidate = int'(engine_last) + offset;
-        if (candidate >= ENGINES) begin
-          candidate = candidate - ENGINES;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (!engine_any && engine_hit[e] && (e > int'(engine_last))) begin
+          engine_any     = 1'b1;
+          engine_pick[e] = 1'b1;
+          engine_next    = ENGINE_W'(e);
         end
-        if (!engine_any && engine_hit[candidate]) begin
-          engine_any             = 1'b1;
-          engine_pick[candidate] = 1'b1;
-          engine_next            = ENGINE_W'(candidate);
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        if (!engine_any && engine_hit[e]) begin
+          engine_any     = 1'b1;
+          engine_pick[e] = 1'b1;
+          engine_next    = ENGINE_W'(e);
         end
       end
     end

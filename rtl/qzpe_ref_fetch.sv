@@ -132,16 +132,18 @@ module qzpe_ref_fetch #(
     engine_pick = '0;
     engine_next = engine_last;
     engine_any  = 1'b0;
-    for (int offset = 1; offset <= ENGINES; offset++) begin
-      int candidate;
-      candidate = int'(engine_last) + offset;
-      if (candidate >= ENGINES) begin
-        candidate = candidate - ENGINES;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!engine_any && rq_valid[e] && (e > int'(engine_last))) begin
+        engine_any     = 1'b1;
+        engine_pick[e] = 1'b1;
+        engine_next    = ENGINE_W'(e);
       end
-      if (!engine_any && rq_valid[candidate]) begin
-        engine_any             = 1'b1;
-        engine_pick[candidate] = 1'b1;
-        engine_next            = ENGINE_W'(candidate);
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!engine_any && rq_valid[e]) begin
+        engine_any     = 1'b1;
+        engine_pick[e] = 1'b1;
+        engine_next    = ENGINE_W'(e);
       end
     end
   end
@@ -243,7 +245,7 @@ module qzpe_ref_fetch #(
   assign resp_err       = (resp_data[2:1] != 2'b00);
   assign resp_last      = resp_data[0];
   assign resp_load_last = (owner_head == OWNER_LOAD) && (load_recv_left == 17'd1);
-  assign out_taken      = out_valid && ((out_owner == OWNER_LOAD) ? ld_ready : rd_ready[out_owner[ENGINE_W-1:0]]);
+  assign out_taken      = out_valid && ((out_owner == OWNER_LOAD) ? ld_ready : |(rd_valid & rd_ready));
   assign resp_ready     = !out_valid || out_taken;
   assign out_load       = resp_valid && resp_ready;
   assign owner_pop      = out_load && resp_last;
