@@ -17,8 +17,14 @@ module qzpe_gear_lane
   output logic [63:0]            gear,
 
   input  logic [LANES-1:0][63:0] gear_word,
+  input  logic [63:0]            hash_tail,
+  input  logic [63:0]            tail_sum,
+  input  logic [63:0]            tail_carry,
+  input  logic                   use_hash,
+  input  logic                   use_tail_word,
+  output logic [63:0]            sum_q,
+  output logic [63:0]            carry_q,
 
-  input  logic [63:0]            hash_prev,
   input  logic                   eligible,
   output logic [63:0]            hash,
   output logic                   split_q,
@@ -31,8 +37,8 @@ module qzpe_gear_lane
   // Reduction schedule of the partial sum
   // ----------------------------------------------------------------------
 
-  localparam int TERMS = INDEX + 1;
-  localparam int SLOTS = (TERMS < 2) ? 2 : TERMS;
+  localparam int GEAR_TERMS = INDEX + 1;
+  localparam int TERMS      = GEAR_TERMS + 2;
 
   function automatic int reduced_count(input int count);
     return 2 * (count / 3) + count % 3;
@@ -105,26 +111,39 @@ module qzpe_gear_lane
   assign gear = gear_q;
 
   // ----------------------------------------------------------------------
-  // Cycle 2: partial sum of this lane and the lanes below, carry-save
+  // Cycle 2: lane hash in carry-save form
   // ----------------------------------------------------------------------
 
   // Term k is the table value of lane k weighted by the shifts still to
-  // come up to this lane, so the partial sum is exact modulo 2^64.
-  logic [63:0] partial [LEVELS+1][SLOTS];
-  logic [63:0] partial_sum;
-  logic [63:0] sum_q;
-  logic [63:0] carry_q;
+  // come up to this lane. The hash before the word enters here as well, so
+  // the last cycle holds one adder only. While the previous word is still
+  // in the next stage, its hash is the carry-save pair of the last lane,
+  // otherwise it is in the hash loop register.
+  logic [63:0] partial [LEVELS+1][TERMS];
+  logic [63:0] history_first;
+  logic [63:0] history_second;
+
+  always_comb begin
+    if (use_tail_word) begin
+      history_first = tail_sum << (INDEX + 1);
+    end else begin
+      history_first = (hash_tail << (INDEX + 1)) & {64{use_hash}};
+    end
+    history_second = (tail_carry << (INDEX + 1)) & {64{use_tail_word}};
+  end
 
   always_comb begin
     for (int level = 0; level <= LEVELS; level++) begin
-      for (int term = 0; term < SLOTS; term++) begin
+      for (int term = 0; term < TERMS; term++) begin
         partial[level][term] = '0;
       end
     end
 
-    for (int term = 0; term < TERMS; term++) begin
+    for (int term = 0; term < GEAR_TERMS; term++) begin
       partial[0][term] = gear_word[term] << (INDEX - term);
     end
+    partial[0][GEAR_TERMS]   = history_first;
+    partial[0][GEAR_TERMS+1] = history_second;
 
     for (int level = 0; level < LEVELS; level++) begin
       for (int group = 0; group < terms_at(level) / 3; group++) begin
@@ -137,37 +156,21 @@ module qzpe_gear_lane
         partial[level+1][2*(terms_at(level)/3)+rest] = partial[level][3*(terms_at(level)/3)+rest];
       end
     end
-
-    partial_sum = partial[LEVELS][0];
   end
 
   always_ff @(posedge clk_sums) begin
-    sum_q <= partial_sum;
-  end
-
-  // Lane 0 has a single term and no carry vector
-  if (TERMS > 1) begin : g_carry
-    always_ff @(posedge clk_sums) begin
-      carry_q <= partial[LEVELS][1];
-    end
-  end else begin : g_no_carry
-    assign carry_q = '0;
+    sum_q   <= partial[LEVELS][0];
+    carry_q <= partial[LEVELS][1];
   end
 
   // ----------------------------------------------------------------------
   // Cycle 3: lane hash and split decision
   // ----------------------------------------------------------------------
 
-  logic [63:0] history;
-  logic [63:0] merged_sum;
-  logic [63:0] merged_carry;
   logic [10:0] raw_tag;
   logic        split;
 
-  assign history      = hash_prev << (INDEX + 1);
-  assign merged_sum   = history ^ sum_q ^ carry_q;
-  assign merged_carry = ((history & sum_q) | (history & carry_q) | (sum_q & carry_q)) << 1;
-  assign hash         = merged_sum + merged_carry;
+  assign hash = sum_q + carry_q;
 
   assign raw_tag = hash[44:34];
   assign split   = eligible & (hash[63:56] == 8'h00);

@@ -613,15 +613,21 @@ module qzpe_scanner #(
   // ----------------------------------------------------------------------
 
   logic [63:0]             hash_tail_q;
-  logic [63:0]             hash_prev;
   logic [LANES-1:0][63:0]  gear_word;
+  logic [LANES-1:0][63:0]  lane_sum;
+  logic [LANES-1:0][63:0]  lane_carry;
+  logic                    use_hash;
+  logic                    use_tail_word;
   logic [LANES-1:0][63:0]  lane_hash;
   logic [LANES-1:0]        lane_split;
   logic [LANES-1:0][7:0]   lane_bank;
   logic [LANES-1:0][7:0]   lane_row;
   logic [LANES-1:0][10:0]  lane_tag;
 
-  assign hash_prev = hash_tail_q;
+  // A restart word starts from a zero hash, and the word in stage 3 is
+  // always the one just before the word in stage 2
+  assign use_hash      = ~restart_2_q;
+  assign use_tail_word = valid_3_q & ~restart_2_q;
 
   logic [2:0] stage_busy;
 
@@ -632,20 +638,26 @@ module qzpe_scanner #(
       .LANES (LANES),
       .INDEX (lane)
     ) u_lane (
-      .clk          (clk),
-      .rst          (rst),
-      .scan_en      (scan_en),
-      .stage_busy   (stage_busy),
-      .symbol       (word_1_q[lane]),
-      .gear         (gear_word[lane]),
-      .gear_word    (gear_word),
-      .hash_prev    (hash_prev),
-      .eligible     (valid_3_q & mask_3_q[lane]),
-      .hash         (lane_hash[lane]),
-      .split_q      (lane_split[lane]),
-      .bank_q       (lane_bank[lane]),
-      .row_q        (lane_row[lane]),
-      .tag_q        (lane_tag[lane])
+      .clk           (clk),
+      .rst           (rst),
+      .scan_en       (scan_en),
+      .stage_busy    (stage_busy),
+      .symbol        (word_1_q[lane]),
+      .gear          (gear_word[lane]),
+      .gear_word     (gear_word),
+      .hash_tail     (hash_tail_q),
+      .tail_sum      (lane_sum[LANES-1]),
+      .tail_carry    (lane_carry[LANES-1]),
+      .use_hash      (use_hash),
+      .use_tail_word (use_tail_word),
+      .sum_q         (lane_sum[lane]),
+      .carry_q       (lane_carry[lane]),
+      .eligible      (valid_3_q & mask_3_q[lane]),
+      .hash          (lane_hash[lane]),
+      .split_q       (lane_split[lane]),
+      .bank_q        (lane_bank[lane]),
+      .row_q         (lane_row[lane]),
+      .tag_q         (lane_tag[lane])
     );
   end
 
@@ -684,7 +696,7 @@ module qzpe_scanner #(
     base_4_q        <= base_3_q;
     count_4_q       <= count_3_q;
     stamp_4_q       <= stamp_3_q;
-    hash_before_4_q <= hash_prev;
+    hash_before_4_q <= hash_tail_q;
   end
 
   // ----------------------------------------------------------------------
