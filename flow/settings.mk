@@ -122,7 +122,9 @@ export HOLD_MARGIN      := 5
 export ROUTE_LAYER_MIN  := M1
 export ROUTE_LAYER_MAX  := M7
 export ROUTE_CLOCK_MIN  := M4
-export FILL_CELLS       := FILLERxp5_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+# Fill of every flavor, since rows take the implant of their neighbours
+FILL_MASTERS := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS       := $(foreach flavor,$(VT_FLAVORS),$(foreach fill,$(FILL_MASTERS),$(fill)_ASAP7_75t_$(flavor)))
 
 # ======================================================================
 # Threads
