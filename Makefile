@@ -21,12 +21,32 @@ export BUILD_DIR
 all: gds views picture
 
 # ======================================================================
+# Settings that each stage reads
+# ======================================================================
+# A stage is redone when one of its own settings changes, not when any
+# line of the settings file does
+VARS_kit       := PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIB_FILES_SLOW MACRO_LIB_FILES RC_SCRIPT LAYOUT_THREADS
+VARS_synth     := DESIGN_TOP RTL_FILE_LIST SDC_FUNC LIB_FILES_SLOW MACRO_LIB_FILES DONT_USE_CELLS SIGNOFF_SDC_DIR
+VARS_floorplan := $(VARS_kit) CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_AREA_MIN SITE_NAME MACRO_CHANNEL MACRO_HALO \
+                  MACRO_TIER_GAP STRIP_SHARES TAP_CELL TAP_DISTANCE PIN_LAYER_EAST_WEST PIN_LAYER_NORTH_SOUTH \
+                  RESERVED_EVERY RESERVED_PHASE RAIL_WIDTH STACK_STRAP_PITCH M7_STRAP_WIDTH M8_STRAP_WIDTH \
+                  M8_STRAP_PITCH M9_STRAP_WIDTH M9_STRAP_PITCH
+VARS_place     := $(VARS_kit) SCAN_CHAINS_CORE SCAN_CHAINS_FAB SCAN_EN_BUFFER PAD_SITES PAD_PIN_COUNT PLACE_DENSITY \
+                  ROUTE_LAYER_MIN ROUTE_LAYER_MAX ROUTE_CLOCK_MIN SLVT_SHARE_MAX
+VARS_cts       := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_BUFFER CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_TRUNK_LAYERS \
+                  SETUP_MARGIN HOLD_MARGIN MACRO_HALO ROUTE_LAYER_MIN ROUTE_LAYER_MAX
+VARS_route     := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN ROUTE_LAYER_MIN ROUTE_LAYER_MAX
+VARS_final     := $(VARS_kit) FILL_CELLS RCX_RULES
+VARS_eco       := $(VARS_kit) $(VARS_route) FILL_CELLS RCX_RULES
+
+# ======================================================================
 # Synthesis
 # ======================================================================
 synth: $(BUILD_DIR)/synth.v
 
 $(BUILD_DIR)/synth.inputs: FORCE
-	@$(STAGE_INPUTS) $@ $(RTL_FILE_LIST) $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/settings.mk
+	@$(STAGE_INPUTS) $@ $(RTL_FILE_LIST) $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) \
+		$(foreach name,$(VARS_synth),--var '$(name)=$($(name))')
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 	rm -rf $(BUILD_DIR)/synth_stages $(BUILD_DIR)/synth_hints $(BUILD_DIR)/synth.record.json
@@ -70,7 +90,8 @@ define layout_stage
 $(1): $(BUILD_DIR)/$(STAGE_$(1)).odb
 
 $(BUILD_DIR)/$(STAGE_$(1)).inputs: FORCE
-	@$$(STAGE_INPUTS) $$@ $(INPUT_$(1)) $(SCRIPTS_$(1)) flow/tcl/setup.tcl flow/settings.mk
+	@$$(STAGE_INPUTS) $$@ $(INPUT_$(1)) $(SCRIPTS_$(1)) flow/tcl/setup.tcl \
+		$$(foreach name,$(VARS_$(1)),--var '$$(name)=$$($$(name))')
 
 $(BUILD_DIR)/$(STAGE_$(1)).odb: $(INPUT_$(1)) $(BUILD_DIR)/$(STAGE_$(1)).inputs
 	$$(call run_layout_stage,$(1),$(BUILD_DIR)/$(STAGE_$(1)).log) || (tail -40 $(BUILD_DIR)/$(STAGE_$(1)).log; exit 1)
