@@ -86,9 +86,11 @@ PADDING_ARGS     = --sites $(CHECK_PAD_SITES) --pin-count $(CHECK_PAD_PIN_COUNT)
 OWN_CHECKS := check-scan-shift check-reset-rtl check-reset-netlist check-clock-tree-cts check-clock-tree \
               check-clock-slew check-slvt check-outline check-padding check-clock-trunk check-reserved-tracks
 
+OWN_SELF_TESTS := $(addsuffix -self-test,$(filter-out check-reset-rtl,$(OWN_CHECKS)))
+
 report_to = mkdir -p $(CHECKS_WORK); $(1) > $(CHECKS_WORK)/$(2).txt 2>&1; status=$$?; cat $(CHECKS_WORK)/$(2).txt; exit $$status
 
-.PHONY: own-checks own-checks-self-test $(OWN_CHECKS) $(addsuffix -self-test,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-self-test $(OWN_CHECKS) $(OWN_SELF_TESTS)
 
 check-scan-shift:
 	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/scan_shift.py $(SCAN_SHIFT_ARGS) \
@@ -137,7 +139,8 @@ check-scan-shift-self-test:
 	@$(CHECK_RUN) $(CHECKS_DIR)/scan_shift.py $(SCAN_SHIFT_ARGS) --netlist $(CHECK_FINAL_NETLIST) \
 		--work $(CHECKS_WORK)/scan_shift --self-test
 
-check-reset-rtl-self-test check-reset-netlist-self-test:
+# The reset check breaks the netlist: its run on the RTL takes the same path
+check-reset-netlist-self-test:
 	@$(CHECK_RUN) $(CHECKS_DIR)/reset_state.py $(RESET_STATE_ARGS) --netlist $(CHECK_SYNTH_NETLIST) \
 		--flavors $(VT_FLAVORS) --work $(CHECKS_WORK)/reset_netlist --self-test
 
@@ -182,8 +185,8 @@ own-checks:
 
 own-checks-self-test:
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check-self-test || failed="$$failed $$check"; \
+	for test in $(OWN_SELF_TESTS); do \
+		$(MAKE) --no-print-directory $$test || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi; \
 	echo "self-tests passed"

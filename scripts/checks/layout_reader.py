@@ -550,9 +550,6 @@ def rotate_rect(orient, rect):
 # ======================================================================
 # Nets and their wiring
 # ======================================================================
-# A path keeps its raw items: points as ('point', x, y, extension),
-# vias as ('via', name, orient, columns, rows, step_x, step_y), patches
-# as ('rect', dx0, dy0, dx1, dy1); the checks turn them into shapes
 # Connections and kind are read at once, the wiring only when a check
 # asks for it, since it is most of a routed DEF
 def read_net_header(statement, special):
@@ -597,6 +594,9 @@ def read_paths(net):
     return net.paths
 
 
+# A path keeps its raw items: points as ('point', words), vias as
+# ('via', name, orient, columns, rows, step_x, step_y) and patches as
+# ('rect', dx0, dy0, dx1, dy1); WireShapes turns them into shapes
 def read_wiring(words, index, net, special):
     while index < len(words):
         layer = words[index]

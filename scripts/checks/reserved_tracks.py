@@ -160,7 +160,7 @@ def measure(def_path, lef, layers, every, phase):
 # ======================================================================
 # Self-test
 # ======================================================================
-# The copy gets the first M6-like strap of the supply nets moved onto the
+# The copy gets the first supply strap on the first listed layer moved onto the
 # reserved track nearest to it, or a new strap there if it has none
 def self_test(def_path, lef, layers, every, phase):
     design = Def(def_path, sections={'COMPONENTS'})
