@@ -98,6 +98,7 @@ module qzpe #(
   logic [47:0]               cmd_base;
   logic [31:0]               cmd_len;
   logic                      cmd_ready;
+  logic                      cmd_deciding;
   logic                      cmd_load_start;
   logic                      cmd_encode_start;
   logic [47:0]               ref_base;
@@ -288,6 +289,7 @@ module qzpe #(
     .cmd_base       (cmd_base),
     .cmd_len        (cmd_len),
     .cmd_ready      (cmd_ready),
+    .cmd_deciding   (cmd_deciding),
     .data_expect    (data_expect),
     .data_len       (data_len),
     .data_end       (data_end),
@@ -311,6 +313,7 @@ module qzpe #(
     .cmd_base         (cmd_base),
     .cmd_len          (cmd_len),
     .cmd_ready        (cmd_ready),
+    .cmd_deciding     (cmd_deciding),
     .data_expect      (data_expect),
     .data_len         (data_len),
     .data_end         (data_end),
@@ -628,6 +631,7 @@ module qzpe #(
   qzpe_seq_encode u_seq_encode (
     .clk             (clk_core),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .seq_wr_valid    (seq_wr_valid),
     .seq_wr_slot     (seq_wr_slot),
     .seq_wr_index    (seq_wr_index),
@@ -666,6 +670,7 @@ module qzpe #(
   qzpe_frame_writer u_frame_writer (
     .clk              (clk_core),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .cmd_encode_start (cmd_encode_start),
     .file_len         (file_len),
     .loaded_len       (loaded_len),

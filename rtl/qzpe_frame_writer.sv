@@ -5,6 +5,7 @@
 module qzpe_frame_writer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // command
   input  logic         cmd_encode_start,
@@ -232,17 +233,36 @@ module qzpe_frame_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flush_pending && beat_free) begin
-      frm_data <= held;
-    end else if (pack_take && (joined_count > 6'd16)) begin
-      frm_data <= joined_low;
-      held     <= rotated;
-    end else if (pack_take && pack_last) begin
-      frm_data <= joined_low;
-    end else if (pack_take) begin
-      held <= joined_low;
-    end
+  // beat and held bytes load through their own clock gates; a take never
+  // meets a pending flush, because the packer is not ready then
+  logic beat_load;
+  logic held_load;
+  logic clk_beat;
+  logic clk_held;
+
+  assign beat_load = (flush_pending && beat_free) || (pack_take && ((joined_count > 6'd16) || pack_last));
+  assign held_load = pack_take && ((joined_count > 6'd16) || !pack_last);
+
+  qzpe_clock_gate u_gate_beat (
+    .clk     (clk),
+    .en      (beat_load || rst),
+    .test_en (scan_en),
+    .gclk    (clk_beat)
+  );
+
+  qzpe_clock_gate u_gate_held (
+    .clk     (clk),
+    .en      (held_load || rst),
+    .test_en (scan_en),
+    .gclk    (clk_held)
+  );
+
+  always_ff @(posedge clk_beat) begin
+    frm_data <= flush_pending ? held : joined_low;
+  end
+
+  always_ff @(posedge clk_held) begin
+    held <= (joined_count > 6'd16) ? rotated : joined_low;
   end
 
   // ----------------------------------------------------------------------
@@ -513,12 +533,28 @@ module qzpe_frame_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lit_rvalid) begin
-      return_data[return_tail]  <= lit_rdata;
-      return_start[return_tail] <= wait_start[1];
-      return_bytes[return_tail] <= wait_count[1];
+  for (genvar e = 0; e < 4; e++) begin : g_return
+    logic         entry_clk;
+    logic [127:0] entry_data;
+    logic [3:0]   entry_start;
+    logic [4:0]   entry_bytes;
+
+    qzpe_clock_gate u_gate (
+      .clk     (clk),
+      .en      (rst || (lit_rvalid && (return_tail == 2'(e)))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data  <= lit_rdata;
+      entry_start <= wait_start[1];
+      entry_bytes <= wait_count[1];
     end
+
+    assign return_data[e]  = entry_data;
+    assign return_start[e] = entry_start;
+    assign return_bytes[e] = entry_bytes;
   end
 
   // ----------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module qzpe_seq_encode (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // sequence records from the selector
   input  logic         seq_wr_valid,
@@ -347,6 +348,16 @@ module qzpe_seq_encode (
 
 
   assign advance   = (mode != MODE_WRITE) || !bits_valid || bits_ready;
+
+  // Every register that only loads on advance takes the gated clock
+  logic clk_advance;
+
+  qzpe_clock_gate u_gate_advance (
+    .clk     (clk),
+    .en      (advance || rst),
+    .test_en (scan_en),
+    .gclk    (clk_advance)
+  );
   assign code_take = active && (mode != MODE_SPAN) && advance && !queue_empty
                   && !flush_pending;
   assign queue_pop = code_take || span_take;
@@ -376,15 +387,13 @@ module qzpe_seq_encode (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      c1_ll_code  <= ll_code;
-      c1_ml_code  <= ml_code;
-      c1_of_code  <= of_code;
-      c1_literals   <= head_literals;
-      c1_match_base <= head_match_base;
-      c1_offset     <= head_offset[25:0];
-    end
+  always_ff @(posedge clk_advance) begin
+    c1_ll_code    <= ll_code;
+    c1_ml_code    <= ml_code;
+    c1_of_code    <= of_code;
+    c1_literals   <= head_literals;
+    c1_match_base <= head_match_base;
+    c1_offset     <= head_offset[25:0];
   end
 
   assign ll_lookup_code = c1_ll_code;
@@ -404,31 +413,29 @@ module qzpe_seq_encode (
   logic [25:0] c2_of_extra;
   logic [4:0]  c2_of_width;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_advance) begin
     if (rst) begin
       c2_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       c2_valid <= c1_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      c2_first    <= c1_first;
-      c2_flush    <= c1_flush;
-      c2_start[0] <= ll_lookup_start;
-      c2_next[0]  <= ll_lookup_next;
-      c2_start[1] <= ml_lookup_start;
-      c2_next[1]  <= ml_lookup_next;
-      c2_start[2] <= of_lookup_start;
-      c2_next[2]  <= of_lookup_next;
-      c2_ll_extra <= 16'(c1_literals) & ((16'd1 << ll_extra_width) - 16'd1);
-      c2_ll_width <= ll_extra_width;
-      c2_ml_extra <= 16'(c1_match_base) & ((16'd1 << ml_extra_width) - 16'd1);
-      c2_ml_width <= ml_extra_width;
-      c2_of_extra <= c1_offset & ((26'd1 << c1_of_code) - 26'd1);
-      c2_of_width <= c1_of_code;
-    end
+  always_ff @(posedge clk_advance) begin
+    c2_first    <= c1_first;
+    c2_flush    <= c1_flush;
+    c2_start[0] <= ll_lookup_start;
+    c2_next[0]  <= ll_lookup_next;
+    c2_start[1] <= ml_lookup_start;
+    c2_next[1]  <= ml_lookup_next;
+    c2_start[2] <= of_lookup_start;
+    c2_next[2]  <= of_lookup_next;
+    c2_ll_extra <= 16'(c1_literals) & ((16'd1 << ll_extra_width) - 16'd1);
+    c2_ll_width <= ll_extra_width;
+    c2_ml_extra <= 16'(c1_match_base) & ((16'd1 << ml_extra_width) - 16'd1);
+    c2_ml_width <= ml_extra_width;
+    c2_of_extra <= c1_offset & ((26'd1 << c1_of_code) - 26'd1);
+    c2_of_width <= c1_of_code;
   end
 
   // transform of each symbol: shift, threshold and state runs
@@ -448,10 +455,10 @@ module qzpe_seq_encode (
   logic [25:0] c3_of_extra;
   logic [4:0]  c3_of_width;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_advance) begin
     if (rst) begin
       c3_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       c3_valid <= c2_valid;
     end
   end
@@ -506,31 +513,27 @@ module qzpe_seq_encode (
     assign next_zero  = next + 7'(next_third) + ((next_rest != 2'd0) ? 7'd1 : 7'd0);
     assign next_two   = next_zero + 7'(next_third);
 
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        c3_norm[t]         <= norm[5:0];
-        c3_shift[t]        <= shift;
-        c3_threshold[t]    <= 8'(norm) << shift;
-        c3_first_bound[t]  <= next_zero - start_zero;
-        c3_second_bound[t] <= next_two - start_two;
-        c3_offset[t][0]    <= 6'(start_zero - next);
-        c3_offset[t][1]    <= 6'(start_two + 7'd22 - next_zero);
-        c3_offset[t][2]    <= 6'(start_one + 7'd43 - next_two);
-      end
+    always_ff @(posedge clk_advance) begin
+      c3_norm[t]         <= norm[5:0];
+      c3_shift[t]        <= shift;
+      c3_threshold[t]    <= 8'(norm) << shift;
+      c3_first_bound[t]  <= next_zero - start_zero;
+      c3_second_bound[t] <= next_two - start_two;
+      c3_offset[t][0]    <= 6'(start_zero - next);
+      c3_offset[t][1]    <= 6'(start_two + 7'd22 - next_zero);
+      c3_offset[t][2]    <= 6'(start_one + 7'd43 - next_two);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      c3_first    <= c2_first;
-      c3_flush    <= c2_flush;
-      c3_ll_extra <= c2_ll_extra;
-      c3_ll_width <= c2_ll_width;
-      c3_ml_extra <= c2_ml_extra;
-      c3_ml_width <= c2_ml_width;
-      c3_of_extra <= c2_of_extra;
-      c3_of_width <= c2_of_width;
-    end
+  always_ff @(posedge clk_advance) begin
+    c3_first    <= c2_first;
+    c3_flush    <= c2_flush;
+    c3_ll_extra <= c2_ll_extra;
+    c3_ll_width <= c2_ll_width;
+    c3_ml_extra <= c2_ml_extra;
+    c3_ml_width <= c2_ml_width;
+    c3_of_extra <= c2_of_extra;
+    c3_of_width <= c2_of_width;
   end
 
   // ----------------------------------------------------------------------
@@ -595,21 +598,19 @@ module qzpe_seq_encode (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        if (table_rle[t]) begin
-          state_bits[t]  <= '0;
-          state_width[t] <= '0;
-        end else if (c3_flush) begin
-          state_bits[t]  <= state_now[t];
-          state_width[t] <= 3'd6;
-        end else if (c3_first) begin
-          state_bits[t]  <= '0;
-          state_width[t] <= '0;
-        end else begin
-          state_bits[t]  <= state_now[t] & ((6'd1 << width) - 6'd1);
-          state_width[t] <= width;
-        end
+    always_ff @(posedge clk_advance) begin
+      if (table_rle[t]) begin
+        state_bits[t]  <= '0;
+        state_width[t] <= '0;
+      end else if (c3_flush) begin
+        state_bits[t]  <= state_now[t];
+        state_width[t] <= 3'd6;
+      end else if (c3_first) begin
+        state_bits[t]  <= '0;
+        state_width[t] <= '0;
+      end else begin
+        state_bits[t]  <= state_now[t] & ((6'd1 << width) - 6'd1);
+        state_width[t] <= width;
       end
     end
   end
@@ -623,24 +624,22 @@ module qzpe_seq_encode (
   logic [25:0] c4_of_extra;
   logic [4:0]  c4_of_width;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_advance) begin
     if (rst) begin
       c4_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       c4_valid <= c3_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      c4_flush    <= c3_flush;
-      c4_ll_extra <= c3_ll_extra;
-      c4_ll_width <= c3_ll_width;
-      c4_ml_extra <= c3_ml_extra;
-      c4_ml_width <= c3_ml_width;
-      c4_of_extra <= c3_of_extra;
-      c4_of_width <= c3_of_width;
-    end
+  always_ff @(posedge clk_advance) begin
+    c4_flush    <= c3_flush;
+    c4_ll_extra <= c3_ll_extra;
+    c4_ll_width <= c3_ll_width;
+    c4_ml_extra <= c3_ml_extra;
+    c4_ml_width <= c3_ml_width;
+    c4_of_extra <= c3_of_extra;
+    c4_of_width <= c3_of_width;
   end
 
   // ----------------------------------------------------------------------
@@ -697,24 +696,22 @@ module qzpe_seq_encode (
   logic [41:0] c5_extra;
   logic [5:0]  c5_extra_width;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_advance) begin
     if (rst) begin
       c5_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       c5_valid <= c4_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      c5_flush         <= c4_flush;
-      c5_states        <= 12'(field_a) | (12'(field_b) << width_a);
-      c5_states_width  <= 4'(width_a) + 4'(width_b);
-      c5_literal       <= 22'(state_bits[0]) | (22'(field_d) << state_width[0]);
-      c5_literal_width <= 5'(state_width[0]) + width_d;
-      c5_extra         <= 42'(field_e) | (42'(field_f) << width_e);
-      c5_extra_width   <= 6'(width_e) + 6'(width_f);
-    end
+  always_ff @(posedge clk_advance) begin
+    c5_flush         <= c4_flush;
+    c5_states        <= 12'(field_a) | (12'(field_b) << width_a);
+    c5_states_width  <= 4'(width_a) + 4'(width_b);
+    c5_literal       <= 22'(state_bits[0]) | (22'(field_d) << state_width[0]);
+    c5_literal_width <= 5'(state_width[0]) + width_d;
+    c5_extra         <= 42'(field_e) | (42'(field_f) << width_e);
+    c5_extra_width   <= 6'(width_e) + 6'(width_f);
   end
 
   logic        c6_valid;
@@ -724,22 +721,20 @@ module qzpe_seq_encode (
   logic [41:0] c6_extra;
   logic [5:0]  c6_extra_width;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_advance) begin
     if (rst) begin
       c6_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       c6_valid <= c5_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      c6_flush       <= c5_flush;
-      c6_head        <= 34'(c5_states) | (34'(c5_literal) << c5_states_width);
-      c6_head_width  <= 6'(c5_states_width) + 6'(c5_literal_width);
-      c6_extra       <= c5_extra;
-      c6_extra_width <= c5_extra_width;
-    end
+  always_ff @(posedge clk_advance) begin
+    c6_flush       <= c5_flush;
+    c6_head        <= 34'(c5_states) | (34'(c5_literal) << c5_states_width);
+    c6_head_width  <= 6'(c5_states_width) + 6'(c5_literal_width);
+    c6_extra       <= c5_extra;
+    c6_extra_width <= c5_extra_width;
   end
 
   // ----------------------------------------------------------------------
@@ -779,12 +774,10 @@ module qzpe_seq_encode (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      bits_data  <= item_data;
-      bits_count <= item_count;
-      bits_last  <= c6_flush;
-    end
+  always_ff @(posedge clk_advance) begin
+    bits_data  <= item_data;
+    bits_count <= item_count;
+    bits_last  <= c6_flush;
   end
 
   // ----------------------------------------------------------------------
