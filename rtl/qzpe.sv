@@ -98,7 +98,6 @@ module qzpe #(
   logic [47:0]               cmd_base;
   logic [31:0]               cmd_len;
   logic                      cmd_ready;
-  logic                      cmd_deciding;
   logic                      cmd_load_start;
   logic                      cmd_encode_start;
   logic [47:0]               ref_base;
@@ -289,7 +288,6 @@ module qzpe #(
     .cmd_base       (cmd_base),
     .cmd_len        (cmd_len),
     .cmd_ready      (cmd_ready),
-    .cmd_deciding   (cmd_deciding),
     .data_expect    (data_expect),
     .data_len       (data_len),
     .data_end       (data_end),
@@ -313,7 +311,6 @@ module qzpe #(
     .cmd_base         (cmd_base),
     .cmd_len          (cmd_len),
     .cmd_ready        (cmd_ready),
-    .cmd_deciding     (cmd_deciding),
     .data_expect      (data_expect),
     .data_len         (data_len),
     .data_end         (data_end),
