@@ -98,6 +98,7 @@ module qzpe #(
   logic [47:0]               cmd_base;
   logic [31:0]               cmd_len;
   logic                      cmd_ready;
+  logic                      cmd_deciding;
   logic                      cmd_load_start;
   logic                      cmd_encode_start;
   logic [47:0]               ref_base;
@@ -288,6 +289,7 @@ module qzpe #(
     .cmd_base       (cmd_base),
     .cmd_len        (cmd_len),
     .cmd_ready      (cmd_ready),
+    .cmd_deciding   (cmd_deciding),
     .data_expect    (data_expect),
     .data_len       (data_len),
     .data_end       (data_end),
@@ -311,6 +313,7 @@ module qzpe #(
     .cmd_base         (cmd_base),
     .cmd_len          (cmd_len),
     .cmd_ready        (cmd_ready),
+    .cmd_deciding     (cmd_deciding),
     .data_expect      (data_expect),
     .data_len         (data_len),
     .data_end         (data_end),
@@ -419,6 +422,7 @@ module qzpe #(
   ) u_match_table (
     .clk            (clk_core),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .cmd_load_start (cmd_load_start),
     .clear_busy     (table_clear_busy),
     .req_valid      (table_req_valid),

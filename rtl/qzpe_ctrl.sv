@@ -13,6 +13,7 @@ module qzpe_ctrl (
   input  logic [47:0]  cmd_base,
   input  logic [31:0]  cmd_len,
   output logic         cmd_ready,
+  output logic         cmd_deciding,
 
   // file data
   output logic         data_expect,
@@ -59,6 +60,7 @@ module qzpe_ctrl (
 
   typedef enum logic [2:0] {
     IDLE,
+    DECIDE,
     LOAD_RUN,
     LOAD_END,
     ENCODE_RUN,
@@ -83,13 +85,30 @@ module qzpe_ctrl (
   logic        data_seen;
   logic        frame_seen;
   logic        accept;
+  logic        decide;
+  logic [7:0]  taken_opcode;
+  logic [7:0]  taken_tag;
+  logic [47:0] taken_base;
+  logic [31:0] taken_len;
   logic        load_arg_ok;
   logic        encode_arg_ok;
 
+  // A command is registered as it is taken and checked in the next cycle
   assign cmd_ready     = (state == IDLE);
+  assign cmd_deciding  = (state == DECIDE);
   assign accept        = cmd_valid && cmd_ready;
-  assign load_arg_ok   = (cmd_base[4:0] == 5'd0) && (cmd_len <= LOAD_LIMIT);
-  assign encode_arg_ok = (cmd_len <= ENCODE_LIMIT);
+  assign decide        = (state == DECIDE);
+  assign load_arg_ok   = (taken_base[4:0] == 5'd0) && (taken_len <= LOAD_LIMIT);
+  assign encode_arg_ok = (taken_len <= ENCODE_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      taken_opcode <= cmd_opcode;
+      taken_tag    <= cmd_tag;
+      taken_base   <= cmd_base;
+      taken_len    <= cmd_len;
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Command sequence
@@ -124,22 +143,26 @@ module qzpe_ctrl (
       case (state)
         IDLE : begin
           if (accept) begin
-            load_seen  <= 1'b0;
-            data_seen  <= 1'b0;
-            frame_seen <= 1'b0;
-            if (cmd_opcode == OP_LOAD && load_arg_ok) begin
-              state          <= LOAD_RUN;
-              loaded_len     <= '0;
-              cmd_load_start <= 1'b1;
-            end else if (cmd_opcode == OP_ENCODE && encode_arg_ok) begin
-              state            <= ENCODE_RUN;
-              cmd_encode_start <= 1'b1;
-              data_expect      <= (cmd_len != 32'd0);
-              data_seen        <= (cmd_len == 32'd0);
-            end else begin
-              state      <= REPLY;
-              stat_valid <= 1'b1;
-            end
+            state <= DECIDE;
+          end
+        end
+
+        DECIDE : begin
+          load_seen  <= 1'b0;
+          data_seen  <= 1'b0;
+          frame_seen <= 1'b0;
+          if (taken_opcode == OP_LOAD && load_arg_ok) begin
+            state          <= LOAD_RUN;
+            loaded_len     <= '0;
+            cmd_load_start <= 1'b1;
+          end else if (taken_opcode == OP_ENCODE && encode_arg_ok) begin
+            state            <= ENCODE_RUN;
+            cmd_encode_start <= 1'b1;
+            data_expect      <= (taken_len != 32'd0);
+            data_seen        <= (taken_len == 32'd0);
+          end else begin
+            state      <= REPLY;
+            stat_valid <= 1'b1;
           end
         end
 
@@ -200,17 +223,17 @@ module qzpe_ctrl (
       file_len    <= '0;
       data_len    <= '0;
     end else begin
-      if (accept) begin
-        opcode <= cmd_opcode;
-        tag    <= cmd_tag;
+      if (decide) begin
+        opcode <= taken_opcode;
+        tag    <= taken_tag;
       end
-      if (accept && cmd_opcode == OP_LOAD && load_arg_ok) begin
-        ref_base <= cmd_base;
-        ref_len  <= cmd_len[21:0];
+      if (decide && taken_opcode == OP_LOAD && load_arg_ok) begin
+        ref_base <= taken_base;
+        ref_len  <= taken_len[21:0];
       end
-      if (accept && cmd_opcode == OP_ENCODE && encode_arg_ok) begin
-        file_len <= cmd_len[26:0];
-        data_len <= cmd_len[26:0];
+      if (decide && taken_opcode == OP_ENCODE && encode_arg_ok) begin
+        file_len <= taken_len[26:0];
+        data_len <= taken_len[26:0];
       end
     end
   end
@@ -226,15 +249,15 @@ module qzpe_ctrl (
       word_second <= '0;
       word_errors <= '0;
     end else begin
-      if (accept) begin
+      if (decide) begin
         word_first  <= '0;
         word_second <= '0;
         word_errors <= '0;
-        if (cmd_opcode == OP_LOAD) begin
+        if (taken_opcode == OP_LOAD) begin
           code <= load_arg_ok ? CODE_OK : CODE_BAD_ARG;
-        end else if (cmd_opcode == OP_ENCODE) begin
+        end else if (taken_opcode == OP_ENCODE) begin
           code <= encode_arg_ok ? CODE_OK : CODE_BAD_ARG;
-        end else if (cmd_opcode == OP_STATUS) begin
+        end else if (taken_opcode == OP_STATUS) begin
           code        <= CODE_OK;
           word_first  <= 32'(loaded_len);
           word_second <= frames;
@@ -270,7 +293,7 @@ module qzpe_ctrl (
       bytes_taken   <= '0;
       seqs_taken    <= '0;
     end else begin
-      if (accept) begin
+      if (decide) begin
         data_result <= CODE_OK;
       end else if (data_end) begin
         data_result <= 8'(data_code);

@@ -22,6 +22,7 @@ module qzpe_in_port (
   output logic [47:0]  cmd_base,
   output logic [31:0]  cmd_len,
   input  logic         cmd_ready,
+  input  logic         cmd_deciding,
 
   // file data handshake with control
   input  logic         data_expect,
@@ -258,9 +259,11 @@ module qzpe_in_port (
           end
         end
 
-        // control answers an accepted command within one cycle
+        // control sets data_expect as it leaves its decision cycle
         CMD_WAIT : begin
-          if (data_expect) begin
+          if (cmd_deciding) begin
+            state <= CMD_WAIT;
+          end else if (data_expect) begin
             state           <= DATA;
             count           <= '0;
             remaining       <= data_len;

@@ -304,26 +304,43 @@ module qzpe_ref_fetch #(
   // Errors and completion
   // ----------------------------------------------------------------------
 
-  // One error is counted for each burst with any failed beat
+  // One error is counted for each burst with any failed beat, in the cycle
+  // after its beats leave the clock crossing
   logic burst_err;
+  logic count_valid;
+  logic count_err;
+  logic count_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= out_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_err  <= resp_err;
+    count_last <= resp_last;
+  end
 
   always_ff @(posedge clk) begin
     if (rst || cmd_load_start || cmd_encode_start) begin
       burst_err   <= 1'b0;
       read_errors <= '0;
-    end else if (out_load) begin
-      if (resp_last) begin
+    end else if (count_valid) begin
+      if (count_last) begin
         burst_err <= 1'b0;
-        if ((burst_err || resp_err) && read_errors != 16'hFFFF) begin
+        if ((burst_err || count_err) && read_errors != 16'hFFFF) begin
           read_errors <= read_errors + 16'd1;
         end
-      end else if (resp_err) begin
+      end else if (count_err) begin
         burst_err <= 1'b1;
       end
     end
   end
 
-  assign reads_idle = !load_issue && cur_free && owner_empty && !out_valid;
+  assign reads_idle = !load_issue && cur_free && owner_empty && !out_valid && !count_valid;
 
   // ----------------------------------------------------------------------
   // Checks
