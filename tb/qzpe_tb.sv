@@ -125,6 +125,7 @@ module qzpe_tb;
   int unsigned  bursts_accepted;
   int unsigned  bursts_open;
   int unsigned  beats_returned;
+  logic [47:0]  return_address;
   logic         address_waiting;
 
   qzpe_tb_ref_memory u_memory (
@@ -158,6 +159,7 @@ module qzpe_tb;
     .bursts_accepted (bursts_accepted),
     .bursts_open     (bursts_open),
     .beats_returned  (beats_returned),
+    .return_address  (return_address),
     .address_waiting (address_waiting),
     .load_serial_seen(load_serial_seen),
     .load_next       (load_next)
@@ -452,6 +454,28 @@ module qzpe_tb;
   end
 
   // ======================================================================
+  // Reference read log
+  // ======================================================================
+
+  // The workload keeps the address and the clk_core cycle of every
+  // reference beat taken, from which the rate inside a long match is read.
+  localparam int RETURN_MAX = 16384;
+
+  int unsigned  return_total;
+  longint       return_time         [0:RETURN_MAX-1];
+  logic [47:0]  return_beat_address [0:RETURN_MAX-1];
+
+  always @(posedge clk_fab) begin
+    if (measure && rst_fab_n && m_axi_rvalid && m_axi_rready) begin
+      if (return_total < RETURN_MAX) begin
+        return_time[return_total]         <= core_cycle;
+        return_beat_address[return_total] <= return_address;
+      end
+      return_total <= return_total + 1;
+    end
+  end
+
+  // ======================================================================
   // Run end
   // ======================================================================
 
@@ -710,11 +734,13 @@ module qzpe_tb;
   int unsigned  frame_blocks   [0:FRAME_MAX-1];
   int unsigned  frame_start    [0:FRAME_MAX-1];
   int unsigned  frame_reply    [0:FRAME_MAX-1];
+  longint       frame_open     [0:FRAME_MAX-1];
 
   longint       unmatched_worst;
   longint       match_worst;
   int unsigned  unmatched_samples;
   int unsigned  match_samples;
+  longint       segment_begin;
 
   task automatic parse_frames();
     int unsigned state;
@@ -725,9 +751,11 @@ module qzpe_tb;
     logic [7:0]  literal_head [0:2];
     int unsigned last_reply;
     logic        in_frame;
+    logic        reply_seen;
     block_count = 0;
     frame_count = 0;
     in_frame    = 1'b0;
+    reply_seen  = 1'b0;
     last_reply  = 0;
     state       = 0;
     header_left = 0;
@@ -742,6 +770,7 @@ module qzpe_tb;
         if (in_frame && frame_count > 0)
           frame_reply[frame_count-1] = beat;
         in_frame   = 1'b0;
+        reply_seen = 1'b1;
         last_reply = beat;
         continue;
       end
@@ -755,6 +784,7 @@ module qzpe_tb;
         frame_blocks[frame_count] = 0;
         frame_start[frame_count] = last_reply;
         frame_reply[frame_count] = beat;
+        frame_open[frame_count]  = reply_seen ? out_time[last_reply] : segment_begin;
         frame_count++;
         state       = 0;
         header_left = 6;
@@ -854,12 +884,6 @@ module qzpe_tb;
         if (interval > unmatched_worst)
           unmatched_worst = interval;
       end
-      if (block_type[b] == 2'd2 && block_type[b-1] == 2'd2 && !block_last[b] &&
-          block_literals[b] < 256 && block_literals[b-1] < 256) begin
-        match_samples++;
-        if (interval > match_worst)
-          match_worst = interval;
-      end
     end
 
     for (int unsigned f = 0; f < frame_count; f++) begin
@@ -884,7 +908,72 @@ module qzpe_tb;
                  read_bytes, bound, count);
         stop_run();
       end
+      if (measure)
+        measure_match_rate(f);
     end
+  endtask
+
+  // In a long match the forward compare takes the reference beats in
+  // increasing order and never far ahead of its compare, because an engine
+  // asks for a bounded number of beats. The cycles between the first returns
+  // of two beats 16 KiB apart, around the middle of the frame's reads, are
+  // therefore the cycles that the match takes to cover one block. The output
+  // cannot be used, because the small blocks of a match share output beats.
+  // Both ends keep at least 2 KiB from the backward reads at the start and
+  // from the drain at the end.
+  localparam longint SPAN_WORDS   = longint'(BLOCK_BYTES) / 32;
+  localparam longint MARGIN_WORDS = 64;
+
+  task automatic measure_match_rate(input int unsigned frame);
+    longint first_return [longint];
+    longint low;
+    longint high;
+    longint middle;
+    longint cycles;
+    longint close_time;
+    if (return_total > RETURN_MAX) begin
+      $display("BENCH FAIL %0d reference beats taken, more than the %0d that the read log holds", return_total,
+               RETURN_MAX);
+      stop_run();
+    end
+    close_time = out_time[frame_reply[frame]];
+    low        = -1;
+    high       = -1;
+    for (int unsigned i = 0; i < return_total; i++) begin
+      longint word;
+      if (return_time[i] <= frame_open[frame] || return_time[i] > close_time)
+        continue;
+      word = longint'(return_beat_address[i]) >> 5;
+      if (!first_return.exists(word))
+        first_return[word] = return_time[i];
+      if (low < 0 || word < low)
+        low = word;
+      if (word > high)
+        high = word;
+    end
+
+    if (low < 0 || high - low + 1 < SPAN_WORDS + 2 * MARGIN_WORDS) begin
+      $display("BENCH FAIL frame %0d read %0d reference beats, too few to measure a match rate over 16 KiB", frame,
+               low < 0 ? 0 : high - low + 1);
+      stop_run();
+    end
+    middle = (low + high) / 2;
+    for (longint word = middle - SPAN_WORDS / 2; word <= middle + SPAN_WORDS / 2; word++)
+      if (!first_return.exists(word)) begin
+        $display("BENCH FAIL frame %0d never read reference beat %h inside its match", frame, word << 5);
+        stop_run();
+      end
+    cycles = first_return[middle + SPAN_WORDS / 2] - first_return[middle - SPAN_WORDS / 2];
+    $display("frame %0d: reference beats %h to %h taken from cycle %0d to %0d, %0d cycles for 16 KiB", frame,
+             (middle - SPAN_WORDS / 2) << 5, (middle + SPAN_WORDS / 2) << 5, first_return[middle - SPAN_WORDS / 2],
+             first_return[middle + SPAN_WORDS / 2], cycles);
+    if (cycles <= 0) begin
+      $display("BENCH FAIL frame %0d took its reference beats out of order inside the match", frame);
+      stop_run();
+    end
+    match_samples++;
+    if (cycles > match_worst)
+      match_worst = cycles;
   endtask
 
   task automatic print_figures();
@@ -894,11 +983,11 @@ module qzpe_tb;
     end
     $display("FIGURE unmatched_block_cycles %0d", unmatched_worst);
     if (match_samples == 0) begin
-      $display("BENCH FAIL the workload has no two successive blocks of one long match to measure");
+      $display("BENCH FAIL the workload has no long match to measure");
       stop_run();
     end
     $display("FIGURE match_block_cycles %0d", match_worst);
-    $display("inside a long match: %0.2f bytes a cycle", real'(BLOCK_BYTES) / real'(match_worst > 0 ? match_worst : 1));
+    $display("inside a long match: %0.2f bytes a cycle", real'(BLOCK_BYTES) / real'(match_worst));
   endtask
 
   // ======================================================================
@@ -1054,6 +1143,8 @@ module qzpe_tb;
     unmatched_samples = 0;
     match_samples     = 0;
     segment_reads     = 0;
+    segment_begin     = 0;
+    return_total      = 0;
 
     // The design's assertions see a random synchronized reset in the first
     // edges of a two-state start, so they stay off until the power-up reset
@@ -1089,6 +1180,7 @@ module qzpe_tb;
 
     for (int unsigned step = 0; step < schedule_length; step++) begin
       segment_reads = beats_returned;
+      segment_begin = core_cycle;
       if (schedule_cut[step] != NO_CUT) begin
         cut_kind_t kind;
         kind = cut_kind_t'(schedule_cut[step]);

@@ -41,6 +41,7 @@ module qzpe_tb_ref_memory (
   output int unsigned  bursts_accepted,
   output int unsigned  bursts_open,
   output int unsigned  beats_returned,
+  output logic [47:0]  return_address,
   output logic         address_waiting,
   output int unsigned  load_serial_seen,
   output logic [47:0]  load_next
@@ -183,6 +184,7 @@ module qzpe_tb_ref_memory (
     m_axi_rdata       = '0;
     m_axi_rresp       = RESP_OKAY;
     m_axi_rlast       = 1'b0;
+    return_address    = '0;
   end
 
   assign address_waiting = m_axi_arvalid && !m_axi_arready;
@@ -432,10 +434,11 @@ module qzpe_tb_ref_memory (
           int unsigned word;
           address = queue_address[present_burst] + 48'(present_beat * 32);
           word    = int'((address - image_base) >> 5);
-          m_axi_rvalid <= 1'b1;
-          m_axi_rdata  <= image[word];
-          m_axi_rresp  <= beat_response(address);
-          m_axi_rlast  <= (present_beat == int'(queue_length[present_burst]));
+          m_axi_rvalid   <= 1'b1;
+          m_axi_rdata    <= image[word];
+          m_axi_rresp    <= beat_response(address);
+          m_axi_rlast    <= (present_beat == int'(queue_length[present_burst]));
+          return_address <= address;
           if (present_beat == int'(queue_length[present_burst])) begin
             present_burst <= (present_burst + 1) % QUEUE_DEPTH;
             present_beat  <= 0;
