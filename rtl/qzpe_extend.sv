@@ -4,7 +4,7 @@
 
 module qzpe_extend (
   input  logic         clk,
-  input  logic         rst,
+  input  logic         rst_in,
   input  logic         scan_en,
 
   // candidate from the selector
@@ -83,6 +83,14 @@ module qzpe_extend (
 
   state_t state;
   logic   running;
+
+  // A local copy of the reset keeps the core reset's fan-out out of the
+  // engine's next-state logic
+  logic rst;
+
+  always_ff @(posedge clk) begin
+    rst <= rst_in;
+  end
 
   assign running = (state == BACK_RUN) || (state == FWD_RUN);
 
@@ -356,9 +364,21 @@ module qzpe_extend (
   logic         op_limit;
   logic [17:0]  op_half;
   logic [127:0] op_file;
+  logic [127:0] op_ref;
+  logic         op_err;
   logic [15:0]  op_care;
   logic [15:0]  op_force;
   logic         op_clk;
+  logic [255:0] beat_word;
+  logic [127:0] ref_half;
+  logic         ref_err;
+
+  // reference half of the step, from the buffer in the cycle its word returns
+  always_comb begin
+    beat_word = beat_data[beat_rd[BEAT_W:1]];
+    ref_half  = beat_rd[0] ? beat_word[255:128] : beat_word[127:0];
+    ref_err   = beat_err[beat_rd[BEAT_W:1]];
+  end
 
   qzpe_clock_gate u_op_gate (
     .clk     (clk),
@@ -369,6 +389,8 @@ module qzpe_extend (
 
   always_ff @(posedge op_clk) begin
     op_file  <= file_aligned;
+    op_ref   <= ref_half;
+    op_err   <= ref_err;
     op_care  <= care_bytes;
     op_force <= force_bytes;
     op_half  <= arrive_half;
@@ -391,27 +413,21 @@ module qzpe_extend (
   // Forward loop: compare, stop and length in one cycle
   // ----------------------------------------------------------------------
 
-  logic [255:0] beat_word;
-  logic [127:0] ref_half;
-  logic         ref_err;
   logic [15:0]  byte_miss;
   logic         step_stop;
   logic         fwd_live;
   logic [21:0]  front_ref;
 
   always_comb begin
-    beat_word = beat_data[beat_rd[BEAT_W:1]];
-    ref_half  = beat_rd[0] ? beat_word[255:128] : beat_word[127:0];
-    ref_err   = beat_err[beat_rd[BEAT_W:1]];
     for (int i = 0; i < 16; i++) begin
       byte_miss[i] = op_care[i] &&
-                     (op_force[i] || ref_err || (ref_half[8*i +: 8] != op_file[8*i +: 8]));
+                     (op_force[i] || op_err || (op_ref[8*i +: 8] != op_file[8*i +: 8]));
     end
   end
 
   assign fwd_live  = op_valid && op_forward && !fwd_stop && (state == FWD_RUN);
   assign step_stop = (|byte_miss) || op_limit;
-  assign beat_pop  = op_valid && beat_rd[0] && running;
+  assign beat_pop  = arrive && beat_rd[0];
 
   logic [15:0] stop_miss;
   logic [15:0] stop_force;
@@ -426,25 +442,25 @@ module qzpe_extend (
       fwd_stop  <= 1'b0;
       front_ref <= {1'b0, cand_ref};
     end else if (fwd_live) begin
-      if (step_stop) begin
-        fwd_stop <= 1'b1;
-      end else begin
+      fwd_stop <= step_stop;
+      if (!step_stop) begin
         front_ref <= {op_half, 4'b0} + 22'd16;
       end
     end
   end
 
+  // every compared step is held, so the last one held is the stop
   always_ff @(posedge clk) begin
-    if (fwd_live && step_stop) begin
+    if (fwd_live) begin
       stop_miss  <= byte_miss;
       stop_force <= op_force;
-      stop_err   <= ref_err;
+      stop_err   <= op_err;
       stop_half  <= op_half;
     end
   end
 
   // every step with both operands and no stop adds sixteen bytes
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (fwd_live && !step_stop && !op_first) |=> (front_ref == $past(front_ref) + 22'd16));
 
   // ----------------------------------------------------------------------
@@ -473,7 +489,7 @@ module qzpe_extend (
   always_ff @(posedge clk) begin
     if (op_valid && !op_forward) begin
       back_miss  <= byte_miss;
-      back_err_q <= ref_err;
+      back_err_q <= op_err;
       back_half  <= op_half;
       back_last  <= op_last;
     end
@@ -619,7 +635,7 @@ module qzpe_extend (
         end
 
         FWD_RUN : begin
-          if (fwd_live && step_stop) begin
+          if (fwd_stop) begin
             state <= FWD_STOP;
           end
         end
@@ -745,7 +761,7 @@ module qzpe_extend (
           beat_wr    <= beat_wr + BEAT_W'(1);
           half_limit <= half_limit + 18'd2;
         end
-        if (op_valid && running) begin
+        if (arrive) begin
           beat_rd <= beat_rd + (BEAT_W+1)'(1);
         end
         beat_count <= beat_count + (BEAT_W+1)'(beat_push) - (BEAT_W+1)'(beat_pop);

@@ -168,7 +168,7 @@ module qzpe_match_select #(
   for (genvar k = 0; k < ENGINES; k++) begin : g_engine
     qzpe_extend u_extend (
       .clk            (clk),
-      .rst            (rst),
+      .rst_in         (rst),
       .scan_en        (scan_en),
       .start          (eng_start[k]),
       .start_pos      (dispatch_pos),
