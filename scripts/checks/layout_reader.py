@@ -363,13 +363,22 @@ class Def:
             if not match:
                 break
             name = match.group(1)
+            declared = int(re.search(r'\d+', match.group(0)).group(0))
             end_match = re.compile(r'^\s*END\s+%s\b' % name, re.M).search(text, match.end())
             if not end_match:
                 raise LayoutError(f'{self.path}: section {name} has no end')
             body = text[match.end():end_match.start()]
             if wanted is None or name in wanted or name in ('VIAS', 'NONDEFAULTRULES'):
                 self._read_section(name, body)
+                self._check_count(name, declared)
             position = end_match.end()
+
+    # Every entry that a section declares must have been read
+    def _check_count(self, name, declared):
+        read = {'COMPONENTS': self.components, 'PINS': self.pins, 'NETS': self.nets,
+                'SPECIALNETS': self.special_nets, 'VIAS': self.vias}.get(name)
+        if read is not None and len(read) != declared:
+            raise LayoutError(f'{self.path}: {name} declares {declared} entries, {len(read)} were read')
 
     def _read_header(self, header):
         for statement in header.split(';'):
