@@ -68,6 +68,14 @@ def main():
     if result.returncode != 0:
         sys.exit(f"equiv: reference failed with {result.returncode}")
 
+    # An x that the source leaves open lets the netlist take any value there,
+    # so such findings turn the golden's x into don't-care
+    open_kinds = {"x", "undriven", "full_case", "parallel_case"}
+    with open(os.path.join(inputs, "ref.found")) as handle:
+        kinds = {line.split()[0] for line in handle if line.strip()}
+    golden_x = "dont_care" if kinds & open_kinds else "free"
+    print(f"equiv: golden_x {golden_x}, findings {' '.join(sorted(kinds & open_kinds)) or 'none open'}")
+
     lib_list = ", ".join(f"'{os.path.realpath(lib)}'" for lib in libs)
     job = f"""input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -76,7 +84,7 @@ verilog_design1_top: '{args.top}'
 verilog_design2_top: '{args.top}'
 liberty_files: [{lib_list}]
 mode: replace
-golden_x: free
+golden_x: {golden_x}
 coarse_cells: true
 clock: ['clk_core', 'clk_fab']
 control_rule: off
