@@ -81,8 +81,8 @@ PADDING_ARGS     = --sites $(CHECK_PAD_SITES) --pin-count $(CHECK_PAD_PIN_COUNT)
 # ======================================================================
 # One target a check
 # ======================================================================
-# Each writes its lines to the terminal and to CHECKS_WORK/NAME.txt, and
-# fails as its script does
+# Each writes its lines to the terminal and to CHECKS_WORK/TARGET.txt,
+# and fails as its script does
 OWN_CHECKS := check-scan-shift check-reset-rtl check-reset-netlist check-clock-tree-cts check-clock-tree \
               check-clock-slew check-slvt check-outline check-padding check-clock-trunk check-reserved-tracks
 
@@ -94,42 +94,42 @@ report_to = mkdir -p $(CHECKS_WORK); $(1) > $(CHECKS_WORK)/$(2).txt 2>&1; status
 
 check-scan-shift:
 	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/scan_shift.py $(SCAN_SHIFT_ARGS) \
-		--netlist $(CHECK_FINAL_NETLIST) --work $(CHECKS_WORK)/scan_shift,scan_shift)
+		--netlist $(CHECK_FINAL_NETLIST) --work $(CHECKS_WORK)/scan_shift,$@)
 
 check-reset-rtl:
 	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/reset_state.py $(RESET_STATE_ARGS) \
-		--rtl-files $(RTL_FILE_LIST) --work $(CHECKS_WORK)/reset_rtl,reset_rtl)
+		--rtl-files $(RTL_FILE_LIST) --work $(CHECKS_WORK)/reset_rtl,$@)
 
 check-reset-netlist:
 	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/reset_state.py $(RESET_STATE_ARGS) \
-		--netlist $(CHECK_SYNTH_NETLIST) --flavors $(VT_FLAVORS) --work $(CHECKS_WORK)/reset_netlist,reset_netlist)
+		--netlist $(CHECK_SYNTH_NETLIST) --flavors $(VT_FLAVORS) --work $(CHECKS_WORK)/reset_netlist,$@)
 
 check-clock-tree-cts:
 	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/clock_tree.py $(CLOCK_TREE_ARGS) \
-		--layout cts --def $(CHECK_CTS_DEF) --work $(CHECKS_WORK)/clock_tree_cts,clock_tree_cts)
+		--layout cts --def $(CHECK_CTS_DEF) --work $(CHECKS_WORK)/clock_tree_cts,$@)
 
 check-clock-tree:
 	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/clock_tree.py $(CLOCK_TREE_ARGS) \
-		--layout final --def $(CHECK_FINAL_DEF) --spef $(CHECK_FINAL_SPEF) --work $(CHECKS_WORK)/clock_tree,clock_tree)
+		--layout final --def $(CHECK_FINAL_DEF) --spef $(CHECK_FINAL_SPEF) --work $(CHECKS_WORK)/clock_tree,$@)
 
 check-clock-slew:
 	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/clock_slew.py $(CLOCK_ARGS) \
-		--layout final --def $(CHECK_FINAL_DEF) --spef $(CHECK_FINAL_SPEF) --work $(CHECKS_WORK)/clock_slew,clock_slew)
+		--layout final --def $(CHECK_FINAL_DEF) --spef $(CHECK_FINAL_SPEF) --work $(CHECKS_WORK)/clock_slew,$@)
 
 check-slvt:
-	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/slvt_share.py --def $(CHECK_FINAL_DEF) --limit $(CHECK_SLVT_PCT),slvt)
+	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/slvt_share.py --def $(CHECK_FINAL_DEF) --limit $(CHECK_SLVT_PCT),$@)
 
 check-outline:
-	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/outline.py --def $(CHECK_FINAL_DEF) $(OUTLINE_ARGS),outline)
+	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/outline.py --def $(CHECK_FINAL_DEF) $(OUTLINE_ARGS),$@)
 
 check-padding:
-	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/padding.py --def $(CHECK_FINAL_DEF) $(PADDING_ARGS),padding)
+	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/padding.py --def $(CHECK_FINAL_DEF) $(PADDING_ARGS),$@)
 
 check-clock-trunk:
-	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/clock_trunk.py --def $(CHECK_FINAL_DEF) $(TRUNK_ARGS),clock_trunk)
+	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/clock_trunk.py --def $(CHECK_FINAL_DEF) $(TRUNK_ARGS),$@)
 
 check-reserved-tracks:
-	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/reserved_tracks.py --def $(CHECK_FINAL_DEF) $(RESERVED_ARGS),reserved_tracks)
+	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/reserved_tracks.py --def $(CHECK_FINAL_DEF) $(RESERVED_ARGS),$@)
 
 # ======================================================================
 # Self-tests
@@ -176,10 +176,12 @@ check-reserved-tracks-self-test:
 # ======================================================================
 # Every check runs, and the target fails after the last if any failed
 own-checks:
-	@failed=""; \
+	@rm -f $(foreach check,$(OWN_CHECKS),$(CHECKS_WORK)/$(check).txt) $(CHECKS_WORK)/summary.txt; \
+	failed=""; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	cat $(foreach check,$(OWN_CHECKS),$(CHECKS_WORK)/$(check).txt) > $(CHECKS_WORK)/summary.txt 2> /dev/null; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
