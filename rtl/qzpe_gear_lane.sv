@@ -158,10 +158,16 @@ module qzpe_gear_lane
     end
   end
 
+  // The last compressor row always ends in a carry vector, whose lowest
+  // bit is 0
+  logic [63:1] carry_high_q;
+
   always_ff @(posedge clk_sums) begin
-    sum_q   <= partial[LEVELS][0];
-    carry_q <= partial[LEVELS][1];
+    sum_q        <= partial[LEVELS][0];
+    carry_high_q <= partial[LEVELS][1][63:1];
   end
+
+  assign carry_q = {carry_high_q, 1'b0};
 
   // ----------------------------------------------------------------------
   // Cycle 3: lane hash and split decision
