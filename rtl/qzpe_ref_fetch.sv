@@ -229,62 +229,111 @@ module qzpe_ref_fetch #(
   // Read data register
   // ----------------------------------------------------------------------
 
+  // Two entries, so that the FIFO is read under a registered ready and the
+  // late ready of the engines reaches only the entry registers
   logic               out_valid;
   logic [255:0]       out_data;
   logic               out_err;
   logic [OWNER_W-1:0] out_owner;
   logic               out_load_last;
   logic [5:0]         out_load_count;
+  logic               spare_valid;
+  logic [255:0]       spare_data;
+  logic               spare_err;
+  logic [OWNER_W-1:0] spare_owner;
+  logic               spare_load_last;
+  logic [5:0]         spare_load_count;
+  logic               take_ready;
+  logic               take;
   logic               out_taken;
-  logic               out_load;
+  logic               load_out;
+  logic               load_spare;
+  logic               spare_next;
   logic               out_clk;
+  logic               spare_clk;
   logic               resp_err;
   logic               resp_last;
   logic               resp_load_last;
+  logic [5:0]         resp_load_count;
 
-  assign resp_err       = (resp_data[2:1] != 2'b00);
-  assign resp_last      = resp_data[0];
-  assign resp_load_last = (owner_head == OWNER_LOAD) && (load_recv_left == 17'd1);
-  assign out_taken      = out_valid && ((out_owner == OWNER_LOAD) ? ld_ready : |(rd_valid & rd_ready));
-  assign resp_ready     = !out_valid || out_taken;
-  assign out_load       = resp_valid && resp_ready;
-  assign owner_pop      = out_load && resp_last;
+  assign resp_err        = (resp_data[2:1] != 2'b00);
+  assign resp_last       = resp_data[0];
+  assign resp_load_last  = (owner_head == OWNER_LOAD) && (load_recv_left == 17'd1);
+  assign resp_load_count = (resp_load_last && load_tail != 5'd0) ? {1'b0, load_tail} : 6'd32;
+  assign out_taken       = out_valid && ((out_owner == OWNER_LOAD) ? ld_ready : |(rd_valid & rd_ready));
+  assign resp_ready      = take_ready;
+  assign take            = resp_valid && take_ready;
+  assign load_out        = (take && (!out_valid || out_taken)) || (spare_valid && out_taken);
+  assign load_spare      = take && out_valid && !out_taken;
+  assign spare_next      = load_spare || (spare_valid && !out_taken);
+  assign owner_pop       = take && resp_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid      <= 1'b0;
-      out_err        <= 1'b0;
-      out_owner      <= '0;
-      out_load_last  <= 1'b0;
-      out_load_count <= '0;
+      spare_valid    <= 1'b0;
+      take_ready     <= 1'b0;
       load_recv_left <= '0;
     end else begin
       if (cmd_load_start) begin
         load_recv_left <= 17'((ref_len + 22'd31) >> 5);
-      end else if (out_load && owner_head == OWNER_LOAD) begin
+      end else if (take && owner_head == OWNER_LOAD) begin
         load_recv_left <= load_recv_left - 17'd1;
       end
-      if (out_load) begin
-        out_valid      <= 1'b1;
-        out_err        <= resp_err;
-        out_owner      <= owner_head;
-        out_load_last  <= resp_load_last;
-        out_load_count <= (resp_load_last && load_tail != 5'd0) ? {1'b0, load_tail} : 6'd32;
+      if (load_out) begin
+        out_valid <= 1'b1;
       end else if (out_taken) begin
         out_valid <= 1'b0;
       end
+      spare_valid <= spare_next;
+      take_ready  <= !spare_next;
     end
   end
 
   qzpe_clock_gate u_out_gate (
     .clk     (clk),
-    .en      (out_load | rst),
+    .en      (load_out | rst),
     .test_en (scan_en),
     .gclk    (out_clk)
   );
 
+  qzpe_clock_gate u_spare_gate (
+    .clk     (clk),
+    .en      (load_spare | rst),
+    .test_en (scan_en),
+    .gclk    (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data       <= resp_data[258:3];
+    spare_err        <= resp_err;
+    spare_owner      <= owner_head;
+    spare_load_last  <= resp_load_last;
+    spare_load_count <= resp_load_count;
+  end
+
   always_ff @(posedge out_clk) begin
-    out_data <= resp_data[258:3];
+    out_data <= spare_valid ? spare_data : resp_data[258:3];
+  end
+
+  // entry fields that steer the ports are known from reset on
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
+      out_err        <= 1'b0;
+      out_owner      <= '0;
+      out_load_last  <= 1'b0;
+      out_load_count <= '0;
+    end else if (spare_valid) begin
+      out_err        <= spare_err;
+      out_owner      <= spare_owner;
+      out_load_last  <= spare_load_last;
+      out_load_count <= spare_load_count;
+    end else begin
+      out_err        <= resp_err;
+      out_owner      <= owner_head;
+      out_load_last  <= resp_load_last;
+      out_load_count <= resp_load_count;
+    end
   end
 
   assign ld_valid = out_valid && (out_owner == OWNER_LOAD);
@@ -315,7 +364,7 @@ module qzpe_ref_fetch #(
     if (rst) begin
       count_valid <= 1'b0;
     end else begin
-      count_valid <= out_load;
+      count_valid <= take;
     end
   end
 
@@ -340,7 +389,7 @@ module qzpe_ref_fetch #(
     end
   end
 
-  assign reads_idle = !load_issue && cur_free && owner_empty && !out_valid && !count_valid;
+  assign reads_idle = !load_issue && cur_free && owner_empty && !out_valid && !spare_valid && !count_valid;
 
   // ----------------------------------------------------------------------
   // Checks
