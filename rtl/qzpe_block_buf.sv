@@ -187,7 +187,9 @@ module qzpe_block_buf #(
   logic [PORTS-1:0][127:0]   read_data;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    logic data_clk;
+    logic         data_clk;
+    logic [2:0]   bank_index;
+    logic [127:0] bank_select;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -201,9 +203,6 @@ module qzpe_block_buf #(
 
     // one-hot bank of the access, taken in every cycle and used only with
     // its valid
-    logic [2:0]   bank_index;
-    logic [127:0] bank_select;
-
     assign bank_index = {port_addr[p][10], port_addr[p][1:0]};
 
     always_ff @(posedge clk) begin
