@@ -182,33 +182,38 @@ def self_test(def_path, lef, layers, every, phase):
                 inside = True
             elif line.startswith('END SPECIALNETS'):
                 inside = False
-            elif inside and moved is None and f'NEW {layer} ' in line and '( ' in line:
+            elif inside and moved is None and is_strap(line, layer):
                 words = line.split()
                 points = [index for index, word in enumerate(words) if word == '(']
-                if len(points) >= 2 and words[points[0] + 1] != '*':
-                    coordinate = 2 if grid.axis == 'Y' else 1
-                    value = float(words[points[0] + coordinate])
-                    track = grid.offset + round((value - grid.offset) / grid.period) * grid.period
-                    words[points[0] + coordinate] = str(int(track))
-                    if words[points[1] + coordinate] != '*':
-                        words[points[1] + coordinate] = str(int(track))
-                    moved = track
-                    line = '      ' + ' '.join(words) + '\n'
-            elif inside and moved is None and line.strip().startswith('+ USE'):
+                coordinate = 2 if grid.axis == 'Y' else 1
+                value = float(words[points[0] + coordinate])
+                track = grid.offset + round((value - grid.offset) / grid.period) * grid.period
+                words[points[0] + coordinate] = str(int(track))
+                if words[points[1] + coordinate] != '*':
+                    words[points[1] + coordinate] = str(int(track))
+                moved = track
+                line = '      ' + ' '.join(words) + '\n'
+            elif inside and moved is None and line.rstrip().endswith(';'):
                 die = design.die
-                track = grid.offset + round((die.y0 + die.y1) / 2 / grid.period) * grid.period \
-                    if grid.axis == 'Y' else grid.offset + round((die.x0 + die.x1) / 2 / grid.period) * grid.period
                 if grid.axis == 'Y':
+                    track = grid.offset + round((die.y0 + die.y1) / 2 / grid.period) * grid.period
                     added = f'( {int(die.x0)} {int(track)} ) ( {int(die.x1)} * )'
                 else:
+                    track = grid.offset + round((die.x0 + die.x1) / 2 / grid.period) * grid.period
                     added = f'( {int(track)} {int(die.y0)} ) ( * {int(die.y1)} )'
-                target.write(f'      NEW {layer} {width} + SHAPE STRIPE {added}\n')
+                line = line.rstrip().rstrip(';') + f'\n      + ROUTED {layer} {width} + SHAPE STRIPE {added} ;\n'
                 moved = track
             target.write(line)
     if moved is None:
         raise RuntimeError('no supply net to move a strap of')
     print(f'{CHECK:<16} self-test  a {layer} strap now lies on the reserved track at {moved / design.units:.3f} um')
     return judge_self_test(CHECK, measure(bad_path, lef, layers, every, phase), 'supply ')
+
+
+def is_strap(line, layer):
+    words = line.split()
+    points = [index for index, word in enumerate(words) if word == '(']
+    return f'NEW {layer} ' in line and len(points) >= 2 and words[points[0] + 1] != '*'
 
 
 def main():
