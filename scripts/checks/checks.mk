@@ -66,7 +66,7 @@ RESET_STATE_ARGS = --top $(DESIGN_TOP) --cell-models $(CHECK_CELL_MODELS) --macr
 	          m_axi_arvalid=clk_fab m_axi_rready=clk_fab \
 	--simulate '$(CHECK_SIMULATE)' --assertion-pattern '$(CHECK_ASSERTION_PATTERN)'
 
-CLOCK_ARGS       = --clock clk_core --clock-ports clk_core clk_fab --scan-enable scan_en \
+CLOCK_ARGS       = --clock clk_core --clock-ports clk_core clk_fab \
 	--mode $(CHECK_MODES) --corner $(CHECK_CORNERS) --layout-command '$(CHECK_LAYOUT_COMMAND)'
 
 CLOCK_TREE_ARGS  = $(CLOCK_ARGS) --insertion-limit $(CHECK_INSERTION_PS) --skew-limit $(CHECK_SKEW_PS)

@@ -52,7 +52,7 @@ def measure(arguments, def_path, spef_path, modes, corners, work):
             try:
                 figures = run_session(arguments.layout_command, work, arguments.layout, def_path, spef_path,
                                       mode, sdc, corner, libraries, arguments.clock, arguments.clock_ports,
-                                      arguments.scan_enable, limit)
+                                      limit)
             except RuntimeError as error:
                 outcome.fail(label, str(error))
                 continue
@@ -87,7 +87,6 @@ def main():
     parser.add_argument('--spef', default='', help='parasitics of the layout, used when present')
     parser.add_argument('--clock', required=True, help='SDC clock whose sinks the session also reads')
     parser.add_argument('--clock-ports', nargs='+', required=True, help='ports at the roots of the trees')
-    parser.add_argument('--scan-enable', default='', help='scan enable port, whose hold is lifted')
     parser.add_argument('--mode', nargs='+', required=True, help='MODE=SDC')
     parser.add_argument('--corner', nargs='+', required=True, help='CORNER=VARIABLE holding its Liberty files')
     parser.add_argument('--layout-command', required=True, help='command that runs a layout tool script')

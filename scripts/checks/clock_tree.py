@@ -27,7 +27,7 @@ SESSION_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'clock
 # Sessions
 # ======================================================================
 def run_session(command, work, layout, def_path, spef_path, mode, sdc, corner, libraries,
-                clock, clock_ports, scan_enable, slew_limit_ps):
+                clock, clock_ports, slew_limit_ps):
     if not os.path.isfile(def_path):
         raise RuntimeError(f'missing DEF {def_path}')
     if not os.path.isfile(sdc):
@@ -45,7 +45,6 @@ def run_session(command, work, layout, def_path, spef_path, mode, sdc, corner, l
         'CHECK_LIBS':         libraries,
         'CHECK_CLOCK':        clock,
         'CHECK_CLOCK_PORTS':  ' '.join(clock_ports),
-        'CHECK_SCAN_ENABLE':  scan_enable,
         'CHECK_SLEW_LIMIT':   '' if slew_limit_ps is None else str(slew_limit_ps),
         'CHECK_RESULT':       result,
     })
@@ -99,8 +98,7 @@ def measure(arguments, layout, def_path, spef_path, modes, corners, work):
             label = f'{layout} {mode} {corner}'
             try:
                 figures = run_session(arguments.layout_command, work, layout, def_path, spef_path, mode, sdc,
-                                      corner, libraries, arguments.clock, arguments.clock_ports,
-                                      arguments.scan_enable, None)
+                                      corner, libraries, arguments.clock, arguments.clock_ports, None)
             except RuntimeError as error:
                 outcome.fail(label, str(error))
                 continue
@@ -186,7 +184,6 @@ def main():
     parser.add_argument('--spef', default='', help='parasitics of the layout, used when present')
     parser.add_argument('--clock', required=True, help='SDC clock to measure')
     parser.add_argument('--clock-ports', nargs='+', required=True, help='ports at the roots of the trees')
-    parser.add_argument('--scan-enable', default='', help='scan enable port, whose hold is lifted')
     parser.add_argument('--mode', nargs='+', required=True, help='MODE=SDC')
     parser.add_argument('--corner', nargs='+', required=True, help='CORNER=VARIABLE holding its Liberty files')
     parser.add_argument('--insertion-limit', type=float, required=True, help='ps')

@@ -24,14 +24,6 @@ set_propagated_clock [all_clocks]
 # mode's variation derates are taken off for this measurement
 unset_timing_derate
 
-# A clock gate whose enable is held at 1 passes no rising edge in the
-# timer, so the registers behind it would show no arrival in the shift
-# mode. The hold on the scan enable is lifted, since the gates are open
-# in that mode either way and the tree's delays do not depend on it.
-if {$env(CHECK_SCAN_ENABLE) ne ""} {
-    unset_case_analysis [get_ports $env(CHECK_SCAN_ENABLE)]
-}
-
 if {$env(CHECK_SPEF) ne ""} {
     read_spef $env(CHECK_SPEF)
     set parasitics spef
