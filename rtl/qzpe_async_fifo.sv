@@ -130,17 +130,29 @@ module qzpe_async_fifo #(
     .q   (wr_gray_at_rd)
   );
 
+  // The entry is picked by a one-hot copy of the read pointer, which keeps
+  // a decoder off the wide read across the clocks
+  logic [DEPTH-1:0] rd_pick;
+
   assign rd_valid    = !rd_block && (rd_gray != wr_gray_at_rd);
-  assign rd_data     = storage[rd_bin[ADDR_W-1:0]];
   assign rd_bin_next = rd_bin + (ADDR_W + 1)'(1);
+
+  always_comb begin
+    rd_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      rd_data = rd_data | ({WIDTH{rd_pick[i]}} & storage[i]);
+    end
+  end
 
   always_ff @(posedge rd_clk) begin
     if (rd_rst_late) begin
       rd_bin  <= '0;
       rd_gray <= '0;
+      rd_pick <= DEPTH'(1);
     end else if (rd_valid && rd_ready) begin
       rd_bin  <= rd_bin_next;
       rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+      rd_pick <= {rd_pick[DEPTH-2:0], rd_pick[DEPTH-1]};
     end
   end
 
