@@ -116,6 +116,9 @@ export CTS_TRUNK_LAYERS := M5 M6
 export SETUP_MARGIN     := 0.0
 export HOLD_MARGIN      := 5
 
+# Chain links lose some hold to routing after their repair at the tree
+export SHIFT_HOLD_MARGIN := 20
+
 # ======================================================================
 # Routing
 # ======================================================================

@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 apply_padding
 
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $env(SHIFT_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

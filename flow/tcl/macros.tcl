@@ -68,13 +68,15 @@ puts [format "macros: input strip %.1f, core strip %.1f, output strip %.1f um" \
 # ======================================================================
 # Columns 0 and 2 keep the pins on the west edge, 1 and 3 are mirrored to
 # the east, so each pair stands back to back and every pin edge faces a
-# strip or the pair channel
+# strip or the pair channel. The second macro of a pair abuts the first
+# exactly, off the site grid: a rounded gap of 20 nm between their M4
+# obstructions breaks the spacing rule.
 proc column_x {group_x column} {
-    set x [expr {$group_x + $column * $::bank_width}]
+    set pair_x $group_x
     if {$column >= 2} {
-        set x [expr {$x + $::channel}]
+        set pair_x [expr {$group_x + 2 * $::bank_width + $::channel}]
     }
-    return [on_site $x]
+    return [expr {[on_site $pair_x] + ($column % 2) * $::bank_width}]
 }
 
 set column_orient {R0 MY R0 MY}
