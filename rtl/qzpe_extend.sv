@@ -53,17 +53,22 @@ module qzpe_extend (
   output logic         rd_ready
 );
 
-  // Four beats of reference are held here. A compare asks for up to eight
-  // more, which wait in the read data FIFO: it takes them only for file
+  // Four beats of reference are held here. A compare asks for more, which
+  // wait in the read data FIFO and the fabric: it takes them only for file
   // words already written, so it always drains them in bounded time and
-  // the shared read data never waits on the file.
+  // the shared read data never waits on the file. A new candidate keeps up
+  // to 12 beats requested, since most stop within a few bytes and a stop
+  // drops what was read ahead. Past 512 bytes forward, or below its first
+  // backward chunk, it keeps 20, which covers about 40 cycles of reference
+  // latency at 16 bytes a cycle.
   localparam int BEATS   = 4;
-  localparam int AHEAD   = 8;
-  localparam int SPACE   = BEATS + AHEAD;
+  localparam int SHALLOW = BEATS + 8;
+  localparam int SPACE   = BEATS + 16;
+  localparam int BURST   = 16;
   localparam int BEAT_W  = $clog2(BEATS);
   localparam int SPACE_W = $clog2(SPACE + 1);
 
-  // steps and words of one backward chunk of SPACE beats
+  // steps and words of one backward chunk of up to SPACE beats
   localparam int COUNT_W = $clog2(2 * SPACE + 2);
 
   typedef enum logic [3:0] {
@@ -114,7 +119,11 @@ module qzpe_extend (
   assign delta_words = delta[27:4];
   assign delta_bytes = delta[3:0];
   assign limit_diff  = $signed({1'b0, cand_limit}) - delta;
-  assign chunk_full  = (beat_hi - beat_lo >= 17'(SPACE));
+  logic       deep;
+  logic [5:0] space_limit;
+
+  assign space_limit = deep ? 6'(SPACE) : 6'(SHALLOW);
+  assign chunk_full  = (beat_hi - beat_lo >= 17'(space_limit));
 
   always_ff @(posedge clk) begin
     if ((state == IDLE) && start) begin
@@ -203,22 +212,24 @@ module qzpe_extend (
   // ----------------------------------------------------------------------
 
   logic [16:0] req_next;
-  logic [4:0]  req_space;
+  logic [5:0]  req_space;
   logic [17:0] req_left;
+  logic [5:0]  req_room;
   logic [4:0]  req_size;
   logic        req_load;
   logic        req_load_q;
   logic        req_window_ok;
 
-  assign req_space = 5'(SPACE) - 5'(beat_count) - 5'(beat_reserved);
-  assign req_size  = (req_left < 18'(req_space)) ? req_left[4:0] : req_space;
+  assign req_space = space_limit - 6'(beat_count) - 6'(beat_reserved);
+  assign req_room  = (req_space > 6'(BURST)) ? 6'(BURST) : req_space;
+  assign req_size  = (req_left < 18'(req_room)) ? req_left[4:0] : req_room[4:0];
 
   // Bursts are of two beats or more, or the rest of the range. A request
   // waits until every word of the largest burst from here is written, and
   // that test is registered, so requests alternate with it.
   assign req_load = (req_left != '0) && running && (!rq_valid || rq_ready) &&
-                    (req_space != 5'd0) &&
-                    ((req_space >= 5'd2) || (req_left <= 18'(req_space))) &&
+                    (req_space != 6'd0) &&
+                    ((req_space >= 6'd2) || (req_left <= 18'(req_space))) &&
                     req_window_ok && !req_load_q;
 
   always_ff @(posedge clk) begin
@@ -228,7 +239,7 @@ module qzpe_extend (
     end else begin
       req_load_q    <= req_load;
       req_window_ok <= avail_end ||
-                       ($signed({6'b0, req_next, 1'b0}) + $signed(24'(2 * SPACE)) + delta_words <
+                       ($signed({6'b0, req_next, 1'b0}) + $signed({17'b0, space_limit, 1'b0}) + delta_words <
                         $signed({1'b0, avail_word}));
     end
   end
@@ -595,11 +606,11 @@ module qzpe_extend (
 
         BACK_CHUNK : begin
           if (chunk_full) begin
-            req_next <= beat_hi - 17'(SPACE - 1);
+            req_next <= beat_hi - 17'(space_limit - 6'd1);
           end else begin
             req_next <= beat_lo;
           end
-          req_left     <= chunk_full ? 18'(SPACE) : 18'(beat_hi - beat_lo) + 18'd1;
+          req_left     <= chunk_full ? 18'(space_limit) : 18'(beat_hi - beat_lo) + 18'd1;
           word_bounded <= 1'b1;
           state        <= BACK_RUN;
         end
@@ -678,6 +689,17 @@ module qzpe_extend (
 
   assign busy = (state != IDLE);
 
+  // deeper reads for a long compare
+  always_ff @(posedge clk) begin
+    if (rst || (state == SETUP)) begin
+      deep <= 1'b0;
+    end else if ((state == BACK_DECIDE) && !back_hit && (range_lo > limit_ref)) begin
+      deep <= 1'b1;
+    end else if ((state == FWD_RUN) && (front_ref >= {1'b0, cand_ref} + 22'd512)) begin
+      deep <= 1'b1;
+    end
+  end
+
   // the candidate and its offset, from the cycle after the setup
   assign geometry_valid = (state != SETUP);
   assign geometry_pos   = cand_pos;
@@ -692,16 +714,16 @@ module qzpe_extend (
   logic [COUNT_W-1:0] chunk_first_low;
 
   assign chunk_last_low  = COUNT_W'((chunk_hi - 22'd1) >> 4);
-  assign chunk_first_low = chunk_full ? COUNT_W'({beat_hi - 17'(SPACE - 1), 1'b0}) : COUNT_W'(limit_ref >> 4);
+  assign chunk_first_low = chunk_full ? COUNT_W'({beat_hi - 17'(space_limit - 6'd1), 1'b0}) : COUNT_W'(limit_ref >> 4);
 
   always_ff @(posedge clk) begin
     if (state == BACK_CHUNK) begin
       steps_left <= chunk_last_low - chunk_first_low + COUNT_W'(1);
       words_left <= chunk_last_low - chunk_first_low + COUNT_W'(2);
       if (chunk_full) begin
-        range_lo    <= {beat_hi - 17'(SPACE - 1), 5'b0};
-        arrive_half <= {beat_hi - 17'(SPACE - 1), 1'b0};
-        word_next   <= $signed({6'b0, beat_hi - 17'(SPACE - 1), 1'b0}) + delta_words;
+        range_lo    <= {beat_hi - 17'(space_limit - 6'd1), 5'b0};
+        arrive_half <= {beat_hi - 17'(space_limit - 6'd1), 1'b0};
+        word_next   <= $signed({6'b0, beat_hi - 17'(space_limit - 6'd1), 1'b0}) + delta_words;
       end else begin
         range_lo    <= limit_ref;
         arrive_half <= 18'(limit_ref >> 4);
@@ -751,7 +773,7 @@ module qzpe_extend (
         prev_valid <= 1'b0;
         if (state == BACK_CHUNK) begin
           beat_rd    <= {BEAT_W'(0), chunk_full ? 1'b0 : limit_ref[4]};
-          half_limit <= {(chunk_full ? beat_hi - 17'(SPACE - 1) : beat_lo), 1'b0};
+          half_limit <= {(chunk_full ? beat_hi - 17'(space_limit - 6'd1) : beat_lo), 1'b0};
         end else begin
           beat_rd    <= {BEAT_W'(0), cand_ref[4]};
           half_limit <= {17'(cand_ref >> 5), 1'b0};
