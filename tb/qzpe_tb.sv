@@ -262,6 +262,37 @@ module qzpe_tb;
   endfunction
 
   // ======================================================================
+  // Stall phases
+  // ======================================================================
+
+  // Under stalls each stream runs in phases of 200 to 1,000 cycles, either
+  // free, with two gaps in eight cycles or with seven in eight, so that the
+  // block's buffers are seen both full and empty.
+  logic [31:0]  random_phase;
+  int unsigned  phase_left;
+  int unsigned  input_gaps;
+  int unsigned  output_gaps;
+
+  function automatic int unsigned phase_gaps(input logic [1:0] choice);
+    case (choice)
+      2'd0:    return 0;
+      2'd3:    return 7;
+      default: return 2;
+    endcase
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (phase_left == 0) begin
+      random_phase = next_random(random_phase);
+      phase_left  <= 200 + 32'(random_phase[31:16]) % 800;
+      input_gaps  <= phase_gaps(random_phase[1:0]);
+      output_gaps <= phase_gaps(random_phase[3:2]);
+    end else begin
+      phase_left <= phase_left - 1;
+    end
+  end
+
+  // ======================================================================
   // Input stream driver
   // ======================================================================
 
@@ -285,7 +316,7 @@ module qzpe_tb;
       end else if (!s_axis_tvalid || accepted) begin
         logic gap;
         random_input = next_random(random_input);
-        gap = stall && random_input[1:0] == 2'd0;
+        gap = stall && 32'(random_input[2:0]) < input_gaps;
         if (next < in_count && !gap) begin
           s_axis_tvalid <= 1'b1;
           {s_axis_tuser, s_axis_tlast, s_axis_tkeep, s_axis_tdata} <= in_beats[next];
@@ -422,7 +453,7 @@ module qzpe_tb;
       out_next            <= out_next + 1;
     end
     random_output = next_random(random_output);
-    m_axis_tready <= !stall || random_output[1:0] != 2'd0;
+    m_axis_tready <= !stall || 32'(random_output[2:0]) >= output_gaps;
   end
 
   // ======================================================================
@@ -1144,6 +1175,9 @@ module qzpe_tb;
     match_samples     = 0;
     segment_reads     = 0;
     segment_begin     = 0;
+    phase_left        = 0;
+    input_gaps        = 2;
+    output_gaps       = 2;
     return_total      = 0;
 
     // The design's assertions see a random synchronized reset in the first
@@ -1157,6 +1191,7 @@ module qzpe_tb;
     random_sequence = 32'h2545_F491 ^ 32'(seed) * 32'h9E37_79B1;
     random_input    = 32'h6C8E_9CF5 ^ 32'(seed * 40503 + 1);
     random_output   = 32'h1B87_3593 ^ 32'(seed * 69069 + 7);
+    random_phase    = 32'h7F4A_7C15 ^ 32'(seed * 22695477 + 3);
 
     load_info();
     u_memory.load_image({case_dir, "/mem.hex"}, {info[2][15:0], info[1]}, info[3], info[4], info[5]);

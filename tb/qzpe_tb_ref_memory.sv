@@ -179,6 +179,8 @@ module qzpe_tb_ref_memory (
     pending_length    = '0;
     pending_size      = '0;
     pending_burst     = '0;
+    phase_left        = 0;
+    phase_gaps        = 2;
     m_axi_arready     = 1'b0;
     m_axi_rvalid      = 1'b0;
     m_axi_rdata       = '0;
@@ -351,6 +353,25 @@ module qzpe_tb_ref_memory (
     endcase
   endfunction
 
+  // Under heavy stalls the read data runs in phases of 200 to 1,000 cycles,
+  // either free, with two gaps in eight cycles or with seven in eight, so
+  // that the block's data FIFO is seen both full and empty.
+  int unsigned  phase_left;
+  int unsigned  phase_gaps;
+
+  always @(posedge clk_fab) begin
+    if (phase_left == 0) begin
+      phase_left <= 200 + draw(800);
+      case (draw(4))
+        0:       phase_gaps <= 0;
+        3:       phase_gaps <= 7;
+        default: phase_gaps <= 2;
+      endcase
+    end else begin
+      phase_left <= phase_left - 1;
+    end
+  end
+
   // ======================================================================
   // Burst queue and read data channel
   // ======================================================================
@@ -426,7 +447,11 @@ module qzpe_tb_ref_memory (
       // next beat, in order, after the burst's latency
       if (!m_axi_rvalid || returned) begin
         logic gap;
-        gap  = (stall_level != 2'd0) && draw(stall_level == 2'd1 ? 16 : 4) == 0;
+        case (stall_level)
+          2'd0:    gap = 1'b0;
+          2'd1:    gap = draw(16) == 0;
+          default: gap = draw(8) < phase_gaps;
+        endcase
         // A burst accepted in this cycle is counted but its queue entry is not
         // written yet, so it may not be presented before the next cycle.
         if (presented + (accepted ? 1 : 0) < count && fab_cycle >= queue_due[present_burst] && !gap) begin
