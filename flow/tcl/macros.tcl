@@ -108,11 +108,12 @@ for {set bank 0} {$bank < 8} {incr bank} {
         -orientation [lindex $column_orient $column] -exact
 }
 
-# Sequence banks: one column, block 0 under block 1
+# Sequence banks: one column, block 0 under block 1, with the tier gap so
+# that wires to the lowest pins of block 1 keep their distance from block 0
 for {set slot 0} {$slot < 2} {incr slot} {
     set inst [find_bank fakeram_256x64 u_seq_encode.g_seq $slot]
     place_macro -macro_name [$inst getName] \
-        -location [list $seq_column_x [expr {$core_y0 + $slot * $seq_height}]] \
+        -location [list $seq_column_x [expr {$core_y0 + $slot * ($seq_height + $tier_gap)}]] \
         -orientation R0 -exact
 }
 
