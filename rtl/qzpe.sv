@@ -84,6 +84,39 @@ module qzpe #(
   assign core_rst     = core_rst_by_core | core_rst_by_fab;
   assign fab_side_rst = fab_rst | fab_rst_by_core;
 
+  // Each core unit takes its reset from a register of its own, so that its
+  // reset tree has a whole cycle. The stream ports' valid and ready
+  // registers also take core_rst itself and still fall within three cycles.
+  logic rst_in_port;
+  logic rst_ctrl;
+  logic rst_block_buf;
+  logic rst_scanner;
+  logic rst_match_table;
+  logic rst_match_select;
+  logic rst_fse_build;
+  logic rst_seq_encode;
+  logic rst_frame_writer;
+  logic rst_out_port;
+  logic rst_ref_fetch;
+  logic rst_addr_fifo;
+  logic rst_data_fifo;
+
+  always_ff @(posedge clk_core) begin
+    rst_in_port      <= core_rst;
+    rst_ctrl         <= core_rst;
+    rst_block_buf    <= core_rst;
+    rst_scanner      <= core_rst;
+    rst_match_table  <= core_rst;
+    rst_match_select <= core_rst;
+    rst_fse_build    <= core_rst;
+    rst_seq_encode   <= core_rst;
+    rst_frame_writer <= core_rst;
+    rst_out_port     <= core_rst;
+    rst_ref_fetch    <= core_rst;
+    rst_addr_fifo    <= core_rst;
+    rst_data_fifo    <= core_rst;
+  end
+
   // Scan chains are stitched in the layout flow
   assign scan_out = '0;
 
@@ -132,7 +165,6 @@ module qzpe #(
   logic                      buf_wr_valid;
   logic [10:0]               buf_wr_addr;
   logic [255:0]              buf_wr_data;
-  logic                      buf_wr_ready;
   logic                      buf_lit_req;
   logic [10:0]               buf_lit_addr;
   logic                      buf_lit_gnt;
@@ -275,7 +307,8 @@ module qzpe #(
 
   qzpe_in_port u_in_port (
     .clk            (clk_core),
-    .rst            (core_rst),
+    .rst            (rst_in_port),
+    .rst_port       (core_rst),
     .scan_en        (scan_en),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tkeep   (s_axis_tkeep),
@@ -297,7 +330,6 @@ module qzpe #(
     .wr_valid       (buf_wr_valid),
     .wr_addr        (buf_wr_addr),
     .wr_data        (buf_wr_data),
-    .wr_ready       (buf_wr_ready),
     .wr_pos         (wr_pos),
     .wr_end         (wr_end),
     .slot_release   (slot_release),
@@ -306,7 +338,7 @@ module qzpe #(
 
   qzpe_ctrl u_ctrl (
     .clk              (clk_core),
-    .rst              (core_rst),
+    .rst              (rst_ctrl),
     .cmd_valid        (cmd_valid),
     .cmd_opcode       (cmd_opcode),
     .cmd_tag          (cmd_tag),
@@ -346,12 +378,11 @@ module qzpe #(
     .ENGINES (ENGINES)
   ) u_block_buf (
     .clk         (clk_core),
-    .rst         (core_rst),
+    .rst         (rst_block_buf),
     .scan_en     (scan_en),
     .wr_valid    (buf_wr_valid),
     .wr_addr     (buf_wr_addr),
     .wr_data     (buf_wr_data),
-    .wr_ready    (buf_wr_ready),
     .lit_req     (buf_lit_req),
     .lit_addr    (buf_lit_addr),
     .lit_gnt     (buf_lit_gnt),
@@ -377,7 +408,7 @@ module qzpe #(
     .LANES (LANES)
   ) u_scanner (
     .clk              (clk_core),
-    .rst              (core_rst),
+    .rst              (rst_scanner),
     .scan_en          (scan_en),
     .cmd_load_start   (cmd_load_start),
     .cmd_encode_start (cmd_encode_start),
@@ -421,7 +452,7 @@ module qzpe #(
     .LANES (LANES)
   ) u_match_table (
     .clk            (clk_core),
-    .rst            (core_rst),
+    .rst            (rst_match_table),
     .scan_en        (scan_en),
     .cmd_load_start (cmd_load_start),
     .clear_busy     (table_clear_busy),
@@ -445,7 +476,7 @@ module qzpe #(
     .ENGINES (ENGINES)
   ) u_ref_fetch (
     .clk              (clk_core),
-    .rst              (core_rst),
+    .rst              (rst_ref_fetch),
     .scan_en          (scan_en),
     .cmd_load_start   (cmd_load_start),
     .cmd_encode_start (cmd_encode_start),
@@ -479,7 +510,7 @@ module qzpe #(
     .DEPTH (4)
   ) u_addr_fifo (
     .wr_clk   (clk_core),
-    .wr_rst   (core_rst),
+    .wr_rst   (rst_addr_fifo),
     .wr_valid (areq_valid),
     .wr_data  (areq_data),
     .wr_ready (areq_ready),
@@ -503,7 +534,7 @@ module qzpe #(
     .wr_ready (),
     .wr_free  (fab_resp_free),
     .rd_clk   (clk_core),
-    .rd_rst   (core_rst),
+    .rd_rst   (rst_data_fifo),
     .rd_valid (resp_valid),
     .rd_data  (resp_data),
     .rd_ready (resp_ready),
@@ -545,7 +576,7 @@ module qzpe #(
     .ENGINES (ENGINES)
   ) u_match_select (
     .clk              (clk_core),
-    .rst              (core_rst),
+    .rst              (rst_match_select),
     .scan_en          (scan_en),
     .cmd_encode_start (cmd_encode_start),
     .file_len         (file_len),
@@ -596,7 +627,7 @@ module qzpe #(
 
   qzpe_fse_build u_fse_build (
     .clk             (clk_core),
-    .rst             (core_rst),
+    .rst             (rst_fse_build),
     .scan_en         (scan_en),
     .seq_wr_valid    (seq_wr_valid),
     .seq_wr_slot     (seq_wr_slot),
@@ -631,7 +662,7 @@ module qzpe #(
 
   qzpe_seq_encode u_seq_encode (
     .clk             (clk_core),
-    .rst             (core_rst),
+    .rst             (rst_seq_encode),
     .scan_en         (scan_en),
     .seq_wr_valid    (seq_wr_valid),
     .seq_wr_slot     (seq_wr_slot),
@@ -670,7 +701,7 @@ module qzpe #(
 
   qzpe_frame_writer u_frame_writer (
     .clk              (clk_core),
-    .rst              (core_rst),
+    .rst              (rst_frame_writer),
     .scan_en          (scan_en),
     .cmd_encode_start (cmd_encode_start),
     .file_len         (file_len),
@@ -735,7 +766,8 @@ module qzpe #(
 
   qzpe_out_port u_out_port (
     .clk           (clk_core),
-    .rst           (core_rst),
+    .rst           (rst_out_port),
+    .rst_port      (core_rst),
     .scan_en       (scan_en),
     .frm_valid     (frm_valid),
     .frm_data      (frm_data),

@@ -13,7 +13,6 @@ module qzpe_block_buf #(
   input  logic                      wr_valid,
   input  logic [10:0]               wr_addr,
   input  logic [255:0]              wr_data,
-  output logic                      wr_ready,
 
   // literal reader
   input  logic                      lit_req,
@@ -62,9 +61,6 @@ module qzpe_block_buf #(
       port_addr[e + 1] = ext_addr[e];
     end
   end
-
-  // The writer has the highest priority on every bank
-  assign wr_ready = 1'b1;
 
   // ----------------------------------------------------------------------
   // Banks and arbitration

@@ -5,6 +5,7 @@
 module qzpe_in_port (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_port,
   input  logic         scan_en,
 
   // input stream
@@ -34,7 +35,6 @@ module qzpe_in_port (
   output logic         wr_valid,
   output logic [10:0]  wr_addr,
   output logic [255:0] wr_data,
-  input  logic         wr_ready,
   output logic [26:0]  wr_pos,
   output logic         wr_end,
 
@@ -91,7 +91,6 @@ module qzpe_in_port (
     if (rst) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
-      ready_reg  <= 1'b0;
       at_start   <= 1'b1;
     end else begin
       if (load_head) begin
@@ -100,10 +99,19 @@ module qzpe_in_port (
         head_valid <= 1'b0;
       end
       skid_valid <= skid_next;
-      ready_reg  <= ready_next;
       if (accept) begin
         at_start <= s_axis_tlast;
       end
+    end
+  end
+
+  // The port's ready takes the reset a cycle ahead of the unit, so that it
+  // falls within three cycles of the reset at the port
+  always_ff @(posedge clk) begin
+    if (rst || rst_port) begin
+      ready_reg <= 1'b0;
+    end else begin
+      ready_reg <= ready_next;
     end
   end
 
@@ -204,7 +212,7 @@ module qzpe_in_port (
 
   // a data beat that opens a block waits for its slot
   assign data_beat  = (state == DATA) && head_valid && !head_cmd;
-  assign data_take  = data_beat && wr_ready && (!block_start || slot_free || head_empty);
+  assign data_take  = data_beat && (!block_start || slot_free || head_empty);
   assign data_final = head_last || remaining_small;
 
   // final beat of the file
@@ -336,9 +344,33 @@ module qzpe_in_port (
   // ----------------------------------------------------------------------
 
   assign wr_pos   = count;
-  assign wr_valid = data_take && !head_empty;
-  assign wr_addr  = count[14:4];
-  assign wr_data  = head_data;
+  // Writes leave from registers, and the writer wins every bank, so a
+  // reader that asks for a word in its write cycle loses that cycle and
+  // reads the new data in the next one
+  logic         write_take;
+  logic         write_clk;
+
+  assign write_take = data_take && !head_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_valid <= 1'b0;
+    end else begin
+      wr_valid <= write_take;
+    end
+  end
+
+  qzpe_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (write_take | rst),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    wr_addr <= count[14:4];
+    wr_data <= head_data;
+  end
 
   // A slot holds one block until the frame writer and the match side have
   // both released it
@@ -349,7 +381,7 @@ module qzpe_in_port (
       slot_scanned  <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        if (wr_valid && block_start && (slot == 1'(k))) begin
+        if (write_take && block_start && (slot == 1'(k))) begin
           slot_written[k]  <= 1'b1;
           slot_released[k] <= 1'b0;
           slot_scanned[k]  <= 1'b0;

@@ -5,6 +5,7 @@
 module qzpe_out_port (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_port,
   input  logic         scan_en,
 
   // frame beats
@@ -86,17 +87,23 @@ module qzpe_out_port (
   assign load_head = (accept && (!head_valid || pop)) || (skid_valid && pop);
   assign load_skid = accept && head_valid && !pop;
 
+  // The port's valid takes the reset a cycle ahead of the unit, so that it
+  // falls within three cycles of the reset at the port
+  always_ff @(posedge clk) begin
+    if (rst || rst_port) begin
+      head_valid <= 1'b0;
+    end else if (load_head) begin
+      head_valid <= 1'b1;
+    end else if (pop) begin
+      head_valid <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
       skid_valid <= 1'b0;
       ready_reg  <= 1'b0;
     end else begin
-      if (load_head) begin
-        head_valid <= 1'b1;
-      end else if (pop) begin
-        head_valid <= 1'b0;
-      end
       if (load_skid) begin
         skid_valid <= 1'b1;
         ready_reg  <= 1'b0;
