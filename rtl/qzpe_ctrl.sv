@@ -205,9 +205,13 @@ module qzpe_ctrl (
   end
 
   // The frame count changes at most once a command, so its increment is
-  // formed a cycle ahead
+  // formed ahead, one half a cycle
+  logic [15:0] frames_low_next;
+  logic        frames_low_carry;
+
   always_ff @(posedge clk) begin
-    frames_next <= frames + 32'd1;
+    {frames_low_carry, frames_low_next} <= {1'b0, frames[15:0]} + 17'd1;
+    frames_next                         <= {frames[31:16] + 16'(frames_low_carry), frames_low_next};
   end
 
   // ----------------------------------------------------------------------

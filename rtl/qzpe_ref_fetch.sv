@@ -373,23 +373,41 @@ module qzpe_ref_fetch #(
     count_last <= resp_last;
   end
 
+  // The count is kept in a low nibble and a high part, whose carry is
+  // added a cycle later; a carry comes at most once every 16 counts
+  logic [3:0]  errors_low;
+  logic [11:0] errors_high;
+  logic        errors_carry;
+  logic        errors_full;
+  logic        errors_count;
+
+  assign errors_full  = (errors_high == 12'hFFF) && (errors_low == 4'hF);
+  assign errors_count = count_valid && count_last && (burst_err || count_err) && !errors_full;
+  assign read_errors  = {errors_high, errors_low};
+
   always_ff @(posedge clk) begin
     if (rst || cmd_load_start || cmd_encode_start) begin
-      burst_err   <= 1'b0;
-      read_errors <= '0;
-    end else if (count_valid) begin
-      if (count_last) begin
+      burst_err    <= 1'b0;
+      errors_low   <= '0;
+      errors_high  <= '0;
+      errors_carry <= 1'b0;
+    end else begin
+      if (count_valid && count_last) begin
         burst_err <= 1'b0;
-        if ((burst_err || count_err) && read_errors != 16'hFFFF) begin
-          read_errors <= read_errors + 16'd1;
-        end
-      end else if (count_err) begin
+      end else if (count_valid && count_err) begin
         burst_err <= 1'b1;
+      end
+      if (errors_count) begin
+        errors_low <= errors_low + 4'd1;
+      end
+      errors_carry <= errors_count && (errors_low == 4'hF);
+      if (errors_carry) begin
+        errors_high <= errors_high + 12'd1;
       end
     end
   end
 
-  assign reads_idle = !load_issue && cur_free && owner_empty && !out_valid && !spare_valid && !count_valid;
+  assign reads_idle = !load_issue && cur_free && owner_empty && !out_valid && !spare_valid && !count_valid && !errors_carry;
 
   // ----------------------------------------------------------------------
   // Checks
