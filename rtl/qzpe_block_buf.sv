@@ -178,7 +178,7 @@ module qzpe_block_buf #(
   end
 
   logic [PORTS-1:0]          pend_valid;
-  logic [PORTS-1:0][7:0]     pend_bank;
+  logic [PORTS-1:0][3:0][7:0] pend_bank;
   logic [PORTS-1:0]          read_valid;
   logic [PORTS-1:0][127:0]   read_data;
 
@@ -197,18 +197,23 @@ module qzpe_block_buf #(
       end
     end
 
-    // one-hot bank of the access, taken in every cycle and used only with
-    // its valid
+    // One-hot bank of the access, taken in every cycle and used only with
+    // its valid. Four copies each steer 32 bits of the read mux, to keep
+    // their loads low.
     assign bank_index = {port_addr[p][10], port_addr[p][1:0]};
 
     always_ff @(posedge clk) begin
-      pend_bank[p] <= 8'b1 << bank_index;
+      for (int q = 0; q < 4; q++) begin
+        pend_bank[p][q] <= 8'b1 << bank_index;
+      end
     end
 
     always_comb begin
       bank_select = '0;
-      for (int j = 0; j < 8; j++) begin
-        bank_select = bank_select | ({128{pend_bank[p][j]}} & bank_rdata[j]);
+      for (int q = 0; q < 4; q++) begin
+        for (int j = 0; j < 8; j++) begin
+          bank_select[32 * q +: 32] = bank_select[32 * q +: 32] | ({32{pend_bank[p][q][j]}} & bank_rdata[j][32 * q +: 32]);
+        end
       end
     end
 

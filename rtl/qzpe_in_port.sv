@@ -115,17 +115,24 @@ module qzpe_in_port (
     end
   end
 
-  // skid and head registers clock only when loaded
+  // The gates open whenever a register may load, without the late tvalid;
+  // a register that opens with no beat takes data nobody reads
+  logic head_open;
+  logic skid_open;
+
+  assign head_open = (ready_reg && (!head_valid || pop)) || (skid_valid && pop);
+  assign skid_open = ready_reg && head_valid && !pop;
+
   qzpe_clock_gate u_head_gate (
     .clk     (clk),
-    .en      (load_head | rst),
+    .en      (head_open | rst),
     .test_en (scan_en),
     .gclk    (head_clk)
   );
 
   qzpe_clock_gate u_skid_gate (
     .clk     (clk),
-    .en      (load_skid | rst),
+    .en      (skid_open | rst),
     .test_en (scan_en),
     .gclk    (skid_clk)
   );
@@ -161,6 +168,7 @@ module qzpe_in_port (
     CMD_WAIT,
     DATA,
     COUNT,
+    PAIR,
     SUM,
     FINISH,
     DRAIN,
@@ -183,14 +191,16 @@ module qzpe_in_port (
   logic        data_final;
   logic [31:0] final_keep;
   logic [3:0][3:0] final_groups;
+  logic [1:0][4:0] final_pairs;
   logic [5:0]  final_bytes;
   logic        final_last;
   logic        reach;
   logic [5:0]  take;
 
   // Every beat but the last carries 32 bytes, so the byte count of the
-  // last beat is formed after its write, over two cycles
+  // last beat is formed after its write, over three cycles
   logic [3:0][3:0] keep_groups;
+  logic [1:0][4:0] keep_pairs;
   logic [5:0]      keep_total;
 
   always_comb begin
@@ -200,7 +210,9 @@ module qzpe_in_port (
         keep_groups[g] = keep_groups[g] + 4'(final_keep[8 * g + i]);
       end
     end
-    keep_total = 6'(final_groups[0]) + 6'(final_groups[1]) + 6'(final_groups[2]) + 6'(final_groups[3]);
+    keep_pairs[0] = 5'(final_groups[0]) + 5'(final_groups[1]);
+    keep_pairs[1] = 5'(final_groups[2]) + 5'(final_groups[3]);
+    keep_total    = 6'(final_pairs[0]) + 6'(final_pairs[1]);
   end
 
   assign head_empty  = head_last && (head_keep == 32'd0);
@@ -245,6 +257,7 @@ module qzpe_in_port (
       remaining_small <= 1'b0;
       final_keep      <= '0;
       final_groups    <= '0;
+      final_pairs     <= '0;
       final_bytes     <= '0;
       final_last      <= 1'b0;
       wr_end          <= 1'b0;
@@ -300,8 +313,13 @@ module qzpe_in_port (
         end
 
         COUNT : begin
-          state        <= SUM;
+          state        <= PAIR;
           final_groups <= keep_groups;
+        end
+
+        PAIR : begin
+          state       <= SUM;
+          final_pairs <= keep_pairs;
         end
 
         SUM : begin

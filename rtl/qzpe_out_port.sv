@@ -34,7 +34,8 @@ module qzpe_out_port (
   // ----------------------------------------------------------------------
 
   // Control raises the reply only after the frame's last beat was taken,
-  // so the two sources never compete
+  // so the two sources never compete and the frame's ready needs no term
+  // of the reply
   logic         in_valid;
   logic [127:0] in_data;
   logic [15:0]  in_keep;
@@ -59,7 +60,7 @@ module qzpe_out_port (
   end
 
   assign stat_ready = ready_reg;
-  assign frm_ready  = ready_reg && !stat_valid;
+  assign frm_ready  = ready_reg;
 
   // ----------------------------------------------------------------------
   // Skid buffer

@@ -105,14 +105,18 @@ module qzpe_ref_fetch #(
   // Request register and 4 KiB split
   // ----------------------------------------------------------------------
 
-  // A request is planned in the cycle after it is taken, so the 4 KiB split
-  // works from registered values. The rest of a split request starts on a
-  // page boundary and goes out whole.
+  // An engine request is planned in two cycles after it is taken, one for
+  // its address and one for the 4 KiB split, so both work from registered
+  // values. The rest of a split request starts on the next page and goes
+  // out whole.
+  logic [15:0]         cur_off;
   logic [42:0]         cur_addr;
+  logic [35:0]         cur_page_next;
   logic [4:0]          cur_beats;
   logic [4:0]          cur_burst;
   logic [OWNER_W-1:0]  cur_owner;
   logic                cur_plan;
+  logic                cur_size;
   logic                cur_free;
   logic [7:0]          to_page_end;
   logic                issue;
@@ -124,7 +128,7 @@ module qzpe_ref_fetch #(
 
   assign cur_free    = (cur_beats == 5'd0);
   assign to_page_end = 8'd128 - {1'b0, cur_addr[6:0]};
-  assign issue       = !cur_free && !cur_plan && areq_ready && !owner_full;
+  assign issue       = !cur_free && !cur_plan && !cur_size && areq_ready && !owner_full;
   assign load_take   = cur_free && load_issue && !load_plan;
 
   // engines in round robin, after the loader
@@ -152,12 +156,14 @@ module qzpe_ref_fetch #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cur_addr    <= '0;
-      cur_beats   <= '0;
-      cur_burst   <= '0;
-      cur_owner   <= '0;
-      cur_plan    <= 1'b0;
-      engine_last <= '0;
+      cur_addr      <= '0;
+      cur_beats     <= '0;
+      cur_burst     <= '0;
+      cur_owner     <= '0;
+      cur_plan      <= 1'b0;
+      cur_size      <= 1'b0;
+      cur_page_next <= '0;
+      engine_last   <= '0;
     end else if (load_take) begin
       cur_addr  <= load_addr;
       cur_beats <= load_chunk;
@@ -167,19 +173,30 @@ module qzpe_ref_fetch #(
       engine_last <= engine_next;
       cur_beats   <= rq_beats[engine_next];
       cur_owner   <= OWNER_W'(engine_next);
-      cur_addr    <= ref_base[47:5] + 43'(rq_off[engine_next][20:5]);
       cur_plan    <= 1'b1;
     end else if (cur_plan) begin
-      cur_plan  <= 1'b0;
-      cur_burst <= ({3'd0, cur_beats} > to_page_end) ? to_page_end[4:0] : cur_beats;
+      cur_plan <= 1'b0;
+      cur_size <= 1'b1;
+      cur_addr <= ref_base[47:5] + 43'(cur_off);
+    end else if (cur_size) begin
+      cur_size      <= 1'b0;
+      cur_burst     <= ({3'd0, cur_beats} > to_page_end) ? to_page_end[4:0] : cur_beats;
+      cur_page_next <= cur_addr[42:7] + 36'd1;
     end else if (issue) begin
-      cur_addr  <= cur_addr + 43'(cur_burst);
+      cur_addr  <= {cur_page_next, 7'd0};
       cur_beats <= cur_beats - cur_burst;
       cur_burst <= cur_beats - cur_burst;
     end
   end
 
-  assign areq_valid = !cur_free && !cur_plan && !owner_full;
+  // offset and page of the request being planned
+  always_ff @(posedge clk) begin
+    if (cur_free && !load_issue && engine_any) begin
+      cur_off <= rq_off[engine_next][20:5];
+    end
+  end
+
+  assign areq_valid = !cur_free && !cur_plan && !cur_size && !owner_full;
   assign areq_data  = {cur_addr, 4'(cur_burst - 5'd1)};
 
   // ----------------------------------------------------------------------
