@@ -11,7 +11,7 @@ module qzpe_gear_lane
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   scan_en,
-  input  logic [2:0]             stage_busy,
+  input  logic [3:0]             stage_busy,
 
   input  logic [7:0]             symbol,
   output logic [63:0]            gear,
@@ -34,11 +34,13 @@ module qzpe_gear_lane
 );
 
   // ----------------------------------------------------------------------
-  // Reduction schedule of the partial sum
+  // Reduction schedule of the gear terms
   // ----------------------------------------------------------------------
 
+  // Term k is the table value of lane INDEX - k shifted by k. The lowest
+  // bit that a row can hold is tracked, so no register stores a bit that
+  // is always 0.
   localparam int GEAR_TERMS = INDEX + 1;
-  localparam int TERMS      = GEAR_TERMS + 2;
 
   function automatic int reduced_count(input int count);
     return 2 * (count / 3) + count % 3;
@@ -58,14 +60,57 @@ module qzpe_gear_lane
 
   function automatic int terms_at(input int level);
     int remaining;
-    remaining = TERMS;
+    remaining = GEAR_TERMS;
     for (int step = 0; step < level; step++) begin
       remaining = reduced_count(remaining);
     end
     return remaining;
   endfunction
 
-  localparam int LEVELS = level_count(TERMS);
+  function automatic int second_lowest(input int first, input int second, input int third);
+    int low;
+    int high;
+    low  = (first < second) ? first : second;
+    high = (first < second) ? second : first;
+    return (third < low) ? low : ((third < high) ? third : high);
+  endfunction
+
+  function automatic int lowest(input int first, input int second, input int third);
+    int low;
+    low = (first < second) ? first : second;
+    return (third < low) ? third : low;
+  endfunction
+
+  function automatic int row_floor(input int level, input int term);
+    int floors [16];
+    int next   [16];
+    int count;
+    for (int index = 0; index < 16; index++) begin
+      floors[index] = index;
+      next[index]   = index;
+    end
+    count = GEAR_TERMS;
+    for (int step = 0; step < level; step++) begin
+      for (int group = 0; group < count / 3; group++) begin
+        next[2*group]   = lowest(floors[3*group], floors[3*group+1], floors[3*group+2]);
+        next[2*group+1] = second_lowest(floors[3*group], floors[3*group+1], floors[3*group+2]) + 1;
+      end
+      for (int rest = 0; rest < count % 3; rest++) begin
+        next[2*(count/3)+rest] = floors[3*(count/3)+rest];
+      end
+      floors = next;
+      count  = reduced_count(count);
+    end
+    return floors[term];
+  endfunction
+
+  localparam int LEVELS     = level_count(GEAR_TERMS);
+  localparam int ROWS       = terms_at(LEVELS);
+  localparam int FIRST_LOW  = row_floor(LEVELS, 0);
+  localparam int SECOND_LOW = (ROWS > 1) ? row_floor(LEVELS, 1) : 64;
+  localparam int FOLD_LOW   = (ROWS > 1) ? second_lowest(FIRST_LOW, SECOND_LOW, INDEX + 1) + 1 : 64;
+  localparam int CARRY_LOW  = (ROWS > 1) ? second_lowest(FIRST_LOW, FOLD_LOW, INDEX + 1) + 1
+                                         : second_lowest(FIRST_LOW, INDEX + 1, INDEX + 1) + 1;
 
   // ----------------------------------------------------------------------
   // Stage clocks
@@ -74,6 +119,7 @@ module qzpe_gear_lane
   // Each stage is clocked only while the stage before it holds a word, and
   // every gate is open during reset.
   logic clk_values;
+  logic clk_rows;
   logic clk_sums;
   logic clk_requests;
 
@@ -84,22 +130,29 @@ module qzpe_gear_lane
     .gclk    (clk_values)
   );
 
-  qzpe_clock_gate u_gate_sums (
+  qzpe_clock_gate u_gate_rows (
     .clk     (clk),
     .en      (stage_busy[1] | rst),
+    .test_en (scan_en),
+    .gclk    (clk_rows)
+  );
+
+  qzpe_clock_gate u_gate_sums (
+    .clk     (clk),
+    .en      (stage_busy[2] | rst),
     .test_en (scan_en),
     .gclk    (clk_sums)
   );
 
   qzpe_clock_gate u_gate_requests (
     .clk     (clk),
-    .en      (stage_busy[2] | rst),
+    .en      (stage_busy[3] | rst),
     .test_en (scan_en),
     .gclk    (clk_requests)
   );
 
   // ----------------------------------------------------------------------
-  // Cycle 1: table value
+  // Cycle 2: table value
   // ----------------------------------------------------------------------
 
   logic [63:0] gear_q;
@@ -111,39 +164,21 @@ module qzpe_gear_lane
   assign gear = gear_q;
 
   // ----------------------------------------------------------------------
-  // Cycle 2: lane hash in carry-save form
+  // Cycle 3: gear terms in carry-save form
   // ----------------------------------------------------------------------
 
-  // Term k is the table value of lane k weighted by the shifts still to
-  // come up to this lane. The hash before the word enters here as well, so
-  // the last cycle holds one adder only. While the previous word is still
-  // in the next stage, its hash is the carry-save pair of the last lane,
-  // otherwise it is in the hash loop register.
-  logic [63:0] partial [LEVELS+1][TERMS];
-  logic [63:0] history_first;
-  logic [63:0] history_second;
-
-  always_comb begin
-    if (use_tail_word) begin
-      history_first = tail_sum << (INDEX + 1);
-    end else begin
-      history_first = (hash_tail << (INDEX + 1)) & {64{use_hash}};
-    end
-    history_second = (tail_carry << (INDEX + 1)) & {64{use_tail_word}};
-  end
+  logic [63:0] partial [LEVELS+1][GEAR_TERMS];
 
   always_comb begin
     for (int level = 0; level <= LEVELS; level++) begin
-      for (int term = 0; term < TERMS; term++) begin
+      for (int term = 0; term < GEAR_TERMS; term++) begin
         partial[level][term] = '0;
       end
     end
 
     for (int term = 0; term < GEAR_TERMS; term++) begin
-      partial[0][term] = gear_word[term] << (INDEX - term);
+      partial[0][term] = gear_word[INDEX-term] << term;
     end
-    partial[0][GEAR_TERMS]   = history_first;
-    partial[0][GEAR_TERMS+1] = history_second;
 
     for (int level = 0; level < LEVELS; level++) begin
       for (int group = 0; group < terms_at(level) / 3; group++) begin
@@ -158,19 +193,68 @@ module qzpe_gear_lane
     end
   end
 
-  // The last compressor row always ends in a carry vector, whose lowest
-  // bit is 0
-  logic [63:1] carry_high_q;
+  logic [63:0]         first_row;
+  logic [63:FIRST_LOW] first_row_q;
 
-  always_ff @(posedge clk_sums) begin
-    sum_q        <= partial[LEVELS][0];
-    carry_high_q <= partial[LEVELS][1][63:1];
+  always_ff @(posedge clk_rows) begin
+    first_row_q <= partial[LEVELS][0][63:FIRST_LOW];
   end
 
-  assign carry_q = {carry_high_q, 1'b0};
+  assign first_row = 64'(first_row_q) << FIRST_LOW;
 
   // ----------------------------------------------------------------------
-  // Cycle 3: lane hash and split decision
+  // Cycle 4: hash history folded in
+  // ----------------------------------------------------------------------
+
+  // The hash before the word is added to the gear rows here. While the
+  // previous word is still one stage ahead, its hash is the carry-save
+  // pair of the last lane, otherwise it is in the hash loop register.
+  logic [63:0] history_first;
+  logic [63:0] history_second;
+  logic [63:0] final_sum;
+  logic [63:0] final_carry;
+
+  always_comb begin
+    if (use_tail_word) begin
+      history_first = tail_sum << (INDEX + 1);
+    end else begin
+      history_first = (hash_tail << (INDEX + 1)) & {64{use_hash}};
+    end
+    history_second = (tail_carry << (INDEX + 1)) & {64{use_tail_word}};
+  end
+
+  if (ROWS > 1) begin : g_two_rows
+    logic [63:0]          second_row;
+    logic [63:SECOND_LOW] second_row_q;
+    logic [63:0]          fold_sum;
+    logic [63:0]          fold_carry;
+
+    always_ff @(posedge clk_rows) begin
+      second_row_q <= partial[LEVELS][1][63:SECOND_LOW];
+    end
+
+    assign second_row  = 64'(second_row_q) << SECOND_LOW;
+    assign fold_sum    = first_row ^ second_row ^ history_first;
+    assign fold_carry  = ((first_row & second_row) | (first_row & history_first) | (second_row & history_first)) << 1;
+    assign final_sum   = fold_sum ^ fold_carry ^ history_second;
+    assign final_carry = ((fold_sum & fold_carry) | (fold_sum & history_second) | (fold_carry & history_second)) << 1;
+  end else begin : g_one_row
+    // Lane 0 has one gear row, so one compressor row takes all three
+    assign final_sum   = first_row ^ history_first ^ history_second;
+    assign final_carry = ((first_row & history_first) | (first_row & history_second) | (history_first & history_second)) << 1;
+  end
+
+  logic [63:CARRY_LOW] carry_high_q;
+
+  always_ff @(posedge clk_sums) begin
+    sum_q        <= final_sum;
+    carry_high_q <= final_carry[63:CARRY_LOW];
+  end
+
+  assign carry_q = 64'(carry_high_q) << CARRY_LOW;
+
+  // ----------------------------------------------------------------------
+  // Cycle 5: lane hash and split decision
   // ----------------------------------------------------------------------
 
   logic [10:0] raw_tag;

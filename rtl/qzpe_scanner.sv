@@ -100,6 +100,8 @@ module qzpe_scanner #(
   logic        file_end_q;
   logic        ld_last_q;
   logic [26:4] skip_pos_q;
+  logic [26:4] skip_back_q;
+  logic        skip_far_q;
   logic        jump_armed_q;
   logic [26:4] jump_word_q;
   logic [26:0] jump_target;
@@ -137,11 +139,17 @@ module qzpe_scanner #(
 
   // The jump request is sampled one cycle late and ignored in the first
   // cycle of a command, so a stale value from the last file never acts.
+  // The jump margin is taken off as it is sampled, so the decision holds
+  // one compare.
   always_ff @(posedge clk) begin
     if (rst | start) begin
-      skip_pos_q <= '0;
+      skip_pos_q  <= '0;
+      skip_back_q <= '0;
+      skip_far_q  <= 1'b0;
     end else begin
-      skip_pos_q <= skip_pos[26:4];
+      skip_pos_q  <= skip_pos[26:4];
+      skip_back_q <= skip_pos[26:4] - 23'(JUMP_MARGIN / 16);
+      skip_far_q  <= (skip_pos[26:4] >= 23'(JUMP_MARGIN / 16));
     end
   end
 
@@ -173,7 +181,7 @@ module qzpe_scanner #(
     if (rst | start) begin
       jump_armed_q <= 1'b0;
     end else begin
-      jump_armed_q <= encoding & ~jump_armed_q & ({skip_pos_q, 4'h0} >= enter_pos_q + 27'(JUMP_MARGIN));
+      jump_armed_q <= encoding & ~jump_armed_q & skip_far_q & ({skip_back_q, 4'h0} >= enter_pos_q);
     end
   end
 
@@ -337,8 +345,8 @@ module qzpe_scanner #(
   // Pipeline registers
   // ----------------------------------------------------------------------
 
-  // Stage 1 is the lane input word, stages 2 and 3 belong to the lanes,
-  // stage 4 holds the probe requests, stage 5 the bank read and stage 6
+  // Stage 1 is the lane input word, stages 2 to 4 belong to the lanes,
+  // stage 5 holds the probe requests, stage 6 the bank read and stage 7
   // the bank results.
   logic                    valid_1_q;
   logic [26:0]             base_1_q;
@@ -359,39 +367,46 @@ module qzpe_scanner #(
   logic [26:0]             base_3_q;
   logic [COUNT_BITS-1:0]   count_3_q;
   logic [LANES-1:0]        mask_3_q;
+  logic                    restart_3_q;
   logic [3:0]              stamp_3_q;
 
   logic                    valid_4_q;
   logic [26:0]             base_4_q;
   logic [COUNT_BITS-1:0]   count_4_q;
+  logic [LANES-1:0]        mask_4_q;
   logic [3:0]              stamp_4_q;
-  logic [63:0]             hash_before_4_q;
 
   logic                    valid_5_q;
-  logic                    rewind_5_q;
   logic [26:0]             base_5_q;
   logic [COUNT_BITS-1:0]   count_5_q;
-  logic [COUNT_BITS-1:0]   cut_5_q;
-  logic [26:0]             next_5_q;
-  logic [LANES-1:0]        accept_5_q;
-  logic [LANES-1:0][2:0]   bank_5_q;
-  logic                    reserve_5_q;
   logic [3:0]              stamp_5_q;
   logic [63:0]             hash_before_5_q;
 
   logic                    valid_6_q;
+  logic                    rewind_6_q;
   logic [26:0]             base_6_q;
-  logic [26:0]             pass_end_6_q;
+  logic [COUNT_BITS-1:0]   count_6_q;
+  logic [COUNT_BITS-1:0]   cut_6_q;
+  logic [26:0]             next_6_q;
   logic [LANES-1:0]        accept_6_q;
   logic [LANES-1:0][2:0]   bank_6_q;
   logic                    reserve_6_q;
   logic [3:0]              stamp_6_q;
+  logic [63:0]             hash_before_6_q;
+
+  logic                    valid_7_q;
+  logic [26:0]             base_7_q;
+  logic [26:0]             pass_end_7_q;
+  logic [LANES-1:0]        accept_7_q;
+  logic [LANES-1:0][2:0]   bank_7_q;
+  logic                    reserve_7_q;
+  logic [3:0]              stamp_7_q;
 
   logic                    rewind;
   logic                    flush;
   logic [3:0]              cycle_count_q;
 
-  assign rewind = valid_5_q & rewind_5_q;
+  assign rewind = valid_6_q & rewind_6_q;
   assign flush  = start | jump | rewind;
 
   always_ff @(posedge clk) begin
@@ -411,7 +426,7 @@ module qzpe_scanner #(
   // which is harmless because it ends the stream.
   logic [7:0] commit_bytes;
 
-  assign commit_bytes = (valid_5_q & ~rewind_5_q) ? 8'(count_5_q) : 8'h00;
+  assign commit_bytes = (valid_6_q & ~rewind_6_q) ? 8'(count_6_q) : 8'h00;
 
   always_ff @(posedge clk) begin
     if (rst | start | jump) begin
@@ -453,7 +468,7 @@ module qzpe_scanner #(
                                  : COUNT_BITS'(fill_pos_q[COUNT_BITS-1:0] - enter_pos_q[COUNT_BITS-1:0]);
 
   // A rewound word is read again from the oldest uncommitted position
-  assign select_unit = rewind ? base_5_q[ALIGN_BITS+UNIT_BITS-1:ALIGN_BITS]
+  assign select_unit = rewind ? base_6_q[ALIGN_BITS+UNIT_BITS-1:ALIGN_BITS]
                               : enter_pos_q[ALIGN_BITS+UNIT_BITS-1:ALIGN_BITS];
 
   always_comb begin
@@ -495,9 +510,9 @@ module qzpe_scanner #(
     word_1_q  <= select_word;
     stamp_1_q <= cycle_count_q;
     if (rewind) begin
-      base_1_q       <= base_5_q;
-      count_1_q      <= count_5_q;
-      first_lane_1_q <= cut_5_q;
+      base_1_q       <= base_6_q;
+      count_1_q      <= count_6_q;
+      first_lane_1_q <= cut_6_q;
       restart_1_q    <= 1'b0;
     end else begin
       base_1_q       <= enter_pos_q;
@@ -517,8 +532,8 @@ module qzpe_scanner #(
       enter_next_q      <= jump_target + 27'(LANES);
       restart_pending_q <= 1'b1;
     end else if (rewind) begin
-      enter_pos_q       <= next_5_q;
-      enter_next_q      <= next_5_q + 27'(LANES);
+      enter_pos_q       <= next_6_q;
+      enter_next_q      <= next_6_q + 27'(LANES);
     end else if (enter & word_full) begin
       enter_pos_q       <= enter_next_q;
       enter_next_q      <= enter_next_q + 27'(LANES);
@@ -567,10 +582,12 @@ module qzpe_scanner #(
       valid_2_q <= 1'b0;
       valid_3_q <= 1'b0;
       valid_4_q <= 1'b0;
+      valid_5_q <= 1'b0;
     end else begin
       valid_2_q <= valid_1_q;
       valid_3_q <= valid_2_q;
       valid_4_q <= valid_3_q;
+      valid_5_q <= valid_4_q;
     end
   end
 
@@ -593,6 +610,15 @@ module qzpe_scanner #(
     .gclk    (clk_stage_3)
   );
 
+  logic clk_stage_4;
+
+  qzpe_clock_gate u_gate_stage_4 (
+    .clk     (clk),
+    .en      (valid_3_q | rst),
+    .test_en (scan_en),
+    .gclk    (clk_stage_4)
+  );
+
   always_ff @(posedge clk_stage_2) begin
     base_2_q    <= base_1_q;
     count_2_q   <= count_1_q;
@@ -605,11 +631,19 @@ module qzpe_scanner #(
     base_3_q    <= base_2_q;
     count_3_q   <= count_2_q;
     mask_3_q    <= mask_2_q;
+    restart_3_q <= restart_2_q;
     stamp_3_q   <= stamp_2_q;
   end
 
+  always_ff @(posedge clk_stage_4) begin
+    base_4_q    <= base_3_q;
+    count_4_q   <= count_3_q;
+    mask_4_q    <= mask_3_q;
+    stamp_4_q   <= stamp_3_q;
+  end
+
   // ----------------------------------------------------------------------
-  // Stages 2 to 4: gear lanes
+  // Stages 2 to 5: gear lanes
   // ----------------------------------------------------------------------
 
   logic [63:0]             hash_tail_q;
@@ -624,14 +658,14 @@ module qzpe_scanner #(
   logic [LANES-1:0][7:0]   lane_row;
   logic [LANES-1:0][10:0]  lane_tag;
 
-  // A restart word starts from a zero hash, and the word in stage 3 is
-  // always the one just before the word in stage 2
-  assign use_hash      = ~restart_2_q;
-  assign use_tail_word = valid_3_q & ~restart_2_q;
+  // A restart word starts from a zero hash, and the word in stage 4 is
+  // always the one just before the word in stage 3
+  assign use_hash      = ~restart_3_q;
+  assign use_tail_word = valid_4_q & ~restart_3_q;
 
-  logic [2:0] stage_busy;
+  logic [3:0] stage_busy;
 
-  assign stage_busy = {valid_3_q, valid_2_q, valid_1_q};
+  assign stage_busy = {valid_4_q, valid_3_q, valid_2_q, valid_1_q};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     qzpe_gear_lane #(
@@ -652,7 +686,7 @@ module qzpe_scanner #(
       .use_tail_word (use_tail_word),
       .sum_q         (lane_sum[lane]),
       .carry_q       (lane_carry[lane]),
-      .eligible      (valid_3_q & mask_3_q[lane]),
+      .eligible      (valid_4_q & mask_4_q[lane]),
       .hash          (lane_hash[lane]),
       .split_q       (lane_split[lane]),
       .bank_q        (lane_bank[lane]),
@@ -668,42 +702,42 @@ module qzpe_scanner #(
 
   qzpe_clock_gate u_gate_hash (
     .clk     (clk),
-    .en      (rewind | valid_3_q | (valid_2_q & restart_2_q) | rst),
+    .en      (rewind | valid_4_q | (valid_3_q & restart_3_q) | rst),
     .test_en (scan_en),
     .gclk    (clk_hash)
   );
 
   always_ff @(posedge clk_hash) begin
     if (rewind) begin
-      hash_tail_q <= hash_before_5_q;
-    end else if (valid_3_q) begin
+      hash_tail_q <= hash_before_6_q;
+    end else if (valid_4_q) begin
       hash_tail_q <= lane_hash[LANES-1];
     end else begin
       hash_tail_q <= '0;
     end
   end
 
-  logic clk_stage_4;
+  logic clk_stage_5;
 
-  qzpe_clock_gate u_gate_stage_4 (
+  qzpe_clock_gate u_gate_stage_5 (
     .clk     (clk),
-    .en      (valid_3_q | rst),
+    .en      (valid_4_q | rst),
     .test_en (scan_en),
-    .gclk    (clk_stage_4)
+    .gclk    (clk_stage_5)
   );
 
-  always_ff @(posedge clk_stage_4) begin
-    base_4_q        <= base_3_q;
-    count_4_q       <= count_3_q;
-    stamp_4_q       <= stamp_3_q;
-    hash_before_4_q <= hash_tail_q;
+  always_ff @(posedge clk_stage_5) begin
+    base_5_q        <= base_4_q;
+    count_5_q       <= count_4_q;
+    stamp_5_q       <= stamp_4_q;
+    hash_before_5_q <= hash_tail_q;
   end
 
   // ----------------------------------------------------------------------
-  // Stage 4: probe requests and bank conflicts
+  // Stage 5: probe requests and bank conflicts
   // ----------------------------------------------------------------------
 
-  logic                  live_4;
+  logic                  live_5;
   logic [LANES-1:0]      split_live;
   logic [LANES-1:0]      conflict;
   logic [LANES-1:0]      busy;
@@ -715,20 +749,20 @@ module qzpe_scanner #(
   logic                  credit;
   logic [CAND_BITS:0]    cand_count_q;
 
-  assign live_4     = valid_4_q & ~rewind;
-  assign split_live = lane_split & {LANES{live_4}};
+  assign live_5     = valid_5_q & ~rewind;
+  assign split_live = lane_split & {LANES{live_5}};
 
   // A read of a word that is being flushed is harmless, since its insert
-  // write needs the accept of stage 5, so the requests skip the flush term.
-  assign table_req_valid  = lane_split & {LANES{valid_4_q}};
+  // write needs the accept of stage 6, so the requests skip the flush term.
+  assign table_req_valid  = lane_split & {LANES{valid_5_q}};
   assign table_req_insert = loading;
   assign table_req_bank   = lane_bank;
   assign table_req_row    = lane_row;
   assign table_req_tag    = lane_tag;
-  assign table_req_pos    = base_4_q[20:0];
+  assign table_req_pos    = base_5_q[20:0];
 
   // Room for this pass in the candidate FIFO, counting passes in flight
-  assign credit = (cand_count_q + (CAND_BITS+1)'(reserve_5_q & valid_5_q) + (CAND_BITS+1)'(reserve_6_q & valid_6_q))
+  assign credit = (cand_count_q + (CAND_BITS+1)'(reserve_6_q & valid_6_q) + (CAND_BITS+1)'(reserve_7_q & valid_7_q))
                 < (CAND_BITS+1)'(CAND_DEPTH);
 
   // A lane conflicts with a lower split lane on its bank unless both probe
@@ -770,79 +804,14 @@ module qzpe_scanner #(
   assign any_bad = |bad;
 
   // ----------------------------------------------------------------------
-  // Stage 5: bank read, commit or rewind
+  // Stage 6: bank read, commit or rewind
   // ----------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (rst | start | jump) begin
-      valid_5_q <= 1'b0;
-    end else begin
-      valid_5_q <= live_4;
-    end
-  end
-
-  logic clk_stage_5;
-
-  qzpe_clock_gate u_gate_stage_5 (
-    .clk     (clk),
-    .en      (valid_4_q | rst),
-    .test_en (scan_en),
-    .gclk    (clk_stage_5)
-  );
-
-  always_ff @(posedge clk_stage_5) begin
-    rewind_5_q      <= any_bad;
-    base_5_q        <= base_4_q;
-    count_5_q       <= count_4_q;
-    cut_5_q         <= cut;
-    next_5_q        <= base_4_q + 27'(count_4_q);
-    accept_5_q      <= accept;
-    reserve_5_q     <= encoding & |accept;
-    stamp_5_q       <= stamp_4_q;
-    hash_before_5_q <= hash_before_4_q;
-    for (int lane = 0; lane < LANES; lane++) begin
-      bank_5_q[lane] <= 3'd0;
-      for (int bank = 0; bank < 8; bank++) begin
-        if (lane_bank[lane][bank]) begin
-          bank_5_q[lane] <= 3'(bank);
-        end
-      end
-    end
-  end
-
-  assign table_req_accept = accept_5_q & {LANES{valid_5_q}};
-
-  logic [COUNT_BITS-1:0] accept_total;
-
-  always_comb begin
-    accept_total = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      accept_total = accept_total + COUNT_BITS'(accept_5_q[lane]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst | cmd_load_start) begin
-      load_entries <= '0;
-    end else if (loading & valid_5_q) begin
-      load_entries <= load_entries + 32'(accept_total);
-    end
-  end
-
-  // ----------------------------------------------------------------------
-  // Stage 6: bank results back to the lanes
-  // ----------------------------------------------------------------------
-
-  logic [LANES-1:0]       lane_hit;
-  logic [LANES-1:0][20:0] lane_ref;
-  logic                   push;
-  logic [26:0]            done_end_q;
 
   always_ff @(posedge clk) begin
     if (rst | start | jump) begin
       valid_6_q <= 1'b0;
     end else begin
-      valid_6_q <= valid_5_q;
+      valid_6_q <= live_5;
     end
   end
 
@@ -856,30 +825,95 @@ module qzpe_scanner #(
   );
 
   always_ff @(posedge clk_stage_6) begin
-    base_6_q     <= base_5_q;
-    pass_end_6_q <= base_5_q + 27'(rewind_5_q ? cut_5_q : count_5_q);
-    accept_6_q   <= accept_5_q;
-    bank_6_q     <= bank_5_q;
-    reserve_6_q  <= reserve_5_q;
-    stamp_6_q    <= stamp_5_q;
+    rewind_6_q      <= any_bad;
+    base_6_q        <= base_5_q;
+    count_6_q       <= count_5_q;
+    cut_6_q         <= cut;
+    next_6_q        <= base_5_q + 27'(count_5_q);
+    accept_6_q      <= accept;
+    reserve_6_q     <= encoding & |accept;
+    stamp_6_q       <= stamp_5_q;
+    hash_before_6_q <= hash_before_5_q;
+    for (int lane = 0; lane < LANES; lane++) begin
+      bank_6_q[lane] <= 3'd0;
+      for (int bank = 0; bank < 8; bank++) begin
+        if (lane_bank[lane][bank]) begin
+          bank_6_q[lane] <= 3'(bank);
+        end
+      end
+    end
+  end
+
+  assign table_req_accept = accept_6_q & {LANES{valid_6_q}};
+
+  logic [COUNT_BITS-1:0] accept_total;
+
+  always_comb begin
+    accept_total = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      accept_total = accept_total + COUNT_BITS'(accept_6_q[lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | cmd_load_start) begin
+      load_entries <= '0;
+    end else if (loading & valid_6_q) begin
+      load_entries <= load_entries + 32'(accept_total);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Stage 7: bank results back to the lanes
+  // ----------------------------------------------------------------------
+
+  logic [LANES-1:0]       lane_hit;
+  logic [LANES-1:0][20:0] lane_ref;
+  logic                   push;
+  logic [26:0]            done_end_q;
+
+  always_ff @(posedge clk) begin
+    if (rst | start | jump) begin
+      valid_7_q <= 1'b0;
+    end else begin
+      valid_7_q <= valid_6_q;
+    end
+  end
+
+  logic clk_stage_7;
+
+  qzpe_clock_gate u_gate_stage_7 (
+    .clk     (clk),
+    .en      (valid_6_q | rst),
+    .test_en (scan_en),
+    .gclk    (clk_stage_7)
+  );
+
+  always_ff @(posedge clk_stage_7) begin
+    base_7_q     <= base_6_q;
+    pass_end_7_q <= base_6_q + 27'(rewind_6_q ? cut_6_q : count_6_q);
+    accept_7_q   <= accept_6_q;
+    bank_7_q     <= bank_6_q;
+    reserve_7_q  <= reserve_6_q;
+    stamp_7_q    <= stamp_6_q;
   end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_hit[lane] = accept_6_q[lane] & table_bank_hit[bank_6_q[lane]];
-      lane_ref[lane] = table_bank_ref[bank_6_q[lane]];
+      lane_hit[lane] = accept_7_q[lane] & table_bank_hit[bank_7_q[lane]];
+      lane_ref[lane] = table_bank_ref[bank_7_q[lane]];
     end
   end
 
-  assign push = valid_6_q & |lane_hit;
+  assign push = valid_7_q & |lane_hit;
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
       done_end_q <= '0;
     end else if (jump) begin
       done_end_q <= jump_target;
-    end else if (valid_6_q) begin
-      done_end_q <= pass_end_6_q;
+    end else if (valid_7_q) begin
+      done_end_q <= pass_end_7_q;
     end
   end
 
@@ -888,9 +922,9 @@ module qzpe_scanner #(
   // first cycle, so the result written now is latency + 1 cycles old.
   logic [3:0] probe_latency;
 
-  assign probe_latency = cycle_count_q - stamp_6_q;
+  assign probe_latency = cycle_count_q - stamp_7_q;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(valid_6_q & |accept_6_q) || (probe_latency < 4'd8));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(valid_7_q & |accept_7_q) || (probe_latency < 4'd8));
 
   // ----------------------------------------------------------------------
   // Candidate FIFO, one entry a pass with hits
@@ -955,7 +989,7 @@ module qzpe_scanner #(
     logic trim;
     logic clk_entry;
 
-    assign fill = valid_6_q & ~cand_full & (cand_write_q == CAND_BITS'(entry));
+    assign fill = valid_7_q & ~cand_full & (cand_write_q == CAND_BITS'(entry));
     assign trim = drain & (cand_read_q == CAND_BITS'(entry));
 
     qzpe_clock_gate u_gate (
@@ -971,7 +1005,7 @@ module qzpe_scanner #(
 
     always_ff @(posedge clk_entry) begin
       if (fill) begin
-        base_q <= base_6_q;
+        base_q <= base_7_q;
         hits_q <= lane_hit;
         refs_q <= lane_ref;
       end else begin
@@ -1035,7 +1069,7 @@ module qzpe_scanner #(
 
   logic pipeline_empty;
 
-  assign pipeline_empty = ~valid_1_q & ~valid_2_q & ~valid_3_q & ~valid_4_q & ~valid_5_q;
+  assign pipeline_empty = ~valid_1_q & ~valid_2_q & ~valid_3_q & ~valid_4_q & ~valid_5_q & ~valid_6_q;
   assign load_finish    = loading & ~table_clear_busy
                         & ((ref_len == 22'h0) | (ld_last_q & (fill_pos_q == enter_pos_q) & pipeline_empty));
 
