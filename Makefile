@@ -35,7 +35,7 @@ VARS_place     := $(VARS_kit) SCAN_CHAINS_CORE SCAN_CHAINS_FAB SCAN_EN_BUFFER PA
                   ROUTE_LAYER_MIN ROUTE_LAYER_MAX ROUTE_CLOCK_MIN SLVT_SHARE_MAX
 VARS_cts       := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_BUFFER CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_TRUNK_LAYERS \
                   SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN MACRO_HALO ROUTE_LAYER_MIN ROUTE_LAYER_MAX
-VARS_route     := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN ROUTE_LAYER_MIN ROUTE_LAYER_MAX
+VARS_route     := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN ROUTE_LAYER_MIN ROUTE_LAYER_MAX RCX_RULES
 VARS_final     := $(VARS_kit) FILL_CELLS RCX_RULES
 VARS_eco       := $(VARS_kit) $(VARS_route) FILL_CELLS RCX_RULES
 
@@ -135,6 +135,10 @@ CHECK_DEF ?= $(BUILD_DIR)/2_place.def
 check-floorplan: $(CHECK_DEF)
 	python3 scripts/check_floorplan.py $(CHECK_DEF) --settings flow/settings.mk --self-test \
 		$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+
+.PHONY: check-route
+check-route: $(BUILD_DIR)/4_route.odb
+	python3 scripts/check_route.py --log $(BUILD_DIR)/4_route.log --figures $(BUILD_DIR)/4_route.figures
 
 ci:
 	python3 scripts/run_ci.py

@@ -40,9 +40,13 @@ set markers [finish_route]
 puts "route: $markers markers left"
 check_antennas
 
+save_stage 4_route
+
 # ======================================================================
 # Report
 # ======================================================================
+# Extraction drops the router's patches, so it comes after the save
+set_extraction_rules_file $env(RCX_RULES)
+extract_parasitics -for_timing
 source flow/tcl/report.tcl
 report_stage 4_route
-save_stage 4_route

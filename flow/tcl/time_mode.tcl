@@ -15,7 +15,13 @@ read_mode_constraints [dict get [dict create func $env(SDC_FUNC) shift $env(SDC_
 if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# Routed stages are timed on extracted wires, the others on estimates
+if {$stage in {4_route 5_final 6_eco}} {
+    set_extraction_rules_file $env(RCX_RULES)
+    extract_parasitics -for_timing
+} else {
+    estimate_parasitics -placement
+}
 
 set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
