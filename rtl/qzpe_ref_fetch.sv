@@ -105,10 +105,10 @@ module qzpe_ref_fetch #(
   // Request register and 4 KiB split
   // ----------------------------------------------------------------------
 
-  // An engine request is planned in two cycles after it is taken, one for
-  // its address and one for the 4 KiB split, so both work from registered
-  // values. The rest of a split request starts on the next page and goes
-  // out whole.
+  // An engine request is planned in three cycles after it is taken, two
+  // for its address (low and high part) and one for the 4 KiB split, so
+  // each works from registered values. The rest of a split request starts
+  // on the next page and goes out whole.
   logic [15:0]         cur_off;
   logic [42:0]         cur_addr;
   logic [35:0]         cur_page_next;
@@ -116,6 +116,8 @@ module qzpe_ref_fetch #(
   logic [4:0]          cur_burst;
   logic [OWNER_W-1:0]  cur_owner;
   logic                cur_plan;
+  logic                cur_high;
+  logic                cur_carry;
   logic                cur_size;
   logic                cur_free;
   logic [7:0]          to_page_end;
@@ -128,7 +130,7 @@ module qzpe_ref_fetch #(
 
   assign cur_free    = (cur_beats == 5'd0);
   assign to_page_end = 8'd128 - {1'b0, cur_addr[6:0]};
-  assign issue       = !cur_free && !cur_plan && !cur_size && areq_ready && !owner_full;
+  assign issue       = !cur_free && !cur_plan && !cur_high && !cur_size && areq_ready && !owner_full;
   assign load_take   = cur_free && load_issue && !load_plan;
 
   // engines in round robin, after the loader
@@ -161,6 +163,8 @@ module qzpe_ref_fetch #(
       cur_burst     <= '0;
       cur_owner     <= '0;
       cur_plan      <= 1'b0;
+      cur_high      <= 1'b0;
+      cur_carry     <= 1'b0;
       cur_size      <= 1'b0;
       cur_page_next <= '0;
       engine_last   <= '0;
@@ -175,9 +179,13 @@ module qzpe_ref_fetch #(
       cur_owner   <= OWNER_W'(engine_next);
       cur_plan    <= 1'b1;
     end else if (cur_plan) begin
-      cur_plan <= 1'b0;
-      cur_size <= 1'b1;
-      cur_addr <= ref_base[47:5] + 43'(cur_off);
+      cur_plan                    <= 1'b0;
+      cur_high                    <= 1'b1;
+      {cur_carry, cur_addr[15:0]} <= {1'b0, ref_base[20:5]} + {1'b0, cur_off};
+    end else if (cur_high) begin
+      cur_high        <= 1'b0;
+      cur_size        <= 1'b1;
+      cur_addr[42:16] <= ref_base[47:21] + 27'(cur_carry);
     end else if (cur_size) begin
       cur_size      <= 1'b0;
       cur_burst     <= ({3'd0, cur_beats} > to_page_end) ? to_page_end[4:0] : cur_beats;
@@ -196,7 +204,7 @@ module qzpe_ref_fetch #(
     end
   end
 
-  assign areq_valid = !cur_free && !cur_plan && !cur_size && !owner_full;
+  assign areq_valid = !cur_free && !cur_plan && !cur_high && !cur_size && !owner_full;
   assign areq_data  = {cur_addr, 4'(cur_burst - 5'd1)};
 
   // ----------------------------------------------------------------------
