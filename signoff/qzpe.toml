@@ -4,10 +4,15 @@
 include = "signoff/qzpe.limits.toml"
 design  = "design.json"
 
+# The build folder can be moved for a trial run: -D build=FOLDER
+[vars]
+build = "build/qzpe"
+layout = "final"
+
 [files]
-synth = "build/qzpe/synth.v"
-def   = "build/qzpe/final.def"
-gds   = "build/qzpe/final.gds"
+synth = "$build/synth.v"
+def   = "$build/$layout.def"
+gds   = "$build/$layout.gds"
 
 # ----------------------------------------------------------------------
 # Macros
@@ -56,3 +61,36 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # ----------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fab_n"]
+to     = ["u_core_rst_fab.stage_first", "u_fab_rst_fab.stage_first"]
+reason = "the fabric reset is asynchronous at the port and enters each domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_rst_core.stage_first", "u_fab_rst_core.stage_first"]
+reason = "the core reset is asynchronous at the port and enters each domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_addr_fifo.rd_gray", "u_addr_fifo.wr_gray", "u_data_fifo.rd_gray", "u_data_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes a transfer, two flops on the far side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_addr_fifo.storage", "u_data_fifo.storage"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written, and are not written again until the synchronized read pointer frees them"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_arburst", "m_axi_arcache", "m_axi_arprot", "m_axi_arsize"]
+reason = "the reference port issues only INCR bursts of 32-byte beats, modifiable and bufferable, unprivileged, secure data accesses"
