@@ -266,7 +266,6 @@ module qzpe #(
   logic [1:0]                pass_mode;
   logic                      pass_slot;
   logic [8:0]                pass_nseq;
-  logic                      pass_busy;
   logic                      size_done;
   logic [11:0]               size_bytes;
   logic [14:0]               size_matched;
@@ -672,7 +671,7 @@ module qzpe #(
     .pass_mode       (pass_mode),
     .pass_slot       (pass_slot),
     .pass_nseq       (pass_nseq),
-    .pass_busy       (pass_busy),
+    .pass_busy       (),
     .size_done       (size_done),
     .size_bytes      (size_bytes),
     .size_matched    (size_matched),

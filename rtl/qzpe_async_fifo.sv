@@ -100,7 +100,8 @@ module qzpe_async_fifo #(
 
   // storage entries clock only when written
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_data;
 
     qzpe_clock_gate u_entry_gate (
       .clk     (wr_clk),
@@ -110,8 +111,10 @@ module qzpe_async_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      storage[i] <= wr_data;
+      entry_data <= wr_data;
     end
+
+    assign storage[i] = entry_data;
   end
 
   // ----------------------------------------------------------------------

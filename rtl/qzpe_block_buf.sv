@@ -186,6 +186,7 @@ module qzpe_block_buf #(
     logic         data_clk;
     logic [2:0]   bank_index;
     logic [127:0] bank_select;
+    logic [127:0] port_data;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -226,8 +227,10 @@ module qzpe_block_buf #(
     );
 
     always_ff @(posedge data_clk) begin
-      read_data[p] <= bank_select;
+      port_data <= bank_select;
     end
+
+    assign read_data[p] = port_data;
   end
 
   // ----------------------------------------------------------------------
