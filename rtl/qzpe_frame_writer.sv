@@ -87,6 +87,7 @@ module qzpe_frame_writer (
     F_BUILD,
     F_SIZE,
     F_LENGTHS,
+    F_TOTALS,
     F_BLOCK_HEADER,
     F_LITERALS,
     F_SEQ_HEADER,
@@ -320,6 +321,8 @@ module qzpe_frame_writer (
   logic [7:0]  modes;
   logic [20:0] content_size;
   logic [23:0] block_header;
+  logic [47:0] header_word;
+  logic [3:0]  header_bytes;
 
   always_ff @(posedge clk) begin
     if (queue_take) begin
@@ -373,6 +376,14 @@ module qzpe_frame_writer (
       block_header = {5'b00000, block_size, 2'b00, block_last};
     end else begin
       block_header = {content_size, 2'b10, block_last};
+    end
+  end
+
+  // The block header leaves from a register, so the length sums end there
+  always_ff @(posedge clk) begin
+    if (state == F_TOTALS) begin
+      header_word  <= {literal_header, block_header};
+      header_bytes <= (block_nseq == 9'd0) ? 4'd3 : 4'd3 + 4'(literal_header_bytes);
     end
   end
 
@@ -622,8 +633,8 @@ module qzpe_frame_writer (
       end
       F_BLOCK_HEADER: begin
         header_valid = 1'b1;
-        header_data  = {16'h0000, literal_header, block_header};
-        header_count = (block_nseq == 9'd0) ? 4'd3 : 4'd3 + 4'(literal_header_bytes);
+        header_data  = {16'h0000, header_word};
+        header_count = header_bytes;
       end
       F_SEQ_HEADER: begin
         header_valid = 1'b1;
@@ -725,7 +736,7 @@ module qzpe_frame_writer (
           if (queue_take) begin
             frame_seqs <= frame_seqs + 32'(queue_nseq);
             if (queue_nseq == 9'd0) begin
-              state <= F_BLOCK_HEADER;
+              state <= F_TOTALS;
             end else begin
               build_start <= 1'b1;
               state       <= F_BUILD;
@@ -748,6 +759,10 @@ module qzpe_frame_writer (
         end
 
         F_LENGTHS: begin
+          state <= F_TOTALS;
+        end
+
+        F_TOTALS: begin
           state <= F_BLOCK_HEADER;
         end
 
