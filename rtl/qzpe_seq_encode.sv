@@ -471,6 +471,14 @@ module qzpe_seq_encode (
   // bounds and offsets come from the counts of each residue below the
   // symbol's start and next cumulative counts.
 
+  function automatic logic [1:0] zero_tail(input logic [1:0] rest);
+    case (rest)
+      2'd0:    zero_tail = 2'd0;
+      2'd1:    zero_tail = 2'd2;
+      default: zero_tail = 2'd3;
+    endcase
+  endfunction
+
   for (genvar t = 0; t < 3; t++) begin : g_transform
     logic [6:0] norm;
     logic [5:0] below;
@@ -507,10 +515,12 @@ module qzpe_seq_encode (
     assign next_third  = 5'(next / 7'd3);
     assign next_rest   = 2'(next - 7'(next_third) * 7'd3);
 
-    assign start_zero = start + 7'(start_third) + ((start_rest != 2'd0) ? 7'd1 : 7'd0);
+    // With a count of 3q + r, the residue 0 run ends at 4q + {0, 2, 3}[r]
+    // and the residue 1 run at twice the count, so neither needs an adder
+    assign start_zero = {start_third, zero_tail(start_rest)};
     assign start_two  = start_zero + 7'(start_third);
-    assign start_one  = start_two + 7'(start_third) + ((start_rest == 2'd2) ? 7'd1 : 7'd0);
-    assign next_zero  = next + 7'(next_third) + ((next_rest != 2'd0) ? 7'd1 : 7'd0);
+    assign start_one  = {start[5:0], 1'b0};
+    assign next_zero  = {next_third, zero_tail(next_rest)};
     assign next_two   = next_zero + 7'(next_third);
 
     always_ff @(posedge clk_advance) begin
