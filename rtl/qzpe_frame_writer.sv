@@ -158,7 +158,6 @@ module qzpe_frame_writer (
 
   logic         pack_valid;
   logic [127:0] pack_data;
-  logic [3:0]   pack_start;
   logic [4:0]   pack_count;
   logic         pack_last;
   logic         pack_ready;
@@ -176,7 +175,7 @@ module qzpe_frame_writer (
   assign beat_free    = !frm_valid || frm_ready;
   assign pack_ready   = beat_free && !flush_pending;
   assign pack_take    = pack_valid && pack_ready;
-  assign rotate_by    = held_count[3:0] - pack_start;
+  assign rotate_by    = held_count[3:0];
   assign rotated      = (pack_data << {rotate_by, 3'b000})
                       | (pack_data >> {5'(5'd16 - 5'(rotate_by)), 3'b000});
   assign joined_count = 6'(held_count) + 6'(pack_count);
@@ -422,12 +421,13 @@ module qzpe_frame_writer (
   logic [1:0]   return_head;
   logic [1:0]   return_tail;
   logic [127:0] return_data  [4];
-  logic [3:0]   return_start [4];
+  logic [127:0] aligned_rdata;
   logic [4:0]   return_bytes [4];
   logic         return_pop;
   logic [3:0]   word_start;
   logic [4:0]   word_end;
-  logic [15:0]  span_end;
+  logic [13:0]  span_last;
+  logic [15:0]  span_next;
 
   assign word_start  = (word == first_word) ? first_byte : 4'd0;
   assign word_end    = (word == last_word) ? end_byte : 5'd16;
@@ -436,7 +436,8 @@ module qzpe_frame_writer (
   assign read_go     = (lit_state == L_READ)
                     && ((return_count + 3'(read_wait[0]) + 3'(read_wait[1])) < 3'd4);
   assign span_ready  = (lit_state == L_NEXT) && (records_left != 9'd0);
-  assign span_end    = position + 16'(span_literals);
+  assign span_last   = 14'(position + 16'(span_literals) - 16'd1);
+  assign span_next   = position + 16'(span_literals) + 16'(span_match);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -465,13 +466,13 @@ module qzpe_frame_writer (
           if (records_left != 9'd0) begin
             if (span_valid) begin
               records_left <= records_left - 9'd1;
-              position     <= span_end + 16'(span_match);
+              position     <= span_next;
               if (span_literals != 15'd0) begin
                 word       <= position[13:4];
                 first_word <= position[13:4];
-                last_word  <= 10'((span_end - 16'd1) >> 4);
+                last_word  <= span_last[13:4];
                 first_byte <= position[3:0];
-                end_byte   <= 5'((span_end - 16'd1) & 16'd15) + 5'd1;
+                end_byte   <= 5'(span_last[3:0]) + 5'd1;
                 final_span <= 1'b0;
                 lit_state  <= L_READ;
               end
@@ -544,10 +545,14 @@ module qzpe_frame_writer (
     end
   end
 
+  // A word is stored with its first literal byte at byte 0, so the packer
+  // rotates by its own byte count alone
+  assign aligned_rdata = (lit_rdata >> {wait_start[1], 3'b000})
+                       | (lit_rdata << {5'(5'd16 - 5'(wait_start[1])), 3'b000});
+
   for (genvar e = 0; e < 4; e++) begin : g_return
     logic         entry_clk;
     logic [127:0] entry_data;
-    logic [3:0]   entry_start;
     logic [4:0]   entry_bytes;
 
     qzpe_clock_gate u_gate (
@@ -558,13 +563,11 @@ module qzpe_frame_writer (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_data  <= lit_rdata;
-      entry_start <= wait_start[1];
+      entry_data  <= aligned_rdata;
       entry_bytes <= wait_count[1];
     end
 
     assign return_data[e]  = entry_data;
-    assign return_start[e] = entry_start;
     assign return_bytes[e] = entry_bytes;
   end
 
@@ -660,7 +663,6 @@ module qzpe_frame_writer (
   always_comb begin
     pack_valid = 1'b0;
     pack_data  = '0;
-    pack_start = '0;
     pack_count = '0;
     pack_last  = 1'b0;
     if (use_flush) begin
@@ -673,7 +675,6 @@ module qzpe_frame_writer (
     end else if (use_return) begin
       pack_valid = 1'b1;
       pack_data  = return_data[return_head];
-      pack_start = return_start[return_head];
       pack_count = return_bytes[return_head];
     end else if (bit_out_valid && bit_out_ready) begin
       pack_valid = 1'b1;
