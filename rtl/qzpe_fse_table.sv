@@ -178,6 +178,7 @@ module qzpe_fse_table #(
   // one a cycle, and a symbol enters every second cycle.
 
   logic          phase;
+  logic          step_phase;
   logic [5:0]    spare;
   logic [7:0]    count_value;
   logic          count_valid;
@@ -220,7 +221,9 @@ module qzpe_fse_table #(
   assign multiple[6] = {divisor_three, 1'b0};
   assign multiple[7] = divisor_seven;
 
-  assign step_in = phase ? {partial, low_bits} : {dividend[13:6], dividend[5:3]};
+  // The phase has a copy of its own for this select, which spans every
+  // compare of the step
+  assign step_in = step_phase ? {partial, low_bits} : {dividend[13:6], dividend[5:3]};
 
   // A remainder is below the divisor, so its low 8 bits are enough
   for (genvar k = 1; k < 8; k++) begin : g_rest
@@ -249,6 +252,7 @@ module qzpe_fse_table #(
   always_ff @(posedge clk) begin
     if (rst || (state == ST_START)) begin
       phase          <= 1'b0;
+      step_phase     <= 1'b0;
       count_valid    <= 1'b0;
       dividend_valid <= 1'b0;
       divide_valid   <= 1'b0;
@@ -256,7 +260,8 @@ module qzpe_fse_table #(
       max_index      <= '0;
       norm_sum       <= '0;
     end else if (state == ST_NORM) begin
-      phase <= !phase;
+      phase      <= !phase;
+      step_phase <= !phase;
       if (!phase) begin
         count_valid  <= reading;
         divide_valid <= dividend_valid;
