@@ -22,7 +22,7 @@ set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [insts_of_master fakeram_*] {
     set iterm [$inst findITerm clk]
-    lappend macro_clocks [list $iterm [$iterm getNet]]
+    lappend macro_clocks [list $iterm [tree_root [$iterm getNet]]]
     $iterm disconnect
 }
 
@@ -38,8 +38,10 @@ clock_tree_synthesis \
 # SRAM clock pins on the register tree
 # ======================================================================
 # Each macro gets a leaf buffer of its own beside its clock pin, driven by
-# the net that feeds the nearest register leaf of the same port, so the
-# macro is clocked at the registers' latency without loading their leaf
+# the net that feeds the nearest register leaf of the same tree, so the
+# macro is clocked at the registers' latency without loading their leaf.
+# The tree is known by its root net, so a leaf behind a clock gate never
+# clocks a macro that the source clocks free, or the reverse.
 set leaves {}
 foreach inst [$block getInsts] {
     set output [$inst findITerm Y]
@@ -55,22 +57,21 @@ foreach inst [$block getInsts] {
     }
     if {$registers} {
         lassign [$inst getLocation] x y
-        lappend leaves [list $inst $x $y [clock_port [$inst findITerm A]]]
+        lappend leaves [list $inst $x $y [tree_root [[$inst findITerm A] getNet]]]
     }
 }
 
 set macro_index 0
 foreach entry $macro_clocks {
-    lassign $entry iterm old_net
-    set port [clock_port_of_net $old_net]
+    lassign $entry iterm root
     set macro [$iterm getInst]
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best ""
     foreach leaf $leaves {
-        lassign $leaf inst leaf_x leaf_y leaf_port
-        if {$leaf_port ne $port} {
+        lassign $leaf inst leaf_x leaf_y leaf_root
+        if {$leaf_root ne $root} {
             continue
         }
         set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
@@ -80,7 +81,7 @@ foreach entry $macro_clocks {
         }
     }
     if {$best eq ""} {
-        error "cts: no leaf of $port for [$macro getName]"
+        error "cts: no leaf of $root for [$macro getName]"
     }
     set buffer [odb::dbInst_create $block [$best getMaster] "clock_sram_buffer_$macro_index"]
     set leaf_net [odb::dbNet_create $block "clock_sram_leaf_$macro_index"]

@@ -200,3 +200,24 @@ proc clock_port {iterm} {
     return ""
 }
 
+
+# The net at the top of a buffer tree: the first net upward whose driver
+# is a port or a cell other than a buffer or an inverter, such as a gate
+proc tree_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        lassign [driver_of $net] kind driver
+        if {$kind ne "cell"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            return [$net getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return [$net getName]
+        }
+        set net [$input getNet]
+    }
+    return [$net getName]
+}
