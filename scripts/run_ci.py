@@ -19,8 +19,10 @@ STEPS = [
     ("floorplan",       ["make", "floorplan"]),
     ("placement",       ["make", "place"]),
     ("signoff_early",   ["signoff", "run", "signoff/qzpe.toml", "--early", f"{BUILD}/2_place.def"]),
-    ("equivalence",     ["make", "equiv"]),
     ("floorplan_check", ["make", "check-floorplan"]),
+    ("clock_tree",      ["make", "cts"]),
+    ("routing",         ["make", "route"]),
+    ("equivalence",     ["make", "equiv", f"EQUIV_NETLIST={BUILD}/4_route.v"]),
 ]
 
 # Layout steps depend on the one before; a failed stage leaves its
@@ -29,8 +31,10 @@ NEEDS = {
     "floorplan":       "synthesis",
     "placement":       "floorplan",
     "signoff_early":   "placement",
-    "equivalence":     "placement",
     "floorplan_check": "placement",
+    "clock_tree":      "placement",
+    "routing":         "clock_tree",
+    "equivalence":     "routing",
 }
 
 STEP_TIMEOUT = 2 * 3600
