@@ -401,6 +401,7 @@ module qzpe_scanner #(
   logic [LANES-1:0][2:0]   bank_7_q;
   logic                    reserve_7_q;
   logic [3:0]              stamp_7_q;
+  logic [COUNT_BITS-1:0]   accept_count_7_q;
 
   logic                    rewind;
   logic                    flush;
@@ -855,11 +856,13 @@ module qzpe_scanner #(
     end
   end
 
+  // The inserts of a pass are counted a stage later, in the cycle that
+  // raises load_done for the last pass
   always_ff @(posedge clk) begin
     if (rst | cmd_load_start) begin
       load_entries <= '0;
-    end else if (loading & valid_6_q) begin
-      load_entries <= load_entries + 32'(accept_total);
+    end else if (loading & valid_7_q) begin
+      load_entries <= load_entries + 32'(accept_count_7_q);
     end
   end
 
@@ -890,12 +893,13 @@ module qzpe_scanner #(
   );
 
   always_ff @(posedge clk_stage_7) begin
-    base_7_q     <= base_6_q;
-    pass_end_7_q <= base_6_q + 27'(rewind_6_q ? cut_6_q : count_6_q);
-    accept_7_q   <= accept_6_q;
-    bank_7_q     <= bank_6_q;
-    reserve_7_q  <= reserve_6_q;
-    stamp_7_q    <= stamp_6_q;
+    base_7_q         <= base_6_q;
+    pass_end_7_q     <= base_6_q + 27'(rewind_6_q ? cut_6_q : count_6_q);
+    accept_7_q       <= accept_6_q;
+    accept_count_7_q <= accept_total;
+    bank_7_q         <= bank_6_q;
+    reserve_7_q      <= reserve_6_q;
+    stamp_7_q        <= stamp_6_q;
   end
 
   always_comb begin
