@@ -21,6 +21,7 @@ module qzpe_tb;
 
   localparam logic [7:0] OPCODE_LOAD   = 8'h01;
   localparam logic [7:0] OPCODE_ENCODE = 8'h02;
+  localparam logic [7:0] OPCODE_STATUS = 8'h03;
   localparam logic [7:0] REPLY_LOAD    = 8'h81;
   localparam logic [7:0] REPLY_ENCODE  = 8'h82;
   localparam logic [7:0] CODE_READ_ERR = 8'd3;
@@ -115,6 +116,8 @@ module qzpe_tb;
   logic [47:0]  grace_base;
   logic [47:0]  grace_end;
   logic         errors_armed;
+  logic         closing_live;
+  logic [47:0]  closing_error [0:2];
   logic         load_active;
   int unsigned  load_serial;
   int unsigned  load_serial_seen;
@@ -139,6 +142,8 @@ module qzpe_tb;
     .grace_base      (grace_base),
     .grace_end       (grace_end),
     .errors_armed    (errors_armed),
+    .closing_live    (closing_live),
+    .closing_error   (closing_error),
     .load_active     (load_active),
     .load_serial     (load_serial),
     .hold_address    (hold_address),
@@ -336,7 +341,15 @@ module qzpe_tb;
   // reply and every reset leave no reference loaded. The case's error range
   // answers only while the last command accepted has bit 7 of its tag set,
   // so that one case can fail a load and then load the same bytes again.
+  //
+  // A command ends when its reply enters the output skid buffer, so under
+  // output back-pressure the next command can be accepted, and can start
+  // its reads, before the reply shows at the port. The reply of a load that
+  // is overtaken this way is judged on the state it left at that moment.
   logic         tracker_in_reset;
+  int unsigned  commands_open;
+  logic         held_pending;
+  logic         held_complete;
   logic         packet_start;
   int unsigned  loads_accepted;
   int unsigned  encodes_accepted;
@@ -355,8 +368,55 @@ module qzpe_tb;
       errors_armed     <= 1'b0;
       load_active      <= 1'b0;
       packet_start     <= 1'b1;
+      commands_open    <= 0;
+      held_pending     <= 1'b0;
     end else begin
+      int unsigned open;
+      logic        active;
+      logic        pending;
+      logic        live;
+      open    = commands_open;
+      active  = load_active;
+      pending = held_pending;
+      live    = window_live;
       tracker_in_reset <= 1'b0;
+
+      // reply taken, judged before a command accepted in the same cycle
+      if (m_axis_tvalid && m_axis_tready && m_axis_tuser[0]) begin
+        replies_seen <= replies_seen + 1;
+        if (m_axis_tdata[7:0] == REPLY_LOAD)
+          load_replies <= load_replies + 1;
+        if (m_axis_tdata[7:0] == REPLY_LOAD && pending) begin
+          pending = 1'b0;
+          if (!held_complete) begin
+            $display("BENCH FAIL load reply %h before the load read its whole reference", m_axis_tdata[15:8]);
+            $finish;
+          end
+        end else if (m_axis_tdata[7:0] == REPLY_LOAD) begin
+          if (m_axis_tdata[23:16] == CODE_READ_ERR)
+            live = 1'b0;
+          if (active) begin
+            active = 1'b0;
+            if (load_serial_seen != load_serial || load_next != load_end) begin
+              $display("BENCH FAIL load reply before the load read its whole reference, next burst at %h of end %h",
+                       load_next, load_end);
+              $finish;
+            end
+          end
+        end
+        if (open != 0)
+          open--;
+
+        // a command ends only when all of its reads have returned
+        if ((m_axis_tdata[7:0] == REPLY_LOAD || m_axis_tdata[7:0] == REPLY_ENCODE) && open == 0 &&
+            (bursts_open != 0 || m_axi_arvalid)) begin
+          $display("BENCH FAIL reply %h with %0d reads open and arvalid %b", m_axis_tdata[7:0], bursts_open,
+                   m_axi_arvalid);
+          $finish;
+        end
+      end
+
+      // command accepted
       if (s_axis_tvalid && s_axis_tready) begin
         if (packet_start && s_axis_tuser[0]) begin
           logic [47:0] base;
@@ -364,14 +424,19 @@ module qzpe_tb;
           base   = s_axis_tdata[111:64];
           length = s_axis_tdata[159:128];
           errors_armed <= s_axis_tdata[15];
+          open++;
           if (s_axis_tdata[7:0] == OPCODE_LOAD) begin
             loads_accepted <= loads_accepted + 1;
             if (base[4:0] == 5'd0 && length <= 32'd2097152) begin
-              window_live <= (length != 0);
+              if (active) begin
+                pending = 1'b1;
+                held_complete <= (load_serial_seen == load_serial && load_next == load_end);
+              end
+              live        = (length != 0);
+              active      = (length != 0);
               window_base <= base;
               window_end  <= base + ((48'(length) + 48'd31) & ~48'd31);
               load_end    <= base + ((48'(length) + 48'd31) & ~48'd31);
-              load_active <= (length != 0);
               load_serial <= load_serial + 1;
             end
           end
@@ -380,28 +445,11 @@ module qzpe_tb;
         end
         packet_start <= s_axis_tlast;
       end
-      // a command ends only when all of its reads have returned
-      if (m_axis_tvalid && m_axis_tready && m_axis_tuser[0]) begin
-        replies_seen <= replies_seen + 1;
-        if (m_axis_tdata[7:0] == REPLY_LOAD && m_axis_tdata[23:16] == CODE_READ_ERR)
-          window_live <= 1'b0;
-        if (m_axis_tdata[7:0] == REPLY_LOAD)
-          load_replies <= load_replies + 1;
-        if (m_axis_tdata[7:0] == REPLY_LOAD && load_active) begin
-          load_active <= 1'b0;
-          if (load_serial_seen != load_serial || load_next != load_end) begin
-            $display("BENCH FAIL load reply before the load read its whole reference, next burst at %h of end %h",
-                     load_next, load_end);
-            $finish;
-          end
-        end
-        if ((m_axis_tdata[7:0] == REPLY_LOAD || m_axis_tdata[7:0] == REPLY_ENCODE) &&
-            (bursts_open != 0 || m_axi_arvalid)) begin
-          $display("BENCH FAIL reply %h with %0d reads open and arvalid %b", m_axis_tdata[7:0], bursts_open,
-                   m_axi_arvalid);
-          $finish;
-        end
-      end
+
+      commands_open <= open;
+      load_active   <= active;
+      held_pending  <= pending;
+      window_live   <= live;
     end
   end
 
@@ -1122,6 +1170,104 @@ module qzpe_tb;
   endtask
 
   // ======================================================================
+  // Closing commands
+  // ======================================================================
+
+  // Every run but the workload ends with commands of the bench's own, whose
+  // replies follow from the interface specification alone. The first load
+  // fails on its last beat, the second on the last two beats of its first
+  // burst. A failed load reports no entries and counts each burst that
+  // returned an errored beat once. The STATUS after them reports no
+  // reference and the frames written since the last reset.
+  localparam logic [47:0] FIRST_OFFSET  = 48'd0;
+  localparam int          FIRST_LENGTH  = 2040;
+  localparam logic [47:0] SECOND_OFFSET = 48'd2112;
+  localparam int          SECOND_LENGTH = 1024;
+
+  function automatic logic [289:0] command_word(input logic [7:0] opcode, input logic [7:0] tag,
+                                                input logic [47:0] base, input int unsigned length);
+    logic [255:0] data;
+    data          = '0;
+    data[7:0]     = opcode;
+    data[15:8]    = tag;
+    data[111:64]  = base;
+    data[159:128] = 32'(length);
+    return {1'b1, 1'b1, 32'hFFFF_FFFF, data};
+  endfunction
+
+  function automatic logic [145:0] reply_word(input logic [7:0] opcode, input logic [7:0] tag,
+                                              input logic [7:0] code, input int unsigned count,
+                                              input int unsigned second, input int unsigned errors);
+    return {1'b1, 1'b1, 16'hFFFF, 16'h0000, 16'(errors), 32'(second), 32'(count), 8'h00, code, tag,
+            8'h80 | opcode};
+  endfunction
+
+  // bursts of a load as the interface specification, section 7.2, cuts them
+  function automatic int unsigned errored_bursts(input logic [47:0] base, input int unsigned length);
+    logic [47:0] next;
+    logic [47:0] stop;
+    int unsigned count;
+    next  = base;
+    stop  = base + (48'(length) + 48'd31) / 48'd32 * 48'd32;
+    count = 0;
+    while (next < stop) begin
+      int unsigned beats;
+      logic        errored;
+      beats = 16;
+      if ((4096 - int'(next[11:0])) / 32 < beats)
+        beats = (4096 - int'(next[11:0])) / 32;
+      if (int'((stop - next) >> 5) < beats)
+        beats = int'((stop - next) >> 5);
+      errored = 1'b0;
+      for (int unsigned i = 0; i < beats; i++)
+        for (int k = 0; k < 3; k++)
+          if (next + 48'(32 * i) == closing_error[k])
+            errored = 1'b1;
+      if (errored)
+        count++;
+      next = next + 48'(32 * beats);
+    end
+    return count;
+  endfunction
+
+  task automatic load_closing();
+    logic [47:0] first_base;
+    logic [47:0] second_base;
+    int unsigned frames;
+    if (48'(info[3]) * 48'd32 < SECOND_OFFSET + 48'(SECOND_LENGTH)) begin
+      $display("BENCH FAIL the memory image of %0d words is too small for the closing loads", info[3]);
+      stop_run();
+    end
+    frames = 0;
+    for (int unsigned i = 0; i < out_count; i++)
+      if (!out_beats[i][145] && out_beats[i][144])
+        frames++;
+
+    first_base       = {info[2][15:0], info[1]} + FIRST_OFFSET;
+    second_base      = {info[2][15:0], info[1]} + SECOND_OFFSET;
+    closing_error[0] = first_base + 48'(FIRST_LENGTH - 1) / 48'd32 * 48'd32;
+    closing_error[1] = second_base + 48'd448;
+    closing_error[2] = second_base + 48'd480;
+
+    in_beats[0]  = command_word(OPCODE_LOAD, 8'hA1, first_base, FIRST_LENGTH);
+    in_beats[1]  = command_word(OPCODE_LOAD, 8'hA2, second_base, SECOND_LENGTH);
+    in_beats[2]  = command_word(OPCODE_STATUS, 8'h23, '0, 0);
+    out_beats[0] = reply_word(OPCODE_LOAD, 8'hA1, CODE_READ_ERR, 0, 0, errored_bursts(first_base, FIRST_LENGTH));
+    out_beats[1] = reply_word(OPCODE_LOAD, 8'hA2, CODE_READ_ERR, 0, 0, errored_bursts(second_base, SECOND_LENGTH));
+    out_beats[2] = reply_word(OPCODE_STATUS, 8'h23, 8'd0, 0, frames, 0);
+    in_count      = 3;
+    out_count     = 3;
+    segment_reads = beats_returned;
+    closing_live  = 1'b1;
+    segment_index = segments;
+    segment_epoch = segment_epoch + 1;
+    $display("closing commands: two failed loads and a STATUS after %0d frames", frames);
+
+    // the driver and the monitor take the new epoch at the next edge
+    repeat (2) @(negedge clk_core);
+  endtask
+
+  // ======================================================================
   // Sequence
   // ======================================================================
 
@@ -1156,10 +1302,15 @@ module qzpe_tb;
     grace_base        = '0;
     grace_end         = '0;
     errors_armed      = 1'b0;
+    closing_live      = 1'b0;
+    closing_error     = '{default: '0};
     load_active       = 1'b0;
     load_serial       = 0;
     load_end          = '0;
     tracker_in_reset  = 1'b0;
+    commands_open     = 0;
+    held_pending      = 1'b0;
+    held_complete     = 1'b0;
     packet_start      = 1'b1;
     loads_accepted    = 0;
     encodes_accepted  = 0;
@@ -1234,8 +1385,12 @@ module qzpe_tb;
       end
     end
 
-    if (measure)
+    if (measure) begin
       print_figures();
+    end else begin
+      load_closing();
+      finish_segment();
+    end
     $display("BENCH PASS");
     $finish;
   end

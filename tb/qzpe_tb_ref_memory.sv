@@ -17,6 +17,8 @@ module qzpe_tb_ref_memory (
   input  logic [47:0]  grace_base,
   input  logic [47:0]  grace_end,
   input  logic         errors_armed,
+  input  logic         closing_live,
+  input  logic [47:0]  closing_error [0:2],
   input  logic         load_active,
   input  int unsigned  load_serial,
 
@@ -138,8 +140,13 @@ module qzpe_tb_ref_memory (
     return random_state % range;
   endfunction
 
+  // The closing commands of the bench replace the case's error range with
+  // three errored beats of their own.
   function automatic logic [1:0] beat_response(input logic [47:0] address);
-    if (errors_armed && error_live && address < error_end && address + 48'd32 > error_start)
+    if (errors_armed && closing_live && (address == closing_error[0] || address == closing_error[1] ||
+                                         address == closing_error[2]))
+      return RESP_SLVERR;
+    if (errors_armed && !closing_live && error_live && address < error_end && address + 48'd32 > error_start)
       return RESP_SLVERR;
     return RESP_OKAY;
   endfunction
