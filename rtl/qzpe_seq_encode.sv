@@ -495,8 +495,9 @@ module qzpe_seq_encode (
     logic [6:0] next_zero;
     logic [6:0] next_two;
 
+    // one less than the count, formed beside it rather than from it
     assign norm  = c2_next[t] - c2_start[t];
-    assign below = 6'(norm - 7'd1);
+    assign below = 6'(c2_next[t] + ~c2_start[t]);
 
     always_comb begin
       shift = 3'd6;
