@@ -13,6 +13,7 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import frame_decode                                           # noqa: E402
 import qzpe_model as model                                    # noqa: E402
 
 REPOSITORY  = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -94,6 +95,17 @@ class Case:
 
     def stat(self, name):
         return [getattr(frame.stats, name) for frame in self.frames()]
+
+    def length_codes(self):
+        """Literal and match length codes of the decoded sequences"""
+        literal_codes, match_codes = set(), set()
+        for frame in self.frames():
+            _, blocks = frame_decode.decode_frame(frame.frame, frame.reference)
+            for block in blocks:
+                for sequence in block.sequences:
+                    literal_codes.add(model.ll_code(sequence.literal_length))
+                    match_codes.add(model.ml_code(sequence.match_length))
+        return literal_codes, match_codes
 
     def repeat_kinds(self):
         kinds = set()
@@ -180,6 +192,14 @@ def diagonal_copy(file, reference, points, literals, offset, tail, rng):
 
 def flip(data, position):
     data[position] ^= 0x5A
+
+
+def cut_copy(file, reference, start, length):
+    """Append a copy of length bytes and a flipped byte after it"""
+    if file and file[-1] == reference[start - 1]:
+        flip(file, len(file) - 1)
+    file += reference[start:start + length]
+    file.append(reference[start + length] ^ 0x5A)
 
 
 # ----------------------------------------------------------------------
@@ -301,6 +321,10 @@ def case_manyseq():
     case = Case("manyseq", 64 * 1024, 505)
     reference = case.bytes(64 * 1024)
     points = [point for point in findable(reference) if point >= 64]
+    inner = [point for point in points if point < len(reference) - 200]
+    short_literals = (16, 18, 22)
+    long_matches   = (90, 120)
+    short_matches  = (36, 38, 40, 42, 45, 49, 55)
     address = case.put(0, reference)
     case.load(address, len(reference))
 
@@ -324,11 +348,36 @@ def case_manyseq():
         file += case.bytes(case.random.choice([0, 1, 7, 20, 60, 200, 900]))
         source = case.random.randrange(0, len(reference) - 3000)
         file += copy_at(reference, points, source, case.random.randrange(0, 400))
-    case.encode(bytes(file[:BLOCK + 4000]))
+    del file[BLOCK + 4000:]
+
+    # exact literal and match lengths, the flipped byte counted as a literal
+    file += case.bytes(99)
+    cut_copy(file, reference, case.random.choice(inner) - 63, 300)
+    for literals in short_literals:
+        for length in long_matches:
+            file += case.bytes(literals - 1)
+            cut_copy(file, reference, case.random.choice(inner) - 63, length)
+
+    # matches under 64 bytes, clipped at the start of the following block
+    for length in short_matches:
+        block_end = (len(file) // BLOCK + 1) * BLOCK
+        short_start = block_end - 64 + length
+        file += case.bytes(99)
+        filler = short_start - 100 - len(file)
+        source = case.random.randrange(64, len(reference) - filler - 1)
+        cut_copy(file, reference, source, filler)
+        file += case.bytes(short_start - len(file))
+        cut_copy(file, reference, case.random.choice(inner) - 63, 64)
+    file += case.bytes(199)
+    case.encode(bytes(file))
     case.status()
 
     case.expect("a block of 256 sequences", lambda c: c.stat("most_sequences") == [256])
     case.expect("no dropped sequence", lambda c: c.stat("full_drops") == [0])
+    case.expect("literal length codes 16, 17 and 19",
+                lambda c: {16, 17, 19} <= c.length_codes()[0])
+    case.expect("match length codes 32 to 38, 41 and 42",
+                lambda c: {32, 33, 34, 35, 36, 37, 38, 41, 42} <= c.length_codes()[1])
     return case
 
 
