@@ -195,7 +195,7 @@ def flip(data, position):
 
 
 def cut_copy(file, reference, start, length):
-    """Append a copy of length bytes and a flipped byte after it"""
+    """Append a copy of length bytes with a differing byte on each side"""
     if file and file[-1] == reference[start - 1]:
         flip(file, len(file) - 1)
     file += reference[start:start + length]
