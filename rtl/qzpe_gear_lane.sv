@@ -41,7 +41,6 @@ module qzpe_gear_lane
   // bit that a row can hold is tracked, so no register stores a bit that
   // is always 0.
   localparam int GEAR_TERMS = INDEX + 1;
-  localparam int TAG_LOW    = 34;
 
   function automatic int reduced_count(input int count);
     return 2 * (count / 3) + count % 3;
@@ -245,18 +244,11 @@ module qzpe_gear_lane
     assign final_carry = ((first_row & history_first) | (first_row & history_second) | (history_first & history_second)) << 1;
   end
 
-  // The carry out of the bits below the tag is formed here, so the next
-  // cycle adds only the bits that the probe request uses
   logic [63:CARRY_LOW] carry_high_q;
-  logic [TAG_LOW:0]    low_total;
-  logic                low_carry_q;
-
-  assign low_total = (TAG_LOW+1)'(final_sum[TAG_LOW-1:0]) + (TAG_LOW+1)'(final_carry[TAG_LOW-1:0]);
 
   always_ff @(posedge clk_sums) begin
     sum_q        <= final_sum;
     carry_high_q <= final_carry[63:CARRY_LOW];
-    low_carry_q  <= low_total[TAG_LOW];
   end
 
   assign carry_q = 64'(carry_high_q) << CARRY_LOW;
@@ -265,16 +257,12 @@ module qzpe_gear_lane
   // Cycle 5: lane hash and split decision
   // ----------------------------------------------------------------------
 
-  logic [10:0]        raw_tag;
-  logic               split;
-  logic [63:TAG_LOW]  hash_high;
-  logic [TAG_LOW-1:0] hash_low;
+  logic [10:0] raw_tag;
+  logic        split;
 
-  assign hash_high = sum_q[63:TAG_LOW] + carry_q[63:TAG_LOW] + (64-TAG_LOW)'(low_carry_q);
-  assign hash_low  = sum_q[TAG_LOW-1:0] + carry_q[TAG_LOW-1:0];
-  assign hash      = {hash_high, hash_low};
+  assign hash = sum_q + carry_q;
 
-  assign raw_tag = hash[TAG_LOW+10:TAG_LOW];
+  assign raw_tag = hash[44:34];
   assign split   = eligible & (hash[63:56] == 8'h00);
 
   always_ff @(posedge clk_requests) begin
