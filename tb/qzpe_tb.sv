@@ -118,6 +118,8 @@ module qzpe_tb;
   logic         errors_armed;
   logic         closing_live;
   logic [47:0]  closing_error [0:2];
+  logic [47:0]  error_span_start;
+  logic [47:0]  error_span_end;
   logic         load_active;
   int unsigned  load_serial;
   int unsigned  load_serial_seen;
@@ -144,6 +146,8 @@ module qzpe_tb;
     .errors_armed    (errors_armed),
     .closing_live    (closing_live),
     .closing_error   (closing_error),
+    .error_span_start(error_span_start),
+    .error_span_end  (error_span_end),
     .load_active     (load_active),
     .load_serial     (load_serial),
     .hold_address    (hold_address),
@@ -1176,13 +1180,24 @@ module qzpe_tb;
   // Every run but the workload ends with commands of the bench's own, whose
   // replies follow from the interface specification alone. The first load
   // fails on its last beat, the second on the last two beats of its first
-  // burst. A failed load reports no entries and counts each burst that
+  // burst, and where the memory image is large enough a third fails on the
+  // first beat of each of its 17 bursts, which carries the error count past
+  // 16. A failed load reports no entries and counts each burst that
   // returned an errored beat once. The STATUS after them reports no
   // reference and the frames written since the last reset.
   localparam logic [47:0] FIRST_OFFSET  = 48'd0;
   localparam int          FIRST_LENGTH  = 2040;
   localparam logic [47:0] SECOND_OFFSET = 48'd2112;
   localparam int          SECOND_LENGTH = 1024;
+  localparam logic [47:0] THIRD_OFFSET  = 48'd4096;
+  localparam int          THIRD_LENGTH  = 17 * 512;
+
+  function automatic logic closing_errored(input logic [47:0] address);
+    if (address == closing_error[0] || address == closing_error[1] || address == closing_error[2])
+      return 1'b1;
+    return address >= error_span_start && address < error_span_end &&
+           address[8:0] == error_span_start[8:0];
+  endfunction
 
   function automatic logic [289:0] command_word(input logic [7:0] opcode, input logic [7:0] tag,
                                                 input logic [47:0] base, input int unsigned length);
@@ -1220,9 +1235,8 @@ module qzpe_tb;
         beats = int'((stop - next) >> 5);
       errored = 1'b0;
       for (int unsigned i = 0; i < beats; i++)
-        for (int k = 0; k < 3; k++)
-          if (next + 48'(32 * i) == closing_error[k])
-            errored = 1'b1;
+        if (closing_errored(next + 48'(32 * i)))
+          errored = 1'b1;
       if (errored)
         count++;
       next = next + 48'(32 * beats);
@@ -1233,7 +1247,9 @@ module qzpe_tb;
   task automatic load_closing();
     logic [47:0] first_base;
     logic [47:0] second_base;
+    logic [47:0] third_base;
     int unsigned frames;
+    int unsigned beat;
     if (48'(info[3]) * 48'd32 < SECOND_OFFSET + 48'(SECOND_LENGTH)) begin
       $display("BENCH FAIL the memory image of %0d words is too small for the closing loads", info[3]);
       stop_run();
@@ -1245,23 +1261,33 @@ module qzpe_tb;
 
     first_base       = {info[2][15:0], info[1]} + FIRST_OFFSET;
     second_base      = {info[2][15:0], info[1]} + SECOND_OFFSET;
+    third_base       = {info[2][15:0], info[1]} + THIRD_OFFSET;
     closing_error[0] = first_base + 48'(FIRST_LENGTH - 1) / 48'd32 * 48'd32;
     closing_error[1] = second_base + 48'd448;
     closing_error[2] = second_base + 48'd480;
+    error_span_start = third_base;
+    error_span_end   = third_base + 48'(THIRD_LENGTH);
 
     in_beats[0]  = command_word(OPCODE_LOAD, 8'hA1, first_base, FIRST_LENGTH);
     in_beats[1]  = command_word(OPCODE_LOAD, 8'hA2, second_base, SECOND_LENGTH);
-    in_beats[2]  = command_word(OPCODE_STATUS, 8'h23, '0, 0);
     out_beats[0] = reply_word(OPCODE_LOAD, 8'hA1, CODE_READ_ERR, 0, 0, errored_bursts(first_base, FIRST_LENGTH));
     out_beats[1] = reply_word(OPCODE_LOAD, 8'hA2, CODE_READ_ERR, 0, 0, errored_bursts(second_base, SECOND_LENGTH));
-    out_beats[2] = reply_word(OPCODE_STATUS, 8'h23, 8'd0, 0, frames, 0);
-    in_count      = 3;
-    out_count     = 3;
+    beat = 2;
+    if (48'(info[3]) * 48'd32 >= THIRD_OFFSET + 48'(THIRD_LENGTH)) begin
+      in_beats[beat]  = command_word(OPCODE_LOAD, 8'hA3, third_base, THIRD_LENGTH);
+      out_beats[beat] = reply_word(OPCODE_LOAD, 8'hA3, CODE_READ_ERR, 0, 0,
+                                   errored_bursts(third_base, THIRD_LENGTH));
+      beat++;
+    end
+    in_beats[beat]  = command_word(OPCODE_STATUS, 8'h23, '0, 0);
+    out_beats[beat] = reply_word(OPCODE_STATUS, 8'h23, 8'd0, 0, frames, 0);
+    in_count      = beat + 1;
+    out_count     = beat + 1;
     segment_reads = beats_returned;
     closing_live  = 1'b1;
     segment_index = segments;
     segment_epoch = segment_epoch + 1;
-    $display("closing commands: two failed loads and a STATUS after %0d frames", frames);
+    $display("closing commands: %0d failed loads and a STATUS after %0d frames", beat, frames);
 
     // the driver and the monitor take the new epoch at the next edge
     repeat (2) @(negedge clk_core);
@@ -1304,6 +1330,8 @@ module qzpe_tb;
     errors_armed      = 1'b0;
     closing_live      = 1'b0;
     closing_error     = '{default: '0};
+    error_span_start  = '0;
+    error_span_end    = '0;
     load_active       = 1'b0;
     load_serial       = 0;
     load_end          = '0;

@@ -19,6 +19,8 @@ module qzpe_tb_ref_memory (
   input  logic         errors_armed,
   input  logic         closing_live,
   input  logic [47:0]  closing_error [0:2],
+  input  logic [47:0]  error_span_start,
+  input  logic [47:0]  error_span_end,
   input  logic         load_active,
   input  int unsigned  load_serial,
 
@@ -141,10 +143,14 @@ module qzpe_tb_ref_memory (
   endfunction
 
   // The closing commands of the bench replace the case's error range with
-  // three errored beats of their own.
+  // three errored beats of their own and, inside one span, the first beat of
+  // every 512 bytes.
   function automatic logic [1:0] beat_response(input logic [47:0] address);
     if (errors_armed && closing_live && (address == closing_error[0] || address == closing_error[1] ||
                                          address == closing_error[2]))
+      return RESP_SLVERR;
+    if (errors_armed && closing_live && address >= error_span_start && address < error_span_end &&
+        address[8:0] == error_span_start[8:0])
       return RESP_SLVERR;
     if (errors_armed && !closing_live && error_live && address < error_end && address + 48'd32 > error_start)
       return RESP_SLVERR;
