@@ -84,6 +84,7 @@ module qzpe_tb_ref_memory (
   logic         reset_seen;
   logic         first_reset_done;
   int unsigned  fab_reset_edges;
+  int unsigned  core_alone_edges;
   int unsigned  grace_timer;
   logic         address_was_grace;
   logic         core_reset_noted;
@@ -185,6 +186,7 @@ module qzpe_tb_ref_memory (
     reset_seen        = 1'b0;
     first_reset_done  = 1'b0;
     fab_reset_edges   = 0;
+    core_alone_edges  = 0;
     grace_timer       = 0;
     grace_address     = 1'b0;
     pending_previous  = 1'b0;
@@ -237,6 +239,10 @@ module qzpe_tb_ref_memory (
       fab_reset_edges <= 0;
     if (!rst_fab_n && fab_reset_edges >= 2)
       first_reset_done <= 1'b1;
+    if (!rst_core_n && rst_fab_n)
+      core_alone_edges <= core_alone_edges + 1;
+    else
+      core_alone_edges <= 0;
 
     // no unknown control output after reset
     if (first_reset_done && ($isunknown(m_axi_arvalid) || $isunknown(m_axi_rready))) begin
@@ -256,6 +262,15 @@ module qzpe_tb_ref_memory (
     if (!rst_fab_n && fab_reset_edges >= 3 && (m_axi_arvalid || m_axi_rready)) begin
       $display("BENCH FAIL m_axi_arvalid %b m_axi_rready %b still high %0d clk_fab cycles into rst_fab_n",
                m_axi_arvalid, m_axi_rready, fab_reset_edges);
+      $finish;
+    end
+
+    // A core reset alone reaches the fabric port through a two-flop
+    // synchronizer, and the port then takes the data of every earlier read
+    // with rready high, so rready is high from the fourth edge on.
+    if (first_reset_done && core_alone_edges >= 4 && old_open != 0 && !m_axi_rready) begin
+      $display("BENCH FAIL m_axi_rready low %0d clk_fab cycles into rst_core_n with %0d earlier reads open",
+               core_alone_edges, old_open);
       $finish;
     end
 
