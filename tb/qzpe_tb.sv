@@ -1244,6 +1244,64 @@ module qzpe_tb;
     return count;
   endfunction
 
+  // With no reference loaded every block is written raw, so the whole frame
+  // follows from the specification's frame format.
+  task automatic add_raw_encode(input logic [7:0] tag, input int unsigned length);
+    logic [7:0]   file  [$];
+    logic [7:0]   frame [$];
+    int unsigned  window_log;
+    int unsigned  offset;
+    logic [255:0] data;
+    logic [127:0] text;
+    file = {};
+    for (int unsigned i = 0; i < length; i++)
+      file.push_back(8'(draw(256)));
+
+    window_log = 10;
+    while ((longint'(1) << window_log) < longint'(length))
+      window_log++;
+    frame = {8'h28, 8'hB5, 8'h2F, 8'hFD, 8'h00, 8'((window_log - 10) << 3)};
+    offset = 0;
+    while (offset < length) begin
+      int unsigned size;
+      logic [23:0] header;
+      size   = (length - offset < BLOCK_BYTES) ? length - offset : BLOCK_BYTES;
+      header = {21'(size), 2'b00, offset + size == length};
+      frame.push_back(header[7:0]);
+      frame.push_back(header[15:8]);
+      frame.push_back(header[23:16]);
+      for (int unsigned i = 0; i < size; i++)
+        frame.push_back(file[offset + i]);
+      offset += size;
+    end
+
+    // command and data beats
+    in_beats[in_count] = command_word(OPCODE_ENCODE, tag, '0, length);
+    in_count++;
+    for (int unsigned first = 0; first < length; first += 32) begin
+      int unsigned count;
+      count = (length - first < 32) ? length - first : 32;
+      data  = '0;
+      for (int unsigned i = 0; i < count; i++)
+        data[8*i +: 8] = file[first + i];
+      in_beats[in_count] = {1'b0, first + count == length, 32'((33'd1 << count) - 33'd1), data};
+      in_count++;
+    end
+
+    // frame beats and reply
+    for (int unsigned first = 0; first < frame.size(); first += 16) begin
+      int unsigned count;
+      count = (frame.size() - first < 16) ? frame.size() - first : 16;
+      text  = '0;
+      for (int unsigned i = 0; i < count; i++)
+        text[8*i +: 8] = frame[first + i];
+      out_beats[out_count] = {1'b0, first + count == frame.size(), 16'((17'd1 << count) - 17'd1), text};
+      out_count++;
+    end
+    out_beats[out_count] = reply_word(OPCODE_ENCODE, tag, 8'd0, frame.size(), 0, 0);
+    out_count++;
+  endtask
+
   task automatic load_closing();
     logic [47:0] first_base;
     logic [47:0] second_base;
@@ -1279,15 +1337,19 @@ module qzpe_tb;
                                    errored_bursts(third_base, THIRD_LENGTH));
       beat++;
     end
-    in_beats[beat]  = command_word(OPCODE_STATUS, 8'h23, '0, 0);
-    out_beats[beat] = reply_word(OPCODE_STATUS, 8'h23, 8'd0, 0, frames, 0);
-    in_count      = beat + 1;
-    out_count     = beat + 1;
+    in_count  = beat;
+    out_count = beat;
+    add_raw_encode(8'h24, 1 + draw(3 * BLOCK_BYTES));
+    in_beats[in_count]   = command_word(OPCODE_STATUS, 8'h23, '0, 0);
+    out_beats[out_count] = reply_word(OPCODE_STATUS, 8'h23, 8'd0, 0, frames + 1, 0);
+    in_count++;
+    out_count++;
     segment_reads = beats_returned;
     closing_live  = 1'b1;
     segment_index = segments;
     segment_epoch = segment_epoch + 1;
-    $display("closing commands: %0d failed loads and a STATUS after %0d frames", beat, frames);
+    $display("closing commands: %0d failed loads, a raw frame of %0d beats and a STATUS after %0d frames", beat,
+             out_count - beat - 2, frames);
 
     // the driver and the monitor take the new epoch at the next edge
     repeat (2) @(negedge clk_core);
