@@ -30,6 +30,7 @@ module qzpe_extend (
   // stream limits, file progress registered once for all engines
   input  logic [21:0]  ref_len,
   input  logic [16:0]  ref_last_beat,
+  input  logic [17:0]  ref_last_half,
   input  logic [26:0]  file_pos,
   input  logic         file_end,
   input  logic [22:0]  avail_word,
@@ -76,6 +77,7 @@ module qzpe_extend (
     SETUP,
     LIMIT,
     BACK_PLAN,
+    BACK_SPAN,
     BACK_CHUNK,
     BACK_RUN,
     BACK_DECIDE,
@@ -115,14 +117,20 @@ module qzpe_extend (
   logic [16:0]        beat_hi;
   logic [16:0]        beat_lo;
   logic               chunk_full;
+  logic [16:0]        chunk_first;
+  logic [17:0]        chunk_beats;
+  logic signed [23:0] fwd_word;
 
   assign delta_words = delta[27:4];
   assign delta_bytes = delta[3:0];
   assign limit_diff  = $signed({1'b0, cand_limit}) - delta;
   logic       deep;
+  logic       deep_q;
   logic [5:0] space_limit;
 
-  assign space_limit = deep ? 6'(SPACE) : 6'(SHALLOW);
+  // The space follows the deep flag a cycle late, in step with the
+  // registered request window
+  assign space_limit = deep_q ? 6'(SPACE) : 6'(SHALLOW);
   assign chunk_full  = (beat_hi - beat_lo >= 17'(space_limit));
 
   always_ff @(posedge clk) begin
@@ -146,24 +154,30 @@ module qzpe_extend (
   // ----------------------------------------------------------------------
 
   logic signed [28:0] file_limit_ref;
+  logic [17:0]        file_last_ref;
   logic [21:0]        fwd_limit;
   logic [17:0]        fwd_last_half;
 
+  // The last byte below the limit is formed beside the limit itself, as
+  // the file position plus the complement of the offset
   always_ff @(posedge clk) begin
     if (rst) begin
       file_limit_ref <= '0;
+      file_last_ref  <= '0;
       fwd_limit      <= '0;
+      fwd_last_half  <= '0;
     end else begin
       file_limit_ref <= $signed({2'b00, file_pos}) - $signed({delta[27], delta});
+      file_last_ref  <= 18'((file_pos[21:0] + ~delta[21:0]) >> 4);
       if (file_end && (file_limit_ref < $signed({7'b0, ref_len}))) begin
-        fwd_limit <= file_limit_ref[21:0];
+        fwd_limit     <= file_limit_ref[21:0];
+        fwd_last_half <= file_last_ref;
       end else begin
-        fwd_limit <= ref_len;
+        fwd_limit     <= ref_len;
+        fwd_last_half <= ref_last_half;
       end
     end
   end
-
-  assign fwd_last_half = 18'((fwd_limit - 22'd1) >> 4);
 
   // ----------------------------------------------------------------------
   // Reference beat buffer
@@ -179,7 +193,7 @@ module qzpe_extend (
   logic                    beat_push;
   logic                    beat_pop;
   logic                    buffer_clear;
-  logic [17:0]             half_limit;
+  logic signed [23:0]      word_limit;
 
   // read data after a stop or a cancel is taken and dropped
   assign rd_ready  = !running || (beat_count < (BEAT_W+1)'(BEATS));
@@ -211,26 +225,51 @@ module qzpe_extend (
   // Reference requests
   // ----------------------------------------------------------------------
 
-  logic [16:0] req_next;
-  logic [5:0]  req_space;
-  logic [17:0] req_left;
-  logic [5:0]  req_room;
-  logic [4:0]  req_size;
-  logic        req_load;
-  logic        req_load_q;
-  logic        req_window_ok;
+  logic [16:0]        req_next;
+  logic [5:0]         req_space;
+  logic [17:0]        req_left;
+  logic [5:0]         req_room;
+  logic [4:0]         req_size;
+  logic [BEAT_W:0]    count_next;
+  logic [SPACE_W-1:0] reserved_next;
+  logic               req_fit;
+  logic               req_load;
+  logic               req_load_q;
+  logic               req_window_ok;
+  logic signed [23:0] window_offset;
 
-  assign req_space = space_limit - 6'(beat_count) - 6'(beat_reserved);
-  assign req_room  = (req_space > 6'(BURST)) ? 6'(BURST) : req_space;
-  assign req_size  = (req_left < 18'(req_room)) ? req_left[4:0] : req_room[4:0];
+  // Space of the next cycle, were no request made in this one
+  assign count_next    = buffer_clear ? '0 : beat_count + (BEAT_W+1)'(beat_push) - (BEAT_W+1)'(beat_pop);
+  assign reserved_next = beat_reserved - SPACE_W'(beat_take && (state != IDLE));
+  assign req_space     = space_limit - 6'(count_next) - 6'(reserved_next);
+  assign req_room      = (req_space > 6'(BURST)) ? 6'(BURST) : req_space;
 
   // Bursts are of two beats or more, or the rest of the range. A request
   // waits until every word of the largest burst from here is written, and
   // that test is registered, so requests alternate with it.
-  assign req_load = (req_left != '0) && running && (!rq_valid || rq_ready) &&
-                    (req_space != 6'd0) &&
-                    ((req_space >= 6'd2) || (req_left <= 18'(req_space))) &&
-                    req_window_ok && !req_load_q;
+  assign req_load = req_fit && running && (!rq_valid || rq_ready) && req_window_ok && !req_load_q;
+
+  // The burst is sized a cycle ahead, from the space that the next cycle
+  // will have. No request follows a request, so that space is exact when
+  // a request is made. A new range is first sized in its second running
+  // cycle, since its window test is cleared with the buffer.
+  always_ff @(posedge clk) begin
+    if (rst || buffer_clear) begin
+      req_fit <= 1'b0;
+    end else begin
+      req_fit <= (req_left != '0) && (req_space != 6'd0) &&
+                 ((req_space >= 6'd2) || (req_left <= 18'(req_space)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    req_size <= (req_left < 18'(req_room)) ? req_left[4:0] : req_room[4:0];
+  end
+
+  // window offset and space describe one moment
+  always_ff @(posedge clk) begin
+    window_offset <= delta_words + $signed({17'b0, (deep ? 6'(SPACE) : 6'(SHALLOW)), 1'b0});
+  end
 
   always_ff @(posedge clk) begin
     if (rst || buffer_clear) begin
@@ -239,8 +278,7 @@ module qzpe_extend (
     end else begin
       req_load_q    <= req_load;
       req_window_ok <= avail_end ||
-                       ($signed({6'b0, req_next, 1'b0}) + $signed({17'b0, space_limit, 1'b0}) + delta_words <
-                        $signed({1'b0, avail_word}));
+                       ($signed({6'b0, req_next, 1'b0}) + window_offset < $signed({1'b0, avail_word}));
     end
   end
 
@@ -275,8 +313,11 @@ module qzpe_extend (
 
   assign word_avail = avail_end ||
                       ($signed({word_next[23], word_next}) < $signed({2'b00, avail_word}));
-  assign word_load  = running && (!ext_req || ext_gnt) && word_avail &&
-                      (word_next < (beat_push ? word_bound_ahead : word_bound)) &&
+  // both bounds are compared, and the beat written picks the result
+  logic word_fits;
+
+  assign word_fits  = beat_push ? (word_next < word_bound_ahead) : (word_next < word_bound);
+  assign word_load  = running && (!ext_req || ext_gnt) && word_avail && word_fits &&
                       (!word_bounded || (words_left != '0));
 
   always_ff @(posedge clk) begin
@@ -310,8 +351,8 @@ module qzpe_extend (
       word_bound       <= 24'sh800000;
       word_bound_ahead <= 24'sh800000;
     end else begin
-      word_bound       <= $signed({6'b0, half_limit}) + delta_words + 24'sd1;
-      word_bound_ahead <= $signed({6'b0, half_limit}) + delta_words + 24'sd3;
+      word_bound       <= word_limit + 24'sd1;
+      word_bound_ahead <= word_limit + 24'sd3;
     end
   end
 
@@ -427,7 +468,8 @@ module qzpe_extend (
   logic [15:0]  byte_miss;
   logic         step_stop;
   logic         fwd_live;
-  logic [21:0]  front_ref;
+  logic [26:0]  front_pos;
+  logic [5:0]   fwd_steps;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -448,15 +490,25 @@ module qzpe_extend (
   always_ff @(posedge clk) begin
     if (rst) begin
       fwd_stop  <= 1'b0;
-      front_ref <= '0;
+      front_pos <= '0;
     end else if ((state == SETUP) || (state == FWD_PLAN)) begin
       fwd_stop  <= 1'b0;
-      front_ref <= {1'b0, cand_ref};
+      front_pos <= {1'b0, cand_pos};
     end else if (fwd_live) begin
       fwd_stop <= step_stop;
       if (!step_stop) begin
-        front_ref <= {op_half, 4'b0} + 22'd16;
+        front_pos <= 27'($signed({6'b0, op_half, 4'b0}) + delta + 28'sd16);
       end
+    end
+  end
+
+  // Steps passed, for the read depth. The first step ends at the next
+  // 16-byte boundary of the reference, each later one 16 bytes on.
+  always_ff @(posedge clk) begin
+    if (rst || (state == SETUP) || (state == FWD_PLAN)) begin
+      fwd_steps <= '0;
+    end else if (fwd_live && !step_stop) begin
+      fwd_steps <= fwd_steps + 6'd1;
     end
   end
 
@@ -472,7 +524,7 @@ module qzpe_extend (
 
   // every step with both operands and no stop adds sixteen bytes
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (fwd_live && !step_stop && !op_first) |=> (front_ref == $past(front_ref) + 22'd16));
+    (fwd_live && !step_stop && !op_first) |=> (front_pos == $past(front_pos) + 27'd16));
 
   // ----------------------------------------------------------------------
   // Backward mismatch tracking
@@ -549,7 +601,11 @@ module qzpe_extend (
   end
 
   assign stop_ref      = (|stop_miss) ? {stop_half, stop_first} : ({stop_half, 4'b0} + 22'd16);
-  assign stop_on_error = stop_err && (|stop_miss) && !stop_force[stop_first];
+  // the lowest miss alone, as a one-hot mask
+  logic [15:0] stop_lowest;
+
+  assign stop_lowest   = stop_miss & ~(stop_miss - 16'd1);
+  assign stop_on_error = stop_err && (|(stop_lowest & ~stop_force));
 
   // ----------------------------------------------------------------------
   // Sequencing
@@ -583,6 +639,7 @@ module qzpe_extend (
         // reference limit of the backward compare, clipped to the reference
         LIMIT : begin
           chunk_hi <= {1'b0, cand_ref};
+          fwd_word <= $signed({6'b0, 18'(cand_ref >> 4)}) + delta_words;
           if (limit_diff[27]) begin
             limit_ref <= '0;
           end else if (limit_diff[26:22] != '0) begin
@@ -593,24 +650,34 @@ module qzpe_extend (
           state <= BACK_PLAN;
         end
 
+        // the forward beat count waits here unless a chunk is set up
         BACK_PLAN : begin
+          chunk_beats <= {1'b0, ref_last_beat} - 18'(cand_ref >> 5) + 18'd1;
           if (chunk_hi <= limit_ref) begin
             result_ref <= limit_ref;
             state      <= FWD_PLAN;
           end else begin
             beat_hi <= 17'((chunk_hi - 22'd1) >> 5);
             beat_lo <= 17'(limit_ref >> 5);
-            state   <= BACK_CHUNK;
+            state   <= BACK_SPAN;
           end
         end
 
-        BACK_CHUNK : begin
+        // first beat and length of the chunk, a cycle ahead of its start
+        BACK_SPAN : begin
           if (chunk_full) begin
-            req_next <= beat_hi - 17'(space_limit - 6'd1);
+            chunk_first <= beat_hi - 17'(space_limit - 6'd1);
+            chunk_beats <= 18'(space_limit);
           end else begin
-            req_next <= beat_lo;
+            chunk_first <= beat_lo;
+            chunk_beats <= 18'(beat_hi - beat_lo) + 18'd1;
           end
-          req_left     <= chunk_full ? 18'(space_limit) : 18'(beat_hi - beat_lo) + 18'd1;
+          state <= BACK_CHUNK;
+        end
+
+        BACK_CHUNK : begin
+          req_next     <= chunk_first;
+          req_left     <= chunk_beats;
           word_bounded <= 1'b1;
           state        <= BACK_RUN;
         end
@@ -623,6 +690,7 @@ module qzpe_extend (
 
         // the highest mismatch of the chunk ends the backward compare
         BACK_DECIDE : begin
+          chunk_beats <= {1'b0, ref_last_beat} - 18'(cand_ref >> 5) + 18'd1;
           if (back_hit) begin
             result_ref <= back_pos + 22'd1;
             back_error <= back_pos_err;
@@ -640,7 +708,7 @@ module qzpe_extend (
         FWD_PLAN : begin
           back_done    <= 1'b1;
           req_next     <= 17'(cand_ref >> 5);
-          req_left     <= {1'b0, ref_last_beat} - 18'(cand_ref >> 5) + 18'd1;
+          req_left     <= chunk_beats;
           word_bounded <= 1'b0;
           state        <= FWD_RUN;
         end
@@ -691,11 +759,19 @@ module qzpe_extend (
 
   // deeper reads for a long compare
   always_ff @(posedge clk) begin
+    if (rst) begin
+      deep_q <= 1'b0;
+    end else begin
+      deep_q <= deep;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst || (state == SETUP)) begin
       deep <= 1'b0;
     end else if ((state == BACK_DECIDE) && !back_hit && (range_lo > limit_ref)) begin
       deep <= 1'b1;
-    end else if ((state == FWD_RUN) && (front_ref >= {1'b0, cand_ref} + 22'd512)) begin
+    end else if ((state == FWD_RUN) && (fwd_steps >= ((cand_ref[3:0] == 4'd0) ? 6'd32 : 6'd33))) begin
       deep <= 1'b1;
     end
   end
@@ -714,27 +790,27 @@ module qzpe_extend (
   logic [COUNT_W-1:0] chunk_first_low;
 
   assign chunk_last_low  = COUNT_W'((chunk_hi - 22'd1) >> 4);
-  assign chunk_first_low = chunk_full ? COUNT_W'({beat_hi - 17'(space_limit - 6'd1), 1'b0}) : COUNT_W'(limit_ref >> 4);
+  assign chunk_first_low = COUNT_W'(arrive_half);
 
   always_ff @(posedge clk) begin
-    if (state == BACK_CHUNK) begin
-      steps_left <= chunk_last_low - chunk_first_low + COUNT_W'(1);
-      words_left <= chunk_last_low - chunk_first_low + COUNT_W'(2);
+    if (state == BACK_SPAN) begin
       if (chunk_full) begin
         range_lo    <= {beat_hi - 17'(space_limit - 6'd1), 5'b0};
         arrive_half <= {beat_hi - 17'(space_limit - 6'd1), 1'b0};
-        word_next   <= $signed({6'b0, beat_hi - 17'(space_limit - 6'd1), 1'b0}) + delta_words;
       end else begin
         range_lo    <= limit_ref;
         arrive_half <= 18'(limit_ref >> 4);
-        word_next   <= $signed({6'b0, 18'(limit_ref >> 4)}) + delta_words;
       end
+    end else if (state == BACK_CHUNK) begin
+      steps_left <= chunk_last_low - chunk_first_low + COUNT_W'(1);
+      words_left <= chunk_last_low - chunk_first_low + COUNT_W'(2);
+      word_next  <= $signed({6'b0, arrive_half}) + delta_words;
     end else if (state == FWD_PLAN) begin
       range_lo    <= {1'b0, cand_ref};
       steps_left  <= '0;
       words_left  <= '0;
       arrive_half <= 18'(cand_ref >> 4);
-      word_next   <= $signed({6'b0, 18'(cand_ref >> 4)}) + delta_words;
+      word_next   <= fwd_word;
     end else begin
       if (arrive) begin
         arrive_half <= arrive_half + 18'd1;
@@ -763,30 +839,30 @@ module qzpe_extend (
       beat_rd       <= '0;
       beat_count    <= '0;
       beat_reserved <= '0;
-      half_limit    <= '0;
+      word_limit    <= '0;
       prev_valid    <= 1'b0;
     end else begin
-      beat_reserved <= beat_reserved + (req_load ? SPACE_W'(req_size) : '0) - SPACE_W'(beat_take && (state != IDLE));
+      beat_reserved <= reserved_next + (req_load ? SPACE_W'(req_size) : '0);
       if (buffer_clear) begin
         beat_wr    <= '0;
         beat_count <= '0;
         prev_valid <= 1'b0;
         if (state == BACK_CHUNK) begin
-          beat_rd    <= {BEAT_W'(0), chunk_full ? 1'b0 : limit_ref[4]};
-          half_limit <= {(chunk_full ? beat_hi - 17'(space_limit - 6'd1) : beat_lo), 1'b0};
+          beat_rd    <= {BEAT_W'(0), arrive_half[0]};
+          word_limit <= $signed({6'b0, chunk_first, 1'b0}) + delta_words;
         end else begin
           beat_rd    <= {BEAT_W'(0), cand_ref[4]};
-          half_limit <= {17'(cand_ref >> 5), 1'b0};
+          word_limit <= fwd_word - $signed({23'b0, cand_ref[4]});
         end
       end else begin
         if (beat_push) begin
           beat_wr    <= beat_wr + BEAT_W'(1);
-          half_limit <= half_limit + 18'd2;
+          word_limit <= word_limit + 24'sd2;
         end
         if (arrive) begin
           beat_rd <= beat_rd + (BEAT_W+1)'(1);
         end
-        beat_count <= beat_count + (BEAT_W+1)'(beat_push) - (BEAT_W+1)'(beat_pop);
+        beat_count <= count_next;
         if (prime) begin
           prev_valid <= 1'b1;
         end
@@ -804,7 +880,7 @@ module qzpe_extend (
     end else if (state == SETUP) begin
       front <= {1'b0, cand_pos};
     end else if (state == FWD_RUN) begin
-      front <= 27'($signed({6'b0, front_ref}) + delta);
+      front <= front_pos;
     end
   end
 

@@ -98,14 +98,17 @@ module qzpe_match_select #(
   // The loaded length changes only between commands
   logic [21:0] ref_len;
   logic [16:0] ref_last_beat;
+  logic [17:0] ref_last_half;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ref_len       <= '0;
       ref_last_beat <= '0;
+      ref_last_half <= '0;
     end else begin
       ref_len       <= loaded_len;
       ref_last_beat <= 17'((ref_len - 22'd1) >> 5);
+      ref_last_half <= 18'((ref_len - 22'd1) >> 4);
     end
   end
 
@@ -188,6 +191,7 @@ module qzpe_match_select #(
       .forward_error  (eng_fwd_error[k]),
       .ref_len        (ref_len),
       .ref_last_beat  (ref_last_beat),
+      .ref_last_half  (ref_last_half),
       .file_pos       (file_pos),
       .file_end       (file_end),
       .avail_word     (avail_word),
@@ -424,6 +428,23 @@ module qzpe_match_select #(
   // Queue entries
   // ----------------------------------------------------------------------
 
+  // A held entry whose extension ended at or below it needs its own. The
+  // test is registered, which only delays its dispatch, and is dropped
+  // when a new candidate takes the entry.
+  logic [QUEUE-1:0] entry_release;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_release <= '0;
+    end else begin
+      for (int i = 0; i < QUEUE; i++) begin
+        entry_release[i] <= entry_live[i] && (queue_state[i] == ENTRY_HOLD) && eng_done[queue_engine[i]] &&
+                            (eng_end[queue_engine[i]] <= {1'b0, queue_pos[i]}) &&
+                            !(queue_push && (queue_tail == QUEUE_W'(i)));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_head  <= '0;
@@ -435,9 +456,7 @@ module qzpe_match_select #(
       end
     end else begin
       for (int i = 0; i < QUEUE; i++) begin
-        // a held candidate whose extension ended at or below it needs its own
-        if (entry_live[i] && (queue_state[i] == ENTRY_HOLD) && eng_done[queue_engine[i]] &&
-            (eng_end[queue_engine[i]] <= {1'b0, queue_pos[i]})) begin
+        if (entry_release[i] && entry_live[i] && (queue_state[i] == ENTRY_HOLD)) begin
           queue_state[i] <= ENTRY_WAIT;
         end
       end
@@ -485,7 +504,7 @@ module qzpe_match_select #(
   // cycle after any pop, so the copy always names the current head, and a
   // state seen late only makes a step wait once more.
   logic [25:0] head_pos_now;
-  logic [27:0] head_delta;
+  logic [26:0] head_offset;
 
   assign head_valid   = (queue_count != '0);
   assign head_pos_now = queue_pos[queue_head];
@@ -494,7 +513,7 @@ module qzpe_match_select #(
     head_pos    <= queue_pos[queue_head];
     head_state  <= queue_state[queue_head];
     head_engine <= queue_engine[queue_head];
-    head_delta  <= queue_delta[queue_head];
+    head_offset <= 27'({6'b0, ref_len} + queue_delta[queue_head]);
   end
 
   assign head_block = {1'b0, head_pos[25:14], 14'b0};
@@ -531,7 +550,14 @@ module qzpe_match_select #(
   logic        block_ready;
   logic        in_flight;
 
-  assign block_limit = block_start + 27'(BLOCK);
+  // The block start is a multiple of the block size while a file is
+  // encoded, so its end is kept as a block number of its own
+  logic [12:0] block_next;
+
+  assign block_limit = {block_next, 14'b0};
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (sel_state != SEL_OFF) |-> (block_limit == block_start + 27'(BLOCK)));
   // the registered file progress: once known, a block end never changes
   assign block_known = end_first || (file_pos > block_limit);
   assign block_last  = end_first && (file_pos <= block_limit);
@@ -645,6 +671,7 @@ module qzpe_match_select #(
       held_open      <= 1'b0;
       held_engine    <= '0;
       block_start    <= '0;
+      block_next     <= 13'd1;
       block_count    <= '0;
       rep0           <= 27'd1;
       rep1           <= 27'd4;
@@ -672,6 +699,7 @@ module qzpe_match_select #(
             held_valid    <= 1'b0;
             held_open     <= 1'b0;
             block_start   <= '0;
+            block_next    <= 13'd1;
             block_count   <= '0;
             rep0          <= 27'd1;
             rep1          <= 27'd4;
@@ -715,7 +743,7 @@ module qzpe_match_select #(
           if (head_lost) begin
             sel_state <= SEL_SCAN;
           end else if (head_back_done) begin
-            cand_offset     <= 27'({6'b0, ref_len} + head_delta);
+            cand_offset     <= head_offset;
             start_raw       <= head_a;
             start_error     <= head_back_error;
             held_length     <= {1'b0, ((held_end < block_limit) ? held_end : block_limit) - held_start};
@@ -763,7 +791,7 @@ module qzpe_match_select #(
           end else if (drop_lazy) begin
             // a forward error beyond the block end is not seen by the choice
             count_error = cand_back_error ||
-                          (length_done && length_fwd_error && (cand_length + 28'(cand_a) < 28'(block_limit)));
+                          (length_done && length_fwd_error && !cand_past_block);
             sel_state   <= SEL_SCAN;
           end else if (cand_length < 28'd32) begin
             sel_state <= SEL_DECIDE;
@@ -834,6 +862,7 @@ module qzpe_match_select #(
             // an empty file wrote no slot, so none is handed back
             slot_scan_done[block_start[14]] <= (file_len != 27'd0);
             block_start    <= block_end;
+            block_next     <= block_next + 13'd1;
             block_count    <= '0;
             if ((file_len == 27'd0) || block_last) begin
               encoding  <= 1'b0;
