@@ -6,6 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 include flow/settings.mk
 include tools/tools.mk
+include scripts/checks/checks.mk
 
 BUILD_DIR ?= build/qzpe
 STAGE_INPUTS := python3 scripts/stage_inputs.py
@@ -15,7 +16,7 @@ FLOW_TCL  := $(wildcard flow/tcl/*.tcl)
 
 export BUILD_DIR
 
-.PHONY: all synth floorplan place cts route final gds picture views eco ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds picture views signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds views picture
@@ -36,8 +37,8 @@ VARS_place     := $(VARS_kit) SCAN_CHAINS_CORE SCAN_CHAINS_FAB SCAN_EN_BUFFER PA
 VARS_cts       := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_BUFFER CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_TRUNK_LAYERS \
                   SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN MACRO_HALO ROUTE_LAYER_MIN ROUTE_LAYER_MAX
 VARS_route     := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN ROUTE_LAYER_MIN ROUTE_LAYER_MAX RCX_RULES
-VARS_final     := $(VARS_kit) FILL_CELLS RCX_RULES
-VARS_eco       := $(VARS_kit) $(VARS_route) FILL_CELLS RCX_RULES
+VARS_eco       := $(VARS_kit) $(VARS_route) SDC_SHIFT LIB_FILES_FAST FILL_CELLS
+VARS_final     := $(VARS_kit) RCX_RULES
 
 # ======================================================================
 # Synthesis
@@ -68,29 +69,29 @@ STAGE_floorplan := 1_floorplan
 STAGE_place     := 2_place
 STAGE_cts       := 3_cts
 STAGE_route     := 4_route
-STAGE_final     := 5_final
-STAGE_eco       := 6_eco
+STAGE_eco       := 5_eco
+STAGE_final     := 6_final
 
 INPUT_floorplan := $(BUILD_DIR)/synth.v
 INPUT_place     := $(BUILD_DIR)/1_floorplan.odb
 INPUT_cts       := $(BUILD_DIR)/2_place.odb
 INPUT_route     := $(BUILD_DIR)/3_cts.odb
-INPUT_final     := $(BUILD_DIR)/4_route.odb
-INPUT_eco       := $(BUILD_DIR)/5_final.odb
+INPUT_eco       := $(BUILD_DIR)/4_route.odb
+INPUT_final     := $(BUILD_DIR)/5_eco.odb
 
 SCRIPTS_floorplan := flow/tcl/floorplan.tcl flow/tcl/tracks.tcl flow/tcl/reserve.tcl flow/tcl/macros.tcl \
                      flow/tcl/pins.tcl flow/tcl/pdn.tcl flow/tcl/scan_swap.tcl
 SCRIPTS_place     := flow/tcl/place.tcl flow/tcl/scan_stitch.tcl flow/tcl/report.tcl $(SDC_FUNC)
 SCRIPTS_cts       := flow/tcl/cts.tcl flow/tcl/hold_shift.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_route     := flow/tcl/route.tcl flow/tcl/report.tcl $(SDC_FUNC)
+SCRIPTS_eco       := flow/tcl/eco.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_final     := flow/tcl/final.tcl flow/tcl/report.tcl $(SDC_FUNC)
-SCRIPTS_eco       := flow/tcl/eco.tcl flow/tcl/report.tcl $(SDC_FUNC)
 
 define layout_stage
 $(1): $(BUILD_DIR)/$(STAGE_$(1)).odb
 
 $(BUILD_DIR)/$(STAGE_$(1)).inputs: FORCE
-	@$$(STAGE_INPUTS) $$@ $(INPUT_$(1)) $(SCRIPTS_$(1)) flow/tcl/setup.tcl \
+	@$$(STAGE_INPUTS) $$@ $(INPUT_$(1)) $(SCRIPTS_$(1)) flow/tcl/setup.tcl tools/route_markers.tcl \
 		$$(foreach name,$(VARS_$(1)),--var '$$(name)=$$($$(name))')
 
 $(BUILD_DIR)/$(STAGE_$(1)).odb: $(INPUT_$(1)) $(BUILD_DIR)/$(STAGE_$(1)).inputs
@@ -102,7 +103,7 @@ endef
 # Stages whose functional result gets a second session for shift hold
 SHIFT_HOLD_cts := 3_cts_func
 
-$(foreach stage,floorplan place cts route final eco,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan place cts route eco final,$(eval $(call layout_stage,$(stage))))
 
 # ======================================================================
 # Hand-off views
@@ -113,7 +114,7 @@ VIEW_CORNERS := slow typical fast
 
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN_TOP)_$(corner).lib)
 
-$(BUILD_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/5_final.odb flow/tcl/views.tcl
+$(BUILD_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/6_final.odb flow/tcl/views.tcl
 	VIEW_CORNER=$* $(call run_layout_stage,views,$(BUILD_DIR)/views_$*.log) || (tail -20 $(BUILD_DIR)/views_$*.log; exit 1)
 
 # ======================================================================
@@ -153,18 +154,38 @@ layout-script:
 # ======================================================================
 gds: $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/5_final.odb scripts/merge_gds.py
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_final.odb scripts/merge_gds.py
 	$(GDS_TOOL) -zz -r scripts/merge_gds.py -rd def_file=$(BUILD_DIR)/final.def -rd gds=$@ \
 		-rd tech=$(GDS_LAYER_MAP) -rd cells='$(CELL_GDS)' -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)'
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+# Every stage to GDS with the repair round, the sign-off run on that
+# layout, then the own checks, which run even when sign-off fails
+signoff:
+	$(MAKE) gds views picture
+	status=0; \
+	$(SIGNOFF) run signoff/qzpe.toml -D build=$(BUILD_DIR) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # ======================================================================
 # Picture
 # ======================================================================
 picture: $(BUILD_DIR)/layout.png
 
-$(BUILD_DIR)/layout.png: $(BUILD_DIR)/2_place.def scripts/layout_image.tcl
-	IMAGE_DEF=$< IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=0.5 IMAGE_HIDE='Layers/M8 Layers/M9 Layers/V8' \
-		QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -exit $(IMAGE_ARGS) scripts/layout_image.tcl
+IMAGE_RESOLUTION := 0.25
+IMAGE_HIDE       := Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M7 Layers/M8 Layers/M9 \
+                    Layers/V1 Layers/V2 Layers/V3 Layers/V4 Layers/V6 Layers/V7 Layers/V8 \
+                    Nets/Signal Nets/Power Nets/Ground {Instances/Physical/Fill cell} \
+                    Tracks/Pref {Tracks/Non Pref}
+
+# The final layout with cells, macros and the clock nets on M5 and M6;
+# signal wires, fill and the grid would hide the rest
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/6_final.odb scripts/layout_image.tcl
+	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+		IMAGE_HIDE='$(IMAGE_HIDE)' QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -exit $(IMAGE_ARGS) scripts/layout_image.tcl
 
 # ======================================================================
 # Timing by mode

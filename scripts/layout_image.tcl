@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# layout_image.tcl : picture of a saved layout stage
+# layout_image.tcl : picture of a saved layout
 # ----------------------------------------------------------------------
 
 read_lef $env(TECH_LEF)
@@ -8,14 +8,12 @@ foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
 }
 read_def $env(IMAGE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
+# Display controls are given to the picture itself, since a session
+# without a window ignores the ones set for the viewer
+set options {}
 if {[info exists env(IMAGE_HIDE)]} {
     foreach control $env(IMAGE_HIDE) {
-        gui::set_display_controls $control visible false
+        lappend options -display_option [list $control false]
     }
 }
-save_image -resolution $env(IMAGE_RESOLUTION) $env(IMAGE_FILE)
+save_image -resolution $env(IMAGE_RESOLUTION) {*}$options $env(IMAGE_FILE)

@@ -118,6 +118,7 @@ repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
+connect_supplies
 
 # ======================================================================
 # Report

@@ -1,43 +1,141 @@
 # ----------------------------------------------------------------------
-# eco.tcl : timing repair round on the final layout
+# eco.tcl : timing repair round on the routed layout
 # ----------------------------------------------------------------------
 
+set scene_corners {slow fast}
 source flow/tcl/setup.tcl
+source flow/tcl/report.tcl
 
-load_stage 5_final
+load_stage 4_route
 set ::clock_tree_built 1
-read_mode_constraints
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $env(ROUTE_LAYER_MIN)-$env(ROUTE_LAYER_MAX) -clock [join $env(CTS_TRUNK_LAYERS) -]
 apply_padding
+
+set_routing_layers -signal $env(ROUTE_LAYER_MIN)-$env(ROUTE_LAYER_MAX) -clock [join $env(CTS_TRUNK_LAYERS) -]
+
+# ======================================================================
+# Modes and corners
+# ======================================================================
+# Each mode reads its own constraints, and each of its scenes times them
+# on one corner's libraries, so one repair sees all four at once
+set mode_constraints [dict create func $env(SDC_FUNC) shift $env(SDC_SHIFT)]
+
+dict for {mode sdc_file} $mode_constraints {
+    set_mode $mode
+}
+set scene_names {}
+dict for {mode sdc_file} $mode_constraints {
+    foreach name $scene_corners {
+        define_scene ${mode}_$name -mode $mode -liberty [corner_libraries $name]
+        lappend scene_names ${mode}_$name
+    }
+}
+dict for {mode sdc_file} $mode_constraints {
+    read_sdc -mode $mode $sdc_file
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+source $env(RC_SCRIPT)
+set_wire_rc -clock -layer M5
 
 # ======================================================================
 # Extracted timing
 # ======================================================================
-set_extraction_rules_file $env(RCX_RULES)
-extract_parasitics -for_timing
+# One extraction serves the slow and the fast scenes, as at sign-off
+read_extracted_parasitics [stage_path 5_eco_before spef] $scene_names
+report_scenes 5_eco_before $scene_names
+
+# ======================================================================
+# Layout before the repair
+# ======================================================================
+set block [ord::get_db_block]
+
+proc instance_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pin_count {net} {
+    return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+
+set state_before [dict create]
+foreach inst [$block getInsts] {
+    dict set state_before [$inst getName] [instance_state $inst]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pin_count $net]
+}
 
 # ======================================================================
 # Repair
 # ======================================================================
-# Cells that stay are locked, so that only new and resized cells move in
-# the legalization
+# The repair runs inside an incremental global route, which updates the
+# routes of the nets that it changes
 remove_fillers
 global_route -start_incremental
-set unchanged {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend unchanged $inst
+repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+repair_timing -hold  -hold_margin  $env(HOLD_MARGIN)
+
+# ======================================================================
+# Legalization
+# ======================================================================
+# Unchanged cells are locked, so only new, resized and moved cells move
+proc unchanged {inst} {
+    set name [$inst getName]
+    return [expr {[dict exists $::state_before $name] && [dict get $::state_before $name] eq [instance_state $inst]}]
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+        lappend locked $inst
     }
 }
-repair_timing -setup -setup_margin $env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
-foreach inst $unchanged {
+foreach inst $locked {
     $inst setPlacementStatus LOCKED
 }
 detailed_placement
-foreach inst $unchanged {
+foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+
+# ======================================================================
+# Touched nets
+# ======================================================================
+# A net is routed again when one of its cells is new, resized or moved,
+# or when it gained or lost pins
+set changed {}
+foreach inst [$block getInsts] {
+    if {![unchanged $inst]} {
+        lappend changed $inst
+    }
+}
+
+set touched [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [net_pin_count $net]} {
+        dict set touched $name $net
+    }
+}
+
+puts "eco: [llength $changed] cells new, resized or moved, [dict size $touched] nets to route again"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
 }
 global_route -end_incremental
 
@@ -47,10 +145,23 @@ global_route -end_incremental
 detailed_route \
     -bottom_routing_layer $env(ROUTE_LAYER_MIN) \
     -top_routing_layer    $env(ROUTE_LAYER_MAX) \
-    -output_drc           [stage_path 6_eco drc.rpt]
-filler_placement $env(FILL_CELLS)
-global_connect
+    -output_drc           [stage_path 5_eco drc.rpt]
 
-source flow/tcl/report.tcl
-report_stage 6_eco
-save_stage 6_eco
+set markers [mend_route_markers]
+puts "eco: $markers markers left"
+check_antennas
+
+# ======================================================================
+# Fill and supplies
+# ======================================================================
+filler_placement $env(FILL_CELLS)
+connect_supplies
+check_placement -verbose
+
+save_stage 5_eco
+
+# ======================================================================
+# Report
+# ======================================================================
+read_extracted_parasitics [stage_path 5_eco spef] $scene_names
+report_scenes 5_eco $scene_names

@@ -20,6 +20,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $env(SHIFT_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
+connect_supplies
 
 source flow/tcl/report.tcl
 report_stage $output_stage

@@ -24,6 +24,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+connect_supplies
 
 # ======================================================================
 # Report

@@ -39,3 +39,21 @@ proc report_stage {stage} {
         puts "report: SLVT share [format %.3f $share] is over $::env(SLVT_SHARE_MAX)"
     }
 }
+
+# Setup and hold of each named scene, for sessions with several
+proc report_scenes {stage scenes} {
+    set file [open [stage_path $stage scenes] w]
+    foreach name $scenes {
+        set scene [sta::find_scene $name]
+        set values {}
+        foreach min_max {max min} {
+            lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
+            lappend values [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]
+        }
+        set line [format "%-6s %-12s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps" \
+                      $stage $name {*}$values]
+        puts $file $line
+        puts "scene: $line"
+    }
+    close $file
+}

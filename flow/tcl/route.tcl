@@ -36,9 +36,10 @@ detailed_route \
     -output_drc           [stage_path 4_route drc.rpt]
 
 # The first route leaves a few markers in the crowded pair channels
-set markers [finish_route]
+set markers [mend_route_markers]
 puts "route: $markers markers left"
 check_antennas
+connect_supplies
 
 save_stage 4_route
 
@@ -46,7 +47,6 @@ save_stage 4_route
 # Report
 # ======================================================================
 # Extraction drops the router's patches, so it comes after the save
-set_extraction_rules_file $env(RCX_RULES)
-extract_parasitics -for_timing
+read_extracted_parasitics [stage_path 4_route spef]
 source flow/tcl/report.tcl
 report_stage 4_route

@@ -5,6 +5,9 @@
 set build_dir $env(BUILD_DIR)
 set design    $env(DESIGN_TOP)
 
+# Steps that only the router offers
+source tools/route_markers.tcl
+
 # ======================================================================
 # Kit views
 # ======================================================================
@@ -18,12 +21,30 @@ set corner slow
 if {[info exists env(VIEW_CORNER)]} {
     set corner $env(VIEW_CORNER)
 }
-set corner_libs [dict get [dict create \
-    slow    $env(LIB_FILES_SLOW) \
-    typical $env(LIB_FILES_TYPICAL) \
-    fast    $env(LIB_FILES_FAST)] $corner]
 
-foreach lib [concat $corner_libs $env(MACRO_LIB_FILES)] {
+proc corner_libraries {name} {
+    set cells [dict get [dict create \
+        slow    $::env(LIB_FILES_SLOW) \
+        typical $::env(LIB_FILES_TYPICAL) \
+        fast    $::env(LIB_FILES_FAST)] $name]
+    return [concat $cells $::env(MACRO_LIB_FILES)]
+}
+
+# A session that sets scene_corners before this file reads every corner
+# named there, and its scenes pick their libraries by file
+set session_corners [list $corner]
+if {[info exists scene_corners]} {
+    set session_corners $scene_corners
+}
+set session_libs {}
+foreach name $session_corners {
+    foreach lib [corner_libraries $name] {
+        if {$lib ni $session_libs} {
+            lappend session_libs $lib
+        }
+    }
+}
+foreach lib $session_libs {
     read_liberty $lib
 }
 
@@ -94,6 +115,55 @@ proc padded_masters {} {
 proc apply_padding {} {
     set sites $::env(PAD_SITES)
     set_placement_padding -masters [padded_masters] -left $sites -right $sites
+}
+
+# ======================================================================
+# Extraction
+# ======================================================================
+# The kit has one set of extraction rules. The parasitics reach the timer
+# through a SPEF file, read once for each scene that a session names.
+proc read_extracted_parasitics {spef_file {scenes {}}} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef_file
+    if {$scenes eq {}} {
+        read_spef $spef_file
+        return
+    }
+    foreach scene $scenes {
+        read_spef -corner $scene $spef_file
+    }
+}
+
+# ======================================================================
+# Supplies
+# ======================================================================
+# Cells that a stage adds, such as tree, repair and fill cells, come
+# without supply nets, so each such stage joins them before it saves
+proc connect_supplies {} {
+    global_connect
+    set supply_pins [dict create]
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set master_name [$master getName]
+        if {![dict exists $supply_pins $master_name]} {
+            set names {}
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    lappend names [$mterm getName]
+                }
+            }
+            dict set supply_pins $master_name $names
+        }
+        foreach pin [dict get $supply_pins $master_name] {
+            if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "setup: $open supply pins on no net"
+    }
 }
 
 # ======================================================================

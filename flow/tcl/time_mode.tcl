@@ -16,9 +16,8 @@ if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
 # Routed stages are timed on extracted wires, the others on estimates
-if {$stage in {4_route 5_final 6_eco}} {
-    set_extraction_rules_file $env(RCX_RULES)
-    extract_parasitics -for_timing
+if {$stage in {4_route 5_eco 6_final}} {
+    read_extracted_parasitics [stage_path timing_${stage}_$mode spef]
 } else {
     estimate_parasitics -placement
 }

@@ -6,7 +6,7 @@
 # the slow clock-to-output and hide hold misses at the top
 source flow/tcl/setup.tcl
 
-load_stage 5_final
+load_stage 6_final
 set ::clock_tree_built 1
 
 # The model is written from the constraints without the outside driver,
@@ -26,6 +26,5 @@ read_sdc $view_sdc
 source $env(RC_SCRIPT)
 set_propagated_clock [all_clocks]
 
-set_extraction_rules_file $env(RCX_RULES)
-extract_parasitics -for_timing
+read_extracted_parasitics [stage_path views_$corner spef]
 write_timing_model [file join $build_dir ${design}_$corner.lib]
