@@ -42,13 +42,14 @@ Block size                     16,384 bytes
 Match table                    8,192 entries in 2,048 buckets of four
 Scan lanes ``LANES``           8
 Extend engines ``ENGINES``     4
-Standard cells                 about 80,000 (estimate)
+Standard cells                 about 112,800 after synthesis
+Registers                      about 26,600 after synthesis
 SRAM macros                    16 ``fakeram_256x128``, 2 ``fakeram_256x64``
+Core                           331.29 um by 207.09 um
 =============================  ==============================================
 
-Dividing the design into levels would only add budgets between them, and
-80,000 cells lie within what sign-off takes in one level on ASAP7, so the
-block stays flat.
+The block stays flat, because levels would only add timing budgets between
+them on paths that cross the whole core.
 
 2 Sizing
 ========
@@ -59,10 +60,15 @@ block stays flat.
 The parameter ``LANES`` is the number of file bytes hashed in a cycle and sets
 the size of the block. It is 8 by default and may be set to an even value from
 4 to 10. The number of extend engines is ``ENGINES = LANES/2``, and both are
-passed down from the top. The first synthesis counts the cells, and
-``LANES`` is then set to the value that places nearest 80,000 cells. Four
-lanes take about a third of the cells off. The memories do not depend on
-``LANES``, and all units are at full size from the first synthesis.
+passed down from the top. The memories do not depend on ``LANES``, and all
+units are at full size.
+
+``LANES`` is 8, because the limit of 2,100 cycles for an unmatched block
+(section 2.2) needs eight bytes a cycle. Four lanes would take about a third
+of the cells off, but they would scan an unmatched block in more than 4,096
+cycles. At ``LANES = 8`` synthesis gives about 112,800 cells with 26,600
+registers. The figure of about 80,000 cells in the requirements is an
+estimate.
 
 2.2 Throughput
 --------------
@@ -83,32 +89,45 @@ A block of 16,384 bytes at 8 bytes a cycle takes 2,048 cycles. The limit of
 probe pipeline and the candidate queue. The figure is measured at the ports
 as ``unmatched_block_cycles`` (see the verification plan, section 3.4).
 
+The workload run of the testbench measures the figures below.
+
+=======================  =====================  ==========================
+Case                     Measured               Figure of the testbench
+=======================  =====================  ==========================
+Unmatched block          2,048 cycles           ``unmatched_block_cycles``
+Block inside a match     1,021 cycles           ``match_block_cycles``
+Rate inside a match      16.0 bytes a cycle     16,384 / 1,021
+=======================  =====================  ==========================
+
 2.3 Encoder budget
 ------------------
 
 The encoder works on a block while the next one is scanned, and the buffer
 holds two blocks. The encoder's budget is therefore set against the shortest
 scan of a next block. A block that is one long match scans at 16 bytes a
-cycle in 16,384 / 16 = 1,024 cycles, plus about 16 cycles for the first probe
-and verification, so about 1,040 cycles.
+cycle in 16,384 / 16 = 1,024 cycles, and the workload run measures 1,021.
 
 The encoder's steps take the times listed below.
 
 =================================  =============================================
 Step                               Cycles
 =================================  =============================================
-FSE table build                    at most 128, the three tables in parallel
+FSE table build                    at most 110
 Sizing pass                        one a sequence, plus 10
 Literals                           one for each 16 bytes
 Table descriptions and bitstream   one for each 16 bytes written
 =================================  =============================================
 
+The table build takes 110 cycles when the literal length table is built,
+92 when only the offset or match length table is built, and 3 when all three
+are RLE. The build must end within 128 cycles of its start.
+
 The worst case is a compressed block with two short matches of 32 bytes. Its
 16,320 literal bytes take 1,020 cycles, so the block takes about
-128 + 12 + 1,020 = 1,160 cycles to encode. If the next block is one match, it
-is scanned in about 1,040 cycles, and the block after it waits for its buffer
+110 + 12 + 1,020 = 1,142 cycles to encode. If the next block is one match, it
+is scanned in about 1,021 cycles, and the block after it waits for its buffer
 slot for at most about 120 cycles. The stall happens once, because the block
-of one match encodes in well under 1,040 cycles. This stall of at most about
+of one match encodes in well under 1,021 cycles. This stall of at most about
 120 cycles is part of the specification.
 
 2.4 Reference port budget
@@ -170,6 +189,16 @@ two-flop synchronizer (``qzpe_reset_sync``), and the logic uses the synchronized
 resets synchronously, because the ASAP7 scan flops have no asynchronous reset
 pin. The raw resets reach only the synchronizers.
 
+The core reset ``core_rst`` is the OR of the two ``clk_core`` synchronizers.
+Each core unit takes its reset from a register of its own that ``core_rst``
+feeds, so each unit's reset tree has a whole cycle, and the core units enter
+and leave reset one ``clk_core`` cycle after ``core_rst``. The core halves of
+the clock-crossing FIFOs take the same distributed reset. The ready of the
+input stream and the valid of the output stream take ``core_rst`` directly,
+so that they fall as early as the synchronizer allows. The fabric domain is
+small and takes its synchronized resets directly. The fabric halves of the
+FIFOs use the OR of the ``clk_fab`` synchronizers of both resets.
+
 The domains are reset as the table below shows.
 
 ==================  ==================  ======================  ===============================
@@ -210,15 +239,17 @@ until three cycles after its reset ends, so the half that sees the reset
 first is already blocked when the pointer of the other half returns to 0.
 The steps of the chain are listed below.
 
-=====================================================  ===============================
-Step                                                   Cycles
-=====================================================  ===============================
-Raw reset sampled by the synchronizer of a domain      up to 3 of that domain's clock
-FIFO half clears its pointers                          3 of its clock
-Cleared pointer through the other half's synchronizer  2 of the receiving clock
-=====================================================  ===============================
+=====================================================  ===================  ===================
+Step                                                   Core half            Fabric half
+=====================================================  ===================  ===================
+Raw reset sampled and distributed                      4 ``clk_core``       3 ``clk_fab``
+FIFO half clears its pointers                          3 ``clk_core``       3 ``clk_fab``
+Cleared pointer through the other half's synchronizer  2 ``clk_fab``        2 ``clk_core``
+=====================================================  ===================  ===================
 
-Counted in cycles of the slower clock, the chain takes 3 + 3 + 2 = 8 cycles.
+From the fabric side the chain takes 6 ``clk_fab`` and 2 ``clk_core``
+cycles, 7.4 ns, and from the core side 7 ``clk_core`` and 2 ``clk_fab``
+cycles, 7.0 ns. Both lie within 8 cycles of the slower clock, 8 ns.
 A reset of that length is seen by all registers of both domains, and both
 halves of each FIFO hold settled, cleared pointers before either of them
 leaves reset. A shorter pulse can be seen by one domain and missed by the
@@ -230,9 +261,10 @@ other.
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready`` is low while the core domain is in reset. ``m_axi_arvalid``
 and ``m_axi_rready`` are low while the fabric port is in reset. During a core
-reset alone the fabric port is not in reset, and it may hold ``m_axi_arvalid``
-for the address it presents and ``m_axi_rready`` for the data that it
-discards.
+reset alone the fabric port is not in reset. It holds ``m_axi_arvalid`` for
+the address that it presents, and ``m_axi_rready`` is high from the fourth
+``clk_fab`` edge of the reset while data of earlier reads is discarded, after
+two synchronizer flops and the ready register.
 
 Because a raw reset reaches only the synchronizers, a valid output falls
 within three cycles of the reset's assertion at the port. This holds for
@@ -240,9 +272,11 @@ within three cycles of the reset's assertion at the port. This holds for
 and for ``m_axi_arvalid`` in ``clk_fab`` cycles after ``rst_fab_n``. A transfer
 may still complete in those cycles.
 
-After a reset rises at the port, the domain leaves reset when the synchronizer
-output clears, two or three cycles later. ``s_axis_tready`` rises at most 8
-``clk_core`` cycles after the later of the two resets rises. A beat offered in
+After a reset rises at the port, the synchronizer output clears two or three
+cycles later. The fabric domain leaves reset then, and the core units one
+``clk_core`` cycle later, three or four cycles after the port.
+``s_axis_tready`` rises at most 5 ``clk_core`` cycles after the later of the
+two resets rises, and the limit is 8 cycles. A beat offered in
 the first cycle after a reset ends is held by its source until ``tready``
 rises, and it is then taken as the first beat of a packet.
 
@@ -325,6 +359,16 @@ Consecutive words lie in consecutive banks, so a 32-byte input beat writes
 two banks at once and a reader streaming 16 bytes a cycle moves from bank to
 bank.
 
+The input port is the only writer. It drives the write address, data and
+valid from registers one cycle after it takes a beat, and the writer wins
+every bank, so the write port has no ready. The byte count ``wr_pos`` that the
+readers follow may lead the write by that cycle. This is safe, because a
+reader that asks for a word in the cycle of its write loses the bank to the
+writer and reads the word in the next cycle. The other requesters on a bank
+are the literal reader, the extend engines in round robin and the scanner, in
+that order of priority. Read data is registered behind the bank multiplexer
+and is valid two cycles after the grant.
+
 4.3 Sequence memories
 ---------------------
 
@@ -353,27 +397,28 @@ for each ``fakeram_256x64``, which is 69 mW for the 18 macros.
 5.1 Units
 ---------
 
-The RTL has one module a file. The units are listed below with the first
-estimate of their cells at 8 lanes, which the first synthesis replaces.
+The RTL has one module a file. The units are listed below.
 
-====================================  =================================================  ======
-Module                                Function                                            Cells
-====================================  =================================================  ======
-``qzpe_in_port``                      input skid buffer, command decode, buffer writer    3,000
-``qzpe_ctrl``                         command sequencing, status replies, errors          1,500
-``qzpe_block_buf``                    eight banks and their four request ports            6,000
-``qzpe_scanner``, ``qzpe_gear_lane``  gear hash, split points, probe requests            24,000
-``qzpe_match_table``                  lane-to-bank crossbar, tag compare, insert, clear   8,000
-``qzpe_extend``                       verification, back and forward extension           12,000
-``qzpe_ref_fetch``                    read requests, read data routing                    3,000
-``qzpe_async_fifo``                   read address and read data FIFOs, Gray pointers     4,000
-``qzpe_fab_port``                     AXI registers, outstanding-read count               1,000
-``qzpe_match_select``                 lazy choice, repeat offsets, sequence writes        4,000
-``qzpe_fse_build``                    histograms, normalized counts, FSE tables           6,000
-``qzpe_seq_encode``                   sizing pass and writing pass over the sequences     4,000
-``qzpe_frame_writer``                 frame and block headers, literals, packing          4,000
-``qzpe_out_port``                     output skid buffer                                    500
-====================================  =================================================  ======
+========================================  =======================================================
+Module                                    Function
+========================================  =======================================================
+``qzpe_in_port``                          input skid buffer, command decode, buffer writer
+``qzpe_ctrl``                             command sequencing, status replies, errors
+``qzpe_block_buf``                        eight banks and their four request ports
+``qzpe_scanner``, ``qzpe_gear_lane``      gear hash, split points, probe requests
+``qzpe_match_table``                      lane-to-bank crossbar, tag compare, insert, clear
+``qzpe_extend``                           verification, back and forward extension
+``qzpe_ref_fetch``                        read requests, read data routing
+``qzpe_async_fifo``                       read address and read data FIFOs, Gray pointers
+``qzpe_fab_port``                         AXI registers, outstanding-read count
+``qzpe_match_select``                     candidate order, lazy choice, repeat offsets,
+                                          sequence writes
+``qzpe_fse_build``, ``qzpe_fse_table``    histograms, normalized counts, cumulative counts
+``qzpe_seq_encode``                       sizing pass and writing pass over the sequences
+``qzpe_frame_writer``                     frame and block headers, literals, packing
+``qzpe_bit_packer``                       bit fields to whole bytes
+``qzpe_out_port``                         output skid buffer
+========================================  =======================================================
 
 The wrappers are ``qzpe_sram_256x128``, ``qzpe_sram_256x64``,
 ``qzpe_clock_gate`` (``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``),
@@ -405,8 +450,11 @@ point when ``p >= 63`` and ``h(p)[63:56]`` is 0. The file is hashed from its
 first byte, continuously across block ends, and the reference is hashed the
 same way during a load.
 
-Each lane's hash is the previous cycle's hash shifted, plus a sum of table
-values that earlier stages form, so the loop holds one 64-bit adder.
+Each lane's hash is the hash before its word, shifted, plus a sum of table
+values that earlier stages form. The hash is carried from word to word in
+carry-save form, so the loop from one word to the next holds two compressor
+rows and no adder. Each lane then forms its own hash with one 64-bit adder
+outside the loop (section 5.4).
 
 5.3 Load
 --------
@@ -422,33 +470,44 @@ reference is loaded afterwards.
 ------------------
 
 The probe pipeline is counted from the cycle in which a word of eight file
-bytes enters the lanes. Its stages are listed below.
+bytes is selected to enter the lanes. Its stages are listed below.
 
-=====  ================================================  ==========================
-Cycle  Work                                              Registered at the end
-=====  ================================================  ==========================
-1      word from the block buffer or the load stream     lane input word
-2      table values, looked up in two halves by bit 7    both halves
-3      halves joined, partial sums in carry-save form    partial sums
-4      lane hash with one 64-bit adder, split decision   probe request
-5      bank arbiter, crossbar to the SRAM address pins   address inside the macro
-6      SRAM read, tag compare at the bank                hit and reference position
-=====  ================================================  ==========================
+=====  ====================================================  ===========================
+Cycle  Work                                                  Registered at the end
+=====  ====================================================  ===========================
+1      word from the block buffer or the load stream         lane input word
+2      one table value for each lane                         table value
+3      gear terms of the lane compressed to two rows         two carry-save rows
+4      hash of the word before folded in, two compressor     lane hash in carry-save
+       rows                                                  form
+5      lane hash with one 64-bit adder, split decision       probe request
+6      bank arbiter, crossbar to the SRAM address pins       address inside the macro
+7      SRAM read, tag compare at the bank                    hit and reference position
+=====  ====================================================  ===========================
 
-The crossbar drives the SRAM address pins directly, since the macro registers
-its address itself, and the tag compare is registered at the bank. The result
-is written into the candidate queue beside the extend engines in the next
-cycle, cycle 7, which is within the bound of 8 cycles. An RTL assertion checks
-the bound for each probe.
+The hash before a word enters in cycle 4. While the word before is still one
+stage ahead, it is the carry-save pair of that word's last lane, and
+otherwise it is the registered hash of the last byte hashed, or 0 for a word
+that restarts the hash. The crossbar drives the SRAM address pins directly,
+since the macro registers its address itself, and the tag compare is
+registered at the bank. The result is written into the candidate FIFO in
+cycle 8, which is within the bound of 8 cycles. An RTL assertion checks the
+bound for each probe.
 
 Each bank serves one access a cycle. Split points of one word with the same
 bucket and tag share one read. A pass is cut at the first split point that
 meets an earlier one on its bank with another bucket or tag, finds its bank
-busy with the write of an insert, or finds no room in the candidate queue.
-The scanner then enters the word again from that position in a new pass, so
-each probe is counted from the pass in which it is made. No probe is
-dropped, because the selection algorithm of section 5.6 examines each split
-point.
+busy with the write of an insert, or finds no room in the candidate FIFO.
+The scanner then enters the word again from that position in a new pass, with
+the hash loop restored, so each probe is counted from the pass in which it is
+made. The pipeline never waits for a bank.
+No probe is dropped, because the selection algorithm of section 5.6 examines
+each split point.
+
+The candidate FIFO holds two passes, up to 16 candidates, and passes them to
+the selector one a cycle in position order. The scanner reports
+``scan_done_pos``, the position of the oldest candidate not yet taken by the
+selector, or else the end of the last completed pass.
 
 No probe is made while no reference is loaded.
 
@@ -472,13 +531,28 @@ table hit. Its extension is defined as follows.
   which is constant along the match and is the Zstandard offset with the
   reference as prefix.
 
-An extend engine reads the reference around the candidate in one burst of
-512 bytes. It compares backward, with further bursts below the first, until a
-mismatch, the pending literal start E, the block start or reference position
-0. The backward compare may stop at any position at or below E, since the
-selector clips the match to E. The engine compares forward 16 bytes a cycle,
-with further bursts issued ahead, until a mismatch, the end of the reference
-or the end of the file, and waits for file bytes that have not yet arrived.
+The block has ``ENGINES`` extend engines. An engine holds four reference beats
+in a buffer of its own and keeps up to 12 beats requested ahead of it. Once
+a forward compare passes 512 bytes, or a backward compare needs a second
+chunk, it keeps up to 20, which covers about 40 cycles of reference latency
+at 16 bytes a cycle. A stop drops what was read ahead.
+
+The backward compare runs first, in chunks of 12 beats (384 bytes) and then
+20 beats, each compared in ascending order, and the highest mismatching byte
+of a chunk is the stop. Further chunks are read below until a mismatch or the
+file position ``max(B0, E, s - r)``, where ``s - r`` is the position of
+reference byte 0 and E is taken when the engine is started. The backward compare may stop at any position at
+or below E, since the selector clips the match to E. The forward compare then
+runs 16 bytes a cycle until a mismatch, the end of the reference or the end
+of the file. The live front of an engine is the end of its last fully matched
+16-byte step.
+
+An engine requests a reference beat only when every file word that the beat
+is compared with is already below ``wr_pos``, and it holds its read ready low
+only while its beat buffer is full. Beats that wait in the read data FIFO are
+therefore always taken within a few cycles, and the shared read data never
+waits on the input stream. A stopped or cancelled engine takes and drops the
+rest of its beats.
 
 The forward loop is a single cycle. From registered operands it compares
 16 bytes, decides the stop and advances the match length in the same cycle.
@@ -597,26 +671,37 @@ arbitration or the order in which engines finish, so the testbench compares
 the output stream with the model's byte for byte.
 
 This holds because the selection is a function of the data alone, and the
-hardware's shortcuts are chosen so that they do not change its result:
+hardware's shortcuts are chosen so that they do not change its result. The
+selector takes the candidates in position order into a queue of four
+entries behind two arrival registers, and consumes the results strictly from
+the head of the queue by the algorithm of section 5.6. Its shortcuts are
+listed below. In them ``X_low`` is X, or the front of the held match while
+that match is still being extended, and it only grows.
 
-* The selector consumes the engines' results strictly in candidate order and
-  applies the algorithm of section 5.6 to them. A result that the algorithm
-  does not use is discarded.
-* Candidates at other offsets may be extended ahead on free engines.
-* A candidate whose offset equals that of a live extension, and whose position
-  the extension's front has passed, issues no read. It takes the live
-  extension's result with the start clipped to its own block start, since
-  both would compare the same bytes. A candidate at that offset ahead of the
-  front is held without reads until the front passes it, or is extended
-  alone if the extension stops short of it.
-* The scanner may skip all positions below ``skip_pos``, which is at most X.
-  It restarts its hash at its new position q and takes no split point below
-  ``q + 63``. Because ``h(p)`` depends only on the 64 bytes ending at p, the split
-  points that it finds are those of the continuous hash.
-* The backward compare may stop at or below E, where the selector clips the
-  match anyway.
-* No probe is dropped on a bank conflict, since the scanner enters the word
-  again (section 5.4).
+1. A candidate with ``s < X_low + 63`` is dropped on arrival, since the
+   algorithm would skip it.
+2. A candidate at the offset of an engine's candidate below it takes that
+   engine's result, with the start clipped to its own block start, because
+   both compare the same bytes. It issues no read. If that engine ends at or
+   below the candidate, the candidate is extended on its own.
+3. Other candidates are extended on free engines ahead of their turn. Their
+   backward limit uses E at dispatch, which is at or below E at their turn,
+   and the selector clips the match to E. One engine is always kept for the
+   head of the queue.
+4. The head becomes the held match as soon as its front makes the choice
+   certain, which is when ``front - a >= 32`` and, for a head that overlaps
+   the held match, ``min(front, B1) - a > len_c(H)``. A head that loses the
+   lazy choice is dropped as soon as its front passes B1, since its length
+   in the block is then exact.
+5. The scanner may skip to ``skip_pos``, which is X or the front of the open
+   held match. It restarts at ``skip_pos`` rounded down to a multiple of 16,
+   only when that lies at least 128 bytes ahead of the next word to enter,
+   and takes no split point below the restart position q plus 63. Because
+   ``h(p)`` depends only on the 64 bytes ending at p, the split points that it
+   finds are those of the continuous hash.
+
+The backward compare may stop at or below E, where the selector clips the
+match anyway, and no probe is dropped on a bank conflict (section 5.4).
 
 The addresses of reference beats that return an error response count as
 data in this sense. Their bytes compare as unequal, so a match is cut where
@@ -625,9 +710,9 @@ it would rest on one, whichever reads were issued.
 5.9 Block ends and slot reuse
 -----------------------------
 
-The selector finishes a block as soon as all split points below its end have
-been probed, all candidates below its end have been resolved, and the held
-match has ended or passed the block end. It then hands the block to the
+The selector finishes a block as soon as ``scan_done_pos`` has reached its
+end B1, no queued candidate lies below B1, and the held match has ended or
+its front has passed B1. It then hands the block to the
 encoder with its size and sequence count. The block's buffer slot is written
 again only after the frame writer has released it and the match side is done
 with its bytes. Its sequence memory is written again only after the encoder
@@ -710,18 +795,18 @@ bitstream, and then runs again to write it.
 -----------
 
 The outline is a rectangle of 1.6 to 1 along east-west at 62% utilization,
-with cells and macros counted over the core. The figures below are estimates
-and are fixed at RTL freeze from the measured area.
+with cells and macros counted over the core. The floorplan of the flow sizes
+the core from the synthesized area, as below.
 
 =================================  ==============================
 Item                               Area or size
 =================================  ==============================
-Standard cells, 80,000             about 10,000 um2 (estimate)
+Core at 1.6 to 1                   331.29 um by 207.09 um
+Core area                          68,607 um2
+Cells and macros at 62%            42,536 um2
 16 ``fakeram_256x128``             16 x 16.72 x 84 = 22,472 um2
 2 ``fakeram_256x64``               2 x 16.72 x 42 = 1,404 um2
-Cells and macros                   33,876 um2
-Core at 62% utilization            54,640 um2
-Core at 1.6 to 1                   296 um by 185 um
+Standard cells                     about 18,660 um2
 =================================  ==============================
 
 7.2 Macros and strips
@@ -731,23 +816,26 @@ The macros are 16.72 um wide and 84 um tall, the sequence memories 42 um
 tall. Their pins lie on the west edge on M4, and their obstructions cover M1
 to M4 only, so M5 to M7 pass over them. The macros stand in columns two
 macros high against the south edge of the core, which leaves a band of about
-17 um along the north edge for the logic under the reference port. The
+39 um along the north edge for the logic under the reference port. The
 columns stand in mirrored pairs, back to back, so that the pin edge of each
 macro faces a logic channel or strip.
 
 The core is divided from west to east into the strips below.
 
-======================  =======  =======================================================================
-Region                  Width    Contents
-======================  =======  =======================================================================
-Input strip             24 um    input port, control, pins of the first block bank pair
-Block bank group        82 um    block slot 0 in the south tier, slot 1 in the north tier, 15 um channel
-Core strip              64 um    scanner lanes, extend engines, reference fetch, crossing and fabric port
-Table bank group        82 um    table banks 0 to 3 south, 4 to 7 north, 15 um channel
-Output strip            44 um    sequence memories, selector, FSE builder, sequence encoder, frame writer
-======================  =======  =======================================================================
+======================  ========  =======================================================================
+Region                  Width     Contents
+======================  ========  =======================================================================
+Input strip             31.7 um   input port, control, pins of the first block bank pair
+Block bank group        81.9 um   block slot 0 in the south tier, slot 1 in the north tier, 15 um channel
+Core strip              82.9 um   scanner lanes, extend engines, reference fetch, crossing and fabric port
+Table bank group        81.9 um   table banks 0 to 3 south, 4 to 7 north, 15 um channel
+Output strip            52.9 um   sequence memories, selector, FSE builder, sequence encoder, frame writer
+======================  ========  =======================================================================
 
-A bank group holds four columns in two pairs, 4 x 16.72 + 15 = 82 um. The
+A bank group holds four columns in two pairs, 4 x 16.72 + 15 = 81.9 um. The
+width left after the two groups and the sequence column, 150.8 um, is shared
+among the input, core and output strips as 21%, 55% and 24%, and the output
+strip also holds the sequence column. The
 scanner lies between the block buffer that feeds it and the table that it
 probes. The extend engines lie beside both and under the reference port, and
 the clock crossing and fabric port stand at the north end of the core strip.
@@ -785,12 +873,14 @@ signal layer. The SRAM clock pins hang on the register tree.
 
 The targets of the ``clk_core`` tree at the slow corner are listed below.
 
-=====================  ========
-Figure                 Limit
-=====================  ========
-Insertion delay        380 ps
-Skew                   60 ps
-=====================  ========
+=====================  ========  ==============================
+Figure                 Limit     Estimate at the clock tree stage
+=====================  ========  ==============================
+Insertion delay        380 ps    302 to 333 ps
+Skew                   60 ps     31 ps
+=====================  ========  ==============================
+
+The estimates are taken at the clock tree stage of the flow, before routing.
 
 The insertion limit matches the neighbouring engines of the chip. It is tight
 because the trunks are confined to M5 and M6, a quarter of the M6 tracks
