@@ -356,14 +356,15 @@ Two lanes probe one bank in one cycle      one read serves both if bucket and ta
 Four requesters on one buffer bank         fixed priority per bank, the writer first, then the literal reader,
                                            the engines in round robin and the scanner, and a request that
                                            loses is made again in the next cycle
-Read and write of one buffer word          cannot happen, because readers read only words below the write
-                                           position and a slot is rewritten only after it is released
+Read and write of one buffer word          a reader that asks for the word in the cycle of its write loses the
+                                           bank to the writer and reads the written word in the next cycle, and
+                                           a slot is rewritten only after it is released
 Two equal tags in one bucket               the newest entry is the candidate
 Two candidates at one position             cannot happen, because a position is probed once and gives at
                                            most one candidate
-Two candidates at one offset               the later one issues no read, takes the earlier one's result once
-                                           its front has passed, is held while it lies ahead of the front, and
-                                           is extended alone if the front stops short of it
+Two candidates at one offset               the later one issues no read and takes the earlier one's result,
+                                           with the start clipped to its own block start, unless the earlier
+                                           one ends at or below it, in which case it is extended on its own
 Engines on the reference port              requests are served in round robin and issued in order, and each
                                            engine gets its data in the order of its requests
 Read data on the reference port            returns in address order, on one ID
@@ -394,7 +395,8 @@ Port                    While ``rst_core_n`` alone is low                    Whi
 ``m_axis_tvalid``       low within 3 ``clk_core`` cycles                     low within 3 ``clk_core`` cycles
 ``m_axi_arvalid``       held for an address being presented until it is      low within 3 ``clk_fab`` cycles
                         taken, then low
-``m_axi_rready``        high while data of earlier reads is discarded        low within 3 ``clk_fab`` cycles
+``m_axi_rready``        high from the 4th ``clk_fab`` edge while data of     low within 3 ``clk_fab`` cycles
+                        earlier reads is discarded
 ======================  ===================================================  ============================================
 
 A reset of either kind must last at least 8 cycles of ``clk_core`` and 8 cycles
@@ -405,7 +407,7 @@ the reset have returned, so the first read after the reset receives the
 data that it asked for.
 
 ``s_axis_tready`` rises at most 8 ``clk_core`` cycles after the later of the two
-resets rises at the port. A beat offered in the first cycle after a reset
+resets rises at the port. The block raises it within 5 cycles. A beat offered in the first cycle after a reset
 ends is taken when ``tready`` rises, as the first beat of a packet. A frame or
 reply cut by a reset is not completed, and the receiver must discard a packet
 that ends without ``tlast``.
