@@ -96,6 +96,38 @@ Run               Covers
                   stalls
 ================  ==========================================================================
 
+Under ``+stall`` the input gaps, the output back-pressure and the read data
+gaps come in phases of 200 to 1,000 cycles. For each phase each of the three
+is drawn on its own as free, light (two gaps in eight cycles) or heavy (seven
+in eight), with the chances 1 in 4, 1 in 2 and 1 in 4, so that the load
+queue and the output buffers are seen both full and empty. The read address
+channel stalls one cycle in three throughout.
+
+Every run but ``workload`` ends with commands of the testbench's own, after
+its last segment and without a reset. Their expected replies come from the
+interface specification, sections 6.1 and 7.2, and from the frame format
+alone. They are listed below in the order in which they are sent. The
+case's error range is not used during them. The three loads have bit 7 of
+their tag set, so that their errored beats are answered with ``SLVERR``.
+
+=====================================================  ===============================================
+Command                                                Expected reply
+=====================================================  ===============================================
+``LOAD`` of 2,040 bytes at the memory base, last beat  ``READ_ERROR``, flags 0, counts 0, errors 1
+errored
+``LOAD`` of 1,024 bytes at base + 2,112, beats 14 and  ``READ_ERROR``, flags 0, counts 0, errors 1
+15 errored (the end of its first burst)
+``LOAD`` of 8,704 bytes at base + 4,096, first beat    ``READ_ERROR``, flags 0, counts 0, errors 17
+of each of its 17 bursts errored, only where the
+memory image holds 12.5 KiB or more
+``ENCODE`` with tag ``0x24`` of 1 to 49,152 bytes      a raw frame of blocks of 16 KiB, the window
+drawn from the seed, with no reference loaded          from ``max(10, ceil(log2 n))`` and
+                                                       ``Last_Block`` on the last block, then ``OK``,
+                                                       flags 0, the frame bytes and 0 sequences
+``STATUS``                                             L = 0, and the frames of the last segment
+                                                       plus one
+=====================================================  ===============================================
+
 3.2 Reset runs
 --------------
 
@@ -109,8 +141,9 @@ clock. The eight resets of a run start in successive eighths of the
 little apart. The clock phase between ``clk_core`` and ``clk_fab`` follows the
 seed or ``+fab_phase_ps``.
 
-The first beat of the next segment is offered while the reset is still
-asserted, so it is taken in the first cycle in which ``s_axis_tready`` rises.
+The first beat of the next segment is offered from the fourth ``clk_core``
+edge of the reset on and held, so it is taken in the first cycle in which
+``s_axis_tready`` rises.
 The next segment then runs from the reset block and must match the model.
 Between the segments of the other runs both resets are applied in the same
 way. Each run also starts with a power-up reset of the minimum
@@ -130,21 +163,26 @@ Check                       Fails on
 Output stream               any difference in ``tdata`` under ``tkeep``, ``tkeep``, ``tlast`` or
                             ``tuser`` from the expected beat
 AXI slave                   a burst across a 4 KiB boundary, a read outside the loaded
-                            reference, an address not a multiple of 32, ``arsize`` other
-                            than 5, ``arburst`` other than INCR, ``arlen`` above 15,
-                            ``arcache`` other than 0011 or ``arprot`` other than 000
+                            reference, an address not a multiple of 32 or ``arlen`` above
+                            15, and in every ``clk_fab`` cycle after reset ``arsize`` other
+                            than 5, ``arburst`` other than INCR, ``arcache`` other than 0011
+                            or ``arprot`` other than 000
 Load bursts                 bursts of a ``LOAD`` that differ in start, length or split from
                             the interface specification, section 7.2, or a ``LOAD`` reply
                             before its last burst
-Command end                 a ``LOAD`` or ``ENCODE`` reply with a read still open or
-                            ``arvalid`` high
-Core reset alone            a new address taken while reads from before the reset are open
+Command end                 a ``LOAD`` or ``ENCODE`` reply of the last accepted command with a
+                            read still open or ``arvalid`` high
+Core reset alone            a new address taken while reads from before the reset are open,
+                            where the address held at the reset and those taken within 8
+                            ``clk_fab`` cycles after it count as from before
 Handshakes                  ``tvalid`` dropped before ``tready``, data changed while stalled
 Unknown values              an unknown value on ``m_axis_tvalid``, ``m_axi_arvalid``,
                             ``m_axi_rready`` or ``s_axis_tready`` after reset
 Reset latency               ``m_axis_tvalid`` or ``s_axis_tready`` high from the third
                             ``clk_core`` edge of a reset, ``m_axi_arvalid`` or ``m_axi_rready``
-                            high from the third ``clk_fab`` edge of ``rst_fab_n``, or
+                            high from the third ``clk_fab`` edge of ``rst_fab_n``,
+                            ``m_axi_rready`` low from the fourth ``clk_fab`` edge of
+                            ``rst_core_n`` alone while reads from before it are open, or
                             ``s_axis_tready`` still low 8 ``clk_core`` cycles after the later
                             reset rises
 Reference reads             more reference bytes read than 2 x 16 KiB + 4 KiB for each block
@@ -157,24 +195,40 @@ range while the last accepted command has bit 7 of its tag set, so that one
 case can fail a load and then load the same reference without error. It
 returns read data in order on one ID.
 
+A command is accepted once the reply before it is in the output skid
+buffer, so under back-pressure a ``LOAD`` reply can reach the port after the
+next command was accepted. Such a reply is judged on the load's read state
+at that acceptance.
+
 3.4 Throughput figures
 ----------------------
 
-The ``workload`` run prints the figures below. A block's time is the cycle in
-which the output beat holding its last byte is taken. With the output not
-stalled, the encoder writes a block as soon as the match side has finished
-it, so the interval between two successive blocks of one frame is the time
-that the second block took to be scanned and resolved. The input side cannot
-be used, because the two-block buffer lets the first blocks in at the full
-input rate.
+The ``workload`` run measures the figures below. With the output not stalled,
+the encoder writes a block as soon as the match side has finished it, so the
+interval between two successive raw blocks of one frame at the output is the
+time that the second block took to be scanned and resolved. The input side
+cannot be used, because the two-block buffer lets the first blocks in at the
+full input rate. The blocks of a long match are about 12 bytes each and
+share output beats, so the rate inside a match is measured at the reference
+port instead.
 
-=============================  ======================================================  =========
-Figure                         Definition                                              Limit
-=============================  ======================================================  =========
-``unmatched_block_cycles``     largest interval between two full raw blocks            2,100
-``match_block_cycles``         largest interval between two blocks of one long match   reported
-Bytes a cycle in a match       16,384 divided by ``match_block_cycles``                reported
-=============================  ======================================================  =========
+=============================  ===============================================================  =========  ========
+Figure                         Definition                                                       Limit      Measured
+=============================  ===============================================================  =========  ========
+``unmatched_block_cycles``     largest interval between the output beats that carry the last    2,100      2,048
+                               bytes of two successive full raw blocks of one frame, with
+                               ``m_axis_tready`` held high
+``match_block_cycles``         ``clk_core`` cycles between the first returns of two reference   reported   1,021
+                               beats 16 KiB apart, around the middle of the reads of a frame
+                               of one long match
+Bytes a cycle in a match       16,384 divided by ``match_block_cycles``                         reported   16.0
+=============================  ===============================================================  =========  ========
+
+The frame for ``match_block_cycles`` has three blocks or more, each but the
+last compressed with fewer than 256 literals, and the 16 KiB span keeps
+2 KiB from both ends of its reads. The run fails when it finds no such
+frame, too few reads, a missing beat in the span or an interval that is not
+positive.
 
 Sign-off reads ``unmatched_block_cycles`` as the figure
 ``bench_unmatched_block_cycles`` and holds it to its limit. The stall after a
@@ -207,34 +261,40 @@ The project's scripts cover what the sign-off command does not measure.
 They are listed below with the place where they run. A check that cannot run
 fails.
 
-===========================  ======================================  ========================================================  =======
+===========================  ======================================  ========================================================  ================
 Check                        Script                                  Holds                                                     Runs in
-===========================  ======================================  ========================================================  =======
+===========================  ======================================  ========================================================  ================
 Floorplan check              ``scripts/check_floorplan.py``          placed layout and flow settings to utilization, aspect    CI
                                                                      ratio, keep-outs, pin sides and layers, macro
                                                                      orientation, chains and their clocks, routing layers
+Route check                  ``scripts/check_route.py``              router markers and slack of the routed stage against      CI
+                                                                     the pending list
 Equivalence                  ``make equiv``                          the last netlist of the flow equal to the RTL             CI
 Outline                      ``scripts/checks/outline.py``           rectangular outline of 1.6 to 1 along east-west, 62%      ``make signoff``
                                                                      utilization
-Clock tree                   ``scripts/checks/clock_tree.tcl``       ``clk_core`` insertion at most 380 ps and skew at most    ``make signoff``
-                                                                     60 ps at the slow corner
+Clock tree                   ``scripts/checks/clock_tree.py``        ``clk_core`` insertion at most 380 ps and skew at most    ``make signoff``
+                                                                     60 ps, at each corner and mode, after the clock tree
+                                                                     stage and on the final layout
+Clock slew                   ``scripts/checks/clock_slew.py``        slew at every pin of both clock trees, at each corner     ``make signoff``
+                                                                     and mode, wherever the constraints limit the slew on
+                                                                     clock paths
 Trunk layers                 ``scripts/checks/clock_trunk.py``       each clock trunk wire on M5 or M6                         ``make signoff``
 Padding                      ``scripts/checks/padding.py``           one free site on each side of each scan flop, clock gate  ``make signoff``
                                                                      and cell with five or more signal pins
 Reserved tracks              ``scripts/checks/reserved_tracks.py``   no wire, via, pin or strap of the block on a reserved M6  ``make signoff``
                                                                      or M7 track
 SLVT share                   ``scripts/checks/slvt_share.py``        SLVT cells at most 35% of the cells                       ``make signoff``
-Scan shift simulation                                                a pattern shifted through each of the 18 chains of the    ``make signoff``
+Scan shift simulation        ``scripts/checks/scan_shift.py``        a pattern shifted through each of the 18 chains of the    ``make signoff``
                                                                      final netlist in ``shift``, from ``scan_in`` to
                                                                      ``scan_out``
-Four-state reset simulation                                          no unknown on a control output after reset, from an       ``make signoff``
-                                                                     unknown start, in the simulator's four-state mode
-===========================  ======================================  ========================================================  =======
+Four-state reset             ``scripts/checks/reset_state.py``       no unknown on a control output for 32 ``clk_fab``         ``make signoff``
+                                                                     cycles after both resets of 8 ns, from an unknown
+                                                                     start, on the RTL and on the synthesized netlist
+===========================  ======================================  ========================================================  ================
 
 Each layout script holds the final layout to its target and is seen to fail
-on a broken copy of the layout. The scan shift simulation and the four-state
-reset simulation belong to the same target, and their scripts are not yet
-written.
+on a broken copy of the layout. A failed RTL assertion during the four-state
+reset simulation fails that check too.
 
 The block is one level, so no flat timing across levels is needed.
 
