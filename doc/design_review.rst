@@ -86,14 +86,15 @@ The findings of the first review are listed below, the serious ones first.
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | 8    | With one register per named stage and a  | Serious  | The crossbar drives the SRAM address pins    | the RTL assertion on probe     |
 |      | separate address register at the macro,  |          | directly and the tag compare is registered   | latency, ``test=boundary``     |
-|      | a probe takes 8 cycles before any        |          | at the bank, so a result is registered 6     | (two split points of one word  |
-|      | arbitration wait, and the return from    |          | cycles after its word enters the lanes. A    | on one bank)                   |
-|      | the farthest bank takes a ninth.         |          | pass is cut at a probe that meets another on |                                |
-|      |                                          |          | its bank, and the word enters again from     |                                |
-|      |                                          |          | there. No probe is dropped, because the      |                                |
-|      |                                          |          | selection examines each split point.         |                                |
+|      | a probe takes 8 cycles before any        |          | at the bank, so a result is written into the | (two split points of one word  |
+|      | arbitration wait, and the return from    |          | candidate FIFO in cycle 8 of the pipeline of | on one bank)                   |
+|      | the farthest bank takes a ninth.         |          | seven stages. A pass is cut at a probe that  |                                |
+|      |                                          |          | meets another on its bank, and the word      |                                |
+|      |                                          |          | enters again from there. No probe is         |                                |
+|      |                                          |          | dropped, because the selection examines each |                                |
+|      |                                          |          | split point.                                 |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| 9    | The encoder budget was set against a     | Serious  | The FSE build takes at most 128 cycles and   | ``test=workload``, a literal-  |
+| 9    | The encoder budget was set against a     | Serious  | The FSE build takes at most 110 cycles and   | ``test=workload``, a literal-  |
 |      | scan of 2,048 cycles, but a block that   |          | the sizing pass one cycle a sequence. The    | heavy compressed block         |
 |      | is one match scans in about 1,040. A     |          | specification states the remaining stall of  | followed by a long match, with |
 |      | compressed block with two short matches  |          | at most about 120 cycles, once.              | the stall reported             |
@@ -125,9 +126,9 @@ The findings of the first review are listed below, the serious ones first.
 |      | the unchanged bytes before it as         |          |                                              |                                |
 |      | literals.                                |          |                                              |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| 14   | The strip widths of the plan added up to | Minor    | The output strip is 44 um, and all widths    | the floorplan check in CI      |
-|      | 1.3 um more than the core width.         |          | are set again from the measured area at RTL  |                                |
-|      |                                          |          | freeze.                                      |                                |
+| 14   | The strip widths of the plan added up to | Minor    | The floorplan derives the logic strips from  | the floorplan check in CI      |
+|      | 1.3 um more than the core width.         |          | the width left by the bank groups and the    |                                |
+|      |                                          |          | sequence column, in fixed shares.            |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
 3 Second review
