@@ -136,8 +136,8 @@ of one match encodes in well under 1,021 cycles. This stall of at most about
 The reference port carries one 32-byte beat a ``clk_fab`` cycle, which is
 32 x 0.714 / 1.0 = 22.9 bytes a core cycle. One forward extension at 16 bytes
 a cycle takes 70% of the port. The remaining 6.9 bytes a core cycle serve the
-512-byte verification bursts of candidates at other offsets, which is one
-burst about every 75 core cycles. While two extensions at different offsets
+first reads of candidates at other offsets, 12 beats (384 bytes) each, which
+is one candidate about every 56 core cycles. While two extensions at different offsets
 overlap, they share the port and the rate of 16 bytes a cycle is not held.
 This is the one case in which the block runs below its stated rate.
 
