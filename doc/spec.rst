@@ -777,6 +777,15 @@ description encodes these counts as section 4.1.1 defines. The symbols are
 spread with a step of 43 over the 64 states, and the encoding tables follow
 from the spread.
 
+A sequence lies within one block, so its literal length is below 16,384 and
+its match length at most 16,384. The tables therefore hold literal length
+codes 0 to 32, match length codes 29 to 49 and offset codes 0 to 26. The
+table builder keeps one entry a code, with its normalized count and its
+cumulative count, and no state table. Because 43 x 3 = 1 modulo 64, the
+states of a symbol fall into three runs by spread index modulo 3, so the
+sequence encoder computes the state of an index from the symbol's cumulative
+counts.
+
 The bitstream is written in the order that the decoder reads backward. The
 last sequence initializes the three states and adds its literal length, match
 length and offset extra bits. Each earlier sequence, from the last but one to
