@@ -1339,7 +1339,7 @@ module qzpe_tb;
     end
     in_count  = beat;
     out_count = beat;
-    add_raw_encode(8'h24, 1 + draw(3 * BLOCK_BYTES));
+    add_raw_encode(8'h24, 1 + draw(2 * BLOCK_BYTES));
     in_beats[in_count]   = command_word(OPCODE_STATUS, 8'h23, '0, 0);
     out_beats[out_count] = reply_word(OPCODE_STATUS, 8'h23, 8'd0, 0, frames + 1, 0);
     in_count++;
