@@ -632,9 +632,13 @@ module qzpe_tb;
   // Reset sequencing
   // ======================================================================
 
+  // A cast of $realtime straight into an integer gave whole nanoseconds
+  // here, so the time passes through a real variable first.
   function automatic logic on_clock_edge();
+    real    now_ns;
     longint now_ps;
-    now_ps = longint'($realtime * 1000.0 + 0.5);
+    now_ns = $realtime;
+    now_ps = longint'(now_ns * 1000.0);
     if (now_ps % longint'(half_core_ps) == 0)
       return 1'b1;
     if (now_ps >= longint'(fab_phase_ps) && (now_ps - longint'(fab_phase_ps)) % longint'(HALF_FAB_PS) == 0)
