@@ -85,11 +85,13 @@ module qzpe_extend (
     FWD_RUN,
     FWD_STOP,
     FWD_END,
+    FWD_DONE,
     DRAIN
   } state_t;
 
   state_t state;
   logic   running;
+  logic   start_publish;
 
   // A local copy of the reset keeps the core reset's fan-out out of the
   // engine's next-state logic
@@ -122,7 +124,6 @@ module qzpe_extend (
   logic signed [23:0] fwd_word;
 
   assign delta_words = delta[27:4];
-  assign delta_bytes = delta[3:0];
   assign limit_diff  = $signed({1'b0, cand_limit}) - delta;
   logic       deep;
   logic       deep_q;
@@ -232,17 +233,25 @@ module qzpe_extend (
   logic [4:0]         req_size;
   logic [BEAT_W:0]    count_next;
   logic [SPACE_W-1:0] reserved_next;
+  logic [5:0]         space_base;
+  logic [1:0]         space_freed;
   logic               req_fit;
   logic               req_load;
   logic               req_load_q;
   logic               req_window_ok;
   logic signed [23:0] window_offset;
 
-  // Space of the next cycle, were no request made in this one
   assign count_next    = buffer_clear ? '0 : beat_count + (BEAT_W+1)'(beat_push) - (BEAT_W+1)'(beat_pop);
   assign reserved_next = beat_reserved - SPACE_W'(beat_take && (state != IDLE));
-  assign req_space     = space_limit - 6'(count_next) - 6'(reserved_next);
-  assign req_room      = (req_space > 6'(BURST)) ? 6'(BURST) : req_space;
+
+  // Space of the next cycle, were no request made in this one. A popped
+  // beat and a dropped beat each free one, and the late handshakes only
+  // enter the last small adder. A cleared buffer is not counted, since no
+  // request follows it in the next cycle.
+  assign space_base  = space_limit - 6'(beat_count) - 6'(beat_reserved);
+  assign space_freed = 2'(beat_pop) + 2'(beat_take && !running && (state != IDLE));
+  assign req_space   = space_base + 6'(space_freed);
+  assign req_room    = (req_space > 6'(BURST)) ? 6'(BURST) : req_space;
 
   // Bursts are of two beats or more, or the rest of the range. A request
   // waits until every word of the largest burst from here is written, and
@@ -376,7 +385,8 @@ module qzpe_extend (
   assign arrive = ext_rvalid && running && prev_valid && !fwd_stop;
   assign prime  = ext_rvalid && running && !prev_valid;
 
-  // file byte at 16 * step + delta + i
+  // File byte at 16 * step + delta + i. The rotation takes its own copy
+  // of the low offset bits, which would otherwise drive every byte select.
   always_comb begin
     file_pair = {ext_rdata, prev_word};
     for (int i = 0; i < 16; i++) begin
@@ -638,8 +648,9 @@ module qzpe_extend (
 
         // reference limit of the backward compare, clipped to the reference
         LIMIT : begin
-          chunk_hi <= {1'b0, cand_ref};
-          fwd_word <= $signed({6'b0, 18'(cand_ref >> 4)}) + delta_words;
+          chunk_hi    <= {1'b0, cand_ref};
+          delta_bytes <= delta[3:0];
+          fwd_word    <= $signed({6'b0, 18'(cand_ref >> 4)}) + delta_words;
           if (limit_diff[27]) begin
             limit_ref <= '0;
           end else if (limit_diff[26:22] != '0) begin
@@ -706,7 +717,6 @@ module qzpe_extend (
 
         // the start is published with the forward compare
         FWD_PLAN : begin
-          back_done    <= 1'b1;
           req_next     <= 17'(cand_ref >> 5);
           req_left     <= chunk_beats;
           word_bounded <= 1'b0;
@@ -714,6 +724,9 @@ module qzpe_extend (
         end
 
         FWD_RUN : begin
+          if (start_publish) begin
+            back_done <= 1'b1;
+          end
           if (fwd_stop) begin
             state <= FWD_STOP;
           end
@@ -726,6 +739,10 @@ module qzpe_extend (
         end
 
         FWD_END : begin
+          state <= FWD_DONE;
+        end
+
+        FWD_DONE : begin
           done  <= 1'b1;
           state <= DRAIN;
         end
@@ -884,12 +901,30 @@ module qzpe_extend (
     end
   end
 
+  // Each result is added in two cycles, the low 22 bits first, and is
+  // published with its flag in the second
+  logic [22:0] result_low;
+  logic [26:0] result_pos;
+
+  assign result_pos = {5'(delta[26:22] + 5'(result_low[22])), result_low[21:0]};
+
   always_ff @(posedge clk) begin
-    if (state == FWD_PLAN) begin
-      match_start <= 27'($signed({6'b0, result_ref}) + delta);
+    if (rst) begin
+      start_publish <= 1'b0;
+    end else begin
+      start_publish <= (state == FWD_PLAN);
     end
-    if (state == FWD_END) begin
-      match_end <= 27'($signed({6'b0, result_ref}) + delta);
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == FWD_PLAN) || (state == FWD_END)) begin
+      result_low <= {1'b0, result_ref} + {1'b0, delta[21:0]};
+    end
+    if (start_publish) begin
+      match_start <= result_pos;
+    end
+    if (state == FWD_DONE) begin
+      match_end <= result_pos;
     end
   end
 
