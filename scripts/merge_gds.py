@@ -17,13 +17,16 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Cells come from the kit's layouts; macros without one stay abstract
+# Cells come from the kit's layouts; macros without one stay abstract.
+# The DEF reader fills each cell with its LEF abstract, which is cleared
+# first, or the abstract's pin and blockage shapes would remain.
 for path in cells.split():
     library = pya.Layout()
     library.read(path)
     for cell in library.each_cell():
         target = layout.cell(cell.name)
-        if target is not None and target.is_empty():
+        if target is not None and target.cell_index() != top.cell_index():
+            target.clear()
             target.copy_tree(cell)
 
 layout.write(gds)
