@@ -60,7 +60,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # Power
 # ----------------------------------------------------------------------
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # ----------------------------------------------------------------------
 # Clock-domain crossings
@@ -84,7 +84,7 @@ reason = "Gray-coded FIFO pointers, one bit changes a transfer, two flops on the
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_addr_fifo.storage", "u_data_fifo.storage"]
+from   = ["u_addr_fifo.g_entry[*].entry_data", "u_data_fifo.g_entry[*].entry_data"]
 reason = "FIFO words are read only after the synchronized write pointer shows them written, and are not written again until the synchronized read pointer frees them"
 
 # ----------------------------------------------------------------------
