@@ -227,14 +227,14 @@ module qzpe_extend (
   // ----------------------------------------------------------------------
 
   logic [16:0]        req_next;
-  logic [5:0]         req_space;
   logic [17:0]        req_left;
-  logic [5:0]         req_room;
   logic [4:0]         req_size;
   logic [BEAT_W:0]    count_next;
   logic [SPACE_W-1:0] reserved_next;
   logic [5:0]         space_base;
-  logic [1:0]         space_freed;
+  logic               space_freed;
+  logic [1:0]         fit_option;
+  logic [1:0][4:0]    size_option;
   logic               req_fit;
   logic               req_load;
   logic               req_load_q;
@@ -244,14 +244,25 @@ module qzpe_extend (
   assign count_next    = buffer_clear ? '0 : beat_count + (BEAT_W+1)'(beat_push) - (BEAT_W+1)'(beat_pop);
   assign reserved_next = beat_reserved - SPACE_W'(beat_take && (state != IDLE));
 
-  // Space of the next cycle, were no request made in this one. A popped
-  // beat and a dropped beat each free one, and the late handshakes only
-  // enter the last small adder. A cleared buffer is not counted, since no
-  // request follows it in the next cycle.
+  // Space of the next cycle, were no request made in this one. A beat
+  // popped while running or dropped after a stop frees one, never both.
+  // The burst is formed for either case, so that the late handshakes only
+  // pick one. A cleared buffer is not counted, since no request follows
+  // it in the next cycle.
   assign space_base  = space_limit - 6'(beat_count) - 6'(beat_reserved);
-  assign space_freed = 2'(beat_pop) + 2'(beat_take && !running && (state != IDLE));
-  assign req_space   = space_base + 6'(space_freed);
-  assign req_room    = (req_space > 6'(BURST)) ? 6'(BURST) : req_space;
+  assign space_freed = beat_pop || (beat_take && !running && (state != IDLE));
+
+  always_comb begin
+    logic [5:0] space;
+    logic [5:0] room;
+
+    for (int k = 0; k < 2; k++) begin
+      space          = space_base + 6'(k);
+      room           = (space > 6'(BURST)) ? 6'(BURST) : space;
+      fit_option[k]  = (req_left != '0) && (space != 6'd0) && ((space >= 6'd2) || (req_left <= 18'(space)));
+      size_option[k] = (req_left < 18'(room)) ? req_left[4:0] : room[4:0];
+    end
+  end
 
   // Bursts are of two beats or more, or the rest of the range. A request
   // waits until every word of the largest burst from here is written, and
@@ -266,13 +277,12 @@ module qzpe_extend (
     if (rst || buffer_clear) begin
       req_fit <= 1'b0;
     end else begin
-      req_fit <= (req_left != '0) && (req_space != 6'd0) &&
-                 ((req_space >= 6'd2) || (req_left <= 18'(req_space)));
+      req_fit <= fit_option[space_freed];
     end
   end
 
   always_ff @(posedge clk) begin
-    req_size <= (req_left < 18'(req_room)) ? req_left[4:0] : req_room[4:0];
+    req_size <= size_option[space_freed];
   end
 
   // window offset and space describe one moment

@@ -292,16 +292,17 @@ module qzpe_match_select #(
   end
 
   // A candidate at the offset of a running extension that started below it
-  // takes that extension's result, unless the extension already ended at
-  // or below it. An engine in its start or setup cycle still shows its
-  // previous candidate and is not compared.
+  // takes that extension's result. An engine in its start or setup cycle
+  // still shows its previous candidate and is not compared. An extension
+  // that already ended at or below the candidate is not tested here, to
+  // keep the end compare off the queue write: the entry is released to
+  // its own extension two cycles later.
   always_comb begin
     in_hold   = 1'b0;
     in_engine = '0;
     for (int k = ENGINES - 1; k >= 0; k--) begin
       if (eng_assigned[k] && eng_known[k] && !eng_start[k] &&
-          (eng_delta[k] == in_delta) && (eng_pos[k] < in_pos) &&
-          !(eng_done[k] && (eng_end[k] <= {1'b0, in_pos}))) begin
+          (eng_delta[k] == in_delta) && (eng_pos[k] < in_pos)) begin
         in_hold   = 1'b1;
         in_engine = ENGINE_W'(k);
       end
