@@ -797,7 +797,7 @@ module qzpe_seq_encode (
 
   // The selector writes a slot only while the frame writer leaves it free,
   // so a read and a write never meet on one macro
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(read_issue && seq_wr_valid && (seq_wr_slot == read_slot)));
 
 endmodule
