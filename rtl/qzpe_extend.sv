@@ -85,13 +85,11 @@ module qzpe_extend (
     FWD_RUN,
     FWD_STOP,
     FWD_END,
-    FWD_DONE,
     DRAIN
   } state_t;
 
   state_t state;
   logic   running;
-  logic   start_publish;
 
   // A local copy of the reset keeps the core reset's fan-out out of the
   // engine's next-state logic
@@ -124,6 +122,7 @@ module qzpe_extend (
   logic signed [23:0] fwd_word;
 
   assign delta_words = delta[27:4];
+  assign delta_bytes = delta[3:0];
   assign limit_diff  = $signed({1'b0, cand_limit}) - delta;
   logic       deep;
   logic       deep_q;
@@ -227,42 +226,23 @@ module qzpe_extend (
   // ----------------------------------------------------------------------
 
   logic [16:0]        req_next;
+  logic [5:0]         req_space;
   logic [17:0]        req_left;
+  logic [5:0]         req_room;
   logic [4:0]         req_size;
   logic [BEAT_W:0]    count_next;
   logic [SPACE_W-1:0] reserved_next;
-  logic [5:0]         space_base;
-  logic               space_freed;
-  logic [1:0]         fit_option;
-  logic [1:0][4:0]    size_option;
   logic               req_fit;
   logic               req_load;
   logic               req_load_q;
   logic               req_window_ok;
   logic signed [23:0] window_offset;
 
+  // Space of the next cycle, were no request made in this one
   assign count_next    = buffer_clear ? '0 : beat_count + (BEAT_W+1)'(beat_push) - (BEAT_W+1)'(beat_pop);
   assign reserved_next = beat_reserved - SPACE_W'(beat_take && (state != IDLE));
-
-  // Space of the next cycle, were no request made in this one. A beat
-  // popped while running or dropped after a stop frees one, never both.
-  // The burst is formed for either case, so that the late handshakes only
-  // pick one. A cleared buffer is not counted, since no request follows
-  // it in the next cycle.
-  assign space_base  = space_limit - 6'(beat_count) - 6'(beat_reserved);
-  assign space_freed = beat_pop || (beat_take && !running && (state != IDLE));
-
-  always_comb begin
-    logic [5:0] space;
-    logic [5:0] room;
-
-    for (int k = 0; k < 2; k++) begin
-      space          = space_base + 6'(k);
-      room           = (space > 6'(BURST)) ? 6'(BURST) : space;
-      fit_option[k]  = (req_left != '0) && (space != 6'd0) && ((space >= 6'd2) || (req_left <= 18'(space)));
-      size_option[k] = (req_left < 18'(room)) ? req_left[4:0] : room[4:0];
-    end
-  end
+  assign req_space     = space_limit - 6'(count_next) - 6'(reserved_next);
+  assign req_room      = (req_space > 6'(BURST)) ? 6'(BURST) : req_space;
 
   // Bursts are of two beats or more, or the rest of the range. A request
   // waits until every word of the largest burst from here is written, and
@@ -277,12 +257,13 @@ module qzpe_extend (
     if (rst || buffer_clear) begin
       req_fit <= 1'b0;
     end else begin
-      req_fit <= fit_option[space_freed];
+      req_fit <= (req_left != '0) && (req_space != 6'd0) &&
+                 ((req_space >= 6'd2) || (req_left <= 18'(req_space)));
     end
   end
 
   always_ff @(posedge clk) begin
-    req_size <= size_option[space_freed];
+    req_size <= (req_left < 18'(req_room)) ? req_left[4:0] : req_room[4:0];
   end
 
   // window offset and space describe one moment
@@ -395,8 +376,7 @@ module qzpe_extend (
   assign arrive = ext_rvalid && running && prev_valid && !fwd_stop;
   assign prime  = ext_rvalid && running && !prev_valid;
 
-  // File byte at 16 * step + delta + i. The rotation takes its own copy
-  // of the low offset bits, which would otherwise drive every byte select.
+  // file byte at 16 * step + delta + i
   always_comb begin
     file_pair = {ext_rdata, prev_word};
     for (int i = 0; i < 16; i++) begin
@@ -658,9 +638,8 @@ module qzpe_extend (
 
         // reference limit of the backward compare, clipped to the reference
         LIMIT : begin
-          chunk_hi    <= {1'b0, cand_ref};
-          delta_bytes <= delta[3:0];
-          fwd_word    <= $signed({6'b0, 18'(cand_ref >> 4)}) + delta_words;
+          chunk_hi <= {1'b0, cand_ref};
+          fwd_word <= $signed({6'b0, 18'(cand_ref >> 4)}) + delta_words;
           if (limit_diff[27]) begin
             limit_ref <= '0;
           end else if (limit_diff[26:22] != '0) begin
@@ -727,6 +706,7 @@ module qzpe_extend (
 
         // the start is published with the forward compare
         FWD_PLAN : begin
+          back_done    <= 1'b1;
           req_next     <= 17'(cand_ref >> 5);
           req_left     <= chunk_beats;
           word_bounded <= 1'b0;
@@ -734,9 +714,6 @@ module qzpe_extend (
         end
 
         FWD_RUN : begin
-          if (start_publish) begin
-            back_done <= 1'b1;
-          end
           if (fwd_stop) begin
             state <= FWD_STOP;
           end
@@ -749,10 +726,6 @@ module qzpe_extend (
         end
 
         FWD_END : begin
-          state <= FWD_DONE;
-        end
-
-        FWD_DONE : begin
           done  <= 1'b1;
           state <= DRAIN;
         end
@@ -911,30 +884,12 @@ module qzpe_extend (
     end
   end
 
-  // Each result is added in two cycles, the low 22 bits first, and is
-  // published with its flag in the second
-  logic [22:0] result_low;
-  logic [26:0] result_pos;
-
-  assign result_pos = {5'(delta[26:22] + 5'(result_low[22])), result_low[21:0]};
-
   always_ff @(posedge clk) begin
-    if (rst) begin
-      start_publish <= 1'b0;
-    end else begin
-      start_publish <= (state == FWD_PLAN);
+    if (state == FWD_PLAN) begin
+      match_start <= 27'($signed({6'b0, result_ref}) + delta);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if ((state == FWD_PLAN) || (state == FWD_END)) begin
-      result_low <= {1'b0, result_ref} + {1'b0, delta[21:0]};
-    end
-    if (start_publish) begin
-      match_start <= result_pos;
-    end
-    if (state == FWD_DONE) begin
-      match_end <= result_pos;
+    if (state == FWD_END) begin
+      match_end <= 27'($signed({6'b0, result_ref}) + delta);
     end
   end
 

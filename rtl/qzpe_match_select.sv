@@ -292,17 +292,16 @@ module qzpe_match_select #(
   end
 
   // A candidate at the offset of a running extension that started below it
-  // takes that extension's result. An engine in its start or setup cycle
-  // still shows its previous candidate and is not compared. An extension
-  // that already ended at or below the candidate is not tested here, to
-  // keep the end compare off the queue write: the entry is released to
-  // its own extension two cycles later.
+  // takes that extension's result, unless the extension already ended at
+  // or below it. An engine in its start or setup cycle still shows its
+  // previous candidate and is not compared.
   always_comb begin
     in_hold   = 1'b0;
     in_engine = '0;
     for (int k = ENGINES - 1; k >= 0; k--) begin
       if (eng_assigned[k] && eng_known[k] && !eng_start[k] &&
-          (eng_delta[k] == in_delta) && (eng_pos[k] < in_pos)) begin
+          (eng_delta[k] == in_delta) && (eng_pos[k] < in_pos) &&
+          !(eng_done[k] && (eng_end[k] <= {1'b0, in_pos}))) begin
         in_hold   = 1'b1;
         in_engine = ENGINE_W'(k);
       end
@@ -503,12 +502,8 @@ module qzpe_match_select #(
 
   // The head fields are copied each cycle. The selection steps start one
   // cycle after any pop, so the copy always names the current head, and a
-  // state seen late only makes a step wait once more. The offset is added
-  // a cycle later again, and is first read two cycles after a new head.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (sel_state == SEL_START_TEST) |-> (head_offset == 27'({6'b0, ref_len} + queue_delta[queue_head])));
+  // state seen late only makes a step wait once more.
   logic [25:0] head_pos_now;
-  logic [27:0] head_delta;
   logic [26:0] head_offset;
 
   assign head_valid   = (queue_count != '0);
@@ -518,8 +513,7 @@ module qzpe_match_select #(
     head_pos    <= queue_pos[queue_head];
     head_state  <= queue_state[queue_head];
     head_engine <= queue_engine[queue_head];
-    head_delta  <= queue_delta[queue_head];
-    head_offset <= 27'({6'b0, ref_len} + head_delta);
+    head_offset <= 27'({6'b0, ref_len} + queue_delta[queue_head]);
   end
 
   assign head_block = {1'b0, head_pos[25:14], 14'b0};
@@ -629,14 +623,6 @@ module qzpe_match_select #(
   logic        cand_past_block;
   logic        length_valid;
   logic [27:0] held_length;
-  logic        decide_valid;
-  logic        decide_short;
-  logic        decide_longer;
-  logic        decide_overlap;
-  logic        decide_past_block;
-  logic        decide_done;
-  logic        decide_fwd_error;
-  logic        decide_known;
   logic [26:0] front_capped;
 
   assign front_capped = (cand_front < block_limit) ? cand_front : block_limit;
@@ -665,9 +651,9 @@ module qzpe_match_select #(
   logic drop_lazy;
 
   assign skip_head  = ({1'b0, head_pos} < skip_bound);
-  assign drop_short = decide_valid && decide_short && decide_done;
-  assign drop_lazy  = decide_valid && !decide_short && held_valid && decide_overlap &&
-                      !decide_longer && (decide_done || decide_past_block);
+  assign drop_short = length_valid && (cand_length < 28'd32) && length_done;
+  assign drop_lazy  = length_valid && (cand_length >= 28'd32) && held_valid && cand_overlap &&
+                      !(cand_block_length > held_length) && (length_done || cand_past_block);
   assign queue_pop  = ((sel_state == SEL_SKIP_TEST) && skip_head) ||
                       ((sel_state == SEL_DECIDE) && !head_lost && (drop_short || drop_lazy)) ||
                       (sel_state == SEL_ACCEPT);
@@ -692,7 +678,6 @@ module qzpe_match_select #(
       rep2           <= 27'd8;
       error_count    <= '0;
       length_valid   <= 1'b0;
-      decide_valid   <= 1'b0;
       blk_valid      <= 1'b0;
       seq_wr_valid   <= 1'b0;
       slot_scan_done <= '0;
@@ -731,7 +716,6 @@ module qzpe_match_select #(
 
         SEL_SCAN : begin
           length_valid <= 1'b0;
-          decide_valid <= 1'b0;
           if (held_valid && held_open && eng_done[held_engine]) begin
             held_open   <= 1'b0;
             held_end    <= eng_end[held_engine];
@@ -776,7 +760,6 @@ module qzpe_match_select #(
           cand_fwd_error  <= head_fwd_error;
           cand_known      <= head_known;
           length_valid    <= 1'b0;
-          decide_valid    <= 1'b0;
           if (head_lost) begin
             sel_state <= SEL_SCAN;
           end else begin
@@ -784,8 +767,7 @@ module qzpe_match_select #(
           end
         end
 
-        // The lengths are compared a cycle after they are formed. Decisions
-        // on a front that can only grow stay valid.
+        // decisions on a front that can only grow stay valid
         SEL_DECIDE : begin
           cand_length       <= 28'(cand_front) - 28'(cand_a);
           cand_block_length <= 28'(front_capped) - 28'(cand_a);
@@ -795,36 +777,28 @@ module qzpe_match_select #(
           length_fwd_error  <= cand_fwd_error;
           length_known      <= cand_known;
           length_valid      <= 1'b1;
-          decide_valid      <= length_valid;
-          decide_short      <= (cand_length < 28'd32);
-          decide_longer     <= (cand_block_length > held_length);
-          decide_overlap    <= cand_overlap;
-          decide_past_block <= cand_past_block;
-          decide_done       <= length_done;
-          decide_fwd_error  <= length_fwd_error;
-          decide_known      <= length_known;
           cand_front        <= head_done ? head_end : head_front;
           cand_done         <= head_done;
           cand_fwd_error    <= head_fwd_error;
           cand_known        <= head_known;
           if (head_lost) begin
             sel_state <= SEL_SCAN;
-          end else if (!decide_valid || !decide_known) begin
+          end else if (!length_valid || !length_known) begin
             sel_state <= SEL_DECIDE;
           end else if (drop_short) begin
-            count_error = cand_back_error || decide_fwd_error;
+            count_error = cand_back_error || length_fwd_error;
             sel_state   <= SEL_SCAN;
           end else if (drop_lazy) begin
             // a forward error beyond the block end is not seen by the choice
             count_error = cand_back_error ||
-                          (decide_done && decide_fwd_error && !decide_past_block);
+                          (length_done && length_fwd_error && !cand_past_block);
             sel_state   <= SEL_SCAN;
-          end else if (decide_short) begin
+          end else if (cand_length < 28'd32) begin
             sel_state <= SEL_DECIDE;
           end else if (!held_valid) begin
             sel_state <= SEL_ACCEPT;
-          end else if (decide_overlap) begin
-            if (decide_longer) begin
+          end else if (cand_overlap) begin
+            if (cand_block_length > held_length) begin
               sel_state <= SEL_ACCEPT;
             end
           end else begin
