@@ -12,7 +12,7 @@ BUILD = "build/qzpe"
 # A step passes only on exit 0; a crash, a time-out or a missing file fails
 STEPS = [
     ("lock",            ["signoff", "lock"]),
-    ("signoff_bench",   ["signoff", "run", "signoff/qzpe.toml", "--only", "lock,design,bench"]),
+    ("signoff_bench",   ["signoff", "run", "signoff/qzpe.toml", "--only", "lock,design,bench,mutants"]),
     ("model_cases",     ["python3", "model/gen_cases.py", "--check"]),
     ("model_decode",    ["python3", "model/check_decode.py"]),
     ("synthesis",       ["make", "synth"]),
@@ -22,6 +22,7 @@ STEPS = [
     ("floorplan_check", ["make", "check-floorplan"]),
     ("clock_tree",      ["make", "cts"]),
     ("routing",         ["make", "route"]),
+    ("route_check",     ["make", "check-route"]),
     ("equivalence",     ["make", "equiv", f"EQUIV_NETLIST={BUILD}/4_route.v"]),
 ]
 
@@ -34,6 +35,7 @@ NEEDS = {
     "floorplan_check": "placement",
     "clock_tree":      "placement",
     "routing":         "clock_tree",
+    "route_check":     "routing",
     "equivalence":     "routing",
 }
 
