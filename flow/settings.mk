@@ -119,6 +119,10 @@ export HOLD_MARGIN      := 5
 # Chain links lose some hold to routing after their repair at the tree
 export SHIFT_HOLD_MARGIN := 20
 
+# Sign-off read port hold at the fast corner up to 5 ps below the routed
+# repair's figure
+export ECO_HOLD_MARGIN  := 10
+
 # ======================================================================
 # Routing
 # ======================================================================

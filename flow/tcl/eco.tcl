@@ -13,35 +13,21 @@ apply_padding
 set_routing_layers -signal $env(ROUTE_LAYER_MIN)-$env(ROUTE_LAYER_MAX) -clock [join $env(CTS_TRUNK_LAYERS) -]
 
 # ======================================================================
-# Modes and corners
+# Scenes
 # ======================================================================
-# Each mode reads its own constraints, and each of its scenes times them
-# on one corner's libraries, so one repair sees all four at once
-set mode_constraints [dict create func $env(SDC_FUNC) shift $env(SDC_SHIFT)]
-
-dict for {mode sdc_file} $mode_constraints {
-    set_mode $mode
-}
-set scene_names {}
-dict for {mode sdc_file} $mode_constraints {
-    foreach name $scene_corners {
-        define_scene ${mode}_$name -mode $mode -liberty [corner_libraries $name]
-        lappend scene_names ${mode}_$name
-    }
-}
-dict for {mode sdc_file} $mode_constraints {
-    read_sdc -mode $mode $sdc_file
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-source $env(RC_SCRIPT)
-set_wire_rc -clock -layer M5
+# Both modes at the slow and the fast corner, so that one repair sees
+# every check of sign-off
+set scene_names [define_mode_scenes {func shift}]
 
 # ======================================================================
 # Extracted timing
 # ======================================================================
-# One extraction serves the slow and the fast scenes, as at sign-off
+# One extraction serves the slow and the fast scenes, as at sign-off.
+# The parasitics come first, since the constraints time the clock tree
+# as they are read.
 read_extracted_parasitics [stage_path 5_eco_before spef] $scene_names
+read_scene_constraints {func shift}
+
 report_scenes 5_eco_before $scene_names
 
 # ======================================================================
@@ -74,7 +60,12 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
-repair_timing -hold  -hold_margin  $env(HOLD_MARGIN)
+repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
+
+# Hold buffers on long wires can break the slew limit, and the cells
+# that mend it can take back some of their delay
+repair_design
+repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 
 # ======================================================================
 # Legalization
@@ -149,6 +140,7 @@ detailed_route \
 
 set markers [mend_route_markers]
 puts "eco: $markers markers left"
+
 check_antennas
 
 # ======================================================================

@@ -118,6 +118,42 @@ proc apply_padding {} {
 }
 
 # ======================================================================
+# Scenes
+# ======================================================================
+# One scene for each mode and corner of scene_corners, each with a mode
+# of its own, so that the constraints place the port delays at that
+# corner's mean clock arrival, as sign-off does in a session a corner.
+# Parasitics that the constraints should see are read in between, with
+# the wire values set here for estimates.
+proc define_mode_scenes {modes} {
+    set scenes {}
+    foreach mode $modes {
+        foreach name $::scene_corners {
+            set scene ${mode}_$name
+            set_mode $scene
+            define_scene $scene -mode $scene -liberty [corner_libraries $name]
+            lappend scenes $scene
+        }
+    }
+    source $::env(RC_SCRIPT)
+    set_wire_rc -clock -layer M5
+    return $scenes
+}
+
+proc read_scene_constraints {modes} {
+    set files [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
+    foreach mode $modes {
+        foreach name $::scene_corners {
+            set_mode ${mode}_$name
+            read_sdc [dict get $files $mode]
+            if {[info exists ::clock_tree_built]} {
+                set_propagated_clock [all_clocks]
+            }
+        }
+    }
+}
+
+# ======================================================================
 # Extraction
 # ======================================================================
 # The kit has one set of extraction rules. The parasitics reach the timer
