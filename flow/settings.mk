@@ -129,8 +129,10 @@ export ECO_HOLD_MARGIN  := 10
 export ROUTE_LAYER_MIN  := M1
 export ROUTE_LAYER_MAX  := M7
 export ROUTE_CLOCK_MIN  := M4
-# Fill of every flavor, since rows take the implant of their neighbours
-FILL_MASTERS := FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+# Fill of every flavor, since rows take the implant of their neighbours.
+# No decap cells, whose M1 obstructions would close the padding sites
+# beside scan flops and clock gates.
+FILL_MASTERS := FILLERxp5 FILLER
 export FILL_CELLS       := $(foreach flavor,$(VT_FLAVORS),$(foreach fill,$(FILL_MASTERS),$(fill)_ASAP7_75t_$(flavor)))
 
 # ======================================================================
