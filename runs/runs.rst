@@ -9,10 +9,16 @@ Run table
 Each run that decided something is listed below, with its record. Slack is
 at the slow corner in the ``func`` mode unless the record says otherwise.
 
-===  ========  ==========  ========  ========  =========  ========  ===  =======  ===================
-Run  Commit    Stage       WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Cells    Record
-===  ========  ==========  ========  ========  =========  ========  ===  =======  ===================
-R01  43b9148+  synthesis   -361      -1,146.5  n/a        n/a       n/a  145,136  r01_trial_synthesis
-R02  1875aac   clock tree  -86       -22.9     5.1        n/a       n/a  126,432  r02_first_tree
-R03  82a8569+  clock tree  -6.9      -0.014    9.0        n/a       n/a  128,404  r03_reset_tree
-===  ========  ==========  ========  ========  =========  ========  ===  =======  ===================
+===  ========  ============  ========  ========  =========  ========  ===  =======  ===================
+Run  Commit    Stage         WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Cells    Record
+===  ========  ============  ========  ========  =========  ========  ===  =======  ===================
+R01  43b9148+  synthesis     -361      -1,146.5  n/a        n/a       n/a  145,136  r01_trial_synthesis
+R02  1875aac   clock tree    -86       -22.9     5.1        n/a       n/a  126,432  r02_first_tree
+R03  82a8569+  clock tree    -6.9      -0.014    9.0        n/a       n/a  128,404  r03_reset_tree
+R04  eeed861   sign-off      -54.4     -0.95     -26.8      0         222  126,248  r04_first_signoff
+R05  7c147fc   repair round  -3.8      -0.011    12.7       0         n/a  n/a      r05_repair_round
+===  ========  ============  ========  ========  =========  ========  ===  =======  ===================
+
+R04's cell count is of placed cells, the others of synthesized or placed
+cells as each record states. R04b, the rerun of R04's function, power and
+drop checks on a clean checkout, is described in r04_first_signoff.
