@@ -95,8 +95,8 @@ The workload run of the testbench measures the figures below.
 Case                     Measured               Figure of the testbench
 =======================  =====================  ==========================
 Unmatched block          2,048 cycles           ``unmatched_block_cycles``
-Block inside a match     1,021 cycles           ``match_block_cycles``
-Rate inside a match      16.0 bytes a cycle     16,384 / 1,021
+Block inside a match     1,109 cycles           ``match_block_cycles``
+Rate inside a match      14.8 bytes a cycle     16,384 / 1,109
 =======================  =====================  ==========================
 
 2.3 Encoder budget
@@ -104,8 +104,8 @@ Rate inside a match      16.0 bytes a cycle     16,384 / 1,021
 
 The encoder works on a block while the next one is scanned, and the buffer
 holds two blocks. The encoder's budget is therefore set against the shortest
-scan of a next block. A block that is one long match scans at 16 bytes a
-cycle in 16,384 / 16 = 1,024 cycles, and the workload run measures 1,021.
+scan of a next block. A block that is one long match would scan at 16 bytes a
+cycle in 16,384 / 16 = 1,024 cycles, and the workload run measures 1,109.
 
 The encoder's steps take the times listed below.
 
@@ -125,9 +125,9 @@ are RLE. The build must end within 128 cycles of its start.
 The worst case is a compressed block with two short matches of 32 bytes. Its
 16,320 literal bytes take 1,020 cycles, so the block takes about
 110 + 12 + 1,020 = 1,142 cycles to encode. If the next block is one match, it
-is scanned in about 1,021 cycles, and the block after it waits for its buffer
+is scanned in no less than about 1,024 cycles, and the block after it waits for its buffer
 slot for at most about 120 cycles. The stall happens once, because the block
-of one match encodes in well under 1,021 cycles. This stall of at most about
+of one match encodes in well under 1,024 cycles. This stall of at most about
 120 cycles is part of the specification.
 
 2.4 Reference port budget

@@ -218,10 +218,10 @@ Figure                         Definition                                       
 ``unmatched_block_cycles``     largest interval between the output beats that carry the last    2,100      2,048
                                bytes of two successive full raw blocks of one frame, with
                                ``m_axis_tready`` held high
-``match_block_cycles``         ``clk_core`` cycles between the first returns of two reference   reported   1,021
+``match_block_cycles``         ``clk_core`` cycles between the first returns of two reference   reported   1,109
                                beats 16 KiB apart, around the middle of the reads of a frame
                                of one long match
-Bytes a cycle in a match       16,384 divided by ``match_block_cycles``                         reported   16.0
+Bytes a cycle in a match       16,384 divided by ``match_block_cycles``                         reported   14.8
 =============================  ===============================================================  =========  ========
 
 The frame for ``match_block_cycles`` has three blocks or more, each but the
