@@ -36,7 +36,8 @@ VARS_place     := $(VARS_kit) SCAN_CHAINS_CORE SCAN_CHAINS_FAB SCAN_EN_BUFFER PA
                   ROUTE_LAYER_MIN ROUTE_LAYER_MAX ROUTE_CLOCK_MIN SLVT_SHARE_MAX
 VARS_cts       := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_BUFFER CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_TRUNK_LAYERS \
                   SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN MACRO_HALO ROUTE_LAYER_MIN ROUTE_LAYER_MAX LIB_FILES_FAST
-VARS_route     := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN ROUTE_LAYER_MIN ROUTE_LAYER_MAX RCX_RULES
+VARS_route     := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN ROUTE_LAYER_MIN ROUTE_LAYER_MAX RCX_RULES \
+                  LIB_FILES_FAST
 VARS_eco       := $(VARS_kit) $(VARS_route) SDC_SHIFT LIB_FILES_FAST FILL_CELLS ECO_HOLD_MARGIN
 VARS_final     := $(VARS_kit) RCX_RULES
 
@@ -83,7 +84,7 @@ SCRIPTS_floorplan := flow/tcl/floorplan.tcl flow/tcl/tracks.tcl flow/tcl/reserve
                      flow/tcl/pins.tcl flow/tcl/pdn.tcl flow/tcl/scan_swap.tcl
 SCRIPTS_place     := flow/tcl/place.tcl flow/tcl/scan_stitch.tcl flow/tcl/report.tcl $(SDC_FUNC)
 SCRIPTS_cts       := flow/tcl/cts.tcl flow/tcl/hold_shift.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
-SCRIPTS_route     := flow/tcl/route.tcl flow/tcl/report.tcl $(SDC_FUNC)
+SCRIPTS_route     := flow/tcl/route.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_eco       := flow/tcl/eco.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_final     := flow/tcl/final.tcl flow/tcl/report.tcl $(SDC_FUNC)
 

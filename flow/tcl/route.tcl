@@ -2,15 +2,19 @@
 # route.tcl : global route, repair, antennas and detailed route
 # ----------------------------------------------------------------------
 
+# Both modes at the slow and the fast corner, each in a scene of its own,
+# so that the setup repair at global route keeps the hold cells that the
+# fast corner and the shift mode need, and the hold repair sees them all
+set scene_corners {slow fast}
 source flow/tcl/setup.tcl
+source flow/tcl/report.tcl
 
 load_stage 3_cts
 set ::clock_tree_built 1
-read_mode_constraints
-set_propagated_clock [all_clocks]
 apply_padding
 
 set_routing_layers -signal $env(ROUTE_LAYER_MIN)-$env(ROUTE_LAYER_MAX) -clock [join $env(CTS_TRUNK_LAYERS) -]
+keep_trunks_on_layers
 
 # ======================================================================
 # Global route and repair
@@ -19,9 +23,14 @@ global_route \
     -congestion_report_file [stage_path 4_route congestion.rpt] \
     -verbose
 
+set scene_names [define_mode_scenes {func shift}]
 estimate_parasitics -global_routing
+read_scene_constraints {func shift}
+report_scenes 4_route_global $scene_names
+
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+report_scenes 4_route_repaired $scene_names
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -47,6 +56,6 @@ save_stage 4_route
 # Report
 # ======================================================================
 # Extraction drops the router's patches, so it comes after the save
-read_extracted_parasitics [stage_path 4_route spef]
-source flow/tcl/report.tcl
+read_extracted_parasitics [stage_path 4_route spef] $scene_names
+report_scenes 4_route $scene_names
 report_stage 4_route
