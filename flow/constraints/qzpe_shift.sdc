@@ -99,3 +99,17 @@ set raw_resets [get_ports {rst_core_n rst_fab_n}]
 set_max_delay 714 -ignore_clock_latency -from $raw_resets
 # A raw reset has no hold relation to either clock
 set_false_path -hold -from $raw_resets
+
+# The two clocks keep no phase relation in shift mode either, and every
+# path between them ends in a synchronizer's first stage or a FIFO entry
+# read, whose data the scan input replaces while scan_en is high. They
+# keep the functional mode's bound, and no hold relation.
+
+# One core cycle, as in the functional mode
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+# One core cycle, as in the functional mode
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+# The clocks are asynchronous, so a crossing has no hold relation
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
+# The clocks are asynchronous, so a crossing has no hold relation
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
