@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 apply_padding
 
 set_routing_layers -signal $env(ROUTE_LAYER_MIN)-$env(ROUTE_LAYER_MAX) -clock [join $env(CTS_TRUNK_LAYERS) -]
+keep_trunks_on_layers
 
 # ======================================================================
 # Scenes
@@ -63,8 +64,9 @@ repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 
 # Hold buffers on long wires can break the slew limit, and the cells
-# that mend it can take back some of their delay
-repair_design
+# that mend it can take back some of their delay. The scan enable tree is
+# held to the limit too, though its port is under case analysis.
+repair_design -case_ports
 repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 
 # ======================================================================

@@ -20,9 +20,17 @@ source flow/tcl/scan_stitch.tcl
 # ======================================================================
 global_placement -density $env(PLACE_DENSITY) -incremental -routability_driven
 
+# ======================================================================
+# Port buffers and electrical repair
+# ======================================================================
+# A buffer on each port that switches; clock ports get the tree's root
+buffer_ports
 estimate_parasitics -placement
-repair_design
+# The scan enable port is under case analysis, and its tree is repaired
+# for slew and load all the same
+repair_design -case_ports
 detailed_placement
+keep_port_cells
 check_placement -verbose
 connect_supplies
 

@@ -327,3 +327,122 @@ proc tree_root {net} {
     }
     return [$net getName]
 }
+
+# ======================================================================
+# Repeater trees
+# ======================================================================
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc repeater_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The repeaters of the tree below a net, traced through buffers and
+# inverters only
+proc repeaters_below {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![is_repeater $inst] || $inst in $found} {
+                continue
+            }
+            lappend found $inst
+            set output [repeater_output $inst]
+            if {$output ne "" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# ======================================================================
+# Cells that later repairs keep
+# ======================================================================
+# The buffer at each port that switches, and the scan enable tree. The
+# enable is under case analysis in both modes, so its nets are constant
+# to the timer, and a repair that sees no slew there would size the tree
+# down; logic rebuilding would otherwise take a port buffer into a gate.
+proc keep_port_cells {} {
+    set block [ord::get_db_block]
+    set kept 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [string match clk_* $name]} {
+            continue
+        }
+        if {$name eq "scan_en"} {
+            set cells [repeaters_below $net]
+        } else {
+            set cells {}
+            foreach iterm [$net getITerms] {
+                if {[is_repeater [$iterm getInst]]} {
+                    lappend cells [$iterm getInst]
+                }
+            }
+        }
+        foreach inst $cells {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "setup: $kept port and scan enable cells kept from later repairs"
+}
+
+# ======================================================================
+# Clock trunks
+# ======================================================================
+# A trunk net drives at least one buffer or inverter of a clock tree, from
+# the clock port to the inputs of the last buffer level. Trunk nets keep
+# to the trunk layers, and only their ways into pins leave them.
+proc clock_trunk_nets {} {
+    set block [ord::get_db_block]
+    set trunk {}
+    foreach port {clk_core clk_fab} {
+        set pending [list [[$block findBTerm $port] getNet]]
+        set seen [dict create]
+        while {[llength $pending] > 0} {
+            set net [lindex $pending end]
+            set pending [lrange $pending 0 end-1]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![is_repeater $inst]} {
+                    continue
+                }
+                set output [repeater_output $inst]
+                if {$output eq "" || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                set next [$output getNet]
+                # A buffer whose output drives nothing is a dummy load
+                if {[llength [$next getITerms]] < 2} {
+                    continue
+                }
+                dict set seen [$net getName] 1
+                if {![dict exists $seen [$next getName]]} {
+                    lappend pending $next
+                }
+            }
+        }
+        lappend trunk {*}[dict keys $seen]
+    }
+    return [lsort -unique $trunk]
+}
+
+proc keep_trunks_on_layers {} {
+    set names [clock_trunk_nets]
+    set_net_routing -layers [join $::env(CTS_TRUNK_LAYERS) -] [get_nets $names]
+    puts "setup: [llength $names] clock trunk nets on [join $::env(CTS_TRUNK_LAYERS) { and }]"
+}
