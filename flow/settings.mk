@@ -51,6 +51,9 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 # Floorplan
 # ======================================================================
 export CORE_UTILIZATION := 0.62
+# The core for 62% of the routed layout's cell and macro area: the tree,
+# port, hold and repair cells add about 2,000 um2 to the synthesized area
+export CORE_AREA_MIN    := 71300
 export CORE_ASPECT      := 1.6
 export CORE_MARGIN      := 2.16
 export SITE_NAME        := asap7sc7p5t
