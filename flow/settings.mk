@@ -95,6 +95,10 @@ export M9_STRAP_PITCH        := 12.0
 export SCAN_CHAINS_CORE := 16
 export SCAN_CHAINS_FAB  := 2
 export SCAN_EN_BUFFER   := BUFx4_ASAP7_75t_R
+
+# The buffer on each port that switches; left to choose, the placer takes
+# a hold delay cell
+export PORT_BUFFER      := BUFx4_ASAP7_75t_R
 export PAD_SITES        := 1
 export PAD_PIN_COUNT    := 5
 

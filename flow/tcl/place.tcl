@@ -24,7 +24,7 @@ global_placement -density $env(PLACE_DENSITY) -incremental -routability_driven
 # Port buffers and electrical repair
 # ======================================================================
 # A buffer on each port that switches; clock ports get the tree's root
-buffer_ports
+buffer_ports -buffer_cell $env(PORT_BUFFER)
 estimate_parasitics -placement
 # The scan enable port is under case analysis, and its tree is repaired
 # for slew and load all the same

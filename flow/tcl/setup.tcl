@@ -380,7 +380,7 @@ proc keep_port_cells {} {
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         set net [$bterm getNet]
-        if {$net eq "NULL" || [string match clk_* $name]} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match clk_* $name]} {
             continue
         }
         if {$name eq "scan_en"} {
