@@ -13,6 +13,12 @@ load_stage 3_cts
 set ::clock_tree_built 1
 apply_padding
 
+# The constraints come before global route, which takes the clock nets
+# from them
+set scene_names [define_mode_scenes {func shift}]
+estimate_parasitics -placement
+read_scene_constraints {func shift}
+
 set_routing_layers -signal $env(ROUTE_LAYER_MIN)-$env(ROUTE_LAYER_MAX) -clock [join $env(CTS_TRUNK_LAYERS) -]
 keep_trunks_on_layers
 
@@ -23,9 +29,7 @@ global_route \
     -congestion_report_file [stage_path 4_route congestion.rpt] \
     -verbose
 
-set scene_names [define_mode_scenes {func shift}]
 estimate_parasitics -global_routing
-read_scene_constraints {func shift}
 report_scenes 4_route_global $scene_names
 
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
