@@ -58,8 +58,11 @@ foreach net [$block getNets] {
 # ======================================================================
 # The repair runs inside an incremental global route, which updates the
 # routes of the nets that it changes
+# Hold comes first, since a setup repair that costs hold slack where hold
+# already fails is taken back whole
 remove_fillers
 global_route -start_incremental
+repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 

@@ -32,6 +32,11 @@ global_route \
 estimate_parasitics -global_routing
 report_scenes 4_route_global $scene_names
 
+# Hold comes first: a setup repair that costs hold slack where hold
+# already fails is taken back whole, as it was here with the fast corner's
+# chain links missing by up to 24 ps. The second hold repair mends what
+# the setup repair cost.
+repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 report_scenes 4_route_repaired $scene_names
