@@ -51,9 +51,10 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 # Floorplan
 # ======================================================================
 export CORE_UTILIZATION := 0.62
-# The core for 62% of the routed layout's cell and macro area: the tree,
-# port, hold and repair cells add about 2,000 um2 to the synthesized area
-export CORE_AREA_MIN    := 71300
+# The core for 62% of the routed layout's cell and macro area, 45,018 um2
+# in the run of commit c964717 (2,358 um2 over the synthesized 42,660, most
+# of it tree, port, hold and repair cells), rather than of the synthesized
+export CORE_AREA_MIN    := 72600
 export CORE_ASPECT      := 1.6
 export CORE_MARGIN      := 2.16
 export SITE_NAME        := asap7sc7p5t
