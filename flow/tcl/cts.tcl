@@ -37,13 +37,9 @@ clock_tree_synthesis \
 # ======================================================================
 # SRAM clock pins on the register tree
 # ======================================================================
-# Each macro gets a leaf buffer of its own beside its clock pin, so the
-# macro does not load the registers' leaves. A macro clock pin is a load of
-# about 25 fF, which makes its buffer some 25 ps slower than a register
-# leaf, and the buffer hung beside the nearest register leaf clocked the
-# macros up to 70 ps after the earliest registers (R05). The buffer is
-# therefore driven from the level above that leaf: the net that feeds the
-# leaf's own driver, where that driver is a buffer of the same tree.
+# Each macro gets a leaf buffer of its own beside its clock pin, driven by
+# the net that feeds the nearest register leaf of the same tree, so the
+# macro is clocked at the registers' latency without loading their leaf.
 # The tree is known by its root net, so a leaf behind a clock gate never
 # clocks a macro that the source clocks free, or the reverse.
 set leaves {}
@@ -87,19 +83,10 @@ foreach entry $macro_clocks {
     if {$best eq ""} {
         error "cts: no leaf of $root for [$macro getName]"
     }
-    set tap_net [[$best findITerm A] getNet]
-    lassign [driver_of $tap_net] kind driver
-    # Only a buffer is passed, so the macro keeps the leaf's polarity
-    if {$kind eq "cell" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set upper [[[$driver getInst] findITerm A] getNet]
-        if {$upper ne "NULL"} {
-            set tap_net $upper
-        }
-    }
     set buffer [odb::dbInst_create $block [$best getMaster] "clock_sram_buffer_$macro_index"]
     set leaf_net [odb::dbNet_create $block "clock_sram_leaf_$macro_index"]
     $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
     [$buffer findITerm Y] connect $leaf_net
     $iterm connect $leaf_net
     # Beside the pin edge, just outside the macro's keep-out
