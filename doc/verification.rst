@@ -301,9 +301,9 @@ The block is one level, so no flat timing across levels is needed.
 6 Sign-off
 ==========
 
-The sign-off command checks the groups below. CI runs the lock, design and
-bench checks on each landing, and ``make signoff`` runs all checks from a
-clean checkout.
+The sign-off command checks the groups below. CI runs the lock, design,
+bench, coverage and mutant checks on each landing (coverage from RTL freeze
+on), and ``make signoff`` runs all checks from a clean checkout.
 
 ==========  ====================================================================================
 Group       Checks
