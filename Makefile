@@ -83,7 +83,7 @@ INPUT_final     := $(BUILD_DIR)/5_eco.odb
 SCRIPTS_floorplan := flow/tcl/floorplan.tcl flow/tcl/tracks.tcl flow/tcl/reserve.tcl flow/tcl/macros.tcl \
                      flow/tcl/pins.tcl flow/tcl/pdn.tcl flow/tcl/scan_swap.tcl
 SCRIPTS_place     := flow/tcl/place.tcl flow/tcl/scan_stitch.tcl flow/tcl/report.tcl $(SDC_FUNC)
-SCRIPTS_cts       := flow/tcl/cts.tcl flow/tcl/hold_shift.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
+SCRIPTS_cts       := flow/tcl/cts.tcl flow/tcl/scan_order.tcl flow/tcl/hold_shift.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_route     := flow/tcl/route.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_eco       := flow/tcl/eco.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_final     := flow/tcl/final.tcl flow/tcl/report.tcl $(SDC_FUNC)

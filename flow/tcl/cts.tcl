@@ -29,10 +29,14 @@ foreach inst [insts_of_master fakeram_*] {
 # ======================================================================
 # Trees
 # ======================================================================
+# Clock gates may be copied: one gate of an extend engine's beat register
+# drove 257 flops over 77 by 146 um, and its branch reached them up to
+# 40 ps after every other register on the routed layout of R06
 clock_tree_synthesis \
     -root_buf  $env(CTS_ROOT_BUFFER) \
     -buf_list  $env(CTS_BUFFER) \
-    -max_skew  $env(CTS_MAX_SKEW)
+    -max_skew  $env(CTS_MAX_SKEW) \
+    -clone_clock_gates
 
 # ======================================================================
 # SRAM clock pins on the register tree
@@ -103,6 +107,11 @@ foreach entry $macro_clocks {
 }
 puts "cts: $macro_index SRAM clock pins on leaf buffers of their own"
 detailed_placement
+
+# ======================================================================
+# Chains by clock leaf
+# ======================================================================
+source flow/tcl/scan_order.tcl
 
 # ======================================================================
 # Repair with the tree
