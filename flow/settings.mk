@@ -133,6 +133,10 @@ export HOLD_MARGIN       := 3
 export SHIFT_HOLD_MARGIN := 3
 export ECO_HOLD_MARGIN   := 3
 
+# Setup slack, in ps, that the routed repair aims for: the nets that it
+# routes again came out 9.7 ps slower than its global-route estimate (R07)
+export ECO_SETUP_MARGIN  := 10
+
 # ======================================================================
 # Routing
 # ======================================================================

@@ -59,17 +59,38 @@ foreach net [$block getNets] {
 # The repair runs inside an incremental global route, which updates the
 # routes of the nets that it changes
 # Hold comes first, since a setup repair that costs hold slack where hold
-# already fails is taken back whole
+# already fails is taken back whole. The setup repair times the nets that
+# it changes on global routes, and their detailed routes came out 9.7 ps
+# slower (R07), so it aims that much beyond the flow's setup margin.
 remove_fillers
 global_route -start_incremental
 repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
-repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 
 # Hold buffers on long wires can break the slew limit, and the cells
-# that mend it can take back some of their delay. The scan enable tree is
-# held to the limit too, though its port is under case analysis.
+# that mend it can take back some of their delay. The scan enable is
+# under case analysis in every scene, so the timer sees no slew on its
+# tree: for this repair the enable is left free and its tree may change,
+# and both are restored after it.
+proc scan_enable_cells {} {
+    return [repeaters_below [[[ord::get_db_block] findBTerm scan_en] getNet]]
+}
+foreach inst [scan_enable_cells] {
+    $inst setDoNotTouch 0
+}
+foreach scene $scene_names {
+    set_mode $scene
+    unset_case_analysis [get_ports scan_en]
+}
 repair_design -case_ports
+foreach scene $scene_names {
+    set_mode $scene
+    set_case_analysis [expr {[string match shift_* $scene] ? 1 : 0}] [get_ports scan_en]
+}
+foreach inst [scan_enable_cells] {
+    $inst setDoNotTouch 1
+}
 repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 
 # ======================================================================
