@@ -29,6 +29,10 @@ PATTERN_BITS = 64
 # ======================================================================
 # Chain tracing
 # ======================================================================
+def is_inverter(master):
+    return re.match(r'(CK)?INV', master) is not None
+
+
 class Chains:
     def __init__(self, netlist, lef, scan_in, scan_out):
         self.netlist = netlist
@@ -84,7 +88,8 @@ class Chains:
                     stops.append(('flop', instance, inversions))
                 elif self.is_repeater(master):
                     output = self.netlist.instances[instance][1].get(self.output_of(master))
-                    inverting = 1 if master.startswith('INV') else 0
+                    # INVx and the clock inverters CKINVDCx both invert
+                    inverting = 1 if is_inverter(master) else 0
                     if output:
                         pending.append((output, inversions + inverting))
         return stops
