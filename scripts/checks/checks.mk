@@ -40,6 +40,7 @@ CHECK_CTS_DEF        ?= $(BUILD_DIR)/3_cts.def
 CHECK_FINAL_DEF      ?= $(BUILD_DIR)/final.def
 CHECK_FINAL_SPEF     ?= $(BUILD_DIR)/final.spef
 CHECK_FINAL_NETLIST  ?= $(BUILD_DIR)/final.v
+CHECK_FINAL_GDS      ?= $(BUILD_DIR)/final.gds
 CHECK_SYNTH_NETLIST  ?= $(BUILD_DIR)/synth.v
 
 CHECK_CELL_MODELS     = $(PLATFORM_DIR)/verilog/stdcell
@@ -84,7 +85,8 @@ PADDING_ARGS     = --sites $(CHECK_PAD_SITES) --pin-count $(CHECK_PAD_PIN_COUNT)
 # Each writes its lines to the terminal and to CHECKS_WORK/TARGET.txt,
 # and fails as its script does
 OWN_CHECKS := check-scan-shift check-reset-rtl check-reset-netlist check-clock-tree-cts check-clock-tree \
-              check-clock-slew check-slvt check-outline check-padding check-clock-trunk check-reserved-tracks
+              check-clock-slew check-slvt check-outline check-padding check-clock-trunk check-reserved-tracks \
+              check-m4-spacing
 
 OWN_SELF_TESTS := $(addsuffix -self-test,$(filter-out check-reset-rtl,$(OWN_CHECKS)))
 
@@ -131,6 +133,11 @@ check-clock-trunk:
 check-reserved-tracks:
 	@$(call report_to,$(CHECK_RUN) $(CHECKS_DIR)/reserved_tracks.py --def $(CHECK_FINAL_DEF) $(RESERVED_ARGS),$@)
 
+# Stands in for the sign-off deck's M4.S.2, which the sign-off command
+# judges on macros drawn from their abstracts
+check-m4-spacing:
+	@$(call report_to,$(GDS_TOOL) -zz -r $(CHECKS_DIR)/m4_spacing.py -rd gds=$(CHECK_FINAL_GDS) -rd checks=$(CHECKS_DIR),$@)
+
 # ======================================================================
 # Self-tests
 # ======================================================================
@@ -170,6 +177,9 @@ check-clock-trunk-self-test:
 
 check-reserved-tracks-self-test:
 	@$(CHECK_RUN) $(CHECKS_DIR)/reserved_tracks.py --def $(CHECK_FINAL_DEF) $(RESERVED_ARGS) --self-test
+
+check-m4-spacing-self-test:
+	@$(GDS_TOOL) -zz -r $(CHECKS_DIR)/m4_spacing.py -rd gds=$(CHECK_FINAL_GDS) -rd checks=$(CHECKS_DIR) -rd mode=self_test
 
 # ======================================================================
 # All checks
