@@ -16,7 +16,7 @@ FLOW_TCL  := $(wildcard flow/tcl/*.tcl)
 
 export BUILD_DIR
 
-.PHONY: all synth floorplan place cts route eco final gds picture views signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco eco2 final gds picture views signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds views picture
@@ -39,6 +39,7 @@ VARS_cts       := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_BUFFER CTS_ROOT_BUFFER
 VARS_route     := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN ROUTE_LAYER_MIN ROUTE_LAYER_MAX RCX_RULES \
                   LIB_FILES_FAST
 VARS_eco       := $(VARS_kit) $(VARS_route) SDC_SHIFT LIB_FILES_FAST FILL_CELLS ECO_HOLD_MARGIN ECO_SETUP_MARGIN
+VARS_eco2      := $(VARS_eco)
 VARS_final     := $(VARS_kit) RCX_RULES
 
 # ======================================================================
@@ -71,6 +72,7 @@ STAGE_place     := 2_place
 STAGE_cts       := 3_cts
 STAGE_route     := 4_route
 STAGE_eco       := 5_eco
+STAGE_eco2      := 5_eco_2
 STAGE_final     := 6_final
 
 INPUT_floorplan := $(BUILD_DIR)/synth.v
@@ -78,7 +80,8 @@ INPUT_place     := $(BUILD_DIR)/1_floorplan.odb
 INPUT_cts       := $(BUILD_DIR)/2_place.odb
 INPUT_route     := $(BUILD_DIR)/3_cts.odb
 INPUT_eco       := $(BUILD_DIR)/4_route.odb
-INPUT_final     := $(BUILD_DIR)/5_eco.odb
+INPUT_eco2      := $(BUILD_DIR)/5_eco.odb
+INPUT_final     := $(BUILD_DIR)/5_eco_2.odb
 
 SCRIPTS_floorplan := flow/tcl/floorplan.tcl flow/tcl/tracks.tcl flow/tcl/reserve.tcl flow/tcl/macros.tcl \
                      flow/tcl/pins.tcl flow/tcl/pdn.tcl flow/tcl/scan_swap.tcl
@@ -86,6 +89,7 @@ SCRIPTS_place     := flow/tcl/place.tcl flow/tcl/scan_stitch.tcl flow/tcl/report
 SCRIPTS_cts       := flow/tcl/cts.tcl flow/tcl/scan_order.tcl flow/tcl/hold_shift.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_route     := flow/tcl/route.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_eco       := flow/tcl/eco.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
+SCRIPTS_eco2      := flow/tcl/eco2.tcl $(SCRIPTS_eco)
 SCRIPTS_final     := flow/tcl/final.tcl flow/tcl/report.tcl $(SDC_FUNC)
 
 define layout_stage
@@ -104,7 +108,7 @@ endef
 # Stages whose functional result gets a second session for shift hold
 SHIFT_HOLD_cts := 3_cts_func
 
-$(foreach stage,floorplan place cts route eco final,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan place cts route eco eco2 final,$(eval $(call layout_stage,$(stage))))
 
 # ======================================================================
 # Hand-off views

@@ -2,11 +2,18 @@
 # eco.tcl : timing repair round on the routed layout
 # ----------------------------------------------------------------------
 
+# The first round starts from the routed stage; a later round names its
+# own input and output before it sources this file
+if {![info exists eco_input]} {
+    set eco_input  4_route
+    set eco_output 5_eco
+}
+
 set scene_corners {slow fast}
 source flow/tcl/setup.tcl
 source flow/tcl/report.tcl
 
-load_stage 4_route
+load_stage $eco_input
 set ::clock_tree_built 1
 apply_padding
 
@@ -26,10 +33,10 @@ set scene_names [define_mode_scenes {func shift}]
 # One extraction serves the slow and the fast scenes, as at sign-off.
 # The parasitics come first, since the constraints time the clock tree
 # as they are read.
-read_extracted_parasitics [stage_path 5_eco_before spef] $scene_names
+read_extracted_parasitics [stage_path ${eco_output}_before spef] $scene_names
 read_scene_constraints {func shift}
 
-report_scenes 5_eco_before $scene_names
+report_scenes ${eco_output}_before $scene_names
 
 # ======================================================================
 # Layout before the repair
@@ -162,7 +169,7 @@ global_route -end_incremental
 detailed_route \
     -bottom_routing_layer $env(ROUTE_LAYER_MIN) \
     -top_routing_layer    $env(ROUTE_LAYER_MAX) \
-    -output_drc           [stage_path 5_eco drc.rpt]
+    -output_drc           [stage_path $eco_output drc.rpt]
 
 set markers [mend_route_markers]
 puts "eco: $markers markers left"
@@ -176,10 +183,10 @@ filler_placement $env(FILL_CELLS)
 connect_supplies
 check_placement -verbose
 
-save_stage 5_eco
+save_stage $eco_output
 
 # ======================================================================
 # Report
 # ======================================================================
-read_extracted_parasitics [stage_path 5_eco spef] $scene_names
-report_scenes 5_eco $scene_names
+read_extracted_parasitics [stage_path $eco_output spef] $scene_names
+report_scenes $eco_output $scene_names

@@ -4,7 +4,7 @@
 
 source flow/tcl/setup.tcl
 
-load_stage 5_eco
+load_stage 5_eco_2
 set ::clock_tree_built 1
 read_mode_constraints
 set_propagated_clock [all_clocks]
