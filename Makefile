@@ -96,7 +96,7 @@ define layout_stage
 $(1): $(BUILD_DIR)/$(STAGE_$(1)).odb
 
 $(BUILD_DIR)/$(STAGE_$(1)).inputs: FORCE
-	@$$(STAGE_INPUTS) $$@ $(INPUT_$(1)) $(SCRIPTS_$(1)) flow/tcl/setup.tcl tools/route_markers.tcl \
+	@$$(STAGE_INPUTS) $$@ $(INPUT_$(1)) $(SCRIPTS_$(1)) flow/tcl/setup.tcl tools/route_markers.tcl tools/layout_steps.tcl \
 		$$(foreach name,$(VARS_$(1)),--var '$$(name)=$$($$(name))')
 
 $(BUILD_DIR)/$(STAGE_$(1)).odb: $(INPUT_$(1)) $(BUILD_DIR)/$(STAGE_$(1)).inputs

@@ -32,11 +32,10 @@ foreach inst [insts_of_master fakeram_*] {
 # Clock gates may be copied: one gate of an extend engine's beat register
 # drove 257 flops over 77 by 146 um, and its branch reached them up to
 # 40 ps after every other register on the routed layout of R06
-clock_tree_synthesis \
+build_clock_trees \
     -root_buf  $env(CTS_ROOT_BUFFER) \
     -buf_list  $env(CTS_BUFFER) \
-    -max_skew  $env(CTS_MAX_SKEW) \
-    -clone_clock_gates
+    -max_skew  $env(CTS_MAX_SKEW)
 
 # ======================================================================
 # SRAM clock pins on the register tree

@@ -90,7 +90,7 @@ foreach scene $scene_names {
     set_mode $scene
     unset_case_analysis [get_ports scan_en]
 }
-repair_design -case_ports
+repair_design_all_ports
 foreach scene $scene_names {
     set_mode $scene
     set_case_analysis [expr {[string match shift_* $scene] ? 1 : 0}] [get_ports scan_en]

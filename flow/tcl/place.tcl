@@ -28,7 +28,7 @@ buffer_ports -buffer_cell $env(PORT_BUFFER)
 estimate_parasitics -placement
 # The scan enable port is under case analysis, and its tree is repaired
 # for slew and load all the same
-repair_design -case_ports
+repair_design_all_ports
 detailed_placement
 keep_port_cells
 check_placement -verbose

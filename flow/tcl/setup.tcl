@@ -7,6 +7,7 @@ set design    $env(DESIGN_TOP)
 
 # Steps that only the router offers
 source tools/route_markers.tcl
+source tools/layout_steps.tcl
 
 # ======================================================================
 # Kit views
@@ -443,6 +444,6 @@ proc clock_trunk_nets {} {
 
 proc keep_trunks_on_layers {} {
     set names [clock_trunk_nets]
-    set_net_routing -layers [join $::env(CTS_TRUNK_LAYERS) -] [get_nets $names]
+    keep_nets_on_layers [join $::env(CTS_TRUNK_LAYERS) -] [get_nets $names]
     puts "setup: [llength $names] clock trunk nets on [join $::env(CTS_TRUNK_LAYERS) { and }]"
 }
