@@ -31,9 +31,9 @@ an estimate in the paths that go through them.
 2 Outline and pins
 ==================
 
-The outline is a rectangle of 1.6 to 1 along east-west. The core measures
-331.29 um by 207.09 um at 62% utilization, inside a margin of 2.16 um on
-each side. The pins are grouped by interface as below.
+The outline is a rectangle of 1.6 to 1 along east-west, 345.17 um by
+217.35 um. The core measures 340.85 um by 213.03 um at 62% utilization,
+inside a margin of 2.16 um on each side. The pins are grouped by interface as below.
 
 ==============================================  =====  =====
 Ports                                           Edge   Layer

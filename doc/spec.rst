@@ -45,7 +45,7 @@ Extend engines ``ENGINES``     4
 Standard cells                 about 112,800 after synthesis
 Registers                      about 26,600 after synthesis
 SRAM macros                    16 ``fakeram_256x128``, 2 ``fakeram_256x64``
-Core                           331.29 um by 207.09 um
+Core                           340.85 um by 213.03 um
 =============================  ==============================================
 
 The block stays flat, because levels would only add timing budgets between
@@ -173,7 +173,10 @@ The block has the two modes ``func`` and ``shift``. In ``shift`` the scan
 enable ``scan_en`` is held at 1 and both clock ports carry the 200 MHz scan
 clock. The block has 18 scan chains, 16 on ``clk_core`` and 2 on ``clk_fab``.
 No chain mixes the two clocks, so no lock-up latch is needed. The chains are
-stitched by the layout flow, and in the RTL ``scan_out`` is tied low.
+stitched by the layout flow, by location after the first global placement,
+and each is walked again clock leaf by clock leaf once the clock tree
+stands, so that few chain links join flops of different leaves. In the RTL
+``scan_out`` is tied low.
 
 Each idle register group has a clock gate (``qzpe_clock_gate``) whose test
 enable is ``scan_en``. A functional clock gate is open while the
@@ -804,18 +807,22 @@ bitstream, and then runs again to write it.
 -----------
 
 The outline is a rectangle of 1.6 to 1 along east-west at 62% utilization,
-with cells and macros counted over the core. The floorplan of the flow sizes
-the core from the synthesized area, as below.
+with cells and macros counted over the core. The synthesized area at 62%
+gave a core of 68,806 um2, which the tree, port, hold and repair cells
+filled to 65.8%, so the core is sized for 62% of the routed cell and macro
+area of run R07, as below. This outline is the one that RTL freeze fixes.
 
 =================================  ==============================
 Item                               Area or size
 =================================  ==============================
-Core at 1.6 to 1                   331.29 um by 207.09 um
-Core area                          68,607 um2
-Cells and macros at 62%            42,536 um2
+Core at 1.6 to 1                   340.85 um by 213.03 um
+Core area (rows)                   72,611 um2
+Die with a margin of 2.16 um       345.17 um by 217.35 um
+Cells and macros, routed (R07)     45,125 um2, 62.1%
 16 ``fakeram_256x128``             16 x 16.72 x 84 = 22,472 um2
 2 ``fakeram_256x64``               2 x 16.72 x 42 = 1,404 um2
-Standard cells                     about 18,660 um2
+Standard cells, routed (R07)       21,249 um2
+Standard cells, synthesized        18,784 um2
 =================================  ==============================
 
 7.2 Macros and strips
@@ -825,7 +832,7 @@ The macros are 16.72 um wide and 84 um tall, the sequence memories 42 um
 tall. Their pins lie on the west edge on M4, and their obstructions cover M1
 to M4 only, so M5 to M7 pass over them. The macros stand in columns two
 macros high against the south edge of the core, which leaves a band of about
-39 um along the north edge for the logic under the reference port. The
+45 um along the north edge for the logic under the reference port. The
 columns stand in mirrored pairs, back to back, so that the pin edge of each
 macro faces a logic channel or strip.
 
@@ -834,15 +841,15 @@ The core is divided from west to east into the strips below.
 ======================  ========  =======================================================================
 Region                  Width     Contents
 ======================  ========  =======================================================================
-Input strip             31.7 um   input port, control, pins of the first block bank pair
+Input strip             33.7 um   input port, control, pins of the first block bank pair
 Block bank group        81.9 um   block slot 0 in the south tier, slot 1 in the north tier, 15 um channel
-Core strip              82.9 um   scanner lanes, extend engines, reference fetch, crossing and fabric port
+Core strip              88.2 um   scanner lanes, extend engines, reference fetch, crossing and fabric port
 Table bank group        81.9 um   table banks 0 to 3 south, 4 to 7 north, 15 um channel
-Output strip            52.9 um   sequence memories, selector, FSE builder, sequence encoder, frame writer
+Output strip            55.2 um   sequence memories, selector, FSE builder, sequence encoder, frame writer
 ======================  ========  =======================================================================
 
 A bank group holds four columns in two pairs, 4 x 16.72 + 15 = 81.9 um. The
-width left after the two groups and the sequence column, 150.8 um, is shared
+width left after the two groups and the sequence column, 160.3 um, is shared
 among the input, core and output strips as 21%, 55% and 24%, and the output
 strip also holds the sequence column. The
 scanner lies between the block buffer that feeds it and the table that it

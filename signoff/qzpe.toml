@@ -54,7 +54,7 @@ load_ff   = 5
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan, the chains are stitched after the first global placement, and each is ordered by clock leaf after the clock tree"
 
 # ----------------------------------------------------------------------
 # Power
