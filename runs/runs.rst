@@ -17,8 +17,13 @@ R02  1875aac   clock tree    -86       -22.9     5.1        n/a       n/a  126,4
 R03  82a8569+  clock tree    -6.9      -0.014    9.0        n/a       n/a  128,404  r03_reset_tree
 R04  eeed861   sign-off      -54.4     -0.95     -26.8      0         222  126,248  r04_first_signoff
 R05  7c147fc   repair round  -3.8      -0.011    12.7       0         n/a  n/a      r05_repair_round
+R06  c964717   sign-off      +8.4      0         7.4        0         561  142,247  r06_hold_census
+R06b 6a3c8c8   slack only    +8.6      0         7.3        0         n/a  142,819  r06_hold_census
+R07  a2dd130   repair round  -9.8      -0.010    8.3        0         n/a  129,216  r07_chain_order
 ===  ========  ============  ========  ========  =========  ========  ===  =======  ===================
 
-R04's cell count is of placed cells, the others of synthesized or placed
-cells as each record states. R04b, the rerun of R04's function, power and
+R04's cell count is of placed cells, R01 to R03 of synthesized or placed
+cells as each record states, and from R06 on of the standard cells of the
+final layout without fill and taps. R06's and R06b's slack is sign-off's,
+R07's the flow's. R04b, the rerun of R04's function, power and
 drop checks on a clean checkout, is described in r04_first_signoff.
