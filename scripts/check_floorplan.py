@@ -290,10 +290,19 @@ def check_outline(report, layout, masters, settings):
         used += master.width * master.height
     utilization = used / core_area
     target = float(settings["CORE_UTILIZATION"])
-    # Placement adds buffers and the scan enable tree on top of the
-    # synthesized area that set the outline
-    report.result("utilization", target - 0.01 <= utilization <= target + 0.08,
-                  f"{utilization:.3f} of the core, outline sized at {target}")
+    sized_for_routed = float(settings.get("CORE_AREA_MIN", 0)) >= 0.99 * core_area > 0
+    if sized_for_routed:
+        # The core is sized for the target on the routed layout's area, so
+        # the tree, hold and repair cells that come after placement fill
+        # the difference
+        report.result("utilization", target - 0.05 <= utilization <= target + 0.08,
+                      f"{utilization:.3f} of the core of {core_area:.0f} um2, sized for {target} "
+                      f"of the routed area")
+    else:
+        # Placement adds buffers and the scan enable tree on top of the
+        # synthesized area that set the outline
+        report.result("utilization", target - 0.01 <= utilization <= target + 0.08,
+                      f"{utilization:.3f} of the core, outline sized at {target}")
     aspect = (x1 - x0) / (y1 - y0)
     wanted = float(settings["CORE_ASPECT"])
     report.result("aspect_ratio", abs(aspect - wanted) <= 0.01 * wanted,
