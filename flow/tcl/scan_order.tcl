@@ -6,9 +6,10 @@
 # input, so it meets hold only where the two flops are clocked alike.
 # Stitched by location alone, most links join flops of different clock
 # leaves, and hold repair padded over 13,000 of them (R06). Each chain
-# keeps its flops and its ends, and is walked again leaf by leaf: the
-# leaves in bands of 10 um by their centres, the flops of a leaf in bands
-# too, so that only the links between two leaves cross the tree.
+# keeps its flops, its ports and its last flop, and is walked again leaf
+# by leaf: the leaves in bands of 10 um by their centres, the flops of a
+# leaf in bands too, so that only the links between two leaves cross the
+# tree.
 
 set block [ord::get_db_block]
 
@@ -60,29 +61,6 @@ proc scan_inputs_below {net} {
     return $found
 }
 
-# The load on a net that leads to a port, itself or through buffers
-proc load_toward_port {net port} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $port} {
-            return [list bterm $bterm]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![is_repeater $inst]} {
-            continue
-        }
-        set output [repeater_output $inst]
-        if {$output eq "" || [$output getNet] eq "NULL"} {
-            continue
-        }
-        if {[load_toward_port [$output getNet] $port] ne ""} {
-            return [list iterm $iterm]
-        }
-    }
-    return ""
-}
-
 proc trace_chain {index} {
     set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
     set flops {}
@@ -104,9 +82,12 @@ proc trace_chain {index} {
     return $flops
 }
 
+# The chain's last flop stays last, so the way from it to scan_out, whose
+# first cells may also drive logic, is left as it is
 proc leaf_order {flops} {
+    set tail [lindex $flops end]
     array set members {}
-    foreach inst $flops {
+    foreach inst [lrange $flops 0 end-1] {
         lappend members([[[$inst findITerm CLK] getNet] getName]) $inst
     }
     set centres {}
@@ -125,18 +106,9 @@ proc leaf_order {flops} {
         set items [lmap inst $members($leaf) {list $inst [order_flop_x $inst] [order_flop_y $inst]}]
         lappend order {*}[banded $items]
     }
-    # The chain's last flop is no synchronizer's first stage
-    set end [expr {[llength $order] - 1}]
-    for {set index $end} {$index >= 0 && [string match *stage_first* [[lindex $order $index] getName]]} {incr index -1} {}
-    if {$index < 0} {
-        error "scan_order: a chain holds only synchronizer stages"
-    }
-    if {$index != $end} {
-        set tail [lindex $order $index]
-        set order [lreplace $order $index $index]
-        lappend order $tail
-    }
-    return [list [array size members] $order]
+    lappend order $tail
+    set leaves [lsort -unique [lmap inst $flops {[[$inst findITerm CLK] getNet] getName}]]
+    return [list [llength $leaves] $order]
 }
 
 proc crossings_of {order} {
@@ -161,12 +133,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {[llength $flops] == 0} {
         error "scan_order: chain $chain reaches no flop"
     }
-    set port "scan_out\[$chain\]"
     set head_net [[[lindex $flops 0] findITerm SI] getNet]
-    set tail_load [load_toward_port [[[lindex $flops end] findITerm QN] getNet] $port]
-    if {$tail_load eq ""} {
-        error "scan_order: chain $chain does not reach $port"
-    }
     lassign [leaf_order $flops] leaves order
     incr links_before [crossings_of $flops]
     incr links_after [crossings_of $order]
@@ -181,9 +148,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         [$inst findITerm SI] connect $from_net
         set from_net [[$inst findITerm QN] getNet]
     }
-    lassign $tail_load kind load
-    $load disconnect
-    $load connect $from_net
 
     if {[trace_chain $chain] ne $order} {
         error "scan_order: chain $chain does not trace as stitched"
