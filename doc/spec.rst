@@ -808,21 +808,23 @@ bitstream, and then runs again to write it.
 
 The outline is a rectangle of 1.6 to 1 along east-west at 62% utilization,
 with cells and macros counted over the core. The synthesized area at 62%
-gave a core of 68,806 um2, which the tree, port, hold and repair cells
-filled to 65.8%, so the core is sized for 62% of the routed cell and macro
-area of run R07, as below. This outline is the one that RTL freeze fixes.
+gave a core of 68,806 um2, which the tree, port, hold and repair cells of
+the first flow filled to 65.8%. The flow now sizes the core with a floor of
+72,600 um2, set for the routed area of an earlier layout with more hold
+cells, and the routed layout of run R08 fills 61.4% of it. The outline that
+RTL freeze fixes is the one that 62% of R08's routed area gives.
 
 =================================  ==============================
 Item                               Area or size
 =================================  ==============================
-Core at 1.6 to 1                   340.85 um by 213.03 um
-Core area (rows)                   72,611 um2
-Die with a margin of 2.16 um       345.17 um by 217.35 um
-Cells and macros, routed (R07)     45,125 um2, 62.1%
 16 ``fakeram_256x128``             16 x 16.72 x 84 = 22,472 um2
 2 ``fakeram_256x64``               2 x 16.72 x 42 = 1,404 um2
-Standard cells, routed (R07)       21,249 um2
 Standard cells, synthesized        18,784 um2
+Standard cells, routed (R08)       20,714 um2
+Cells and macros, routed (R08)     44,590 um2
+Core at 62% and 1.6 to 1           339.2 um by 212.0 um, 71,919 um2
+Die at 62%, margin 2.16 um         343.5 um by 216.3 um
+Core of R08's layout               340.85 um by 213.03 um, 72,611 um2 (61.4%)
 =================================  ==============================
 
 7.2 Macros and strips
