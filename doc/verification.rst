@@ -269,7 +269,7 @@ Floorplan check              ``scripts/check_floorplan.py``          placed layo
                                                                      orientation, chains and their clocks, routing layers
 Route check                  ``scripts/check_route.py``              router markers and slack of the routed stage against      CI
                                                                      the pending list
-Equivalence                  ``make equiv``                          the last netlist of the flow equal to the RTL             CI
+Equivalence                  ``make equiv``                          the placed netlist equal to the RTL                       CI
 Outline                      ``scripts/checks/outline.py``           rectangular outline of 1.6 to 1 along east-west, 62%      ``make signoff``
                                                                      utilization
 Clock tree                   ``scripts/checks/clock_tree.py``        ``clk_core`` insertion at most 380 ps and skew at most    ``make signoff``

@@ -2,9 +2,9 @@
 .. r07_chain_order.rst : scan chains by clock leaf and copied clock gates
 .. ----------------------------------------------------------------------
 
-================================================
+=================================================
 R07 Scan chains by clock leaf, copied clock gates
-================================================
+=================================================
 
 1 Run
 =====

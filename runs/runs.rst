@@ -9,21 +9,27 @@ Run table
 Each run that decided something is listed below, with its record. Slack is
 at the slow corner in the ``func`` mode unless the record says otherwise.
 
-===  ========  ============  ========  ========  =========  ========  ===  =======  ===================
-Run  Commit    Stage         WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Cells    Record
-===  ========  ============  ========  ========  =========  ========  ===  =======  ===================
-R01  43b9148+  synthesis     -361      -1,146.5  n/a        n/a       n/a  145,136  r01_trial_synthesis
-R02  1875aac   clock tree    -86       -22.9     5.1        n/a       n/a  126,432  r02_first_tree
-R03  82a8569+  clock tree    -6.9      -0.014    9.0        n/a       n/a  128,404  r03_reset_tree
-R04  eeed861   sign-off      -54.4     -0.95     -26.8      0         222  126,248  r04_first_signoff
-R05  7c147fc   repair round  -3.8      -0.011    12.7       0         n/a  n/a      r05_repair_round
-R06  c964717   sign-off      +8.4      0         7.4        0         561  142,247  r06_hold_census
-R06b 6a3c8c8   slack only    +8.6      0         7.3        0         n/a  142,819  r06_hold_census
-R07  a2dd130   repair round  -9.8      -0.010    8.3        0         n/a  129,216  r07_chain_order
-===  ========  ============  ========  ========  =========  ========  ===  =======  ===================
+====  ========  ============  ========  ========  =========  ========  ===  =======  ===================
+Run   Commit    Stage         WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Cells    Record
+====  ========  ============  ========  ========  =========  ========  ===  =======  ===================
+R01   43b9148+  synthesis     -361      -1,146.5  n/a        n/a       n/a  145,136  r01_trial_synthesis
+R02   1875aac   clock tree    -86       -22.9     5.1        n/a       n/a  126,432  r02_first_tree
+R03   82a8569+  clock tree    -6.9      -0.014    9.0        n/a       n/a  128,404  r03_reset_tree
+R04   eeed861   sign-off      -54.4     -0.95     -26.8      0         222  126,248  r04_first_signoff
+R05   7c147fc   repair round  -3.8      -0.011    12.7       0         n/a  n/a      r05_repair_round
+R06   c964717   sign-off      +8.4      0         7.4        0         561  142,247  r06_hold_census
+R06b  6a3c8c8   slack only    +8.6      0         7.3        0         n/a  142,819  r06_hold_census
+R07   a2dd130   repair round  -9.8      -0.010    8.3        0         n/a  129,216  r07_chain_order
+R08a  7c66935   repair round  +14.9     0         8.1        0         n/a  129,248  r08_whole_run
+R08   65c9ce2   sign-off      met       0         met        0         601  132,658  r08_whole_run
+====  ========  ============  ========  ========  =========  ========  ===  =======  ===================
 
 R04's cell count is of placed cells, R01 to R03 of synthesized or placed
 cells as each record states, and from R06 on of the standard cells of the
 final layout without fill and taps. R06's and R06b's slack is sign-off's,
-R07's the flow's. R04b, the rerun of R04's function, power and
+R07's the flow's. R08's whole run was made from fb6c607, whose flow equals 65c9ce2's. R04b, the rerun of R04's function, power and
 drop checks on a clean checkout, is described in r04_first_signoff.
+
+``signoff.csv`` holds the figures of the whole run R08, written by
+``signoff run signoff/qzpe.toml --record`` from commit fb6c607; it is not
+edited by hand.
