@@ -2,7 +2,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size ceiling: twice the estimate of 80,000 placed cells
+# Planned size: 80,000 cells estimated, 112,800 synthesized at eight lanes;
+# the setting stays above both
 cells = 160000
 
 [limits]
@@ -77,3 +78,14 @@ macro_mw.fakeram_256x64  = 2.5
 [[goal]]
 figure = "bench_unmatched_block_cycles"
 max    = 2100
+
+# Throughput: a 16 KiB block inside one long match, 16 bytes a cycle
+[[goal]]
+figure = "bench_match_block_cycles"
+max    = 1050
+
+# Outline at RTL freeze: 62% of 44,590 um2 of cells and macros, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min    = 73100
+max    = 74400
