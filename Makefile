@@ -28,13 +28,14 @@ all: gds views picture
 # line of the settings file does
 VARS_kit       := PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIB_FILES_SLOW MACRO_LIB_FILES RC_SCRIPT LAYOUT_THREADS
 VARS_synth     := DESIGN_TOP RTL_FILE_LIST SDC_FUNC LIB_FILES_SLOW MACRO_LIB_FILES DONT_USE_CELLS SIGNOFF_SDC_DIR
-VARS_floorplan := $(VARS_kit) CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_AREA_MIN SITE_NAME MACRO_CHANNEL MACRO_HALO \
+VARS_floorplan := $(VARS_kit) DIE_WIDTH DIE_HEIGHT CORE_MARGIN FROZEN_AREA CORE_UTILIZATION SITE_NAME MACRO_CHANNEL MACRO_HALO \
                   MACRO_TIER_GAP STRIP_SHARES TAP_CELL TAP_DISTANCE PIN_LAYER_EAST_WEST PIN_LAYER_NORTH_SOUTH \
                   RESERVED_EVERY RESERVED_PHASE RAIL_WIDTH STACK_STRAP_PITCH M7_STRAP_WIDTH M8_STRAP_WIDTH \
                   M8_STRAP_PITCH M9_STRAP_WIDTH M9_STRAP_PITCH
 VARS_place     := $(VARS_kit) SCAN_CHAINS_CORE SCAN_CHAINS_FAB SCAN_EN_BUFFER PORT_BUFFER PAD_SITES PAD_PIN_COUNT PLACE_DENSITY \
                   ROUTE_LAYER_MIN ROUTE_LAYER_MAX ROUTE_CLOCK_MIN SLVT_SHARE_MAX
 VARS_cts       := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_BUFFER CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_TRUNK_LAYERS \
+                  GATE_SPLIT_SPAN GATE_SPLIT_LEAST SCAN_EN_SLEW_MARGIN \
                   SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN MACRO_HALO ROUTE_LAYER_MIN ROUTE_LAYER_MAX LIB_FILES_FAST
 VARS_route     := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN ROUTE_LAYER_MIN ROUTE_LAYER_MAX RCX_RULES \
                   LIB_FILES_FAST
@@ -86,7 +87,7 @@ INPUT_final     := $(BUILD_DIR)/5_eco_2.odb
 SCRIPTS_floorplan := flow/tcl/floorplan.tcl flow/tcl/tracks.tcl flow/tcl/reserve.tcl flow/tcl/macros.tcl \
                      flow/tcl/pins.tcl flow/tcl/pdn.tcl flow/tcl/scan_swap.tcl
 SCRIPTS_place     := flow/tcl/place.tcl flow/tcl/scan_stitch.tcl flow/tcl/report.tcl $(SDC_FUNC)
-SCRIPTS_cts       := flow/tcl/cts.tcl flow/tcl/scan_order.tcl flow/tcl/hold_shift.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
+SCRIPTS_cts       := flow/tcl/cts.tcl flow/tcl/gate_split.tcl flow/tcl/scan_order.tcl flow/tcl/hold_shift.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_route     := flow/tcl/route.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_eco       := flow/tcl/eco.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_eco2      := flow/tcl/eco2.tcl $(SCRIPTS_eco)

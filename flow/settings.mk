@@ -50,20 +50,25 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 # ======================================================================
 # Floorplan
 # ======================================================================
-export CORE_UTILIZATION := 0.62
-# The core for 62% of the routed layout's cell and macro area, 45,018 um2
-# in the run of commit c964717 (2,358 um2 over the synthesized 42,660, most
-# of it tree, port, hold and repair cells), rather than of the synthesized
-export CORE_AREA_MIN    := 72600
-export CORE_ASPECT      := 1.6
+# Frozen outline: the die is 1.6:1 and its core holds the 44,590 um2 of
+# routed cells and macros of the frozen design (R08) at 62%. Sizes are on
+# the site grid (0.054 um) and the row pitch (0.27 um).
+export DIE_WIDTH        := 344.736
+export DIE_HEIGHT       := 215.46
 export CORE_MARGIN      := 2.16
+export FROZEN_AREA      := 44590
+export CORE_UTILIZATION := 0.62
 export SITE_NAME        := asap7sc7p5t
 
 # Macro columns: pair channel and the shares of the logic strips
 export MACRO_CHANNEL    := 15.0
 export MACRO_HALO       := 1.08
 export MACRO_TIER_GAP   := 0.288
-export STRIP_SHARES     := input 0.21 core 0.55 output 0.24
+# Shares of the logic width, so that each strip holds the cell area that
+# the routed layout of R08 placed there at the same density, about 43%
+# (1,121, 9,733 and 3,680 um2). The input strip keeps room for the west
+# pin edge of the block buffer's first column.
+export STRIP_SHARES     := input 0.10 core 0.65 output 0.25
 
 export TAP_CELL         := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE     := 25
@@ -96,6 +101,9 @@ export M9_STRAP_PITCH        := 12.0
 export SCAN_CHAINS_CORE := 16
 export SCAN_CHAINS_FAB  := 2
 export SCAN_EN_BUFFER   := BUFx4_ASAP7_75t_R
+# Slew margin, in percent of the limit, of the repair after the tree,
+# which builds the scan enable tree out to the gate copies
+export SCAN_EN_SLEW_MARGIN := 20
 
 # The buffer on each port that switches; left to choose, the placer takes
 # a hold delay cell
@@ -117,6 +125,10 @@ export CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_SL
 export CTS_MAX_SKEW     := 60
 export CTS_MAX_LATENCY  := 380
 export CTS_TRUNK_LAYERS := M5 M6
+# Clock gates are split into copies for groups of flops within this span
+# in um, of at least this many flops each
+export GATE_SPLIT_SPAN  := 50
+export GATE_SPLIT_LEAST := 16
 
 # ======================================================================
 # Timing repair
@@ -140,7 +152,10 @@ export ECO_SETUP_MARGIN  := 10
 # ======================================================================
 # Routing
 # ======================================================================
-export ROUTE_LAYER_MIN  := M1
+# Signals start on M2 and leave M1 to the cells' pins. The kit's layer
+# values give M1 no capacitance, so signal wire there was free to the
+# global-route estimate and not to extraction.
+export ROUTE_LAYER_MIN  := M2
 export ROUTE_LAYER_MAX  := M7
 export ROUTE_CLOCK_MIN  := M4
 # Fill of every flavor, since rows take the implant of their neighbours.

@@ -11,6 +11,10 @@ import sys
 import tempfile
 from collections import defaultdict
 
+# Outline targets of the specification
+DIE_AREA_RANGE = (73100, 74400)
+DIE_ASPECT = 1.6
+
 
 # ======================================================================
 # Settings
@@ -280,33 +284,39 @@ def placed_box(layout, masters, name):
 
 
 def check_outline(report, layout, masters, settings):
+    # Frozen die, its shape and its area
+    die_x0, die_y0, die_x1, die_y1 = layout.die
+    die_width = (die_x1 - die_x0) / layout.units
+    die_height = (die_y1 - die_y0) / layout.units
+    wanted_width = float(settings["DIE_WIDTH"])
+    wanted_height = float(settings["DIE_HEIGHT"])
+    report.result("die_outline", abs(die_width - wanted_width) < 1e-3 and abs(die_height - wanted_height) < 1e-3,
+                  f"{die_width:.3f} x {die_height:.3f} um, frozen at {wanted_width:.3f} x {wanted_height:.3f}")
+    die_area = die_width * die_height
+    report.result("die_area", DIE_AREA_RANGE[0] <= die_area <= DIE_AREA_RANGE[1],
+                  f"{die_area:.0f} um2, {DIE_AREA_RANGE[0]} to {DIE_AREA_RANGE[1]}")
+    aspect = die_width / die_height
+    report.result("aspect_ratio", abs(aspect / DIE_ASPECT - 1.0) <= 0.005,
+                  f"die {aspect:.4f} east-west over north-south, target {DIE_ASPECT} +- 0.5 %")
+
+    # Frozen design's utilization of the core, and the placed one
     x0, y0, x1, y1 = core_box(layout)
     core_area = (x1 - x0) * (y1 - y0) / layout.units ** 2
+    target = float(settings["CORE_UTILIZATION"])
+    frozen = float(settings["FROZEN_AREA"]) / core_area
+    report.result("utilization", abs(frozen - target) <= 0.005,
+                  f"{frozen:.4f} of the core of {core_area:.0f} um2 by the frozen design's "
+                  f"{float(settings['FROZEN_AREA']):.0f} um2, target {target}")
     used = 0.0
     for master_name, x, y, orient in layout.components.values():
         master = masters[master_name]
         if master_name.startswith(("FILLER", "DECAP")):
             continue
         used += master.width * master.height
-    utilization = used / core_area
-    target = float(settings["CORE_UTILIZATION"])
-    sized_for_routed = float(settings.get("CORE_AREA_MIN", 0)) >= 0.99 * core_area > 0
-    if sized_for_routed:
-        # The core is sized for the target on the routed layout's area, so
-        # the tree, hold and repair cells that come after placement fill
-        # the difference
-        report.result("utilization", target - 0.05 <= utilization <= target + 0.08,
-                      f"{utilization:.3f} of the core of {core_area:.0f} um2, sized for {target} "
-                      f"of the routed area")
-    else:
-        # Placement adds buffers and the scan enable tree on top of the
-        # synthesized area that set the outline
-        report.result("utilization", target - 0.01 <= utilization <= target + 0.08,
-                      f"{utilization:.3f} of the core, outline sized at {target}")
-    aspect = (x1 - x0) / (y1 - y0)
-    wanted = float(settings["CORE_ASPECT"])
-    report.result("aspect_ratio", abs(aspect - wanted) <= 0.01 * wanted,
-                  f"{aspect:.3f} east-west over north-south, target {wanted}")
+    placed = used / core_area
+    # The tree, hold and repair cells come after placement
+    report.result("placed_utilization", target - 0.06 <= placed <= target + 0.01,
+                  f"{placed:.3f} of the core after placement")
 
 
 def macro_names(layout, masters):
@@ -587,7 +597,7 @@ def check_layers(report, layout, settings):
     high = [layer for layer in signal_layers if order.index(layer) > top]
     pins_high = [name for name, (layer, box, direction) in layout.pins.items()
                  if layer and order.index(layer) > top]
-    report.result("routing_layers", not high and not pins_high and settings["ROUTE_LAYER_MIN"] == "M1"
+    report.result("routing_layers", not high and not pins_high and settings["ROUTE_LAYER_MIN"] == "M2"
                   and settings["ROUTE_LAYER_MAX"] == "M7",
                   f"signals on {settings['ROUTE_LAYER_MIN']} to {settings['ROUTE_LAYER_MAX']}, "
                   f"{len(high)} signal layers and {len(pins_high)} pins above")

@@ -12,8 +12,10 @@ link_design $design
 # ======================================================================
 # Outline
 # ======================================================================
-# Flops are counted at the size of their scan twin, which replaces them
-# before placement
+# The outline is frozen: the die and its margin come from the settings,
+# and the synthesized area is only reported against them. Flops are
+# counted at the size of their scan twin, which replaces them before
+# placement.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -30,28 +32,32 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-set core_area [expr {($cell_area + $macro_area) / $env(CORE_UTILIZATION)}]
-if {[info exists env(CORE_AREA_MIN)] && $core_area < $env(CORE_AREA_MIN)} {
-    puts "floorplan: core area raised from [format %.0f $core_area] to $env(CORE_AREA_MIN) um2"
-    set core_area $env(CORE_AREA_MIN)
+set site       [find_site $env(SITE_NAME)]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set margin     $env(CORE_MARGIN)
+set die_width  $env(DIE_WIDTH)
+set die_height $env(DIE_HEIGHT)
+
+set core_width  [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+foreach {size pitch} [list $core_width $site_width $core_height $row_height $margin $row_height] {
+    if {abs($size / $pitch - round($size / $pitch)) > 1e-6} {
+        error "floorplan: $size um is off the grid of $pitch um"
+    }
 }
 
-set site        [find_site $env(SITE_NAME)]
-set site_width  [microns [$site getWidth]]
-set row_height  [microns [$site getHeight]]
-set margin      $env(CORE_MARGIN)
-
-set core_width  [expr {sqrt($core_area * $env(CORE_ASPECT))}]
-set core_height [expr {$core_width / $env(CORE_ASPECT)}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-          $cell_area $macro_area $core_width $core_height]
+set core_area [expr {$core_width * $core_height}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %.0f um2" \
+          $die_width $die_height $core_width $core_height $core_area]
+puts [format "floorplan: synthesized cells %.0f um2 and macros %.0f um2, %.1f%% of the core" \
+          $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts [format "floorplan: frozen design %.0f um2, %.1f%% of the core" \
+          $env(FROZEN_AREA) [expr {100.0 * $env(FROZEN_AREA) / $core_area}]]
 
 initialize_floorplan \
     -site      $env(SITE_NAME) \
-    -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
 source flow/tcl/tracks.tcl

@@ -17,7 +17,8 @@ CHECK_INSERTION_PS      := 380
 CHECK_SKEW_PS           := 60
 CHECK_SLVT_PCT          := 35
 CHECK_ASPECT            := 1.6
-CHECK_ASPECT_TOL_PCT    := 2
+CHECK_ASPECT_TOL_PCT    := 0.5
+CHECK_DIE_AREA_UM2      := 73100 74400
 CHECK_UTILIZATION_PCT   := 62
 CHECK_UTILIZATION_TOL   := 1
 CHECK_PAD_SITES         := 1
@@ -72,7 +73,7 @@ CLOCK_ARGS       = --clock clk_core --clock-ports clk_core clk_fab \
 
 CLOCK_TREE_ARGS  = $(CLOCK_ARGS) --insertion-limit $(CHECK_INSERTION_PS) --skew-limit $(CHECK_SKEW_PS)
 
-OUTLINE_ARGS     = --aspect $(CHECK_ASPECT) --aspect-tolerance $(CHECK_ASPECT_TOL_PCT) \
+OUTLINE_ARGS     = --aspect $(CHECK_ASPECT) --aspect-tolerance $(CHECK_ASPECT_TOL_PCT) --die-area $(CHECK_DIE_AREA_UM2) \
 	--utilization $(CHECK_UTILIZATION_PCT) --utilization-tolerance $(CHECK_UTILIZATION_TOL)
 
 TRUNK_ARGS       = --clock-port clk_core --layers $(CHECK_TRUNK_LAYERS) --access-margin $(CHECK_ACCESS_MARGIN_UM)

@@ -37,6 +37,9 @@ def measure(def_path, lef, arguments):
     outcome.add('aspect ratio', f'{ratio:.3f} ({width:.2f} x {height:.2f} um, {deviation:+.1f} %)',
                 f'{arguments.aspect:g} +- {arguments.aspect_tolerance:g} %',
                 abs(deviation) <= arguments.aspect_tolerance)
+    die_area = width * height
+    outcome.add('die area', f'{die_area:.0f} um2', f'{arguments.die_area[0]:g} to {arguments.die_area[1]:g} um2',
+                arguments.die_area[0] <= die_area <= arguments.die_area[1])
 
     # Core and utilization
     if not design.rows:
@@ -95,6 +98,8 @@ def main():
     parser.add_argument('--def', dest='def_path', required=True, help='final DEF')
     parser.add_argument('--aspect', type=float, required=True, help='width over height')
     parser.add_argument('--aspect-tolerance', type=float, required=True, help='percent of the ratio')
+    parser.add_argument('--die-area', type=float, nargs=2, required=True, metavar=('MIN', 'MAX'),
+                        help='um2')
     parser.add_argument('--utilization', type=float, required=True, help='percent of the core')
     parser.add_argument('--utilization-tolerance', type=float, required=True, help='points')
     parser.add_argument('--self-test', action='store_true', help='show the failure on a square copy')
