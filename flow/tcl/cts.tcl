@@ -27,11 +27,13 @@ foreach inst [insts_of_master fakeram_*] {
 }
 
 # ======================================================================
+# Clock gates by location
+# ======================================================================
+source flow/tcl/gate_split.tcl
+
+# ======================================================================
 # Trees
 # ======================================================================
-# Clock gates may be copied: one gate of an extend engine's beat register
-# drove 257 flops over 77 by 146 um, and its branch reached them up to
-# 40 ps after every other register on the routed layout of R06
 build_clock_trees \
     -root_buf  $env(CTS_ROOT_BUFFER) \
     -buf_list  $env(CTS_BUFFER) \
@@ -122,6 +124,10 @@ read_mode_constraints
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+
+# The gate copies load the enable nets and the scan enable tree
+repair_scan_enable $env(SCAN_EN_SLEW_MARGIN)
+
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement

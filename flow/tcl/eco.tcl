@@ -76,28 +76,8 @@ repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 
 # Hold buffers on long wires can break the slew limit, and the cells
-# that mend it can take back some of their delay. The scan enable is
-# under case analysis in every scene, so the timer sees no slew on its
-# tree: for this repair the enable is left free and its tree may change,
-# and both are restored after it.
-proc scan_enable_cells {} {
-    return [repeaters_below [[[ord::get_db_block] findBTerm scan_en] getNet]]
-}
-foreach inst [scan_enable_cells] {
-    $inst setDoNotTouch 0
-}
-foreach scene $scene_names {
-    set_mode $scene
-    unset_case_analysis [get_ports scan_en]
-}
-repair_design_all_ports
-foreach scene $scene_names {
-    set_mode $scene
-    set_case_analysis [expr {[string match shift_* $scene] ? 1 : 0}] [get_ports scan_en]
-}
-foreach inst [scan_enable_cells] {
-    $inst setDoNotTouch 1
-}
+# that mend it can take back some of their delay
+repair_scan_enable 0
 repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 
 # ======================================================================

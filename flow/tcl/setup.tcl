@@ -333,7 +333,35 @@ proc tree_root {net} {
 # Repeater trees
 # ======================================================================
 proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
+}
+
+# The scan enable is under case analysis in every scene, so the timer
+# sees no slew on its tree. For its repair the enable is left free and
+# its kept cells may change, and both are restored after it. The margin,
+# in percent of the slew limit, applies to every net of the repair.
+proc repair_scan_enable {slew_margin} {
+    set scenes [expr {[info exists ::scene_names] ? $::scene_names : {}}]
+    set cells [repeaters_below [[[ord::get_db_block] findBTerm scan_en] getNet]]
+    foreach inst $cells {
+        $inst setDoNotTouch 0
+    }
+    foreach scene $scenes {
+        set_mode $scene
+        unset_case_analysis [get_ports scan_en]
+    }
+    if {$scenes eq {}} {
+        unset_case_analysis [get_ports scan_en]
+    }
+    repair_design_all_ports -slew_margin $slew_margin
+    foreach scene $scenes {
+        set_mode $scene
+        set_case_analysis [expr {[string match shift_* $scene] ? 1 : 0}] [get_ports scan_en]
+    }
+    if {$scenes eq {}} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    keep_port_cells
 }
 
 proc repeater_output {inst} {

@@ -28,7 +28,9 @@ if {$env(CHECK_SPEF) ne ""} {
     read_spef $env(CHECK_SPEF)
     set parasitics spef
 } else {
+    # Clock wires take the values that the tree builder was given
     source $env(RC_SCRIPT)
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     set parasitics placement
 }
