@@ -12,8 +12,8 @@ proc keep_nets_on_layers {layers nets} {
 
 # repair_design -case_ports: the nets of ports under set_case_analysis are
 # repaired too, which else keep all their loads
-proc repair_design_all_ports {} {
-    repair_design -case_ports
+proc repair_design_all_ports {args} {
+    repair_design -case_ports {*}$args
 }
 
 # clock_tree_synthesis -clone_clock_gates: the tree builder may copy clock
