@@ -113,14 +113,44 @@ $(foreach stage,floorplan place cts route eco eco2 final,$(eval $(call layout_st
 # ======================================================================
 # Hand-off views
 # ======================================================================
-# LEF, netlist, SPEF and SDC come with the final stage, the timing models
-# here, one corner a session
+# Every view comes from the final layout. The abstract and the netlist
+# come from one session, each timing model and its SPEF from a session
+# of its own corner, and each mode's SDC from a session at the slow one.
+# To build them from a copied database alone: make -o build/qzpe/6_final.odb views
+VIEWS_DIR    := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN_TOP)_$(corner).lib)
+export VIEWS_DIR
 
-$(BUILD_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/6_final.odb flow/tcl/views.tcl
-	VIEW_CORNER=$* $(call run_layout_stage,views,$(BUILD_DIR)/views_$*.log) || (tail -20 $(BUILD_DIR)/views_$*.log; exit 1)
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef) \
+              $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+
+views: $(BUILD_DIR)/final.gds $(VIEW_FILES) $(VIEWS_DIR)/readback.log
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v &: $(BUILD_DIR)/6_final.odb flow/tcl/views_abstract.tcl $(SDC_FUNC)
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_layout_stage,views_abstract,$(VIEWS_DIR)/abstract.log) || (tail -20 $(VIEWS_DIR)/abstract.log; exit 1)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(BUILD_DIR)/6_final.odb flow/tcl/views.tcl $(SDC_FUNC)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$* $(call run_layout_stage,views,$(VIEWS_DIR)/timing_$*.log) || (tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(VIEWS_DIR)/$(DESIGN_TOP)_slow.spef flow/tcl/views_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	VIEW_MODE=$* $(call run_layout_stage,views_sdc,$(VIEWS_DIR)/sdc_$*.log) || (tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1)
+
+# The abstract read into a fresh database, with the kit's technology only
+$(VIEWS_DIR)/readback.log: $(VIEWS_DIR)/$(DESIGN_TOP).lef flow/tcl/views_readback.tcl
+	$(call run_layout_stage,views_readback,$@.partial) || (tail -20 $@.partial; exit 1)
+	mv $@.partial $@
+
+# The committed abstract and timing models, renewed from the last build
+COMMITTED_VIEWS := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib)
+
+.PHONY: update-views
+update-views: views
+	cp $(COMMITTED_VIEWS) views/
 
 # ======================================================================
 # Equivalence

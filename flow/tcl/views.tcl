@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# views.tcl : timing model of the final block at one corner
+# views.tcl : timing model and parasitics of one corner
 # ----------------------------------------------------------------------
 
 # One corner a session: with several loaded, the fast model would take
@@ -8,23 +8,130 @@ source flow/tcl/setup.tcl
 
 load_stage 6_final
 set ::clock_tree_built 1
+set views_dir $env(VIEWS_DIR)
 
-# The model is written from the constraints without the outside driver,
-# which would otherwise count into every arc from a port
+# ======================================================================
+# Parasitics
+# ======================================================================
+# The kit has one set of extraction rules, so the SPEF of every corner
+# is the same extraction
+set spef_file [file join $views_dir ${design}_$corner.spef]
+extract_parasitics -ext_model_file $env(RCX_RULES)
+write_spef $spef_file
+read_spef $spef_file
+
+# ======================================================================
+# Constraints
+# ======================================================================
+# The functional constraints without the outside driver, which would
+# otherwise count into every arc from a port
 set source_handle [open $env(SDC_FUNC) r]
-set view_sdc [file join $build_dir views_$corner.sdc]
-set view_handle [open $view_sdc w]
+set model_sdc [file join $views_dir model_$corner.sdc]
+set model_handle [open $model_sdc w]
 foreach line [split [read $source_handle] "\n"] {
     if {![string match "set_driving_cell*" [string trim $line]]} {
-        puts $view_handle $line
+        puts $model_handle $line
     }
 }
 close $source_handle
-close $view_handle
+close $model_handle
 
-read_sdc $view_sdc
-source $env(RC_SCRIPT)
+read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
-read_extracted_parasitics [stage_path views_$corner spef]
-write_timing_model [file join $build_dir ${design}_$corner.lib]
+# ======================================================================
+# Clock arrival
+# ======================================================================
+# The timer does not mark the SRAMs as macros, so they are found by
+# their masters
+set macro_masters [dict create]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isBlock]} {
+            dict set macro_masters [$master getName] 1
+        }
+    }
+}
+
+proc is_macro {cell} {
+    return [dict exists $::macro_masters [get_property $cell ref_name]]
+}
+
+foreach clock {clk_core clk_fab} {
+    set sinks [all_registers -clock $clock -clock_pins]
+    set early {}
+    set late {}
+    foreach pin $sinks {
+        if {[is_macro [get_cells -of_objects $pin]]} {
+            continue
+        }
+        lappend early [get_property $pin arrival_min_rise]
+        lappend late  [get_property $pin arrival_max_rise]
+    }
+    puts [format "views: %s %s arrival at %d register clock pins: %.1f to %.1f ps, mean %.1f ps" \
+        $corner $clock [llength $late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
+        [mean_clock_arrival $clock]]
+}
+
+# ======================================================================
+# Arcs that reach a macro
+# ======================================================================
+# A port whose path meets an SRAM rests on the macro's typical view
+proc meets_macro {pins} {
+    foreach pin $pins {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        if {[is_macro [get_cells -of_objects $pin]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set macro_ports {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni {clk_core clk_fab} && [meets_macro [get_fanout -from $port -endpoints_only]]} {
+        lappend macro_ports $name
+    }
+}
+foreach port [all_outputs] {
+    if {[meets_macro [get_fanin -to $port -startpoints_only]]} {
+        lappend macro_ports [get_full_name $port]
+    }
+}
+puts "views: $corner [llength $macro_ports] ports with a path to or from an SRAM: [lrange $macro_ports 0 9]"
+
+# ======================================================================
+# Timing model
+# ======================================================================
+set lib_file [file join $views_dir ${design}_$corner.lib]
+write_timing_model -library_name ${design}_$corner $lib_file
+
+set corner_names [dict create slow "SS, 0.63 V, 100 C" typical "TT" fast "FF"]
+if {[llength $macro_ports] == 0} {
+    set estimate "No arc of this model passes an SRAM, so none rests on\n   the SRAMs' typical view."
+} else {
+    set estimate "Estimate. The arcs of [llength $macro_ports] ports pass an SRAM, whose typical\n   view serves every corner: [join $macro_ports { }]"
+}
+
+set model_handle [open $lib_file r]
+set model_text [read $model_handle]
+close $model_handle
+set model_handle [open $lib_file w]
+puts $model_handle "/* ---------------------------------------------------------------------"
+puts $model_handle "   ${design}_$corner.lib : timing model of $design, $corner corner"
+puts $model_handle "   ---------------------------------------------------------------------"
+puts $model_handle "   Generated by flow/tcl/views.tcl (make views) from the final layout"
+puts $model_handle "   at the [dict get $corner_names $corner] cell libraries, with this corner alone loaded."
+puts $model_handle "   Rebuild it with the layout rather than edit it."
+puts $model_handle ""
+puts $model_handle "   $estimate */"
+puts $model_handle ""
+# The writer's own stamp gives way to the banner above, and the library
+# comment names the corner
+regsub {^/\* generated-by:[^\n]*\*/\n} $model_text {} model_text
+regsub {comment : "";} $model_text "comment : \"$design at the $corner corner, from make views\";" model_text
+puts -nonewline $model_handle $model_text
+close $model_handle
