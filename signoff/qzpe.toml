@@ -57,6 +57,19 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan, the chains are stitched after the first global placement, and each is ordered by clock leaf after the clock tree"
 
 # ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+# The committed abstract and timing models, against the ones that make
+# views has just built from the final layout
+[[rebuilt]]
+committed = "views/qzpe.lef"
+built     = "$build/views/qzpe.lef"
+
+[[rebuilt]]
+committed = "views/qzpe_*.lib"
+built     = "$build/views/qzpe_*.lib"
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 [power]
