@@ -65,8 +65,8 @@ Core area, utilization  72,611 um2, 61.4%         outline
 The ports are grouped by interface, each group on one edge. East and west
 pins lie on M4 and north and south pins on M5, each pin 24 nm wide and
 84 nm deep at the edge. No pin lies on M6 or M7. The pins of R08 are listed
-below by edge, with their span along the edge (outline) counted from the south-west
-corner.
+below by edge, with their span along the edge counted from the south-west
+corner, which follows the outline.
 
 =====  =====  ====  ================  ===============================================================================
 Edge   Layer  Pins  Span (um)         Ports
