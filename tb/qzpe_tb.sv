@@ -24,10 +24,11 @@ module qzpe_tb;
   localparam logic [7:0] OPCODE_STATUS = 8'h03;
   localparam logic [7:0] REPLY_LOAD    = 8'h81;
   localparam logic [7:0] REPLY_ENCODE  = 8'h82;
+  localparam logic [7:0] CODE_OK       = 8'd0;
   localparam logic [7:0] CODE_READ_ERR = 8'd3;
 
   typedef enum int {RESET_CORE, RESET_FAB, RESET_BOTH} reset_kind_t;
-  typedef enum int {CUT_ENCODE, CUT_LOAD, CUT_OUTPUT, CUT_RANDOM} cut_kind_t;
+  typedef enum int {CUT_ENCODE, CUT_LOAD, CUT_OUTPUT, CUT_RANDOM, CUT_LOAD_END} cut_kind_t;
 
   // ======================================================================
   // Design under test
@@ -126,6 +127,7 @@ module qzpe_tb;
   logic [47:0]  load_next;
   logic [47:0]  load_end;
   logic         hold_address;
+  logic         hold_final;
   logic [1:0]   stall_level;
   int unsigned  bursts_accepted;
   int unsigned  bursts_open;
@@ -151,6 +153,7 @@ module qzpe_tb;
     .load_active     (load_active),
     .load_serial     (load_serial),
     .hold_address    (hold_address),
+    .hold_final      (hold_final),
     .stall_level     (stall_level),
     .m_axi_araddr    (m_axi_araddr),
     .m_axi_arlen     (m_axi_arlen),
@@ -359,6 +362,8 @@ module qzpe_tb;
   int unsigned  encodes_accepted;
   int unsigned  replies_seen;
   int unsigned  load_replies;
+  logic         quiet_watch;
+  int unsigned  quiet_start;
 
   always @(posedge clk_core or negedge rst_core_n or negedge rst_fab_n) begin
     if (!rst_core_n || !rst_fab_n) begin
@@ -374,6 +379,7 @@ module qzpe_tb;
       packet_start     <= 1'b1;
       commands_open    <= 0;
       held_pending     <= 1'b0;
+      quiet_watch      <= 1'b0;
     end else begin
       int unsigned open;
       logic        active;
@@ -428,6 +434,16 @@ module qzpe_tb;
           base   = s_axis_tdata[111:64];
           length = s_axis_tdata[159:128];
           errors_armed <= s_axis_tdata[15];
+
+          // the encode before had no table hit, so no candidate to read for
+          if (quiet_watch && beats_returned != quiet_start) begin
+            $display("BENCH FAIL encode %h with no table hit read %0d reference beats", QUIET_ENCODE_TAG,
+                     beats_returned - quiet_start);
+            $finish;
+          end
+          quiet_watch <= closing_live && s_axis_tdata[7:0] == OPCODE_ENCODE &&
+                         s_axis_tdata[15:8] == QUIET_ENCODE_TAG;
+          quiet_start <= beats_returned;
           open++;
           if (s_axis_tdata[7:0] == OPCODE_LOAD) begin
             loads_accepted <= loads_accepted + 1;
@@ -781,6 +797,32 @@ module qzpe_tb;
         end
         $display("segment %0d: reset during the load, %0d reads open, address channel stalled", segment_index,
                  bursts_open);
+      end
+      CUT_LOAD_END: begin
+        int unsigned first_load_reply;
+        int unsigned waited;
+        find_command(OPCODE_LOAD, 4096, found, data_beats);
+        if (found < 0) begin
+          $display("BENCH FAIL segment %0d has no load of 4 KiB or more to cut", segment_index);
+          stop_run();
+        end
+        wait (in_next > found);
+        first_load_reply = load_replies;
+        hold_final       = 1'b1;
+
+        // The newest burst is held back until the load has issued its last
+        // one, which is then the only read left open.
+        waited = 0;
+        while (!(load_active && load_serial_seen == load_serial && load_next == load_end && bursts_open == 1 &&
+                 !m_axi_arvalid) && waited < WATCHDOG_IDLE / 2 && load_replies == first_load_reply) begin
+          @(negedge clk_core);
+          waited++;
+        end
+        if (load_replies != first_load_reply || waited >= WATCHDOG_IDLE / 2) begin
+          $display("BENCH FAIL segment %0d: load ended before its last read could be held open", segment_index);
+          stop_run();
+        end
+        $display("segment %0d: reset during the load, only its last read open and its data held", segment_index);
       end
       CUT_OUTPUT: begin
         target = 1 + draw(out_count > 1 ? out_count - 1 : 1);
@@ -1168,7 +1210,7 @@ module qzpe_tb;
       $display("BENCH FAIL a reset run needs a case of two or more segments");
       stop_run();
     end
-    for (int kind = CUT_LOAD; kind <= CUT_RANDOM; kind++)
+    for (int kind = CUT_LOAD; kind <= CUT_LOAD_END; kind++)
       for (int unsigned k = 0; k + 1 < segments; k++) begin
         add_step(k, kind);
         add_step(k + 1, NO_CUT);
@@ -1182,13 +1224,19 @@ module qzpe_tb;
   // ======================================================================
 
   // Every run but the workload ends with commands of the bench's own, whose
-  // replies follow from the interface specification alone. The first load
-  // fails on its last beat, the second on the last two beats of its first
-  // burst, and where the memory image is large enough a third fails on the
-  // first beat of each of its 17 bursts, which carries the error count past
-  // 16. A failed load reports no entries and counts each burst that
-  // returned an errored beat once. The STATUS after them reports no
-  // reference and the frames written since the last reset.
+  // replies follow from the interface specification alone. A good load of
+  // the start of the memory image reports its split points as entries, and
+  // the encode after it has no table hit, so it writes a raw frame and reads
+  // nothing. Of the failed loads, the first fails on its last beat, the
+  // second on the last two beats of its first burst, and where the memory
+  // image is large enough a third fails on the first beat of each of its 17
+  // bursts, which carries the error count past 16. A failed load reports no
+  // entries and counts each burst that returned an errored beat once. The
+  // STATUS after them reports no reference and the frames written since the
+  // last reset.
+  localparam int          QUIET_REFERENCE  = 3072;
+  localparam logic [7:0]  QUIET_LOAD_TAG   = 8'h26;
+  localparam logic [7:0]  QUIET_ENCODE_TAG = 8'h25;
   localparam logic [47:0] FIRST_OFFSET  = 48'd0;
   localparam int          FIRST_LENGTH  = 2040;
   localparam logic [47:0] SECOND_OFFSET = 48'd2112;
@@ -1215,9 +1263,10 @@ module qzpe_tb;
   endfunction
 
   function automatic logic [145:0] reply_word(input logic [7:0] opcode, input logic [7:0] tag,
-                                              input logic [7:0] code, input int unsigned count,
-                                              input int unsigned second, input int unsigned errors);
-    return {1'b1, 1'b1, 16'hFFFF, 16'h0000, 16'(errors), 32'(second), 32'(count), 8'h00, code, tag,
+                                              input logic [7:0] code, input logic loaded,
+                                              input int unsigned count, input int unsigned second,
+                                              input int unsigned errors);
+    return {1'b1, 1'b1, 16'hFFFF, 16'h0000, 16'(errors), 32'(second), 32'(count), 7'h00, loaded, code, tag,
             8'h80 | opcode};
   endfunction
 
@@ -1248,21 +1297,128 @@ module qzpe_tb;
     return count;
   endfunction
 
-  // With no reference loaded every block is written raw, so the whole frame
-  // follows from the specification's frame format.
-  task automatic add_raw_encode(input logic [7:0] tag, input int unsigned length);
-    logic [7:0]   file  [$];
+  // ======================================================================
+  // Gear hash and match table of the closing load
+  // ======================================================================
+
+  // The bench keeps its own copy of the gear hash, the buckets and the tags,
+  // so that it knows every split point of its closing load and can draw a
+  // file whose probes all miss. A file without a table hit has no candidate,
+  // and its encode must read no reference byte.
+  localparam int BUCKETS = 2048;
+
+  logic [63:0]  gear [0:255];
+  logic [10:0]  table_tag [0:BUCKETS-1][0:3];
+  int unsigned  table_inserts;
+
+  task automatic make_gear();
+    logic [63:0] x;
+    logic [63:0] z;
+    x = 64'h5A50_5351;
+    for (int i = 0; i < 256; i++) begin
+      x       = x + 64'h9E37_79B9_7F4A_7C15;
+      z       = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      z       = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+      gear[i] = z ^ (z >> 31);
+    end
+  endtask
+
+  function automatic logic [10:0] hash_bucket(input logic [63:0] hash);
+    return hash[55:45];
+  endfunction
+
+  function automatic logic [10:0] hash_tag(input logic [63:0] hash);
+    return (hash[44:34] == 11'd0) ? 11'd1 : hash[44:34];
+  endfunction
+
+  function automatic logic is_split(input int unsigned position, input logic [63:0] hash);
+    return position >= 63 && hash[63:56] == 8'd0;
+  endfunction
+
+  function automatic logic table_hit(input logic [63:0] hash);
+    logic [10:0] bucket;
+    bucket = hash_bucket(hash);
+    for (int e = 0; e < 4; e++)
+      if (table_tag[bucket][e] == hash_tag(hash))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // table after a load of the first length bytes of the memory image
+  task automatic fill_table(input int unsigned length);
+    logic [63:0] hash;
+    for (int b = 0; b < BUCKETS; b++)
+      for (int e = 0; e < 4; e++)
+        table_tag[b][e] = '0;
+    table_inserts = 0;
+    hash = '0;
+    for (int unsigned p = 0; p < length; p++) begin
+      logic [7:0] value;
+      value = u_memory.image[p / 32][8 * (p % 32) +: 8];
+      hash  = (hash << 1) + gear[value];
+      if (is_split(p, hash)) begin
+        logic [10:0] bucket;
+        bucket = hash_bucket(hash);
+        for (int e = 3; e > 0; e--)
+          table_tag[bucket][e] = table_tag[bucket][e-1];
+        table_tag[bucket][0] = hash_tag(hash);
+        table_inserts++;
+      end
+    end
+  endtask
+
+  // Random bytes, each drawn again where it would make a split point that
+  // hits the table. The file runs on until every bank has seen two probes,
+  // so that each bank's compare is met by a probe that must miss.
+  task automatic draw_quiet_file(input int unsigned length, output logic [7:0] file [$]);
+    logic [63:0] hash;
+    int unsigned probes [0:7];
+    logic        every_bank;
+    for (int k = 0; k < 8; k++)
+      probes[k] = 0;
+    file       = {};
+    hash       = '0;
+    every_bank = 1'b0;
+    for (int unsigned p = 0; p < length || !every_bank; p++) begin
+      logic [7:0]  value;
+      logic [63:0] next;
+      value = 8'(draw(256));
+      next  = (hash << 1) + gear[value];
+      while (is_split(p, next) && table_hit(next)) begin
+        value = 8'(draw(256));
+        next  = (hash << 1) + gear[value];
+      end
+      hash = next;
+      file.push_back(value);
+      if (is_split(p, hash))
+        probes[hash[47:45]]++;
+      every_bank = 1'b1;
+      for (int k = 0; k < 8; k++)
+        if (probes[k] < 2)
+          every_bank = 1'b0;
+    end
+  endtask
+
+  // ======================================================================
+  // Raw frames of the closing encodes
+  // ======================================================================
+
+  // Every block of the closing encodes is written raw, because either no
+  // reference is loaded or no probe finds an entry, so the whole frame
+  // follows from the specification's frame format. The window covers the
+  // loaded reference and the file.
+  task automatic add_raw_encode(input logic [7:0] tag, input logic [7:0] file [$],
+                                input int unsigned reference_length);
     logic [7:0]   frame [$];
+    int unsigned  length;
     int unsigned  window_log;
     int unsigned  offset;
     logic [255:0] data;
     logic [127:0] text;
-    file = {};
-    for (int unsigned i = 0; i < length; i++)
-      file.push_back(8'(draw(256)));
+    length = file.size();
 
     window_log = 10;
-    while ((longint'(1) << window_log) < longint'(length))
+    while ((longint'(1) << window_log) < longint'(reference_length) + longint'(length))
       window_log++;
     frame = {8'h28, 8'hB5, 8'h2F, 8'hFD, 8'h00, 8'((window_log - 10) << 3)};
     offset = 0;
@@ -1302,16 +1458,19 @@ module qzpe_tb;
       out_beats[out_count] = {1'b0, first + count == frame.size(), 16'((17'd1 << count) - 17'd1), text};
       out_count++;
     end
-    out_beats[out_count] = reply_word(OPCODE_ENCODE, tag, 8'd0, frame.size(), 0, 0);
+    out_beats[out_count] = reply_word(OPCODE_ENCODE, tag, CODE_OK, reference_length != 0, frame.size(), 0, 0);
     out_count++;
   endtask
 
   task automatic load_closing();
+    logic [47:0] memory_base;
     logic [47:0] first_base;
     logic [47:0] second_base;
     logic [47:0] third_base;
+    logic [7:0]  file [$];
+    int unsigned reference_length;
     int unsigned frames;
-    int unsigned beat;
+    int unsigned failed;
     if (48'(info[3]) * 48'd32 < SECOND_OFFSET + 48'(SECOND_LENGTH)) begin
       $display("BENCH FAIL the memory image of %0d words is too small for the closing loads", info[3]);
       stop_run();
@@ -1321,39 +1480,65 @@ module qzpe_tb;
       if (!out_beats[i][145] && out_beats[i][144])
         frames++;
 
-    first_base       = {info[2][15:0], info[1]} + FIRST_OFFSET;
-    second_base      = {info[2][15:0], info[1]} + SECOND_OFFSET;
-    third_base       = {info[2][15:0], info[1]} + THIRD_OFFSET;
+    memory_base      = {info[2][15:0], info[1]};
+    first_base       = memory_base + FIRST_OFFSET;
+    second_base      = memory_base + SECOND_OFFSET;
+    third_base       = memory_base + THIRD_OFFSET;
     closing_error[0] = first_base + 48'(FIRST_LENGTH - 1) / 48'd32 * 48'd32;
     closing_error[1] = second_base + 48'd448;
     closing_error[2] = second_base + 48'd480;
     error_span_start = third_base;
     error_span_end   = third_base + 48'(THIRD_LENGTH);
+    in_count         = 0;
+    out_count        = 0;
 
-    in_beats[0]  = command_word(OPCODE_LOAD, 8'hA1, first_base, FIRST_LENGTH);
-    in_beats[1]  = command_word(OPCODE_LOAD, 8'hA2, second_base, SECOND_LENGTH);
-    out_beats[0] = reply_word(OPCODE_LOAD, 8'hA1, CODE_READ_ERR, 0, 0, errored_bursts(first_base, FIRST_LENGTH));
-    out_beats[1] = reply_word(OPCODE_LOAD, 8'hA2, CODE_READ_ERR, 0, 0, errored_bursts(second_base, SECOND_LENGTH));
-    beat = 2;
+    // a good load, and an encode whose probes all miss
+    reference_length = QUIET_REFERENCE + draw(QUIET_REFERENCE / 3);
+    fill_table(reference_length);
+    in_beats[in_count]   = command_word(OPCODE_LOAD, QUIET_LOAD_TAG, memory_base, reference_length);
+    out_beats[out_count] = reply_word(OPCODE_LOAD, QUIET_LOAD_TAG, CODE_OK, 1'b1, table_inserts, 0, 0);
+    in_count++;
+    out_count++;
+    draw_quiet_file(BLOCK_BYTES / 2 + draw(BLOCK_BYTES), file);
+    add_raw_encode(QUIET_ENCODE_TAG, file, reference_length);
+
+    // failed loads
+    in_beats[in_count]   = command_word(OPCODE_LOAD, 8'hA1, first_base, FIRST_LENGTH);
+    out_beats[out_count] = reply_word(OPCODE_LOAD, 8'hA1, CODE_READ_ERR, 1'b0, 0, 0,
+                                      errored_bursts(first_base, FIRST_LENGTH));
+    in_count++;
+    out_count++;
+    in_beats[in_count]   = command_word(OPCODE_LOAD, 8'hA2, second_base, SECOND_LENGTH);
+    out_beats[out_count] = reply_word(OPCODE_LOAD, 8'hA2, CODE_READ_ERR, 1'b0, 0, 0,
+                                      errored_bursts(second_base, SECOND_LENGTH));
+    in_count++;
+    out_count++;
+    failed = 2;
     if (48'(info[3]) * 48'd32 >= THIRD_OFFSET + 48'(THIRD_LENGTH)) begin
-      in_beats[beat]  = command_word(OPCODE_LOAD, 8'hA3, third_base, THIRD_LENGTH);
-      out_beats[beat] = reply_word(OPCODE_LOAD, 8'hA3, CODE_READ_ERR, 0, 0,
-                                   errored_bursts(third_base, THIRD_LENGTH));
-      beat++;
+      in_beats[in_count]   = command_word(OPCODE_LOAD, 8'hA3, third_base, THIRD_LENGTH);
+      out_beats[out_count] = reply_word(OPCODE_LOAD, 8'hA3, CODE_READ_ERR, 1'b0, 0, 0,
+                                        errored_bursts(third_base, THIRD_LENGTH));
+      in_count++;
+      out_count++;
+      failed++;
     end
-    in_count  = beat;
-    out_count = beat;
-    add_raw_encode(8'h24, 1 + draw(2 * BLOCK_BYTES));
+
+    // no reference loaded
+    file = {};
+    for (int unsigned i = 1 + draw(2 * BLOCK_BYTES); i > 0; i--)
+      file.push_back(8'(draw(256)));
+    add_raw_encode(8'h24, file, 0);
     in_beats[in_count]   = command_word(OPCODE_STATUS, 8'h23, '0, 0);
-    out_beats[out_count] = reply_word(OPCODE_STATUS, 8'h23, 8'd0, 0, frames + 1, 0);
+    out_beats[out_count] = reply_word(OPCODE_STATUS, 8'h23, CODE_OK, 1'b0, 0, frames + 2, 0);
     in_count++;
     out_count++;
     segment_reads = beats_returned;
     closing_live  = 1'b1;
     segment_index = segments;
     segment_epoch = segment_epoch + 1;
-    $display("closing commands: %0d failed loads, a raw frame of %0d beats and a STATUS after %0d frames", beat,
-             out_count - beat - 2, frames);
+    $display("closing commands: a load of %0d bytes with %0d entries, an encode with no table hit, %0d failed loads,",
+             reference_length, table_inserts, failed);
+    $display("  a raw frame with no reference and a STATUS after %0d frames", frames);
 
     // the driver and the monitor take the new epoch at the next edge
     repeat (2) @(negedge clk_core);
@@ -1387,6 +1572,7 @@ module qzpe_tb;
     in_count          = 0;
     out_count         = 0;
     hold_address      = 1'b0;
+    hold_final        = 1'b0;
     window_live       = 1'b0;
     window_base       = '0;
     window_end        = '0;
@@ -1405,6 +1591,8 @@ module qzpe_tb;
     commands_open     = 0;
     held_pending      = 1'b0;
     held_complete     = 1'b0;
+    quiet_watch       = 1'b0;
+    quiet_start       = 0;
     packet_start      = 1'b1;
     loads_accepted    = 0;
     encodes_accepted  = 0;
@@ -1432,6 +1620,7 @@ module qzpe_tb;
     clk_core          = 1'b0;
     clk_fab           = 1'b0;
     choose_test();
+    make_gear();
     start_clocks();
     random_sequence = 32'h2545_F491 ^ 32'(seed) * 32'h9E37_79B1;
     random_input    = 32'h6C8E_9CF5 ^ 32'(seed * 40503 + 1);
@@ -1469,6 +1658,13 @@ module qzpe_tb;
         if (kind == CUT_LOAD) begin
           repeat (1 + draw(30)) @(negedge clk_core);
           hold_address = 1'b0;
+        end
+
+        // The held data arrives only after the reset has ended, so it meets
+        // the first cycles in which the crossing runs again.
+        if (kind == CUT_LOAD_END) begin
+          repeat (12) @(negedge clk_fab);
+          hold_final = 1'b0;
         end
       end else begin
         finish_segment();

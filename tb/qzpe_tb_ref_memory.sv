@@ -26,6 +26,7 @@ module qzpe_tb_ref_memory (
 
   // sequencer controls
   input  logic         hold_address,
+  input  logic         hold_final,
   input  logic [1:0]   stall_level,
 
   input  logic [47:0]  m_axi_araddr,
@@ -85,6 +86,7 @@ module qzpe_tb_ref_memory (
   logic         first_reset_done;
   int unsigned  fab_reset_edges;
   int unsigned  core_alone_edges;
+  logic         core_flush_seen;
   int unsigned  grace_timer;
   logic         address_was_grace;
   logic         core_reset_noted;
@@ -187,6 +189,7 @@ module qzpe_tb_ref_memory (
     first_reset_done  = 1'b0;
     fab_reset_edges   = 0;
     core_alone_edges  = 0;
+    core_flush_seen   = 1'b0;
     grace_timer       = 0;
     grace_address     = 1'b0;
     pending_previous  = 1'b0;
@@ -267,12 +270,23 @@ module qzpe_tb_ref_memory (
 
     // A core reset alone reaches the fabric port through a two-flop
     // synchronizer, and the port then takes the data of every earlier read
-    // with rready high, so rready is high from the fourth edge on.
+    // with rready high, so rready is high from the fourth edge on. It stays
+    // high after the reset has ended for as long as data of those reads is
+    // still to come.
     if (first_reset_done && core_alone_edges >= 4 && old_open != 0 && !m_axi_rready) begin
       $display("BENCH FAIL m_axi_rready low %0d clk_fab cycles into rst_core_n with %0d earlier reads open",
                core_alone_edges, old_open);
       $finish;
     end
+    if (first_reset_done && core_flush_seen && rst_core_n && rst_fab_n && old_open != 0 && !m_axi_rready) begin
+      $display("BENCH FAIL m_axi_rready low after rst_core_n ended with %0d earlier reads open at %0t", old_open,
+               $realtime);
+      $finish;
+    end
+    if (!rst_fab_n || old_open == 0)
+      core_flush_seen <= 1'b0;
+    else if (core_alone_edges >= 4)
+      core_flush_seen <= 1'b1;
 
     // address held until taken
     if (pending_previous && rst_fab_n) begin
@@ -475,6 +489,7 @@ module qzpe_tb_ref_memory (
       // next beat, in order, after the burst's latency
       if (!m_axi_rvalid || returned) begin
         logic gap;
+        logic held;
         case (stall_level)
           2'd0:    gap = 1'b0;
           2'd1:    gap = draw(16) == 0;
@@ -482,7 +497,11 @@ module qzpe_tb_ref_memory (
         endcase
         // A burst accepted in this cycle is counted but its queue entry is not
         // written yet, so it may not be presented before the next cycle.
-        if (presented + (accepted ? 1 : 0) < count && fab_cycle >= queue_due[present_burst] && !gap) begin
+        //
+        // Under hold_final the newest burst is not started, so that it stays
+        // the one read left open once the block issues no more.
+        held = hold_final && present_beat == 0 && presented + 1 >= count;
+        if (presented + (accepted ? 1 : 0) < count && fab_cycle >= queue_due[present_burst] && !gap && !held) begin
           logic [47:0] address;
           int unsigned word;
           address = queue_address[present_burst] + 48'(present_beat * 32);
