@@ -104,15 +104,23 @@ queue and the output buffers are seen both full and empty. The read address
 channel stalls one cycle in three throughout.
 
 Every run but ``workload`` ends with commands of the testbench's own, after
-its last segment and without a reset. Their expected replies come from the
-interface specification, sections 6.1 and 7.2, and from the frame format
-alone. They are listed below in the order in which they are sent. The
-case's error range is not used during them. The three loads have bit 7 of
-their tag set, so that their errored beats are answered with ``SLVERR``.
+its last segment and without a reset. Their expected replies and frames come
+from the interface specification, sections 4, 6.1 and 7.2, from the frame
+format and from the specification's gear hash and match table (sections 4.1
+and 5.2), which the testbench computes for its own load. They are listed
+below in the order in which they are sent. The case's error range is not
+used during them. The three failed loads have bit 7 of their tag set, so that
+their errored beats are answered with ``SLVERR``.
 
 =====================================================  ===============================================
 Command                                                Expected reply
 =====================================================  ===============================================
+``LOAD`` with tag ``0x26`` of 3,072 to 4,095 bytes at  ``OK``, flags 1, and the number of split points
+the memory base                                        of the loaded bytes as entries
+``ENCODE`` with tag ``0x25`` of 8 to 24 KiB, drawn so  a raw frame of blocks of 16 KiB, the window
+that no split point of the file finds a table entry    from ``max(10, ceil(log2(L + n)))``, then ``OK``,
+and each of the eight banks gets two probes or more    flags 1, the frame bytes and 0 sequences, with
+                                                       no reference beat read
 ``LOAD`` of 2,040 bytes at the memory base, last beat  ``READ_ERROR``, flags 0, counts 0, errors 1
 errored
 ``LOAD`` of 1,024 bytes at base + 2,112, beats 14 and  ``READ_ERROR``, flags 0, counts 0, errors 1
@@ -120,22 +128,31 @@ errored
 ``LOAD`` of 8,704 bytes at base + 4,096, first beat    ``READ_ERROR``, flags 0, counts 0, errors 17
 of each of its 17 bursts errored, only where the
 memory image holds 12.5 KiB or more
-``ENCODE`` with tag ``0x24`` of 1 to 49,152 bytes      a raw frame of blocks of 16 KiB, the window
+``ENCODE`` with tag ``0x24`` of 1 to 32,768 bytes      a raw frame of blocks of 16 KiB, the window
 drawn from the seed, with no reference loaded          from ``max(10, ceil(log2 n))`` and
                                                        ``Last_Block`` on the last block, then ``OK``,
                                                        flags 0, the frame bytes and 0 sequences
 ``STATUS``                                             L = 0, and the frames of the last segment
-                                                       plus one
+                                                       plus two
 =====================================================  ===============================================
+
+A file whose probes all miss has no candidate, so the encode with tag
+``0x25`` has nothing to extend and must read no reference byte. Each byte of
+that file that would make a split point with a table hit is drawn again, and
+the file runs on past its drawn length until every bank has had two probes.
 
 3.2 Reset runs
 --------------
 
-Each reset run cuts each segment but the last at four points in turn. The
+Each reset run cuts each segment but the last at five points in turn. The
 points are during an encode, during a load with reads outstanding and the
-read address channel stalled, after an output beat, and at a random cycle.
+read address channel stalled, after an output beat, at a random cycle, and
+during a load that has issued its last burst while the data of that burst is
+held back. In the last case the held burst is the only read open at the
+reset, and its data returns 12 ``clk_fab`` cycles after the reset ends, so
+that it meets the first cycles in which the clock crossings run again.
 Each reset lasts the minimum length of the specification, 8 cycles of each
-clock. The eight resets of a run start in successive eighths of the
+clock. Successive resets of a run start in successive eighths of the
 ``clk_fab`` cycle, so that they meet the clock crossings at different phases. In
 ``reset_both`` the two resets are asserted and released in a random order, a
 little apart. The clock phase between ``clk_core`` and ``clk_fab`` follows the
@@ -182,11 +199,13 @@ Reset latency               ``m_axis_tvalid`` or ``s_axis_tready`` high from the
                             ``clk_core`` edge of a reset, ``m_axi_arvalid`` or ``m_axi_rready``
                             high from the third ``clk_fab`` edge of ``rst_fab_n``,
                             ``m_axi_rready`` low from the fourth ``clk_fab`` edge of
-                            ``rst_core_n`` alone while reads from before it are open, or
+                            ``rst_core_n`` alone while reads from before it are open, and
+                            after that reset has ended while they are still open, or
                             ``s_axis_tready`` still low 8 ``clk_core`` cycles after the later
                             reset rises
 Reference reads             more reference bytes read than 2 x 16 KiB + 4 KiB for each block
-                            of one long match
+                            of one long match, or any reference beat read by the closing
+                            encode whose probes all miss
 Watchdog                    no transfer for too long, or a run past its cycle limit
 ==========================  ================================================================
 
@@ -234,6 +253,102 @@ Sign-off reads ``unmatched_block_cycles`` as the figure
 ``bench_unmatched_block_cycles`` and holds it to its limit. The stall after a
 literal-heavy compressed block (specification, section 2.3) shows in the
 block intervals that the run prints.
+
+3.5 Mutants
+-----------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and
+runs the twelve runs on each. Before the closing encode with no table hit and
+the load cut with only its last read open were added, 26 of 30 and 16 of 20
+were caught, and the eight mutants below survived. Two of them are now
+caught. The others change nothing that the specification fixes at the ports,
+for the reasons given after the table.
+
+======  ===============================================  ==========================================================
+Mutant  Change                                           Outcome
+======  ===============================================  ==========================================================
+7       ``hit`` of match table bank 1 stuck at 1         caught by the encode with no table hit in 11 of 12
+                                                         runs, which reads 24 to 192 beats
+21      bit 0 of ``outstanding`` inverted in the test    caught by ``reset_core`` at the load cut with only its
+        of the fabric port's flush that keeps            last read open, where ``m_axi_rready`` falls after the
+        ``m_axi_rready`` high                            reset has ended
+8       the test ``eng_end <= in_pos`` of the            survives, reads only
+        selector's result reuse stuck at 1
+16      reset value of ``head_last`` of the output skid  survives, idle value only
+        buffer inverted
+90      bit 1 of the engine round robin pointer of       survives, grant order only
+        buffer bank 6 stuck at 1
+95      the emit term of ``walk_end`` of the literal     survives, changes no signal in use
+        length table stuck at 1
+97      ``queue_state == ENTRY_WAIT`` stuck at 0 for     survives, dispatch order only
+        the third queue entry in ``wait_any``
+102     reset value of ``flush_pending`` of the          survives, changes no port
+        sequence encoder inverted
+======  ===============================================  ==========================================================
+
+With mutant 7 a probe of bank 1 that finds no entry still reports a hit, at
+reference position 0, so the selector extends a candidate that the table
+does not hold. The candidate fails at its first byte and leaves the frame
+unchanged, but it reads the reference. The closing encode has no table hit
+at all, and each bank has at least two probes, so any read fails the run.
+
+With mutant 21 the fabric port's flush lets ``m_axi_rready`` follow the free
+count of the read data FIFO while exactly one read from before a core reset
+is open. That count is 0 for three ``clk_fab`` cycles after the reset ends,
+so ``m_axi_rready`` falls while data of an earlier read is still due, which
+the specification, section 3.5, does not allow. The load cut of section 3.2
+makes that read the only one open, with its data arriving after the reset.
+
+Mutant 8 makes a candidate at the offset of a finished extension take its
+own extension instead of the finished result, which only adds reference
+reads. It shows only when a later split point inside the match, at the same
+offset, reaches the selector after that extension has ended while its
+candidate still waits in the queue behind an undecided head. The scanner
+covers 8 bytes a cycle and an extension 11 to 16, so this needs a match of
+several KiB and a head that stays undecided as long, for example one whose
+backward compare crosses several KiB without a split point. No case has
+this, and all twelve runs read exactly as many beats with the mutant as
+without it. A test needs such a case from the model, with a bound on the
+frame's reads that the model computes from its candidates and that credits
+the reuse of the interface specification, section 9. It is not written yet.
+
+Mutant 16 sets ``m_axis_tlast`` to 1 instead of 0 from a reset until the
+first output beat, while ``m_axis_tvalid`` is low. The interface
+specification gives ``tlast`` only with a beat, and AXI4-Stream leaves it free
+otherwise, so no check follows from the specification. Every run gives the
+same output, cycles and reads as without the mutant.
+
+Mutant 90 makes the engine round robin of one buffer bank start its search at
+engine 3 or at engine 0. Every request is still granted, because an engine
+moves to the next bank after each grant. Only the cycle of a grant changes,
+which the interface specification, section 9, leaves free. ``manyseq`` ends
+74 cycles later (40,266 against 40,192) and reads 2 beats fewer, and the other
+eleven runs are unchanged.
+
+Mutant 95 lets the counting walk of the literal length table end on its last
+item when the description port is ready. That port is ready only while the
+frame writer takes descriptions, which it does after the table build has
+ended, so the term is never met during a counting walk. Every run is
+unchanged.
+
+Mutant 97 keeps the third queue entry from an early extension while it is
+third, and lets the fourth go first. Extension ahead of turn is allowed by
+the specification, section 5.8, but not required, and the frames and replies
+are the same. The end cycle of nine runs moves by -730 to +4,257 cycles
+(``manyseq``, 10.6% slower), but the one throughput limit of the
+specification, 2,100 cycles for an unmatched block, concerns blocks without
+candidates, and ``unmatched_block_cycles`` stays at 2,048.
+
+Mutant 102 puts a flush token into the sequence encoder's pipeline in the
+first cycle after a reset. It leaves the pipeline six cycles later in the
+sizing mode, which only raises the size-done pulse and the size total. No
+pass can be running then, because a sequence needs a ``LOAD``, which first
+clears the table for 256 cycles, and an ``ENCODE``, and each pass sets the
+total and the size again. Every run is unchanged.
+
+The figures above were taken by running the twelve runs on sign-off's
+mutant build with each mutant switched on. The CI set (lock, design, bench,
+coverage and mutants) took 889 s before the change.
 
 4 Assertions
 ============
