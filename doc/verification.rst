@@ -347,8 +347,19 @@ clears the table for 256 cycles, and an ``ENCODE``, and each pass sets the
 total and the size again. Every run is unchanged.
 
 The figures above were taken by running the twelve runs on sign-off's
-mutant build with each mutant switched on. The CI set (lock, design, bench,
-coverage and mutants) took 889 s before the change.
+mutant build with each mutant switched on. Sign-off then catches 28 of 30
+and 16 of 20, with the draw unchanged. The two closing encodes, the good load
+and the fifth reset cut lengthen the twelve runs from 169 to 204 simulated
+microseconds in all. The times of the CI set (lock, design, bench, coverage
+and mutants), on three CPUs, are listed below. The second run shared the
+machine with other jobs.
+
+==========  =======  ========  =======  ===========
+Testbench   Bench    Coverage  Mutants  Whole set
+==========  =======  ========  =======  ===========
+Before      104 s    116 s     887 s    889 s
+After       140 s    173 s     893 s    894 s
+==========  =======  ========  =======  ===========
 
 4 Assertions
 ============
