@@ -37,25 +37,7 @@ def strip_scan_outputs(source, target):
         handle.write(text)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--hints", required=True)
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--file-list", required=True)
-    parser.add_argument("--libs", required=True, help="Liberty files, blank separated")
-    parser.add_argument("--wall", type=int, default=1200)
-    parser.add_argument("--threads", type=int, default=2)
-    args = parser.parse_args()
-
-    # The checker refuses paths through links and inputs in its own folder
-    work = os.path.realpath(args.work)
-    inputs = os.path.join(work, "in")
-    shutil.rmtree(work, ignore_errors=True)
-    os.makedirs(inputs)
-
-    libs = args.libs.split()
+def rtl_golden(args, work, inputs, libs):
     strip_scan_outputs(args.netlist, os.path.join(inputs, "net.v"))
     shutil.copytree(os.path.realpath(args.hints), os.path.join(inputs, "hints"))
 
@@ -76,20 +58,58 @@ def main():
     golden_x = "dont_care" if kinds & open_kinds else "free"
     print(f"equiv: golden_x {golden_x}, findings {' '.join(sorted(kinds & open_kinds)) or 'none open'}")
 
-    lib_list = ", ".join(f"'{os.path.realpath(lib)}'" for lib in libs)
-    job = f"""input_paths:
+    return f"""input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '{args.top}'
+golden_x: {golden_x}
+coarse_cells: true
+hints: ['in/hints']
+"""
+
+
+# Both netlists keep their scan ports. The clock tree stage orders the
+# chains anew, so the two agree only with scan_en held at 0.
+def netlist_golden(args, inputs):
+    shutil.copyfile(args.golden_netlist, os.path.join(inputs, "golden.v"))
+    shutil.copyfile(args.netlist, os.path.join(inputs, "net.v"))
+    return "input_paths: ['in/golden.v', 'in/net.v']\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--golden-netlist", help="netlist to compare against, in place of the RTL")
+    parser.add_argument("--hints")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--file-list")
+    parser.add_argument("--libs", required=True, help="Liberty files, blank separated")
+    parser.add_argument("--wall", type=int, default=1200)
+    parser.add_argument("--threads", type=int, default=2)
+    args = parser.parse_args()
+    if not args.golden_netlist and not (args.hints and args.file_list):
+        parser.error("the RTL golden needs --hints and --file-list")
+
+    # The checker refuses paths through links and inputs in its own folder
+    work = os.path.realpath(args.work)
+    inputs = os.path.join(work, "in")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(inputs)
+
+    libs = args.libs.split()
+    if args.golden_netlist:
+        job = netlist_golden(args, inputs)
+    else:
+        job = rtl_golden(args, work, inputs, libs)
+
+    lib_list = ", ".join(f"'{os.path.realpath(lib)}'" for lib in libs)
+    job += f"""verilog_design1_top: '{args.top}'
 verilog_design2_top: '{args.top}'
 liberty_files: [{lib_list}]
 mode: replace
-golden_x: {golden_x}
-coarse_cells: true
 clock: ['clk_core', 'clk_fab']
 control_rule: off
 constants: {{scan_en: 0}}
-hints: ['in/hints']
 budget_wall_s: {args.wall}
 threads: {args.threads}
 report_json: 'report.json'

@@ -57,3 +57,9 @@ define run_equivalence
 		--top $(DESIGN_TOP) --file-list $(RTL_FILE_LIST) \
 		--libs '$(LIB_FILES_SLOW) $(MACRO_LIB_FILES)'
 endef
+
+# Netlist, the netlist it is compared against and the folder of the check
+define run_netlist_equivalence
+	python3 $(EQUIV_JOB_WRITER) --netlist $(1) --golden-netlist $(2) --work $(3) \
+		--top $(DESIGN_TOP) --libs '$(LIB_FILES_SLOW) $(MACRO_LIB_FILES)'
+endef
