@@ -125,12 +125,16 @@ $(BUILD_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/6_final.odb flow/tcl/views.tcl
 # ======================================================================
 # Equivalence
 # ======================================================================
-# The last netlist of the layout against the RTL
-EQUIV_NETLIST ?= $(BUILD_DIR)/2_place.v
+# The routed netlist is proved in two steps, the placed netlist against the
+# RTL and then the routed one against the placed. The clock tree copies clock
+# gates, and the routed netlist against the RTL found no answer in 18 minutes.
+EQUIV_NETLIST ?= $(BUILD_DIR)/4_route.v
+EQUIV_PLACED  ?= $(BUILD_DIR)/2_place.v
 
 .PHONY: equiv
-equiv: $(EQUIV_NETLIST)
-	$(call run_equivalence,$(EQUIV_NETLIST),$(BUILD_DIR)/synth_hints,$(BUILD_DIR)/equiv)
+equiv: $(EQUIV_PLACED) $(EQUIV_NETLIST)
+	$(call run_equivalence,$(EQUIV_PLACED),$(BUILD_DIR)/synth_hints,$(BUILD_DIR)/equiv)
+	$(call run_netlist_equivalence,$(EQUIV_NETLIST),$(EQUIV_PLACED),$(BUILD_DIR)/equiv_layout)
 
 # ======================================================================
 # Checks

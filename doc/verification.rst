@@ -269,7 +269,8 @@ Floorplan check              ``scripts/check_floorplan.py``          placed layo
                                                                      orientation, chains and their clocks, routing layers
 Route check                  ``scripts/check_route.py``              router markers and slack of the routed stage against      CI
                                                                      the pending list
-Equivalence                  ``make equiv``                          the placed netlist equal to the RTL                       CI
+Equivalence                  ``make equiv``                          the routed netlist equal to the RTL, through the placed   CI
+                                                                     netlist
 Outline                      ``scripts/checks/outline.py``           rectangular outline of 1.6 to 1 along east-west, 62%      ``make signoff``
                                                                      utilization
 Clock tree                   ``scripts/checks/clock_tree.py``        ``clk_core`` insertion at most 380 ps and skew at most    ``make signoff``
@@ -295,6 +296,38 @@ Four-state reset             ``scripts/checks/reset_state.py``       no unknown 
 Each layout script holds the final layout to its target and is seen to fail
 on a broken copy of the layout. A failed RTL assertion during the four-state
 reset simulation fails that check too.
+
+The equivalence check proves the routed netlist equal to the RTL in two
+steps, and both must pass. The placed netlist is proved against the RTL,
+with the stages of synthesis as guidance, and the routed netlist is then
+proved against the placed one. The clock tree stage copies clock gates, and
+a single proof of the routed netlist against the RTL ended without an answer
+after 1,088 s. Registers are compared by their behaviour, not one to one,
+and each state in which a netlist can power up must act as some state of the
+netlist or RTL that it is compared with. Both steps hold ``scan_en`` at 0,
+because the clock tree stage orders the chains anew, so the chains are left
+to the scan shift simulation. Glitches on clocks and resets are not looked
+for, and the 18 SRAM macros are compared at their pins. A step that ends
+without an answer or runs past its budget of 20 minutes fails.
+
+The check gave the results below on the netlists of R08, on three cores.
+The change in the last two rows makes the NAND2 instance ``_120435_`` an
+AND2.
+
+================================  ==============  ================  =========
+Candidate                         Golden          Result            Wall time
+================================  ==============  ================  =========
+placed netlist                    RTL             equivalent        43 s
+routed netlist                    placed netlist  equivalent        15 s
+final netlist                     placed netlist  equivalent        12 s
+routed netlist, one gate changed  placed netlist  no answer, fails  64 s
+placed netlist, one gate changed  RTL             no answer, fails  1,101 s
+================================  ==============  ================  =========
+
+``make equiv`` took 59 s for both steps on the routed netlist. For the
+changed routed netlist, the log names ``_120435_`` as the suspect. A fault
+can end without an answer rather than as a difference, so a failing step can
+take up to its whole budget.
 
 The block is one level, so no flat timing across levels is needed.
 

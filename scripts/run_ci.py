@@ -23,10 +23,8 @@ STEPS = [
     ("clock_tree",      ["make", "cts"]),
     ("routing",         ["make", "route"]),
     ("route_check",     ["make", "check-route"]),
-    # The placed netlist: the clock tree's copied gates leave the routed
-    # one without a proof in the equivalence tool's time (R08); sign-off's
-    # equivalence check proves the final netlist
-    ("equivalence",     ["make", "equiv", f"EQUIV_NETLIST={BUILD}/2_place.v"]),
+    # Routed netlist, through the placed one
+    ("equivalence",     ["make", "equiv", f"EQUIV_NETLIST={BUILD}/4_route.v"]),
 ]
 
 # Layout steps depend on the one before; a failed stage leaves its
@@ -39,7 +37,7 @@ NEEDS = {
     "clock_tree":      "placement",
     "routing":         "clock_tree",
     "route_check":     "routing",
-    "equivalence":     "placement",
+    "equivalence":     "routing",
 }
 
 STEP_TIMEOUT = 2 * 3600
