@@ -16,7 +16,7 @@ FLOW_TCL  := $(wildcard flow/tcl/*.tcl)
 
 export BUILD_DIR
 
-.PHONY: all synth floorplan place cts route eco eco2 final gds picture views signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco eco2 final gds picture density-picture views signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds views picture
@@ -226,6 +226,17 @@ IMAGE_HIDE       := Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M7 Layers/M8 
 $(BUILD_DIR)/layout.png: $(BUILD_DIR)/6_final.odb scripts/layout_image.tcl
 	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 		IMAGE_HIDE='$(IMAGE_HIDE)' QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -exit $(IMAGE_ARGS) scripts/layout_image.tcl
+
+# Placement density of the same layout as a heat map over the cells
+DENSITY_HIDE := $(IMAGE_HIDE) Layers/M5 Layers/M6 Layers/V5 Nets/Clock
+DENSITY_SHOW := {Heat Maps/Placement Density}
+
+density-picture: $(BUILD_DIR)/density.png
+
+$(BUILD_DIR)/density.png: $(BUILD_DIR)/6_final.odb scripts/layout_image.tcl
+	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+		IMAGE_HIDE='$(DENSITY_HIDE)' IMAGE_SHOW='$(DENSITY_SHOW)' QT_QPA_PLATFORM=offscreen \
+		$(IMAGE_TOOL) -no_init -exit $(IMAGE_ARGS) scripts/layout_image.tcl
 
 # ======================================================================
 # Timing by mode

@@ -16,4 +16,9 @@ if {[info exists env(IMAGE_HIDE)]} {
         lappend options -display_option [list $control false]
     }
 }
+if {[info exists env(IMAGE_SHOW)]} {
+    foreach control $env(IMAGE_SHOW) {
+        lappend options -display_option [list $control true]
+    }
+}
 save_image -resolution $env(IMAGE_RESOLUTION) {*}$options $env(IMAGE_FILE)
