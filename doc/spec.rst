@@ -806,26 +806,29 @@ bitstream, and then runs again to write it.
 7.1 Outline
 -----------
 
-The outline is a rectangle of 1.6 to 1 along east-west at 62% utilization,
-with cells and macros counted over the core. The synthesized area at 62%
-gave a core of 68,806 um2, which the tree, port, hold and repair cells of
-the first flow filled to 65.8%. The flow now sizes the core with a floor of
-72,600 um2, set for the routed area of an earlier layout with more hold
-cells, and the routed layout of run R08 fills 61.4% of it. The outline that
-RTL freeze fixes is the one that 62% of R08's routed area gives.
+The outline is frozen at RTL freeze. It is a die of 1.6 to 1 along
+east-west whose core holds the routed cells and macros of the frozen design
+at 62% utilization, with cells and macros counted over the core. The
+routed layout of run R08 gave 44,590 um2 of cells and macros, and 62% of
+that is a core of 71,919 um2. With the margin of 2.16 um on each side and
+the die at 1.6 to 1, the sizes below follow on the site grid (0.054 um) and
+the row pitch (0.27 um). The flow takes the die and the margin as fixed
+settings and reports the synthesized area against them.
 
-=================================  ==============================
+The table below gives the areas and the frozen sizes.
+
+=================================  ========================================
 Item                               Area or size
-=================================  ==============================
+=================================  ========================================
 16 ``fakeram_256x128``             16 x 16.72 x 84 = 22,472 um2
 2 ``fakeram_256x64``               2 x 16.72 x 42 = 1,404 um2
 Standard cells, synthesized        18,784 um2
 Standard cells, routed (R08)       20,714 um2
 Cells and macros, routed (R08)     44,590 um2
-Core at 62% and 1.6 to 1           339.2 um by 212.0 um, 71,919 um2
-Die at 62%, margin 2.16 um         343.5 um by 216.3 um
-Core of R08's layout               340.85 um by 213.03 um, 72,611 um2 (61.4%)
-=================================  ==============================
+Die                                344.736 um by 215.46 um, 74,277 um2
+Core                               340.416 um by 211.14 um, 71,875 um2
+Utilization of the frozen design   62.0%
+=================================  ========================================
 
 7.2 Macros and strips
 ---------------------
@@ -843,17 +846,20 @@ The core is divided from west to east into the strips below.
 ======================  ========  =======================================================================
 Region                  Width     Contents
 ======================  ========  =======================================================================
-Input strip             33.7 um   input port, control, pins of the first block bank pair
+Input strip             16.0 um   input port, pins of the first block bank column
 Block bank group        81.9 um   block slot 0 in the south tier, slot 1 in the north tier, 15 um channel
-Core strip              88.2 um   scanner lanes, extend engines, reference fetch, crossing and fabric port
+Core strip              103.9 um  scanner lanes, extend engines, reference fetch, crossing and fabric port
 Table bank group        81.9 um   table banks 0 to 3 south, 4 to 7 north, 15 um channel
-Output strip            55.2 um   sequence memories, selector, FSE builder, sequence encoder, frame writer
+Output strip            56.7 um   sequence memories, selector, FSE builder, sequence encoder, frame writer
 ======================  ========  =======================================================================
 
 A bank group holds four columns in two pairs, 4 x 16.72 + 15 = 81.9 um. The
-width left after the two groups and the sequence column, 160.3 um, is shared
-among the input, core and output strips as 21%, 55% and 24%, and the output
-strip also holds the sequence column. The
+width left after the two groups and the sequence column, 159.9 um, is shared
+among the input, core and output strips as 10%, 65% and 25%, and the output
+strip also holds the sequence column. The shares follow the cell area that
+the routed layout of R08 placed in each strip (1,121, 9,733 and 3,680 um2),
+so that each strip is filled to about the same density. The input strip keeps
+more than a channel's width for the pins of the first block bank column. The
 scanner lies between the block buffer that feeds it and the table that it
 probes. The extend engines lie beside both and under the reference port, and
 the clock crossing and fabric port stand at the north end of the core strip.
@@ -881,24 +887,74 @@ No pin lies on M6 or M7, whose reserved tracks belong to the chip.
 8 Clock tree
 ============
 
+8.1 Structure
+-------------
+
 The ``clk_core`` pin stands at the middle of the south edge, under the core
-strip. The trunk runs north on M5 to the boundary between the two macro
-tiers, then east and west on M6 with buffers in each strip and channel, and
-down each strip on M5. Trunk nets are the clock nets from the port to the
-inputs of the last buffer level, and they use M5 and M6 only, off the
-reserved tracks. Leaf nets to registers, clock gates and macros may use any
-signal layer. The SRAM clock pins hang on the register tree.
+strip, and drives the root buffer (``BUFx16f``) beside it. Below the root,
+five or six levels of ``BUFx12`` buffers carry the clock over the die. These
+trunk levels run on M5 and M6 only, off the reserved tracks. Trunk nets are
+the clock nets from the port to the inputs of the last buffer level. The
+last level drives the sinks over leaf nets, which may use any signal layer.
 
-The targets of the ``clk_core`` tree at the slow corner are listed below.
+The clock gates are leaves of this tree. A gate whose flops spread over
+more than 50 um in either direction is split before the tree is built. Its
+flops are halved at the median along the wider side until each group lies
+within 50 um or holds fewer than 32 flops, and each group gets a copy of the
+gate at its centre, with the gate's own enable and test enable. The 365
+gates of the netlist become 758. The tree builder then copies a gate once
+more for each leaf cluster of its group, so that every gate drives its flops
+directly, as a last level buffer does, and the routed layout of run R09
+holds 2,859 gates. The tree builder takes the gate's
+delay and its branch as the insertion delay of the gate's clock pin, so gated
+and free registers are balanced to one target latency.
 
-=====================  ========  ==============================
-Figure                 Limit     Estimate at the clock tree stage
-=====================  ========  ==============================
-Insertion delay        380 ps    302 to 333 ps
-Skew                   60 ps     31 ps
-=====================  ========  ==============================
+The 18 SRAM clock pins are taken off the net before the tree is built and
+hung on it afterwards. Each macro gets a leaf buffer of its own beside its
+clock pin, driven by the net that feeds the nearest register leaf buffer.
+The macro is then clocked at the latency of the registers around it, within
+the same window.
 
-The estimates are taken at the clock tree stage of the flow, before routing.
+8.2 Budget
+----------
+
+The budget below is for the routed layout at the slow corner, from arrivals
+measured at each level of the tree on every seventh sink and every SRAM
+clock pin (3,593 sinks, run R09).
+
+=============================  ================  ==========================
+Level                          Delay             Arrival at the level's end
+=============================  ================  ==========================
+Port and root buffer           46 ps             46 ps
+Trunk levels 1 and 2           45 and 44 ps      136 ps
+Trunk levels 3 to 5            40, 40 and 44 ps  260 ps
+Leaf buffer or clock gate      32 to 41 ps       281 to 327 ps
+=============================  ================  ==========================
+
+The sinks arrive as the next table shows.
+
+=====================  =======  =======  =======  ========
+Sinks                  Count    Mean     Latest   Earliest
+=====================  =======  =======  =======  ========
+Free registers         1,154    301 ps   320 ps   287 ps
+Gated registers        2,421    301 ps   327 ps   281 ps
+SRAM clock pins        18       304 ps   327 ps   287 ps
+=====================  =======  =======  =======  ========
+
+The targets of the ``clk_core`` tree at the slow corner are listed below,
+over every sink, with the figures of run R09.
+
+=====================  ========  ==================  ===============
+Figure                 Limit     Clock tree stage    Routed layout
+=====================  ========  ==================  ===============
+Insertion delay        380 ps    356.5 ps            328.1 ps
+Skew                   60 ps     41.3 ps             47.0 ps
+=====================  ========  ==================  ===============
+
+The clock tree stage estimates the clock wires with the resistance and
+capacitance of M5, as the tree builder does. Its insertion delay reads
+28 ps above the routed one, every level a few picoseconds slower, and its
+skew 6 ps below it.
 
 The insertion limit matches the neighbouring engines of the chip. It is tight
 because the trunks are confined to M5 and M6, a quarter of the M6 tracks
