@@ -60,11 +60,12 @@ module qzpe_extend (
   // the shared read data never waits on the file. A new candidate keeps up
   // to 12 beats requested, since most stop within a few bytes and a stop
   // drops what was read ahead. Past 512 bytes forward, or below its first
-  // backward chunk, it keeps 20, which covers about 40 cycles of reference
-  // latency at 16 bytes a cycle.
+  // backward chunk, it keeps 27, which is 54 cycles at 16 bytes a cycle.
+  // A beat takes about 40 cycles from its request to its compare, and the
+  // rest covers the spread of the fabric's read latency.
   localparam int BEATS   = 4;
   localparam int SHALLOW = BEATS + 8;
-  localparam int SPACE   = BEATS + 16;
+  localparam int SPACE   = BEATS + 23;
   localparam int BURST   = 16;
   localparam int BEAT_W  = $clog2(BEATS);
   localparam int SPACE_W = $clog2(SPACE + 1);
