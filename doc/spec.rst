@@ -80,7 +80,7 @@ specification.
 Case                 Rate                    Limit
 ===================  ======================  ======================================
 Unmatched data       8 bytes a cycle         16 KiB block in at most 2,100 cycles
-Inside a match       16 bytes a cycle        forward extension, 16 bytes compared
+Inside a match       16 bytes a cycle        16 KiB block in at most 1,050 cycles
 Probe                one per split point     result within 8 cycles of its word
 ===================  ======================  ======================================
 
@@ -89,14 +89,21 @@ A block of 16,384 bytes at 8 bytes a cycle takes 2,048 cycles. The limit of
 probe pipeline and the candidate queue. The figure is measured at the ports
 as ``unmatched_block_cycles`` (see the verification plan, section 3.4).
 
-The workload run of the testbench measures the figures below.
+Inside a match the forward compare takes 16 bytes a cycle, so a block takes
+1,024 cycles. The limit of 1,050 cycles leaves it the same share of 2.5% as
+the unmatched block. The figure is measured at the reference port as
+``match_block_cycles``, and it holds only while the reads of the extension
+arrive ahead of its compare (section 5.5).
+
+The workload run of the testbench measures the figures below, in the bench
+run of commit 298e097.
 
 =======================  =====================  ==========================
 Case                     Measured               Figure of the testbench
 =======================  =====================  ==========================
 Unmatched block          2,048 cycles           ``unmatched_block_cycles``
-Block inside a match     1,109 cycles           ``match_block_cycles``
-Rate inside a match      14.8 bytes a cycle     16,384 / 1,109
+Block inside a match     1,024 cycles           ``match_block_cycles``
+Rate inside a match      16.0 bytes a cycle     16,384 / 1,024
 =======================  =====================  ==========================
 
 2.3 Encoder budget
@@ -105,7 +112,8 @@ Rate inside a match      14.8 bytes a cycle     16,384 / 1,109
 The encoder works on a block while the next one is scanned, and the buffer
 holds two blocks. The encoder's budget is therefore set against the shortest
 scan of a next block. A block that is one long match would scan at 16 bytes a
-cycle in 16,384 / 16 = 1,024 cycles, and the workload run measures 1,109.
+cycle in 16,384 / 16 = 1,024 cycles, and the bench run of commit 298e097
+measures 1,024.
 
 The encoder's steps take the times listed below.
 
@@ -537,11 +545,19 @@ table hit. Its extension is defined as follows.
 The block has ``ENGINES`` extend engines. An engine holds four reference beats
 in a buffer of its own and keeps up to 12 beats requested ahead of it. Once
 a forward compare passes 512 bytes, or a backward compare needs a second
-chunk, it keeps up to 20, which covers about 40 cycles of reference latency
-at 16 bytes a cycle. A stop drops what was read ahead.
+chunk, it keeps up to 27, which is 54 cycles at 16 bytes a cycle. A stop
+drops what was read ahead.
+
+The depth of 27 beats is set by the request loop of a long forward compare.
+In the workload run a beat takes about 40 cycles from its request to its
+compare, and the first beat of a burst returns 14 to 25 cycles after the
+burst is issued. Bursts return in order, so one late burst delays those
+behind it. A depth of 20 beats, 40 cycles, covered only the mean loop, and
+the compare waited for 86 of the 1,110 cycles of a block inside a match.
+With 27 beats it does not wait in that run.
 
 The backward compare runs first, in chunks of 12 beats (384 bytes) and then
-20 beats, each compared in ascending order, and the highest mismatching byte
+27 beats, each compared in ascending order, and the highest mismatching byte
 of a chunk is the stop. Further chunks are read below until a mismatch or the
 file position ``max(B0, E, s - r)``, where ``s - r`` is the position of
 reference byte 0 and E is taken when the engine is started. The backward compare may stop at any position at
@@ -1025,6 +1041,7 @@ Padding                                  on every listed instance
 Trunk wire                               on M5 and M6 only
 Reserved tracks                          no block shape on one
 Unmatched block                          at most 2,100 cycles
+Block inside a match                     at most 1,050 cycles
 =======================================  ==========================================
 
 The port budgets are the delay outside the block at each port, counted from

@@ -229,7 +229,8 @@ time that the second block took to be scanned and resolved. The input side
 cannot be used, because the two-block buffer lets the first blocks in at the
 full input rate. The blocks of a long match are about 12 bytes each and
 share output beats, so the rate inside a match is measured at the reference
-port instead.
+port instead. The measured figures are those of the bench run of commit
+298e097.
 
 =============================  ===============================================================  =========  ========
 Figure                         Definition                                                       Limit      Measured
@@ -237,10 +238,10 @@ Figure                         Definition                                       
 ``unmatched_block_cycles``     largest interval between the output beats that carry the last    2,100      2,048
                                bytes of two successive full raw blocks of one frame, with
                                ``m_axis_tready`` held high
-``match_block_cycles``         ``clk_core`` cycles between the first returns of two reference   reported   1,109
+``match_block_cycles``         ``clk_core`` cycles between the first returns of two reference   1,050      1,024
                                beats 16 KiB apart, around the middle of the reads of a frame
                                of one long match
-Bytes a cycle in a match       16,384 divided by ``match_block_cycles``                         reported   14.8
+Bytes a cycle in a match       16,384 divided by ``match_block_cycles``                         reported   16.0
 =============================  ===============================================================  =========  ========
 
 The frame for ``match_block_cycles`` has three blocks or more, each but the
@@ -250,7 +251,8 @@ frame, too few reads, a missing beat in the span or an interval that is not
 positive.
 
 Sign-off reads ``unmatched_block_cycles`` as the figure
-``bench_unmatched_block_cycles`` and holds it to its limit. The stall after a
+``bench_unmatched_block_cycles`` and ``match_block_cycles`` as
+``bench_match_block_cycles``, and holds each to its limit. The stall after a
 literal-heavy compressed block (specification, section 2.3) shows in the
 block intervals that the run prints.
 
@@ -474,7 +476,8 @@ timing      setup and hold in each mode at the slow and fast corners with extrac
             fanout
 layout      placement, routing, antennas, the power grid, static IR drop
 decks       DRC and LVS
-project     the locked files and the goals, among them ``bench_unmatched_block_cycles``
+project     the locked files and the goals, among them ``bench_unmatched_block_cycles`` and
+            ``bench_match_block_cycles``
 ==========  ====================================================================================
 
 The SRAM views are typical only, so each timing and power figure that rests
