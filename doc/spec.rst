@@ -96,7 +96,7 @@ the unmatched block. The figure is measured at the reference port as
 arrive ahead of its compare (section 5.5).
 
 The workload run of the testbench measures the figures below, in the bench
-run of commit 298e097.
+run of commit 228eb76.
 
 =======================  =====================  ==========================
 Case                     Measured               Figure of the testbench
@@ -112,7 +112,7 @@ Rate inside a match      16.0 bytes a cycle     16,384 / 1,024
 The encoder works on a block while the next one is scanned, and the buffer
 holds two blocks. The encoder's budget is therefore set against the shortest
 scan of a next block. A block that is one long match would scan at 16 bytes a
-cycle in 16,384 / 16 = 1,024 cycles, and the bench run of commit 298e097
+cycle in 16,384 / 16 = 1,024 cycles, and the bench run of commit 228eb76
 measures 1,024.
 
 The encoder's steps take the times listed below.

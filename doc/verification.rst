@@ -230,7 +230,7 @@ cannot be used, because the two-block buffer lets the first blocks in at the
 full input rate. The blocks of a long match are about 12 bytes each and
 share output beats, so the rate inside a match is measured at the reference
 port instead. The measured figures are those of the bench run of commit
-298e097.
+228eb76.
 
 =============================  ===============================================================  =========  ========
 Figure                         Definition                                                       Limit      Measured
