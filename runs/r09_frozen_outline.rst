@@ -127,8 +127,22 @@ Both outline checks were run once on R08's layout with the frozen values.
 
 On R09 both pass (1.600, 74,277 um2, 62.1% routed).
 
-5 Not done
+5 R10
+=====
+
+The RTL change of commit 228eb76 (27 reference beats requested ahead in a
+long compare, for the long-match goal) was taken through the same flow in
+13 minutes. Synthesis gave 113,722 cells and a worst slack of -188.1 ps
+(-168.3 ps before). The clock tree stage ended at -100.3 ps on a clock gate
+copy's enable, the repaired global route at +2.6 ps, detailed route at
++1.3 ps and the second round at +10.9 ps, with +7.3 ps of hold at the fast
+corner. The project's check reads 338.0 ps of insertion and 53.3 ps of skew,
+the trunk check finds no trunk wire off M5 and M6, and the outline is 62.3%
+full. The hand-off views were rebuilt from this layout (commit 746f9f3).
+
+6 Not done
 ==========
 
-No whole sign-off run was made on R09. Its RTL is the frozen one, so the
-long-match goal of 1,050 cycles is still missed (1,110 in R08).
+No whole sign-off run was made on R09 or R10. A whole run from a clean
+checkout of 746f9f3 was started and stopped before its synthesis ended, for
+want of time in the session.

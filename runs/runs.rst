@@ -22,6 +22,8 @@ R06b  6a3c8c8   slack only    +8.6      0         7.3        0         n/a  142,
 R07   a2dd130   repair round  -9.8      -0.010    8.3        0         n/a  129,216  r07_chain_order
 R08a  7c66935   repair round  +14.9     0         8.1        0         n/a  129,248  r08_whole_run
 R08   65c9ce2   sign-off      met       0         met        0         601  132,658  r08_whole_run
+R09   0957915   partial       +19.4     0         +7.0       0         528  128,378  r09_frozen_outline
+R10   746f9f3   flow          +10.9     0         +7.3       0         n/a  n/a      r09_frozen_outline
 ====  ========  ============  ========  ========  =========  ========  ===  =======  ===================
 
 R04's cell count is of placed cells, R01 to R03 of synthesized or placed
@@ -30,6 +32,8 @@ final layout without fill and taps. R06's and R06b's slack is sign-off's,
 R07's the flow's. R08's whole run was made from fb6c607, whose flow equals 65c9ce2's. R04b, the rerun of R04's function, power and
 drop checks on a clean checkout, is described in r04_first_signoff.
 
-``signoff.csv`` holds the figures of the whole run R08, written by
+R09's slack is sign-off's, from its slack, electrical, clocks and drc checks
+alone. R10 is the flow run of the RTL change (228eb76) on R09's flow, with
+the flow's slack. ``signoff.csv`` holds the figures of the whole run R08, written by
 ``signoff run signoff/qzpe.toml --record`` from commit fb6c607; it is not
 edited by hand.
