@@ -133,6 +133,8 @@ class Case:
                         [f"{beat.word():073x}" for beat in beats])
             write_lines(os.path.join(path, f"seg{index}_out.hex"),
                         [f"{beat.word():037x}" for beat in self.results[index].output])
+            write_lines(os.path.join(path, f"seg{index}_reads.hex"),
+                        [f"{bound:08x}" for bound in self.results[index].read_bounds])
 
     def summary(self):
         frames = self.frames()
@@ -190,6 +192,28 @@ def diagonal_copy(file, reference, points, literals, offset, tail, rng):
     file += copy_at(reference, points, start, tail)
 
 
+def shape_split_points(data, low, high, wanted, rng):
+    """Redraw bytes of data[low:high] until its split points are exactly wanted"""
+    hashes = {low - 1: 0}
+    for position in range(max(0, low - 64), low):
+        hashes[low - 1] = ((hashes[low - 1] << 1) + model.GEAR[data[position]]) & model.MASK64
+    position = low
+    while position < high:
+        options = [value for value in range(256)
+                   if (((hashes[position - 1] << 1) + model.GEAR[value]) & model.MASK64 < 1 << 56 and
+                       position >= model.RESTART_WINDOW) == (position in wanted)]
+
+        # a wanted point that no byte makes is tried again with its previous byte redrawn
+        if not options:
+            position -= 1
+            data[position] = rng.randrange(256)
+            continue
+        if data[position] not in options:
+            data[position] = rng.choice(options)
+        hashes[position] = ((hashes[position - 1] << 1) + model.GEAR[data[position]]) & model.MASK64
+        position += 1
+
+
 def flip(data, position):
     data[position] ^= 0x5A
 
@@ -236,15 +260,47 @@ def case_workload():
 
 
 def case_identical():
-    case = Case("identical", 36 * 1024 + 5, 202)
+    case = Case("identical", 40 * 1024 + 28 * 1024, 202)
     reference = case.bytes(36 * 1024 + 5)
     address = case.put(0, reference)
     case.load(address, len(reference))
     case.encode(reference)
     case.status()
 
-    case.expect("three compressed blocks", lambda c: c.stat("compressed_blocks") == [3])
-    case.expect("two continuations", lambda c: c.stat("crossings") == [2])
+    # A head whose backward compare crosses 15 KiB without a split point,
+    # and behind it a match of 10 KiB at another offset whose extension ends
+    # before the split point near its end reaches the selector, which then
+    # takes the finished result.
+    case.segment()
+    behind = bytearray(case.bytes(28 * 1024))
+    head_start, head_length = 1024, 15936
+    head_point = head_start + head_length - 48
+    later_start, later_length = 17408, 10240
+    later_points = (later_start + 100, later_start + later_length - 16)
+    shape_split_points(behind, head_start, head_start + head_length, {head_point}, case.random)
+    shape_split_points(behind, later_start, later_start + later_length, set(later_points),
+                       case.random)
+    behind = bytes(behind)
+    behind_address = case.put(40 * 1024, behind)
+
+    file = bytearray(case.bytes(64))
+    cut_copy(file, behind, head_start, head_length)
+    file += case.bytes(16384 + 576 - len(file))
+    cut_copy(file, behind, later_start, later_length)
+    file += case.bytes(28 * 1024 - len(file))
+    case.load(behind_address, len(behind))
+    case.encode(bytes(file))
+    case.status()
+
+    def reuse_shape(c):
+        stats = c.results[1].frames[0].stats
+        return stats.read_hits == 3 and stats.reused_hits == 1 and \
+            stats.longest_back >= 15000 and stats.held_list == [64 + head_length - 48,
+                                                                 16960 + 100]
+
+    case.expect("three compressed blocks", lambda c: c.stat("compressed_blocks")[0] == 3)
+    case.expect("two continuations", lambda c: c.stat("crossings")[0] == 2)
+    case.expect("a long backward head and a finished match behind it, reused once", reuse_shape)
     case.expect("a continuation coded as repeat 1", lambda c: (1, True) in c.repeat_kinds())
     case.expect("a continuation at the last offset coded as a new offset",
                 lambda c: c.frames()[0].stats.repeat_codes.get((1, True)) == 1)

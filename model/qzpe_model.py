@@ -21,6 +21,13 @@ MAX_FILE        = 64 * 1024 * 1024
 BURST_BEATS     = 16
 PAGE_SIZE       = 4096
 
+# reference reads of one extension, past the beats that its compare covers
+BEAT_BYTES      = 32
+QUEUE_ENTRIES   = 4
+BACKWARD_CHUNK  = 20
+FORWARD_AHEAD   = 24
+REUSE_DISTANCE  = 256
+
 OP_LOAD         = 0x01
 OP_ENCODE       = 0x02
 OP_STATUS       = 0x03
@@ -470,6 +477,10 @@ class EncodeStats:
     most_sequences:    int = 0
     repeat_codes:      dict = field(default_factory=dict)
     hit_list:          list = field(default_factory=list)
+    held_list:         list = field(default_factory=list)
+    read_hits:         int = 0
+    reused_hits:       int = 0
+    read_bound:        int = 0
 
 
 class Encoder:
@@ -591,6 +602,7 @@ class Encoder:
             if held is None:
                 held = match
                 restart = match.end
+                stats.held_list.append(position)
                 continue
             if match.start < held.end:
                 if dropped:
@@ -599,15 +611,68 @@ class Encoder:
                     stats.lazy_replaced += 1
                     held = match
                     restart = match.end
+                    stats.held_list.append(position)
             else:
                 commit(held, current)
                 held = match
                 restart = match.end
+                stats.held_list.append(position)
 
         while current < block_count:
             finish_block(current)
             current += 1
         return blocks
+
+    def read_bound(self):
+        """Most reference beats that the encode may read, after frame()
+
+        Every split point with a table hit may be extended, in turn or ahead
+        of it, and its compares cover its raw match and the byte on each
+        side, in whole backward chunks and with the forward read-ahead. A
+        later hit inside that match at the same offset takes the result and
+        reads nothing. The result is sure to be there only where the earlier
+        hit is the first at its offset, becomes the held match and lies 256
+        bytes or more below, and the encode has no more hits than the queue
+        has entries."""
+        stats = self.stats
+        if not self.file or not self.reference:
+            stats.read_bound = 0
+            return 0
+        length = len(self.reference)
+        hits = []
+        for position, hash_value in split_points(self.file):
+            ref_position = self.table.probe(hash_value)
+            if ref_position is None:
+                continue
+            block_start = position // BLOCK_SIZE * BLOCK_SIZE
+            backward, forward, _, _ = self.extend(position, ref_position, block_start, 0)
+            hits.append((position, ref_position, backward, forward))
+
+        held = set(stats.held_list)
+        reused = set()
+        if len(hits) <= QUEUE_ENTRIES:
+            for index, (position, ref_position, _, forward) in enumerate(hits):
+                offset = position - ref_position
+                if position not in held or \
+                        any(other - other_ref == offset for other, other_ref, _, _ in hits[:index]):
+                    continue
+                for later, later_ref, _, _ in hits:
+                    if later - later_ref == position - ref_position and \
+                            position + REUSE_DISTANCE <= later < position + forward:
+                        reused.add(later)
+
+        beats = 0
+        for position, ref_position, backward, forward in hits:
+            if position in reused:
+                continue
+            low = max(0, ref_position - backward - 1)
+            high = min(length, ref_position + forward + 1)
+            beats += (high - 1) // BEAT_BYTES - low // BEAT_BYTES + 1
+            beats += BACKWARD_CHUNK + FORWARD_AHEAD
+        stats.read_hits = len(hits)
+        stats.reused_hits = len(reused)
+        stats.read_bound = beats
+        return beats
 
     def frame(self, announced):
         """Return the frame bytes and the number of sequences"""
@@ -757,6 +822,7 @@ class Qzpe:
         self.output = []
         self.frames = []
         self.replies = []
+        self.read_bounds = []
 
     # memory and error range
     def errored_bytes(self):
@@ -821,6 +887,7 @@ class Qzpe:
         encoder = Encoder(file, self.loaded, self.table, self.reference_base,
                           self.errored_bytes())
         frame, sequences = encoder.frame(announced)
+        self.read_bounds.append(encoder.read_bound())
         self.output += frame_beats(frame)
         self.frames_written += 1
         self.frames.append(FrameRecord(tag, announced, code, self.loaded, bytes(file),
@@ -871,6 +938,7 @@ class Qzpe:
                 self.status(tag)
             elif opcode == OP_ENCODE:
                 if length > MAX_FILE:
+                    self.read_bounds.append(0)
                     self.reply(OP_ENCODE, tag, CODE_BAD_ARG)
                 elif length == 0:
                     self.encode(tag, 0, b"", CODE_OK)

@@ -15,6 +15,7 @@ module qzpe_tb;
   localparam int INFO_MAX      = 64;
   localparam int BLOCK_MAX     = 4096;
   localparam int FRAME_MAX     = 256;
+  localparam int ENCODE_MAX    = 64;
   localparam int WATCHDOG_IDLE = 20000;
   localparam int TAIL_CYCLES   = 64;
   localparam int BLOCK_BYTES   = 16384;
@@ -219,6 +220,8 @@ module qzpe_tb;
   int unsigned  out_count;
   int unsigned  segment_index;
   int unsigned  segment_epoch;
+  logic [31:0]  read_bound [0:ENCODE_MAX-1];
+  int unsigned  bound_count;
 
   // ======================================================================
   // Clocks and cycle counts
@@ -364,6 +367,28 @@ module qzpe_tb;
   int unsigned  load_replies;
   logic         quiet_watch;
   int unsigned  quiet_start;
+  logic         encode_watch;
+  int unsigned  encode_number;
+  int unsigned  encode_start;
+  int unsigned  segment_encodes;
+  int unsigned  tracker_epoch;
+
+  // An encode's reads are those returned until its reply, or until the
+  // next command is accepted if that comes first, since a command starts
+  // only after the one before it has ended with all its reads returned.
+  task automatic judge_encode_reads();
+    int unsigned reads;
+    reads = beats_returned - encode_start;
+    if (encode_number >= bound_count)
+      return;
+    $display("encode %0d of segment %0d read %0d reference beats, at most %0d", encode_number, segment_index,
+             reads, read_bound[encode_number]);
+    if (reads > read_bound[encode_number]) begin
+      $display("BENCH FAIL encode %0d of segment %0d read %0d reference beats, more than the %0d of its matches",
+               encode_number, segment_index, reads, read_bound[encode_number]);
+      $finish;
+    end
+  endtask
 
   always @(posedge clk_core or negedge rst_core_n or negedge rst_fab_n) begin
     if (!rst_core_n || !rst_fab_n) begin
@@ -380,16 +405,26 @@ module qzpe_tb;
       commands_open    <= 0;
       held_pending     <= 1'b0;
       quiet_watch      <= 1'b0;
+      encode_watch     <= 1'b0;
     end else begin
       int unsigned open;
       logic        active;
       logic        pending;
       logic        live;
+      logic        watch;
+      int unsigned encodes;
       open    = commands_open;
       active  = load_active;
       pending = held_pending;
       live    = window_live;
+      watch   = encode_watch;
+      encodes = segment_encodes;
       tracker_in_reset <= 1'b0;
+      if (tracker_epoch != segment_epoch) begin
+        tracker_epoch <= segment_epoch;
+        encodes = 0;
+        watch   = 1'b0;
+      end
 
       // reply taken, judged before a command accepted in the same cycle
       if (m_axis_tvalid && m_axis_tready && m_axis_tuser[0]) begin
@@ -414,6 +449,10 @@ module qzpe_tb;
             end
           end
         end
+        if (m_axis_tdata[7:0] == REPLY_ENCODE && watch) begin
+          judge_encode_reads();
+          watch = 1'b0;
+        end
         if (open != 0)
           open--;
 
@@ -434,6 +473,14 @@ module qzpe_tb;
           base   = s_axis_tdata[111:64];
           length = s_axis_tdata[159:128];
           errors_armed <= s_axis_tdata[15];
+          if (watch)
+            judge_encode_reads();
+          watch = s_axis_tdata[7:0] == OPCODE_ENCODE;
+          if (watch) begin
+            encode_number <= encodes;
+            encode_start  <= beats_returned;
+            encodes++;
+          end
 
           // the encode before had no table hit, so no candidate to read for
           if (quiet_watch && beats_returned != quiet_start) begin
@@ -466,10 +513,12 @@ module qzpe_tb;
         packet_start <= s_axis_tlast;
       end
 
-      commands_open <= open;
-      load_active   <= active;
-      held_pending  <= pending;
-      window_live   <= live;
+      commands_open   <= open;
+      load_active     <= active;
+      held_pending    <= pending;
+      window_live     <= live;
+      encode_watch    <= watch;
+      segment_encodes <= encodes;
     end
   end
 
@@ -640,8 +689,38 @@ module qzpe_tb;
         stop_run();
       end
     end
+    load_bounds(index);
     segment_index = index;
     segment_epoch = segment_epoch + 1;
+  endtask
+
+  // one bound a command beat with the ENCODE opcode, in input order
+  task automatic load_bounds(input int unsigned index);
+    string       path;
+    logic        packet_first;
+    path         = $sformatf("%s/seg%0d_reads.hex", case_dir, index);
+    bound_count  = 0;
+    packet_first = 1'b1;
+    for (int unsigned i = 0; i < in_count; i++) begin
+      if (packet_first && in_beats[i][289] && in_beats[i][7:0] == OPCODE_ENCODE)
+        bound_count++;
+      packet_first = in_beats[i][288];
+    end
+    if (bound_count > ENCODE_MAX) begin
+      $display("BENCH FAIL segment %0d has %0d encodes, more than %0d", index, bound_count, ENCODE_MAX);
+      stop_run();
+    end
+    if (bound_count == 0)
+      return;
+    read_bound[bound_count-1] = 32'h5A3C_0F96;
+    if (bound_count < ENCODE_MAX)
+      read_bound[bound_count] = 32'hC3A5_96F0;
+    $readmemh(path, read_bound);
+    if (read_bound[bound_count-1] == 32'h5A3C_0F96 ||
+        (bound_count < ENCODE_MAX && read_bound[bound_count] != 32'hC3A5_96F0)) begin
+      $display("BENCH FAIL %s does not hold exactly %0d bounds", path, bound_count);
+      stop_run();
+    end
   endtask
 
   // ======================================================================
@@ -1157,12 +1236,13 @@ module qzpe_tb;
         reset_kind   = RESET_FAB;
         cut_segments = 1'b1;
       end
+      "identical": stall_level = stall ? 2'd2 : 2'd0;
       "reset_both": cut_segments = 1'b1;
       "stalls": begin
         stall       = 1'b1;
         stall_level = 2'd2;
       end
-      "identical", "onebyte", "repeat", "manyseq", "tiny", "errors", "boundary": ;
+      "onebyte", "repeat", "manyseq", "tiny", "errors", "boundary": ;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         stop_run();
@@ -1491,6 +1571,7 @@ module qzpe_tb;
     error_span_end   = third_base + 48'(THIRD_LENGTH);
     in_count         = 0;
     out_count        = 0;
+    bound_count      = 0;
 
     // a good load, and an encode whose probes all miss
     reference_length = QUIET_REFERENCE + draw(QUIET_REFERENCE / 3);
@@ -1593,6 +1674,12 @@ module qzpe_tb;
     held_complete     = 1'b0;
     quiet_watch       = 1'b0;
     quiet_start       = 0;
+    encode_watch      = 1'b0;
+    encode_number     = 0;
+    encode_start      = 0;
+    segment_encodes   = 0;
+    tracker_epoch     = 0;
+    bound_count       = 0;
     packet_start      = 1'b1;
     loads_accepted    = 0;
     encodes_accepted  = 0;
