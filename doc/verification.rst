@@ -41,8 +41,22 @@ Command                                  Check                                  
 =======================================  ==================================================  =====
 
 A case holds the memory that the AXI slave serves, an optional error range,
-and one or more segments of input beats with their expected output. Each
-segment after the first starts from a reset block.
+and one or more segments of input beats with their expected output and the
+most reference beats that each encode may read. Each segment after the first
+starts from a reset block.
+
+The read bound of an encode is computed by the model from its table hits.
+Every split point with a table hit may be extended, in its turn or ahead of
+it, so each counts the beats of its raw match and the bytes on either side,
+plus 20 beats for a whole backward chunk and 24 for the forward read-ahead
+(specification, section 5.5). A hit inside the match of an earlier hit at
+the same offset takes that result and reads nothing (interface
+specification, section 9). The model credits this only where the result is
+sure to be in an engine when the later hit arrives, which is when the
+earlier hit is the first at its offset, becomes the held match and lies at
+least 256 bytes below, and the encode has no more hits than the selector's
+queue has entries (four). Otherwise the earlier hit can still wait for an
+engine, or for its engine's setup, when the later one arrives.
 
 3 Testbench runs
 ================
@@ -64,7 +78,10 @@ Run               Covers
                   16,200 literals followed by a block that is one match, with the output
                   never stalled, giving the throughput figures and the activity for power
 ``identical``     a file equal to its reference over three blocks, so that one match runs
-                  across two block ends as continuations with a literal length of 0
+                  across two block ends as continuations with a literal length of 0, then
+                  a head whose backward compare crosses 15 KiB without a split point, and
+                  behind it a 10 KiB match at another offset that is extended and ends
+                  before the split point near its end arrives, which takes its result
 ``onebyte``       one-byte changes 1, 2 and 31 bytes past block ends, which leave
                   continuations too short to keep, changes whose next split point lies 400
                   to 700 bytes later, so that the back-extension runs past 256 bytes, one
@@ -101,7 +118,13 @@ gaps come in phases of 200 to 1,000 cycles. For each phase each of the three
 is drawn on its own as free, light (two gaps in eight cycles) or heavy (seven
 in eight), with the chances 1 in 4, 1 in 2 and 1 in 4, so that the load
 queue and the output buffers are seen both full and empty. The read address
-channel stalls one cycle in three throughout.
+channel stalls one cycle in three throughout. In ``workload`` and
+``identical`` the read data returns 4 to 12 ``clk_fab`` cycles after its
+address, without gaps or address stalls, and in the other runs without
+``+stall`` 4 to 28 cycles after it, with a gap before one beat in 16 and the
+address channel stalled one cycle in 16. The short latency lets the
+10 KiB match of ``identical`` finish before the split point near its end
+reaches the selector.
 
 Every run but ``workload`` ends with commands of the testbench's own, after
 its last segment and without a reset. Their expected replies and frames come
@@ -203,7 +226,10 @@ Reset latency               ``m_axis_tvalid`` or ``s_axis_tready`` high from the
                             after that reset has ended while they are still open, or
                             ``s_axis_tready`` still low 8 ``clk_core`` cycles after the later
                             reset rises
-Reference reads             more reference bytes read than 2 x 16 KiB + 4 KiB for each block
+Reference reads             more reference beats returned during an encode than its bound
+                            from the case (section 2), counted from the acceptance of the
+                            ``ENCODE`` to its reply or to the acceptance of the next command,
+                            more reference bytes read than 2 x 16 KiB + 4 KiB for each block
                             of one long match, or any reference beat read by the closing
                             encode whose probes all miss
 Watchdog                    no transfer for too long, or a run past its cycle limit
@@ -263,19 +289,23 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 runs the twelve runs on each. Before the closing encode with no table hit and
 the load cut with only its last read open were added, 26 of 30 and 16 of 20
 were caught, and the eight mutants below survived. Two of them are now
-caught. The others change nothing that the specification fixes at the ports,
-for the reasons given after the table.
+caught. The read bound of each encode and the second segment of
+``identical`` (section 2) were added for mutant 8, which still survives. The
+others change nothing that the specification fixes at the ports, for the
+reasons given after the table.
 
 ======  ===============================================  ==========================================================
 Mutant  Change                                           Outcome
 ======  ===============================================  ==========================================================
-7       ``hit`` of match table bank 1 stuck at 1         caught by the encode with no table hit in 11 of 12
+7       ``hit`` of match table bank 1 stuck at 1         caught by the read bound in ``workload`` and ``stalls``,
+                                                         and by the encode with no table hit in the other ten
                                                          runs, which reads 24 to 192 beats
 21      bit 0 of ``outstanding`` inverted in the test    caught by ``reset_core`` at the load cut with only its
         of the fabric port's flush that keeps            last read open, where ``m_axi_rready`` falls after the
         ``m_axi_rready`` high                            reset has ended
-8       the test ``eng_end <= in_pos`` of the            survives, reads only
-        selector's result reuse stuck at 1
+8       the test ``eng_end <= in_pos`` stuck at 1 in     survives, the held candidate waits on engine 0
+        the choice of the engine whose result a held
+        candidate takes
 16      reset value of ``head_last`` of the output skid  survives, idle value only
         buffer inverted
 90      bit 1 of the engine round robin pointer of       survives, grant order only
@@ -301,18 +331,26 @@ so ``m_axi_rready`` falls while data of an earlier read is still due, which
 the specification, section 3.5, does not allow. The load cut of section 3.2
 makes that read the only one open, with its data arriving after the reset.
 
-Mutant 8 makes a candidate at the offset of a finished extension take its
-own extension instead of the finished result, which only adds reference
-reads. It shows only when a later split point inside the match, at the same
-offset, reaches the selector after that extension has ended while its
-candidate still waits in the queue behind an undecided head. The scanner
-covers 8 bytes a cycle and an extension 11 to 16, so this needs a match of
-several KiB and a head that stays undecided as long, for example one whose
-backward compare crosses several KiB without a split point. No case has
-this, and all twelve runs read exactly as many beats with the mutant as
-without it. A test needs such a case from the model, with a bound on the
-frame's reads that the model computes from its candidates and that credits
-the reuse of the interface specification, section 9. It is not written yet.
+Mutant 8 lies only in the logic that names the engine whose result a held
+candidate takes, not in the one that decides to hold it. A candidate that
+arrives at the offset of a finished extension, inside its match, is still
+held, but on engine 0 instead of the finished engine. The second segment of
+``identical`` reaches that situation. Its head runs on engine 0 and its
+backward compare lasts about 2,000 cycles, and the 10 KiB match behind it
+runs on engine 1 and ends 95 cycles before its last split point reaches the
+selector. With the mutant that candidate waits on engine 0, the head's
+engine, and is released only when the head ends, which is also when the head
+is decided, and it is skipped a few cycles later without a read. The encode
+reads 870 beats with and without the mutant, against a bound of 910, and the
+mutant changes no run. A test needs engine 0 finished, with its end at or
+below the later candidate, while the head and the finished match run on
+other engines, so that the candidate is released at once and extends itself
+behind the undecided head. Engines are granted lowest first, so engine 0
+must be busy when the head and the match behind it start and idle again
+before the later split point arrives, for example with an extension ahead
+of the head that runs longer than the scanner needs to reach the head. No
+case has this yet, and the read bound would then catch the mutant's own
+extension of several KiB.
 
 Mutant 16 sets ``m_axis_tlast`` to 1 instead of 0 from a reset until the
 first output beat, while ``m_axis_tvalid`` is low. The interface
@@ -334,12 +372,21 @@ ended, so the term is never met during a counting walk. Every run is
 unchanged.
 
 Mutant 97 keeps the third queue entry from an early extension while it is
-third, and lets the fourth go first. Extension ahead of turn is allowed by
-the specification, section 5.8, but not required, and the frames and replies
-are the same. The end cycle of nine runs moves by -730 to +4,257 cycles
-(``manyseq``, 10.6% slower), but the one throughput limit of the
-specification, 2,100 cycles for an unmatched block, concerns blocks without
-candidates, and ``unmatched_block_cycles`` stays at 2,048.
+third, and lets the fourth go first. The frames and replies are the same,
+and before the second segment of ``identical`` was added the end cycle of
+nine runs moved by -730 to +4,257 cycles (``manyseq``, 10.6% slower). The specification states two throughput limits, 2,100 cycles
+for a 16 KiB block without matches and the goal of 1,050 cycles for a 16 KiB
+block inside one long match, and neither meets a queue with a third entry.
+A block without matches has no candidate. Inside one long match every later
+split point lies below the front of the open held match, so it is dropped on
+arrival and the queue stays empty behind the held match. The specification,
+section 2.4, gives no rate where extensions at different offsets overlap, and
+section 5.8 lets candidates be extended ahead of their turn without giving a
+time for it. The workload's figures are the same with the mutant, 2,048 and
+1,110 cycles, so no check that follows from the specification can tell the
+mutant apart. Note that 1,110 cycles lies above the goal of 1,050. Sign-off
+holds the figure to the goal in its goals group, which the CI set does not
+run.
 
 Mutant 102 puts a flush token into the sequence encoder's pipeline in the
 first cycle after a reset. It leaves the pipeline six cycles later in the
@@ -349,19 +396,21 @@ clears the table for 256 cycles, and an ``ENCODE``, and each pass sets the
 total and the size again. Every run is unchanged.
 
 The figures above were taken by running the twelve runs on sign-off's
-mutant build with each mutant switched on. Sign-off then catches 28 of 30
-and 16 of 20, with the draw unchanged. The two closing encodes, the good load
-and the fifth reset cut lengthen the twelve runs from 169 to 204 simulated
-microseconds in all. The times of the CI set (lock, design, bench, coverage
-and mutants), on three CPUs, are listed below. The second run shared the
-machine with other jobs.
+mutant build with each mutant switched on. Sign-off catches 28 of 30 and
+16 of 20, with the draw unchanged, both before and after the read bound and
+the second segment of ``identical``. The two closing encodes, the good load
+and the fifth reset cut lengthened the twelve runs from 169 to 204 simulated
+microseconds in all, and the new segment to 208. The times of the CI set
+(lock, design, bench, coverage and mutants), on three CPUs of a shared
+machine, are listed below.
 
-==========  =======  ========  =======  ===========
-Testbench   Bench    Coverage  Mutants  Whole set
-==========  =======  ========  =======  ===========
-Before      104 s    116 s     887 s    889 s
-After       140 s    173 s     893 s    894 s
-==========  =======  ========  =======  ===========
+=========================  =======  ========  =======  ===========
+Testbench                  Bench    Coverage  Mutants  Whole set
+=========================  =======  ========  =======  ===========
+Before the closing checks  104 s    116 s     887 s    889 s
+With the closing checks    111 s    116 s     824 s    825 s
+With the read bound        125 s    135 s     885 s    887 s
+=========================  =======  ========  =======  ===========
 
 4 Assertions
 ============
