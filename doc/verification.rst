@@ -372,21 +372,21 @@ ended, so the term is never met during a counting walk. Every run is
 unchanged.
 
 Mutant 97 keeps the third queue entry from an early extension while it is
-third, and lets the fourth go first. The frames and replies are the same,
-and before the second segment of ``identical`` was added the end cycle of
-nine runs moved by -730 to +4,257 cycles (``manyseq``, 10.6% slower). The specification states two throughput limits, 2,100 cycles
-for a 16 KiB block without matches and the goal of 1,050 cycles for a 16 KiB
-block inside one long match, and neither meets a queue with a third entry.
-A block without matches has no candidate. Inside one long match every later
-split point lies below the front of the open held match, so it is dropped on
-arrival and the queue stays empty behind the held match. The specification,
-section 2.4, gives no rate where extensions at different offsets overlap, and
-section 5.8 lets candidates be extended ahead of their turn without giving a
-time for it. The workload's figures are the same with the mutant, 2,048 and
-1,110 cycles, so no check that follows from the specification can tell the
-mutant apart. Note that 1,110 cycles lies above the goal of 1,050. Sign-off
-holds the figure to the goal in its goals group, which the CI set does not
-run.
+third, and lets the fourth go first. The frames and replies are the same, and
+before the second segment of ``identical`` was added the end cycle of nine
+runs moved by -730 to +4,257 cycles (``manyseq``, 10.6% slower). The
+specification states two throughput limits, 2,100 cycles for a 16 KiB block
+without matches and the goal of 1,050 cycles for a 16 KiB block inside one
+long match, and neither meets a queue with a third entry. A block without
+matches has no candidate. Inside one long match every later split point lies
+below the front of the open held match, so it is dropped on arrival and the
+queue stays empty behind the held match. The specification, section 2.4, gives
+no rate where extensions at different offsets overlap, and section 5.8 lets
+candidates be extended ahead of their turn without giving a time for it. The
+workload's figures are the same with the mutant, 2,048 and 1,110 cycles, so no
+check that follows from the specification can tell the mutant apart. Note that
+1,110 cycles lies above the goal of 1,050. Sign-off holds the figure to the
+goal in its goals group, which the CI set does not run.
 
 Mutant 102 puts a flush token into the sequence encoder's pipeline in the
 first cycle after a reset. It leaves the pipeline six cycles later in the
