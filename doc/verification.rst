@@ -48,7 +48,7 @@ starts from a reset block.
 The read bound of an encode is computed by the model from its table hits.
 Every split point with a table hit may be extended, in its turn or ahead of
 it, so each counts the beats of its raw match and the bytes on either side,
-plus 20 beats for a whole backward chunk and 24 for the forward read-ahead
+plus 27 beats for a whole backward chunk and 31 for the forward read-ahead
 (specification, section 5.5). A hit inside the match of an earlier hit at
 the same offset takes that result and reads nothing (interface
 specification, section 9). The model credits this only where the result is

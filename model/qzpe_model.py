@@ -24,8 +24,9 @@ PAGE_SIZE       = 4096
 # reference reads of one extension, past the beats that its compare covers
 BEAT_BYTES      = 32
 QUEUE_ENTRIES   = 4
-BACKWARD_CHUNK  = 20
-FORWARD_AHEAD   = 24
+EXTEND_SPACE    = 27    # beats an extension keeps requested when deep
+BACKWARD_CHUNK  = EXTEND_SPACE
+FORWARD_AHEAD   = EXTEND_SPACE + 4
 REUSE_DISTANCE  = 256
 
 OP_LOAD         = 0x01
