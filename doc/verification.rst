@@ -336,13 +336,19 @@ candidate takes, not in the one that decides to hold it. A candidate that
 arrives at the offset of a finished extension, inside its match, is still
 held, but on engine 0 instead of the finished engine. The second segment of
 ``identical`` reaches that situation. Its head runs on engine 0 and its
-backward compare lasts about 2,000 cycles, and the 10 KiB match behind it
-runs on engine 1 and ends 95 cycles before its last split point reaches the
-selector. With the mutant that candidate waits on engine 0, the head's
-engine, and is released only when the head ends, which is also when the head
-is decided, and it is skipped a few cycles later without a read. The encode
-reads 870 beats with and without the mutant, against a bound of 910, and the
-mutant changes no run. A test needs engine 0 finished, with its end at or
+backward compare lasts 1,872 cycles. The 10 KiB match behind it runs on
+engine 1 and ends 81 cycles before its last split point reaches the
+selector, which holds that candidate on engine 1. With the mutant the
+candidate is held on engine 0, the head's engine. The head is taken 4 cycles
+after its backward compare ends, and engine 0 finishes 33 cycles later. That
+releases the candidate, which starts its own extension on engine 2 four
+cycles later and leaves the queue 13 cycles after that, inside the held
+match. The extension is cancelled before any of its reference beats
+return. The encode reads 884 beats with and without the mutant, against a
+bound of 938, and the mutant changes no run. These cycles were taken from a
+simulation of the same run with a monitor of the selector's candidates and
+engines bound into the RTL, once as it is and once with the mutant's change
+written into a copy. A test needs engine 0 finished, with its end at or
 below the later candidate, while the head and the finished match run on
 other engines, so that the candidate is released at once and extends itself
 behind the undecided head. Engines are granted lowest first, so engine 0
@@ -362,8 +368,9 @@ Mutant 90 makes the engine round robin of one buffer bank start its search at
 engine 3 or at engine 0. Every request is still granted, because an engine
 moves to the next bank after each grant. Only the cycle of a grant changes,
 which the interface specification, section 9, leaves free. ``manyseq`` ends
-74 cycles later (40,266 against 40,192) and reads 2 beats fewer, and the other
-eleven runs are unchanged.
+2 cycles earlier (38,661 against 38,663) and reads 1 beat fewer, ``onebyte``
+ends 2,614 cycles earlier (28,774 against 31,388) and reads 210 beats fewer,
+and the other ten runs are unchanged.
 
 Mutant 95 lets the counting walk of the literal length table end on its last
 item when the description port is ready. That port is ready only while the
@@ -372,10 +379,11 @@ ended, so the term is never met during a counting walk. Every run is
 unchanged.
 
 Mutant 97 keeps the third queue entry from an early extension while it is
-third, and lets the fourth go first. The frames and replies are the same, and
-before the second segment of ``identical`` was added the end cycle of nine
-runs moved by -730 to +4,257 cycles (``manyseq``, 10.6% slower). The
-specification states two throughput limits, 2,100 cycles for a 16 KiB block
+third, and lets the fourth go first. The frames and replies are the same.
+The end cycle of nine runs moves by -3,133 cycles (``onebyte``, 10.0% faster)
+to +4,233 cycles (``manyseq``, 10.9% slower). The encode of ``onebyte`` reads
+254 beats fewer and that of ``manyseq`` 75 more, and every encode stays within
+its bound. The specification states two throughput limits, 2,100 cycles for a 16 KiB block
 without matches and the goal of 1,050 cycles for a 16 KiB block inside one
 long match, and neither meets a queue with a third entry. A block without
 matches has no candidate. Inside one long match every later split point lies
@@ -383,10 +391,9 @@ below the front of the open held match, so it is dropped on arrival and the
 queue stays empty behind the held match. The specification, section 2.4, gives
 no rate where extensions at different offsets overlap, and section 5.8 lets
 candidates be extended ahead of their turn without giving a time for it. The
-workload's figures are the same with the mutant, 2,048 and 1,110 cycles, so no
-check that follows from the specification can tell the mutant apart. Note that
-1,110 cycles lies above the goal of 1,050. Sign-off holds the figure to the
-goal in its goals group, which the CI set does not run.
+workload's figures are the same with the mutant as without it, 2,048 and 1,024
+cycles, so no check that follows from the specification can tell the mutant
+apart.
 
 Mutant 102 puts a flush token into the sequence encoder's pipeline in the
 first cycle after a reset. It leaves the pipeline six cycles later in the
