@@ -402,14 +402,19 @@ pass can be running then, because a sequence needs a ``LOAD``, which first
 clears the table for 256 cycles, and an ``ENCODE``, and each pass sets the
 total and the size again. Every run is unchanged.
 
-The figures above were taken by running the twelve runs on sign-off's
-mutant build with each mutant switched on. Sign-off catches 28 of 30 and
-16 of 20, with the draw unchanged, both before and after the read bound and
-the second segment of ``identical``. The two closing encodes, the good load
-and the fifth reset cut lengthened the twelve runs from 169 to 204 simulated
-microseconds in all, and the new segment to 208. The times of the CI set
-(lock, design, bench, coverage and mutants), on three CPUs of a shared
-machine, are listed below.
+The figures above were taken on the RTL of commit 228eb76, which keeps 27
+reference beats requested, by running the twelve runs on sign-off's mutant
+build with each mutant switched on. Sign-off catches 28 of 30 and 16 of 20,
+with the draw unchanged. On the RTL before commit 228eb76 this held both
+before and after the read bound and the second segment of ``identical`` were
+added, and on its RTL it holds with the bound of commit 739daf5. On the RTL
+before commit 228eb76, the two closing encodes, the good load and the fifth
+reset cut lengthened the twelve runs from 169 to 204 simulated microseconds
+in all, and the new segment to 208. On the RTL of commit 228eb76 the twelve
+runs take 204 microseconds (285,567 ``clk_core`` cycles). The times of the
+CI set (lock, design, bench, coverage and mutants), on three CPUs of a
+shared machine, are listed below. The first three rows were measured on the
+RTL before commit 228eb76, and the last on its RTL at commit 739daf5.
 
 =========================  =======  ========  =======  ===========
 Testbench                  Bench    Coverage  Mutants  Whole set
@@ -417,6 +422,7 @@ Testbench                  Bench    Coverage  Mutants  Whole set
 Before the closing checks  104 s    116 s     887 s    889 s
 With the closing checks    111 s    116 s     824 s    825 s
 With the read bound        125 s    135 s     885 s    887 s
+RTL of commit 228eb76      81 s     87 s      799 s    800 s
 =========================  =======  ========  =======  ===========
 
 4 Assertions
