@@ -149,6 +149,12 @@ export ECO_HOLD_MARGIN   := 3
 # routes again came out 9.7 ps slower than its global-route estimate (R07)
 export ECO_SETUP_MARGIN  := 10
 
+# Slew margin, in percent of the limit, of the routed repair. The nets
+# that it changes are routed again after it, and on 959fc79 a slew buffer
+# of the first round ended at 323.8 ps after its detailed route, over the
+# 320 ps limit that the repair had met on the global route.
+export ECO_SLEW_MARGIN   := 10
+
 # ======================================================================
 # Routing
 # ======================================================================

@@ -76,8 +76,9 @@ repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 
 # Hold buffers on long wires can break the slew limit, and the cells
-# that mend it can take back some of their delay
-repair_scan_enable 0
+# that mend it can take back some of their delay. The margin covers the
+# detailed routes of the nets that the repair changes.
+repair_scan_enable $env(ECO_SLEW_MARGIN)
 repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 
 # ======================================================================
