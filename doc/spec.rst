@@ -991,6 +991,21 @@ fourth track of the 0.064 um pitch. A straight stack from a rail would
 therefore land on a reserved track on about a quarter of the rails. Each
 stack jogs on M5 to the nearest free M6 track and stands on a free M7 track.
 
+The straps are listed below. The M8 straps span the core from edge to edge,
+with a strap of one supply 1.2 um inside each edge, so that no row lies more
+than about 7 um from a strap of either supply. The M7 straps are single
+minimum-width wires, and rows beyond the last M8 strap of a supply hang from
+it on them alone. With 11 um from the last VDD strap to the north edge, the
+drop in the top row was 2.8% of VDD (commit 959fc79).
+
+=====  ===========  ==============  ================================================
+Layer  Direction    Width           Pitch of each supply
+=====  ===========  ==============  ================================================
+M7     north-south  0.032 um        5.12 um, on the middle free track of a group
+M8     east-west    1.6 um          11.927 um, from the core height (target 12 um)
+M9     north-south  1.6 um          12 um, the block's supply pins
+=====  ===========  ==============  ================================================
+
 The static drop is at most 3% of the supply on each rail, with the SRAM
 powers of section 4.4 and the cell power from the workload run. The block is
 flat, so it takes the whole limit.

@@ -92,6 +92,7 @@ export STACK_STRAP_PITCH     := 5.12
 export M7_STRAP_WIDTH        := 0.032
 export M8_STRAP_WIDTH        := 1.6
 export M8_STRAP_PITCH        := 12.0
+export M8_STRAP_EDGE         := 1.2
 export M9_STRAP_WIDTH        := 1.6
 export M9_STRAP_PITCH        := 12.0
 

@@ -34,6 +34,16 @@ set m7_first       [expr {$middle_track + ceil(($core_x0 + 1.0 - $middle_track) 
 # The stripe offset counts from the core edge to the strap's centre line
 set m7_offset      [expr {$m7_first - $core_x0}]
 
+# The M8 straps, VDD and VSS in turn, span the core from edge to edge,
+# so that every edge row has one supply's strap 1.2 um away and the
+# other's about 7 um. Rows beyond the last strap of a net hang from it on
+# the thin M7 straps alone: with 11 um between the last VDD strap and the
+# north edge, the static drop there read 2.8% of VDD on 959fc79.
+set core_height [expr {[microns [$core yMax]] - $core_y0}]
+set m8_span     [expr {$core_height - 2 * $env(M8_STRAP_EDGE)}]
+set m8_pairs    [expr {int(ceil($m8_span / $env(M8_STRAP_PITCH)))}]
+set m8_pitch    [expr {floor(2000.0 * $m8_span / (2 * $m8_pairs - 1)) / 1000.0}]
+
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core_grid -layer M1 -width $env(RAIL_WIDTH) -followpins
@@ -41,8 +51,8 @@ add_pdn_stripe -grid core_grid -layer M2 -width $env(RAIL_WIDTH) -followpins
 
 add_pdn_stripe -grid core_grid -layer M7 -width $m7_width -pitch $m7_pitch \
     -spacing [format %.3f $m7_spacing] -offset [format %.3f $m7_offset] -extend_to_boundary
-add_pdn_stripe -grid core_grid -layer M8 -width $env(M8_STRAP_WIDTH) -pitch $env(M8_STRAP_PITCH) \
-    -spacing [expr {$env(M8_STRAP_PITCH) / 2 - $env(M8_STRAP_WIDTH)}] -offset 2.0
+add_pdn_stripe -grid core_grid -layer M8 -width $env(M8_STRAP_WIDTH) -pitch [format %.3f $m8_pitch] \
+    -spacing [format %.3f [expr {$m8_pitch / 2 - $env(M8_STRAP_WIDTH)}]] -offset $env(M8_STRAP_EDGE)
 add_pdn_stripe -grid core_grid -layer M9 -width $env(M9_STRAP_WIDTH) -pitch $env(M9_STRAP_PITCH) \
     -spacing [expr {$env(M9_STRAP_PITCH) / 2 - $env(M9_STRAP_WIDTH)}] -offset 2.0
 
