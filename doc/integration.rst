@@ -37,74 +37,94 @@ libraries loaded, from the functional constraints without
 The kit has one set of extraction rules, so the three SPEF files are the
 same extraction, written once in each corner's session.
 
-The figures below come from two runs on one layout. R08 is the last whole
-sign-off run (see the run record of R08). The views run is ``make views``
-of commit af692c9 on the final database of R08, and its figures are read
-from the logs under ``build/qzpe/views``.
-
-The die outline will change. The frozen outline measures about 344.7 um by
-215.5 um, against 345.17 um by 217.35 um for R08, and the layout will be
-rebuilt for it. Figures that follow the outline are marked *outline* in the
-tables and must be taken again from the new layout, together with the
-committed views.
+The layout is built on the frozen outline. The figures below come from run
+R12, a whole run from a clean checkout of commit 3375f4c, unless a figure
+names another run. R12's flow built the views with ``make views`` on the
+final database, and their figures are read from the logs under
+``build/qzpe/views``. The committed abstract and timing models are those
+views. The project's own checks were run on R12's final layout. R12's
+sign-off was stopped after its function, equivalence and crossing checks,
+so its timing, power and drop figures were not measured. Where these are
+needed, the figures of R11 are given and marked. R11 is the whole run of
+commit 959fc79, with the same RTL, floorplan, placement and clock tree,
+and differs from R12 only in the routed repair rounds, which keep a 10%
+slew margin in R12.
 
 2 Outline and pins
 ==================
 
 The block is a rectangle of 1.6 to 1 along east-west. Its core lies inside a
-margin of 2.16 um on each side. The outline of R08 is given below.
+margin of 2.16 um on each side. The outline of R12 is given below.
 
-======================  ========================  =======
-Figure                  R08                       Refresh
-======================  ========================  =======
-Die                     345.168 um by 217.350 um  outline
-Core                    340.848 um by 213.030 um  outline
-Core area, utilization  72,611 um2, 61.4%         outline
-======================  ========================  =======
+===========  ===================================================
+Figure       R12
+===========  ===================================================
+Die          344.736 um by 215.460 um, 74,277 um2
+Core         340.416 um by 211.140 um, 71,875 um2
+Utilization  62.3% (44,781 um2 of cells, taps and macros)
+===========  ===================================================
 
 The ports are grouped by interface, each group on one edge. East and west
 pins lie on M4 and north and south pins on M5, each pin 24 nm wide and
-84 nm deep at the edge. No pin lies on M6 or M7. The pins of R08 are listed
-below by edge, with their span along the edge counted from the south-west
-corner, which follows the outline.
+84 nm deep at the edge. No pin lies on M6 or M7. The pins of R12 are listed
+below by edge. Each span runs from the centre of the first pin to the centre
+of the last, counted from the block's south-west corner.
 
-=====  =====  ====  ================  ===============================================================================
-Edge   Layer  Pins  Span (um)         Ports
-=====  =====  ====  ================  ===============================================================================
-West   M4     292   y 70.1 to 164.1   ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tuser``, ``tvalid``, ``tready``
-East   M4     148   y 101.2 to 115.3  ``m_axis_tdata``, ``tkeep``, ``tlast``, ``tuser``, ``tvalid``, ``tready``
-North  M5     333   x 117.8 to 201.6  ``m_axi_*``, ``clk_fab`` (x 157.16), ``rst_fab_n``
-South  M5     39    x 15.1 to 330.1   ``clk_core`` (x 172.57), ``rst_core_n``, ``scan_en``, ``scan_in``, ``scan_out``
-=====  =====  ====  ================  ===============================================================================
+=====  =====  ====  ====================  =========================================================================
+Edge   Layer  Pins  Span (um)             Ports
+=====  =====  ====  ====================  =========================================================================
+West   M4     292   y 70.188 to 162.156   ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tuser``, ``tvalid``, ``tready``
+East   M4     148   y 101.196 to 115.308  ``m_axis_tdata``, ``tkeep``, ``tlast``, ``tuser``, ``tvalid``, ``tready``
+North  M5     333   x 100.044 to 202.092  ``m_axi_*``, ``clk_fab``, ``rst_fab_n``
+South  M5     39    x 15.084 to 329.580   ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_in``, ``scan_out``
+=====  =====  ====  ====================  =========================================================================
+
+The clock, reset and scan pins stand at the positions below.
+
+==================================  =====  ====================
+Pins                                Edge   Centre (um)
+==================================  =====  ====================
+``clk_core``                        south  x 172.380
+``rst_core_n``                      south  x 157.644
+``scan_en``                         south  x 181.548
+``scan_in[0]``, ``scan_in[16:10]``  south  x 15.084 to 15.756
+``scan_in[9:1]``, ``scan_in[17]``   south  x 328.716 to 329.580
+``scan_out[17:0]``                  south  x 295.020 to 297.228
+``clk_fab``                         north  x 122.028
+``rst_fab_n``                       north  x 156.876
+==================================  =====  ====================
 
 The ``clk_core`` pin stands at the middle of the south edge, under the core
-strip, and is the root of its tree. The ``scan_in`` pins are spread along the
-south edge at the start of their chains, and the ``scan_out`` pins stand
-together at x 294.9 to 297.1 um. The chip should place the drivers of the
-input stream beside the west edge, the receivers of the output stream
-beside the east edge and the fabric beside the north edge.
+strip, and is the root of its tree. The ``clk_fab`` pin stands over the west
+end of the core strip. The ``scan_in`` pins stand in two groups at the two
+ends of the south edge, and the ``scan_out`` pins together east of the
+middle. The chip should place the drivers of the input stream beside the
+west edge, the receivers of the output stream beside the east edge and the
+fabric beside the north edge.
 
 3 Supply straps
 ===============
 
 The block's supply pins are its M9 straps, which run north-south over the
-core from y 2.151 to 215.199 um. Each strap is 1.6 um wide, and the straps of
-each net stand 12 um apart, so that VDD and VSS alternate every 6 um. M8
-straps of the same width and pitch run east-west below them and are inside
-the block.
+core from y 2.151 to 213.309 um. Each strap is 1.6 um wide, and the straps of
+each net stand 12 um apart, so that VDD and VSS alternate every 6 um. The
+straps of R12 are listed below by the position of their west edges.
 
-===  ====  ======  ==============================  =======
-Net  Pins  Width   Left edges (outline)            Refresh
-===  ====  ======  ==============================  =======
-VDD  28    1.6 um  x = 9.36 + 12k um, k = 0 to 27  outline
-VSS  29    1.6 um  x = 3.36 + 12k um, k = 0 to 28  outline
-===  ====  ======  ==============================  =======
+===  ====  ======  ==============================
+Net  Pins  Width   West edges
+===  ====  ======  ==============================
+VDD  28    1.6 um  x = 9.36 + 12k um, k = 0 to 27
+VSS  29    1.6 um  x = 3.36 + 12k um, k = 0 to 28
+===  ====  ======  ==============================
 
-The block expects to be fed along the whole length of every strap. The drop
-analysis of R08 took each rail's straps as ideal sources, so the chip must
-reach every strap, with its own M9 straps over the block's at the same
-positions or with bump vias on them, and never feed the block from a few
-points alone. The block draws no current through any other pin.
+Below them, M8 straps of the same width run east-west, VDD and VSS in turn.
+They lie inside the block and carry no pin.
+
+The block expects to be fed along the whole length of every strap. Sign-off's
+drop analysis (R11, section 11) took the 28 VDD and 29 VSS straps as ideal
+sources, so the chip must reach every strap, with its own M9 straps over the
+block's at the same positions or with bump vias on them, and never feed the
+block from a few points alone. The block draws no current through any other pin.
 
 4 Layers, reserved tracks and the abstract
 ==========================================
@@ -115,28 +135,29 @@ and the block holds no wire, via, pin, strap or fill shape there. The
 reserved tracks lie at the positions below, counted from the block's origin,
 with the layers' pitch of 0.064 um and width of 32 nm.
 
-=====  ===========  ======================  =============  =======
-Layer  Direction    Reserved track centres  Tracks in R08  Refresh
-=====  ===========  ======================  =============  =======
-M6     east-west    y = 0.016 + 0.256k um   849            outline
-M7     north-south  x = 0.016 + 0.256k um   1,349          outline
-=====  ===========  ======================  =============  =======
+=====  ===========  =======================================  ===============  ============
+Layer  Direction    Reserved track centres                   Reserved tracks  Block tracks
+=====  ===========  =======================================  ===============  ============
+M6     east-west    y = 0.016 + 0.256k um, k = 0 to 841      842              2,525
+M7     north-south  x = 0.016 + 0.256k um, k = 0 to 1,346    1,347            4,040
+=====  ===========  =======================================  ===============  ============
 
 The abstract shows the reserved tracks by what it leaves out. On M6 and M7 it
 holds one obstruction of the minimum width (32 nm) on each of the block's own
-tracks, across the whole outline, 2,547 on M6 and 4,044 on M7 in R08. Each
+tracks, across the whole outline, 2,525 on M6 and 4,040 on M7. Each
 reserved track is then open with 32 nm of spacing to the obstructions on
 either side, which is the spacing of two minimum-width wires. A single
 obstruction over the block's three tracks would be a wide shape, which the
 spacing table of M6 and M7 keeps 72 nm from any wire, and which would close
 the reserved track.
 
-The abstract obstructs M1 to M3 and M8 over the whole outline. M4 and M5 are
-obstructed over the whole outline, but for a strip 132 nm deep along each
-edge that carries pins on that layer, where the obstruction stops one pitch
-short of each pin so that the chip's wires reach the pins. M9 carries only
-the supply pins. No cut layer is obstructed: every via but V6 needs metal
-that the obstructions bar, and V6 between two reserved tracks is left to the
+The abstract obstructs M1 to M3 and M8 with one shape each over the whole
+outline. M4 and M5 are obstructed over the whole outline, but for a strip
+132 nm deep along each edge that carries pins on that layer, where the
+obstruction stops one pitch short of each pin so that the chip's wires reach
+the pins. This takes 144 shapes on M4 and 87 on M5. M9 carries only the
+supply pins. No cut layer is obstructed. Every via but V6 needs metal that
+the obstructions bar, and V6 between two reserved tracks is left to the
 chip. The block's own V6 cuts stand only where two of its own tracks cross.
 
 The script that writes the abstract takes the reserved tracks from the
@@ -144,10 +165,11 @@ blockages of the floorplan and the block's tracks from its track grid, and
 stops when a reserved track is also a block track, when a rule widens M6 or
 M7 wires, or when a supply shape lies off the block's tracks. Signal wires
 keep off the reserved tracks because the router kept its spacing to those
-blockages (no marker in R08), and the project's reserved track check found
-none of 381,277 M6 and 129,809 M7 shapes on a reserved track in R08. The
-views run read the abstract back into a fresh database with the kit's
-technology only, and it loaded as a block of 345.168 um by 217.350 um with
+blockages. The last detailed routing pass of R12 ended with no marker, and
+the project's reserved track check found none of 316,102 M6 and 98,555 M7
+shapes on a reserved track (section 12).
+The views run read the abstract back into a fresh database with the kit's
+technology only, and it loaded as a block of 344.736 um by 215.460 um with
 812 signal and 2 supply pins.
 
 The abstract declares no symmetry. The reserved tracks line up with the
@@ -169,27 +191,44 @@ Scan shift    200 MHz    on both clock ports in ``shift``
 ============  =========  ======================================================
 
 The clock arrival at the block's register clock pins was measured on the
-extracted layout at each corner, with that corner alone loaded. The table
-gives the earliest and latest arrival and the mean, midway between early and
-late, from the views run, and the mean that sign-off's R08 measured for the
-port budgets. The SRAMs' clock pins are not counted.
+extracted layout of R12 at each corner, with that corner alone loaded, over
+the 25,020 ``clk_core`` and 2,179 ``clk_fab`` registers. The SRAMs' clock pins
+are not counted. The table gives the earliest and latest arrival and the
+mean, midway between early and late, from the views run. It also gives the
+mean that the same session reads with the clock ports' driver (see below),
+and the mean that sign-off measured in R11 for the port budgets.
 
-=======  ============  =================  ============  ==========  =======
-Corner   Clock         Range (views run)  Mean (views)  Mean (R08)  Refresh
-=======  ============  =================  ============  ==========  =======
-Slow     ``clk_core``  234.5 to 367.5 ps  282.5 ps      291.4 ps    outline
-Slow     ``clk_fab``   206.1 to 256.1 ps  226.7 ps      238.7 ps    outline
-Typical  ``clk_core``  183.5 to 300.9 ps  224.0 ps      229.6 ps    outline
-Typical  ``clk_fab``   164.9 to 204.2 ps  181.4 ps      189.3 ps    outline
-Fast     ``clk_core``  156.1 to 265.5 ps  192.6 ps      196.6 ps    outline
-Fast     ``clk_fab``   141.5 to 176.0 ps  157.1 ps      162.7 ps    outline
-=======  ============  =================  ============  ==========  =======
+=======  ============  =================  ============  ===========  ===========
+Corner   Clock         Range (views)      Mean (views)  With driver  Sign-off
+                                                                     (R11)
+=======  ============  =================  ============  ===========  ===========
+Slow     ``clk_core``  244.3 to 338.6 ps  286.8 ps      300.8 ps     298.0 ps
+Slow     ``clk_fab``   153.6 to 202.7 ps  175.0 ps      193.3 ps     192.3 ps
+Typical  ``clk_core``  193.8 to 271.7 ps  228.8 ps      238.1 ps     236.4 ps
+Typical  ``clk_fab``   118.2 to 159.2 ps  136.5 ps      148.3 ps     147.9 ps
+Fast     ``clk_core``  167.4 to 236.2 ps  197.9 ps      204.6 ps     203.6 ps
+Fast     ``clk_fab``   98.3 to 137.1 ps   116.0 ps      124.2 ps     124.1 ps
+=======  ============  =================  ============  ===========  ===========
 
-Sign-off's means lie 4 to 12 ps above those of the views run. Both take the
-same layout and corners. The difference was not traced. The Liberty
-models come from the sessions of the views run. The project's clock tree check on R08
-gave 365.2 ps of insertion at the slow corner, within the 380 ps limit, and a
-skew of 95.9 ps over the 60 ps target, which stands as an open item.
+Sign-off's means lie 6 to 17 ps above those of the views run. The
+difference is the driver at the clock ports. The functional constraints put
+a ``BUFx2_ASAP7_75t_R`` on every input with ``set_driving_cell``, the clock
+ports included, and sign-off reads them whole. The views' sessions leave
+that command out, so their clock ports take an ideal edge. Read on R12's
+final database in a session like the views', but with the whole
+constraints, the clock ports take a slew of 26 ps (``clk_core``) and 32 ps
+(``clk_fab``) at the slow corner, and the means rise by 7 to 18 ps to the
+column "With driver". These lie within 3 ps of sign-off's means of R11,
+whose layout differs from R12 in its routed repair only. That remainder was
+not traced further, because R12's sign-off did not measure its means. The
+timing models keep the ideal edge, and their tables over input slew take
+the slew of the chip's own clock driver.
+
+The project's clock tree check (``make check-clock-tree``) gave 337.8 ps of
+insertion and 53.2 ps of skew over all 25,038 ``clk_core`` sinks at the slow
+corner of R12, within the limits of 380 ps and 60 ps. At the typical and
+fast corners it gave 268.9 and 232.2 ps of insertion, and 45.6 and 41.2 ps
+of skew.
 
 6 Ports
 =======
@@ -198,29 +237,69 @@ The budgets below are the delay that the chip may spend outside the block at
 each port, counted from the mean clock arrival at the port registers (section
 5). Sign-off takes a ``BUFx2_ASAP7_75t_R`` driver on each input and a load
 of 5 fF on each output. The timing models have tables over input slew and
-output load instead. Every output is driven from a register.
+output load instead. Every output is driven from a register, through
+buffers and inverters only, but for the 12 constant bits of
+``m_axi_arsize``, ``arburst``, ``arcache`` and ``arprot``, which a tie cell
+drives through a buffer.
 
-===============  =====  =============  ======  ======  ===========================================================
+===============  =====  =============  ======  ======  ===================================
 Interface        Edge   Clock          Input   Output  Port registers
-===============  =====  =============  ======  ======  ===========================================================
-Input stream     west   ``clk_core``   285 ps  285 ps  input port in the input strip
-Output stream    east   ``clk_core``   320 ps  320 ps  output port in the output strip
-Reference port   north  ``clk_fab``    500 ps  500 ps  fabric port and crossing FIFOs, north end of the core strip
+===============  =====  =============  ======  ======  ===================================
+Input stream     west   ``clk_core``   285 ps  285 ps  input port
+Output stream    east   ``clk_core``   320 ps  320 ps  output port
+Reference port   north  ``clk_fab``    500 ps  500 ps  fabric port, fabric side of the FIFOs
 Scan, ``func``   south  chain's clock  140 ps  140 ps  first and last flop of each chain
 Scan, ``shift``  all    scan clock     1.0 ns  1.0 ns  every port register
-===============  =====  =============  ======  ======  ===========================================================
+===============  =====  =============  ======  ======  ===================================
 
 The resets are asynchronous and bounded rather than timed. Each must reach
 its synchronizers within one core cycle (714 ps), and neither has a hold
-relation. ``scan_en`` is held by case analysis in both modes and so has no
-arc in the timing models.
+relation. In the timing models each reset has a setup arc to both clocks,
+which the first flops of its synchronizers set, and no hold arc. ``scan_en``
+is held by case analysis in both modes and so has no arc in the timing
+models.
+
+The port registers of each interface were read from the final database of
+R12, as the registers in the fan-out of its inputs and the fan-in of its
+outputs, without clock gates. The table gives where they stand and the
+range that holds the middle 80% of them, by cell centre.
+
+=======================  =========  ==============================  ===============  ===============
+Ports                    Registers  Place                           x (um)           y (um)
+=======================  =========  ==============================  ===============  ===============
+Input stream             584        input strip, by the west edge   4.0 to 15.0      8.8 to 157.8
+Output stream            149        east end of the core strip      194.5 to 245.0   4.7 to 141.6
+Reference port, inputs   2,088      north band and core strip       56.2 to 155.0    73.6 to 211.3
+Reference port, outputs  64         north band                      64.0 to 114.6    201.0 to 212.1
+=======================  =========  ==============================  ===============  ===============
+
+The output port stands in the core strip (123 of its 149 registers), about
+150 um west of its pins, and not in the output strip. The inputs of the
+reference port land in the fabric side of the read data FIFO (2,080
+registers) and the fabric port (8). They spread over the north band above
+the block bank group and the core strip, and down the west half of the core
+strip. The register behind ``s_axis_tready`` stands in the core strip at
+x 135.0, y 14.2 um, 130 um from its pin. The final stage of R12's flow timed
+the block with these budgets at the slow corner in ``func``, with +11.0 ps
+of worst setup slack.
 
 Sign-off counted 763 port registers on ``clk_core`` and 2,144 on ``clk_fab``
-in R08. Their skew from the mean arrival was 12.3 ps on ``clk_fab``, within
-its 50 ps limit, and 58.1 ps on ``clk_core`` at the slow corner, against a
-limit of 35.7 ps. The three registers over it are reference registers of one
-extend engine behind a copied clock gate, and the miss stands as an open
-item. Its figure follows the layout.
+in R11. The largest distance of a port
+register's clock arrival from the mean is listed below for each corner,
+with sign-off's limits in ``func``. The figures of ``shift`` are the same,
+against a limit of 250 ps. No port register was over its limit.
+
+==========  ============  ===========
+Corner      ``clk_core``  ``clk_fab``
+==========  ============  ===========
+Slow        22.1 ps       12.9 ps
+Typical     18.4 ps       11.0 ps
+Fast        17.7 ps       11.3 ps
+Limit       35.7 ps       50.0 ps
+==========  ============  ===========
+
+These are R11's figures, since R12's sign-off did not reach its clock
+checks.
 
 The SDC views hold each mode's constraints as the timer reads them on the
 final layout at the slow corner, with each port delay tied to the clock pin
@@ -236,10 +315,11 @@ boundary on its netlist and SPEF.
 at any time, since the block synchronizes them. The rules below apply at
 the chip level.
 
-* Each reset must be held low for at least 8 cycles of ``clk_core`` and 8 cycles
-  of ``clk_fab``, which is 8 ns in ``func``. A shorter pulse can be seen by one
-  clock domain and missed by the other. The longest chain that a reset clears
-  runs through the clock-crossing FIFOs (the specification, section 3.4).
+* Each reset must be held low for at least 8 cycles of ``clk_core`` and 8
+  cycles of ``clk_fab``, which is 8 ns in ``func`` and 40 ns in ``shift``. A
+  shorter pulse can be seen by one clock domain and missed by the other. The
+  longest chain that a reset clears runs through the clock-crossing FIFOs
+  (the specification, section 3.4).
 * ``rst_fab_n`` is the reset of the AXI interface and must be asserted
   together with the reset of the fabric, because the block forgets its
   outstanding reads.
@@ -292,8 +372,8 @@ The block has 18 scan chains between ``scan_in[17:0]`` and ``scan_out[17:0]``,
 it is the test enable of every clock gate. Both clock ports carry the scan
 clock at 200 MHz in ``shift``. Every scan flop drives its inverted output, so
 a chain with an odd number of flops delivers the complement of what was
-shifted in. The chains of R08, as the project's scan shift check traced and
-flushed them, are listed below.
+shifted in. The chains of R12, as the project's scan shift check
+(``make check-scan-shift``) traced and flushed them, are listed below.
 
 =================================  ============  ==========  ========
 Chains                             Clock         Flops       Output
@@ -306,62 +386,88 @@ Chains                             Clock         Flops       Output
 
 The chains hold 27,199 flops in all. The longest needs 1,564 shift cycles to
 load, 7.8 us at 200 MHz. Chain lengths follow the layout's order by clock
-leaf and may change by a flop when the layout is rebuilt.
+leaf, so they belong to this layout and may change by a flop if it is
+rebuilt.
 
 11 Power and static drop
 ========================
 
-Sign-off's power of R08 is 198.5 mW at the typical corner (0.70 V), from the
-activity of the sustained workload of the testbench (``test=workload``, seed
-1, 12.9 us with ``clk_core`` at 714 ps and ``clk_fab`` at 1 ns). The figures
-of that run are listed below.
+R12's sign-off did not reach its power and drop checks, so the figures of
+this section are R11's. Sign-off's power of R11 is 204.5 mW at the typical
+corner (0.70 V), from the activity of the sustained workload of the
+testbench (``test=workload``, seed 1, 12.7 us with ``clk_core`` at 714 ps and
+``clk_fab`` at 1 ns). The figures of that run are listed below.
 
 =========================  ========
-Figure                     R08
+Figure                     R11
 =========================  ========
-Total                      198.5 mW
-SRAMs                      140.2 mW
-Clock network              14.8 mW
-Registers                  26.8 mW
-Logic                      16.6 mW
+Total                      204.5 mW
+SRAMs                      140.1 mW
+Clock network              22.1 mW
+Registers                  27.0 mW
+Logic                      15.4 mW
 Leakage, within the above  2.7 mW
 =========================  ========
 
 The block's own static drop, from its M9 straps to the cells with every
-strap an ideal source (section 3), was 1.78% on VDD (12.5 mV) and 1.81% on
-VSS (12.7 mV) in R08, at that power. The drops of the chip's grid above the
-straps and of the block add, so the chip may spend at most about 1.2% of each
-rail between its supply and the block's straps to keep the specification's
-3% at the cells. The SRAMs draw more in this workload by their typical view
-than the 69 mW (4.0 mW for each ``fakeram_256x128`` and 2.5 mW for each
+strap an ideal source (section 3), was 2.80% on VDD (19.6 mV) and 1.88% on
+VSS (13.1 mV) in R11, at that power. The worst VDD drop lies in the top row,
+at x 295.9, y 212.5 um. The drops of the chip's grid above the straps and of
+the block add, so the chip may spend at most 0.2% of VDD and 1.1% of VSS
+between its supply and the block's straps to keep the specification's 3% at
+the cells. The SRAMs draw more in this workload by their typical view than
+the 69 mW (4.0 mW for each ``fakeram_256x128`` and 2.5 mW for each
 ``fakeram_256x64``) at which the specification states the drop limit.
 
 12 Manufacturability
 ====================
 
-The three rules of the product's DFM review are met inside the block and
-were measured on the final layout of R08. Clock trunks lie on M5 and M6 only
-(63 trunk nets, no shape off them), every listed instance has one site of
-padding on each side, and no block shape lies on a reserved M6 or M7 track.
-SLVT cells are 16.3% of the cells, against a limit of 35%.
+The three rules of the product's DFM review are met inside the block. The
+project's rule scripts in ``scripts/checks`` measured them on the final
+layout of R12, each by its own make target, with the results below.
 
-13 Estimates and refresh
-========================
+==================  ======================  =========================  ==============================================
+Rule                Script                  Make target                Result
+==================  ======================  =========================  ==============================================
+Pin-access padding  ``padding.py``          ``check-padding``          68,801 listed instances, none short of one
+                                                                       site on either side
+Clock trunk layers  ``clock_trunk.py``      ``check-clock-trunk``      87 trunk nets of ``clk_core``, 7,251 um on M5
+                                                                       and M6, no shape on another layer
+Reserved tracks     ``reserved_tracks.py``  ``check-reserved-tracks``  none of 316,102 M6 and 98,555 M7 shapes on a
+                                                                       reserved track
+==================  ======================  =========================  ==============================================
 
-The figures below rest on a model that is not signed off at every corner,
-and are estimates.
+The padding script checks every scan flop, clock gate and cell with five or
+more signal pins, and takes a site as free when no cell with signal pins or
+metal of its own covers it. The trunk script traces the tree from the
+``clk_core`` port through buffers and inverters to the inputs of the last
+buffer level, and allows another layer only for pin access within 1 um of a
+cell on the net. Its make target covers ``clk_core`` alone. The same script
+run on ``clk_fab`` found 11 trunk nets with 825 um on M5 and M6 and no shape
+on another layer. The reserved track script counts the wires, vias, pins,
+straps and fill of the block and the metal of every placed cell on M6 and
+M7. SLVT cells are 14.6% of the 129,545 cells (``make check-slvt``), against
+a limit of 35%.
+
+13 Estimates
+============
+
+The figures below are estimates, for the reasons given.
 
 * The SRAMs have a typical view only, which serves at every corner with twice
   the cell derate of the logic. Slack on paths through them, and the SRAMs'
-  140.2 mW of power, are estimates. No arc of the three timing models passes
-  an SRAM, as the views run found for every port at each corner, so the
-  models do not rest on that view.
+  140.1 mW of power, are estimates. No arc of the three timing models passes
+  an SRAM, as the views run of R12 found for every port at each corner, so
+  the models do not rest on that view.
+* The power leaves out glitches, because the activity comes from a
+  simulation without cell delays.
 * The static drop is an estimate to the same extent as the power that it
   carries.
 * The clock latencies and the models' arcs are measured on one extraction
   rule set for every corner.
 
-Every figure marked *outline*, and the pin spans, strap positions, track
-counts, latencies, port skew, chain lengths, power and drop, come from the
-layout of R08 and must be taken again, with ``make views`` and a whole
-sign-off run, once the layout is rebuilt for the frozen outline.
+The sign-off figures of this document are R11's, because R12's sign-off
+was stopped before its timing, power and drop checks. These are the sign-off
+means of section 5, the port counts and skew of section 6, and the power
+and drop of section 11. They must be taken again from a whole run on the
+final layout.
