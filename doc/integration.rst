@@ -38,35 +38,33 @@ The kit has one set of extraction rules, so the three SPEF files are the
 same extraction, written once in each corner's session.
 
 The layout is built on the frozen outline. The figures below come from run
-R12, a whole run from a clean checkout of commit 3375f4c, unless a figure
-names another run. R12's flow built the views with ``make views`` on the
-final database, and their figures are read from the logs under
+R13, the whole sign-off run from a clean checkout of commit 7ec9797, unless a
+figure names another run. R13's flow built the views with ``make views`` on
+the final database, and their figures are read from the logs under
 ``build/qzpe/views``. The committed abstract and timing models are those
-views. The project's own checks were run on R12's final layout. R12's
-sign-off was stopped after its function, equivalence and crossing checks,
-so its timing, power and drop figures were not measured. Where these are
-needed, the figures of R11 are given and marked. R11 is the whole run of
-commit 959fc79, with the same RTL, floorplan, placement and clock tree,
-and differs from R12 only in the routed repair rounds, which keep a 10%
-slew margin in R12.
+views. The project's own checks ran on R13's final layout in the same
+checkout. A few figures were measured in sessions of their own on the final
+database of R12 (commit 3375f4c), and are marked. R12 has the same RTL,
+floorplan, pins and placement as R13. It differs in the M8 straps, and in
+the clock tree and repairs that the flow built after them.
 
 2 Outline and pins
 ==================
 
 The block is a rectangle of 1.6 to 1 along east-west. Its core lies inside a
-margin of 2.16 um on each side. The outline of R12 is given below.
+margin of 2.16 um on each side. The outline of R13 is given below.
 
 ===========  ===================================================
-Figure       R12
+Figure       R13
 ===========  ===================================================
 Die          344.736 um by 215.460 um, 74,277 um2
 Core         340.416 um by 211.140 um, 71,875 um2
-Utilization  62.3% (44,781 um2 of cells, taps and macros)
+Utilization  62.3% (44,797 um2 of cells, taps and macros)
 ===========  ===================================================
 
 The ports are grouped by interface, each group on one edge. East and west
 pins lie on M4 and north and south pins on M5, each pin 24 nm wide and
-84 nm deep at the edge. No pin lies on M6 or M7. The pins of R12 are listed
+84 nm deep at the edge. No pin lies on M6 or M7. The pins of R13 are listed
 below by edge. Each span runs from the centre of the first pin to the centre
 of the last, counted from the block's south-west corner.
 
@@ -108,7 +106,7 @@ fabric beside the north edge.
 The block's supply pins are its M9 straps, which run north-south over the
 core from y 2.151 to 213.309 um. Each strap is 1.6 um wide, and the straps of
 each net stand 12 um apart, so that VDD and VSS alternate every 6 um. The
-straps of R12 are listed below by the position of their west edges.
+straps of R13 are listed below by the position of their west edges.
 
 ===  ====  ======  ==============================
 Net  Pins  Width   West edges
@@ -117,11 +115,13 @@ VDD  28    1.6 um  x = 9.36 + 12k um, k = 0 to 27
 VSS  29    1.6 um  x = 3.36 + 12k um, k = 0 to 28
 ===  ====  ======  ==============================
 
-Below them, M8 straps of the same width run east-west, VDD and VSS in turn.
-They lie inside the block and carry no pin.
+Below them, M8 straps of the same width run east-west, VDD and VSS in turn,
+18 of each net at a pitch of 11.927 um. The first VSS strap lies 1.2 um
+above the south edge of the core and the last VDD strap 1.2 um below its
+north edge. They lie inside the block and carry no pin.
 
 The block expects to be fed along the whole length of every strap. Sign-off's
-drop analysis (R11, section 11) took the 28 VDD and 29 VSS straps as ideal
+drop analysis (section 11) took the 28 VDD and 29 VSS straps as ideal
 sources, so the chip must reach every strap, with its own M9 straps over the
 block's at the same positions or with bump vias on them, and never feed the
 block from a few points alone. The block draws no current through any other pin.
@@ -165,8 +165,8 @@ blockages of the floorplan and the block's tracks from its track grid, and
 stops when a reserved track is also a block track, when a rule widens M6 or
 M7 wires, or when a supply shape lies off the block's tracks. Signal wires
 keep off the reserved tracks because the router kept its spacing to those
-blockages. The last detailed routing pass of R12 ended with no marker, and
-the project's reserved track check found none of 316,102 M6 and 98,555 M7
+blockages. The last detailed routing pass of R13 ended with no marker, and
+the project's reserved track check found none of 311,580 M6 and 97,934 M7
 shapes on a reserved track (section 12).
 The views run read the abstract back into a fresh database with the kit's
 technology only, and it loaded as a block of 344.736 um by 215.460 um with
@@ -191,43 +191,40 @@ Scan shift    200 MHz    on both clock ports in ``shift``
 ============  =========  ======================================================
 
 The clock arrival at the block's register clock pins was measured on the
-extracted layout of R12 at each corner, with that corner alone loaded, over
+extracted layout of R13 at each corner, with that corner alone loaded, over
 the 25,020 ``clk_core`` and 2,179 ``clk_fab`` registers. The SRAMs' clock pins
 are not counted. The table gives the earliest and latest arrival and the
-mean, midway between early and late, from the views run. It also gives the
-mean that the same session reads with the clock ports' driver (see below),
-and the mean that sign-off measured in R11 for the port budgets.
+mean, midway between early and late, from the views run, and the mean that
+sign-off measured in R13 for the port budgets.
 
-=======  ============  =================  ============  ===========  ===========
-Corner   Clock         Range (views)      Mean (views)  With driver  Sign-off
-                                                                     (R11)
-=======  ============  =================  ============  ===========  ===========
-Slow     ``clk_core``  244.3 to 338.6 ps  286.8 ps      300.8 ps     298.0 ps
-Slow     ``clk_fab``   153.6 to 202.7 ps  175.0 ps      193.3 ps     192.3 ps
-Typical  ``clk_core``  193.8 to 271.7 ps  228.8 ps      238.1 ps     236.4 ps
-Typical  ``clk_fab``   118.2 to 159.2 ps  136.5 ps      148.3 ps     147.9 ps
-Fast     ``clk_core``  167.4 to 236.2 ps  197.9 ps      204.6 ps     203.6 ps
-Fast     ``clk_fab``   98.3 to 137.1 ps   116.0 ps      124.2 ps     124.1 ps
-=======  ============  =================  ============  ===========  ===========
+=======  ============  =================  ============  ==============
+Corner   Clock         Range (views)      Mean (views)  Mean (sign-off)
+=======  ============  =================  ============  ==============
+Slow     ``clk_core``  250.0 to 331.7 ps  286.6 ps      296.8 ps
+Slow     ``clk_fab``   153.0 to 200.4 ps  175.1 ps      191.3 ps
+Typical  ``clk_core``  199.3 to 265.3 ps  229.1 ps      235.8 ps
+Typical  ``clk_fab``   117.8 to 158.1 ps  136.7 ps      147.2 ps
+Fast     ``clk_core``  171.4 to 230.3 ps  198.5 ps      203.2 ps
+Fast     ``clk_fab``   98.3 to 135.8 ps   116.3 ps      123.6 ps
+=======  ============  =================  ============  ==============
 
-Sign-off's means lie 6 to 17 ps above those of the views run. The
+Sign-off's means lie 5 to 16 ps above those of the views run. The
 difference is the driver at the clock ports. The functional constraints put
 a ``BUFx2_ASAP7_75t_R`` on every input with ``set_driving_cell``, the clock
 ports included, and sign-off reads them whole. The views' sessions leave
-that command out, so their clock ports take an ideal edge. Read on R12's
-final database in a session like the views', but with the whole
-constraints, the clock ports take a slew of 26 ps (``clk_core``) and 32 ps
-(``clk_fab``) at the slow corner, and the means rise by 7 to 18 ps to the
-column "With driver". These lie within 3 ps of sign-off's means of R11,
-whose layout differs from R12 in its routed repair only. That remainder was
-not traced further, because R12's sign-off did not measure its means. The
-timing models keep the ideal edge, and their tables over input slew take
-the slew of the chip's own clock driver.
+that command out, so their clock ports take an ideal edge. On R12's final
+database, read in a session like the views' but with the whole constraints,
+the clock ports took a slew of 26 ps (``clk_core``) and 32 ps (``clk_fab``)
+at the slow corner, and the means rose by 7 to 18 ps, to within 3 ps of
+sign-off's means on R11, the whole run of commit 959fc79 on the same clock
+tree. That remainder was not traced. The timing models keep the ideal edge,
+and their tables over input slew take the slew of the chip's own clock
+driver.
 
-The project's clock tree check (``make check-clock-tree``) gave 337.8 ps of
-insertion and 53.2 ps of skew over all 25,038 ``clk_core`` sinks at the slow
-corner of R12, within the limits of 380 ps and 60 ps. At the typical and
-fast corners it gave 268.9 and 232.2 ps of insertion, and 45.6 and 41.2 ps
+The project's clock tree check (``make check-clock-tree``) gave 331.4 ps of
+insertion and 39.8 ps of skew over all 25,038 ``clk_core`` sinks at the slow
+corner of R13, within the limits of 380 ps and 60 ps. At the typical and
+fast corners it gave 262.9 and 226.7 ps of insertion, and 33.3 and 31.4 ps
 of skew.
 
 6 Ports
@@ -260,8 +257,8 @@ is held by case analysis in both modes and so has no arc in the timing
 models.
 
 The port registers of each interface were read from the final database of
-R12, as the registers in the fan-out of its inputs and the fan-in of its
-outputs, without clock gates. The table gives where they stand and the
+R12 (section 1), as the registers in the fan-out of its inputs and the
+fan-in of its outputs, without clock gates. The table gives where they stand and the
 range that holds the middle 80% of them, by cell centre.
 
 =======================  =========  ==============================  ===============  ===============
@@ -279,27 +276,24 @@ reference port land in the fabric side of the read data FIFO (2,080
 registers) and the fabric port (8). They spread over the north band above
 the block bank group and the core strip, and down the west half of the core
 strip. The register behind ``s_axis_tready`` stands in the core strip at
-x 135.0, y 14.2 um, 130 um from its pin. The final stage of R12's flow timed
-the block with these budgets at the slow corner in ``func``, with +11.0 ps
-of worst setup slack.
+x 135.0, y 14.2 um, 130 um from its pin. The final stage of R13's flow timed
+the block with these budgets at the slow corner in ``func``, with +10.7 ps
+of worst setup slack, and sign-off with +17.8 ps.
 
-Sign-off counted 763 port registers on ``clk_core`` and 2,144 on ``clk_fab``
-in R11. The largest distance of a port
-register's clock arrival from the mean is listed below for each corner,
-with sign-off's limits in ``func``. The figures of ``shift`` are the same,
-against a limit of 250 ps. No port register was over its limit.
+Sign-off counted 764 port registers on ``clk_core`` and 2,144 on ``clk_fab``
+in R13. The largest distance of a port register's clock arrival from the
+mean is listed below for each corner, with sign-off's limits in ``func``.
+The figures of ``shift`` are the same, against a limit of 250 ps. No port
+register was over its limit.
 
 ==========  ============  ===========
 Corner      ``clk_core``  ``clk_fab``
 ==========  ============  ===========
-Slow        22.1 ps       12.9 ps
-Typical     18.4 ps       11.0 ps
-Fast        17.7 ps       11.3 ps
+Slow        16.2 ps       9.5 ps
+Typical     13.7 ps       10.6 ps
+Fast        14.4 ps       11.8 ps
 Limit       35.7 ps       50.0 ps
 ==========  ============  ===========
-
-These are R11's figures, since R12's sign-off did not reach its clock
-checks.
 
 The SDC views hold each mode's constraints as the timer reads them on the
 final layout at the slow corner, with each port delay tied to the clock pin
@@ -372,7 +366,7 @@ The block has 18 scan chains between ``scan_in[17:0]`` and ``scan_out[17:0]``,
 it is the test enable of every clock gate. Both clock ports carry the scan
 clock at 200 MHz in ``shift``. Every scan flop drives its inverted output, so
 a chain with an odd number of flops delivers the complement of what was
-shifted in. The chains of R12, as the project's scan shift check
+shifted in. The chains of R13, as the project's scan shift check
 (``make check-scan-shift``) traced and flushed them, are listed below.
 
 =================================  ============  ==========  ========
@@ -392,31 +386,31 @@ rebuilt.
 11 Power and static drop
 ========================
 
-R12's sign-off did not reach its power and drop checks, so the figures of
-this section are R11's. Sign-off's power of R11 is 204.5 mW at the typical
-corner (0.70 V), from the activity of the sustained workload of the
-testbench (``test=workload``, seed 1, 12.7 us with ``clk_core`` at 714 ps and
-``clk_fab`` at 1 ns). The figures of that run are listed below.
+Sign-off's power of R13 is 204.0 mW at the typical corner (0.70 V), from the
+activity of the sustained workload of the testbench (``test=workload``,
+seed 1, 12.7 us with ``clk_core`` at 714 ps and ``clk_fab`` at 1 ns). The
+figures of that run are listed below.
 
 =========================  ========
-Figure                     R11
+Figure                     R13
 =========================  ========
-Total                      204.5 mW
+Total                      204.0 mW
 SRAMs                      140.1 mW
-Clock network              22.1 mW
-Registers                  27.0 mW
-Logic                      15.4 mW
-Leakage, within the above  2.7 mW
+Clock network              22.0 mW
+Registers                  26.6 mW
+Logic                      15.3 mW
+Leakage, within the above  2.6 mW
 =========================  ========
 
 The block's own static drop, from its M9 straps to the cells with every
-strap an ideal source (section 3), was 2.80% on VDD (19.6 mV) and 1.88% on
-VSS (13.1 mV) in R11, at that power. The worst VDD drop lies in the top row,
-at x 295.9, y 212.5 um. The drops of the chip's grid above the straps and of
-the block add, so the chip may spend at most 0.2% of VDD and 1.1% of VSS
-between its supply and the block's straps to keep the specification's 3% at
-the cells. The SRAMs draw more in this workload by their typical view than
-the 69 mW (4.0 mW for each ``fakeram_256x128`` and 2.5 mW for each
+strap an ideal source (section 3), was 2.27% on VDD (15.9 mV, at x 250.8,
+y 169.8 um) and 1.73% on VSS (12.1 mV) in R13, at that power. The drops of
+the chip's grid above the straps and of the block add, so the chip may
+spend at most 0.7% of VDD and 1.2% of VSS between its supply and the
+block's straps to keep the specification's 3% at the cells. Before the M8
+straps reached both edges of the core (R11), the worst VDD drop was 2.80%,
+in the top row. The SRAMs draw more in this workload by their typical view
+than the 69 mW (4.0 mW for each ``fakeram_256x128`` and 2.5 mW for each
 ``fakeram_256x64``) at which the specification states the drop limit.
 
 12 Manufacturability
@@ -424,16 +418,16 @@ the 69 mW (4.0 mW for each ``fakeram_256x128`` and 2.5 mW for each
 
 The three rules of the product's DFM review are met inside the block. The
 project's rule scripts in ``scripts/checks`` measured them on the final
-layout of R12, each by its own make target, with the results below.
+layout of R13, each by its own make target, with the results below.
 
 ==================  ======================  =========================  ==============================================
 Rule                Script                  Make target                Result
 ==================  ======================  =========================  ==============================================
-Pin-access padding  ``padding.py``          ``check-padding``          68,801 listed instances, none short of one
+Pin-access padding  ``padding.py``          ``check-padding``          68,810 listed instances, none short of one
                                                                        site on either side
-Clock trunk layers  ``clock_trunk.py``      ``check-clock-trunk``      87 trunk nets of ``clk_core``, 7,251 um on M5
+Clock trunk layers  ``clock_trunk.py``      ``check-clock-trunk``      87 trunk nets of ``clk_core``, 7,204 um on M5
                                                                        and M6, no shape on another layer
-Reserved tracks     ``reserved_tracks.py``  ``check-reserved-tracks``  none of 316,102 M6 and 98,555 M7 shapes on a
+Reserved tracks     ``reserved_tracks.py``  ``check-reserved-tracks``  none of 311,580 M6 and 97,934 M7 shapes on a
                                                                        reserved track
 ==================  ======================  =========================  ==============================================
 
@@ -443,10 +437,10 @@ metal of its own covers it. The trunk script traces the tree from the
 ``clk_core`` port through buffers and inverters to the inputs of the last
 buffer level, and allows another layer only for pin access within 1 um of a
 cell on the net. Its make target covers ``clk_core`` alone. The same script
-run on ``clk_fab`` found 11 trunk nets with 825 um on M5 and M6 and no shape
-on another layer. The reserved track script counts the wires, vias, pins,
+run on ``clk_fab`` of R12 found 11 trunk nets with 825 um on M5 and M6 and
+no shape on another layer. The reserved track script counts the wires, vias, pins,
 straps and fill of the block and the metal of every placed cell on M6 and
-M7. SLVT cells are 14.6% of the 129,545 cells (``make check-slvt``), against
+M7. SLVT cells are 14.3% of the 130,022 cells (``make check-slvt``), against
 a limit of 35%.
 
 13 Estimates
@@ -457,7 +451,7 @@ The figures below are estimates, for the reasons given.
 * The SRAMs have a typical view only, which serves at every corner with twice
   the cell derate of the logic. Slack on paths through them, and the SRAMs'
   140.1 mW of power, are estimates. No arc of the three timing models passes
-  an SRAM, as the views run of R12 found for every port at each corner, so
+  an SRAM, as the views run of R13 found for every port at each corner, so
   the models do not rest on that view.
 * The power leaves out glitches, because the activity comes from a
   simulation without cell delays.
@@ -465,9 +459,3 @@ The figures below are estimates, for the reasons given.
   carries.
 * The clock latencies and the models' arcs are measured on one extraction
   rule set for every corner.
-
-The sign-off figures of this document are R11's, because R12's sign-off
-was stopped before its timing, power and drop checks. These are the sign-off
-means of section 5, the port counts and skew of section 6, and the power
-and drop of section 11. They must be taken again from a whole run on the
-final layout.
