@@ -24,6 +24,9 @@ R08a  7c66935   repair round  +14.9     0         8.1        0         n/a  129,
 R08   65c9ce2   sign-off      met       0         met        0         601  132,658  r08_whole_run
 R09   0957915   partial       +19.4     0         +7.0       0         528  128,378  r09_frozen_outline
 R10   746f9f3   flow          +10.9     0         +7.3       0         n/a  n/a      r09_frozen_outline
+R11   959fc79   sign-off      +12.9     0         +7.2       0         576  129,540  r11_release
+R12   3375f4c   slack only    +13.9     0         +7.2       0         n/a  n/a      r11_release
+R13   7ec9797   sign-off      +17.8     0         +7.9       0         576  130,022  r11_release
 ====  ========  ============  ========  ========  =========  ========  ===  =======  ===================
 
 R04's cell count is of placed cells, R01 to R03 of synthesized or placed
@@ -34,6 +37,8 @@ drop checks on a clean checkout, is described in r04_first_signoff.
 
 R09's slack is sign-off's, from its slack, electrical, clocks and drc checks
 alone. R10 is the flow run of the RTL change (228eb76) on R09's flow, with
-the flow's slack. ``signoff.csv`` holds the figures of the whole run R08, written by
-``signoff run signoff/qzpe.toml --record`` from commit fb6c607; it is not
-edited by hand.
+the flow's slack. R11 and R13 are whole runs from clean clones, R12 a run of
+sign-off's slack and electrical checks alone. ``signoff.csv`` holds the
+figures of the whole run R13, written by
+``signoff run signoff/qzpe.toml --record`` from commit 7ec9797 and committed
+in 6f165e6; it is not edited by hand.
