@@ -131,6 +131,25 @@ that clone. ``runs/signoff.csv`` holds the figures of this run, committed in
 of 7ec9797 in 18 minutes 37 seconds, 13 steps of 13, while the run above
 shared the machine.
 
+5 Release run
+=============
+
+The release run, ``signoff run signoff/qzpe.toml -D build=build/qzpe -j 8
+--release``, was made in the same clone on commit 6f165e6, which adds R13's
+record and the marker counts of the M4.S.2 row to 7ec9797 and changes no
+input of the flow, so it judged R13's build. A release accepts no pending
+item, and M4.S.2 then fails. It ended::
+
+    FAIL  drc          3 of 4 items passed, 2154 s
+    PASS  clocks       16 of 16 items passed, 4430 s
+    PASS  routing      6 of 6 items passed, 5064 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL qzpe (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, levels, faults
+
+Every other check passed, and the record check found R13's figures again.
+Release 1.0 goes out from this layout, not signed off, with M4.S.2 as its
+one open item.
+
 6 Manufacturability rules on R13
 ================================
 
