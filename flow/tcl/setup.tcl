@@ -74,10 +74,10 @@ proc read_mode_constraints {{sdc_file ""}} {
         set sdc_file $::env(SDC_FUNC)
     }
     read_sdc $sdc_file
+    # Once set_routing_layers names the clock layers, the estimates take
+    # those layers' values, and set_wire_rc -clock changes neither them nor
+    # the tree
     source $::env(RC_SCRIPT)
-    # The kit's clock wire estimate is the resistance of a thin layer, and
-    # clock nets here run on M5 and M6
-    set_wire_rc -clock -layer M5
 }
 
 # ======================================================================
@@ -137,7 +137,6 @@ proc define_mode_scenes {modes} {
         }
     }
     source $::env(RC_SCRIPT)
-    set_wire_rc -clock -layer M5
     return $scenes
 }
 
