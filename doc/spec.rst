@@ -958,25 +958,32 @@ SRAM clock pins        18       304 ps   327 ps   287 ps
 =====================  =======  =======  =======  ========
 
 The targets of the ``clk_core`` tree at the slow corner are listed below,
-over every sink, with the figures of run R09.
+over every sink, with the figures of the layout of run R13.
 
 =====================  ========  ==================  ===============
 Figure                 Limit     Clock tree stage    Routed layout
 =====================  ========  ==================  ===============
-Insertion delay        380 ps    356.5 ps            328.1 ps
-Skew                   60 ps     41.3 ps             47.0 ps
+Insertion delay        380 ps    339.2 ps            331.4 ps
+Skew                   60 ps     39.5 ps             39.8 ps
 =====================  ========  ==================  ===============
 
-The clock tree stage estimates the clock wires with the resistance and
-capacitance of M5, as the tree builder does. Its insertion delay reads
-28 ps above the routed one, every level a few picoseconds slower, and its
-skew 6 ps below it.
+Once the clock tree stage has set the routing layers, with M5 and M6 for the
+clock, the flow estimates clock wires with the resistance and capacitance of
+those two layers, and ``set_wire_rc -clock`` changes neither the estimates
+nor the tree. The clock tree stage figures are read with the same estimates.
+Its insertion delay reads 7.8 ps above the routed one, and its skew 0.3 ps
+below it. Over the 2,809 clock nets named by the tree builder, the estimate
+gives 8,479 fF of wire capacitance against 8,013 fF extracted, 5.8% more.
 
 The insertion limit matches the neighbouring engines of the chip. It is tight
 because the trunks are confined to M5 and M6, a quarter of the M6 tracks
-belong to the chip, and the flops are spread among 18 macros. The
-``clk_fab`` tree serves only the north band, from its pin on the north edge,
-and keeps to the same trunk layers.
+belong to the chip, and the flops are spread among 18 macros.
+
+The ``clk_fab`` tree starts at its pin on the north edge and keeps to the
+same trunk layers. Its 2,179 registers, 2,091 of them in the data FIFO of the
+clock crossing, lie between x 38 and 170 um and between y 64 and 213 um in
+the layout of R13. The tree therefore reaches over the block bank group and
+the core strip, well south of the north band.
 
 9 Power grid
 ============

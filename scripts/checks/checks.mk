@@ -69,7 +69,8 @@ RESET_STATE_ARGS = --top $(DESIGN_TOP) --cell-models $(CHECK_CELL_MODELS) --macr
 	--simulate '$(CHECK_SIMULATE)' --assertion-pattern '$(CHECK_ASSERTION_PATTERN)'
 
 CLOCK_ARGS       = --clock clk_core --clock-ports clk_core clk_fab \
-	--mode $(CHECK_MODES) --corner $(CHECK_CORNERS) --layout-command '$(CHECK_LAYOUT_COMMAND)'
+	--mode $(CHECK_MODES) --corner $(CHECK_CORNERS) --layout-command '$(CHECK_LAYOUT_COMMAND)' \
+	--signal-layers $(ROUTE_LAYER_MIN)-$(ROUTE_LAYER_MAX) --clock-layers $(firstword $(CTS_TRUNK_LAYERS))-$(lastword $(CTS_TRUNK_LAYERS))
 
 CLOCK_TREE_ARGS  = $(CLOCK_ARGS) --insertion-limit $(CHECK_INSERTION_PS) --skew-limit $(CHECK_SKEW_PS)
 

@@ -52,7 +52,7 @@ def measure(arguments, def_path, spef_path, modes, corners, work):
             try:
                 figures = run_session(arguments.layout_command, work, arguments.layout, def_path, spef_path,
                                       mode, sdc, corner, libraries, arguments.clock, arguments.clock_ports,
-                                      limit)
+                                      limit, (arguments.signal_layers, arguments.clock_layers))
             except RuntimeError as error:
                 outcome.fail(label, str(error))
                 continue
@@ -89,6 +89,8 @@ def main():
     parser.add_argument('--clock-ports', nargs='+', required=True, help='ports at the roots of the trees')
     parser.add_argument('--mode', nargs='+', required=True, help='MODE=SDC')
     parser.add_argument('--corner', nargs='+', required=True, help='CORNER=VARIABLE holding its Liberty files')
+    parser.add_argument('--signal-layers', required=True, help='signal routing layers of the flow, as M2-M7')
+    parser.add_argument('--clock-layers', required=True, help='clock routing layers of the flow, as M5-M6')
     parser.add_argument('--layout-command', required=True, help='command that runs a layout tool script')
     parser.add_argument('--work', required=True, help='folder for the sessions')
     parser.add_argument('--self-test', action='store_true', help='show the failure with a 1 ps limit')

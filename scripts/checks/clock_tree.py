@@ -8,8 +8,8 @@ tool a corner and mode (clock_tree.tcl). Insertion is the latest rising
 arrival at a clock pin of a register or macro, skew the spread of those
 arrivals, both from the clock port and nominal (the mode's derates are
 taken off). Parasitics come from the SPEF when it is
-given and present, otherwise from placement estimates; each line says
-which."""
+given and present, otherwise from placement estimates with the flow's
+routing layers; each line says which."""
 
 import argparse
 import os
@@ -27,7 +27,7 @@ SESSION_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'clock
 # Sessions
 # ======================================================================
 def run_session(command, work, layout, def_path, spef_path, mode, sdc, corner, libraries,
-                clock, clock_ports, slew_limit_ps):
+                clock, clock_ports, slew_limit_ps, layers):
     if not os.path.isfile(def_path):
         raise RuntimeError(f'missing DEF {def_path}')
     if not os.path.isfile(sdc):
@@ -46,6 +46,8 @@ def run_session(command, work, layout, def_path, spef_path, mode, sdc, corner, l
         'CHECK_CLOCK':        clock,
         'CHECK_CLOCK_PORTS':  ' '.join(clock_ports),
         'CHECK_SLEW_LIMIT':   '' if slew_limit_ps is None else str(slew_limit_ps),
+        'CHECK_SIGNAL_LAYERS': layers[0],
+        'CHECK_CLOCK_LAYERS':  layers[1],
         'CHECK_RESULT':       result,
     })
     with open(log, 'w') as handle:
@@ -98,7 +100,8 @@ def measure(arguments, layout, def_path, spef_path, modes, corners, work):
             label = f'{layout} {mode} {corner}'
             try:
                 figures = run_session(arguments.layout_command, work, layout, def_path, spef_path, mode, sdc,
-                                      corner, libraries, arguments.clock, arguments.clock_ports, None)
+                                      corner, libraries, arguments.clock, arguments.clock_ports, None,
+                                      (arguments.signal_layers, arguments.clock_layers))
             except RuntimeError as error:
                 outcome.fail(label, str(error))
                 continue
@@ -188,6 +191,8 @@ def main():
     parser.add_argument('--corner', nargs='+', required=True, help='CORNER=VARIABLE holding its Liberty files')
     parser.add_argument('--insertion-limit', type=float, required=True, help='ps')
     parser.add_argument('--skew-limit', type=float, required=True, help='ps')
+    parser.add_argument('--signal-layers', required=True, help='signal routing layers of the flow, as M2-M7')
+    parser.add_argument('--clock-layers', required=True, help='clock routing layers of the flow, as M5-M6')
     parser.add_argument('--layout-command', required=True, help='command that runs a layout tool script')
     parser.add_argument('--work', required=True, help='folder for the sessions')
     parser.add_argument('--self-test', action='store_true', help='show the failure on a copy with a far sink')

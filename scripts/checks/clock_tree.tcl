@@ -28,9 +28,14 @@ if {$env(CHECK_SPEF) ne ""} {
     read_spef $env(CHECK_SPEF)
     set parasitics spef
 } else {
-    # Clock wires take the values that the tree builder was given
+    # The flow's stages estimate with the routing layers in force, and the
+    # clock layers' values then replace any set_wire_rc -clock. A DEF
+    # carries no routing layers, so the flow's are set again here.
+    if {$env(CHECK_SIGNAL_LAYERS) eq "" || $env(CHECK_CLOCK_LAYERS) eq ""} {
+        error "clock_tree: estimates need the flow's signal and clock routing layers"
+    }
     source $env(RC_SCRIPT)
-    set_wire_rc -clock -layer M5
+    set_routing_layers -signal $env(CHECK_SIGNAL_LAYERS) -clock $env(CHECK_CLOCK_LAYERS)
     estimate_parasitics -placement
     set parasitics placement
 }
