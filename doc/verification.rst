@@ -303,9 +303,9 @@ Mutant  Change                                           Outcome
 21      bit 0 of ``outstanding`` inverted in the test    caught by ``reset_core`` at the load cut with only its
         of the fabric port's flush that keeps            last read open, where ``m_axi_rready`` falls after the
         ``m_axi_rready`` high                            reset has ended
-8       the test ``eng_end <= in_pos`` stuck at 1 in     survives, the held candidate waits on engine 0
-        the choice of the engine whose result a held
-        candidate takes
+8       the test ``eng_end <= in_pos`` of engine 3       survives, a finished match on engine 3 takes five
+        stuck at 1 in the hold test of an arriving       hits, beyond the read bound's credit
+        candidate
 16      reset value of ``head_last`` of the output skid  survives, idle value only
         buffer inverted
 90      bit 1 of the engine round robin pointer of       survives, grant order only
@@ -331,32 +331,50 @@ so ``m_axi_rready`` falls while data of an earlier read is still due, which
 the specification, section 3.5, does not allow. The load cut of section 3.2
 makes that read the only one open, with its data arriving after the reset.
 
-Mutant 8 lies only in the logic that names the engine whose result a held
-candidate takes, not in the one that decides to hold it. A candidate that
-arrives at the offset of a finished extension, inside its match, is still
-held, but on engine 0 instead of the finished engine. The second segment of
-``identical`` reaches that situation. Its head runs on engine 0 and its
-backward compare lasts 1,872 cycles. The 10 KiB match behind it runs on
-engine 1 and ends 81 cycles before its last split point reaches the
-selector, which holds that candidate on engine 1. With the mutant the
-candidate is held on engine 0, the head's engine. The head is taken 4 cycles
-after its backward compare ends, and engine 0 finishes 33 cycles later. That
-releases the candidate, which starts its own extension on engine 2 four
-cycles later and leaves the queue 13 cycles after that, inside the held
-match. The extension is cancelled before any of its reference beats
-return. The encode reads 884 beats with and without the mutant, against a
-bound of 938, and the mutant changes no run. These cycles were taken from a
-simulation of the same run with a monitor of the selector's candidates and
-engines bound into the RTL, once as it is and once with the mutant's change
-written into a copy. A test needs engine 0 finished, with its end at or
-below the later candidate, while the head and the finished match run on
-other engines, so that the candidate is released at once and extends itself
-behind the undecided head. Engines are granted lowest first, so engine 0
-must be busy when the head and the match behind it start and idle again
-before the later split point arrives, for example with an extension ahead
-of the head that runs longer than the scanner needs to reach the head. No
-case has this yet, and the read bound would then catch the mutant's own
-extension of several KiB.
+Mutant 8 lies in the hold test of an arriving candidate, in the term of
+engine 3 alone. Sign-off draws its mutants from the elaborated RTL, in which
+the loop over the engines is unrolled, and the changed comparison belongs to
+the pass for engine 3. Its result feeds both the decision to hold and the
+engine that is named. With the mutant, a candidate that arrives at the offset
+of engine 3 while that engine has finished with its end above the candidate
+is not held. It is extended on an engine of its own and reads the reference
+again. That extension finds the same match, and the candidate is dropped when
+the finished match becomes the held match, so the frame, the reply and its
+error count are unchanged. Only the number of reference reads can show the
+mutant.
+
+The read bound credits a candidate inside a finished match with no reads only
+when the encode has at most four hits (section 2). Engines are granted lowest
+first, and a candidate other than the queue head needs two free engines, so
+an extension starts on engine 3 only as the queue head, while engines 0 to 2
+each hold the extension of another hit. With the candidate inside its match
+that makes five hits. Such a head is decided a few cycles after its extension
+ends, unless the selector waits on the encoder, so the candidate must also
+arrive in that window. The bound then counts the candidate's own extension,
+which reads no more than its share, so no case can take the mutant past the
+bound. The twelve runs on sign-off's mutant build give the same reads and end
+cycles with the mutant as without it.
+
+Three approaches were tried, and no case was kept. The first followed an
+earlier reading of the mutant, by which a candidate inside any finished match
+was held on engine 0 instead. It added a third segment to ``identical``, in
+which a first match runs on engine 0 with a backward compare of 16,136 bytes,
+a head at the same offset 12,800 bytes later waits on that engine, and a
+match of 9,116 bytes at another offset starts on engine 1. When engine 0
+finishes below the head, the head starts its own backward compare of 12,616
+bytes on engine 2, and the split point near the end of the third match
+arrives 58 cycles after that match has finished, while the head is still
+undecided. With that reading written into a copy of the RTL the encode read
+1,453 reference beats against a bound of 1,364 and the run failed, but on
+sign-off's mutant build it read 1,280 beats with and without the mutant, as
+the RTL does. The second looked for a case with the finished match on engine
+3, which the dispatch rule above allows only with five hits, beyond the
+bound's credit. The third looked for another check that follows from the
+specification. The frame and the reply are unchanged, as shown above. A block
+without matches has no candidate, and inside one long match every later split
+point is dropped on arrival, so neither the throughput figures nor the read
+bound for each block of one long match meets a candidate behind the held
+match. Mutant 8 therefore stays a survivor.
 
 Mutant 16 sets ``m_axis_tlast`` to 1 instead of 0 from a reset until the
 first output beat, while ``m_axis_tvalid`` is low. The interface
@@ -411,10 +429,14 @@ added, and on its RTL it holds with the bound of commit 739daf5. On the RTL
 before commit 228eb76, the two closing encodes, the good load and the fifth
 reset cut lengthened the twelve runs from 169 to 204 simulated microseconds
 in all, and the new segment to 208. On the RTL of commit 228eb76 the twelve
-runs take 204 microseconds (285,567 ``clk_core`` cycles). The times of the
-CI set (lock, design, bench, coverage and mutants), on three CPUs of a
-shared machine, are listed below. The first three rows were measured on the
-RTL before commit 228eb76, and the last on its RTL at commit 739daf5.
+runs take 204 microseconds (285,567 ``clk_core`` cycles). At commit 33c2d9a
+sign-off again catches 28 of 30 and 16 of 20, with the six survivors of the
+table above, and the workload gives 2,048 and 1,024 cycles. The times of the
+CI set (lock, design, bench, coverage and mutants) are listed below. The
+first four rows were measured on three CPUs of a shared machine, the first
+three on the RTL before commit 228eb76 and the fourth on its RTL at commit
+739daf5. The last row was measured at commit 33c2d9a on four of the 15 CPUs
+of a shared machine.
 
 =========================  =======  ========  =======  ===========
 Testbench                  Bench    Coverage  Mutants  Whole set
@@ -423,6 +445,7 @@ Before the closing checks  104 s    116 s     887 s    889 s
 With the closing checks    111 s    116 s     824 s    825 s
 With the read bound        125 s    135 s     885 s    887 s
 RTL of commit 228eb76      81 s     87 s      799 s    800 s
+Commit 33c2d9a             64 s     69 s      677 s    678 s
 =========================  =======  ========  =======  ===========
 
 4 Assertions
