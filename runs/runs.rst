@@ -27,6 +27,7 @@ R10   746f9f3   flow          +10.9     0         +7.3       0         n/a  n/a 
 R11   959fc79   sign-off      +12.9     0         +7.2       0         576  129,540  r11_release
 R12   3375f4c   slack only    +13.9     0         +7.2       0         n/a  n/a      r11_release
 R13   7ec9797   sign-off      +17.8     0         +7.9       0         576  130,022  r11_release
+R14   80d52d3   sign-off      +17.8     0         +7.9       0         576  130,022  r14_clock_estimate
 ====  ========  ============  ========  ========  =========  ========  ===  =======  ===================
 
 R04's cell count is of placed cells, R01 to R03 of synthesized or placed
@@ -37,8 +38,9 @@ drop checks on a clean checkout, is described in r04_first_signoff.
 
 R09's slack is sign-off's, from its slack, electrical, clocks and drc checks
 alone. R10 is the flow run of the RTL change (228eb76) on R09's flow, with
-the flow's slack. R11 and R13 are whole runs from clean clones, R12 a run of
-sign-off's slack and electrical checks alone. ``signoff.csv`` holds the
+the flow's slack. R11, R13 and R14 are whole runs from clean clones, R12 a
+run of sign-off's slack and electrical checks alone. R14 rebuilt R13's layout
+byte for byte, and its figures equal R13's. ``signoff.csv`` holds the
 figures of the whole run R13, written by
 ``signoff run signoff/qzpe.toml --record`` from commit 7ec9797 and committed
-in 6f165e6; it is not edited by hand.
+in 6f165e6; R14 wrote it again unchanged. It is not edited by hand.
