@@ -251,3 +251,39 @@ timing: $(BUILD_DIR)/$(TIME_STAGE).odb
 		TIME_STAGE=$(TIME_STAGE) TIME_MODE=$$mode $(call run_layout_stage,time_mode,$(BUILD_DIR)/timing_$(TIME_STAGE)_$$mode.log); \
 		grep "^timing " $(BUILD_DIR)/timing_$(TIME_STAGE)_$$mode.log; \
 	done
+
+# ======================================================================
+# ECO 1: compressed block count in the ENCODE reply
+# ======================================================================
+# Release 1.0's sources stay as they are. The ECO patches a copy of
+# them, synthesizes the copy, and grafts the changed logic into the
+# final layout of release 1.0.
+ECO_NAME    := eco1
+ECO_DIR     := build/$(ECO_NAME)
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_INPUTS  := $(ECO_PATCHES) $(RTL_FILE_LIST) $(RTL_FILES) design.json scripts/eco_source.py \
+               $(wildcard model/*.py) $(wildcard tb/*.sv)
+
+.PHONY: eco-source eco-synth eco-equiv-synth
+
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_INPUTS)
+	python3 scripts/eco_source.py --out $(ECO_SRC) $(foreach patch,$(ECO_PATCHES),--patch $(patch))
+
+# Synthesis of the patched copy, with the release's script and settings
+eco-synth: $(ECO_DIR)/synth.v
+
+$(ECO_DIR)/synth.v: RTL_FILE_LIST := $(ECO_SRC)/rtl/files.f
+$(ECO_DIR)/synth.v: $(ECO_SRC)/design.json $(SDC_FUNC) $(SYNTH_SCRIPT)
+	rm -rf $(ECO_DIR)/synth_stages $(ECO_DIR)/synth_hints $(ECO_DIR)/synth.record.json
+	$(call run_synthesis,$@.partial,$(ECO_DIR)/synth_stages,$(ECO_DIR)/synth_hints,$(ECO_DIR)/synth.record.json) \
+		> $(ECO_DIR)/synth.log 2>&1 || (tail -30 $(ECO_DIR)/synth.log; exit 1)
+	mv $@.partial $@
+	@grep -E "^(cells|area|registers|worst|total)" $(ECO_DIR)/synth.log || true
+
+# The patched netlist against the patched RTL
+eco-equiv-synth: RTL_FILE_LIST := $(ECO_SRC)/rtl/files.f
+eco-equiv-synth: $(ECO_DIR)/synth.v
+	/usr/bin/time -f "equiv: %e s" $(call run_equivalence,$(ECO_DIR)/synth.v,$(ECO_DIR)/synth_hints,$(ECO_DIR)/equiv_synth)
