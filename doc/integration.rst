@@ -193,9 +193,12 @@ Scan shift    200 MHz    on both clock ports in ``shift``
 The clock arrival at the block's register clock pins was measured on the
 extracted layout of R13 at each corner, with that corner alone loaded, over
 the 25,020 ``clk_core`` and 2,179 ``clk_fab`` registers. The SRAMs' clock pins
-are not counted. The table gives the earliest and latest arrival and the
-mean, midway between early and late, from the views run, and the mean that
-sign-off measured in R13 for the port budgets.
+are not counted in the range. The views run's mean takes in their 18 clock
+pins as well, which moves it by less than 0.01 ps. The table gives the
+earliest and latest arrival from the views run, and two means, one from the
+views run and one that sign-off measured in R13 for the port budgets. Each
+mean is the average over the registers of the arrival midway between early
+and late.
 
 =======  ============  =================  ============  ==============
 Corner   Clock         Range (views)      Mean (views)  Mean (sign-off)
@@ -208,18 +211,42 @@ Fast     ``clk_core``  171.4 to 230.3 ps  198.5 ps      203.2 ps
 Fast     ``clk_fab``   98.3 to 135.8 ps   116.3 ps      123.6 ps
 =======  ============  =================  ============  ==============
 
-Sign-off's means lie 5 to 16 ps above those of the views run. The
+Sign-off's means lie 5 to 16 ps above those of the views run. Most of the
 difference is the driver at the clock ports. The functional constraints put
 a ``BUFx2_ASAP7_75t_R`` on every input with ``set_driving_cell``, the clock
 ports included, and sign-off reads them whole. The views' sessions leave
-that command out, so their clock ports take an ideal edge. On R12's final
-database, read in a session like the views' but with the whole constraints,
-the clock ports took a slew of 26 ps (``clk_core``) and 32 ps (``clk_fab``)
-at the slow corner, and the means rose by 7 to 18 ps, to within 3 ps of
-sign-off's means on R11, the whole run of commit 959fc79 on the same clock
-tree. That remainder was not traced. The timing models keep the ideal edge,
-and their tables over input slew take the slew of the chip's own clock
-driver.
+that command out, so their clock ports take an ideal edge. The rest is the
+extraction. The views' sessions time on the layout tool's own extraction.
+Sign-off extracts the layout again in a session of its own, from the same
+rules file, and times all three corners on that one SPEF. Over the 3,580
+nets of the two clock trees of R13, from the ports to the register clock
+pins, the layout tool's extraction gives 9.29 pF against 8.26 pF in
+sign-off's, 12.6% more at about the same resistance, so its arrivals come
+later. Over all nets it gives 261.3 pF against 241.9 pF.
+
+This was measured in sessions like the views' on the final database of R13,
+one corner each, with the whole functional constraints, first on the views'
+SPEF and then on sign-off's SPEF of R14. The table below gives the means of
+the views run, of these two sessions and of sign-off in R14, which equal
+those of R13. With the driving cell the clock ports take a slew of 25.8 ps
+(``clk_core``) and 32.3 ps (``clk_fab``) at the slow corner, and the means
+end 0.9 to 3.9 ps above sign-off's. On sign-off's SPEF every register's
+arrival comes within 0.15 ps of sign-off's, and each mean within 0.05 ps.
+Sign-off's own copies of the sequential libraries change no arrival.
+
+=======  ============  ============  ===========  =============  ===============
+Corner   Clock         Mean (views)  With driver  Sign-off SPEF  Mean (sign-off)
+=======  ============  ============  ===========  =============  ===============
+Slow     ``clk_core``  286.64 ps     300.71 ps    296.88 ps      296.84 ps
+Slow     ``clk_fab``   175.14 ps     193.49 ps    191.26 ps      191.28 ps
+Typical  ``clk_core``  229.13 ps     238.44 ps    235.85 ps      235.83 ps
+Typical  ``clk_fab``   136.74 ps     148.62 ps    147.24 ps      147.23 ps
+Fast     ``clk_core``  198.47 ps     205.14 ps    203.26 ps      203.25 ps
+Fast     ``clk_fab``   116.25 ps     124.57 ps    123.64 ps      123.64 ps
+=======  ============  ============  ===========  =============  ===============
+
+The timing models keep the ideal edge, and their tables over input slew take
+the slew of the chip's own clock driver.
 
 The project's clock tree check (``make check-clock-tree``) gave 331.4 ps of
 insertion and 39.8 ps of skew over all 25,038 ``clk_core`` sinks at the slow
