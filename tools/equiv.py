@@ -68,10 +68,15 @@ hints: ['in/hints']
 
 
 # Both netlists keep their scan ports. The clock tree stage orders the
-# chains anew, so the two agree only with scan_en held at 0.
+# chains anew, so the two agree only with scan_en held at 0. A golden
+# netlist from synthesis has no chains, so both then lose scan_out.
 def netlist_golden(args, inputs):
-    shutil.copyfile(args.golden_netlist, os.path.join(inputs, "golden.v"))
-    shutil.copyfile(args.netlist, os.path.join(inputs, "net.v"))
+    if args.strip_scan:
+        strip_scan_outputs(args.golden_netlist, os.path.join(inputs, "golden.v"))
+        strip_scan_outputs(args.netlist, os.path.join(inputs, "net.v"))
+    else:
+        shutil.copyfile(args.golden_netlist, os.path.join(inputs, "golden.v"))
+        shutil.copyfile(args.netlist, os.path.join(inputs, "net.v"))
     return "input_paths: ['in/golden.v', 'in/net.v']\n"
 
 
@@ -79,6 +84,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--golden-netlist", help="netlist to compare against, in place of the RTL")
+    parser.add_argument("--strip-scan", action="store_true",
+                        help="compare the two netlists without their scan outputs")
     parser.add_argument("--hints")
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", required=True)

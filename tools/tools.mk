@@ -58,7 +58,13 @@ define run_equivalence
 		--libs '$(LIB_FILES_SLOW) $(MACRO_LIB_FILES)'
 endef
 
-# Netlist, the netlist it is compared against and the folder of the check
+# Netlist, the netlist it is compared against and the folder of the check;
+# run_stitched_equivalence compares a stitched netlist with one without chains
+define run_stitched_equivalence
+	python3 $(EQUIV_JOB_WRITER) --netlist $(1) --golden-netlist $(2) --work $(3) --strip-scan \
+		--top $(DESIGN_TOP) --libs '$(LIB_FILES_SLOW) $(MACRO_LIB_FILES)' --threads 4 --wall 1800
+endef
+
 define run_netlist_equivalence
 	python3 $(EQUIV_JOB_WRITER) --netlist $(1) --golden-netlist $(2) --work $(3) \
 		--top $(DESIGN_TOP) --libs '$(LIB_FILES_SLOW) $(MACRO_LIB_FILES)'
