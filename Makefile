@@ -41,6 +41,7 @@ VARS_route     := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_TRUNK_LAYERS SETUP_MAR
                   LIB_FILES_FAST
 VARS_eco       := $(VARS_kit) $(VARS_route) SDC_SHIFT LIB_FILES_FAST FILL_CELLS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN
 VARS_eco2      := $(VARS_eco)
+VARS_eco1      := $(VARS_eco) ECO_LEAF_SLACK ECO_LEAF_BUFFER
 VARS_final     := $(VARS_kit) RCX_RULES
 
 # ======================================================================
@@ -287,3 +288,85 @@ $(ECO_DIR)/synth.v: $(ECO_SRC)/design.json $(SDC_FUNC) $(SYNTH_SCRIPT)
 eco-equiv-synth: RTL_FILE_LIST := $(ECO_SRC)/rtl/files.f
 eco-equiv-synth: $(ECO_DIR)/synth.v
 	/usr/bin/time -f "equiv: %e s" $(call run_equivalence,$(ECO_DIR)/synth.v,$(ECO_DIR)/synth_hints,$(ECO_DIR)/equiv_synth)
+
+# The changed cones of the patched netlist, as lists for the layout stage
+ECO_START_STAGE := 6_final
+ECO_LEFS        := $(CELL_LEFS) $(MACRO_LEFS)
+
+$(ECO_DIR)/graft.tcl: $(ECO_DIR)/synth.v $(BUILD_DIR)/$(ECO_START_STAGE).odb scripts/eco_cones.py
+	python3 scripts/eco_cones.py --netlist $(ECO_DIR)/synth.v --layout-netlist $(BUILD_DIR)/$(ECO_START_STAGE).v \
+		$(foreach lef,$(ECO_LEFS),--lef $(lef)) --prefix $(ECO_NAME) --out $@.partial
+	mv $@.partial $@
+
+# The graft on release 1.0's final layout: new cells placed with every
+# start cell locked, repair of the new logic, incremental routing, fill
+.PHONY: eco-graft
+eco-graft: $(ECO_DIR)/1_graft.odb
+
+$(ECO_DIR)/1_graft.inputs: FORCE
+	@$(STAGE_INPUTS) $@ $(BUILD_DIR)/$(ECO_START_STAGE).odb $(ECO_DIR)/graft.tcl flow/tcl/eco1.tcl flow/tcl/report.tcl \
+		flow/tcl/setup.tcl tools/route_markers.tcl tools/layout_steps.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+		$(foreach name,$(VARS_eco1),--var '$(name)=$($(name))')
+
+$(ECO_DIR)/1_graft.odb: $(BUILD_DIR)/$(ECO_START_STAGE).odb $(ECO_DIR)/graft.tcl $(ECO_DIR)/1_graft.inputs
+	BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)/$(ECO_START_STAGE).odb ECO_GRAFT=$(ECO_DIR)/graft.tcl ECO_STAGE=1_graft \
+		$(call run_layout_stage,eco1,$(ECO_DIR)/1_graft.log) || (tail -40 $(ECO_DIR)/1_graft.log; exit 1)
+
+# Final layout of the ECO, its GDS, views and picture, all under the
+# ECO's folder, from the same scripts as release 1.0's
+.PHONY: eco-final eco-gds eco-views eco-picture eco-equiv eco-layout
+
+ECO_LAST_STAGE := 1_graft
+ECO_VIEWS_DIR  := $(ECO_DIR)/views
+ECO_ENV         = BUILD_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+eco-final: $(ECO_DIR)/6_final.odb
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/$(ECO_LAST_STAGE).odb flow/tcl/eco1_final.tcl
+	$(ECO_ENV) ECO_STAGE=$(ECO_LAST_STAGE) $(call run_layout_stage,eco1_final,$(ECO_DIR)/6_final.log) \
+		|| (tail -40 $(ECO_DIR)/6_final.log; exit 1)
+
+eco-gds: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/6_final.odb scripts/merge_gds.py
+	$(GDS_TOOL) -zz -r scripts/merge_gds.py -rd def_file=$(ECO_DIR)/final.def -rd gds=$@ \
+		-rd tech=$(GDS_LAYER_MAP) -rd cells='$(CELL_GDS)' -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)'
+
+ECO_VIEW_FILES := $(ECO_VIEWS_DIR)/$(DESIGN_TOP).lef $(ECO_VIEWS_DIR)/$(DESIGN_TOP).v \
+                  $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib $(ECO_VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef) \
+                  $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+
+eco-views: $(ECO_DIR)/final.gds $(ECO_VIEW_FILES) $(ECO_VIEWS_DIR)/readback.log
+
+$(ECO_VIEWS_DIR)/$(DESIGN_TOP).lef $(ECO_VIEWS_DIR)/$(DESIGN_TOP).v &: $(ECO_DIR)/6_final.odb flow/tcl/views_abstract.tcl $(SDC_FUNC)
+	@mkdir -p $(ECO_VIEWS_DIR)
+	$(ECO_ENV) $(call run_layout_stage,views_abstract,$(ECO_VIEWS_DIR)/abstract.log) || (tail -20 $(ECO_VIEWS_DIR)/abstract.log; exit 1)
+
+$(ECO_VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(ECO_VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(ECO_DIR)/6_final.odb flow/tcl/views.tcl $(SDC_FUNC)
+	@mkdir -p $(ECO_VIEWS_DIR)
+	$(ECO_ENV) VIEW_CORNER=$* $(call run_layout_stage,views,$(ECO_VIEWS_DIR)/timing_$*.log) || (tail -20 $(ECO_VIEWS_DIR)/timing_$*.log; exit 1)
+
+$(ECO_VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(ECO_VIEWS_DIR)/$(DESIGN_TOP)_slow.spef flow/tcl/views_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$(ECO_ENV) VIEW_MODE=$* $(call run_layout_stage,views_sdc,$(ECO_VIEWS_DIR)/sdc_$*.log) || (tail -20 $(ECO_VIEWS_DIR)/sdc_$*.log; exit 1)
+
+$(ECO_VIEWS_DIR)/readback.log: $(ECO_VIEWS_DIR)/$(DESIGN_TOP).lef flow/tcl/views_readback.tcl
+	$(ECO_ENV) $(call run_layout_stage,views_readback,$@.partial) || (tail -20 $@.partial; exit 1)
+	mv $@.partial $@
+
+.PHONY: eco-update-views
+eco-update-views: eco-views
+	mkdir -p views/$(ECO_NAME)
+	cp $(ECO_VIEWS_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) views/$(ECO_NAME)/
+
+eco-picture: $(ECO_DIR)/layout.png
+
+$(ECO_DIR)/layout.png: $(ECO_DIR)/6_final.odb scripts/layout_image.tcl
+	IMAGE_DEF=$(ECO_DIR)/final.def IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+		IMAGE_HIDE='$(IMAGE_HIDE)' QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -exit $(IMAGE_ARGS) scripts/layout_image.tcl
+
+# The ECO's final netlist against the patched netlist, which the first
+# proof holds to the patched RTL
+eco-equiv: eco-equiv-synth $(ECO_DIR)/6_final.odb
+	/usr/bin/time -f "equiv: %e s" $(call run_stitched_equivalence,$(ECO_DIR)/final.v,$(ECO_DIR)/synth.v,$(ECO_DIR)/equiv_layout)
+
+eco-layout: eco-gds eco-views eco-picture
