@@ -56,6 +56,11 @@ def main():
     design["bench"]["files"] = [prefixed(path, out) for path in design["bench"]["files"]]
     design["bench"]["data"] = [prefixed(path, out) for path in design["bench"]["data"]]
     design["model"] = prefixed(design["model"], out)
+
+    # The bench runs from the project root, so it is told where the copy's cases are.
+    cases = prefixed(os.path.join("tests", "cases"), out)
+    design["bench"]["defines"] = design["bench"].get("defines", []) + [f'QZPE_CASES="{cases}"']
+
     with open(os.path.join(out, "design.json"), "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
