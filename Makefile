@@ -287,3 +287,16 @@ $(ECO_DIR)/synth.v: $(ECO_SRC)/design.json $(SDC_FUNC) $(SYNTH_SCRIPT)
 eco-equiv-synth: RTL_FILE_LIST := $(ECO_SRC)/rtl/files.f
 eco-equiv-synth: $(ECO_DIR)/synth.v
 	/usr/bin/time -f "equiv: %e s" $(call run_equivalence,$(ECO_DIR)/synth.v,$(ECO_DIR)/synth_hints,$(ECO_DIR)/equiv_synth)
+
+# The bench on a copy whose RTL counts raw blocks instead; passes only
+# when every run fails on the reply's compressed block count
+ECO_FAULT_DIR   := $(ECO_DIR)/fault
+ECO_FAULT_PATCH := tests/faults/eco1_raw_blocks.patch
+ECO_FAULT_JOBS  ?= 4
+
+.PHONY: eco-bench-fault
+eco-bench-fault:
+	python3 scripts/eco_bench_fault.py --out $(ECO_FAULT_DIR) \
+		$(foreach patch,$(ECO_PATCHES) $(ECO_FAULT_PATCH),--patch $(patch)) \
+		--limits signoff/qzpe_eco1.limits.toml --says "compressed block count" \
+		--signoff $(SIGNOFF) --jobs $(ECO_FAULT_JOBS)
