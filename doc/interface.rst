@@ -209,7 +209,8 @@ block buffer it holds the input stream.
 6.1 Fields
 ----------
 
-The fields of a reply are listed below.
+The fields of a reply are listed below. Bits [127:112] hold the block count
+from ECO 1 on, and are reserved and 0 for every command in release 1.0.
 
 ==========  ===============  =============================================================
 Bits        Field            Contents
@@ -221,7 +222,7 @@ Bits        Field            Contents
 [63:32]     count            ``LOAD`` entries inserted, ``ENCODE`` frame bytes, ``STATUS`` L
 [95:64]     second count     ``LOAD`` 0, ``ENCODE`` sequences in the frame, ``STATUS`` frames
 [111:96]    errors           ``LOAD`` and ``ENCODE`` read errors, ``STATUS`` 0
-[127:112]   reserved         0
+[127:112]   block count      ``ENCODE`` compressed blocks, ``LOAD`` and ``STATUS`` 0
 ==========  ===============  =============================================================
 
 The opcode field is ``0x81``, ``0x82`` or ``0x83`` for the three commands. A
@@ -231,6 +232,12 @@ frames written since the last reset, in 32 bits. The errors field saturates at
 65,535. For ``LOAD`` it counts the bursts that returned at least one beat with
 an error response. For ``ENCODE`` it counts the matches that end on a byte of
 an errored beat (section 7.4).
+
+The block count of ``ENCODE`` is the number of blocks of the frame that are
+written as compressed blocks, which are the blocks of 16 KiB, or the shorter
+last block, with at least one sequence (specification, section 6). Raw blocks,
+including the empty block of a file of 0 bytes, are not counted. A file of the
+largest length of section 4.3 has 4,096 blocks, so the count does not saturate.
 
 6.2 Result codes
 ----------------
