@@ -370,3 +370,16 @@ eco-equiv: eco-equiv-synth $(ECO_DIR)/6_final.odb
 	/usr/bin/time -f "equiv: %e s" $(call run_stitched_equivalence,$(ECO_DIR)/final.v,$(ECO_DIR)/synth.v,$(ECO_DIR)/equiv_layout)
 
 eco-layout: eco-gds eco-views eco-picture
+
+# The bench on a copy whose RTL counts raw blocks instead; passes only
+# when every run fails on the reply's compressed block count
+ECO_FAULT_DIR   := $(ECO_DIR)/fault
+ECO_FAULT_PATCH := tests/faults/eco1_raw_blocks.patch
+ECO_FAULT_JOBS  ?= 4
+
+.PHONY: eco-bench-fault
+eco-bench-fault:
+	python3 scripts/eco_bench_fault.py --out $(ECO_FAULT_DIR) \
+		$(foreach patch,$(ECO_PATCHES) $(ECO_FAULT_PATCH),--patch $(patch)) \
+		--limits signoff/qzpe_eco1.limits.toml --says "compressed block count" \
+		--signoff $(SIGNOFF) --jobs $(ECO_FAULT_JOBS)
