@@ -41,7 +41,7 @@ VARS_route     := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_TRUNK_LAYERS SETUP_MAR
                   LIB_FILES_FAST
 VARS_eco       := $(VARS_kit) $(VARS_route) SDC_SHIFT LIB_FILES_FAST FILL_CELLS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN
 VARS_eco2      := $(VARS_eco)
-VARS_eco1      := $(VARS_eco) ECO_LEAF_SLACK ECO_LEAF_BUFFER
+VARS_eco1      := $(VARS_eco) ECO_LEAF_SLACK ECO_LEAF_BUFFER ECO_SCAN_SLACK
 VARS_final     := $(VARS_kit) RCX_RULES
 
 # ======================================================================

@@ -185,3 +185,7 @@ export LAYOUT_THREADS   := 8
 # first trial one new load and its wire cost such a path 24 ps.
 export ECO_LEAF_SLACK    := 50
 export ECO_LEAF_BUFFER   := BUFx2_ASAP7_75t_R
+
+# A new scan flop enters a chain where the net that it taps has at least
+# this much setup slack, in ps, if one of its eight nearest flops offers it
+export ECO_SCAN_SLACK    := 100

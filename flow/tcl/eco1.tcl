@@ -100,6 +100,34 @@ foreach item $graft_connections {
     }
 }
 
+# Flops on the ungated clk_core tree, each with the setup slack of the
+# net that feeds its scan input, before the edit
+set core_root [tree_root [[$block findBTerm clk_core] getNet]]
+set root_of_net [dict create]
+set neighbours {}
+set scan_source_slack [dict create]
+foreach inst [insts_of_master SDF*] {
+    if {[dict exists $start_state [$inst getName]] == 0} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set name [$clock_net getName]
+    if {![dict exists $root_of_net $name]} {
+        dict set root_of_net $name [tree_root $clock_net]
+    }
+    if {[dict get $root_of_net $name] ne $core_root} {
+        continue
+    }
+    lappend neighbours $inst
+    lassign [driver_of [[$inst findITerm SI] getNet]] kind driver
+    set slack 1e9
+    if {$kind eq "cell"} {
+        set slack [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
+    }
+    dict set scan_source_slack [$inst getName] $slack
+}
+puts "eco1: [llength $neighbours] flops on the ungated clk_core tree"
+
 # The incremental global route follows every change from here on
 global_route -start_incremental
 
@@ -321,50 +349,43 @@ if {[llength $unplaced]} {
 # ======================================================================
 # Clock and scan of the new registers
 # ======================================================================
-# A new register takes the clock leaf and the scan enable of the nearest
-# flop on the ungated clk_core tree, and enters that flop's chain just
-# ahead of it, so that the shift path between the two shares one leaf
-set core_root [tree_root [[$block findBTerm clk_core] getNet]]
-set root_of_net [dict create]
-set neighbours {}
-foreach inst [insts_of_master SDF*] {
-    if {[dict exists $start_state [$inst getName]] == 0} {
-        continue
-    }
-    set clock_net [[$inst findITerm CLK] getNet]
-    set name [$clock_net getName]
-    if {![dict exists $root_of_net $name]} {
-        dict set root_of_net $name [tree_root $clock_net]
-    }
-    if {[dict get $root_of_net $name] eq $core_root} {
-        lappend neighbours $inst
-    }
-}
-puts "eco1: [llength $neighbours] flops on the ungated clk_core tree"
+# A new register takes the clock leaf and the scan enable of a near flop
+# on the ungated clk_core tree, and enters that flop's chain just ahead
+# of it, so that the shift path between the two shares one leaf
 
-proc nearest_flop {inst} {
+# The new flop enters the chain ahead of one of the nearest flops whose
+# scan input is fed by a net with room, since the new scan input adds a
+# load to that net. In a trial a functional net of 31 ps slack lost 24.
+proc chain_neighbour {inst} {
     lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 0
+    set ranked {}
     foreach other $::neighbours {
         lassign [$other getLocation] other_x other_y
-        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $other
-            set best_distance $distance
+        lappend ranked [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other]
+    }
+    set nearest [lrange [lsort -integer -index 0 $ranked] 0 7]
+    set best [lindex $nearest 0]
+    foreach item $nearest {
+        set slack [dict get $::scan_source_slack [[lindex $item 1] getName]]
+        if {$slack >= $::env(ECO_SCAN_SLACK)} {
+            return [lreverse $item]
+        }
+        if {$slack > [dict get $::scan_source_slack [[lindex $best 1] getName]]} {
+            set best $item
         }
     }
-    return [list $best $best_distance]
+    return [lreverse $best]
 }
 
 foreach inst $new_registers {
-    lassign [nearest_flop $inst] flop distance
+    lassign [chain_neighbour $inst] flop distance
     reconnect [$inst findITerm CLK] [[$flop findITerm CLK] getNet]
     reconnect [$inst findITerm SE]  [[$flop findITerm SE] getNet]
     reconnect [$inst findITerm SI]  [[$flop findITerm SI] getNet]
     reconnect [$flop findITerm SI]  [[$inst findITerm QN] getNet]
-    puts [format "eco1: %s on leaf %s, ahead of %s in its chain, %.2f um away" [$inst getName] \
-              [[[$inst findITerm CLK] getNet] getName] [$flop getName] [microns $distance]]
+    puts [format "eco1: %s on leaf %s, ahead of %s in its chain, %.2f um away, scan source slack %.1f ps" \
+              [$inst getName] [[[$inst findITerm CLK] getNet] getName] [$flop getName] [microns $distance] \
+              [dict get $scan_source_slack [$flop getName]]]
 }
 
 # ======================================================================
