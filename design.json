@@ -69,7 +69,7 @@
       "+test=identical +seed=2",
       "+test=onebyte +seed=3 +stall",
       "+test=repeat +seed=4",
-      "+test=manyseq +seed=5",
+      "+test=manyseq +seed=5 +hold_output=4000",
       "+test=tiny +seed=6 +stall",
       "+test=errors +seed=7 +stall",
       "+test=boundary +seed=8",

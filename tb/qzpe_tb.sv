@@ -528,6 +528,7 @@ module qzpe_tb;
 
   int unsigned  monitor_epoch;
   int unsigned  out_next;
+  logic         output_held;
   longint       out_time  [0:OUT_MAX-1];
   int unsigned  out_reads [0:OUT_MAX-1];
 
@@ -570,7 +571,7 @@ module qzpe_tb;
       out_next            <= out_next + 1;
     end
     random_output = next_random(random_output);
-    m_axis_tready <= !stall || 32'(random_output[2:0]) >= output_gaps;
+    m_axis_tready <= !output_held && (!stall || 32'(random_output[2:0]) >= output_gaps);
   end
 
   // ======================================================================
@@ -691,6 +692,8 @@ module qzpe_tb;
     end
     load_bounds(index);
     segment_index = index;
+    if (hold_cycles != 0)
+      arm_hold();
     segment_epoch = segment_epoch + 1;
   endtask
 
@@ -1121,6 +1124,117 @@ module qzpe_tb;
     end
   endtask
 
+  // ======================================================================
+  // Sequence memory hold
+  // ======================================================================
+
+  // Under +hold_output=N the output is held for N cycles, from two beats
+  // into the sequences of block k, the first block of a frame with at least
+  // HOLD_MIN_BEATS beats of them and a compressed block k + 2. Block k + 2
+  // needs the sequence memory of block k, which the encoder frees only after
+  // block k's bitstream, so the selector must wait to write into it. A cycle
+  // counts as held while the input has taken all of block k + 2 and more
+  // than HOLD_MARGIN beats of block k, more than the output path keeps, are
+  // still to come.
+  localparam int HOLD_MIN_BEATS = 16;
+  localparam int HOLD_MARGIN    = 8;
+
+  int unsigned  hold_cycles;
+  logic         hold_armed;
+  int unsigned  hold_beat;
+  int unsigned  hold_left;
+  int unsigned  hold_epoch;
+  int unsigned  hold_block_end;
+  int unsigned  hold_input_end;
+  int unsigned  hold_frame;
+  int unsigned  hold_block;
+  int unsigned  slot_held_cycles;
+
+  // block k and the input beats that complete block k + 2
+  task automatic arm_hold();
+    int unsigned encode_beat [0:FRAME_MAX-1];
+    int unsigned encode_length [0:FRAME_MAX-1];
+    int unsigned encodes;
+    logic        packet_first;
+    hold_armed       = 1'b0;
+    slot_held_cycles = 0;
+    parse_frames();
+
+    // frames follow their encodes in input order
+    encodes      = 0;
+    packet_first = 1'b1;
+    for (int unsigned i = 0; i < in_count; i++) begin
+      if (packet_first && in_beats[i][289] && in_beats[i][7:0] == OPCODE_ENCODE && encodes < FRAME_MAX) begin
+        encode_beat[encodes]   = i;
+        encode_length[encodes] = in_beats[i][159:128];
+        encodes++;
+      end
+      packet_first = in_beats[i][288];
+    end
+    if (encodes != frame_count) begin
+      $display("BENCH FAIL the output hold needs a frame for each encode, segment %0d has %0d encodes, %0d frames",
+               segment_index, encodes, frame_count);
+      stop_run();
+    end
+
+    for (int unsigned b = 0; b + 2 < block_count; b++) begin
+      int unsigned header_bytes;
+      int unsigned tail_beats;
+      int unsigned file_end;
+      if (block_type[b] != 2'd2 || block_frame[b+2] != block_frame[b] || block_type[b+2] != 2'd2)
+        continue;
+      header_bytes = (block_literals[b] < 32) ? 1 : (block_literals[b] < 4096) ? 2 : 3;
+      tail_beats   = (block_size[b] - header_bytes - block_literals[b]) / 16;
+      if (tail_beats < HOLD_MIN_BEATS)
+        continue;
+      file_end = (block_number[b] + 3) * BLOCK_BYTES;
+      if (file_end > encode_length[block_frame[b]])
+        file_end = encode_length[block_frame[b]];
+      hold_armed     = 1'b1;
+      hold_frame     = block_frame[b];
+      hold_block     = block_number[b];
+      hold_beat      = block_end_beat[b] - tail_beats + 2;
+      hold_block_end = block_end_beat[b];
+      hold_input_end = encode_beat[block_frame[b]] + 1 + (file_end + 31) / 32;
+      $display("segment %0d: output held for %0d cycles from beat %0d, inside frame %0d block %0d, ending at beat %0d",
+               segment_index, hold_cycles, hold_beat, hold_frame, hold_block, hold_block_end);
+      return;
+    end
+    $display("BENCH FAIL segment %0d has no compressed block of %0d sequence beats before a compressed block",
+             segment_index, HOLD_MIN_BEATS);
+    stop_run();
+  endtask
+
+  always @(posedge clk_core) begin
+    if (hold_epoch != segment_epoch) begin
+      hold_epoch  <= segment_epoch;
+      hold_left   <= hold_cycles;
+      output_held <= 1'b0;
+    end else if (hold_armed) begin
+      if (output_held) begin
+        hold_left <= hold_left - 1;
+        if (hold_left <= 1)
+          output_held <= 1'b0;
+      end else if (hold_left != 0 && out_next >= hold_beat) begin
+        output_held <= 1'b1;
+      end
+      if (in_next >= hold_input_end && out_next + HOLD_MARGIN <= hold_block_end)
+        slot_held_cycles <= slot_held_cycles + 1;
+    end
+  end
+
+  task automatic judge_hold();
+    if (!hold_armed)
+      return;
+    $display("segment %0d: sequence memory of frame %0d block %0d held for %0d cycles with block %0d in",
+             segment_index, hold_frame, hold_block, slot_held_cycles, hold_block + 2);
+    if (slot_held_cycles == 0) begin
+      $display("BENCH FAIL segment %0d: the output hold never kept block %0d encoding while block %0d was in",
+               segment_index, hold_block, hold_block + 2);
+      stop_run();
+    end
+  endtask
+
   // In a long match the forward compare takes the reference beats in
   // increasing order and never far ahead of its compare, because an engine
   // asks for a bounded number of beats. The cycles between the first returns
@@ -1212,6 +1326,8 @@ module qzpe_tb;
     if (!$value$plusargs("fab_phase_ps=%d", fab_phase_ps))
       fab_phase_ps = (seed * 137) % 1000;
     stall = $test$plusargs("stall");
+    if (!$value$plusargs("hold_output=%d", hold_cycles))
+      hold_cycles = 0;
 
     half_core_ps = int'(period_ns * 500.0);
     fab_phase_ps = fab_phase_ps % 1000;
@@ -1614,6 +1730,7 @@ module qzpe_tb;
     in_count++;
     out_count++;
     segment_reads = beats_returned;
+    hold_armed    = 1'b0;
     closing_live  = 1'b1;
     segment_index = segments;
     segment_epoch = segment_epoch + 1;
@@ -1699,6 +1816,11 @@ module qzpe_tb;
     input_gaps        = 2;
     output_gaps       = 2;
     return_total      = 0;
+    hold_armed        = 1'b0;
+    hold_left         = 0;
+    hold_epoch        = 0;
+    output_held       = 1'b0;
+    slot_held_cycles  = 0;
 
     // The design's assertions see a random synchronized reset in the first
     // edges of a two-state start, so they stay off until the power-up reset
@@ -1755,6 +1877,7 @@ module qzpe_tb;
         end
       end else begin
         finish_segment();
+        judge_hold();
         if (measure)
           measure_segment();
         if (step + 1 < schedule_length)
