@@ -67,7 +67,9 @@ engine, or for its engine's setup, when the later one arrives.
 The testbench has twelve runs, each named by ``+test=NAME`` and each reading
 the case of the same name with a seed of its own. The runs ``onebyte``, ``tiny``,
 ``errors`` and ``stalls`` add random stalls on both streams and on the
-reference port (``+stall``). All twelve together take less than 40 seconds.
+reference port (``+stall``). The run ``manyseq`` holds the output once, for
+4,000 cycles (``+hold_output=4000``, section 3.6). All twelve together take
+less than 40 seconds.
 They are listed below.
 
 ================  ==========================================================================
@@ -90,7 +92,9 @@ Run               Covers
                   length of 0 on the second and third repeat offsets and on the first minus
                   one
 ``manyseq``       a block of 256 matches, the most that the selection allows, then a block
-                  of varied literal and match lengths
+                  of varied literal and match lengths, with the output held while the
+                  sequences of the first block are written, so that the third block waits
+                  for its sequence memory
 ``tiny``          commands before any load, files of 0, 1, 31, 32 and 33 bytes, a short
                   compressed frame, a load of length 0
 ``errors``        a failed load, an encode with no reference, unknown opcodes, misaligned
@@ -232,6 +236,8 @@ Reference reads             more reference beats returned during an encode than 
                             more reference bytes read than 2 x 16 KiB + 4 KiB for each block
                             of one long match, or any reference beat read by the closing
                             encode whose probes all miss
+Output hold                 under ``+hold_output``, no cycle in which block k + 2 was all in
+                            while block k was still being encoded (section 3.6)
 Watchdog                    no transfer for too long, or a run past its cycle limit
 ==========================  ================================================================
 
@@ -447,6 +453,77 @@ With the read bound        125 s    135 s     885 s    887 s
 RTL of commit 228eb76      81 s     87 s      799 s    800 s
 Commit 33c2d9a             64 s     69 s      677 s    678 s
 =========================  =======  ========  =======  ===========
+
+3.6 Coverage
+------------
+
+Sign-off measures the line and branch coverage of the RTL over the twelve
+runs, against a limit of 90% for each. Before the output hold was added, two
+of the branches that no run took were the selector's waits on the encoder,
+in ``qzpe_match_select``. They are ``SEL_BLOCK`` with the previous block
+still held (``blk_valid`` set) and ``SEL_COMMIT`` with the sequence memory of
+the block busy (``seq_slot_free`` clear for its slot).
+
+Under ``+hold_output=N`` the testbench takes block k, the first block of a
+frame with at least 16 beats of sequences and a compressed block k + 2, and
+holds ``m_axis_tready`` low for N cycles from two beats into those
+sequences. In ``manyseq`` this is block 0, which has 256 sequences and no
+literals. Its buffer slot is released at once, so blocks 1 and 2 enter while
+its bitstream waits at the output. Block 2 has two sequences and needs the
+sequence memory of block 0, which the encoder frees only after block 0's
+bitstream (interface specification, section 9), so the selector waits in
+``SEL_COMMIT``. The frame and the replies are checked as in every other run.
+
+The testbench sees only the ports, so it checks the condition for the wait
+there. It counts the cycles in which the input has taken all of block k + 2
+while more than 8 beats of block k are still to come, which is more than the
+output path can keep, and the run fails when the count is 0. With the hold
+of 4,000 cycles the count is 3,720. With ``+hold_output=1`` it is 0, and the
+sign-off bench check fails on the line ``BENCH FAIL segment 0: the output
+hold never kept block 0 encoding while block 2 was in``. The cycles spent in
+each wait were read from the simulator's line coverage of the ``manyseq``
+run alone, and are listed below.
+
+======================================  ===========  =======================  =====================
+Wait                                    Line         ``+hold_output=4000``    ``+hold_output=1``
+======================================  ===========  =======================  =====================
+``SEL_COMMIT``, sequence memory busy    883, else    2,608 cycles             0 cycles
+``SEL_BLOCK``, previous block held      856, else    0 cycles                 0 cycles
+======================================  ===========  =======================  =====================
+
+The wait in ``SEL_BLOCK`` cannot be reached. The frame writer has a queue of
+one block, and it accepts a block in the first cycle of ``blk_valid`` in which
+the queue is empty. For ``blk_valid`` of block j to be still set when block
+j + 1 reaches ``SEL_BLOCK``, the queue must still hold block j - 1. Block
+j + 1 is written into the buffer slot of block j - 1, which the frame writer
+releases only after that block's literals, and so only after it has taken
+block j - 1 out of the queue. Block j is accepted in the cycle after that
+take, or in the first cycle of its ``blk_valid`` if that comes later, and
+the selector needs at least four cycles from one ``SEL_BLOCK`` to the next.
+The first block of a frame, and the one block of an empty file, find the
+queue empty, because an ``ENCODE`` starts only after the frame before it has
+been written. This is an argument from the RTL, not a proof. Eight more
+runs of the coverage build, on ``manyseq``, ``onebyte``, ``boundary``,
+``identical`` and ``workload`` with holds of 2,000 to 12,000 cycles or random
+stalls, gave 15,396 cycles in the ``SEL_COMMIT`` wait and none in the
+``SEL_BLOCK`` wait.
+
+The coverage that sign-off reports is listed below.
+
+=========================  ==========================  ==========================
+Testbench                  Lines                       Branches
+=========================  ==========================  ==========================
+Before the output hold     2,875 of 2,901 (99.104%)    1,110 of 1,129 (98.317%)
+With the output hold       2,875 of 2,901 (99.104%)    1,112 of 1,129 (98.494%)
+=========================  ==========================  ==========================
+
+The second branch gained is the stall of the code stage of
+``qzpe_seq_encode``, where the bitstream waits for the output. The
+``manyseq`` run ends at 40,419 ``clk_core`` cycles against 38,663 without the
+hold, and the twelve runs take 204 simulated microseconds. The mutant
+figures of section 3.5 were taken before the hold was added. With the hold,
+at commit eaaf9e9, sign-off again catches 28 of 30 and 16 of 20 mutants, with
+the same six survivors, in 663 s on four CPUs.
 
 4 Assertions
 ============
