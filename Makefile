@@ -303,12 +303,12 @@ $(ECO_DIR)/graft.tcl: $(ECO_DIR)/synth.v $(BUILD_DIR)/$(ECO_START_STAGE).odb scr
 .PHONY: eco-graft
 eco-graft: $(ECO_DIR)/1_graft.odb
 
-$(ECO_DIR)/1_graft.inputs: FORCE
+$(ECO_DIR)/1_graft.inputs: $(ECO_DIR)/graft.tcl FORCE
 	@$(STAGE_INPUTS) $@ $(BUILD_DIR)/$(ECO_START_STAGE).odb $(ECO_DIR)/graft.tcl flow/tcl/eco1.tcl flow/tcl/report.tcl \
 		flow/tcl/setup.tcl tools/route_markers.tcl tools/layout_steps.tcl $(SDC_FUNC) $(SDC_SHIFT) \
 		$(foreach name,$(VARS_eco1),--var '$(name)=$($(name))')
 
-$(ECO_DIR)/1_graft.odb: $(BUILD_DIR)/$(ECO_START_STAGE).odb $(ECO_DIR)/graft.tcl $(ECO_DIR)/1_graft.inputs
+$(ECO_DIR)/1_graft.odb: $(BUILD_DIR)/$(ECO_START_STAGE).odb $(ECO_DIR)/1_graft.inputs
 	BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)/$(ECO_START_STAGE).odb ECO_GRAFT=$(ECO_DIR)/graft.tcl ECO_STAGE=1_graft \
 		$(call run_layout_stage,eco1,$(ECO_DIR)/1_graft.log) || (tail -40 $(ECO_DIR)/1_graft.log; exit 1)
 

@@ -17,16 +17,16 @@ diff -ruN a/tb/qzpe_tb.sv b/tb/qzpe_tb.sv
  module qzpe_tb;
  
    // ======================================================================
-@@ -528,6 +533,8 @@
- 
+@@ -529,6 +534,8 @@
    int unsigned  monitor_epoch;
    int unsigned  out_next;
+   logic         output_held;
 +  int unsigned  encode_replies;
 +  int unsigned  encode_blocks;
    longint       out_time  [0:OUT_MAX-1];
    int unsigned  out_reads [0:OUT_MAX-1];
  
-@@ -559,6 +566,23 @@
+@@ -560,6 +567,23 @@
        for (int i = 0; i < 16; i++)
          if (expected[128+i] && actual[8*i +: 8] !== expected[8*i +: 8])
            same = 1'b0;
@@ -50,8 +50,8 @@ diff -ruN a/tb/qzpe_tb.sv b/tb/qzpe_tb.sv
        if (!same) begin
          $display("BENCH FAIL segment %0d output beat %0d differs", segment_index, out_next);
          $display("  expected %s", beat_text(expected));
-@@ -573,6 +597,16 @@
-     m_axis_tready <= !stall || 32'(random_output[2:0]) >= output_gaps;
+@@ -574,6 +598,16 @@
+     m_axis_tready <= !output_held && (!stall || 32'(random_output[2:0]) >= output_gaps);
    end
  
 +  // A run without an ENCODE reply would leave the count unchecked.
@@ -67,7 +67,7 @@ diff -ruN a/tb/qzpe_tb.sv b/tb/qzpe_tb.sv
    // ======================================================================
    // Watchdog
    // ======================================================================
-@@ -1249,7 +1283,7 @@
+@@ -1365,7 +1399,7 @@
        end
      endcase
      void'($value$plusargs("case=%s", case_name));
@@ -76,7 +76,7 @@ diff -ruN a/tb/qzpe_tb.sv b/tb/qzpe_tb.sv
      $display("test %s on case %s, seed %0d, stall %0d, clk_core %0d ps, clk_fab phase %0d ps", test_name,
               case_name, seed, stall, 2 * half_core_ps, fab_phase_ps);
    endtask
-@@ -1486,7 +1520,7 @@
+@@ -1602,7 +1636,7 @@
    // Every block of the closing encodes is written raw, because either no
    // reference is loaded or no probe finds an entry, so the whole frame
    // follows from the specification's frame format. The window covers the
@@ -85,7 +85,7 @@ diff -ruN a/tb/qzpe_tb.sv b/tb/qzpe_tb.sv
    task automatic add_raw_encode(input logic [7:0] tag, input logic [7:0] file [$],
                                  input int unsigned reference_length);
      logic [7:0]   frame [$];
-@@ -1685,6 +1719,8 @@
+@@ -1802,6 +1836,8 @@
      encodes_accepted  = 0;
      replies_seen      = 0;
      load_replies      = 0;
@@ -94,7 +94,7 @@ diff -ruN a/tb/qzpe_tb.sv b/tb/qzpe_tb.sv
      idle_cycles       = 0;
      cycle_limit       = 100000;
      reset_count       = 0;
-@@ -1768,6 +1804,7 @@
+@@ -1891,6 +1927,7 @@
        load_closing();
        finish_segment();
      end
