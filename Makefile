@@ -203,13 +203,15 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_final.odb scripts/merge_gds.py
 # Sign-off
 # ======================================================================
 # Every stage to GDS with the repair round, the sign-off run on that
-# layout, then the own checks, which run even when sign-off fails
+# layout, then the own checks, which run even when sign-off fails, and
+# the same for ECO 1 on the layout that it grafts into the first
 # SIGNOFF_ARGS can add the job count and --record
 signoff:
 	$(MAKE) gds views picture
 	status=0; \
 	$(SIGNOFF) run signoff/qzpe.toml -D build=$(BUILD_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # ======================================================================
@@ -314,7 +316,7 @@ $(ECO_DIR)/1_graft.odb: $(BUILD_DIR)/$(ECO_START_STAGE).odb $(ECO_DIR)/1_graft.i
 
 # Final layout of the ECO, its GDS, views and picture, all under the
 # ECO's folder, from the same scripts as release 1.0's
-.PHONY: eco-final eco-gds eco-views eco-picture eco-equiv eco-layout
+.PHONY: eco-final eco-gds eco-views eco-picture eco-equiv eco-layout eco-cells-picture
 
 ECO_LAST_STAGE := 1_graft
 ECO_VIEWS_DIR  := $(ECO_DIR)/views
@@ -383,3 +385,29 @@ eco-bench-fault:
 		$(foreach patch,$(ECO_PATCHES) $(ECO_FAULT_PATCH),--patch $(patch)) \
 		--limits signoff/qzpe_eco1.limits.toml --says "compressed block count" \
 		--signoff $(SIGNOFF) --jobs $(ECO_FAULT_JOBS)
+
+# ECO 1 layout with its views and picture, its sign-off run, its layout
+# proof and the own checks on it. The ECO has no clock tree stage of its
+# own, so the check of that stage reads release 1.0's.
+ECO_CHECK_VARS = BUILD_DIR=$(ECO_DIR) RTL_FILE_LIST=$(ECO_SRC)/rtl/files.f CHECK_CTS_DEF=$(BUILD_DIR)/3_cts.def
+
+.PHONY: eco-signoff eco-own-checks
+eco-signoff:
+	$(MAKE) eco-layout eco-cells-picture
+	status=0; \
+	$(SIGNOFF) run signoff/qzpe_eco1.toml -D build=$(ECO_DIR) -D start=$(BUILD_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-equiv || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
+
+eco-own-checks:
+	$(MAKE) own-checks $(ECO_CHECK_VARS)
+
+# The cells that the ECO added, highlighted over its layout. Highlights
+# need the viewer, which runs without a window; the script ends it.
+eco-cells-picture: $(ECO_DIR)/cells.png
+
+$(ECO_DIR)/cells.png: $(ECO_DIR)/6_final.odb scripts/eco_cells_image.tcl
+	IMAGE_DEF=$(ECO_DIR)/final.def IMAGE_CELLS=$(ECO_DIR)/$(ECO_LAST_STAGE).added IMAGE_FILE=$(abspath $@) \
+		IMAGE_RESOLUTION=0.05 IMAGE_HIDE='$(DENSITY_HIDE)' QT_QPA_PLATFORM=offscreen \
+		timeout 900 $(IMAGE_TOOL) -no_init -gui $(IMAGE_ARGS) scripts/eco_cells_image.tcl

@@ -27,10 +27,13 @@ class Netlist:
             text = handle.read()
         body = text[text.index(");") + 2:]
         self.inputs = set()
+        self.ports_out = set()
         for kind, _, high, low, name in PORT.findall(body):
             bits = [name] if not high else [f"{name}[{bit}]" for bit in range(int(low), int(high) + 1)]
             if kind == "input":
                 self.inputs.update(bits)
+            else:
+                self.ports_out.update(bits)
         self.cells = {}
         self.driver = {}
         self.loads = {}
@@ -48,6 +51,10 @@ class Netlist:
 
     def is_register(self, name):
         return bool(SEQUENTIAL.match(self.cells[name][0]))
+
+
+def outputs_of(outputs, master):
+    return outputs.get(master, set())
 
 
 def lef_outputs(paths):
@@ -169,6 +176,27 @@ def main():
             sys.exit(f"eco_cones: leaf {cell} is not in the layout")
         return ["pin", cell, pin]
 
+    # Cells of the start whose every load is a released data pin or another
+    # such cell: the sweep after the graft removes them
+    released = {(name, "D") for name in changed}
+    dead = set()
+    work = [layout.cells[name][1]["D"] for name in changed]
+    while work:
+        net = work.pop()
+        source = layout.driver.get(net)
+        if source is None or layout.is_register(source[0]) or source[0] in dead:
+            continue
+        cell = source[0]
+        master, pins = layout.cells[cell]
+        driven = [net for pin, net in pins.items() if pin in outputs_of(outputs, master)]
+        if any(net in layout.inputs or net in layout.ports_out for net in driven):
+            continue
+        loads = [load for net in driven for load in layout.loads.get(net, [])]
+        if all(load in released or load[0] in dead for load in loads):
+            dead.add(cell)
+            work.extend(net for pin, net in pins.items() if pin not in outputs_of(outputs, master))
+    print(f"eco_cones: {len(dead)} start cells left without loads")
+
     cell_names = {cell: f"{args.prefix}_g{index}" for index, cell in enumerate(copied)}
     connections = []
     for cell in copied:
@@ -203,6 +231,7 @@ def main():
             handle.write(f"    {tcl(item)}\n")
         handle.write("}\n")
     print(f"eco_cones: {len(copied)} cells and {len(nets)} nets to copy, {len(connections)} pins")
+    print(f"eco_cones: {len(copied) + len(new)} cells to add and {len(dead)} to remove")
 
 
 if __name__ == "__main__":

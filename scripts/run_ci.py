@@ -25,6 +25,13 @@ STEPS = [
     ("route_check",     ["make", "check-route"]),
     # Routed netlist, through the placed one
     ("equivalence",     ["make", "equiv", f"EQUIV_NETLIST={BUILD}/4_route.v"]),
+    # ECO 1 up to its proof; its layout stage starts from the final
+    # layout, which only make signoff builds
+    ("eco_source",      ["make", "eco-source"]),
+    ("eco_bench",       ["signoff", "run", "signoff/qzpe_eco1.toml", "--only", "lock,design,bench"]),
+    ("eco_bench_fault", ["make", "eco-bench-fault"]),
+    ("eco_synthesis",   ["make", "eco-synth"]),
+    ("eco_equivalence", ["make", "eco-equiv-synth"]),
 ]
 
 # Layout steps depend on the one before; a failed stage leaves its
@@ -38,6 +45,9 @@ NEEDS = {
     "routing":         "clock_tree",
     "route_check":     "routing",
     "equivalence":     "routing",
+    "eco_bench":       "eco_source",
+    "eco_synthesis":   "eco_source",
+    "eco_equivalence": "eco_synthesis",
 }
 
 STEP_TIMEOUT = 2 * 3600

@@ -116,5 +116,43 @@ reason = "the reference port issues only INCR bursts of 32-byte beats, modifiabl
 [frozen]
 start  = "$start/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "to be filled from the first trial"
+except = [
+    # New registers, scan flops on existing clk_core leaves
+    "u_ctrl.word_blocks*", "u_frame_writer.frame_blocks*",
+    # Release 1.0's cones of the 32 changed reply registers, removed once
+    # their data pins took the new cones; the cone lists name the same 55
+    # before the layout run (make eco-graft, eco_cones.py)
+    "_130912_", "_130913_", "_130914_", "_130915_", "_130916_", "_130917_",
+    "_130918_", "_131309_", "_131310_", "_131311_", "_131312_", "_131313_",
+    "_131314_", "_131315_", "_131316_", "_131317_", "_131318_", "_131319_",
+    "_131320_", "_131416_", "_131417_", "_134561_", "_134562_", "_134563_",
+    "_134564_", "_134565_", "_134566_", "_134567_", "_134568_", "_135781_",
+    "_150742_", "_150743_", "_150744_", "_150745_", "_150746_", "_150747_",
+    "_150748_", "_150749_", "_150750_", "_150751_", "_150752_", "_150753_",
+    "_150754_", "_150755_", "_150756_", "_150757_", "_151235_", "_151236_",
+    "load_slew2676", "rebuffer19501", "rebuffer19502", "rebuffer7181", "rebuffer7182", "rebuffer7220",
+    "rebuffer7221",
+]
+reason = "ECO 1 adds the 16-bit compressed block count and the reply field that holds it, 32 new scan flops on existing clock leaves, and replaces the next-state cones of the 32 reply data registers u_out_port.skid_data[127:112] and head_data[127:112], whose old cones are removed"
+
+# ----------------------------------------------------------------------
+# ECO size
+# ----------------------------------------------------------------------
+# Cells from the cone lists before the layout run (233 to add, 55 to
+# remove) with a fifth more for buffers; moved cells and rerouted nets
+# from the first trial (0 and 564), with none and a fifth more
+[[goal]]
+figure = "cells_added"
+max    = 280
+
+[[goal]]
+figure = "cells_removed"
+max    = 66
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 680
