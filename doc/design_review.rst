@@ -169,3 +169,48 @@ architecture and is part of the specification.
 |      | testbench cannot compare them with the   |          | the hardware decides only what is computed   | with random stalls and         |
 |      | model.                                   |          | early and does not change the result.        | latencies                      |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+
+4 ECO 1 review
+==============
+
+The plan of ECO 1, a 16-bit count of compressed blocks in bits [127:112]
+of the ``ENCODE`` reply made on release 1.0's routed database, was reviewed
+from the requirements, the released block and the plan. The field's
+definition was found sound for ``OK``, ``SHORT``, ``LONG``, a length of 0, a
+replaced data packet, no reference and read errors. The five faults below
+were shown and the plan was changed as each fix says. Run R15 is the ECO's
+layout and its sign-off, recorded in ``runs/r15_eco1.rst``.
+
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| No.  | Failing case                             | Severity | Fix, or reason for none                      | Covered by                     |
++======+==========================================+==========+==============================================+================================+
+| 20   | Release 1.0 proves its routed netlist    | Serious  | The patched synthesized netlist is proved    | ``make eco-equiv-synth`` (CI), |
+|      | through its placed netlist, which has no |          | against the patched RTL, and the ECO's final | ``make eco-equiv`` (``make     |
+|      | count registers and a constant 0 in the  |          | netlist against that netlist, each timed. An | signoff``), sign-off's equiv   |
+|      | field, so that route cannot prove the    |          | undecided proof fails.                       | and rtl checks of ECO 1, R15   |
+|      | ECO.                                     |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 21   | CI stops at release 1.0's detailed route | Moderate | CI runs the patch, the patched bench and its | the CI time and the ECO stage  |
+|      | and already takes about 18 minutes,      |          | fault run, the patched synthesis and its     | times in the README, R15       |
+|      | while the ECO starts from the final      |          | proof. The layout stage and its proof run in |                                |
+|      | stage.                                   |          | ``make signoff``, since with them CI would   |                                |
+|      |                                          |          | take over 30 minutes.                        |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 22   | A routed repair resizes a start cell and | Serious  | Start cells are locked and held from repair, | sign-off's frozen check of ECO |
+|      | legalizes, which moves it and fails the  |          | new logic is repaired by sizing new cells    | 1 (0 cells moved), R15         |
+|      | frozen placement. Sign-off reads the     |          | and adding buffers, and the frozen start is  |                                |
+|      | start from DEF, not from the layout      |          | release 1.0's final DEF.                     |                                |
+|      | tool's database.                         |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 23   | A bound on rerouted nets set before the  | Moderate | Cell bounds come from the cone lists before  | the goals of ECO 1 and the ECO |
+|      | run cannot allow for the router, which   |          | the layout run, the moved-cell and rerouted- | record, R15                    |
+|      | moves neighbours and can stop on         |          | net bounds from a first trial of the stage   |                                |
+|      | untouched nets without access points.    |          | with a stated margin. The stage may destroy  |                                |
+|      |                                          |          | the wires of nets that the router names.     |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 24   | The coverage holes in the selector,      | Minor    | The plan names both. The output hold of      | ``test=manyseq`` with          |
+|      | SEL_BLOCK with the previous block held   |          | ``test=manyseq`` reaches the second, and the | ``+hold_output``, verification |
+|      | and SEL_COMMIT with the sequence slot    |          | plan shows from the RTL why the first cannot | plan section 3.6               |
+|      | busy, are not named in the verification  |          | be reached.                                  |                                |
+|      | plan.                                    |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+

@@ -497,7 +497,7 @@ foreach item $graft_connections {
     }
     lassign [[$driver getInst] getLocation] x y
     insert_buffer -buffer_cell $env(ECO_LEAF_BUFFER) -load_pins $loads -location [list [microns $x] [microns $y]] \
-        -buffer_name ${eco_output}_leaf -net_name ${eco_output}_leaf
+        -buffer_name eco1_leaf -net_name eco1_leaf
     incr leaf_buffers
     puts [format "eco1: buffer on %s for %d new loads, start slack %.1f ps" [$net getName] [llength $loads] \
               [dict get $leaf_slack "$first/$second"]]
@@ -530,6 +530,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco1: [llength $added] cells added, [llength $moved] start cells moved or resized"
+set handle [open [stage_path $eco_output added] w]
+foreach inst $added {
+    puts $handle [$inst getName]
+}
+close $handle
 foreach inst $moved {
     puts "eco1: moved or resized [$inst getName]"
 }
@@ -559,10 +564,51 @@ dict for {name flag} $touched {
 puts "eco1: $rerouted nets to route"
 global_route -end_incremental
 
-detailed_route \
-    -bottom_routing_layer $env(ROUTE_LAYER_MIN) \
-    -top_routing_layer    $env(ROUTE_LAYER_MAX) \
-    -output_drc           [stage_path $eco_output drc.rpt]
+# The router can stop on a net that was not touched, such as one with a
+# pin that has lost its access point. The wires of every net that its
+# message names, or of the net on a pin that it names, are destroyed and
+# the route runs again.
+proc named_nets {message} {
+    set nets [dict create]
+    foreach word [regsub -all {[][(){},;:'"]} $message " "] {
+        set net [$::block findNet $word]
+        if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin]} {
+            set inst [$::block findInst $inst_name]
+            if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
+                set net [[$inst findITerm $pin] getNet]
+            }
+        }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+
+for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+        detailed_route \
+            -bottom_routing_layer $env(ROUTE_LAYER_MIN) \
+            -top_routing_layer    $env(ROUTE_LAYER_MAX) \
+            -output_drc           [stage_path $eco_output drc.rpt]
+    } message]
+    if {!$failed} {
+        break
+    }
+    set nets [named_nets $message]
+    puts "eco1: detailed route $attempt stopped, naming [llength $nets] nets: $message"
+    if {$attempt == 3 || [llength $nets] == 0} {
+        error "eco1: detailed route failed"
+    }
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+puts "eco1: detailed route done in $attempt attempts"
 
 set markers [mend_route_markers]
 puts "eco1: $markers markers left"
