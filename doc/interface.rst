@@ -210,7 +210,8 @@ block buffer it holds the input stream.
 ----------
 
 The fields of a reply are listed below. Bits [127:112] hold the block count
-from ECO 1 on, and are reserved and 0 for every command in release 1.0.
+from release 1.1 (ECO 1) on, and are reserved and 0 for every command in
+release 1.0.
 
 ==========  ===============  =============================================================
 Bits        Field            Contents

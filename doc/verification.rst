@@ -652,3 +652,38 @@ A run with a reference of 2 MiB, which fills the match table, does not fit
 the testbench's budget of 40 seconds and is not among the twelve runs. Its
 status is kept with the run records in ``runs/``, which say for each run what
 was run and what was not.
+
+8 ECO 1
+=======
+
+ECO 1 adds the count of compressed blocks to bits [127:112] of the
+``ENCODE`` reply (interface, section 6.1). Its RTL, model and testbench
+changes are patches in ``eco/`` that ``make eco-source`` applies to a copy
+of the sources under ``build/eco1/src``, whose cases the patched model
+writes again. The checks of the ECO are listed below.
+
+==============================  ==================================================================
+Check                           What it shows
+==============================  ==================================================================
+Reply field in the bench        bits [127:112] of every reply are compared with the model's
+                                before the whole beat, with a message that names the field, and
+                                a run that compares no ``ENCODE`` reply fails (70 replies in the
+                                twelve runs)
+Fault run                       ``make eco-bench-fault`` builds a copy whose RTL counts raw blocks
+                                (``tests/faults/eco1_raw_blocks.patch``) and passes only when every
+                                run fails on the field's message
+Patched netlist proof           ``make eco-equiv-synth``, the patched synthesized netlist against
+                                the patched RTL
+Layout proof                    ``make eco-equiv``, the ECO's final netlist against the patched
+                                synthesized netlist, both without ``scan_out``, with ``scan_en``
+                                held at 0
+Scan shift                      the project's shift simulation through every chain of the ECO's
+                                final netlist (``make eco-own-checks``)
+Sign-off                        the whole sign-off of ``signoff/qzpe_eco1.toml``, whose bench,
+                                coverage and mutants run on the patched copy and whose frozen
+                                check compares the layout with release 1.0's final DEF
+==============================  ==================================================================
+
+The largest count that a case reaches is 9, in ``manyseq``. Bits [127:116]
+of the field are therefore only seen at 0, and a fault that holds one of
+them at 0 would not be caught by the bench. The proofs cover those bits.
