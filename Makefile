@@ -389,7 +389,10 @@ eco-bench-fault:
 # ECO 1 layout with its views and picture, its sign-off run, its layout
 # proof and the own checks on it. The ECO has no clock tree stage of its
 # own, so the check of that stage reads release 1.0's.
-ECO_CHECK_VARS = BUILD_DIR=$(ECO_DIR) RTL_FILE_LIST=$(ECO_SRC)/rtl/files.f CHECK_CTS_DEF=$(BUILD_DIR)/3_cts.def
+ECO_CHECK_VARS = CHECKS_WORK=$(ECO_DIR)/checks RTL_FILE_LIST=$(ECO_SRC)/rtl/files.f CHECK_CTS_DEF=$(BUILD_DIR)/3_cts.def \
+                 CHECK_FINAL_DEF=$(ECO_DIR)/final.def CHECK_FINAL_SPEF=$(ECO_DIR)/final.spef \
+                 CHECK_FINAL_NETLIST=$(ECO_DIR)/final.v CHECK_FINAL_GDS=$(ECO_DIR)/final.gds \
+                 CHECK_SYNTH_NETLIST=$(ECO_DIR)/synth.v
 
 .PHONY: eco-signoff eco-own-checks
 eco-signoff:
