@@ -486,3 +486,40 @@ The figures below are estimates, for the reasons given.
   carries.
 * The clock latencies and the models' arcs are measured on one extraction
   rule set for every corner.
+
+14 Release 1.1
+==============
+
+Release 1.1 is ECO 1 on the layout of release 1.0 (run R15, record
+``runs/r15_eco1.rst``). Bits [127:112] of the ``ENCODE`` reply carry the
+count of compressed blocks of the frame (interface, section 6.1), where
+release 1.0 gives 0. A receiver that ignored the reserved field sees no
+other change. The ports, their pins and the outline are those of release
+1.0, and the abstract ``views/eco1/qzpe.lef`` is identical to
+``views/qzpe.lef``.
+
+The views of release 1.1 lie in ``views/eco1/``. ``make eco-views`` builds
+them from the ECO's final database ``build/eco1/6_final.odb`` with the
+scripts of release 1.0, and ``make eco-update-views`` copies the abstract
+and the timing models there. The changes from release 1.0 are listed below.
+
+======================  =========================================================================
+Item                    Release 1.1 against release 1.0
+======================  =========================================================================
+Abstract                identical
+Timing models           478 of 812 pins at the slow corner and 479 at the fast corner have some
+                        table value changed. The largest change of any value is 11.6 ps at slow
+                        and 6.7 ps at fast, on ``m_axis_tdata[27]``. The router routed the net
+                        from ``head_data[27]`` to the port's buffer again as a neighbour of new
+                        wires, and it came out longer. The next are the setup and hold values
+                        of ``scan_in[3]`` and ``scan_in[12]``
+Clock arrival           32 more ``clk_core`` register clock pins (25,052). The mean at the slow
+                        corner is 286.7 ps against 286.6 ps, and the range 250.0 to 331.8 ps
+Scan chains             chains 8 and 9 hold 11 more flops (1,574 and 1,575), chain 10 holds 10 more
+                        (1,574), and the chains hold 27,231 flops in all. The longest needs 1,576
+                        shift cycles to load
+======================  =========================================================================
+
+The table of section 10 gives the chains of release 1.0. In release 1.1,
+chains 8 and 10 deliver the shifted data true and chain 9 inverted, as the
+project's scan shift check traced them on the ECO's final netlist.
