@@ -1068,3 +1068,29 @@ Block inside a match                     at most 1,050 cycles
 
 The port budgets are the delay outside the block at each port, counted from
 the mean clock arrival at the port registers.
+
+12 Late changes
+===============
+
+A functional change after a release is made as an ECO on the released
+routed database, not as a new run from RTL, so that the released layout and
+its sign-off stay valid outside the change. The released RTL, model, flow
+scripts and settings are kept as they are, and the change is a set of
+patches that the build applies to a copy of the sources. The patched copy is
+synthesized with the release's script. The registers that are new, and the
+registers whose next state reads a new one, are grafted into the released
+database with their fan-in cones, matched to it by register name, and the
+start cells that then drive nothing are removed.
+
+Every start cell keeps its place and size. New cells are placed between
+them, fill is cleared only where they go, and the new logic is repaired by
+sizing new cells and adding buffers. A start path that a new load would slow
+keeps its load, because the new loads go behind a buffer of their own. New
+flops are scan flops on an existing clock leaf of their own clock, stitched
+into the chain of a near flop. The nets whose pins changed are routed again
+incrementally. The ECO's sign-off compares its layout with the released
+final DEF and bounds the cells added, removed and moved and the nets
+rerouted.
+
+ECO 1 (release 1.1) adds the count of compressed blocks to the ``ENCODE``
+reply (interface, section 6.1).
