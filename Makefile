@@ -368,7 +368,10 @@ $(ECO_DIR)/layout.png: $(ECO_DIR)/6_final.odb scripts/layout_image.tcl
 
 # The ECO's final netlist against the patched netlist, which the first
 # proof holds to the patched RTL
-eco-equiv: eco-equiv-synth $(ECO_DIR)/6_final.odb
+eco-equiv: eco-equiv-synth eco-equiv-layout
+
+.PHONY: eco-equiv-layout
+eco-equiv-layout: $(ECO_DIR)/6_final.odb
 	/usr/bin/time -f "equiv: %e s" $(call run_stitched_equivalence,$(ECO_DIR)/final.v,$(ECO_DIR)/synth.v,$(ECO_DIR)/equiv_layout)
 
 eco-layout: eco-gds eco-views eco-picture
