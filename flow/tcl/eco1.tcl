@@ -391,10 +391,10 @@ foreach inst $new_registers {
 # ======================================================================
 # Legalization
 # ======================================================================
-# Start cells are locked, so only new cells take legal places
-# Fill is cleared only around each new cell, in its row and the rows
-# next to it, so that most of the start's fill stays. Scan flops get a
-# wider window, since the supply straps above leave them few places.
+# Start cells are locked, so only new cells take legal places. Fill is
+# cleared only around each new cell, in its row and the rows next to it,
+# so that most of the start's fill stays. Scan flops get a wider window,
+# since the supply straps above leave them few places.
 proc clear_fill_around {insts} {
     set rows [dict create]
     foreach inst [$::block getInsts] {
