@@ -190,11 +190,11 @@ layout and its sign-off, recorded in ``runs/r15_eco1.rst``.
 |      | field, so that route cannot prove the    |          | undecided proof fails.                       | and rtl checks of ECO 1, R15   |
 |      | ECO.                                     |          |                                              |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| 21   | CI stops at release 1.0's detailed route | Moderate | CI runs the patch, the patched bench and its | the CI time and the ECO stage  |
-|      | and already takes about 18 minutes,      |          | fault run, the patched synthesis and its     | times in the README, R15       |
-|      | while the ECO starts from the final      |          | proof. The layout stage and its proof run in |                                |
-|      | stage.                                   |          | ``make signoff``, since with them CI would   |                                |
-|      |                                          |          | take over 30 minutes.                        |                                |
+| 21   | CI stops at release 1.0's detailed route | Moderate | CI runs the patch, the patched bench and its | the CI times in the README,    |
+|      | and already takes about 18 minutes,      |          | fault run, the patched synthesis and its     | R15                            |
+|      | while the ECO starts from the final      |          | proof, and the layout stage and its proof    |                                |
+|      | stage.                                   |          | were kept in CI only once the whole measured |                                |
+|      |                                          |          | within about 30 minutes (28 min 50 s).       |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | 22   | A routed repair resizes a start cell and | Serious  | Start cells are locked and held from repair, | sign-off's frozen check of ECO |
 |      | legalizes, which moves it and fails the  |          | new logic is repaired by sizing new cells    | 1 (0 cells moved), R15         |
