@@ -28,6 +28,8 @@ R11   959fc79   sign-off      +12.9     0         +7.2       0         576  129,
 R12   3375f4c   slack only    +13.9     0         +7.2       0         n/a  n/a      r11_release
 R13   7ec9797   sign-off      +17.8     0         +7.9       0         576  130,022  r11_release
 R14   80d52d3   sign-off      +17.8     0         +7.9       0         576  130,022  r14_clock_estimate
+R15   31b626e   sign-off      +17.8     0         +7.9       0         576  130,022  r15_eco1
+R15e  31b626e   ECO sign-off  +17.8     0         +7.9       0         576  130,212  r15_eco1
 ====  ========  ============  ========  ========  =========  ========  ===  =======  ===================
 
 R04's cell count is of placed cells, R01 to R03 of synthesized or placed
@@ -40,7 +42,12 @@ R09's slack is sign-off's, from its slack, electrical, clocks and drc checks
 alone. R10 is the flow run of the RTL change (228eb76) on R09's flow, with
 the flow's slack. R11, R13 and R14 are whole runs from clean clones, R12 a
 run of sign-off's slack and electrical checks alone. R14 rebuilt R13's layout
-byte for byte, and its figures equal R13's. ``signoff.csv`` holds the
+byte for byte, and its figures equal R13's. R15 is the whole run of
+``make signoff`` from a clean clone of 31b626e: it rebuilt R13's layout byte
+for byte and signed it off as release 1.0 (row R15), then grafted ECO 1 into
+it and signed off the ECO's layout with ``signoff/qzpe_eco1.toml`` (row
+R15e). ``signoff.csv`` holds the
 figures of the whole run R13, written by
 ``signoff run signoff/qzpe.toml --record`` from commit 7ec9797 and committed
-in 6f165e6; R14 wrote it again unchanged. It is not edited by hand.
+in 6f165e6; R14 and R15 wrote them again unchanged. Its rows of
+``qzpe_eco1`` are those of R15e. It is not edited by hand.
