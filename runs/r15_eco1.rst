@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------
-.. r15_eco1.rst : ECO 1 on release 1.0's layout, run R15
+.. r15_eco1.rst : ECO 1 on release 1.0's layout, runs R15 and R16
 .. ----------------------------------------------------------------------
 
 ==================================================
@@ -205,11 +205,40 @@ and runs the bench on it. Every run failed on the field, for example::
 
     BENCH FAIL segment 0 output beat 87: reply 82 tag 02 compressed block count 0 in bits [127:112], expected 1
 
-7 Not done and unchecked
+7 Release run of release 1.1
+============================
+
+R16 is the release run of the ECO configuration, ``signoff run
+signoff/qzpe_eco1.toml -D build=build/eco1 -D start=build/qzpe -j 8
+--release``, with sign-off 1.6d in R15's clone brought to commit b83222b.
+The commits after 31b626e add R15's record, its figures and the M4.S.2
+marker count and change no input of the flow, so the run judged R15's build
+of the ECO. A release accepts no pending item, and M4.S.2 then fails. It took
+78 min 55 s and ended::
+
+    PASS  frozen       7 of 7 items passed, 554 s
+    PASS  mutants      2 of 2 items passed, 2016 s
+    FAIL  drc          3 of 4 items passed, 2095 s
+            fail rule/M4.S.2: 576 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: ...]
+    PASS  slack        36 of 36 items passed, 2143 s
+    PASS  clocks       16 of 16 items passed, 4003 s
+    PASS  routing      6 of 6 items passed, 4708 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL qzpe_eco1 (not signed off): 30 passed; failed: drc; not applicable: antenna, levels, faults
+
+Every other check passed, and the record check found R15's figures of the
+ECO again: 98 of the report's 99 figures equal R15's, and the one that
+differs is the run time of the RTL simulation (12.43 s against 12.52 s).
+The M4.S.2 row was tried again in this run, and in a run of the drc check
+alone on release 1.0's layout at the same commit (R16d, ``signoff run
+signoff/qzpe.toml -D build=build/qzpe -j 4 --only drc``, 24 min 47 s): both
+found 576 markers, as before. Release 1.1 goes out from R15's ECO layout,
+not signed off, with M4.S.2 as its one open item.
+
+8 Not done and unchecked
 ========================
 
-* The release run of the ECO configuration was not made. R15 took the
-  session's time for the two whole runs in turn.
 * The stage's retry after a stopped detailed route did not run, since the
   route did not stop.
 * No bench case sets bits [127:116] of the field.

@@ -30,6 +30,8 @@ R13   7ec9797   sign-off      +17.8     0         +7.9       0         576  130,
 R14   80d52d3   sign-off      +17.8     0         +7.9       0         576  130,022  r14_clock_estimate
 R15   31b626e   sign-off      +17.8     0         +7.9       0         576  130,022  r15_eco1
 R15e  31b626e   ECO sign-off  +17.8     0         +7.9       0         576  130,212  r15_eco1
+R16   b83222b   ECO release   +17.8     0         +7.9       0         576  130,212  r15_eco1
+R16d  b83222b   DRC only      n/a       n/a       n/a        n/a       576  n/a      r15_eco1
 ====  ========  ============  ========  ========  =========  ========  ===  =======  ===================
 
 R04's cell count is of placed cells, R01 to R03 of synthesized or placed
@@ -44,9 +46,11 @@ the flow's slack. R11, R13 and R14 are whole runs from clean clones, R12 a
 run of sign-off's slack and electrical checks alone. R14 rebuilt R13's layout
 byte for byte, and its figures equal R13's. R15 is the whole run of
 ``make signoff`` from a clean clone of 31b626e: it rebuilt R13's layout byte
-for byte and signed it off as release 1.0 (row R15), then grafted ECO 1 into
-it and signed off the ECO's layout with ``signoff/qzpe_eco1.toml`` (row
-R15e). ``signoff.csv`` holds the
+for byte and ran release 1.0's sign-off on it (row R15), then grafted ECO 1
+into it and ran the ECO's sign-off, ``signoff/qzpe_eco1.toml``, on the ECO's
+layout (row R15e). R16 is the release run of the ECO configuration on R15's
+build of the ECO, and R16d a run of the drc check alone on release 1.0's
+layout, both at b83222b. ``signoff.csv`` holds the
 figures of the whole run R13, written by
 ``signoff run signoff/qzpe.toml --record`` from commit 7ec9797 and committed
 in 6f165e6; R14 and R15 wrote them again unchanged. Its rows of
