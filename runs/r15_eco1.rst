@@ -24,8 +24,9 @@ and the ECO is grafted into its final layout.
 =================
 
 The patched copy was synthesized with release 1.0's script and settings in
-34 s. It has 112,622 cells and 27,231 registers, 32 more than release 1.0's
-synthesized netlist. The cone lists (``scripts/eco_cones.py``) compare it with
+34 s. It has 112,622 cells with the 18 SRAM macros (112,604 without them,
+the figure that sign-off's size check reads, against release 1.0's 113,704)
+and 27,231 registers, 32 more than release 1.0's synthesized netlist. The cone lists (``scripts/eco_cones.py``) compare it with
 release 1.0's final netlist by register name, before the layout run.
 
 =====================================================  ======
