@@ -242,6 +242,8 @@ not signed off, with M4.S.2 as its one open item.
 
 * The stage's retry after a stopped detailed route did not run, since the
   route did not stop.
-* No bench case sets bits [127:116] of the field.
+* No bench case sets bits [127:116] of the field, so a count register of 4
+  to 15 bits would pass the bench. The proofs tie those bits of the netlists
+  to the patched RTL, not the RTL to the model.
 * Gate-level timing of the ECO was only the sign-off's, and no shift-mode
   simulation with delays was made.
