@@ -3,6 +3,8 @@
 # run_ci.py : continuous integration steps and their tally
 # ----------------------------------------------------------------------
 
+import os
+import shutil
 import subprocess
 import sys
 import time
@@ -55,8 +57,25 @@ NEEDS = {
 
 STEP_TIMEOUT = 2 * 3600
 
+# A clean run writes about 9.1 GB under build/ (the clone of 486469f);
+# the bar adds about a third for logs and temporary files.  A full disk
+# stops a step part way, so it is checked before the first step
+NEED_GB = float(os.environ.get("CI_NEED_GB", "12"))
+
+
+def disk_space_ok():
+    os.makedirs("build", exist_ok=True)
+    free_gb = shutil.disk_usage("build").free / 1e9
+    ok = free_gb >= NEED_GB
+    print(f"{'PASS' if ok else 'FAIL'}  disk_space: {free_gb:.1f} GB free for build/, "
+          f"CI needs {NEED_GB:.1f} GB", flush=True)
+    return ok
+
 
 def main():
+    if not disk_space_ok():
+        print("0 passed, 1 failed: no step was started")
+        sys.exit(1)
     results = {}
     for name, command in STEPS:
         needed = NEEDS.get(name)
