@@ -237,6 +237,14 @@ signoff/qzpe.toml -D build=build/qzpe -j 4 --only drc``, 24 min 47 s): both
 found 576 markers, as before. Release 1.1 goes out from R15's ECO layout,
 not signed off, with M4.S.2 as its one open item.
 
+The row was tried once more on the ECO's layout itself, at commit 6f26901
+with sign-off 1.6d (R17d, ``signoff run signoff/qzpe_eco1.toml -D
+build=build/eco1 -D start=build/qzpe -j 4 --only drc``, 30 min 20 s, on the
+layout whose final DEF equals R15's byte for byte). It found the same 576
+M4.S.2 markers, with the deck again run on 154 of the die's 770 windows as
+in R16 and R16d, and ended
+SIGNOFF PARTIAL with drc open on the row.
+
 8 Not done and unchecked
 ========================
 

@@ -32,6 +32,7 @@ R15   31b626e   sign-off      +17.8     0         +7.9       0         576  130,
 R15e  31b626e   ECO sign-off  +17.8     0         +7.9       0         576  130,212  r15_eco1
 R16   b83222b   ECO release   +17.8     0         +7.9       0         576  130,212  r15_eco1
 R16d  b83222b   DRC only      n/a       n/a       n/a        n/a       576  n/a      r15_eco1
+R17d  6f26901   ECO DRC only  n/a       n/a       n/a        n/a       576  n/a      r15_eco1
 ====  ========  ============  ========  ========  =========  ========  ===  =======  ===================
 
 R04's cell count is of placed cells, R01 to R03 of synthesized or placed
@@ -50,7 +51,8 @@ for byte and ran release 1.0's sign-off on it (row R15), then grafted ECO 1
 into it and ran the ECO's sign-off, ``signoff/qzpe_eco1.toml``, on the ECO's
 layout (row R15e). R16 is the release run of the ECO configuration on R15's
 build of the ECO, and R16d a run of the drc check alone on release 1.0's
-layout, both at b83222b. ``signoff.csv`` holds the
+layout, both at b83222b. R17d is a run of the drc check alone on the ECO's
+layout at 6f26901. ``signoff.csv`` holds the
 figures of the whole run R13, written by
 ``signoff run signoff/qzpe.toml --record`` from commit 7ec9797 and committed
 in 6f165e6; R14 and R15 wrote them again unchanged. Its rows of
