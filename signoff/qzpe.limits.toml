@@ -69,11 +69,6 @@ load_ff   = 5
 top_layer        = "M7"
 top_supply_layer = "M9"
 
-# SRAM power for the drop analysis
-[power]
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeram_256x64  = 2.5
-
 # Throughput: a 16 KiB block of unmatched data
 [[goal]]
 figure = "bench_unmatched_block_cycles"
@@ -89,3 +84,9 @@ max    = 1050
 figure = "die_area_um2"
 min    = 73100
 max    = 74400
+
+# Power in the sustained workload at the typical corner, from release 2.0;
+# the SRAMs count with their own Liberty power alone
+[[goal]]
+figure = "power_mw"
+max    = 95
