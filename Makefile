@@ -41,7 +41,6 @@ VARS_route     := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_TRUNK_LAYERS SETUP_MAR
                   LIB_FILES_FAST
 VARS_eco       := $(VARS_kit) $(VARS_route) SDC_SHIFT LIB_FILES_FAST FILL_CELLS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN
 VARS_eco2      := $(VARS_eco)
-VARS_eco1      := $(VARS_eco) ECO_LEAF_SLACK ECO_LEAF_BUFFER ECO_SCAN_SLACK
 VARS_final     := $(VARS_kit) RCX_RULES
 
 # ======================================================================
@@ -168,6 +167,11 @@ equiv: $(EQUIV_PLACED) $(EQUIV_NETLIST)
 	$(call run_equivalence,$(EQUIV_PLACED),$(BUILD_DIR)/synth_hints,$(BUILD_DIR)/equiv)
 	$(call run_netlist_equivalence,$(EQUIV_NETLIST),$(EQUIV_PLACED),$(BUILD_DIR)/equiv_layout)
 
+# The synthesized netlist against the RTL
+.PHONY: equiv-synth
+equiv-synth: $(BUILD_DIR)/synth.v
+	/usr/bin/time -f "equiv: %e s" $(call run_equivalence,$(BUILD_DIR)/synth.v,$(BUILD_DIR)/synth_hints,$(BUILD_DIR)/equiv_synth)
+
 # ======================================================================
 # Checks
 # ======================================================================
@@ -203,15 +207,13 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_final.odb scripts/merge_gds.py
 # Sign-off
 # ======================================================================
 # Every stage to GDS with the repair round, the sign-off run on that
-# layout, then the own checks, which run even when sign-off fails, and
-# the same for ECO 1 on the layout that it grafts into the first
+# layout, then the own checks, which run even when sign-off fails
 # SIGNOFF_ARGS can add the job count and --record
 signoff:
 	$(MAKE) gds views picture
 	status=0; \
 	$(SIGNOFF) run signoff/qzpe.toml -D build=$(BUILD_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # ======================================================================
@@ -254,166 +256,3 @@ timing: $(BUILD_DIR)/$(TIME_STAGE).odb
 		TIME_STAGE=$(TIME_STAGE) TIME_MODE=$$mode $(call run_layout_stage,time_mode,$(BUILD_DIR)/timing_$(TIME_STAGE)_$$mode.log); \
 		grep "^timing " $(BUILD_DIR)/timing_$(TIME_STAGE)_$$mode.log; \
 	done
-
-# ======================================================================
-# ECO 1: compressed block count in the ENCODE reply
-# ======================================================================
-# Release 1.0's sources stay as they are. The ECO patches a copy of
-# them, synthesizes the copy, and grafts the changed logic into the
-# final layout of release 1.0.
-ECO_NAME    := eco1
-ECO_DIR     := build/$(ECO_NAME)
-ECO_SRC     := $(ECO_DIR)/src
-ECO_PATCHES := $(wildcard eco/*.patch)
-ECO_INPUTS  := $(ECO_PATCHES) $(RTL_FILE_LIST) $(RTL_FILES) design.json scripts/eco_source.py \
-               $(wildcard model/*.py) $(wildcard tb/*.sv)
-
-.PHONY: eco-source eco-synth eco-equiv-synth
-
-eco-source: $(ECO_SRC)/design.json
-
-$(ECO_SRC)/design.json: $(ECO_INPUTS)
-	python3 scripts/eco_source.py --out $(ECO_SRC) $(foreach patch,$(ECO_PATCHES),--patch $(patch))
-
-# Synthesis of the patched copy, with the release's script and settings
-eco-synth: $(ECO_DIR)/synth.v
-
-$(ECO_DIR)/synth.v: RTL_FILE_LIST := $(ECO_SRC)/rtl/files.f
-$(ECO_DIR)/synth.v: $(ECO_SRC)/design.json $(SDC_FUNC) $(SYNTH_SCRIPT)
-	rm -rf $(ECO_DIR)/synth_stages $(ECO_DIR)/synth_hints $(ECO_DIR)/synth.record.json
-	$(call run_synthesis,$@.partial,$(ECO_DIR)/synth_stages,$(ECO_DIR)/synth_hints,$(ECO_DIR)/synth.record.json) \
-		> $(ECO_DIR)/synth.log 2>&1 || (tail -30 $(ECO_DIR)/synth.log; exit 1)
-	mv $@.partial $@
-	@grep -E "^(cells|area|registers|worst|total)" $(ECO_DIR)/synth.log || true
-
-# The patched netlist against the patched RTL
-eco-equiv-synth: RTL_FILE_LIST := $(ECO_SRC)/rtl/files.f
-eco-equiv-synth: $(ECO_DIR)/synth.v
-	/usr/bin/time -f "equiv: %e s" $(call run_equivalence,$(ECO_DIR)/synth.v,$(ECO_DIR)/synth_hints,$(ECO_DIR)/equiv_synth)
-
-# The changed cones of the patched netlist, as lists for the layout stage
-ECO_START_STAGE := 6_final
-ECO_LEFS        := $(CELL_LEFS) $(MACRO_LEFS)
-
-$(ECO_DIR)/graft.tcl: $(ECO_DIR)/synth.v $(BUILD_DIR)/$(ECO_START_STAGE).odb scripts/eco_cones.py
-	python3 scripts/eco_cones.py --netlist $(ECO_DIR)/synth.v --layout-netlist $(BUILD_DIR)/$(ECO_START_STAGE).v \
-		$(foreach lef,$(ECO_LEFS),--lef $(lef)) --prefix $(ECO_NAME) --out $@.partial
-	mv $@.partial $@
-
-# The graft on release 1.0's final layout: new cells placed with every
-# start cell locked, repair of the new logic, incremental routing, fill
-.PHONY: eco-graft
-eco-graft: $(ECO_DIR)/1_graft.odb
-
-$(ECO_DIR)/1_graft.inputs: $(ECO_DIR)/graft.tcl FORCE
-	@$(STAGE_INPUTS) $@ $(BUILD_DIR)/$(ECO_START_STAGE).odb $(ECO_DIR)/graft.tcl flow/tcl/eco1.tcl flow/tcl/report.tcl \
-		flow/tcl/setup.tcl tools/route_markers.tcl tools/layout_steps.tcl $(SDC_FUNC) $(SDC_SHIFT) \
-		$(foreach name,$(VARS_eco1),--var '$(name)=$($(name))')
-
-$(ECO_DIR)/1_graft.odb: $(BUILD_DIR)/$(ECO_START_STAGE).odb $(ECO_DIR)/1_graft.inputs
-	BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)/$(ECO_START_STAGE).odb ECO_GRAFT=$(ECO_DIR)/graft.tcl ECO_STAGE=1_graft \
-		$(call run_layout_stage,eco1,$(ECO_DIR)/1_graft.log) || (tail -40 $(ECO_DIR)/1_graft.log; exit 1)
-
-# Final layout of the ECO, its GDS, views and picture, all under the
-# ECO's folder, from the same scripts as release 1.0's
-.PHONY: eco-final eco-gds eco-views eco-picture eco-equiv eco-layout eco-cells-picture
-
-ECO_LAST_STAGE := 1_graft
-ECO_VIEWS_DIR  := $(ECO_DIR)/views
-ECO_ENV         = BUILD_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR)
-
-eco-final: $(ECO_DIR)/6_final.odb
-
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/$(ECO_LAST_STAGE).odb flow/tcl/eco1_final.tcl
-	$(ECO_ENV) ECO_STAGE=$(ECO_LAST_STAGE) $(call run_layout_stage,eco1_final,$(ECO_DIR)/6_final.log) \
-		|| (tail -40 $(ECO_DIR)/6_final.log; exit 1)
-
-eco-gds: $(ECO_DIR)/final.gds
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/6_final.odb scripts/merge_gds.py
-	$(GDS_TOOL) -zz -r scripts/merge_gds.py -rd def_file=$(ECO_DIR)/final.def -rd gds=$@ \
-		-rd tech=$(GDS_LAYER_MAP) -rd cells='$(CELL_GDS)' -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)'
-
-ECO_VIEW_FILES := $(ECO_VIEWS_DIR)/$(DESIGN_TOP).lef $(ECO_VIEWS_DIR)/$(DESIGN_TOP).v \
-                  $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib $(ECO_VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef) \
-                  $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
-
-eco-views: $(ECO_DIR)/final.gds $(ECO_VIEW_FILES) $(ECO_VIEWS_DIR)/readback.log
-
-$(ECO_VIEWS_DIR)/$(DESIGN_TOP).lef $(ECO_VIEWS_DIR)/$(DESIGN_TOP).v &: $(ECO_DIR)/6_final.odb flow/tcl/views_abstract.tcl $(SDC_FUNC)
-	@mkdir -p $(ECO_VIEWS_DIR)
-	$(ECO_ENV) $(call run_layout_stage,views_abstract,$(ECO_VIEWS_DIR)/abstract.log) || (tail -20 $(ECO_VIEWS_DIR)/abstract.log; exit 1)
-
-$(ECO_VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(ECO_VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(ECO_DIR)/6_final.odb flow/tcl/views.tcl $(SDC_FUNC)
-	@mkdir -p $(ECO_VIEWS_DIR)
-	$(ECO_ENV) VIEW_CORNER=$* $(call run_layout_stage,views,$(ECO_VIEWS_DIR)/timing_$*.log) || (tail -20 $(ECO_VIEWS_DIR)/timing_$*.log; exit 1)
-
-$(ECO_VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(ECO_VIEWS_DIR)/$(DESIGN_TOP)_slow.spef flow/tcl/views_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	$(ECO_ENV) VIEW_MODE=$* $(call run_layout_stage,views_sdc,$(ECO_VIEWS_DIR)/sdc_$*.log) || (tail -20 $(ECO_VIEWS_DIR)/sdc_$*.log; exit 1)
-
-$(ECO_VIEWS_DIR)/readback.log: $(ECO_VIEWS_DIR)/$(DESIGN_TOP).lef flow/tcl/views_readback.tcl
-	$(ECO_ENV) $(call run_layout_stage,views_readback,$@.partial) || (tail -20 $@.partial; exit 1)
-	mv $@.partial $@
-
-.PHONY: eco-update-views
-eco-update-views: eco-views
-	mkdir -p views/$(ECO_NAME)
-	cp $(ECO_VIEWS_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) views/$(ECO_NAME)/
-
-eco-picture: $(ECO_DIR)/layout.png
-
-$(ECO_DIR)/layout.png: $(ECO_DIR)/6_final.odb scripts/layout_image.tcl
-	IMAGE_DEF=$(ECO_DIR)/final.def IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
-		IMAGE_HIDE='$(IMAGE_HIDE)' QT_QPA_PLATFORM=offscreen $(IMAGE_TOOL) -no_init -exit $(IMAGE_ARGS) scripts/layout_image.tcl
-
-# The ECO's final netlist against the patched netlist, which the first
-# proof holds to the patched RTL
-eco-equiv: eco-equiv-synth eco-equiv-layout
-
-.PHONY: eco-equiv-layout
-eco-equiv-layout: $(ECO_DIR)/6_final.odb
-	/usr/bin/time -f "equiv: %e s" $(call run_stitched_equivalence,$(ECO_DIR)/final.v,$(ECO_DIR)/synth.v,$(ECO_DIR)/equiv_layout)
-
-eco-layout: eco-gds eco-views eco-picture
-
-# The bench on a copy whose RTL counts raw blocks instead; passes only
-# when every run fails on the reply's compressed block count
-ECO_FAULT_DIR   := $(ECO_DIR)/fault
-ECO_FAULT_PATCH := tests/faults/eco1_raw_blocks.patch
-ECO_FAULT_JOBS  ?= 4
-
-.PHONY: eco-bench-fault
-eco-bench-fault:
-	python3 scripts/eco_bench_fault.py --out $(ECO_FAULT_DIR) \
-		$(foreach patch,$(ECO_PATCHES) $(ECO_FAULT_PATCH),--patch $(patch)) \
-		--limits signoff/qzpe_eco1.limits.toml --says "compressed block count" \
-		--signoff $(SIGNOFF) --jobs $(ECO_FAULT_JOBS)
-
-# ECO 1 layout with its views and picture, its sign-off run, its layout
-# proof and the own checks on it. The ECO has no clock tree stage of its
-# own, so the check of that stage reads release 1.0's.
-ECO_CHECK_VARS = CHECKS_WORK=$(ECO_DIR)/checks RTL_FILE_LIST=$(ECO_SRC)/rtl/files.f CHECK_CTS_DEF=$(BUILD_DIR)/3_cts.def \
-                 CHECK_FINAL_DEF=$(ECO_DIR)/final.def CHECK_FINAL_SPEF=$(ECO_DIR)/final.spef \
-                 CHECK_FINAL_NETLIST=$(ECO_DIR)/final.v CHECK_FINAL_GDS=$(ECO_DIR)/final.gds \
-                 CHECK_SYNTH_NETLIST=$(ECO_DIR)/synth.v
-
-.PHONY: eco-signoff eco-own-checks
-eco-signoff:
-	$(MAKE) eco-layout eco-cells-picture
-	status=0; \
-	$(SIGNOFF) run signoff/qzpe_eco1.toml -D build=$(ECO_DIR) -D start=$(BUILD_DIR) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-equiv || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	exit $$status
-
-eco-own-checks:
-	$(MAKE) own-checks $(ECO_CHECK_VARS)
-
-# The cells that the ECO added, highlighted over its layout. Highlights
-# need the viewer, which runs without a window; the script ends it.
-eco-cells-picture: $(ECO_DIR)/cells.png
-
-$(ECO_DIR)/cells.png: $(ECO_DIR)/6_final.odb scripts/eco_cells_image.tcl
-	IMAGE_DEF=$(ECO_DIR)/final.def IMAGE_CELLS=$(ECO_DIR)/$(ECO_LAST_STAGE).added IMAGE_FILE=$(abspath $@) \
-		IMAGE_RESOLUTION=0.05 IMAGE_HIDE='$(DENSITY_HIDE)' QT_QPA_PLATFORM=offscreen \
-		timeout 900 $(IMAGE_TOOL) -no_init -gui $(IMAGE_ARGS) scripts/eco_cells_image.tcl

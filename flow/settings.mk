@@ -176,16 +176,3 @@ export FILL_CELLS       := $(foreach flavor,$(VT_FLAVORS),$(foreach fill,$(FILL_
 # ======================================================================
 export SYNTH_THREADS    := 2
 export LAYOUT_THREADS   := 8
-
-# ======================================================================
-# ECO 1
-# ======================================================================
-# A start pin that a new cone reads and that has less setup slack than
-# this, in ps, drives the new loads through a buffer of its own. In the
-# first trial one new load and its wire cost such a path 24 ps.
-export ECO_LEAF_SLACK    := 50
-export ECO_LEAF_BUFFER   := BUFx2_ASAP7_75t_R
-
-# A new scan flop enters a chain where the net that it taps has at least
-# this much setup slack, in ps, if one of its eight nearest flops offers it
-export ECO_SCAN_SLACK    := 100

@@ -155,6 +155,7 @@ module qzpe #(
   logic                      frame_done;
   logic [31:0]               frame_bytes;
   logic [31:0]               frame_seqs;
+  logic [15:0]               frame_blocks;
   logic                      reads_idle;
   logic [15:0]               read_errors;
   logic                      stat_valid;
@@ -360,6 +361,7 @@ module qzpe #(
     .frame_done       (frame_done),
     .frame_bytes      (frame_bytes),
     .frame_seqs       (frame_seqs),
+    .frame_blocks     (frame_blocks),
     .reads_idle       (reads_idle),
     .read_errors      (read_errors),
     .encode_errors    (encode_errors),
@@ -708,6 +710,7 @@ module qzpe #(
     .frame_done       (frame_done),
     .frame_bytes      (frame_bytes),
     .frame_seqs       (frame_seqs),
+    .frame_blocks     (frame_blocks),
     .blk_valid        (blk_valid),
     .blk_slot         (blk_slot),
     .blk_nseq         (blk_nseq),

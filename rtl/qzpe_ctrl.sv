@@ -35,6 +35,7 @@ module qzpe_ctrl (
   input  logic         frame_done,
   input  logic [31:0]  frame_bytes,
   input  logic [31:0]  frame_seqs,
+  input  logic [15:0]  frame_blocks,
   input  logic         reads_idle,
   input  logic [15:0]  read_errors,
   input  logic [15:0]  encode_errors,
@@ -75,6 +76,7 @@ module qzpe_ctrl (
   logic [31:0] word_first;
   logic [31:0] word_second;
   logic [15:0] word_errors;
+  logic [15:0] word_blocks;
   logic [7:0]  data_result;
   logic [31:0] entries_taken;
   logic [31:0] bytes_taken;
@@ -252,11 +254,13 @@ module qzpe_ctrl (
       word_first  <= '0;
       word_second <= '0;
       word_errors <= '0;
+      word_blocks <= '0;
     end else begin
       if (decide) begin
         word_first  <= '0;
         word_second <= '0;
         word_errors <= '0;
+        word_blocks <= '0;
         if (taken_opcode == OP_LOAD) begin
           code <= load_arg_ok ? CODE_OK : CODE_BAD_ARG;
         end else if (taken_opcode == OP_ENCODE) begin
@@ -285,6 +289,7 @@ module qzpe_ctrl (
         word_first  <= bytes_taken;
         word_second <= seqs_taken;
         word_errors <= encode_errors;
+        word_blocks <= frame_blocks;
       end
     end
   end
@@ -313,7 +318,7 @@ module qzpe_ctrl (
   end
 
   assign stat_data = {
-    16'd0,
+    word_blocks,
     word_errors,
     word_second,
     word_first,

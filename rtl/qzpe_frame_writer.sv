@@ -14,6 +14,7 @@ module qzpe_frame_writer (
   output logic         frame_done,
   output logic [31:0]  frame_bytes,
   output logic [31:0]  frame_seqs,
+  output logic [15:0]  frame_blocks,
 
   // block ends from the selector
   input  logic         blk_valid,
@@ -702,6 +703,7 @@ module qzpe_frame_writer (
       frame_done      <= 1'b0;
       frame_bytes     <= '0;
       frame_seqs      <= '0;
+      frame_blocks    <= '0;
       stream_end_seen <= 1'b0;
     end else begin
       build_start  <= 1'b0;
@@ -717,9 +719,10 @@ module qzpe_frame_writer (
       case (state)
         F_IDLE: begin
           if (cmd_encode_start) begin
-            frame_bytes <= '0;
-            frame_seqs  <= '0;
-            state       <= F_WINDOW;
+            frame_bytes  <= '0;
+            frame_seqs   <= '0;
+            frame_blocks <= '0;
+            state        <= F_WINDOW;
           end
         end
 
@@ -739,8 +742,9 @@ module qzpe_frame_writer (
             if (queue_nseq == 9'd0) begin
               state <= F_TOTALS;
             end else begin
-              build_start <= 1'b1;
-              state       <= F_BUILD;
+              frame_blocks <= frame_blocks + 16'd1;
+              build_start  <= 1'b1;
+              state        <= F_BUILD;
             end
           end
         end

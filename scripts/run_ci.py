@@ -27,14 +27,8 @@ STEPS = [
     ("route_check",     ["make", "check-route"]),
     # Routed netlist, through the placed one
     ("equivalence",     ["make", "equiv", f"EQUIV_NETLIST={BUILD}/4_route.v"]),
-    # ECO 1, grafted into release 1.0's final layout, with both proofs
-    ("eco_source",      ["make", "eco-source"]),
-    ("eco_bench",       ["signoff", "run", "signoff/qzpe_eco1.toml", "--only", "lock,design,bench"]),
-    ("eco_bench_fault", ["make", "eco-bench-fault"]),
-    ("eco_synthesis",   ["make", "eco-synth"]),
-    ("eco_equivalence", ["make", "eco-equiv-synth"]),
-    ("eco_layout",      ["make", "eco-final"]),
-    ("eco_layout_proof", ["make", "eco-equiv-layout"]),
+    # Synthesized netlist against the RTL
+    ("equivalence_synth", ["make", "equiv-synth"]),
 ]
 
 # Layout steps depend on the one before; a failed stage leaves its
@@ -48,11 +42,7 @@ NEEDS = {
     "routing":         "clock_tree",
     "route_check":     "routing",
     "equivalence":     "routing",
-    "eco_bench":       "eco_source",
-    "eco_synthesis":   "eco_source",
-    "eco_equivalence": "eco_synthesis",
-    "eco_layout":      "eco_equivalence",
-    "eco_layout_proof": "eco_layout",
+    "equivalence_synth": "synthesis",
 }
 
 STEP_TIMEOUT = 2 * 3600
