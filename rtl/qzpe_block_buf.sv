@@ -82,6 +82,7 @@ module qzpe_block_buf #(
     logic                engine_any;
     logic [PORTS-1:0]    grant;
     logic                ce;
+    logic                clk_en;
     logic [7:0]          addr;
     logic [127:0]        wdata;
 
@@ -154,13 +155,19 @@ module qzpe_block_buf #(
     assign wdata = BANK[0] ? wr_data[255:128] : wr_data[127:0];
     assign ce    = write_hit || (|grant);
 
+    // The macro clock opens on any request for this bank, before the
+    // arbitration, so the gate's enable does not wait for the grant
+    assign clk_en = write_hit || (|hit);
+
     qzpe_sram_256x128 u_ram (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (write_hit),
-      .addr  (addr),
-      .wdata (wdata),
-      .rdata (bank_rdata[j])
+      .clk     (clk),
+      .clk_en  (clk_en),
+      .test_en (scan_en),
+      .ce      (ce),
+      .we      (write_hit),
+      .addr    (addr),
+      .wdata   (wdata),
+      .rdata   (bank_rdata[j])
     );
 
     assign bank_gnt[j] = grant;

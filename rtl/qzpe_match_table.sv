@@ -74,6 +74,7 @@ module qzpe_match_table #(
     logic             write_now;
     logic             read_now;
     logic             ram_ce;
+    logic             ram_clk_en;
     logic             ram_we;
     logic [7:0]       ram_addr;
     logic [127:0]     ram_wdata;
@@ -130,13 +131,20 @@ module qzpe_match_table #(
       end
     end
 
+    // The macro clock opens in a clear cycle, in the cycle after an insert's
+    // read, which may hold its write, and on any lane's request for this
+    // bank, before the lane arbitration and the insert's accept
+    assign ram_clk_en = clear_busy | insert_q | requested;
+
     qzpe_sram_256x128 u_ram (
-      .clk   (clk),
-      .ce    (ram_ce),
-      .we    (ram_we),
-      .addr  (ram_addr),
-      .wdata (ram_wdata),
-      .rdata (ram_rdata)
+      .clk     (clk),
+      .clk_en  (ram_clk_en),
+      .test_en (scan_en),
+      .ce      (ram_ce),
+      .we      (ram_we),
+      .addr    (ram_addr),
+      .wdata   (ram_wdata),
+      .rdata   (ram_rdata)
     );
 
     // Read side registers, the request copy clocked only on a read

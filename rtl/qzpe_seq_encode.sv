@@ -69,17 +69,24 @@ module qzpe_seq_encode (
   for (genvar k = 0; k < 2; k++) begin : g_seq
     logic       write_here;
     logic       read_here;
+    logic       clk_en;
 
     assign write_here = seq_wr_valid && (seq_wr_slot == k[0]);
     assign read_here  = read_issue && (read_slot == k[0]) && !write_here;
 
+    // The macro clock opens on a write or a read issued for this slot,
+    // before the write's priority over the read
+    assign clk_en = write_here || (read_issue && (read_slot == k[0]));
+
     qzpe_sram_256x64 u_ram (
-      .clk   (clk),
-      .ce    (write_here || read_here),
-      .we    (write_here),
-      .addr  (write_here ? seq_wr_index : read_index),
-      .wdata (seq_wr_data),
-      .rdata (ram_rdata[k])
+      .clk     (clk),
+      .clk_en  (clk_en),
+      .test_en (scan_en),
+      .ce      (write_here || read_here),
+      .we      (write_here),
+      .addr    (write_here ? seq_wr_index : read_index),
+      .wdata   (seq_wr_data),
+      .rdata   (ram_rdata[k])
     );
   end
 
