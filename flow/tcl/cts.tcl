@@ -13,17 +13,25 @@ apply_padding
 set_routing_layers -signal $env(ROUTE_LAYER_MIN)-$env(ROUTE_LAYER_MAX) -clock [join $env(CTS_TRUNK_LAYERS) -]
 
 # ======================================================================
-# SRAM clock pins off the tree builder
+# SRAM clock gates off the tree builder
 # ======================================================================
-# The builder would put the 18 macros on a tree of their own, clocked well
-# before the registers that launch into them. Their pins are taken off
-# here and hung on the register tree once it stands.
+# Each macro's clock pin is driven by a clock gate of its own. The builder
+# would take each gate as a tree of one sink, clocked well before the
+# registers that launch into the macro. Each gate's clock input is taken
+# off here and hung on the register tree once it stands. The gate's root
+# is the clock net behind it, through buffers and inverters.
 set block [ord::get_db_block]
-set macro_clocks {}
+set macro_gates {}
 foreach inst [insts_of_master fakeram_*] {
     set iterm [$inst findITerm clk]
-    lappend macro_clocks [list $iterm [tree_root [$iterm getNet]]]
-    $iterm disconnect
+    lassign [driver_of [$iterm getNet]] kind driver
+    if {$kind ne "cell" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "cts: the clock pin of [$inst getName] is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    lappend macro_gates [list $iterm $gate [tree_root [$gate_clock getNet]]]
+    $gate_clock disconnect
 }
 
 # ======================================================================
@@ -40,13 +48,16 @@ build_clock_trees \
     -max_skew  $env(CTS_MAX_SKEW)
 
 # ======================================================================
-# SRAM clock pins on the register tree
+# SRAM clock gates on the register tree
 # ======================================================================
-# Each macro gets a leaf buffer of its own beside its clock pin, driven by
-# the net that feeds the nearest register leaf of the same tree, so the
-# macro is clocked at the registers' latency without loading their leaf.
-# The tree is known by its root net, so a leaf behind a clock gate never
-# clocks a macro that the source clocks free, or the reverse.
+# Each macro's gate is clocked from the net that feeds the nearest
+# register leaf of the same tree, one level above the leaves, and drives a
+# leaf buffer of the macro's own beside its clock pin. An ICGx1 alone
+# would drive the 25 fF pin with too slow an edge. Gate and buffer take
+# the place of a leaf buffer, so the macro is clocked near the registers'
+# latency without loading their leaf. The tree is known by its root net,
+# so a leaf behind another clock gate never clocks a macro that the source
+# clocks free, or the reverse.
 set leaves {}
 foreach inst [$block getInsts] {
     set output [$inst findITerm Y]
@@ -67,8 +78,8 @@ foreach inst [$block getInsts] {
 }
 
 set macro_index 0
-foreach entry $macro_clocks {
-    lassign $entry iterm root
+foreach entry $macro_gates {
+    lassign $entry iterm gate root
     set macro [$iterm getInst]
     set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -88,25 +99,37 @@ foreach entry $macro_clocks {
     if {$best eq ""} {
         error "cts: no leaf of $root for [$macro getName]"
     }
+    # Gate on the net above the leaf, buffer between gate and pin
+    [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+    set gate_net [$iterm getNet]
+    $gate_net setSigType CLOCK
     set buffer [odb::dbInst_create $block [$best getMaster] "clock_sram_buffer_$macro_index"]
     set leaf_net [odb::dbNet_create $block "clock_sram_leaf_$macro_index"]
     $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $gate_net
     [$buffer findITerm Y] connect $leaf_net
     $iterm connect $leaf_net
-    # Beside the pin edge, just outside the macro's keep-out
+    # Buffer beside the pin edge, just outside the macro's keep-out, and
+    # the gate beside the buffer, away from the macro
     set macro_box [$macro getBBox]
     set offset [dbu [expr {$env(MACRO_HALO) + 0.5}]]
+    set buffer_width [[$best getMaster] getWidth]
+    set gate_width [[$gate getMaster] getWidth]
     if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
-        set buffer_x [expr {[$macro_box xMin] - $offset - [[$best getMaster] getWidth]}]
+        set buffer_x [expr {[$macro_box xMin] - $offset - $buffer_width}]
+        set gate_x [expr {$buffer_x - $gate_width}]
     } else {
         set buffer_x [expr {[$macro_box xMax] + $offset}]
+        set gate_x [expr {$buffer_x + $buffer_width}]
     }
     $buffer setLocation $buffer_x $pin_y
     $buffer setPlacementStatus PLACED
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
     incr macro_index
 }
-puts "cts: $macro_index SRAM clock pins on leaf buffers of their own"
+puts "cts: $macro_index SRAM clock gates on the register tree, each with a leaf buffer of its own"
 detailed_placement
 
 # ======================================================================
@@ -133,6 +156,32 @@ repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 connect_supplies
+
+# ======================================================================
+# SRAM clock branches
+# ======================================================================
+# The latest rising arrival at the gate's clock input, the buffer's input
+# and the macro's clock pin, with the gate's and the buffer's delay, in ps
+proc arrival_ps {pin} {
+    return [expr {[get_property [get_pins $pin] arrival_max_rise] * [sta::unit_scale time] * 1e12}]
+}
+set gate_delays {}
+set buffer_delays {}
+foreach entry $macro_gates {
+    lassign $entry iterm gate root
+    set macro [[$iterm getInst] getName]
+    set buffer [[lindex [driver_of [$iterm getNet]] 1] getInst]
+    set at_gate   [arrival_ps "[$gate getName]/CLK"]
+    set at_buffer [arrival_ps "[$buffer getName]/A"]
+    set at_macro  [arrival_ps "$macro/clk"]
+    lappend gate_delays [expr {$at_buffer - $at_gate}]
+    lappend buffer_delays [expr {$at_macro - $at_buffer}]
+    puts [format "cts: sram clock %s gate %s buffer %s: %.1f ps at the gate, %.1f at the buffer, %.1f at the pin" \
+        $macro [[$gate getMaster] getName] [[$buffer getMaster] getName] $at_gate $at_buffer $at_macro]
+}
+puts [format "cts: sram clock gate delay %.1f to %.1f ps, buffer delay %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$gate_delays] [tcl::mathfunc::max {*}$gate_delays] \
+    [tcl::mathfunc::min {*}$buffer_delays] [tcl::mathfunc::max {*}$buffer_delays]]
 
 # ======================================================================
 # Report
