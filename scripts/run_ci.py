@@ -14,7 +14,7 @@ BUILD = "build/qzpe"
 # A step passes only on exit 0; a crash, a time-out or a missing file fails
 STEPS = [
     ("lock",            ["signoff", "lock"]),
-    ("signoff_bench",   ["signoff", "run", "signoff/qzpe.toml", "--only", "lock,design,bench,coverage,mutants"]),
+    ("signoff_bench",   ["signoff", "run", "signoff/qzpe.toml", "--only", "lock,design,bench,coverage,mutants,faults"]),
     ("model_cases",     ["python3", "model/gen_cases.py", "--check"]),
     ("model_decode",    ["python3", "model/check_decode.py"]),
     ("synthesis",       ["make", "synth"]),

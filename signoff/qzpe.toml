@@ -70,6 +70,15 @@ committed = "views/qzpe_*.lib"
 built     = "$build/views/qzpe_*.lib"
 
 # ----------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------
+# The SRAM wrapper's assertion: with the match table's macro clock shut in
+# an insert's write cycle, the bench must fail
+[[fault]]
+patch = "tests/faults/sram_gate_enable.patch"
+fails = "bench"
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 [power]
