@@ -5,6 +5,7 @@
 module qzpe_bit_packer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   input  logic [79:0]  in_data,
@@ -87,10 +88,25 @@ module qzpe_bit_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      entry_data[tail]  <= joined;
-      entry_count[tail] <= out_bytes;
+  // Each entry is clocked only in the cycle that writes it
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = take && (tail == 1'(i));
+
+    qzpe_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (entry_write || rst),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write) begin
+        entry_data[i]  <= joined;
+        entry_count[i] <= out_bytes;
+      end
     end
   end
 

@@ -606,6 +606,7 @@ module qzpe_frame_writer (
   qzpe_bit_packer u_bit_packer (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (bit_in_valid),
     .in_data   (bit_in_data),
     .in_count  (bit_in_count),

@@ -189,9 +189,24 @@ module qzpe_seq_encode (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_back) begin
-      queue_data[queue_tail] <= {read_back_last, read_back_first, ram_rdata[read_back_slot][56:0]};
+  // Each queue entry is clocked only in the cycle that writes it
+  for (genvar i = 0; i < 4; i++) begin : g_queue
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = read_back && (queue_tail == 2'(i));
+
+    qzpe_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (entry_write || rst),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write) begin
+        queue_data[i] <= {read_back_last, read_back_first, ram_rdata[read_back_slot][56:0]};
+      end
     end
   end
 
