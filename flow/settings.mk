@@ -130,6 +130,12 @@ export CTS_TRUNK_LAYERS := M5 M6
 # in um, of at least this many flops each
 export GATE_SPLIT_SPAN  := 50
 export GATE_SPLIT_LEAST := 16
+# Each SRAM's clock gate is clocked from the tree this many buffer levels
+# above the nearest register leaf. Gate and leaf buffer add about 72 ps at
+# the slow corner against a leaf buffer's 35 ps: one level above the leaf
+# put the macro pins last, with 68.8 ps of routed skew (trial g1), and two
+# levels take one trunk buffer's delay off that branch.
+export SRAM_GATE_LEVEL  := 2
 
 # ======================================================================
 # Timing repair

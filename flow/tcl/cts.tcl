@@ -50,14 +50,14 @@ build_clock_trees \
 # ======================================================================
 # SRAM clock gates on the register tree
 # ======================================================================
-# Each macro's gate is clocked from the net that feeds the nearest
-# register leaf of the same tree, one level above the leaves, and drives a
+# Each macro's gate is clocked from the tree above the nearest register
+# leaf of the same tree, SRAM_GATE_LEVEL buffer levels up, and drives a
 # leaf buffer of the macro's own beside its clock pin. An ICGx1 alone
 # would drive the 25 fF pin with too slow an edge. Gate and buffer take
-# the place of a leaf buffer, so the macro is clocked near the registers'
-# latency without loading their leaf. The tree is known by its root net,
-# so a leaf behind another clock gate never clocks a macro that the source
-# clocks free, or the reverse.
+# the place of a leaf buffer and the buffer above it, so the macro is
+# clocked near the registers' latency without loading their leaf. The tree
+# is known by its root net, so a leaf behind another clock gate never
+# clocks a macro that the source clocks free, or the reverse.
 set leaves {}
 foreach inst [$block getInsts] {
     set output [$inst findITerm Y]
@@ -99,8 +99,18 @@ foreach entry $macro_gates {
     if {$best eq ""} {
         error "cts: no leaf of $root for [$macro getName]"
     }
-    # Gate on the net above the leaf, buffer between gate and pin
-    [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+    # Gate on the net SRAM_GATE_LEVEL buffer levels above the leaf, buffer
+    # between gate and pin. The walk stops at an inverter, a gate or the
+    # root, so the gate keeps the clock's polarity.
+    set tap_net [[$best findITerm A] getNet]
+    for {set level 1} {$level < $env(SRAM_GATE_LEVEL)} {incr level} {
+        lassign [driver_of $tap_net] kind driver
+        if {$kind ne "cell" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set tap_net [[[$driver getInst] findITerm A] getNet]
+    }
+    [$gate findITerm CLK] connect $tap_net
     set gate_net [$iterm getNet]
     $gate_net setSigType CLOCK
     set buffer [odb::dbInst_create $block [$best getMaster] "clock_sram_buffer_$macro_index"]
