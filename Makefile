@@ -29,7 +29,7 @@ all: gds views picture
 VARS_kit       := PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIB_FILES_SLOW MACRO_LIB_FILES RC_SCRIPT LAYOUT_THREADS
 VARS_synth     := DESIGN_TOP RTL_FILE_LIST SDC_FUNC LIB_FILES_SLOW MACRO_LIB_FILES DONT_USE_CELLS SIGNOFF_SDC_DIR
 VARS_floorplan := $(VARS_kit) DIE_WIDTH DIE_HEIGHT CORE_MARGIN FROZEN_AREA CORE_UTILIZATION SITE_NAME MACRO_CHANNEL MACRO_HALO \
-                  MACRO_TIER_GAP STRIP_SHARES TAP_CELL TAP_DISTANCE PIN_LAYER_EAST_WEST PIN_LAYER_NORTH_SOUTH \
+                  MACRO_TIER_GAP STRIP_SHARES TAP_CELL TAP_DISTANCE PIN_LAYER_EAST_WEST PIN_LAYER_NORTH_SOUTH PIN_TABLE \
                   RESERVED_EVERY RESERVED_PHASE RAIL_WIDTH STACK_STRAP_PITCH M7_STRAP_WIDTH M8_STRAP_WIDTH \
                   M8_STRAP_PITCH M8_STRAP_EDGE M9_STRAP_WIDTH M9_STRAP_PITCH
 VARS_place     := $(VARS_kit) SCAN_CHAINS_CORE SCAN_CHAINS_FAB SCAN_EN_BUFFER PORT_BUFFER PAD_SITES PAD_PIN_COUNT PLACE_DENSITY \
@@ -85,7 +85,7 @@ INPUT_eco2      := $(BUILD_DIR)/5_eco.odb
 INPUT_final     := $(BUILD_DIR)/5_eco_2.odb
 
 SCRIPTS_floorplan := flow/tcl/floorplan.tcl flow/tcl/tracks.tcl flow/tcl/reserve.tcl flow/tcl/macros.tcl \
-                     flow/tcl/pins.tcl flow/tcl/pdn.tcl flow/tcl/scan_swap.tcl
+                     flow/tcl/pins.tcl flow/pins.tsv flow/tcl/pdn.tcl flow/tcl/scan_swap.tcl
 SCRIPTS_place     := flow/tcl/place.tcl flow/tcl/scan_stitch.tcl flow/tcl/report.tcl $(SDC_FUNC)
 SCRIPTS_cts       := flow/tcl/cts.tcl flow/tcl/gate_split.tcl flow/tcl/scan_order.tcl flow/tcl/hold_shift.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_route     := flow/tcl/route.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)

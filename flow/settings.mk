@@ -78,6 +78,8 @@ export TAP_DISTANCE     := 25
 # ======================================================================
 export PIN_LAYER_EAST_WEST   := M4
 export PIN_LAYER_NORTH_SOUTH := M5
+# Every signal pin at its place in release 1.1's abstract
+export PIN_TABLE             := flow/pins.tsv
 
 # ======================================================================
 # Power grid and reserved tracks

@@ -1,53 +1,53 @@
 # ----------------------------------------------------------------------
-# pins.tcl : ports by interface and edge
+# pins.tcl : ports at the places of the block's hand-off abstract
 # ----------------------------------------------------------------------
+# The block keeps release 1.1's slot on the chip, so every signal pin
+# stands where release 1.1's abstract has it, read from the pin table
+# (PIN_TABLE). Release 1.0 placed them by interface and edge: the input
+# stream on the west edge beside the input strip, the output stream on the
+# east edge above the sequence column, the reference port with its clock
+# and reset on the north edge over the core strip, the core reset and scan
+# on the south edge, and clk_core at the middle of the south edge under
+# the root of its tree. A port without a row, or a row without a port,
+# stops the stage.
 
-set block [ord::get_db_block]
-set die   [$block getDieArea]
-set die_x1 [microns [$die xMax]]
-set die_y1 [microns [$die yMax]]
+# The pins are placed in a procedure of their own, so that its names stay
+# out of the stages that follow
+proc place_table_pins {path} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set ports [$bterm getName] 0
+    }
 
-proc ports_matching {patterns} {
-    set found {}
-    foreach bterm [$::block getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend found [$bterm getName]
-                break
-            }
+    set table [open $path r]
+    set placed 0
+    while {[gets $table line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        set fields [split $line "\t"]
+        if {[llength $fields] != 6} {
+            error "pins: unread line in $path: $line"
+        }
+        lassign $fields name layer x y width height
+        if {![dict exists $ports $name]} {
+            error "pins: $path names $name, which is not a port of the block"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        dict set ports $name 1
+        incr placed
+    }
+    close $table
+
+    foreach name [dict keys $ports] {
+        if {![dict get $ports $name]} {
+            error "pins: port $name has no place in $path"
         }
     }
-    return $found
+    puts "pins: $placed signal pins placed from $path"
 }
 
-# ======================================================================
-# Clock root
-# ======================================================================
-# clk_core enters at the middle of the south edge, the root of its tree
-place_pin -pin_name clk_core -layer $env(PIN_LAYER_NORTH_SOUTH) \
-    -location [list [expr {$die_x1 / 2}] 0] -force_to_die_boundary
-
-# ======================================================================
-# Interfaces
-# ======================================================================
-# Input stream on the west edge, beside the input strip
-set_io_pin_constraint -pin_names [ports_matching s_axis_*] -region left:*
-
-# Output stream on the east edge, above the sequence column
-set east_low [expr {$core_y0 + 2 * $seq_height + $channel}]
-set_io_pin_constraint -pin_names [ports_matching m_axis_*] \
-    -region right:[format %.2f $east_low]-[format %.2f [expr {$die_y1 - $channel}]]
-
-# Reference port, its clock and reset on the north edge over the core strip
-set core_strip_x0 [expr {$block_group_x + $group_width}]
-set core_strip_x1 $table_group_x
-set_io_pin_constraint -pin_names [ports_matching {m_axi_* clk_fab rst_fab_n}] \
-    -region top:[format %.2f $core_strip_x0]-[format %.2f $core_strip_x1]
-
-# Core reset and scan on the south edge
-set_io_pin_constraint -pin_names [ports_matching {rst_core_n scan_*}] -region bottom:*
-
-place_pins \
-    -hor_layers $env(PIN_LAYER_EAST_WEST) \
-    -ver_layers $env(PIN_LAYER_NORTH_SOUTH) \
-    -corner_avoidance $channel
+place_table_pins $env(PIN_TABLE)
