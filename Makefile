@@ -16,7 +16,7 @@ FLOW_TCL  := $(wildcard flow/tcl/*.tcl)
 
 export BUILD_DIR
 
-.PHONY: all synth floorplan place cts route eco eco2 final gds picture density-picture views signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco eco2 final gds picture density-picture gates-picture views signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds views picture
@@ -153,6 +153,20 @@ COMMITTED_VIEWS := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNER
 update-views: views
 	cp $(COMMITTED_VIEWS) views/
 
+# Release 2.0 keeps the slot of release 1.1 on the chip, so its abstract
+# must keep that outline, every pin and the pin order. The target reads
+# the abstract as it stands and builds nothing, since a new checkout
+# would redo the whole layout; build it first with make views.
+COMPARE_ABSTRACT_REF ?= $(VIEWS_DIR)/release_1_1.lef
+
+$(VIEWS_DIR)/release_1_1.lef:
+	@mkdir -p $(@D)
+	git show 31b626e:views/eco1/qzpe.lef > $@
+
+.PHONY: compare-abstract
+compare-abstract: $(COMPARE_ABSTRACT_REF)
+	python3 scripts/compare_abstract.py --self-test $(COMPARE_ABSTRACT_REF) $(VIEWS_DIR)/$(DESIGN_TOP).lef
+
 # ======================================================================
 # Equivalence
 # ======================================================================
@@ -243,6 +257,24 @@ $(BUILD_DIR)/density.png: $(BUILD_DIR)/6_final.odb scripts/layout_image.tcl
 	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_FILE=$(abspath $@) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 		IMAGE_HIDE='$(DENSITY_HIDE)' IMAGE_SHOW='$(DENSITY_SHOW)' QT_QPA_PLATFORM=offscreen \
 		$(IMAGE_TOOL) -no_init -exit $(IMAGE_ARGS) scripts/layout_image.tcl
+
+# Each SRAM's clock gate and leaf buffer, highlighted over the whole die
+# and over one macro group. Highlights need the viewer, which runs
+# without a window; the script ends it.
+GATES_HIDE := $(DENSITY_HIDE) {Instances/StdCells/Buffers/Inverters/Timing opt.} Instances/StdCells/Buffers/Inverters/Netlist \
+              Instances/StdCells/Combinational Instances/StdCells/Sequential {Instances/StdCells/Clock tree/Buffer/Inverter} \
+              {Instances/StdCells/Clock tree/Clock gate} {Instances/StdCells/Level shifter} Instances/Physical/Welltap \
+              Instances/Physical/Endcap {Instances/Physical/Tie high/low} Instances/Physical/Antenna Instances/Physical/Other
+GATES_ZOOM_MACROS := u_block_buf.g_bank[1] u_block_buf.g_bank[2]
+GATES_ZOOM_WIDTH  := 1400
+
+gates-picture: $(BUILD_DIR)/sram_gates.png
+
+$(BUILD_DIR)/sram_gates.png $(BUILD_DIR)/sram_gates_zoom.png &: $(BUILD_DIR)/6_final.odb scripts/sram_gates_image.tcl
+	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_FILE=$(abspath $(BUILD_DIR)/sram_gates.png) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+		IMAGE_HIDE='$(GATES_HIDE)' IMAGE_ZOOM_FILE=$(abspath $(BUILD_DIR)/sram_gates_zoom.png) \
+		IMAGE_ZOOM_MACROS='$(GATES_ZOOM_MACROS)' IMAGE_ZOOM_WIDTH=$(GATES_ZOOM_WIDTH) IMAGE_ZOOM_HIDE='$(DENSITY_HIDE)' \
+		QT_QPA_PLATFORM=offscreen timeout 900 $(IMAGE_TOOL) -no_init -gui $(IMAGE_ARGS) scripts/sram_gates_image.tcl
 
 # ======================================================================
 # Timing by mode
