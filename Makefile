@@ -221,13 +221,15 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_final.odb scripts/merge_gds.py
 # Sign-off
 # ======================================================================
 # Every stage to GDS with the repair round, the sign-off run on that
-# layout, then the own checks, which run even when sign-off fails
+# layout, then the own checks and the abstract against release 1.1's,
+# which run even when sign-off fails
 # SIGNOFF_ARGS can add the job count and --record
 signoff:
-	$(MAKE) gds views picture
+	$(MAKE) gds views picture gates-picture
 	status=0; \
 	$(SIGNOFF) run signoff/qzpe.toml -D build=$(BUILD_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) compare-abstract || status=1; \
 	exit $$status
 
 # ======================================================================
