@@ -78,7 +78,13 @@ repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 # Hold buffers on long wires can break the slew limit, and the cells
 # that mend it can take back some of their delay. The margin covers the
 # detailed routes of the nets that the repair changes.
+# The slew repair takes buffers, not hold buffers: in trial R21 it put a
+# HB1xp67 on a net of 28.5 fF, which then had 670 ps of slew and cost a
+# path into an SRAM 110 ps of setup slack.
+set hold_buffers [get_lib_cells HB*]
+set_dont_use $hold_buffers
 repair_scan_enable $env(ECO_SLEW_MARGIN)
+unset_dont_use $hold_buffers
 repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 
 # ======================================================================
