@@ -35,7 +35,8 @@ VARS_floorplan := $(VARS_kit) DIE_WIDTH DIE_HEIGHT CORE_MARGIN FROZEN_AREA CORE_
 VARS_place     := $(VARS_kit) SCAN_CHAINS_CORE SCAN_CHAINS_FAB SCAN_EN_BUFFER PORT_BUFFER PAD_SITES PAD_PIN_COUNT PLACE_DENSITY \
                   ROUTE_LAYER_MIN ROUTE_LAYER_MAX ROUTE_CLOCK_MIN SLVT_SHARE_MAX
 VARS_cts       := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_BUFFER CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_TRUNK_LAYERS \
-                  GATE_SPLIT_SPAN GATE_SPLIT_LEAST SRAM_GATE_LEVEL SCAN_EN_SLEW_MARGIN \
+                  GATE_SPLIT_SPAN GATE_SPLIT_LEAST SRAM_BRANCH_DELAY SRAM_STUB_DELAY SRAM_STUB_MAX SRAM_TAP_WINDOW SRAM_TAP_LEAVES \
+                  SRAM_TAP_BUFFER SRAM_TAP_BUFFER_DELAY SRAM_TAP_BUFFER_COST SRAM_TAP_BUFFER_REACH SCAN_EN_SLEW_MARGIN \
                   SETUP_MARGIN HOLD_MARGIN SHIFT_HOLD_MARGIN MACRO_HALO ROUTE_LAYER_MIN ROUTE_LAYER_MAX LIB_FILES_FAST
 VARS_route     := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN ROUTE_LAYER_MIN ROUTE_LAYER_MAX RCX_RULES \
                   LIB_FILES_FAST
@@ -196,9 +197,13 @@ check-floorplan: $(CHECK_DEF)
 	python3 scripts/check_floorplan.py $(CHECK_DEF) --settings flow/settings.mk --self-test \
 		$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
+# Markers of the detailed route, and the slack of the routed layout after
+# the two repair rounds on it
+CHECK_ROUTE_STAGE ?= 5_eco_2
+
 .PHONY: check-route
-check-route: $(BUILD_DIR)/4_route.odb
-	python3 scripts/check_route.py --log $(BUILD_DIR)/4_route.log --figures $(BUILD_DIR)/4_route.figures
+check-route: $(BUILD_DIR)/$(CHECK_ROUTE_STAGE).odb
+	python3 scripts/check_route.py --log $(BUILD_DIR)/4_route.log --scenes $(BUILD_DIR)/$(CHECK_ROUTE_STAGE).scenes
 
 ci:
 	python3 scripts/run_ci.py

@@ -132,12 +132,27 @@ export CTS_TRUNK_LAYERS := M5 M6
 # in um, of at least this many flops each
 export GATE_SPLIT_SPAN  := 50
 export GATE_SPLIT_LEAST := 16
-# Each SRAM's clock gate is clocked from the tree this many buffer levels
-# above the nearest register leaf. Gate and leaf buffer add about 72 ps at
-# the slow corner against a leaf buffer's 35 ps: one level above the leaf
-# put the macro pins last, with 68.8 ps of routed skew (trial g1), and two
-# levels take one trunk buffer's delay off that branch.
-export SRAM_GATE_LEVEL  := 2
+# Each SRAM's clock gate is clocked from a net above one of the nearest
+# register leaves, chosen so that its estimated arrival at the macro's pin
+# comes nearest the median register arrival, each um of wire to the gate
+# on that net beyond SRAM_STUB_MAX counting as a ps of error
+# (flow/tcl/cts.tcl). Gate and leaf buffer took 66 to 82 ps at the slow
+# corner in trials R19 to R21, and a wire about 0.7 ps a micron (R21). A
+# fixed level failed: one level above the leaf put the macro pins last,
+# with 68.8 ps of routed skew (R19), and two levels went wrong where a
+# leaf buffer drives another (100.5 ps, R21). A window around the median,
+# a tight wire bound and a tap buffer on the way to the gate were tried in
+# R23 and gave more skew, so the window is 0 and the tap buffer (a cell
+# name, with its delay, cost and reach) is left empty.
+export SRAM_BRANCH_DELAY     := 72
+export SRAM_STUB_DELAY       := 0.7
+export SRAM_STUB_MAX         := 25
+export SRAM_TAP_WINDOW       := 0
+export SRAM_TAP_LEAVES       := 24
+export SRAM_TAP_BUFFER       :=
+export SRAM_TAP_BUFFER_DELAY := 25
+export SRAM_TAP_BUFFER_COST  := 3
+export SRAM_TAP_BUFFER_REACH := 25
 
 # ======================================================================
 # Timing repair
