@@ -24,6 +24,8 @@ STEPS = [
     ("floorplan_check", ["make", "check-floorplan"]),
     ("clock_tree",      ["make", "cts"]),
     ("routing",         ["make", "route"]),
+    # The two repair rounds on the routed layout, then its markers and slack
+    ("repair_rounds",   ["make", "eco2"]),
     ("route_check",     ["make", "check-route"]),
     # Routed netlist, through the placed one
     ("equivalence",     ["make", "equiv", f"EQUIV_NETLIST={BUILD}/4_route.v"]),
@@ -40,7 +42,8 @@ NEEDS = {
     "floorplan_check": "placement",
     "clock_tree":      "placement",
     "routing":         "clock_tree",
-    "route_check":     "routing",
+    "repair_rounds":   "routing",
+    "route_check":     "repair_rounds",
     "equivalence":     "routing",
     "equivalence_synth": "synthesis",
 }
