@@ -632,7 +632,7 @@ def run_checks(def_path, settings_path, lef_paths):
 def corrupt(def_path, copy_path):
     with open(def_path) as handle:
         text = handle.read()
-    pin = re.search(r"(- s_axis_tdata\[0\] .*?\+ PLACED \(\s*)(-?\d+)(\s+-?\d+\s*\))", text, re.S)
+    pin = re.search(r"(- s_axis_tdata\[0\] .*?\+ (?:PLACED|FIXED) \(\s*)(-?\d+)(\s+-?\d+\s*\))", text, re.S)
     if pin is None:
         sys.exit("check_floorplan: self-test found no s_axis_tdata[0] pin to move")
     die_corner = [int(v) for v in re.search(r"DIEAREA\s*\(([^)]*)\)\s*\(([^)]*)\)", text).group(2).split()]
