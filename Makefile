@@ -16,7 +16,7 @@ FLOW_TCL  := $(wildcard flow/tcl/*.tcl)
 
 export BUILD_DIR
 
-.PHONY: all synth floorplan place cts route eco eco2 final gds picture density-picture gates-picture views signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco eco2 eco3 final gds picture density-picture gates-picture views signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds views picture
@@ -42,6 +42,7 @@ VARS_route     := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_TRUNK_LAYERS SETUP_MAR
                   LIB_FILES_FAST
 VARS_eco       := $(VARS_kit) $(VARS_route) SDC_SHIFT LIB_FILES_FAST FILL_CELLS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN
 VARS_eco2      := $(VARS_eco)
+VARS_eco3      := $(VARS_eco) SLEW_LIMIT
 VARS_final     := $(VARS_kit) RCX_RULES
 
 # ======================================================================
@@ -75,6 +76,7 @@ STAGE_cts       := 3_cts
 STAGE_route     := 4_route
 STAGE_eco       := 5_eco
 STAGE_eco2      := 5_eco_2
+STAGE_eco3      := 5_eco_3
 STAGE_final     := 6_final
 
 INPUT_floorplan := $(BUILD_DIR)/synth.v
@@ -83,7 +85,8 @@ INPUT_cts       := $(BUILD_DIR)/2_place.odb
 INPUT_route     := $(BUILD_DIR)/3_cts.odb
 INPUT_eco       := $(BUILD_DIR)/4_route.odb
 INPUT_eco2      := $(BUILD_DIR)/5_eco.odb
-INPUT_final     := $(BUILD_DIR)/5_eco_2.odb
+INPUT_eco3      := $(BUILD_DIR)/5_eco_2.odb
+INPUT_final     := $(BUILD_DIR)/5_eco_3.odb
 
 SCRIPTS_floorplan := flow/tcl/floorplan.tcl flow/tcl/tracks.tcl flow/tcl/reserve.tcl flow/tcl/macros.tcl \
                      flow/tcl/pins.tcl flow/pins.tsv flow/tcl/pdn.tcl flow/tcl/scan_swap.tcl
@@ -92,6 +95,7 @@ SCRIPTS_cts       := flow/tcl/cts.tcl flow/tcl/gate_split.tcl flow/tcl/scan_orde
 SCRIPTS_route     := flow/tcl/route.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_eco       := flow/tcl/eco.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_eco2      := flow/tcl/eco2.tcl $(SCRIPTS_eco)
+SCRIPTS_eco3      := flow/tcl/eco3.tcl $(SCRIPTS_eco)
 SCRIPTS_final     := flow/tcl/final.tcl flow/tcl/report.tcl $(SDC_FUNC)
 
 define layout_stage
@@ -110,7 +114,7 @@ endef
 # Stages whose functional result gets a second session for shift hold
 SHIFT_HOLD_cts := 3_cts_func
 
-$(foreach stage,floorplan place cts route eco eco2 final,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan place cts route eco eco2 eco3 final,$(eval $(call layout_stage,$(stage))))
 
 # ======================================================================
 # Hand-off views
@@ -198,8 +202,8 @@ check-floorplan: $(CHECK_DEF)
 		$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 # Markers of the detailed route, and the slack of the routed layout after
-# the two repair rounds on it
-CHECK_ROUTE_STAGE ?= 5_eco_2
+# the repair rounds on it
+CHECK_ROUTE_STAGE ?= 5_eco_3
 
 .PHONY: check-route
 check-route: $(BUILD_DIR)/$(CHECK_ROUTE_STAGE).odb

@@ -179,6 +179,9 @@ export ECO_SETUP_MARGIN  := 10
 # 320 ps limit that the repair had met on the global route.
 export ECO_SLEW_MARGIN   := 10
 
+# Sign-off's slew limit in ps, which the slew round holds at every pin
+export SLEW_LIMIT        := 320
+
 # ======================================================================
 # Routing
 # ======================================================================

@@ -24,8 +24,8 @@ STEPS = [
     ("floorplan_check", ["make", "check-floorplan"]),
     ("clock_tree",      ["make", "cts"]),
     ("routing",         ["make", "route"]),
-    # The two repair rounds on the routed layout, then its markers and slack
-    ("repair_rounds",   ["make", "eco2"]),
+    # The repair rounds on the routed layout, then its markers and slack
+    ("repair_rounds",   ["make", "eco3"]),
     ("route_check",     ["make", "check-route"]),
     # Routed netlist, through the placed one
     ("equivalence",     ["make", "equiv", f"EQUIV_NETLIST={BUILD}/4_route.v"]),

@@ -69,11 +69,14 @@ foreach net [$block getNets] {
 # already fails is taken back whole. The setup repair times the nets that
 # it changes on global routes, and their detailed routes came out 9.7 ps
 # slower (R07), so it aims that much beyond the flow's setup margin.
+# A round that sets eco_slew_only repairs slew and capacitance alone.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
-repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
-repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
+if {![info exists eco_slew_only]} {
+    repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
+    repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
+    repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
+}
 
 # Hold buffers on long wires can break the slew limit, and the cells
 # that mend it can take back some of their delay. The margin covers the
@@ -81,11 +84,23 @@ repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 # The slew repair takes buffers, not hold buffers: in trial R21 it put a
 # HB1xp67 on a net of 28.5 fF, which then had 670 ps of slew and cost a
 # path into an SRAM 110 ps of setup slack.
+# The slew round holds every pin, outputs included, to sign-off's slew
+# limit: without it, a NOR2xp33 driving 27 um to an SRAM data pin kept
+# 419 ps at its output, which the libraries' own limits did not flag.
+if {[info exists eco_slew_only]} {
+    set slew_limit [expr {$env(SLEW_LIMIT) * 1e-12 / [sta::unit_scale time]}]
+    foreach scene $scene_names {
+        set_mode $scene
+        set_max_transition $slew_limit [current_design]
+    }
+}
 set hold_buffers [get_lib_cells HB*]
 set_dont_use $hold_buffers
 repair_scan_enable $env(ECO_SLEW_MARGIN)
 unset_dont_use $hold_buffers
-repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
+if {![info exists eco_slew_only]} {
+    repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
+}
 
 # ======================================================================
 # Legalization
