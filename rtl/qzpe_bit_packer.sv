@@ -58,8 +58,8 @@ module qzpe_bit_packer (
   // Two entries let the input ready come from a register, which keeps the
   // output handshake out of the producers' pipeline enables.
 
-  logic [87:0] entry_data  [2];
-  logic [3:0]  entry_count [2];
+  logic [1:0][87:0] entry_data;
+  logic [1:0][3:0]  entry_count;
   logic [1:0]  fill;
   logic        head;
   logic        tail;

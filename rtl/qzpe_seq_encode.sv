@@ -111,7 +111,7 @@ module qzpe_seq_encode (
   logic [2:0]  queue_count;
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
-  logic [58:0] queue_data [4];
+  logic [3:0][58:0] queue_data;
   logic        queue_pop;
   logic        queue_empty;
   logic [58:0] queue_front;
