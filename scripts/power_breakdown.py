@@ -623,8 +623,12 @@ def read_instances(path):
             internal, switching, leakage, total = (float(value) for value in fields[2:])
         except ValueError:
             fail(f"{path} line {number}: a power field is not a number")
-        if not all(math.isfinite(value) and value >= 0.0 for value in (internal, switching, leakage, total)):
-            fail(f"{path} line {number}: a power field is negative or not finite")
+        # Liberty internal power tables may hold negative values, so a cell's
+        # internal power may fall a little below 0; the others may not
+        if not all(math.isfinite(value) for value in (internal, switching, leakage, total)):
+            fail(f"{path} line {number}: a power field is not finite")
+        if min(switching, leakage) < 0.0 or internal < -1e-12:
+            fail(f"{path} line {number}: a power field is negative")
         if abs(internal + switching + leakage - total) > 1e-9 + 1e-6 * total:
             fail(f"{path} line {number}: total is not the sum of its parts")
         if fields[0] in rows:
