@@ -15,7 +15,8 @@ computed again, and only faults that could be shown with a failing case were
 kept. The plan was then changed as each fix says. A second review covered the
 later changes to the match selection and the input stream, which came from
 working the normative selection through block ends, overlapping matches and
-read timing.
+read timing. The plans of ECO 1 and of release 2.0 were reviewed in the same
+way (sections 4 and 5).
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Runs of the testbench are named as
@@ -179,7 +180,9 @@ from the requirements, the released block and the plan. The field's
 definition was found sound for ``OK``, ``SHORT``, ``LONG``, a length of 0, a
 replaced data packet, no reference and read errors. The five faults below
 were shown and the plan was changed as each fix says. Run R15 is the ECO's
-layout and its sign-off, recorded in ``runs/r15_eco1.rst``.
+layout and its sign-off, with its record among the run records. The make
+targets named below belong to release 1.1 and are kept in its commit
+(31b626e).
 
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | No.  | Failing case                             | Severity | Fix, or reason for none                      | Covered by                     |
@@ -214,3 +217,57 @@ layout and its sign-off, recorded in ``runs/r15_eco1.rst``.
 |      | busy, are not named in the verification  |          | be reached.                                  |                                |
 |      | plan.                                    |          |                                              |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+
+5 Release 2.0 review
+====================
+
+The plan of release 2.0, a new implementation from RTL for lower power,
+was reviewed from the requirements, the released block and the plan. The
+plan gated each SRAM clock, held the SRAM inputs between accesses, gated
+more register groups, and bounded the power in the workload of the locked
+testbench. Read data held after a gated read, the insert's write after its
+read, the table clear, enables from registered requests, mutants on the
+enables, simulation of the netlists and the other budgets were found sound.
+The three faults below were shown and the plan was changed as each fix says.
+
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| No.  | Failing case                             | Severity | Fix, or reason for none                      | Covered by                     |
++======+==========================================+==========+==============================================+================================+
+| 25   | The power goal was set on a wrong split  | Serious  | The Liberty view already charges the access  | the analysis record, and       |
+|      | of the SRAMs' 140 mW. The limits added a |          | energy, so the fixed part counted it twice.  | sign-off's power figure of     |
+|      | fixed 4.0 mW to each ``fakeram_256x128`` |          | The limits take each SRAM's Liberty power    | release 2.0, R18, R24          |
+|      | and 2.5 mW to each ``fakeram_256x64``,   |          | alone, about 135 mW for release 1.1, and the |                                |
+|      | 69.0 mW in all, to the macros' Liberty   |          | goal is 95 mW. The analysis states release   |                                |
+|      | power. With every macro clock stopped,   |          | 1.1's power under that accounting before any |                                |
+|      | release 1.1's 204.1 mW (R15e) would fall |          | change.                                      |                                |
+|      | only by the 67.8 mW of the clock pins,   |          |                                              |                                |
+|      | to 136 mW, over the plan's goal of 130   |          |                                              |                                |
+|      | mW.                                      |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 26   | A gate on the macro's clock pin breaks   | Serious  | The gate drives a leaf buffer of the macro's | the project's clock tree and   |
+|      | the clock tree stage and the slew limit. |          | own, which drives the pin. It hangs on the   | clock slew checks (insertion,  |
+|      | The stage finds each macro's tree root   |          | register tree at the net whose arrival,      | skew over every sink, slew at  |
+|      | by walking back through buffers and      |          | with the gate and buffer delay, comes        | every clock pin), sign-off's   |
+|      | inverters, so the gate's output becomes  |          | nearest the median register arrival (a       | slew check, R24                |
+|      | a root with no register leaf and the     |          | fixed level above the leaves gave 68.8 and   |                                |
+|      | stage stops. An ICGx1 on the 25 fF pin   |          | 100.5 ps of skew, R19 and R21b). The stage   |                                |
+|      | gives about 357 ps of slew at the slow   |          | takes the gate's clock input off before the  |                                |
+|      | corner against 320 ps, and the macro     |          | tree is built and prints the delays.         |                                |
+|      | clock would land about 170 ps late.      |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 27   | Holding the macros' inputs costs more    | Moderate | The macros' inputs are not held              | the analysis record, which     |
+|      | than it saves. The address and data pins |          | (specification, section 13).                 | gives the pins' part,          |
+|      | draw about 1 mW in all, while holding    |          |                                              | R18                            |
+|      | the block buffer's write data takes      |          |                                              |                                |
+|      | 1,024 flops and a hold multiplexer on    |          |                                              |                                |
+|      | the table's late address path, about     |          |                                              |                                |
+|      | 0.6% of utilization against the ceiling  |          |                                              |                                |
+|      | of 63%.                                  |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+
+In R24 the fix of case 26 holds at the macros: the stage hangs all 18
+gates, each SRAM clock pin has 24.1 to 25.5 ps of slew, and the pins
+arrive at 283.9 to 341.0 ps, within the registers' spread. The skew over
+every sink is 77.7 ps against the limit of 60 ps, set by a branch of 29
+registers that the tree builder hung behind two leaf buffers in series
+(specification, section 8.2); that miss stays open.

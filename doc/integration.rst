@@ -37,10 +37,12 @@ libraries loaded, from the functional constraints without
 The kit has one set of extraction rules, so the three SPEF files are the
 same extraction, written once in each corner's session.
 
-The layout is built on the frozen outline. The figures below come from run
-R13, the whole sign-off run from a clean checkout of commit 7ec9797, unless a
-figure names another run. R13's flow built the views with ``make views`` on
-the final database, and their figures are read from the logs under
+The layout is built on the frozen outline. The figures of sections 2 to 13
+are those of release 1.0. They come from run R13, the whole sign-off run
+from a clean checkout of commit 7ec9797, unless a figure names another run.
+Section 14 gives what release 1.1 changed and section 15 what release 2.0
+changes. R13's flow built the views with ``make views`` on the final
+database, and their figures are read from the logs under
 ``build/qzpe/views``. The committed abstract and timing models are those
 views. The project's own checks ran on R13's final layout in the same
 checkout. A few figures were measured in sessions of their own on the final
@@ -413,10 +415,12 @@ rebuilt.
 11 Power and static drop
 ========================
 
-Sign-off's power of R13 is 204.0 mW at the typical corner (0.70 V), from the
-activity of the sustained workload of the testbench (``test=workload``,
-seed 1, 12.7 us with ``clk_core`` at 714 ps and ``clk_fab`` at 1 ns). The
-figures of that run are listed below.
+Sign-off's power of release 1.0 (R13) is 204.0 mW at the typical corner
+(0.70 V), from the activity of the sustained workload of the testbench
+(``test=workload``, seed 1, 12.7 us with ``clk_core`` at 714 ps and
+``clk_fab`` at 1 ns). Its SRAM figure holds the fixed 69.0 mW that releases
+1.0 and 1.1 added to the SRAMs' Liberty power (specification, section 4.4).
+The figures of that run are listed below.
 
 =========================  ========
 Figure                     R13
@@ -436,9 +440,9 @@ the chip's grid above the straps and of the block add, so the chip may
 spend at most 0.7% of VDD and 1.2% of VSS between its supply and the
 block's straps to keep the specification's 3% at the cells. Before the M8
 straps reached both edges of the core (R11), the worst VDD drop was 2.80%,
-in the top row. The SRAMs draw more in this workload by their typical view
-than the 69 mW (4.0 mW for each ``fakeram_256x128`` and 2.5 mW for each
-``fakeram_256x64``) at which the specification states the drop limit.
+in the top row. These drops, and the chip's share that follows from them,
+are those of release 1.0. Release 2.0 counts each SRAM at its Liberty power
+alone, and its figures are in section 15.
 
 12 Manufacturability
 ====================
@@ -477,9 +481,10 @@ The figures below are estimates, for the reasons given.
 
 * The SRAMs have a typical view only, which serves at every corner with twice
   the cell derate of the logic. Slack on paths through them, and the SRAMs'
-  140.1 mW of power, are estimates. No arc of the three timing models passes
-  an SRAM, as the views run of R13 found for every port at each corner, so
-  the models do not rest on that view.
+  power (140.1 mW in R13, of which 69.0 mW was the fixed part), are
+  estimates. No arc of the three timing models passes an SRAM, as the
+  views run of R13 found for every port at each corner, so the models do
+  not rest on that view.
 * The power leaves out glitches, because the activity comes from a
   simulation without cell delays.
 * The static drop is an estimate to the same extent as the power that it
@@ -490,18 +495,14 @@ The figures below are estimates, for the reasons given.
 14 Release 1.1
 ==============
 
-Release 1.1 is ECO 1 on the layout of release 1.0 (run R15, record
-``runs/r15_eco1.rst``). Bits [127:112] of the ``ENCODE`` reply carry the
-count of compressed blocks of the frame (interface, section 6.1), where
-release 1.0 gives 0. A receiver that ignored the reserved field sees no
-other change. The ports, their pins and the outline are those of release
-1.0, and the abstract ``views/eco1/qzpe.lef`` is identical to
-``views/qzpe.lef``.
-
-The views of release 1.1 lie in ``views/eco1/``. ``make eco-views`` builds
-them from the ECO's final database ``build/eco1/6_final.odb`` with the
-scripts of release 1.0, and ``make eco-update-views`` copies the abstract
-and the timing models there. The changes from release 1.0 are listed below.
+Release 1.1 is ECO 1 on the layout of release 1.0 (run R15). Bits [127:112]
+of the ``ENCODE`` reply carry the count of compressed blocks of the frame
+(interface, section 6.1), where release 1.0 gives 0. A receiver that ignored
+the field sees no other change. The ports, their pins, the outline and the
+abstract are those of release 1.0. The views of release 1.1 were built from
+the ECO's final database with the scripts of release 1.0, and they are kept
+with release 1.1 in commit 31b626e. The changes from release 1.0 are listed
+below.
 
 ======================  =========================================================================
 Item                    Release 1.1 against release 1.0
@@ -523,3 +524,116 @@ Scan chains             chains 8 and 9 hold 11 more flops (1,574 and 1,575), cha
 The table of section 10 gives the chains of release 1.0. In release 1.1,
 chains 8 and 10 deliver the shifted data true and chain 9 inverted, as the
 project's scan shift check traced them on the ECO's final netlist.
+
+15 Release 2.0
+==============
+
+Release 2.0 is built again from RTL, in the outline of release 1.0, to draw
+less power. Its function is that of release 1.1, with the block count part
+of the RTL. The ports, pins, pin order, outline, supply straps and layer
+rules are those of release 1.0, and the throughput and latency bounds stay
+as they were. The changes that the chip sees are listed below.
+
+======================  =========================================================================
+Item                    Release 2.0 against release 1.1
+======================  =========================================================================
+Function                unchanged
+Ports, pins, outline    unchanged, and the pin order too
+Power                   at most 95 mW in the workload at the typical corner, with each SRAM at
+                        its own Liberty power
+SRAM clocks             each macro's clock passes through its own clock gate and leaf buffer
+Views                   rebuilt from the layout of release 2.0
+======================  =========================================================================
+
+15.1 Power and static drop
+--------------------------
+
+Release 2.0 gates the clock of each SRAM macro, so that a macro draws its
+clock pin energy only in the cycles that may access it (specification,
+sections 4.4 and 13). The power figure and the drop analysis count each SRAM
+with its Liberty power alone. Releases 1.0 and 1.1 added a fixed 69.0 mW,
+which counted the SRAMs' access energy twice. The figures of release 2.0 are
+listed below.
+
+=========================  ==================================================
+Figure                     Release 2.0
+=========================  ==================================================
+Total                      68.23 mW (limit 95 mW; release 1.1: 135.05 mW, R18)
+SRAMs                      7.95 mW (71.09 mW)
+Clock network              19.42 mW (22.00 mW)
+Registers                  26.26 mW (26.69 mW)
+Logic                      14.59 mW (15.27 mW)
+Leakage, within the above  2.63 mW (2.65 mW)
+Static drop, VDD           1.79%, 12.6 mV at (258.6, 180.1) um (2.25%)
+Static drop, VSS           1.70%, 11.9 mV at (200.5, 77.2) um (1.73%)
+=========================  ==================================================
+
+These figures come from the whole run R24 (commit 908cb67); release
+1.1's, in brackets, from R18.
+
+The drops of the chip's grid above the straps and of the block add, so the
+chip's share of the 3% at the cells is restated for release 2.0 as
+1.2% of VDD and 1.3% of VSS, from R24's 1.79% and 1.70%.
+The shares of 0.7% of VDD and 1.2% of VSS in section 11 belong to release
+1.0.
+
+15.2 Clock latencies
+--------------------
+
+Each SRAM macro's clock now passes through the macro's clock gate and a
+leaf buffer of its own. The gate hangs on the ``clk_core`` tree two or
+three buffer levels above the register leaves, at the net whose arrival
+comes nearest the registers' median, and the buffer stands beside the
+macro's clock pin (specification, section 8.1). The figures of release 2.0
+at the slow corner are listed below; insertion and skew are the project's
+clock tree check over every ``clk_core`` sink, nominal, and the rest are
+read on the final layout with its extraction and the derates taken off.
+
+=========================================  =====================================================
+Figure                                     Release 2.0
+=========================================  =====================================================
+``clk_core`` insertion, skew, slow         357.9 ps, 77.7 ps (limit 60 ps, open)
+``clk_core`` insertion, skew, typical      289.6 ps, 70.6 ps
+``clk_core`` insertion, skew, fast         253.2 ps, 70.6 ps
+``clk_core`` register arrival, slow        280.2 to 357.9 ps
+SRAM clock pin arrival, slow               283.9 to 341.0 ps
+SRAM clock gate delay, slow                30.1 to 37.7 ps
+SRAM leaf buffer delay, slow               34.2 to 36.5 ps
+Port register skew, slow                   52.4 ps (limit 35.7 ps, open); 47.4 and 47.2 ps at typical and fast
+=========================================  =====================================================
+
+These figures are of the layout of R24 (commit 908cb67). Release 1.1's
+``clk_core`` insertion was 331.4 ps with 39.8 ps of skew (R15e). The
+timing models carry the new latencies at each port, and the chip times the
+block with them.
+
+15.3 Views
+----------
+
+The views are rebuilt from the final layout of release 2.0 by ``make views``
+and committed by ``make update-views``, as in section 1. The abstract keeps
+the outline, the pins, their order and the supply straps of release 1.0. The
+timing models change with the new layout, and the scan chains are stitched
+again, so their lengths follow the new layout (section 10). The changes are
+listed below.
+
+======================  =========================================================================
+Item                    Release 2.0 against release 1.1
+======================  =========================================================================
+Abstract                byte for byte release 1.1's; ``make compare-abstract`` finds the outline,
+                        the 814 pins, their shapes and their order equal (R22 and R24)
+Timing models           rebuilt; largest changes at the slow corner, at the index points that
+                        both models have: input setup +179.9 ps (``s_axis_tdata[192]``) and
+                        -164.5 ps (``m_axi_rdata[193]``), clock to output -103.5 ps
+                        (``scan_out[15]``), output transition -195.2 ps at the largest load
+                        (``m_axis_tdata[32]``), from ``scripts/compare_timing_models.py``
+Scan chains             16 ``clk_core`` chains of 1,565 or 1,566 flops and 2 ``clk_fab`` chains of
+                        1,089 and 1,090, 27,231 flops in all; the longest needs 1,567 shift
+                        cycles (R24)
+======================  =========================================================================
+
+The port budgets of the specification are held at every port by sign-off's
+slack check on the final layout (R24), so the changes of the models
+stay within what the chip was given. The models of release 2.0 replace those
+of release 1.1; a chip that timed the block with release 1.1's models must
+time it again.

@@ -209,9 +209,8 @@ block buffer it holds the input stream.
 6.1 Fields
 ----------
 
-The fields of a reply are listed below. Bits [127:112] hold the block count
-from release 1.1 (ECO 1) on, and are reserved and 0 for every command in
-release 1.0.
+The fields of a reply are listed below. Release 1.0 returned 0 in bits
+[127:112] for every command.
 
 ==========  ===============  =============================================================
 Bits        Field            Contents

@@ -189,7 +189,10 @@ stands, so that few chain links join flops of different leaves. In the RTL
 Each idle register group has a clock gate (``qzpe_clock_gate``) whose test
 enable is ``scan_en``. A functional clock gate is open while the
 synchronized reset of its domain is asserted, so gated registers see each
-reset.
+reset. From release 2.0 each SRAM macro's clock also passes through a gate
+of its own (section 4.4). The macros hold no state that a reset clears, so
+these gates open only in the cycles that may access their macro, and in
+``shift``.
 
 3.3 Resets
 ----------
@@ -399,8 +402,45 @@ Bits        Field         Meaning
 4.4 SRAM power
 --------------
 
-The static drop analysis takes 4.0 mW for each ``fakeram_256x128`` and 2.5 mW
-for each ``fakeram_256x64``, which is 69 mW for the 18 macros.
+The power of each macro is taken from its own Liberty view, which is
+typical only, with the activity of the workload run. The view charges
+1.345 pJ on each rising and each falling edge of the clock pin, whatever
+``ce_in`` is, a small energy for each toggle of an address, data or enable
+pin, and 128.9 uW of leakage. A macro clocked in every cycle at 1.4 GHz
+therefore draws 2 x 1.345 pJ x 1.4 GHz = 3.77 mW at its clock pin alone,
+and the 18 macros draw 67.8 mW there. Their leakage is 2.3 mW.
+
+Releases 1.0 and 1.1 added a fixed 4.0 mW for each ``fakeram_256x128`` and
+2.5 mW for each ``fakeram_256x64``, 69.0 mW for the 18 macros, to their
+Liberty power, both in the power figure and in the static drop analysis.
+The Liberty view already charges the access energy, so that sum counted it
+twice. From release 2.0 each SRAM counts with its Liberty power alone.
+
+From release 2.0 the clock of each macro passes through a clock gate of its
+own (``qzpe_clock_gate``) inside its wrapper, with its test enable on
+``scan_en``, so that an idle macro draws no clock pin energy. The gate
+opens in every cycle that may access the macro. Its enable is a superset of
+the macro's ``ce``, formed from the requests before arbitration, so that it
+does not wait for the grant. The enables are listed below.
+
+=====================  ==================================================================
+Memory                 Gate open in a cycle with
+=====================  ==================================================================
+Block buffer bank      the bank's write, or a request of any port for the bank
+Match table bank       a clear, the cycle after an insert's read, which may hold its
+                       write, or a request of any lane for the bank
+Sequence memory        a write, or a read issued for its slot
+=====================  ==================================================================
+
+A cycle with the gate shut leaves the macro and its read data as they
+were. In a cycle with the gate open and ``ce`` clear, the macro's
+simulation model sets its read data unknown, so read data is used only in
+the cycle after its read, as above. No read, write, insert, table clear or
+literal read loses a cycle to the gate. An insert reads its row in one
+cycle and writes it in the next from the row read, and the gate is open in
+both cycles. The workload run still measures 2,048 and 1,024 cycles (bench
+run of commit 83480a1). An assertion in each wrapper fails any access in a
+cycle with the gate shut (verification plan, section 4).
 
 5 Units and data flow
 =====================
@@ -431,9 +471,10 @@ Module                                    Function
 ``qzpe_out_port``                         output skid buffer
 ========================================  =======================================================
 
-The wrappers are ``qzpe_sram_256x128``, ``qzpe_sram_256x64``,
-``qzpe_clock_gate`` (``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``),
-``qzpe_sync`` and ``qzpe_reset_sync``.
+The wrappers are ``qzpe_sram_256x128`` and ``qzpe_sram_256x64``, each with
+its macro's clock gate from release 2.0, ``qzpe_clock_gate``
+(``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``), ``qzpe_sync`` and
+``qzpe_reset_sync``.
 
 5.2 Gear hash and split points
 ------------------------------
@@ -900,6 +941,17 @@ Ports                                       Edge       Layer
 
 No pin lies on M6 or M7, whose reserved tracks belong to the chip.
 
+Release 1.0 placed the pins of each group along its edge with the
+router's pin placer. From release 2.0 the block keeps release 1.1's slot on
+the chip, so every signal pin stands exactly where release 1.1's abstract
+has it: the floorplan stage reads each pin's layer, centre and size from
+the pin table ``flow/pins.tsv``, written by ``scripts/pin_table.py`` from
+that abstract, and stops on a port without a row or a row without a port.
+The pin placer, run on release 2.0's netlist in the trial layouts R19 and
+R20, had moved 637 of the 814 pins along their edges. ``make
+compare-abstract`` holds the built abstract's outline, pins, pin shapes and
+pin order to release 1.1's.
+
 8 Clock tree
 ============
 
@@ -925,18 +977,51 @@ holds 2,859 gates. The tree builder takes the gate's
 delay and its branch as the insertion delay of the gate's clock pin, so gated
 and free registers are balanced to one target latency.
 
-The 18 SRAM clock pins are taken off the net before the tree is built and
-hung on it afterwards. Each macro gets a leaf buffer of its own beside its
-clock pin, driven by the net that feeds the nearest register leaf buffer.
-The macro is then clocked at the latency of the registers around it, within
-the same window.
+From release 2.0 each of the 18 SRAM clock pins is driven by the macro's
+own clock gate (section 4.4) through a leaf buffer of its own. Before the
+tree is built, the clock input of each macro's gate is taken off its net,
+so the tree builder sees neither the gates nor the macros. It would
+otherwise take each gate as a tree of one sink and clock the macro well
+before the registers that launch into it. Once the tree stands, each gate
+is clocked from a net of the tree above one of the 24 register leaf
+buffers nearest the macro's clock pin, and drives a new leaf buffer, of
+the same cell as the nearest register leaf buffer, which stands beside
+the macro's clock pin just outside its keep-out and drives the pin. The
+gate stands beside the buffer. The tap is chosen by timing on the built
+tree: for each net on the paths from the root to those leaves, the
+macro's arrival is estimated from the arrival at the net's load nearest
+the pin, 0.7 ps for each micron from that load to the pin, and 72 ps for
+the gate and the buffer at the slow corner, and the net whose estimate
+comes nearest the median register arrival of the tree is taken. Each
+micron of wire that a tap adds to a trunk net beyond 25 um counts as a
+picosecond of error, so that long wires on the trunk are avoided. A gate
+and its buffer take about twice a leaf buffer's delay, so a macro's tap
+lies two or three buffer levels above the leaves. Hung at a fixed level,
+the macros' pins came last: one level above the leaves gave 68.8 ps of
+routed skew (trial R19), and two levels, which met on one tree (47.9 ps,
+R20), gave 100.5 ps where one leaf buffer drives another (R21b). The buffer is needed because an ``ICGx1`` alone on the
+25 fF clock pin would give about 357 ps of slew at the slow corner, against
+the limit of 320 ps.
+
+The tree of a gate is found by the root net behind it, through buffers and
+inverters, so a macro is never hung on a leaf behind another clock gate.
+The stage stops when a macro's clock pin is not driven by a clock gate or
+when no register leaf of its tree is found. It prints the delay of each
+gate and each buffer at the slow corner (section 8.2). The gate's clock
+arrives about one leaf buffer delay before the clock of the registers that
+drive its enable, and the enable path must meet the gate's setup within
+what is left of the cycle. In ``shift`` every SRAM gate is open.
+
+Releases 1.0 and 1.1 had no SRAM gates. Each macro had a leaf buffer of its
+own beside its clock pin, driven by the net that feeds the nearest register
+leaf buffer.
 
 8.2 Budget
 ----------
 
-The budget below is for the routed layout at the slow corner, from arrivals
-measured at each level of the tree on every seventh sink and every SRAM
-clock pin (3,593 sinks, run R09).
+The budget below is that of release 1.0, for its routed layout at the slow
+corner, from arrivals measured at each level of the tree on every seventh
+sink and every SRAM clock pin (3,593 sinks, run R09).
 
 =============================  ================  ==========================
 Level                          Delay             Arrival at the level's end
@@ -947,7 +1032,7 @@ Trunk levels 3 to 5            40, 40 and 44 ps  260 ps
 Leaf buffer or clock gate      32 to 41 ps       281 to 327 ps
 =============================  ================  ==========================
 
-The sinks arrive as the next table shows.
+The sinks of release 1.0 (R09) arrive as the next table shows.
 
 =====================  =======  =======  =======  ========
 Sinks                  Count    Mean     Latest   Earliest
@@ -958,7 +1043,7 @@ SRAM clock pins        18       304 ps   327 ps   287 ps
 =====================  =======  =======  =======  ========
 
 The targets of the ``clk_core`` tree at the slow corner are listed below,
-over every sink, with the figures of the layout of run R13.
+over every sink, with the figures of release 1.0's layout of run R13.
 
 =====================  ========  ==================  ===============
 Figure                 Limit     Clock tree stage    Routed layout
@@ -971,9 +1056,40 @@ Once the clock tree stage has set the routing layers, with M5 and M6 for the
 clock, the flow estimates clock wires with the resistance and capacitance of
 those two layers, and ``set_wire_rc -clock`` changes neither the estimates
 nor the tree. The clock tree stage figures are read with the same estimates.
-Its insertion delay reads 7.8 ps above the routed one, and its skew 0.3 ps
-below it. Over the 2,809 clock nets named by the tree builder, the estimate
-gives 8,479 fF of wire capacitance against 8,013 fF extracted, 5.8% more.
+In R13 its insertion delay reads 7.8 ps above the routed one, and its skew
+0.3 ps below it. Over the 2,809 clock nets named by the tree builder, the
+estimate gives 8,479 fF of wire capacitance against 8,013 fF extracted, 5.8%
+more.
+
+In release 2.0 each SRAM clock pin is reached through the macro's gate and
+leaf buffer in place of a leaf buffer alone, and the limits hold over every
+sink, the 18 SRAM clock pins included. The figures of release 2.0 at the
+slow corner are listed below.
+
+=============================  ========  ===========================  ===========================
+Figure                         Limit     Clock tree stage             Routed layout
+=============================  ========  ===========================  ===========================
+Insertion delay                380 ps    329.8 ps                     357.9 ps
+Skew                           60 ps     40.3 ps                      77.7 ps, over the limit
+SRAM clock gate delay                    32.8 to 38.3 ps              30.1 to 37.7 ps
+SRAM leaf buffer delay                   36.1 to 38.1 ps              34.2 to 36.5 ps
+SRAM clock pin arrival                   305.9 to 330.4 ps            283.9 to 341.0 ps
+Slew at SRAM clock pins        320 ps                                 24.1 to 25.5 ps
+=============================  ========  ===========================  ===========================
+
+These figures are of the layout of the whole run R24 (commit 908cb67),
+whose final DEF equals that of the trial R22 byte for byte. Insertion and
+skew are the project's clock tree check over the 25,070 ``clk_core`` sinks
+with the SRAM clock pins, nominal. The stage's gate, buffer and pin figures
+are the stage's own report, with the flow's derates, and the routed ones
+are read on the final layout with its extraction and the derates taken
+off. The routed skew misses the limit by 17.7 ps, and no SRAM pin sets it:
+the pins arrive within the registers' spread of 280.2 to 357.9 ps. The
+latest sinks are 29 registers of the block buffer's read ports and of
+control, which the tree builder hung behind two leaf buffers in series,
+joined by a net of 86 um (``clknet_leaf_40_clk_core``, 92 um routed). The
+stage estimated them at 329.8 ps and the routed layout gives 357.9 ps. In
+release 1.0 the stage read 7.8 ps above the routed figure.
 
 The insertion limit matches the neighbouring engines of the chip. It is tight
 because the trunks are confined to M5 and M6, a quarter of the M6 tracks
@@ -1013,9 +1129,13 @@ M8     east-west    1.6 um          11.927 um, from the core height (target 12 u
 M9     north-south  1.6 um          12 um, the block's supply pins
 =====  ===========  ==============  ================================================
 
-The static drop is at most 3% of the supply on each rail, with the SRAM
-powers of section 4.4 and the cell power from the workload run. The block is
-flat, so it takes the whole limit.
+The static drop is at most 3% of the supply on each rail, with the power
+of the workload run, in which each SRAM counts with its own Liberty power
+(section 4.4). Releases 1.0 and 1.1 analysed the drop with the fixed 69.0 mW
+of section 4.4 added to that power. The block has no levels of its own, and
+its drop is measured from its M9 straps as ideal sources. The drop of the
+chip's grid above the straps adds to it, so the chip keeps its own drop
+within what the block leaves of the 3% (integration notes, section 11).
 
 10 Manufacturability rules
 ==========================
@@ -1064,33 +1184,108 @@ Trunk wire                               on M5 and M6 only
 Reserved tracks                          no block shape on one
 Unmatched block                          at most 2,100 cycles
 Block inside a match                     at most 1,050 cycles
+Power, from release 2.0                  at most 95 mW
 =======================================  ==========================================
 
 The port budgets are the delay outside the block at each port, counted from
-the mean clock arrival at the port registers.
+the mean clock arrival at the port registers. The power is taken in the
+sustained workload of the testbench at the typical corner, with each SRAM
+at its own Liberty power (sections 4.4 and 13).
 
 12 Late changes
 ===============
 
-A functional change after a release is made as an ECO on the released
-routed database, not as a new run from RTL, so that the released layout and
-its sign-off stay valid outside the change. The released RTL, model, flow
-scripts and settings are kept as they are, and the change is a set of
-patches that the build applies to a copy of the sources. The patched copy is
-synthesized with the release's script. The registers that are new, and the
-registers whose next state reads a new one, are grafted into the released
-database with their fan-in cones, matched to it by register name, and the
-start cells that then drive nothing are removed.
+Release 1.1 made its one functional change, ECO 1, on the released routed
+database of release 1.0 and not as a new run from RTL, so that the released
+layout and its sign-off stayed valid outside the change. The method is
+described below as release 1.1 used it.
 
-Every start cell keeps its place and size. New cells are placed between
-them, fill is cleared only where they go, and the new logic is repaired by
-sizing new cells and adding buffers. A start path that a new load would slow
-keeps its load, because the new loads go behind a buffer of their own. New
-flops are scan flops on an existing clock leaf of their own clock, stitched
-into the chain of a near flop. The nets whose pins changed are routed again
-incrementally. The ECO's sign-off compares its layout with the released
-final DEF and bounds the cells added, removed and moved and the nets
-rerouted.
+The released RTL, model, flow scripts and settings were kept as they were,
+and the change was a set of patches that the build applied to a copy of the
+sources. The patched copy was synthesized with the release's script. The
+registers that were new, and the registers whose next state read a new one,
+were grafted into the released database with their fan-in cones, matched to
+it by register name, and the start cells that then drove nothing were
+removed.
 
-ECO 1 (release 1.1) adds the count of compressed blocks to the ``ENCODE``
-reply (interface, section 6.1).
+Every start cell kept its place and size. New cells were placed between
+them, fill was cleared only where they went, and the new logic was repaired
+by sizing new cells and adding buffers. A start path that a new load would
+slow kept its load, because the new loads went behind a buffer of their
+own. New flops were scan flops on an existing clock leaf of their own clock,
+stitched into the chain of a near flop. The nets whose pins changed were
+routed again incrementally. The ECO's sign-off compared its layout with the
+released final DEF and bounded the cells added, removed and moved and the
+nets rerouted.
+
+ECO 1 adds the count of compressed blocks to the ``ENCODE`` reply
+(interface, section 6.1). From release 2.0 the count is part of the RTL,
+the model, the cases and the testbench, and the block is built from RTL.
+The ECO's patches, its sign-off configuration, its views and the graft
+stage, with its make targets and CI steps, left the main line with it.
+Release 1.0 is built from commit 7ec9797 and release 1.1 from commit
+31b626e.
+
+13 Power
+========
+
+The power of the block is taken at the typical corner with the activity of
+the sustained workload of the testbench (``test=workload``), and each SRAM
+counts with its own Liberty power (section 4.4). From release 2.0 the block
+must draw at most 95 mW there.
+
+The power of release 1.0 (R13) is split below, first as R13 counted it and
+then with the SRAMs at their Liberty power alone. R13 reported the SRAMs as
+one figure of 140.1 mW. Its parts are taken from the Liberty view (section
+4.4), and the rest of the Liberty power is that of the address, data and
+enable pins. Release 1.1 drew 204.1 mW in R15e, which is about 135 mW with
+the SRAMs at their Liberty power alone.
+
+===========================  =================  ======================
+Part                         R13 as counted     Liberty power alone
+===========================  =================  ======================
+SRAMs, fixed part            69.0 mW            none
+SRAMs, clock pins            67.8 mW            67.8 mW
+SRAMs, other pins            about 1.0 mW       about 1.0 mW
+SRAMs, leakage               2.3 mW             2.3 mW
+Clock network                22.0 mW            22.0 mW
+Registers                    26.6 mW            26.6 mW
+Logic                        15.3 mW            15.3 mW
+Total                        204.0 mW           about 135 mW
+===========================  =================  ======================
+
+Half of the block's power is therefore the clock pin energy of the 18
+macros, which is drawn in every cycle in which a macro is clocked. Most
+macros idle in most cycles. A table bank is read only for a probe at a
+split point, about one byte in 256, a block buffer bank only when the input
+writer, the scanner, an extend engine or the literal reader asks for it,
+and a sequence memory once for each sequence written or read. Release 2.0 therefore
+gates each macro's clock (section 4.4), so that a macro draws its clock pin
+energy only in the cycles that may access it. The measured figures of
+release 2.0 are listed below.
+
+===========================  ==================================================
+Figure                       Release 2.0
+===========================  ==================================================
+Gate open, table banks       1.7% to 1.9% of cycles
+Gate open, buffer banks      12.4% to 17.7% of cycles
+Gate open, sequence banks    0.04% and 0.09% of cycles
+SRAMs                        7.95 mW (clock pins 5.09 mW)
+Clock network                19.42 mW
+Registers                    26.26 mW
+Logic                        14.59 mW
+Leakage, within the above    2.63 mW
+Total                        68.23 mW, against the limit of 95 mW
+===========================  ==================================================
+
+These figures come from the whole run R24 (commit 908cb67). The gate
+open shares are the macros' clock edges in the workload over its 17,853
+cycles, from ``scripts/power_breakdown.py`` on R24's power check.
+
+Two other changes were considered and not made. Holding the macros'
+address and data pins between accesses would save at most the energy of
+those pins, about 1 mW in all. Holding the block buffer's write data alone
+takes 1,024 flops, and the table would need a hold multiplexer on its late
+address path. A swap of cells to a higher threshold voltage saves leakage
+only, which is about 2.6 mW in R13. Of that, 2.3 mW is the SRAMs', which no
+cell swap changes, so a swap could save at most about 0.3 mW.

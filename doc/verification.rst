@@ -238,6 +238,9 @@ Reference reads             more reference beats returned during an encode than 
                             encode whose probes all miss
 Output hold                 under ``+hold_output``, no cycle in which block k + 2 was all in
                             while block k was still being encoded (section 3.6)
+Block count                 bits [127:112] of a reply other than the model's, reported with
+                            the field's name before the whole beat is compared, or a run in
+                            which no ``ENCODE`` reply had its block count compared
 Watchdog                    no transfer for too long, or a run past its cycle limit
 ==========================  ================================================================
 
@@ -322,6 +325,8 @@ Mutant  Change                                           Outcome
         the third queue entry in ``wait_any``
 102     reset value of ``flush_pending`` of the          survives, changes no port
         sequence encoder inverted
+98      ``insert_q`` of match table bank 6 stuck at 1    survives from release 2.0, caught by the gate enable
+        in its write term ``write_now``                  assertion, which sign-off's mutant build leaves out
 ======  ===============================================  ==========================================================
 
 With mutant 7 a probe of bank 1 that finds no entry still reports a hit, at
@@ -425,6 +430,26 @@ sizing mode, which only raises the size-done pulse and the size total. No
 pass can be running then, because a sequence needs a ``LOAD``, which first
 clears the table for 256 cycles, and an ``ENCODE``, and each pass sets the
 total and the size again. Every run is unchanged.
+
+Mutant 98 is new in release 2.0; release 1.1 caught it in ``repeat``. With
+it, match table bank 6 writes in every cycle in which the lane of its last
+read is accepted, not only in an insert's write cycle. Release 2.0 clocks
+the macro only in a cycle with a clear, an insert's write or a request for
+the bank, so 873 of those extra writes fall in cycles with the gate shut
+and are lost, in a copy run with the gate enable assertion taken out, and
+only 3 reach the macro, all in ``onebyte``. On sign-off's mutant build
+(``+signoff_mutant=98``, against mutant 150, which switches none on) eleven
+runs are unchanged. ``onebyte`` gives the same frames and replies but
+reads 2,599 reference beats instead of 3,126, within its bound of 45,097,
+and its segments end at 20,318 and 31,692 cycles instead of 20,224 and
+31,388. Sign-off's equivalence proof of the mutant gave no answer, so it
+stays a survivor. With the mutant on a copy of the sources and the
+assertions kept, all 12 runs fail on the gate enable assertion of match
+table bank 6; sign-off's mutant build leaves assertions out, so that does
+not count. The testbench is locked in release 2.0, and the design is not
+changed to remove a mutant, so it stays listed. Sign-off catches 28 of 30
+and 15 of 20 on release 2.0's RTL (commit 5b4f245, run of ``--only
+coverage,mutants``), against the bars of 26 and 14.
 
 The figures above were taken on the RTL of commit 228eb76, which keeps 27
 reference beats requested, by running the twelve runs on sign-off's mutant
@@ -542,7 +567,22 @@ Unit                       Assertion                   Checks
                                                        grant of the scanner's read
 ``qzpe_seq_encode``        sequence memory access      a read and a write never meet on one sequence
                                                        memory
+``qzpe_sram_256x128``,     gate enable                 no access (``ce`` set) in a cycle with the macro's
+``qzpe_sram_256x64``                                   clock gate shut, unless its test enable is set
 =========================  ==========================  =====================================================
+
+The gate enable assertion is seen to fail on a planted fault. Sign-off's
+``faults`` check plants ``tests/faults/sram_gate_enable.patch`` in a copy
+of the project, as the ``[[fault]]`` entry of ``signoff/qzpe.toml`` names
+it, and passes only when the bench, which passes on the project, fails on
+the copy. The patch drops the term of the cycle after an insert's read from
+the match table's gate enable, so an insert's write falls in a cycle with
+the gate shut. The check passed alone (1 of 1 items, 136 s) at commit
+83480a1 and runs in CI with the bench. In a trial of the same patch on a
+copy of the sources, every one of the 12 bench runs failed on the
+assertion in a match table bank (``Assertion failed in
+qzpe_tb.dut.u_match_table.g_bank[N].u_ram``), and the bench of the copy
+without the patch passed 16 of 16 items.
 
 5 Project checks
 ================
@@ -557,10 +597,14 @@ Check                        Script                                  Holds      
 Floorplan check              ``scripts/check_floorplan.py``          placed layout and flow settings to utilization, aspect    CI
                                                                      ratio, keep-outs, pin sides and layers, macro
                                                                      orientation, chains and their clocks, routing layers
-Route check                  ``scripts/check_route.py``              router markers and slack of the routed stage against      CI
-                                                                     the pending list
-Equivalence                  ``make equiv``                          the routed netlist equal to the RTL, through the placed   CI
+Route check                  ``scripts/check_route.py``              router markers of the routed stage, and the worst setup   CI
+                                                                     and hold over both modes and corners after the three
+                                                                     repair rounds, against the pending list
+Synthesis equivalence        ``make equiv-synth``                    the synthesized netlist equal to the RTL                  CI
+Layout equivalence           ``make equiv``                          the routed netlist equal to the RTL, through the placed   CI
                                                                      netlist
+Gate enable fault            sign-off ``faults``                     the bench fails on the gate enable assertion on a copy    CI
+                                                                     with a planted fault (section 4)
 Outline                      ``scripts/checks/outline.py``           rectangular outline of 1.6 to 1 along east-west, 62%      ``make signoff``
                                                                      utilization
 Clock tree                   ``scripts/checks/clock_tree.py``        ``clk_core`` insertion at most 380 ps and skew at most    ``make signoff``
@@ -587,10 +631,11 @@ Each layout script holds the final layout to its target and is seen to fail
 on a broken copy of the layout. A failed RTL assertion during the four-state
 reset simulation fails that check too.
 
-The equivalence check proves the routed netlist equal to the RTL in two
-steps, and both must pass. The placed netlist is proved against the RTL,
-with the stages of synthesis as guidance, and the routed netlist is then
-proved against the placed one. The clock tree stage copies clock gates, and
+The synthesized netlist is proved against the RTL on its own, with the
+stages of synthesis as guidance. The layout equivalence check proves the
+routed netlist equal to the RTL in two steps, and both must pass. The
+placed netlist is proved against the RTL, with the stages of synthesis as
+guidance, and the routed netlist is then proved against the placed one. The clock tree stage copies clock gates, and
 a single proof of the routed netlist against the RTL ended without an answer
 after 1,088 s. Registers are compared by their behaviour, not one to one,
 and each state in which a netlist can power up must act as some state of the
@@ -600,7 +645,8 @@ to the scan shift simulation. Glitches on clocks and resets are not looked
 for, and the 18 SRAM macros are compared at their pins. A step that ends
 without an answer or runs past its budget of 20 minutes fails.
 
-The check gave the results below on the netlists of R08, on three cores.
+The check gave the results below on the netlists of R08 (release 1.0), on
+three cores.
 The change in the last two rows makes the NAND2 instance ``_120435_`` an
 AND2.
 
@@ -617,7 +663,20 @@ placed netlist, one gate changed  RTL             no answer, fails  1,101 s
 ``make equiv`` took 59 s for both steps on the routed netlist. For the
 changed routed netlist, the log names ``_120435_`` as the suspect. A fault
 can end without an answer rather than as a difference, so a failing step can
-take up to its whole budget.
+take up to its whole budget. The proofs of release 2.0, with the SRAM
+clock gates, took the times below.
+
+==============================  ==============  ====================================
+Candidate                       Golden          Result and wall time
+==============================  ==============  ====================================
+synthesized netlist             RTL             equivalent, 36 s
+placed netlist                  RTL             equivalent
+routed netlist                  placed netlist  equivalent, both steps 61 s together
+==============================  ==============  ====================================
+
+These figures come from CI on a clean clone of commit 908cb67, whose
+layout is R24's (run of 15:10 UTC on 2026-12-25, 14 of 15 steps passing;
+the floorplan check's self-test, mended in ffafb2e, failed).
 
 The block is one level, so no flat timing across levels is needed.
 
@@ -638,8 +697,8 @@ timing      setup and hold in each mode at the slow and fast corners with extrac
             fanout
 layout      placement, routing, antennas, the power grid, static IR drop
 decks       DRC and LVS
-project     the locked files and the goals, among them ``bench_unmatched_block_cycles`` and
-            ``bench_match_block_cycles``
+project     the locked files and the goals, among them ``bench_unmatched_block_cycles``,
+            ``bench_match_block_cycles`` and, from release 2.0, ``power_mw``
 ==========  ====================================================================================
 
 The SRAM views are typical only, so each timing and power figure that rests
@@ -653,37 +712,80 @@ the testbench's budget of 40 seconds and is not among the twelve runs. Its
 status is kept with the run records in ``runs/``, which say for each run what
 was run and what was not.
 
-8 ECO 1
-=======
+8 Release 2.0
+=============
 
-ECO 1 adds the count of compressed blocks to bits [127:112] of the
-``ENCODE`` reply (interface, section 6.1). Its RTL, model and testbench
-changes are patches in ``eco/`` that ``make eco-source`` applies to a copy
-of the sources under ``build/eco1/src``, whose cases the patched model
-writes again. The checks of the ECO are listed below.
+8.1 Gated SRAM clocks
+---------------------
 
-==============================  ==================================================================
-Check                           What it shows
-==============================  ==================================================================
-Reply field in the bench        bits [127:112] of every reply are compared with the model's
-                                before the whole beat, with a message that names the field, and
-                                a run that compares no ``ENCODE`` reply fails (70 replies in the
-                                twelve runs)
-Fault run                       ``make eco-bench-fault`` builds a copy whose RTL counts raw blocks
-                                (``tests/faults/eco1_raw_blocks.patch``) and passes only when every
-                                run fails on the field's message
-Patched netlist proof           ``make eco-equiv-synth``, the patched synthesized netlist against
-                                the patched RTL
-Layout proof                    ``make eco-equiv``, the ECO's final netlist against the patched
-                                synthesized netlist, both without ``scan_out``, with ``scan_en``
-                                held at 0
-Scan shift                      the project's shift simulation through every chain of the ECO's
-                                final netlist (``make eco-own-checks``)
-Sign-off                        the whole sign-off of ``signoff/qzpe_eco1.toml``, whose bench,
-                                coverage and mutants run on the patched copy and whose frozen
-                                check compares the layout with release 1.0's final DEF
-==============================  ==================================================================
+Release 2.0 gates the clock of each SRAM macro (specification, section
+4.4) and keeps the testbench of release 1.1 unchanged, so the workload and
+every check of section 3 stay as they were. The gating is verified as
+follows.
 
-The largest count that a case reaches is 9, in ``manyseq``. Bits [127:116]
-of the field are therefore only seen at 0, and a fault that holds one of
-them at 0 would not be caught by the bench. The proofs cover those bits.
+* The gate enable assertion of section 4 fails any access in a cycle with
+  the gate shut, in every run, and sign-off's ``faults`` check shows it
+  failing on a planted fault.
+* The workload run must still measure at most 2,100 and 1,050 cycles. The
+  bench run of commit 83480a1 measures 2,048 and 1,024, as before.
+* The synthesized netlist is proved against the RTL, and the routed
+  netlist through the placed one, in CI (section 5).
+
+8.2 Netlist simulation
+----------------------
+
+Sign-off runs the testbench on the netlists as well as on the RTL. There
+the macros are simulated by their own model. A macro whose gate is open
+while its ``ce`` is clear sets its read data unknown, and a shut gate
+leaves the read data as it was, so an idle macro's read data can be
+unknown in any cycle but the one after its read. The RTL uses read data
+only in that cycle, and the unknown must reach no output. On the output
+stream an unknown bit of ``tdata`` under ``tkeep``, or of ``tkeep``,
+``tlast`` or ``tuser``, differs from the expected beat, and an unknown
+``m_axis_tvalid``, ``m_axi_arvalid``, ``m_axi_rready`` or ``s_axis_tready``
+fails the check of unknown values (section 3.3). The result on the
+netlists of release 2.0 is
+that sign-off's ``gatesim`` check passed 24 of 24 items in R24 (commit
+908cb67), on the synthesized and the final netlist.
+
+8.3 Coverage and mutants
+------------------------
+
+The testbench is locked as release 1.1 has it, so a coverage hole or a
+surviving mutant cannot be answered with a new case. The bars stay those of
+sign-off, 90% of lines and 90% of branches, 85% of the 30 mutants over all
+modules and 70% of the 20 in control logic. A survivor that is not among
+those of section 3.5 is listed there with the reason why no check at the
+ports can tell it apart. A mutant that holds a gate enable on, for
+example, changes only the power and is expected to survive. The figures of
+release 2.0 are listed below.
+
+=======================  ==========  ============================================
+Figure                   Bar         Release 2.0
+=======================  ==========  ============================================
+Line coverage            90%         99.1%, 2,883 of 2,909
+Branch coverage          90%         98.5%, 1,112 of 1,129
+Mutants, all modules     85% of 30   28 of 30
+Mutants, control logic   70% of 20   15 of 20
+New survivors            listed      mutant 98 (section 3.5)
+=======================  ==========  ============================================
+
+These figures come from the whole run R24 (commit 908cb67).
+
+8.4 Block count
+---------------
+
+Bits [127:112] of the ``ENCODE`` reply hold the count of compressed blocks
+(interface specification, section 6.1). The field came in release 1.1 as
+ECO 1, whose patches to the RTL, model and testbench a build applied to a
+copy of the sources, with a fault run of its own. From release 2.0 the
+field is part of the RTL, the model and the cases, and the testbench
+compares it in every reply (section 3.3). In release 1.1 the twelve runs
+compared it in 70 ``ENCODE`` replies.
+
+One gap stays open. The largest count that a case reaches is 9, in
+``manyseq``, so bits [127:116] of the field are only seen at 0. A fault that
+holds one of them at 0, for example a count register of 4 to 15 bits, would
+pass the testbench. The equivalence proofs tie each netlist to the RTL, not
+the RTL to the specification, so they do not close the gap, and the locked
+testbench cannot gain a case for it.
