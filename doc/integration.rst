@@ -621,12 +621,12 @@ listed below.
 Item                    Release 2.0 against release 1.1
 ======================  =========================================================================
 Abstract                byte for byte release 1.1's; ``make compare-abstract`` finds the outline,
-                        the 814 pins, their shapes and their order equal (R22 and R24)
-Timing models           rebuilt; largest changes at the slow corner, at the index points that
-                        both models have: input setup +179.9 ps (``s_axis_tdata[192]``) and
-                        -164.5 ps (``m_axi_rdata[193]``), clock to output -103.5 ps
-                        (``scan_out[15]``), output transition -195.2 ps at the largest load
-                        (``m_axis_tdata[32]``), from ``scripts/compare_timing_models.py``
+                        the 814 pins, their shapes and their order equal (R22, R24, R27)
+Timing models           rebuilt from the layout of R27 (commit dd3c4b8); largest changes at the
+                        slow corner, at the index points that both models have: input setup
+                        +169.8 ps (``scan_in[9]``), clock to output -117.6 ps
+                        (``m_axis_tdata[44]``), output transition -159.7 ps at the largest load
+                        (``m_axis_tdata[52]``), from ``scripts/compare_timing_models.py``
 Scan chains             16 ``clk_core`` chains of 1,565 or 1,566 flops and 2 ``clk_fab`` chains of
                         1,089 and 1,090, 27,231 flops in all; the longest needs 1,567 shift
                         cycles (R24)

@@ -1089,7 +1089,10 @@ latest sinks are 29 registers of the block buffer's read ports and of
 control, which the tree builder hung behind two leaf buffers in series,
 joined by a net of 86 um (``clknet_leaf_40_clk_core``, 92 um routed). The
 stage estimated them at 329.8 ps and the routed layout gives 357.9 ps. In
-release 1.0 the stage read 7.8 ps above the routed figure.
+release 1.0 the stage read 7.8 ps above the routed figure. The layout of
+commit dd3c4b8 (trial R27), whose netlist names the gated queue entries
+differently and so places and builds its tree anew, has 314.2 ps of
+insertion and 62.2 ps of skew, still 2.2 ps over the limit.
 
 The insertion limit matches the neighbouring engines of the chip. It is tight
 because the trunks are confined to M5 and M6, a quarter of the M6 tracks

@@ -33,7 +33,34 @@ R15e  31b626e   ECO sign-off  +17.8     0         +7.9       0         576  130,
 R16   b83222b   ECO release   +17.8     0         +7.9       0         576  130,212  r15_eco1
 R16d  b83222b   DRC only      n/a       n/a       n/a        n/a       576  n/a      r15_eco1
 R17d  6f26901   ECO DRC only  n/a       n/a       n/a        n/a       576  n/a      r15_eco1
+R18   a1471aa   power only    n/a       n/a       n/a        n/a       n/a  n/a      r18_power
+R19   77214c8   trial         +16.0     0         +6.5       n/a       n/a  n/a      r19_release_2_0
+R20   b384019   trial         +14.9     0         +15.2      n/a       n/a  n/a      r19_release_2_0
+R21   6dc901c   trial         -109.8    -0.153    +6.7       n/a       n/a  n/a      r19_release_2_0
+R21b  f617df6   trial         +1.0      0         +6.7       n/a       n/a  n/a      r19_release_2_0
+R22   dd36949   trial         +3.2      0         +5.8       n/a       n/a  n/a      r19_release_2_0
+R22b  dd36949   trial         +3.2      0         +5.8       n/a       n/a  n/a      r19_release_2_0
+R23a  none      trial         -22.4     -0.739    +6.8       n/a       n/a  n/a      r19_release_2_0
+R23b  none      trial, route  +3.4      0         -8.1       n/a       n/a  n/a      r19_release_2_0
+R23c  none      trial, route  -35.5     -1.342    +5.6       n/a       n/a  n/a      r19_release_2_0
+R23d  none      trial, route  -34.7     -0.117    +5.6       n/a       n/a  n/a      r19_release_2_0
+R24   908cb67   sign-off      +6.4      0         +5.7       0         554  130,317  r19_release_2_0
+R25   none      release run   n/a       n/a       n/a        n/a       n/a  n/a      r19_release_2_0
+R26   91b66c3   checks only   +5.2      0         +5.7       n/a       n/a  n/a      r19_release_2_0
+R27   dd3c4b8   checks only   met       0         met        n/a       n/a  n/a      r19_release_2_0
 ====  ========  ============  ========  ========  =========  ========  ===  =======  ===================
+
+R18 is sign-off's power and drop checks alone on release 1.1's layout
+under the SRAMs' Liberty power. R19 to R23d are trial layouts of release
+2.0; R19's slack is sign-off's (its slack, electrical and power checks
+alone), the others' the flow's after the two repair rounds, or of the
+routed stage where the row says route. The R23 trials were made on the
+working tree and not committed. R24 is the whole run of ``make signoff``
+from a clean clone of 908cb67; its figures are sign-off's. R25, the
+release run, was not made. R26 and R27 are runs of some of sign-off's
+checks alone (``--only``) on trial layouts: R26 on R24's layout with the
+slew round, R27 on the layout of dd3c4b8. ``signoff.csv`` holds the figures
+of R24, written by its ``--record``.
 
 R04's cell count is of placed cells, R01 to R03 of synthesized or placed
 cells as each record states, and from R06 on of the standard cells of the
@@ -52,8 +79,8 @@ into it and ran the ECO's sign-off, ``signoff/qzpe_eco1.toml``, on the ECO's
 layout (row R15e). R16 is the release run of the ECO configuration on R15's
 build of the ECO, and R16d a run of the drc check alone on release 1.0's
 layout, both at b83222b. R17d is a run of the drc check alone on the ECO's
-layout at 6f26901. ``signoff.csv`` holds the
-figures of the whole run R13, written by
-``signoff run signoff/qzpe.toml --record`` from commit 7ec9797 and committed
-in 6f165e6; R14 and R15 wrote them again unchanged. Its rows of
-``qzpe_eco1`` are those of R15e. It is not edited by hand.
+layout at 6f26901. Until R24, ``signoff.csv`` held the figures of the
+whole run R13, written by ``signoff run signoff/qzpe.toml --record`` from
+commit 7ec9797 and committed in 6f165e6; R14 and R15 wrote them again
+unchanged. Its rows of ``qzpe_eco1`` are those of R15e. It is not edited by
+hand.
