@@ -669,14 +669,14 @@ clock gates, took the times below.
 ==============================  ==============  ====================================
 Candidate                       Golden          Result and wall time
 ==============================  ==============  ====================================
-synthesized netlist             RTL             equivalent, 36 s
+synthesized netlist             RTL             equivalent, 35 s
 placed netlist                  RTL             equivalent
-routed netlist                  placed netlist  equivalent, both steps 61 s together
+routed netlist                  placed netlist  equivalent, both steps 50 s together
 ==============================  ==============  ====================================
 
-These figures come from CI on a clean clone of commit 908cb67, whose
-layout is R24's (run of 15:10 UTC on 2026-12-25, 14 of 15 steps passing;
-the floorplan check's self-test, mended in ffafb2e, failed).
+These figures come from CI on a clean clone of commit 33ae1af, whose
+layout is that of trial R27 (15 of 15 steps passing). On commit 908cb67,
+R24's layout, the same proofs passed in 36 s and 61 s.
 
 The block is one level, so no flat timing across levels is needed.
 
