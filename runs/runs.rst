@@ -47,7 +47,7 @@ R23d  none      trial, route  -34.7     -0.117    +5.6       n/a       n/a  n/a 
 R24   908cb67   sign-off      +6.4      0         +5.7       0         554  130,317  r19_release_2_0
 R25   none      release run   n/a       n/a       n/a        n/a       n/a  n/a      r19_release_2_0
 R26   91b66c3   checks only   +5.2      0         +5.7       n/a       n/a  n/a      r19_release_2_0
-R27   dd3c4b8   checks only   met       0         met        n/a       n/a  n/a      r19_release_2_0
+R27   dd3c4b8   checks only   +16.5     0         +5.0       n/a       n/a  n/a      r19_release_2_0
 ====  ========  ============  ========  ========  =========  ========  ===  =======  ===================
 
 R18 is sign-off's power and drop checks alone on release 1.1's layout
