@@ -16,7 +16,7 @@ FLOW_TCL  := $(wildcard flow/tcl/*.tcl)
 
 export BUILD_DIR
 
-.PHONY: all synth floorplan place cts route eco eco2 eco3 final gds picture density-picture gates-picture views signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco eco2 eco3 eco4 final gds picture density-picture gates-picture views signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds views picture
@@ -43,6 +43,7 @@ VARS_route     := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_TRUNK_LAYERS SETUP_MAR
 VARS_eco       := $(VARS_kit) $(VARS_route) SDC_SHIFT LIB_FILES_FAST FILL_CELLS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN
 VARS_eco2      := $(VARS_eco)
 VARS_eco3      := $(VARS_eco) SLEW_LIMIT
+VARS_eco4      := $(VARS_eco) SLEW_LIMIT SRAM_TRIM_SKEW SRAM_TRIM_FLAVORS
 VARS_final     := $(VARS_kit) RCX_RULES
 
 # ======================================================================
@@ -77,6 +78,7 @@ STAGE_route     := 4_route
 STAGE_eco       := 5_eco
 STAGE_eco2      := 5_eco_2
 STAGE_eco3      := 5_eco_3
+STAGE_eco4      := 5_eco_4
 STAGE_final     := 6_final
 
 INPUT_floorplan := $(BUILD_DIR)/synth.v
@@ -86,7 +88,8 @@ INPUT_route     := $(BUILD_DIR)/3_cts.odb
 INPUT_eco       := $(BUILD_DIR)/4_route.odb
 INPUT_eco2      := $(BUILD_DIR)/5_eco.odb
 INPUT_eco3      := $(BUILD_DIR)/5_eco_2.odb
-INPUT_final     := $(BUILD_DIR)/5_eco_3.odb
+INPUT_eco4      := $(BUILD_DIR)/5_eco_3.odb
+INPUT_final     := $(BUILD_DIR)/5_eco_4.odb
 
 SCRIPTS_floorplan := flow/tcl/floorplan.tcl flow/tcl/tracks.tcl flow/tcl/reserve.tcl flow/tcl/macros.tcl \
                      flow/tcl/pins.tcl flow/pins.tsv flow/tcl/pdn.tcl flow/tcl/scan_swap.tcl
@@ -96,6 +99,7 @@ SCRIPTS_route     := flow/tcl/route.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SH
 SCRIPTS_eco       := flow/tcl/eco.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_eco2      := flow/tcl/eco2.tcl $(SCRIPTS_eco)
 SCRIPTS_eco3      := flow/tcl/eco3.tcl $(SCRIPTS_eco)
+SCRIPTS_eco4      := flow/tcl/eco4.tcl flow/tcl/clock_trim.tcl $(SCRIPTS_eco)
 SCRIPTS_final     := flow/tcl/final.tcl flow/tcl/report.tcl $(SDC_FUNC)
 
 define layout_stage
@@ -114,7 +118,7 @@ endef
 # Stages whose functional result gets a second session for shift hold
 SHIFT_HOLD_cts := 3_cts_func
 
-$(foreach stage,floorplan place cts route eco eco2 eco3 final,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan place cts route eco eco2 eco3 eco4 final,$(eval $(call layout_stage,$(stage))))
 
 # ======================================================================
 # Hand-off views
@@ -203,7 +207,7 @@ check-floorplan: $(CHECK_DEF)
 
 # Markers of the detailed route, and the slack of the routed layout after
 # the repair rounds on it
-CHECK_ROUTE_STAGE ?= 5_eco_3
+CHECK_ROUTE_STAGE ?= 5_eco_4
 
 .PHONY: check-route
 check-route: $(BUILD_DIR)/$(CHECK_ROUTE_STAGE).odb

@@ -182,6 +182,15 @@ export ECO_SLEW_MARGIN   := 10
 # Sign-off's slew limit in ps, which the slew round holds at every pin
 export SLEW_LIMIT        := 320
 
+# The closing round gives a macro's leaf buffer the first slower flavor
+# that brings its clock pin within SRAM_TRIM_SKEW ps of the latest
+# register of its clock, with the mode's derates (flow/tcl/clock_trim.tcl).
+# The project's skew limit is 60 ps without derates; on R27's layout a
+# BUFx12 leaf buffer gave 6.3 ps more delay as LVT and 16.9 ps as RVT
+# than as SLVT at the slow corner.
+export SRAM_TRIM_SKEW    := 50
+export SRAM_TRIM_FLAVORS := L R
+
 # ======================================================================
 # Routing
 # ======================================================================

@@ -25,7 +25,7 @@ STEPS = [
     ("clock_tree",      ["make", "cts"]),
     ("routing",         ["make", "route"]),
     # The repair rounds on the routed layout, then its markers and slack
-    ("repair_rounds",   ["make", "eco3"]),
+    ("repair_rounds",   ["make", "eco4"]),
     ("route_check",     ["make", "check-route"]),
     # Routed netlist, through the placed one
     ("equivalence",     ["make", "equiv", f"EQUIV_NETLIST={BUILD}/4_route.v"]),

@@ -39,6 +39,18 @@ read_scene_constraints {func shift}
 report_scenes ${eco_output}_before $scene_names
 
 # ======================================================================
+# SRAM clock trim
+# ======================================================================
+# A round that sets eco_clock_trim gives an early macro branch a slower
+# flavor of its leaf buffer before the layout is recorded: the swap
+# moves no wire, so the buffer counts as unchanged and is not routed
+# again (flow/tcl/clock_trim.tcl)
+if {[info exists eco_clock_trim]} {
+    source flow/tcl/clock_trim.tcl
+    trim_sram_branches
+}
+
+# ======================================================================
 # Layout before the repair
 # ======================================================================
 set block [ord::get_db_block]
@@ -75,6 +87,10 @@ global_route -start_incremental
 if {![info exists eco_slew_only]} {
     repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
     repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
+    repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
+}
+# A later macro clock takes hold slack from the paths into the macro
+if {[info exists eco_clock_trim]} {
     repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 }
 
@@ -176,6 +192,25 @@ detailed_route \
 set markers [mend_route_markers]
 puts "eco: $markers markers left"
 
+# A net routed again can come back far longer than its pins' span: in
+# R27 a net between two buffers 37 um apart took 393 um of wire in the
+# slew round. Such nets are listed, for the next round to read.
+set detours 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set box  [$net getTermBBox]
+    set span [microns [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]]
+    set length [microns [$wire getLength]]
+    if {$length > 3 * $span + 50} {
+        puts [format "eco: net %s routed with %.1f um of wire over a span of %.1f um" $name $length $span]
+        incr detours
+    }
+}
+puts "eco: $detours nets routed over three times their span and 50 um"
+
 check_antennas
 
 # ======================================================================
@@ -192,3 +227,7 @@ save_stage $eco_output
 # ======================================================================
 read_extracted_parasitics [stage_path $eco_output spef] $scene_names
 report_scenes $eco_output $scene_names
+if {[info exists eco_slew_only]} {
+    puts "eco: [sta::max_slew_violation_count] pins over the slew limit on the extracted layout"
+    report_check_types -max_slew -violators
+}

@@ -4,7 +4,7 @@
 
 source flow/tcl/setup.tcl
 
-load_stage 5_eco_3
+load_stage 5_eco_4
 
 # ======================================================================
 # Final layout

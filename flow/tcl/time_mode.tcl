@@ -16,7 +16,7 @@ if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
 # Routed stages are timed on extracted wires, the others on estimates
-if {$stage in {4_route 5_eco 5_eco_2 5_eco_3 6_final}} {
+if {$stage in {4_route 5_eco 5_eco_2 5_eco_3 5_eco_4 6_final}} {
     read_extracted_parasitics [stage_path timing_${stage}_$mode spef]
 } else {
     estimate_parasitics -placement
