@@ -1,19 +1,19 @@
 name,figure,value
 qzpe,bench_match_block_cycles,1024
 qzpe,bench_unmatched_block_cycles,2048
-qzpe,cell_area_um2,20621.5
+qzpe,cell_area_um2,20607.2
 qzpe,core_area_um2,71875.4
 qzpe,die_area_um2,74276.8
 qzpe,excepted_endpoints,2352
 qzpe,exceptions,14
-qzpe,hold_slack_ns,0.00565
+qzpe,hold_slack_ns,0.006802
 qzpe,max_delays_ns,0.714
 qzpe,period_ns,0.714
-qzpe,power_mw,68.2264
-qzpe,setup_slack_ns,0.006431
+qzpe,power_mw,69.1673
+qzpe,setup_slack_ns,0.016489
 qzpe,synth_cells,113572
-qzpe,timed_endpoints,119686
-qzpe,wire_length_um,1.41156e+06
+qzpe,timed_endpoints,119728
+qzpe,wire_length_um,1.45203e+06
 qzpe_eco1,bench_match_block_cycles,1024
 qzpe_eco1,bench_unmatched_block_cycles,2048
 qzpe_eco1,cell_area_um2,20674.4
