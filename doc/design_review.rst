@@ -235,7 +235,7 @@ The three faults below were shown and the plan was changed as each fix says.
 +======+==========================================+==========+==============================================+================================+
 | 25   | The power goal was set on a wrong split  | Serious  | The Liberty view already charges the access  | the analysis record, and       |
 |      | of the SRAMs' 140 mW. The limits added a |          | energy, so the fixed part counted it twice.  | sign-off's power figure of     |
-|      | fixed 4.0 mW to each ``fakeram_256x128`` |          | The limits take each SRAM's Liberty power    | release 2.0, R18, R24          |
+|      | fixed 4.0 mW to each ``fakeram_256x128`` |          | The limits take each SRAM's Liberty power    | release 2.0, R18, R29          |
 |      | and 2.5 mW to each ``fakeram_256x64``,   |          | alone, about 135 mW for release 1.1, and the |                                |
 |      | 69.0 mW in all, to the macros' Liberty   |          | goal is 95 mW. The analysis states release   |                                |
 |      | power. With every macro clock stopped,   |          | 1.1's power under that accounting before any |                                |
@@ -248,7 +248,7 @@ The three faults below were shown and the plan was changed as each fix says.
 |      | the clock tree stage and the slew limit. |          | own, which drives the pin. It hangs on the   | clock slew checks (insertion,  |
 |      | The stage finds each macro's tree root   |          | register tree at the net whose arrival,      | skew over every sink, slew at  |
 |      | by walking back through buffers and      |          | with the gate and buffer delay, comes        | every clock pin), sign-off's   |
-|      | inverters, so the gate's output becomes  |          | nearest the median register arrival (a       | slew check, R24                |
+|      | inverters, so the gate's output becomes  |          | nearest the median register arrival (a       | slew check, R29                |
 |      | a root with no register leaf and the     |          | fixed level above the leaves gave 68.8 and   |                                |
 |      | stage stops. An ICGx1 on the 25 fF pin   |          | 100.5 ps of skew, R19 and R21b). The stage   |                                |
 |      | gives about 357 ps of slew at the slow   |          | takes the gate's clock input off before the  |                                |
@@ -265,9 +265,12 @@ The three faults below were shown and the plan was changed as each fix says.
 |      | of 63%.                                  |          |                                              |                                |
 +------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
 
-In R24 the fix of case 26 holds at the macros: the stage hangs all 18
-gates, each SRAM clock pin has 24.1 to 25.5 ps of slew, and the pins
-arrive at 283.9 to 341.0 ps, within the registers' spread. The skew over
-every sink is 77.7 ps against the limit of 60 ps, set by a branch of 29
-registers that the tree builder hung behind two leaf buffers in series
-(specification, section 8.2); that miss stays open.
+In the whole run R29 the fix of case 26 holds at the macros: the stage
+hangs all 18 gates, each SRAM clock pin has 24.2 to 32.4 ps of slew, and
+the pins arrive at 268.1 to 295.7 ps, within the registers' spread of
+267.6 to 314.2 ps; the skew over every sink is 46.5 ps and the insertion
+314.2 ps at the slow corner, by the project's check, and sign-off's slew
+check passes. One macro pin needed the closing round's trim of its leaf
+buffer (specification, section 8.1). The earlier whole run R24 had 77.7 ps
+of skew, set by a branch of 29 registers that the tree builder hung behind
+two leaf buffers in series (specification, section 8.2).

@@ -558,22 +558,22 @@ listed below.
 =========================  ==================================================
 Figure                     Release 2.0
 =========================  ==================================================
-Total                      68.23 mW (limit 95 mW; release 1.1: 135.05 mW, R18)
-SRAMs                      7.95 mW (71.09 mW)
-Clock network              19.42 mW (22.00 mW)
-Registers                  26.26 mW (26.69 mW)
-Logic                      14.59 mW (15.27 mW)
-Leakage, within the above  2.63 mW (2.65 mW)
-Static drop, VDD           1.79%, 12.6 mV at (258.6, 180.1) um (2.25%)
-Static drop, VSS           1.70%, 11.9 mV at (200.5, 77.2) um (1.73%)
+Total                      69.17 mW (limit 95 mW; release 1.1: 135.05 mW, R18)
+SRAMs                      7.93 mW (71.09 mW)
+Clock network              19.70 mW (22.00 mW)
+Registers                  26.31 mW (26.69 mW)
+Logic                      15.23 mW (15.27 mW)
+Leakage, within the above  2.65 mW (2.65 mW)
+Static drop, VDD           1.64%, 11.5 mV at (248.3, 182.8) um (2.25%)
+Static drop, VSS           1.68%, 11.7 mV at (231.0, 210.1) um (1.73%)
 =========================  ==================================================
 
-These figures come from the whole run R24 (commit 908cb67); release
+These figures come from the whole run R29 (commit 51229d6); release
 1.1's, in brackets, from R18.
 
 The drops of the chip's grid above the straps and of the block add, so the
 chip's share of the 3% at the cells is restated for release 2.0 as
-1.2% of VDD and 1.3% of VSS, from R24's 1.79% and 1.70%.
+1.3% of VDD and 1.3% of VSS, from R29's 1.64% and 1.68%, rounded down.
 The shares of 0.7% of VDD and 1.2% of VSS in section 11 belong to release
 1.0.
 
@@ -592,17 +592,20 @@ read on the final layout with its extraction and the derates taken off.
 =========================================  =====================================================
 Figure                                     Release 2.0
 =========================================  =====================================================
-``clk_core`` insertion, skew, slow         357.9 ps, 77.7 ps (limit 60 ps, open)
-``clk_core`` insertion, skew, typical      289.6 ps, 70.6 ps
-``clk_core`` insertion, skew, fast         253.2 ps, 70.6 ps
-``clk_core`` register arrival, slow        280.2 to 357.9 ps
-SRAM clock pin arrival, slow               283.9 to 341.0 ps
-SRAM clock gate delay, slow                30.1 to 37.7 ps
-SRAM leaf buffer delay, slow               34.2 to 36.5 ps
-Port register skew, slow                   52.4 ps (limit 35.7 ps, open); 47.4 and 47.2 ps at typical and fast
+``clk_core`` insertion, skew, slow         314.2 ps, 46.5 ps (limit 60 ps)
+``clk_core`` insertion, skew, typical      248.2 ps, 42.3 ps
+``clk_core`` insertion, skew, fast         213.3 ps, 42.1 ps
+``clk_core`` register arrival, slow        267.6 to 314.2 ps
+SRAM clock pin arrival, slow               268.1 to 295.7 ps
+SRAM clock gate delay, slow                27.2 to 38.1 ps
+SRAM leaf buffer delay, slow               34.1 to 36.5 ps; 51.4 ps for the one trimmed to RVT
+Port register skew, slow                   24.1 ps (limit 35.7 ps); 24.6 and 25.0 ps at typical and fast
 =========================================  =====================================================
 
-These figures are of the layout of R24 (commit 908cb67). Release 1.1's
+These figures are of the layout of R29 (commit 51229d6). The closing
+round of the flow gives the leaf buffer of an SRAM whose clock pin comes
+early a slower threshold flavor (specification, section 8.1); in R29 that
+is block buffer bank 4's. Release 1.1's
 ``clk_core`` insertion was 331.4 ps with 39.8 ps of skew (R15e). The
 timing models carry the new latencies at each port, and the chip times the
 block with them.
@@ -621,19 +624,20 @@ listed below.
 Item                    Release 2.0 against release 1.1
 ======================  =========================================================================
 Abstract                byte for byte release 1.1's; ``make compare-abstract`` finds the outline,
-                        the 814 pins, their shapes and their order equal (R22, R24, R27)
-Timing models           rebuilt from the layout of R27 (commit dd3c4b8); largest changes at the
+                        the 814 pins, their shapes and their order equal (R22, R24, R27, R29)
+Timing models           rebuilt from the layout of R28, which R29 rebuilt (commit 51229d6); largest
+                        changes against release 1.1's at the
                         slow corner, at the index points that both models have: input setup
                         +169.8 ps (``scan_in[9]``), clock to output -117.6 ps
                         (``m_axis_tdata[44]``), output transition -159.7 ps at the largest load
                         (``m_axis_tdata[52]``), from ``scripts/compare_timing_models.py``
 Scan chains             16 ``clk_core`` chains of 1,565 or 1,566 flops and 2 ``clk_fab`` chains of
                         1,089 and 1,090, 27,231 flops in all; the longest needs 1,567 shift
-                        cycles (R24)
+                        cycles (R29)
 ======================  =========================================================================
 
 The port budgets of the specification are held at every port by sign-off's
-slack check on the final layout (R24), so the changes of the models
+slack check on the final layout (R29), so the changes of the models
 stay within what the chip was given. The models of release 2.0 replace those
 of release 1.1; a chip that timed the block with release 1.1's models must
 time it again.

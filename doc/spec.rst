@@ -1003,6 +1003,17 @@ R20), gave 100.5 ps where one leaf buffer drives another (R21b). The buffer is n
 25 fF clock pin would give about 357 ps of slew at the slow corner, against
 the limit of 320 ps.
 
+The tap is chosen on estimates, and a macro can still land early on the
+routed layout. The closing round on the routed layout therefore reads the
+extracted arrivals, with the mode's derates, and gives the leaf buffer of
+any macro whose clock pin arrives more than 50 ps before the latest
+register of its clock the first slower threshold flavor of the same cell
+that brings the pin within that bound (``LVT``, then ``RVT``). The kit's
+flavors of a cell share its outline and pin shapes, so no wire moves, and
+the round then repairs the hold slack that the later clock takes from the
+paths into the macro. On the layout of trial R28 one buffer was trimmed,
+from ``SLVT`` to ``RVT`` (16.9 ps later).
+
 The tree of a gate is found by the root net behind it, through buffers and
 inverters, so a macro is never hung on a leaf behind another clock gate.
 The stage stops when a macro's clock pin is not driven by a clock gate or
@@ -1069,30 +1080,37 @@ slow corner are listed below.
 =============================  ========  ===========================  ===========================
 Figure                         Limit     Clock tree stage             Routed layout
 =============================  ========  ===========================  ===========================
-Insertion delay                380 ps    329.8 ps                     357.9 ps
-Skew                           60 ps     40.3 ps                      77.7 ps, over the limit
-SRAM clock gate delay                    32.8 to 38.3 ps              30.1 to 37.7 ps
-SRAM leaf buffer delay                   36.1 to 38.1 ps              34.2 to 36.5 ps
-SRAM clock pin arrival                   305.9 to 330.4 ps            283.9 to 341.0 ps
-Slew at SRAM clock pins        320 ps                                 24.1 to 25.5 ps
+Insertion delay                380 ps    320.1 ps                     314.2 ps
+Skew                           60 ps     54.9 ps                      46.5 ps
+SRAM clock gate delay                    28.7 to 38.2 ps              27.2 to 38.1 ps
+SRAM leaf buffer delay                   36.0 to 37.8 ps              34.1 to 36.5 ps; 51.4 ps for
+                                                                      the one trimmed to ``RVT``
+SRAM clock pin arrival                   278.5 to 319.3 ps            268.1 to 295.7 ps
+Slew at SRAM clock pins        320 ps                                 24.2 to 32.4 ps
 =============================  ========  ===========================  ===========================
 
-These figures are of the layout of the whole run R24 (commit 908cb67),
-whose final DEF equals that of the trial R22 byte for byte. Insertion and
+These figures are of the layout of the whole run R29 (commit 51229d6),
+whose final DEF equals that of the trial R28 byte for byte. Insertion and
 skew are the project's clock tree check over the 25,070 ``clk_core`` sinks
-with the SRAM clock pins, nominal. The stage's gate, buffer and pin figures
-are the stage's own report, with the flow's derates, and the routed ones
-are read on the final layout with its extraction and the derates taken
-off. The routed skew misses the limit by 17.7 ps, and no SRAM pin sets it:
-the pins arrive within the registers' spread of 280.2 to 357.9 ps. The
-latest sinks are 29 registers of the block buffer's read ports and of
+with the SRAM clock pins, nominal, at the stage on placement estimates and
+on the routed layout with its extraction. The stage's gate, buffer and pin
+figures are the stage's own report, with the flow's derates, and the routed
+ones are read on the final layout with its extraction and the derates taken
+off. On the routed layout the registers arrive at 267.6 to 314.2 ps and the
+SRAM clock pins within that spread. The closing round trimmed the leaf
+buffer of block buffer bank 4, whose pin would else have arrived at
+252.0 ps, 15.6 ps before the earliest register, for 62.2 ps of skew (trial
+R27, the same layout before that round).
+
+The whole run R24 (commit 908cb67), before the closing round and the
+packed queue entries, had 357.9 ps of insertion and 77.7 ps of skew: its
+latest sinks were 29 registers of the block buffer's read ports and of
 control, which the tree builder hung behind two leaf buffers in series,
-joined by a net of 86 um (``clknet_leaf_40_clk_core``, 92 um routed). The
-stage estimated them at 329.8 ps and the routed layout gives 357.9 ps. In
-release 1.0 the stage read 7.8 ps above the routed figure. The layout of
-commit dd3c4b8 (trial R27), whose netlist names the gated queue entries
-differently and so places and builds its tree anew, has 314.2 ps of
-insertion and 62.2 ps of skew, still 2.2 ps over the limit.
+joined by a net of 86 um, and which the stage estimated 28 ps early. The
+layout of commit dd3c4b8 places and builds its tree anew, and its
+registers spread over 46.6 ps on the routed layout. The stage's estimate of
+a branch can still miss the routed arrival by that much; the project's
+check on the routed layout judges it.
 
 The insertion limit matches the neighbouring engines of the chip. It is tight
 because the trunks are confined to M5 and M6, a quarter of the M6 tracks
@@ -1273,17 +1291,19 @@ Figure                       Release 2.0
 Gate open, table banks       1.7% to 1.9% of cycles
 Gate open, buffer banks      12.4% to 17.7% of cycles
 Gate open, sequence banks    0.04% and 0.09% of cycles
-SRAMs                        7.95 mW (clock pins 5.09 mW)
-Clock network                19.42 mW
-Registers                    26.26 mW
-Logic                        14.59 mW
-Leakage, within the above    2.63 mW
-Total                        68.23 mW, against the limit of 95 mW
+SRAMs                        7.93 mW (clock pins 5.09 mW)
+Clock network                19.70 mW
+Registers                    26.31 mW
+Logic                        15.23 mW
+Leakage, within the above    2.65 mW
+Total                        69.17 mW, against the limit of 95 mW
 ===========================  ==================================================
 
-These figures come from the whole run R24 (commit 908cb67). The gate
+These figures come from the whole run R29 (commit 51229d6). The gate
 open shares are the macros' clock edges in the workload over its 17,853
-cycles, from ``scripts/power_breakdown.py`` on R24's power check.
+cycles, from ``scripts/power_breakdown.py`` on R29's power check; they are
+the same as in the whole run R24 (commit 908cb67), which drew 68.23 mW on a
+layout placed before the queue entries became packed arrays.
 
 Two other changes were considered and not made. Holding the macros'
 address and data pins between accesses would save at most the energy of

@@ -327,6 +327,8 @@ Mutant  Change                                           Outcome
         sequence encoder inverted
 98      ``insert_q`` of match table bank 6 stuck at 1    survives from release 2.0, caught by the gate enable
         in its write term ``write_now``                  assertion, which sign-off's mutant build leaves out
+99      ``entry_write`` of the sequence encoder's third  survives from commit dd3c4b8, changes no signal in use
+        queue entry stuck at 1 in its load condition
 ======  ===============================================  ==========================================================
 
 With mutant 7 a probe of bank 1 that finds no entry still reports a hit, at
@@ -430,6 +432,22 @@ sizing mode, which only raises the size-done pulse and the size total. No
 pass can be running then, because a sequence needs a ``LOAD``, which first
 clears the table for 256 cycles, and an ``ENCODE``, and each pass sets the
 total and the size again. Every run is unchanged.
+
+Sign-off draws its mutants from the RTL, so a change to the RTL can
+change the draw. On the RTL of commit dd3c4b8, whose gated queue entries
+are packed arrays, the reset value of ``flush_pending`` is drawn as mutant
+103 in place of 102 (the same change, and the same reason), and mutant 99
+is new. Each queue entry of the sequence encoder is clocked through its own
+gate, which opens on ``entry_write`` or reset, and loads in every cycle in
+which its clock runs only if ``entry_write`` holds. With the load
+condition stuck at 1, the third entry also loads the read data in the
+cycles of a reset, whose gate is then open. The reset marks every entry
+empty, and an entry's data is taken only while the queue holds it, after
+``entry_write`` has loaded it again, so by this argument from the RTL, which
+is not a proof, no output changes. Sign-off could not try the survivors for
+equivalence, since its prover cannot model the design's loop or cells, so
+99 stays a survivor. In the whole run R29 sign-off catches 28 of 30 and 14
+of 20, at the bars of 26 and 14.
 
 Mutant 98 is new in release 2.0; release 1.1 caught it in ``repeat``. With
 it, match table bank 6 writes in every cycle in which the lane of its last
@@ -766,11 +784,13 @@ Figure                   Bar         Release 2.0
 Line coverage            90%         99.1%, 2,883 of 2,909
 Branch coverage          90%         98.5%, 1,112 of 1,129
 Mutants, all modules     85% of 30   28 of 30
-Mutants, control logic   70% of 20   15 of 20
-New survivors            listed      mutant 98 (section 3.5)
+Mutants, control logic   70% of 20   14 of 20
+New survivors            listed      mutants 98 and 99 (section 3.5)
 =======================  ==========  ============================================
 
-These figures come from the whole run R24 (commit 908cb67).
+These figures come from the whole run R29 (commit 51229d6). The whole run
+R24 (commit 908cb67), before the gated entries became packed arrays, gave
+the same coverage and 15 of 20 in control logic.
 
 8.4 Block count
 ---------------
