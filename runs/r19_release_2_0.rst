@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------
-.. r19_release_2_0.rst : release 2.0, power recovery, runs R19 to R25
+.. r19_release_2_0.rst : release 2.0, power recovery, runs R19 to R30
 .. ----------------------------------------------------------------------
 
 =======================================
-R19 to R25 Release 2.0, power recovery
+R19 to R30 Release 2.0, power recovery
 =======================================
 
 1 Change
@@ -229,10 +229,168 @@ on every layout; a round that reads its own routed result, or a bound on
 the detours of the mended nets, is the next step.
 
 
-5 Release run
+5 Closing round, R28
+====================
+
+R28 is the closing round of commit 6ffa8c0 on R27's layout: the stages of
+R27 up to the slew round were copied into trial folder ``g15``, and the new
+round, the final stage, the GDS and the views were built from them
+(``make BUILD_DIR=build/g15 -o build/g15/5_eco_3.odb gds``, then ``make
+views``). The change to the earlier rounds' script only adds reports, so
+their results stand. The round reads the slew round's extracted layout and
+did three things:
+
+* SRAM clock trim: the clock pin of ``u_block_buf.g_bank[4]`` arrived at
+  264.6 ps with the mode's derates, 65.3 ps before the latest register
+  (329.9 ps) and so more than 50 ps before it. Its leaf buffer
+  ``clock_sram_buffer_4`` went from ``BUFx12_ASAP7_75t_SL`` to
+  ``BUFx12_ASAP7_75t_R``, and the pin to 281.5 ps (the ``LVT`` flavor gave
+  270.9 ps, short of the bound). The other 17 pins were within the bound.
+  The flavors share outline and pin shapes, so no wire moved.
+* Hold: no endpoint failed; the repair padded three endpoints that met hold
+  too narrowly, with one hold buffer and one resized cell.
+* Slew: one violation on the extracted layout, at the load of the detoured
+  net; three cells were resized, six nets routed again, and no net came
+  out over three times its pins' span.
+
+The flow then read +11.1 ps of setup and +6.9 ps of hold, as after the
+slew round, and no pin over 320 ps on the round's own extraction. The
+project's clock tree check gives 314.2 ps of insertion and 46.5 ps of skew
+at the slow corner (42.3 ps typical, 42.1 ps fast), against R27's 62.2 ps:
+the SRAM clock pins now arrive at 268.1 to 295.7 ps, within the registers'
+267.6 to 314.2 ps, with gate delays of 27.2 to 38.1 ps and buffer delays of
+34.1 to 36.5 ps (51.4 ps for the ``RVT`` buffer), derates off. The
+hand-off views rebuilt from this layout were committed in 51229d6 (the
+abstract unchanged). Sign-off's checks alone (``signoff run
+signoff/qzpe.toml -D build=build/g15 -j 4 --only slack,electrical,clocks``,
+45 min)::
+
+    PASS  electrical   13 of 13 items passed, 1060 s
+    PASS  slack        36 of 36 items passed, 1062 s
+    PASS  clocks       16 of 16 items passed, 2692 s
+    figures: period_ns=0.714 setup_slack_ns=0.016489 hold_slack_ns=0.006802
+
+6 Whole run R29
+===============
+
+R29 is ``make signoff SIGNOFF_ARGS="-j 8 --record"`` from a clean clone of
+commit 51229d6 with sign-off 1.6d, in 88 min 50 s. Its final DEF equals
+R28's byte for byte (sha256 ``3d19bc94...``), and its hand-off views equal
+the committed ones (``rebuilt`` passed). Sign-off ended::
+
+    SIGNOFF OPEN qzpe (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, levels, record
+
+The lines that say most are these::
+
+    PASS  rtl          7 of 7 items passed, 1140 s
+    PASS  power        4 of 4 items passed, 1367 s
+    PASS  electrical   13 of 13 items passed, 1905 s
+    PASS  slack        36 of 36 items passed, 1911 s
+    OPEN  drc          3 of 4 items passed, 2108 s
+            fail rule/M4.S.2: 536 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 2170 s
+    PASS  clocks       16 of 16 items passed, 3446 s
+    PASS  ir           2 of 2 items passed, 3483 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 118 s
+    figures: ... power_mw=69.167 period_ns=0.714 setup_slack_ns=0.016489 hold_slack_ns=0.006802 ...
+
+Every other check passed: lock, rebuilt, size, bench (2,048 and 1,024
+cycles), structure, design, placement, coverage (99.1% of lines, 98.5% of
+branches), crossings, equiv, grid, lvs, gatesim (24 of 24), parasitics,
+corners, constrained, exceptions, sdc, macros and routing. M4.S.2, the
+``tool:`` row, is the only open item, with 536 markers, all between an SRAM
+abstract's signal pin and its own supply strap as before. The figures that
+the targets name:
+
+* setup +16.5 ps (func, slow), hold +6.8 ps (fast); every mode and corner
+  met;
+* ``clk_core`` port register skew 24.1 ps at the slow corner (limit
+  35.7 ps), 24.6 and 25.0 ps at typical and fast; ``clk_fab`` 13.3 ps;
+  clock pin slew at most 37.7 ps at the typical corner (limit 60 ps);
+* power 69.17 mW against the goal of 95 mW; static drop 1.64% on VDD and
+  1.68% on VSS;
+* mutants 28 of 30 and 14 of 20 (bars 26 and 14): the control draw of the
+  packed-array RTL (dd3c4b8) has one survivor more than R24's, mutant 99,
+  listed in the verification plan, section 3.5;
+* 113,572 synthesized cells; 129,192 placed standard cells, 14.4% SLVT;
+  62.3% utilization.
+
+The project's own checks passed (``make own-checks``): insertion 314.2 ps
+and skew 46.5 ps at the slow corner on the routed layout, 320.1 ps and
+54.9 ps at the clock tree stage on estimates; 18 scan chains of 27,231
+flops shifted bit for bit; the reset state at every output; no clock trunk
+shape off M5 and M6 (78 nets, 7,274 um); no shape on a reserved M6 or M7
+track; no cell short of its padding (0 of 68,724); no M4 end pair under
+40 nm among the block's shapes; SLVT 14.4%; outline, aspect and
+utilization. The abstract equals release 1.1's (``make compare-abstract``:
+814 pins, outline and order equal).
+
+The power of R29 by group, generated by ``scripts/power_breakdown.py
+--signoff build/signoff/qzpe --netlist build/qzpe/final.v`` in R29's
+clone, table a::
+
+    =============  =======  ========  =========  =======  =======  =====
+    Group            Cells  Internal  Switching  Dynamic  Leakage  Total
+    =============  =======  ========  =========  =======  =======  =====
+    Clock network    3,363      8.16      11.47    19.63     0.07  19.70
+    Registers       27,231     24.11       2.14    26.26     0.05  26.31
+    Logic           98,598      4.51      10.52    15.02     0.21  15.23
+    SRAMs               18      5.14       0.47     5.61     2.32   7.93
+    Total          129,210     41.92      24.60    66.52     2.65  69.17
+    =============  =======  ========  =========  =======  =======  =====
+
+The SRAMs' clock pins draw 5.09 mW; against R24 the block draws 0.94 mW
+more, mostly in logic (15.23 against 14.59 mW) and the clock network
+(19.70 against 19.42 mW), on a layout placed and routed anew (R27).
+
+7 Release run
 =============
 
 The release run R25 (``signoff run signoff/qzpe.toml --release``) was not
-made: the whole run failed three checks, and a whole run of the mended
-flow did not fit in the time left. Release 2.0 is therefore not yet
-released; the release run follows a whole run of the mended flow.
+made after R24: the whole run failed three checks.
+
+R30 is the release run of release 2.0, ``signoff run signoff/qzpe.toml
+--release -j 8``, with its output in a folder of its own (``--out``) and
+sign-off 1.6d, in R29's clone brought to commit 1e21252. The commits after 51229d6 add R29's record
+and the M4.S.2 marker count and change no input of the flow, so the run
+judged R29's build. A release accepts no pending item, and M4.S.2 then
+fails. It took 77 min 27 s and ended::
+
+    FAIL  drc          3 of 4 items passed, 2031 s
+            fail rule/M4.S.2: 536 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: ...]
+    PASS  electrical   13 of 13 items passed, 2159 s
+    PASS  slack        36 of 36 items passed, 2165 s
+    PASS  clocks       16 of 16 items passed, 3826 s
+    PASS  ir           2 of 2 items passed, 3854 s
+    PASS  routing      6 of 6 items passed, 4491 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 135 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL qzpe (not signed off): 30 passed; failed: drc; not applicable: frozen, antenna, levels
+
+Every other check passed, and the record check found R29's figures again:
+93 of the report's 94 figures equal R29's, and the one that differs is the
+run time of the RTL simulation (10.38 s against 13.05 s). The M4.S.2 row
+was tried again in R29 and R30, with 536 markers in each, in the same 154
+of the die's 770 windows. Release 2.0 goes out from R29's layout, built
+from commit 51229d6, not signed off, with M4.S.2 as its one open item.
+CI of commit 9b5064e, run beside R30 on a clean clone with an empty home
+folder, passed 15 of 15 steps in 24 min 19 s, and its layout after the
+closing round equals R29's byte for byte.
+
+8 Not done and unchecked
+========================
+
+* The closing round's trim moves a macro's clock only in steps of a
+  threshold flavor (6.3 and 16.9 ps for a ``BUFx12`` at the slow corner)
+  and only later, never earlier; a macro late beyond the registers is not
+  mended by it. Its bound is read with the mode's derates, while the
+  project's skew check takes them off.
+* The closing round reroutes the nets that it changes and is judged only by
+  its own extraction and sign-off; no further round reads its result. In
+  R28 and R29 it found no pin over the slew limit and no detoured net.
+* The register gates of the extend engines and the match selector's queue,
+  which the analysis of R18 lists, were not made.
+* An ``ICGx1`` alone on an SRAM clock pin, which the plan puts at about
+  357 ps of slew, was not measured; every gate drives a leaf buffer.

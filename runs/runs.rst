@@ -48,6 +48,9 @@ R24   908cb67   sign-off      +6.4      0         +5.7       0         554  130,
 R25   none      release run   n/a       n/a       n/a        n/a       n/a  n/a      r19_release_2_0
 R26   91b66c3   checks only   +5.2      0         +5.7       n/a       n/a  n/a      r19_release_2_0
 R27   dd3c4b8   checks only   +16.5     0         +5.0       n/a       n/a  n/a      r19_release_2_0
+R28   6ffa8c0   checks only   +16.5     0         +6.8       n/a       n/a  n/a      r19_release_2_0
+R29   51229d6   sign-off      +16.5     0         +6.8       0         536  129,192  r19_release_2_0
+R30   1e21252   release run   +16.5     0         +6.8       0         536  129,192  r19_release_2_0
 ====  ========  ============  ========  ========  =========  ========  ===  =======  ===================
 
 R18 is sign-off's power and drop checks alone on release 1.1's layout
@@ -59,8 +62,12 @@ working tree and not committed. R24 is the whole run of ``make signoff``
 from a clean clone of 908cb67; its figures are sign-off's. R25, the
 release run, was not made. R26 and R27 are runs of some of sign-off's
 checks alone (``--only``) on trial layouts: R26 on R24's layout with the
-slew round, R27 on the layout of dd3c4b8. ``signoff.csv`` holds the figures
-of R24, written by its ``--record``.
+slew round, R27 on the layout of dd3c4b8, and R28 on R27's layout with the
+closing round of 6ffa8c0. R29 is the whole run of ``make signoff`` from a
+clean clone of 51229d6, whose final DEF equals R28's; its figures are
+sign-off's. R30 is the release run on R29's build, at 1e21252, which adds
+R29's record. ``signoff.csv`` holds the figures of R29, written by its
+``--record``.
 
 R04's cell count is of placed cells, R01 to R03 of synthesized or placed
 cells as each record states, and from R06 on of the standard cells of the
