@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.714,
-      "target_ns": 0.714
+      "period_ns": 0.666,
+      "target_ns": 0.666
     },
     {
       "port": "clk_fab",

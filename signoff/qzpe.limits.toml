@@ -10,13 +10,13 @@ cells = 160000
 ir_drop_pct = 3
 
 [timing]
-max_delay_ns = 0.714
+max_delay_ns = 0.666
 
-# Clocks by mode
+# Clocks by mode; clk_core at the 1.5 GHz speed grade from release 3.0
 [[timing.clock]]
 name           = "clk_core"
 modes          = ["func"]
-period_ns      = 0.714
+period_ns      = 0.666
 uncertainty_ns = [0.008, 0.020]
 
 [[timing.clock]]

@@ -42,8 +42,8 @@ sdc  = ["flow/constraints/qzpe_shift.sdc"]
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.14]
-output_ns = [0.0, 0.14]
+input_ns  = [0.0, 0.133]
+output_ns = [0.0, 0.133]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 

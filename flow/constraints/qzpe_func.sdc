@@ -7,7 +7,7 @@ set_units -time ps -capacitance fF
 # ======================================================================
 # Clocks
 # ======================================================================
-create_clock -name clk_core -period 714  [get_ports clk_core]
+create_clock -name clk_core -period 666  [get_ports clk_core]
 create_clock -name clk_fab  -period 1000 [get_ports clk_fab]
 
 set_clock_uncertainty -setup 20 [all_clocks]
@@ -88,14 +88,14 @@ set_output_delay {*}$fab_edge -min 0   $reference_outputs
 # Scan ports carry no data while scan_en is low. A fifth of the core
 # period keeps the chain ends timed here, and the shift mode holds them
 # to the scan budget.
-set_input_delay  {*}$core_edge -max 140 $core_scan_inputs
+set_input_delay  {*}$core_edge -max 133 $core_scan_inputs
 set_input_delay  {*}$core_edge -min 0   $core_scan_inputs
-set_output_delay {*}$core_edge -max 140 $core_scan_outputs
+set_output_delay {*}$core_edge -max 133 $core_scan_outputs
 set_output_delay {*}$core_edge -min 0   $core_scan_outputs
 
-set_input_delay  {*}$fab_edge -max 140 $fab_scan_inputs
+set_input_delay  {*}$fab_edge -max 133 $fab_scan_inputs
 set_input_delay  {*}$fab_edge -min 0   $fab_scan_inputs
-set_output_delay {*}$fab_edge -max 140 $fab_scan_outputs
+set_output_delay {*}$fab_edge -max 133 $fab_scan_outputs
 set_output_delay {*}$fab_edge -min 0   $fab_scan_outputs
 
 # ======================================================================
@@ -106,7 +106,7 @@ set_output_delay {*}$fab_edge -min 0   $fab_scan_outputs
 set raw_resets [get_ports {rst_core_n rst_fab_n}]
 
 # One core cycle keeps the skew of a raw reset across its synchronizers
-set_max_delay 714 -ignore_clock_latency -from $raw_resets
+set_max_delay 666 -ignore_clock_latency -from $raw_resets
 # A raw reset has no hold relation to either clock
 set_false_path -hold -from $raw_resets
 
@@ -115,9 +115,9 @@ set_false_path -hold -from $raw_resets
 # that its write pointer has passed two read cycles before.
 
 # One core cycle keeps the bits of a Gray pointer within one sampling edge
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # One core cycle keeps the bits of a Gray pointer within one sampling edge
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # The clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # The clocks are asynchronous, so a crossing has no hold relation

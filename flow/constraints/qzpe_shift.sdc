@@ -96,7 +96,7 @@ set_output_delay {*}$fab_edge -min 0    $reference_outputs
 set raw_resets [get_ports {rst_core_n rst_fab_n}]
 
 # One core cycle keeps the skew of a raw reset across its synchronizers
-set_max_delay 714 -ignore_clock_latency -from $raw_resets
+set_max_delay 666 -ignore_clock_latency -from $raw_resets
 # A raw reset has no hold relation to either clock
 set_false_path -hold -from $raw_resets
 
@@ -106,9 +106,9 @@ set_false_path -hold -from $raw_resets
 # keep the functional mode's bound, and no hold relation.
 
 # One core cycle, as in the functional mode
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # One core cycle, as in the functional mode
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # The clocks are asynchronous, so a crossing has no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # The clocks are asynchronous, so a crossing has no hold relation

@@ -61,7 +61,7 @@ SCAN_SHIFT_ARGS  = --top $(DESIGN_TOP) --chains $(shell expr $(SCAN_CHAINS_CORE)
 
 # Handshake inputs idle, data inputs unknown
 RESET_STATE_ARGS = --top $(DESIGN_TOP) --cell-models $(CHECK_CELL_MODELS) --macro-models $(CHECK_MACRO_MODELS) \
-	--core-clock clk_core --fab-clock clk_fab --core-period-ps 714 --fab-period-ps 1000 \
+	--core-clock clk_core --fab-clock clk_fab --core-period-ps 666 --fab-period-ps 1000 \
 	--resets rst_core_n rst_fab_n --reset-cycles $(CHECK_RESET_CYCLES) --watch-cycles 32 \
 	--low-inputs s_axis_tvalid m_axi_rvalid scan_en scan_in --high-inputs m_axis_tready m_axi_arready \
 	--outputs s_axis_tready=clk_core m_axis_tvalid=clk_core m_axis_tlast=clk_core m_axis_tuser=clk_core \
