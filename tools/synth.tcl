@@ -59,7 +59,7 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # Build
 # ======================================================================
 file mkdir $stages
-synthesize -stages $stages
+synthesize -stages $stages -effort $env(SYNTH_EFFORT)
 report_results
 report_cell_usage
 
