@@ -46,6 +46,10 @@ export MACRO_LIB_FILES := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib
 # fractional drive cells are kept out as in the platform's own settings
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 export SIGNOFF_SDC_DIR := /opt/signoff
+# High effort of the logic search took 72 s against 23 s at 666 ps, with
+# 3.4% fewer cells (109,305) and 11.5 ps of routed setup slack against
+# 10.0 ps at medium effort (trials R33 and R32)
+export SYNTH_EFFORT    := high
 
 # ======================================================================
 # Floorplan
