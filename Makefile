@@ -303,3 +303,17 @@ timing: $(BUILD_DIR)/$(TIME_STAGE).odb
 		TIME_STAGE=$(TIME_STAGE) TIME_MODE=$$mode $(call run_layout_stage,time_mode,$(BUILD_DIR)/timing_$(TIME_STAGE)_$$mode.log); \
 		grep "^timing " $(BUILD_DIR)/timing_$(TIME_STAGE)_$$mode.log; \
 	done
+
+# ======================================================================
+# Setup paths by class
+# ======================================================================
+# make path-classes TIME_STAGE=5_eco_4 lists the endpoints within
+# PATH_SLACK_MAX ps of failing by path class, at the slow corner in func
+PATH_SLACK_MAX ?= 100
+
+.PHONY: path-classes
+path-classes: $(BUILD_DIR)/$(TIME_STAGE).odb
+	TIME_STAGE=$(TIME_STAGE) PATH_SLACK_MAX=$(PATH_SLACK_MAX) $(call run_layout_stage,path_classes,$(BUILD_DIR)/paths_$(TIME_STAGE).log)
+	grep "^paths " $(BUILD_DIR)/paths_$(TIME_STAGE).log
+	python3 scripts/path_classes.py $(BUILD_DIR)/paths_$(TIME_STAGE).json > $(BUILD_DIR)/paths_$(TIME_STAGE).txt
+	cat $(BUILD_DIR)/paths_$(TIME_STAGE).txt
