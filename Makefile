@@ -213,6 +213,21 @@ CHECK_ROUTE_STAGE ?= 5_eco_4
 check-route: $(BUILD_DIR)/$(CHECK_ROUTE_STAGE).odb
 	python3 scripts/check_route.py --log $(BUILD_DIR)/4_route.log --scenes $(BUILD_DIR)/$(CHECK_ROUTE_STAGE).scenes
 
+# Every bench case at the 1.4 GHz bin's core clock. BENCH_SLOW_CASES
+# points the bench at another case folder.
+BENCH_SLOW_PERIOD_NS := 0.714
+BENCH_SLOW_DIR       := build/bench_0714
+BENCH_SLOW_CASES     ?= tests/cases
+BENCH_SLOW_JOBS      := 4
+BENCH_SLOW_TIMEOUT   := 300
+BENCH_MODELS          = $(CHECK_MACRO_MODELS) $(CHECK_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: bench-slow-bin
+bench-slow-bin:
+	python3 scripts/bench_period.py --period-ns $(BENCH_SLOW_PERIOD_NS) --work $(BENCH_SLOW_DIR) \
+		--cases $(BENCH_SLOW_CASES) --models $(BENCH_MODELS) --jobs $(BENCH_SLOW_JOBS) --timeout $(BENCH_SLOW_TIMEOUT) \
+		--build-command '$(CHECK_BENCH_BUILD)' --run-command '$(CHECK_BENCH_RUN)'
+
 ci:
 	python3 scripts/run_ci.py
 

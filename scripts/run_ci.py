@@ -15,6 +15,8 @@ BUILD = "build/qzpe"
 STEPS = [
     ("lock",            ["signoff", "lock"]),
     ("signoff_bench",   ["signoff", "run", "signoff/qzpe.toml", "--only", "lock,design,bench,coverage,mutants,faults"]),
+    # Every bench case at the 1.4 GHz bin's core clock
+    ("bench_slow_bin",  ["make", "bench-slow-bin"]),
     ("model_cases",     ["python3", "model/gen_cases.py", "--check"]),
     ("model_decode",    ["python3", "model/check_decode.py"]),
     ("synthesis",       ["make", "synth"]),
