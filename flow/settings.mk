@@ -157,6 +157,11 @@ export SRAM_TAP_BUFFER       :=
 export SRAM_TAP_BUFFER_DELAY := 25
 export SRAM_TAP_BUFFER_COST  := 3
 export SRAM_TAP_BUFFER_REACH := 25
+# The leaf buffers are built in LVT, the middle flavor, so that the
+# closing round can move a branch earlier as well as later. In trial R33,
+# with SLVT leaf buffers, 8 of the 18 pins came over 50 ps before the
+# latest register and none after it.
+export SRAM_LEAF_FLAVOR      := L
 
 # ======================================================================
 # Timing repair
@@ -188,12 +193,22 @@ export SLEW_LIMIT        := 320
 
 # The closing round gives a macro's leaf buffer the first slower flavor
 # that brings its clock pin within SRAM_TRIM_SKEW ps of the latest
-# register of its clock, with the mode's derates (flow/tcl/clock_trim.tcl).
-# The project's skew limit is 60 ps without derates; on R27's layout a
-# BUFx12 leaf buffer gave 6.3 ps more delay as LVT and 16.9 ps as RVT
-# than as SLVT at the slow corner.
+# register of its clock, or the first faster one that brings it within
+# SRAM_TRIM_LATE ps after it, with the mode's derates
+# (flow/tcl/clock_trim.tcl). The project's skew limit is 60 ps without
+# derates, and the registers alone spread over about 47 ps, so a pin may
+# lie about 13 ps after the latest register. On R27's layout a BUFx12
+# leaf buffer gave 6.3 ps more delay as LVT and 16.9 ps as RVT than as
+# SLVT at the slow corner.
 export SRAM_TRIM_SKEW    := 50
-export SRAM_TRIM_FLAVORS := L R
+export SRAM_TRIM_LATE    := 10
+export SRAM_TRIM_FLAVORS := SL L R
+# The register branches of clk_core are trimmed in the same flavors to a
+# spread of REGISTER_TRIM_SPREAD ps with the mode's derates, about 54 ps
+# without them, against the project's skew limit of 60 ps. At 666 ps the
+# setup repairs left the registers of R33 over 63.5 ps, and the trim
+# brought them to 54.7 ps (R37).
+export REGISTER_TRIM_SPREAD := 57
 
 # ======================================================================
 # Routing

@@ -231,7 +231,14 @@ foreach entry $macro_gates {
     }
     set gate_net [$iterm getNet]
     $gate_net setSigType CLOCK
-    set buffer [odb::dbInst_create $block [$best getMaster] "clock_sram_buffer_$macro_index"]
+    # The leaf buffer takes the nearest leaf's cell in the middle flavor,
+    # so that the closing round can trim its branch either way
+    regsub {_ASAP7_75t_[A-Z]+$} [[$best getMaster] getName] {} leaf_base
+    set leaf_master [[ord::get_db] findMaster ${leaf_base}_ASAP7_75t_$env(SRAM_LEAF_FLAVOR)]
+    if {$leaf_master eq "NULL"} {
+        error "cts: no cell ${leaf_base}_ASAP7_75t_$env(SRAM_LEAF_FLAVOR)"
+    }
+    set buffer [odb::dbInst_create $block $leaf_master "clock_sram_buffer_$macro_index"]
     set leaf_net [odb::dbNet_create $block "clock_sram_leaf_$macro_index"]
     $leaf_net setSigType CLOCK
     $iterm disconnect

@@ -41,12 +41,14 @@ report_scenes ${eco_output}_before $scene_names
 # ======================================================================
 # SRAM clock trim
 # ======================================================================
-# A round that sets eco_clock_trim gives an early macro branch a slower
-# flavor of its leaf buffer before the layout is recorded: the swap
-# moves no wire, so the buffer counts as unchanged and is not routed
-# again (flow/tcl/clock_trim.tcl)
+# A round that sets eco_clock_trim gives the cells that drive late or
+# early register branches, and the leaf buffers of early or late macro
+# branches, another flavor before the layout is recorded: the swap moves
+# no wire, so the cell counts as unchanged and is not routed again
+# (flow/tcl/clock_trim.tcl)
 if {[info exists eco_clock_trim]} {
     source flow/tcl/clock_trim.tcl
+    trim_register_branches clk_core
     trim_sram_branches
 }
 
@@ -89,8 +91,11 @@ if {![info exists eco_slew_only]} {
     repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
     repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 }
-# A later macro clock takes hold slack from the paths into the macro
+# A later macro clock takes hold slack from the paths into the macro,
+# and a trimmed register branch moves both the paths into and out of it
 if {[info exists eco_clock_trim]} {
+    repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
+    repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
     repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 }
 

@@ -7,8 +7,9 @@
 # made a 393 um detour, and its load had 530 ps of slew at sign-off; and
 # one macro clock pin came 15.6 ps before the earliest register, for
 # 62.2 ps of skew over all sinks. This round reads the slew round's
-# extracted layout, trims early SRAM branches (flow/tcl/clock_trim.tcl),
-# repairs the hold slack that a trim takes, and repairs slew and
+# extracted layout, trims late and early register and SRAM branches
+# (flow/tcl/clock_trim.tcl), repairs the hold slack that a trim takes,
+# and repairs slew and
 # capacitance to the slew round's limit, routing again only the nets
 # that it changes.
 set eco_input      5_eco_3
