@@ -134,19 +134,26 @@ module qzpe_extend (
   assign space_limit = deep_q ? 6'(SPACE) : 6'(SHALLOW);
   assign chunk_full  = (beat_hi - beat_lo >= 17'(space_limit));
 
-  always_ff @(posedge clk) begin
-    if ((state == IDLE) && start) begin
-      cand_pos   <= start_pos;
-      cand_ref   <= start_ref;
-      cand_limit <= start_limit;
-    end
+  logic cand_clk;
 
+  qzpe_clock_gate u_cand_gate (
+    .clk     (clk),
+    .en      (((state == IDLE) && start) || (state == SETUP)),
+    .test_en (scan_en),
+    .gclk    (cand_clk)
+  );
+
+  always_ff @(posedge cand_clk) begin
     // the block start bounds the backward compare as well
     if (state == SETUP) begin
       delta <= $signed({2'b00, cand_pos}) - $signed({7'b0, cand_ref});
       if (cand_limit < {1'b0, cand_pos[25:14], 14'b0}) begin
         cand_limit <= {1'b0, cand_pos[25:14], 14'b0};
       end
+    end else begin
+      cand_pos   <= start_pos;
+      cand_ref   <= start_ref;
+      cand_limit <= start_limit;
     end
   end
 
@@ -885,11 +892,19 @@ module qzpe_extend (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic match_clk;
+
+  qzpe_clock_gate u_match_gate (
+    .clk     (clk),
+    .en      ((state == FWD_PLAN) || (state == FWD_END)),
+    .test_en (scan_en),
+    .gclk    (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
     if (state == FWD_PLAN) begin
       match_start <= 27'($signed({6'b0, result_ref}) + delta);
-    end
-    if (state == FWD_END) begin
+    end else begin
       match_end <= 27'($signed({6'b0, result_ref}) + delta);
     end
   end

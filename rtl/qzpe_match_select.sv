@@ -467,8 +467,6 @@ module qzpe_match_select #(
       end
 
       if (queue_push) begin
-        queue_pos[queue_tail]    <= in_pos;
-        queue_delta[queue_tail]  <= in_delta;
         queue_state[queue_tail]  <= in_hold ? ENTRY_HOLD : ENTRY_WAIT;
         queue_engine[queue_tail] <= in_engine;
         queue_tail               <= queue_tail + QUEUE_W'(1);
@@ -479,6 +477,27 @@ module qzpe_match_select #(
       end
 
       queue_count <= queue_count + (QUEUE_W+1)'(queue_push) - (QUEUE_W+1)'(queue_pop);
+    end
+  end
+
+  // Each entry's candidate is clocked only in the cycle that pushes it. The
+  // push is masked in reset, in which the entry was never loaded.
+  for (genvar i = 0; i < QUEUE; i++) begin : g_queue
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = queue_push && !rst && (queue_tail == QUEUE_W'(i));
+
+    qzpe_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (entry_write),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_pos[i]   <= in_pos;
+      queue_delta[i] <= in_delta;
     end
   end
 
