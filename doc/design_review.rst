@@ -15,8 +15,8 @@ computed again, and only faults that could be shown with a failing case were
 kept. The plan was then changed as each fix says. A second review covered the
 later changes to the match selection and the input stream, which came from
 working the normative selection through block ends, overlapping matches and
-read timing. The plans of ECO 1 and of release 2.0 were reviewed in the same
-way (sections 4 and 5).
+read timing. The plans of ECO 1, release 2.0 and release 3.0 were reviewed
+in the same way (sections 4, 5 and 6).
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 and the test or run that covers it. Runs of the testbench are named as
@@ -274,3 +274,75 @@ check passes. One macro pin needed the closing round's trim of its leaf
 buffer (specification, section 8.1). The earlier whole run R24 had 77.7 ps
 of skew, set by a branch of 29 registers that the tree builder hung behind
 two leaf buffers in series (specification, section 8.2).
+
+6 Release 3.0 review
+====================
+
+The plan of release 3.0, the 1.5 GHz speed grade in release 2.0's slot
+and testbench, was reviewed from the requirements, the released block and
+the plan. The register, loop, port and reference port budgets, the
+minimum reset lengths in both clocks, the crossing bounds against both
+periods, the power of about 74 mW, the block's own drop of about 1.8%,
+the SLVT room, the insertion, hold and shift were found sound. The seven
+faults below were shown and the plan was changed as each fix says.
+
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| No.  | Failing case                             | Severity | Fix, or reason for none                      | Covered by                     |
++======+==========================================+==========+==============================================+================================+
+| 28   | The chip's share of the drop shrinks.    | Serious  | The integration notes restate the chip's     | sign-off's ir figure and the   |
+|      | The chip grid's drop adds to the         |          | share at 1.5 GHz (section 16.1). Release 3.0 | integration notes of release   |
+|      | block's. Release 2.0 left the chip 1.32% |          | gates 836 rarely loaded registers of the     | 3.0, R39                       |
+|      | of the 3% on VSS, and at 1.5 GHz the     |          | extend engines and the match selector's      |                                |
+|      | block's own drop rises to about 1.80%,   |          | queue behind 12 new gates (specification,    |                                |
+|      | so a chip grid at 1.30% that passed with |          | section 14.3), to hold the power and the     |                                |
+|      | release 2.0 gives 3.10% or more. The     |          | drop near release 2.0's.                     |                                |
+|      | block's own sign-off cannot see this.    |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 29   | The utilization headroom was overstated. | Serious  | The budget is 503 um2 with hold buffers      | sign-off's placement figure    |
+|      | The plan took 20.7k um2 of cells and     |          | included (specification, section 14.2).      | and the project's floorplan    |
+|      | 3.5% of headroom, while release 2.0      |          | Synthesis at high effort gives 1.0% less     | check on release 3.0's layout, |
+|      | routes at 62.3% with 20,902 um2 of       |          | cell area at 666 ps than at medium, and the  | R39                            |
+|      | cells, and 63% leaves 503 um2, 2.4% of   |          | setup repair at global route sizes down      |                                |
+|      | the cell area. A repair that adds 3.0%   |          | cells with slack (2,688 in R33). Of the      |                                |
+|      | reaches 63.17%.                          |          | register gates planned for power, only the   |                                |
+|      |                                          |          | 12 that closed timing were made.             |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 30   | The port register skew limit moves with  | Moderate | The specification and the README name 33.3   | sign-off's clocks check, R39   |
+|      | the period. Sign-off bounds it by the    |          | ps.                                          |                                |
+|      | larger of 5% of the period and 30 ps,    |          |                                              |                                |
+|      | 33.3 ps at 666 ps against 35.7 ps. A     |          |                                              |                                |
+|      | layout at 34 ps, which met release 2.0's |          |                                              |                                |
+|      | bar, fails.                              |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 31   | The probe has no spare cycle. The        | Moderate | A probe stage is fixed by moving logic       | the RTL assertion on the bound |
+|      | candidate FIFO is written in cycle 8,    |          | between its stages, by placement or by the   | in every bench run, R33        |
+|      | exactly at the bound, so registering the |          | macro branch, never by adding a stage        |                                |
+|      | crossbar output, the usual cure for a    |          | (specification, sections 5.4 and 14.2).      |                                |
+|      | slow stage 6, writes it in cycle 9 and   |          | After the flow's repair at 666 ps no probe   |                                |
+|      | fails the RTL assertion.                 |          | stage failed (R33), so none was changed.     |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 32   | The SRAM read budget and the branch      | Moderate | The budget row and the range are stated      | the analysis record's SRAM     |
+|      | trade range were misstated. A typical-   |          | (specification, section 14.2). The closing   | classes (R31, R33) and sign-   |
+|      | only macro is derated 10%, so the read   |          | round keeps each macro pin between 50 ps     | off's slack check, R39         |
+|      | starts at 240 ps, not 218 ps. The        |          | before and 10 ps after the latest register,  |                                |
+|      | registers alone span 46.6 ps, so under   |          | trimming its leaf buffer either way.         |                                |
+|      | the 60 ps cap a macro pin can be at most |          |                                              |                                |
+|      | 13.4 ps after the latest register, and a |          |                                              |                                |
+|      | later pin raises the hold requirement at |          |                                              |                                |
+|      | the macro's inputs one for one.          |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 33   | The shift constraints kept 714 ps. They  | Minor    | Both modes bound the crossings and raw       | sign-off's sdc and exceptions  |
+|      | bounded the crossings and reset inputs   |          | resets at 666 ps, the other ports take 133   | checks, R39                    |
+|      | at 714 ps, and the new crossing limit    |          | ps, and the design description gives 0.666   |                                |
+|      | applies in every mode. The budgets of    |          | ns as period and target.                     |                                |
+|      | the ports outside the interfaces (a      |          |                                              |                                |
+|      | fifth of the period) and the design      |          |                                              |                                |
+|      | description's clock target stayed at 1.4 |          |                                              |                                |
+|      | GHz values.                              |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| 34   | The 1.4 GHz bin is no longer simulated.  | Minor    | A project run of the testbench at 0.714 ns,  | that run in CI                 |
+|      | Sign-off runs the bench at the first     |          | every case (make bench-slow-bin).            |                                |
+|      | clock's period alone, so no run          |          |                                              |                                |
+|      | exercises the changed RTL at the clock   |          |                                              |                                |
+|      | ratio of the chip's slower bin.          |          |                                              |                                |
++------+------------------------------------------+----------+----------------------------------------------+--------------------------------+

@@ -27,13 +27,14 @@ encoder builds FSE tables from the block's code histograms and writes the
 block with raw literals to the output stream.
 
 The block is one flat level named ``qzpe`` with the top module ``qzpe``. It is
-built on ASAP7 for 1.4 GHz at the slow corner (SS, 0.63 V, 100 C).
+built on ASAP7 for 1.5 GHz at the slow corner (SS, 0.63 V, 100 C), and the
+same layout serves the chip's slower bin at 1.4 GHz.
 The main figures are listed below.
 
 =============================  ==============================================
 Item                           Value
 =============================  ==============================================
-Core clock ``clk_core``        1.4 GHz (714 ps)
+Core clock ``clk_core``        1.5 GHz (666 ps), 1.4 GHz (714 ps) in the slower bin
 Fabric clock ``clk_fab``       1.0 GHz, asynchronous to ``clk_core``
 Scan shift clock               200 MHz on both clock ports
 Reference length               0 to 2,097,152 bytes (2 MiB)
@@ -142,10 +143,11 @@ of one match encodes in well under 1,024 cycles. This stall of at most about
 -------------------------
 
 The reference port carries one 32-byte beat a ``clk_fab`` cycle, which is
-32 x 0.714 / 1.0 = 22.9 bytes a core cycle. One forward extension at 16 bytes
-a cycle takes 70% of the port. The remaining 6.9 bytes a core cycle serve the
-first reads of candidates at other offsets, 12 beats (384 bytes) each, which
-is one candidate about every 56 core cycles. While two extensions at different offsets
+32 x 0.666 / 1.0 = 21.3 bytes a core cycle (22.9 at 714 ps). One forward
+extension at 16 bytes a cycle takes 75% of the port (70% at 714 ps). The
+remaining 5.3 bytes a core cycle serve the first reads of candidates at
+other offsets, 12 beats (384 bytes) each, which is one candidate about every
+72 core cycles. While two extensions at different offsets
 overlap, they share the port and the rate of 16 bytes a cycle is not held.
 This is the one case in which the block runs below its stated rate.
 
@@ -161,9 +163,14 @@ constraints, limits and scripts.
 ============  ==================  ===================  =========================================
 Clock         Period in ``func``  Period in ``shift``  Domain
 ============  ==================  ===================  =========================================
-``clk_core``  0.714 ns (1.4 GHz)  5.0 ns (200 MHz)     all units but the fabric port
+``clk_core``  0.666 ns (1.5 GHz)  5.0 ns (200 MHz)     all units but the fabric port
 ``clk_fab``   1.000 ns (1.0 GHz)  5.0 ns (200 MHz)     fabric port, fabric halves of the FIFOs
 ============  ==================  ===================  =========================================
+
+From release 3.0 the block is timed at 666 ps. The chip's slower bin
+runs ``clk_core`` at 714 ps, with every other target unchanged, so the
+layout that closes at 666 ps also closes there, and the testbench runs at
+both periods (verification plan, section 9).
 
 The two clocks are asynchronous. Setup uncertainty is 20 ps and hold
 uncertainty 8 ps. Timing uses 5% on-chip variation on cells and nets, and 10%
@@ -187,9 +194,12 @@ stands, so that few chain links join flops of different leaves. In the RTL
 ``scan_out`` is tied low.
 
 Each idle register group has a clock gate (``qzpe_clock_gate``) whose test
-enable is ``scan_en``. A functional clock gate is open while the
-synchronized reset of its domain is asserted, so gated registers see each
-reset. From release 2.0 each SRAM macro's clock also passes through a gate
+enable is ``scan_en``. The gate of a group that has a reset is open while
+the synchronized reset of its domain is asserted, so gated registers see
+each reset. From release 3.0 the extend engines' candidate and match
+registers and the match selector's queue entries are gated as well
+(section 14). These have no reset and load only in the states that set
+them, so their gates stay shut in reset. From release 2.0 each SRAM macro's clock also passes through a gate
 of its own (section 4.4). The macros hold no state that a reset clears, so
 these gates open only in the cycles that may access their macro, and in
 ``shift``.
@@ -406,9 +416,9 @@ The power of each macro is taken from its own Liberty view, which is
 typical only, with the activity of the workload run. The view charges
 1.345 pJ on each rising and each falling edge of the clock pin, whatever
 ``ce_in`` is, a small energy for each toggle of an address, data or enable
-pin, and 128.9 uW of leakage. A macro clocked in every cycle at 1.4 GHz
-therefore draws 2 x 1.345 pJ x 1.4 GHz = 3.77 mW at its clock pin alone,
-and the 18 macros draw 67.8 mW there. Their leakage is 2.3 mW.
+pin, and 128.9 uW of leakage. A macro clocked in every cycle at 1.5 GHz
+therefore draws 2 x 1.345 pJ x 1.5 GHz = 4.04 mW at its clock pin alone,
+and the 18 macros would draw 72.7 mW there (67.8 mW at 1.4 GHz). Their leakage is 2.3 mW.
 
 Releases 1.0 and 1.1 added a fixed 4.0 mW for each ``fakeram_256x128`` and
 2.5 mW for each ``fakeram_256x64``, 69.0 mW for the 18 macros, to their
@@ -1003,16 +1013,26 @@ R20), gave 100.5 ps where one leaf buffer drives another (R21b). The buffer is n
 25 fF clock pin would give about 357 ps of slew at the slow corner, against
 the limit of 320 ps.
 
-The tap is chosen on estimates, and a macro can still land early on the
-routed layout. The closing round on the routed layout therefore reads the
-extracted arrivals, with the mode's derates, and gives the leaf buffer of
-any macro whose clock pin arrives more than 50 ps before the latest
-register of its clock the first slower threshold flavor of the same cell
-that brings the pin within that bound (``LVT``, then ``RVT``). The kit's
-flavors of a cell share its outline and pin shapes, so no wire moves, and
-the round then repairs the hold slack that the later clock takes from the
-paths into the macro. On the layout of trial R28 one buffer was trimmed,
-from ``SLVT`` to ``RVT`` (16.9 ps later).
+The tap is chosen on estimates, and a macro can still land early or late
+on the routed layout. The closing round on the routed layout therefore
+reads the extracted arrivals, with the mode's derates, and gives the leaf
+buffer of any macro whose clock pin arrives more than 50 ps before the
+latest register of its clock the first slower threshold flavor of the same
+cell that brings the pin within that bound, and the leaf buffer of a pin
+more than 10 ps after that register the first faster one. From release 3.0
+the leaf buffers are built in ``LVT``, so that a pin can move either way
+(``SLVT``, ``LVT``, ``RVT``, fastest first). The kit's flavors of a cell
+share its outline and pin shapes, so no wire moves. On the layout of trial
+R28 one buffer was trimmed, from ``SLVT`` to ``RVT`` (16.9 ps later).
+
+Before the macros, the same round trims the register branches of
+``clk_core``. The setup repairs that follow the tree stage size the gates
+of the register branches, and at 666 ps they left the registers over
+63.5 ps (trial R33). Each cell that drives register clock pins takes the
+next faster flavor where its registers arrive more than 57 ps, with the
+derates, after the earliest register, and then the next slower flavor
+where they arrive more than 57 ps before the latest. The round then
+repairs hold, setup and hold again.
 
 The tree of a gate is found by the root net behind it, through buffers and
 inverters, so a macro is never hung on a leaf behind another clock gate.
@@ -1186,7 +1206,7 @@ by one of the project's scripts, as the verification plan describes.
 =======================================  ==========================================
 Target                                   Limit
 =======================================  ==========================================
-``clk_core``                             1.4 GHz, setup uncertainty 20 ps, hold 8 ps
+``clk_core``                             1.5 GHz, setup uncertainty 20 ps, hold 8 ps
 ``clk_fab``                              1.0 GHz, asynchronous
 Scan shift                               200 MHz
 ``clk_core`` insertion delay             at most 380 ps
@@ -1312,3 +1332,90 @@ takes 1,024 flops, and the table would need a hold multiplexer on its late
 address path. A swap of cells to a higher threshold voltage saves leakage
 only, which is about 2.6 mW in R13. Of that, 2.3 mW is the SRAMs', which no
 cell swap changes, so a swap could save at most about 0.3 mW.
+
+14 Release 3.0
+==============
+
+14.1 Change
+-----------
+
+Release 3.0 is the block's 1.5 GHz speed grade, built again from RTL in
+release 2.0's slot. ``clk_core`` runs at 666 ps in ``func``, and every
+crossing and raw reset input is bounded at 666 ps in both modes. The ports
+outside the three interfaces take a fifth of the period, 133 ps. The port
+register skew limit is the larger of 5% of the period and 30 ps, 33.3 ps.
+Every other target keeps its absolute value (section 11), and the
+outline, pins, pin order, macro places, supply straps and manufacturability
+rules are release 2.0's, so the abstract is unchanged. Because nothing else
+moves with the period, the layout that closes at 666 ps also closes at
+714 ps, the chip's slower bin.
+
+The function is release 2.0's. The reference port carries 21.3 bytes a
+core cycle at 666 ps (section 2.4), and the block inside one long match
+takes 1,027 cycles in the workload, against 1,024 at 714 ps and the limit
+of 1,050, so the read-ahead depth stays at 27 beats.
+
+14.2 Budgets
+------------
+
+The budgets at the slow corner are listed below, with release 2.0's in
+brackets. Setup takes 20 ps of uncertainty, and every cell and net 5% of
+derate, the SRAM macros 10%.
+
+=========================================  =====================================================
+Path class                                 Budget at 666 ps
+=========================================  =====================================================
+Register to register, loops included       about 590 ps of clock to output, logic and wire (635)
+Crossbar to SRAM address and data pins     about 520 to 550 ps, to the macro's 50 ps of setup
+                                           (570 to 600)
+SRAM read to the tag register              240 ps of clock to output in the macro with its
+                                           derate, then compare and setup in what is left
+                                           (an estimate, typical view only)
+Input port to first register               361 ps less derate (409)
+Register to output port                    326 ps less derate (374)
+=========================================  =====================================================
+
+The forward extension and the lane hash keep their single cycle, and the
+probe keeps its stages, because the candidate FIFO is written in cycle 8,
+at the bound (section 5.4). A slow probe stage is mended by moving logic
+between its stages, by placement or by its macro branch, never by a new
+stage.
+
+A macro's clock branch trades time between the crossbar stage and the
+read stage. The registers alone spread over about 47 ps, so under the
+60 ps skew limit a macro pin may lie at most about 13 ps after the latest
+register or before the earliest, and a later pin raises the hold
+requirement at the macro's inputs by as much. The closing round holds
+each pin between 50 ps before and 10 ps after the latest register, with
+the derates (section 8.1).
+
+Release 2.0 routes at 62.3%, with 44,778 um2 of cells and macros, and the
+ceiling of 63% is 45,281 um2. Every buffer, upsized cell, hold buffer and
+added register of release 3.0 must fit in the 503 um2 between them, 2.4%
+of the standard cell area.
+
+14.3 Implementation
+-------------------
+
+The timing analysis of release 2.0's layout at 666 ps and of its RTL built
+for 666 ps is recorded in ``runs/`` (record ``r31_release_3_0``). The
+layout missed by up to 36.9 ps in logic, not wire, in every unit, and the
+flow's repair closed every class once the layout was built for the new
+period. Release 3.0 therefore changes the implementation as follows.
+
+* Synthesis runs at high effort, which gives about 3% fewer cells and
+  more setup slack after the repair.
+* The SRAM leaf buffers are built in LVT, so that the closing round can
+  give a late macro pin SLVT and an early one RVT.
+* The closing round also trims the register branches of ``clk_core``: a
+  cell that drives late registers takes a faster flavor of the same
+  outline, and one that drives early registers a slower one, to a spread
+  of about 54 ps without derates.
+* Each extend engine's candidate registers (``cand_pos``, ``cand_ref``,
+  ``cand_limit``, ``delta``) and match registers (``match_start``,
+  ``match_end``), and each queue entry's ``queue_pos`` and ``queue_delta``
+  in the match selector, are clocked through a gate of their own (section
+  3.2), 836 flops behind 12 gates, to hold the power near release 2.0's.
+
+The floorplan, pins, straps, placement settings and the RTL's pipeline
+stay as they were.

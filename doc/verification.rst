@@ -809,3 +809,55 @@ holds one of them at 0, for example a count register of 4 to 15 bits, would
 pass the testbench. The equivalence proofs tie each netlist to the RTL, not
 the RTL to the specification, so they do not close the gap, and the locked
 testbench cannot gain a case for it.
+
+9 Release 3.0
+=============
+
+9.1 Two clock periods
+---------------------
+
+Release 3.0 runs ``clk_core`` at 666 ps and keeps the testbench of release
+2.0 unchanged. Sign-off runs the bench at the first clock's period alone,
+0.666 ns, so the clock ratio at the reference port is the new one there.
+The chip's slower bin runs the same layout at 714 ps, and ``make
+bench-slow-bin`` runs every one of the twelve runs at ``+period_ns=0.714``
+in the simulator's Verilator mode, in CI (``scripts/bench_period.py``). It
+passes only where each run ends with ``BENCH PASS``, exits 0 and prints no
+``BENCH FAIL``, and it failed as it should on a case file cut short, on an
+output beat changed by one digit, on a missing case folder and on a
+time-out of 1 s. The kit's SRAM models OR the written data into the old
+word, so the run takes copies in its build folder that store the data as
+written, as sign-off's own models do.
+
+The throughput figures of the workload at both periods are listed below.
+
+=========================  =============  =============  ===========
+Figure                     0.666 ns       0.714 ns       Limit
+=========================  =============  =============  ===========
+Unmatched block            2,048 cycles   2,048 cycles   2,100
+Block inside a long match  1,027 cycles   1,024 cycles   1,050
+=========================  =============  =============  ===========
+
+The long-match block takes 3 cycles more at 666 ps, because the reference
+port delivers 21.3 bytes a core cycle there against 22.9 (specification,
+section 2.4). The read-ahead depth of 27 beats covers it, so it stays.
+
+9.2 Register gates
+------------------
+
+Release 3.0 gates the candidate and match registers of each extend
+engine and the queue entries of the match selector (specification,
+section 3.2). Each gate's enable is the register's former load condition,
+and the load condition is taken out of the register's own logic, so that
+an enable held on changes the registers' values and is not a redundant
+term. The bench, coverage and mutants were run on the change before it
+was committed (commit 3796280): the bench passed its 16 items, coverage
+was 99% of lines and branches, and sign-off caught 28 of 30 mutants and
+14 of 20 in control logic. The survivors are those of release 2.0
+(section 3.5), so the change draws none in control logic, which sits at
+its bar of 14.
+
+A first set of 40 gates, over the extend engines' limit, chunk, span,
+result, range, back and miss registers as well, also passed the bench and
+the mutants, but its layout missed 666 ps and it was not taken (run
+record ``r31_release_3_0``, section 5.3).
