@@ -229,4 +229,6 @@ export FILL_CELLS       := $(foreach flavor,$(VT_FLAVORS),$(foreach fill,$(FILL_
 # Threads
 # ======================================================================
 export SYNTH_THREADS    := 2
-export LAYOUT_THREADS   := 8
+# The router's result depends on the thread count, which every stage
+# records as an input. Release 3.0's layout was built at 5 (R38).
+export LAYOUT_THREADS   := 5
