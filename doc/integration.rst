@@ -187,7 +187,8 @@ uncertainty 8 ps in both modes.
 ============  =========  ======================================================
 Clock         Frequency  Note
 ============  =========  ======================================================
-``clk_core``  1.4 GHz    insertion at most 380 ps and skew at most 60 ps inside
+``clk_core``  1.5 GHz    insertion at most 380 ps and skew at most 60 ps inside;
+                         1.4 GHz in the chip's slower bin
 ``clk_fab``   1.0 GHz    asynchronous to ``clk_core``, the clock of the fabric
 Scan shift    200 MHz    on both clock ports in ``shift``
 ============  =========  ======================================================
@@ -274,12 +275,12 @@ Interface        Edge   Clock          Input   Output  Port registers
 Input stream     west   ``clk_core``   285 ps  285 ps  input port
 Output stream    east   ``clk_core``   320 ps  320 ps  output port
 Reference port   north  ``clk_fab``    500 ps  500 ps  fabric port, fabric side of the FIFOs
-Scan, ``func``   south  chain's clock  140 ps  140 ps  first and last flop of each chain
+Scan, ``func``   south  chain's clock  133 ps  133 ps  first and last flop of each chain
 Scan, ``shift``  all    scan clock     1.0 ns  1.0 ns  every port register
 ===============  =====  =============  ======  ======  ===================================
 
 The resets are asynchronous and bounded rather than timed. Each must reach
-its synchronizers within one core cycle (714 ps), and neither has a hold
+its synchronizers within one core cycle (666 ps), and neither has a hold
 relation. In the timing models each reset has a setup arc to both clocks,
 which the first flops of its synchronizers set, and no hold arc. ``scan_en``
 is held by case analysis in both modes and so has no arc in the timing

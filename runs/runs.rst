@@ -51,6 +51,14 @@ R27   dd3c4b8   checks only   +16.5     0         +5.0       n/a       n/a  n/a 
 R28   6ffa8c0   checks only   +16.5     0         +6.8       n/a       n/a  n/a      r19_release_2_0
 R29   51229d6   sign-off      +16.5     0         +6.8       0         536  129,192  r19_release_2_0
 R30   1e21252   release run   +16.5     0         +6.8       0         536  129,192  r19_release_2_0
+R31   51229d6   timing only   -36.9     -11.891   n/a        n/a       n/a  129,192  r31_release_3_0
+R32   138e586   trial         +10.0     0         +6.0       n/a       n/a  129,762  r31_release_3_0
+R33   31473e9   checks only   +16.5     0         +7.3       n/a       n/a  125,535  r31_release_3_0
+R34   none      trial         +10.1     0         +6.5       n/a       n/a  125,427  r31_release_3_0
+R35   none      trial, route  -56.2     -5.056    -2.7       n/a       n/a  123,827  r31_release_3_0
+R36   none      trial, route  -48.3     -8.089    +3.5       n/a       n/a  127,641  r31_release_3_0
+R37   none      trial         +11.2     0         +7.4       n/a       n/a  125,537  r31_release_3_0
+R38   3796280   trial         +9.9      0         +7.3       n/a       n/a  125,979  r31_release_3_0
 ====  ========  ============  ========  ========  =========  ========  ===  =======  ===================
 
 R18 is sign-off's power and drop checks alone on release 1.1's layout
@@ -68,6 +76,14 @@ clean clone of 51229d6, whose final DEF equals R28's; its figures are
 sign-off's. R30 is the release run on R29's build, at 1e21252, which adds
 R29's record. ``signoff.csv`` holds the figures of R29, written by its
 ``--record``.
+
+R31 to R38 belong to release 3.0, at 666 ps. R31 timed R29's routed layout
+at the new period with nothing changed. R32 to R38 are trial layouts with
+the flow's slack after the closing round, or of the routed stage where the
+row says route; R33's slack is sign-off's, from its slack, electrical,
+clocks, power and drop checks alone. R34 to R37 were made on the working
+tree; the changes of R34 and R37 joined the flow in 39b4b21, and those of
+R35 and R36 were not taken.
 
 R04's cell count is of placed cells, R01 to R03 of synthesized or placed
 cells as each record states, and from R06 on of the standard cells of the
