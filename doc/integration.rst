@@ -642,3 +642,119 @@ slack check on the final layout (R29), so the changes of the models
 stay within what the chip was given. The models of release 2.0 replace those
 of release 1.1; a chip that timed the block with release 1.1's models must
 time it again.
+
+16 Release 3.0
+==============
+
+Release 3.0 is the block's 1.5 GHz speed grade, built again from RTL in
+the slot of release 2.0. Its function is release 2.0's. The changes that
+the chip sees are listed below.
+
+======================  =========================================================================
+Item                    Release 3.0 against release 2.0
+======================  =========================================================================
+Function                unchanged
+Ports, pins, outline    unchanged, and the pin order and supply straps too
+``clk_core``            666 ps (1.5 GHz); the same layout runs at 714 ps (1.4 GHz) in the
+                        chip's slower bin
+Crossings, raw resets   bounded at 666 ps in both modes (714 ps before)
+Scan ports in ``func``  133 ps each way, a fifth of the period (140 ps before)
+Port register skew      at most 33.3 ps, the larger of 5% of the period and 30 ps (35.7 ps
+                        before)
+Power and drop          see section 16.1
+Views                   timing models rebuilt from the layout of release 3.0, abstract unchanged
+======================  =========================================================================
+
+Every other budget at the ports keeps its value (section 6). The block
+meets 666 ps, and nothing else in its targets moves with the period, so
+the chip's slower bin needs no other view. The testbench runs at both
+periods (verification plan, section 9.1).
+
+16.1 Power and static drop
+--------------------------
+
+Release 3.0 clocks ``clk_core`` 7% faster, and gates 836 more registers
+of the extend engines and the match selector (specification, section
+14.3). The power figure and the drop analysis count each SRAM with its
+Liberty power alone, as in release 2.0. The figures of release 3.0 are
+listed below, with release 2.0's in brackets.
+
+=========================  ==================================================
+Figure                     Release 3.0
+=========================  ==================================================
+Total                      71.28 mW (69.17 mW; limit 95 mW)
+SRAMs                      8.37 mW (7.93 mW)
+Clock network              20.47 mW (19.70 mW)
+Registers                  26.58 mW (26.31 mW)
+Logic                      15.85 mW (15.23 mW)
+Leakage, within the above  2.67 mW (2.65 mW)
+Static drop, VDD           1.91%, 13.4 mV at (250.8, 85.6) um (1.64%)
+Static drop, VSS           2.13%, 14.9 mV at (194.8, 117.2) um (1.68%)
+=========================  ==================================================
+
+These figures come from the whole run R39 (commit 9c7a02d); release 2.0's
+from R29. Without the 12 new register gates the same flow drew 72.37 mW
+with 2.14% on VDD and 1.60% on VSS (trial R33).
+
+The drops of the chip's grid above the straps and of the block add, so the
+chip's share of the 3% at the cells is restated for release 3.0 as 1.0% of
+VDD and 0.8% of VSS, from R39's 1.91% and 2.13%, rounded down. Release 2.0
+left the chip 1.3% on each rail. A chip grid that met release 2.0's share
+on VSS with more than 0.8% must be checked again with release 3.0.
+
+16.2 Clock latencies
+--------------------
+
+The figures of release 3.0 at the slow corner are listed below. Insertion
+and skew are the project's clock tree check over every ``clk_core`` sink,
+nominal, and the rest are read on the final layout with its extraction and
+the derates taken off.
+
+=========================================  =====================================================
+Figure                                     Release 3.0
+=========================================  =====================================================
+``clk_core`` insertion, skew, slow         323.2 ps, 52.2 ps (limit 60 ps)
+``clk_core`` insertion, skew, typical      256.2 ps, 49.0 ps
+``clk_core`` insertion, skew, fast         220.8 ps, 49.4 ps
+``clk_core`` register arrival, slow        270.9 to 323.2 ps
+SRAM clock pin arrival, slow               271.9 to 307.3 ps
+SRAM clock pin slew, slow                  27.1 to 32.6 ps
+SRAM clock gate delay, slow                31.9 to 36.8 ps
+SRAM leaf buffer delay, slow               38.3 to 40.7 ps in LVT; 49.8 ps for the one trimmed to RVT
+Port register skew, slow                   29.1 ps (limit 33.3 ps); 26.0 and 23.8 ps at typical and fast
+=========================================  =====================================================
+
+These figures are of the layout of trial R38 (commit 3796280), which the
+whole run R39 rebuilt byte for byte. Insertion is 9.0 ps above release
+2.0's 314.2 ps and skew 5.7 ps above its 46.5 ps. The closing round now
+trims register branches as well as SRAM branches (specification, section
+8.1), and in R38 it gave three register branch cells and one SRAM leaf
+buffer another flavor. The timing models carry the new latencies at each
+port.
+
+16.3 Views
+----------
+
+The views are rebuilt from the final layout of release 3.0 by ``make
+views`` and committed by ``make update-views``. The changes are listed
+below.
+
+======================  =========================================================================
+Item                    Release 3.0 against release 2.0
+======================  =========================================================================
+Abstract                byte for byte release 2.0's, and so release 1.1's; ``make
+                        compare-abstract`` finds the outline, the 814 pins, their shapes and
+                        their order equal (R38, R39)
+Timing models           rebuilt from the layout of R38 (commit 587f237); largest changes
+                        against release 2.0's at the slow corner, at the index points that both
+                        models have: input setup +248.8 ps (``scan_in[17]``), clock to output
+                        -124.1 ps (``scan_out[8]``), output transition +315.6 ps at the largest
+                        load (``m_axis_tdata[11]``), from ``scripts/compare_timing_models.py``
+Scan chains             restitched on the new layout, 27,231 flops in 18 chains (section 10)
+======================  =========================================================================
+
+The output transition at the largest load of the table grows where a
+smaller cell now drives the output, which the budget's load of 5 fF
+allows. At the smallest load of the table it changes by 13.7 ps or less. The models of release 3.0
+replace those of release 2.0, and a chip that timed the block with release
+2.0's models must time it again, at 666 ps or at 714 ps.
