@@ -235,3 +235,78 @@ the families whose load condition is a single state or a queue push: the
 candidate and match registers of each engine and the queue entries of the
 selector, 836 flops behind 12 gates, about 1.5 mW by table d2. With it R38
 closes like R33. The other families stay ungated.
+
+6 Whole run R39
+===============
+
+R39 is ``make signoff SIGNOFF_ARGS="-j 8 --record"`` from a clean clone of
+commit 9c7a02d, with an empty home folder. It took 98 min 53 s and at most
+17.3 GB of memory, and rebuilt R38's layout byte for byte, from placement
+to the final DEF. Sign-off ended SIGNOFF OPEN with 29 checks passing, the
+DRC rule M4.S.2 open under its ``tool:`` row, and ``frozen``, ``antenna``,
+``levels`` and ``record`` not applicable. The project's own checks and the
+comparison of the abstract with release 1.1's passed. Lines of its report:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 68 s
+   PASS  coverage     3 of 3 items passed, 231 s
+   PASS  rtl          7 of 7 items passed, 1508 s
+   PASS  gatesim      24 of 24 items passed, 1579 s
+   PASS  mutants      2 of 2 items passed, 2044 s
+   PASS  power        4 of 4 items passed, 2068 s
+   PASS  electrical   13 of 13 items passed, 2083 s
+   PASS  slack        36 of 36 items passed, 2092 s
+   OPEN  drc          3 of 4 items passed, 2102 s
+   PASS  clocks       16 of 16 items passed, 3806 s
+   PASS  ir           2 of 2 items passed, 3885 s
+   PASS  routing      6 of 6 items passed, 4512 s
+   figures: bench_unmatched_block_cycles=2048 bench_match_block_cycles=1027
+     synth_cells=1.09e+05 die_area_um2=74277 core_area_um2=71875
+     cell_area_um2=20381 power_mw=71.275 period_ns=0.666
+     setup_slack_ns=0.014673 hold_slack_ns=0.007292
+   SIGNOFF OPEN qzpe (not signed off): 29 passed; open: drc;
+     not applicable: frozen, antenna, levels, record
+
+The main figures are listed below against release 2.0's whole run R29.
+
+===================================  ======================  ======================
+Figure                               Release 2.0 (R29)       Release 3.0 (R39)
+===================================  ======================  ======================
+Period of ``clk_core``               714 ps                  666 ps
+Setup slack, slow, ``func``          +16.5 ps                +14.7 ps
+Hold slack, fast                     +6.8 ps                 +7.3 ps
+Port register skew, slow             24.1 ps (limit 35.7)    29.1 ps (limit 33.3)
+Insertion, skew (own check)          314.2 ps, 46.5 ps       323.2 ps, 52.2 ps
+Power                                69.17 mW                71.28 mW
+Drop, VDD and VSS                    1.64%, 1.68%            1.91%, 2.13%
+Synthesized cells                    113,572                 109,002
+Placed standard cells                129,192                 125,979
+Utilization                          62.3%                   62.0%
+SLVT share                           14.4%                   16.4%
+Coverage, lines and branches         99.1%, 98.5%            99.2%, 98.4%
+Mutants                              28 of 30, 14 of 20      28 of 30, 14 of 20
+M4.S.2 markers                       536                     560
+===================================  ======================  ======================
+
+The routed cell area fell from release 2.0's 44,778 um2 with the macros
+to 44,529 um2, so the budget of 503 um2 to the ceiling of 63% was not
+drawn on. The M4.S.2 markers lie, as before, between SRAM abstract pins and
+their own strap ends. CI ran beside R39 on a clean clone of the same commit
+with an empty home folder and passed 16 of 16 steps in 26 min 48 s, and
+its layout after the closing round equals R39's.
+
+7 Not done
+==========
+
+* The other rarely loaded families of the extend engines stay ungated
+  (section 5.3). Their gates did not fit the timing, and the cause was
+  not traced further than the split gate cells and the later insertion.
+* No RTL stage was changed for timing, so the loops and the probe keep
+  their structure; none of the proposed moves of logic between probe
+  stages was needed or tried.
+* The power recovery step of the repair was tried once with a 20 ps
+  margin and changed nothing; a smaller margin was not tried.
+* The trims move a branch in steps of a threshold flavor only, 6 to 17 ps,
+  and the skew over every sink has 7.8 ps in hand.
