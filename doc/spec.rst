@@ -1419,3 +1419,24 @@ period. Release 3.0 therefore changes the implementation as follows.
 
 The floorplan, pins, straps, placement settings and the RTL's pipeline
 stay as they were.
+
+14.4 Measured figures
+---------------------
+
+The main figures of release 3.0 are listed below. They come from the whole
+run R39 (commit 9c7a02d) and, for the SRAM pins, from the latency reading
+on trial R38's layout, which R39 rebuilt.
+
+=====================================  ==================================================
+Figure                                 Release 3.0
+=====================================  ==================================================
+Setup slack, slow, ``func``            +14.7 ps at 666 ps
+Hold slack, fast                       +7.3 ps
+Port register skew, slow               29.1 ps (limit 33.3 ps)
+``clk_core`` insertion, skew, slow     323.2 ps, 52.2 ps over every sink
+SRAM clock pins, slow                  271.9 to 307.3 ps, 27.1 to 32.6 ps of slew
+Power, workload, typical               71.28 mW (clock network 20.47 mW)
+Static drop                            1.91% VDD, 2.13% VSS
+Utilization, SLVT share                62.0%, 16.4% of 125,979 cells
+=====================================  ==================================================
+

@@ -861,3 +861,25 @@ A first set of 40 gates, over the extend engines' limit, chunk, span,
 result, range, back and miss registers as well, also passed the bench and
 the mutants, but its layout missed 666 ps and it was not taken (run
 record ``r31_release_3_0``, section 5.3).
+
+9.3 Figures
+-----------
+
+The verification figures of release 3.0 are listed below.
+
+=========================  ==========  ============================================
+Figure                     Bar         Release 3.0
+=========================  ==========  ============================================
+Bench at 0.666 ns          every run   16 of 16 items
+Bench at 0.714 ns          every run   12 of 12 runs (CI)
+Line coverage              90%         99.2%, 2,887 of 2,911
+Branch coverage            90%         98.4%, 1,107 of 1,125
+Mutants, all modules       85% of 30   28 of 30
+Mutants, control logic     70% of 20   14 of 20
+New survivors              listed      none
+Netlist simulation         every run   24 of 24 items
+=========================  ==========  ============================================
+
+These figures come from the whole run R39 (commit 9c7a02d) and from CI on
+the same commit. The uncovered lines of ``qzpe_extend.sv`` are the
+conditions that release 2.0 left uncovered, at their new lines.
