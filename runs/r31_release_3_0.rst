@@ -269,6 +269,34 @@ comparison of the abstract with release 1.1's passed. Lines of its report:
    SIGNOFF OPEN qzpe (not signed off): 29 passed; open: drc;
      not applicable: frozen, antenna, levels, record
 
+The worst setup path of R39 at the slow corner in ``func`` runs from the
+input port ``m_axis_tready``, 320 ps after the mean clock arrival at the
+port registers, through five cells to the enable of a copy of the output
+port's head gate, and meets that gate's clocking check. Lines of
+sign-off's setup report:
+
+.. code-block:: text
+
+   Startpoint: m_axis_tready (input port clocked by clk_core)
+   Endpoint: u_out_port.u_head_gate.u_icg_split_5
+             (rising clock gating-check end-point clocked by clk_core)
+                              0.3200    0.6195 ^ input external delay
+                                        0.7670   data arrival time
+   ... clkbuf_leaf_1_clk_core/Y (BUFx12_ASAP7_75t_SL)
+                    0.0180    0.0009    0.8418 ^ u_out_port.u_head_gate.u_icg_split_5/CLK (ICGx3_ASAP7_75t_SL)
+                             -0.0200    0.8218   clock uncertainty
+                             -0.0401    0.7817   library setup time
+                                        0.0147   slack (MET)
+
+The power check's lines:
+
+.. code-block:: text
+
+   power total      71.28 mW on the run test=workload,seed=1, mode func, corner TT
+   power annotated  100 % (at least 95), of 551961 pins
+   ir drop/VDD      1.9103 % (at most 3), 13.4 mV at clkbuf_leaf_162_clk_core (250.776, 85.59)
+   ir drop/VSS      2.131 % (at most 3), 14.9 mV at clkbuf_leaf_121_clk_core (194.832, 117.18)
+
 The main figures are listed below against release 2.0's whole run R29.
 
 ===================================  ======================  ======================
