@@ -1142,6 +1142,18 @@ clock crossing, lie between x 38 and 170 um and between y 64 and 213 um in
 the layout of R13. The tree therefore reaches over the block bank group and
 the core strip, well south of the north band.
 
+
+In release 3.0, at 666 ps, the clock tree stage reads 315.2 ps of
+insertion and 57.5 ps of skew over every sink on placement estimates, and
+the routed layout of the whole run R39 323.2 ps and 52.2 ps. On the routed
+layout the registers arrive at 270.9 to 323.2 ps and the SRAM clock pins
+at 271.9 to 307.3 ps, with 31.9 to 36.8 ps in each SRAM gate and 38.3 to
+40.7 ps in each leaf buffer in ``LVT``. The closing round gave three
+register branch cells another flavor and gave block buffer bank 0's leaf
+buffer ``RVT``, which moved its pin 10.6 ps later with the derates (trial
+R38, which R39 rebuilt).
+The setup repairs before it had left the registers over 63.5 ps on the
+layout of trial R33.
 9 Power grid
 ============
 
