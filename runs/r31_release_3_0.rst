@@ -325,7 +325,26 @@ their own strap ends. CI ran beside R39 on a clean clone of the same commit
 with an empty home folder and passed 16 of 16 steps in 26 min 48 s, and
 its layout after the closing round equals R39's.
 
-7 Not done
+7 Release run R40
+=================
+
+R40 is ``signoff run signoff/qzpe.toml --release -j 8`` with its own output
+folder, in R39's clone at commit fa5603e, which adds R39's record and
+changes no input of the flow, on R39's build. It took 73 min 37 s and
+ended SIGNOFF FAIL with 30 checks passing and one failing, the DRC rule
+M4.S.2 with the same 560 markers, since a release accepts no pending
+item. Its record check passed 17 of 17 items, and 93 of its 94 figures
+equal R39's; the other is the simulator's run time of the bench (13.3 s
+against 11.6 s).
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2021 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL qzpe (not signed off): 30 passed; failed: drc;
+     not applicable: frozen, antenna, levels
+
+8 Not done
 ==========
 
 * The other rarely loaded families of the extend engines stay ungated

@@ -60,6 +60,7 @@ R36   none      trial, route  -48.3     -8.089    +3.5       n/a       n/a  127,
 R37   none      trial         +11.2     0         +7.4       n/a       n/a  125,537  r31_release_3_0
 R38   3796280   trial         +9.9      0         +7.3       n/a       n/a  125,979  r31_release_3_0
 R39   9c7a02d   sign-off      +14.7     0         +7.3       0         560  125,979  r31_release_3_0
+R40   fa5603e   release run   +14.7     0         +7.3       0         560  125,979  r31_release_3_0
 ====  ========  ============  ========  ========  =========  ========  ===  =======  ===================
 
 R18 is sign-off's power and drop checks alone on release 1.1's layout
@@ -87,6 +88,7 @@ tree; the changes of R34 and R37 joined the flow in 39b4b21, and those of
 R35 and R36 were not taken. R39 is the whole run of ``make signoff`` from a
 clean clone of 9c7a02d, whose final DEF equals R38's; its figures are
 sign-off's, and ``signoff.csv`` holds them, written by its ``--record``.
+R40 is the release run on R39's build, at fa5603e, which adds R39's record.
 
 R04's cell count is of placed cells, R01 to R03 of synthesized or placed
 cells as each record states, and from R06 on of the standard cells of the
