@@ -34,7 +34,8 @@ The main figures are listed below.
 =============================  ==============================================
 Item                           Value
 =============================  ==============================================
-Core clock ``clk_core``        1.5 GHz (666 ps), 1.4 GHz (714 ps) in the slower bin
+Core clock ``clk_core``        1.5 GHz (666 ps); 1.4 GHz (714 ps) in the
+                               chip's slower bin
 Fabric clock ``clk_fab``       1.0 GHz, asynchronous to ``clk_core``
 Scan shift clock               200 MHz on both clock ports
 Reference length               0 to 2,097,152 bytes (2 MiB)
@@ -418,7 +419,8 @@ typical only, with the activity of the workload run. The view charges
 ``ce_in`` is, a small energy for each toggle of an address, data or enable
 pin, and 128.9 uW of leakage. A macro clocked in every cycle at 1.5 GHz
 therefore draws 2 x 1.345 pJ x 1.5 GHz = 4.04 mW at its clock pin alone,
-and the 18 macros would draw 72.7 mW there (67.8 mW at 1.4 GHz). Their leakage is 2.3 mW.
+and the 18 macros would draw 72.7 mW there (67.8 mW at 1.4 GHz). Their
+leakage is 2.3 mW.
 
 Releases 1.0 and 1.1 added a fixed 4.0 mW for each ``fakeram_256x128`` and
 2.5 mW for each ``fakeram_256x64``, 69.0 mW for the 18 macros, to their
