@@ -355,8 +355,10 @@ the chip level.
   asserted, because the reset reaches the output registers through the
   synchronizers. A transfer may complete in those cycles, and the receiver of
   the output stream must discard a packet that a reset cuts before ``tlast``.
-* The block drains the rest of an input packet that a reset has cut, so the
-  source may either finish the packet or start with a new command.
+* The block drains the rest of a data packet that a reset has cut, so the
+  source may either finish that packet or start with a new command. The
+  source must not send the rest of a command packet that a reset has cut,
+  because the block would run its next beat as a command.
 
 8 Reference port
 ================

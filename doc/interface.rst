@@ -100,9 +100,10 @@ and is not reported.
 packet is taken only while no command runs, or while an ``ENCODE`` waits for its
 data. The next command, or a data packet that no ``ENCODE`` waits for, is
 therefore held with ``tready`` low until the running command has ended, which
-is when its status reply has been taken by the output skid buffer. The data beats of a running ``ENCODE`` are accepted at up
-to one beat a cycle, and ``tready`` falls while the block buffer slot that the
-next beat needs is still in use (see section 9).
+is when its status reply has been taken by the output skid buffer. The output
+skid buffer holds two beats. The data beats of a running ``ENCODE`` are
+accepted at up to one beat a cycle, and ``tready`` falls while the block buffer
+slot that the next beat needs is still in use (see section 9).
 
 4 Commands
 ==========
@@ -126,7 +127,7 @@ Bits            Field
 
 ``LOAD`` loads a new reference of ``len`` bytes from address ``base``. It is
 rejected with ``BAD_ARG`` when ``base`` is not a multiple of 32 or ``len`` exceeds
-2,097,152, and nothing changes then.
+2,097,152, and nothing changes then. ``base + len`` must not exceed 2^48.
 
 Otherwise the loaded length L is set to 0 first, so no reference is loaded
 while the command runs. The match table is cleared in 256 cycles, and the
@@ -149,23 +150,22 @@ Otherwise the data packet after the command carries the file. The frame is
 written while the data arrives, and the reply follows the frame. The ends of
 the data packet give the codes below.
 
-===========================================  ============================  =========
-Data packet                                  Frame covers                  Code
-===========================================  ============================  =========
-ends with ``tlast`` at exactly n bytes       n bytes                       ``OK``
-ends with ``tlast`` before n bytes           the bytes received            ``SHORT``
-reaches n bytes before its last beat         n bytes, the rest discarded   ``LONG``
-passes n bytes in its last beat              n bytes, the rest discarded   ``LONG``
-is replaced by a command packet              no byte                       ``SHORT``
-===========================================  ============================  =========
+==============================================================================  ============================  =========
+Data packet                                                                     Frame covers                  Code
+==============================================================================  ============================  =========
+ends with ``tlast`` at exactly n bytes                                          n bytes                       ``OK``
+ends with ``tlast`` before n bytes                                              the bytes received            ``SHORT``
+reaches n bytes before its last beat (a last beat with ``tkeep = 0`` included)  n bytes, the rest discarded   ``LONG``
+passes n bytes in its last beat                                                 n bytes, the rest discarded   ``LONG``
+is replaced by a command packet                                                 no byte                       ``SHORT``
+==============================================================================  ============================  =========
 
 The bytes past n are discarded up to and including the beat with ``tlast``.
 ``tuser[0]`` must be equal on all beats of a packet.
 
-In the last case the command is not taken until the ``ENCODE`` reply has been
-written, and it then runs as the next command. An ``ENCODE`` with
-``n = 0`` takes no data packet and writes a frame of one empty raw block marked
-last.
+In the last case the command beat is taken at once, and the command runs
+after the ``ENCODE`` reply has been written. An ``ENCODE`` with ``n = 0`` takes
+no data packet and writes a frame of one empty raw block marked last.
 
 With no reference loaded, ``ENCODE`` makes no probe and writes all blocks as
 raw blocks.
@@ -218,7 +218,8 @@ Bits        Field            Contents
 [7:0]       opcode           ``0x80 | opcode`` of the command
 [15:8]      tag              tag of the command
 [23:16]     code             result code of section 6.2
-[31:24]     flags            bit 0 set when a reference is loaded after the command
+[31:24]     flags            bit 0 set when a reference is loaded after the command,
+                             bits 7:1 are 0
 [63:32]     count            ``LOAD`` entries inserted, ``ENCODE`` frame bytes, ``STATUS`` L
 [95:64]     second count     ``LOAD`` 0, ``ENCODE`` sequences in the frame, ``STATUS`` frames
 [111:96]    errors           ``LOAD`` and ``ENCODE`` read errors, ``STATUS`` 0
@@ -253,8 +254,9 @@ Code  Name            Meaning and effect
                       over 64 MiB, nothing changed, no frame, the following data packet is drained
 3     ``READ_ERROR``  a ``LOAD`` read returned an error response, no reference is loaded
 4     ``SHORT``       the data packet ended before n bytes, the frame covers the bytes received
-5     ``LONG``        the data packet went on past n bytes, the frame covers n bytes and the
-                      rest of the packet is discarded
+5     ``LONG``        the data packet went on past n bytes, or had a beat after the one that
+                      reached n bytes, the frame covers n bytes and the rest of the packet is
+                      discarded
 ====  ==============  ==============================================================================
 
 An ``ENCODE`` whose reads returned errors still replies ``OK``, ``SHORT`` or
@@ -408,10 +410,12 @@ Port                    While ``rst_core_n`` alone is low                    Whi
 
 A reset of either kind must last at least 8 cycles of ``clk_core`` and 8 cycles
 of ``clk_fab``. After it, no reference is loaded, no command is running, the
-frame count is 0, and a packet cut by the reset is drained. After a core reset
-alone, the fabric port issues no new address until all reads issued before
-the reset have returned, so the first read after the reset receives the
-data that it asked for.
+frame count is 0, and the rest of a data packet cut by the reset is drained.
+The source must not send the rest of a command packet cut by the reset, since
+its next beat would run as a command. After a core reset alone, the fabric
+port issues no new address until all reads issued before the reset have
+returned, so the first read after the reset receives the data that it asked
+for.
 
 ``s_axis_tready`` rises at most 8 ``clk_core`` cycles after the later of the two
 resets rises at the port. The block raises it within 5 cycles. A beat offered in the first cycle after a reset

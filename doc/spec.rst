@@ -173,10 +173,12 @@ runs ``clk_core`` at 714 ps, with every other target unchanged, so the
 layout that closes at 666 ps also closes there, and the testbench runs at
 both periods (verification plan, section 9).
 
-The two clocks are asynchronous. Setup uncertainty is 20 ps and hold
-uncertainty 8 ps. Timing uses 5% on-chip variation on cells and nets, and 10%
-on the SRAM macros, whose views are typical only. Any figure that rests on
-those views is an estimate.
+The two clocks are asynchronous. Either clock may run slower than in the
+table, at any ratio to the other. The throughput limits of section 2.2 hold
+at the periods of the table. Setup uncertainty is 20 ps and hold uncertainty
+8 ps. Timing uses 5% on-chip variation on cells and nets, and 10% on the SRAM
+macros, whose views are typical only. Any figure that rests on those views is
+an estimate.
 
 The two clocks meet only in the two clock-crossing FIFOs (``qzpe_async_fifo``),
 which carry the read addresses from the core to the fabric port and the read
@@ -841,13 +843,13 @@ fixed overhead is below 14 bytes. The compressed block holds the parts below.
 The normalized count of a code s with a count ``c[s] > 0`` is
 ``1 + floor(c[s] R / nbSeq)``, with ``nbSeq`` the sequence count, k the number of
 codes that occur and ``R = 64 - k``. The counts then sum to at most 64, and
-the difference is added to the code with the largest count, the lowest code
-on a tie. Codes that do not occur have a count of 0. Each code that occurs
-gets at least 1, so the count of -1 that the format allows for rare codes is
-not used, and since k is at most 36, R stays positive. The table
-description encodes these counts as section 4.1.1 defines. The symbols are
-spread with a step of 43 over the 64 states, and the encoding tables follow
-from the spread.
+the difference is added to the code with the largest count ``c[s]``, the
+lowest such code on a tie. Codes that do not occur have a count of 0. Each
+code that occurs gets at least 1, so the count of -1 that the format allows
+for rare codes is not used, and since k is at most 36, R stays positive. The
+table description encodes these counts as section 4.1.1 defines. The
+symbols are spread with a step of 43 over the 64 states, and the encoding
+tables follow from the spread.
 
 A sequence lies within one block, so its literal length is below 16,384 and
 its match length at most 16,384. The tables therefore hold literal length
@@ -859,15 +861,16 @@ sequence encoder computes the state of an index from the symbol's cumulative
 counts.
 
 The bitstream is written in the order that the decoder reads backward. The
-last sequence initializes the three states and adds its literal length, match
-length and offset extra bits. Each earlier sequence, from the last but one to
-the first, encodes the offset, match length and literal length symbols and
-then adds its literal length, match length and offset extra bits. The match
-length, offset and literal length states are flushed at the end, and the
-stream is closed with a 1 bit and zero padding to a byte. An RLE table adds no
-state bits. Because the block header comes before its payload, the sequence
-encoder first runs over the stored sequences in reverse to size the
-bitstream, and then runs again to write it.
+last sequence initializes each of the three states to the lowest of the 64
+states that the spread gives its code in that table, and adds its literal
+length, match length and offset extra bits. Each earlier sequence, from the
+last but one to the first, encodes the offset, match length and literal
+length symbols and then adds its literal length, match length and offset
+extra bits. The match length, offset and literal length states are flushed at
+the end, and the stream is closed with a 1 bit and zero padding to a byte. An
+RLE table adds no state bits. Because the block header comes before its
+payload, the sequence encoder first runs over the stored sequences in
+reverse to size the bitstream, and then runs again to write it.
 
 7 Floorplan
 ===========
