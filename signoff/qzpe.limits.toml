@@ -69,6 +69,13 @@ load_ff   = 5
 top_layer        = "M7"
 top_supply_layer = "M9"
 
+# SRAM power of the static drop analysis, from the requirements: 4.0 mW for
+# each 256x128 and 2.5 mW for each 256x64, added to each macro's Liberty
+# power, so that the drop is taken at no less than the required load
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64  = 2.5
+
 # Throughput: a 16 KiB block of unmatched data
 [[goal]]
 figure = "bench_unmatched_block_cycles"
@@ -85,8 +92,9 @@ figure = "die_area_um2"
 min    = 73100
 max    = 74400
 
-# Power in the sustained workload at the typical corner, from release 2.0;
-# the SRAMs count with their own Liberty power alone
+# Power in the sustained workload at the typical corner, from release 2.0:
+# 95 mW with each SRAM at its Liberty power alone. The figure holds the
+# 69.0 mW that [power] adds to the 18 macros, so the bound is 95 + 69.0 mW.
 [[goal]]
 figure = "power_mw"
-max    = 95
+max    = 164
