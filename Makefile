@@ -179,10 +179,11 @@ compare-abstract: $(COMPARE_ABSTRACT_REF)
 # ======================================================================
 # Equivalence
 # ======================================================================
-# The routed netlist is proved in two steps, the placed netlist against the
-# RTL and then the routed one against the placed. The clock tree copies clock
-# gates, and the routed netlist against the RTL found no answer in 18 minutes.
-EQUIV_NETLIST ?= $(BUILD_DIR)/4_route.v
+# The netlist after the last repair round is proved in two steps, the placed
+# netlist against the RTL and then the repaired one against the placed. The
+# clock tree copies clock gates, and a routed netlist against the RTL found
+# no answer in 18 minutes.
+EQUIV_NETLIST ?= $(BUILD_DIR)/5_eco_4.v
 EQUIV_PLACED  ?= $(BUILD_DIR)/2_place.v
 
 .PHONY: equiv
@@ -205,13 +206,14 @@ check-floorplan: $(CHECK_DEF)
 	python3 scripts/check_floorplan.py $(CHECK_DEF) --settings flow/settings.mk --self-test \
 		$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
-# Markers of the detailed route, and the slack of the routed layout after
-# the repair rounds on it
+# Markers of the first detailed route and of each repair round, and the
+# slack of the routed layout after the rounds
 CHECK_ROUTE_STAGE ?= 5_eco_4
+CHECK_ROUTE_LOGS  ?= $(foreach stage,4_route 5_eco 5_eco_2 5_eco_3 5_eco_4,$(BUILD_DIR)/$(stage).log)
 
 .PHONY: check-route
 check-route: $(BUILD_DIR)/$(CHECK_ROUTE_STAGE).odb
-	python3 scripts/check_route.py --log $(BUILD_DIR)/4_route.log --scenes $(BUILD_DIR)/$(CHECK_ROUTE_STAGE).scenes
+	python3 scripts/check_route.py --log $(CHECK_ROUTE_LOGS) --scenes $(BUILD_DIR)/$(CHECK_ROUTE_STAGE).scenes
 
 # Every bench case at the 1.4 GHz bin's core clock. BENCH_SLOW_CASES
 # points the bench at another case folder.

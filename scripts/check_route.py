@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# check_route.py : router markers and slack of the routed stage
+# check_route.py : router markers of every round, and routed slack
 # ----------------------------------------------------------------------
 
 import argparse
@@ -56,8 +56,8 @@ def read_figures(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="router markers and slack of the routed stage")
-    parser.add_argument("--log", required=True, help="log of the routing stage")
+    parser = argparse.ArgumentParser(description="router markers of every round, and routed slack")
+    parser.add_argument("--log", nargs="+", required=True, help="logs of the routing stage and of each repair round")
     parser.add_argument("--figures", help="figures file of the routing stage, slack at the slow corner in func")
     parser.add_argument("--scenes", help="scene table of the stage, slack worst over its modes and corners")
     parser.add_argument("--pending", default="signoff/pending")
@@ -66,16 +66,19 @@ def main():
     pending = pending_keys(args.pending)
     failures = 0
 
-    # A missing figure fails, as a check that cannot run
-    with open(args.log) as handle:
-        found = re.findall(r"^route: (\d+) markers left", handle.read(), re.M)
-    if not found:
-        print(f"FAIL  router_markers  no marker count in {args.log}")
-        failures += 1
-    else:
-        markers = int(found[-1])
+    # Every detailed route leaves a count: the first route's and each
+    # repair round's. A log without one fails, as a check that cannot run.
+    for log in args.log:
+        with open(log) as handle:
+            found = re.findall(r"^(route|eco): (\d+) markers left", handle.read(), re.M)
+        name = os.path.basename(log)
+        if not found:
+            print(f"FAIL  router_markers  no marker count in {log}")
+            failures += 1
+            continue
+        markers = int(found[-1][1])
         passed = markers == 0 or "route_markers" in pending
-        print(f"{'PASS' if passed else 'FAIL'}  router_markers  {markers} left after the route"
+        print(f"{'PASS' if passed else 'FAIL'}  router_markers  {markers} left after the route of {name}"
               + (", listed as pending" if markers and passed else ""))
         failures += 0 if passed else 1
 

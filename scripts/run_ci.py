@@ -26,11 +26,12 @@ STEPS = [
     ("floorplan_check", ["make", "check-floorplan"]),
     ("clock_tree",      ["make", "cts"]),
     ("routing",         ["make", "route"]),
-    # The repair rounds on the routed layout, then its markers and slack
+    # The repair rounds on the routed layout, then the markers of every
+    # round and the slack
     ("repair_rounds",   ["make", "eco4"]),
     ("route_check",     ["make", "check-route"]),
-    # Routed netlist, through the placed one
-    ("equivalence",     ["make", "equiv", f"EQUIV_NETLIST={BUILD}/4_route.v"]),
+    # The netlist after the last repair round, through the placed one
+    ("equivalence",     ["make", "equiv", f"EQUIV_NETLIST={BUILD}/5_eco_4.v"]),
     # Synthesized netlist against the RTL
     ("equivalence_synth", ["make", "equiv-synth"]),
 ]
@@ -46,7 +47,7 @@ NEEDS = {
     "routing":         "clock_tree",
     "repair_rounds":   "routing",
     "route_check":     "repair_rounds",
-    "equivalence":     "routing",
+    "equivalence":     "repair_rounds",
     "equivalence_synth": "synthesis",
 }
 

@@ -77,7 +77,7 @@ CLOCK_TREE_ARGS  = $(CLOCK_ARGS) --insertion-limit $(CHECK_INSERTION_PS) --skew-
 OUTLINE_ARGS     = --aspect $(CHECK_ASPECT) --aspect-tolerance $(CHECK_ASPECT_TOL_PCT) --die-area $(CHECK_DIE_AREA_UM2) \
 	--utilization $(CHECK_UTILIZATION_PCT) --utilization-tolerance $(CHECK_UTILIZATION_TOL)
 
-TRUNK_ARGS       = --clock-port clk_core --layers $(CHECK_TRUNK_LAYERS) --access-margin $(CHECK_ACCESS_MARGIN_UM)
+TRUNK_ARGS       = --clock-ports clk_core clk_fab --layers $(CHECK_TRUNK_LAYERS) --access-margin $(CHECK_ACCESS_MARGIN_UM)
 RESERVED_ARGS    = --layers $(CHECK_RESERVED_LAYERS) --every $(CHECK_RESERVED_EVERY) --phase $(CHECK_RESERVED_PHASE)
 PADDING_ARGS     = --sites $(CHECK_PAD_SITES) --pin-count $(CHECK_PAD_PIN_COUNT)
 

@@ -2,9 +2,9 @@
 # ----------------------------------------------------------------------
 # clock_trunk.py : clock trunk wiring on its two layers only
 # ----------------------------------------------------------------------
-"""Holds the routed trunk of a clock to its trunk layers.
+"""Holds the routed trunk of every clock to its trunk layers.
 
-The trunk is traced from the clock port through buffers and inverters.
+Each clock port's trunk is traced from the clock port through buffers and inverters.
 A trunk net is a net of it that drives at least one buffer or inverter,
 so the trunk runs from the port to the inputs of the last buffer level.
 Registers, macros and clock gates are its leaves: the leaf nets to them,
@@ -232,7 +232,7 @@ def self_test(def_path, lef, port, layers, margin_um):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument('--def', dest='def_path', required=True, help='routed or final DEF')
-    parser.add_argument('--clock-port', required=True, help='port at the root of the tree')
+    parser.add_argument('--clock-ports', nargs='+', required=True, help='ports at the roots of the trees')
     parser.add_argument('--layers', nargs='+', required=True, help='trunk layers, lowest first')
     parser.add_argument('--access-margin', type=float, required=True, help='pin access margin in um')
     parser.add_argument('--self-test', action='store_true', help='show the failure on a copy with a jog')
@@ -241,10 +241,16 @@ def main():
     def body():
         lef = read_lefs(kit_lefs(os.environ))
         if arguments.self_test:
-            return self_test(arguments.def_path, lef, arguments.clock_port, arguments.layers,
-                             arguments.access_margin)
-        outcome = measure(arguments.def_path, lef, arguments.clock_port, arguments.layers,
-                          arguments.access_margin)
+            codes = [self_test(arguments.def_path, lef, port, arguments.layers, arguments.access_margin)
+                     for port in arguments.clock_ports]
+            return max(codes)
+        outcome = Outcome(CHECK)
+        for port in arguments.clock_ports:
+            single = measure(arguments.def_path, lef, port, arguments.layers, arguments.access_margin)
+            if not single.lines:
+                single.fail('result', 'the check produced no figure')
+            outcome.lines += [(f'{port} {item}', figure, limit, passed)
+                              for item, figure, limit, passed in single.lines]
         outcome.print()
         return outcome.exit_code()
 
