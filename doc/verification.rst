@@ -40,10 +40,11 @@ Command                                  Check                                  
 ``model/check_decode.py --self-test``    a corrupted frame is caught                         CI
 =======================================  ==================================================  =====
 
-A case holds the memory that the AXI slave serves, an optional error range,
-and one or more segments of input beats with their expected output and the
-most reference beats that each encode may read. Each segment after the first
-starts from a reset block.
+A case holds the memory that the AXI slave serves, its error ranges if it
+has any, and one or more segments of input beats with their expected output
+and the most reference beats that each encode may read. An input beat can be
+held back a given number of cycles after the beat before it. Each segment
+after the first starts from a reset block.
 
 The read bound of an encode is computed by the model from its table hits.
 Every split point with a table hit may be extended, in its turn or ahead of
@@ -65,9 +66,10 @@ engine, or for its engine's setup, when the later one arrives.
 --------
 
 The testbench has twelve runs, each named by ``+test=NAME`` and each reading
-the case of the same name with a seed of its own. The runs ``onebyte``, ``tiny``,
-``errors`` and ``stalls`` add random stalls on both streams and on the
-reference port (``+stall``). The run ``manyseq`` holds the output once, for
+the case of the same name with a seed of its own. The runs ``repeat`` and
+``boundary`` then go on with a further case (section 3.7). The runs
+``onebyte``, ``tiny``, ``errors`` and ``stalls`` add random stalls on both
+streams and on the reference port (``+stall``). The run ``manyseq`` holds the output once, for
 4,000 cycles (``+hold_output=4000``, section 3.6). All twelve together take
 less than 40 seconds.
 They are listed below.
@@ -90,7 +92,7 @@ Run               Covers
                   byte inserted and one removed
 ``repeat``        each repeat offset code with  and without literals, including a literal
                   length of 0 on the second and third repeat offsets and on the first minus
-                  one
+                  one, then the case ``packets`` of command packets of several beats
 ``manyseq``       a block of 256 matches, the most that the selection allows, then a block
                   of varied literal and match lengths, with the output held while the
                   sequences of the first block are written, so that the third block waits
@@ -107,7 +109,8 @@ Run               Covers
                   beat with zeros after it, two split points of one word on one bank, a
                   match at reference position 0, candidates next to 4 KiB boundaries, two
                   pairs of overlapping matches, a file running on in zeros past the
-                  reference end, and copies starting 1, 2 and 31 bytes before a block end
+                  reference end, and copies starting 1, 2 and 31 bytes before a block end,
+                  then the case ``error_ends`` of a match with errored beats at both ends
 ``reset_core``    ``rst_core_n`` alone, in mid-traffic (section 3.2)
 ``reset_fab``     ``rst_fab_n`` alone, in mid-traffic
 ``reset_both``    both resets together, in mid-traffic
@@ -135,7 +138,7 @@ its last segment and without a reset. Their expected replies and frames come
 from the interface specification, sections 4, 6.1 and 7.2, from the frame
 format and from the specification's gear hash and match table (sections 4.1
 and 5.2), which the testbench computes for its own load. They are listed
-below in the order in which they are sent. The case's error range is not
+below in the order in which they are sent. The case's error ranges are not
 used during them. The three failed loads have bit 7 of their tag set, so that
 their errored beats are answered with ``SLVERR``.
 
@@ -238,16 +241,17 @@ Reference reads             more reference beats returned during an encode than 
                             encode whose probes all miss
 Output hold                 under ``+hold_output``, no cycle in which block k + 2 was all in
                             while block k was still being encoded (section 3.6)
-Block count                 bits [127:112] of a reply other than the model's, reported with
-                            the field's name before the whole beat is compared, or a run in
-                            which no ``ENCODE`` reply had its block count compared
+Block count and errors      bits [127:112] or [111:96] of a reply other than the model's,
+                            reported with the field's name before the whole beat is
+                            compared, or a run in which no ``ENCODE`` reply had its block
+                            count compared
 Watchdog                    no transfer for too long, or a run past its cycle limit
 ==========================  ================================================================
 
-The AXI slave answers ``SLVERR`` for each beat that touches the case's error
-range while the last accepted command has bit 7 of its tag set, so that one
-case can fail a load and then load the same reference without error. It
-returns read data in order on one ID.
+The AXI slave answers ``SLVERR`` for each beat that touches one of the
+case's error ranges while the last accepted command has bit 7 of its tag
+set, so that one case can fail a load and then load the same reference
+without error. It returns read data in order on one ID.
 
 A command is accepted once the reply before it is in the output skid
 buffer, so under back-pressure a ``LOAD`` reply can reach the port after the
@@ -567,6 +571,50 @@ hold, and the twelve runs take 204 simulated microseconds. The mutant
 figures of section 3.5 were taken before the hold was added. With the hold,
 at commit eaaf9e9, sign-off again catches 28 of 30 and 16 of 20 mutants, with
 the same six survivors, in 663 s on four CPUs.
+
+3.7 Further cases
+-----------------
+
+The runs ``repeat`` and ``boundary`` go on after their closing commands with
+the cases ``packets`` and ``error_ends``, from a reset of both kinds, so that
+the testbench keeps its twelve runs. Neither run has ``+stall``, so each
+hold of a beat is exact. The segments of the two cases are listed below with
+the rule that each one checks.
+
+==================  ==============================================  ==============================================
+Segment             Contents                                        Expected
+==================  ==============================================  ==============================================
+``packets`` 0 to 2  with no reference, an ``ENCODE`` of 4,316       a frame of no byte and ``SHORT``, then a raw
+                    bytes that a ``STATUS`` ends with no byte,      frame of 512 bytes with one last block of 503
+                    then an ``ENCODE`` of 503 bytes as a command    bytes and ``OK`` with count 512, since the
+                    packet of two beats, the second held back 2, 5  extra beat is discarded (interface
+                    or 20 cycles, and its 503 bytes                 specification, sections 3.1 and 4.3)
+``packets`` 3       a load of 16,000 bytes and four edited copies   the frames of the selection, which depend on
+                    of 2,000 bytes, each command packet with two    the data alone (specification, sections 5.6
+                    extra beats held back 1 to 6 cycles, and each   and 5.8)
+                    copy's first split point 64 to 90 bytes in,
+                    with a changed byte after it, so that the
+                    first match rests on that split point alone
+``packets`` 4       a load of 24,000 bytes with a split point       the frames, and no reference beat read by the
+                    about every 96 bytes, then twice a copy of      ``ENCODE`` of 0 bytes or the one with no byte,
+                    4,000 to 8,000 bytes, an ``ENCODE`` of 0 bytes  whose read bound is 0 (interface
+                    and an ``ENCODE`` that a ``STATUS`` ends with   specification, section 7.3)
+                    no byte, each command a packet of one to three
+                    beats up to 80 cycles apart and the last beat
+                    of the ``ENCODE`` with no byte 80 cycles late
+``error_ends`` 0    a reference of 20,000 bytes with errored beats  errors 2 in each ``ENCODE`` reply, because a
+                    at 992 and 4,992, and twice a file of 500       candidate counts at most once (interface
+                    random bytes and reference bytes 1,000 to       specification, section 7.4)
+                    8,999, whose first candidate's backward
+                    compare stops on reference byte 1,023 and its
+                    forward compare on 4,992, with the match kept,
+                    and whose next candidate's backward compare
+                    stops on 5,023
+==================  ==============================================  ==============================================
+
+The error count of ``error_ends`` does not depend on when the reads of the
+first match return. The run draws the latency of each burst from 4 to 28
+``clk_fab`` cycles, and the two encodes draw their own.
 
 4 Assertions
 ============

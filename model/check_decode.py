@@ -35,10 +35,9 @@ class CaseFiles:
         self.segment_count = info[0]
         self.memory_base = info[1] | (info[2] << 32)
         words = info[3]
-        if info[4] == 0xFFFFFFFF:
-            self.error_range = None
-        else:
-            self.error_range = (info[4], info[5])
+        self.error_ranges = []
+        if info[4] != 0xFFFFFFFF:
+            self.error_ranges.append((info[4], info[5]))
         memory = read_words(os.path.join(folder, "mem.hex"))
         if len(memory) != words:
             raise ValueError(f"{self.name}: mem.hex has {len(memory)} words, info says {words}")
@@ -53,6 +52,12 @@ class CaseFiles:
                 raise ValueError(f"{self.name}: segment {index} beat counts differ from info.hex")
             self.inputs.append([model.InBeat.from_word(word) for word in beats_in])
             self.outputs.append([model.OutBeat.from_word(word) for word in beats_out])
+
+        # further error ranges follow the beat counts, two words each
+        further = info[6 + 2 * self.segment_count:]
+        if len(further) % 2:
+            raise ValueError(f"{self.name}: info.hex ends inside an error range")
+        self.error_ranges += list(zip(further[0::2], further[1::2]))
 
 
 def split_output(beats):
@@ -104,7 +109,7 @@ def check_case(case, folder, corrupt=None):
     failures = []
     frame_number = 0
     for index in range(case.segment_count):
-        block = model.Qzpe(case.memory, case.memory_base, case.error_range)
+        block = model.Qzpe(case.memory, case.memory_base, case.error_ranges)
         block.run(case.inputs[index])
         frames, replies = split_output(case.outputs[index])
         if len(frames) != len(block.frames):
@@ -141,7 +146,7 @@ def check_case(case, folder, corrupt=None):
 def dump_case(case):
     """List the blocks and sequences of every frame of one case"""
     for index in range(case.segment_count):
-        block = model.Qzpe(case.memory, case.memory_base, case.error_range)
+        block = model.Qzpe(case.memory, case.memory_base, case.error_ranges)
         block.run(case.inputs[index])
         frames, _ = split_output(case.outputs[index])
         for number, (frame, record) in enumerate(zip(frames, block.frames)):

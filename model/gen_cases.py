@@ -31,7 +31,7 @@ class Case:
     def __init__(self, name, memory_size, seed):
         self.name = name
         self.memory = bytearray(memory_size)
-        self.error_range = None
+        self.error_ranges = []
         self.segments = [[]]
         self.tag = 0
         self.random = random.Random(seed)
@@ -77,7 +77,7 @@ class Case:
     def run(self):
         self.results = []
         for beats in self.segments:
-            block = model.Qzpe(bytes(self.memory), MEMORY_BASE, self.error_range)
+            block = model.Qzpe(bytes(self.memory), MEMORY_BASE, self.error_ranges)
             block.run(beats)
             self.results.append(block)
         for text, predicate in self.expectations:
@@ -118,11 +118,13 @@ class Case:
         path = os.path.join(folder, self.name)
         os.makedirs(path, exist_ok=True)
         words = -(-len(self.memory) // 32)
-        error_start, error_end = self.error_range or (0xFFFFFFFF, 0xFFFFFFFF)
+        ranges = self.error_ranges or [(0xFFFFFFFF, 0xFFFFFFFF)]
         info = [len(self.segments), MEMORY_BASE & 0xFFFFFFFF, MEMORY_BASE >> 32,
-                words, error_start, error_end]
+                words, *ranges[0]]
         info += [len(beats) for beats in self.segments]
         info += [len(block.output) for block in self.results]
+        for further in ranges[1:]:
+            info += further
         write_lines(os.path.join(path, "info.hex"), [f"{word:08x}" for word in info])
         memory = bytes(self.memory).ljust(words * 32, b"\0")
         write_lines(os.path.join(path, "mem.hex"),
@@ -483,7 +485,7 @@ def case_errors():
         if span < beat + 163 - below[-2] and span <= 1400 and below[-1] in original:
             error_point, error_beat, dropped_point = point, beat, below[-1]
             break
-    case.error_range = (error_beat, error_beat + 32)
+    case.error_ranges = [(error_beat, error_beat + 32)]
 
     # the span starts with a repeat of the end of a longer region
     kept_start = 16000
@@ -690,6 +692,155 @@ def case_stalls():
     return case
 
 
+def held(beat, cycles):
+    """The beat, offered only after the given idle cycles"""
+    if not 0 <= cycles < 256:
+        raise ValueError(f"a hold of {cycles} cycles does not fit the beat's eight bits")
+    beat.delay = cycles
+    return beat
+
+
+def command_packet(opcode, tag, length, delays, rng):
+    """A command beat and late extra beats of random bytes, all with tuser set"""
+    beats = [model.command_beat(opcode, tag, 0, length, last=int(not delays))]
+    for index, cycles in enumerate(delays):
+        extra = model.InBeat(1, int(index == len(delays) - 1), 0xFFFFFFFF, rng.randbytes(32))
+        beats.append(held(extra, cycles))
+    return beats
+
+
+def dense_reference(length, spacing, rng):
+    """Random bytes with a split point about every spacing bytes"""
+    data = bytearray(rng.randbytes(length))
+    hash_value = 0
+    wanted = rng.randrange(model.RESTART_WINDOW, model.RESTART_WINDOW + spacing)
+    position = 0
+    while position < length:
+        if position == wanted:
+            options = [value for value in range(256)
+                       if ((hash_value << 1) + model.GEAR[value]) & model.MASK64 < 1 << 56]
+
+            # with no byte that makes the point, the byte before it is drawn again
+            if not options:
+                position -= 1
+                data[position] = rng.randrange(256)
+                hash_value = 0
+                for earlier in range(max(0, position - 64), position):
+                    hash_value = ((hash_value << 1) + model.GEAR[data[earlier]]) & model.MASK64
+                continue
+            data[position] = rng.choice(options)
+            wanted += rng.randrange(spacing // 2, spacing * 3 // 2)
+        hash_value = ((hash_value << 1) + model.GEAR[data[position]]) & model.MASK64
+        position += 1
+    return bytes(data)
+
+
+def case_packets():
+    case = Case("packets", 40 * 1024, 1101)
+
+    # An ENCODE that a STATUS ends with no byte, then an ENCODE whose
+    # command packet has a second beat held back, each from reset with no
+    # reference
+    for index, late in enumerate((2, 5, 20)):
+        if index:
+            case.segment()
+        case.add([model.command_beat(model.OP_ENCODE, case.next_tag(), 0, 4316)])
+        case.status()
+        case.add(command_packet(model.OP_ENCODE, case.next_tag(), 503, [late], case.random))
+        case.add(model.data_beats(case.bytes(503)))
+        case.status()
+
+    # Edited copies whose command packets have two late extra beats. Each
+    # copy's first split point lies 64 to 90 bytes in and a changed byte
+    # follows it, so the first match rests on that split point alone.
+    case.segment()
+    reference = case.bytes(16000)
+    points = findable(reference)
+    address = case.put(0, reference)
+    case.load(address, len(reference))
+    for first, second in ((4, 4), (1, 2), (5, 6), (6, 3)):
+        while True:
+            point = case.random.choice(points[:-20])
+            lead = case.random.randrange(64, 91)
+            file = bytearray(reference[point - lead:point - lead + 2000])
+            if point >= lead and model.split_points(bytes(file))[0][0] == lead:
+                break
+        flip(file, lead + case.random.randrange(40, 100))
+        for _ in range(2):
+            flip(file, case.random.randrange(1000, 1900))
+        case.add(command_packet(model.OP_ENCODE, case.next_tag(), len(file), [first, second],
+                                case.random))
+        case.add(model.data_beats(bytes(file)))
+    case.status()
+
+    # An ENCODE of a copy, an empty ENCODE and an ENCODE that a STATUS ends
+    # with no byte, each command a packet of one to three beats up to 80
+    # cycles apart. The last two must read nothing. The ENCODE with no byte
+    # gets its last beat 80 cycles late, the longest wait of the case.
+    case.segment()
+    dense = dense_reference(24000, 96, case.random)
+    address = case.put(16 * 1024, dense)
+    case.load(address, len(dense))
+
+    def spread_packet(opcode, length, gaps=None):
+        gaps = gaps or [case.random.randrange(81) for _ in range(case.random.randrange(1, 4))]
+        beats = command_packet(opcode, case.next_tag(), length, gaps[1:], case.random)
+        beats[0] = held(beats[0], gaps[0])
+        return beats
+
+    for _ in range(2):
+        length = case.random.randrange(4000, 8001)
+        source = case.random.randrange(0, len(dense) - length)
+        case.add(spread_packet(model.OP_ENCODE, length))
+        case.add(model.data_beats(dense[source:source + length]))
+        case.add(spread_packet(model.OP_ENCODE, 0))
+        case.add(spread_packet(model.OP_ENCODE, case.random.randrange(1, 5001),
+                               [case.random.randrange(81), 80]))
+        case.add(spread_packet(model.OP_STATUS, 0))
+
+    def raw_frames(c):
+        return all([len(frame.file) for frame in block.frames] == [0, 503] and
+                   len(block.frames[1].frame) == 512 for block in c.results[:3])
+
+    def empty_reads(c):
+        bounds = c.results[4].read_bounds
+        return len(bounds) == 6 and all(bound == 0 for bound in bounds[1::3] + bounds[2::3])
+
+    case.expect("a SHORT encode with no byte and a raw frame of 512 bytes", raw_frames)
+    case.expect("edited copies whose first match rests on their first split point",
+                lambda c: all(frame.sequences >= 2 and frame.stats.held_list[0] <= 90
+                              for frame in c.results[3].frames))
+    case.expect("a dense reference", lambda c: len(model.split_points(dense)) > 200)
+    case.expect("no read allowed to the empty encodes", empty_reads)
+    return case
+
+
+def case_error_ends():
+    case = Case("error_ends", 20000, 1202)
+    reference = case.bytes(20000)
+    address = case.put(0, reference)
+    case.error_ranges = [(992, 1024), (4992, 5024)]
+    case.load(address, len(reference))
+
+    # A kept match with errored beats at both ends counts once, and the
+    # match after it, stopped below by the second beat, once more
+    for _ in range(2):
+        case.encode(case.bytes(500) + reference[1000:9000], armed=True)
+    case.status()
+
+    def both_ends(c):
+        for frame in c.frames():
+            hits = frame.stats.hit_list
+            if frame.errors != 2 or frame.sequences != 2 or frame.stats.error_cuts != 2:
+                return False
+            if not 1063 <= hits[0][1] < 4992 or not hits[1][1] > 5023:
+                return False
+        return len(c.frames()) == 2
+
+    case.expect("two counted errors, the first at both ends of the kept match", both_ends)
+    return case
+
+
 BUILDERS = [
     case_workload,
     case_identical,
@@ -703,6 +854,8 @@ BUILDERS = [
     lambda: case_reset("reset_fab", 1002),
     lambda: case_reset("reset_both", 1003),
     case_stalls,
+    case_packets,
+    case_error_ends,
 ]
 
 

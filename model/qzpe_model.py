@@ -491,11 +491,11 @@ class Encoder:
         self.file = file
         self.reference = reference
         self.table = table
-        self.errored = errored
+        self.errored = None
         self.stats = EncodeStats()
         self.read_errors = 0
-        if errored is not None:
-            self.errored = (errored[0] - reference_base, errored[1] - reference_base)
+        if errored:
+            self.errored = [(low - reference_base, high - reference_base) for low, high in errored]
 
     def extend(self, position, ref_position, block_start, pending):
         """Return (backward, forward) and which boundary is an errored byte"""
@@ -503,12 +503,13 @@ class Encoder:
         forward_limit = min(len(file) - position, len(reference) - ref_position)
         backward_limit = min(position - block_start, ref_position)
         forward_stop = backward_stop = None
-        if self.errored is not None:
-            low, high = self.errored
+        for low, high in self.errored or []:
             if ref_position < high:
-                forward_stop = max(low, ref_position) - ref_position
+                stop = max(low, ref_position) - ref_position
+                forward_stop = stop if forward_stop is None else min(forward_stop, stop)
             if low < ref_position:
-                backward_stop = ref_position - min(high, ref_position)
+                stop = ref_position - min(high, ref_position)
+                backward_stop = stop if backward_stop is None else min(backward_stop, stop)
         forward = forward_length(file, position, reference, ref_position,
                                  min(forward_limit, forward_stop if forward_stop is not None
                                      else forward_limit))
@@ -718,19 +719,22 @@ class Encoder:
 
 @dataclass
 class InBeat:
-    user: int
-    last: int
-    keep: int
-    data: bytes
+    user:  int
+    last:  int
+    keep:  int
+    data:  bytes
+    delay: int = 0
 
+    # The delay is for the testbench's driver alone: idle cycles before the
+    # beat is offered, which change no output.
     def word(self):
-        return (self.user << 289) | (self.last << 288) | (self.keep << 256) | \
-            int.from_bytes(self.data, "little")
+        return (self.delay << 290) | (self.user << 289) | (self.last << 288) | \
+            (self.keep << 256) | int.from_bytes(self.data, "little")
 
     @staticmethod
     def from_word(word):
         return InBeat((word >> 289) & 1, (word >> 288) & 1, (word >> 256) & 0xFFFFFFFF,
-                      (word & ((1 << 256) - 1)).to_bytes(32, "little"))
+                      (word & ((1 << 256) - 1)).to_bytes(32, "little"), (word >> 290) & 0xFF)
 
 
 @dataclass
@@ -811,10 +815,10 @@ class ReplyRecord:
 class Qzpe:
     """The block from reset: input beats in, output beats out"""
 
-    def __init__(self, memory, memory_base, error_range=None):
+    def __init__(self, memory, memory_base, error_ranges=None):
         self.memory = memory
         self.memory_base = memory_base
-        self.error_range = error_range
+        self.error_ranges = list(error_ranges or [])
         self.armed = False
         self.loaded = b""
         self.reference_base = 0
@@ -825,19 +829,17 @@ class Qzpe:
         self.replies = []
         self.read_bounds = []
 
-    # memory and error range
+    # memory and error ranges
     def errored_bytes(self):
-        """Addresses [low, high) of the errored beats, or None"""
-        if self.error_range is None or not self.armed:
+        """Address ranges [low, high) of the errored beats, or None"""
+        if not self.error_ranges or not self.armed:
             return None
-        low = (self.memory_base + self.error_range[0]) & ~31
-        high = (self.memory_base + self.error_range[1] + 31) & ~31
-        return low, high
+        return [((self.memory_base + start) & ~31, (self.memory_base + end + 31) & ~31)
+                for start, end in self.error_ranges]
 
     def error_beats(self, first, last):
         """True when a beat in [first, last) is errored"""
-        errored = self.errored_bytes()
-        return errored is not None and first < errored[1] and errored[0] < last
+        return any(first < high and low < last for low, high in self.errored_bytes() or [])
 
     def read(self, address, length):
         offset = address - self.memory_base

@@ -204,6 +204,10 @@ module qzpe_tb;
   string        test_name;
   string        case_name;
   string        case_dir;
+  string        further_case;
+  string        opening_case;
+  string        case_label;
+  string        segment_name;
   int           seed;
   logic         stall;
   real          period_ns;
@@ -218,7 +222,7 @@ module qzpe_tb;
   // ======================================================================
 
   logic [31:0]  info [0:INFO_MAX-1];
-  logic [289:0] in_beats  [0:IN_MAX-1];
+  logic [297:0] in_beats  [0:IN_MAX-1];
   logic [145:0] out_beats [0:OUT_MAX-1];
   int unsigned  segments;
   int unsigned  in_count;
@@ -316,34 +320,43 @@ module qzpe_tb;
   // Input stream driver
   // ======================================================================
 
+  // Bits [297:290] of a case beat hold it back that many cycles after the
+  // beat before it was taken, or after the segment start.
   logic         drive_on;
   int unsigned  driver_epoch;
   int unsigned  in_next;
+  int unsigned  hold_back;
 
   always @(posedge clk_core) begin
     logic        accepted;
     int unsigned next;
+    int unsigned wait_left;
     accepted = s_axis_tvalid && s_axis_tready;
     if (driver_epoch != segment_epoch) begin
       driver_epoch  <= segment_epoch;
       in_next       <= 0;
       s_axis_tvalid <= 1'b0;
+      hold_back     <= 32'(in_beats[0][297:290]);
     end else begin
       next = in_next + (accepted ? 1 : 0);
       in_next <= next;
+      wait_left = hold_back;
+      if (accepted)
+        wait_left = (next < in_count) ? 32'(in_beats[next][297:290]) : 0;
       if (!drive_on) begin
         s_axis_tvalid <= 1'b0;
       end else if (!s_axis_tvalid || accepted) begin
         logic gap;
         random_input = next_random(random_input);
         gap = stall && 32'(random_input[2:0]) < input_gaps;
-        if (next < in_count && !gap) begin
+        if (next < in_count && !gap && wait_left == 0) begin
           s_axis_tvalid <= 1'b1;
-          {s_axis_tuser, s_axis_tlast, s_axis_tkeep, s_axis_tdata} <= in_beats[next];
+          {s_axis_tuser, s_axis_tlast, s_axis_tkeep, s_axis_tdata} <= in_beats[next][289:0];
         end else begin
           s_axis_tvalid <= 1'b0;
         end
       end
+      hold_back <= (wait_left != 0) ? wait_left - 1 : 0;
     end
   end
 
@@ -386,11 +399,11 @@ module qzpe_tb;
     reads = beats_returned - encode_start;
     if (encode_number >= bound_count)
       return;
-    $display("encode %0d of segment %0d read %0d reference beats, at most %0d", encode_number, segment_index,
+    $display("encode %0d of %s read %0d reference beats, at most %0d", encode_number, segment_name,
              reads, read_bound[encode_number]);
     if (reads > read_bound[encode_number]) begin
-      $display("BENCH FAIL encode %0d of segment %0d read %0d reference beats, more than the %0d of its matches",
-               encode_number, segment_index, reads, read_bound[encode_number]);
+      $display("BENCH FAIL encode %0d of %s read %0d reference beats, more than the %0d of its matches",
+               encode_number, segment_name, reads, read_bound[encode_number]);
       $finish;
     end
   endtask
@@ -558,7 +571,7 @@ module qzpe_tb;
       logic         same;
       actual = {m_axis_tuser, m_axis_tlast, m_axis_tkeep, m_axis_tdata};
       if (out_next >= out_count) begin
-        $display("BENCH FAIL segment %0d output beat %0d is beyond the %0d expected: %s", segment_index,
+        $display("BENCH FAIL %s output beat %0d is beyond the %0d expected: %s", segment_name,
                  out_next, out_count, beat_text(actual));
         $finish;
       end
@@ -568,16 +581,22 @@ module qzpe_tb;
         if (expected[128+i] && actual[8*i +: 8] !== expected[8*i +: 8])
           same = 1'b0;
 
-      // compressed block count of each reply, judged first so that a miss is named
+      // block count and errors of each reply, judged first so that a miss is named
       if (expected[145] && actual[145] && actual[15:0] === expected[15:0]) begin
         if (actual[127:112] !== expected[127:112]) begin
-          $write("BENCH FAIL segment %0d output beat %0d: reply %h tag %h ", segment_index, out_next, expected[7:0],
+          $write("BENCH FAIL %s output beat %0d: reply %h tag %h ", segment_name, out_next, expected[7:0],
                  expected[15:8]);
           $display("compressed block count %0d in bits [127:112], expected %0d", actual[127:112], expected[127:112]);
           $finish;
         end
+        if (actual[111:96] !== expected[111:96]) begin
+          $write("BENCH FAIL %s output beat %0d: reply %h tag %h ", segment_name, out_next, expected[7:0],
+                 expected[15:8]);
+          $display("errors %0d in bits [111:96], expected %0d", actual[111:96], expected[111:96]);
+          $finish;
+        end
         if (expected[7:0] == REPLY_ENCODE) begin
-          $display("segment %0d ENCODE reply %h: compressed block count %0d", segment_index, expected[15:8],
+          $display("%s ENCODE reply %h: compressed block count %0d", segment_name, expected[15:8],
                    expected[127:112]);
           encode_replies <= encode_replies + 1;
           encode_blocks  <= encode_blocks + 32'(expected[127:112]);
@@ -585,7 +604,7 @@ module qzpe_tb;
       end
 
       if (!same) begin
-        $display("BENCH FAIL segment %0d output beat %0d differs", segment_index, out_next);
+        $display("BENCH FAIL %s output beat %0d differs", segment_name, out_next);
         $display("  expected %s", beat_text(expected));
         $display("  received %s", beat_text(actual));
         $finish;
@@ -624,12 +643,12 @@ module qzpe_tb;
     watched_reads <= beats_returned;
     idle_cycles   <= moved ? 0 : idle_cycles + 1;
     if (idle_cycles > WATCHDOG_IDLE) begin
-      $write("BENCH FAIL watchdog: no transfer for %0d cycles in segment %0d, ", idle_cycles, segment_index);
+      $write("BENCH FAIL watchdog: no transfer for %0d cycles in %s, ", idle_cycles, segment_name);
       $display("input beat %0d of %0d, output beat %0d of %0d", in_next, in_count, out_next, out_count);
       $finish;
     end
     if (core_cycle > cycle_limit) begin
-      $write("BENCH FAIL watchdog: run exceeds %0d clk_core cycles in segment %0d, ", cycle_limit, segment_index);
+      $write("BENCH FAIL watchdog: run exceeds %0d clk_core cycles in %s, ", cycle_limit, segment_name);
       $display("input beat %0d of %0d, output beat %0d of %0d, %0d bursts read", in_next, in_count, out_next,
                out_count, bursts_accepted);
       $finish;
@@ -704,12 +723,12 @@ module qzpe_tb;
     end
 
     // guard words prove that each file holds exactly its count
-    in_beats[in_count-1] = {10{29'h1D5A_C3E7}};
+    in_beats[in_count-1] = {8'hA5, {10{29'h1D5A_C3E7}}};
     if (in_count < IN_MAX)
-      in_beats[in_count] = {10{29'h0A3C_5F69}};
+      in_beats[in_count] = {8'h5A, {10{29'h0A3C_5F69}}};
     $readmemh(in_path, in_beats);
-    if (in_beats[in_count-1] == {10{29'h1D5A_C3E7}} ||
-        (in_count < IN_MAX && in_beats[in_count] != {10{29'h0A3C_5F69}})) begin
+    if (in_beats[in_count-1] == {8'hA5, {10{29'h1D5A_C3E7}}} ||
+        (in_count < IN_MAX && in_beats[in_count] != {8'h5A, {10{29'h0A3C_5F69}}})) begin
       $display("BENCH FAIL %s does not hold exactly %0d beats", in_path, in_count);
       stop_run();
     end
@@ -726,6 +745,7 @@ module qzpe_tb;
     end
     load_bounds(index);
     segment_index = index;
+    segment_name  = $sformatf("%ssegment %0d", case_label, index);
     if (hold_cycles != 0)
       arm_hold();
     segment_epoch = segment_epoch + 1;
@@ -818,6 +838,12 @@ module qzpe_tb;
 
     // next command offered while the ports are closed
     repeat (4) @(negedge clk_core);
+    if (opening_case != "") begin
+      open_case(opening_case);
+      $display("case %s: %0d segments", opening_case, segments);
+      case_label   = {opening_case, " "};
+      opening_case = "";
+    end
     load_segment(next_segment);
     drive_on = 1'b1;
 
@@ -845,12 +871,12 @@ module qzpe_tb;
     wait (in_next >= in_count && out_next >= out_count);
     repeat (TAIL_CYCLES) @(negedge clk_core);
     if (bursts_open != 0 || m_axi_arvalid) begin
-      $display("BENCH FAIL segment %0d: %0d reads open and arvalid %b after its last reply", segment_index,
+      $display("BENCH FAIL %s: %0d reads open and arvalid %b after its last reply", segment_name,
                bursts_open, m_axi_arvalid);
       stop_run();
     end
-    $display("segment %0d done: %0d input beats, %0d output beats, %0d reference beats, cycle %0d",
-             segment_index, in_count, out_count, beats_returned - segment_reads, core_cycle);
+    $display("%s done: %0d input beats, %0d output beats, %0d reference beats, cycle %0d",
+             segment_name, in_count, out_count, beats_returned - segment_reads, core_cycle);
   endtask
 
   // first command beat with this opcode, and the data beats after it
@@ -859,7 +885,7 @@ module qzpe_tb;
     found      = -1;
     data_beats = 0;
     for (int unsigned i = 0; i < in_count; i++) begin
-      logic [289:0] beat;
+      logic [297:0] beat;
       beat = in_beats[i];
       if (beat[289] && beat[7:0] == opcode && beat[159:128] >= min_length) begin
         found = int'(i);
@@ -1373,6 +1399,7 @@ module qzpe_tb;
     measure      = 1'b0;
     stall_level  = stall ? 2'd2 : 2'd1;
     case_name    = test_name;
+    further_case = "";
     case (test_name)
       "workload": begin
         measure     = 1'b1;
@@ -1392,16 +1419,39 @@ module qzpe_tb;
         stall       = 1'b1;
         stall_level = 2'd2;
       end
-      "onebyte", "repeat", "manyseq", "tiny", "errors", "boundary": ;
+      "repeat":    further_case = "packets";
+      "boundary":  further_case = "error_ends";
+      "onebyte", "manyseq", "tiny", "errors": ;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         stop_run();
       end
     endcase
     void'($value$plusargs("case=%s", case_name));
-    case_dir = {`QZPE_CASES, "/", case_name};
     $display("test %s on case %s, seed %0d, stall %0d, clk_core %0d ps, clk_fab phase %0d ps", test_name,
              case_name, seed, stall, 2 * half_core_ps, fab_phase_ps);
+  endtask
+
+  // The case's files, memory image, error ranges and schedule, and the
+  // cycles that they add to the run's limit
+  task automatic open_case(input string name);
+    case_dir = {`QZPE_CASES, "/", name};
+    load_info();
+    u_memory.load_image({case_dir, "/mem.hex"}, {info[2][15:0], info[1]}, info[3]);
+    if (info[4] != 32'hFFFF_FFFF)
+      u_memory.add_error_range(info[4], info[5]);
+    for (int i = 6 + 2 * int'(segments); i + 1 < INFO_MAX && info[i] != 32'hFFFF_FFFF; i += 2) begin
+      if (info[i+1] == 32'hFFFF_FFFF) begin
+        $display("BENCH FAIL %s/info.hex ends inside an error range", case_dir);
+        stop_run();
+      end
+      u_memory.add_error_range(info[i], info[i+1]);
+    end
+    build_schedule();
+    cycle_limit += 8 * longint'(info[3]);
+    for (int unsigned step = 0; step < schedule_length; step++)
+      cycle_limit += 16 * longint'(info[6 + schedule_segment[step]]) +
+                     16 * longint'(info[6 + segments + schedule_segment[step]]);
   endtask
 
   // ======================================================================
@@ -1481,7 +1531,7 @@ module qzpe_tb;
            address[8:0] == error_span_start[8:0];
   endfunction
 
-  function automatic logic [289:0] command_word(input logic [7:0] opcode, input logic [7:0] tag,
+  function automatic logic [297:0] command_word(input logic [7:0] opcode, input logic [7:0] tag,
                                                 input logic [47:0] base, input int unsigned length);
     logic [255:0] data;
     data          = '0;
@@ -1489,7 +1539,7 @@ module qzpe_tb;
     data[15:8]    = tag;
     data[111:64]  = base;
     data[159:128] = 32'(length);
-    return {1'b1, 1'b1, 32'hFFFF_FFFF, data};
+    return {8'd0, 1'b1, 1'b1, 32'hFFFF_FFFF, data};
   endfunction
 
   function automatic logic [145:0] reply_word(input logic [7:0] opcode, input logic [7:0] tag,
@@ -1674,7 +1724,7 @@ module qzpe_tb;
       data  = '0;
       for (int unsigned i = 0; i < count; i++)
         data[8*i +: 8] = file[first + i];
-      in_beats[in_count] = {1'b0, first + count == length, 32'((33'd1 << count) - 33'd1), data};
+      in_beats[in_count] = {8'd0, 1'b0, first + count == length, 32'((33'd1 << count) - 33'd1), data};
       in_count++;
     end
 
@@ -1767,6 +1817,7 @@ module qzpe_tb;
     hold_armed    = 1'b0;
     closing_live  = 1'b1;
     segment_index = segments;
+    segment_name  = $sformatf("segment %0d", segments);
     segment_epoch = segment_epoch + 1;
     $display("closing commands: a load of %0d bytes with %0d entries, an encode with no table hit, %0d failed loads,",
              reference_length, table_inserts, failed);
@@ -1774,6 +1825,41 @@ module qzpe_tb;
 
     // the driver and the monitor take the new epoch at the next edge
     repeat (2) @(negedge clk_core);
+  endtask
+
+  // ======================================================================
+  // Schedule runs
+  // ======================================================================
+
+  task automatic run_schedule();
+    for (int unsigned step = 0; step < schedule_length; step++) begin
+      segment_reads = beats_returned;
+      segment_begin = core_cycle;
+      if (schedule_cut[step] != NO_CUT) begin
+        cut_kind_t kind;
+        kind = cut_kind_t'(schedule_cut[step]);
+        wait_cut_point(kind);
+        apply_reset(reset_kind, schedule_segment[step+1]);
+        if (kind == CUT_LOAD) begin
+          repeat (1 + draw(30)) @(negedge clk_core);
+          hold_address = 1'b0;
+        end
+
+        // The held data arrives only after the reset has ended, so it meets
+        // the first cycles in which the crossing runs again.
+        if (kind == CUT_LOAD_END) begin
+          repeat (12) @(negedge clk_fab);
+          hold_final = 1'b0;
+        end
+      end else begin
+        finish_segment();
+        judge_hold();
+        if (measure)
+          measure_segment();
+        if (step + 1 < schedule_length)
+          apply_reset(reset_kind, schedule_segment[step+1]);
+      end
+    end
   endtask
 
   // ======================================================================
@@ -1840,6 +1926,10 @@ module qzpe_tb;
     encode_blocks     = 0;
     idle_cycles       = 0;
     cycle_limit       = 100000;
+    further_case      = "";
+    opening_case      = "";
+    case_label        = "";
+    segment_name      = "segment 0";
     reset_count       = 0;
     watched_reads     = 0;
     unmatched_worst   = 0;
@@ -1872,13 +1962,7 @@ module qzpe_tb;
     random_output   = 32'h1B87_3593 ^ 32'(seed * 69069 + 7);
     random_phase    = 32'h7F4A_7C15 ^ 32'(seed * 22695477 + 3);
 
-    load_info();
-    u_memory.load_image({case_dir, "/mem.hex"}, {info[2][15:0], info[1]}, info[3], info[4], info[5]);
-    build_schedule();
-    cycle_limit = 100000 + 8 * longint'(info[3]);
-    for (int unsigned step = 0; step < schedule_length; step++)
-      cycle_limit += 16 * longint'(info[6 + schedule_segment[step]]) +
-                     16 * longint'(info[6 + segments + schedule_segment[step]]);
+    open_case(case_name);
 
     // power-up reset of minimum length from the start state
     wait_off_edge(1);
@@ -1892,40 +1976,21 @@ module qzpe_tb;
     rst_core_n = 1'b1;
     rst_fab_n  = 1'b1;
 
-    for (int unsigned step = 0; step < schedule_length; step++) begin
-      segment_reads = beats_returned;
-      segment_begin = core_cycle;
-      if (schedule_cut[step] != NO_CUT) begin
-        cut_kind_t kind;
-        kind = cut_kind_t'(schedule_cut[step]);
-        wait_cut_point(kind);
-        apply_reset(reset_kind, schedule_segment[step+1]);
-        if (kind == CUT_LOAD) begin
-          repeat (1 + draw(30)) @(negedge clk_core);
-          hold_address = 1'b0;
-        end
+    run_schedule();
 
-        // The held data arrives only after the reset has ended, so it meets
-        // the first cycles in which the crossing runs again.
-        if (kind == CUT_LOAD_END) begin
-          repeat (12) @(negedge clk_fab);
-          hold_final = 1'b0;
-        end
-      end else begin
-        finish_segment();
-        judge_hold();
-        if (measure)
-          measure_segment();
-        if (step + 1 < schedule_length)
-          apply_reset(reset_kind, schedule_segment[step+1]);
-      end
-    end
-
+    // A run may go on with a further case after its closing commands, from
+    // a reset of both kinds.
     if (measure) begin
       print_figures();
     end else begin
       load_closing();
       finish_segment();
+      if (further_case != "") begin
+        closing_live = 1'b0;
+        opening_case = further_case;
+        apply_reset(RESET_BOTH, 0);
+        run_schedule();
+      end
     end
     report_replies();
     $display("BENCH PASS");

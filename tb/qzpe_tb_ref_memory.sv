@@ -59,6 +59,7 @@ module qzpe_tb_ref_memory (
   localparam int IMAGE_WORDS  = 65536;
   localparam int QUEUE_DEPTH  = 16;
   localparam int GRACE_CYCLES = 10;
+  localparam int RANGE_MAX    = 16;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -66,9 +67,9 @@ module qzpe_tb_ref_memory (
   logic [255:0] image [0:IMAGE_WORDS-1];
   logic [47:0]  image_base;
   int unsigned  image_words;
-  logic         error_live;
-  logic [47:0]  error_start;
-  logic [47:0]  error_end;
+  int unsigned  error_ranges;
+  logic [47:0]  error_start [0:RANGE_MAX-1];
+  logic [47:0]  error_end   [0:RANGE_MAX-1];
 
   logic [47:0]  queue_address [0:QUEUE_DEPTH-1];
   logic [7:0]   queue_length  [0:QUEUE_DEPTH-1];
@@ -106,18 +107,16 @@ module qzpe_tb_ref_memory (
   // ======================================================================
 
   // Called by the sequencer at time 0, perhaps before this module's own
-  // start values are set, so the image settings are left out of those.
-  task automatic load_image(input string path, input logic [47:0] base, input int unsigned words,
-                            input logic [31:0] bad_start, input logic [31:0] bad_end);
+  // start values are set, so the image settings are left out of those. A
+  // run that moves on to another case calls both tasks again in a reset.
+  task automatic load_image(input string path, input logic [47:0] base, input int unsigned words);
     if (words > IMAGE_WORDS) begin
       $display("BENCH FAIL memory image of %0d words exceeds the bench's %0d", words, IMAGE_WORDS);
       $finish;
     end
-    image_base  = base;
-    image_words = words;
-    error_live  = (bad_start != 32'hFFFF_FFFF);
-    error_start = base + 48'(bad_start);
-    error_end   = base + 48'(bad_end);
+    image_base   = base;
+    image_words  = words;
+    error_ranges = 0;
     if (words == 0)
       return;
     image[words-1] = {8{32'hA5C3_0F96}};
@@ -129,6 +128,17 @@ module qzpe_tb_ref_memory (
       $display("BENCH FAIL %s does not hold exactly %0d words", path, words);
       $finish;
     end
+  endtask
+
+  // error range in bytes from the image base, end exclusive
+  task automatic add_error_range(input logic [31:0] start, input logic [31:0] stop);
+    if (error_ranges == RANGE_MAX) begin
+      $display("BENCH FAIL more than %0d error ranges", RANGE_MAX);
+      $finish;
+    end
+    error_start[error_ranges] = image_base + 48'(start);
+    error_end[error_ranges]   = image_base + 48'(stop);
+    error_ranges++;
   endtask
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
@@ -145,7 +155,7 @@ module qzpe_tb_ref_memory (
     return random_state % range;
   endfunction
 
-  // The closing commands of the bench replace the case's error range with
+  // The closing commands of the bench replace the case's error ranges with
   // three errored beats of their own and, inside one span, the first beat of
   // every 512 bytes.
   function automatic logic [1:0] beat_response(input logic [47:0] address);
@@ -155,8 +165,10 @@ module qzpe_tb_ref_memory (
     if (errors_armed && closing_live && address >= error_span_start && address < error_span_end &&
         address[8:0] == error_span_start[8:0])
       return RESP_SLVERR;
-    if (errors_armed && !closing_live && error_live && address < error_end && address + 48'd32 > error_start)
-      return RESP_SLVERR;
+    if (errors_armed && !closing_live)
+      for (int i = 0; i < int'(error_ranges); i++)
+        if (address < error_end[i] && address + 48'd32 > error_start[i])
+          return RESP_SLVERR;
     return RESP_OKAY;
   endfunction
 
