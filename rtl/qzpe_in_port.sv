@@ -266,9 +266,14 @@ module qzpe_in_port (
     end else begin
       data_end <= 1'b0;
       case (state)
+        // The count and end flag are cleared as a command is taken, because
+        // its encode can start while the rest of its packet drains, and an
+        // empty file never reaches DATA.
         IDLE : begin
           if (pop && head_cmd) begin
-            state <= head_last ? CMD_WAIT : CMD_DRAIN;
+            state  <= head_last ? CMD_WAIT : CMD_DRAIN;
+            count  <= '0;
+            wr_end <= 1'b0;
           end else if (pop && !head_last) begin
             state <= DRAIN;
           end
@@ -286,10 +291,8 @@ module qzpe_in_port (
             state <= CMD_WAIT;
           end else if (data_expect) begin
             state           <= DATA;
-            count           <= '0;
             remaining       <= data_len;
             remaining_small <= (data_len <= 27'd32);
-                  wr_end          <= 1'b0;
           end else begin
             state <= IDLE;
           end
@@ -391,9 +394,9 @@ module qzpe_in_port (
   end
 
   // A slot holds one block until the frame writer and the match side have
-  // both released it
+  // both released it. Every slot is free again when a command is taken.
   always_ff @(posedge clk) begin
-    if (rst || (state == CMD_WAIT)) begin
+    if (rst || (cmd_valid && cmd_ready)) begin
       slot_written  <= '0;
       slot_released <= '0;
       slot_scanned  <= '0;

@@ -232,6 +232,7 @@ module qzpe_match_select #(
   logic [26:0] held_start;
   logic [26:0] held_end;
   logic [26:0] held_offset;
+  logic        held_counted;
   logic [26:0] block_start;
   logic [8:0]  block_count;
   logic [26:0] held_front;
@@ -270,8 +271,10 @@ module qzpe_match_select #(
   assign queue_claimed = queue_count + (QUEUE_W+1)'(take_valid) + (QUEUE_W+1)'(in_valid);
   assign cand_ready    = (queue_claimed < (QUEUE_W+1)'(QUEUE));
 
+  // Candidates still arriving when an encode starts belong to the command
+  // before, so the start drops them
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || cmd_encode_start) begin
       take_valid <= 1'b0;
       in_valid   <= 1'b0;
     end else begin
@@ -454,6 +457,10 @@ module qzpe_match_select #(
         queue_state[i]  <= ENTRY_WAIT;
         queue_engine[i] <= '0;
       end
+    end else if (cmd_encode_start) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
     end else begin
       for (int i = 0; i < QUEUE; i++) begin
         if (entry_release[i] && entry_live[i] && (queue_state[i] == ENTRY_HOLD)) begin
@@ -604,7 +611,7 @@ module qzpe_match_select #(
     end
   end
 
-  // The writer clears its progress in the cycle of the encode start, so
+  // The scanner clears its progress in the cycle of the encode start, so
   // the first block end is only taken once the registered copies are new
   logic [1:0] start_wait;
 
@@ -739,7 +746,7 @@ module qzpe_match_select #(
             held_open   <= 1'b0;
             held_end    <= eng_end[held_engine];
             restart_pos <= eng_end[held_engine];
-            count_error = eng_fwd_error[held_engine];
+            count_error = eng_fwd_error[held_engine] && !held_counted;
           end else if (block_ready) begin
             sel_state <= SEL_FINISH;
           end else if (head_valid && ({1'b0, head_pos_now} < block_limit)) begin
@@ -828,12 +835,15 @@ module qzpe_match_select #(
           end
         end
 
-        // the head becomes the held match, open while its engine runs
+        // The head becomes the held match, open while its engine runs. A
+        // candidate counts one error at most, so an open match that counts
+        // its backward stop does not count its forward stop later.
         SEL_ACCEPT : begin
-          held_valid  <= 1'b1;
-          held_start  <= cand_a;
-          held_offset <= cand_offset;
-          held_engine <= head_engine;
+          held_valid   <= 1'b1;
+          held_start   <= cand_a;
+          held_offset  <= cand_offset;
+          held_engine  <= head_engine;
+          held_counted <= cand_back_error;
           if (head_done) begin
             held_open   <= 1'b0;
             held_end    <= head_end;
