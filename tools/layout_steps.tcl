@@ -21,3 +21,9 @@ proc repair_design_all_ports {args} {
 proc build_clock_trees {args} {
     clock_tree_synthesis {*}$args -clone_clock_gates
 }
+
+# set_effort: the effort of the session's setup repair, which the database
+# does not keep, so each repairing stage sets it
+proc set_repair_effort {level} {
+    set_effort $level
+}
