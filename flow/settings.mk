@@ -168,6 +168,12 @@ export SRAM_LEAF_FLAVOR      := L
 # ======================================================================
 export SETUP_MARGIN     := 0.0
 
+# Setup repair at high effort, in the tree stage, at global route and in
+# the routed rounds. With the RTL of release 3.1 the normal effort left
+# 26.3 ps of setup missed after the closing round, at 312 endpoints
+# in 15 classes (R41), and high effort 4.4 ps, at four gate enables (R43).
+export REPAIR_EFFORT    := high
+
 # Hold margins, in ps, of the repairs after the tree, at global route and
 # on the routed layout. Over 13,000 chain links meet hold at the fast
 # corner with less than 20 ps in hand, so each picosecond of margin costs
@@ -209,6 +215,10 @@ export SRAM_TRIM_FLAVORS := SL L R
 # setup repairs left the registers of R33 over 63.5 ps, and the trim
 # brought them to 54.7 ps (R37).
 export REGISTER_TRIM_SPREAD := 57
+# A clock gate whose enable misses the routed repair's setup margin and
+# that drives one buffer alone goes below that buffer in this size
+# (flow/tcl/gate_swap.tcl)
+export GATE_SWAP_CELL    := ICGx5
 
 # ======================================================================
 # Routing

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source flow/tcl/setup.tcl
+set_repair_effort $env(REPAIR_EFFORT)
 
 load_stage 2_place
 read_mode_constraints

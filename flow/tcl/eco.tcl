@@ -12,6 +12,7 @@ if {![info exists eco_input]} {
 set scene_corners {slow fast}
 source flow/tcl/setup.tcl
 source flow/tcl/report.tcl
+set_repair_effort $env(REPAIR_EFFORT)
 
 load_stage $eco_input
 set ::clock_tree_built 1
@@ -92,8 +93,12 @@ if {![info exists eco_slew_only]} {
     repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 }
 # A later macro clock takes hold slack from the paths into the macro,
-# and a trimmed register branch moves both the paths into and out of it
+# and a trimmed register branch moves both the paths into and out of it.
+# A gate hung above its branch buffer with a late enable goes below it
+# first (flow/tcl/gate_swap.tcl).
 if {[info exists eco_clock_trim]} {
+    source flow/tcl/gate_swap.tcl
+    swap_late_gates $env(ECO_SETUP_MARGIN)
     repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
     repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
     repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)

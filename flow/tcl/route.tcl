@@ -8,6 +8,7 @@
 set scene_corners {slow fast}
 source flow/tcl/setup.tcl
 source flow/tcl/report.tcl
+set_repair_effort $env(REPAIR_EFFORT)
 
 load_stage 3_cts
 set ::clock_tree_built 1
