@@ -42,8 +42,8 @@ VARS_route     := $(VARS_kit) PAD_SITES PAD_PIN_COUNT CTS_TRUNK_LAYERS SETUP_MAR
                   LIB_FILES_FAST
 VARS_eco       := $(VARS_kit) $(VARS_route) SDC_SHIFT LIB_FILES_FAST FILL_CELLS ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN
 VARS_eco2      := $(VARS_eco)
-VARS_eco3      := $(VARS_eco) SLEW_LIMIT
-VARS_eco4      := $(VARS_eco) SLEW_LIMIT SRAM_TRIM_SKEW SRAM_TRIM_LATE SRAM_TRIM_FLAVORS REGISTER_TRIM_SPREAD GATE_SWAP_CELL
+VARS_eco3      := $(VARS_eco) SLEW_LIMIT GATE_SWAP_CELL
+VARS_eco4      := $(VARS_eco) SLEW_LIMIT SRAM_TRIM_SKEW SRAM_TRIM_LATE SRAM_TRIM_FLAVORS REGISTER_TRIM_SPREAD
 VARS_final     := $(VARS_kit) RCX_RULES
 
 # ======================================================================
@@ -98,8 +98,8 @@ SCRIPTS_cts       := flow/tcl/cts.tcl flow/tcl/gate_split.tcl flow/tcl/scan_orde
 SCRIPTS_route     := flow/tcl/route.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_eco       := flow/tcl/eco.tcl flow/tcl/report.tcl $(SDC_FUNC) $(SDC_SHIFT)
 SCRIPTS_eco2      := flow/tcl/eco2.tcl $(SCRIPTS_eco)
-SCRIPTS_eco3      := flow/tcl/eco3.tcl $(SCRIPTS_eco)
-SCRIPTS_eco4      := flow/tcl/eco4.tcl flow/tcl/clock_trim.tcl flow/tcl/gate_swap.tcl $(SCRIPTS_eco)
+SCRIPTS_eco3      := flow/tcl/eco3.tcl flow/tcl/gate_swap.tcl $(SCRIPTS_eco)
+SCRIPTS_eco4      := flow/tcl/eco4.tcl flow/tcl/clock_trim.tcl $(SCRIPTS_eco)
 SCRIPTS_final     := flow/tcl/final.tcl flow/tcl/report.tcl $(SDC_FUNC)
 
 define layout_stage

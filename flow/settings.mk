@@ -215,9 +215,9 @@ export SRAM_TRIM_FLAVORS := SL L R
 # setup repairs left the registers of R33 over 63.5 ps, and the trim
 # brought them to 54.7 ps (R37).
 export REGISTER_TRIM_SPREAD := 57
-# A clock gate whose enable misses the routed repair's setup margin and
-# that drives one buffer alone goes below that buffer in this size
-# (flow/tcl/gate_swap.tcl)
+# In the slew round a clock gate whose enable misses the routed repair's
+# setup margin, and that drives one buffer alone, goes below that buffer
+# in this size, in the buffer's flavor (flow/tcl/gate_swap.tcl)
 export GATE_SWAP_CELL    := ICGx5
 
 # ======================================================================

@@ -87,18 +87,22 @@ foreach net [$block getNets] {
 # A round that sets eco_slew_only repairs slew and capacitance alone.
 remove_fillers
 global_route -start_incremental
+
+# A round that sets eco_gate_swap moves a gate hung above its branch
+# buffer with a late enable below that buffer, before the closing round
+# measures the branches (flow/tcl/gate_swap.tcl)
+if {[info exists eco_gate_swap]} {
+    source flow/tcl/gate_swap.tcl
+    swap_late_gates $env(ECO_SETUP_MARGIN)
+}
 if {![info exists eco_slew_only]} {
     repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
     repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
     repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
 }
 # A later macro clock takes hold slack from the paths into the macro,
-# and a trimmed register branch moves both the paths into and out of it.
-# A gate hung above its branch buffer with a late enable goes below it
-# first (flow/tcl/gate_swap.tcl).
+# and a trimmed register branch moves both the paths into and out of it
 if {[info exists eco_clock_trim]} {
-    source flow/tcl/gate_swap.tcl
-    swap_late_gates $env(ECO_SETUP_MARGIN)
     repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)
     repair_timing -setup -setup_margin $env(ECO_SETUP_MARGIN)
     repair_timing -hold  -hold_margin  $env(ECO_HOLD_MARGIN)

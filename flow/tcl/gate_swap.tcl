@@ -9,9 +9,9 @@
 # from m_axis_tready, by up to 4.2 ps. A gate whose enable has less setup
 # slack than the margin and whose output drives one buffer alone trades
 # places with that buffer: the buffer takes the gate's clock net, and the
-# gate, sized up to GATE_SWAP_CELL in its own flavor, drives the buffer's
-# loads. The flops keep about their arrival, and the enable gains the
-# buffer's delay.
+# gate drives the buffer's loads as GATE_SWAP_CELL in the buffer's flavor.
+# The enable gains the buffer's delay, and the flops come later by what
+# the gate takes over the buffer on their branch, about 20 ps in R49.
 
 proc swap_ps {value} {
     return [expr {$value * [sta::unit_scale time] * 1e12}]
@@ -72,7 +72,7 @@ proc swap_late_gates {margin_ps} {
         $buffer setLocation {*}$gate_place
 
         set original [[$gate getMaster] getName]
-        regexp {_ASAP7_75t_([A-Z]+)$} $original -> flavor
+        regexp {_ASAP7_75t_([A-Z]+)$} [[$buffer getMaster] getName] -> flavor
         set master [$db findMaster "$::env(GATE_SWAP_CELL)_ASAP7_75t_$flavor"]
         if {$master eq "NULL"} {
             error "gate_swap: no cell $::env(GATE_SWAP_CELL) in flavor $flavor"
