@@ -1,19 +1,19 @@
 name,figure,value
 qzpe,bench_match_block_cycles,1027
 qzpe,bench_unmatched_block_cycles,2048
-qzpe,cell_area_um2,20380.6
+qzpe,cell_area_um2,19896.6
 qzpe,core_area_um2,71875.4
 qzpe,die_area_um2,74276.8
 qzpe,excepted_endpoints,2352
 qzpe,exceptions,14
-qzpe,hold_slack_ns,0.007292
+qzpe,hold_slack_ns,0.006723
 qzpe,max_delays_ns,0.666
 qzpe,period_ns,0.666
-qzpe,power_mw,71.2755
-qzpe,setup_slack_ns,0.014673
-qzpe,synth_cells,109002
-qzpe,timed_endpoints,119732
-qzpe,wire_length_um,1.44283e+06
+qzpe,power_mw,140.193
+qzpe,setup_slack_ns,0.003004
+qzpe,synth_cells,109716
+qzpe,timed_endpoints,119922
+qzpe,wire_length_um,1.4392e+06
 qzpe_eco1,bench_match_block_cycles,1024
 qzpe_eco1,bench_unmatched_block_cycles,2048
 qzpe_eco1,cell_area_um2,20674.4
