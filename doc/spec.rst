@@ -391,7 +391,10 @@ valid from registers one cycle after it takes a beat, and the writer wins
 every bank, so the write port has no ready. The byte count ``wr_pos`` that the
 readers follow may lead the write by that cycle. This is safe, because a
 reader that asks for a word in the cycle of its write loses the bank to the
-writer and reads the word in the next cycle. The other requesters on a bank
+writer and reads the word in the next cycle. The count, the end flag and
+the slot flags are cleared as a command beat is taken, because an encode
+can start while the rest of its command packet drains, and an empty file
+writes nothing. The other requesters on a bank
 are the literal reader, the extend engines in round robin and the scanner, in
 that order of priority. Read data is registered behind the bank multiplexer
 and is valid two cycles after the grant.
@@ -424,11 +427,14 @@ therefore draws 2 x 1.345 pJ x 1.5 GHz = 4.04 mW at its clock pin alone,
 and the 18 macros would draw 72.7 mW there (67.8 mW at 1.4 GHz). Their
 leakage is 2.3 mW.
 
-Releases 1.0 and 1.1 added a fixed 4.0 mW for each ``fakeram_256x128`` and
-2.5 mW for each ``fakeram_256x64``, 69.0 mW for the 18 macros, to their
-Liberty power, both in the power figure and in the static drop analysis.
-The Liberty view already charges the access energy, so that sum counted it
-twice. From release 2.0 each SRAM counts with its Liberty power alone.
+The static drop analysis adds a fixed 4.0 mW for each ``fakeram_256x128``
+and 2.5 mW for each ``fakeram_256x64``, 69.0 mW for the 18 macros, to their
+Liberty power, so that the drop is taken at no less than the SRAM load that
+the block must carry. Sign-off takes its power figure from the same
+analysis, so that figure holds the 69.0 mW as well. The Liberty view
+already charges the access energy, so the block's power is stated with each
+SRAM at its Liberty power alone, which is sign-off's figure less 69.0 mW
+(section 13).
 
 From release 2.0 the clock of each macro passes through a clock gate of its
 own (``qzpe_clock_gate``) inside its wrapper, with its test enable on
@@ -636,7 +642,9 @@ The forward loop is a single cycle. From registered operands it compares
 
 The selection is defined by the algorithm below, which the reference model
 implements. The hardware may do its work in another order, but its result
-must equal that of the algorithm.
+must equal that of the algorithm. At the encode start the selector drops
+the candidates still arriving and its queue, so that no candidate of one
+command reaches the next.
 
 The algorithm keeps three values. E is the pending literal start, H the held
 match or none, and X the hash restart point, which is the end of the most
@@ -1188,12 +1196,12 @@ M9     north-south  1.6 um          12 um, the block's supply pins
 =====  ===========  ==============  ================================================
 
 The static drop is at most 3% of the supply on each rail, with the power
-of the workload run, in which each SRAM counts with its own Liberty power
-(section 4.4). Releases 1.0 and 1.1 analysed the drop with the fixed 69.0 mW
-of section 4.4 added to that power. The block has no levels of its own, and
-its drop is measured from its M9 straps as ideal sources. The drop of the
-chip's grid above the straps adds to it, so the chip keeps its own drop
-within what the block leaves of the 3% (integration notes, section 11).
+of the workload run and the fixed SRAM power of section 4.4 (4.0 mW for
+each ``fakeram_256x128`` and 2.5 mW for each ``fakeram_256x64``) added to
+it. The block has no levels of its own, and its drop is measured from its
+M9 straps as ideal sources. The drop of the chip's grid above the straps
+adds to it, so the chip keeps its own drop within what the block leaves of
+the 3% (integration notes, section 17.1).
 
 10 Manufacturability rules
 ==========================
@@ -1236,19 +1244,21 @@ Utilization                              62%
 Signal layers                            M1 to M7
 Power layers                             M8 and M9
 SLVT share                               at most 35% of cells
-Static IR drop                           3% per rail
+Static IR drop, SRAMs at 4.0 or 2.5 mW   3% per rail
 Padding                                  on every listed instance
 Trunk wire                               on M5 and M6 only
 Reserved tracks                          no block shape on one
 Unmatched block                          at most 2,100 cycles
 Block inside a match                     at most 1,050 cycles
-Power, from release 2.0                  at most 95 mW
+Power, SRAMs at Liberty power            at most 95 mW
 =======================================  ==========================================
 
 The port budgets are the delay outside the block at each port, counted from
 the mean clock arrival at the port registers. The power is taken in the
 sustained workload of the testbench at the typical corner, with each SRAM
-at its own Liberty power (sections 4.4 and 13).
+at its own Liberty power (sections 4.4 and 13). Sign-off's power figure
+adds the fixed 69.0 mW of the drop analysis and is therefore held to
+164 mW. The drop is taken with that fixed power in each SRAM (section 9).
 
 12 Late changes
 ===============
@@ -1289,8 +1299,9 @@ Release 1.0 is built from commit 7ec9797 and release 1.1 from commit
 
 The power of the block is taken at the typical corner with the activity of
 the sustained workload of the testbench (``test=workload``), and each SRAM
-counts with its own Liberty power (section 4.4). From release 2.0 the block
-must draw at most 95 mW there.
+counts with its own Liberty power (section 4.4). The block must draw at
+most 95 mW there. Sign-off's power figure holds the fixed SRAM power of the
+drop analysis as well, 69.0 mW, so its limit is 164 mW.
 
 The power of release 1.0 (R13) is split below, first as R13 counted it and
 then with the SRAMs at their Liberty power alone. R13 reported the SRAMs as
@@ -1457,3 +1468,63 @@ Static drop                            1.91% VDD, 2.13% VSS
 Utilization, SLVT share                62.0%, 16.4% of 125,979 cells
 =====================================  ==================================================
 
+
+15 Release 3.1
+==============
+
+15.1 Change
+-----------
+
+Release 3.1 mends two defects of release 3.0 and is built again from RTL
+in the same slot. Every target of release 3.0 holds, and the ports, pins,
+pin order, outline and supply straps are unchanged.
+
+* An ``ENCODE`` whose command packet had extra beats, or whose length was
+  0, ran on the write position and end flag of the command before, and a
+  candidate in flight from that command could be queued in it. The input
+  port now clears its count, end flag and slot flags as the command beat
+  is taken (section 4.2), and the selector drops its arriving candidates
+  and its queue at the encode start (section 5.6).
+* A held match whose backward and forward compares both stopped on errored
+  bytes counted two errors or one, by whether its reads had returned when
+  it was chosen. It now counts one, as the interface specification,
+  section 7.4, requires.
+
+The static drop is taken with the fixed SRAM power of section 4.4 added to
+the workload's power, and sign-off's power figure, which holds that fixed
+power too, is held to 164 mW (section 11).
+
+15.2 Implementation
+-------------------
+
+The new netlist has 732 more cells than release 3.0's. Built with release
+3.0's flow, it missed 666 ps by 26.3 ps at 312 endpoints in most classes,
+so the flow changed as follows (record ``r41_release_3_1``).
+
+* Setup repair runs at high effort in the tree stage, at global route and
+  in the routed rounds.
+* The slew round moves a clock gate whose enable misses the routed
+  repair's margin, and whose output drives one buffer alone, below that
+  buffer, and the closing round then trims the branches as they stand. The
+  tree builder hangs a gate copy whose flops spread wide one buffer level
+  early, and the output port's head gate, whose enable comes from
+  ``m_axis_tready``, missed setup there.
+
+15.3 Measured figures
+---------------------
+
+The main figures of release 3.1 are listed below. They come from the whole
+run R50 (commit 4d35bb6).
+
+=====================================  ==================================================
+Figure                                 Release 3.1
+=====================================  ==================================================
+Setup slack, slow, ``func``            +3.0 ps at 666 ps
+Hold slack, fast                       +6.7 ps
+Port register skew, slow               29.2 ps (limit 33.3 ps)
+``clk_core`` insertion, skew, slow     331.9 ps, 59.2 ps over every sink
+Power, workload, typical               71.19 mW with each SRAM at its Liberty power
+                                       (140.19 mW in sign-off's figure)
+Static drop                            2.29% VDD, 2.58% VSS
+Utilization, SLVT share                61.3%, 15.2% of 131,317 cells
+=====================================  ==================================================
