@@ -40,8 +40,7 @@ same extraction, written once in each corner's session.
 The layout is built on the frozen outline. The figures of sections 2 to 13
 are those of release 1.0. They come from run R13, the whole sign-off run
 from a clean checkout of commit 7ec9797, unless a figure names another run.
-Section 14 gives what release 1.1 changed and section 15 what release 2.0
-changes. R13's flow built the views with ``make views`` on the final
+Sections 14 to 17 give what releases 1.1, 2.0, 3.0 and 3.1 changed. R13's flow built the views with ``make views`` on the final
 database, and their figures are read from the logs under
 ``build/qzpe/views``. The committed abstract and timing models are those
 views. The project's own checks ran on R13's final layout in the same
@@ -444,8 +443,10 @@ spend at most 0.7% of VDD and 1.2% of VSS between its supply and the
 block's straps to keep the specification's 3% at the cells. Before the M8
 straps reached both edges of the core (R11), the worst VDD drop was 2.80%,
 in the top row. These drops, and the chip's share that follows from them,
-are those of release 1.0. Release 2.0 counts each SRAM at its Liberty power
-alone, and its figures are in section 15.
+are those of release 1.0. Releases 2.0 and 3.0 took the drop with each
+SRAM at its Liberty power alone, below the SRAM load of the specification.
+Release 3.1 takes it with the fixed SRAM power again, and its figures and
+the chip's share are in section 17.1.
 
 12 Manufacturability
 ====================
@@ -575,10 +576,10 @@ These figures come from the whole run R29 (commit 51229d6); release
 1.1's, in brackets, from R18.
 
 The drops of the chip's grid above the straps and of the block add, so the
-chip's share of the 3% at the cells is restated for release 2.0 as
+chip's share of the 3% at the cells was restated for release 2.0 as
 1.3% of VDD and 1.3% of VSS, from R29's 1.64% and 1.68%, rounded down.
-The shares of 0.7% of VDD and 1.2% of VSS in section 11 belong to release
-1.0.
+That drop was taken below the required SRAM load, and section 17.1
+replaces the share.
 
 15.2 Clock latencies
 --------------------
@@ -699,10 +700,10 @@ from R29. Without the 12 new register gates the same flow drew 72.37 mW
 with 2.14% on VDD and 1.60% on VSS (trial R33).
 
 The drops of the chip's grid above the straps and of the block add, so the
-chip's share of the 3% at the cells is restated for release 3.0 as 1.0% of
-VDD and 0.8% of VSS, from R39's 1.91% and 2.13%, rounded down. Release 2.0
-left the chip 1.3% on each rail. A chip grid that met release 2.0's share
-on VSS with more than 0.8% must be checked again with release 3.0.
+chip's share of the 3% at the cells was restated for release 3.0 as 1.0%
+of VDD and 0.8% of VSS, from R39's 1.91% and 2.13%, rounded down. That
+drop was taken with each SRAM at its Liberty power alone, below the
+required SRAM load, and section 17.1 replaces the share.
 
 16.2 Clock latencies
 --------------------
@@ -760,3 +761,71 @@ smaller cell now drives the output, which the budget's load of 5 fF
 allows. At the smallest load of the table it changes by 13.7 ps or less. The models of release 3.0
 replace those of release 2.0, and a chip that timed the block with release
 2.0's models must time it again, at 666 ps or at 714 ps.
+
+17 Release 3.1
+==============
+
+Release 3.1 mends two functional defects of release 3.0 and is built again
+from RTL in the same slot (specification, section 15). The changes that the
+chip sees are listed below.
+
+======================  =========================================================================
+Item                    Release 3.1 against release 3.0
+======================  =========================================================================
+Function                an ``ENCODE`` with extra command beats, or of 0 bytes, starts from its
+                        own position, and a candidate counts one error at most in the reply
+Ports, pins, outline    unchanged, and the pin order and supply straps too
+Timing targets          unchanged: ``clk_core`` at 666 ps, its 714 ps bin, every port budget
+Power and drop          see section 17.1
+Views                   timing models rebuilt from the layout of release 3.1, abstract unchanged
+======================  =========================================================================
+
+A frame or reply of release 3.0 can differ from release 3.1's only where a
+command packet had extra beats before an ``ENCODE``'s data, an ``ENCODE``
+had 0 bytes, or a kept match had errored beats at both ends.
+
+17.1 Power and static drop
+--------------------------
+
+The static drop is taken with the fixed SRAM power of the specification,
+4.0 mW for each ``fakeram_256x128`` and 2.5 mW for each
+``fakeram_256x64``, added to the workload's power, as in release 1.0.
+Sign-off's power figure holds that fixed 69.0 mW too. The figures of
+release 3.1 are listed below, with release 3.0's in brackets, whose drop
+was taken with each SRAM at its Liberty power alone.
+
+=========================  ==================================================
+Figure                     Release 3.1
+=========================  ==================================================
+Power, SRAMs at Liberty    71.19 mW (71.28 mW; limit 95 mW)
+Power, sign-off's figure   140.19 mW (limit 164 mW)
+Static drop, VDD           2.29%, 16.0 mV at (53.2, 121.8) um (1.91%)
+Static drop, VSS           2.58%, 18.1 mV at (202.6, 80.5) um (2.13%)
+=========================  ==================================================
+
+These figures come from the whole run R50 (commit 4d35bb6). The drops of
+the chip's grid above the straps and of the block add, so the chip's share
+of the 3% at the cells is restated for release 3.1 as 0.7% of VDD and
+0.4% of VSS, from R50's 2.29% and 2.58%, rounded down. These shares replace those of sections 11,
+15.1 and 16.1, and a chip grid that met an earlier share must be checked
+again with them.
+
+17.2 Clock latencies and views
+------------------------------
+
+The figures below are the project's clock tree check over every
+``clk_core`` sink, nominal, on the final layout of R50.
+
+=========================================  =====================================================
+Figure                                     Release 3.1
+=========================================  =====================================================
+``clk_core`` insertion, skew, slow         331.9 ps, 59.2 ps (limit 60 ps)
+``clk_core`` insertion, skew, typical      266.5 ps, 58.5 ps
+``clk_core`` insertion, skew, fast         232.2 ps, 59.8 ps
+Port register skew, slow                   29.2 ps (limit 33.3 ps); 28.8 and 29.4 ps at typical and fast
+=========================================  =====================================================
+
+The timing models are rebuilt from the layout of trial R49 (committed in
+4d35bb6), which R50 rebuilt, and replace release 3.0's. The abstract is
+byte for byte release 3.0's, and so release 1.1's.
+
