@@ -931,3 +931,43 @@ Netlist simulation         every run   24 of 24 items
 These figures come from the whole run R39 (commit 9c7a02d) and from CI on
 the same commit. The uncovered lines of ``qzpe_extend.sv`` are the
 conditions that release 2.0 left uncovered, at their new lines.
+
+10 Release 3.1
+==============
+
+10.1 Tests of the two defects
+-----------------------------
+
+The cases ``packets`` and ``error_ends`` (section 3.7) were written from
+the interface specification before the RTL changed. On release 3.0's RTL
+the testbench passes 14 of its 16 items: ``repeat`` fails at the output
+beat 3 of ``packets`` segment 0, and ``boundary`` at the errors field of
+``error_ends``, which replies 3 where 2 are due. On release 3.1's RTL
+every item passes, at 4, 6, 8 and 10 lanes as well, and the block cycles
+of the workload stay 2,048 and 1,027.
+
+Two weaknesses remain. The reads that an ``ENCODE`` issues after a command
+beat has been taken while it waits for its data are not counted against any
+read bound of a case. The clears of the match selector's arrival registers
+and queue at the encode start may find them empty in every case, so a
+mutant that removes them can survive.
+
+10.2 Figures
+------------
+
+The verification figures of release 3.1 are listed below.
+
+=========================  ==========  ============================================
+Figure                     Bar         Release 3.1
+=========================  ==========  ============================================
+Bench at 0.666 ns          every run   16 of 16 items
+Bench at 0.714 ns          every run   12 of 12 runs (CI)
+Line coverage              90%         99.2%, 2,892 of 2,916
+Branch coverage            90%         98.5%, 1,109 of 1,126
+Mutants, all modules       85% of 30   28 of 30
+Mutants, control logic     70% of 20   14 of 20
+Netlist simulation         every run   24 of 24 items
+=========================  ==========  ============================================
+
+These figures come from the whole run R50 (commit 4d35bb6) and from CI on
+the same commit.
