@@ -61,6 +61,17 @@ R37   none      trial         +11.2     0         +7.4       n/a       n/a  125,
 R38   3796280   trial         +9.9      0         +7.3       n/a       n/a  125,979  r31_release_3_0
 R39   9c7a02d   sign-off      +14.7     0         +7.3       0         560  125,979  r31_release_3_0
 R40   fa5603e   release run   +14.7     0         +7.3       0         560  125,979  r31_release_3_0
+R41   f9c1a84   trial         -26.3     -2.840    +6.5       n/a       n/a  n/a      r41_release_3_1
+R42   none      trial, route  -31.6     -0.565    n/a        n/a       n/a  n/a      r41_release_3_1
+R43   none      trial         -4.4      -0.006    +6.8       n/a       n/a  131,319  r41_release_3_1
+R44   none      trial         -19.4     -0.390    n/a        n/a       n/a  n/a      r41_release_3_1
+R45   none      trial         -3.7      -0.009    +6.2       n/a       n/a  n/a      r41_release_3_1
+R46   none      trial, route  -58.8     -7.473    +5.6       n/a       n/a  n/a      r41_release_3_1
+R47   be3b04b   trial         +1.6      0         +6.8       n/a       n/a  131,319  r41_release_3_1
+R48   0e5d616   sign-off      +1.6      0         +6.8       n/a       564  131,319  r41_release_3_1
+R49   6120673   trial         +1.2      0         +6.8       n/a       n/a  131,317  r41_release_3_1
+R50   4d35bb6   sign-off      +3.0      0         +6.7       0         564  131,317  r41_release_3_1
+R51   60819ce   release run   +3.0      0         +6.7       0         564  131,317  r41_release_3_1
 ====  ========  ============  ========  ========  =========  ========  ===  =======  ===================
 
 R18 is sign-off's power and drop checks alone on release 1.1's layout
@@ -89,6 +100,23 @@ R35 and R36 were not taken. R39 is the whole run of ``make signoff`` from a
 clean clone of 9c7a02d, whose final DEF equals R38's; its figures are
 sign-off's, and ``signoff.csv`` holds them, written by its ``--record``.
 R40 is the release run on R39's build, at fa5603e, which adds R39's record.
+
+R41 to R47 belong to release 3.1. R41 built its RTL (f9c1a84) with release
+3.0's flow. R42 to R46 are trial layouts from RTL made on the working tree,
+each with one setting changed, and R47 ran R43's closing round again with
+the gate swap of be3b04b; their slack is the flow's after the final
+extraction, or of the routed stage where the row says route. R43's cell
+count is R47's, whose closing round changed a few cells. Sign-off's power
+and drop checks also ran on R43's layout under the new limits (record
+``r41_release_3_1``, section 5). R48 is a whole run of ``make signoff``
+from a clean clone of 0e5d616, stopped after 22 of its checks; its row
+gives the flow's figures of its layout, which equal R47's, and its DRC
+markers. R49 ran R43's layout from the slew round on with the gate swap
+of 6120673. R50 is the whole run of ``make signoff`` from a
+clean clone of 4d35bb6, whose final DEF equals R49's; its figures are
+sign-off's, and ``signoff.csv`` holds them, written by its ``--record``.
+R51 is the release run on R50's build, at 60819ce, which adds R50's
+record.
 
 R04's cell count is of placed cells, R01 to R03 of synthesized or placed
 cells as each record states, and from R06 on of the standard cells of the
